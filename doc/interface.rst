@@ -1,0 +1,195 @@
+=====================================
+Holyoke-IBFB interface
+=====================================
+
+1 Top ports
+===========
+
+The block's ports are given in the following table. Bits 14p to 14p+13 of
+pu_data are pickup p, and bits 16c to 16c+15 of kick_data are the kick of
+channel c. Every input is driven by sg13g2_buf_2 and every output drives
+20 fF.
+
+============== === ===== ======== ====== ======================================
+Port           Dir Width Clock    Edge   Timing
+============== === ===== ======== ====== ======================================
+clk_smp        in  1              south  118 MHz sample clock
+rst_smp_n      in  1              south  asynchronous, active low
+pu_data        in  112   clk_smp  south  input delay 0.4 ns min, 5.5 ns max
+pu_valid       in  1     clk_smp  south  input delay 0.4 ns min, 5.5 ns max
+rev_marker     in  1     clk_smp  west   input delay 3.4 ns max
+kick_data      out 64    clk_smp  east   output delay 3.8 ns
+kick_valid     out 4     clk_smp  east   output delay 3.8 ns, one per channel
+clk_ahb        in  1              north  50 MHz fabric clock
+rst_ahb_n      in  1              north  asynchronous, active low
+ahb_hsel       in  1     clk_ahb  north  input delay 10 ns
+ahb_haddr      in  14    clk_ahb  north  input delay 10 ns, byte address
+ahb_htrans     in  2     clk_ahb  north  input delay 10 ns
+ahb_hwrite     in  1     clk_ahb  north  input delay 10 ns
+ahb_hsize      in  3     clk_ahb  north  input delay 10 ns
+ahb_hwdata     in  32    clk_ahb  north  input delay 10 ns
+ahb_hready     in  1     clk_ahb  north  input delay 10 ns
+ahb_hrdata     out 32    clk_ahb  north  output delay 8 ns
+ahb_hreadyout  out 1     clk_ahb  north  output delay 8 ns
+ahb_hresp      out 1     clk_ahb  north  output delay 8 ns
+clk_scan       in  1              west   25 MHz, shift mode only
+scan_mode      in  1     clk_scan west   40% of the shift period
+scan_en        in  1     clk_scan west   40% of the shift period
+scan_in        in  8     clk_scan west   40% of the shift period
+scan_out       out 8     clk_scan east   40% of the shift period
+============== === ===== ======== ====== ======================================
+
+A sample pair and the marker are captured on the same clk_smp edge. The kick
+of a slice appears on kick_data and kick_valid 17 + a edges after its
+alignment-a sample was captured, as the specification's stage table gives.
+
+2 Channel ports
+===============
+
+Every port of ``ibfb_channel`` is on its south edge and registered on both
+sides of the boundary. The ports are given in the following table. Times are
+edges of clk_smp, with t the edge on which the channel's input registers
+capture.
+
+============= === ===== ===================================================
+Port          Dir Width Function
+============= === ===== ===================================================
+clk_smp       in  1     sample clock, clk_scan in shift
+rst_smp_n     in  1     asynchronous reset, resynchronized inside
+pu_a          in  14    aligned sample of pickup A
+pu_b          in  14    aligned sample of pickup B
+pu_valid      in  1     both aligned samples valid
+slot          in  9     slot of the pair captured three edges later
+swap          in  1     swap strobe, high with slot 0 of a swapping boundary
+reg_sel       in  1     register access, one cycle
+reg_write     in  1     write when high, read when low
+reg_addr      in  8     word address in the channel's page
+reg_wdata     in  32    write data
+reg_rdata     out 32    read data of the last read
+kick          out 16    kick, launched ten edges after its pair was captured
+kick_valid    out 1     kick valid
+swap_done     out 1     one-cycle pulse when the gain stage has loaded
+scan_mode     in  1     test mode
+scan_en       in  1     shift enable
+scan_in       in  8     scan chain inputs
+scan_out      out 8     scan chain outputs, tied low before stitching
+============= === ===== ===================================================
+
+A register access is launched by the top at edge t - 1 and captured by the
+channel at t. A write changes the shadow copy at t + 1. For a read, reg_rdata
+holds the data from t + 1 until the next read, and the top captures it at
+t + 2. The top launches at most one access every three cycles.
+
+3 Register map
+==============
+
+The AHB slave takes 32-bit accesses to a 16 KiB window. Byte accesses, half
+word accesses, misaligned addresses, addresses that hold nothing, and writes to
+read-only locations get an ERROR response and change nothing. The window is
+given in the following table.
+
+================ ======= ======== ===========================================
+Address          Domain  Access   Contents
+================ ======= ======== ===========================================
+0x0000           clk_ahb RO       ID
+0x0004           clk_ahb RO       CONFIG
+0x0008           clk_ahb RO       LINK
+0x0010           clk_smp WO       CONTROL
+0x0014           clk_smp RW       STATUS
+0x0018           clk_smp RW       ALIGN
+0x0400 + c*0x400 clk_smp RW       coefficient page of channel c (c = 0 to 3)
+0x2000..0x27FC   clk_ahb RO       OBS0, word s = {kick1, kick0} of slot s
+0x2800..0x2FFC   clk_ahb RO       OBS1, word s = {kick3, kick2} of slot s
+================ ======= ======== ===========================================
+
+Accesses in the clk_smp domain pass through the bridge, take a variable number
+of wait states, and get ERROR while that domain is in reset or the bridge is
+blocked (specification, section 10). The testbench must accept any number of
+wait states on every access.
+
+3.1 Control and status
+----------------------
+
+The fields are given in the following table. Unlisted bits read as zero and
+ignore writes.
+
+======== ======= ============== ====== =========================================
+Register Bits    Field          Access Function
+======== ======= ============== ====== =========================================
+ID       31:0    ID             RO     0x1BFB0100
+CONFIG   3:0     TAPS           RO     taps per phase
+CONFIG   7:4     CHANNELS       RO     4
+LINK     0       SMP_RESET      RO     synchronized clk_smp reset is asserted
+LINK     1       BRIDGE_BLOCKED RO     bridge blocked after a timeout
+CONTROL  0       ARM_SWAP       W1     arm a coefficient swap
+CONTROL  1       ARM_CAPTURE    W1     arm an observation capture
+STATUS   0       SWAP_ARMED     RO     swap armed or still loading
+STATUS   1       MARKER_FAULT   W1C    a marker came at a slot other than 511
+STATUS   2       CAPTURE_BUSY   RO     capture armed or in progress
+STATUS   3       CAPTURE_DONE   RO     a capture has ended since the last arm
+ALIGN    2p+1:2p ALIGN_p        RW     alignment of pickup p, 0 to 3 cycles
+======== ======= ============== ====== =========================================
+
+CONTROL reads as zero. ALIGN resets to zero.
+
+3.2 Coefficient page
+--------------------
+
+Each channel's page holds the shadow copies. Reads return the shadow copy. A
+write while SWAP_ARMED is set gets ERROR and changes nothing. Offsets within the
+page, and the fields, are given in the following table. Every field resets to
+zero.
+
+================== ========== =========================================
+Offset             Bits       Field
+================== ========== =========================================
+0x000 + 4*s        15:0       wA0 of slice s (0 to 15), this turn
+0x000 + 4*s        31:16      wA1 of slice s, last turn
+0x040 + 4*s        15:0       wB0 of slice s
+0x040 + 4*s        31:16      wB1 of slice s
+0x080 + 4*s        2:0        phase p of slice s
+0x080 + 4*s        11:8       history offset h of slice s
+0x080 + 4*s        20:16      notch offset o of slice s, two's complement
+0x100 + 4*(8p + k) 15:0       tap c[p][k], k = 0 to TAPS-1
+0x200              3:0        notch shift m
+0x204              15:0       gain g
+0x208              14:0       limit L
+================== ========== =========================================
+
+Tap offsets with k of TAPS or more hold nothing and get ERROR. The slice of a
+slot s is s mod 16.
+
+4 AHB-Lite responses
+====================
+
+A transfer is taken when ahb_hsel, ahb_htrans[1] and ahb_hready are high. IDLE
+and BUSY transfers get a zero-wait OKAY response. An ERROR response is two
+cycles long, with ahb_hresp high in both and ahb_hreadyout low in the first.
+Read data is valid in the cycle in which ahb_hreadyout is high with an OKAY
+response. While rst_ahb_n is asserted, ahb_hreadyout is high and ahb_hresp
+low.
+
+5 Requests that meet on one resource
+====================================
+
+The outcome where two requests meet on one address or resource is given in the
+following table.
+
+==================================== ==================================================
+Case                                 Outcome
+==================================== ==================================================
+notch read and write of one slot     the read returns the newest value, in flight or
+                                     stored
+history read and write of one        the read returns the write data (after a break;
+address                              priming zeroes it)
+shadow write while SWAP_ARMED        ERROR, shadow unchanged
+ARM_SWAP while SWAP_ARMED            no effect, OKAY
+ARM_CAPTURE while CAPTURE_BUSY       no effect, OKAY
+marker at slot 511                   on time, no fault
+marker and an armed swap             swap strobe rides with the restarted slot 0
+observation read during a capture    undefined data, OKAY
+ALIGN write during traffic           three cycles of mixed delays
+bridge access during clk_smp reset   ERROR
+AHB access in the first cycle after  served normally
+rst_ahb_n ends
+==================================== ==================================================

@@ -1,0 +1,24 @@
+# ibfb_channel: channel partition, limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 36000                  # twice the partition estimate of 18,000
+
+[limits]
+ir_drop_pct = 2.0              # channel's share of the 3% per rail; the top takes 1%
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Clocks, each held to its own mode
+[[timing.clock]]
+name = "clk_smp"
+modes = ["func"]
+period_ns = 8.474              # 118 MHz at flat top
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk_scan"
+modes = ["shift"]
+period_ns = 40.0               # carried on the channel's clk_smp pin in shift
+uncertainty_ns = [0.05, 1.0]
