@@ -1,0 +1,169 @@
+=====================================
+Holyoke-IBFB design review
+=====================================
+
+1 Findings on the plan
+======================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding is given in the following table with
+its failing case, severity, the fix now in the specification, and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Insertion of 3.0 ns at top sinks and 5.1 ns at channel sinks put
+       boundary registers 2.1 ns apart against a 0.7 ns skew limit, with no
+       corner stated. The offset cost hold buffers on 320 boundary bits and
+       broke scan_out setup in shift.
+     - high
+     - Insertion delays are slow-corner maxima from the clk_smp port. Skew is
+       0.5 ns within a channel and 0.7 ns over all clk_smp sinks flat, at every
+       corner, so the channel's own tree stays under about 1.8 ns.
+     - clock skew and insertion script per level and flat, each corner;
+       hold-buffer share per level
+   * - R2
+     - Latency was counted in edges, not pin to pin, so N = 19 (173.8 ns)
+       would have passed a limit of 20. The alignment output register was
+       missing from the budget.
+     - high
+     - Latency is N + 2 cycles pin to pin, at most 20. The budget is N = 17
+       (specification, section 5.2).
+     - testbench run latency (impulse at alignment 3) and FIGURE
+       latency_cycles of the workload run
+   * - R3
+     - After reset the notch read random SRAM state and fed it back, so kicks
+       stayed unknown in simulation and saturated for about 2^15 turns in
+       silicon.
+     - high
+     - A priming turn after every slot sequence break zeroes notch reads and
+       last-turn samples, with kick_valid low (specification, section 4.1).
+     - testbench runs reset_smp and markers; gate-level runs from random and
+       all-ones starts; four-state reset simulation
+   * - R4
+     - An AHB write raised the request, rst_smp_n pulsed, and the sample side
+       then executed the write that the slave had answered with ERROR. A
+       clk_ahb reset cleared the held address mid-request. A stopped sample
+       clock hung the bus.
+     - high
+     - Held address and data take no reset. Each side waits for the other's
+       line after its own reset. ERROR while clk_smp is in reset and after a
+       1,024-cycle timeout (specification, section 10).
+     - testbench runs reset_smp and reset_ahb
+   * - R5
+     - With registers at the pins, offset -3 read last turn's state and -4
+       read and wrote one address in one cycle.
+     - high
+     - The notch read returns the newest state of its slot, from the write
+       pipeline where the write has not reached the SRAM.
+     - testbench run notch_offsets (-16 to +15, and -1 to -6 on every slice);
+       SRAM wrapper assertion
+   * - R6
+     - Last turn's slot (s + h) at s = 510 and h = 5 is 1,019 slots old,
+       while the memory already holds this turn's slot 3.
+     - medium
+     - A'(n) is the newest stored sample of slot (s + h) mod 512.
+     - testbench run history (h = 15 across wraps)
+   * - R7
+     - Offsets were loaded at the combiner but used earlier, so the first
+       slots of a turn mixed old offsets with new weights.
+     - medium
+     - Each field loads when slot 0 reaches the stage that first uses it
+       (specification, section 6.2).
+     - testbench run swap (every field of every slice changed)
+   * - R8
+     - The armed flag cleared before the late stages loaded, so a retried
+       shadow write reached the gain stage's shadow before it was copied.
+     - medium
+     - SWAP_ARMED and its ERROR response last until every channel reports
+       that its gain stage has loaded.
+     - testbench run swap (arm at every count of the last 16, shadow writes
+       around the boundary)
+   * - R9
+     - A marker restart made a new read address equal an in-flight write
+       address in the history SRAM, which has no collision logic.
+     - medium
+     - The SRAM wrapper compares addresses in its pin registers and returns
+       the write data on a match.
+     - testbench run markers with the wrapper's assertion on
+   * - R10
+     - SRAM pin timing was misread: 0.85 ns was the address hold time, and
+       clock to DOUT of 6.62 ns leaves about 0.9 ns.
+     - medium
+     - Registers at the pins, hold delay budgeted, each SRAM clocked from its
+       capture registers' branch.
+     - placed and routed timing at slow and fast corners; hold-buffer share
+   * - R11
+     - The last lockup latch drove scan_out with about -0.5 ns of slack in
+       shift.
+     - medium
+     - Every chain ends in a rising-edge register in the top beside its
+       scan_out pin.
+     - shift-mode timing at the top; scan shift simulation
+   * - R12
+     - 3,500 coefficient scan flops alone took 224,000 um2, so the channel
+       would have started near 56%.
+     - medium
+     - Estimate of 451,000 um2 and a first outline of about 1,000 x 1,400 um,
+       replaced by the first synthesis.
+     - cell and area count at first synthesis; floorplan check in CI
+
+2 Second review of the plan
+===========================
+
+A second reading of the plan found the cases in the following table. Each is
+now settled in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Reset ends mid-turn and the first marker restarts the counter at count
+       200. A fixed 512-cycle priming then ends with slots 311 to 511 never
+       written, and the next reads return power-up data with kick_valid high.
+     - high
+     - Every slot sequence break restarts priming, which ends only after 512
+       consecutive slots. The priming flag travels with the slot
+       (specification, sections 3.3 and 4.1).
+     - testbench run markers (marker right after priming started)
+   * - S2
+     - After a bridge timeout the slave loads a new access while the sample
+       side still holds the old one. When clk_smp restarts, the old access's
+       acknowledge completes the new one with OKAY, and the new write is lost.
+     - high
+     - After a timeout the request and held data are kept, and every bridge
+       access gets ERROR until the acknowledge has risen and fallen or a
+       clk_smp reset was seen (specification, section 10).
+     - testbench run reset_smp (stopped clock, then a new access)
+   * - S3
+     - With pickup A at alignment 0 and B at 3, one valid bit delayed with A
+       marks B's bad sample valid. The effect of an invalid slice on the notch
+       was open.
+     - medium
+     - A valid copy is delayed with each pickup and the two are ANDed. An
+       invalid slice counts as zero in combiner and history, writes r back
+       unchanged and gives kick_valid low (specification, section 4.2). Since
+       channels can then differ, kick_valid has one bit per channel.
+     - testbench run invalid
+   * - S4
+     - A swap armed before an early marker waited for the next wrap, and two
+       markers per turn blocked it for good.
+     - medium
+     - Every slot 0 is a turn boundary, whether a wrap or a marker caused it,
+       and the swap decision is taken in the cycle the counter restarts
+       (specification, sections 3.2 and 6.2).
+     - testbench run markers (swap armed before an early marker)
