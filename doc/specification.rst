@@ -87,6 +87,8 @@ For slice n with slot s, history offset h and weights wA0, wB0, wA1 and wB1::
 
 A'(n) and B'(n) are the newest samples stored for slot (s + h) mod 512, which
 are the samples of slice n - 512 + h when the slot sequence has not broken.
+The read comes before the slice's own write, so h = 0 returns the previous
+turn's samples of slot s.
 The magnitude of sum is at most 2^30, so y needs no saturation.
 
 2.2 Filter
@@ -98,9 +100,10 @@ invalid slices. With p the phase of slice n::
     acc  = sum over k = 0 .. TAPS-1 of c[p][k]*y(n-k)        (37 bits)
     f(n) = sat20((acc + 2^13) >>> 14)
 
-sat20 clips to the range -2^19 to 2^19 - 1. The filter's delay line is zero
-after a reset of clk_smp, so y(n-k) for slices before the first one after
-reset is zero.
+sat20 clips to the range -2^19 to 2^19 - 1. With TAPS of 4 or fewer the
+rounded sum stays within -524,272 to 524,272 and sat20 never acts, so it
+matters only at 5 and 6 taps. The filter's delay line is zero after a reset
+of clk_smp, so y(n-k) for slices before the first one after reset is zero.
 
 2.3 Notch
 ---------
@@ -113,7 +116,8 @@ slice's notch offset (-16 to +15), and m the channel's notch shift::
     r_new  = r + (d >>> m)                                   (32 bits)
 
 r_new is written to slot s. It always lies between r and f(n) << 12, so it
-needs no saturation. The read of slot (s + o) returns the newest value in
+needs no saturation. An invalid slice writes the r that it read into slot s
+(section 4.2), so with a non-zero offset it copies the state of slot (s + o). The read of slot (s + o) returns the newest value in
 every case, including a write of the same slot still in the write pipeline.
 With o = -1 the read returns the state that the previous slice wrote.
 
@@ -295,8 +299,9 @@ offset and its forward hit travel with the read. Once its gain stage has
 loaded, each channel pulses swap_done, and SWAP_ARMED clears when all four
 channels have done so. A shadow write while SWAP_ARMED is set is refused with
 an ERROR response and changes nothing, so the shadow copies are stable while
-the active copies load. Writing ARM_SWAP while SWAP_ARMED is set changes
-nothing.
+the active copies load. The strobe is sent once for each arm, so a turn
+boundary that comes before every channel has reported swap_done sends none.
+Writing ARM_SWAP while SWAP_ARMED is set changes nothing.
 
 7 Input alignment
 =================
