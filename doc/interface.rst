@@ -40,8 +40,9 @@ scan_out       out 8     clk_scan east   40% of the shift period
 ============== === ===== ======== ====== ======================================
 
 A sample pair and the marker are captured on the same clk_smp edge. The kick
-of a slice appears on kick_data and kick_valid 17 + a edges after its
-alignment-a sample was captured, as the specification's stage table gives.
+of a slice is launched on kick_data and kick_valid 14 + a edges after its
+alignment-a sample was captured (17 at alignment 3), as the specification's
+stage table gives.
 
 2 Channel ports
 ===============

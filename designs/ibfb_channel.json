@@ -1,0 +1,90 @@
+{
+  "top": "ibfb_channel",
+  "files": [
+    "rtl/ibfb_pkg.sv",
+    "rtl/ibfb_sram_2p.sv",
+    "rtl/ibfb_clock_gate.sv",
+    "rtl/ibfb_reset_sync.sv",
+    "rtl/ibfb_prefix_adder.sv",
+    "rtl/ibfb_carry_save.sv",
+    "rtl/ibfb_multiplier.sv",
+    "rtl/ibfb_priming.sv",
+    "rtl/ibfb_combiner.sv",
+    "rtl/ibfb_filter.sv",
+    "rtl/ibfb_notch.sv",
+    "rtl/ibfb_gain.sv",
+    "rtl/ibfb_coeff.sv",
+    "rtl/ibfb_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_smp",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    }
+  ],
+  "reset": {
+    "port": "rst_smp_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "ibfb_tb",
+    "files": [
+      "rtl/ibfb_sync.sv",
+      "rtl/ibfb_clock_mux.sv",
+      "rtl/ibfb_clocking.sv",
+      "rtl/ibfb_align.sv",
+      "rtl/ibfb_sequencer.sv",
+      "rtl/ibfb_ahb.sv",
+      "rtl/ibfb_bridge.sv",
+      "rtl/ibfb_observe.sv",
+      "rtl/ibfb_kick_out.sv",
+      "rtl/ibfb.sv",
+      "tb/ahb_master.sv",
+      "tb/ibfb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_channel0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=align",
+      "+test=notch_offsets",
+      "+test=history",
+      "+test=swap",
+      "+test=markers",
+      "+test=invalid",
+      "+test=saturation",
+      "+test=ahb",
+      "+test=reset_smp",
+      "+test=reset_ahb"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ibfb_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ibfb_channel.settings.tcl",
+    "sdc": [
+      "constraints/ibfb_channel.func.sdc",
+      "constraints/ibfb_channel.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

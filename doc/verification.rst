@@ -1,0 +1,396 @@
+=====================================
+Holyoke-IBFB verification
+=====================================
+
+1 Testbench
+===========
+
+The top ``ibfb`` is verified by the self-checking testbench ``ibfb_tb``,
+written from the specification and the interface document. The design stands
+once, as ``dut``, with no parameter override and no reference into it. Every
+check is made at the block's ports: the kick pins, the AHB-Lite responses and
+the register contents read back through the port. The files are listed in the
+following table.
+
+==================== ==========================================================
+File                 Contents
+==================== ==========================================================
+tb/ibfb_tb.sv        clocks, pins, case player, checks, channel model, tests
+tb/ahb_master.sv     AHB-Lite master, bus HREADY, protocol monitor
+tb/run.sh            Verilator build and runs, four at a time
+tests/cases/NAME/    case files written by model/generate_cases.py
+==================== ==========================================================
+
+1.1 Clocks, resets and pins
+---------------------------
+
+The clocks and resets are applied as given in the following table.
+
+============ ================================================================
+Port         Stimulus
+============ ================================================================
+clk_smp      period from ``+period_ns`` (8.474 ns); can be stopped low
+clk_ahb      20 ns; one low phase can be stretched to place a rising edge
+clk_scan     held at 0, with scan_mode, scan_en and scan_in
+rst_smp_n    low from time 0, released with rst_ahb_n after eight clk_ahb
+             cycles; pulsed alone in the reset runs
+rst_ahb_n    low from time 0; pulsed alone for five clk_ahb cycles in reset_ahb
+============ ================================================================
+
+Edge i is the clk_smp rising edge that captures stim line i. The testbench
+drives pu_data, pu_valid and rev_marker at the falling edge before it, and
+reads kick_data and kick_valid at the falling edge after edge j as kick line
+j. Pickup data is random in the tests that do not play a case.
+
+1.2 AHB master
+--------------
+
+The master runs queues of transfers, pipelined, and changes its outputs 1 ns
+after the rising edge of clk_ahb. It takes the slave's outputs at the falling
+edge and accepts any number of wait states up to 1,200 cycles, which is beyond
+the bridge timeout. The bus HREADY into the slave is what an interconnect
+gives: the slave's own HREADYOUT in its data phase and high otherwise. A queue
+can hold HREADY low for its first cycles, as another slave's wait states
+would, and can cancel the next transfer in the first cycle of an ERROR. A
+reset of clk_ahb abandons the queue, as the master's own reset would.
+
+1.3 Cases
+---------
+
+A case holds a stimulus, the expected kicks and a register program, all
+written by the reference model's generator. Its files are read with
+``$readmemh`` and are given in the following table.
+
+========= ===================================================================
+File      Contents
+========= ===================================================================
+meta.hex  lines S, program entries R, capture flag, first compared kick
+          line, alignment of pickups 0 to 7
+stim.hex  S lines: rev_marker (bit 113), pu_valid (bit 112), pu_data
+kick.hex  S + 24 lines: kick_valid (bits 67:64), kick_data
+regs.hex  R entries: line, operation, byte address, data
+obs.hex   OBS0 words 0 to 511, then OBS1 words 0 to 511
+========= ===================================================================
+
+A case starts from a reset of both domains. The preamble entries run, the
+pins stay at zero for at least 1,100 cycles after the release, and one line
+with rev_marker high is driven just before line 0. The marker of line 0 then
+restarts the count at slot 0 and starts priming. After line S - 1 the pins
+are driven to zero. The program's operations start in file order, each when
+its line is driven, and are given in the following table.
+
+========= ===================================================================
+Operation Action
+========= ===================================================================
+0         write, OKAY expected
+1         write, then poll STATUS until SWAP_ARMED reads 0
+2         read, OKAY and the given data expected
+3         write, ERROR expected
+4         poll STATUS until CAPTURE_DONE reads 1, then read both observation
+          buffers back to back and compare with obs.hex
+========= ===================================================================
+
+A missing or short file, or a line count that differs from meta.hex, fails
+the run.
+
+1.4 Checks in every run
+-----------------------
+
+The checks in the following table run in every run. A failure prints one line
+(the first ten of each kind), and the run ends with ``BENCH FAIL`` or
+``BENCH PASS``. A watchdog of simulated time ends a run that hangs.
+
+================================ ============================================
+Check                            Rule
+================================ ============================================
+kicks of a case                  every kick line from meta word 3 on equals
+                                 kick.hex, all 68 bits; earlier lines have
+                                 kick_valid low and kick zero
+kick zero when invalid           each channel's kick is zero whenever its
+                                 kick_valid is low, in every cycle
+kicks in reset                   kick_valid low and kicks zero from the
+                                 second clk_smp falling edge of rst_smp_n on
+slave in reset                   HREADYOUT high and HRESP low while
+                                 rst_ahb_n is asserted
+ERROR response                   two cycles, HRESP high in both and
+                                 HREADYOUT low in the first
+idle slave                       no wait state and no ERROR outside the
+                                 slave's data phase
+IDLE and BUSY                    zero-wait OKAY
+register program                 responses, read data and STATUS polls of
+                                 the case; SWAP_ARMED clears within 2,200
+                                 cycles, CAPTURE_DONE sets within 3,000
+================================ ============================================
+
+2 Runs
+======
+
+There are twelve runs, each selected by ``+test=NAME``. What each run plays
+and checks, and what it covers, is given in the following table. Sections
+refer to the specification unless the interface document is named, and the
+last column names the design-review finding or second-review case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 22 41 12 12
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Sections
+     - Review
+   * - workload
+     - workload case, then latency case
+     - five turns of random samples on a random set; kicks; FIGURE
+       slices_per_cycle and latency_cycles
+     - 2, 5
+     - R2
+   * - latency
+     - latency case
+     - impulse at alignment 3 on every pickup, first changed kick on line
+       700 + 17; FIGURE latency_cycles
+     - 5.1, 5.2
+     - R2
+   * - align
+     - align case
+     - alignments 0 to 3 mixed over the pickups, invalid lines
+     - 7, 4.2
+     -
+   * - notch_offsets
+     - notch_offsets case
+     - notch offsets -16 to -1 in channel 0 and 0 to 15 in channel 1, -1 to
+       -6 on every slice of channel 2, notch shifts up to 15 swapped in each
+       turn
+     - 2.3, 5.3, 8
+     - R5
+   * - history
+     - history case
+     - history offset 15 on every slice across wraps without a marker
+     - 2.1, 3.2
+     - R6
+   * - swap
+     - swap case, then the arm race (section 2.1)
+     - every field of every slice changed at one swap; ARM_SWAP while armed;
+       refused shadow write and its readback; arm race
+     - 6
+     - R7, R8
+   * - markers
+     - markers case
+     - early, late, missing and repeated markers; MARKER_FAULT set and
+       cleared; marker restart during priming; swap armed before an early
+       marker
+     - 3, 4.1, 6.2
+     - R9, S1, S4
+   * - invalid
+     - invalid case
+     - single and runs of invalid lines, pickups at different alignments
+     - 4.2, 4.3
+     - S3
+   * - saturation
+     - saturation case
+     - y at 65,536 and -65,534, f at -2^19 and 524,272, kicks clamped both
+       ways in every channel
+     - 2
+     -
+   * - ahb
+     - own random traffic (section 2.2)
+     - register map, responses, observation capture against the kick pins
+     - interface 3 to 5; 11
+     -
+   * - reset_smp
+     - own random traffic, then the observe case (section 2.3)
+     - rst_smp_n alone, stopped clk_smp, then a whole case with its capture
+     - 9.3, 10, 11
+     - R3, R4, S2
+   * - reset_ahb
+     - workload case (section 2.4)
+     - rst_ahb_n alone four times, kicks of the case throughout, a capture
+       through a pulse
+     - 9.3, 10, 11
+     - R4
+
+2.1 Arm race
+------------
+
+After the swap case the testbench resets the block, loads a random set,
+sets mixed alignments and swaps once. It then drives random valid samples
+without further markers, so that every turn ends in a wrap. A model of the
+channel in the testbench follows the specification's arithmetic slice by
+slice. Because the turn in which a late arm lands is not known ahead, each
+turn is replayed twice at its end, under the old set and under the armed set,
+and must match one of them in every kick of every channel.
+
+Before each arm, slice 0 and the gain of every channel, and in channel 0 also
+the weights, a tap, the notch shift and the limit, are rewritten to new
+values. A clk_ahb rising edge is placed a chosen number of clk_smp cycles
+before a restart, and ARM_SWAP is sampled on it (written twice on even
+distances). Shadow writes then follow on every free bus cycle until two are
+taken, and the refused ones must leave the shadow unchanged when read back.
+SWAP_ARMED must read 0 after the first write taken. The distance sweeps from
+15 cycles above the bridge round trip down by one cycle per turn, so that the
+arm lands on every count of the last 16 before the restart, and stops once
+three arms have waited a turn. The swap must move from the targeted restart
+to the next one exactly once along the sweep, and at least 16 distances must
+have been taken at the targeted restart.
+
+2.2 Register port
+-----------------
+
+The ahb run reads the reset value of ID, CONFIG, LINK, CONTROL, STATUS, ALIGN
+and of every field word of the four coefficient pages. It writes random words
+to every field word and reads them back through the field masks of the
+interface document, and does the same for ALIGN. It then checks that each of
+the following gets ERROR and changes nothing.
+
+* byte, halfword and larger sizes, read and write, at ID, ALIGN, a coefficient
+  word, CONTROL, STATUS and an observation word,
+* misaligned addresses,
+* unmapped addresses in the window and in every page, and tap words with k of
+  TAPS or more,
+* writes to ID, CONFIG, LINK, OBS0 and OBS1.
+
+IDLE and BUSY transfers with write data and bad addresses, a transfer that
+does not select the slave, and transfers held by HREADY low must not act.
+Two queues of back-to-back reads and writes across both domains, with an
+ERROR in the middle, are run with and without cancelling the next transfer.
+A final readback of every page then shows that no refused access and no
+pipelined access wrote a wrong word.
+
+With random samples running, an early marker must set MARKER_FAULT, a write of
+0 or of ones elsewhere must leave it set, a write of 1 must clear it, and two
+markers at slot 511 must not set it. ARM_SWAP must set SWAP_ARMED, refuse a
+shadow write, and clear after one turn without a second swap from a second
+arm. ARM_CAPTURE must set CAPTURE_BUSY, a second ARM_CAPTURE must change
+nothing, and the captured turn must equal the kicks that the testbench saw at
+the pins from the first slot 0 after the arm. A second capture checks that
+the arm clears CAPTURE_DONE.
+
+2.3 Reset of the sample domain
+------------------------------
+
+The reset_smp run loads a small set and drives random samples. rst_smp_n is
+then asserted with a bridge write in flight. During the reset LINK.SMP_RESET
+must read 1, clk_ahb registers must be served, and every bridge access must
+get ERROR. ID, ALIGN and CONFIG are read back to back from the first clk_ahb
+cycle after the release. The ALIGN read may get ERROR, and the next OKAY read of ALIGN
+must return 0, so that neither the refused writes nor the one in flight were
+applied after the release. Kicks must stay invalid for the priming turn
+(through 525 edges after the release), be valid for every channel from 560
+edges on, and be zero because both coefficient copies were cleared.
+
+clk_smp is then stopped and a shadow write must end with ERROR after 1,024
+clk_ahb cycles (1,020 to 1,040 wait states accepted). LINK.BRIDGE_BLOCKED
+must read 1, and a bridge read must get ERROR at once. The clock restarts
+under a stream of alternating reads and writes, and no read may return data
+other than its own register's, and the last write taken must be the value
+read back. After a second rst_smp_n alone, the observe case is played whole.
+
+2.4 Reset of the register domain
+--------------------------------
+
+The reset_ahb run plays the workload case and, from line 650, pulses rst_ahb_n
+four times: with the bus idle, during a bridge write, during a bridge read,
+and during a burst of observation reads while a capture runs. After each
+pulse, ALIGN, ID and LINK are read back to back from the first clk_ahb cycle
+after the release and must be served with OKAY and correct data. The capture must
+complete and match the kick pins, and every kick of the case must still match
+the model.
+
+3 Figures
+=========
+
+The workload run prints the two figures that sign-off reads, as given in the
+following table.
+
+================ ==============================================================
+Figure           Measurement
+================ ==============================================================
+slices_per_cycle kicks with kick_valid high per cycle and channel, least over
+                 the four channels, over whole turns from the first line with
+                 every kick_valid high to the last line of stimulus (2,560
+                 lines in the workload case; at least 2,048 required)
+latency_cycles   N + 2, where N is the kick line of the first nonzero kick
+                 minus the stim line of the impulse in the latency case,
+                 with every pickup at alignment 3
+================ ==============================================================
+
+4 Review coverage
+=================
+
+The design-review findings and second-review cases are covered as given in the
+following table.
+
+====== =====================================================================
+Item   Covered by
+====== =====================================================================
+R1     not a testbench item: clock skew and insertion scripts
+R2     latency and workload runs
+R3     reset_smp (priming after the release) and markers; gate-level runs
+       from random starts are made by the sign-off tool
+R4     reset_smp and reset_ahb
+R5     notch_offsets, with the SRAM wrapper's assertion on
+R6     history
+R7     swap (the case)
+R8     swap (the arm race)
+R9     markers and reset_smp, with the SRAM wrapper's assertion on
+R10    not a testbench item: placed and routed timing
+R11    not a testbench item: shift-mode timing and the scan simulation
+R12    not a testbench item: first synthesis and floorplan check
+S1     markers (marker at line 100, inside the priming turn)
+S2     reset_smp (stopped clock, then accesses while it restarts)
+S3     invalid and align
+S4     markers (swap armed at line 1250, early marker at line 1500)
+====== =====================================================================
+
+5 Running
+=========
+
+``tb/run.sh`` builds the testbench with Verilator 5 from the project's root,
+with the kit's cell and SRAM models on the command line, and runs the tests
+four at a time. ``tb/run.sh TEST ...`` runs some of them. Logs are written to
+``build/tb/run.TEST.log``. ``+cases=DIR`` reads the cases from another folder,
+``+test=case +case=NAME`` plays one case alone, and ``+test=race`` runs the
+arm race alone.
+
+The simulated time and processor time of each run are given in the following
+table. They were measured with build flags close to those of the sign-off
+tool, on a machine shared with other jobs, so the processor times vary by
+about a fifth from one run to the next.
+
+============== ========= ======
+Run            Time      CPU
+============== ========= ======
+workload       168 us    2.1 s
+latency        79 us     1.0 s
+align          81 us     1.1 s
+notch_offsets  84 us     1.2 s
+history        88 us     1.2 s
+swap           375 us    4.8 s
+markers        152 us    1.7 s
+invalid        84 us     1.3 s
+saturation     84 us     1.1 s
+ahb            403 us    4.9 s
+reset_smp      224 us    3.0 s
+reset_ahb      182 us    2.2 s
+total          2,004 us  25.6 s
+============== ========= ======
+
+6 Limits
+========
+
+The following are not checked by the testbench, or only in part.
+
+* Shift mode is never entered, so the clock multiplexers' scan inputs and
+  the reset hold in scan mode are left to the scan shift simulation.
+* The arm race infers the count on which an arm lands from where the swap
+  moves along the sweep. The count itself is inside the design.
+* The captures in the ahb and reset_ahb runs are compared with the kick pins
+  as the testbench saw them, not with the model. The observe case compares a
+  capture with the model.
+* Observation reads before the first capture and during a capture have only
+  their response checked, since their data is undefined.
+* The case runs start their preamble four clk_ahb cycles after the release,
+  so a first-cycle access is checked only in the reset runs.
+* The priming check after rst_smp_n allows 35 edges for the channels' reset
+  synchronizers and the pipeline, because the specification does not fix
+  their latency.

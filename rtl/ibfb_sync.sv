@@ -1,0 +1,26 @@
+// ---------------------------------------------------------------
+// ibfb_sync.sv : two-flop synchronizer
+// ---------------------------------------------------------------
+
+module ibfb_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clock,
+  input  logic             reset_n,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      first_stage <= '0;
+      data_out    <= '0;
+    end else begin
+      first_stage <= data_in;
+      data_out    <= first_stage;
+    end
+  end
+
+endmodule
