@@ -93,6 +93,11 @@ Operation Action
 A missing or short file, or a line count that differs from meta.hex, fails
 the run.
 
+The align, markers, invalid and observe cases set their alignments from one
+pattern, rotated by two pickups from one case to the next, so that together
+they play every pickup at every alignment from 0 to 3. The generator refuses
+a set of cases that leaves some pickup without some alignment.
+
 1.4 Checks in every run
 -----------------------
 
@@ -199,8 +204,9 @@ last column names the design-review finding or second-review case.
      -
    * - reset_smp
      - own random traffic, then the observe case (section 2.3)
-     - rst_smp_n alone, stopped clk_smp, then a whole case with its capture
-     - 9.3, 10, 11
+     - rst_smp_n alone, stopped clk_smp, first marker after a release, then
+       a whole case with its capture
+     - 3.1, 9.3, 10, 11
      - R3, R4, S2
    * - reset_ahb
      - workload case (section 2.4)
@@ -283,7 +289,17 @@ clk_ahb cycles (1,020 to 1,040 wait states accepted). LINK.BRIDGE_BLOCKED
 must read 1, and a bridge read must get ERROR at once. The clock restarts
 under a stream of alternating reads and writes, and no read may return data
 other than its own register's, and the last write taken must be the value
-read back. After a second rst_smp_n alone, the observe case is played whole.
+read back.
+
+The slot count after a release is then checked. The latency of the reset
+synchronizer is not specified, so rst_smp_n is pulsed alone once for each
+candidate edge, from the first to the sixth edge after the release. A marker
+is driven on the candidate edge and another 512 edges later, and STATUS is
+read. A marker on the first edge after reset is on time, and so is the one a
+turn later, so at least one candidate must leave MARKER_FAULT clear, and the
+candidate after the last such one must set it.
+
+After a further rst_smp_n alone, the observe case is played whole.
 
 2.4 Reset of the register domain
 --------------------------------
@@ -325,8 +341,9 @@ Item   Covered by
 ====== =====================================================================
 R1     not a testbench item: clock skew and insertion scripts
 R2     latency and workload runs
-R3     reset_smp (priming after the release) and markers; gate-level runs
-       from random starts are made by the sign-off tool
+R3     reset_smp (priming and the slot count after the release) and
+       markers; gate-level runs from random starts are made by the sign-off
+       tool
 R4     reset_smp and reset_ahb
 R5     notch_offsets, with the SRAM wrapper's assertion on
 R6     history
@@ -370,12 +387,52 @@ markers        152 us    1.7 s
 invalid        84 us     1.3 s
 saturation     84 us     1.1 s
 ahb            403 us    4.9 s
-reset_smp      224 us    3.0 s
+reset_smp      243 us    3.3 s
 reset_ahb      182 us    2.2 s
-total          2,004 us  25.6 s
+total          2,023 us  25.9 s
 ============== ========= ======
 
-6 Limits
+6 Surviving mutants
+===================
+
+The sign-off tool's mutant check draws mutants from the RTL and runs the
+testbench against each. A mutant that survives is answered with a better
+test, or shown to be equivalent at the ports under the specification. The
+mutants that survived, and their verdicts, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Verdict
+   * - ibfb_sram_2p.sv:25, write_enable_pin of u_channel0.u_notch_state
+       stuck at 1
+     - Equivalent. The write enable is low only in reset and for the few
+       edges after the release before the first live slice reaches the write
+       stage. Every extra write falls in that time, all slices then prime
+       with the notch reads disabled, and priming rewrites every slot before
+       the first read (specification, section 4.1).
+   * - ibfb_align.sv:82, alignment 1 of pickup 5 taken as alignment 3
+     - Killed by markers, which plays pickup 5 at alignment 1 since the cases
+       rotate their alignments (section 1.3).
+   * - ibfb_bridge.sv:243, bit 1 of channel_wait + 1 inverted
+     - Equivalent. channel_wait counts 0, 3, 2 instead of 0, 1, 2. It is
+       compared only with 2, only in the CHANNEL state, and is loaded with 0
+       on every entry to that state, so the read data is captured on the
+       same edge.
+   * - ibfb_sequencer.sv:38, slot[5] inverted in the hold branch, so the
+       first pairs after reset get slots 480 and up
+     - Killed by reset_smp, where the marker on the first edge after reset
+       sets MARKER_FAULT (section 2.3).
+   * - ibfb_combiner.sv:67, live_stage of u_channel2.u_combiner takes no
+       reset
+     - Equivalent. The register keeps clocking in reset and loads the stage
+       before it, which is held at zero. A reset lasts at least four clk_ahb
+       cycles with both clocks running (specification, section 9.3), so the
+       register reads zero at every release, as in the design.
+
+7 Limits
 ========
 
 The following are not checked by the testbench, or only in part.
@@ -393,4 +450,5 @@ The following are not checked by the testbench, or only in part.
   so a first-cycle access is checked only in the reset runs.
 * The priming check after rst_smp_n allows 35 edges for the channels' reset
   synchronizers and the pipeline, because the specification does not fix
-  their latency.
+  their latency. For the same reason the first edge after reset is found by
+  trying the first six edges after the release, one reset each.

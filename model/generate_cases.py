@@ -37,6 +37,14 @@ WINDOW_AFTER = 100
 FULL_SCALE = (-(1 << 13), (1 << 13) - 1)
 WEIGHT_FULL = (-(1 << 15), (1 << 15) - 1)
 
+# Mixed-alignment cases rotate this pattern by two pickups each, so that
+# together they play every pickup at every alignment.
+ALIGN_PATTERN = (0, 3, 1, 2, 3, 0, 2, 1)
+
+
+def rotated_alignment(turn):
+    return [ALIGN_PATTERN[(p + 2 * turn) % model.PICKUPS] for p in range(model.PICKUPS)]
+
 
 # ---------------------------------------------------------------
 # Coefficient sets
@@ -387,7 +395,7 @@ def case_latency():
 
 
 def case_align():
-    case = Case("align", 1003, [0, 3, 1, 2, 3, 0, 2, 1], 2304)
+    case = Case("align", 1003, rotated_alignment(0), 2304)
     case.mark_every(512)
     case.fill_random()
     case.clear_start()
@@ -501,7 +509,7 @@ def case_swap():
 
 
 def case_markers():
-    case = Case("markers", 1007, [3, 1, 3, 3, 0, 2, 3, 3], 3600)
+    case = Case("markers", 1007, rotated_alignment(1), 3600)
     case.fill_random()
     case.clear_start()
     case.mark(100, 612, 1500, 2012, 2529, 2700, 2702, 2705, 3217)
@@ -523,7 +531,7 @@ def case_markers():
 
 
 def case_invalid():
-    case = Case("invalid", 1008, [3, 0, 2, 1, 1, 3, 0, 2], 2560)
+    case = Case("invalid", 1008, rotated_alignment(2), 2560)
     case.mark_every(512)
     case.fill_random()
     case.clear_start()
@@ -587,7 +595,7 @@ def case_saturation():
 
 
 def case_observe():
-    case = Case("observe", 1010, [3, 3, 1, 2, 0, 3, 2, 3], 1700)
+    case = Case("observe", 1010, rotated_alignment(3), 1700)
     case.mark_every(512)
     case.fill_random()
     case.clear_start()
@@ -620,10 +628,18 @@ CASES = [
 # Main
 # ---------------------------------------------------------------
 
+def check_alignments(cases):
+    for p in range(model.PICKUPS):
+        missing = set(range(4)) - {case.align[p] for case in cases}
+        if missing:
+            raise ValueError(f"pickup {p} is never played at alignment {sorted(missing)}")
+
+
 def generate(folder):
+    cases = [build() for build in CASES]
+    check_alignments(cases)
     lengths = {}
-    for build in CASES:
-        case = build()
+    for case in cases:
         lengths[case.name] = write_case(case, folder)
     return lengths
 

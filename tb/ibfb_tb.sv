@@ -2088,6 +2088,29 @@ module ibfb_tb;
   // Reset of the sample domain alone, and a stopped sample clock
   // ---------------------------------------------------------------
 
+  // rst_smp_n pulsed alone, then markers on the given edge after the
+  // release and 512 edges later. Returns MARKER_FAULT.
+  task automatic first_marker_trial(input int offset, output bit fault);
+    logic [31:0] data;
+    @(posedge clk_ahb);
+    #3;
+    rst_smp_n = 1'b0;
+    repeat (5) @(posedge clk_ahb);
+    @(posedge clk_smp);
+    #1;
+    rst_smp_n = 1'b1;
+    smp_release_edge = edge_count;
+    marker_at(smp_release_edge + offset);
+    #1;
+    if (last_marker_edge != smp_release_edge + offset)
+      fail("testbench", $sformatf("marker placed on edge %0d after the release, not %0d",
+                                  last_marker_edge - smp_release_edge, offset));
+    marker_at(smp_release_edge + offset + 512);
+    repeat (20) @(negedge clk_smp);
+    reg_read(ADDR_STATUS, data);
+    fault = data[1];
+  endtask
+
   task automatic test_reset_smp();
     logic [31:0] data;
     logic error;
@@ -2100,6 +2123,8 @@ module ibfb_tb;
     logic [31:0] gain_one;
     logic [31:0] gain_two;
     bit ok;
+    bit fault;
+    int on_time;
 
     watchdog_ns = 2.5e6;
     reset_both();
@@ -2270,6 +2295,25 @@ module ibfb_tb;
     $display("reset_smp: write that timed out was %0s", data == 32'h2468 ? "applied" : "not applied");
     if (data !== 32'h0 && data !== 32'h2468)
       fail("bridge", $sformatf("gain written with the clock stopped reads 0x%08h", data));
+
+    // First marker after a release. The synchronizer's latency is not
+    // specified, so each candidate edge gets its own reset. The last edge
+    // whose marker is on time is the first edge after reset, and a marker
+    // on the edge after it must set MARKER_FAULT.
+    on_time = -1;
+    for (int offset = 1; offset <= 6; offset++) begin
+      first_marker_trial(offset, fault);
+      if (!fault)
+        on_time = offset;
+      else if (on_time >= 0)
+        break;
+    end
+    if (on_time < 0)
+      fail("marker", "no marker 1 to 6 edges after the release of rst_smp_n was on time");
+    else if (on_time == 6)
+      fail("marker", "a marker 6 edges after the release was on time, beyond the edges tried");
+    else
+      $display("reset_smp: a marker %0d edges after the release of rst_smp_n is on time", on_time);
 
     // case after rst_smp_n alone
     pin_mode = PINS_ZERO;
