@@ -556,8 +556,9 @@ def case_saturation():
                 row.append(rng.randint(*FULL_SCALE))
         case.samples[line] = row
 
-    # Channel 0: slices 0 to 3 give y = 65536 and f = -2^19, slices 4 to 7
-    # give y = -65534 and f = 524272, the extremes that four taps can reach.
+    # Channel 0: slices 0 to 3 give y = 65536 and the lowest f, slices 4 to 7
+    # give y = -65534 and the highest f, the extremes that TAPS taps can reach
+    # (-2^19 and 524272 with four taps).
     for line in range(case.length):
         if line % model.SLICES < 8:
             case.samples[line][0] = FULL_SCALE[0]
@@ -586,8 +587,10 @@ def case_saturation():
 
     case.goal("largest y", lambda ibfb, kicks: stat(0, "y_max")(ibfb, kicks) == 65536)
     case.goal("smallest y", lambda ibfb, kicks: stat(0, "y_min")(ibfb, kicks) == -65534)
-    case.goal("f at -2^19", lambda ibfb, kicks: stat(0, "f_min")(ibfb, kicks) == -(1 << 19))
-    case.goal("largest f", lambda ibfb, kicks: stat(0, "f_max")(ibfb, kicks) == 524272)
+    lowest_f = max(-(1 << 19), -131072 * model.TAPS)
+    highest_f = min((1 << 19) - 1, 131068 * model.TAPS)
+    case.goal("lowest f", lambda ibfb, kicks: stat(0, "f_min")(ibfb, kicks) == lowest_f)
+    case.goal("highest f", lambda ibfb, kicks: stat(0, "f_max")(ibfb, kicks) == highest_f)
     for c in range(model.CHANNELS):
         case.goal(f"channel {c} clamps both ways", lambda ibfb, kicks, c=c:
                   stat(c, "clamp_high")(ibfb, kicks) > 0 and stat(c, "clamp_low")(ibfb, kicks) > 0)

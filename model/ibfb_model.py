@@ -3,6 +3,8 @@
 # ---------------------------------------------------------------
 
 import copy
+import os
+import re
 from collections import Counter
 
 # Sizes
@@ -13,8 +15,17 @@ PICKUPS = 8
 CHANNELS = 4
 SAMPLE_BITS = 14
 
-# Must match TAPS in ibfb_pkg, which CONFIG reports.
-TAPS = 4
+# Filter taps per phase, read from the RTL's package so that both agree
+def package_taps():
+    package = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "ibfb_pkg.sv")
+    with open(package) as text:
+        match = re.search(r"localparam\s+int\s+TAPS\s*=\s*(\d+)\s*;", text.read())
+    if match is None:
+        raise RuntimeError("TAPS not found in " + package)
+    return int(match.group(1))
+
+
+TAPS = package_taps()
 
 # Pipeline, in clk_smp edges
 SLOT_LEAD = 3

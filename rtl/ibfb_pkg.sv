@@ -5,7 +5,7 @@
 package ibfb_pkg;
 
   // Filter size
-  localparam int TAPS = 4;
+  localparam int TAPS = 3;
 
   // Turn structure
   localparam int SLOTS      = 512;

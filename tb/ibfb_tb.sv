@@ -2131,6 +2131,7 @@ module ibfb_tb;
     random_invalid_percent = 0;
     pin_mode = PINS_RANDOM;
     repeat (4) @(posedge clk_ahb);
+    read_taps();
 
     // small set for nonzero kicks
     for (int c = 0; c < 4; c++) begin
