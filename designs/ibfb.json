@@ -92,8 +92,7 @@
   "flow": {
     "config": "flow/ibfb.settings.tcl",
     "sdc": [
-      "constraints/ibfb.func.sdc",
-      "constraints/ibfb.shift.sdc"
+      "constraints/ibfb.func.sdc"
     ]
   },
   "goal": {

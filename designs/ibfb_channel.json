@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow/ibfb_channel.settings.tcl",
     "sdc": [
-      "constraints/ibfb_channel.func.sdc",
-      "constraints/ibfb_channel.shift.sdc"
+      "constraints/ibfb_channel.func.sdc"
     ]
   },
   "goal": {

@@ -33,3 +33,9 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# Faults that the project's own checks must catch
+[[fault]]
+patch   = "tests/faults/ahb_ready_no_reset.patch"
+command = "scripts/check_reset_x.sh build/faults/reset_x"
+says    = "RESET-X FAIL"

@@ -27,3 +27,28 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# Port budgets, derived from the top's timing in the implementation document
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.1, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_2"
+load_ff = 20.0
+
+# Faults that the project's own checks must catch
+[[fault]]
+patch   = "tests/faults/history_sram_r0.patch"
+command = "python3 scripts/check_floorplan.py ibfb_channel"
+says    = "FAIL  u_history"
+needs   = ["build/ibfb_channel/2_2_floorplan.odb", "build/ibfb_channel/3_place.odb"]

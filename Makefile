@@ -1,0 +1,190 @@
+# ---------------------------------------------------------------
+# Makefile : implementation flow of both levels
+# ---------------------------------------------------------------
+
+THREADS  ?= 8
+BUILD    ?= build
+RTL      ?= rtl
+
+SHELL    := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+YOSYS    := TMPDIR=/tmp yosys -q
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+
+# ---------------------------------------------------------------
+# Kit files, used in place
+# ---------------------------------------------------------------
+KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELLS    := $(KIT)/sg13g2_stdcell
+SRAM     := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+export THREADS
+export FLOW_DIR      := flow
+export SDC_DIR       := constraints
+export PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF      := $(CELLS)/lef/sg13g2_tech.lef
+export CELL_LEF      := $(CELLS)/lef/sg13g2_stdcell.lef
+export CELL_LIB_SLOW := $(CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export CELL_LIB_TYP  := $(CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export CELL_LIB_FAST := $(CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SYNTH_LIBERTY := $(CELL_LIB_SLOW)
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(CELL_LIB_TYP) $(CELL_LIB_FAST) \
+             $(SRAM_LEF) $(SRAM)_slow_1p08V_125C.lib $(SRAM)_typ_1p20V_25C.lib \
+             $(SRAM)_fast_1p32V_m55C.lib $(PLATFORM_DIR)/setRC.tcl
+
+RTL_FILES := $(sort $(wildcard $(RTL)/*.sv))
+COMMON    := flow/common.tcl
+
+# ---------------------------------------------------------------
+# Stamps: a stage reruns when the content of its inputs changes
+# ---------------------------------------------------------------
+# The stamp holds a hash of its input files and of the settings that make
+# passes on, and is rewritten only when the hash changes, so its date moves
+# only with the content.
+FLOW_VARS = $(DONT_USE_CELLS) $(SYNTH_LIBERTY) $(KIT_FILES)
+
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(FLOW_VARS) $(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Stamps and views are kept, never removed as intermediate files
+.SECONDARY:
+
+# ---------------------------------------------------------------
+# Stages of one level: $(1) design, $(2) short name
+# ---------------------------------------------------------------
+define level
+$(1)_DIR   := $(BUILD)/$(1)
+$(1)_STAMP := $(BUILD)/$(1)/stamps
+$(1)_SET   := flow/$(1).settings.tcl
+
+$(1)_ENV = DESIGN=$(1) RESULT_DIR=$$($(1)_DIR) REPORT_DIR=$$($(1)_DIR)/reports \
+           MACRO_LEFS="$$($(1)_LEFS)" MACRO_LIBS_SLOW="$$($(1)_LIBS_SLOW)" \
+           MACRO_LIBS_TYP="$$($(1)_LIBS_TYP)" MACRO_LIBS_FAST="$$($(1)_LIBS_FAST)" \
+           BLOCK_VIEWS="$$($(1)_BLOCKS)"
+
+# Synthesis
+$$($(1)_STAMP)/1_synth: $(RTL_FILES) flow/synth.tcl flow/abc.script $$($(1)_SET) $(KIT_FILES) FORCE
+	$$(call stamp,$$($(1)_ENV))
+$$($(1)_DIR)/1_synth.v: $$($(1)_STAMP)/1_synth
+	@mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs
+	$$($(1)_ENV) RTL_FILES="$(RTL_FILES)" SYNTH_MACRO_LIBERTY="$$($(1)_LIBS_SLOW)" \
+	    $(YOSYS) -l $$($(1)_DIR)/logs/1_synth.log -c flow/synth.tcl
+
+# Scan flops
+$$($(1)_STAMP)/2_1_scan: $$($(1)_DIR)/1_synth.v flow/scan.tcl $(COMMON) $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$($(1)_ENV))
+$$($(1)_DIR)/2_1_scan.odb: $$($(1)_STAMP)/2_1_scan
+	$$($(1)_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $$($(1)_DIR)/logs/2_1_scan.log
+
+# Floorplan
+$$($(1)_STAMP)/2_2_floorplan: $$($(1)_DIR)/2_1_scan.odb flow/floorplan.tcl flow/$(1).floorplan.tcl \
+        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$($(1)_ENV))
+$$($(1)_DIR)/2_2_floorplan.odb: $$($(1)_STAMP)/2_2_floorplan
+	$$($(1)_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $$($(1)_DIR)/logs/2_2_floorplan.log
+
+# Power grid
+$$($(1)_STAMP)/2_3_pdn: $$($(1)_DIR)/2_2_floorplan.odb flow/pdn.tcl flow/$(1).grid.tcl \
+        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$($(1)_ENV))
+$$($(1)_DIR)/2_3_pdn.odb: $$($(1)_STAMP)/2_3_pdn
+	$$($(1)_ENV) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $$($(1)_DIR)/logs/2_3_pdn.log
+
+# Placement
+$$($(1)_STAMP)/3_place: $$($(1)_DIR)/2_3_pdn.odb flow/place.tcl constraints/$(1).func.sdc \
+        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$($(1)_ENV))
+$$($(1)_DIR)/3_place.odb: $$($(1)_STAMP)/3_place
+	$$($(1)_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $$($(1)_DIR)/logs/3_place.log
+
+# Placement reports, one a mode
+$$($(1)_STAMP)/3_report.%: $$($(1)_DIR)/3_place.odb flow/report.tcl constraints/$(1).%.sdc \
+        $(COMMON) $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$($(1)_ENV))
+$$($(1)_DIR)/reports/3_place.%.rpt: $$($(1)_STAMP)/3_report.%
+	$$($(1)_ENV) STAGE=3_place MODE=$$* $(OPENROAD) flow/report.tcl 2>&1 \
+	    | tee $$($(1)_DIR)/logs/3_report.$$*.log
+
+.PHONY: synth-$(2) scan-$(2) floorplan-$(2) pdn-$(2) place-$(2)
+synth-$(2):     $$($(1)_DIR)/1_synth.v
+scan-$(2):      $$($(1)_DIR)/2_1_scan.odb
+floorplan-$(2): $$($(1)_DIR)/2_2_floorplan.odb
+pdn-$(2):       $$($(1)_DIR)/2_3_pdn.odb
+place-$(2):     $$($(1)_DIR)/3_place.odb \
+                $$($(1)_DIR)/reports/3_place.func.rpt $$($(1)_DIR)/reports/3_place.shift.rpt
+endef
+
+# ---------------------------------------------------------------
+# Channel partition
+# ---------------------------------------------------------------
+ibfb_channel_LEFS      := $(SRAM_LEF)
+ibfb_channel_LIBS_SLOW := $(SRAM)_slow_1p08V_125C.lib
+ibfb_channel_LIBS_TYP  := $(SRAM)_typ_1p20V_25C.lib
+ibfb_channel_LIBS_FAST := $(SRAM)_fast_1p32V_m55C.lib
+ibfb_channel_BLOCKS    :=
+ibfb_channel_VIEWS     :=
+
+$(eval $(call level,ibfb_channel,channel))
+
+# Abstract of the placed channel for the top: LEF and one Liberty view
+# for each corner (functional mode) and for each corner in shift mode,
+# each view written in a session of its own
+CHANNEL_VIEWS := $(BUILD)/ibfb_channel/views
+VIEW_LIBS     := $(foreach view,slow typ fast shift_slow shift_typ shift_fast,\
+                 $(CHANNEL_VIEWS)/ibfb_channel_$(view).lib)
+
+$(ibfb_channel_STAMP)/views: $(ibfb_channel_DIR)/3_place.odb flow/views.tcl \
+        constraints/ibfb_channel.func.sdc constraints/ibfb_channel.shift.sdc $(COMMON) FORCE
+	$(call stamp,$(ibfb_channel_ENV))
+$(CHANNEL_VIEWS)/ibfb_channel.lef: $(ibfb_channel_STAMP)/views
+	@mkdir -p $(CHANNEL_VIEWS)
+	$(ibfb_channel_ENV) VIEW_DIR=$(CHANNEL_VIEWS) VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 \
+	    | tee $(ibfb_channel_DIR)/logs/views.lef.log
+$(CHANNEL_VIEWS)/ibfb_channel_%.lib: $(ibfb_channel_STAMP)/views
+	@mkdir -p $(CHANNEL_VIEWS)
+	$(ibfb_channel_ENV) VIEW_DIR=$(CHANNEL_VIEWS) VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 \
+	    | tee $(ibfb_channel_DIR)/logs/views.$*.log
+
+.PHONY: views-channel
+views-channel: $(CHANNEL_VIEWS)/ibfb_channel.lef $(VIEW_LIBS)
+
+# ---------------------------------------------------------------
+# Top, with the channel as a hardened block
+# ---------------------------------------------------------------
+ibfb_LEFS      := $(SRAM_LEF) $(CHANNEL_VIEWS)/ibfb_channel.lef
+ibfb_LIBS_SLOW := $(SRAM)_slow_1p08V_125C.lib
+ibfb_LIBS_TYP  := $(SRAM)_typ_1p20V_25C.lib
+ibfb_LIBS_FAST := $(SRAM)_fast_1p32V_m55C.lib
+ibfb_BLOCKS    := $(CHANNEL_VIEWS)
+ibfb_VIEWS     := $(CHANNEL_VIEWS)/ibfb_channel.lef $(VIEW_LIBS)
+
+$(eval $(call level,ibfb,top))
+
+# ---------------------------------------------------------------
+# Both levels
+# ---------------------------------------------------------------
+.PHONY: synth place
+synth: synth-channel synth-top
+place: place-channel place-top
+
+# ---------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------
+.PHONY: ci bench reset-x
+ci:
+	scripts/ci.sh
+
+bench:
+	tb/run.sh
+
+reset-x:
+	scripts/check_reset_x.sh $(BUILD)/reset_x

@@ -1,0 +1,150 @@
+# ---------------------------------------------------------------
+# ibfb.func.sdc : block top, functional mode
+# ---------------------------------------------------------------
+
+# ---------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------
+create_clock -name clk_smp -period 8.474 [get_ports clk_smp]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_smp]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_smp]
+
+create_clock -name clk_ahb -period 20.0 [get_ports clk_ahb]
+set_clock_uncertainty -setup 0.6 [get_clocks clk_ahb]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_ahb]
+
+# ---------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------
+# Functional mode: the clock multiplexers pass clk_smp and clk_ahb.
+set_case_analysis 0 [get_ports scan_mode]
+# Functional mode: scan flops take their data inputs, clock gates follow
+# their enables.
+set_case_analysis 0 [get_ports scan_en]
+# The tester holds the shift clock low outside shift mode.
+set_case_analysis 0 [get_ports clk_scan]
+
+# ---------------------------------------------------------------
+# On-chip variation
+# ---------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# ---------------------------------------------------------------
+# Boundary drivers and loads
+# ---------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ---------------------------------------------------------------
+# clk_smp interfaces
+# ---------------------------------------------------------------
+set smp [at_mean_arrival clk_smp]
+
+# Samples from the converter interface across the die
+set_input_delay {*}$smp -max 5.5 [get_ports {pu_data[*] pu_valid}]
+set_input_delay {*}$smp -min 0.4 [get_ports {pu_data[*] pu_valid}]
+
+# Revolution marker
+set_input_delay {*}$smp -max 3.4 [get_ports rev_marker]
+set_input_delay {*}$smp -min 0.0 [get_ports rev_marker]
+
+# Kicks to the DAC drivers
+set_output_delay {*}$smp -max 3.8 [get_ports {kick_data[*] kick_valid[*]}]
+set_output_delay {*}$smp -min 0.0 [get_ports {kick_data[*] kick_valid[*]}]
+
+# ---------------------------------------------------------------
+# clk_ahb interfaces
+# ---------------------------------------------------------------
+set ahb [at_mean_arrival clk_ahb]
+
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
+    ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$ahb -max 10.0 $ahb_inputs
+set_input_delay {*}$ahb -min 0.0 $ahb_inputs
+set_output_delay {*}$ahb -max 8.0 $ahb_outputs
+set_output_delay {*}$ahb -min 0.0 $ahb_outputs
+
+# ---------------------------------------------------------------
+# Scan ports
+# ---------------------------------------------------------------
+# The chains start in clk_ahb registers and end in a clk_smp register, so
+# in functional mode the scan ports are timed on those clocks at 40% of
+# their periods, as in shift mode.
+set_input_delay {*}$ahb -max 8.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$ahb -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$smp -max 3.4 [get_ports {scan_out[*]}]
+set_output_delay {*}$smp -min 0.0 [get_ports {scan_out[*]}]
+
+# ---------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------
+# The input delays only name the clocks of the two asynchronous resets.
+set_input_delay {*}$smp 0.0 [get_ports rst_smp_n]
+set_input_delay {*}$ahb 0.0 [get_ports rst_ahb_n]
+
+# rst_smp_n reaches only reset synchronizers (the top's and each
+# channel's), so it is bounded to one clk_smp period from the port.
+set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_smp_n]
+# The synchronizers' first stages absorb the release of rst_smp_n.
+set_false_path -hold -from [get_ports rst_smp_n]
+
+# rst_ahb_n reaches only the clk_ahb reset synchronizer, so it is bounded
+# to one clk_ahb period from the port.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_ahb_n]
+# The synchronizer's first stage absorbs the release of rst_ahb_n.
+set_false_path -hold -from [get_ports rst_ahb_n]
+
+# ---------------------------------------------------------------
+# Crossings between clk_ahb and clk_smp
+# ---------------------------------------------------------------
+# Bridge request into the clk_smp synchronizer, bounded to one clk_smp
+# period.
+set_max_delay 8.474 -ignore_clock_latency -from [get_cells u_bridge.request*] \
+    -to [get_pins u_bridge.u_request_sync.first_stage*/D]
+# Bridge request: the synchronizer absorbs any arrival, so no hold check.
+set_false_path -hold -from [get_cells u_bridge.request*] \
+    -to [get_pins u_bridge.u_request_sync.first_stage*/D]
+
+# Bridge acknowledge into the clk_ahb synchronizer, bounded to one clk_ahb
+# period.
+set_max_delay 20.0 -ignore_clock_latency -from [get_cells u_bridge.acknowledge*] \
+    -to [get_pins u_bridge.u_acknowledge_sync.first_stage*/D]
+# Bridge acknowledge: the synchronizer absorbs any arrival, so no hold
+# check.
+set_false_path -hold -from [get_cells u_bridge.acknowledge*] \
+    -to [get_pins u_bridge.u_acknowledge_sync.first_stage*/D]
+
+# The held access changes only while request and acknowledge are low, two
+# synchronizer stages before clk_smp reads it. Its low write data bits
+# carry the name of the top's ALIGN write net, which they drive.
+set held_access [get_cells {u_bridge.held_word* u_bridge.held_write* u_bridge.held_wdata*
+    align_wdata*}]
+# Held access into clk_smp, bounded to one clk_smp period.
+set_max_delay 8.474 -ignore_clock_latency -from $held_access -to [get_clocks clk_smp]
+# Held access: stable while clk_smp reads it, so no hold check.
+set_false_path -hold -from $held_access -to [get_clocks clk_smp]
+
+# The access result is stable while the acknowledge is high, two
+# synchronizer stages before clk_ahb reads it. Its read data registers
+# carry the name of the top's net bridge_rdata, which they drive.
+set access_result [get_cells {bridge_rdata* u_bridge.result_error*}]
+# Access result into clk_ahb, bounded to one clk_ahb period.
+set_max_delay 20.0 -ignore_clock_latency -from $access_result -to [get_clocks clk_ahb]
+# Access result: stable while clk_ahb reads it, so no hold check.
+set_false_path -hold -from $access_result -to [get_clocks clk_ahb]
+
+# Synchronized clk_smp reset into the slave's clk_ahb synchronizer,
+# bounded to one clk_ahb period.
+set_max_delay 20.0 -ignore_clock_latency \
+    -from [get_cells u_clocking.u_smp_reset_sync.second_stage*] \
+    -to [get_pins u_bridge.u_smp_reset_sync.first_stage*/D]
+# Synchronized clk_smp reset: the synchronizer absorbs any arrival, so no
+# hold check.
+set_false_path -hold -from [get_cells u_clocking.u_smp_reset_sync.second_stage*] \
+    -to [get_pins u_bridge.u_smp_reset_sync.first_stage*/D]

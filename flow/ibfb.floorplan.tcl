@@ -1,0 +1,148 @@
+# ---------------------------------------------------------------
+# ibfb.floorplan.tcl : top outline, channels, SRAMs and ports
+# ---------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc snap {value pitch} {
+    return [expr {round(ceil($value / $pitch - 1e-9)) * $pitch}]
+}
+
+# ---------------------------------------------------------------
+# Outline from the partition and the strip
+# ---------------------------------------------------------------
+set channels {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        lappend channels [list [$inst getName] $inst]
+    }
+}
+set channels [lmap pair [lsort -dictionary -index 0 $channels] {lindex $pair 1}]
+if {[llength $channels] != 4} {
+    error "expected four instances of $partition, found [llength $channels]"
+}
+
+set site_width     0.48
+set row_height     3.78
+set channel_master [[lindex $channels 0] getMaster]
+set channel_width  [microns [$channel_master getWidth]]
+set channel_height [microns [$channel_master getHeight]]
+set margin_x       [snap $core_margin $site_width]
+set margin_y       [snap $core_margin $row_height]
+set strip          [snap $strip_height $row_height]
+set band           [snap $north_band $row_height]
+set gap            [snap $channel_gap $site_width]
+
+set core_width  [expr {4 * $channel_width + 3 * $gap}]
+set core_height [snap [expr {$strip + $channel_height + $band}] $row_height]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+make_signal_tracks
+
+puts [format "outline: channel %.2f x %.2f um, strip %.2f um, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $channel_width $channel_height $strip $core_width $core_height $die_width $die_height]
+
+# ---------------------------------------------------------------
+# Channels in a row north of the strip, 0 to 3 from west to east
+# ---------------------------------------------------------------
+set channel_y [expr {$margin_y + $strip}]
+set index 0
+foreach inst $channels {
+    set x [expr {$margin_x + $index * ($channel_width + $gap)}]
+    place_macro -macro_name [$inst getName] -location [list $x $channel_y] -orientation R0
+    $inst setPlacementStatus FIRM
+    dict set channel_west [$inst getName] $x
+    incr index
+}
+
+# ---------------------------------------------------------------
+# Observation SRAMs against the south edge, under the east parts
+# of their channels, pins facing north
+# ---------------------------------------------------------------
+foreach {prefix channel} $observe_under {
+    set sram {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "$prefix.*" [$inst getName]]} {
+            lappend sram $inst
+        }
+    }
+    if {[llength $sram] != 1} {
+        error "expected one macro under $prefix, found [llength $sram]"
+    }
+    set sram  [lindex $sram 0]
+    set width [microns [[$sram getMaster] getWidth]]
+    set east  [expr {[dict get $channel_west $channel] + $channel_width}]
+    set x     [expr {floor(($east - $width) / $site_width) * $site_width}]
+    place_macro -macro_name [$sram getName] -location [list $x $margin_y] -orientation $observe_orient
+    $sram setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------
+# Ports
+# ---------------------------------------------------------------
+# The channel's corridor is the span of its own pins on its south edge.
+set corridor_west 1e9
+set corridor_east -1e9
+foreach term [$channel_master getMTerms] {
+    if {[$term getSigType] ni {SIGNAL CLOCK RESET}} {
+        continue
+    }
+    set box [$term getBBox]
+    set corridor_west [expr {min($corridor_west, [microns [$box xMin]])}]
+    set corridor_east [expr {max($corridor_east, [microns [$box xMax]])}]
+}
+
+proc ports {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        lappend found {*}[get_ports $pattern]
+    }
+    return $found
+}
+
+proc region {edge from to} {
+    return [format "%s:%.2f-%.2f" $edge $from $to]
+}
+
+# Pickups of each channel under its corridor, in bit order
+set index 0
+foreach inst $channels {
+    set west [dict get $channel_west [$inst getName]]
+    set bits {}
+    for {set bit [expr {$index * $pickup_bits}]} {$bit < ($index + 1) * $pickup_bits} {incr bit} {
+        lappend bits "pu_data\[$bit\]"
+    }
+    set_io_pin_constraint -pin_names [ports $bits] \
+        -region [region bottom [expr {$west + $corridor_west}] [expr {$west + $corridor_east}]]
+    incr index
+}
+
+# Clock, reset and sample valid at the south centre
+set centre [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [ports $pins_south_centre] \
+    -region [region bottom [expr {$centre - $gap / 2}] [expr {$centre + $gap / 2}]]
+
+# Marker and scan inputs west, kicks and scan outputs east, along the strip
+set strip_south $margin_y
+set strip_north [expr {$margin_y + $strip}]
+set_io_pin_constraint -pin_names [ports $pins_west] -region [region left $strip_south $strip_north]
+set_io_pin_constraint -pin_names [ports $pins_east] -region [region right $strip_south $strip_north]
+
+# AHB at the north mouth of the channel between partitions 1 and 2,
+# two tracks a pin on each pin layer
+set mouth [expr {[dict get $channel_west [[lindex $channels 2] getName]] - $gap / 2}]
+set north [ports $pins_north]
+set span  [expr {max($gap, [llength $north] * 2 * $site_width / [llength $pin_layers])}]
+set_io_pin_constraint -pin_names $north \
+    -region [region top [expr {$mouth - $span / 2}] [expr {$mouth + $span / 2}]]
+
+place_pins -hor_layers $pin_layers_side -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks

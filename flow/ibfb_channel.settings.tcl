@@ -1,0 +1,56 @@
+# ---------------------------------------------------------------
+# ibfb_channel.settings.tcl : channel partition flow settings
+# ---------------------------------------------------------------
+
+# ---------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------
+set clock_period        8.474
+set synth_options       {-booth -extra-map +/choices/kogge-stone.v}
+set synth_blackboxes    {}
+
+# ---------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------
+set core_utilization    0.54
+set core_aspect         1.4
+set core_margin         7.56
+set macro_halos         {RM_IHPSG13_2P_512x32_c2_bm_bist 20.0}
+set sram_south_east     {u_history MX}
+set sram_north_east     {u_notch_state R0}
+set signal_layers       {Metal1 Metal5}
+set pin_layers          {Metal2 Metal4}
+
+# Channel ports, west to east along the corridor's south edge
+set pin_groups {
+    {scan_mode scan_en scan_in* scan_out* reg_sel reg_write reg_addr* reg_wdata* reg_rdata*}
+    {clk_smp rst_smp_n slot* swap swap_done}
+    {pu_a* pu_b* pu_valid kick* kick_valid}
+}
+
+# ---------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------
+set rail_width          0.44
+
+# Metal5 straps centred between two rails, VSS and VDD 11 rows apart
+set metal5_width        1.2
+set metal5_spacing      40.38
+set metal5_pitch        83.16
+set metal5_offset       39.69
+
+# TopMetal1 straps, the supply pins, VSS and VDD half a pitch apart
+set topmetal1_width     2.2
+set topmetal1_pitch     75.6
+set topmetal1_offset    13.6
+
+# Metal5 stripes over the SRAMs, across their Metal4 supply pins
+set sram_strap_width    2.0
+set sram_strap_pitch    20.0
+set sram_strap_offset   10.0
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+set place_density       0.62
+set held_inputs         {scan_mode scan_en}

@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------
+# check_reset_x.sh : four-state reset simulation in Icarus
+# ---------------------------------------------------------------
+# Usage: scripts/check_reset_x.sh BUILD_DIR [VERILOG ...]
+# With no Verilog files the RTL of designs/ibfb.json is simulated.
+set -euo pipefail
+
+build=${1:?build folder}
+shift
+mkdir -p "$build"
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+models=(
+    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+)
+
+if [ $# -gt 0 ]; then
+    design=("$@")
+else
+    mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("designs/ibfb.json"))["files"]))')
+fi
+
+iverilog -g2012 -DFUNCTIONAL -o "$build/reset_x.vvp" -s ibfb_reset_x_tb \
+    "${models[@]}" "${design[@]}" tb/ibfb_reset_x_tb.sv > "$build/compile.log" 2>&1 || {
+    cat "$build/compile.log"
+    echo "RESET-X FAIL compile"
+    exit 1
+}
+vvp -n "$build/reset_x.vvp" > "$build/run.log" 2>&1 || true
+cat "$build/run.log" | grep -v '^VCD' | tail -n 12
+grep -q '^RESET-X PASS' "$build/run.log"
