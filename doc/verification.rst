@@ -282,7 +282,11 @@ cycle after the release. The ALIGN read may get ERROR, and the next OKAY read of
 must return 0, so that neither the refused writes nor the one in flight were
 applied after the release. Kicks must stay invalid for the priming turn
 (through 525 edges after the release), be valid for every channel from 560
-edges on, and be zero because both coefficient copies were cleared.
+edges on, and be zero because both coefficient copies were cleared. The pins
+carry valid samples through the reset and the release, and the kicks are
+checked from the first edge after the release, in parallel with the register
+reads, so that a slice left over from reset cannot raise kick_valid unseen.
+The run prints the edge of the first valid kick (531 in the design).
 
 clk_smp is then stopped and a shadow write must end with ERROR after 1,024
 clk_ahb cycles (1,020 to 1,040 wait states accepted). LINK.BRIDGE_BLOCKED
@@ -431,6 +435,62 @@ mutants that survived, and their verdicts, are given in the following table.
        before it, which is held at zero. A reset lasts at least four clk_ahb
        cycles with both clocks running (specification, section 9.3), so the
        register reads zero at every release, as in the design.
+   * - ibfb_notch.sv:50, priming_stage of u_notch takes no reset
+     - Equivalent. The flag acts only on its own slice, through the state
+       read and kick_enable. A slice left over from reset has its live and
+       valid flags cleared by the reset, so it writes no state, is never
+       forwarded (a hit needs a live slice) and raises no kick, whatever its
+       priming flag. Every later slice carries the combiner's flag, which is
+       reset.
+   * - ibfb_filter.sv:173, bit 3 of the saturated filter output stuck at 1
+     - Equivalent with TAPS of 3. The saturated value is selected only on
+       overflow, and with three taps the rounded sum stays between -393,216
+       and 393,204, so sat20 never acts (specification, section 2.2).
+   * - ibfb_priming.sv:48, ~live stuck at 0 in the priming flag
+     - Killed by reset_smp. The slice that sits in the channel's slot
+       register through the reset enters the pipeline with live low, so its
+       priming flag is lost. With valid samples on the pins at the release
+       it raises kick_valid 17 edges after the release. The priming check
+       now runs from the release on (section 2.3).
+   * - ibfb_reset_sync.sv:15, first_stage of the channel's synchronizer
+       stuck at 1, so the channel leaves reset one edge before the top
+     - Equivalent. The sequencer holds slot 511 in reset and for one edge
+       after it, so the channel receives 511 three times instead of twice.
+       Each repeat is a break, and priming restarts on the last 511 in both
+       designs and ends on the same slice. The extra slice primes with zero
+       weights and writes slot 511 of both SRAMs, which the next slice
+       rewrites before any read. The kick pins of reset_smp are the same
+       with and without the change on every edge.
+   * - ibfb_coeff.sv:463, active notch offsets take no reset
+     - Equivalent. Until the first swap after a reset the active taps and
+       notch shift are zero, so f is zero and every slice writes zero (r
+       taken as zero while priming, r + (0 - r) after, or the zero it read
+       when invalid). The notch state is zero in every slot whatever offset
+       selects it, and the zero gain keeps the kicks at zero. The swap loads
+       all sixteen offsets together with the other fields.
+   * - ibfb_coeff.sv:140, access_address[6] stuck at 0 in the decode of the
+       wB word of slice 3
+     - Equivalent with TAPS of 3. The alias is word 0x53 (offset 0x14C, tap
+       c[2][3]), which holds nothing with three taps. The AHB slave answers
+       it with ERROR and never passes it to a channel (interface, section
+       3.2), and the ahb run checks that response in the page of channel 0.
+   * - ibfb_coeff.sv:72, swap_stage[-2] (enable of the active weight gates)
+       takes no reset
+     - Equivalent. The register follows the channel's swap input register,
+       which is held at zero in reset, so it reads zero at every release with
+       clk_smp running. If clk_smp were stopped through a reset, the only
+       effect would be one load on the first edge after the release, which
+       copies the shadow words that the reset has just cleared into active
+       words that are already zero, and a swap_done pulse that the sequencer
+       ignores while no swap is in flight.
+   * - ibfb_sram_2p.sv:75, read enable of u_notch_state kept high on an
+       address collision
+     - Equivalent at the ports. The bypass still returns the write data, so
+       the word that the macro reads on the collision is never used, and the
+       kit's functional model returns the old word and writes normally. The
+       rule that no same-address pair reaches the macro (specification,
+       section 8) is checked by the wrapper's assertion, which fails the
+       notch_offsets run on the RTL but is dropped from the mutant runs.
 
 7 Limits
 ========

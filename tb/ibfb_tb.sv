@@ -1784,11 +1784,15 @@ module ibfb_tb;
     int early;
     int late;
     int nonzero;
+    longint first_valid;
     early = 0;
     late = 0;
     nonzero = 0;
+    first_valid = -1;
     while (edge_count < release_edge + 900) begin
       @(negedge clk_smp);
+      if (first_valid < 0 && kick_valid !== 4'd0)
+        first_valid = edge_count - release_edge;
       if (edge_count <= release_edge + 525 && kick_valid !== 4'd0)
         early++;
       if (edge_count >= release_edge + 560 && kick_valid !== 4'hF)
@@ -1796,6 +1800,7 @@ module ibfb_tb;
       if (kick_data !== 64'd0)
         nonzero++;
     end
+    $display("%s: first kick_valid %0d edges after the release", what, first_valid);
     if (early > 0)
       fail("priming", $sformatf("%s: kick_valid high on %0d edges of the priming turn", what, early));
     if (late > 0)
@@ -2180,6 +2185,8 @@ module ibfb_tb;
     repeat (8) @(posedge clk_ahb);
 
     // release and first-cycle accesses
+    // The priming check runs from the release on, so that a kick raised by
+    // a slice left over from reset is seen in the first edges.
     @(posedge clk_ahb);
     start = $realtime;
     fork
@@ -2188,6 +2195,7 @@ module ibfb_tb;
         #3;
         rst_smp_n = 1'b1;
         smp_release_edge = edge_count;
+        check_priming(smp_release_edge, "reset_smp");
       end
       begin
         master.acquire();
@@ -2204,27 +2212,26 @@ module ibfb_tb;
         if (master.result_error[2] || master.result_rdata[2] !== 32'h40 + 32'(taps))
           fail("reset_smp", "CONFIG read after the first cycle after rst_smp_n not served");
         if (master.result_error[1])
-      $display("reset_smp: bridge read in the first cycle after release got ERROR");
-    else
-      $display("reset_smp: bridge read in the first cycle after release got OKAY");
+          $display("reset_smp: bridge read in the first cycle after release got ERROR");
+        else
+          $display("reset_smp: bridge read in the first cycle after release got OKAY");
         master.release_bus();
+
+        // refused writes not applied
+        okay_reads = 0;
+        do begin
+          bus_read(ADDR_ALIGN, data, error);
+          okay_reads++;
+        end while (error && okay_reads < 40);
+        if (error)
+          fail("reset_smp", "bridge still refuses accesses 40 reads after rst_smp_n");
+        else if (data !== 32'h0)
+          fail("reset_smp", $sformatf("ALIGN reads 0x%08h after rst_smp_n: a write refused or in flight was applied", data));
+        reg_expect(ADDR_STATUS, 32'h0, "STATUS after rst_smp_n");
+        reg_expect(page(0) + 14'h204, 32'h0, "shadow gain after rst_smp_n");
+        reg_expect(ADDR_LINK, 32'h0, "LINK after rst_smp_n");
       end
     join
-
-    // refused writes not applied
-    okay_reads = 0;
-    do begin
-      bus_read(ADDR_ALIGN, data, error);
-      okay_reads++;
-    end while (error && okay_reads < 40);
-    if (error)
-      fail("reset_smp", "bridge still refuses accesses 40 reads after rst_smp_n");
-    else if (data !== 32'h0)
-      fail("reset_smp", $sformatf("ALIGN reads 0x%08h after rst_smp_n: a write refused or in flight was applied", data));
-    reg_expect(ADDR_STATUS, 32'h0, "STATUS after rst_smp_n");
-    reg_expect(page(0) + 14'h204, 32'h0, "shadow gain after rst_smp_n");
-    reg_expect(ADDR_LINK, 32'h0, "LINK after rst_smp_n");
-    check_priming(smp_release_edge, "reset_smp");
 
     // stopped sample clock during a bridge write
     gain_one = 32'h0000_1357;
