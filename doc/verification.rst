@@ -512,3 +512,18 @@ The following are not checked by the testbench, or only in part.
   synchronizers and the pipeline, because the specification does not fix
   their latency. For the same reason the first edge after reset is found by
   trying the first six edges after the release, one reset each.
+
+The following weaknesses were found by reasoning about the RTL and are not
+covered by any run.
+
+* If clk_smp stops while the clk_smp side of the bridge holds an accepted
+  access, and rst_ahb_n then pulses, the clk_ahb side sees the acknowledge
+  low and may raise a new request. When clk_smp restarts, the old access's
+  acknowledge can complete the new one with the old result. The
+  specification's rules do not exclude this case, which needs a stopped
+  sample clock and a fabric reset together.
+* The bridge's wait for the request to fall after a clk_smp reset is never
+  reached in any run. With clocks and resets used as specified it cannot be
+  reached, so it rests on its construction.
+* ahb_hreadyout is unknown before the first clk_ahb edge of the power-up
+  reset in a four-state simulation.
