@@ -39,7 +39,7 @@ step signoff_function_channel signoff run signoff/ibfb_channel.toml --only lock,
 step reset_x                  scripts/check_reset_x.sh build/ci/reset_x
 
 # Flow through global placement of the channel, and the top's netlist
-step flow_channel   make place-channel views-channel
+step flow_channel   make place-channel
 step flow_top_synth make synth-top
 step floorplan_check python3 scripts/check_floorplan.py ibfb_channel
 
