@@ -292,13 +292,19 @@ module ahb_master (
     monitor_armed = 1'b0;
   end
 
+  // The outputs are judged from the second edge of a reset on, once it has acted
+  int monitor_reset_edges = 0;
+
   always @(negedge clk) begin
+    if (rst_n)
+      monitor_reset_edges = 0;
     if (!rst_n) begin
+      monitor_reset_edges++;
       monitor_armed = 1'b1;
       monitor_transfer = 1'b0;
       monitor_idle = 1'b0;
       monitor_first_error = 1'b0;
-      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      if (monitor_reset_edges >= 2 && (hreadyout !== 1'b1 || hresp !== 1'b0))
         protocol_error($sformatf("hreadyout %b hresp %b while rst_ahb_n is asserted", hreadyout, hresp));
     end
     else if (monitor_armed) begin

@@ -606,9 +606,11 @@ module ibfb_tb;
     e = edge_count;
 
     // reset of the sample domain
+    // Outputs are judged from the second edge of a reset on, once it has acted
     if (!rst_smp_n) begin
       smp_reset_edges++;
-      smp_reset_seen = 1'b1;
+      if (smp_reset_edges >= 2)
+        smp_reset_seen = 1'b1;
       if (smp_reset_edges >= 2 && (kick_valid !== 4'd0 || kick_data !== 64'd0))
         fail("kick_in_reset", $sformatf("kick_valid %h kick_data %h while rst_smp_n is asserted", kick_valid, kick_data));
     end
