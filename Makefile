@@ -18,6 +18,8 @@ KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELLS    := $(KIT)/sg13g2_stdcell
 SRAM     := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+SRAM_GDS := $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+CELL_GDS := $(CELLS)/gds/sg13g2_stdcell.gds
 
 export THREADS
 export FLOW_DIR      := flow
@@ -100,7 +102,7 @@ $$($(1)_DIR)/2_3_pdn.odb: $$($(1)_STAMP)/2_3_pdn
 	$$($(1)_ENV) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $$($(1)_DIR)/logs/2_3_pdn.log
 
 # Placement
-$$($(1)_STAMP)/3_place: $$($(1)_DIR)/2_3_pdn.odb flow/place.tcl constraints/$(1).func.sdc \
+$$($(1)_STAMP)/3_place: $$($(1)_DIR)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl constraints/$(1).func.sdc \
         $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/3_place.odb: $$($(1)_STAMP)/3_place
@@ -114,13 +116,76 @@ $$($(1)_DIR)/reports/3_place.%.rpt: $$($(1)_STAMP)/3_report.%
 	$$($(1)_ENV) STAGE=3_place MODE=$$* $(OPENROAD) flow/report.tcl 2>&1 \
 	    | tee $$($(1)_DIR)/logs/3_report.$$*.log
 
+# Clock tree, hold and setup repair
+$$($(1)_STAMP)/4_cts: $$($(1)_DIR)/3_place.odb flow/cts.tcl constraints/$(1).func.sdc \
+        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$($(1)_ENV))
+$$($(1)_DIR)/4_cts.odb: $$($(1)_STAMP)/4_cts
+	$$($(1)_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $$($(1)_DIR)/logs/4_cts.log
+
+# Global routing and timing repair
+$$($(1)_STAMP)/5_1_grt: $$($(1)_DIR)/4_cts.odb flow/global_route.tcl constraints/$(1).func.sdc \
+        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$($(1)_ENV))
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_STAMP)/5_1_grt
+	$$($(1)_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $$($(1)_DIR)/logs/5_1_grt.log
+
+# Detailed routing, antenna repair and fill
+$$($(1)_STAMP)/5_2_route: $$($(1)_DIR)/5_1_grt.odb flow/detail_route.tcl $$($(1)_SET) $(COMMON) FORCE
+	$$(call stamp,$$($(1)_ENV))
+$$($(1)_DIR)/5_2_route.odb: $$($(1)_STAMP)/5_2_route
+	$$($(1)_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $$($(1)_DIR)/logs/5_2_route.log
+
+# Final database, DEF, netlist and GDS
+$$($(1)_STAMP)/6_final: $$($(1)_DIR)/5_2_route.odb flow/final.tcl $(COMMON) FORCE
+	$$(call stamp,$$($(1)_ENV))
+$$($(1)_DIR)/6_final.odb: $$($(1)_STAMP)/6_final
+	$$($(1)_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $$($(1)_DIR)/logs/6_final.log
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/stream.py
+	klayout -zz -rd design=$(1) -rd def_file=$$($(1)_DIR)/6_final.def \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $$($(1)_LEFS)" -rd gds_files="$(CELL_GDS) $$($(1)_GDS)" \
+	    -rd platform=$(PLATFORM_DIR) -rd out_file=$$@ -r flow/stream.py 2>&1 \
+	    | tee $$($(1)_DIR)/logs/6_stream.log
+
+# Clock tree and final reports, one a mode
+$$($(1)_STAMP)/4_report.%: $$($(1)_DIR)/4_cts.odb flow/report.tcl constraints/$(1).%.sdc \
+        $(COMMON) $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$($(1)_ENV))
+$$($(1)_DIR)/reports/4_cts.%.rpt: $$($(1)_STAMP)/4_report.%
+	$$($(1)_ENV) STAGE=4_cts MODE=$$* $(OPENROAD) flow/report.tcl 2>&1 \
+	    | tee $$($(1)_DIR)/logs/4_report.$$*.log
+$$($(1)_STAMP)/6_report.%: $$($(1)_DIR)/6_final.odb flow/report.tcl constraints/$(1).%.sdc \
+        $(COMMON) $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$($(1)_ENV))
+$$($(1)_DIR)/reports/6_final.%.rpt: $$($(1)_STAMP)/6_report.%
+	$$($(1)_ENV) STAGE=6_final MODE=$$* $(OPENROAD) flow/report.tcl 2>&1 \
+	    | tee $$($(1)_DIR)/logs/6_report.$$*.log
+
+# Own checks of the latest database: clock tree, hold share, chains, picture
+.PHONY: clock-report-$(2) hold-share-$(2) scan-flush-$(2) image-$(2)
+clock-report-$(2):
+	$$($(1)_ENV) scripts/clock_report.py $(1)
+hold-share-$(2):
+	scripts/hold_share.py $(1)
+scan-flush-$(2):
+	scripts/scan_flush.py $(1)
+image-$(2):
+	scripts/layout_image.py $(1)
+
 .PHONY: synth-$(2) scan-$(2) floorplan-$(2) pdn-$(2) place-$(2)
+.PHONY: cts-$(2) grt-$(2) route-$(2) final-$(2)
 synth-$(2):     $$($(1)_DIR)/1_synth.v
 scan-$(2):      $$($(1)_DIR)/2_1_scan.odb
 floorplan-$(2): $$($(1)_DIR)/2_2_floorplan.odb
 pdn-$(2):       $$($(1)_DIR)/2_3_pdn.odb
 place-$(2):     $$($(1)_DIR)/3_place.odb \
                 $$($(1)_DIR)/reports/3_place.func.rpt $$($(1)_DIR)/reports/3_place.shift.rpt
+cts-$(2):       $$($(1)_DIR)/4_cts.odb \
+                $$($(1)_DIR)/reports/4_cts.func.rpt $$($(1)_DIR)/reports/4_cts.shift.rpt
+grt-$(2):       $$($(1)_DIR)/5_1_grt.odb
+route-$(2):     $$($(1)_DIR)/5_2_route.odb
+final-$(2):     $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds \
+                $$($(1)_DIR)/reports/6_final.func.rpt $$($(1)_DIR)/reports/6_final.shift.rpt
 endef
 
 # ---------------------------------------------------------------
@@ -130,19 +195,20 @@ ibfb_channel_LEFS      := $(SRAM_LEF)
 ibfb_channel_LIBS_SLOW := $(SRAM)_slow_1p08V_125C.lib
 ibfb_channel_LIBS_TYP  := $(SRAM)_typ_1p20V_25C.lib
 ibfb_channel_LIBS_FAST := $(SRAM)_fast_1p32V_m55C.lib
+ibfb_channel_GDS       := $(SRAM_GDS)
 ibfb_channel_BLOCKS    :=
 ibfb_channel_VIEWS     :=
 
 $(eval $(call level,ibfb_channel,channel))
 
-# Abstract of the placed channel for the top: LEF and one Liberty view
+# Abstract of the routed channel for the top: LEF and one Liberty view
 # for each corner (functional mode) and for each corner in shift mode,
 # each view written in a session of its own
 CHANNEL_VIEWS := $(BUILD)/ibfb_channel/views
 VIEW_LIBS     := $(foreach view,slow typ fast shift_slow shift_typ shift_fast,\
                  $(CHANNEL_VIEWS)/ibfb_channel_$(view).lib)
 
-$(ibfb_channel_STAMP)/views: $(ibfb_channel_DIR)/3_place.odb flow/views.tcl \
+$(ibfb_channel_STAMP)/views: $(ibfb_channel_DIR)/6_final.odb flow/views.tcl flow/pin_access.tcl \
         constraints/ibfb_channel.func.sdc constraints/ibfb_channel.shift.sdc $(COMMON) FORCE
 	$(call stamp,$(ibfb_channel_ENV))
 $(CHANNEL_VIEWS)/ibfb_channel.lef: $(ibfb_channel_STAMP)/views

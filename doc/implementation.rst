@@ -9,8 +9,8 @@ Holyoke-IBFB is implemented in two levels. The partition ``ibfb_channel`` is
 synthesized, placed and abstracted once, and the top ``ibfb`` places four
 copies of it as hardened blocks beside its own logic and the two observation
 SRAMs. Both levels use the same scripts, which read the level's settings and
-constraints. The flow runs through placement. Clock tree synthesis, routing
-and GDS follow in later stages, whose numbers (4 to 6) are kept free.
+constraints. The channel runs from RTL to GDS. The top runs through placement,
+and its later stages wait for its own scan stitching through the channels.
 
 The stages, their scripts and their databases are given in the following
 table. Every database is written to ``build/LEVEL/``.
@@ -23,11 +23,16 @@ scan           flow/scan.tcl                      2_1_scan.odb
 floorplan      flow/floorplan.tcl,                2_2_floorplan.odb
                flow/LEVEL.floorplan.tcl
 power grid     flow/pdn.tcl, flow/LEVEL.grid.tcl  2_3_pdn.odb
-placement      flow/place.tcl                     3_1_global_place.odb,
+placement      flow/place.tcl, flow/stitch.tcl    3_1_global_place.odb,
                                                   3_2_repair_design.odb, 3_place.odb
-report         flow/report.tcl                    reports/3_place.MODE.rpt
-channel views  flow/views.tcl                     views/ibfb_channel.lef,
-                                                  views/ibfb_channel_CORNER.lib,
+clock tree     flow/cts.tcl                       4_1_tree.odb, 4_cts.odb
+global route   flow/global_route.tcl              5_1_grt.odb
+detailed route flow/detail_route.tcl              5_2_route.odb
+final          flow/final.tcl, flow/stream.py     6_final.odb, 6_final.def,
+                                                  6_final.v, 6_final.gds
+report         flow/report.tcl                    reports/STAGE.MODE.rpt
+channel views  flow/views.tcl,                    views/ibfb_channel.lef,
+               flow/pin_access.tcl                views/ibfb_channel_CORNER.lib,
                                                   views/ibfb_channel_shift_CORNER.lib
 ============== ================================== ====================================
 
@@ -43,9 +48,12 @@ Target                                      Runs
 =========================================== ==================================
 synth-channel, synth-top                    synthesis of one level
 scan-channel, floorplan-channel,            the channel up to that stage
-pdn-channel, place-channel
+pdn-channel, place-channel, cts-channel,
+grt-channel, route-channel, final-channel
 views-channel                               abstract and timing views of the
-                                            placed channel
+                                            routed channel
+clock-report-channel, hold-share-channel,   the level's own checks of its
+scan-flush-channel, image-channel           latest database (also -top)
 scan-top, floorplan-top, pdn-top, place-top the top up to that stage, with
                                             the channel's views
 synth, place                                both levels
@@ -97,8 +105,31 @@ Scan flops replace every flip-flop before the power grid, because
 joined to the ``scan_en`` port. Until the chains are stitched, each scan input
 (SCD) is looped back from its own flop's output, so no scan input floats and
 no scan input is an unconstrained endpoint. Clock gates keep their RTL test
-enable on ``scan_en``. The floorplan check reports the chains as not stitched
-until every ``scan_in[k]`` reaches a scan input and no flop loops back.
+enable on ``scan_en``.
+
+The chains are stitched after global placement, before ``repair_design``
+buffers their long nets. The scan flops are ordered in a serpentine over
+bands of four rows (15.12 um) and cut into eight segments of equal length
+(601 or 602 flops in the channel). Chain k runs from ``scan_in[k]`` through
+segment k to ``scan_out[k]``. A synchronizer's first stage is always followed
+by its second stage, so that it never ends a chain and feeds nothing but its
+second stage. Every scan port gets its own ``sg13g2_buf_2`` at its pin, and
+the output ports leave the tie cell of the RTL.
+
+Every register of the channel is clocked from clk_smp, directly or through a
+clock gate, so its segments need no lockup latch. A latch at the end of each
+segment is left to the top, because a latch that opens on the falling edge
+would break the channel's functional output budget of 5.0 ns on
+``scan_out``. The top's lockup latches go where its chains change clock or
+level.
+
+``scripts/check_floorplan.py`` reports the chains as stitched once every
+``scan_in[k]`` reaches a scan input (through buffers) and no flop loops back.
+``scripts/scan_flush.py LEVEL`` traces every chain in ``6_final.v`` from
+``scan_in[k]`` to ``scan_out[k]``, then shifts a random pattern through all
+of them in Icarus Verilog with the kit's cell and SRAM models and checks that
+each chain returns it after as many cycles as it has flops. It prints SCAN
+FAIL on a chain that cannot be traced or does not shift.
 
 4 Channel floorplan
 ===================
@@ -380,15 +411,91 @@ channel           register with its setup (reg_rdata    pin (kick), 1.87 ns slac
                   to the bridge)
 ================= ===================================== ===============================
 
-The channel's timing views from placement carry its largest gated-branch
-clock latency (1.14 ns at the slow corner) as the clock tree path, and their
-clock-to-output arcs are reduced by it. With ideal clocks at the top, channel
-outputs therefore arrive up to 1.14 ns early. Every boundary path keeps more
-than 4.8 ns in run 008, so the figures above stand. The offset vanishes once
-the channel's tree is built and balanced.
+The channel's timing views of run 008 were written from placement and
+carried its largest gated-branch clock latency (1.14 ns at the slow corner)
+as the clock tree path. Every boundary path kept more than 4.8 ns in run 008,
+so the figures above stand. The views are now written from the routed
+channel (run 010), whose built tree gives a clock tree path of 0.82 to
+1.17 ns at the slow corner, without the port's driver.
 
-8 Results
-=========
+8 Clock tree
+============
+
+8.1 Structure
+-------------
+
+``clock_tree_synthesis`` builds the channel's tree with ``sg13g2_buf_16`` at
+the root and ``sg13g2_buf_4`` and ``sg13g2_buf_8`` below it. Leaves hold at
+most 8 sinks within 60 um, because IHP's fanout limit of 8 binds the clock
+nets too, and the H-tree gets a buffer every 250 um. The tree builder puts
+the 105 clock gates on a tree of their own beside the 1,539 ungated
+registers, and balances the two. After the tree an ``sg13g2_buf_16`` is
+inserted at the clk_smp port, so that the port's driver sees one input
+instead of the wire to the tree's root.
+
+The SRAMs' clock pins are disconnected before the tree is built, because the
+tree builder would put them on a separate macro tree. Each SRAM is then
+clocked from a twin of the leaf buffer that drives its capture registers
+(``read_capture``), driven from the same branch, so that the SRAM and its
+capture registers see the same latency (section 13 of the specification).
+
+After the tree the constraints are read again with ``clock_tree_built`` set,
+so that the port budgets count from the built tree's mean arrival. Setup is
+repaired, then hold with a margin of 0.05 ns, and the cells are legalized.
+The repair reads the functional constraints with the scan enable left free,
+so that the chains get hold repair, and with the data inputs at the shift
+mode's minimum delay of 0 (0.1 ns in func). Global routing repeats the
+repair on its own parasitics.
+
+8.2 Figures
+-----------
+
+``scripts/clock_report.py LEVEL`` times the latest database in one session
+per corner and reports the late arrival at every clk_smp sink (registers
+and SRAM clock pins, clock gates aside) from the clk_smp port.
+``scripts/hold_share.py LEVEL`` reports the area of the hold repair cells
+(named ``hold*``) against the standard-cell area. Both exit non-zero on a
+miss that ``signoff/pending`` does not hold (rows keyed SCRIPT.LEVEL.ITEM).
+The targets are given in the following table.
+
+====================== ===================== =================================
+Quantity               Limit                 Source
+====================== ===================== =================================
+skew, each corner      0.5 ns (top: 0.7 ns)  specification, section 13
+insertion, slow corner 1.8 ns (top: 3.0 ns)  specification, section 13
+hold cells             8% of the cell area   flow target
+====================== ===================== =================================
+
+9 Routing and GDS
+=================
+
+Global routing keeps part of the lower layers free (0.65 on Metal2, 0.5 on
+Metal3, 0.15 on Metal4 and Metal5), because crowding Metal2 and Metal3 slows
+detailed routing most. A run is judged at global routing (no overflow,
+setup met) before detailed routing starts. Antennas are repaired on the
+detailed routes with ``sg13g2_antennanp`` diodes and a ratio margin of 30%,
+each round followed by another detailed route, and only then are the rows
+filled with plain fill cells (no decap cells, which break M1.b beside the
+wires).
+
+``flow/stream.py`` streams the final DEF in KLayout with the platform's
+layer map and the kit's GDS of the cells and SRAMs. It names the LEFs by
+absolute path, because the platform's technology file finds them relative
+to the DEF and a stream from elsewhere loses its vias without an error. It
+fails on a cell without layout and on a top cell without routed vias.
+
+The channel's abstract is written from the routed database. Its bloated
+obstructions are cut back around every pin on the pin's layer by 0.2 um
+(``flow/pin_access.tcl``), so that the top's router can reach each pin
+without being free to use the neighbouring tracks. Each timing view is
+written in an OpenROAD session of its own with one corner loaded, from
+extracted parasitics and from the constraints without drivers.
+
+10 Results
+==========
+
+10.1 Placement
+--------------
 
 The placed timing of both levels is given in the following table, at the slow
 corner with scan flops, clock gates, 5% derates and uncertainty, and ideal
@@ -412,3 +519,32 @@ register's clock-to-output. The worst are ``u_history.write_data_pin[6]`` to
 ``u_observe0.write_data_pin[0]`` to ``u_observe0.u_macro/A_DIN[0]``
 (-0.624 ns, run 008). The fast corner shows -0.229 ns (channel) and
 -0.254 ns (top).
+
+10.2 Routed channel
+-------------------
+
+The channel of run 010 is routed without a marker of the router and without
+an antenna violation. Its figures are given in the following table.
+
+================================ ==============================================
+Quantity                         Value
+================================ ==============================================
+die                              1057.44 x 1474.20 um
+standard cells                   34,647 cells, 606,628 um2 (fill and diodes
+                                 aside)
+utilization                      59.7% (cells, diodes and SRAMs over the core)
+clock insertion, slow corner     0.974 to 1.319 ns (mean 1.149 ns)
+clock skew                       0.345 ns (slow), 0.225 ns (typ),
+                                 0.151 ns (fast)
+hold cells                       319, 0.86% of the cell area
+antenna diodes                   78
+================================ ==============================================
+
+Sign-off times the routed channel on its own extraction, the slow corner
+with maximum RC and the fast one with minimum RC. Its worst slacks over both
+modes and all corners are +0.203 ns for setup (func, slow) and +0.009 ns for
+hold (fast), and every layout, timing and deck check passes (run 010). The
+verdict is OPEN, on the pending gatesim and mutants items alone. The flow's own report
+extracts every corner with the same rules and reads SRAM input hold misses
+of up to 0.188 ns at the slow corner, so its hold figures after routing are
+not used.

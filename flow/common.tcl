@@ -99,6 +99,16 @@ proc read_constraints {mode} {
     }
 }
 
+# Constraints for repair after the tree: the functional mode, with the
+# scan enable left free so that shift paths get hold repair, and the data
+# inputs at the shift mode's minimum delay, which is below the functional one
+proc read_repair_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints func
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}$::outside -min 0.0 [get_ports $::shift_hold_inputs]
+}
+
 # Every supply pin of every instance on a net
 proc check_supply_pins {} {
     set open {}

@@ -54,3 +54,30 @@ set sram_strap_offset   10.0
 # ---------------------------------------------------------------
 set place_density       0.62
 set held_inputs         {scan_mode scan_en}
+
+# Scan chains in serpentine order over bands of four rows
+set scan_band           15.12
+set sync_first_stages   {*first_stage*}
+
+# ---------------------------------------------------------------
+# Clock tree and timing repair
+# ---------------------------------------------------------------
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  250
+set sram_clock_pins      {A_CLK B_CLK}
+set sram_read_pins       B_DOUT*
+set hold_margin          0.05
+set hold_buffer_percent  10
+set shift_hold_inputs    {pu_a* pu_b* pu_valid slot* swap reg_sel reg_write reg_addr* reg_wdata* scan_in*}
+
+# ---------------------------------------------------------------
+# Routing and fill
+# ---------------------------------------------------------------
+set route_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode       sg13g2_antennanp
+set antenna_iterations  5
+set antenna_margin      30
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

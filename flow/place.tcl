@@ -21,6 +21,13 @@ foreach port $held_inputs {
 global_placement -density $place_density -timing_driven -routability_driven
 global_connect
 estimate_parasitics -placement
+
+# Scan chains, stitched where a level sets its bands
+if {[info exists scan_band]} {
+    source $::env(FLOW_DIR)/stitch.tcl
+    global_connect
+    estimate_parasitics -placement
+}
 save_stage 3_1_global_place
 
 # Electrical repair

@@ -9,8 +9,17 @@ set mode  $::env(MODE)
 set timing_mode $mode
 
 load_stage $stage
+if {![string match 3_* $stage]} {
+    set ::clock_tree_built 1
+}
 read_constraints $mode
-estimate_parasitics -placement
+
+# Parasitics: extracted once routed, estimated before
+if {[string match 5_2* $stage] || [string match 6_* $stage]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 set report  $report_dir/$stage.$mode.rpt
 set summary $report_dir/$stage.$mode.summary
@@ -83,6 +92,12 @@ figure cell_area_um2      [format %.0f $cell_area]
 figure cells              $cells
 figure macro_area_um2     [format %.0f $macro_area]
 figure utilization_pct    [format %.1f $utilization]
+
+# ---------------------------------------------------------------
+# Electrical limits
+# ---------------------------------------------------------------
+figure max_slew_violations        [sta::max_slew_violation_count]
+figure max_capacitance_violations [sta::max_capacitance_violation_count]
 close $figures
 
 # ---------------------------------------------------------------
@@ -97,3 +112,4 @@ foreach corner $corners {
     report_checks -path_delay min -scenes $corner -group_path_count 5 \
         -fields {slew capacitance fanout} -digits 3 >> $report
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# views.tcl : abstract and timing views of a placed block
+# views.tcl : abstract and timing views of a routed block
 # ---------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
@@ -8,8 +8,12 @@ set view     $::env(VIEW)
 set view_dir $::env(VIEW_DIR)
 
 if {$view eq "lef"} {
-    load_stage 3_place
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    load_stage 6_final
+    set abstract $view_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $abstract.full
+    source $::env(FLOW_DIR)/pin_access.tcl
+    open_pin_access $abstract.full $abstract
+    file delete $abstract.full
     exit
 }
 
@@ -22,8 +26,9 @@ set corners     [list $corner]
 set timing_mode $mode
 set timing_view 1
 
-load_stage 3_place
+load_stage 6_final
+set ::clock_tree_built 1
 read_constraints $mode
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name ${design}_${view} -cell_name $design \
     $view_dir/${design}_${view}.lib

@@ -7,10 +7,12 @@ Holyoke-IBFB runs
 
 Each run that decided something has a record beside this file. The runs are
 given in the following table. Timing is at the slow corner in ``func`` with
-ideal clocks, scan flops, 5% derates and uncertainty. Hold is the worst hold
-slack over the three corners, before any hold repair. Area is the standard
-cell area after placement. Overflow and DRC count stay empty until the flow
-routes.
+scan flops, 5% derates and uncertainty, on ideal clocks up to placement and
+on the built tree after it. Hold is the worst hold slack over the three
+corners and both modes, before any hold repair up to placement and after it
+once the tree is built. Area is the standard cell area at the stage reached,
+fill cells aside. Overflow is that of global routing, and DRC count the
+detailed router's markers.
 
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)
@@ -24,10 +26,14 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 006_taps4             top     placement            +1.698    0         -0.624                   104,680
 007_channel_place     channel placement            +0.877    0         -0.564                   546,131
 008_top_place         top     placement            +1.654    0         -0.624                   104,918
+009_channel_tree      channel clock tree           +0.650    0         +0.046                   606,285
+010_channel_route     channel GDS, sign-off        +0.203    0         +0.009    0        0     606,628
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 
 Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
 macros, written before the RTL was complete. Runs 003 to 005 used earlier
-states of the RTL. Run 006 used RTL 81c5d7d3 (``TAPS`` = 4), and runs 007 and
-008, the current results, RTL 9dd82190 (``TAPS`` = 3). The RTL state is the
-start of ``sha256sum rtl/*.sv | sha256sum``.
+states of the RTL. Run 006 used RTL 81c5d7d3 (``TAPS`` = 4), and runs 007 to
+010 RTL 9dd82190 (``TAPS`` = 3). Run 010 gives sign-off's figures, the worst
+over both modes, on extracted parasitics at its slow (maximum RC) and fast
+(minimum RC) corners. The RTL state is the start of
+``sha256sum rtl/*.sv | sha256sum``.

@@ -213,7 +213,7 @@ def check_layers(checks, block, settings, supply_layer):
 
 
 def scan_source(term):
-    """Instance or port that drives a scan input, through repair buffers."""
+    """Instance or port that drives a scan input, through repair and hold buffers."""
     net = term.getNet() if term else None
     while net:
         drivers = [other for other in net.getITerms() if other.isOutputSignal()]
@@ -221,7 +221,7 @@ def scan_source(term):
             ports = [port.getName() for port in net.getBTerms()]
             return ports[0] if ports else None
         inst = drivers[0].getInst()
-        if not inst.getMaster().getName().startswith("sg13g2_buf_"):
+        if not re.match(r"sg13g2_(buf_|dlygate)", inst.getMaster().getName()):
             return inst.getName()
         net = inst.findITerm("A").getNet()
     return None
@@ -236,9 +236,18 @@ def check_scan(checks, block):
     stitched = 0
     for index in range(CHAINS):
         port = block.findBTerm(f"scan_in[{index}]")
-        net = port.getNet() if port else None
-        if net and any(term.getMTerm().getName() == "SCD" for term in net.getITerms()):
-            stitched += 1
+        nets = [port.getNet()] if port and port.getNet() else []
+        reached = False
+        while nets and not reached:
+            for term in nets.pop().getITerms():
+                inst = term.getInst()
+                if term.getMTerm().getName() == "SCD":
+                    reached = True
+                elif term.isInputSignal() and re.match(r"sg13g2_(buf_|dlygate)", inst.getMaster().getName()):
+                    output = inst.findITerm("X").getNet()
+                    if output:
+                        nets.append(output)
+        stitched += reached
     complete = stitched == CHAINS and not looped
     checks.check(complete, f"scan chains: {stitched} of {CHAINS} stitched, {looped} scan inputs looped back",
                  "scan_chains")

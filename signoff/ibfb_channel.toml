@@ -28,6 +28,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+# Reset, released through the channel's own synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["rst_smp_n"]
+to     = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "rst_smp_n is asserted asynchronously and released through the channel's own two-stage synchronizer"
+
 # Port budgets, derived from the top's timing in the implementation document
 [[timing.port]]
 name      = "*"
@@ -52,3 +60,12 @@ patch   = "tests/faults/history_sram_r0.patch"
 command = "python3 scripts/check_floorplan.py ibfb_channel"
 says    = "FAIL  u_history"
 needs   = ["build/ibfb_channel/2_2_floorplan.odb", "build/ibfb_channel/3_place.odb"]
+
+# Scan chain 3 cut in the final netlist: its first flop's scan enable on a
+# port held low in shift, so that the flop takes its functional input
+[[fault]]
+name    = "scan_chain_cut"
+build   = "sed -i -e '/SCD(scan_in_3_buffered)/,/SCE/s/SCE([^)]*)/SCE(reg_write)/' build/ibfb_channel/6_final.v"
+command = "python3 scripts/scan_flush.py ibfb_channel"
+says    = "SCAN FAIL"
+needs   = ["build/ibfb_channel/6_final.v"]

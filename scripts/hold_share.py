@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------
+# hold_share.py : area of hold repair cells against cell area
+# ---------------------------------------------------------------
+"""Usage: hold_share.py LEVEL [--stage STAGE] [--build DIR] [--pending FILE]
+
+Reads BUILD/LEVEL/STAGE.odb (default: the latest of 6_final, 5_2_route,
+4_cts) and prints the area of the cells that hold repair inserted (named
+hold*) against the standard-cell area (fill cells aside). Exits non-zero
+when the share exceeds 8% and signoff/pending holds no row keyed
+hold_share.LEVEL.share, or when a pending row covers no miss.
+"""
+
+import argparse
+import os
+import re
+import sys
+
+try:
+    import odb
+except ImportError:
+    # The database reader comes with OpenROAD's own Python.
+    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", *sys.argv])
+
+LIMIT_PCT = 8.0
+HOLD_CELL = re.compile(r"^hold\d+$")
+
+
+def read_pending(path, level):
+    prefix = f"hold_share.{level}."
+    rows = {}
+    if os.path.exists(path):
+        for line in open(path):
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith(prefix):
+                rows[fields[0][len(prefix):]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("level", choices=["ibfb_channel", "ibfb"])
+    parser.add_argument("--stage")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--pending", default="signoff/pending")
+    arguments = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
+    stages = [arguments.stage] if arguments.stage else ["6_final", "5_2_route", "4_cts"]
+    paths = [os.path.join(arguments.build, arguments.level, f"{stage}.odb") for stage in stages]
+    paths = [path for path in paths if os.path.exists(path)]
+    if not paths:
+        sys.exit(f"FAIL  {arguments.level}: no database after hold repair")
+    database = odb.read_db(odb.dbDatabase.create(), paths[0])
+    block = database.getChip().getBlock()
+    scale = block.getDbUnitsPerMicron()
+
+    cell_area, hold_area, hold_cells, masters = 0.0, 0.0, 0, {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() != "CORE":
+            continue
+        area = master.getWidth() * master.getHeight() / scale / scale
+        cell_area += area
+        if HOLD_CELL.match(inst.getName()):
+            hold_area += area
+            hold_cells += 1
+            masters[master.getName()] = masters.get(master.getName(), 0) + 1
+    if not cell_area:
+        sys.exit(f"FAIL  {paths[0]}: no standard cells")
+
+    share = 100.0 * hold_area / cell_area
+    print(f"{arguments.level} {os.path.basename(paths[0])}")
+    print(f"standard-cell area {cell_area:12.0f} um2")
+    print(f"hold cells         {hold_area:12.0f} um2 in {hold_cells} cells")
+    for name, count in sorted(masters.items(), key=lambda item: -item[1]):
+        print(f"  {name:24} {count}")
+    pending = read_pending(arguments.pending, arguments.level)
+    failed = 0
+    if share <= LIMIT_PCT:
+        print(f"PASS  hold share {share:.2f}%, limit {LIMIT_PCT}%")
+    elif "share" in pending:
+        print(f"OPEN  hold share {share:.2f}%, limit {LIMIT_PCT}% (pending: {pending['share']})")
+    else:
+        print(f"FAIL  hold share {share:.2f}%, limit {LIMIT_PCT}%")
+        failed += 1
+    if "share" in pending and share <= LIMIT_PCT:
+        print("FAIL  pending row share covers no miss")
+        failed += 1
+    for key in sorted(set(pending) - {"share"}):
+        print(f"FAIL  pending row {key} covers no miss")
+        failed += 1
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
