@@ -46,7 +46,7 @@ with ideal clocks.
 | Channel utilization | 54% at the floorplan | 54.4%, 59.7% routed | 1544674, run 010 |
 | Channel outline | 1.4:1, upright | die 1057.44 x 1474.20 um, core 1042.08 x 1459.08 um | 1544674, run 010 |
 | Die outline | | 4366.08 x 1821.96 um (7.95 mm2) | 4bcf45f, run 008 |
-| Sign-off, channel | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, the mutant draw is open (25 of 30, bar 26) | 1544674, run 010 |
+| Sign-off, channel | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; open were gatesim, which passes since the testbench fix (1df8d8e, signoff --only gatesim), and the mutant draw (25 of 30, bar 26) | 1544674, run 010 |
 | Sign-off, top | SIGNOFF PASS | not run whole; lock, design, bench, mutants and the early checks pass | 1544674, CI |
 
 ## Using the repository
