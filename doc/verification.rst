@@ -491,6 +491,12 @@ mutants that survived, and their verdicts, are given in the following table.
        rule that no same-address pair reaches the macro (specification,
        section 8) is checked by the wrapper's assertion, which fails the
        notch_offsets run on the RTL but is dropped from the mutant runs.
+   * - ibfb_clock_gate.sv:12, clock of a shadow tap gate inverted, so that
+       one shadow tap word loads on the falling edge
+     - Equivalent at the ports, by reasoning only. The word loads half a
+       cycle early from the same registered write data and enable, which are
+       stable over the whole cycle, and it is read back or copied to the
+       active bank no earlier than the next rising edge.
 
 7 Limits
 ========
