@@ -60,6 +60,9 @@ FORCE:
 # Stamps and views are kept, never removed as intermediate files
 .SECONDARY:
 
+# A stage that fails leaves no database behind to pass for a result
+.DELETE_ON_ERROR:
+
 # ---------------------------------------------------------------
 # Stages of one level: $(1) design, $(2) short name
 # ---------------------------------------------------------------
@@ -103,10 +106,12 @@ $$($(1)_DIR)/2_3_pdn.odb: $$($(1)_STAMP)/2_3_pdn
 
 # Placement
 $$($(1)_STAMP)/3_place: $$($(1)_DIR)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl constraints/$(1).func.sdc \
-        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) FORCE
+        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) $$($(1)_PLACE_STEPS) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/3_place.odb: $$($(1)_STAMP)/3_place
 	$$($(1)_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $$($(1)_DIR)/logs/3_place.log
+	$$(foreach step,$$($(1)_PLACE_STEPS),$$($(1)_ENV) $(OPENROAD) $$(step) 2>&1 \
+	    | tee $$($(1)_DIR)/logs/3_place.$$(basename $$(notdir $$(step))).log;)
 
 # Placement reports, one a mode
 $$($(1)_STAMP)/3_report.%: $$($(1)_DIR)/3_place.odb flow/report.tcl constraints/$(1).%.sdc \
@@ -118,10 +123,12 @@ $$($(1)_DIR)/reports/3_place.%.rpt: $$($(1)_STAMP)/3_report.%
 
 # Clock tree, hold and setup repair
 $$($(1)_STAMP)/4_cts: $$($(1)_DIR)/3_place.odb flow/cts.tcl constraints/$(1).func.sdc \
-        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) FORCE
+        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) $$($(1)_CTS_STEPS) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_STAMP)/4_cts
 	$$($(1)_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $$($(1)_DIR)/logs/4_cts.log
+	$$(foreach step,$$($(1)_CTS_STEPS),$$($(1)_ENV) $(OPENROAD) $$(step) 2>&1 \
+	    | tee $$($(1)_DIR)/logs/4_cts.$$(basename $$(notdir $$(step))).log;)
 
 # Global routing and timing repair
 $$($(1)_STAMP)/5_1_grt: $$($(1)_DIR)/4_cts.odb flow/global_route.tcl constraints/$(1).func.sdc \
@@ -141,7 +148,7 @@ $$($(1)_STAMP)/6_final: $$($(1)_DIR)/5_2_route.odb flow/final.tcl $(COMMON) FORC
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/6_final.odb: $$($(1)_STAMP)/6_final
 	$$($(1)_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $$($(1)_DIR)/logs/6_final.log
-$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/stream.py
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/stream.py $$($(1)_GDS)
 	klayout -zz -rd design=$(1) -rd def_file=$$($(1)_DIR)/6_final.def \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $$($(1)_LEFS)" -rd gds_files="$(CELL_GDS) $$($(1)_GDS)" \
 	    -rd platform=$(PLATFORM_DIR) -rd out_file=$$@ -r flow/stream.py 2>&1 \
@@ -231,7 +238,14 @@ ibfb_LIBS_SLOW := $(SRAM)_slow_1p08V_125C.lib
 ibfb_LIBS_TYP  := $(SRAM)_typ_1p20V_25C.lib
 ibfb_LIBS_FAST := $(SRAM)_fast_1p32V_m55C.lib
 ibfb_BLOCKS    := $(CHANNEL_VIEWS)
+ibfb_GDS       := $(SRAM_GDS) $(BUILD)/ibfb_channel/6_final.gds
 ibfb_VIEWS     := $(CHANNEL_VIEWS)/ibfb_channel.lef $(VIEW_LIBS)
+# Steps of the top alone, each rewriting its stage's database: the scan
+# chains through the channels and the clock tree's blockages after
+# placement; after the tree its leaves and its balance against the
+# channels, then antenna diodes at the channels' pins
+ibfb_PLACE_STEPS := flow/stitch_top.tcl flow/top_tree_prep.tcl
+ibfb_CTS_STEPS   := flow/top_tree_tune.tcl flow/top_route_prep.tcl
 
 $(eval $(call level,ibfb,top))
 

@@ -44,6 +44,9 @@ source /opt/signoff/sdc.tcl
 # clk_smp interfaces
 # ---------------------------------------------------------------
 set smp [at_mean_arrival clk_smp]
+# The flow's repair after the clock tree takes the shift mode's lower
+# minimum input delays on this reference
+set outside $smp
 
 # Samples from the converter interface across the die
 set_input_delay {*}$smp -max 5.5 [get_ports {pu_data[*] pu_valid}]
@@ -148,3 +151,18 @@ set_max_delay 20.0 -ignore_clock_latency \
 # hold check.
 set_false_path -hold -from [get_cells u_clocking.u_smp_reset_sync.second_stage*] \
     -to [get_pins u_bridge.u_smp_reset_sync.first_stage*/D]
+
+# ---------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------
+# The lockup latch that ends each chain's clk_ahb segment drives only the
+# scan input of a clk_smp flop, which this mode does not select (scan_en
+# is 0). The flow adds the latches after placement.
+set ahb_lockups [get_cells -quiet scan_chain_*_lockup_to_clk_smp]
+if {[llength $ahb_lockups]} {
+    # Lockup latch into clk_smp, bounded to one clk_smp period.
+    set_max_delay 8.474 -ignore_clock_latency -from $ahb_lockups -to [get_clocks clk_smp]
+    # Lockup latch: no hold check into clk_smp, since only shift mode
+    # reads its output, with both trees on clk_scan.
+    set_false_path -hold -from $ahb_lockups -to [get_clocks clk_smp]
+}

@@ -62,3 +62,53 @@ set sram_strap_offset   10.0
 # ---------------------------------------------------------------
 set place_density       0.55
 set held_inputs         {scan_mode scan_en}
+
+# Scan chains: the top's flops in serpentine order over upright columns,
+# clk_ahb first, then clk_smp (clock and its root net), then segment k of
+# each channel from west to east
+set scan_column         60.0
+set sync_first_stages   {*first_stage*}
+set scan_domains        {clk_ahb ahb_clock clk_smp smp_clock}
+set scan_blocks         {u_channel0 u_channel1 u_channel2 u_channel3}
+set scan_block_clock    clk_smp
+set lockup_latch        sg13g2_dllrq_1
+set end_register        sg13g2_dfrbpq_1
+set tie_high            sg13g2_tiehi
+set hop_pitch           400.0
+set hop_buffer          sg13g2_buf_4
+
+# Blocks whose edges get antenna diodes
+set antenna_blocks      {ibfb_channel}
+
+# ---------------------------------------------------------------
+# Clock tree and timing repair
+# ---------------------------------------------------------------
+# Side channels closed to the tree, west and east partition of each
+set tree_blocked_channels {u_channel0 u_channel1 u_channel2 u_channel3}
+
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  250
+set sram_clock_pins      {B_CLK}
+set sram_read_pins       B_DOUT*
+set hold_margin          0.05
+set hold_buffer_percent  10
+set shift_hold_inputs    {pu_data* pu_valid}
+
+# Trees whose leaves move to the nearest branch, and the register tree's
+# delay against the channels' latency, about 0.1 ns a stage at slow
+set leaf_trees           {smp_clock_regs ahb_clock}
+set register_tree_root   clkbuf_regs_0_clk_smp/A
+set tree_delay_cell      sg13g2_buf_8
+set tree_delay_step      0.1
+
+# ---------------------------------------------------------------
+# Routing and fill
+# ---------------------------------------------------------------
+set route_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode       sg13g2_antennanp
+set antenna_iterations  5
+set antenna_margin      30
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

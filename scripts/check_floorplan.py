@@ -253,6 +253,114 @@ def check_scan(checks, block):
                  "scan_chains")
 
 
+# Top chains: scan_in[k], the top's clk_ahb then clk_smp flops, a lockup
+# latch ahead of each channel and behind it, the end register, scan_out[k]
+CHAIN_ORDER = re.compile(r"^A+aS+(sB){4}sE$")
+PASS_CELL = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+|antennanp)$")
+
+
+def clock_domain(term, roots):
+    """Root clock net behind a clock pin, through the tree's buffers."""
+    net = term.getNet() if term else None
+    while net:
+        if net.getName() in roots:
+            return roots[net.getName()]
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if not drivers or not re.match(r"sg13g2_(buf|inv)_", drivers[0].getInst().getMaster().getName()):
+            return None
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return None
+
+
+def chain_step(net, index):
+    """Chain elements that a net reaches through buffers: (kind, instance or port)."""
+    found, nets = [], [net]
+    while nets:
+        net = nets.pop()
+        for port in net.getBTerms():
+            if port.getName() == f"scan_out[{index}]":
+                found.append(("port", port))
+        for term in net.getITerms():
+            inst, pin = term.getInst(), term.getMTerm().getName()
+            master = inst.getMaster()
+            if not term.isInputSignal():
+                continue
+            if master.isBlock():
+                if pin == f"scan_in[{index}]":
+                    found.append(("block", inst))
+            elif pin == "SCD":
+                found.append(("flop", inst))
+            elif pin == "D" and "_lockup_" in inst.getName():
+                found.append(("latch", inst))
+            elif pin == "D" and inst.getName().startswith("scan_chain_") and inst.getName().endswith("_end"):
+                found.append(("end", inst))
+            elif PASS_CELL.match(master.getName()) and inst.findITerm("X"):
+                output = inst.findITerm("X").getNet()
+                if output:
+                    nets.append(output)
+    return found
+
+
+def check_top_chains(checks, block, settings):
+    domains = settings["scan_domains"]
+    clock_of = dict(zip(domains[::2], domains[1::2]))
+    roots = {clock_of["clk_ahb"]: "A", clock_of["clk_smp"]: "S"}
+    scan_flops = {inst.getName() for inst in block.getInsts()
+                  if inst.getMaster().getName().startswith("sg13g2_sdf")}
+    seen, lengths = set(), []
+    for index in range(CHAINS):
+        port = block.findBTerm(f"scan_in[{index}]")
+        net = port.getNet() if port else None
+        word, names, fault = "", [], None
+        while net and not fault:
+            found = chain_step(net, index)
+            if len(found) != 1:
+                fault = f"{len(found)} next elements after {names[-1] if names else 'scan_in'}"
+                break
+            kind, item = found[0]
+            if kind == "port":
+                break
+            names.append(item.getName())
+            if kind == "flop":
+                domain = clock_domain(item.findITerm("CLK"), roots)
+                word += {"A": "A", "S": "S"}.get(domain, "?")
+                if item.getName() in seen:
+                    fault = f"{item.getName()} on two chains"
+                seen.add(item.getName())
+                net = item.findITerm("Q").getNet()
+            elif kind == "latch":
+                word += {"A": "a", "S": "s"}.get(clock_domain(item.findITerm("GATE_N"), roots), "?")
+                net = item.findITerm("Q").getNet()
+            elif kind == "block":
+                word += "B"
+                net = item.findITerm(f"scan_out[{index}]").getNet()
+            else:
+                word += "E" if clock_domain(item.findITerm("CLK"), roots) == "S" else "?"
+                net = item.findITerm("Q").getNet()
+        if not fault and not CHAIN_ORDER.match(word):
+            fault = f"order {word[:12]}...{word[-12:]} is not clk_ahb flops, latch, clk_smp flops, " \
+                    "four latched channels, end register"
+        ends = [names[position - 1] for position in range(1, len(word)) if word[position] in "as"
+                and word[position - 1] in "AS"]
+        for pattern in settings["sync_first_stages"]:
+            regex = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
+            for name in ends:
+                if not fault and regex.match(name):
+                    fault = f"segment ends on the synchronizer first stage {name}"
+        blocks = [name for name, letter in zip(names, word) if letter == "B"]
+        if not fault and blocks != settings["scan_blocks"]:
+            fault = f"channels in the order {blocks}"
+        if fault:
+            checks.check(False, f"scan chain {index}: {fault}", "scan_chains")
+            return
+        lengths.append((word.count("A"), word.count("S")))
+    missing = scan_flops - seen
+    checks.check(not missing, "scan chains: " + ", ".join(f"{ahb}+{smp}" for ahb, smp in lengths) +
+                 " clk_ahb+clk_smp flops, each through 6 lockup latches and 4 channels to its end register" +
+                 (f"; {len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}" if missing else ""),
+                 "scan_chains")
+
+
 def check_channel(checks, floorplan, block, settings):
     scale = block.getDbUnitsPerMicron()
     core = box_um(block.getCoreArea(), scale)
@@ -353,7 +461,12 @@ def check_top(checks, floorplan, block, settings):
         high = box[0] + max(pin[2] for pin in pins) if pins else 0
         check_ports(checks, block, scale, f"pickups of u_channel{index} under its corridor", bits, "south", low, high)
     check_layers(checks, block, settings, "TopMetal2")
-    check_scan(checks, block)
+    flops = [inst for inst in block.getInsts() if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")
+             and not re.match(r"^scan_chain_\d+_end$", inst.getName())]
+    checks.check(flops and not plain, f"{len(flops)} flops, {len(plain)} without scan besides the chains' "
+                 "end registers" + (f": {plain[:4]}" if plain else ""))
+    check_top_chains(checks, block, settings)
 
 
 def main():

@@ -2,8 +2,9 @@
 # ---------------------------------------------------------------
 # check_reset_x.sh : four-state reset simulation in Icarus
 # ---------------------------------------------------------------
-# Usage: scripts/check_reset_x.sh BUILD_DIR [VERILOG ...]
+# Usage: scripts/check_reset_x.sh BUILD_DIR [--final | VERILOG ...]
 # With no Verilog files the RTL of designs/ibfb.json is simulated.
+# --final simulates the final netlists of the top and of the channel.
 set -euo pipefail
 
 build=${1:?build folder}
@@ -18,18 +19,30 @@ models=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
 
-if [ $# -gt 0 ]; then
+if [ "${1:-}" = "--final" ]; then
+    design=(build/ibfb/6_final.v build/ibfb_channel/6_final.v)
+elif [ $# -gt 0 ]; then
     design=("$@")
 else
     mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("designs/ibfb.json"))["files"]))')
 fi
 
+for file in "${design[@]}"; do
+    if [ ! -f "$file" ]; then
+        echo "RESET-X FAIL $file is missing"
+        exit 1
+    fi
+done
+
 iverilog -g2012 -DFUNCTIONAL -o "$build/reset_x.vvp" -s ibfb_reset_x_tb \
     "${models[@]}" "${design[@]}" tb/ibfb_reset_x_tb.sv > "$build/compile.log" 2>&1 || {
-    cat "$build/compile.log"
+    grep -v 'sorry: ifnone' "$build/compile.log" | head -n 20
     echo "RESET-X FAIL compile"
     exit 1
 }
 vvp -n "$build/reset_x.vvp" > "$build/run.log" 2>&1 || true
-cat "$build/run.log" | grep -v '^VCD' | tail -n 12
+grep -v '^VCD' "$build/run.log" | tail -n 12
+if ! grep -q '^RESET-X \(PASS\|FAIL\)' "$build/run.log"; then
+    echo "RESET-X FAIL simulation ended without a verdict"
+fi
 grep -q '^RESET-X PASS' "$build/run.log"

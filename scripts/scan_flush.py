@@ -2,14 +2,17 @@
 # ---------------------------------------------------------------
 # scan_flush.py : shift a pattern through every scan chain
 # ---------------------------------------------------------------
-"""Usage: scan_flush.py LEVEL [--netlist FILE] [--work DIR]
+"""Usage: scan_flush.py LEVEL [--netlist FILE] [--channel FILE] [--work DIR]
 
 Traces each chain of the netlist (default build/LEVEL/6_final.v) from
-scan_in[k] through the scan inputs to scan_out[k], then simulates the
-netlist in Icarus Verilog with the kit's cell and SRAM models in shift
-mode and checks that a random pattern leaves every chain intact after as
-many cycles as the chain has flops. Prints SCAN FAIL and exits non-zero
-on a chain that cannot be traced or does not shift.
+scan_in[k] to scan_out[k], then simulates the netlist in Icarus Verilog
+with the kit's cell and SRAM models in shift mode and checks that a random
+pattern leaves every chain intact after as many cycles as the chain has
+edge-triggered stages. For the top, each channel instance is bound to the
+channel's netlist (default build/ibfb_channel/6_final.v), and the trace
+walks through the lockup latches and into each channel and out again.
+Prints SCAN FAIL and exits non-zero on a chain that cannot be traced or
+does not shift.
 """
 
 import argparse
@@ -24,6 +27,10 @@ CELL_MODELS = [os.path.join(KIT, "sg13g2_stdcell", "verilog", name) for name in 
 SRAM_MODELS = [os.path.join(KIT, "sg13g2_sram", "verilog", name) for name in
                ("RM_IHPSG13_2P_512x32_c2_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
 PASS_THROUGH = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
+LATCH = re.compile(r"^sg13g2_dl[hl]\w+$")
+REGISTER = re.compile(r"^sg13g2_df\w+$")
+CHANNEL = "ibfb_channel"
+SHIFT_CLOCK = {"ibfb_channel": "clk_smp", "ibfb": "clk_scan"}
 SHIFT_HELD = {"scan_mode": 1, "scan_en": 1}
 MARGIN = 64
 
@@ -33,10 +40,13 @@ def fail(text):
     sys.exit(1)
 
 
-# Netlist: ports, and each instance's pins
-def read_netlist(path, top):
+# Netlist: ports, and each instance's pins, bus pins split into bits
+def read_netlist(path, top, blocks=None):
+    blocks = blocks or {}
     text = open(path).read()
-    start = text.find(f"module {top}")
+    start = text.find(f"module {top} ")
+    if start < 0:
+        start = text.find(f"module {top}(")
     if start < 0:
         fail(f"{path}: no module {top}")
     body = text[start:text.index("endmodule", start)]
@@ -44,55 +54,80 @@ def read_netlist(path, top):
     for direction, msb, lsb, names in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body, re.M):
         for name in names.replace(",", " ").split():
             ports[name] = (direction, int(msb) - int(lsb) + 1 if msb else 1)
+    cells = "|".join([r"sg13g2_\w+", r"RM_\w+", *map(re.escape, blocks)])
     instances = []
-    for cell, name, pins in re.findall(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.M | re.S):
-        connections = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins)}
+    for cell, name, pins in re.findall(rf"^\s*({cells})\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.M | re.S):
+        connections = {}
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins):
+            net = net.strip()
+            if net.startswith("{"):
+                bits = [bit.strip() for bit in net.strip("{}").split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    connections[f"{pin}[{index}]"] = bit
+            elif cell in blocks and blocks[cell]["ports"].get(pin, ("", 1))[1] > 1:
+                for index in range(blocks[cell]["ports"][pin][1]):
+                    connections[f"{pin}[{index}]"] = f"{net}[{index}]"
+            else:
+                connections[pin] = net
         instances.append((cell, name, connections))
     return ports, instances
 
 
-def trace_chains(ports, instances):
+# Chains as lists of stages (kind, name, cycles); a lockup latch adds no cycle
+def trace_chains(ports, instances, blocks=None):
+    blocks = blocks or {}
     loads = {}
     for cell, name, pins in instances:
         for pin, net in pins.items():
-            if pin in ("A", "SCD") and net:
+            if not net:
+                continue
+            if pin in ("A", "SCD") or (pin == "D" and (LATCH.match(cell) or REGISTER.match(cell))) \
+                    or (cell in blocks and pin.startswith("scan_in[")):
                 loads.setdefault(net, []).append((cell, name, pin, pins))
     chains = []
     count = ports.get("scan_in", ("input", 0))[1]
     if not count:
         fail("no scan_in port")
     for chain in range(count):
-        net, flops, seen = f"scan_in[{chain}]", [], set()
+        net, stages, seen = f"scan_in[{chain}]", [], set()
         while True:
-            # Scan inputs and the output port reached through buffers
-            frontier, scan_loads, at_port = [net], [], False
+            # Chain loads and the output port reached through buffers
+            frontier, chain_loads, at_port = [net], [], False
             while frontier:
                 current = frontier.pop()
                 if current == f"scan_out[{chain}]":
                     at_port = True
                 for cell, name, pin, pins in loads.get(current, []):
-                    if pin == "SCD":
-                        scan_loads.append((name, pins))
-                    elif PASS_THROUGH.match(cell) and pins.get("X"):
-                        frontier.append(pins["X"])
-            if at_port and not scan_loads:
+                    if pin == "A":
+                        if PASS_THROUGH.match(cell) and pins.get("X"):
+                            frontier.append(pins["X"])
+                    else:
+                        chain_loads.append((cell, name, pin, pins))
+            if at_port and not chain_loads:
                 break
-            if len(scan_loads) != 1 or at_port:
-                fail(f"chain {chain} breaks after {len(flops)} flops at net {net}: "
-                     f"{len(scan_loads)} scan inputs, port {'reached' if at_port else 'not reached'}")
-            name, pins = scan_loads[0]
-            if name in seen:
+            if len(chain_loads) != 1 or at_port:
+                fail(f"chain {chain} breaks after {len(stages)} stages at net {net}: "
+                     f"{len(chain_loads)} stage inputs, port {'reached' if at_port else 'not reached'}")
+            cell, name, pin, pins = chain_loads[0]
+            if (name, pin) in seen:
                 fail(f"chain {chain} loops at {name}")
-            seen.add(name)
-            flops.append(name)
-            net = pins.get("Q", "")
+            seen.add((name, pin))
+            if cell in blocks:
+                segment = int(pin[len("scan_in["):-1])
+                stages.append(("block", f"{name}/scan_in[{segment}]", blocks[cell]["segments"][segment]))
+                net = pins.get(f"scan_out[{segment}]", "")
+            else:
+                kind = "flop" if pin == "SCD" else "latch" if LATCH.match(cell) else "register"
+                stages.append((kind, name, 0 if kind == "latch" else 1))
+                net = pins.get("Q", "")
             if not net:
                 fail(f"chain {chain}: {name} has no output net")
-        chains.append(flops)
+        chains.append(stages)
     return chains
 
 
 def testbench(top, ports, cycles):
+    clock = SHIFT_CLOCK[top]
     lines = ["`timescale 1ns/10ps", "module scan_flush_tb;"]
     connections = []
     for name, (direction, width) in sorted(ports.items()):
@@ -115,9 +150,9 @@ def testbench(top, ports, cycles):
     lines += [
         "    for (cycle = 0; cycle < %d; cycle = cycle + 1) begin" % cycles,
         "      scan_in = pattern[cycle];",
-        "      #20 clk_smp = 1'b1;",
+        f"      #20 {clock} = 1'b1;",
         "      #10 $fdisplay(output_file, \"%b\", scan_out);",
-        "      #10 clk_smp = 1'b0;",
+        f"      #10 {clock} = 1'b0;",
         "    end",
         "    $fclose(output_file);",
         "    $finish;",
@@ -127,29 +162,62 @@ def testbench(top, ports, cycles):
     return "\n".join(lines) + "\n"
 
 
+def describe(stages):
+    flops = sum(1 for kind, name, cycles in stages if kind == "flop")
+    latches = sum(1 for kind, name, cycles in stages if kind == "latch")
+    registers = sum(1 for kind, name, cycles in stages if kind == "register")
+    segments = [str(cycles) for kind, name, cycles in stages if kind == "block"]
+    words = [f"{flops} flops"]
+    if segments:
+        words.append(f"channel segments of {' + '.join(segments)}")
+    if latches:
+        words.append(f"{latches} lockup latches")
+    if registers:
+        words.append(f"{registers} end register{'s' if registers > 1 else ''}")
+    return ", ".join(words)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("level", choices=["ibfb_channel", "ibfb"])
     parser.add_argument("--netlist")
+    parser.add_argument("--channel", help="channel netlist bound to each instance of the top")
     parser.add_argument("--work")
     arguments = parser.parse_args()
     netlist = arguments.netlist or os.path.join("build", arguments.level, "6_final.v")
     work = arguments.work or os.path.join("build", arguments.level, "scan_flush")
-    if not os.path.exists(netlist):
-        fail(f"{netlist} is missing")
+    netlists = [netlist]
+    if arguments.level == "ibfb":
+        netlists.append(arguments.channel or os.path.join("build", CHANNEL, "6_final.v"))
+    for path in netlists:
+        if not os.path.exists(path):
+            fail(f"{path} is missing")
     os.makedirs(work, exist_ok=True)
 
-    ports, instances = read_netlist(netlist, arguments.level)
-    chains = trace_chains(ports, instances)
-    flops = {name for cell, name, pins in instances if "SCD" in pins}
-    stitched = sum(len(chain) for chain in chains)
-    for index, chain in enumerate(chains):
-        print(f"chain {index}: {len(chain)} flops, {chain[0]} to {chain[-1]}")
-    if stitched != len(flops):
-        fail(f"{stitched} of {len(flops)} scan flops on the chains")
+    # Channel segments first, then the level's own chains through them
+    blocks = {}
+    if arguments.level == "ibfb":
+        channel_ports, channel_instances = read_netlist(netlists[1], CHANNEL)
+        segments = [len(stages) for stages in trace_chains(channel_ports, channel_instances)]
+        channel_flops = sum(1 for cell, name, pins in channel_instances if "SCD" in pins)
+        if sum(segments) != channel_flops:
+            fail(f"{CHANNEL}: {sum(segments)} of {channel_flops} scan flops on the chains")
+        blocks[CHANNEL] = {"ports": channel_ports, "segments": segments, "flops": channel_flops}
+    ports, instances = read_netlist(netlist, arguments.level, blocks)
+    chains = trace_chains(ports, instances, blocks)
+
+    flops = sum(1 for cell, name, pins in instances if "SCD" in pins)
+    flops += sum(blocks[cell]["flops"] for cell, name, pins in instances if cell in blocks)
+    stitched = sum(cycles for stages in chains for kind, name, cycles in stages if kind in ("flop", "block"))
+    lengths = [sum(cycles for kind, name, cycles in stages) for stages in chains]
+    for index, stages in enumerate(chains):
+        first = next(name for kind, name, cycles in stages if kind != "latch")
+        print(f"chain {index}: {lengths[index]} cycles, {describe(stages)}, {first} to {stages[-1][1]}")
+    if stitched != flops:
+        fail(f"{stitched} of {flops} scan flops on the chains")
 
     # Random pattern, one bit a chain a cycle
-    cycles = max(len(chain) for chain in chains) + MARGIN
+    cycles = max(lengths) + MARGIN
     generator = random.Random(2718)
     pattern = [[generator.randint(0, 1) for _ in chains] for _ in range(cycles)]
     with open(os.path.join(work, "pattern.hex"), "w") as handle:
@@ -159,7 +227,7 @@ def main():
         handle.write(testbench(arguments.level, ports, cycles))
 
     compile_command = ["iverilog", "-g2012", "-o", "scan_flush.vvp", "-s", "scan_flush_tb", "scan_flush_tb.v",
-                       os.path.abspath(netlist), *CELL_MODELS, *SRAM_MODELS]
+                       *map(os.path.abspath, netlists), *CELL_MODELS, *SRAM_MODELS]
     run = subprocess.run(compile_command, cwd=work, capture_output=True, text=True)
     errors = [line for line in run.stderr.splitlines() if "sorry: ifnone" not in line and "warning" not in line]
     if run.returncode or not os.path.exists(os.path.join(work, "scan_flush.vvp")):
@@ -173,8 +241,7 @@ def main():
 
     # scan_out after edge t holds the bit shifted in at edge t - length + 1
     broken = 0
-    for index, chain in enumerate(chains):
-        length = len(chain)
+    for index, length in enumerate(lengths):
         wrong = 0
         for cycle in range(length - 1, cycles):
             bit = observed[cycle][-1 - index]
@@ -182,11 +249,11 @@ def main():
                 wrong += 1
         checked = cycles - length + 1
         status = "PASS" if not wrong else "FAIL"
-        print(f"{status:5} chain {index}: {checked - wrong} of {checked} bits shifted through {length} flops")
+        print(f"{status:5} chain {index}: {checked - wrong} of {checked} bits shifted through {length} cycles")
         broken += bool(wrong)
     if broken:
         fail(f"{broken} of {len(chains)} chains do not shift")
-    print(f"SCAN PASS  {len(chains)} chains, {stitched} flops")
+    print(f"SCAN PASS  {len(chains)} chains of {', '.join(map(str, lengths))} cycles, {stitched} flops")
 
 
 if __name__ == "__main__":
