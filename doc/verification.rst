@@ -533,3 +533,188 @@ covered by any run.
   reached, so it rests on its construction.
 * ahb_hreadyout is unknown before the first clk_ahb edge of the power-up
   reset in a four-state simulation.
+
+8 Code coverage
+===============
+
+The sign-off tool measures line and branch coverage of the RTL over the
+twelve runs, at both levels, and requires 90% of each. Both arms of every if
+and ?: and every case item count as branches. The channel is measured
+through the top's testbench, and its four instances count as one. Constant
+functions and code that a constant switches off are not counted. CI runs the
+check at both levels with the other function checks at every landing. The
+figures are given in the following table.
+
+============ ==================== ====================
+Level        Lines                Branches
+============ ==================== ====================
+ibfb         742 of 745 (99.6%)   263 of 266 (98.9%)
+ibfb_channel 439 of 442 (99.3%)   138 of 140 (98.6%)
+============ ==================== ====================
+
+8.1 Exclusions
+--------------
+
+One point is excluded in the sign-off settings of both levels, as given in
+the following table.
+
+=============== ========================== ==================================
+Module          Point                      Reason
+=============== ========================== ==================================
+ibfb_filter     both arms of the overflow  with TAPS of 3 the rounded sum
+                select (line 174), which   stays between -393,216 and
+                choose FILTER_MIN or       393,204, so it never overflows
+                FILTER_MAX                 20 bits (specification,
+                                           section 2.2)
+=============== ========================== ==================================
+
+The exclusion must be removed if TAPS is raised to 5 or 6, where sat20 acts
+and the saturation run must reach both limits.
+
+8.2 Points not reached
+----------------------
+
+The points in the following table are not reached by any run. They are
+unreachable only through the behaviour of other modules, not because of a
+constant, so they stay in the count.
+
+===================== =========================================================
+Point                 Reason
+===================== =========================================================
+ibfb_coeff.sv:336     default item of the decode of page offsets 0x200 to
+                      0x23C. Offsets 0x20C and up hold nothing, and the AHB
+                      slave answers them with ERROR without passing them to
+                      a channel.
+ibfb_coeff.sv:339     default item of the page decode (offsets 0x0C0 to 0x0FC
+                      and 0x240 to 0x3FC), unreachable for the same reason.
+ibfb_bridge.sv:221    else arm of the wait for the request to fall after a
+                      clk_smp reset. With resets held as specified the
+                      request is already low at the release (section 7).
+===================== =========================================================
+
+9 Gate-level simulations
+========================
+
+Two simulations run on netlists in Icarus Verilog with the kit's cell and
+SRAM models. The commands are given in the following table. Each prints its
+verdict on the last line and exits non-zero on a failure.
+
+============================================== ============================== ============
+Command                                        Netlists                       Verdict
+============================================== ============================== ============
+``scripts/scan_flush.py ibfb_channel``         build/ibfb_channel/6_final.v   SCAN PASS
+``scripts/scan_flush.py ibfb``                 build/ibfb/6_final.v, each     SCAN PASS
+                                               channel instance bound to
+                                               build/ibfb_channel/6_final.v
+``scripts/check_reset_x.sh DIR``               RTL of designs/ibfb.json       RESET-X PASS
+``scripts/check_reset_x.sh DIR --final``       both final netlists above      RESET-X PASS
+``scripts/check_reset_x.sh DIR FILE ...``      the given files                RESET-X PASS
+============================================== ============================== ============
+
+``scan_flush.py`` takes ``--netlist`` for the level's netlist, ``--channel``
+for the channel netlist bound at the top, and ``--work`` for its folder
+(``build/LEVEL/scan_flush`` by default).
+
+9.1 Scan shift
+--------------
+
+The chains are first traced in the netlist from ``scan_in[k]`` to
+``scan_out[k]``, through buffers and delay cells. The stages that a chain may
+pass, and the shift cycles that each adds, are given in the following table.
+
+======================================= ============== ==========================
+Stage                                   Entered at     Cycles
+======================================= ============== ==========================
+scan flop                               SCD            1
+lockup latch (sg13g2_dllrq_1)           D              0
+end register (sg13g2_dfrbpq_1)          D              1
+channel instance                        scan_in[j]     length of channel chain j
+======================================= ============== ==========================
+
+A lockup latch adds no cycle because it is transparent while its clock is low
+and holds through the high phase. At a channel instance the trace leaves by
+the net on the instance's ``scan_out[j]``, and the length of chain j is
+taken from the channel netlist, which is traced first. The trace fails on a
+net that reaches no stage, or more than one, on a loop, and when the flops on
+the chains are not all the scan flops of the netlist (at the top, its own and
+four times the channel's).
+
+The simulation holds scan_mode and scan_en at 1, both resets inactive and
+every other input at 0, and runs the shift clock with a period of 40 ns:
+clk_smp for the channel, and clk_scan for the top with clk_smp and clk_ahb
+low. A random pattern of L + 64 bits is driven on scan_in, where L is the
+longest chain in cycles. scan_out is sampled 10 ns after each rising edge.
+After edge t, ``scan_out[k]`` must hold the bit driven before edge
+t - Lk + 1, where Lk is the length of chain k, so each chain is checked on
+the 65 to 71 bits that leave it once it has filled.
+
+On the stitched top, after placement and after the clock tree, chains 0 to
+6 have 148 or 149 flops of the top, four channel segments of 601 and six
+lockup latches, 2,553 or 2,554 cycles in all with the end register. Chain 7 has 150 flops and segments of
+602, 2,559 cycles.
+
+9.2 Four-state reset
+--------------------
+
+``tb/ibfb_reset_x_tb.sv`` connects ``ibfb`` by its ports only, so the same
+testbench serves the RTL and the netlists. Both resets are asserted from time
+0 and released after eight clk_ahb cycles. pu_data and ahb_hwdata are
+unknown, the other inputs are inactive and the scan inputs are 0. From six
+clk_ahb cycles after the release, kick_valid and kick_data are checked at
+every falling edge of clk_smp, and ahb_hreadyout and ahb_hresp at every
+falling edge of clk_ahb. After 1,200 clk_smp cycles, pu_valid is raised with
+pu_data at zero for 600 further cycles. The run passes with no unknown value
+in more than 1,000 checked cycles.
+
+In the netlists every flip-flop, latch and clock gate of the kit's models
+powers up unknown, as does every SRAM word, so that only the reset can make
+the outputs known. ``FUNCTIONAL`` is defined in every run.
+
+9.3 Run times
+-------------
+
+The run times are given in the following table. The top was taken from its
+stitched databases after placement and after the clock tree, with the routed
+channel, on a machine shared with other jobs.
+
+============================================ ==========
+Run                                          Time
+============================================ ==========
+scan shift, channel (666 cycles)             0.5 min
+scan shift, top and channels (2,623 cycles)  8 to 9 min
+reset, RTL                                   5 s
+reset, top and channels                      1.5 min
+============================================ ==========
+
+9.4 Faults
+----------
+
+Each script is seen to fail on a damaged copy of its input, as given in the
+following table.
+
+=========================================== ===================================
+Damage                                      Result
+=========================================== ===================================
+channel: SCE of the first flop of chain 3   SCAN FAIL, chain 3 does not shift
+on reg_write
+top: GATE_N of the lockup latch ahead of    SCAN FAIL, 0 of 71 bits of chain 3
+u_channel2 on chain 3 on scan_en            shifted
+RTL: the AHB slave's ready flag without     RESET-X FAIL, ahb_hreadyout unknown
+reset                                       after the release
+top netlist: RESET_B of the ready flag      RESET-X FAIL, ahb_hreadyout unknown
+tied high                                   after the release
+=========================================== ===================================
+
+9.5 Limits
+----------
+
+* The kit's models have no delays in Icarus, so hold in shift is not
+  simulated. It is left to the static timing of the shift mode.
+* In a zero-delay simulation a flop whose clock passes more tree levels than
+  that of the flop before it can capture the new value of that flop. No chain
+  showed this on the netlists with a clock tree, and a failure of that kind
+  must be checked against the shift timing before it is taken for a design
+  error.
+* Capture mode is not simulated.
+* The reset run checks only the kicks, kick_valid, ahb_hreadyout and
+  ahb_hresp, and ends 1,800 clk_smp cycles after the release.

@@ -9,6 +9,26 @@ mkdir -p "$log_dir"
 passed=0
 failed=0
 failures=()
+declare -A background
+
+# Background steps ignore an interrupt, so stop the whole group on one
+trap 'trap - INT TERM; kill 0' INT TERM
+
+# Count a finished step: name, exit status, seconds
+count() {
+    local name=$1
+    local status=$2
+    local seconds=$3
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "pass  $name  $seconds s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  $seconds s"
+    fi
+    tail -n 15 "$log_dir/$name.log"
+}
 
 # One step: name, then the command
 step() {
@@ -16,38 +36,81 @@ step() {
     shift
     local start=$SECONDS
     echo "=== $name"
-    if "$@" > "$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "pass  $name  $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  $((SECONDS - start)) s"
-    fi
-    tail -n 15 "$log_dir/$name.log"
+    "$@" > "$log_dir/$name.log" 2>&1
+    count "$name" $? $((SECONDS - start))
 }
+
+# One step in the background: name, then the command
+start() {
+    local name=$1
+    shift
+    echo "=== $name (background)"
+    rm -f "$log_dir/$name.seconds"
+    (
+        begin=$SECONDS
+        "$@" > "$log_dir/$name.log" 2>&1
+        status=$?
+        echo $((SECONDS - begin)) > "$log_dir/$name.seconds"
+        exit $status
+    ) &
+    background[$name]=$!
+}
+
+# Wait for a background step and count it
+finish() {
+    local name=$1
+    local status=0
+    wait "${background[$name]}" || status=$?
+    echo "=== $name (joined)"
+    count "$name" $status "$(cat "$log_dir/$name.seconds" 2>/dev/null || echo '?')"
+}
+
+# ---------------------------------------------------------------
+# Threads
+# ---------------------------------------------------------------
+# The machine has 15 cores. The two function steps share 7 beside the
+# foreground, which needs 8 for the channel's placement. The top's step
+# does about a quarter more work than the channel's, so it gets one more.
+top_jobs=4
+channel_jobs=3
+flow_threads=8
+
+# ---------------------------------------------------------------
+# Function at both levels, in the background
+# ---------------------------------------------------------------
+function_checks=lock,design,bench,mutants,coverage
+start signoff_function_ibfb    signoff run signoff/ibfb.toml --only $function_checks -j $top_jobs \
+                                   --out build/signoff/ci-function-ibfb
+start signoff_function_channel signoff run signoff/ibfb_channel.toml --only $function_checks -j $channel_jobs \
+                                   --out build/signoff/ci-function-channel
+
+# ---------------------------------------------------------------
+# Foreground
+# ---------------------------------------------------------------
 
 # Model and cases
 step model_cases   python3 model/generate_cases.py --check
 step model_tests   python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
-# Function at both levels
-step signoff_function_ibfb    signoff run signoff/ibfb.toml --only lock,design,bench,mutants \
-                                  --out build/signoff/ci-function-ibfb
-step signoff_function_channel signoff run signoff/ibfb_channel.toml --only lock,design,bench,mutants \
-                                  --out build/signoff/ci-function-channel
-step reset_x                  scripts/check_reset_x.sh build/ci/reset_x
+# Reset simulation
+step reset_x       scripts/check_reset_x.sh build/ci/reset_x
 
 # Flow through global placement of the channel, and the top's netlist
-step flow_channel   make place-channel
-step flow_top_synth make synth-top
+step flow_channel    make place-channel THREADS=$flow_threads
+step flow_top_synth  make synth-top
 step floorplan_check python3 scripts/check_floorplan.py ibfb_channel
 
 # Constraints of both levels
 step signoff_early_channel signoff run signoff/ibfb_channel.toml --early build/ibfb_channel/3_place.odb \
-                               --out build/signoff/ci-early-channel
+                               -j $flow_threads --out build/signoff/ci-early-channel
 step signoff_early_ibfb    signoff run signoff/ibfb.toml --early build/ibfb/1_synth.v \
-                               --out build/signoff/ci-early-ibfb
+                               -j $flow_threads --out build/signoff/ci-early-ibfb
+
+# ---------------------------------------------------------------
+# Function steps joined, then the count
+# ---------------------------------------------------------------
+finish signoff_function_ibfb
+finish signoff_function_channel
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

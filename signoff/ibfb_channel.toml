@@ -69,3 +69,9 @@ build   = "sed -i -e '/SCD(scan_in_3_buffered)/,/SCE/s/SCE([^)]*)/SCE(reg_write)
 command = "python3 scripts/scan_flush.py ibfb_channel"
 says    = "SCAN FAIL"
 needs   = ["build/ibfb_channel/6_final.v"]
+
+# Filter saturation, dead at three taps
+[[coverage.exclude]]
+module = "ibfb_filter"
+text   = ["end else if (rounded[ROUNDED_WIDTH-1]) begin"]
+reason = "with TAPS of 3 the rounded sum stays between -393,216 and 393,204, so the overflow that selects FILTER_MIN or FILTER_MAX never occurs (specification, section 2.2)"
