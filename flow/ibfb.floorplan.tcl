@@ -146,3 +146,14 @@ set_io_pin_constraint -pin_names $north \
     -region [region top [expr {$mouth - $span / 2}] [expr {$mouth + $span / 2}]]
 
 place_pins -hor_layers $pin_layers_side -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
+
+# Channels between partitions
+# The placer would fill them with logic, whose wires then take the tracks
+# that the AHB bus and the scan chains need there. Soft blockages leave
+# them to repeaters.
+for {set index 0} {$index < [llength $channels] - 1} {incr index} {
+    set west [[lindex $channels $index] getBBox]
+    set east [[lindex $channels [expr {$index + 1}]] getBBox]
+    set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+    $blockage setSoft
+}

@@ -107,7 +107,11 @@ set tree_delay_step      0.1
 # ---------------------------------------------------------------
 # Routing and fill
 # ---------------------------------------------------------------
-set route_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The strip carries every bus between the channels, the bridge and the
+# pins, and only 60 um of it is left above the observation SRAMs, so the
+# top keeps less of each layer free than the channel (the channel's values
+# left 56 overflows there)
+set route_adjustments   {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set antenna_diode       sg13g2_antennanp
 set antenna_iterations  5
 set antenna_margin      30

@@ -26,7 +26,7 @@ foreach {west east} $tree_blocked_channels {
     set east_box [[$block findInst $east] getBBox]
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
-        if {[$box xMin] == [$west_box xMax] && [$box xMax] == [$east_box xMin]
+        if {![$blockage isSoft] && [$box xMin] == [$west_box xMax] && [$box xMax] == [$east_box xMin]
             && [$box yMin] == [$west_box yMin] && [$box yMax] == [$west_box yMax]} {
             odb::dbBlockage_destroy $blockage
             puts "tree blockage between $west and $east removed"
