@@ -259,9 +259,13 @@ place: place-channel place-top
 # ---------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------
-.PHONY: ci bench reset-x
+.PHONY: ci bench reset-x signoff
 ci:
 	scripts/ci.sh
+
+# Every level from its RTL to GDS, sign-off of each and the own checks
+signoff:
+	scripts/signoff_all.sh
 
 bench:
 	tb/run.sh

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------
+# signoff_all.sh : both levels to GDS, sign-off and own checks
+# ---------------------------------------------------------------
+set -uo pipefail
+
+log_dir=build/signoff-all
+mkdir -p "$log_dir"
+source scripts/steps.sh
+
+threads=${THREADS:-8}
+
+# ---------------------------------------------------------------
+# Channel, then the top, which reads its views and its sign-off run
+# ---------------------------------------------------------------
+step build_channel   make final-channel views-channel THREADS=$threads
+step signoff_channel signoff run signoff/ibfb_channel.toml -j $threads
+step build_top       make final-top THREADS=$threads
+step signoff_top     signoff run signoff/ibfb.toml -j $threads
+
+# ---------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------
+step floorplan_channel  python3 scripts/check_floorplan.py ibfb_channel
+step floorplan_top      python3 scripts/check_floorplan.py ibfb
+step clock_channel      make clock-report-channel
+step clock_top          make clock-report-top
+step hold_share_channel make hold-share-channel
+step hold_share_top     make hold-share-top
+step flat_timing        python3 scripts/flat_timing.py
+step level_figures      python3 scripts/level_figures.py
+step scan_flush_channel python3 scripts/scan_flush.py ibfb_channel
+step scan_flush_top     python3 scripts/scan_flush.py ibfb
+step reset_x_final      scripts/check_reset_x.sh build/reset_x_final --final
+
+summary
