@@ -91,6 +91,23 @@ set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  250
+
+# Tree buffers placed without regard to blockages
+# The tree builder moves a branch point that falls on a macro or a hard
+# blockage to a free site by its own search. In the strip that sent the
+# east half's branches 2 mm west, and the east registers came 1.6 ns
+# after the west ones at the slow corner (run 012). Without that search,
+# detailed placement puts each buffer on the nearest free row. The shared
+# tree step takes no per-level options, so the top's settings give the
+# command its flag.
+if {[info commands ::clock_tree_synthesis] ne ""
+    && [info commands ::stock_clock_tree_synthesis] eq ""} {
+    rename ::clock_tree_synthesis ::stock_clock_tree_synthesis
+    proc ::clock_tree_synthesis {args} {
+        ::stock_clock_tree_synthesis {*}$args -no_obstruction_aware
+    }
+}
+
 set sram_clock_pins      {B_CLK}
 set sram_read_pins       B_DOUT*
 set hold_margin          0.05

@@ -6,7 +6,10 @@
 # which leaves the top's router no access point. Each layer's obstruction
 # is rebuilt as the block's box less a window around every pin on that
 # layer, the pin grown by a clearance that keeps the next track covered.
-proc open_pin_access {source target {clearance 0.2}} {
+# The clearance must exceed the layers' minimum spacing (0.21 um), since a
+# wire that leaves the pin on its own track is as wide as the pin: at
+# 0.2 um the top's router found no access point on any pin (DRT-0073).
+proc open_pin_access {source target {clearance 0.3}} {
     set lines [split [read [set file [open $source]]] "\n"]
     close $file
 
