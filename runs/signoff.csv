@@ -1,16 +1,16 @@
 name,figure,value
 ibfb_channel,bench_latency_cycles,19
 ibfb_channel,bench_slices_per_cycle,1
-ibfb_channel,cell_area_um2,607053
+ibfb_channel,cell_area_um2,606998
 ibfb_channel,core_area_um2,1.52048e+06
 ibfb_channel,die_area_um2,1.55888e+06
 ibfb_channel,excepted_endpoints,8
 ibfb_channel,exceptions,8
-ibfb_channel,hold_slack_ns,0.008742
+ibfb_channel,hold_slack_ns,0.009721
 ibfb_channel,max_delays_ns,48.474
 ibfb_channel,period_ns,8.474
-ibfb_channel,power_mw,35.717
-ibfb_channel,setup_slack_ns,0.202924
+ibfb_channel,power_mw,35.7102
+ibfb_channel,setup_slack_ns,0.366553
 ibfb_channel,synth_cells,32980
 ibfb_channel,timed_endpoints,24302
-ibfb_channel,wire_length_um,1.61943e+06
+ibfb_channel,wire_length_um,1.61882e+06

@@ -47,6 +47,64 @@ what   = "latch"
 names  = ["scan_chain_*_lockup_*"]
 reason = "each scan chain segment ends in a lockup latch, transparent while its clock is low, where the clock or the level changes (specification, section 14)"
 
+# Only HTRANS[1] tells a transfer
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "a transfer is taken when ahb_hsel, ahb_htrans[1] and ahb_hready are high, and IDLE and BUSY, which differ from NONSEQ and SEQ in bit 1, get the same zero-wait OKAY (interface, section 4), so bit 0 is never read"
+
+# Crossings of the top
+# The bridge's four-phase handshake (specification, section 10)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request", "u_bridge.acknowledge"]
+reason = "the bridge's request into clk_smp and its acknowledge into clk_ahb, each through a two-stage synchronizer (specification, section 10)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.held_word", "u_bridge.held_write", "u_bridge.held_wdata", "align_wdata"]
+reason = "the held access (align_wdata is the net of held_wdata[15:0]) loads only while request and the synchronized acknowledge are low, and the clk_smp side reads it only on the edge that the synchronized request starts (specification, section 10)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["bridge_rdata", "u_bridge.result_error"]
+reason = "the access result (bridge_rdata is the net of result_rdata) changes only before the acknowledge rises, and the clk_ahb side reads it only once the synchronized acknowledge is high (specification, section 10)"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_smp_n"]
+to     = ["u_clocking.u_smp_reset_sync.first_stage", "u_clocking.u_smp_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "rst_smp_n is asserted asynchronously and released through the top's clk_smp reset synchronizer (specification, section 9.3)"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_smp_n"]
+to     = ["u_channel*.rst_smp_n"]
+modes  = ["func"]
+reason = "each channel releases rst_smp_n through its own two-stage synchronizer (specification, section 9.3), which the channel's sign-off lists as its reset crossing; inside the hardened channel the top's search sees only the pin"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clocking.u_smp_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "the synchronized clk_smp reset enters clk_ahb through the bridge's own two-stage synchronizer, whose output refuses bridge accesses while it is asserted (specification, section 10)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ahb_n"]
+to     = ["u_clocking.u_ahb_reset_sync.first_stage", "u_clocking.u_ahb_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "rst_ahb_n is asserted asynchronously and released through the clk_ahb reset synchronizer (specification, section 9.3)"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_ahb_n"]
+to     = ["u_ahb.release_transfer"]
+modes  = ["func"]
+reason = "the AHB slave's flag for a transfer that arrives during reset release is cleared by rst_ahb_n itself; its D input is low unless a transfer is presented, and a master held in the same reset presents none in the cycle in which rst_ahb_n rises, so the flag leaves reset low; this rests on that property of the master and is not proved here"
+
 # Faults that the project's own checks must catch
 [[fault]]
 patch   = "tests/faults/ahb_ready_no_reset.patch"
