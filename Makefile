@@ -243,9 +243,11 @@ ibfb_VIEWS     := $(CHANNEL_VIEWS)/ibfb_channel.lef $(VIEW_LIBS)
 # Steps of the top alone, each rewriting its stage's database: the scan
 # chains through the channels and the clock tree's blockages after
 # placement; after the tree its leaves and its balance against the
-# channels, then antenna diodes at the channels' pins
+# channels, then antenna diodes at the channels' pins, the test nets'
+# buffers and electrical margins, and hold in shift
 ibfb_PLACE_STEPS := flow/stitch_top.tcl flow/top_tree_prep.tcl
-ibfb_CTS_STEPS   := flow/top_tree_tune.tcl flow/top_route_prep.tcl
+ibfb_CTS_STEPS   := flow/top_tree_tune.tcl flow/top_route_prep.tcl flow/top_repair.tcl \
+                    flow/top_shift_hold.tcl
 
 $(eval $(call level,ibfb,top))
 

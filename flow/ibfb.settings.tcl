@@ -108,6 +108,17 @@ if {[info commands ::clock_tree_synthesis] ne ""
     }
 }
 
+# Test nets: port buffers, and case analysis lifted for their repair
+set test_port_buffers    {clk_scan scan_mode scan_en}
+set test_port_buffer     sg13g2_buf_16
+set test_case_ports      {clk_scan scan_mode}
+# Electrical repair margins in percent, for the step from placement
+# estimates to extracted wires and for the antenna diodes' load
+set top_slew_margin      50
+set top_cap_margin       30
+# Hold margin in shift, where the repair sees placement estimates only
+set shift_hold_margin    0.1
+
 set sram_clock_pins      {B_CLK}
 set sram_read_pins       B_DOUT*
 set hold_margin          0.05
@@ -120,6 +131,12 @@ set leaf_trees           {smp_clock_regs ahb_clock}
 set register_tree_root   clkbuf_regs_0_clk_smp/A
 set tree_delay_cell      sg13g2_buf_8
 set tree_delay_step      0.1
+# Latest top register at the slow corner, estimated, under the 3.0 ns
+# insertion target
+set tree_latest          2.8
+# Observation SRAMs' clk_smp pin, and the channels' branches of the tree
+set sram_write_clock_pin A_CLK
+set channel_tree_pattern {^clkbuf_\d+(_\d+)*_smp_clock$}
 
 # ---------------------------------------------------------------
 # Routing and fill

@@ -6,11 +6,11 @@
 # 0.6 ns behind the rest at the slow corner. Each leaf is moved to the
 # nearest branch that drives leaves, at most a cluster's worth a branch.
 #
-# The channels' sinks lie behind their clk_smp pins by the latency that
-# their timing view gives, so the top's register tree is then delayed
-# until the middle of its sinks' arrivals meets the middle of the
-# channels' sinks at the slow corner. Timing is repaired again at global
-# routing.
+# The channels' sinks lie behind their clk_smp pins by their internal
+# latency, so the observation SRAMs leave the channels' branches for the
+# register tree, those branches get the strongest buffers, and the top's
+# register tree is delayed up to the top's insertion target at the slow
+# corner. Timing is repaired again at global routing.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$design.settings.tcl
@@ -51,7 +51,19 @@ foreach tree $leaf_trees {
             lappend pairs [list [expr {abs($leaf_x - $branch_x) + abs($leaf_y - $branch_y)}] $leaf $branch]
         }
     }
+    # A branch's own loads that are not leaves of this tree (further
+    # branches, sinks) count against its share, or it ends over the
+    # fanout limit (run 012: 10 loads on an ahb_clock branch)
     set load  [dict create]
+    foreach branch $branches {
+        set others 0
+        foreach term [[[$branch findITerm X] getNet] getITerms] {
+            if {[$term isInputSignal] && [lsearch -exact $leaves [$term getInst]] < 0} {
+                incr others
+            }
+        }
+        dict set load $branch $others
+    }
     set given [dict create]
     set moved 0
     foreach pair [lsort -integer -index 0 $pairs] {
@@ -74,6 +86,57 @@ foreach tree $leaf_trees {
     }
     puts "$tree: $moved of [llength $leaves] leaves moved over [llength $branches] branches"
 }
+
+# ---------------------------------------------------------------
+# SRAM write clocks and the channels' branches
+# ---------------------------------------------------------------
+# The tree builder hangs the observation SRAMs' clk_smp pins on the
+# macro tree with the channels' pins, where flat timing found them 0.9 ns
+# ahead of the top's registers (run 012). Each moves to the nearest
+# register leaf that has a load to spare.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match "clkbuf_leaf_*_[lindex $leaf_trees 0]" [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match RM_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set term [$inst findITerm $sram_write_clock_pin]
+    set box  [$term getBBox]
+    set best ""
+    foreach leaf $leaves {
+        set net [[$leaf findITerm X] getNet]
+        if {[llength [$net getITerms]] - 1 >= $cts_cluster_size} {
+            continue
+        }
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq ""} {
+        error "no register leaf with a free load for [$inst getName]"
+    }
+    $term disconnect
+    $term connect [lindex $best 1]
+    puts "[$inst getName]/$sram_write_clock_pin on [[lindex $best 1] getName]"
+}
+
+# The channels' branches drive long wires into the channels' port
+# buffers, so their buffers are made the strongest clock buffer.
+set resized 0
+foreach inst [$block getInsts] {
+    if {[regexp $channel_tree_pattern [$inst getName]]
+        && [[$inst getMaster] getName] ne $cts_root_buffer} {
+        $inst swapMaster [[ord::get_db] findMaster $cts_root_buffer]
+        incr resized
+    }
+}
+puts "channel tree buffers resized to $cts_root_buffer: $resized"
 
 # ---------------------------------------------------------------
 # Register tree against the channels' latency
@@ -114,15 +177,16 @@ proc register_clock_pins {} {
 
 set channel_pins [get_pins [lmap name $scan_blocks {string cat $name / $scan_block_clock}]]
 lassign [arrival_range $channel_pins] earliest latest
-set target [expr {($earliest + [lindex $latency 0] + $latest + [lindex $latency 1]) / 2.0}]
 set root   [get_pins $register_tree_root]
 set stages 0
 while {1} {
     lassign [arrival_range [register_clock_pins]] first last
-    set middle [expr {($first + $last) / 2.0}]
     puts [format "register sinks %.3f to %.3f ns, channel sinks %.3f to %.3f ns" $first $last \
               [expr {$earliest + [lindex $latency 0]}] [expr {$latest + [lindex $latency 1]}]]
-    if {$target - $middle < $tree_delay_step / 2.0} {
+    # Flat timing puts the channels' sinks 0.5 to 0.8 ns later than
+    # their view does at the slow corner (run 012), so the top's
+    # registers are delayed as far as the top's insertion target allows
+    if {$last + $tree_delay_step > $tree_latest} {
         break
     }
     incr stages

@@ -14,7 +14,7 @@ stage = "6_final"
 [files]
 synth = "build/ibfb/1_synth.v"
 odb   = "build/ibfb/$stage.odb"
-gds   = "build/ibfb/6_final.gds"
+gds   = "build/ibfb/$stage.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -36,10 +36,23 @@ sdc  = ["constraints/ibfb.shift.sdc"]
 
 # Scan, added by the flow
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_channel*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are added by the flow after synthesis"
+reason = "scan flops and chains are added by the flow after synthesis; the chains rewire the channels' scan inputs, which only shift reads"
+
+# Scan ports in func
+# The SDC times them on the functional clocks at 40% of the period, as
+# the shift mode's limits give for every port
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 3.4]
 
 # Lockup latches of the scan chains, added by the flow
 [[allow]]

@@ -1,0 +1,34 @@
+# ---------------------------------------------------------------
+# top_shift_hold.tcl : hold repair of the top in shift mode
+# ---------------------------------------------------------------
+# In shift both clock multiplexers pass clk_scan, so paths between the
+# clk_ahb and clk_smp registers, asynchronous in func, are timed on one
+# clock. The clk_smp tree is balanced against the channels' latency and
+# comes about 1.3 ns after the clk_ahb tree at the slow corner, so the
+# bridge's paths from clk_ahb to clk_smp registers missed hold by up to
+# 0.55 ns, and ahb_hrdata's output hold by 0.08 ns (run 012). Hold is
+# repaired here in shift, with a margin for the step from placement
+# estimates to extracted wires. The repair at global routing is in func,
+# and only adds to these delays.
+#
+# Runs on the top after top_repair.tcl (4_cts) and writes it back.
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/$design.settings.tcl
+
+set timing_mode shift
+load_stage 4_cts
+
+set ::clock_tree_built 1
+read_constraints shift
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_percent
+global_connect
+
+detailed_placement
+check_placement -verbose
+check_supply_pins
+estimate_parasitics -placement
+report_worst_slack -min
+save_stage 4_cts
