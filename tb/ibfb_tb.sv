@@ -139,11 +139,16 @@ module ibfb_tb;
     end
   end
 
+  // scan_mode high for the first nanosecond, with every clock low and both
+  // resets asserted: each synchronized reset is held released, then falls,
+  // so that flops on gated clocks see their reset edge at power-on
   initial begin
     clk_scan = 1'b0;
-    scan_mode = 1'b0;
+    scan_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
+    #1;
+    scan_mode = 1'b0;
   end
 
   longint edge_count;
