@@ -169,9 +169,7 @@ $$($(1)_DIR)/reports/6_final.%.rpt: $$($(1)_STAMP)/6_report.%
 	    | tee $$($(1)_DIR)/logs/6_report.$$*.log
 
 # Own checks of the latest database: clock tree, hold share, chains, picture
-.PHONY: clock-report-$(2) hold-share-$(2) scan-flush-$(2) image-$(2)
-clock-report-$(2):
-	$$($(1)_ENV) scripts/clock_report.py $(1)
+.PHONY: hold-share-$(2) scan-flush-$(2) image-$(2)
 hold-share-$(2):
 	scripts/hold_share.py $(1)
 scan-flush-$(2):
@@ -230,6 +228,11 @@ $(CHANNEL_VIEWS)/ibfb_channel_%.lib: $(ibfb_channel_STAMP)/views
 .PHONY: views-channel
 views-channel: $(CHANNEL_VIEWS)/ibfb_channel.lef $(VIEW_LIBS)
 
+# The channel's clock figures alone; the top's are flat timing's
+.PHONY: clock-report-channel flat-timing
+clock-report-channel:
+	$(ibfb_channel_ENV) scripts/clock_report.py ibfb_channel
+
 # ---------------------------------------------------------------
 # Top, with the channel as a hardened block
 # ---------------------------------------------------------------
@@ -271,6 +274,9 @@ signoff:
 
 bench:
 	tb/run.sh
+
+flat-timing:
+	scripts/flat_timing.py
 
 reset-x:
 	scripts/check_reset_x.sh $(BUILD)/reset_x

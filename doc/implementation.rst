@@ -52,8 +52,12 @@ pdn-channel, place-channel, cts-channel,
 grt-channel, route-channel, final-channel
 views-channel                               abstract and timing views of the
                                             routed channel
-clock-report-channel, hold-share-channel,   the level's own checks of its
-scan-flush-channel, image-channel           latest database (also -top)
+hold-share-channel, scan-flush-channel,     the level's own checks of its
+image-channel                               latest database (also -top)
+clock-report-channel                        the channel's clock figures
+flat-timing                                 both levels timed flat
+signoff                                     both levels to GDS, their
+                                            sign-off runs and own checks
 scan-top, floorplan-top, pdn-top, place-top the top up to that stage, with
                                             the channel's views
 synth, place                                both levels
@@ -123,8 +127,40 @@ would break the channel's functional output budget of 5.0 ns on
 ``scan_out``. The top's lockup latches go where its chains change clock or
 level.
 
-``scripts/check_floorplan.py`` reports the chains as stitched once every
-``scan_in[k]`` reaches a scan input (through buffers) and no flop loops back.
+The top's chains are stitched on the placed top (``flow/stitch_top.tcl``),
+because the placement stage is shared with the channel. The top's scan flops
+are taken by clock, clk_ahb first and clk_smp second, each set ordered in a
+serpentine over upright columns 60 um wide (the strip is long and low) and
+cut into eight segments. Chain k then runs as the following table gives. The
+lockup latches are ``sg13g2_dllrq_1`` with RESET_B tied high, each clocked by
+the root net of the segment that it ends, so the next segment sees the data
+change half a period after the launch. The end register is a plain
+``sg13g2_dfrbpq_1`` on clk_smp.
+
+======================================= ========================================
+Element                                 Instance
+======================================= ========================================
+input port and buffer                   ``scan_in[k]``, ``scan_chain_k_in_buffer``
+top clk_ahb flops, segment k            28 or 29 flops
+lockup latch on clk_ahb                 ``scan_chain_k_lockup_to_clk_smp``
+top clk_smp flops, segment k            120 or 121 flops
+lockup latch, then channel segment      ``scan_chain_k_lockup_to_u_channelN``, ``u_channelN``, N = 0 to 3
+lockup latch behind channel 3           ``scan_chain_k_lockup_to_end``
+end register on clk_smp                 ``scan_chain_k_end``
+output buffer and port                  ``scan_chain_k_out_buffer``, ``scan_out[k]``
+======================================= ========================================
+
+In ``func`` the latch that ends a clk_ahb segment feeds only the scan input
+of a clk_smp flop. That path is bounded to one clk_smp period and has no hold
+check, like the other crossings, since only ``shift`` reads it.
+
+``scripts/check_floorplan.py`` reports the channel's chains as stitched once
+every ``scan_in[k]`` reaches a scan input (through buffers) and no flop loops
+back. At the top it walks each chain from ``scan_in[k]`` to ``scan_out[k]``
+and requires the order of the table above, each flop's and latch's clock
+traced to its root, no segment ending on a synchronizer's first stage, and
+every top scan flop on exactly one chain. A planted fault (chain 2 made to
+leave out channel 0) fails it.
 ``scripts/scan_flush.py LEVEL`` traces every chain in ``6_final.v`` from
 ``scan_in[k]`` to ``scan_out[k]``, then shifts a random pattern through all
 of them in Icarus Verilog with the kit's cell and SRAM models and checks that
@@ -369,7 +405,9 @@ synchronized clk_smp reset      u_bridge.u_smp_reset_sync first      20 ns
                                 stage
 =============================== ==================================== =========
 
-In shift mode only the resets need a bound (40 ns), because one clock runs.
+rst_ahb_n also clears the AHB slave's flag for a transfer during reset
+release, whose input is low at the release, so the same bound applies. In
+shift mode only the resets need a bound (40 ns), because one clock runs.
 The observation SRAMs are written on clk_smp and read on clk_ahb, but their
 timing views have no arc from one port to the other, so no exception applies
 to them. Their readback is undefined during a capture by specification.
@@ -450,9 +488,13 @@ repair on its own parasitics.
 8.2 Figures
 -----------
 
-``scripts/clock_report.py LEVEL`` times the latest database in one session
-per corner and reports the late arrival at every clk_smp sink (registers
-and SRAM clock pins, clock gates aside) from the clk_smp port.
+``scripts/clock_report.py ibfb_channel`` times the channel's latest
+database in one session per corner and reports the late arrival at every
+clk_smp sink (registers and SRAM clock pins, clock gates aside) from the
+clk_smp port. It reads the flow's own extraction at nominal RC without
+derates, so it reads lower than sign-off (1.149 ns mean insertion at the
+slow corner against sign-off's 1.50 ns, run 010). The top's clock figures,
+which include the channels' sinks, come from flat timing (section 11).
 ``scripts/hold_share.py LEVEL`` reports the area of the hold repair cells
 (named ``hold*``) against the standard-cell area. Both exit non-zero on a
 miss that ``signoff/pending`` does not hold (rows keyed SCRIPT.LEVEL.ITEM).
@@ -461,17 +503,61 @@ The targets are given in the following table.
 ====================== ===================== =================================
 Quantity               Limit                 Source
 ====================== ===================== =================================
-skew, each corner      0.5 ns (top: 0.7 ns)  specification, section 13
-insertion, slow corner 1.8 ns (top: 3.0 ns)  specification, section 13
+skew, each corner      0.5 ns                specification, section 13
+insertion, slow corner 1.8 ns                specification, section 13
 hold cells             8% of the cell area   flow target
 ====================== ===================== =================================
+
+8.3 Top
+-------
+
+The top's tree is built by the same step, with the tree builder's search
+for free sites turned off (``-no_obstruction_aware``), because in the long
+strip it moved whole branches millimetres away from their sinks. Detailed
+placement then puts each buffer on the nearest free row. Hard blockages over
+the side channels between partitions, removed again before global routing,
+keep the tree in the strip. The steps that follow are the top's own, and
+each rewrites the tree's database.
+
+====================== ========================================================
+Step                   Action
+====================== ========================================================
+``top_tree_tune.tcl``  moves each leaf buffer to the nearest branch with a load
+                       to spare, moves the observation SRAMs' A_CLK from the
+                       channels' branches to the nearest register leaf, sizes
+                       the channels' branches to ``sg13g2_buf_16``, and delays
+                       the register tree by ``sg13g2_buf_8`` stages up to a
+                       latest register of 2.8 ns (slow, estimated)
+``top_route_prep.tcl`` removes the tree's blockages, puts an antenna diode
+                       beside each channel input and each gate that a channel
+                       output drives, and repairs timing again
+``top_repair.tcl``     buffers the clk_scan, scan_mode and scan_en ports, and
+                       repairs slew and capacitance with margins of 50% and
+                       30% and the test nets freed from case analysis
+``top_shift_hold.tcl`` repairs hold in shift, with a margin of 0.1 ns
+====================== ========================================================
+
+The register tree is delayed as far as the top's insertion target allows,
+because the channels' sinks lie behind their clock pins by more than their
+timing view gives. In flat timing the channel's own tree takes up to
+1.59 ns at the slow corner, against 0.82 to 1.17 ns in the view, which is
+extracted at nominal RC, without derates, and with a sharp edge at the pin.
+
+Hold in shift needs its own repair because both trees then run on clk_scan,
+and the clk_smp tree comes about 1.3 ns after the clk_ahb tree. The bridge's
+paths from clk_ahb to clk_smp registers, asynchronous in func, then miss
+hold by up to 0.55 ns at the slow corner.
 
 9 Routing and GDS
 =================
 
-Global routing keeps part of the lower layers free (0.65 on Metal2, 0.5 on
-Metal3, 0.15 on Metal4 and Metal5), because crowding Metal2 and Metal3 slows
-detailed routing most. A run is judged at global routing (no overflow,
+Global routing keeps part of the lower layers free in the channel (0.65 on
+Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5), because crowding Metal2
+and Metal3 slows detailed routing most. The top keeps 0.3, 0.2, 0.1 and 0.1,
+because its strip carries every bus between the channels, the bridge and the
+pins over 60 um of rows above the observation SRAMs. Soft blockages over the
+gaps between the channels keep the placer's logic out of them, so that the
+tracks there are left to the bus and the scan chains. A run is judged at global routing (no overflow,
 setup met) before detailed routing starts. Antennas are repaired on the
 detailed routes with ``sg13g2_antennanp`` diodes and a ratio margin of 30%,
 each round followed by another detailed route, and only then are the rows
@@ -485,9 +571,11 @@ to the DEF and a stream from elsewhere loses its vias without an error. It
 fails on a cell without layout and on a top cell without routed vias.
 
 The channel's abstract is written from the routed database. Its bloated
-obstructions are cut back around every pin on the pin's layer by 0.2 um
+obstructions are cut back around every pin on the pin's layer by 0.3 um
 (``flow/pin_access.tcl``), so that the top's router can reach each pin
-without being free to use the neighbouring tracks. Each timing view is
+without being free to use the neighbouring tracks. The clearance must exceed
+the minimum spacing of 0.21 um, because a wire that leaves the pin on its
+own track is as wide as the pin. Each timing view is
 written in an OpenROAD session of its own with one corner loaded, from
 extracted parasitics and from the constraints without drivers.
 
@@ -548,3 +636,98 @@ verdict is OPEN, on the pending gatesim and mutants items alone. The flow's own 
 extracts every corner with the same rules and reads SRAM input hold misses
 of up to 0.188 ns at the slow corner, so its hold figures after routing are
 not used.
+
+11 Flat timing
+==============
+
+11.1 Method
+-----------
+
+The top's sign-off times each channel by its Liberty view, so it leaves out
+the paths inside the channels and takes the clock arrival at their registers
+from the view. ``scripts/flat_timing.py`` therefore times ``ibfb`` flat, with
+the channel's final netlist linked under each of ``u_channel0`` to
+``u_channel3``, in one OpenSTA session for each mode (func, shift) and corner
+(slow, typ, fast). Each session loads one corner, as the sign-off does. The
+inputs are given in the following table.
+
+=================== ===========================================================
+Input               Source
+=================== ===========================================================
+cells, SRAM         the kit's Liberty of the corner (the SRAM's fast view is at
+                    -55 C)
+channel netlist     build/ibfb_channel/6_final.v
+top netlist         build/ibfb/6_final.v
+top parasitics      build/signoff/ibfb/parasitics/CORNER.spef
+channel parasitics  build/signoff/ibfb_channel/parasitics/CORNER.spef, read
+                    with ``-path`` once for each instance
+constraints         constraints/ibfb.MODE.sdc, after ``set ::clock_tree_built 1``
+=================== ===========================================================
+
+The top's SPEF is read first. A channel's SPEF read after it joins each net
+that crosses a channel port into one network, whereas a top SPEF read last
+replaces the joined network with its own half. The SDC places the port budgets
+at the mean clock arrival at the registers, which here includes the channels'
+registers, so the parasitics are read before it. They are read again after
+it, because the SDC's port loads reach the delay calculation only on a fresh
+read. The channel's own SDC is not read. Its paths are timed under the top's
+clocks, which reach it through its clk_smp pin. Clocks are propagated, the
+analysis is on-chip variation with the SDC's 5% derates, and recovery, removal
+and clock gating checks are enabled.
+
+Every net with a load must be annotated. A driver that
+``report_parasitic_annotation`` lists counts only when its net has a load,
+which leaves out the clock tree's dummy loads and unused SRAM outputs.
+
+11.2 Items
+----------
+
+The setup figure covers every late check (setup, recovery, set_max_delay and
+output delay), and the hold figure every early one. A boundary path passes
+through a channel port other than clk_smp, scan_mode and scan_en, which are
+the clock and two constants. It starts in the top and ends in a channel,
+starts in a channel and ends in the top, or runs from one channel to the next
+through a lockup latch of the top.
+
+The clk_smp figures are taken in func from the arrival of the port's rising
+edge at every register clock pin and SRAM clock pin that clk_smp reaches, clock
+gates aside, with the SDC's derates applied. The latest insertion and the skew
+use the late arrival, and the earliest insertion uses the early arrival. Skew
+is the spread of the late arrivals among all sinks of the block, and among the
+sinks of each channel. report_clock_skew is not used.
+
+The items, their limits and their keys are given in the following table. MODE
+is func or shift, and CORNER is slow, typ or fast.
+
+======================================= =============== ===========================
+Item                                    Limit           Key
+======================================= =============== ===========================
+worst setup slack, all paths            at least 0      setup_MODE_CORNER
+worst hold slack, all paths             at least 0      hold_MODE_CORNER
+worst setup slack, boundary paths       at least 0      boundary_setup_MODE_CORNER
+worst hold slack, boundary paths        at least 0      boundary_hold_MODE_CORNER
+clk_smp skew, all sinks (func)          0.7 ns          skew_flat_CORNER
+clk_smp skew, worst channel (func)      0.5 ns          skew_channel_CORNER
+clk_smp insertion, top's sinks          3.0 ns, slow    insertion_top
+clk_smp insertion, channels' sinks      5.1 ns, slow    insertion_channel
+======================================= =============== ===========================
+
+A miss stands open in ``signoff/pending`` under ``flat_timing.ibfb.KEY``. The
+script exits non-zero on a miss without such a row, on a row of a judged item
+that covers no miss, and on a missing file, an STA error, a warning while the
+SDC is read, an unannotated net or a missing report section. Its last line is
+``FLAT TIMING PASS`` or ``FLAT TIMING FAIL`` with the reasons.
+
+11.3 Use
+--------
+
+``python3 scripts/flat_timing.py`` runs every session on the final files,
+three at a time (``--jobs``, ``--threads``), and writes to ``build/flat/``.
+Each session leaves ``MODE_CORNER.rpt`` (figures), ``MODE_CORNER.paths`` (the
+four worst paths in full) and ``MODE_CORNER.log``, and ``summary.rpt`` holds
+the table of all of them. ``--modes`` and ``--corners`` select sessions, and
+pending rows of items left out are not judged. ``--top-netlist``,
+``--channel-netlist``, ``--top-parasitics`` and ``--channel-parasitics`` (a
+folder of ``CORNER.spef``) point at other files. Before the top is routed,
+``--no-top-spef`` leaves the top's nets unannotated, and such a run always
+fails.

@@ -533,6 +533,19 @@ covered by any run.
   reached, so it rests on its construction.
 * ahb_hreadyout is unknown before the first clk_ahb edge of the power-up
   reset in a four-state simulation.
+* rst_ahb_n clears the AHB slave's flag for a transfer that arrives during
+  the reset's release directly, not through the synchronizer. The flag's
+  input is low unless a transfer is presented, so it leaves reset cleanly
+  only if the master presents no transfer in the cycle in which rst_ahb_n
+  rises. A master held in the same reset meets this, but the sign-off's
+  crossing check takes it on its stated reason alone.
+
+The testbench holds scan_mode high for the first nanosecond, while both
+resets are asserted and every clock is low. A simulator resets a register
+with an asynchronous reset on the reset's edge, and a synchronized reset
+that starts at 0 from a random initial value never falls, so registers on
+gated clocks would keep their power-on contents in the gate-level runs,
+where the channel is simulated from its RTL. Silicon resets them by level.
 
 8 Code coverage
 ===============

@@ -21,9 +21,10 @@ import tempfile
 CORNERS = ["slow", "typ", "fast"]
 
 # Targets in ns: skew at every corner, insertion at the slow corner
+# The top's sinks include the channels', so its figures come from flat
+# timing (flat_timing.py), not from here
 TARGETS = {
     "ibfb_channel": {"skew": 0.5, "insertion": 1.8},
-    "ibfb": {"skew": 0.7, "insertion": 3.0},
 }
 
 MEASURE = r"""

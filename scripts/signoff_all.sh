@@ -24,10 +24,9 @@ step signoff_top     signoff run signoff/ibfb.toml -j $threads
 step floorplan_channel  python3 scripts/check_floorplan.py ibfb_channel
 step floorplan_top      python3 scripts/check_floorplan.py ibfb
 step clock_channel      make clock-report-channel
-step clock_top          make clock-report-top
 step hold_share_channel make hold-share-channel
 step hold_share_top     make hold-share-top
-step flat_timing        python3 scripts/flat_timing.py
+step flat_timing        make flat-timing
 step level_figures      python3 scripts/level_figures.py
 step scan_flush_channel python3 scripts/scan_flush.py ibfb_channel
 step scan_flush_top     python3 scripts/scan_flush.py ibfb
