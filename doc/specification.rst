@@ -503,3 +503,15 @@ and 3, and ends in a rising-edge register in the top beside scan_out[k]. Each
 chain segment ends in a lockup latch where the clock or the level changes.
 Scan ports are declared in the RTL at both levels with their outputs tied low,
 and the flow stitches the chains.
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit 4d7ec3b. The state of rtl/ at freeze is
+9dd82190, the start of ``sha256sum *.sv | sha256sum`` in that folder. The
+runs that took both levels to GDS and through sign-off (runs 010 to 013)
+called for no change to it. From freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test, recorded in runs/, and
+CI measures line and branch coverage (90% of each) at both levels. The die
+outline at freeze is 4366.08 x 1821.96 um (7.95 mm2), and the channel's
+1057.44 x 1474.20 um.

@@ -28,12 +28,18 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 008_top_place         top     placement            +1.654    0         -0.624                   104,918
 009_channel_tree      channel clock tree           +0.650    0         +0.046                   606,285
 010_channel_route     channel GDS, sign-off        +0.203    0         +0.009    0        0     606,628
+011_top_tree          top     global route                                     0
+012_top_route         channel GDS, sign-off        +0.367    0         +0.010    0        0     606,998
+012_top_route         top     GDS, sign-off, failed                             0        0
+013_top_signoff       top     GDS, sign-off        +0.203    0         +0.012    0        0     134,552
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 
-Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
+Runs 012 and 013 give sign-off's figures in the same way; the top's are
+timed with the channel by its timing views, and its flat figures are in the
+record of run 013. Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
 macros, written before the RTL was complete. Runs 003 to 005 used earlier
 states of the RTL. Run 006 used RTL 81c5d7d3 (``TAPS`` = 4), and runs 007 to
-010 RTL 9dd82190 (``TAPS`` = 3). Run 010 gives sign-off's figures, the worst
+013 RTL 9dd82190 (``TAPS`` = 3). Run 010 gives sign-off's figures, the worst
 over both modes, on extracted parasitics at its slow (maximum RC) and fast
 (minimum RC) corners. The RTL state is the start of
-``sha256sum rtl/*.sv | sha256sum``.
+``sha256sum *.sv | sha256sum`` run in rtl/.
