@@ -75,15 +75,21 @@ shift  typ    +16.727  -0.239   +16.771     -0.013
 shift  fast   +17.563  -0.211   +17.563     -0.095
 ====== ====== ======== ======== =========== =========== ======== ======== ======== ========
 
-Every hold miss outside the boundary is an output hold, of scan_out[3] in
-func and of ahb_hrdata in shift. The SDC sets the output budgets at the
+In func at the fast corner 23 endpoints miss hold flat: the 11 boundary
+paths below, the eight scan_out outputs, and in each channel the path
+from u_notch_state.write_data_pin[3] to its SRAM's A_DIN[3] (-0.005 ns,
+against +0.010 ns in the channel's own sign-off). The
+worst outside the boundary is an output hold in every session, of
+scan_out[3] in func and of ahb_hrdata in shift. The SDC sets the output budgets at the
 mean clock arrival at the registers, and flat timing takes that mean over
 the channels' registers too, about 0.6 ns later than the top's, so the
 budget itself moves. The top's sign-off on the views meets these outputs.
-The boundary misses are one path, top register channel_a[11] into
-u_channel0/sample_a[11], at the typical and fast corners: the channel's
-capture clock is later flat than its view gives, so the hold repair on the
-view left the path short. Each miss stands in the pending list.
+The boundary misses are 11 paths at the fast corner, from the top's
+channel_a and channel_b registers into the channels' sample registers, 8 of
+them into u_channel0. The worst is channel_a[11] into
+u_channel0/sample_a[11] (-0.095 ns, and -0.013 ns at the typical corner).
+The channel's capture clock is later flat than its view gives, so the hold
+repair on the view left these paths short. Each miss stands in the pending list.
 
 With the kicks' output delay raised from 3.8 to 8.2 ns
 (``tests/faults/flat_timing_kick_output_delay.patch``), the script fails on

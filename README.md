@@ -118,8 +118,8 @@ signoff/pending with its figure and cause.
   channel's own tree takes up to 1.59 ns in flat timing, against 0.82 to
   1.17 ns in its timing view, and the top's registers cannot be delayed
   further under the 3.0 ns insertion target. Typical and fast meet it.
-- Flat hold: one path from a top register into channel 0 misses by up to
-  0.095 ns at the fast corner, because the hold repair of the top saw the
+- Flat hold: 11 paths from top registers into the channels' sample
+  registers (8 into channel 0) miss by up to 0.095 ns at the fast corner, because the hold repair of the top saw the
   channel's view, whose clock latency is shorter than flat. Output hold of
   scan_out and ahb_hrdata misses by up to 0.252 ns flat, because the SDC's
   output budgets count from the mean clock arrival at the registers, which
