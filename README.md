@@ -15,8 +15,9 @@ levels: four copies of the hardened partition `ibfb_channel` under the top
 ![Top layout](runs/img/ibfb.png)
 
 **Status: not signed off.** Both levels are routed, streamed to GDS and
-through a whole sign-off run in both modes (run 013). The channel's run ends
-OPEN on its mutant draw alone; the top's ends OPEN, with only its level check open, because the channel's run is open. Flat timing of the
+through a whole sign-off run in both modes (runs 012 and 013). The channel's
+run ends OPEN on its mutant draw alone. The top's ends OPEN with only its
+level check open, because the channel's run is open. Flat timing of the
 whole block misses the flat clk_smp skew at the slow corner and a few hold
 paths (see Open items). The RTL is frozen at commit 4d7ec3b.
 
@@ -31,33 +32,33 @@ on the final netlists and sign-off's parasitics of both levels.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle) | 4d7ec3b RTL, run 012 (signoff, channel) |
-| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns) | run 012 (signoff, channel) |
-| Setup, channel, routed, both modes, three corners | 0 ns | +0.367 ns (func, slow), TNS 0 | 75d42ca, run 012 (signoff) |
-| Hold, channel, routed, both modes, three corners | 0 ns | +0.010 ns (func, fast) | 75d42ca, run 012 (signoff) |
-| Setup, top, routed, both modes, three corners | 0 ns | +0.203 ns (func, slow), TNS 0 | ec218c7, run 013 (signoff) |
-| Hold, top, routed, both modes, three corners | 0 ns | +0.012 ns (shift, fast) | ec218c7, run 013 (signoff) |
-| Setup, flat, both modes, three corners | 0 ns | +0.081 ns (func, slow); across the channel boundary +0.394 ns | ec218c7, run 013 (flat_timing.py) |
-| Hold, flat, both modes, three corners | 0 ns | -0.252 ns (output hold of ahb_hrdata in shift); across the boundary -0.095 ns (fast) | ec218c7, run 013 (flat_timing.py) |
-| Hold-buffer share, channel | under 8% | 0.85% (317 cells, 5,176 um2) | 75d42ca, run 012 (hold_share.py) |
-| Hold-buffer share, top | under 8% | 6.93% (555 cells, 9,063 um2) | ec218c7, run 013 (hold_share.py) |
-| clk_smp skew in a channel | 0.5 ns, every corner | 0.360 / 0.233 / 0.161 ns slow / typ / fast (flat); 0.336 ns (channel signoff) | ec218c7, run 013 (flat_timing.py); run 012 |
-| clk_smp skew flat, all sinks | 0.7 ns, every corner | 0.898 / 0.640 / 0.480 ns slow / typ / fast: missed at slow | ec218c7, run 013 (flat_timing.py) |
-| clk_smp insertion at top sinks, slow | 3.0 ns from the block port | 2.771 ns | ec218c7, run 013 (flat_timing.py) |
-| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.368 ns | ec218c7, run 013 (flat_timing.py) |
-| Static IR drop, channel | 2% | 0.067% (fed over every TopMetal1 strap) | 75d42ca, run 012 (signoff) |
-| Static IR drop, top | 1% | 0.116% (VDD and VSS pins on TopMetal2) | ec218c7, run 013 (signoff) |
-| Static IR drop, in total | 3% | 0.183% (channel and top) | run 013 (level_figures.py) |
+| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle) | 019fc15, run 012 (signoff, channel) |
+| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns) | 019fc15, run 012 (signoff, channel) |
+| Setup, channel, routed, both modes, three corners | 0 ns | +0.367 ns (func, slow), TNS 0 | 019fc15, run 012 (signoff) |
+| Hold, channel, routed, both modes, three corners | 0 ns | +0.010 ns (func, fast) | 019fc15, run 012 (signoff) |
+| Setup, top, routed, both modes, three corners | 0 ns | +0.203 ns (func, slow), TNS 0 | e09e449, run 013 (signoff) |
+| Hold, top, routed, both modes, three corners | 0 ns | +0.012 ns (shift, fast) | e09e449, run 013 (signoff) |
+| Setup, flat, both modes, three corners | 0 ns | +0.081 ns (func, slow); across the channel boundary +0.394 ns | 8d3c6e0, run 013 (flat_timing.py) |
+| Hold, flat, both modes, three corners | 0 ns | -0.252 ns (output hold of ahb_hrdata in shift); across the boundary -0.095 ns (fast) | 8d3c6e0, run 013 (flat_timing.py) |
+| Hold-buffer share, channel | under 8% | 0.85% (317 cells, 5,176 um2) | 019fc15, run 012 (hold_share.py) |
+| Hold-buffer share, top | under 8% | 6.93% (555 cells, 9,063 um2) | e09e449, run 013 (hold_share.py) |
+| clk_smp skew in a channel | 0.5 ns, every corner | 0.360 / 0.233 / 0.161 ns slow / typ / fast (flat); 0.336 ns (channel signoff) | 8d3c6e0, run 013 (flat_timing.py); run 012 |
+| clk_smp skew flat, all sinks | 0.7 ns, every corner | 0.898 / 0.640 / 0.480 ns slow / typ / fast: missed at slow | 8d3c6e0, run 013 (flat_timing.py) |
+| clk_smp insertion at top sinks, slow | 3.0 ns from the block port | 2.771 ns | 8d3c6e0, run 013 (flat_timing.py) |
+| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.368 ns | 8d3c6e0, run 013 (flat_timing.py) |
+| Static IR drop, channel | 2% | 0.067% (fed over every TopMetal1 strap) | 019fc15, run 012 (signoff) |
+| Static IR drop, top | 1% | 0.116% (VDD and VSS pins on TopMetal2) | e09e449, run 013 (signoff) |
+| Static IR drop, in total | 3% | 0.183% (channel and top) | e09e449, run 013 (level_figures.py) |
 | Cells at first synthesis, channel | estimate 18,000 (TAPS set nearest) | 28,371 at TAPS = 3 (31,087 at 4) | 4bcf45f, runs 006, 007 |
 | Cells at first synthesis, top | estimate 9,000 | 2,893 | 4bcf45f, run 008 |
-| Channel utilization | 54% at the floorplan | 59.7% of the core, routed, fill aside | run 013 (level_figures.py) |
-| Top strip utilization | | 32.8% of the 302.40 um strip, SRAMs included | run 013 (level_figures.py) |
-| Channel outline | 1.4:1, upright | die 1057.44 x 1474.20 um, core 1042.08 x 1459.08 um | run 012 |
-| Die outline | | 4366.08 x 1821.96 um (7.95 mm2) | run 013 |
-| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,553 to 2,559 cycles, 20,424 flops, SCAN PASS | ec218c7, run 013 (scan_flush.py) |
-| Four-state reset, final netlists | no X after reset | RESET-X PASS, 1,800 cycles | ec218c7, run 013 (check_reset_x.sh) |
-| Sign-off, channel | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; open is the mutant draw (25 of 30, bar 26) | 75d42ca, run 012 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass; open is levels, from the channel's open mutant draw | ec218c7, run 013 |
+| Channel utilization | 54% at the floorplan | 59.7% of the core, routed, fill aside | e09e449, run 013 (level_figures.py) |
+| Top strip utilization | | 32.8% of the 302.40 um strip, SRAMs included | e09e449, run 013 (level_figures.py) |
+| Channel outline | 1.4:1, upright | die 1057.44 x 1474.20 um, core 1042.08 x 1459.08 um | 019fc15, run 012 |
+| Die outline | | 4366.08 x 1821.96 um (7.95 mm2) | e09e449, run 013 |
+| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,553 to 2,559 cycles, 20,424 flops, SCAN PASS | e09e449, run 013 (scan_flush.py) |
+| Four-state reset, final netlists | no X after reset | RESET-X PASS, 1,800 cycles | e09e449, run 013 (check_reset_x.sh) |
+| Sign-off, channel | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; open is the mutant draw (25 of 30, bar 26) | 019fc15, run 012 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass; open is levels, from the channel's open mutant draw | e09e449, run 013 |
 
 ## Using the repository
 
@@ -87,7 +88,9 @@ levels (line and branch coverage at 90% each, since RTL freeze), the
 four-state reset simulation, the channel's flow through placement with the
 floorplan check, the top's synthesis, and `signoff run --early` on the placed
 channel and the top's netlist. `make signoff` runs `scripts/signoff_all.sh`,
-which takes about two and a half hours on 8 threads.
+which should take about three and a half hours on 8 threads. Each of its
+steps was run for runs 012 and 013, but the script itself has not yet been
+run end to end.
 
 ## Documents
 
