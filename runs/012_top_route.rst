@@ -77,7 +77,8 @@ equiv        32 channel scan inputs differ from synthesis          rewired by th
 
 gatesim failed on both the synthesized and the final top netlist (test
 ahb: channel page reads after reset return random words; test
-notch_offsets, seed 1: one kick word). The cause is not known yet.
+notch_offsets, seed 1: one kick word). Its cause, a reset modelled by its
+edge in the simulation, is given in the record of run 013.
 crossings, structure, antenna, grid, routing, clocks, power, ir, macros,
 bench and coverage passed.
 
