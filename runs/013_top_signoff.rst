@@ -140,6 +140,11 @@ plants four faults, the floorplan check's chain fault, the scan flush's
 closed lockup latch, and the AHB ready flag without its reset in RTL and
 in the final netlist, and each is caught.
 
+The channel's whole sign-off was run again with the new testbench (commit
+87c2aa2, 38 minutes on 8 jobs). It ends as in run 012, OPEN on the mutant
+draw alone, with the same slacks; only the power from the workload moved
+(35.7105 mW against 35.7102 mW).
+
 7 Own checks
 ============
 

@@ -24,7 +24,7 @@ ibfb_channel,exceptions,8
 ibfb_channel,hold_slack_ns,0.009721
 ibfb_channel,max_delays_ns,48.474
 ibfb_channel,period_ns,8.474
-ibfb_channel,power_mw,35.7102
+ibfb_channel,power_mw,35.7105
 ibfb_channel,setup_slack_ns,0.366553
 ibfb_channel,synth_cells,32980
 ibfb_channel,timed_endpoints,24302
