@@ -70,3 +70,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# Committed outline at RTL freeze: four partitions at 54% in a row over the
+# south strip (die 4366.08 x 1821.96 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7955000

@@ -22,3 +22,8 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 40.0               # carried on the channel's clk_smp pin in shift
 uncertainty_ns = [0.05, 1.0]
+
+# Committed partition outline at RTL freeze: 1.4:1 at 54% (die 1057.44 x 1474.20 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1559000
