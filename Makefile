@@ -229,7 +229,7 @@ $(CHANNEL_VIEWS)/ibfb_channel_%.lib: $(ibfb_channel_STAMP)/views
 views-channel: $(CHANNEL_VIEWS)/ibfb_channel.lef $(VIEW_LIBS)
 
 # The channel's clock figures alone; the top's are flat timing's
-.PHONY: clock-report-channel flat-timing
+.PHONY: clock-report-channel flat-timing view-check
 clock-report-channel:
 	$(ibfb_channel_ENV) scripts/clock_report.py ibfb_channel
 
@@ -277,6 +277,10 @@ bench:
 
 flat-timing:
 	scripts/flat_timing.py
+
+# The channel's timing views against the flat sessions of flat-timing
+view-check:
+	scripts/view_check.py
 
 reset-x:
 	scripts/check_reset_x.sh $(BUILD)/reset_x

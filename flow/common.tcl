@@ -106,7 +106,22 @@ proc read_repair_constraints {} {
     set ::clock_tree_built 1
     read_constraints func
     unset_case_analysis [get_ports scan_en]
-    set_input_delay {*}$::outside -min 0.0 [get_ports $::shift_hold_inputs]
+    set_input_delay {*}$::outside -min [expr {-$::input_hold_extra}] [get_ports $::shift_hold_inputs]
+
+    # Hold margin at the SRAMs' inputs, taken as clock uncertainty at
+    # their clock pins, in place of the clock's own
+    set pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ RM_*"] \
+                  -filter "name =~ *_CLK"]
+    if {[llength $pins]} {
+        set_clock_uncertainty -hold $::sram_hold_uncertainty $pins
+    }
+
+    # Hold margin at a hardened block's inputs, likewise at its clock pin
+    if {[info exists ::partition]} {
+        set pins [get_pins -of_objects [get_cells -filter "ref_name == $::partition"] \
+                      -filter "name == $::scan_block_clock"]
+        set_clock_uncertainty -hold $::partition_hold_uncertainty $pins
+    }
 }
 
 # Every supply pin of every instance on a net

@@ -122,6 +122,12 @@ set shift_hold_margin    0.1
 set sram_clock_pins      {B_CLK}
 set sram_read_pins       B_DOUT*
 set hold_margin          0.05
+# No extra margin at the observation SRAMs or the ports. At the channels'
+# inputs the margin covers the views' difference from flat timing, up to
+# 0.05 ns by the view check, on top of the SDC's 0.05 ns
+set sram_hold_uncertainty 0.05
+set input_hold_extra     0.0
+set partition_hold_uncertainty 0.10
 set hold_buffer_percent  10
 set shift_hold_inputs    {pu_data* pu_valid}
 
@@ -133,10 +139,17 @@ set tree_delay_cell      sg13g2_buf_8
 set tree_delay_step      0.1
 # Latest top register at the slow corner, estimated, under the 3.0 ns
 # insertion target
-set tree_latest          2.8
-# Observation SRAMs' clk_smp pin, and the channels' branches of the tree
+set tree_latest          2.9
+# Window of the top's register sinks at the slow corner, estimated, and
+# passes of leaf delay against it
+set register_window      0.2
+set leaf_balance_passes  4
+# Observation SRAMs' clk_smp pin, and the tree builder's branches to the
+# channels, which the matched distribution replaces
 set sram_write_clock_pin A_CLK
 set channel_tree_pattern {^clkbuf_\d+(_\d+)*_smp_clock$}
+# Buffers of the matched distribution, this far below the channels' pins
+set channel_clock_offset 12.0
 
 # ---------------------------------------------------------------
 # Routing and fill

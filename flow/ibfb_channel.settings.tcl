@@ -70,6 +70,12 @@ set cts_buffer_distance  250
 set sram_clock_pins      {A_CLK B_CLK}
 set sram_read_pins       B_DOUT*
 set hold_margin          0.05
+# Hold margins at the SRAMs' inputs (as clock uncertainty at their clock
+# pins, the SDC's 0.05 ns included) and at the input ports (below the
+# lowest input delay of either mode), for the step from placement
+# estimates to extracted wires and from this level to flat timing
+set sram_hold_uncertainty 0.11
+set input_hold_extra     0.05
 set hold_buffer_percent  10
 set shift_hold_inputs    {pu_a* pu_b* pu_valid slot* swap reg_sel reg_write reg_addr* reg_wdata* scan_in*}
 

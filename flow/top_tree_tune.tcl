@@ -8,9 +8,10 @@
 #
 # The channels' sinks lie behind their clk_smp pins by their internal
 # latency, so the observation SRAMs leave the channels' branches for the
-# register tree, those branches get the strongest buffers, and the top's
-# register tree is delayed up to the top's insertion target at the slow
-# corner. Timing is repaired again at global routing.
+# register tree, the channels get a matched distribution of their own,
+# and the top's register tree and the channels' trunk are delayed against
+# each other at the slow corner. Timing is repaired again at global
+# routing.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$design.settings.tcl
@@ -126,17 +127,102 @@ foreach inst [$block getInsts] {
     puts "[$inst getName]/$sram_write_clock_pin on [[lindex $best 1] getName]"
 }
 
-# The channels' branches drive long wires into the channels' port
-# buffers, so their buffers are made the strongest clock buffer.
-set resized 0
-foreach inst [$block getInsts] {
-    if {[regexp $channel_tree_pattern [$inst getName]]
-        && [[$inst getMaster] getName] ne $cts_root_buffer} {
-        $inst swapMaster [[ord::get_db] findMaster $cts_root_buffer]
-        incr resized
+# ---------------------------------------------------------------
+# Matched distribution to the channels' clock pins
+# ---------------------------------------------------------------
+# The tree builder's macro tree reached the four pins through unequal
+# stages and wires (one unbuffered wire of 920 um), so the pins arrived
+# 0.15 ns apart at the slow corner. It is replaced by a symmetric tree on
+# the pins' own centre line: a trunk buffer, a repeater and a split buffer
+# on each side, and a last buffer beside each pin. Every pin then sees the
+# same stages and the same wire, and the inner channels' branches run out
+# to the split and back, as long as the outer ones.
+set pin_nets {}
+set roots {}
+set old_buffers {}
+foreach name $scan_blocks {
+    set term [[$block findInst $name] findITerm $scan_block_clock]
+    set net  [$term getNet]
+    while {[set driver [driver_of $net]] ne "" && [regexp $channel_tree_pattern [$driver getName]]} {
+        lappend old_buffers $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    lappend pin_nets $term
+    lappend roots [$net getName]
+}
+if {[llength [lsort -unique $roots]] != 1} {
+    error "the channels' pins hang on different roots: [lsort -unique $roots]"
+}
+set root_net $net
+set old_buffers [lsort -unique $old_buffers]
+foreach buffer $old_buffers {
+    set output [[$buffer findITerm X] getNet]
+    foreach term [$output getITerms] {
+        if {[$term isInputSignal] && [lsearch -exact $old_buffers [$term getInst]] < 0
+            && [lsearch -exact $pin_nets $term] < 0} {
+            error "[$buffer getName] drives [[$term getInst] getName], which is no channel pin"
+        }
     }
 }
-puts "channel tree buffers resized to $cts_root_buffer: $resized"
+foreach buffer $old_buffers {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    if {![llength [$output getITerms]]} {
+        odb::dbNet_destroy $output
+    }
+}
+puts "macro tree removed: [llength $old_buffers] buffers from [$root_net getName]"
+
+proc place_clock_buffer {name input x y} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::cts_root_buffer] $name]
+    set net    [odb::dbNet_create $block clknet_[string range $name 7 end]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    set dbu [$block getDbUnitsPerMicron]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set pins [lsort -real -index 0 [lmap term $pin_nets {
+    set box [$term getBBox]
+    list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] $term
+}]]
+if {[llength $pins] != 4} {
+    error "the matched distribution serves four channel pins, not [llength $pins]"
+}
+set pin_y [expr {double([[[lindex $pins 0 1] getBBox] yMin]) / $dbu - $channel_clock_offset}]
+lassign [lmap pin $pins {lindex $pin 0}] x0 x1 x2 x3
+set west   [expr {($x0 + $x1) / 2}]
+set east   [expr {($x2 + $x3) / 2}]
+set centre [expr {($west + $east) / 2}]
+foreach term [lmap pin $pins {lindex $pin 1}] {
+    $term disconnect
+}
+# The clock mux drives the register tree and a 300 um wire to the trunk,
+# which left its output slew at 0.34 ns, so the trunk's wire gets a
+# buffer of its own beside the mux
+set mux [driver_of $root_net]
+lassign [$mux getLocation] mux_x mux_y
+set root  [place_clock_buffer clkbuf_channels_root $root_net [expr {double($mux_x) / $dbu}] \
+               [expr {double($mux_y) / $dbu}]]
+set trunk [place_clock_buffer clkbuf_channels_trunk $root $centre $pin_y]
+set index 0
+foreach side {west east} split_x [list $west $east] {
+    set repeat [place_clock_buffer clkbuf_channels_${side}_repeat $trunk [expr {($centre + $split_x) / 2}] $pin_y]
+    set split  [place_clock_buffer clkbuf_channels_${side}_split $repeat $split_x $pin_y]
+    foreach pin [lrange $pins $index [expr {$index + 1}]] {
+        lassign $pin x term
+        set last [place_clock_buffer clkbuf_channels_pin_$index $split $x $pin_y]
+        $term connect $last
+        incr index
+    }
+}
+puts [format "matched distribution: trunk at %.1f um, splits at %.1f and %.1f um, pins at %s" \
+          $centre $west $east [join [lmap pin $pins {format %.1f [lindex $pin 0]}] {, }]]
 
 # ---------------------------------------------------------------
 # Register tree against the channels' latency
@@ -164,37 +250,92 @@ proc arrival_range {pins} {
     return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# The top's clk_smp sinks, the observation SRAMs' write clocks included
 proc register_clock_pins {} {
     set pins {}
     foreach pin [all_registers -clock clk_smp -clock_pins] {
         set cell [get_property [get_cells -of_objects $pin] ref_name]
-        if {![string match RM_* $cell] && $cell ne $::partition} {
-            lappend pins $pin
+        if {$cell eq $::partition
+            || ([string match RM_* $cell] && ![string match */$::sram_write_clock_pin [get_full_name $pin]])} {
+            continue
         }
+        lappend pins $pin
     }
     return $pins
 }
 
-set channel_pins [get_pins [lmap name $scan_blocks {string cat $name / $scan_block_clock}]]
-lassign [arrival_range $channel_pins] earliest latest
-set root   [get_pins $register_tree_root]
-set stages 0
-while {1} {
-    lassign [arrival_range [register_clock_pins]] first last
-    puts [format "register sinks %.3f to %.3f ns, channel sinks %.3f to %.3f ns" $first $last \
-              [expr {$earliest + [lindex $latency 0]}] [expr {$latest + [lindex $latency 1]}]]
-    # Flat timing puts the channels' sinks 0.5 to 0.8 ns later than
-    # their view does at the slow corner (run 012), so the top's
-    # registers are delayed as far as the top's insertion target allows
-    if {$last + $tree_delay_step > $tree_latest} {
+# ---------------------------------------------------------------
+# Register sinks into one window
+# ---------------------------------------------------------------
+# The tree builder's leaves along the 4.3 mm strip spread 0.4 ns at the
+# slow corner. A leaf whose earliest sink lies more than the window below
+# the latest sink gets a delay buffer ahead of it, and so does an early
+# sink that hangs on no leaf, for a few passes.
+proc sink_driver {pin} {
+    return [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+}
+
+set balanced 0
+for {set pass 1} {$pass <= $leaf_balance_passes} {incr pass} {
+    set sinks [register_clock_pins]
+    lassign [arrival_range $sinks] first last
+    set early [dict create]
+    foreach pin $sinks {
+        if {[get_property $pin arrival_max_rise] >= $last - $register_window} {
+            continue
+        }
+        set driver [sink_driver $pin]
+        if {[string match "clkbuf_leaf_*_[lindex $leaf_trees 0]" [$driver getName]]} {
+            dict set early [$driver getName]/A 1
+        } else {
+            dict set early [get_full_name $pin] 1
+        }
+    }
+    puts [format "pass %d: register sinks %.3f to %.3f ns, %d leaves or sinks early" $pass $first $last \
+              [dict size $early]]
+    if {![dict size $early]} {
         break
     }
-    incr stages
-    insert_buffer -buffer_cell $tree_delay_cell -load_pins $root \
-        -buffer_name clkbuf_regs_delay_$stages -net_name clknet_regs_delay_$stages
+    foreach load [dict keys $early] {
+        incr balanced
+        insert_buffer -buffer_cell $tree_delay_cell -load_pins [sta::find_pin $load] \
+            -buffer_name clkbuf_sink_delay_$balanced -net_name clknet_sink_delay_$balanced
+    }
     estimate_parasitics -placement
 }
-puts "register tree delayed by $stages stages of $tree_delay_cell"
+puts "register sinks delayed: $balanced buffers"
+
+# The register tree is delayed, or the channels' trunk, until the middle
+# of the top's sinks meets the middle of the channels' sinks; the top's
+# sinks stay under the insertion target
+set channel_pins [get_pins [lmap name $scan_blocks {string cat $name / $scan_block_clock}]]
+set register_root [get_pins $register_tree_root]
+set trunk_input   [get_pins clkbuf_channels_trunk/A]
+set register_stages 0
+set channel_stages  0
+while {1} {
+    lassign [arrival_range [register_clock_pins]] first last
+    lassign [arrival_range $channel_pins] earliest latest
+    set channel_first [expr {$earliest + [lindex $latency 0]}]
+    set channel_last  [expr {$latest + [lindex $latency 1]}]
+    puts [format "register sinks %.3f to %.3f ns, channel pins %.3f to %.3f ns, channel sinks %.3f to %.3f ns" \
+              $first $last $earliest $latest $channel_first $channel_last]
+    set register_middle [expr {($first + $last) / 2}]
+    set channel_middle  [expr {($channel_first + $channel_last) / 2}]
+    if {$register_middle + $tree_delay_step / 2 < $channel_middle && $last + $tree_delay_step <= $tree_latest} {
+        incr register_stages
+        insert_buffer -buffer_cell $tree_delay_cell -load_pins $register_root \
+            -buffer_name clkbuf_regs_delay_$register_stages -net_name clknet_regs_delay_$register_stages
+    } elseif {$channel_middle + $tree_delay_step / 2 < $register_middle} {
+        incr channel_stages
+        insert_buffer -buffer_cell $tree_delay_cell -load_pins $trunk_input \
+            -buffer_name clkbuf_channels_delay_$channel_stages -net_name clknet_channels_delay_$channel_stages
+    } else {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "register tree delayed by $register_stages stages of $tree_delay_cell, channels' trunk by $channel_stages"
 
 global_connect
 detailed_placement

@@ -27,8 +27,43 @@ set timing_mode $mode
 set timing_view 1
 
 load_stage 6_final
+
+# Parasitics as sign-off extracts them
+# The platform's set_layer_rc leaves 2 ohm on each cut in the database, a
+# tenth of the technology LEF's figure, so the cuts get the LEF's back.
+# The kit's rules are nominal, so capacitance is scaled by 1.12 for the
+# slow corner and 0.88 for the fast one, as sign-off does.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+set spef  $view_dir/${design}_${view}.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $spef.raw
+set raw [open $spef.raw]
+set text [read $raw]
+close $raw
+if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+    error "no C_UNIT line in the extracted parasitics"
+}
+set scaled [open $spef w]
+puts -nonewline $scaled $text
+close $scaled
+file delete $spef.raw
+read_spef $spef
+
+# The SDC's loads reach the delays only once the parasitics are read again
 set ::clock_tree_built 1
 read_constraints $mode
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_spef $spef
+
+# clk_smp arrives from the last buffer of the top's matched distribution,
+# 12 um from the pin, with about the slew that flat timing measures at the
+# channel's root buffer
+set clock_pin_slew {slow 0.06 typ 0.045 fast 0.035}
+set_input_transition [dict get $clock_pin_slew $corner] [get_ports clk_smp]
+
 write_timing_model -library_name ${design}_${view} -cell_name $design \
     $view_dir/${design}_${view}.lib
+file delete $spef

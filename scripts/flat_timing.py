@@ -46,7 +46,7 @@ def read_pending(path):
     return rows
 
 
-def session_files(arguments, mode, corner):
+def session_files(arguments, mode, corner, view=False):
     name, sram = CORNERS[corner]
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     files = {
@@ -58,15 +58,19 @@ def session_files(arguments, mode, corner):
         "FLAT_SDC": os.path.join("constraints", f"ibfb.{mode}.sdc"),
     }
     files["FLAT_TOP_SPEF"] = "" if arguments.no_top_spef else os.path.join(arguments.top_parasitics, f"{name}.spef")
+    if view:
+        stem = corner if mode == "func" else f"{mode}_{corner}"
+        files["FLAT_CHANNEL_VIEW"] = os.path.join(arguments.channel_views, f"ibfb_channel_{stem}.lib")
+        del files["FLAT_CHANNEL_NETLIST"], files["FLAT_CHANNEL_SPEF"]
     return files
 
 
-def run_session(arguments, mode, corner):
-    files = session_files(arguments, mode, corner)
+def run_session(arguments, mode, corner, view=False):
+    files = session_files(arguments, mode, corner, view)
     missing = [path for path in files.values() if path and not os.path.exists(path)]
     if missing:
         raise Failure(f"{mode} {corner}: missing {', '.join(missing)}")
-    stem = os.path.join(arguments.out, f"{mode}_{corner}")
+    stem = os.path.join(arguments.out, f"{mode}_{corner}" + ("_view" if view else ""))
     environment = dict(os.environ, FLAT_MODE=mode, FLAT_PATH_REPORT=f"{stem}.paths", **files)
     command = ["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
                os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")]
@@ -82,7 +86,7 @@ def run_session(arguments, mode, corner):
 
 
 def parse_session(mode, corner, log, status, log_name):
-    result = {"worst": {}, "sinks": {}, "unannotated": [], "errors": []}
+    result = {"worst": {}, "sinks": {}, "clock_pins": {}, "pins": {}, "unannotated": [], "errors": []}
     in_sdc = False
     for line in log.splitlines():
         fields = line.split()
@@ -106,6 +110,10 @@ def parse_session(mode, corner, log, status, log_name):
                                                       "start": fields[6], "end": fields[7]}
         elif fields[1] == "sink" and len(fields) == 5:
             result["sinks"][fields[2]] = (float(fields[3]), float(fields[4]))
+        elif fields[1] == "clockpin" and len(fields) == 7:
+            result["clock_pins"][fields[2]] = tuple(float(field) for field in fields[3:])
+        elif fields[1] == "pin" and len(fields) == 5:
+            result["pins"][fields[2]] = tuple(None if field == "none" else float(field) for field in fields[3:])
         elif fields[1] == "done":
             result["done"] = True
         else:
@@ -122,6 +130,10 @@ def parse_session(mode, corner, log, status, log_name):
                 problems.append(f"no worst {check} path ({scope})")
     if mode == "func" and not result["sinks"]:
         problems.append("no clk_smp sink timed")
+    if sorted(result["clock_pins"]) != CHANNELS:
+        problems.append("no clk_smp pin figures for every channel")
+    if not result["pins"]:
+        problems.append("no channel pin timed")
     if problems:
         raise Failure(f"{mode} {corner}: " + "; ".join(problems[:5]) + f" (see {log_name})")
     return result
@@ -158,6 +170,7 @@ def clock_figures(sinks):
         "channel_latest": latest(channel_sinks), "channel_earliest": earliest(channel_sinks),
         "skew_flat": spread(sinks),
         "skew_channels": {name: spread(groups[name]) for name in CHANNELS},
+        "latest_channels": {name: latest(groups[name]) for name in CHANNELS},
         "count_top": len(groups["top"]), "count_channel": len(channel_sinks),
         "first": min(sinks, key=lambda pin: sinks[pin][0]),
         "last": max(sinks, key=lambda pin: sinks[pin][0]),
@@ -200,7 +213,12 @@ def write_session_report(arguments, mode, corner, result, items):
             f"  channel sinks  {figures['count_channel']:6}  latest {figures['channel_latest']:7.3f}  "
             f"earliest {figures['channel_earliest']:7.3f}",
             f"  skew flat      {figures['skew_flat']:7.3f}  first {figures['first']}  last {figures['last']}",
-            *[f"  skew {instance} {value:7.3f}" for instance, value in figures["skew_channels"].items()],
+            *[f"  {instance}  skew {value:7.3f}  latest {figures['latest_channels'][instance]:7.3f}"
+              for instance, value in figures["skew_channels"].items()],
+            "",
+            "clk_smp at the channels' pins (ns): late, early, slew late, slew early",
+            *[f"  {instance:10} " + " ".join(f"{value:7.3f}" for value in values)
+              for instance, values in sorted(result["clock_pins"].items())],
         ]
     lines += ["", "Items"]
     lines += [f"  {status:5} {key:28} {value:8.3f}  limit {limit}" for key, value, limit, status in items]
@@ -216,7 +234,7 @@ def judge(key, value, limit, lower, pending):
     return "OPEN" if key in pending else "FAIL"
 
 
-def main():
+def make_parser():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
     parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
@@ -224,6 +242,7 @@ def main():
     parser.add_argument("--channel-netlist", default="build/ibfb_channel/6_final.v")
     parser.add_argument("--top-parasitics", default="build/signoff/ibfb/parasitics")
     parser.add_argument("--channel-parasitics", default="build/signoff/ibfb_channel/parasitics")
+    parser.add_argument("--channel-views", default="build/ibfb_channel/views")
     parser.add_argument("--no-top-spef", action="store_true",
                         help="development only: leave the top's nets unannotated; the run always fails")
     parser.add_argument("--out", default="build/flat")
@@ -231,6 +250,11 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
+    return parser
+
+
+def main():
+    parser = make_parser()
     arguments = parser.parse_args()
     if "PDK_ROOT" not in os.environ:
         print("FLAT TIMING FAIL PDK_ROOT is not set")

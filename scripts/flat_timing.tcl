@@ -16,10 +16,16 @@ proc name {object} {
 }
 
 # Cells and SRAM of the corner, then both netlists linked with the
-# channel as a netlist under each of its four instances
+# channel as a netlist under each of its four instances, or, for the
+# view comparison, the top alone with the channel's timing view
+set view [expr {[info exists ::env(FLAT_CHANNEL_VIEW)] ? $::env(FLAT_CHANNEL_VIEW) : ""}]
 read_liberty $::env(FLAT_CELL_LIB)
 read_liberty $::env(FLAT_SRAM_LIB)
-read_verilog $::env(FLAT_CHANNEL_NETLIST)
+if {$view ne ""} {
+    read_liberty $view
+} else {
+    read_verilog $::env(FLAT_CHANNEL_NETLIST)
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design ibfb
 foreach instance $channels {
@@ -36,6 +42,9 @@ proc read_parasitics {} {
     if {$::top_spef ne ""} {
         read_spef $::top_spef
     }
+    if {$::view ne ""} {
+        return
+    }
     foreach instance $::channels {
         read_spef -path $instance $::env(FLAT_CHANNEL_SPEF)
     }
@@ -47,10 +56,31 @@ read_parasitics
 # ---------------------------------------------------------------
 # The SDC reads the clock arrival at the registers for its port
 # budgets, so it comes after the parasitics.
+# The block's port budgets count from the mean clock arrival at the top's
+# own registers, as the top's sign-off takes it with the channels and
+# SRAMs as blocks (specification, section on port timing). Flat, the
+# channels' registers would join the mean and move the reference about
+# 0.6 ns later, so the register list that the SDC's helper reads is cut
+# to the top's own while the SDC is read.
+rename ::sta::all_registers ::sta::flat_all_registers
+proc ::sta::all_registers {args} {
+    set kept {}
+    foreach object [::sta::flat_all_registers {*}$args] {
+        set instance [expr {[catch {$object instance} owner] ? $object : $owner}]
+        if {![regexp {^u_channel\d+/} [get_full_name $instance]]
+            && ![string match RM_* [get_property $instance ref_name]]
+            && [get_property $instance ref_name] ne "ibfb_channel"} {
+            lappend kept $object
+        }
+    }
+    return $kept
+}
 set ::clock_tree_built 1
 puts "FLAT sdc begin"
 source $::env(FLAT_SDC)
 puts "FLAT sdc end"
+rename ::sta::all_registers {}
+rename ::sta::flat_all_registers ::sta::all_registers
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
@@ -117,13 +147,13 @@ foreach driver [concat $unannotated $partial_drivers] {
 # ---------------------------------------------------------------
 # Worst paths, all and across the channel boundary
 # ---------------------------------------------------------------
-# Every channel port but the clock pin, which carries no data, and the
-# scan_mode and scan_en pins. These two are left out because they are
-# constant in both modes, and a search through them did not end in shift
-# mode, where both ports also select the clocks.
+# Every channel port but the view's supply pins, the clock pin, which
+# carries no data, and the scan_mode and scan_en pins. These two are left
+# out because they are constant in both modes, and a search through them
+# did not end in shift mode, where both ports also select the clocks.
 set boundary {}
 foreach pin [get_pins -quiet [lmap instance $channels { string cat $instance /* }]] {
-    if {![regexp {/(clk_smp|scan_mode|scan_en)$} [name $pin]]} {
+    if {![regexp {/(clk_smp|scan_mode|scan_en|VDD|VSS)$} [name $pin]]} {
         lappend boundary $pin
     }
 }
@@ -210,5 +240,63 @@ if {$mode eq "func"} {
             puts "FLAT sink [name $pin] [ns $late] [ns $early]"
         }
     }
+}
+# ---------------------------------------------------------------
+# Channel pins, for the comparison with the channel's timing view
+# ---------------------------------------------------------------
+# Flat, a channel pin is hierarchical and has no timing of its own, so it
+# is read at the cells behind it: the loads of an input, the driver of
+# an output and the clock's root buffer.
+proc inner_pins {pin} {
+    if {$::view ne ""} {
+        return [list $pin]
+    }
+    set net [sta::find_net [name $pin]]
+    if {$net eq "NULL"} {
+        error "no net behind [name $pin]"
+    }
+    set inner {}
+    set pins [$net pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_leaf] && [get_property $other direction] eq [get_property $pin direction]} {
+            lappend inner $other
+        }
+    }
+    $pins finish
+    return $inner
+}
+
+proc worst_property {pins property} {
+    set values {}
+    foreach pin $pins {
+        set value [get_property $pin $property]
+        if {$value ne "" && $value ne "INF" && abs($value) < 1e6} {
+            lappend values $value
+        }
+    }
+    if {![llength $values]} {
+        return none
+    }
+    return [format %.4f [tcl::mathfunc::min {*}$values]]
+}
+
+foreach instance $channels {
+    set clock_pins [inner_pins [get_pins $instance/clk_smp]]
+    if {![llength $clock_pins]} {
+        error "no cell behind $instance/clk_smp"
+    }
+    set pin [lindex $clock_pins 0]
+    set figures [lmap property {arrival_max_rise arrival_min_rise slew_max_rise slew_min_rise} {
+        format %.4f [get_property $pin $property]
+    }]
+    puts "FLAT clockpin $instance [join $figures]"
+}
+foreach pin $boundary {
+    set inner [inner_pins $pin]
+    if {![llength $inner]} {
+        error "no cell behind [name $pin]"
+    }
+    puts "FLAT pin [name $pin] [worst_property $inner slack_max] [worst_property $inner slack_min]"
 }
 puts "FLAT done"

@@ -13,10 +13,13 @@ threads=${THREADS:-8}
 # ---------------------------------------------------------------
 # Channel, then the top, which reads its views and its sign-off run
 # ---------------------------------------------------------------
-step build_channel   make final-channel views-channel THREADS=$threads
-step signoff_channel signoff run signoff/ibfb_channel.toml -j $threads
-step build_top       make final-top THREADS=$threads
-step signoff_top     signoff run signoff/ibfb.toml -j $threads
+# The channel's sign-off runs beside the top's build, which reads only
+# the channel's views
+step   build_channel   make final-channel views-channel THREADS=$threads
+start  signoff_channel signoff run signoff/ibfb_channel.toml -j $((threads / 2))
+step   build_top       make final-top THREADS=$((threads / 2))
+finish signoff_channel
+step   signoff_top     signoff run signoff/ibfb.toml -j $threads
 
 # ---------------------------------------------------------------
 # Own checks
@@ -27,6 +30,7 @@ step clock_channel      make clock-report-channel
 step hold_share_channel make hold-share-channel
 step hold_share_top     make hold-share-top
 step flat_timing        make flat-timing
+step view_check         make view-check
 step level_figures      python3 scripts/level_figures.py
 step scan_flush_channel python3 scripts/scan_flush.py ibfb_channel
 step scan_flush_top     python3 scripts/scan_flush.py ibfb
