@@ -167,8 +167,9 @@ A transfer is taken when ahb_hsel, ahb_htrans[1] and ahb_hready are high. IDLE
 and BUSY transfers get a zero-wait OKAY response. An ERROR response is two
 cycles long, with ahb_hresp high in both and ahb_hreadyout low in the first.
 Read data is valid in the cycle in which ahb_hreadyout is high with an OKAY
-response. While rst_ahb_n is asserted, ahb_hreadyout is high and ahb_hresp
-low.
+response. What ahb_hrdata carries in the other cycles is given in the
+specification, section 10.1. While rst_ahb_n is asserted, ahb_hreadyout is
+high and ahb_hresp low.
 
 5 Requests that meet on one resource
 ====================================

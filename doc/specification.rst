@@ -198,9 +198,21 @@ when the aligned samples of both pickups are valid. For an invalid slice:
 4.3 Kick output
 ---------------
 
-The kick is zero whenever its kick_valid is low, in every cycle.
+kick_data and kick_valid leave the output registers at the east edge. What
+channel c drives on them in each cycle is given in the following table.
+
+============================= ============ ===================================
+Cycle                         kick_valid   kick of channel c
+============================= ============ ===================================
+in reset (section 9.3)        low          zero
+slice priming or invalid      low          zero
+slice valid and not priming   high         the kick of section 2.4
+============================= ============ ===================================
+
+The kick is therefore zero whenever its kick_valid is low, in every cycle.
 kick_valid of channel c is high exactly for slices that are valid and not
-priming.
+priming. After a release of rst_smp_n the kicks resume at a fixed edge
+(section 9.3).
 
 5 Pipeline and latency
 ======================
@@ -344,7 +356,11 @@ inactive.
 ----------
 
 The clocks are given in the following table. Port budgets count from the mean
-clock arrival at the registers.
+clock arrival at the registers of the level whose ports they constrain. At the
+block's ports these are the top level's own registers. The channels' registers
+and the SRAMs' clock pins are left out there, because the top is timed with the
+channels and the SRAMs as blocks. At the channel's ports they are the channel's
+own registers.
 
 ========= ======== =============== ===================== ========================
 Clock     Period   Uncertainty     Source                Loads
@@ -370,7 +386,17 @@ trees, so every register shifts on clk_scan. Capture is not a timed mode.
 rst_smp_n and rst_ahb_n are asserted asynchronously and released through
 ``ibfb_reset_sync``. Each channel resynchronizes rst_smp_n with its own
 synchronizer. In scan_mode every reset is held inactive. Each reset must be
-held for at least four cycles of the slower running clock.
+held for at least four cycles of the slower running clock. Either clock may
+be stopped through a reset of the other domain.
+
+Every reset synchronizer releases its reset on the second edge of its clock
+after the reset input rises, so the top and the channels leave the rst_smp_n
+reset on the same clk_smp edge. The third clk_smp edge after the release is
+the first edge after reset of section 3.1. The pair that it captures is slot 0,
+and a marker on it is on time. With valid samples on every pickup and no
+marker, that first turn primes, and the kick of its slot 511 is the first with
+kick_valid high. It is launched on the 531st clk_smp edge after rst_smp_n
+rises, 528 edges after the first edge after reset.
 
 A reset of one domain alone has the following outcome.
 
@@ -380,10 +406,11 @@ A reset of one domain alone has the following outcome.
   bridge access gets ERROR while the synchronized copy of the reset is
   asserted. An access in flight may or may not have been applied. After
   release each channel primes. The observation SRAM contents are kept.
-* rst_ahb_n alone: the AHB slave returns to idle with HREADYOUT high, and the
-  bridge's request drops. An access already accepted by the clk_smp side
-  completes there. The sample path runs on undisturbed, and a capture in
-  progress completes.
+* rst_ahb_n alone: the AHB slave returns to idle with HREADYOUT high and
+  ahb_hrdata zero, and the bridge's request drops. An access already accepted
+  by the clk_smp side completes there, and its result is dropped (section
+  10). The sample path runs on undisturbed, and a capture in progress
+  completes.
 
 An access in the first cycle after either reset ends is accepted and served
 normally. A bridge access in the first cycles after rst_smp_n ends may still
@@ -404,9 +431,16 @@ take no reset and change only while request and acknowledge are both low.
 The bridge survives a reset of either side.
 
 * After a clk_ahb reset, the request is raised only once the synchronized
-  acknowledge reads low.
+  acknowledge reads low. The first handshake after the reset carries a read
+  of STATUS, whose result is dropped, and the access is then raised again. An
+  access that the clk_smp side accepted before the reset, while clk_smp was
+  stopped, is acknowledged in that handshake and never completes a later
+  access. The first bridge access after rst_ahb_n takes one handshake more.
 * After a clk_smp reset, that side accepts a request only once it has seen the
-  request low.
+  request low. A request that is already high when that side leaves reset was
+  raised before the reset by a clk_ahb side that missed the reset, which
+  happens only when clk_ahb was stopped through it. That request is
+  acknowledged with ERROR and not performed.
 * While the synchronized clk_smp reset is asserted, the slave answers ERROR to
   every bridge access without raising the request, and drops a request that is
   raised.
@@ -416,6 +450,28 @@ The bridge survives a reset of either side.
   later bridge access gets ERROR without raising a request, and BRIDGE_BLOCKED
   reads 1. When the acknowledge rises the request is dropped. A write that ends
   with a timeout may or may not have been applied.
+
+10.1 Read data
+--------------
+
+ahb_hrdata is a register of the AHB slave. It is zero while rst_ahb_n is
+asserted and changes only on the clk_ahb edge that starts the last cycle of
+an OKAY transfer. It holds its value through wait states, both cycles of an
+ERROR response, IDLE and BUSY transfers, and cycles without a transfer, so it
+never changes while HREADYOUT is low. The value that an OKAY transfer leaves
+on it is given in the following table.
+
+============================= ================================================
+Transfer                      ahb_hrdata from its last cycle on
+============================= ================================================
+read                          the word read
+write of CONTROL              zero
+write of STATUS or ALIGN      the register's value before the write, as the
+                              clk_smp side read it when it took the access
+write of a coefficient word   the word that the last read of the same
+                              channel's page returned, or zero if the page has
+                              not been read since rst_smp_n
+============================= ================================================
 
 11 Observation buffer
 =====================

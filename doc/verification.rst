@@ -12,14 +12,18 @@ check is made at the block's ports: the kick pins, the AHB-Lite responses and
 the register contents read back through the port. The files are listed in the
 following table.
 
-==================== ==========================================================
-File                 Contents
-==================== ==========================================================
-tb/ibfb_tb.sv        clocks, pins, case player, checks, channel model, tests
-tb/ahb_master.sv     AHB-Lite master, bus HREADY, protocol monitor
-tb/run.sh            Verilator build and runs, four at a time
-tests/cases/NAME/    case files written by model/generate_cases.py
-==================== ==========================================================
+========================= =====================================================
+File                      Contents
+========================= =====================================================
+tb/ibfb_tb.sv             clocks, pins, case player, checks, channel model,
+                          tests
+tb/ahb_master.sv          AHB-Lite master, bus HREADY, protocol monitor
+tb/run.sh                 Verilator build and runs, four at a time
+tb/ibfb_bridge_formal.sv  harness of the proof of the bridge's reset wait
+                          (section 2.5)
+tb/ibfb_bridge_formal.sby SymbiYosys script of that proof
+tests/cases/NAME/         case files written by model/generate_cases.py
+========================= =====================================================
 
 1.1 Clocks, resets and pins
 ---------------------------
@@ -30,11 +34,13 @@ The clocks and resets are applied as given in the following table.
 Port         Stimulus
 ============ ================================================================
 clk_smp      period from ``+period_ns`` (8.474 ns); can be stopped low
-clk_ahb      20 ns; one low phase can be stretched to place a rising edge
+clk_ahb      20 ns; one low phase can be stretched to place a rising edge,
+             or by 400 ns to stop the clock in request_at_release
 clk_scan     held at 0, with scan_mode, scan_en and scan_in
 rst_smp_n    low from time 0, released with rst_ahb_n after eight clk_ahb
-             cycles; pulsed alone in the reset runs
-rst_ahb_n    low from time 0; pulsed alone for five clk_ahb cycles in reset_ahb
+             cycles; pulsed alone in reset_smp and request_at_release
+rst_ahb_n    low from time 0; pulsed alone for five clk_ahb cycles in
+             reset_ahb and stale_acknowledge
 ============ ================================================================
 
 Edge i is the clk_smp rising edge that captures stim line i. The testbench
@@ -122,6 +128,11 @@ ERROR response                   two cycles, HRESP high in both and
 idle slave                       no wait state and no ERROR outside the
                                  slave's data phase
 IDLE and BUSY                    zero-wait OKAY
+read data bus                    ahb_hrdata zero from the second clk_ahb
+                                 falling edge of rst_ahb_n on, unchanged
+                                 except in the last cycle of an OKAY
+                                 transfer, and after a write the value of
+                                 the specification's read data table
 register program                 responses, read data and STATUS polls of
                                  the case; SWAP_ARMED clears within 2,200
                                  cycles, CAPTURE_DONE sets within 3,000
@@ -130,10 +141,12 @@ register program                 responses, read data and STATUS polls of
 2 Runs
 ======
 
-There are twelve runs, each selected by ``+test=NAME``. What each run plays
-and checks, and what it covers, is given in the following table. Sections
-refer to the specification unless the interface document is named, and the
-last column names the design-review finding or second-review case.
+There are fifteen runs, each selected by ``+test=NAME``. The sign-off tool
+takes at most twelve, so the last three, which aim at the bridge and the AHB
+slave, run in ``tb/run.sh`` alone. What each run plays and checks, and what it
+covers, is given in the following table. Sections refer to the specification
+unless the interface document is named, and the last column names the
+design-review finding, second-review case or weakness of section 7.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +188,10 @@ last column names the design-review finding or second-review case.
      - R6
    * - swap
      - swap case, then the arm race (section 2.1)
-     - every field of every slice changed at one swap; ARM_SWAP while armed;
-       refused shadow write and its readback; arm race
+     - every field of every slice changed at one swap, every word of the new
+       set distinct within and across the pages and read back before the
+       case; ARM_SWAP while armed; refused shadow write and its readback; arm
+       race
      - 6
      - R7, R8
    * - markers
@@ -204,9 +219,10 @@ last column names the design-review finding or second-review case.
      -
    * - reset_smp
      - own random traffic, then the observe case (section 2.3)
-     - rst_smp_n alone, stopped clk_smp, first marker after a release, then
-       a whole case with its capture
-     - 3.1, 9.3, 10, 11
+     - edge on which kicks resume after both resets and after rst_smp_n
+       alone, stopped clk_smp, first marker after a release, then a whole
+       case with its capture
+     - 3.1, 4.3, 9.3, 10, 11
      - R3, R4, S2
    * - reset_ahb
      - workload case (section 2.4)
@@ -214,6 +230,23 @@ last column names the design-review finding or second-review case.
        through a pulse
      - 9.3, 10, 11
      - R4
+   * - stale_acknowledge
+     - own traffic (section 2.5)
+     - clk_smp stopped under a channel read, rst_ahb_n pulsed, then the next
+       access with the clock restarted under it
+     - 9.3, 10
+     - W1
+   * - request_at_release
+     - own traffic (section 2.5)
+     - rst_smp_n pulsed while clk_ahb is stopped with a request high
+     - 9.3, 10
+     - W2
+   * - ahb_power_up
+     - none (section 2.5)
+     - HREADYOUT and HRESP from the end of the scan_mode pulse at power-up,
+       before the first clk_ahb edge
+     - interface 4
+     - W3
 
 2.1 Arm race
 ------------
@@ -280,13 +313,15 @@ must read 1, clk_ahb registers must be served, and every bridge access must
 get ERROR. ID, ALIGN and CONFIG are read back to back from the first clk_ahb
 cycle after the release. The ALIGN read may get ERROR, and the next OKAY read of ALIGN
 must return 0, so that neither the refused writes nor the one in flight were
-applied after the release. Kicks must stay invalid for the priming turn
-(through 525 edges after the release), be valid for every channel from 560
-edges on, and be zero because both coefficient copies were cleared. The pins
-carry valid samples through the reset and the release, and the kicks are
-checked from the first edge after the release, in parallel with the register
-reads, so that a slice left over from reset cannot raise kick_valid unseen.
-The run prints the edge of the first valid kick (531 in the design).
+applied after the release. kick_valid must be low on every edge before the
+531st after the release and high for every channel from that edge on
+(specification, section 9.3), and the kicks must be zero because both
+coefficient copies were cleared. The pins carry valid samples through the
+reset and the release, and the kicks are checked from the first edge after
+the release, in parallel with the register reads, so that a slice left over
+from reset cannot raise kick_valid unseen. The same edge is checked for
+kick_valid after the reset of both domains at the start of the run. The run
+prints the edge of the first valid kick after each release.
 
 clk_smp is then stopped and a shadow write must end with ERROR after 1,024
 clk_ahb cycles (1,020 to 1,040 wait states accepted). LINK.BRIDGE_BLOCKED
@@ -295,13 +330,14 @@ under a stream of alternating reads and writes, and no read may return data
 other than its own register's, and the last write taken must be the value
 read back.
 
-The slot count after a release is then checked. The latency of the reset
-synchronizer is not specified, so rst_smp_n is pulsed alone once for each
-candidate edge, from the first to the sixth edge after the release. A marker
-is driven on the candidate edge and another 512 edges later, and STATUS is
-read. A marker on the first edge after reset is on time, and so is the one a
-turn later, so at least one candidate must leave MARKER_FAULT clear, and the
-candidate after the last such one must set it.
+The slot count after a release is then checked. rst_smp_n is pulsed alone
+once for each candidate edge, from the first to the sixth edge after the
+release. A marker is driven on the candidate edge and another 512 edges
+later, and STATUS is read. A marker on the first edge after reset is on time,
+and so is the one a turn later, so the last candidate that leaves
+MARKER_FAULT clear is the first edge after reset. It must be the third edge
+after the release (specification, section 9.3), and the fourth must set
+MARKER_FAULT.
 
 After a further rst_smp_n alone, the observe case is played whole.
 
@@ -315,6 +351,47 @@ pulse, ALIGN, ID and LINK are read back to back from the first clk_ahb cycle
 after the release and must be served with OKAY and correct data. The capture must
 complete and match the kick pins, and every kick of the case must still match
 the model.
+
+2.5 Bridge and slave corners
+----------------------------
+
+Three runs aim at the weaknesses of the bridge and the AHB slave that
+section 7 lists. They play no case and take about a third of a second
+together.
+
+stale_acknowledge writes different gains to channels 1 and 2 and then makes
+32 trials. Each starts a read of the channel 1 gain, stops clk_smp 0 to 15
+clk_smp edges after the slave takes the transfer, and pulses rst_ahb_n for
+five clk_ahb cycles, which abandons the read. It then reads the channel 2
+gain, or writes a new ALIGN value and reads it back, and restarts clk_smp
+eight clk_ahb cycles into that access. The access must end with OKAY and
+its own result. On the frozen RTL the stops at 5 to 8 edges, which leave the
+clk_smp side inside the channel read, returned the channel 1 gain or lost
+the write in 6 of the 32 trials.
+
+request_at_release starts an ALIGN write, stretches by 400 ns the clk_ahb
+low phase that follows the rise of the request, and pulses rst_smp_n for
+120 ns inside it. The clk_ahb side never sees the reset, and the clk_smp side leaves reset
+with the request high, which is the else arm of its wait for the request to
+fall. The access must end with ERROR within 64 wait states, LINK must read
+0, ALIGN must read its reset value, and a further write and read of ALIGN
+must be served. On the frozen RTL the access timed out after 1,025 wait
+states and the bridge stayed blocked.
+
+ahb_power_up samples HREADYOUT and HRESP every 0.25 ns from the end of the
+scan_mode pulse at 1 ns, 36 samples before the first clk_ahb rising edge,
+until rst_ahb_n is released at 175 ns, and then reads ID and ALIGN.
+
+A proof in SymbiYosys covers the other side of request_at_release. The
+harness holds the bridge with both reset synchronizers, leaves both clocks
+and every other input free, and holds each reset for four clk_ahb rising
+edges, which is the specification's rule (section 9.3) when clk_ahb is the
+slower running clock.
+Under these assumptions the clk_smp side never waits in WAIT_LOW out of reset
+with the synchronized request high. The command is
+``sby -f -d build/formal tb/ibfb_bridge_formal.sby``, run from the project's
+root, and it ends in PASS within a second on the frozen and the present RTL.
+Without the hold of rst_smp_n it fails at step 15.
 
 3 Figures
 =========
@@ -337,8 +414,8 @@ latency_cycles   N + 2, where N is the kick line of the first nonzero kick
 4 Review coverage
 =================
 
-The design-review findings and second-review cases are covered as given in the
-following table.
+The design-review findings, second-review cases and the weaknesses of
+section 7 are covered as given in the following table.
 
 ====== =====================================================================
 Item   Covered by
@@ -361,48 +438,67 @@ S1     markers (marker at line 100, inside the priming turn)
 S2     reset_smp (stopped clock, then accesses while it restarts)
 S3     invalid and align
 S4     markers (swap armed at line 1250, early marker at line 1500)
+W1     stale_acknowledge
+W2     request_at_release
+W3     ahb_power_up, in two-state simulation only (section 7)
 ====== =====================================================================
 
 5 Running
 =========
 
 ``tb/run.sh`` builds the testbench with Verilator 5 from the project's root,
-with the kit's cell and SRAM models on the command line, and runs the tests
-four at a time. ``tb/run.sh TEST ...`` runs some of them. Logs are written to
-``build/tb/run.TEST.log``. ``+cases=DIR`` reads the cases from another folder,
-``+test=case +case=NAME`` plays one case alone, and ``+test=race`` runs the
-arm race alone.
+with the kit's cell and SRAM models on the command line, and runs all fifteen
+runs four at a time. ``tb/run.sh TEST ...`` runs some of them. Logs are
+written to ``build/tb/run.TEST.log``, and ``BUILD`` names another folder.
+``+cases=DIR`` reads the cases from another folder, ``+test=case +case=NAME``
+plays one case alone, and ``+test=race`` runs the arm race alone.
 
 The simulated time and processor time of each run are given in the following
-table. They were measured with build flags close to those of the sign-off
-tool, on a machine shared with other jobs, so the processor times vary by
-about a fifth from one run to the next.
+table. They were measured with the build flags of ``tb/run.sh``, one run at a
+time, on a machine shared with other jobs, so the processor times vary by
+about a fifth from one run to the next. The total counts the twelve runs of
+the sign-off tool.
 
-============== ========= ======
-Run            Time      CPU
-============== ========= ======
-workload       168 us    2.1 s
-latency        79 us     1.0 s
-align          81 us     1.1 s
-notch_offsets  84 us     1.2 s
-history        88 us     1.2 s
-swap           375 us    4.8 s
-markers        152 us    1.7 s
-invalid        84 us     1.3 s
-saturation     84 us     1.1 s
-ahb            403 us    4.9 s
-reset_smp      243 us    3.3 s
-reset_ahb      182 us    2.2 s
-total          2,023 us  25.9 s
-============== ========= ======
+================== ========= ======
+Run                Time      CPU
+================== ========= ======
+workload           159 us    1.4 s
+latency            75 us     0.9 s
+align              77 us     0.8 s
+notch_offsets      80 us     1.3 s
+history            84 us     1.5 s
+swap               415 us    4.3 s
+markers            142 us    1.9 s
+invalid            79 us     0.7 s
+saturation         79 us     0.6 s
+ahb                383 us    3.5 s
+reset_smp          239 us    2.5 s
+reset_ahb          177 us    1.4 s
+total              1,989 us  20.9 s
+stale_acknowledge  25 us     0.3 s
+request_at_release 2 us      0.03 s
+ahb_power_up       0.7 us    0.02 s
+================== ========= ======
 
 6 Surviving mutants
 ===================
 
 The sign-off tool's mutant check draws mutants from the RTL and runs the
 testbench against each. A mutant that survives is answered with a better
-test, or shown to be equivalent at the ports under the specification. The
-mutants that survived, and their verdicts, are given in the following table.
+test, or shown to be equivalent at the ports under the specification.
+
+With the testbench of this revision the channel's draw catches 25 of 30
+mutants against a bar of 26. Its five survivors are the notch's priming flag
+without reset, the filter's saturation bit, the first stage of the channel's
+reset synchronizer, the active notch offsets without reset and the decode of
+slice 3's wB word. Each was given a sharper check. ahb_hrdata is compared in
+every cycle (section 1.4), kick_valid must rise on the specified edge after
+every release (section 2.3), and the swap case writes a distinct word to every
+field of every page and reads each back before its kicks are compared. None
+of the five changes a port of the block under the specification, as the
+table argues, so no run can catch them and the draw stays one short of the
+bar. The mutants that survived, and their verdicts, are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -441,11 +537,16 @@ mutants that survived, and their verdicts, are given in the following table.
        valid flags cleared by the reset, so it writes no state, is never
        forwarded (a hit needs a live slice) and raises no kick, whatever its
        priming flag. Every later slice carries the combiner's flag, which is
-       reset.
+       reset. The only output that the flag changes is the notch error of
+       that slice, and the gain stage drives a zero kick for it because
+       kick_enable is low, so kick_data is the same in every cycle. No run
+       can reach it.
    * - ibfb_filter.sv:173, bit 3 of the saturated filter output stuck at 1
      - Equivalent with TAPS of 3. The saturated value is selected only on
        overflow, and with three taps the rounded sum stays between -393,216
-       and 393,204, so sat20 never acts (specification, section 2.2).
+       and 393,204, so sat20 never acts (specification, section 2.2). The
+       saturation case reaches both of those extremes. No run can reach it
+       while TAPS is 3.
    * - ibfb_priming.sv:48, ~live stuck at 0 in the priming flag
      - Killed by reset_smp. The slice that sits in the channel's slot
        register through the reset enters the pipeline with live low, so its
@@ -460,20 +561,29 @@ mutants that survived, and their verdicts, are given in the following table.
        designs and ends on the same slice. The extra slice primes with zero
        weights and writes slot 511 of both SRAMs, which the next slice
        rewrites before any read. The kick pins of reset_smp are the same
-       with and without the change on every edge.
+       with and without the change on every edge, and kick_valid rises on
+       the 531st edge after the release in both, so the exact check of the
+       resume edge (section 2.3) does not separate them. No run can reach
+       it.
    * - ibfb_coeff.sv:463, active notch offsets take no reset
      - Equivalent. Until the first swap after a reset the active taps and
        notch shift are zero, so f is zero and every slice writes zero (r
        taken as zero while priming, r + (0 - r) after, or the zero it read
        when invalid). The notch state is zero in every slot whatever offset
        selects it, and the zero gain keeps the kicks at zero. The swap loads
-       all sixteen offsets together with the other fields.
+       all sixteen offsets together with the other fields. The offsets are
+       not readable, since the page returns the shadow copy, so no run can
+       reach it.
    * - ibfb_coeff.sv:140, access_address[6] stuck at 0 in the decode of the
        wB word of slice 3
      - Equivalent with TAPS of 3. The alias is word 0x53 (offset 0x14C, tap
        c[2][3]), which holds nothing with three taps. The AHB slave answers
        it with ERROR and never passes it to a channel (interface, section
        3.2), and the ahb run checks that response in the page of channel 0.
+       The swap case writes a distinct word to every field word of every
+       page and reads each back, which shows an alias onto any word that the
+       slave passes, but word 0x53 never reaches a channel. No run can reach
+       it while TAPS is 3.
    * - ibfb_coeff.sv:72, swap_stage[-2] (enable of the active weight gates)
        takes no reset
      - Equivalent. The register follows the channel's swap input register,
@@ -514,31 +624,62 @@ The following are not checked by the testbench, or only in part.
   their response checked, since their data is undefined.
 * The case runs start their preamble four clk_ahb cycles after the release,
   so a first-cycle access is checked only in the reset runs.
-* The priming check after rst_smp_n allows 35 edges for the channels' reset
-  synchronizers and the pipeline, because the specification does not fix
-  their latency. For the same reason the first edge after reset is found by
-  trying the first six edges after the release, one reset each.
+* After a write of STATUS only the unused bits of ahb_hrdata are checked,
+  since the value that the clk_smp side reads depends on where the access
+  lands. After a page or ALIGN access that ends in a timeout or is cut by
+  rst_ahb_n, the check of the next write's ahb_hrdata to that page or
+  ALIGN waits for the next OKAY read, because the bridge may still finish
+  the old access.
+* The three runs of section 2.5 are not among the twelve runs of the
+  sign-off tool, so its coverage and mutant checks do not see them.
 
-The following weaknesses were found by reasoning about the RTL and are not
-covered by any run.
+The weaknesses of the bridge and the AHB slave that were found by reasoning
+about the RTL, and their state, are given in the following table.
 
-* If clk_smp stops while the clk_smp side of the bridge holds an accepted
-  access, and rst_ahb_n then pulses, the clk_ahb side sees the acknowledge
-  low and may raise a new request. When clk_smp restarts, the old access's
-  acknowledge can complete the new one with the old result. The
-  specification's rules do not exclude this case, which needs a stopped
-  sample clock and a fabric reset together.
-* The bridge's wait for the request to fall after a clk_smp reset is never
-  reached in any run. With clocks and resets used as specified it cannot be
-  reached, so it rests on its construction.
-* ahb_hreadyout is unknown before the first clk_ahb edge of the power-up
-  reset in a four-state simulation.
-* rst_ahb_n clears the AHB slave's flag for a transfer that arrives during
-  the reset's release directly, not through the synchronizer. The flag's
-  input is low unless a transfer is presented, so it leaves reset cleanly
-  only if the master presents no transfer in the cycle in which rst_ahb_n
-  rises. A master held in the same reset meets this, but the sign-off's
-  crossing check takes it on its stated reason alone.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Item
+     - Weakness
+     - State
+   * - W1
+     - If clk_smp stops while the clk_smp side of the bridge holds an
+       accepted access, and rst_ahb_n then pulses, the clk_ahb side sees
+       the acknowledge low and raises a new request. When clk_smp restarts,
+       the old access's acknowledge completes the new one with the old
+       result.
+     - Seen in stale_acknowledge and fixed in ibfb_bridge.sv. The first
+       handshake after a clk_ahb reset carries a STATUS read whose result is
+       dropped (specification, section 10).
+   * - W2
+     - The bridge's wait for the request to fall after a clk_smp reset was
+       never reached. It is reached when clk_ahb is stopped through a
+       rst_smp_n pulse with a request high. The clk_smp side then waited for
+       a fall that never came, the access timed out and the bridge stayed
+       blocked until a further reset.
+     - Reached in request_at_release and fixed in ibfb_bridge.sv. Such a
+       request is acknowledged with ERROR. With clk_ahb running it is not
+       reached, as the proof of section 2.5 shows.
+   * - W3
+     - ahb_hreadyout and ahb_hresp are unknown before the first clk_ahb
+       edge of the power-up reset in a four-state simulation, and take the
+       power-on value of their registers in a two-state simulation from a
+       random start.
+     - Open, as a simulation effect. ahb_power_up passes from the zero and
+       all-ones starts of tb/run.sh and the sign-off, and fails from a
+       random start (seed 2 of ``+verilator+rand+reset+2``). rst_ahb_n is
+       low from time 0 without an edge, so a simulator clears the clk_ahb
+       reset synchronizer only on the first clk_ahb edge. Silicon clears it
+       by the level, so the outputs are defined from power-up.
+   * - W4
+     - rst_ahb_n clears the AHB slave's flag for a transfer that arrives
+       during the reset's release directly, not through the synchronizer.
+       The flag's input is low unless a transfer is presented, so it leaves
+       reset cleanly only if the master presents no transfer in the cycle in
+       which rst_ahb_n rises.
+     - Open. A master held in the same reset meets this, but the sign-off's
+       crossing check takes it on its stated reason alone.
 
 The testbench holds scan_mode high for the first nanosecond, while both
 resets are asserted and every clock is low. A simulator resets a register
@@ -561,7 +702,7 @@ figures are given in the following table.
 ============ ==================== ====================
 Level        Lines                Branches
 ============ ==================== ====================
-ibfb         742 of 745 (99.6%)   263 of 266 (98.9%)
+ibfb         749 of 755 (99.2%)   269 of 272 (98.9%)
 ibfb_channel 439 of 442 (99.3%)   138 of 140 (98.6%)
 ============ ==================== ====================
 
@@ -587,9 +728,9 @@ and the saturation run must reach both limits.
 8.2 Points not reached
 ----------------------
 
-The points in the following table are not reached by any run. They are
-unreachable only through the behaviour of other modules, not because of a
-constant, so they stay in the count.
+The points in the following table are not reached by any of the twelve
+runs. They are unreachable only through the behaviour of other modules, not
+because of a constant, so they stay in the count.
 
 ===================== =========================================================
 Point                 Reason
@@ -600,9 +741,12 @@ ibfb_coeff.sv:336     default item of the decode of page offsets 0x200 to
                       a channel.
 ibfb_coeff.sv:339     default item of the page decode (offsets 0x0C0 to 0x0FC
                       and 0x240 to 0x3FC), unreachable for the same reason.
-ibfb_bridge.sv:221    else arm of the wait for the request to fall after a
-                      clk_smp reset. With resets held as specified the
-                      request is already low at the release (section 7).
+ibfb_bridge.sv:238    else arm of the wait for the request to fall after a
+                      clk_smp reset. With both clocks running the request is
+                      already low at the release. It is reached with clk_ahb
+                      stopped through the reset, which only
+                      request_at_release plays (section 2.5). Its three
+                      lines, 240 to 242, are the lines not reached.
 ===================== =========================================================
 
 9 Gate-level simulations

@@ -485,13 +485,70 @@ def every_field_differs(old_sets, new_sets):
     return True
 
 
+# Field of a page word moved to its next value, never back to the old set's
+def bump_word(old, new, offset):
+    if offset < model.SLICE_CONTROL_OFFSET:
+        s = (offset % 0x040) // 4
+        name = "wa0" if offset < model.WEIGHT_B_OFFSET else "wb0"
+        value = getattr(new.slices[s], name)
+        while value in (getattr(new.slices[s], name), getattr(old.slices[s], name)):
+            value = model.signed(value + 1, 16)
+        setattr(new.slices[s], name, value)
+    elif offset < model.TAP_OFFSET:
+        piece = new.slices[(offset - model.SLICE_CONTROL_OFFSET) // 4]
+        old_piece = old.slices[(offset - model.SLICE_CONTROL_OFFSET) // 4]
+        piece.notch_offset = model.signed(piece.notch_offset + 1, 5)
+        if piece.notch_offset == old_piece.notch_offset:
+            piece.notch_offset = model.signed(piece.notch_offset + 1, 5)
+            piece.history_offset = (piece.history_offset + 1) % 16
+            if piece.history_offset == old_piece.history_offset:
+                piece.history_offset = (piece.history_offset + 1) % 16
+    elif offset < model.SHIFT_OFFSET:
+        p, k = divmod((offset - model.TAP_OFFSET) // 4, 8)
+        new.taps[p][k] += 1
+        if new.taps[p][k] == old.taps[p][k]:
+            new.taps[p][k] += 1
+    elif offset == model.SHIFT_OFFSET:
+        new.notch_shift = (new.notch_shift + 1) % 16
+        if new.notch_shift == old.notch_shift:
+            new.notch_shift = (new.notch_shift + 1) % 16
+    elif offset == model.GAIN_OFFSET:
+        new.gain += 1
+        if new.gain == old.gain:
+            new.gain += 1
+    else:
+        new.limit -= 1
+        if new.limit == old.limit:
+            new.limit -= 1
+
+
+# Every word of every page made distinct from every other, so that a write
+# that lands on a second word shows in its readback or in the kicks
+def distinct_words(old_sets, new_sets):
+    seen = set()
+    for old, new in zip(old_sets, new_sets):
+        for offset, _ in new.words():
+            while new.read(offset) in seen:
+                bump_word(old, new, offset)
+            seen.add(new.read(offset))
+
+
+def all_words_distinct(sets):
+    words = [data for coefficients in sets for _, data in coefficients.words()]
+    return len(set(words)) == len(words)
+
+
 def case_swap():
     case = Case("swap", 1006, [3] * 8, 2112)
     case.mark_every(512)
     case.fill_random()
     first = random_set(case.rng, **MODERATE)
     second = different_set(case.rng, first)
+    distinct_words(first, second)
     case.start_program(first, second)
+    for channel, coefficients in enumerate(second):
+        for offset, data in coefficients.words():
+            case.read(PREAMBLE, page_address(channel, offset), data)
 
     # swap armed in mid-turn, taken at line 1024
     case.write(700, model.CONTROL_ADDRESS, model.ARM_SWAP, WRITE_WAIT)
@@ -504,6 +561,7 @@ def case_swap():
     case.write(1360, model.CONTROL_ADDRESS, model.ARM_SWAP, WRITE_WAIT)
 
     case.goal("every field changes", lambda ibfb, kicks: every_field_differs(first, second))
+    case.goal("every page word distinct", lambda ibfb, kicks: all_words_distinct(second))
     case.goal("swaps at lines 1024 and 1536", lambda ibfb, kicks: ibfb.swap_lines == [1024, 1536])
     return case
 

@@ -295,6 +295,10 @@ class IbfbModel:
         self.capture_count = 0
         self.observe = [[None] * OBSERVE_WORDS for _ in range(2)]
 
+        # ahb_hrdata, and each channel's read data register
+        self.read_data = 0
+        self.channel_read_data = [0] * CHANNELS
+
         self.edge = -1
         self.lines = {-1: (1, 0, 0)}
         self.slots = {}
@@ -329,6 +333,15 @@ class IbfbModel:
         return None, None
 
     def read(self, address):
+        ok, data = self._read(address)
+        if ok and data is not None:
+            self.read_data = data
+            channel, _ = self._page(address)
+            if channel is not None:
+                self.channel_read_data[channel] = data
+        return ok, data
+
+    def _read(self, address):
         if address % 4:
             return False, 0
         if address == ID_ADDRESS:
@@ -352,7 +365,23 @@ class IbfbModel:
             return True, self.observe[index // OBSERVE_WORDS][index % OBSERVE_WORDS]
         return False, 0
 
+    # An OKAY write leaves on ahb_hrdata the word that the register side
+    # returned. That is zero for CONTROL, the value before the write for
+    # STATUS and ALIGN, and the channel's last page read for a page word.
     def write(self, address, data):
+        channel, _ = self._page(address)
+        if channel is not None:
+            bus = self.channel_read_data[channel]
+        elif address in (STATUS_ADDRESS, ALIGN_ADDRESS):
+            bus = self._read(address)[1]
+        else:
+            bus = 0
+        ok = self._write(address, data)
+        if ok:
+            self.read_data = bus
+        return ok
+
+    def _write(self, address, data):
         if address % 4:
             return False
         if address == CONTROL_ADDRESS:

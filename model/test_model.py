@@ -225,6 +225,29 @@ def test_shadow_write_while_armed():
     assert not ibfb.write(model.PAGE_BASE + model.TAP_OFFSET + 4 * model.TAPS, 1)
 
 
+def test_read_data_after_writes():
+    ibfb = model.IbfbModel()
+    gain = model.PAGE_BASE + model.PAGE_SIZE + model.GAIN_OFFSET
+    limit = model.PAGE_BASE + model.PAGE_SIZE + model.LIMIT_OFFSET
+    assert ibfb.read_data == 0
+    assert ibfb.write(gain, 0x1234)
+    assert ibfb.read_data == 0
+    assert ibfb.read(limit) == (True, 0)
+    assert ibfb.read(gain) == (True, 0x1234)
+    assert ibfb.read(model.ID_ADDRESS) == (True, model.ID_VALUE)
+    assert ibfb.write(limit, 0x0777)
+    assert ibfb.read_data == 0x1234
+    assert ibfb.write(model.ALIGN_ADDRESS, 0xE4)
+    assert ibfb.write(model.ALIGN_ADDRESS, 0x1B)
+    assert ibfb.read_data == 0xE4
+    assert ibfb.write(model.CONTROL_ADDRESS, model.ARM_SWAP)
+    assert ibfb.read_data == 0
+    assert not ibfb.write(gain, 0x4321)
+    assert ibfb.read_data == 0
+    assert ibfb.write(model.STATUS_ADDRESS, model.MARKER_FAULT)
+    assert ibfb.read_data == model.SWAP_ARMED
+
+
 # ---------------------------------------------------------------
 # Without pytest
 # ---------------------------------------------------------------

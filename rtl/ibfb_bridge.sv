@@ -58,6 +58,7 @@ module ibfb_bridge (
   logic             complete;
   logic             timeout;
   logic             raise;
+  logic             flush;
   logic [11:0]      held_word;
   logic             held_write;
   logic [31:0]      held_wdata;
@@ -110,7 +111,7 @@ module ibfb_bridge (
 
   // Access outcome
   assign refuse   = access & (smp_reset | blocked);
-  assign complete = access & ~refuse & request & acknowledge_sync;
+  assign complete = access & ~refuse & request & acknowledge_sync & ~flush;
   assign timeout  = access & ~refuse & ~complete & (wait_count == 10'(TIMEOUT_CYCLES - 1));
   assign raise    = access & ~refuse & ~timeout & ~request & ~acknowledge_sync;
 
@@ -134,6 +135,19 @@ module ibfb_bridge (
       end else if (raise) begin
         request <= 1'b1;
       end
+    end
+  end
+
+  // First handshake after a clk_ahb reset
+  // An access taken before the reset by a stopped clk_smp side is
+  // acknowledged only after the restart, and would complete the next access
+  // with its old result. The first handshake therefore carries a STATUS
+  // read whose result is dropped.
+  always_ff @(posedge ahb_clock or negedge ahb_reset_n) begin
+    if (!ahb_reset_n) begin
+      flush <= 1'b1;
+    end else if (request && acknowledge_sync) begin
+      flush <= 1'b0;
     end
   end
 
@@ -163,8 +177,8 @@ module ibfb_bridge (
   // sees them change during an access.
   always_ff @(posedge ahb_clock) begin
     if (raise) begin
-      held_word  <= access_word;
-      held_write <= access_write;
+      held_word  <= flush ? 12'h005 : access_word;
+      held_write <= access_write & ~flush;
       held_wdata <= access_wdata;
     end
   end
@@ -217,9 +231,15 @@ module ibfb_bridge (
       channel_wait <= '0;
     end else begin
       case (smp_state)
+        // A request already high here was raised before the reset by a
+        // clk_ahb side that missed it, stopped through the reset. That side
+        // waits for an acknowledge, so the request gets one with ERROR.
         WAIT_LOW: begin
           if (!request_sync) begin
             smp_state <= IDLE;
+          end else begin
+            smp_state   <= ACKNOWLEDGE;
+            acknowledge <= 1'b1;
           end
         end
 
@@ -263,7 +283,9 @@ module ibfb_bridge (
   // Like the held access, the result takes no reset. It changes only
   // before the acknowledge rises and is stable while it is high.
   always_ff @(posedge smp_clock) begin
-    if (start && !channel_access) begin
+    if (smp_state == WAIT_LOW) begin
+      result_error <= 1'b1;
+    end else if (start && !channel_access) begin
       result_rdata <= direct_rdata;
       result_error <= shadow_refused | ~(control_hit | status_hit | align_hit);
     end else if (channel_capture) begin

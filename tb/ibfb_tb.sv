@@ -174,8 +174,12 @@ module ibfb_tb;
 
   int fail_total;
   int fail_seen [string];
+  int bus_checked;
 
-  initial fail_total = 0;
+  initial begin
+    fail_total = 0;
+    bus_checked = 0;
+  end
 
   function automatic void fail(input string kind, input string text);
     int seen;
@@ -189,6 +193,7 @@ module ibfb_tb;
   endfunction
 
   task automatic finish_bench();
+    $display("ahb_hrdata checked in every cycle, %0d write values compared", bus_checked);
     if (master.errors > 0)
       fail_total += master.errors;
     if (fail_total > 0)
@@ -927,6 +932,144 @@ module ibfb_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Read data bus
+  // ---------------------------------------------------------------
+  // A page or ALIGN access that the bridge may still finish after its
+  // response, or one cut by rst_ahb_n, leaves the value that the next write
+  // there returns unknown until a read of it.
+
+  logic [31:0] bus_expected;
+  int          bus_reset_edges;
+  bit          bus_armed;
+  bit          bus_phase;
+  logic [13:0] bus_address;
+  bit          bus_is_write;
+  int          bus_waits;
+  logic [31:0] channel_last_read [4];
+  bit          channel_last_known [4];
+  logic [15:0] align_last;
+  bit          align_known;
+
+  initial begin
+    bus_expected = '0;
+    bus_reset_edges = 0;
+    bus_armed = 1'b0;
+    bus_phase = 1'b0;
+    bus_address = '0;
+    bus_is_write = 1'b0;
+    bus_waits = 0;
+    align_last = '0;
+    align_known = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      channel_last_read[c] = '0;
+      channel_last_known[c] = 1'b1;
+    end
+  end
+
+  function automatic int page_channel(input logic [13:0] address);
+    if (address >= 14'h0400 && address < 14'h1400)
+      return int'((address - 14'h0400) >> 10);
+    return -1;
+  endfunction
+
+  // Expectations lost with an access
+  function automatic void bus_lost(input logic [13:0] address);
+    int c;
+    c = page_channel(address);
+    if (c >= 0)
+      channel_last_known[c] = 1'b0;
+    if (address == ADDR_ALIGN)
+      align_known = 1'b0;
+  endfunction
+
+  // Channels' read data cleared by rst_smp_n
+  always @(negedge rst_smp_n) begin
+    for (int c = 0; c < 4; c++) begin
+      channel_last_read[c] = '0;
+      channel_last_known[c] = 1'b1;
+    end
+    align_known = 1'b0;
+  end
+
+  // One check per clk_ahb cycle
+  always @(negedge clk_ahb) begin
+    int c;
+    logic [31:0] expected;
+    bit known;
+
+    if (!rst_ahb_n) begin
+      bus_reset_edges++;
+      bus_armed = 1'b1;
+      if (bus_phase)
+        bus_lost(bus_address);
+      bus_phase = 1'b0;
+      bus_expected = '0;
+      if (bus_reset_edges >= 2 && ahb_hrdata !== 32'd0)
+        fail("hrdata", $sformatf("ahb_hrdata 0x%08h while rst_ahb_n is asserted", ahb_hrdata));
+    end
+    else if (bus_armed) begin
+      bus_reset_edges = 0;
+      c = page_channel(bus_address);
+      if (bus_phase && ahb_hreadyout && !ahb_hresp) begin
+        if (!bus_is_write) begin
+          if (c >= 0) begin
+            channel_last_read[c] = ahb_hrdata;
+            channel_last_known[c] = 1'b1;
+          end
+          if (bus_address == ADDR_ALIGN) begin
+            align_last = ahb_hrdata[15:0];
+            align_known = 1'b1;
+          end
+        end
+        else begin
+          known = 1'b1;
+          expected = '0;
+          if (c >= 0) begin
+            known = channel_last_known[c];
+            expected = channel_last_read[c];
+          end
+          else if (bus_address == ADDR_ALIGN) begin
+            known = align_known;
+            expected = {16'd0, align_last};
+            align_last = ahb_hwdata[15:0];
+            align_known = 1'b1;
+          end
+          else if (bus_address == ADDR_STATUS) begin
+            known = 1'b0;
+            if (ahb_hrdata[31:4] !== 28'd0)
+              fail("hrdata", $sformatf("write of STATUS leaves ahb_hrdata 0x%08h", ahb_hrdata));
+          end
+          if (known) begin
+            bus_checked++;
+            if (ahb_hrdata !== expected)
+              fail("hrdata", $sformatf("write of 0x%04h leaves ahb_hrdata 0x%08h, expected 0x%08h", bus_address,
+                                       ahb_hrdata, expected));
+          end
+        end
+        bus_expected = ahb_hrdata;
+      end
+      else begin
+        if (ahb_hrdata !== bus_expected)
+          fail("hrdata", $sformatf("ahb_hrdata 0x%08h changed to 0x%08h outside the end of an OKAY transfer",
+                                   bus_expected, ahb_hrdata));
+        bus_expected = ahb_hrdata;
+        if (bus_phase && ahb_hreadyout && ahb_hresp && bus_waits > 8)
+          bus_lost(bus_address);
+      end
+
+      // transfer whose data phase starts at the coming rising edge
+      if (ahb_hready) begin
+        bus_phase = ahb_hsel && ahb_htrans[1];
+        bus_address = ahb_haddr;
+        bus_is_write = ahb_hwrite;
+        bus_waits = 0;
+      end
+      else
+        bus_waits++;
+    end
+  end
+
+  // ---------------------------------------------------------------
   // Register program of a case
   // ---------------------------------------------------------------
 
@@ -1652,6 +1795,12 @@ module ibfb_tb;
         test_reset_smp();
       "reset_ahb":
         test_reset_ahb();
+      "stale_acknowledge":
+        test_stale_acknowledge();
+      "request_at_release":
+        test_request_at_release();
+      "ahb_power_up":
+        test_ahb_power_up();
       "case": begin
         watchdog_ns = 2.0e6;
         play_case(case_option, RESET_BOTH);
@@ -1786,8 +1935,12 @@ module ibfb_tb;
     master.release_bus();
   endtask
 
-  // Kicks zero, and invalid for the priming turn after a release of rst_smp_n
-  task automatic check_priming(input longint release_edge, input string what);
+  // Kicks after a release of rst_smp_n, with valid samples and no marker
+  // The third edge after the release captures slot 0 and the first turn
+  // primes, so the kick of its slot 511, 528 edges later, is the first valid.
+  localparam int RESUME_EDGE = 531;
+
+  task automatic check_resume(input longint release_edge, input string what, input bit zero_kicks);
     int early;
     int late;
     int nonzero;
@@ -1800,20 +1953,27 @@ module ibfb_tb;
       @(negedge clk_smp);
       if (first_valid < 0 && kick_valid !== 4'd0)
         first_valid = edge_count - release_edge;
-      if (edge_count <= release_edge + 525 && kick_valid !== 4'd0)
+      if (edge_count < release_edge + RESUME_EDGE && kick_valid !== 4'd0)
         early++;
-      if (edge_count >= release_edge + 560 && kick_valid !== 4'hF)
+      if (edge_count >= release_edge + RESUME_EDGE && kick_valid !== 4'hF)
         late++;
-      if (kick_data !== 64'd0)
+      if (zero_kicks && kick_data !== 64'd0)
         nonzero++;
     end
     $display("%s: first kick_valid %0d edges after the release", what, first_valid);
     if (early > 0)
-      fail("priming", $sformatf("%s: kick_valid high on %0d edges of the priming turn", what, early));
+      fail("priming", $sformatf("%s: kick_valid high on %0d edges before edge %0d after the release", what, early,
+                                RESUME_EDGE));
     if (late > 0)
-      fail("priming", $sformatf("%s: kick_valid low on %0d edges after the priming turn", what, late));
+      fail("priming", $sformatf("%s: kick_valid low on %0d edges from edge %0d after the release on", what, late,
+                                RESUME_EDGE));
     if (nonzero > 0)
       fail("priming", $sformatf("%s: kicks nonzero on %0d edges with zero coefficients", what, nonzero));
+  endtask
+
+  // Kicks zero as well, since both coefficient copies were cleared
+  task automatic check_priming(input longint release_edge, input string what);
+    check_resume(release_edge, what, 1'b1);
   endtask
 
   // ---------------------------------------------------------------
@@ -2142,6 +2302,9 @@ module ibfb_tb;
     reset_both();
     random_invalid_percent = 0;
     pin_mode = PINS_RANDOM;
+    fork
+      check_resume(smp_release_edge, "reset_smp after both resets", 1'b0);
+    join_none
     repeat (4) @(posedge clk_ahb);
     read_taps();
 
@@ -2311,10 +2474,9 @@ module ibfb_tb;
     if (data !== 32'h0 && data !== 32'h2468)
       fail("bridge", $sformatf("gain written with the clock stopped reads 0x%08h", data));
 
-    // First marker after a release. The synchronizer's latency is not
-    // specified, so each candidate edge gets its own reset. The last edge
-    // whose marker is on time is the first edge after reset, and a marker
-    // on the edge after it must set MARKER_FAULT.
+    // First marker after a release
+    // Each candidate edge gets its own reset. The last edge whose marker is
+    // on time is the first edge after reset, the third after the release.
     on_time = -1;
     for (int offset = 1; offset <= 6; offset++) begin
       first_marker_trial(offset, fault);
@@ -2325,8 +2487,8 @@ module ibfb_tb;
     end
     if (on_time < 0)
       fail("marker", "no marker 1 to 6 edges after the release of rst_smp_n was on time");
-    else if (on_time == 6)
-      fail("marker", "a marker 6 edges after the release was on time, beyond the edges tried");
+    else if (on_time != 3)
+      fail("marker", $sformatf("the first edge after reset is edge %0d after the release, not the third", on_time));
     else
       $display("reset_smp: a marker %0d edges after the release of rst_smp_n is on time", on_time);
 
@@ -2415,6 +2577,187 @@ module ibfb_tb;
     ahb_reset_pulse(3, align_value);
     check_capture("reset_ahb capture", 512);
     finish_case();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Bridge and slave corners
+  // ---------------------------------------------------------------
+
+  // Edge on which the slave takes the transfer now on the bus
+  task automatic wait_transfer_taken();
+    wait (ahb_hsel && ahb_htrans[1] && ahb_hready);
+    @(posedge clk_ahb);
+  endtask
+
+  // Stale acknowledge after a stopped clk_smp and a rst_ahb_n pulse
+  task automatic test_stale_acknowledge();
+    logic [31:0] data;
+    logic error;
+    logic [31:0] gain_old;
+    logic [31:0] gain_new;
+    logic [31:0] align_value;
+    int stale;
+    int trials;
+    string note;
+
+    watchdog_ns = 1.0e6;
+    reset_both();
+    pin_mode = PINS_ZERO;
+    repeat (4) @(posedge clk_ahb);
+    gain_old = 32'h0000_1357;
+    gain_new = 32'h0000_2468;
+    reg_write(page(1) + 14'h204, gain_old);
+    reg_write(page(2) + 14'h204, gain_new);
+    stale = 0;
+    trials = 0;
+
+    for (int stop = 0; stop < 16; stop++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        align_value = 32'h0000_4000 + 32'(16 * stop + kind);
+
+        // old read, clock stopped after a chosen number of clk_smp edges
+        fork
+          bus_read(page(1) + 14'h204, data, error);
+          begin
+            wait_transfer_taken();
+            repeat (stop) @(posedge clk_smp);
+            smp_running = 1'b0;
+            repeat (2) @(posedge clk_ahb);
+            #3;
+            rst_ahb_n = 1'b0;
+            repeat (5) @(posedge clk_ahb);
+            #3;
+            rst_ahb_n = 1'b1;
+          end
+        join
+
+        // new access, clock restarted under it
+        fork
+          if (kind == 0)
+            bus_read(page(2) + 14'h204, data, error);
+          else
+            bus_write(ADDR_ALIGN, align_value, error);
+          begin
+            repeat (8) @(posedge clk_ahb);
+            #5;
+            smp_running = 1'b1;
+          end
+        join
+        trials++;
+        if (error) begin
+          note = kind == 0 ? "read" : "write";
+          fail("bridge", $sformatf("stop after %0d edges: %s after rst_ahb_n got ERROR", stop, note));
+          continue;
+        end
+        if (kind == 0 && data !== gain_new) begin
+          stale++;
+          fail("bridge", $sformatf("stop after %0d edges: read of channel 2 gain returns 0x%08h, expected 0x%08h",
+                                   stop, data, gain_new));
+        end
+        if (kind == 1) begin
+          bus_read(ADDR_ALIGN, data, error);
+          if (error || data !== align_value) begin
+            stale++;
+            note = error ? " (ERROR)" : "";
+            fail("bridge", $sformatf("stop after %0d edges: ALIGN reads 0x%08h%s after a write of 0x%08h", stop, data,
+                                     note, align_value));
+          end
+        end
+      end
+    end
+    $display("stale_acknowledge: %0d of %0d accesses after rst_ahb_n took a stale result", stale, trials);
+    reg_expect(ADDR_LINK, 32'h0, "LINK after the trials");
+  endtask
+
+  // Request high at the release of rst_smp_n, with clk_ahb stopped
+  task automatic test_request_at_release();
+    logic [31:0] data;
+    logic error;
+    int waits;
+    bit ok;
+    string note;
+
+    watchdog_ns = 1.0e6;
+    reset_both();
+    pin_mode = PINS_ZERO;
+    repeat (4) @(posedge clk_ahb);
+    reg_write(ADDR_ALIGN, 32'h0000_00E4);
+    reg_expect(ADDR_ALIGN, 32'h0000_00E4, "ALIGN before the trial");
+
+    fork
+      begin
+        master.acquire();
+        master.clear();
+        master.add(NONSEQ, 1'b1, ADDR_ALIGN, 32'h0000_1B1B);
+        master.run();
+        waits = master.result_waits[0];
+        error = master.result_error[0];
+        master.release_bus();
+      end
+      begin
+        // The request rises on the edge after the transfer is taken, and
+        // the low phase after that edge is stretched by 400 ns.
+        wait_transfer_taken();
+        @(posedge clk_ahb);
+        #1;
+        ahb_stretch = 400.0;
+        @(negedge clk_ahb);
+        #30;
+        rst_smp_n = 1'b0;
+        #120;
+        rst_smp_n = 1'b1;
+        smp_release_edge = edge_count;
+      end
+    join
+    note = error ? "ERROR" : "OKAY";
+    $display("request_at_release: the access in flight ended after %0d wait states with %s", waits, note);
+    if (waits > 64)
+      fail("bridge", $sformatf("access in flight through rst_smp_n ended after %0d wait states", waits));
+    if (!error)
+      fail("bridge", "access in flight through rst_smp_n got OKAY, expected ERROR");
+
+    // bridge served again
+    ok = 1'b0;
+    for (int i = 0; i < 4 && !ok; i++) begin
+      bus_read(ADDR_LINK, data, error);
+      ok = !error && data == 32'h0;
+    end
+    if (!ok)
+      fail("bridge", $sformatf("LINK reads 0x%08h after rst_smp_n with clk_ahb stopped", data));
+    bus_read(ADDR_ALIGN, data, error);
+    note = error ? " (ERROR)" : "";
+    if (error || data !== 32'h0)
+      fail("bridge", $sformatf("ALIGN reads 0x%08h%s after rst_smp_n with clk_ahb stopped, expected 0", data, note));
+    reg_write(ADDR_ALIGN, 32'h0000_3C3C);
+    reg_expect(ADDR_ALIGN, 32'h0000_3C3C, "ALIGN written after the trial");
+  endtask
+
+  // Slave outputs in the power-up reset, before any clk_ahb edge
+  task automatic test_ahb_power_up();
+    int samples;
+    int first_edge_samples;
+
+    watchdog_ns = 0.2e6;
+    samples = 0;
+    first_edge_samples = -1;
+    #1.1;
+    while (!rst_ahb_n || samples == 0) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail("power_up", $sformatf("hreadyout %b hresp %b while rst_ahb_n is asserted", ahb_hreadyout, ahb_hresp));
+      if (first_edge_samples < 0 && clk_ahb)
+        first_edge_samples = samples;
+      samples++;
+      if (samples == 700) begin
+        rst_smp_n = 1'b1;
+        rst_ahb_n = 1'b1;
+      end
+      #0.25;
+    end
+    $display("ahb_power_up: %0d samples in reset, %0d of them before the first clk_ahb edge", samples,
+             first_edge_samples);
+    repeat (4) @(posedge clk_ahb);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after power-up");
+    reg_expect(ADDR_ALIGN, 32'h0, "ALIGN after power-up");
   endtask
 
 endmodule

@@ -11,7 +11,7 @@ BUILD=${BUILD:-build/tb}
 THREADS=${THREADS:-4}
 PERIOD=8.474
 ARGS=${ARGS:-}
-TESTS_ALL="workload latency align notch_offsets history swap markers invalid saturation ahb reset_smp reset_ahb"
+TESTS_ALL="workload latency align notch_offsets history swap markers invalid saturation ahb reset_smp reset_ahb stale_acknowledge request_at_release ahb_power_up"
 TESTS=${*:-$TESTS_ALL}
 
 CELLS="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -44,11 +44,11 @@ for test in $TESTS; do
   verdict=$(grep -v -e '^- ' -e '^FIGURE ' "$log" | grep -v '^$' | tail -n 1)
   seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'readmem file not found' "$log"; then
-    printf '%-14s pass  %6s s\n' "$test" "$seconds"
+    printf '%-18s pass  %6s s\n' "$test" "$seconds"
   else
-    printf '%-14s FAIL  %6s s  (%s)\n' "$test" "$seconds" "$log"
+    printf '%-18s FAIL  %6s s  (%s)\n' "$test" "$seconds" "$log"
     status=1
   fi
-  grep '^FIGURE ' "$log" | sed 's/^/               /'
+  grep '^FIGURE ' "$log" | sed 's/^/                   /'
 done
 exit $status

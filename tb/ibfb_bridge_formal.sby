@@ -1,0 +1,31 @@
+# ---------------------------------------------------------------
+# ibfb_bridge_formal.sby : proof that the bridge reset wait holds
+# ---------------------------------------------------------------
+
+[options]
+mode prove
+multiclock on
+
+[engines]
+abc pdr
+
+# The bridge's state is tied to the harness probes before prep, which
+# would otherwise remove the bridge for its unconnected outputs
+[script]
+read -formal ibfb_sync.sv ibfb_reset_sync.sv ibfb_bridge.sv ibfb_bridge_formal.sv
+hierarchy -top ibfb_bridge_formal
+proc
+flatten
+cd ibfb_bridge_formal
+rename u_bridge.smp_state bridge_state
+rename u_bridge.request_sync bridge_request_sync
+connect -set probe_state bridge_state
+connect -set probe_request_sync bridge_request_sync
+cd ..
+prep -top ibfb_bridge_formal
+
+[files]
+rtl/ibfb_sync.sv
+rtl/ibfb_reset_sync.sv
+rtl/ibfb_bridge.sv
+tb/ibfb_bridge_formal.sv

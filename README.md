@@ -79,7 +79,7 @@ changes.
 | `make clock-report-channel`, `make hold-share-channel`, `make hold-share-top` | the channel's clock figures, and the hold-cell share of each level |
 | `make scan-flush-channel`, `make scan-flush-top` | a pattern shifted through every chain of the final netlists |
 | `make reset-x` | the four-state reset simulation |
-| `tb/run.sh` | builds the testbench with Verilator and runs its twelve runs |
+| `tb/run.sh` | builds the testbench with Verilator and runs its fifteen runs (the sign-off takes the first twelve) |
 | `python3 model/generate_cases.py` | rewrites the testbench cases from the reference model |
 
 `make ci` runs `scripts/ci.sh`: the model's checks and the cases against their
