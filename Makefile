@@ -77,11 +77,11 @@ $(1)_ENV = DESIGN=$(1) RESULT_DIR=$$($(1)_DIR) REPORT_DIR=$$($(1)_DIR)/reports \
            BLOCK_VIEWS="$$($(1)_BLOCKS)"
 
 # Synthesis
-$$($(1)_STAMP)/1_synth: $(RTL_FILES) flow/synth.tcl flow/abc.script $$($(1)_SET) $(KIT_FILES) FORCE
+$$($(1)_STAMP)/1_synth: $$($(1)_RTL) flow/synth.tcl flow/abc.script $$($(1)_SET) $(KIT_FILES) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/1_synth.v: $$($(1)_STAMP)/1_synth
 	@mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs
-	$$($(1)_ENV) RTL_FILES="$(RTL_FILES)" SYNTH_MACRO_LIBERTY="$$($(1)_LIBS_SLOW)" \
+	$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" SYNTH_MACRO_LIBERTY="$$($(1)_LIBS_SLOW)" \
 	    $(YOSYS) -l $$($(1)_DIR)/logs/1_synth.log -c flow/synth.tcl
 
 # Scan flops
@@ -143,8 +143,15 @@ $$($(1)_STAMP)/5_2_route: $$($(1)_DIR)/5_1_grt.odb flow/detail_route.tcl $$($(1)
 $$($(1)_DIR)/5_2_route.odb: $$($(1)_STAMP)/5_2_route
 	$$($(1)_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $$($(1)_DIR)/logs/5_2_route.log
 
+# Hold repair on the routed database, with sign-off's extraction
+$$($(1)_STAMP)/5_3_eco: $$($(1)_DIR)/5_2_route.odb flow/eco.tcl constraints/$(1).func.sdc \
+        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$($(1)_ENV))
+$$($(1)_DIR)/5_3_eco.odb: $$($(1)_STAMP)/5_3_eco
+	$$($(1)_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $$($(1)_DIR)/logs/5_3_eco.log
+
 # Final database, DEF, netlist and GDS
-$$($(1)_STAMP)/6_final: $$($(1)_DIR)/5_2_route.odb flow/final.tcl $(COMMON) FORCE
+$$($(1)_STAMP)/6_final: $$($(1)_DIR)/5_3_eco.odb flow/final.tcl $(COMMON) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/6_final.odb: $$($(1)_STAMP)/6_final
 	$$($(1)_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $$($(1)_DIR)/logs/6_final.log
@@ -178,7 +185,7 @@ image-$(2):
 	scripts/layout_image.py $(1)
 
 .PHONY: synth-$(2) scan-$(2) floorplan-$(2) pdn-$(2) place-$(2)
-.PHONY: cts-$(2) grt-$(2) route-$(2) final-$(2)
+.PHONY: cts-$(2) grt-$(2) route-$(2) eco-$(2) final-$(2)
 synth-$(2):     $$($(1)_DIR)/1_synth.v
 scan-$(2):      $$($(1)_DIR)/2_1_scan.odb
 floorplan-$(2): $$($(1)_DIR)/2_2_floorplan.odb
@@ -189,6 +196,7 @@ cts-$(2):       $$($(1)_DIR)/4_cts.odb \
                 $$($(1)_DIR)/reports/4_cts.func.rpt $$($(1)_DIR)/reports/4_cts.shift.rpt
 grt-$(2):       $$($(1)_DIR)/5_1_grt.odb
 route-$(2):     $$($(1)_DIR)/5_2_route.odb
+eco-$(2):       $$($(1)_DIR)/5_3_eco.odb
 final-$(2):     $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds \
                 $$($(1)_DIR)/reports/6_final.func.rpt $$($(1)_DIR)/reports/6_final.shift.rpt
 endef
@@ -196,6 +204,13 @@ endef
 # ---------------------------------------------------------------
 # Channel partition
 # ---------------------------------------------------------------
+# The channel is synthesized from its own files alone, because Yosys
+# numbers its internal names over every file read, so a change in a
+# top-only file would rename the channel's cells and rebuild it
+ibfb_channel_RTL       := $(addprefix $(RTL)/,ibfb_pkg.sv ibfb_sram_2p.sv ibfb_clock_gate.sv \
+                          ibfb_reset_sync.sv ibfb_prefix_adder.sv ibfb_carry_save.sv ibfb_multiplier.sv \
+                          ibfb_priming.sv ibfb_combiner.sv ibfb_filter.sv ibfb_notch.sv ibfb_gain.sv \
+                          ibfb_coeff.sv ibfb_channel.sv)
 ibfb_channel_LEFS      := $(SRAM_LEF)
 ibfb_channel_LIBS_SLOW := $(SRAM)_slow_1p08V_125C.lib
 ibfb_channel_LIBS_TYP  := $(SRAM)_typ_1p20V_25C.lib
@@ -236,6 +251,7 @@ clock-report-channel:
 # ---------------------------------------------------------------
 # Top, with the channel as a hardened block
 # ---------------------------------------------------------------
+ibfb_RTL       := $(RTL_FILES)
 ibfb_LEFS      := $(SRAM_LEF) $(CHANNEL_VIEWS)/ibfb_channel.lef
 ibfb_LIBS_SLOW := $(SRAM)_slow_1p08V_125C.lib
 ibfb_LIBS_TYP  := $(SRAM)_typ_1p20V_25C.lib

@@ -480,6 +480,15 @@ capture registers see the same latency (section 13 of the specification).
 After the tree the constraints are read again with ``clock_tree_built`` set,
 so that the port budgets count from the built tree's mean arrival. Setup is
 repaired, then hold with a margin of 0.05 ns, and the cells are legalized.
+At the SRAMs' inputs the hold check gets 0.11 ns of clock uncertainty in
+place of the SDC's 0.05 ns, set on the SRAMs' clock pins, and the data inputs
+are repaired against an input delay 0.05 ns below the lowest of either mode.
+The extra 0.06 ns at the SRAMs covers the 0.052 ns that the worst SRAM input
+(``u_notch_state`` A_DIN[3]) lost from the estimate after the tree to
+sign-off's extraction in run 012, and the 0.015 ns that it lost again from
+the channel's own sign-off to flat timing (+0.010 against -0.005 ns, run
+013). The 0.05 ns at the inputs covers the same step for the paths from the
+top's registers, which the top's repair times against the channel's view.
 The repair reads the functional constraints with the scan enable left free,
 so that the chains get hold repair, and with the data inputs at the shift
 mode's minimum delay of 0 (0.1 ns in func). Global routing repeats the
@@ -576,8 +585,17 @@ obstructions are cut back around every pin on the pin's layer by 0.3 um
 without being free to use the neighbouring tracks. The clearance must exceed
 the minimum spacing of 0.21 um, because a wire that leaves the pin on its
 own track is as wide as the pin. Each timing view is
-written in an OpenROAD session of its own with one corner loaded, from
-extracted parasitics and from the constraints without drivers.
+written in an OpenROAD session of its own with one corner loaded, from the
+constraints without drivers and from parasitics extracted as sign-off
+extracts them: the kit's nominal rules, the technology LEF's cut resistances
+(22 ohm on Cont, 20 ohm on Via1 to Via4, 4 and 2.2 ohm on the top vias) and
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The
+platform's ``set_layer_rc``, read for the flow's own estimates, leaves 2 ohm
+on every cut in the database, and views extracted with it (runs 010 to 013)
+gave a clock tree path 0.42 to 0.65 ns shorter than flat timing at the slow
+corner. clk_smp gets an input slew of 0.06, 0.045 and 0.035 ns at the slow,
+typical and fast corners, about what the last buffer of the top's matched
+distribution gives at the pin.
 
 10 Results
 ==========
@@ -667,10 +685,15 @@ constraints         constraints/ibfb.MODE.sdc, after ``set ::clock_tree_built 1`
 The top's SPEF is read first. A channel's SPEF read after it joins each net
 that crosses a channel port into one network, whereas a top SPEF read last
 replaces the joined network with its own half. The SDC places the port budgets
-at the mean clock arrival at the registers, which here includes the channels'
-registers, so the parasitics are read before it. They are read again after
-it, because the SDC's port loads reach the delay calculation only on a fresh
-read. The channel's own SDC is not read. Its paths are timed under the top's
+at the mean clock arrival at the top's own registers (specification, section
+9.1), so the parasitics are read before it. Flat, the register list that the
+SDC's helper reads would also hold the channels' registers and the SRAMs'
+clock pins, which moved the reference about 0.6 ns later in run 013 and made
+every output hold budget of scan_out and ahb_hrdata miss. The script therefore
+cuts that list to the top's own registers while the SDC is read, as the top's
+sign-off takes it with the channels and SRAMs as blocks. The parasitics are
+read again after the SDC, because its port loads reach the delay calculation
+only on a fresh read. The channel's own SDC is not read. Its paths are timed under the top's
 clocks, which reach it through its clk_smp pin. Clocks are propagated, the
 analysis is on-chip variation with the SDC's 5% derates, and recovery, removal
 and clock gating checks are enabled.
@@ -723,11 +746,30 @@ SDC is read, an unannotated net or a missing report section. Its last line is
 
 ``python3 scripts/flat_timing.py`` runs every session on the final files,
 three at a time (``--jobs``, ``--threads``), and writes to ``build/flat/``.
-Each session leaves ``MODE_CORNER.rpt`` (figures), ``MODE_CORNER.paths`` (the
-four worst paths in full) and ``MODE_CORNER.log``, and ``summary.rpt`` holds
-the table of all of them. ``--modes`` and ``--corners`` select sessions, and
+Each session leaves ``MODE_CORNER.rpt`` (figures, with each channel's clock
+pin arrival, pin slew, skew and latest sink), ``MODE_CORNER.paths`` (the four
+worst paths in full) and ``MODE_CORNER.log`` (with the slack at every channel
+pin), and ``summary.rpt`` holds the table of all of them. ``--modes`` and ``--corners`` select sessions, and
 pending rows of items left out are not judged. ``--top-netlist``,
 ``--channel-netlist``, ``--top-parasitics`` and ``--channel-parasitics`` (a
 folder of ``CORNER.spef``) point at other files. Before the top is routed,
 ``--no-top-spef`` leaves the top's nets unannotated, and such a run always
 fails.
+
+11.4 Views against flat timing
+------------------------------
+
+``python3 scripts/view_check.py`` (``make view-check``) times the top in each
+mode and corner with the channel's timing view in place of its netlist, on the
+same top netlist, top parasitics and SDC, and compares the result with the
+flat sessions that ``flat_timing.py`` left in ``build/flat/``. For each
+channel it compares the clock latency behind the pin (the view's minimum and
+maximum clock tree path against the flat early and late arrival at the
+channel's sinks less the arrival at its root buffer) and, at every channel pin
+but the clock and the two test constants, the worst setup and hold slack. Flat,
+a pin's slack is read at the cells behind it. Any difference above 50 ps
+fails, and the last line is ``VIEW CHECK PASS`` or ``VIEW CHECK FAIL``. On the
+views of run 012 it fails: the latency behind the pin reads 0.42 to 0.65 ns
+shorter in the view than flat at the slow corner, and 1,084 of 1,180 pin
+slacks differ by more than 50 ps.
+

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-load_stage 5_2_route
+load_stage 5_3_eco
 check_placement -verbose
 check_supply_pins
 foreach net {VDD VSS} {

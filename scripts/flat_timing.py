@@ -337,15 +337,21 @@ def main():
             lines.append(f"NOTE  pending row {PREFIX}{key} not judged in this run")
     if arguments.no_top_spef:
         failures.append("development run: top nets not annotated")
-    lines += [f"FAIL  {failure}" for failure in failures]
+    conclude(arguments.out, lines, failures, "FLAT TIMING",
+             f" with {len(missed)} items open in {arguments.pending}" if missed else "")
+
+
+def conclude(out, lines, failures, verdict, note=""):
+    """Writes the summary with its failures, prints it and the verdict, and exits 1 on a failure."""
+    lines = lines + [f"FAIL  {failure}" for failure in failures]
     text = "\n".join(lines)
-    with open(os.path.join(arguments.out, "summary.rpt"), "w") as handle:
+    with open(os.path.join(out, "summary.rpt"), "w") as handle:
         handle.write(text + "\n")
     print(text)
     if failures:
-        print("FLAT TIMING FAIL " + "; ".join(failures)[:400])
+        print(f"{verdict} FAIL " + "; ".join(failures)[:400])
         sys.exit(1)
-    print("FLAT TIMING PASS" + (f" with {len(missed)} items open in {arguments.pending}" if missed else ""))
+    print(f"{verdict} PASS{note}")
 
 
 if __name__ == "__main__":

@@ -124,15 +124,7 @@ def main():
             missed += len(misses)
     if missed:
         failures.append(f"{missed} figures differ by more than {TOLERANCE} ns")
-    lines += [f"FAIL  {failure}" for failure in failures]
-    text = "\n".join(lines)
-    with open(os.path.join(arguments.out, "summary.rpt"), "w") as handle:
-        handle.write(text + "\n")
-    print(text)
-    if failures:
-        print("VIEW CHECK FAIL " + "; ".join(failures)[:400])
-        sys.exit(1)
-    print("VIEW CHECK PASS")
+    flat.conclude(arguments.out, lines, failures, "VIEW CHECK")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,596 @@
+=====================================
+Holyoke-IBFB integration
+=====================================
+
+1 Design
+========
+
+Holyoke-IBFB is the four-channel intra-bunch transverse feedback processor of
+a hadron-synchrotron damper ASIC in IHP SG13G2. It is delivered to the chip as
+one hard block, ``ibfb``. The block holds four copies of the hardened
+partition ``ibfb_channel`` (``u_channel0`` to ``u_channel3``), the logic of
+the top level and two observation SRAMs. Each channel holds two more SRAMs, so
+the block holds ten two-port 512x32 SRAMs. The block runs from one supply (VDD
+and VSS), takes three clocks and two asynchronous resets, and has 293 signal
+pins on its four edges and its supply pins on TopMetal2.
+
+The four channels stand in a row, 0 to 3 from west to east, north of a strip
+of 302.40 um along the south edge that holds the top's logic and the
+observation SRAMs. Plain channels of 40.32 um between the partitions hold only
+the block's routing and repeaters.
+
+The layout figures in this document are read from the final databases of the
+top in run 013 and of the channel in run 012, whose layout run 013 reuses.
+Timing, IR-drop and scan figures are taken from the run records and from the
+sign-off and flat-timing reports of runs 012 and 013. The outline is given in
+the following table.
+
+=================== ====================================================== =====
+Quantity            Value                                                  Run
+=================== ====================================================== =====
+die                 4366.08 x 1821.96 um (7.95 mm2)                        013
+core                4350.72 x 1806.84 um, 7.68 um (x) and 7.56 um (y)      013
+                    inside the die edge
+channel outline     1057.44 x 1474.20 um                                   012
+channel origins     y = 309.96 um, x = 7.68, 1105.44, 2203.20 and          013
+                    3300.96 um, orientation R0
+observation SRAMs   ``u_observe0.u_macro`` at (1477.04, 7.56) um and       013
+                    ``u_observe1.u_macro`` at (2574.80, 7.56) um, MX
+=================== ====================================================== =====
+
+2 Pins
+======
+
+2.1 Signal pins
+---------------
+
+Every signal pin is a rectangle at the die edge, 0.20 x 0.72 um on Metal2 or
+Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the east
+and west edges. Pins on one layer lie at least two tracks apart, which is
+0.96 um on Metal2 and Metal4 and 0.84 um on Metal3. The pins are given by edge
+in the following table, from the final DEF of run 013. The position is the
+centre of the pin along its edge, in die coordinates. The clock is that of the
+functional mode. In shift every data pin is timed on clk_scan (section 4). The
+bits of a bus are not in order along the edge, so the position of each bit is
+taken from the block's LEF.
+
+================= === ===== ===== ======== ============ ==========================
+Pin               Dir Width Edge  Layer    Clock        Position (um)
+================= === ===== ===== ======== ============ ==========================
+pu_data[27:0]     in  28    south Metal2   clk_smp      x 325.44 to 351.36
+pu_data[55:28]    in  28    south Metal2   clk_smp      x 1422.72 to 1448.64
+rst_smp_n         in  1     south Metal2   asynchronous x 2162.88
+clk_smp           in  1     south Metal2   clock        x 2182.08
+pu_valid          in  1     south Metal2   clk_smp      x 2183.04
+pu_data[83:56]    in  28    south Metal2   clk_smp      x 2210.88 to 2236.80
+pu_data[111:84]   in  28    south Metal2   clk_smp      x 3309.12 to 3335.04
+scan_in[7:0]      in  8     west  Metal3   clk_ahb      y 300.72 to 306.60
+clk_scan          in  1     west  Metal3   clock        y 307.44
+scan_en           in  1     west  Metal3   held at 0    y 308.28
+scan_mode         in  1     west  Metal3   held at 0    y 309.12
+rev_marker        in  1     west  Metal3   clk_smp      y 309.96
+ahb_hready        in  1     north Metal4   clk_ahb      x 2161.92
+ahb_hrdata[31:0]  out 32    north Metal2   clk_ahb      x 2161.92 to 2202.24
+                                  (bit 9
+                                  Metal4)
+ahb_hwdata[31:0]  in  32    north Metal4   clk_ahb      x 2162.88 to 2203.20
+ahb_htrans[1:0]   in  2     north Metal4   clk_ahb      x 2165.76 and 2204.16
+rst_ahb_n         in  1     north Metal4   asynchronous x 2166.72
+ahb_hsize[2:0]    in  3     north Metal4   clk_ahb      x 2171.52 to 2187.84
+ahb_hreadyout     out 1     north Metal4   clk_ahb      x 2172.48
+ahb_hsel          in  1     north Metal4   clk_ahb      x 2182.08
+ahb_hresp         out 1     north Metal4   clk_ahb      x 2184.96
+ahb_haddr[13:0]   in  14    north Metal2   clk_ahb      x 2191.68 to 2204.16
+ahb_hwrite        in  1     north Metal4   clk_ahb      x 2194.56
+clk_ahb           in  1     north Metal4   clock        x 2196.48
+scan_out[7:0]     out 8     east  Metal3   clk_smp      y 227.64 to 233.52
+kick_data[63:0]   out 64    east  Metal3   clk_smp      y 252.84 to 309.12
+kick_valid[3:0]   out 4     east  Metal3   clk_smp      y 253.68 to 256.20
+================= === ===== ===== ======== ============ ==========================
+
+Bits 14p to 14p+13 of pu_data are pickup p, and bits 16c to 16c+15 of
+kick_data are the kick of channel c. The 28 pickup bits of a channel lie under
+the corridor of that channel's pins. The 90 north pins share 45 positions
+0.96 um apart at the mouth of the plain channel between channels 1 and 2, with
+one pin on Metal2 and one on Metal4 at each position. The functions and timing
+of the pins are given in the Holyoke-IBFB interface, section 1.
+
+2.2 Partition pins
+------------------
+
+The partition ``ibfb_channel`` has its 151 signal pins on Metal2 along its
+south edge, between x = 7.58 and 343.58 um of its own outline, and its supply
+pins VDD and VSS as 14 TopMetal1 straps each, 2.2 um wide at a pitch of
+75.6 um (LEF of run 012). The top connects all of them, so the chip connects
+to none. Their functions and timing are given in the Holyoke-IBFB interface,
+section 2.
+
+3 Clocks
+========
+
+3.1 Requirements
+----------------
+
+The clocks are given in the following table. Periods and uncertainties are
+those of the SDC of each mode, and the block's timing is closed with them.
+
+========= ======== ============== ===== =================================
+Clock     Period   Uncertainty    Mode  Pin
+                   hold / setup
+========= ======== ============== ===== =================================
+clk_smp   8.474 ns 0.05 / 0.25 ns func  south, Metal2, x 2182.08 um
+clk_ahb   20 ns    0.05 / 0.6 ns  func  north, Metal4, x 2196.48 um
+clk_scan  40 ns    0.05 / 1.0 ns  shift west, Metal3, y 307.44 um
+========= ======== ============== ===== =================================
+
+clk_smp is 16 times the RF and locked to it. It sweeps during acceleration,
+and timing is closed at 8.474 ns (118 MHz), its period at flat top. clk_ahb
+(50 MHz) is asynchronous to clk_smp, and the chip needs no phase relation
+between them. Their crossings are given in the Holyoke-IBFB implementation,
+section 7.3. clk_scan (25 MHz) runs only in shift. The functional SDC holds
+clk_scan at 0, and the shift SDC holds clk_smp and clk_ahb at 0, so each clock
+must be held low in the mode that does not use it.
+
+Each functional clock passes an ``ibfb_clock_mux`` at its root, which selects
+clk_scan when scan_mode is 1. The clk_smp pin drives one ``sg13g2_buf_16``
+beside the pin. clk_ahb runs from its pin down the plain channel between
+channels 1 and 2 to its multiplexer in that channel. clk_scan drives one
+``sg13g2_buf_16`` beside its pin, from which it reaches both multiplexers
+(final DEF of run 013).
+
+3.2 Insertion delay and skew
+----------------------------
+
+The chip's clock tree sees each clock pin of the block as one sink with an
+insertion delay behind it. That delay is the mean clock arrival at the
+registers of the top level, because the port budgets of section 4 count from
+it, for clk_smp and clk_ahb in func and for clk_scan in shift. The chip's
+registers that exchange data with the block must therefore see their clock
+edge that long after the edge at the block's pin.
+
+The figures are given in the following table, in ns from the block's clock
+pin. Sign-off times the top with the channels by their timing views and takes
+each arrival midway between its early and late values. Flat timing times the
+whole block with the channels' netlists, and gives the latest sink from late
+arrivals and the earliest from early ones, with the SDC's 5% derates. The
+limits are those of the specification, section 13.
+
+=============================== ============= ============= ============= ======= =============
+Quantity                        Slow          Typ           Fast          Limit   Run
+=============================== ============= ============= ============= ======= =============
+clk_smp, mean at the top        2.486         1.528         0.996                 013, sign-off
+registers
+clk_smp, top port registers,    0.136         0.082         0.050                 013, sign-off
+largest offset from the mean
+clk_ahb, mean at the top        2.347         1.439         0.916                 013, sign-off
+registers
+clk_ahb, top port registers,    0.307         0.210         0.151                 013, sign-off
+largest offset from the mean
+clk_scan (shift), mean at the   3.408         2.227         1.539                 013, sign-off
+top registers
+clk_scan, top port registers,   0.825         0.512         0.331                 013, sign-off
+largest offset from the mean
+clk_smp at the top sinks,       2.193 to      1.343 to      0.874 to      3.0     013, flat
+earliest to latest              2.771         1.700         1.102         (slow)
+clk_smp at the channels' sinks, 2.523 to      1.578 to      1.049 to      5.1     013, flat
+earliest to latest              3.368         2.159         1.473         (slow)
+clk_smp at the observation      2.648 to      not recorded  not recorded          013, flat
+SRAMs' A_CLK                    2.660
+clk_smp skew, all sinks         0.898         0.640         0.480         0.7     013, flat
+clk_smp skew, one channel       0.360         0.233         0.161         0.5     013, flat
+=============================== ============= ============= ============= ======= =============
+
+The flat skew over all clk_smp sinks misses its limit at the slow corner
+(section 10). The channel's own tree takes up to 1.59 ns in flat timing,
+against 0.82 to 1.17 ns in its timing view (run 013), because the view is
+extracted at nominal RC, without derates and with a sharp edge at the pin.
+Timing of the block with the channels by their views therefore gives the
+channels' sinks earlier than flat timing does. The flow's own clock report
+reads nominal RC without derates, so none of its figures is used here.
+
+4 Port budgets
+==============
+
+4.1 Reference
+-------------
+
+Port budgets count from the mean clock arrival at the top level's own
+registers. The SDC takes as its reference the clock pin of the top register
+whose arrival lies nearest that mean over all corners (``at_mean_arrival``),
+and counts every input and output delay from the clock edge at that pin. The
+channels' registers and the SRAMs' clock pins are left out of the mean,
+because the top is timed with the channels and the SRAMs as blocks. The means
+of run 013 are given in section 3.2. In the SDC every input is driven by
+``sg13g2_buf_2``, every output drives 20 fF, and every mode applies 5%
+derates, early and late, on cell and net delays.
+
+The budgets are what the block was closed against. The interface itself must
+be checked in the chip's own timing, with the block's Liberty view and the
+chip's clock arrival at the block's pins.
+
+4.2 Input and output delays
+---------------------------
+
+The delays of each interface, as the SDC of each mode sets them, are given in
+the following table.
+
+======================================= ===== ======== ============= =============
+Ports                                   Mode  Clock    Input delay   Output delay
+                                                       min / max     min / max
+======================================= ===== ======== ============= =============
+pu_data, pu_valid                       func  clk_smp  0.4 / 5.5 ns
+rev_marker                              func  clk_smp  0.0 / 3.4 ns
+kick_data, kick_valid                   func  clk_smp                0.0 / 3.8 ns
+ahb_hsel, ahb_haddr, ahb_htrans,        func  clk_ahb  0.0 / 10.0 ns
+ahb_hwrite, ahb_hsize, ahb_hwdata,
+ahb_hready
+ahb_hrdata, ahb_hreadyout, ahb_hresp    func  clk_ahb                0.0 / 8.0 ns
+scan_in                                 func  clk_ahb  0.0 / 8.0 ns
+scan_out                                func  clk_smp                0.0 / 3.4 ns
+every data input and output, scan_mode  shift clk_scan 0.0 / 16.0 ns 0.0 / 16.0 ns
+and scan_en included
+======================================= ===== ======== ============= =============
+
+A sample pair and the marker are captured on the same clk_smp edge. The resets
+are asynchronous. Their input delays of 0 ns only name their clocks, and each
+is bounded by ``set_max_delay -ignore_clock_latency`` from the pin to its
+synchronizers, with no hold check. The bounds are given in the following
+table.
+
+=========== ===== ================================================ =========
+Reset       Mode  Bounded to                                       Bound
+=========== ===== ================================================ =========
+rst_smp_n   func  the top's and every channel's reset synchronizer 8.474 ns
+rst_ahb_n   func  the clk_ahb reset synchronizer                   20 ns
+both        shift their synchronizers                              40 ns
+=========== ===== ================================================ =========
+
+4.3 Results
+-----------
+
+The top's sign-off of run 013 meets the budgets with the worst slacks given in
+the following table, in ns, with the channels timed by their views.
+
+====== ====== ======== ======== ============= =============
+Mode   Corner Setup    Hold     Output setup  Output hold
+====== ====== ======== ======== ============= =============
+func   slow   +0.203   +0.109   +1.255        +0.279
+func   typ    +1.397   +0.098   +2.505        +0.153
+func   fast   +1.858   +0.052   +3.170        +0.082
+shift  slow   +14.979  +0.109   +19.705       +0.225
+shift  typ    +16.746  +0.078   +21.006       +0.102
+shift  fast   +17.604  +0.012   +21.701       +0.043
+====== ====== ======== ======== ============= =============
+
+In func the worst setup at the typical and fast corners ends at the pickup
+input registers (from pu_data[11] and pu_data[46]), the worst output setup is
+on kick_data, and the worst output hold on scan_out[3]. In shift the worst
+hold at the typical and fast corners is from rev_marker, and the worst output
+hold is on ahb_hrdata. Flat timing of run 013 finds output-hold misses on
+scan_out and ahb_hrdata (section 10).
+
+5 Resets and power-up
+=====================
+
+5.1 Resets
+----------
+
+Both resets are active low, asserted asynchronously and released through
+``ibfb_reset_sync``, a two-stage synchronizer. They are given in the following
+table.
+
+=========== ======== ================================================================
+Reset       Domain   Synchronizers
+=========== ======== ================================================================
+rst_smp_n   clk_smp  ``u_clocking.u_smp_reset_sync`` in the top and one in each
+                     channel. The synchronized reset also enters clk_ahb through
+                     ``u_bridge.u_smp_reset_sync``.
+rst_ahb_n   clk_ahb  ``u_clocking.u_ahb_reset_sync``
+=========== ======== ================================================================
+
+Each reset must be held for at least four cycles of the slower running clock.
+While scan_mode is 1 every reset is held inactive. The two resets are
+independent, the register bridge survives a reset of either side, and either
+reset can be released first. The outcome of a reset of one domain alone is
+given in the Holyoke-IBFB specification, section 9.3. While the synchronized
+clk_smp reset is asserted, LINK.SMP_RESET reads 1 and every access to a
+clk_smp register gets an ERROR response, so software can poll LINK before its
+first such access.
+
+rst_ahb_n also clears, directly, the AHB slave's flag for a transfer during
+reset release. The flag leaves reset low only if the master presents no
+transfer in the cycle in which rst_ahb_n rises. A master held in the same
+reset meets this, and the chip's AHB master must. The sign-off's crossing
+check accepts this on its stated reason, without proof (run 013).
+
+5.2 Power-up
+------------
+
+The specification gives no power-up rule for scan_mode beyond holding every
+reset inactive while scan_mode is 1. scan_mode must therefore be 0 while the
+resets act, and scan_en with it. The registers take their reset by level. The
+testbench's pulse of scan_mode in the first nanosecond serves the simulator
+only (Holyoke-IBFB verification, section 7) and is not needed on the chip. The
+power-up sequence is given in the following table.
+
+==== ============================ ================================================
+Step Pins                         Condition
+==== ============================ ================================================
+1    VDD, VSS                     supply rises with rst_smp_n and rst_ahb_n low,
+                                  and scan_mode, scan_en and clk_scan low
+2    clk_smp, clk_ahb             both run while the resets are held for the time
+                                  of section 5.1
+3    rst_smp_n, rst_ahb_n         released, in either order
+4    AHB                          LINK.SMP_RESET reads 0, then ALIGN, the
+                                  coefficients and ARM_SWAP are written
+5    kick_valid                   low while each channel primes for 512 slices
+                                  after the release
+6    kick_data                    zero until the first coefficient set has been
+                                  swapped in, because both banks are zero after
+                                  reset
+==== ============================ ================================================
+
+The observation SRAMs power up random, and their words are undefined until the
+first capture has ended. In a four-state simulation ahb_hreadyout is unknown
+before the first clk_ahb edge of the power-up reset (Holyoke-IBFB
+verification, section 7), so clk_ahb must run during that reset.
+
+6 Scan
+======
+
+There are eight scan chains. They shift on clk_scan with scan_mode and scan_en
+at 1, when the clock multiplexers put clk_scan on both clock trees. Capture is
+not a timed mode. Chain k enters at scan_in[k] on the west edge and leaves at
+scan_out[k] on the east edge. Its elements are given in shift order in the
+following table.
+
+===== ============================================ ==========================================
+Order Element                                      Instance
+===== ============================================ ==========================================
+1     input buffer                                 ``scan_chain_k_in_buffer``
+2     clk_ahb scan flops of the top, segment k
+3     lockup latch                                 ``scan_chain_k_lockup_to_clk_smp``
+4     clk_smp scan flops of the top, segment k
+5     lockup latch, then segment k of channel 0    ``scan_chain_k_lockup_to_u_channel0``,
+                                                   ``u_channel0``
+6     lockup latch, then segment k of channel 1    ``scan_chain_k_lockup_to_u_channel1``,
+                                                   ``u_channel1``
+7     lockup latch, then segment k of channel 2    ``scan_chain_k_lockup_to_u_channel2``,
+                                                   ``u_channel2``
+8     lockup latch, then segment k of channel 3    ``scan_chain_k_lockup_to_u_channel3``,
+                                                   ``u_channel3``
+9     lockup latch                                 ``scan_chain_k_lockup_to_end``
+10    end register                                 ``scan_chain_k_end``
+11    output buffer                                ``scan_chain_k_out_buffer``
+===== ============================================ ==========================================
+
+Each lockup latch is an ``sg13g2_dllrq_1`` with RESET_B tied high, transparent
+while its clock is low and clocked by the root net of the segment that it
+ends. Each chain has six of them, 48 in all (run 013). The end register is an
+``sg13g2_dfrbpq_1`` with RESET_B tied high, on the clk_smp tree beside
+scan_out[k]. A segment never ends on a synchronizer's first stage, which is
+always followed by its second stage. A channel's segment holds only clk_smp
+flops and no latch.
+
+The length of each chain is given in the following table in shift cycles. The
+chains were traced for this document in the final netlists of run 013 (top)
+and run 012 (channel), with the trace of the scan flush script. A bit applied
+at scan_in[k] appears at scan_out[k] after as many clk_scan edges as the chain
+has cycles. Run 013 shifted a random pattern through all eight chains of these
+netlists in simulation, over 20,424 scan flops, and every chain returned it
+(SCAN PASS).
+
+===== ======= ======= ========== ======== ======
+Chain clk_ahb clk_smp Channel    End      Cycles
+      flops   flops   segment,   register
+                      each of 4
+===== ======= ======= ========== ======== ======
+0     28      120     601        1        2,553
+1     28      120     601        1        2,553
+2     29      120     601        1        2,554
+3     28      120     601        1        2,553
+4     28      120     601        1        2,553
+5     29      120     601        1        2,554
+6     28      120     601        1        2,553
+7     29      121     602        1        2,559
+===== ======= ======= ========== ======== ======
+
+The port timing in shift is given in section 4.2. After shift the registers
+and the SRAMs hold arbitrary data, so the power-up sequence of section 5.2 is
+repeated before functional operation.
+
+7 Power
+=======
+
+7.1 Supply pins
+---------------
+
+The block has one supply, VDD and VSS, at 1.2 V nominal (1.08 V at the slow
+corner and 1.32 V at the fast one). The SRAMs' VDD!, VDDARRAY! and VSS! are
+joined to VDD and VSS inside the block. The supply pins are horizontal
+TopMetal2 straps across the core, given in the following table from the final
+DEF of run 013.
+
+==== ====== ========= ======= ======= ================================== ====================
+Net  Straps Layer     Width   Pitch   Centres                            Span
+==== ====== ========= ======= ======= ================================== ====================
+VSS  25     TopMetal2 2.2 um  75.6 um y = 21.16 to 1759.96 um, and one   x = 7.68 to
+                                      more at 1790.00 um                 4358.40 um
+VDD  24     TopMetal2 2.2 um  75.6 um y = 58.96 to 1797.76 um            x = 7.68 to
+                                                                         4358.40 um
+==== ====== ========= ======= ======= ================================== ====================
+
+The first VSS strap is centred 13.6 um above the core's south edge, and each
+VDD strap lies 37.8 um above a VSS strap. The chip's grid must connect to the
+straps on TopMetal2. TopMetal2 is the top metal of SG13G2, and TopMetal1 under
+it carries the block's own grid, so the connection is made at the ends of the
+straps, 7.68 um inside the west and east die edges, or by straps of the chip's
+grid on the same tracks. The IR-drop figures of section 7.3 hold every strap
+at its supply, so every strap must be connected.
+
+7.2 Grid inside the block
+-------------------------
+
+The block's own grid, as the grid scripts of both levels set it, is given in
+the following table. The top's TopMetal2 straps land on the channels'
+TopMetal1 pins.
+
+============== ======= ========== ======== ========= ================================
+Layer          Level   Direction  Width    Pitch     Placement
+============== ======= ========== ======== ========= ================================
+Metal1         both    horizontal 0.44 um  3.78 um   rails on every row
+Metal5         both    horizontal 1.2 um   83.16 um  VSS and VDD 41.58 um apart
+Metal5         both    horizontal 2.0 um   20.0 um   over each SRAM, across its
+                                                     Metal4 supply pins
+TopMetal1      channel vertical   2.2 um   75.6 um   VSS and VDD 37.8 um apart, the
+                                                     channel's supply pins
+TopMetal1      top     vertical   2.2 um   73.185 um VSS and VDD 10 um apart, one
+                                                     pair centred in every plain
+                                                     channel
+TopMetal2      top     horizontal 2.2 um   75.6 um   the block's supply pins
+============== ======= ========== ======== ========= ================================
+
+7.3 IR drop and power
+---------------------
+
+The static IR drop is limited to 3% per rail for the block, of which the top
+takes 1% and the channel 2%. The figures are given in the following table.
+They are drops from ideal supplies at each level's supply pins, so the drop in
+the chip's grid up to the TopMetal2 straps is not in them. The dynamic drop
+was not measured.
+
+======================== ====== ==================== ==================== ===========================
+Level                    Limit  VDD                  VSS                  Run
+======================== ====== ==================== ==================== ===========================
+top, channels as blocks  1%     0.110% (1.32 mV)     0.116% (1.39 mV)     013, sign-off
+channel                  2%     0.059% (0.706 mV)    0.067% (0.802 mV)    013, sign-off of the
+                                                                          channel of run 012
+block, both levels       3%     not recorded         0.183%               013, level_figures.py
+======================== ====== ==================== ==================== ===========================
+
+The largest drop at the top lies in channel 3, near (3813.64, 1047.06) um. The
+block takes 154.3 mW at the typical corner on the testbench's workload, of
+which the channels and the SRAMs take 142.9 mW and each channel 35.71 mW (run
+013). The activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+8 Routing layers and keep-outs
+==============================
+
+The use of each layer is given in the following table, with the top's signal
+wire on each layer from the sign-off of run 013.
+
+========== ================================= ===================== ============
+Layer      Top                               Channel               Top signal
+                                                                   wire (um)
+========== ================================= ===================== ============
+Metal1     signals, rails                    signals, rails        107,240
+Metal2     signals, north and south pins     signals, pins         233,706
+Metal3     signals, east and west pins       signals               447,752
+Metal4     signals, north pins               signals               94,075
+Metal5     signals, straps                   signals, straps       298,744
+TopMetal1  grid                              supply pins           0
+TopMetal2  supply pins across the core       not used              0
+========== ================================= ===================== ============
+
+No layer over the block is free for the chip's routing. Metal1 to Metal5 carry
+the block's signals, clocks and grid, TopMetal1 its inner grid and the
+channels' supply pins, and TopMetal2 its supply pins across the whole core
+width. The chip's wires must therefore stay outside the outline and reach the
+pins at the die edge. The plain channels between the partitions and the band
+of 30.24 um north of them belong to the block and carry its AHB wires,
+repeaters and scan chains. The margin between die and core holds no cells.
+
+Sign-off checked the routing, DRC and LVS of the block alone (run 013) and of
+the channel alone (run 012). The spacing of the chip's shapes to the block's
+edge and the metal density were not checked.
+
+9 Hand-off views
+================
+
+The hand-off views are built by ``make handoff`` into ``build/handoff`` from
+the final databases of both levels. None of them is committed. No run record
+covers them yet, so no figure of this document is taken from them. They are
+given in the following table, with LEVEL standing for ``ibfb`` (the block) or
+``ibfb_channel`` (the partition).
+
+=================================== ================================ ====================
+View                                File in build/handoff            Modes and corners
+=================================== ================================ ====================
+GDS of the block, with the four     gds/ibfb.gds
+channels merged
+LEF of the block                    lef/ibfb.lef
+LEF of the partition                lef/ibfb_channel.lef
+Liberty of each level               lib/LEVEL_MODE_CORNER.lib        func, shift at slow,
+                                                                     typ, fast
+Verilog netlist of each level       verilog/LEVEL.v
+SPEF of each level                  spef/LEVEL.CORNER.spef           slow, typ, fast
+SDC of each level                   sdc/LEVEL.MODE.sdc               func, shift
+=================================== ================================ ====================
+
+The corners are given in the following table. They are those of sign-off.
+
+====== ================= ======== ===============================================
+Corner Library           RC       Note
+====== ================= ======== ===============================================
+slow   slow_1p08V_125C   maximum
+typ    typ_1p20V_25C     nominal
+fast   fast_1p32V_m40C   minimum  the SRAM's fast library is characterized at
+                                  -55 C
+====== ================= ======== ===============================================
+
+The block's Liberty view times the channels by their own views, as the top's
+sign-off does, so it carries the channels' clock latency of the view (section
+3.2).
+
+10 Open items
+=============
+
+The block is not signed off. The sign-off runs of both levels end OPEN, and
+the following items are open or were not checked. Each miss that a check
+reports stands in the sign-off's pending list with its figure and cause.
+
+* The channel's mutant draw catches 25 of 30 against a bar of 26 (run 012,
+  and again in the channel's rerun of run 013). The five survivors are equal
+  at the block's pins under the specification (Holyoke-IBFB verification,
+  section 6), but the tool's proofs do not conclude on the channel.
+* The top's sign-off passes 30 checks and stays open on its level check
+  alone, because the channel's run is open (run 013).
+* Flat clk_smp skew is 0.898 ns against 0.7 ns at the slow corner (run 013).
+  The top's registers cannot come later under the 3.0 ns insertion limit.
+* Flat hold misses on 11 boundary paths at the fast corner, by up to
+  0.095 ns (0.013 ns at typical), from the channel_a and channel_b registers
+  of the top into the channels' sample registers, 8 of them into u_channel0
+  (run 013). The hold repair of the top used the channel's view, whose clock
+  latency is shorter than flat. Delay cells at those channel pins have not
+  been added.
+* Flat output hold misses on scan_out in func by up to 0.138 ns and on
+  ahb_hrdata in shift by up to 0.252 ns (run 013). Flat timing takes the
+  mean clock arrival over the channels' registers too, about 0.6 ns later
+  than over the top registers, so the budget itself moves. The top's
+  sign-off on the views meets these outputs (section 4.3).
+* Inside each channel the path from u_notch_state.write_data_pin[3] to its
+  SRAM's A_DIN[3] misses hold by 0.005 ns flat at the fast corner, where the
+  channel's own sign-off gives +0.010 ns (run 013).
+* A stricter copy of the kit's antenna deck, which does not count a diode
+  that only a higher metal joins, finds one net inside channel 0, near
+  (371, 523) um, at a cumulative ratio of 200.5 against 200 (run 013). The
+  kit's own deck and the sign-off's antenna check pass it.
+* The top's antenna check does not cover the channels' inputs, because the
+  channel's LEF has no ANTENNAGATEAREA (run 013). The top places a diode
+  beside each channel input.
+* Metal density was not checked at either level.
+* Capture is not timed, and the project holds no test patterns. Only shift
+  has been checked, by timing and by the simulation of section 6.
+* The dynamic IR drop was not measured, and the power figure leaves out
+  glitch power.
+* The hand-off views of section 9 have not been built in a recorded run.
+* Weaknesses of the register bridge and the AHB slave, found by reasoning
+  and not covered by any run, are listed in Holyoke-IBFB verification,
+  section 7. One of them concerns the chip. If clk_smp stops while the
+  bridge holds an accepted access and rst_ahb_n then pulses, the access
+  after the restart may complete with the old result.
+* ``make signoff`` has not been run end to end. Each of its steps was run
+  for runs 012 and 013.
+* The channel has 28,371 cells at first synthesis against the estimate of
+  18,000, and the top 2,893 against 9,000 (runs 007 and 008).
