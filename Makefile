@@ -228,7 +228,7 @@ CHANNEL_VIEWS := $(BUILD)/ibfb_channel/views
 VIEW_LIBS     := $(foreach view,slow typ fast shift_slow shift_typ shift_fast,\
                  $(CHANNEL_VIEWS)/ibfb_channel_$(view).lib)
 
-$(ibfb_channel_STAMP)/views: $(ibfb_channel_DIR)/6_final.odb flow/views.tcl flow/pin_access.tcl \
+$(ibfb_channel_STAMP)/views: $(ibfb_channel_DIR)/6_final.odb flow/views.tcl flow/derate_view.py flow/pin_access.tcl \
         constraints/ibfb_channel.func.sdc constraints/ibfb_channel.shift.sdc $(COMMON) FORCE
 	$(call stamp,$(ibfb_channel_ENV))
 $(CHANNEL_VIEWS)/ibfb_channel.lef: $(ibfb_channel_STAMP)/views
@@ -300,3 +300,8 @@ view-check:
 
 reset-x:
 	scripts/check_reset_x.sh $(BUILD)/reset_x
+
+# ---------------------------------------------------------------
+# Hand-off views, model check and hold reports
+# ---------------------------------------------------------------
+include mk/handoff.mk

@@ -28,8 +28,12 @@ top_index = layout.cell(design).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+# A block's GDS holds the kit's cells again, which would add their shapes a
+# second time, so each read replaces a cell of the same name
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in gds_files.split():
-    layout.read(path)
+    layout.read(path, gds_options)
 
 result = pya.Layout()
 result.dbu = layout.dbu

@@ -67,3 +67,7 @@ set_input_transition [dict get $clock_pin_slew $corner] [get_ports clk_smp]
 write_timing_model -library_name ${design}_${view} -cell_name $design \
     $view_dir/${design}_${view}.lib
 file delete $spef
+
+# The model leaves out the SDC's 5% derates, which the top cannot add to
+# its setup and hold constraints or to its clock tree path
+exec python3 $::env(FLOW_DIR)/derate_view.py $view_dir/${design}_${view}.lib >@ stdout

@@ -37,6 +37,33 @@ def read_pending(path, level):
     return rows
 
 
+def latest_database(build, level, stage=None):
+    stages = [stage] if stage else ["6_final", "5_2_route", "4_cts"]
+    paths = [os.path.join(build, level, f"{name}.odb") for name in stages]
+    paths = [path for path in paths if os.path.exists(path)]
+    if not paths:
+        sys.exit(f"FAIL  {level}: no database after hold repair")
+    return paths[0]
+
+
+def read_block(path):
+    return odb.read_db(odb.dbDatabase.create(), path).getChip().getBlock()
+
+
+# Standard cells with their areas in um2, fill cells aside
+def standard_cells(block):
+    scale = block.getDbUnitsPerMicron()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() != "CORE":
+            continue
+        yield inst, master.getWidth() * master.getHeight() / scale / scale
+
+
+def is_hold_cell(inst):
+    return HOLD_CELL.match(inst.getName()) is not None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("level", choices=["ibfb_channel", "ibfb"])
@@ -44,31 +71,22 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
-    stages = [arguments.stage] if arguments.stage else ["6_final", "5_2_route", "4_cts"]
-    paths = [os.path.join(arguments.build, arguments.level, f"{stage}.odb") for stage in stages]
-    paths = [path for path in paths if os.path.exists(path)]
-    if not paths:
-        sys.exit(f"FAIL  {arguments.level}: no database after hold repair")
-    database = odb.read_db(odb.dbDatabase.create(), paths[0])
-    block = database.getChip().getBlock()
-    scale = block.getDbUnitsPerMicron()
+    path = latest_database(arguments.build, arguments.level, arguments.stage)
+    block = read_block(path)
 
     cell_area, hold_area, hold_cells, masters = 0.0, 0.0, 0, {}
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock() or master.getType() != "CORE":
-            continue
-        area = master.getWidth() * master.getHeight() / scale / scale
+    for inst, area in standard_cells(block):
         cell_area += area
-        if HOLD_CELL.match(inst.getName()):
+        if is_hold_cell(inst):
+            master = inst.getMaster()
             hold_area += area
             hold_cells += 1
             masters[master.getName()] = masters.get(master.getName(), 0) + 1
     if not cell_area:
-        sys.exit(f"FAIL  {paths[0]}: no standard cells")
+        sys.exit(f"FAIL  {path}: no standard cells")
 
     share = 100.0 * hold_area / cell_area
-    print(f"{arguments.level} {os.path.basename(paths[0])}")
+    print(f"{arguments.level} {os.path.basename(path)}")
     print(f"standard-cell area {cell_area:12.0f} um2")
     print(f"hold cells         {hold_area:12.0f} um2 in {hold_cells} cells")
     for name, count in sorted(masters.items(), key=lambda item: -item[1]):

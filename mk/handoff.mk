@@ -1,0 +1,128 @@
+# ---------------------------------------------------------------
+# handoff.mk : hand-off views, model check and hold reports
+# ---------------------------------------------------------------
+
+HANDOFF          := $(BUILD)/handoff
+HANDOFF_THREADS  := 4
+HANDOFF_MODES    := func shift
+HANDOFF_CORNERS  := slow typ fast
+HANDOFF_OPENROAD := openroad -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_LOGS     := $(HANDOFF)/logs
+
+# Mode and corner of a model's file name, and the channel view's name
+handoff_mode   = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+handoff_view   = $(patsubst func_%,%,$(1))
+
+# Inputs of each level, the flow's final files
+# They are hashed into a stamp rather than named as prerequisites, so that
+# no hand-off target starts the flow that builds them.
+ibfb_channel_HANDOFF_INPUTS := $(addprefix $(ibfb_channel_DIR)/6_final.,odb v gds) \
+                               $(CHANNEL_VIEWS)/ibfb_channel.lef
+ibfb_HANDOFF_INPUTS         := $(addprefix $(ibfb_DIR)/6_final.,odb v gds)
+
+# ---------------------------------------------------------------
+# Parasitics, constraints and netlist of one level
+# ---------------------------------------------------------------
+# $(1) design, $(2) the partition's models for the top, or empty
+define handoff_level
+$(1)_HANDOFF_ENV   = $$($(1)_ENV) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) PARTITION_MODEL=$(2)
+$(1)_HANDOFF_STAMP := $(HANDOFF)/stamps/$(1)
+$(1)_HANDOFF_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(1).$(corner).spef)
+$(1)_HANDOFF_LIBS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                      $(HANDOFF)/lib/$(1)_$(mode)_$(corner).lib))
+$(1)_HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(1).$(mode).sdc)
+
+$$($(1)_HANDOFF_STAMP): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$($(1)_HANDOFF_INPUTS) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+
+# One extraction for the three corners
+$$($(1)_HANDOFF_SPEF) &: $$($(1)_HANDOFF_STAMP) scripts/handoff_views.tcl $(COMMON)
+	@mkdir -p $(HANDOFF)/spef $(HANDOFF_LOGS)
+	$$($(1)_HANDOFF_ENV) VIEW=spef $(HANDOFF_OPENROAD) scripts/handoff_views.tcl 2>&1 \
+	    | tee $(HANDOFF_LOGS)/$(1).spef.log
+
+$$($(1)_HANDOFF_SDC): $(HANDOFF)/sdc/$(1).%.sdc: $$($(1)_HANDOFF_SPEF) constraints/$(1).%.sdc \
+        scripts/handoff_views.tcl $(COMMON) $(if $(2),$(foreach corner,$(HANDOFF_CORNERS),$(2)_%_$(corner).lib))
+	@mkdir -p $(HANDOFF)/sdc
+	$$($(1)_HANDOFF_ENV) VIEW=sdc MODE=$$* $(HANDOFF_OPENROAD) scripts/handoff_views.tcl 2>&1 \
+	    | tee $(HANDOFF_LOGS)/$(1).$$*.sdc.log
+
+$(HANDOFF)/verilog/$(1).v: $$($(1)_HANDOFF_STAMP)
+	@mkdir -p $$(@D)
+	cp $$($(1)_DIR)/6_final.v $$@
+endef
+
+$(eval $(call handoff_level,ibfb_channel,))
+$(eval $(call handoff_level,ibfb,$(HANDOFF)/lib/ibfb_channel))
+
+# ---------------------------------------------------------------
+# Timing models, one mode and corner a session
+# ---------------------------------------------------------------
+# The channel's come from the flow's own view script, so that they match
+# the views the top is built with
+$(ibfb_channel_HANDOFF_LIBS): $(HANDOFF)/lib/ibfb_channel_%.lib: $(ibfb_channel_HANDOFF_STAMP) \
+        flow/views.tcl $(COMMON) constraints/ibfb_channel.func.sdc constraints/ibfb_channel.shift.sdc
+	@mkdir -p $(@D) $(HANDOFF_LOGS) $(HANDOFF)/views
+	$(ibfb_channel_HANDOFF_ENV) VIEW_DIR=$(HANDOFF)/views VIEW=$(call handoff_view,$*) \
+	    $(HANDOFF_OPENROAD) flow/views.tcl 2>&1 | tee $(HANDOFF_LOGS)/ibfb_channel.$*.lib.log
+	mv $(HANDOFF)/views/ibfb_channel_$(call handoff_view,$*).lib $@
+
+# The top's, with the channel's models of the same mode and corner
+$(ibfb_HANDOFF_LIBS): $(HANDOFF)/lib/ibfb_%.lib: $(ibfb_HANDOFF_SPEF) $(HANDOFF)/lib/ibfb_channel_%.lib \
+        constraints/ibfb.func.sdc constraints/ibfb.shift.sdc scripts/handoff_views.tcl $(COMMON)
+	$(ibfb_HANDOFF_ENV) VIEW=lib MODE=$(call handoff_mode,$*) CORNER=$(call handoff_corner,$*) \
+	    $(HANDOFF_OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(HANDOFF_LOGS)/ibfb.$*.lib.log
+
+# ---------------------------------------------------------------
+# Abstracts and layout
+# ---------------------------------------------------------------
+# The channel's abstract as the flow wrote it, which must postdate its
+# final database
+$(HANDOFF)/lef/ibfb_channel.lef: $(ibfb_channel_HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	@test $(CHANNEL_VIEWS)/ibfb_channel.lef -nt $(ibfb_channel_DIR)/6_final.odb || \
+	    { echo "$(CHANNEL_VIEWS)/ibfb_channel.lef predates the channel's final database"; exit 1; }
+	cp $(CHANNEL_VIEWS)/ibfb_channel.lef $@
+
+$(HANDOFF)/lef/ibfb.lef: $(ibfb_HANDOFF_STAMP) scripts/handoff_views.tcl flow/pin_access.tcl $(COMMON)
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(ibfb_HANDOFF_ENV) VIEW=lef $(HANDOFF_OPENROAD) scripts/handoff_views.tcl 2>&1 \
+	    | tee $(HANDOFF_LOGS)/ibfb.lef.log
+
+$(HANDOFF)/gds/ibfb.gds: $(ibfb_HANDOFF_STAMP) $(ibfb_channel_HANDOFF_STAMP) scripts/handoff_gds.py
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	klayout -zz -rd top_gds=$(ibfb_DIR)/6_final.gds -rd channel_gds=$(ibfb_channel_DIR)/6_final.gds \
+	    -rd out_file=$@ -r scripts/handoff_gds.py 2>&1 | tee $(HANDOFF_LOGS)/gds.log
+
+HANDOFF_TIMING := $(foreach level,ibfb_channel ibfb,$($(level)_HANDOFF_SPEF) $($(level)_HANDOFF_LIBS) \
+                      $($(level)_HANDOFF_SDC) $(HANDOFF)/verilog/$(level).v)
+HANDOFF_VIEWS  := $(HANDOFF)/gds/ibfb.gds $(HANDOFF)/lef/ibfb.lef $(HANDOFF)/lef/ibfb_channel.lef \
+                  $(HANDOFF_TIMING)
+
+# ---------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------
+.PHONY: handoff handoff-views handoff-check model-check hold-report-channel hold-report-top
+
+handoff: handoff-views
+	scripts/handoff_check.py --handoff $(HANDOFF) --work $(BUILD)/h-check --threads $(HANDOFF_THREADS)
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# One session at a time, each on the pinned threads, also under make -j
+.NOTPARALLEL: handoff-views model-check
+
+handoff-check:
+	scripts/handoff_check.py --handoff $(HANDOFF) --work $(BUILD)/h-check --threads $(HANDOFF_THREADS)
+
+model-check: $(HANDOFF_TIMING)
+	scripts/model_check.py --handoff $(HANDOFF) --work $(BUILD)/h-model --threads $(HANDOFF_THREADS)
+
+hold-report-channel:
+	scripts/hold_report.py ibfb_channel --build $(BUILD) --out $(HANDOFF)
+
+hold-report-top:
+	scripts/hold_report.py ibfb --build $(BUILD) --out $(HANDOFF)

@@ -1,0 +1,273 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------
+# hold_report.py : hold cells by repair step and by cause
+# ---------------------------------------------------------------
+"""Usage: hold_report.py LEVEL [--build DIR] [--out DIR]
+
+Reads BUILD/LEVEL/6_final.odb and the logs of the level's hold repair
+steps, and writes OUT/hold_LEVEL.rpt (every hold cell with its step, mode,
+cause and ends) and OUT/hold_LEVEL.rst (the tables for a run record). The
+cells are found as hold_share.py finds them. Exits non-zero when a log,
+a database or a count is missing or does not add up.
+"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+import textwrap
+
+try:
+    import odb
+except ImportError:
+    # The database reader comes with OpenROAD's own Python.
+    os.execvp("openroad", ["openroad", "-threads", "1", "-python", "-no_splash", "-exit", *sys.argv])
+
+from handoff_check import table
+from hold_share import LIMIT_PCT, is_hold_cell, read_block, standard_cells
+
+# Hold repair steps of each level in flow order: log, script, mode
+# The repair after the tree and at global routing reads the functional
+# constraints with the scan enable free, which cover both modes' paths.
+STEPS = {
+    "ibfb_channel": [("4_cts", "cts.tcl", "func"), ("5_1_grt", "global_route.tcl", "func")],
+    "ibfb": [("4_cts", "cts.tcl", "func"), ("4_cts.top_shift_hold", "top_shift_hold.tcl", "shift"),
+             ("5_1_grt", "global_route.tcl", "func")],
+}
+MODES = ["func", "shift"]
+MODE_TEXT = {
+    False: "Every hold cell comes from the repair on the functional constraints with the scan "
+           "enable free, which covers the paths of both modes.",
+    True: "Mode func is the repair on the functional constraints with the scan enable free, which "
+          "covers the paths of both modes, and mode shift the top's own repair in shift.",
+}
+CAUSES = ["SRAM pins", "input ports", "shift paths between levels", "other"]
+INSERTED = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers")
+NONE_FOUND = re.compile(r"\[INFO RSZ-0033\] No hold violations found")
+SEQUENTIAL_PINS = {"CLK", "GATE", "GATE_N"}
+TRACE_LIMIT = 200
+
+
+class Failure(Exception):
+    pass
+
+
+def inserted_count(path):
+    if not os.path.exists(path):
+        raise Failure(f"{path} is missing")
+    text = open(path, errors="replace").read()
+    counts = [int(count) for count in INSERTED.findall(text)]
+    if not counts and not NONE_FOUND.search(text):
+        raise Failure(f"{path} reports no hold repair")
+    return sum(counts)
+
+
+def index(name):
+    return int(re.search(r"\d+$", name).group())
+
+
+# Cells by the step that inserted them
+# Repair names its cells from the block's instance counter, which the
+# database keeps across sessions, so each step's cells follow in name
+# order those of the steps before it.
+def assign_steps(level, build, cells):
+    steps = STEPS[level]
+    logs = os.path.join(build, level, "logs")
+    counts = [(step, script, mode, inserted_count(os.path.join(logs, f"{step}.log")))
+              for step, script, mode in steps]
+    final_db = os.path.join(build, level, "6_final.odb")
+    for step, _, _ in steps:
+        if os.path.getmtime(os.path.join(logs, f"{step}.log")) > os.path.getmtime(final_db):
+            raise Failure(f"{step}.log is newer than {final_db}: the level is being rebuilt")
+    listed = {os.path.join(logs, f"{step}.log") for step, _, _ in steps}
+    for path in sorted(glob.glob(os.path.join(logs, "*.log"))):
+        if path not in listed and INSERTED.search(open(path, errors="replace").read()):
+            raise Failure(f"{path} inserts hold cells in a step this report does not know")
+    total = sum(count for _, _, _, count in counts)
+    if total != len(cells):
+        raise Failure(f"the logs insert {total} hold cells and the final database holds {len(cells)}")
+
+    ordered = sorted(cells, key=lambda inst: index(inst.getName()))
+    assigned, start = {}, 0
+    for step, script, mode, count in counts:
+        for inst in ordered[start:start + count]:
+            assigned[inst.getName()] = (script, mode)
+        start += count
+
+    # The database after the tree steps holds the cells of those steps
+    tree_db = os.path.join(build, level, "4_cts.odb")
+    if not os.path.exists(tree_db):
+        raise Failure(f"{tree_db} is missing")
+    before_routing = sorted(index(inst.getName()) for inst in read_block(tree_db).getInsts() if is_hold_cell(inst))
+    expected = sorted(index(inst.getName()) for inst in ordered
+                      if assigned[inst.getName()][0] != "global_route.tcl")
+    if before_routing != expected:
+        raise Failure(f"{tree_db} holds other hold cells than the logs assign to the tree steps")
+    return assigned, counts
+
+
+def kind(inst):
+    master = inst.getMaster()
+    if master.isBlock():
+        return "sram" if master.getName().startswith("RM_IHPSG13") else "partition"
+    if {term.getName() for term in master.getMTerms()} & SEQUENTIAL_PINS:
+        return "register"
+    return "logic"
+
+
+# Pins and ports that a cell's outputs reach through logic
+def trace_ends(inst):
+    found, seen, queue = set(), {inst.getName()}, [inst]
+    while queue:
+        current = queue.pop()
+        for term in current.getITerms():
+            net = term.getNet()
+            if not term.isOutputSignal() or net is None:
+                continue
+            for port in net.getBTerms():
+                if port.getIoType() == "OUTPUT":
+                    found.add(("port", port.getName(), ""))
+            for load in net.getITerms():
+                other = load.getInst()
+                if not load.isInputSignal() or other.getName() in seen:
+                    continue
+                if kind(other) == "logic" and len(seen) < TRACE_LIMIT:
+                    seen.add(other.getName())
+                    queue.append(other)
+                elif kind(other) != "logic":
+                    found.add((kind(other), other.getName(), load.getMTerm().getName()))
+    return found
+
+
+# Pins and ports that reach a cell's inputs through logic
+def trace_starts(inst):
+    found, seen, queue = set(), {inst.getName()}, [inst]
+    while queue:
+        current = queue.pop()
+        for term in current.getITerms():
+            net = term.getNet()
+            if not term.isInputSignal() or net is None:
+                continue
+            for port in net.getBTerms():
+                if port.getIoType() == "INPUT":
+                    found.add(("port", port.getName(), ""))
+            for driver in net.getITerms():
+                other = driver.getInst()
+                if not driver.isOutputSignal() or other.getName() in seen:
+                    continue
+                if kind(other) == "logic" and len(seen) < TRACE_LIMIT:
+                    seen.add(other.getName())
+                    queue.append(other)
+                elif kind(other) != "logic":
+                    found.add((kind(other), other.getName(), driver.getMTerm().getName()))
+    return found
+
+
+def cause(level, starts, ends):
+    if any(item[0] == "sram" for item in ends):
+        return "SRAM pins"
+    if level == "ibfb":
+        scan = any(item[0] == "partition" and item[2].startswith("scan_in") for item in ends) \
+            or any(item[0] == "partition" and item[2].startswith("scan_out") for item in starts)
+    else:
+        scan = any(item[0] == "port" and item[1].startswith("scan_out") for item in ends) \
+            or any(item[0] == "port" and item[1].startswith("scan_in") for item in starts)
+    if scan:
+        return "shift paths between levels"
+    if any(item[0] == "port" for item in starts):
+        return "input ports"
+    return "other"
+
+
+def label(items, port):
+    kinds = {"sram": "SRAM pin", "partition": "channel pin", "register": "register", "port": port}
+    labels = sorted({kinds[item[0]] for item in items})
+    return ", ".join(labels) if labels else "none"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("level", choices=sorted(STEPS))
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--out", default="build/handoff")
+    arguments = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
+    level = arguments.level
+
+    database = os.path.join(arguments.build, level, "6_final.odb")
+    if not os.path.exists(database):
+        raise Failure(f"{database} is missing")
+    block = read_block(database)
+    cell_area, holds = 0.0, []
+    for inst, area in standard_cells(block):
+        cell_area += area
+        if is_hold_cell(inst):
+            holds.append((inst, area))
+    if not cell_area:
+        raise Failure(f"{database}: no standard cells")
+    assigned, counts = assign_steps(level, arguments.build, [inst for inst, _ in holds])
+
+    rows = []
+    for inst, area in holds:
+        starts, ends = trace_starts(inst), trace_ends(inst)
+        if not ends:
+            raise Failure(f"{inst.getName()} drives nothing")
+        step, mode = assigned[inst.getName()]
+        rows.append((inst.getName(), inst.getMaster().getName(), area, step, mode,
+                     cause(level, starts, ends), label(ends, "output port"), label(starts, "input port")))
+
+    # Area by mode and cause
+    def share(area):
+        return 100.0 * area / cell_area
+
+    hold_area = sum(row[2] for row in rows)
+    summary = []
+    modes = [mode for mode in MODES if any(step[2] == mode for step in STEPS[level])]
+    for mode in modes:
+        for reason in CAUSES:
+            members = [row for row in rows if row[4] == mode and row[5] == reason]
+            area = sum(row[2] for row in members)
+            summary.append((mode, reason, len(members), f"{area:,.0f}", f"{share(area):.2f}"))
+    summary.append(("all", "all", len(rows), f"{hold_area:,.0f}", f"{share(hold_area):.2f}"))
+    others = {}
+    for row in rows:
+        if row[5] == "other":
+            others[row[6]] = others.get(row[6], 0) + 1
+    verdict = "within" if share(hold_area) <= LIMIT_PCT else "over"
+
+    excerpt = [
+        f"Written by scripts/hold_report.py from {database} and the hold repair logs.",
+        "",
+        textwrap.fill(
+            f"Hold cells of {level} in {os.path.basename(database)}: {len(rows)} cells of "
+            f"{hold_area:,.0f} um2, {share(hold_area):.2f}% of the standard-cell area of "
+            f"{cell_area:,.0f} um2, {verdict} the {LIMIT_PCT:g}% limit. The shares are of the "
+            f"whole standard-cell area. {MODE_TEXT['shift' in modes]}", 76),
+        "",
+        *table(("Mode", "Cause", "Cells", "Area (um2)", "Share (%)"), summary),
+        "",
+        *table(("Step", "Mode", "Inserted"), [(script, mode, count) for _, script, mode, count in counts]),
+    ]
+    if others:
+        excerpt += ["", *table(("Other cells end at", "Cells"), sorted(others.items()))]
+
+    os.makedirs(arguments.out, exist_ok=True)
+    with open(os.path.join(arguments.out, f"hold_{level}.rst"), "w") as file:
+        file.write("\n".join(excerpt) + "\n")
+    with open(os.path.join(arguments.out, f"hold_{level}.rpt"), "w") as file:
+        file.write("\n".join(excerpt) + "\n\n")
+        cells = [(*row[:2], f"{row[2]:.1f}", *row[3:]) for row in sorted(rows, key=lambda row: index(row[0]))]
+        file.write("\n".join(table(("Cell", "Master", "Area", "Step", "Mode", "Cause", "Ends", "Starts"), cells)))
+        file.write("\n")
+    print("\n".join(excerpt))
+    print(f"HOLD REPORT {level}: {share(hold_area):.2f}% in {len(rows)} cells, "
+          f"written to {arguments.out}/hold_{level}.rpt")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except Failure as failure:
+        print(f"FAIL  {failure}")
+        print("HOLD REPORT FAIL")
+        sys.exit(1)
