@@ -16,10 +16,10 @@ threads=${THREADS:-8}
 # The channel's sign-off runs beside the top's build, which reads only
 # the channel's views
 step   build_channel   make final-channel views-channel THREADS=$threads
-start  signoff_channel signoff run signoff/ibfb_channel.toml -j $((threads / 2))
+start  signoff_channel signoff run signoff/ibfb_channel.toml -j $((threads / 2)) --record
 step   build_top       make final-top THREADS=$((threads / 2))
 finish signoff_channel
-step   signoff_top     signoff run signoff/ibfb.toml -j $threads
+step   signoff_top     signoff run signoff/ibfb.toml -j $threads --record
 
 # ---------------------------------------------------------------
 # Own checks
@@ -29,6 +29,8 @@ step floorplan_top      python3 scripts/check_floorplan.py ibfb
 step clock_channel      make clock-report-channel
 step hold_share_channel make hold-share-channel
 step hold_share_top     make hold-share-top
+step hold_report_channel make hold-report-channel
+step hold_report_top    make hold-report-top
 step flat_timing        make flat-timing
 step view_check         make view-check
 step level_figures      python3 scripts/level_figures.py
