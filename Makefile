@@ -145,10 +145,12 @@ $$($(1)_DIR)/5_2_route.odb: $$($(1)_STAMP)/5_2_route
 
 # Hold repair on the routed database, with sign-off's extraction
 $$($(1)_STAMP)/5_3_eco: $$($(1)_DIR)/5_2_route.odb flow/eco.tcl constraints/$(1).func.sdc \
-        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) FORCE
+        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) $$($(1)_ECO_STEPS) $$($(1)_ECO_SOURCES) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_STAMP)/5_3_eco
 	$$($(1)_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $$($(1)_DIR)/logs/5_3_eco.log
+	$$(foreach step,$$($(1)_ECO_STEPS),$$($(1)_ENV) $(OPENROAD) $$(step) 2>&1 \
+	    | tee $$($(1)_DIR)/logs/5_3_eco.$$(basename $$(notdir $$(step))).log;)
 
 # Final database, DEF, netlist and GDS
 $$($(1)_STAMP)/6_final: $$($(1)_DIR)/5_3_eco.odb flow/final.tcl $(COMMON) FORCE
@@ -267,6 +269,9 @@ ibfb_VIEWS     := $(CHANNEL_VIEWS)/ibfb_channel.lef $(VIEW_LIBS)
 ibfb_PLACE_STEPS := flow/stitch_top.tcl flow/top_tree_prep.tcl
 ibfb_CTS_STEPS   := flow/top_tree_tune.tcl flow/top_route_prep.tcl flow/top_repair.tcl \
                     flow/top_shift_hold.tcl
+# Hold in shift once more on the routed database, with sign-off's parasitics
+ibfb_ECO_STEPS   := flow/top_eco_shift.tcl
+ibfb_ECO_SOURCES := flow/eco_route.tcl
 
 $(eval $(call level,ibfb,top))
 

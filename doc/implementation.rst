@@ -532,11 +532,12 @@ each rewrites the tree's database.
 Step                   Action
 ====================== ========================================================
 ``top_tree_tune.tcl``  moves each leaf buffer to the nearest branch with a load
-                       to spare, moves the observation SRAMs' A_CLK from the
-                       channels' branches to the nearest register leaf, sizes
-                       the channels' branches to ``sg13g2_buf_16``, and delays
-                       the register tree by ``sg13g2_buf_8`` stages up to a
-                       latest register of 2.8 ns (slow, estimated)
+                       to spare, moves the observation SRAMs' A_CLK to the
+                       nearest register leaf, replaces the tree builder's
+                       branches to the channels by a matched distribution,
+                       delays early register leaves and sinks into a window,
+                       and delays the register tree or the channels' trunk
+                       until the two sets of sinks are centred on each other
 ``top_route_prep.tcl`` removes the tree's blockages, puts an antenna diode
                        beside each channel input and each gate that a channel
                        output drives, and repairs timing again
@@ -546,11 +547,32 @@ Step                   Action
 ``top_shift_hold.tcl`` repairs hold in shift, with a margin of 0.1 ns
 ====================== ========================================================
 
-The register tree is delayed as far as the top's insertion target allows,
-because the channels' sinks lie behind their clock pins by more than their
-timing view gives. In flat timing the channel's own tree takes up to
-1.59 ns at the slow corner, against 0.82 to 1.17 ns in the view, which is
-extracted at nominal RC, without derates, and with a sharp edge at the pin.
+The matched distribution takes clk_smp from the clock mux to the four
+channels' pins through the same stages and the same wire. An
+``sg13g2_buf_16`` beside the mux drives the wire to a trunk buffer on the
+pins' centre line (x = 1874 um), which drives a repeater and a split buffer
+on each side. The split buffers stand midway between channels 0 and 1 and
+between channels 2 and 3, and each drives the last buffers beside its two
+channels' pins, 12 um below them. Each pin is thus five ``sg13g2_buf_16``
+stages and three wires of 549 um from the trunk, and the inner channels'
+branches run out to the split and back. The tree builder's own branches
+reached the pins through unequal stages, one of them over an unbuffered
+wire of 920 um, and the pins arrived 0.15 ns apart at the slow corner (run
+013).
+
+The register tree is then held in a window. A register leaf whose earliest
+sink lies more than 0.2 ns (slow, estimated) below the latest sink gets an
+``sg13g2_buf_8`` ahead of it, and so does an early sink that hangs on no
+leaf, for up to four passes. Last, the register tree or the channels' trunk
+is delayed by ``sg13g2_buf_8`` stages until the middle of the top's sinks
+meets the middle of the channels' sinks, the latter taken as the pins'
+arrival plus the view's clock tree path, with the top's latest register at
+most 2.9 ns (slow, estimated) under the 3.0 ns insertion target.
+
+The top's repair gives the hold checks at the channels' inputs a clock
+uncertainty of 0.10 ns at the channels' clock pins, in place of the SDC's
+0.05 ns, because the views may differ from flat timing by up to 0.05 ns
+(section 11.4).
 
 Hold in shift needs its own repair because both trees then run on clk_scan,
 and the clk_smp tree comes about 1.3 ns after the clk_ahb tree. The bridge's
@@ -573,10 +595,23 @@ each round followed by another detailed route, and only then are the rows
 filled with plain fill cells (no decap cells, which break M1.b beside the
 wires).
 
+Hold is repaired once more on the routed database of each level
+(``flow/eco.tcl``, stage 5_3_eco). The parasitics are extracted as sign-off
+extracts them, in an OpenROAD session of its own (``flow/extract.tcl``),
+because extraction drops the router's patch wires from the database it reads
+and the router then stops on the remainder (DRT-1010). They are read for each
+corner, the repair constraints with their margins at the SRAMs' and the
+channels' clock pins are read, and ``repair_timing -hold`` works with a margin
+of 0.02 ns. The nets of every new or moved cell lose their wires and are
+routed again incrementally, antennas are repaired and the rows are filled. A
+database without a hold miss within the margin passes through unchanged.
+
 ``flow/stream.py`` streams the final DEF in KLayout with the platform's
 layer map and the kit's GDS of the cells and SRAMs. It names the LEFs by
 absolute path, because the platform's technology file finds them relative
-to the DEF and a stream from elsewhere loses its vias without an error. It
+to the DEF and a stream from elsewhere loses its vias without an error. Each
+GDS read replaces a cell of the same name, because the channel's GDS holds
+the kit's cells again. It
 fails on a cell without layout and on a top cell without routed vias.
 
 The channel's abstract is written from the routed database. Its bloated

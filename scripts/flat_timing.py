@@ -35,14 +35,14 @@ class Failure(Exception):
     pass
 
 
-def read_pending(path):
+def read_pending(path, prefix=PREFIX):
     if not os.path.exists(path):
         raise Failure(f"{path} is missing")
     rows = {}
     for line in open(path):
         fields = line.split(None, 1)
-        if fields and fields[0].startswith(PREFIX):
-            rows[fields[0][len(PREFIX):]] = fields[1].strip() if len(fields) > 1 else ""
+        if fields and fields[0].startswith(prefix):
+            rows[fields[0][len(prefix):]] = fields[1].strip() if len(fields) > 1 else ""
     return rows
 
 

@@ -31,9 +31,11 @@ from hold_share import LIMIT_PCT, is_hold_cell, read_block, standard_cells
 # The repair after the tree and at global routing reads the functional
 # constraints with the scan enable free, which cover both modes' paths.
 STEPS = {
-    "ibfb_channel": [("4_cts", "cts.tcl", "func"), ("5_1_grt", "global_route.tcl", "func")],
+    "ibfb_channel": [("4_cts", "cts.tcl", "func"), ("5_1_grt", "global_route.tcl", "func"),
+                     ("5_3_eco", "eco.tcl", "func")],
     "ibfb": [("4_cts", "cts.tcl", "func"), ("4_cts.top_shift_hold", "top_shift_hold.tcl", "shift"),
-             ("5_1_grt", "global_route.tcl", "func")],
+             ("5_1_grt", "global_route.tcl", "func"), ("5_3_eco", "eco.tcl", "func"),
+             ("5_3_eco.top_eco_shift", "top_eco_shift.tcl", "shift")],
 }
 MODES = ["func", "shift"]
 MODE_TEXT = {
@@ -44,7 +46,10 @@ MODE_TEXT = {
 }
 CAUSES = ["SRAM pins", "input ports", "shift paths between levels", "other"]
 INSERTED = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers")
-NONE_FOUND = re.compile(r"\[INFO RSZ-0033\] No hold violations found")
+# A repair that finds no miss, or finds some and inserts nothing (resizing
+# only), and an ECO that finds nothing to repair
+NONE_FOUND = re.compile(r"\[INFO RSZ-0033\] No hold violations found|\[INFO RSZ-0046\] Found \d+ endpoints"
+                        r"|^eco: no hold miss", re.M)
 SEQUENTIAL_PINS = {"CLK", "GATE", "GATE_N"}
 TRACE_LIMIT = 200
 
@@ -68,42 +73,57 @@ def index(name):
 
 
 # Cells by the step that inserted them
-# Repair names its cells from the block's instance counter, which the
-# database keeps across sessions, so each step's cells follow in name
-# order those of the steps before it.
+# Each stage's database tells which hold cells existed after it. Within the
+# tree's database, the top's shift step follows the repair of cts.tcl, and
+# repair names its cells from the block's instance counter, so the first
+# cells in name order, as many as cts.tcl's log counts, are its own.
 def assign_steps(level, build, cells):
-    steps = STEPS[level]
     logs = os.path.join(build, level, "logs")
-    counts = [(step, script, mode, inserted_count(os.path.join(logs, f"{step}.log")))
-              for step, script, mode in steps]
     final_db = os.path.join(build, level, "6_final.odb")
-    for step, _, _ in steps:
+    for step, _, _ in STEPS[level]:
         if os.path.getmtime(os.path.join(logs, f"{step}.log")) > os.path.getmtime(final_db):
             raise Failure(f"{step}.log is newer than {final_db}: the level is being rebuilt")
-    listed = {os.path.join(logs, f"{step}.log") for step, _, _ in steps}
+    listed = {os.path.join(logs, f"{step}.log") for step, _, _ in STEPS[level]}
     for path in sorted(glob.glob(os.path.join(logs, "*.log"))):
         if path not in listed and INSERTED.search(open(path, errors="replace").read()):
             raise Failure(f"{path} inserts hold cells in a step this report does not know")
-    total = sum(count for _, _, _, count in counts)
-    if total != len(cells):
-        raise Failure(f"the logs insert {total} hold cells and the final database holds {len(cells)}")
 
+    def held(stage):
+        path = os.path.join(build, level, f"{stage}.odb")
+        if not os.path.exists(path):
+            raise Failure(f"{path} is missing")
+        return {inst.getName() for inst in read_block(path).getInsts() if is_hold_cell(inst)}
+
+    tree, routed, repaired = held("4_cts"), held("5_1_grt"), held("5_2_route")
     ordered = sorted(cells, key=lambda inst: index(inst.getName()))
-    assigned, start = {}, 0
-    for step, script, mode, count in counts:
-        for inst in ordered[start:start + count]:
-            assigned[inst.getName()] = (script, mode)
-        start += count
-
-    # The database after the tree steps holds the cells of those steps
-    tree_db = os.path.join(build, level, "4_cts.odb")
-    if not os.path.exists(tree_db):
-        raise Failure(f"{tree_db} is missing")
-    before_routing = sorted(index(inst.getName()) for inst in read_block(tree_db).getInsts() if is_hold_cell(inst))
-    expected = sorted(index(inst.getName()) for inst in ordered
-                      if assigned[inst.getName()][0] != "global_route.tcl")
-    if before_routing != expected:
-        raise Failure(f"{tree_db} holds other hold cells than the logs assign to the tree steps")
+    names = [inst.getName() for inst in ordered]
+    if repaired - routed or not tree <= routed:
+        raise Failure("hold cells appear or vanish between global and detailed routing, or after the tree")
+    in_tree = [name for name in names if name in tree]
+    first = inserted_count(os.path.join(logs, "4_cts.log"))
+    assigned = {}
+    for position, name in enumerate(in_tree):
+        if position < first:
+            assigned[name] = ("cts.tcl", "func")
+        elif level == "ibfb":
+            assigned[name] = ("top_shift_hold.tcl", "shift")
+        else:
+            raise Failure(f"{level}: {len(in_tree)} hold cells in the tree's database, cts.tcl counts {first}")
+    # Likewise the ECO in func comes ahead of the top's ECO in shift
+    first = inserted_count(os.path.join(logs, "5_3_eco.log"))
+    for name in names:
+        if name in routed and name not in tree:
+            assigned[name] = ("global_route.tcl", "func")
+    after_routing = [name for name in names if name not in routed]
+    for position, name in enumerate(after_routing):
+        if position < first:
+            assigned[name] = ("eco.tcl", "func")
+        elif level == "ibfb":
+            assigned[name] = ("top_eco_shift.tcl", "shift")
+        else:
+            raise Failure(f"{level}: {len(after_routing)} hold cells from the ECO, eco.tcl counts {first}")
+    counts = [(step, script, mode, sum(1 for value in assigned.values() if value == (script, mode)))
+              for step, script, mode in STEPS[level]]
     return assigned, counts
 
 

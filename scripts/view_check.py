@@ -16,6 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import flat_timing as flat  # noqa: E402
 
 TOLERANCE = 0.05
+PREFIX = "view_check.ibfb_channel."
 
 
 def view_latency(path):
@@ -40,7 +41,7 @@ def flat_session(arguments, mode, corner):
 def compare(arguments, mode, corner):
     flat_result = flat_session(arguments, mode, corner)
     view_result = flat.run_session(arguments, mode, corner, view=True)
-    rows, misses = [], []
+    rows, misses, worst_item = [], [], {}
 
     # Latency of each channel behind its pin
     if mode == "func":
@@ -56,6 +57,7 @@ def compare(arguments, mode, corner):
             for kind in ("min", "max"):
                 difference = view[kind] - measured[kind]
                 rows.append((f"latency {kind} {instance}", view[kind], measured[kind], difference))
+                worst_item[f"latency_{corner}"] = max(worst_item.get(f"latency_{corner}", 0.0), abs(difference))
                 if abs(difference) > TOLERANCE:
                     misses.append(f"{mode} {stem} {instance} {kind} latency: view {view[kind]:.3f}, "
                                   f"flat {measured[kind]:.3f} ns")
@@ -80,6 +82,7 @@ def compare(arguments, mode, corner):
                 continue
             compared += 1
             difference = view_slack - flat_slack
+            worst_item[f"pins_{mode}_{corner}"] = max(worst_item.get(f"pins_{mode}_{corner}", 0.0), abs(difference))
             if worst is None or abs(difference) > abs(worst[3]):
                 worst = (pin, view_slack, flat_slack, difference)
             if abs(difference) > TOLERANCE:
@@ -88,7 +91,7 @@ def compare(arguments, mode, corner):
             rows.append((f"{check} slack {worst[0]}", *worst[1:]))
     if not compared:
         raise flat.Failure(f"{mode} {corner}: no channel pin compared")
-    return rows, misses, compared
+    return rows, misses, compared, worst_item
 
 
 def main():
@@ -102,14 +105,20 @@ def main():
         sys.exit(1)
     os.makedirs(arguments.out, exist_ok=True)
 
+    failures = []
+    try:
+        pending = flat.read_pending(arguments.pending, PREFIX)
+    except flat.Failure as error:
+        pending = {}
+        failures.append(str(error))
     sessions = [(mode, corner) for mode in flat.MODES if mode in arguments.modes
                 for corner in flat.CORNERS if corner in arguments.corners]
-    failures, lines, missed = [], [], 0
+    lines, judged, missed = [], [], set()
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {session: pool.submit(compare, arguments, *session) for session in sessions}
         for (mode, corner), future in futures.items():
             try:
-                rows, misses, compared = future.result()
+                rows, misses, compared, worst_item = future.result()
             except flat.Failure as error:
                 failures.append(str(error))
                 continue
@@ -121,10 +130,22 @@ def main():
             if len(misses) > 20:
                 lines.append(f"  ... {len(misses) - 20} more")
             lines.append("")
-            missed += len(misses)
-    if missed:
-        failures.append(f"{missed} figures differ by more than {TOLERANCE} ns")
-    flat.conclude(arguments.out, lines, failures, "VIEW CHECK")
+            for key, value in sorted(worst_item.items()):
+                status = flat.judge(key, value, TOLERANCE, False, pending)
+                if status == "OPEN":
+                    missed.add(key)
+                elif status == "FAIL":
+                    failures.append(f"{key} {value:.3f} ns, limit {TOLERANCE} ns")
+                note = f"  (pending: {pending[key]})" if status == "OPEN" else ""
+                judged.append(f"{status:5} {key:28} {value:8.3f} ns  limit {TOLERANCE}{note}")
+    lines += judged
+    for key in sorted(set(pending) - missed):
+        if any(line.split()[1] == key for line in judged):
+            failures.append(f"pending row {PREFIX}{key} covers no miss")
+        else:
+            lines.append(f"NOTE  pending row {PREFIX}{key} not judged in this run")
+    flat.conclude(arguments.out, lines, failures, "VIEW CHECK",
+                  f" with {len(missed)} items open in {arguments.pending}" if missed else "")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,52 @@
+# ---------------------------------------------------------------
+# eco_route.tcl : hold repair and rerouting on a routed database
+# ---------------------------------------------------------------
+# Sourced with the mode's constraints and sign-off's parasitics read and
+# the margin set. Cells are located before and after, so that the wires
+# of every net on a new or moved cell are routed again.
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
+
+# Detailed routing and antennas
+proc route {} {
+    detailed_route -output_drc $::report_dir/5_3_eco_drc.rpt -save_guide_updates -verbose 1
+}
+route
+for {set round 1} {$round <= $antenna_iterations} {incr round} {
+    if {![check_antennas -report_file $report_dir/5_3_antenna_$round.rpt]} {
+        break
+    }
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    global_connect
+    route
+}
+check_antennas -report_file $report_dir/5_3_antenna.rpt
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
