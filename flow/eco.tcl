@@ -8,30 +8,15 @@ source $::env(FLOW_DIR)/$design.settings.tcl
 load_stage 5_2_route
 set block [ord::get_db_block]
 
-# Parasitics as sign-off extracts them
-# The platform's set_layer_rc leaves 2 ohm on each cut, so the cuts get
-# the technology LEF's resistance back, and each corner gets sign-off's
-# capacitance spread on the kit's nominal rules.
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-file mkdir $result_dir/eco
-write_spef $result_dir/eco/nominal.spef
-set raw [open $result_dir/eco/nominal.spef]
-set text [read $raw]
-close $raw
+# Parasitics as sign-off extracts them, in a session of its own, because
+# extraction drops the router's patch wires from the database it reads and
+# the router then stops on the rest (DRT-1010)
+set ::env(STAGE) 5_2_route
+exec openroad -no_init -threads $::env(THREADS) -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
 proc read_corner_parasitics {} {
     foreach corner $::corners {
-        read_spef -corner $corner $::result_dir/eco/$corner.spef
+        read_spef -corner $corner $::result_dir/parasitics/5_2_route.$corner.spef
     }
-}
-foreach corner $corners {
-    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-    set scaled [open $result_dir/eco/$corner.spef w]
-    puts -nonewline $scaled [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-    close $scaled
 }
 read_corner_parasitics
 read_repair_constraints
