@@ -1,22 +1,29 @@
 # ---------------------------------------------------------------
 # eco_route.tcl : hold repair and rerouting on a routed database
 # ---------------------------------------------------------------
-# Sourced with the mode's constraints and sign-off's parasitics read and
-# the margin set. Cells are located before and after, so that the wires
-# of every net on a new or moved cell are routed again.
+# Sourced with the mode's constraints and sign-off's parasitics read, the
+# margin set and eco_electrical set to 1 for an electrical repair first.
+# Cells are located and sized before and after, so that the wires of every
+# net on a new, moved or resized cell are routed again.
 
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
+
+# Slew and capacitance on sign-off's parasitics first, where asked for
+if {$eco_electrical} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         continue
     }
     foreach term [$inst getITerms] {

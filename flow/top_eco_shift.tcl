@@ -5,7 +5,8 @@
 # shift both run on clk_scan, so the output budgets of ahb_hrdata, counted
 # from the mean arrival over both trees, missed hold by up to 0.048 ns flat
 # at the fast corner after the shift repair on placement estimates. The
-# repair is done again here on sign-off's extraction in shift.
+# repair is done again here on sign-off's extraction in shift, after an
+# electrical repair on the same parasitics.
 #
 # Runs on the top after eco.tcl (5_3_eco) and writes it back.
 
@@ -30,13 +31,24 @@ read_constraints shift
 read_corner_parasitics
 report_worst_slack -min -digits 3
 
+# Slew and capacitance as sign-off reads them
+# Three long nets to channel 0's reg_wdata pins, driven by sg13g2_buf_1,
+# read up to 310 fF against 300 on sign-off's extraction at the slow corner,
+# which the repair on placement estimates, with a margin of 30%, had missed.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set violators [sta::redirect_string_end]
+set electrical [regexp {VIOLATED} $violators]
+puts "eco: electrical violations [expr {$electrical ? {found} : {none}}]"
+
 # Nothing to repair: the database stands
 set margin 0.02
-if {[sta::worst_slack -min] >= $margin} {
+if {[sta::worst_slack -min] >= $margin && !$electrical} {
     puts "eco: no hold miss in shift within the margin"
     exit
 }
 
+set eco_electrical 1
 source $::env(FLOW_DIR)/eco_route.tcl
 report_worst_slack -min -digits 3
 save_stage 5_3_eco
