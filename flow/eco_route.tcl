@@ -2,7 +2,7 @@
 # eco_route.tcl : hold repair and rerouting on a routed database
 # ---------------------------------------------------------------
 # Sourced with the mode's constraints and sign-off's parasitics read, the
-# margin set and eco_electrical set to 1 for an electrical repair first.
+# margin set and, where drivers are to be sized up first, resize set.
 # Cells are located and sized before and after, so that the wires of every
 # net on a new, moved or resized cell are routed again.
 
@@ -13,9 +13,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Slew and capacitance on sign-off's parasitics first, where asked for
-if {$eco_electrical} {
-    repair_design -slew_margin 10 -cap_margin 10
+# Drivers to size up first, as pairs of instance and master in resize
+if {[info exists resize]} {
+    foreach {inst master} $resize {
+        $inst swapMaster $master
+    }
 }
 repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -35,11 +35,52 @@ report_worst_slack -min -digits 3
 # Three long nets to channel 0's reg_wdata pins, driven by sg13g2_buf_1,
 # read up to 310 fF against 300 on sign-off's extraction at the slow corner,
 # which the repair on placement estimates, with a margin of 30%, had missed.
+# repair_design estimates the routed nets afresh and sees none of it, so
+# each driver over its limit is sized up within its family.
 sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_check_types -max_slew -max_capacitance -violators
 set violators [sta::redirect_string_end]
-set electrical [regexp {VIOLATED} $violators]
-puts "eco: electrical violations [expr {$electrical ? {found} : {none}}]"
+set sized {}
+foreach line [split $violators \n] {
+    if {![regexp {^\s*(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name port]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    # A slew limit missed at a load is the driver's
+    set term [$inst findITerm $port]
+    if {[[$term getMTerm] getIoType] ne "OUTPUT"} {
+        set inst ""
+        foreach other [[$term getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set inst [$other getInst]
+            }
+        }
+        if {$inst eq ""} {
+            continue
+        }
+        set name [$inst getName]
+    }
+    if {[lsearch -exact $sized $name] >= 0} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> family strength]} {
+        continue
+    }
+    foreach stronger {2 4 8 16} {
+        set bigger [[ord::get_db] findMaster $family$stronger]
+        if {$stronger > $strength && $bigger ne "NULL"} {
+            lappend sized $name
+            lappend resize $inst $bigger
+            break
+        }
+    }
+}
+set electrical [llength $sized]
+puts "eco: drivers over their slew or capacitance limit: [join $sized {, }]"
 
 # Nothing to repair: the database stands
 set margin 0.02
@@ -48,7 +89,6 @@ if {[sta::worst_slack -min] >= $margin && !$electrical} {
     exit
 }
 
-set eco_electrical 1
 source $::env(FLOW_DIR)/eco_route.tcl
 report_worst_slack -min -digits 3
 save_stage 5_3_eco
