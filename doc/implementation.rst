@@ -661,34 +661,32 @@ register's clock-to-output. The worst are ``u_history.write_data_pin[6]`` to
 (-0.624 ns, run 008). The fast corner shows -0.229 ns (channel) and
 -0.254 ns (top).
 
-10.2 Routed channel
--------------------
+10.2 Routed levels
+------------------
 
-The channel of run 010 is routed without a marker of the router and without
-an antenna violation. Its figures are given in the following table.
+Both levels of run 014 are routed without a marker of the router and without
+an antenna violation. The channel's figures are given in the following
+table.
 
 ================================ ==============================================
 Quantity                         Value
 ================================ ==============================================
 die                              1057.44 x 1474.20 um
-standard cells                   34,647 cells, 606,628 um2 (fill and diodes
-                                 aside)
-utilization                      59.7% (cells, diodes and SRAMs over the core)
-clock insertion, slow corner     0.974 to 1.319 ns (mean 1.149 ns)
-clock skew                       0.345 ns (slow), 0.225 ns (typ),
-                                 0.151 ns (fast)
-hold cells                       319, 0.86% of the cell area
-antenna diodes                   78
+standard cells                   607,788 um2 (sign-off's cell area)
+utilization                      59.8% (cells, diodes and SRAMs over the core)
+clock latency, slow corner       1.512 ns (sign-off's mean)
+clock skew                       0.332 ns (sign-off)
+hold cells                       365, 0.98% of the cell area (350 after the
+                                 tree, 10 at global routing, 5 in the ECO)
 ================================ ==============================================
 
-Sign-off times the routed channel on its own extraction, the slow corner
-with maximum RC and the fast one with minimum RC. Its worst slacks over both
-modes and all corners are +0.203 ns for setup (func, slow) and +0.009 ns for
-hold (fast), and every layout, timing and deck check passes (run 010). The
-verdict is OPEN, on the pending gatesim and mutants items alone. The flow's own report
-extracts every corner with the same rules and reads SRAM input hold misses
-of up to 0.188 ns at the slow corner, so its hold figures after routing are
-not used.
+Sign-off times the routed channel on its own extraction. Its worst slacks over
+both modes and all corners are +0.220 ns for setup (func, slow) and
++0.060 ns for hold (fast), and every check but the mutant draw passes (run
+014). The flow's own report extracts every corner with the platform's cut
+resistance and reads SRAM input hold misses of up to 0.164 ns at the slow
+corner before the ECO, so its hold figures after routing are not used. The
+top's figures are given in run 014's record.
 
 11 Flat timing
 ==============

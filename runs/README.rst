@@ -30,16 +30,20 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 010_channel_route     channel GDS, sign-off        +0.203    0         +0.009    0        0     606,628
 011_top_tree          top     global route                                     0
 012_top_route         channel GDS, sign-off        +0.367    0         +0.010    0        0     606,998
-012_top_route         top     GDS, sign-off, failed                             0        0
+012_top_route         top     sign-off, failed                                 0        0
 013_top_signoff       top     GDS, sign-off        +0.203    0         +0.012    0        0     134,552
+014_clock_closure     channel GDS, sign-off        +0.220    0         +0.060    0        0     607,788
+014_clock_closure     top     GDS, sign-off        +0.140    0         +0.020    0        0     136,247
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 
 Runs 012 and 013 give sign-off's figures in the same way; the top's are
 timed with the channel by its timing views, and its flat figures are in the
-record of run 013. Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
+record of run 013. Run 014 gives the same for both levels after the hold ECO
+stages, and its flat figures are in its record. Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
 macros, written before the RTL was complete. Runs 003 to 005 used earlier
 states of the RTL. Run 006 used RTL 81c5d7d3 (``TAPS`` = 4), and runs 007 to
-013 RTL 9dd82190 (``TAPS`` = 3). Run 010 gives sign-off's figures, the worst
+013 RTL 9dd82190 (``TAPS`` = 3), and run 014 the same RTL with the bridge
+fixes of commit 1d344c6. Run 010 gives sign-off's figures, the worst
 over both modes, on extracted parasitics at its slow (maximum RC) and fast
 (minimum RC) corners. The RTL state is the start of
 ``sha256sum *.sv | sha256sum`` run in rtl/.
