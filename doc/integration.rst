@@ -19,22 +19,22 @@ of 302.40 um along the south edge that holds the top's logic and the
 observation SRAMs. Plain channels of 40.32 um between the partitions hold only
 the block's routing and repeaters.
 
-The layout figures in this document are read from the final databases of the
-top in run 013 and of the channel in run 012, whose layout run 013 reuses.
-Timing, IR-drop and scan figures are taken from the run records and from the
-sign-off and flat-timing reports of runs 012 and 013. The outline is given in
-the following table.
+Run 014 rebuilt both levels and ran the sign-off of each again. The layout
+figures in this document are read from the final databases of both levels in
+that run, and the timing, IR-drop, power and scan figures from its sign-off
+and flat-timing reports. Each table names the run of its figures. The outline
+is given in the following table.
 
 =================== ====================================================== =====
 Quantity            Value                                                  Run
 =================== ====================================================== =====
-die                 4366.08 x 1821.96 um (7.95 mm2)                        013
-core                4350.72 x 1806.84 um, 7.68 um (x) and 7.56 um (y)      013
+die                 4366.08 x 1821.96 um (7.95 mm2)                        014
+core                4350.72 x 1806.84 um, 7.68 um (x) and 7.56 um (y)      014
                     inside the die edge
-channel outline     1057.44 x 1474.20 um                                   012
-channel origins     y = 309.96 um, x = 7.68, 1105.44, 2203.20 and          013
+channel outline     1057.44 x 1474.20 um                                   014
+channel origins     y = 309.96 um, x = 7.68, 1105.44, 2203.20 and          014
                     3300.96 um, orientation R0
-observation SRAMs   ``u_observe0.u_macro`` at (1477.04, 7.56) um and       013
+observation SRAMs   ``u_observe0.u_macro`` at (1477.04, 7.56) um and       014
                     ``u_observe1.u_macro`` at (2574.80, 7.56) um, MX
 =================== ====================================================== =====
 
@@ -48,7 +48,7 @@ Every signal pin is a rectangle at the die edge, 0.20 x 0.72 um on Metal2 or
 Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the east
 and west edges. Pins on one layer lie at least two tracks apart, which is
 0.96 um on Metal2 and Metal4 and 0.84 um on Metal3. The pins are given by edge
-in the following table, from the final DEF of run 013. The position is the
+in the following table, from the final DEF of run 014. The position is the
 centre of the pin along its edge, in die coordinates. The clock is that of the
 functional mode. In shift every data pin is timed on clk_scan (section 4). The
 bits of a bus are not in order along the edge, so the position of each bit is
@@ -95,13 +95,20 @@ the corridor of that channel's pins. The 90 north pins share 45 positions
 one pin on Metal2 and one on Metal4 at each position. The functions and timing
 of the pins are given in the Holyoke-IBFB interface, section 1.
 
+ahb_hrdata is a register of the AHB slave. It is zero while rst_ahb_n is
+asserted and changes only on the clk_ahb edge that starts the last cycle of
+an OKAY transfer, so it never changes while ahb_hreadyout is low. After a read
+it holds the word read. After a write it holds zero or an earlier value, not
+the written word, as the Holyoke-IBFB specification, section 10.1, gives for
+each register.
+
 2.2 Partition pins
 ------------------
 
 The partition ``ibfb_channel`` has its 151 signal pins on Metal2 along its
 south edge, between x = 7.58 and 343.58 um of its own outline, and its supply
 pins VDD and VSS as 14 TopMetal1 straps each, 2.2 um wide at a pitch of
-75.6 um (LEF of run 012). The top connects all of them, so the chip connects
+75.6 um (LEF of run 014). The top connects all of them, so the chip connects
 to none. Their functions and timing are given in the Holyoke-IBFB interface,
 section 2.
 
@@ -133,10 +140,14 @@ must be held low in the mode that does not use it.
 
 Each functional clock passes an ``ibfb_clock_mux`` at its root, which selects
 clk_scan when scan_mode is 1. The clk_smp pin drives one ``sg13g2_buf_16``
-beside the pin. clk_ahb runs from its pin down the plain channel between
-channels 1 and 2 to its multiplexer in that channel. clk_scan drives one
-``sg13g2_buf_16`` beside its pin, from which it reaches both multiplexers
-(final DEF of run 013).
+beside the pin, which drives the multiplexer. Behind the multiplexer clk_smp
+feeds two trees. One serves the top's registers and the observation SRAMs.
+The other is a matched distribution that reaches each of the four channels'
+clock pins through five ``sg13g2_buf_16`` stages and the same length of wire
+(Holyoke-IBFB implementation, section 8.3). clk_ahb runs from its pin down the
+plain channel between channels 1 and 2 to its multiplexer in that channel.
+clk_scan drives one ``sg13g2_buf_16`` beside its pin, and an ``sg13g2_buf_8``
+behind it drives both multiplexers (final DEF of run 014).
 
 3.2 Insertion delay and skew
 ----------------------------
@@ -152,41 +163,44 @@ The figures are given in the following table, in ns from the block's clock
 pin. Sign-off times the top with the channels by their timing views and takes
 each arrival midway between its early and late values. Flat timing times the
 whole block with the channels' netlists, and gives the latest sink from late
-arrivals and the earliest from early ones, with the SDC's 5% derates. The
-limits are those of the specification, section 13.
+arrivals and the earliest from early ones, with the SDC's 5% derates. It gives
+the channels' clock pins and the observation SRAMs' clock pins by their late
+arrival. The limits are those of the Holyoke-IBFB specification, section 13.
 
 =============================== ============= ============= ============= ======= =============
 Quantity                        Slow          Typ           Fast          Limit   Run
 =============================== ============= ============= ============= ======= =============
-clk_smp, mean at the top        2.486         1.528         0.996                 013, sign-off
+clk_smp, mean at the top        2.609         1.639         1.098                 014, sign-off
 registers
-clk_smp, top port registers,    0.136         0.082         0.050                 013, sign-off
+clk_smp, top port registers,    0.148         0.076         0.045                 014, sign-off
 largest offset from the mean
-clk_ahb, mean at the top        2.347         1.439         0.916                 013, sign-off
+clk_ahb, mean at the top        2.221         1.365         0.872                 014, sign-off
 registers
-clk_ahb, top port registers,    0.307         0.210         0.151                 013, sign-off
+clk_ahb, top port registers,    0.252         0.176         0.126                 014, sign-off
 largest offset from the mean
-clk_scan (shift), mean at the   3.408         2.227         1.539                 013, sign-off
+clk_scan (shift), mean at the   3.318         2.155         1.490                 014, sign-off
 top registers
-clk_scan, top port registers,   0.825         0.512         0.331                 013, sign-off
+clk_scan, top port registers,   0.774         0.507         0.355                 014, sign-off
 largest offset from the mean
-clk_smp at the top sinks,       2.193 to      1.343 to      0.874 to      3.0     013, flat
-earliest to latest              2.771         1.700         1.102         (slow)
-clk_smp at the channels' sinks, 2.523 to      1.578 to      1.049 to      5.1     013, flat
-earliest to latest              3.368         2.159         1.473         (slow)
-clk_smp at the observation      2.648 to      not recorded  not recorded          013, flat
-SRAMs' A_CLK                    2.660
-clk_smp skew, all sinks         0.898         0.640         0.480         0.7     013, flat
-clk_smp skew, one channel       0.360         0.233         0.161         0.5     013, flat
+clk_smp at the channels' clock  1.562 to      1.012 to      0.693 to              014, flat
+pins, earliest to latest        1.597         1.043         0.723
+clk_smp at the top sinks,       2.332 to      1.464 to      0.979 to      3.0     014, flat
+earliest to latest              2.947         1.839         1.220         (slow)
+clk_smp at the channels' sinks, 2.570 to      1.647 to      1.119 to      5.1     014, flat
+earliest to latest              3.308         2.147         1.481         (slow)
+clk_smp at the observation      2.725 to      1.715 to      1.153 to              014, flat
+SRAMs' A_CLK                    2.817         1.780         1.198
+clk_smp skew, all sinks         0.658         0.472         0.355         0.7     014, flat
+clk_smp skew, one channel       0.356         0.234         0.162         0.5     014, flat
 =============================== ============= ============= ============= ======= =============
 
-The flat skew over all clk_smp sinks misses its limit at the slow corner
-(section 10). The channel's own tree takes up to 1.59 ns in flat timing,
-against 0.82 to 1.17 ns in its timing view (run 013), because the view is
-extracted at nominal RC, without derates and with a sharp edge at the pin.
-Timing of the block with the channels by their views therefore gives the
-channels' sinks earlier than flat timing does. The flow's own clock report
-reads nominal RC without derates, so none of its figures is used here.
+Every clk_smp figure of flat timing meets its limit at every corner. The four
+channels' clock pins lie within 0.035 ns of each other at the slow corner,
+with a slew of at most 0.039 ns. The channel's timing views are extracted as
+sign-off extracts them and carry the SDC's derates, and the clock latency
+behind the channel's pin in its view agrees with flat timing within 0.016 ns
+(run 014). The flow's own clock report reads nominal RC without derates, so
+none of its figures is used here.
 
 4 Port budgets
 ==============
@@ -200,9 +214,11 @@ whose arrival lies nearest that mean over all corners (``at_mean_arrival``),
 and counts every input and output delay from the clock edge at that pin. The
 channels' registers and the SRAMs' clock pins are left out of the mean,
 because the top is timed with the channels and the SRAMs as blocks. The means
-of run 013 are given in section 3.2. In the SDC every input is driven by
-``sg13g2_buf_2``, every output drives 20 fF, and every mode applies 5%
-derates, early and late, on cell and net delays.
+of run 014 are given in section 3.2. Flat timing takes the same reference,
+because it cuts the SDC's register list to the top's own registers while the
+SDC is read (Holyoke-IBFB implementation, section 11.1). In the SDC every
+input is driven by ``sg13g2_buf_2``, every output drives 20 fF, and every mode
+applies 5% derates, early and late, on cell and net delays.
 
 The budgets are what the block was closed against. The interface itself must
 be checked in the chip's own timing, with the block's Liberty view and the
@@ -248,26 +264,64 @@ both        shift their synchronizers                              40 ns
 4.3 Results
 -----------
 
-The top's sign-off of run 013 meets the budgets with the worst slacks given in
+The top's sign-off of run 014 meets the budgets with the worst slacks given in
 the following table, in ns, with the channels timed by their views.
 
 ====== ====== ======== ======== ============= =============
 Mode   Corner Setup    Hold     Output setup  Output hold
 ====== ====== ======== ======== ============= =============
-func   slow   +0.203   +0.109   +1.255        +0.279
-func   typ    +1.397   +0.098   +2.505        +0.153
-func   fast   +1.858   +0.052   +3.170        +0.082
-shift  slow   +14.979  +0.109   +19.705       +0.225
-shift  typ    +16.746  +0.078   +21.006       +0.102
-shift  fast   +17.604  +0.012   +21.701       +0.043
+func   slow   +0.140   +0.393   +1.394        +0.287
+func   typ    +1.363   +0.228   +2.596        +0.165
+func   fast   +1.835   +0.114   +3.284        +0.100
+shift  slow   +15.044  +0.393   +19.847       +0.129
+shift  typ    +16.706  +0.220   +21.100       +0.068
+shift  fast   +17.573  +0.113   +21.813       +0.020
 ====== ====== ======== ======== ============= =============
 
-In func the worst setup at the typical and fast corners ends at the pickup
-input registers (from pu_data[11] and pu_data[46]), the worst output setup is
-on kick_data, and the worst output hold on scan_out[3]. In shift the worst
-hold at the typical and fast corners is from rev_marker, and the worst output
-hold is on ahb_hrdata. Flat timing of run 013 finds output-hold misses on
-scan_out and ahb_hrdata (section 10).
+In func the worst setup at the slow corner ends at the lockup latch ahead of
+channel 0 on scan chain 7 (from kick_data[60]), and at the typical and fast
+corners at a pickup input register (from pu_data[19]). The worst output
+setup is on kick_data, and the worst output hold on scan_out[3]. In shift the
+worst output hold is on ahb_hresp at the slow and typical corners and on
+ahb_hrdata[28] at the fast corner, where its +0.020 ns is the smallest slack
+of the top's sign-off.
+
+Flat timing of run 014 times the whole block with the channels' netlists and
+meets every check in both modes at all three corners. Its worst slacks are
+given in the following table, in ns. The hold figure includes the output hold
+of every port. A boundary path crosses a channel's pins.
+
+====== ====== ======== ======== ============== ==============
+Mode   Corner Setup    Hold     Boundary setup Boundary hold
+====== ====== ======== ======== ============== ==============
+func   slow   +0.063   +0.179   +0.544         +0.758
+func   typ    +1.312   +0.093   +1.873         +0.386
+func   fast   +1.796   +0.034   +2.630         +0.196
+shift  slow   +14.856  +0.133   +15.534        +0.758
+shift  typ    +16.690  +0.073   +16.878        +0.386
+shift  fast   +17.558  +0.025   +17.640        +0.196
+====== ====== ======== ======== ============== ==============
+
+The worst flat hold in func lies inside the channels, and in shift on the
+output hold of ahb_hresp and ahb_hrdata. The worst boundary hold at the
+typical and fast corners runs from the top's channel_a registers into channel
+0's sample registers.
+
+Both levels repair hold with extra margin at the clock pins of the blocks that
+they hold. The channel's repair gives the hold checks at its SRAMs' clock pins
+0.11 ns of clock uncertainty, and the top's gives those at the channels'
+clock pins 0.10 ns, in place of the SDC's 0.05 ns. A last hold repair runs on
+the routed database of each level with sign-off's parasitics (Holyoke-IBFB
+implementation, sections 8 and 9). The hold cells in the final databases of
+run 014 are given in the following table, against a limit of 8% of the
+standard-cell area.
+
+============== ===== ========== ======================== =====
+Level          Cells Area (um2) Share of the cell area   Run
+============== ===== ========== ======================== =====
+top            611   9,974      7.52%                    014
+channel, each  365   5,960      0.98%                    014
+============== ===== ========== ======================== =====
 
 5 Resets and power-up
 =====================
@@ -297,11 +351,21 @@ clk_smp reset is asserted, LINK.SMP_RESET reads 1 and every access to a
 clk_smp register gets an ERROR response, so software can poll LINK before its
 first such access.
 
+The register bridge changed in run 014 (commit 1d344c6), and its behaviour
+after a reset is given in the Holyoke-IBFB specification, section 10. The
+first bridge access after rst_ahb_n takes one handshake more, because the
+bridge first carries a read of STATUS whose result it drops. An access that
+the clk_smp side accepted before the reset, while clk_smp was stopped, is
+acknowledged in that handshake and never completes a later access. A request
+that is already high when the clk_smp side leaves reset is answered with ERROR
+and not performed. This happens only when clk_ahb was stopped through a
+rst_smp_n pulse.
+
 rst_ahb_n also clears, directly, the AHB slave's flag for a transfer during
 reset release. The flag leaves reset low only if the master presents no
 transfer in the cycle in which rst_ahb_n rises. A master held in the same
 reset meets this, and the chip's AHB master must. The sign-off's crossing
-check accepts this on its stated reason, without proof (run 013).
+check accepts this on its stated reason, without proof (run 014).
 
 5.2 Power-up
 ------------
@@ -366,19 +430,19 @@ Order Element                                      Instance
 
 Each lockup latch is an ``sg13g2_dllrq_1`` with RESET_B tied high, transparent
 while its clock is low and clocked by the root net of the segment that it
-ends. Each chain has six of them, 48 in all (run 013). The end register is an
+ends. Each chain has six of them, 48 in all (run 014). The end register is an
 ``sg13g2_dfrbpq_1`` with RESET_B tied high, on the clk_smp tree beside
 scan_out[k]. A segment never ends on a synchronizer's first stage, which is
 always followed by its second stage. A channel's segment holds only clk_smp
 flops and no latch.
 
 The length of each chain is given in the following table in shift cycles. The
-chains were traced for this document in the final netlists of run 013 (top)
-and run 012 (channel), with the trace of the scan flush script. A bit applied
-at scan_in[k] appears at scan_out[k] after as many clk_scan edges as the chain
-has cycles. Run 013 shifted a random pattern through all eight chains of these
-netlists in simulation, over 20,424 scan flops, and every chain returned it
-(SCAN PASS).
+chains were traced for this document in the final netlists of both levels of
+run 014, with the trace of the scan flush script. A bit applied at scan_in[k]
+appears at scan_out[k] after as many clk_scan edges as the chain has cycles.
+A random pattern was shifted through all eight chains of these netlists in
+simulation, over 20,425 scan flops, and every chain returned it (SCAN PASS,
+run 014).
 
 ===== ======= ======= ========== ======== ======
 Chain clk_ahb clk_smp Channel    End      Cycles
@@ -386,9 +450,9 @@ Chain clk_ahb clk_smp Channel    End      Cycles
                       each of 4
 ===== ======= ======= ========== ======== ======
 0     28      120     601        1        2,553
-1     28      120     601        1        2,553
-2     29      120     601        1        2,554
-3     28      120     601        1        2,553
+1     29      120     601        1        2,554
+2     28      120     601        1        2,553
+3     29      120     601        1        2,554
 4     28      120     601        1        2,553
 5     29      120     601        1        2,554
 6     28      120     601        1        2,553
@@ -409,7 +473,7 @@ The block has one supply, VDD and VSS, at 1.2 V nominal (1.08 V at the slow
 corner and 1.32 V at the fast one). The SRAMs' VDD!, VDDARRAY! and VSS! are
 joined to VDD and VSS inside the block. The supply pins are horizontal
 TopMetal2 straps across the core, given in the following table from the final
-DEF of run 013.
+DEF of run 014.
 
 ==== ====== ========= ======= ======= ================================== ====================
 Net  Straps Layer     Width   Pitch   Centres                            Span
@@ -462,33 +526,33 @@ was not measured.
 ======================== ====== ==================== ==================== ===========================
 Level                    Limit  VDD                  VSS                  Run
 ======================== ====== ==================== ==================== ===========================
-top, channels as blocks  1%     0.110% (1.32 mV)     0.116% (1.39 mV)     013, sign-off
-channel                  2%     0.059% (0.706 mV)    0.067% (0.802 mV)    013, sign-off of the
-                                                                          channel of run 012
-block, both levels       3%     not recorded         0.183%               013, level_figures.py
+top, channels as blocks  1%     0.118% (1.41 mV)     0.116% (1.39 mV)     014, sign-off
+channel                  2%     0.059% (0.705 mV)    0.067% (0.802 mV)    014, sign-off
+block, both levels       3%     0.177%               0.183%               014, sum of both levels
 ======================== ====== ==================== ==================== ===========================
 
-The largest drop at the top lies in channel 3, near (3813.64, 1047.06) um. The
-block takes 154.3 mW at the typical corner on the testbench's workload, of
-which the channels and the SRAMs take 142.9 mW and each channel 35.71 mW (run
-013). The activity comes from a simulation without cell delays, so glitch
+The largest drop at the top lies on VDD in the strip, near (2637.80, 261.14)
+um, and the largest on VSS in channel 3, near (3813.64, 1047.06) um. The
+block takes 154.8 mW at the typical corner on the testbench's workload, of
+which the channels and the SRAMs take 143.0 mW and each channel 35.73 mW (run
+014). The activity comes from a simulation without cell delays, so glitch
 power is left out.
 
 8 Routing layers and keep-outs
 ==============================
 
 The use of each layer is given in the following table, with the top's signal
-wire on each layer from the sign-off of run 013.
+wire on each layer from the sign-off of run 014.
 
 ========== ================================= ===================== ============
 Layer      Top                               Channel               Top signal
                                                                    wire (um)
 ========== ================================= ===================== ============
-Metal1     signals, rails                    signals, rails        107,240
-Metal2     signals, north and south pins     signals, pins         233,706
-Metal3     signals, east and west pins       signals               447,752
-Metal4     signals, north pins               signals               94,075
-Metal5     signals, straps                   signals, straps       298,744
+Metal1     signals, rails                    signals, rails        106,884
+Metal2     signals, north and south pins     signals, pins         229,710
+Metal3     signals, east and west pins       signals               446,812
+Metal4     signals, north pins               signals               94,277
+Metal5     signals, straps                   signals, straps       297,724
 TopMetal1  grid                              supply pins           0
 TopMetal2  supply pins across the core       not used              0
 ========== ================================= ===================== ============
@@ -501,16 +565,16 @@ pins at the die edge. The plain channels between the partitions and the band
 of 30.24 um north of them belong to the block and carry its AHB wires,
 repeaters and scan chains. The margin between die and core holds no cells.
 
-Sign-off checked the routing, DRC and LVS of the block alone (run 013) and of
-the channel alone (run 012). The spacing of the chip's shapes to the block's
-edge and the metal density were not checked.
+Sign-off checked the routing, DRC and LVS of the block alone and of the
+channel alone (run 014). The spacing of the chip's shapes to the block's edge
+and the metal density were not checked.
 
 9 Hand-off views
 ================
 
 The hand-off views are built by ``make handoff`` into ``build/handoff`` from
-the final databases of both levels. None of them is committed. No run record
-covers them yet, so no figure of this document is taken from them. They are
+the final databases of both levels. None of them is committed. Run 014 built
+every view from its final databases, and all 20 views read back. They are
 given in the following table, with LEVEL standing for ``ibfb`` (the block) or
 ``ibfb_channel`` (the partition).
 
@@ -539,58 +603,76 @@ fast   fast_1p32V_m40C   minimum  the SRAM's fast library is characterized at
                                   -55 C
 ====== ================= ======== ===============================================
 
-The block's Liberty view times the channels by their own views, as the top's
-sign-off does, so it carries the channels' clock latency of the view (section
-3.2).
+The model check times each Liberty model against the level that it models,
+and it fails in run 014. The channel's models carry the SDC's derates. At the
+slow corner their slacks lie within 0.032 ns of the channel's own for setup
+and 0.025 ns for hold, which is beyond the hold tolerance of 0.010 ns, and
+their earliest clock to output comes up to 0.057 ns late. The block's models
+leave out the derates. At the slow corner they give input slacks up to
+0.434 ns larger for setup and 0.293 ns larger for hold than the block's own
+timing. Their clock tree path of clk_smp is the latency to the channels' clock
+pins, 1.425 ns, where the top's registers see up to 2.847 ns. Timing of the
+chip with the block's models is therefore optimistic at the block's inputs
+until the models carry the derates (section 10).
 
 10 Open items
 =============
 
-The block is not signed off. The sign-off runs of both levels end OPEN, and
-the following items are open or were not checked. Each miss that a check
-reports stands in the sign-off's pending list with its figure and cause.
+The block is not signed off. The sign-off runs of both levels end OPEN in run
+014, and the following items are open or were not checked. Each miss that a
+check reports stands in the sign-off's pending list with its figure and
+cause.
 
-* The channel's mutant draw catches 25 of 30 against a bar of 26 (run 012,
-  and again in the channel's rerun of run 013). The five survivors are equal
-  at the block's pins under the specification (Holyoke-IBFB verification,
-  section 6), but the tool's proofs do not conclude on the channel.
+* The channel's mutant draw catches 25 of 30 against a bar of 26 (run 014,
+  as in run 012). Each of the five survivors leaves every output the same in
+  every cycle under the specification. Holyoke-IBFB verification, section 6,
+  gives for each why no run can reach it.
 * The top's sign-off passes 30 checks and stays open on its level check
-  alone, because the channel's run is open (run 013).
-* Flat clk_smp skew is 0.898 ns against 0.7 ns at the slow corner (run 013).
-  The top's registers cannot come later under the 3.0 ns insertion limit.
-* Flat hold misses on 11 boundary paths at the fast corner, by up to
-  0.095 ns (0.013 ns at typical), from the channel_a and channel_b registers
-  of the top into the channels' sample registers, 8 of them into u_channel0
-  (run 013). The hold repair of the top used the channel's view, whose clock
-  latency is shorter than flat. Delay cells at those channel pins have not
-  been added.
-* Flat output hold misses on scan_out in func by up to 0.138 ns and on
-  ahb_hrdata in shift by up to 0.252 ns (run 013). Flat timing takes the
-  mean clock arrival over the channels' registers too, about 0.6 ns later
-  than over the top registers, so the budget itself moves. The top's
-  sign-off on the views meets these outputs (section 4.3).
-* Inside each channel the path from u_notch_state.write_data_pin[3] to its
-  SRAM's A_DIN[3] misses hold by 0.005 ns flat at the fast corner, where the
-  channel's own sign-off gives +0.010 ns (run 013).
+  alone, because the channel's run is open (run 014).
+* The channel's timing views differ from flat timing at the channels' pins.
+  At the slow corner 819 of 1,180 pin slacks differ by more than 0.05 ns, by
+  up to 1.712 ns at u_channel2/rst_smp_n (run 014). The views' constraints
+  are scalar, so they ignore the input slew that the top's long wires give
+  (0.30 ns at pu_a[12]) and the input hold buffers behind the pins. They
+  also model the reset pin, which flat timing bounds by ``set_max_delay``,
+  as a setup check. The clock latency behind the pins agrees within
+  0.016 ns. The top's sign-off and the block's Liberty view time the
+  channels by these views, while flat timing meets every check (section
+  4.3).
 * A stricter copy of the kit's antenna deck, which does not count a diode
-  that only a higher metal joins, finds one net inside channel 0, near
-  (371, 523) um, at a cumulative ratio of 200.5 against 200 (run 013). The
-  kit's own deck and the sign-off's antenna check pass it.
+  that only a higher metal joins, found one net inside channel 0, near
+  (371, 523) um, at a cumulative ratio of 200.5 against 200 in the layout of
+  run 013. The kit's own deck and the sign-off's antenna check pass it. The
+  stricter deck was not run on the layout of run 014.
 * The top's antenna check does not cover the channels' inputs, because the
-  channel's LEF has no ANTENNAGATEAREA (run 013). The top places a diode
+  channel's LEF has no ANTENNAGATEAREA (run 014). The top places a diode
   beside each channel input.
 * Metal density was not checked at either level.
 * Capture is not timed, and the project holds no test patterns. Only shift
   has been checked, by timing and by the simulation of section 6.
 * The dynamic IR drop was not measured, and the power figure leaves out
   glitch power.
-* The hand-off views of section 9 have not been built in a recorded run.
-* Weaknesses of the register bridge and the AHB slave, found by reasoning
-  and not covered by any run, are listed in Holyoke-IBFB verification,
-  section 7. One of them concerns the chip. If clk_smp stops while the
-  bridge holds an accepted access and rst_ahb_n then pulses, the access
-  after the restart may complete with the old result.
-* ``make signoff`` has not been run end to end. Each of its steps was run
-  for runs 012 and 013.
-* The channel has 28,371 cells at first synthesis against the estimate of
-  18,000, and the top 2,893 against 9,000 (runs 007 and 008).
+* The model check of the hand-off views fails (section 9). The block's
+  Liberty models leave out the SDC's 5% derates (run 014).
+* The flat clk_smp skew of 0.658 ns at the slow corner meets the limit of
+  0.7 ns but misses the aim of 0.6 ns (run 014). The top's registers cannot
+  come later, because their latest already arrives at 2.947 ns against the
+  insertion limit of 3.0 ns.
+* The top's hold cells take 7.52% of its cell area, under the limit of 8%
+  but above the 6.93% of run 013. Of the 611 cells, 404 come from the
+  repairs in shift, where the clk_smp register tree runs about 0.5 ns behind
+  the clk_ahb tree on clk_scan (run 014).
+* Four weaknesses of the register bridge and the AHB slave were found by
+  reasoning and are listed in Holyoke-IBFB verification, section 7. The two
+  in the bridge were reached by directed tests and fixed in run 014
+  (section 5.1). Two remain open. One is the AHB slave's flag for a
+  transfer during reset release, which the chip's AHB master must meet
+  (section 5.1). The other leaves ahb_hreadyout and ahb_hresp unknown
+  before the first clk_ahb edge of the power-up reset in a four-state
+  simulation. In silicon the reset acts by its level, so both outputs are
+  defined from power-up.
+* ``make signoff`` has not been run end to end from a clean checkout. Each of
+  its steps was run for run 014, on both levels rebuilt in place from their
+  RTL.
+* The channel has 28,371 cells at synthesis against the estimate of 18,000,
+  and the top 2,886 against 9,000 (run 014).
