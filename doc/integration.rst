@@ -640,10 +640,10 @@ cause.
   channels by these views, while flat timing meets every check (section
   4.3).
 * A stricter copy of the kit's antenna deck, which does not count a diode
-  that only a higher metal joins, found one net inside channel 0, near
-  (371, 523) um, at a cumulative ratio of 200.5 against 200 in the layout of
-  run 013. The kit's own deck and the sign-off's antenna check pass it. The
-  stricter deck was not run on the layout of run 014.
+  that only a higher metal joins, finds one net of the top's strip, with six
+  gates near (178, 304) um just south of channel 0, at a cumulative ratio of
+  200.8 against 200 in the layout of run 014. The kit's own deck and the
+  sign-off's antenna check pass it.
 * The top's antenna check does not cover the channels' inputs, because the
   channel's LEF has no ANTENNAGATEAREA (run 014). The top places a diode
   beside each channel input.

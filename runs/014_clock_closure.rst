@@ -269,4 +269,6 @@ The hold-cell reports of both levels are 014_hold_channel.rst and
 - ``make signoff`` was not run end to end from a clean checkout. Each of its
   steps was run for this record, on both levels rebuilt in place from their
   RTL.
-- The stricter antenna deck was not run on this GDS.
+- The stricter antenna deck of 'signoff help closing' finds one net of the
+  top's strip (six gates near (178, 304) um) at a cumulative ratio of 200.8
+  against 200 in this GDS; sign-off's antenna check and the kit's deck pass.

@@ -181,7 +181,7 @@ signoff/pending with its figure and cause.
   without derates, lower than sign-off; the top's clock figures are therefore
   taken from flat timing only.
 - A stricter copy of the kit's antenna deck, which does not count a diode
-  that only a higher metal joins, found one net inside channel 0 at a
-  cumulative ratio of 200.5 against 200 in the top's GDS of run 013; it was
-  not run on run 014's GDS. Sign-off's antenna check and the kit's own deck
-  pass.
+  that only a higher metal joins, finds one net of the top's strip (six gates
+  near (178, 304) um, just south of channel 0) at a cumulative ratio of 200.8
+  against 200 in run 014's GDS (run 013's showed another net at 200.5).
+  Sign-off's antenna check and the kit's own deck pass it.
