@@ -2,7 +2,9 @@
 # Makefile : implementation flow of both levels
 # ---------------------------------------------------------------
 
-THREADS  ?= 8
+# Every stage runs on this many threads, whatever the caller sets, because
+# placement and routing give other results at another count
+override THREADS := 8
 BUILD    ?= build
 RTL      ?= rtl
 

@@ -181,7 +181,7 @@ report_clock_skew -digits 3
 repair_design
 
 # Timing repair
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_connect
 

@@ -22,7 +22,7 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 
 # Repair on the global routes, then legalize and reroute what moved
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement

@@ -121,6 +121,7 @@ set shift_hold_margin    0.1
 
 set sram_clock_pins      {B_CLK}
 set sram_read_pins       B_DOUT*
+set setup_margin         0.0
 set hold_margin          0.05
 # No extra margin at the observation SRAMs or the ports. At the channels'
 # inputs the margin covers the views' difference from flat timing, up to

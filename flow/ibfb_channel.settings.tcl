@@ -69,6 +69,12 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  250
 set sram_clock_pins      {A_CLK B_CLK}
 set sram_read_pins       B_DOUT*
+# Setup margin of the repair after the tree. The flow's estimates read
+# every setup path at +0.65 ns or better after the tree (run 014), where
+# flat timing on sign-off's extraction read the register read path at
+# +0.063 ns: a sg13g2_nor2_1 at 1.5 ns into a tree of sg13g2_buf_1. Below
+# this margin the repair sizes such drivers up.
+set setup_margin         0.8
 set hold_margin          0.05
 # Hold margins at the SRAMs' inputs (as clock uncertainty at their clock
 # pins, the SDC's 0.05 ns included) and at the input ports (below the

@@ -293,8 +293,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         if {![llength $segment]} {
             error "chain $chain has no $clock scan flops"
         }
+        # The latch goes beside the last flop of the launching clock,
+        # among that clock's sinks. Beside the first flop of the next
+        # clock, the tree builder hung it alone on a branch up to 1.1 mm
+        # long, and its clock pin broke the slew limit (161 ps at typ).
         if {$previous ne ""} {
-            lassign [[lindex $segment 0] getLocation] x y
+            lassign [$last_flop getLocation] x y
             set link [lockup ${stem}_lockup_to_$clock $link [net_of $previous] \
                           [microns $x] [microns $y]]
             incr latches
@@ -305,6 +309,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             $scan_data connect $link
             hop $scan_data
             set link [[$inst findITerm Q] getNet]
+            set last_flop $inst
         }
         puts "chain $chain, $clock: [llength $segment] flops, [[lindex $segment 0] getName] to [[lindex $segment end] getName]"
         set previous $root

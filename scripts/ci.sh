@@ -12,7 +12,7 @@ source scripts/steps.sh
 # Threads
 # ---------------------------------------------------------------
 # The machine has 15 cores. The two function steps share 7 beside the
-# foreground, which needs 8 for the channel's placement. The top's step
+# foreground, whose placement runs on the flow's own 8 threads. The top's step
 # does about a quarter more work than the channel's, so it gets one more.
 top_jobs=4
 channel_jobs=3
@@ -39,7 +39,7 @@ step model_tests   python3 -m pytest -q -p no:cacheprovider model/test_model.py
 step reset_x       scripts/check_reset_x.sh build/ci/reset_x
 
 # Flow through global placement of the channel, and the top's netlist
-step flow_channel    make place-channel THREADS=$flow_threads
+step flow_channel    make place-channel
 step flow_top_synth  make synth-top
 step floorplan_check python3 scripts/check_floorplan.py ibfb_channel
 

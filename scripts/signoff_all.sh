@@ -14,10 +14,11 @@ threads=${THREADS:-8}
 # Channel, then the top, which reads its views and its sign-off run
 # ---------------------------------------------------------------
 # The channel's sign-off runs beside the top's build, which reads only
-# the channel's views
-step   build_channel   make final-channel views-channel THREADS=$threads
+# the channel's views. The flow pins its own thread count, so the builds
+# here equal a stage-by-stage build.
+step   build_channel   make final-channel views-channel
 start  signoff_channel signoff run signoff/ibfb_channel.toml -j $((threads / 2)) --record
-step   build_top       make final-top THREADS=$((threads / 2))
+step   build_top       make final-top
 finish signoff_channel
 step   signoff_top     signoff run signoff/ibfb.toml -j $threads --record
 
