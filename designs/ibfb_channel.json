@@ -30,40 +30,26 @@
     "sync": false
   },
   "bench": {
-    "top": "ibfb_tb",
+    "top": "ibfb_channel_tb",
     "files": [
-      "rtl/ibfb_sync.sv",
-      "rtl/ibfb_clock_mux.sv",
-      "rtl/ibfb_clocking.sv",
-      "rtl/ibfb_align.sv",
-      "rtl/ibfb_sequencer.sv",
-      "rtl/ibfb_ahb.sv",
-      "rtl/ibfb_bridge.sv",
-      "rtl/ibfb_observe.sv",
-      "rtl/ibfb_kick_out.sv",
-      "rtl/ibfb.sv",
-      "tb/ahb_master.sv",
-      "tb/ibfb_tb.sv"
+      "tb/ibfb_channel_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/channel_cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_channel0",
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=align",
+      "+test=registers",
+      "+test=swap",
+      "+test=breaks",
+      "+test=invalid",
       "+test=notch_offsets",
       "+test=history",
-      "+test=swap",
-      "+test=markers",
-      "+test=invalid",
       "+test=saturation",
-      "+test=ahb",
-      "+test=reset_smp",
-      "+test=reset_ahb"
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

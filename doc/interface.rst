@@ -195,3 +195,112 @@ bridge access during clk_smp reset   ERROR
 AHB access in the first cycle after  served normally
 rst_ahb_n ends
 ==================================== ==================================================
+
+6 Channel port contract
+=======================
+
+``ibfb_channel`` is handed over as a hardened partition and is verified at its
+own ports. This section gives what it requires of its inputs and what it
+does with them at TAPS = 3, as the frozen RTL does it. Edge t is the clk_smp
+edge on which the channel's input registers capture a port. The port timing
+is given in the following table.
+
+============================= ====================================================
+Event                         Edge
+============================= ====================================================
+slot s and swap captured      t
+pair of slot s captured       t + 3
+kick of slot s launched       t + 13, which is ten edges after its pair
+swap_done of a swap launched  t + 13, with the kick of the swapping slot 0
+access captured               t
+shadow word written           t + 1
+read word on reg_rdata        t + 1, held until the next read
+============================= ====================================================
+
+6.1 Reset
+---------
+
+rst_smp_n is asserted asynchronously and must be held for at least four
+edges. While it is low, kick, kick_valid, swap_done and reg_rdata are zero,
+and both coefficient copies, the slot check and the pipeline clear. The SRAMs
+keep their contents. The channel's own synchronizer releases the reset on
+the second edge after rst_smp_n rises, and the third edge is the first that
+captures any other input. Inputs before that edge are ignored.
+
+The top's synchronizer and the channel's are separate, and the release of an
+asynchronous reset can resolve one edge late in either, so the top may start
+its slot count or its samples one edge before or after the channel leaves
+reset. The channel tolerates this because the first slot that it captures
+after reset is always a break (specification, section 3.3). It places the
+following rules on the top.
+
+* slot, pu_a, pu_b and pu_valid may carry any value in reset and on every
+  edge after it. With a count that runs on through the release and valid
+  pairs on every edge, the first kick with kick_valid high is launched on
+  the 528th edge after rst_smp_n rises.
+* swap must be low in reset and on the first two edges after rst_smp_n
+  rises, because the channel does not capture a strobe there and would
+  never answer it with swap_done.
+* reg_sel must be low while rst_smp_n is low and on the first four edges
+  after it rises.
+
+6.2 Slots, samples and swap
+---------------------------
+
+The inputs of the sample path are given in the following table.
+
+=========== ==================================================================
+Input       Rule
+=========== ==================================================================
+slot        any value on every edge. A slot that is not the previous one plus
+            one, modulo 512, is a break, and the channel primes (specification,
+            section 4.1).
+pu_a, pu_b  any value. They are taken with the slot captured three edges
+            before them.
+pu_valid    any value, with the same lead as the samples. A pair with
+            pu_valid low is an invalid slice.
+swap        high for one edge, only with slot 0. It must stay low, and the
+            coefficient page must not be written, from its edge until
+            swap_done has pulsed 13 edges later.
+=========== ==================================================================
+
+A swap loads every active field from the shadow copy as it stands after the
+swap's edge, so a write captured on the edge before the swap is part of the
+new set.
+
+6.3 Register port
+-----------------
+
+An access is one edge of reg_sel with reg_write, reg_addr and reg_wdata. The
+port can take an access on every edge, and a read captured on the edge after
+a write of the same word returns the new word. The top launches at most one
+access every three edges. A write and a read of each word of the 8-bit
+address field have the effects given in the following table, where p is 0
+to 7 and k is 0 to 7. Bits of a write outside the field are ignored, and
+bits of a read outside it are zero.
+
+============= ============================================= ==================
+reg_addr      Write                                         Read
+============= ============================================= ==================
+0x00 + s      wA0 (15:0) and wA1 (31:16) of slice s         both weights
+0x10 + s      wB0 (15:0) and wB1 (31:16) of slice s         both weights
+0x20 + s      p (2:0), h (11:8) and o (20:16) of slice s    the three fields
+0x30 to 0x3F  nothing                                       zero
+0x40 + 8p + k tap c[p][k] (15:0) for k below TAPS, nothing  the tap, or zero
+              for k of TAPS or more
+0x80          notch shift m (3:0)                           m
+0x81          gain g (15:0)                                 g
+0x82          limit L (14:0)                                L
+0x83 to 0xFF  nothing                                       zero
+============= ============================================= ==================
+
+A read returns the shadow copy. A write of a word that holds nothing, and a
+read of it, is accepted like any other access and leaves reg_rdata at zero
+for the read. Behind the AHB slave such words never reach a channel, because
+the slave answers them with ERROR (section 3.2).
+
+6.4 Test inputs
+---------------
+
+scan_mode and scan_en are 0 in function and scan_in is ignored. scan_out is
+tied low in the RTL and carries the chains in the netlist after stitching.

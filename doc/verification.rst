@@ -9,8 +9,10 @@ The top ``ibfb`` is verified by the self-checking testbench ``ibfb_tb``,
 written from the specification and the interface document. The design stands
 once, as ``dut``, with no parameter override and no reference into it. Every
 check is made at the block's ports: the kick pins, the AHB-Lite responses and
-the register contents read back through the port. The files are listed in the
-following table.
+the register contents read back through the port. The partition
+``ibfb_channel`` has a testbench of its own, which section 10 describes, and
+the top's testbench still tests all four channels where they stand. The files
+are listed in the following table.
 
 ========================= =====================================================
 File                      Contents
@@ -487,18 +489,19 @@ The sign-off tool's mutant check draws mutants from the RTL and runs the
 testbench against each. A mutant that survives is answered with a better
 test, or shown to be equivalent at the ports under the specification.
 
-With the testbench of this revision the channel's draw catches 25 of 30
-mutants against a bar of 26. Its five survivors are the notch's priming flag
-without reset, the filter's saturation bit, the first stage of the channel's
-reset synchronizer, the active notch offsets without reset and the decode of
-slice 3's wB word. Each was given a sharper check. ahb_hrdata is compared in
-every cycle (section 1.4), kick_valid must rise on the specified edge after
-every release (section 2.3), and the swap case writes a distinct word to every
+Through the top's testbench the channel's draw caught 25 of 30 mutants
+against a bar of 26. Its five survivors were the notch's priming flag without
+reset, the filter's saturation bit, the first stage of the channel's reset
+synchronizer, the active notch offsets without reset and the decode of slice
+3's wB word. Each was given a sharper check. ahb_hrdata is compared in every
+cycle (section 1.4), kick_valid must rise on the specified edge after every
+release (section 2.3), and the swap case writes a distinct word to every
 field of every page and reads each back before its kicks are compared. None
 of the five changes a port of the block under the specification, as the
-table argues, so no run can catch them and the draw stays one short of the
-bar. The mutants that survived, and their verdicts, are given in the
-following table.
+table argues. Two of them change the channel's own ports, and the channel's
+testbench (section 10) now catches them, so the draw is judged by that
+testbench. The mutants that survived the top's testbench, and their verdicts
+there, are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +566,8 @@ following table.
        rewrites before any read. The kick pins of reset_smp are the same
        with and without the change on every edge, and kick_valid rises on
        the 531st edge after the release in both, so the exact check of the
-       resume edge (section 2.3) does not separate them. No run can reach
-       it.
+       resume edge (section 2.3) does not separate them. No run of the top
+       can reach it. The channel's testbench catches it (section 10.5).
    * - ibfb_coeff.sv:463, active notch offsets take no reset
      - Equivalent. Until the first swap after a reset the active taps and
        notch shift are zero, so f is zero and every slice writes zero (r
@@ -582,8 +585,9 @@ following table.
        3.2), and the ahb run checks that response in the page of channel 0.
        The swap case writes a distinct word to every field word of every
        page and reads each back, which shows an alias onto any word that the
-       slave passes, but word 0x53 never reaches a channel. No run can reach
-       it while TAPS is 3.
+       slave passes, but word 0x53 never reaches a channel. No run of the top
+       can reach it while TAPS is 3. The channel's testbench catches it
+       (section 10.5).
    * - ibfb_coeff.sv:72, swap_stage[-2] (enable of the active weight gates)
        takes no reset
      - Equivalent. The register follows the channel's swap input register,
@@ -694,16 +698,16 @@ where the channel is simulated from its RTL. Silicon resets them by level.
 The sign-off tool measures line and branch coverage of the RTL over the
 twelve runs, at both levels, and requires 90% of each. Both arms of every if
 and ?: and every case item count as branches. The channel is measured
-through the top's testbench, and its four instances count as one. Constant
-functions and code that a constant switches off are not counted. CI runs the
-check at both levels with the other function checks at every landing. The
-figures are given in the following table.
+through its own testbench (section 10), and at the top its four instances
+count as one. Constant functions and code that a constant switches off are
+not counted. CI runs the check at both levels with the other function checks
+at every landing. The figures are given in the following table.
 
 ============ ==================== ====================
 Level        Lines                Branches
 ============ ==================== ====================
 ibfb         749 of 755 (99.2%)   269 of 272 (98.9%)
-ibfb_channel 439 of 442 (99.3%)   138 of 140 (98.6%)
+ibfb_channel 437 of 437 (100%)     138 of 138 (100%)
 ============ ==================== ====================
 
 8.1 Exclusions
@@ -728,9 +732,10 @@ and the saturation run must reach both limits.
 8.2 Points not reached
 ----------------------
 
-The points in the following table are not reached by any of the twelve
-runs. They are unreachable only through the behaviour of other modules, not
-because of a constant, so they stay in the count.
+The points in the following table are not reached by any of the top's
+twelve runs. They are unreachable only through the behaviour of other
+modules, not because of a constant, so they stay in the count. The channel's
+registers run reaches both points of ibfb_coeff.sv.
 
 ===================== =========================================================
 Point                 Reason
@@ -875,3 +880,282 @@ tied high                                   after the release
 * Capture mode is not simulated.
 * The reset run checks only the kicks, kick_valid, ahb_hreadyout and
   ahb_hresp, and ends 1,800 clk_smp cycles after the release.
+
+10 Channel testbench
+====================
+
+The partition ``ibfb_channel`` is verified at its own ports by the
+self-checking testbench ``ibfb_channel_tb``, against the port contract of the
+interface document (section 6). The channel stands once, as ``dut``, with no
+parameter override and no reference into it. The files are listed in the
+following table.
+
+============================ ================================================
+File                         Contents
+============================ ================================================
+tb/ibfb_channel_tb.sv        clock, pins, case player, checks, figures
+tests/channel_cases/NAME/    case files written by model/generate_cases.py
+model/ibfb_model.py          ``ChannelPorts``, the model at the channel's
+                             ports, one call per clk_smp edge
+============================ ================================================
+
+10.1 Cases
+----------
+
+Every run plays one case, which holds the stimulus of every port and the
+expected outputs of every edge. The generator runs ``ChannelPorts`` on the
+stimulus and refuses a case that leaves the contract: a case that does not
+start in reset, a reset shorter than four edges, an access in reset or on the
+four edges after a release, a swap without a captured slot 0, and a swap or
+a page write before the swap_done of a swap. The files are given in the
+following table.
+
+========== ===================================================================
+File       Contents
+========== ===================================================================
+meta.hex   lines S
+stim.hex   S lines: rst_smp_n (bit 81), slot (80:72), swap (71), pu_valid
+           (70), pu_a (69:56), pu_b (55:42), reg_sel (41), reg_write (40),
+           reg_addr (39:32), reg_wdata (31:0)
+expect.hex S lines: kick_valid (bit 49), kick (48:33), swap_done (32),
+           reg_rdata (31:0)
+========== ===================================================================
+
+Line i is driven at the falling edge before the clk_smp edge that captures it
+and compared at the falling edge after that edge. Every line of every case is
+compared, all 50 bits, so kick, kick_valid, swap_done and reg_rdata are
+checked in every cycle, in reset included. A missing file, or one that does
+not hold S lines, fails the run.
+
+rst_smp_n is low from 0.5 ns, and scan_mode is high for the first nanosecond
+as in the top's testbench, so that the fall of the synchronized reset resets
+the flops on gated clocks from any power-on state. scan_en and scan_in are 0.
+Every case runs the slot count and valid pairs through its first release, as
+they run when the top's synchronizer releases an edge before the channel's.
+A mismatch prints one line (the first ten of each kind), and the run ends with
+``BENCH FAIL`` or ``BENCH PASS``. A watchdog of 200 us of simulated time ends
+a run that hangs.
+
+10.2 Runs
+---------
+
+There are ten runs, each selected by ``+test=NAME``, and the sign-off tool
+takes all of them. Each run loads its set through the register port from the
+fifth edge after rst_smp_n rises and swaps it in with the first slot 0 after
+that. What each run plays is given in the following table. Sections
+refer to the specification unless the interface document is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Run
+     - Stimulus and goals
+     - Sections
+   * - workload
+     - five turns of random pairs on a random set with g from 2 to 5,
+       every word of the address field read while the kicks run, a second
+       set written and read back, live in the shadow copy for a turn before
+       its swap; FIGURE slices_per_cycle
+     - 2, 5, 6
+   * - latency
+     - unit weights, taps and gain, one impulse of 1,000 on pu_a, the kick
+       ten edges after its pair; FIGURE latency_cycles
+     - 5.1
+   * - registers
+     - the reset value of every word of the address field, a distinct word
+       written to each of the 256 words in rising order and read back, then
+       again in falling order with each read on the edge after its write,
+       then the last words swapped in and read again
+     - interface 6.3
+   * - swap
+     - a second set with every field changed and every word distinct, its
+       last write on the edge before the swap, a gain write on the first free
+       edge after swap_done, and a swap of that shadow at the next boundary
+     - 6
+   * - breaks
+     - a restart at slot 0 with a swap inside the first priming, turns that
+       wrap alone, an early restart, a jump forward, a repeated slot, a jump
+       back, and a swap with a restarted slot 0
+     - 3.3, 4.1, 6.2
+   * - invalid
+     - single invalid pairs and runs of 3 to 64, among them pairs captured
+       on the first edges after the release
+     - 4.2, 4.3
+   * - notch_offsets
+     - notch offsets -16 to 15 over four sets, swapped at four boundaries
+       with notch shifts 0, 5, 10 and 15
+     - 2.3, 5.3, 8
+   * - history
+     - history offset 15 on most slices and 0 to 3 on four, a restart at
+       slot 17
+     - 2.1, 3.3
+   * - saturation
+     - y at 65,536 and -65,534, f at -393,216 and 393,204, kicks clamped
+       both ways, then the limit lowered to 1,000 at a swap
+     - 2
+   * - reset
+     - rst_smp_n pulsed with kicks running, between a swap and its
+       swap_done, and with a read result held, the slot count and valid
+       pairs running through each pulse and restarting at 511 after the
+       last; the cleared words read back after each release
+     - 3.3, 4.1, 9.3; interface 6.1
+
+10.3 Figures
+------------
+
+The workload run prints slices_per_cycle, the kicks with kick_valid high per
+line over whole turns from the first valid kick (2,560 lines). The latency
+run prints latency_cycles as N + 2, where N is the edges from the capture of
+the impulse's pair to the launch of its kick. N is 10, so the figure is 12.
+The top's figure of 19 cycles is pin to pin and holds the alignment and the
+kick transport, which the channel does not have.
+
+10.4 Running
+------------
+
+``BENCH=channel tb/run.sh`` builds the testbench with Verilator 5 and runs
+its ten runs, and ``BENCH=channel tb/run.sh TEST ...`` some of them. Logs
+are written to ``build/tb_channel/run.TEST.log``, and ``+cases=DIR`` reads
+the cases from another folder. The run times are given in the following
+table, measured with the build flags of ``tb/run.sh``, four runs at a time on
+a machine shared with other jobs.
+
+============= ========= ======
+Run           Time      CPU
+============= ========= ======
+workload      28 us     0.04 s
+latency       11 us     0.03 s
+registers     25 us     0.07 s
+swap          23 us     0.04 s
+breaks        31 us     0.07 s
+invalid       22 us     0.04 s
+notch_offsets 23 us     0.06 s
+history       26 us     0.05 s
+saturation    22 us     0.04 s
+reset         31 us     0.07 s
+total         242 us    0.51 s
+============= ========= ======
+
+The sign-off tool's bench check, which builds the testbench once and runs
+the ten runs, takes 13 to 22 s on a loaded machine.
+
+10.5 Mutants
+------------
+
+With this testbench the channel's draw catches 27 of 30 mutants against a
+bar of 26, and 18 or 19 of 20 in control logic against a bar of 14. Two more
+are proved equivalent. Two or three of the control draw are set aside by the
+tool's rule for RAM pins and unused reads, since mutant 96 is set aside only
+when the tool's analysis of it finishes, which it did not in the second of
+two runs on a loaded machine. The mutants are caught as given in the
+following table. The runs are made in parallel, and the run that the tool
+names for a mutant is the first that fails, so it can change from one
+mutant run to the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutants
+     - Why the runs catch them
+   * - 0, 4, 6, 10, 11, 15, 16, 18, 19, 20, 24, 27
+     - Adders, multipliers, sample and filter registers of the data path.
+       The kicks of random sets differ on some edge.
+   * - 7, 13, 14, 21, 22, 26, 28
+     - Shadow decode and shadow words. A field is written wrongly, and the
+       kicks or its readback differ.
+   * - 2, 25
+     - swap_stage[4] inverted and a tap gate clock inverted. A field loads
+       on the wrong edge, which shows whenever the shadow copy differs from
+       the active one.
+   * - 8
+     - The history bypass taken on every read, so A' and B' differ.
+   * - 9, 29, 31
+     - Priming and kick enable. Pairs with pu_valid high at the release, or
+       priming slices, raise kick_valid.
+   * - 12
+     - first_stage of the channel's synchronizer stuck at 1. The channel
+       leaves reset one edge early, so its first captured slot is one
+       earlier and priming ends one edge earlier on the running count.
+       kick_valid rises on the 527th edge after rst_smp_n rises instead of
+       the 528th. Every run but breaks fails, where the restart on line 300
+       starts priming again.
+   * - 30
+     - access_address[6] stuck at 0 in the decode of slice 3's wB word.
+       The write of word 0x53, which holds nothing at TAPS = 3, also writes
+       wB0 and wB1 of slice 3, and the readback of word 0x13 in the
+       registers run differs.
+
+The survivors, and the tool's verdict on each, are given in the following
+table. The verdicts are those of the tool's proofs in the mutant run: a
+bounded equivalence check that stops at 8 frames or 500 conflicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Mutant
+     - Tool's verdict
+     - Reason no run reaches it
+   * - 3, ibfb_notch.sv:50, priming_stage of u_notch takes no reset
+     - undecided, conflict limit
+     - The flag acts only on its own slice, and a slice left over from reset
+       has live and valid cleared, so it writes no state, is never forwarded
+       and raises no kick (section 6).
+   * - 5, ibfb_filter.sv:173, bit 3 of the saturated filter output stuck at
+       1
+     - undecided, frame limit
+     - sat20 never acts with TAPS of 3 (specification, section 2.2). The
+       saturation run reaches both extremes of f.
+   * - 17, ibfb_coeff.sv:463, active notch offsets take no reset
+     - undecided, frame limit
+     - Until the first swap after a reset f is zero and every notch state
+       is zero, whatever offset selects it, and the swap loads all sixteen
+       offsets together. The active offsets cannot be read back.
+   * - 96 (control), ibfb_sram_2p.sv:75, read enable of u_notch_state
+       kept high on an address collision
+     - set aside, or undecided at the frame limit when the analysis does
+       not finish
+     - The bypass returns the write data on a collision, so the word that
+       the macro reads is never used (section 6).
+   * - 90 (control), ibfb_coeff.sv:72, enable of the active weight gates
+       takes no reset
+     - shown to change a port
+     - The proof starts from zeros with rst_smp_n and scan_mode free. With
+       scan_mode low and the reset held for four edges, as the contract
+       requires, the register loads the cleared swap input register before
+       the release, so no run within the contract reaches it.
+
+10.6 Coverage and gate-level runs
+---------------------------------
+
+The channel's function checks in the sign-off tool, over the ten runs, give
+the results in the following table.
+
+========== ===================================================================
+Check      Result
+========== ===================================================================
+bench      13 of 13 items pass; slices_per_cycle 1, latency_cycles 12
+mutants    27 of 30 caught (bar 26); 18 or 19 of 20 in control logic (bar 14)
+coverage   437 of 437 lines, 138 of 138 branches, one exclusion (section 8.1)
+gatesim    all ten runs pass on the synthesized and the final netlist, from
+           three random starts and from all ones (20 of 20 items)
+========== ===================================================================
+
+The registers run reaches the two default items of the page decode that the
+top's runs do not (section 8.2).
+
+10.7 Limits
+-----------
+
+* The testbench applies the contract of the interface document and no more.
+  A reset shorter than four edges, an access on the first four edges after a
+  release, or a page write between a swap and its swap_done are never
+  played.
+* The model shares the data path code of the top's model (``Channel``), so
+  an error common to that code and the RTL would not show. The top's
+  testbench, with its own model in SystemVerilog, checks the same
+  arithmetic.
+* Scan shift and the scan ports are left to the scan shift simulation
+  (section 9.1).

@@ -271,6 +271,132 @@ class Channel:
 
 
 # ---------------------------------------------------------------
+# Channel partition at its ports
+# ---------------------------------------------------------------
+
+# Port timing of ibfb_channel, in clk_smp edges
+PAIR_LAG = 3
+CHANNEL_KICK_DELAY = 10
+CHANNEL_SWAP_DONE_DELAY = 13
+
+
+class ChannelPortInputs:
+
+    def __init__(self, reset_n=1, slot=0, swap=0, valid=0, a=0, b=0,
+                 select=0, write=0, address=0, data=0):
+        self.reset_n = reset_n
+        self.slot = slot
+        self.swap = swap
+        self.valid = valid
+        self.a = a
+        self.b = b
+        self.select = select
+        self.write = write
+        self.address = address
+        self.data = data
+
+
+class ChannelPortOutputs:
+
+    def __init__(self, kick_valid=0, kick=0, swap_done=0, read_data=0):
+        self.kick_valid = kick_valid
+        self.kick = kick
+        self.swap_done = swap_done
+        self.read_data = read_data
+
+    def word(self):
+        return (self.kick_valid << 49 | unsigned(self.kick, 16) << 33
+                | self.swap_done << 32 | self.read_data)
+
+
+def channel_read_word(shadow, address):
+    data = shadow.read(4 * address)
+    return 0 if data is None else data
+
+
+# One call of clock() is one clk_smp edge. The inputs are those captured on
+# the edge, and the outputs are those that the edge launches. rst_smp_n acts
+# at once when it falls and is released through the two-stage synchronizer,
+# so the third edge with it high is the first that captures the other ports.
+class ChannelPorts:
+
+    def __init__(self, taps=TAPS):
+        self.tap_count = taps
+        self.channel = Channel(taps)
+        self.first_stage = 0
+        self.second_stage = 0
+        self.edge = -1
+        self.capture_edges = []
+        self._clear()
+
+    def _clear(self):
+        history = self.channel.history
+        notch = self.channel.notch
+        self.channel = Channel(self.tap_count)
+        self.channel.history = history
+        self.channel.notch = notch
+        self.shadow = ChannelCoefficients(self.tap_count)
+        self.access = None
+        self.slots = {}
+        self.results = {}
+        self.swap_done_edges = set()
+        self.read_data = 0
+
+    def clock(self, inputs):
+        self.edge += 1
+        k = self.edge
+        if not inputs.reset_n:
+            self.first_stage = 0
+            self.second_stage = 0
+            self._clear()
+            return ChannelPortOutputs()
+
+        running = self.second_stage
+        self.second_stage = self.first_stage
+        self.first_stage = 1
+        if running:
+            self.capture_edges.append(k)
+            self._registers(inputs)
+            self._slice(k, inputs)
+
+        kick_valid, kick = self.results.pop(k, (0, 0))
+        swap_done = 1 if k in self.swap_done_edges else 0
+        self.swap_done_edges.discard(k)
+        return ChannelPortOutputs(kick_valid, kick, swap_done, self.read_data)
+
+    def _registers(self, inputs):
+        # the access captured on the previous edge acts on this one
+        if self.access is not None:
+            write, address, data = self.access
+            if write:
+                self.shadow.write(4 * address, data)
+            else:
+                self.read_data = channel_read_word(self.shadow, address)
+        self.access = None
+        if inputs.select:
+            self.access = (inputs.write, inputs.address & 0xFF, inputs.data & 0xFFFFFFFF)
+
+    def _slice(self, k, inputs):
+        # The swapping slice loads the shadow copy as it stands after this
+        # edge's write, field by field over the following edges. Page writes
+        # stay away until swap_done, so one snapshot stands for every field.
+        swap_set = self.shadow.copy() if inputs.swap else None
+        self.slots[k] = (inputs.slot % TURN, swap_set)
+        if inputs.swap:
+            self.swap_done_edges.add(k + CHANNEL_SWAP_DONE_DELAY)
+
+        # Pairs captured before the first slot belong to slices left over
+        # from reset, which prime with zero coefficients and feed zero into
+        # the filter, like the model's cleared delay line.
+        lead = self.slots.pop(k - PAIR_LAG, None)
+        if lead is None:
+            return
+        slot, swap_set = lead
+        result = self.channel.step(slot, swap_set, inputs.valid, inputs.a, inputs.b)
+        self.results[k + CHANNEL_KICK_DELAY] = result
+
+
+# ---------------------------------------------------------------
 # Block at the pins
 # ---------------------------------------------------------------
 

@@ -249,6 +249,108 @@ def test_read_data_after_writes():
 
 
 # ---------------------------------------------------------------
+# Channel partition at its ports
+# ---------------------------------------------------------------
+
+def channel_line(slot, **fields):
+    return model.ChannelPortInputs(slot=slot % model.TURN, **fields)
+
+
+def released_channel(reset_lines=4):
+    ports = model.ChannelPorts()
+    for _ in range(reset_lines):
+        ports.clock(model.ChannelPortInputs(reset_n=0))
+    return ports
+
+
+def test_channel_release_edge():
+    # rst_smp_n rises before edge 4; edge 6 is the first that captures, and
+    # with valid pairs on a running count the first kick_valid is edge 4 + 527
+    ports = released_channel()
+    outputs = [ports.clock(channel_line(edge, valid=1, a=100, b=-100)) for edge in range(4, 1200)]
+    assert ports.capture_edges[0] == 6
+    first = next(index for index, output in enumerate(outputs) if output.kick_valid) + 4
+    assert first == 4 + 527
+    assert all(output.kick == 0 for output in outputs)
+
+
+def test_channel_reset_clears_at_once():
+    ports = released_channel()
+    for edge in range(4, 700):
+        output = ports.clock(channel_line(edge, valid=1, select=edge == 100, write=1, address=0x81, data=7))
+    assert output.kick_valid
+    assert ports.clock(channel_line(0, reset_n=0)).word() == 0
+    assert ports.shadow.gain == 0
+
+
+def test_channel_field_words():
+    # every word of the address field written with its own data, then read
+    ports = released_channel()
+    edge = 4
+    for _ in range(4):
+        ports.clock(channel_line(edge))
+        edge += 1
+    for address in range(256):
+        ports.clock(channel_line(edge, select=1, write=1, address=address, data=0xA5000000 | address << 8 | address))
+        edge += 1
+    reads = {}
+    for address in range(256):
+        ports.clock(channel_line(edge, select=1, write=0, address=address))
+        reads[address] = ports.clock(channel_line(edge + 1)).read_data
+        edge += 2
+    for address in range(256):
+        data = 0xA5000000 | address << 8 | address
+        if address < 0x20:
+            expected = data
+        elif address < 0x30:
+            expected = data & 0x001F0F07
+        elif 0x40 <= address < 0x80 and address % 8 < model.TAPS:
+            expected = data & 0xFFFF
+        elif address == 0x80:
+            expected = data & 0xF
+        elif address == 0x81:
+            expected = data & 0xFFFF
+        elif address == 0x82:
+            expected = data & 0x7FFF
+        else:
+            expected = 0
+        assert reads[address] == expected, hex(address)
+
+
+def test_channel_read_after_write():
+    # a read captured on the edge after a write returns the new word
+    ports = released_channel()
+    for edge in range(4, 8):
+        ports.clock(channel_line(edge))
+    ports.clock(channel_line(8, select=1, write=1, address=0x82, data=0x12345))
+    ports.clock(channel_line(9, select=1, write=0, address=0x82))
+    assert ports.clock(channel_line(10)).read_data == 0x2345
+    assert ports.clock(channel_line(11)).read_data == 0x2345
+
+
+def test_channel_kick_and_swap_done_timing():
+    # unit set swapped with slot 0 on edge 516, impulse pair on edge 900:
+    # swap_done on edge 529, kick on edge 910
+    coefficients = unit_set()
+    ports = released_channel()
+    edge = 4
+    outputs = {}
+    writes = list(coefficients.words())
+    while edge < 1000:
+        fields = {}
+        if 10 <= edge < 10 + len(writes):
+            offset, data = writes[edge - 10]
+            fields = dict(select=1, write=1, address=offset // 4, data=data)
+        slot = edge - 4
+        outputs[edge] = ports.clock(channel_line(slot, swap=int(edge == 516), valid=1,
+                                                  a=1000 if edge == 900 else 0, **fields))
+        edge += 1
+    assert [e for e, output in outputs.items() if output.swap_done] == [516 + 13]
+    assert [e for e, output in outputs.items() if output.kick] == [910]
+    assert outputs[910].kick == 1000
+
+
+# ---------------------------------------------------------------
 # Without pytest
 # ---------------------------------------------------------------
 

@@ -4,20 +4,39 @@
 # ---------------------------------------------------------------
 # Usage: tb/run.sh [test ...]   (from the project's root; default: every test)
 # BUILD, THREADS and ARGS (extra plusargs) may be set in the environment.
+# BENCH=channel builds the channel partition's testbench instead.
 
 set -u
 
-BUILD=${BUILD:-build/tb}
+BENCH=${BENCH:-top}
 THREADS=${THREADS:-4}
 PERIOD=8.474
 ARGS=${ARGS:-}
-TESTS_ALL="workload latency align notch_offsets history swap markers invalid saturation ahb reset_smp reset_ahb stale_acknowledge request_at_release ahb_power_up"
-TESTS=${*:-$TESTS_ALL}
 
 CELLS="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 SRAMS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-RTL="rtl/ibfb_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/ibfb_pkg.sv$')"
-BENCH="tb/ahb_master.sv tb/ibfb_tb.sv"
+
+case $BENCH in
+  top)
+    BUILD=${BUILD:-build/tb}
+    TOP=ibfb_tb
+    TESTS_ALL="workload latency align notch_offsets history swap markers invalid saturation ahb reset_smp reset_ahb stale_acknowledge request_at_release ahb_power_up"
+    RTL="rtl/ibfb_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/ibfb_pkg.sv$')"
+    SOURCES="tb/ahb_master.sv tb/ibfb_tb.sv"
+    ;;
+  channel)
+    BUILD=${BUILD:-build/tb_channel}
+    TOP=ibfb_channel_tb
+    TESTS_ALL="workload latency registers swap breaks invalid notch_offsets history saturation reset"
+    RTL=$(python3 -c 'import json; print(" ".join(json.load(open("designs/ibfb_channel.json"))["files"]))')
+    SOURCES="tb/ibfb_channel_tb.sv"
+    ;;
+  *)
+    echo "BENCH is top or channel, not $BENCH"
+    exit 1
+    ;;
+esac
+TESTS=${*:-$TESTS_ALL}
 
 # Build
 mkdir -p "$BUILD"
@@ -25,9 +44,9 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --timescale 1ns/1ps \
   --x-initial unique --x-assign unique -j "$THREADS" --output-split-cfuncs 1000 \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0" \
-  --top-module ibfb_tb --Mdir "$BUILD/obj" -o bench \
+  --top-module $TOP --Mdir "$BUILD/obj" -o bench \
   $CELLS $SRAMS/RM_IHPSG13_2P_512x32_c2_bm_bist.v $SRAMS/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $RTL $BENCH > "$BUILD/build.log" 2>&1
+  $RTL $SOURCES > "$BUILD/build.log" 2>&1
 if [ $? -ne 0 ]; then
   grep -m 5 '%Error' "$BUILD/build.log"
   echo "BUILD FAIL (see $BUILD/build.log)"
