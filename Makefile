@@ -125,7 +125,7 @@ $$($(1)_DIR)/reports/3_place.%.rpt: $$($(1)_STAMP)/3_report.%
 
 # Clock tree, hold and setup repair
 $$($(1)_STAMP)/4_cts: $$($(1)_DIR)/3_place.odb flow/cts.tcl constraints/$(1).func.sdc \
-        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) $$($(1)_CTS_STEPS) FORCE
+        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) $$($(1)_CTS_STEPS) $$($(1)_CTS_SOURCES) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_STAMP)/4_cts
 	$$($(1)_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $$($(1)_DIR)/logs/4_cts.log
@@ -140,13 +140,16 @@ $$($(1)_DIR)/5_1_grt.odb: $$($(1)_STAMP)/5_1_grt
 	$$($(1)_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $$($(1)_DIR)/logs/5_1_grt.log
 
 # Detailed routing, antenna repair and fill
-$$($(1)_STAMP)/5_2_route: $$($(1)_DIR)/5_1_grt.odb flow/detail_route.tcl $$($(1)_SET) $(COMMON) FORCE
+$$($(1)_STAMP)/5_2_route: $$($(1)_DIR)/5_1_grt.odb flow/detail_route.tcl $$($(1)_SET) $(COMMON) \
+        $$($(1)_ROUTE_STEPS) $$($(1)_ROUTE_SOURCES) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/5_2_route.odb: $$($(1)_STAMP)/5_2_route
 	$$($(1)_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $$($(1)_DIR)/logs/5_2_route.log
+	$$(foreach step,$$($(1)_ROUTE_STEPS),$$($(1)_ENV) $(OPENROAD) $$(step) 2>&1 \
+	    | tee $$($(1)_DIR)/logs/5_2_route.$$(basename $$(notdir $$(step))).log;)
 
 # Hold repair on the routed database, with sign-off's extraction
-$$($(1)_STAMP)/5_3_eco: $$($(1)_DIR)/5_2_route.odb flow/eco.tcl constraints/$(1).func.sdc \
+$$($(1)_STAMP)/5_3_eco: $$($(1)_DIR)/5_2_route.odb flow/eco.tcl flow/extract.tcl constraints/$(1).func.sdc \
         $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) $$($(1)_ECO_STEPS) $$($(1)_ECO_SOURCES) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_STAMP)/5_3_eco
@@ -267,13 +270,18 @@ ibfb_VIEWS     := $(CHANNEL_VIEWS)/ibfb_channel.lef $(VIEW_LIBS)
 # chains through the channels and the clock tree's blockages after
 # placement; after the tree its leaves and its balance against the
 # channels, then antenna diodes at the channels' pins, the test nets'
-# buffers and electrical margins, and hold in shift
+# buffers and electrical margins, and hold in shift; after routing the
+# register sinks once more
 ibfb_PLACE_STEPS := flow/stitch_top.tcl flow/top_tree_prep.tcl
 ibfb_CTS_STEPS   := flow/top_tree_tune.tcl flow/top_route_prep.tcl flow/top_repair.tcl \
                     flow/top_shift_hold.tcl
-# Hold in shift once more on the routed database, with sign-off's parasitics
-ibfb_ECO_STEPS   := flow/top_eco_shift.tcl
-ibfb_ECO_SOURCES := flow/eco_route.tcl
+# The register sinks balanced once more on the routed database, then hold
+# in shift, each with sign-off's parasitics
+ibfb_CTS_SOURCES   := flow/top_clock.tcl
+ibfb_ROUTE_STEPS   := flow/top_clock_eco.tcl
+ibfb_ROUTE_SOURCES := flow/top_clock.tcl flow/eco_route.tcl flow/extract.tcl
+ibfb_ECO_STEPS     := flow/top_eco_shift.tcl
+ibfb_ECO_SOURCES   := flow/eco_route.tcl
 
 $(eval $(call level,ibfb,top))
 

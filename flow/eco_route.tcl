@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------
 # eco_route.tcl : hold repair and rerouting on a routed database
 # ---------------------------------------------------------------
-# Sourced with the mode's constraints and sign-off's parasitics read, the
-# margin set and, where drivers are to be sized up first, resize set.
+# Sourced with the mode's constraints and sign-off's parasitics read, and
+# with margin set for a hold repair, resize set where drivers are to be
+# sized up first, or a proc eco_edits for edits of the step's own.
 # Cells are located and sized before and after, so that the wires of every
 # net on a new, moved or resized cell are routed again.
 
@@ -13,13 +14,20 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# The step's own edits, once incremental routing follows the netlist
+if {[info commands eco_edits] ne ""} {
+    eco_edits
+}
+
 # Drivers to size up first, as pairs of instance and master in resize
 if {[info exists resize]} {
     foreach {inst master} $resize {
         $inst swapMaster $master
     }
 }
-repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+if {[info exists margin]} {
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 set touched [dict create]
 foreach inst [$block getInsts] {

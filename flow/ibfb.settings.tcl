@@ -145,6 +145,12 @@ set tree_latest          2.9
 # passes of leaf delay against it
 set register_window      0.2
 set leaf_balance_passes  4
+# Goals of the routed database's clock step at the slow corner, each
+# 0.05 ns inside its target for the views' latency error and the step
+# from this extraction to flat timing: the skew against the channels'
+# latest sink, and the latest top register
+set clock_eco_skew       0.55
+set clock_eco_latest     2.95
 # Observation SRAMs' clk_smp pin, and the tree builder's branches to the
 # channels, which the matched distribution replaces
 set sram_write_clock_pin A_CLK

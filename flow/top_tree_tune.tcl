@@ -15,19 +15,11 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$design.settings.tcl
+source $::env(FLOW_DIR)/top_clock.tcl
 
 set corners slow
 load_stage 4_cts
 set block [ord::get_db_block]
-
-proc driver_of {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getInst]
-        }
-    }
-    return ""
-}
 
 # ---------------------------------------------------------------
 # Leaves to the nearest branch
@@ -231,38 +223,7 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
-# Channel latency to the earliest and the latest sink, from the view
-set view [open [lindex [glob $::env(BLOCK_VIEWS)/*_slow.lib] 0]]
-set text [read $view]
-close $view
-set latency {}
-foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
-    if {![regexp $pattern $text -> value]} {
-        error "no $type in the slow timing view"
-    }
-    lappend latency $value
-}
-
-# Earliest and latest clock arrival over a set of pins
-proc arrival_range {pins} {
-    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
-
-# The top's clk_smp sinks, the observation SRAMs' write clocks included
-proc register_clock_pins {} {
-    set pins {}
-    foreach pin [all_registers -clock clk_smp -clock_pins] {
-        set cell [get_property [get_cells -of_objects $pin] ref_name]
-        if {$cell eq $::partition
-            || ([string match RM_* $cell] && ![string match */$::sram_write_clock_pin [get_full_name $pin]])} {
-            continue
-        }
-        lappend pins $pin
-    }
-    return $pins
-}
+set latency [channel_latency]
 
 # ---------------------------------------------------------------
 # Register sinks into one window
@@ -271,36 +232,15 @@ proc register_clock_pins {} {
 # slow corner. A leaf whose earliest sink lies more than the window below
 # the latest sink gets a delay buffer ahead of it, and so does an early
 # sink that hangs on no leaf, for a few passes.
-proc sink_driver {pin} {
-    return [driver_of [[sta::sta_to_db_pin $pin] getNet]]
-}
-
 set balanced 0
 for {set pass 1} {$pass <= $leaf_balance_passes} {incr pass} {
-    set sinks [register_clock_pins]
-    lassign [arrival_range $sinks] first last
-    set early [dict create]
-    foreach pin $sinks {
-        if {[get_property $pin arrival_max_rise] >= $last - $register_window} {
-            continue
-        }
-        set driver [sink_driver $pin]
-        if {[string match "clkbuf_leaf_*_[lindex $leaf_trees 0]" [$driver getName]]} {
-            dict set early [$driver getName]/A 1
-        } else {
-            dict set early [get_full_name $pin] 1
-        }
-    }
-    puts [format "pass %d: register sinks %.3f to %.3f ns, %d leaves or sinks early" $pass $first $last \
-              [dict size $early]]
-    if {![dict size $early]} {
+    lassign [arrival_range [register_clock_pins]] first last
+    set delayed [delay_early_sinks [expr {$last - $register_window}] 1e9 $tree_delay_step sink_delay]
+    puts [format "pass %d: register sinks %.3f to %.3f ns, %d leaves or sinks early" $pass $first $last $delayed]
+    if {!$delayed} {
         break
     }
-    foreach load [dict keys $early] {
-        incr balanced
-        insert_buffer -buffer_cell $tree_delay_cell -load_pins [sta::find_pin $load] \
-            -buffer_name clkbuf_sink_delay_$balanced -net_name clknet_sink_delay_$balanced
-    }
+    incr balanced $delayed
     estimate_parasitics -placement
 }
 puts "register sinks delayed: $balanced buffers"
@@ -316,8 +256,7 @@ set channel_stages  0
 while {1} {
     lassign [arrival_range [register_clock_pins]] first last
     lassign [arrival_range $channel_pins] earliest latest
-    set channel_first [expr {$earliest + [lindex $latency 0]}]
-    set channel_last  [expr {$latest + [lindex $latency 1]}]
+    lassign [channel_sink_range $latency] channel_first channel_last
     puts [format "register sinks %.3f to %.3f ns, channel pins %.3f to %.3f ns, channel sinks %.3f to %.3f ns" \
               $first $last $earliest $latest $channel_first $channel_last]
     set register_middle [expr {($first + $last) / 2}]

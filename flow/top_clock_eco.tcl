@@ -1,0 +1,65 @@
+# ---------------------------------------------------------------
+# top_clock_eco.tcl : clk_smp sinks balanced on the routed top
+# ---------------------------------------------------------------
+# The tree step balances the top's register sinks against the channels'
+# on placement estimates, which put the latest register 0.07 ns early and
+# the register window 0.1 ns narrow against flat timing (run 014), so the
+# flat skew of 0.66 to 0.78 ns turned on a single delay stage. Here the
+# early register sinks are delayed once more on sign-off's extraction,
+# up to the skew goal against the channels' latest sink and no further
+# than the insertion goal.
+#
+# Runs on the top after detail_route.tcl and writes 5_2_route back.
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/$design.settings.tcl
+source $::env(FLOW_DIR)/top_clock.tcl
+
+set corners slow
+load_stage 5_2_route
+set block [ord::get_db_block]
+
+# Parasitics as sign-off extracts them, in a session of its own
+set ::env(STAGE) 5_2_route
+exec openroad -no_init -threads $::env(THREADS) -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+set spef $::result_dir/parasitics/5_2_route.slow.spef
+read_spef -corner slow $spef
+set ::clock_tree_built 1
+read_constraints func
+read_spef -corner slow $spef
+
+# Sinks before and after, on the extracted wires
+set latency [channel_latency]
+proc report_sinks {label} {
+    lassign [arrival_range [register_clock_pins]] first last
+    lassign [channel_sink_range $::latency] channel_first channel_last
+    set skew [expr {max($last, $channel_last) - min($first, $channel_first)}]
+    puts [format "%s: register sinks %.3f to %.3f ns, channel sinks %.3f to %.3f ns, skew %.3f ns" \
+              $label $first $last $channel_first $channel_last $skew]
+    return [list $first $last $channel_first $channel_last]
+}
+lassign [report_sinks "clock eco, before"] first last channel_first channel_last
+set low [expr {$channel_last - $clock_eco_skew}]
+
+# Delay passes, once incremental routing follows the netlist
+# The new nets carry no extracted parasitics, which leaves each new
+# buffer's short wire out of the estimate.
+proc eco_edits {} {
+    set delayed 0
+    for {set pass 1} {$pass <= $::leaf_balance_passes} {incr pass} {
+        set count [delay_early_sinks $::low $::clock_eco_latest $::tree_delay_step eco_delay]
+        report_sinks "clock eco, pass $pass, $count buffers"
+        if {!$count} {
+            break
+        }
+        incr delayed $count
+    }
+    puts "clock eco: $delayed delay buffers, register sinks aimed at [format %.3f $::low] ns or later"
+}
+
+if {$first < $low} {
+    source $::env(FLOW_DIR)/eco_route.tcl
+} else {
+    puts "clock eco: no register sink before [format %.3f $low] ns"
+}
+save_stage 5_2_route
