@@ -16,7 +16,8 @@ threads=${THREADS:-8}
 # The channel's sign-off runs beside the top's build, which reads only
 # the channel's views. The flow pins its own thread count, so the builds
 # here equal a stage-by-stage build.
-step   build_channel   make final-channel views-channel
+step   build_channel   make final-channel
+step   views_channel   make -j 7 views-channel
 start  signoff_channel signoff run signoff/ibfb_channel.toml -j $((threads / 2)) --record
 step   build_top       make final-top
 finish signoff_channel
