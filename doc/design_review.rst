@@ -167,3 +167,67 @@ now settled in the specification.
        and the swap decision is taken in the cycle the counter restarts
        (specification, sections 3.2 and 6.2).
      - testbench run markers (swap armed before an early marker)
+
+3 Findings on the implementation
+================================
+
+A clean build of release 1.0 (commit 2d5d2b9, ``make signoff`` with
+``build/`` empty) and run 014's model check found the cases in the following
+table. Each is closed in the flow or the testbench, and the run or test that
+closes it is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Closed by
+   * - I1
+     - ``make signoff`` built the top at half the thread count of a
+       stage-by-stage build, so a clean build did not give run 014's
+       databases: the top's sign-off failed and its figures differed.
+     - high
+     - Every stage runs on 8 threads, whatever the caller sets. Placement
+       and the clock tree of the channel were rebuilt at 8 threads and
+       equal run 014's cell for cell.
+     - run 015 (clean ``make signoff``)
+   * - I2
+     - The tree step chose the register tree's delay on placement estimates
+       that sat on the 0.7 ns line. One stage less in the clean build gave
+       a flat clk_smp skew of 0.781 ns at the slow corner.
+     - high
+     - A clock step on the routed top delays the early register sinks on
+       sign-off's extraction, against the channels' latest sink less
+       0.55 ns and under 2.95 ns (implementation document, clock trees).
+     - run 015 (flat timing); trial on run 014's top, skew 0.535 ns
+   * - I3
+     - A scan lockup latch's clock pin read 160.68 ps against 150 ps at the
+       typical corner (``scan_chain_7_lockup_to_clk_smp/GATE_N``), because
+       the latch stood beside the next clock's first flop and hung alone on
+       a long branch of the launching clock's tree.
+     - high
+     - Each lockup latch between the top's clocks is placed beside the last
+       flop of the launching clock, among that clock's sinks.
+     - run 015 (top sign-off, clocks)
+   * - I4
+     - The channel's register read path (``access_address`` decode into the
+       ``reg_rdata`` mux) had a ``sg13g2_nor2_1`` driving 1.50 ns into a
+       tree of ``sg13g2_buf_1``, +0.024 ns in flat timing, while the flow's
+       estimates read it over 0.65 ns.
+     - medium
+     - The channel's setup repair after the tree and at global routing
+       takes a margin of 0.8 ns, under which it sizes such drivers up.
+     - run 015 (flat timing)
+   * - I5
+     - Two mutants of the channel's draw (reset synchronizer first stage
+       stuck at 1, and bit 6 of the slice 3 weight B decode stuck at 0)
+       change the channel's ports, but the channel was tested behind the
+       top's AHB slave and sequencer, which never reach them.
+     - medium
+     - The channel has a testbench of its own within its port contract
+       (interface document, section 6), which writes and reads every word
+       of the address field and releases reset with the tolerated skew.
+     - channel testbench runs reset and registers; mutants 27 of 30

@@ -32,8 +32,8 @@ final          flow/final.tcl, flow/stream.py     6_final.odb, 6_final.def,
                                                   6_final.v, 6_final.gds
 report         flow/report.tcl                    reports/STAGE.MODE.rpt
 channel views  flow/views.tcl,                    views/ibfb_channel.lef,
-               flow/pin_access.tcl                views/ibfb_channel_CORNER.lib,
-                                                  views/ibfb_channel_shift_CORNER.lib
+               flow/derate_view.py,               views/ibfb_channel_CORNER.lib,
+               flow/pin_access.tcl                views/ibfb_channel_shift_CORNER.lib
 ============== ================================== ====================================
 
 The make targets are given in the following table. A stage reruns when the
@@ -494,6 +494,15 @@ so that the chains get hold repair, and with the data inputs at the shift
 mode's minimum delay of 0 (0.1 ns in func). Global routing repeats the
 repair on its own parasitics.
 
+The channel's setup repair takes a margin of 0.8 ns. Its estimates read
+every path at +0.65 ns or better after the tree of run 014, but flat timing
+on sign-off's extraction read the register read path, from the
+``access_address`` decode into the ``reg_rdata`` mux, at +0.063 ns (+0.024 ns
+in a clean build). Its decode reaches the mux through a tree of ``sg13g2_buf_1``,
+eight deep on that path, which the placer's repair built under the fanout
+limit of 8, and its ``sg13g2_nor2_1`` took 1.50 ns flat. Below the margin the repair sizes
+such drivers up; the top's repair keeps no margin.
+
 8.2 Figures
 -----------
 
@@ -574,6 +583,22 @@ uncertainty of 0.10 ns at the channels' clock pins, in place of the SDC's
 0.05 ns, because the views may differ from flat timing by up to 0.05 ns
 (section 11.4).
 
+The register window and the stages are decided on placement estimates,
+which read the latest register 0.067 ns early and the window 0.1 ns narrow
+against flat timing in run 014 (2.684 to 2.880 ns against 2.650 to
+2.947 ns). A clean build then took one stage less and came to a flat skew
+of 0.781 ns. ``top_clock_eco.tcl`` therefore balances the sinks once more
+on the routed database. It extracts as sign-off does and, at the slow
+corner, delays every register leaf or sink that arrives more than 0.55 ns
+before the channels' latest sink by an ``sg13g2_buf_8``, for up to four
+passes, and leaves any leaf whose latest sink would pass 2.95 ns. Each goal
+is 0.05 ns inside its target (0.6 ns skew aim, 3.0 ns insertion) for the
+views' latency error (16 ps, section 11.4) and the reroute. The new buffers
+are placed and routed by ``eco_route.tcl``, and the hold ECO follows. On
+run 014's routed top the step placed 119 buffers and read the register
+sinks at 2.777 to 2.947 ns and the skew at 0.548 ns; flat timing then read
+0.535 ns and a top insertion of 2.967 ns.
+
 Hold in shift needs its own repair because both trees then run on clk_scan,
 and the clk_smp tree comes about 1.3 ns after the clk_ahb tree. The bridge's
 paths from clk_ahb to clk_smp registers, asynchronous in func, then miss
@@ -619,18 +644,8 @@ obstructions are cut back around every pin on the pin's layer by 0.3 um
 (``flow/pin_access.tcl``), so that the top's router can reach each pin
 without being free to use the neighbouring tracks. The clearance must exceed
 the minimum spacing of 0.21 um, because a wire that leaves the pin on its
-own track is as wide as the pin. Each timing view is
-written in an OpenROAD session of its own with one corner loaded, from the
-constraints without drivers and from parasitics extracted as sign-off
-extracts them: the kit's nominal rules, the technology LEF's cut resistances
-(22 ohm on Cont, 20 ohm on Via1 to Via4, 4 and 2.2 ohm on the top vias) and
-capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The
-platform's ``set_layer_rc``, read for the flow's own estimates, leaves 2 ohm
-on every cut in the database, and views extracted with it (runs 010 to 013)
-gave a clock tree path 0.42 to 0.65 ns shorter than flat timing at the slow
-corner. clk_smp gets an input slew of 0.06, 0.045 and 0.035 ns at the slow,
-typical and fast corners, about what the last buffer of the top's matched
-distribution gives at the pin.
+own track is as wide as the pin. The channel's timing views are described
+in section 12.
 
 10 Results
 ==========
@@ -800,9 +815,160 @@ channel it compares the clock latency behind the pin (the view's minimum and
 maximum clock tree path against the flat early and late arrival at the
 channel's sinks less the arrival at its root buffer) and, at every channel pin
 but the clock and the two test constants, the worst setup and hold slack. Flat,
-a pin's slack is read at the cells behind it. Any difference above 50 ps
-fails, and the last line is ``VIEW CHECK PASS`` or ``VIEW CHECK FAIL``. On the
-views of run 012 it fails: the latency behind the pin reads 0.42 to 0.65 ns
-shorter in the view than flat at the slow corner, and 1,084 of 1,180 pin
-slacks differ by more than 50 ps.
+a pin's slack is read at the cells behind it. With the view, it is the slack of
+the worst path through the pin, because OpenSTA's own slack at a view output,
+which has an early and a late arc, can lie above that of every hold path
+through it (by 0.138 ns at u_channel2/reg_rdata[16], typical corner).
 
+A pin slack is held to the tolerances of section 12.3 and to the same rule:
+a view slack above the flat one by more than the tolerance is optimistic and
+fails, even where the pending file lists it, and one below it by more is a
+residue, which must stand in
+``signoff/pending`` under ``view_check.ibfb_channel.CHECK_pessimistic_MODE_CORNER``
+with its figure and cause. The clock latency may differ by 0.05 ns either
+way. A pin timed in one session only fails. rst_smp_n is left out, because
+flat timing bounds it by the top's ``set_max_delay`` and the view by the
+channel's, so there is no register check to compare. The last line is
+``VIEW CHECK PASS`` or ``VIEW CHECK FAIL``.
+
+12 Timing views and models
+==========================
+
+12.1 Channel views
+------------------
+
+The top is placed, repaired and signed off with each channel timed by its
+Liberty view of the mode and corner (``views/ibfb_channel_CORNER.lib`` and
+``views/ibfb_channel_shift_CORNER.lib``). ``flow/views.tcl`` writes each view
+in an OpenROAD session of its own with one corner loaded, because with
+several corners loaded every view gets the slow corner's clock-to-output.
+The session reads the routed database, the channel's constraints without
+drivers, and parasitics extracted as sign-off extracts them: the kit's
+nominal rules, the technology LEF's cut resistances (22 ohm on Cont, 20 ohm
+on Via1 to Via4, 4 and 2.2 ohm on the top vias) and capacitance scaled by
+1.12 at the slow corner and 0.88 at the fast one. The platform's
+``set_layer_rc`` leaves 2 ohm on every cut in the database, and views
+extracted with it (runs 010 to 013) gave a clock tree path 0.42 to 0.65 ns
+shorter than flat timing at the slow corner.
+
+``write_timing_model`` gives the cell, its pins with their capacitance, its
+bus types and the arcs that exist. Its figures are replaced, because they
+left the views optimistic against flat timing in run 014. Each check was one
+scalar taken at a zero input slew, whereas the top's nets bring up to 1.50 ns
+to a channel pin (reg_addr[1], slow corner). Each output had only its latest
+clock-to-output, which then served the hold check at the receiving register
+as well. The checks and the clock tree path lacked the SDC's derates.
+
+The script therefore measures every figure in the same session, with zero
+port budgets and no clock uncertainty, since the top adds both, and
+``flow/derate_view.py`` writes the figures into the view. They are given in
+the following table.
+
+=========================== ============================================ ========= ==========
+Figure                      Measured as                                  Derates   clk_smp
+                                                                                   slew
+=========================== ============================================ ========= ==========
+setup check of an input     the clock period less the worst setup slack  the SDC's low
+                            from the pin, with the data at the pin at
+                            the clock edge, at each input slew
+hold check of an input      the worst hold slack from the pin, negated,  the SDC's high
+                            at each input slew
+clock to output, latest     the latest arrival at the pin, and the       none      high
+                            transition there, at each load
+clock to output, earliest   the earliest arrival at the pin, and the     none      low
+                            transition there, at each load
+clock tree path             the earliest (min) and latest (max) clock    the SDC's low, high
+                            arrival at the channel's registers
+=========================== ============================================ ========= ==========
+
+A check taken as the period less the slack gives the top, for data at the
+pin at a given time and slew, the slack that the channel's own timing gives,
+whichever register the path ends at, once the top adds the clock's arrival
+at the pin. The input slews are 0, 0.1, 0.2, 0.4, 0.7, 1.0, 1.5 and 2.0 ns,
+so the top interpolates between them and never extrapolates. The checks
+carry the SDC's derates because the top derates only a model's delay arcs,
+and the clock-to-output is nominal for the same reason.
+
+The earliest clock-to-output is a second ``rising_edge`` arc beside the
+latest, so that a timer takes the later for setup and the earlier for hold.
+OpenSTA keeps only the first of two identical arcs between the same pins,
+so the early arc carries ``sdf_cond : "early"``, which tells the two apart
+and changes no delay (a ``when`` condition also kept both, but moved the
+late arc's delay by 0.04 ns). An output pin's capacitance holds the wire inside the channel
+(0.204 pF at reg_rdata[5]), which the timer adds to the load outside it. The
+arrivals were measured with that wire in the parasitics, so each output table
+is indexed at the measured load plus the pin's capacitance. Its transitions
+are those at the pin, after that wire.
+
+clk_smp arrives from the last buffer of the top's matched distribution, 12 um
+from the pin. Its slew there is taken as a window, given in the following
+table, that holds what flat timing measures at the four channels' pins. Each
+figure is measured at the end of the window that is worse for it, so that a
+top whose tree gives the pin any slew in the window is timed pessimistically.
+The model itself is written at the high end.
+
+====== ====================== ===============================
+Corner Window (ns)            Flat, four pins (ns, run 014)
+====== ====================== ===============================
+slow   0.030 to 0.060         0.036 to 0.039
+typ    0.020 to 0.045         0.024 to 0.026
+fast   0.015 to 0.035         0.017 to 0.018
+====== ====================== ===============================
+
+The channel's SDC bounds rst_smp_n with ``set_max_delay -ignore_clock_latency``
+to one period, so its view gives that bound as a setup check with no clock
+latency credited. This is pessimistic against the recovery check behind the
+pin.
+
+12.2 Block models
+-----------------
+
+``make handoff`` writes the block's Liberty models (``lib/ibfb_MODE_CORNER.lib``)
+with ``scripts/handoff_views.tcl``, one OpenSTA session for each mode and
+corner. The block is timed flat, with the channel's final netlist and its
+hand-off parasitics under each of the four instances, and with the hand-off
+SDC of the mode without drivers. The model's figures are measured as in
+section 12.1, so its checks carry the derates and end at the block's real
+registers, the channels' included, and its clock tree paths run from the
+clock port to every register and SRAM clock pin of the block. The clock ports
+have no slew of their own here, as the chip's driver is not known. The
+channel's models in the hand-off are copies of its views, written by
+``flow/views.tcl``, which the top is built with. The six block sessions take
+about half an hour each, so ``make -j 7 handoff`` runs them side by side.
+
+12.3 Model check
+----------------
+
+``make model-check`` (``scripts/model_check.py``) times each hand-off Liberty
+model, placed alone in a netlist, against the level it models, at every mode
+and corner. The channel is timed from its final netlist, hand-off parasitics
+and SDC, the block flat as in section 12.2. Both sides get zero port budgets,
+no uncertainty and no drivers. The channel is timed at both ends of the
+clk_smp slew window, and each figure is compared at the end where its view
+took it. Each figure is the model's less the level's: the slack
+for setup and hold at each input, the arrival at each output at the latest
+and earliest, and the clock tree paths against the earliest and latest
+register. Ports that the SDC times by a path exception are left out.
+
+The tolerances are given in the following table. Each is a fifth of the
+smallest clock uncertainty that the SDCs of both levels give the check that
+the figure feeds, so that a model within it uses up at most a fifth of the
+margin that the top keeps for the path.
+
+====================================================== =========
+Figure                                                 Tolerance
+====================================================== =========
+setup slack, latest clock to output, longest clock     0.050 ns
+tree path (0.25 ns setup uncertainty of clk_smp)
+hold slack, earliest clock to output, shortest clock   0.010 ns
+tree path (0.05 ns hold uncertainty)
+====================================================== =========
+
+The check is judged with the SDC's derates on both sides. A difference beyond
+the tolerance that makes the check look better than the level's own timing
+(a larger slack, a later earliest or an earlier latest arrival, a shorter
+longest or a longer shortest clock tree path) is a miss, and the check fails.
+A difference beyond it on the other side is a residue, which must stand in
+``signoff/pending`` under ``model_check.MODEL.FIGURE`` with its figure, its
+side and its cause. A pending row that covers no residue fails the check.
+The record ends in ``MODEL CHECK PASS`` or ``MODEL CHECK FAIL``.

@@ -7,6 +7,7 @@ HANDOFF_THREADS  := 4
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := slow typ fast
 HANDOFF_OPENROAD := openroad -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_STA      := sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_LOGS     := $(HANDOFF)/logs
 
 # Mode and corner of a model's file name, and the channel view's name
@@ -61,20 +62,22 @@ $(eval $(call handoff_level,ibfb,$(HANDOFF)/lib/ibfb_channel))
 # ---------------------------------------------------------------
 # Timing models, one mode and corner a session
 # ---------------------------------------------------------------
-# The channel's come from the flow's own view script, so that they match
-# the views the top is built with
-$(ibfb_channel_HANDOFF_LIBS): $(HANDOFF)/lib/ibfb_channel_%.lib: $(ibfb_channel_HANDOFF_STAMP) \
-        flow/views.tcl $(COMMON) constraints/ibfb_channel.func.sdc constraints/ibfb_channel.shift.sdc
-	@mkdir -p $(@D) $(HANDOFF_LOGS) $(HANDOFF)/views
-	$(ibfb_channel_HANDOFF_ENV) VIEW_DIR=$(HANDOFF)/views VIEW=$(call handoff_view,$*) \
-	    $(HANDOFF_OPENROAD) flow/views.tcl 2>&1 | tee $(HANDOFF_LOGS)/ibfb_channel.$*.lib.log
-	mv $(HANDOFF)/views/ibfb_channel_$(call handoff_view,$*).lib $@
+# The channel's are the flow's own views, which the top is built with, and
+# must postdate its final database
+$(ibfb_channel_HANDOFF_LIBS): $(HANDOFF)/lib/ibfb_channel_%.lib: $(ibfb_channel_HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	@test $(CHANNEL_VIEWS)/ibfb_channel_$(call handoff_view,$*).lib -nt $(ibfb_channel_DIR)/6_final.odb || \
+	    { echo "$(CHANNEL_VIEWS)/ibfb_channel_$(call handoff_view,$*).lib predates the channel's final database"; exit 1; }
+	cp $(CHANNEL_VIEWS)/ibfb_channel_$(call handoff_view,$*).lib $@
 
-# The top's, with the channel's models of the same mode and corner
-$(ibfb_HANDOFF_LIBS): $(HANDOFF)/lib/ibfb_%.lib: $(ibfb_HANDOFF_SPEF) $(HANDOFF)/lib/ibfb_channel_%.lib \
-        constraints/ibfb.func.sdc constraints/ibfb.shift.sdc scripts/handoff_views.tcl $(COMMON)
-	$(ibfb_HANDOFF_ENV) VIEW=lib MODE=$(call handoff_mode,$*) CORNER=$(call handoff_corner,$*) \
-	    $(HANDOFF_OPENROAD) scripts/handoff_views.tcl 2>&1 | tee $(HANDOFF_LOGS)/ibfb.$*.lib.log
+# The top's, timed flat with the channel's netlist and parasitics in
+# OpenSTA, one mode and corner a session
+$(ibfb_HANDOFF_LIBS): $(HANDOFF)/lib/ibfb_%.lib: $(ibfb_HANDOFF_SPEF) $(ibfb_channel_HANDOFF_SPEF) \
+        $(HANDOFF)/verilog/ibfb.v $(HANDOFF)/verilog/ibfb_channel.v \
+        $(ibfb_HANDOFF_SDC) scripts/handoff_views.tcl flow/derate_view.py
+	$(ibfb_HANDOFF_ENV) PARTITION=ibfb_channel VIEW=lib MODE=$(call handoff_mode,$*) \
+	    CORNER=$(call handoff_corner,$*) $(HANDOFF_STA) scripts/handoff_views.tcl 2>&1 \
+	    | tee $(HANDOFF_LOGS)/ibfb.$*.lib.log
 
 # ---------------------------------------------------------------
 # Abstracts and layout
@@ -112,8 +115,8 @@ handoff: handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)
 
-# One session at a time, each on the pinned threads, also under make -j
-.NOTPARALLEL: handoff-views model-check
+# The block's models take about half an hour a session, so they are
+# meant to run side by side (make -j 7 handoff)
 
 handoff-check:
 	scripts/handoff_check.py --handoff $(HANDOFF) --work $(BUILD)/h-check --threads $(HANDOFF_THREADS)

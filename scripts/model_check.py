@@ -2,15 +2,16 @@
 # ---------------------------------------------------------------
 # model_check.py : timing models against their levels' own timing
 # ---------------------------------------------------------------
-"""Usage: model_check.py [--handoff DIR] [--work DIR] [--threads N]
+"""Usage: model_check.py [--handoff DIR] [--work DIR] [--pending FILE] [--threads N]
 
 Times each hand-off Liberty model, placed alone in a netlist, and the
 level it models, from its final netlist, parasitics and constraints, in
 OpenSTA with zero port budgets and no uncertainty, for each mode and
-corner. Compares setup and hold at the inputs, clock to output at the
-latest and earliest, and the clock latency, and writes DIR/model_check.rpt
-(every port) and DIR/model_check.rst (the summary for a run record).
-Ends in MODEL CHECK PASS or MODEL CHECK FAIL.
+corner. The block is timed flat, with the partition's netlist and
+parasitics under each instance. Compares setup and hold at the inputs,
+clock to output at the latest and earliest, and the clock latency, and
+writes DIR/model_check.rpt (every port) and DIR/model_check.rst (the
+summary for a run record). Ends in MODEL CHECK PASS or MODEL CHECK FAIL.
 """
 
 import argparse
@@ -31,14 +32,18 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 TOLERANCE = {"setup": 0.050, "hold": 0.010}
 
 PASSES = ["ocv", "nominal"]
+PREFIX = "model_check."
 
-# Figure, port direction, path side, quantity, check it feeds
+# Figure, port direction, path side, quantity, check it feeds, and the
+# sign of a model less level difference that flatters the check
 FIGURES = [
-    ("setup", "input", "max", "slack", "setup"),
-    ("hold", "input", "min", "slack", "hold"),
-    ("clock to output, latest", "output", "max", "arrival", "setup"),
-    ("clock to output, earliest", "output", "min", "arrival", "hold"),
+    ("setup", "input", "max", "slack", "setup", +1),
+    ("hold", "input", "min", "slack", "hold", +1),
+    ("clock to output, latest", "output", "max", "arrival", "setup", -1),
+    ("clock to output, earliest", "output", "min", "arrival", "hold", +1),
 ]
+KEYS = {"setup": "setup", "hold": "hold", "clock to output, latest": "output_latest",
+        "clock to output, earliest": "output_earliest"}
 
 
 class Failure(Exception):
@@ -83,26 +88,27 @@ def clock_names(sdc):
     return clocks
 
 
-# Edge at the partition's clock pin that the flow's view script writes its
-# models with, by corner, so that the level is timed with the same edge
-def partition_clock_slew(corner):
+# Edges at the partition's clock pin that the flow's view script measures
+# its figures with, by corner: the low end of its window of slews for
+# setup, the earliest clock-to-output and the shortest clock tree path,
+# the high end for the others
+def partition_clock_slews(corner):
     text = open(os.path.join(HERE, "..", "flow", "views.tcl")).read()
-    table = re.search(r"set clock_pin_slew \{([^}]*)\}", text)
-    port = re.search(r"set_input_transition \[dict get \$clock_pin_slew \$corner\] \[get_ports (\S+)\]", text)
-    if not table and not port:
-        return ""
-    if not table or not port:
-        raise Failure("flow/views.tcl sets a clock pin slew that this check cannot read")
-    slews = dict(zip(*[iter(table.group(1).split())] * 2))
-    return f"{port.group(1)} {slews[corner]}"
+    window = re.search(r"set clock_pin_slews \{((?:\s*\w+ \{[\d.]+ [\d.]+\})+)\s*\}", text)
+    port = re.search(r"set clock_port \[get_ports (\S+)\]", text)
+    if not window or not port:
+        raise Failure("flow/views.tcl sets no clock pin slew that this check can read")
+    slews = {name: (low, high) for name, low, high in re.findall(r"(\w+) \{([\d.]+) ([\d.]+)\}", window[1])}
+    return [f"{port[1]} {slew}" for slew in slews[corner]]
 
 
-def session(arguments, label, libs, netlist, top, spef, sdc, ports, clock_slew=""):
+def session(arguments, label, libs, netlist, top, spef, sdc, ports, clock_slew="", partition=("", "", "")):
     log = os.path.join(arguments.work, f"{label}.log")
     code, output = run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
                         os.path.join(HERE, "model_check.tcl")],
                        {"LIBS": " ".join(libs), "NETLIST": netlist, "TOP": top, "SPEF": spef,
-                        "SDC": sdc, "PORTS": ports, "CLOCK_SLEW": clock_slew}, log)
+                        "SDC": sdc, "PORTS": ports, "CLOCK_SLEW": clock_slew, "PARTITION": partition[0],
+                        "PARTITION_NETLIST": partition[1], "PARTITION_SPEF": partition[2]}, log)
     if code or re.search(r"^Error", output, re.M):
         raise Failure(f"{label}: OpenSTA exit {code}, see {log}")
     timing, latency = {}, {}
@@ -159,12 +165,21 @@ def compare(arguments, level, mode, corner):
         file.writelines(line for line in open(sdc) if line.startswith(kept))
 
     libs = kit_libraries(corner)
-    clock_slew = ""
     if level == TOP:
-        libs.append(os.path.join(handoff, "lib", f"{PARTITION}_{mode}_{corner}.lib"))
+        partition = (PARTITION, os.path.join(handoff, "verilog", f"{PARTITION}.v"),
+                     os.path.join(handoff, "spef", f"{PARTITION}.{corner}.spef"))
+        for path in partition[1:]:
+            if not os.path.isfile(path):
+                raise Failure(f"{path} is missing")
+        block, latency = session(arguments, f"{label}.block", libs, netlist, level, spef, sdc, ports, "",
+                                 partition)
     else:
-        clock_slew = partition_clock_slew(corner)
-    block, latency = session(arguments, f"{label}.block", libs, netlist, level, spef, sdc, ports, clock_slew)
+        # Each figure from the level timed at the edge that the view took it at
+        low, high = [session(arguments, f"{label}.block_{end}", libs, netlist, level, spef, sdc, ports, slew)
+                     for end, slew in zip(("low", "high"), partition_clock_slews(corner))]
+        block = {key: (low if (key[1], key[4]) in (("input", "max"), ("output", "min")) else high)[0].get(key)
+                 for key in set(low[0]) | set(high[0])}
+        latency = {key: (low[1][key][0], high[1][key][1]) for key in low[1]}
     model, _ = session(arguments, f"{label}.model", [model_lib], wrapper, f"{level}_model", "", model_sdc, ports)
 
     excepted = excepted_ports(sdc)
@@ -173,7 +188,7 @@ def compare(arguments, level, mode, corner):
         timing_pass, direction, port, edge, side = key
         if port in excepted:
             continue
-        figure, quantity = next((name, quantity) for name, kind, bound, quantity, _ in FIGURES
+        figure, quantity = next((name, quantity) for name, kind, bound, quantity, _, _ in FIGURES
                                 if kind == direction and bound == side)
         index = 0 if quantity == "slack" else 1
         ours, theirs = model.get(key), block.get(key)
@@ -205,71 +220,143 @@ def plain(value):
     return "none" if value is None else f"{value:.3f}"
 
 
+def read_pending(path):
+    if not os.path.isfile(path):
+        raise Failure(f"{path} is missing")
+    rows = {}
+    for line in open(path):
+        fields = line.split(None, 1)
+        if fields and fields[0].startswith(PREFIX):
+            rows[fields[0][len(PREFIX):]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
+# A difference beyond the tolerance is a miss when it flatters the check
+# that the figure feeds, and a residue to be listed in the pending file
+# when it is pessimistic
+def sides(differences, sign, tolerance):
+    optimistic = [value * sign for value in differences if value * sign > tolerance]
+    pessimistic = [-value * sign for value in differences if -value * sign > tolerance]
+    return optimistic, pessimistic
+
+
+def worst_sides(differences, sign):
+    if not differences:
+        return None, None
+    return (abs(max(0.0, *(value * sign for value in differences))),
+            abs(max(0.0, *(-value * sign for value in differences))))
+
+
+def pair(values):
+    return " / ".join("none" if value is None else f"{value:.3f}" for value in values)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--work", default="build/h-model")
+    parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
+    pending = read_pending(arguments.pending)
 
     jobs = [(level, mode, corner) for level in (PARTITION, TOP) for mode in MODES for corner in CORNERS]
     with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
         results = list(pool.map(lambda job: compare(arguments, *job), jobs))
 
-    summary, compact, details, clock_rows, left_out, failed = [], [], [], [], set(), 0
+    summary, compact, details, clock_rows, left_out = [], [], [], [], set()
+    misses, residues = [], {}
     for label, rows, latencies, excepted in results:
         left_out.update(excepted)
         for timing_pass in PASSES:
-            worst_figures, beyond_count = [], 0
-            for figure, _, _, _, check in FIGURES:
+            worst_figures, miss_count, residue_count = [], 0, 0
+            for figure, _, _, _, check, sign in FIGURES:
                 members = [row for row in rows if row[0] == timing_pass and row[1] == figure]
                 unmatched = [row for row in members if row[6] is None]
                 measured = [row for row in members if row[6] is not None]
-                worst = max(measured, key=lambda row: abs(row[6]), default=None)
-                beyond = [row for row in measured if abs(row[6]) > TOLERANCE[check]]
-                beyond_count += len(beyond) + len(unmatched)
-                worst_figures.append(number(worst[6]) if worst else "none")
+                optimistic, pessimistic = sides([row[6] for row in measured], sign, TOLERANCE[check])
+                worst_figures.append(pair(worst_sides([row[6] for row in measured], sign)))
+                miss_count += len(optimistic) + len(unmatched)
+                residue_count += len(pessimistic)
+                if timing_pass == "ocv":
+                    misses += [f"{label} {figure}: {row[2]} {row[3]} timed on one side only" for row in unmatched]
+                    misses += [f"{label} {figure}: {row[2]} {row[3]} optimistic by {row[6] * sign:.3f} ns"
+                               for row in measured if row[6] * sign > TOLERANCE[check]]
+                    if pessimistic:
+                        worst = max(measured, key=lambda row: -row[6] * sign)
+                        residues[f"{label}.{KEYS[figure]}"] = (-worst[6] * sign, f"{worst[2]} {worst[3]}")
                 if members:
-                    summary.append((label, timing_pass, figure, len(members), len(unmatched), len(beyond),
-                                    number(worst[6]) if worst else "none",
-                                    f"{worst[2]} {worst[3]}" if worst else ""))
-            if timing_pass == "ocv":
-                failed += beyond_count
-            compact.append((label, timing_pass, *worst_figures, beyond_count))
+                    flattering = max(measured, key=lambda row: row[6] * sign, default=None)
+                    summary.append((label, timing_pass, figure, len(members), len(unmatched), len(optimistic),
+                                    len(pessimistic), number(flattering[6]) if flattering else "none",
+                                    f"{flattering[2]} {flattering[3]}" if flattering else ""))
+            compact.append((label, timing_pass, *worst_figures, miss_count, residue_count))
         details += [(label, *row[:4], number(row[4]), number(row[5]), number(row[6])) for row in rows]
         for timing_pass, clock, early, late, model_early, model_late in latencies:
-            beyond = [value for value, ours, check in ((early, model_early, "hold"), (late, model_late, "setup"))
-                      if ours is None or abs(ours - value) > TOLERANCE[check]]
-            if timing_pass == "nominal":
-                failed += len(beyond)
             clock_rows.append((label, timing_pass, clock, f"{early:.3f}", plain(model_early), f"{late:.3f}",
                                plain(model_late)))
+            if timing_pass != "ocv":
+                continue
+            for kind, level_value, model_value, check, sign in (("min", early, model_early, "hold", +1),
+                                                                 ("max", late, model_late, "setup", -1)):
+                if model_value is None:
+                    misses.append(f"{label} {clock}: no {kind} clock tree path")
+                    continue
+                difference = (model_value - level_value) * sign
+                if difference > TOLERANCE[check]:
+                    misses.append(f"{label} {clock} {kind} latency: model {model_value:.3f}, "
+                                  f"level {level_value:.3f} ns")
+                elif -difference > TOLERANCE[check]:
+                    residues[f"{label}.latency_{kind}_{clock}"] = (-difference, clock)
 
-    verdict = "PASS" if not failed else "FAIL"
+    failures = list(misses)
+    judged = []
+    for key, (value, where) in sorted(residues.items()):
+        if key in pending:
+            judged.append(f"OPEN  {PREFIX}{key} {value:.3f} ns pessimistic at {where} (pending: {pending[key]})")
+        else:
+            failures.append(f"{PREFIX}{key} {value:.3f} ns pessimistic at {where}, not in {arguments.pending}")
+    for key in sorted(set(pending) - set(residues)):
+        failures.append(f"pending row {PREFIX}{key} covers no residue")
+
+    verdict = "PASS" if not failures else "FAIL"
+    note = f" with {len(judged)} residues open in {arguments.pending}" if judged and not failures else ""
     method = [
         "Each Liberty model of the hand-off was timed in OpenSTA, placed alone in a netlist, against the "
-        "level it models, timed from its final netlist, parasitics and constraints. Both sides had zero "
-        "port budgets, no uncertainty and no boundary drivers, as the models are written, and the "
-        "channel's clock pin had the edge that the flow's view script gives it. Each figure is "
-        "the model's less the level's own, in ns, worst over the ports and both edges: the slack for "
-        "setup and hold at the inputs, and the arrival at the outputs for clock to output. Beyond counts "
-        "the arcs outside the tolerance. The ocv rows "
-        "time both sides with the SDC's derates, as the top times a model, and the nominal rows without. "
+        "level it models, timed from its final netlist, parasitics and constraints. The block was timed "
+        "flat, with the partition's netlist and parasitics under each of its instances. Both sides had "
+        "zero port budgets, no uncertainty and no boundary drivers, as the models are written. The "
+        "channel was timed at both ends of the window of clock pin slews that the flow's view script "
+        "takes its figures at, each figure at the end where the view took it. The ocv pass times both "
+        "sides with the SDC's derates, as the top times a model, and the nominal pass without. "
         f"Ports timed by path exceptions in the SDC ({', '.join(sorted(left_out)) or 'none'}) are left out.",
+        "",
+        "Each difference is the model's figure less the level's, in ns: the slack for setup and hold at "
+        "the inputs, the arrival at the outputs for clock to output, and the clock tree path against the "
+        "level's earliest and latest register. The table gives, for each figure, the worst difference "
+        "that flatters the check it feeds and the worst pessimistic one, each over the ports and both "
+        "edges.",
         "",
         f"The tolerance is {TOLERANCE['setup']:.3f} ns for figures that feed a setup check and "
         f"{TOLERANCE['hold']:.3f} ns for those that feed a hold check, a fifth of the smallest clock "
-        "uncertainty that the SDCs of both levels give that check. A model within it uses up at most a "
-        "fifth of the margin that the top keeps for the path. It is judged on the ocv rows and on the "
-        "nominal clock latency.",
+        "uncertainty that the SDCs of both levels give that check. Only the ocv pass is judged. A "
+        "flattering difference beyond the tolerance is a miss. A pessimistic one is a residue, which "
+        f"must stand in {arguments.pending} with its figure, side and cause.",
     ]
-    compact_table = table(("Model", "Pass", "Setup", "Hold", "Out, latest", "Out, earliest", "Beyond"), compact)
+    header = ("Model", "Pass", "Setup", "Hold", "Out, latest", "Out, earliest", "Misses", "Residues")
+    compact_table = table(header, compact)
     latency_table = table(("Model", "Pass", "Clock", "Earliest", "Model min", "Latest", "Model max"), clock_rows)
+    compact_text = ("Each figure is given as the worst flattering difference and the worst pessimistic "
+                    "one, in ns. Misses and residues count the arcs beyond the tolerance on each side.")
     latency_text = ("The clock latency to the registers, in ns, is the level's own earliest and latest "
                     "against the model's clock tree path.")
     method = [textwrap.fill(paragraph, 76) if paragraph else "" for paragraph in method]
+    compact_text = textwrap.fill(compact_text, 76)
     latency_text = textwrap.fill(latency_text, 76)
+    outcome = [*[f"MISS  {miss}" for miss in misses[:40]],
+               *([f"... {len(misses) - 40} more misses"] if len(misses) > 40 else []),
+               *judged, *[f"FAIL  {failure}" for failure in failures if failure not in misses]]
     record = [
         "=====================================",
         "Timing models against their levels",
@@ -285,26 +372,31 @@ def main():
         "2 Figures",
         "=========",
         "",
+        compact_text,
+        "",
         *compact_table,
         "",
         latency_text,
         "",
         *latency_table,
         "",
-        f"Verdict: MODEL CHECK {verdict}, {failed} figures unmatched or beyond the tolerance.",
+        *outcome,
+        "",
+        f"Verdict: MODEL CHECK {verdict}{note}, {len(misses)} misses, {len(residues)} residues.",
     ]
     with open(os.path.join(arguments.handoff, "model_check.rst"), "w") as file:
         file.write("\n".join(record) + "\n")
     with open(os.path.join(arguments.handoff, "model_check.rpt"), "w") as file:
-        file.write("\n".join([*method, "", *table(("Model", "Pass", "Figure", "Arcs", "Unmatched", "Beyond",
-                                                   "Worst (ns)", "Port, edge"), summary),
-                              "", latency_text, "", *latency_table, "",
+        file.write("\n".join([*method, "", *table(("Model", "Pass", "Figure", "Arcs", "Unmatched", "Misses",
+                                                   "Residues", "Most flattering (ns)", "Port, edge"), summary),
+                              "", latency_text, "", *latency_table, "", *outcome, "",
                               *table(("Model", "Pass", "Figure", "Port", "Edge", "Level", "Model", "Difference"),
                                      details)]) + "\n")
-    print("\n".join([*compact_table, "", *latency_table]))
-    print(f"MODEL CHECK {verdict}: {failed} figures unmatched or beyond tolerance, "
+    print("\n".join([*compact_table, "", *latency_table, "", *outcome]))
+    print(f"MODEL CHECK {verdict}{note}: {len(misses)} misses, {len(residues)} residues, "
           f"see {arguments.handoff}/model_check.rpt")
     sys.exit(0 if verdict == "PASS" else 1)
+
 
 if __name__ == "__main__":
     try:

@@ -9,12 +9,35 @@ proc ns {seconds} {
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
+
+# The block flat, with the partition's netlist under each instance
+set partition $::env(PARTITION)
+if {$partition ne ""} {
+    read_verilog $::env(PARTITION_NETLIST)
+}
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)
-set spef $::env(SPEF)
-if {$spef ne ""} {
-    read_spef $spef
+set instances {}
+if {$partition ne ""} {
+    set instances [get_cells -filter "ref_name == $partition"]
+    if {![llength $instances]} {
+        error "no instance of $partition"
+    }
 }
+
+# The top's parasitics ahead of the partition's, which join the nets
+# that cross its pins
+set spef $::env(SPEF)
+proc read_parasitics {} {
+    if {$::spef eq ""} {
+        return
+    }
+    read_spef $::spef
+    foreach instance $::instances {
+        read_spef -path [get_full_name $instance] $::env(PARTITION_SPEF)
+    }
+}
+read_parasitics
 
 # Constraints of the mode without port budgets or drivers
 # The model is written without drivers and times each port from the
@@ -55,9 +78,7 @@ foreach line [split [read $ports] "\n"] {
 close $ports
 
 # The SDC's loads reach the delays only once the parasitics are read again
-if {$spef ne ""} {
-    read_spef $spef
-}
+read_parasitics
 
 # Worst slack and latest or earliest arrival at each port and edge, and
 # the level's clock latency to its registers (a model's is in its Liberty)
@@ -96,8 +117,8 @@ proc report_ports {pass} {
 }
 
 # With the SDC's derates, then without
-# The model is written without derates, so the second pass shows how
-# closely it follows the level apart from them.
+# The models' checks and clock tree paths carry the derates, so only the
+# first pass is judged. The second shows the delay arcs apart from them.
 report_ports ocv
 unset_timing_derate
 report_ports nominal

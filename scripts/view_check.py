@@ -4,19 +4,27 @@
 # ---------------------------------------------------------------
 """Times the top with the channel's timing view of each mode and corner, and
 compares the channel's clock latency and the slack at each of its pins with
-the flat sessions that flat_timing.py left in its folder. A difference of
-more than 50 ps fails."""
+the flat sessions that flat_timing.py left in its folder. A pin slack may
+differ from flat timing by 50 ps for setup and 10 ps for hold, and beyond
+that only on the pessimistic side, with a row in signoff/pending."""
 
 import os
 import re
+import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import flat_timing as flat  # noqa: E402
 
-TOLERANCE = 0.05
+TOLERANCE = {"setup": 0.050, "hold": 0.010}
+LATENCY_TOLERANCE = 0.050
 PREFIX = "view_check.ibfb_channel."
+
+# The reset pin is left out. Flat timing bounds it by the top's
+# set_max_delay, and the view by the channel's, which give different
+# figures with no register check between them to compare.
+LEFT_OUT = ("rst_smp_n",)
 
 
 def view_latency(path):
@@ -31,6 +39,61 @@ def view_latency(path):
     return latency
 
 
+# Slack at each view pin, from the worst path through it
+# OpenSTA's own slack at an output of the view, which has an early and a
+# late clock-to-output arc, can lie above that of every hold path through
+# the pin (by 0.138 ns at u_channel2/reg_rdata[16], typical corner), so
+# the view session reads each pin by its paths.
+VIEW_PINS = """source {script}
+foreach pin $boundary {{
+    set figures {{}}
+    foreach side {{max min}} {{
+        set worst none
+        foreach end [find_timing_paths -through $pin -path_delay $side -group_path_count 1] {{
+            set slack [expr {{[$end slack] * 1e9}}]
+            if {{abs($slack) < 1e6 && ($worst eq "none" || $slack < $worst)}} {{
+                set worst $slack
+            }}
+        }}
+        lappend figures [expr {{$worst eq "none" ? "none" : [format %.4f $worst]}}]
+    }}
+    puts "VIEW pin [get_full_name $pin] [join $figures]"
+}}
+"""
+
+
+def view_session(arguments, mode, corner):
+    files = flat.session_files(arguments, mode, corner, True)
+    missing = [path for path in files.values() if path and not os.path.exists(path)]
+    if missing:
+        raise flat.Failure(f"{mode} {corner}: missing {', '.join(missing)}")
+    stem = os.path.join(arguments.out, f"{mode}_{corner}_view")
+    script = f"{stem}.tcl"
+    with open(script, "w") as handle:
+        handle.write(VIEW_PINS.format(script=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                          "flat_timing.tcl")))
+    environment = dict(os.environ, FLAT_MODE=mode, FLAT_PATH_REPORT=f"{stem}.paths", **files)
+    command = ["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit", script]
+    try:
+        run = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        raise flat.Failure(f"{mode} {corner}: sta ran past {arguments.timeout} s")
+    log = run.stdout + run.stderr
+    with open(f"{stem}.log", "w") as handle:
+        handle.write(log)
+    result = flat.parse_session(mode, corner, log, run.returncode, f"{stem}.log")
+    result["pins"] = {}
+    for line in log.splitlines():
+        fields = line.split()
+        if fields[:2] == ["VIEW", "pin"] and len(fields) == 5:
+            result["pins"][fields[2]] = tuple(None if field == "none" else float(field) for field in fields[3:])
+        elif fields[:1] == ["VIEW"]:
+            raise flat.Failure(f"{mode} {corner}: unparsed line: {line} (see {stem}.log)")
+    if not result["pins"]:
+        raise flat.Failure(f"{mode} {corner}: no view pin timed by path (see {stem}.log)")
+    return result
+
+
 def flat_session(arguments, mode, corner):
     log = os.path.join(arguments.flat, f"{mode}_{corner}.log")
     if not os.path.exists(log):
@@ -40,7 +103,7 @@ def flat_session(arguments, mode, corner):
 
 def compare(arguments, mode, corner):
     flat_result = flat_session(arguments, mode, corner)
-    view_result = flat.run_session(arguments, mode, corner, view=True)
+    view_result = view_session(arguments, mode, corner)
     rows, misses, worst_item = [], [], {}
 
     # Latency of each channel behind its pin
@@ -58,7 +121,7 @@ def compare(arguments, mode, corner):
                 difference = view[kind] - measured[kind]
                 rows.append((f"latency {kind} {instance}", view[kind], measured[kind], difference))
                 worst_item[f"latency_{corner}"] = max(worst_item.get(f"latency_{corner}", 0.0), abs(difference))
-                if abs(difference) > TOLERANCE:
+                if abs(difference) > LATENCY_TOLERANCE:
                     misses.append(f"{mode} {stem} {instance} {kind} latency: view {view[kind]:.3f}, "
                                   f"flat {measured[kind]:.3f} ns")
         for instance in flat.CHANNELS:
@@ -68,27 +131,36 @@ def compare(arguments, mode, corner):
             rows.append((f"pin slew {instance}", view_pin[2], flat_pin[2], view_pin[2] - flat_pin[2]))
 
     # Slack at each channel pin, setup and hold
+    # A view slack above flat timing is optimistic, one below pessimistic.
     compared = 0
     for check, index in (("setup", 0), ("hold", 1)):
-        worst = None
+        worst = {"optimistic": None, "pessimistic": None}
         for pin, flat_slacks in sorted(flat_result["pins"].items()):
+            if pin.split("/")[-1] in LEFT_OUT:
+                continue
             if pin not in view_result["pins"]:
                 raise flat.Failure(f"{mode} {corner}: {pin} is not in the view session")
             view_slack, flat_slack = view_result["pins"][pin][index], flat_slacks[index]
             if (view_slack is None) != (flat_slack is None):
                 misses.append(f"{mode} {corner} {pin} {check}: timed in one session only")
+                worst_item[f"{check}_untimed_{mode}_{corner}"] = \
+                    worst_item.get(f"{check}_untimed_{mode}_{corner}", 0) + 1
                 continue
             if view_slack is None:
                 continue
             compared += 1
             difference = view_slack - flat_slack
-            worst_item[f"pins_{mode}_{corner}"] = max(worst_item.get(f"pins_{mode}_{corner}", 0.0), abs(difference))
-            if worst is None or abs(difference) > abs(worst[3]):
-                worst = (pin, view_slack, flat_slack, difference)
-            if abs(difference) > TOLERANCE:
-                misses.append(f"{mode} {corner} {pin} {check}: view {view_slack:.3f}, flat {flat_slack:.3f} ns")
-        if worst:
-            rows.append((f"{check} slack {worst[0]}", *worst[1:]))
+            side = "optimistic" if difference > 0 else "pessimistic"
+            key = f"{check}_{side}_{mode}_{corner}"
+            worst_item[key] = max(worst_item.get(key, 0.0), abs(difference))
+            if worst[side] is None or abs(difference) > abs(worst[side][3]):
+                worst[side] = (pin, view_slack, flat_slack, difference)
+            if abs(difference) > TOLERANCE[check]:
+                misses.append(f"{mode} {corner} {pin} {check}, {side}: view {view_slack:.3f}, "
+                              f"flat {flat_slack:.3f} ns")
+        for side, found in worst.items():
+            if found:
+                rows.append((f"{check} slack, {side}, {found[0]}", *found[1:]))
     if not compared:
         raise flat.Failure(f"{mode} {corner}: no channel pin compared")
     return rows, misses, compared, worst_item
@@ -113,7 +185,7 @@ def main():
         failures.append(str(error))
     sessions = [(mode, corner) for mode in flat.MODES if mode in arguments.modes
                 for corner in flat.CORNERS if corner in arguments.corners]
-    lines, judged, missed = [], [], set()
+    lines, judged, missed, listed = [], [], set(), set()
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {session: pool.submit(compare, arguments, *session) for session in sessions}
         for (mode, corner), future in futures.items():
@@ -122,24 +194,35 @@ def main():
             except flat.Failure as error:
                 failures.append(str(error))
                 continue
-            lines.append(f"{mode} {corner}: {compared} pin slacks compared, {len(misses)} beyond {TOLERANCE} ns")
-            lines.append(f"  {'figure':52} {'view':>8} {'flat':>8} {'diff':>8}")
-            lines += [f"  {name:52} {view:8.3f} {measured:8.3f} {difference:8.3f}"
+            lines.append(f"{mode} {corner}: {compared} pin slacks compared, {len(misses)} figures beyond "
+                         f"the tolerance ({', '.join(LEFT_OUT)} left out)")
+            lines.append(f"  {'figure':60} {'view':>8} {'flat':>8} {'diff':>8}")
+            lines += [f"  {name:60} {view:8.3f} {measured:8.3f} {difference:8.3f}"
                       for name, view, measured, difference in rows]
             lines += [f"  MISS {miss}" for miss in misses[:20]]
             if len(misses) > 20:
                 lines.append(f"  ... {len(misses) - 20} more")
             lines.append("")
             for key, value in sorted(worst_item.items()):
-                status = flat.judge(key, value, TOLERANCE, False, pending)
+                kind = key.split("_")[0]
+                if "_untimed_" in key:
+                    limit, unit = 0, "pins"
+                else:
+                    limit, unit = TOLERANCE.get(kind, LATENCY_TOLERANCE), "ns"
+                status = flat.judge(key, value, limit, False, pending)
+                # An optimistic view is a miss that fails even where the
+                # pending file lists it
+                if status == "OPEN" and ("_optimistic_" in key or "_untimed_" in key):
+                    status = "FAIL"
+                    listed.add(key)
                 if status == "OPEN":
                     missed.add(key)
                 elif status == "FAIL":
-                    failures.append(f"{key} {value:.3f} ns, limit {TOLERANCE} ns")
-                note = f"  (pending: {pending[key]})" if status == "OPEN" else ""
-                judged.append(f"{status:5} {key:28} {value:8.3f} ns  limit {TOLERANCE}{note}")
+                    failures.append(f"{key} {value:.3f} {unit}, limit {limit} {unit}")
+                note = f"  (pending: {pending[key]})" if key in pending and status != "PASS" else ""
+                judged.append(f"{status:5} {key:34} {value:8.3f} {unit:4} limit {limit}{note}")
     lines += judged
-    for key in sorted(set(pending) - missed):
+    for key in sorted(set(pending) - missed - listed):
         if any(line.split()[1] == key for line in judged):
             failures.append(f"pending row {PREFIX}{key} covers no miss")
         else:
