@@ -151,6 +151,10 @@ set leaf_balance_passes  4
 # latest sink, and the latest top register
 set clock_eco_skew       0.55
 set clock_eco_latest     2.95
+# Clock pin slew goal of the same step at the slow corner, where slews
+# read about 1.6 times the typical corner's: 0.2 ns is about 125 ps typical
+# against the 150 ps limit
+set clock_eco_slew       0.2
 # Observation SRAMs' clk_smp pin, and the tree builder's branches to the
 # channels, which the matched distribution replaces
 set sram_write_clock_pin A_CLK

@@ -9,6 +9,9 @@
 # up to the skew goal against the channels' latest sink and no further
 # than the insertion goal.
 #
+# Register clock pins that the tree reaches over a long wire get a buffer
+# beside them on the same extraction.
+#
 # Runs on the top after detail_route.tcl and writes 5_2_route back.
 
 source $::env(FLOW_DIR)/common.tcl
@@ -41,7 +44,30 @@ proc report_sinks {label} {
 lassign [report_sinks "clock eco, before"] first last channel_first channel_last
 set low [expr {$channel_last - $clock_eco_skew}]
 
-# Delay passes, once incremental routing follows the netlist
+# Register clock pins over the slew goal
+# The tree builder can reach a lone sink far from the strip over one wire:
+# a clk_ahb register in the centre channel 1.2 mm north of its branch
+# buffer read 274 ps against 150 at the typical corner. Each such pin gets
+# a buffer beside it.
+proc slow_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {$cell eq $::partition || [string match RM_* $cell]} {
+            continue
+        }
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $::clock_eco_slew} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set slow_pins [slow_clock_pins]
+puts "clock eco: [llength $slow_pins] register clock pins over [format %.3f $clock_eco_slew] ns"
+
+# Delay passes and slew buffers, once incremental routing follows the
+# netlist
 # The new nets carry no extracted parasitics, which leaves each new
 # buffer's short wire out of the estimate.
 proc eco_edits {} {
@@ -55,11 +81,23 @@ proc eco_edits {} {
         incr delayed $count
     }
     puts "clock eco: $delayed delay buffers, register sinks aimed at [format %.3f $::low] ns or later"
+
+    set index 0
+    foreach pin $::slow_pins {
+        set name eco_slew_[incr index]
+        insert_buffer -buffer_cell $::tree_delay_cell -load_pins $pin \
+            -buffer_name clkbuf_$name -net_name clknet_$name
+        set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set buffer [[ord::get_db_block] findInst clkbuf_$name]
+        $buffer setLocation {*}[$sink getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "clock eco: [get_full_name $pin] buffered beside its register"
+    }
 }
 
-if {$first < $low} {
+if {$first < $low || [llength $slow_pins]} {
     source $::env(FLOW_DIR)/eco_route.tcl
 } else {
-    puts "clock eco: no register sink before [format %.3f $low] ns"
+    puts "clock eco: no register sink before [format %.3f $low] ns and no slow clock pin"
 }
 save_stage 5_2_route

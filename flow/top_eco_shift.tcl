@@ -13,6 +13,21 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$design.settings.tcl
 
+# One session a corner, fast first, each on the database the last wrote
+# The port budgets count from the register nearest the mean clock
+# arrival, which a session picks over every corner it has loaded. With
+# three loaded it took one 0.06 ns early at the fast corner, where
+# sign-off and flat timing, one corner a session, took a later one, and
+# ahb_hrdata missed hold flat by 0.040 ns after the repair.
+if {![info exists ::env(ECO_CORNER)]} {
+    foreach corner {fast typ slow} {
+        exec env ECO_CORNER=$corner openroad -no_init -threads $::env(THREADS) -exit \
+            $::env(FLOW_DIR)/top_eco_shift.tcl >@ stdout 2>@ stderr
+    }
+    exit
+}
+set corners [list $::env(ECO_CORNER)]
+
 set timing_mode shift
 load_stage 5_3_eco
 set block [ord::get_db_block]
