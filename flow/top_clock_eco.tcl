@@ -87,9 +87,9 @@ proc eco_edits {} {
         set name eco_slew_[incr index]
         insert_buffer -buffer_cell $::tree_delay_cell -load_pins $pin \
             -buffer_name clkbuf_$name -net_name clknet_$name
-        set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set buffer [[ord::get_db_block] findInst clkbuf_$name]
-        $buffer setLocation {*}[$sink getLocation]
+        set term   [sta::sta_to_db_pin $pin]
+        set buffer [driver_of [$term getNet]]
+        $buffer setLocation {*}[[$term getInst] getLocation]
         $buffer setPlacementStatus PLACED
         puts "clock eco: [get_full_name $pin] buffered beside its register"
     }
