@@ -231,3 +231,33 @@ closes it is given.
        (interface document, section 6), which writes and reads every word
        of the address field and releases reset with the tolerated skew.
      - channel testbench runs reset and registers; mutants 27 of 30
+   * - I6
+     - The block's Liberty models left out the SDC's 5% derates (setup slack
+       at the inputs up to 0.434 ns and hold up to 0.293 ns better than the
+       block's own timing) and gave clk_smp's latency as the path to the
+       channels' clock pins (1.425 ns at the slow corner, against registers
+       clocked at 2.25 to 2.85 ns).
+     - high
+     - The block is timed flat for its models, with the channel's netlist
+       and parasitics under each instance, and every figure is measured
+       with the derates to the block's real registers (implementation
+       document, section 12.2).
+     - ``make model-check`` (run 015's records)
+   * - I7
+     - The partition's models were 0.025 ns optimistic for hold against a
+       tolerance of 0.010 ns, and their earliest clock-to-output was up to
+       0.057 ns late, since each output had only its latest arc.
+     - high
+     - Each view carries an early and a late clock-to-output arc, measured
+       at each load, and its checks are measured in the same session
+       (implementation document, section 12.1).
+     - ``make model-check`` and ``make view-check`` (run 015's records)
+   * - I8
+     - 819 of 1,180 of the partition's pin slacks differed from flat timing
+       by more than 0.05 ns at the slow corner, because the views' checks
+       were scalars taken at zero input slew, while the top's nets bring up
+       to 1.50 ns to a pin.
+     - medium
+     - Each check is a table over input slews from 0 to 2.0 ns, so the top
+       interpolates at the slew its net gives.
+     - ``make view-check`` (run 015's records)

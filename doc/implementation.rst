@@ -599,10 +599,25 @@ run 014's routed top the step placed 119 buffers and read the register
 sinks at 2.777 to 2.947 ns and the skew at 0.548 ns; flat timing then read
 0.535 ns and a top insertion of 2.967 ns.
 
+The same step gives every register clock pin whose slew passes 0.2 ns at
+the slow corner (about 125 ps at the typical corner, against the limit of
+150 ps) an ``sg13g2_buf_8`` beside its register. The tree builder can reach
+a lone sink far from the strip over one wire. In run 015 a clk_ahb register
+of the AHB slave, placed in the centre channel 1.2 mm north of its branch
+buffer, read 274 ps at the typical corner.
+
 Hold in shift needs its own repair because both trees then run on clk_scan,
 and the clk_smp tree comes about 1.3 ns after the clk_ahb tree. The bridge's
 paths from clk_ahb to clk_smp registers, asynchronous in func, then miss
 hold by up to 0.55 ns at the slow corner.
+
+The repair in shift is done once more on the routed database with sign-off's
+extraction (``top_eco_shift.tcl``, after the hold ECO), in one session a
+corner, fast first. The output budgets count from the register nearest the
+mean clock arrival, which a session picks over every corner it has loaded.
+With the three corners in one session the step took a reference register
+0.06 ns earlier at the fast corner than sign-off does, and ahb_hrdata[7]
+missed output hold in shift by 0.043 ns at sign-off (run 015).
 
 9 Routing and GDS
 =================
