@@ -604,41 +604,44 @@ fast   fast_1p32V_m40C   minimum  the SRAM's fast library is characterized at
 ====== ================= ======== ===============================================
 
 The model check times each Liberty model against the level that it models,
-and it fails in run 014. The channel's models carry the SDC's derates. At the
-slow corner their slacks lie within 0.032 ns of the channel's own for setup
-and 0.025 ns for hold, which is beyond the hold tolerance of 0.010 ns, and
-their earliest clock to output comes up to 0.057 ns late. The block's models
-leave out the derates. At the slow corner they give input slacks up to
-0.434 ns larger for setup and 0.293 ns larger for hold than the block's own
-timing. Their clock tree path of clk_smp is the latency to the channels' clock
-pins, 1.425 ns, where the top's registers see up to 2.847 ns. Timing of the
-chip with the block's models is therefore optimistic at the block's inputs
-until the models carry the derates (section 10).
+at every mode and corner, with the SDC's derates on both sides. It passes on
+run 016's hand-off views with no miss and no residue: every figure of every
+model lies within 0.003 ns of its level, against tolerances of 0.050 ns for
+what feeds a setup check and 0.010 ns for what feeds a hold check. The
+block's models are timed flat, with the channels' netlists and parasitics,
+so their clock tree paths run to the block's real registers, as given in the
+following table (run 016).
+
+====== ========== ====================== ======================
+Mode   Clock      Shortest path, slow    Longest path, slow
+====== ========== ====================== ======================
+func   clk_smp    2.341 ns               3.608 ns
+func   clk_ahb    1.115 ns               1.660 ns
+shift  clk_scan   2.029 ns               4.545 ns
+====== ========== ====================== ======================
+
+The channel's views, with which the top is built and signed off, agree with
+flat timing on the clock latency behind each pin within 0.016 ns. Three pin
+slacks are optimistic beyond the tolerance (hold by 0.016 ns at reg_rdata[30]
+at the slow corner and by 0.010 ns at the typical, setup by 0.059 ns at
+reg_rdata[4] in shift at the fast corner, run 016), and the views are
+pessimistic by up to 0.287 ns at the long reg_rdata nets.
 
 10 Open items
 =============
 
-The block is not signed off. The sign-off runs of both levels end OPEN in run
-014, and the following items are open or were not checked. Each miss that a
-check reports stands in the sign-off's pending list with its figure and
-cause.
+The block is not released. Both levels give SIGNOFF PASS in the
+stage-by-stage build of runs 015 (channel) and 016 (top), but the clean
+``make signoff`` of run 015 failed the top, and no clean build of the fixed
+flow has been run. The following items are open or were not checked. Each
+miss that a check reports stands in the sign-off's pending list with its
+figure and cause.
 
-* The channel's mutant draw catches 25 of 30 against a bar of 26 (run 014,
-  as in run 012). Each of the five survivors leaves every output the same in
-  every cycle under the specification. Holyoke-IBFB verification, section 6,
-  gives for each why no run can reach it.
-* The top's sign-off passes 30 checks and stays open on its level check
-  alone, because the channel's run is open (run 014).
-* The channel's timing views differ from flat timing at the channels' pins.
-  At the slow corner 819 of 1,180 pin slacks differ by more than 0.05 ns, by
-  up to 1.712 ns at u_channel2/rst_smp_n (run 014). The views' constraints
-  are scalar, so they ignore the input slew that the top's long wires give
-  (0.30 ns at pu_a[12]) and the input hold buffers behind the pins. They
-  also model the reset pin, which flat timing bounds by ``set_max_delay``,
-  as a setup check. The clock latency behind the pins agrees within
-  0.016 ns. The top's sign-off and the block's Liberty view time the
-  channels by these views, while flat timing meets every check (section
-  4.3).
+* The channel's timing views are optimistic beyond the tolerance at three
+  pin slacks (section 9, run 016).
+* The top's routed clock step can push the top's latest register past the
+  3.0 ns insertion target and the shift port skew past 1.2 ns, and leaves
+  setup unrepaired (clean build of run 015).
 * A stricter copy of the kit's antenna deck, which does not count a diode
   that only a higher metal joins, finds one net of the top's strip, with six
   gates near (178, 304) um just south of channel 0, at a cumulative ratio of
@@ -652,16 +655,9 @@ cause.
   has been checked, by timing and by the simulation of section 6.
 * The dynamic IR drop was not measured, and the power figure leaves out
   glitch power.
-* The model check of the hand-off views fails (section 9). The block's
-  Liberty models leave out the SDC's 5% derates (run 014).
-* The flat clk_smp skew of 0.658 ns at the slow corner meets the limit of
-  0.7 ns but misses the aim of 0.6 ns (run 014). The top's registers cannot
-  come later, because their latest already arrives at 2.947 ns against the
-  insertion limit of 3.0 ns.
-* The top's hold cells take 7.52% of its cell area, under the limit of 8%
-  but above the 6.93% of run 013. Of the 611 cells, 404 come from the
-  repairs in shift, where the clk_smp register tree runs about 0.5 ns behind
-  the clk_ahb tree on clk_scan (run 014).
+* The top's hold cells take 7.31% of its cell area (600 cells, run 016), under
+  the limit of 8%; most come from the repairs in shift, where the clk_smp
+  register tree runs behind the clk_ahb tree on clk_scan.
 * Four weaknesses of the register bridge and the AHB slave were found by
   reasoning and are listed in Holyoke-IBFB verification, section 7. The two
   in the bridge were reached by directed tests and fixed in run 014
@@ -671,8 +667,5 @@ cause.
   before the first clk_ahb edge of the power-up reset in a four-state
   simulation. In silicon the reset acts by its level, so both outputs are
   defined from power-up.
-* ``make signoff`` has not been run end to end from a clean checkout. Each of
-  its steps was run for run 014, on both levels rebuilt in place from their
-  RTL.
 * The channel has 28,371 cells at synthesis against the estimate of 18,000,
   and the top 2,886 against 9,000 (run 014).

@@ -34,12 +34,19 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 013_top_signoff       top     GDS, sign-off        +0.203    0         +0.012    0        0     134,552
 014_clock_closure     channel GDS, sign-off        +0.220    0         +0.060    0        0     607,788
 014_clock_closure     top     GDS, sign-off        +0.140    0         +0.020    0        0     136,247
+015_clean_build       channel GDS, sign-off        +0.678    0         +0.056    0        0     607,748
+015_clean_build       channel clean, sign-off      +0.540    0         +0.054    0        0     607,688
+015_clean_build       top     clean, sign-off      -0.029    -0.029    +0.030    0        0     142,296
+016_top_fixes         top     GDS, sign-off        +0.244    0         +0.032    0        0     137,871
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 
 Runs 012 and 013 give sign-off's figures in the same way; the top's are
 timed with the channel by its timing views, and its flat figures are in the
 record of run 013. Run 014 gives the same for both levels after the hold ECO
-stages, and its flat figures are in its record. Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
+stages, and its flat figures are in its record. Run 015 gives the channel
+built in place and the clean ``make signoff`` of commit 4a74dd5 (channel and
+top), and run 016 the top of commit 369e30a built in place on run 015's
+in-place channel; both are recorded in ``015_clean_build.rst``. Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
 macros, written before the RTL was complete. Runs 003 to 005 used earlier
 states of the RTL. Run 006 used RTL 81c5d7d3 (``TAPS`` = 4), and runs 007 to
 013 RTL 9dd82190 (``TAPS`` = 3), and run 014 the same RTL with the bridge

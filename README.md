@@ -12,15 +12,19 @@ levels: four copies of the hardened partition `ibfb_channel` under the top
 
 ![Block layout](runs/img/ibfb.png)
 
-**Status: not signed off.** Both levels are routed, streamed to GDS and
-through a whole sign-off run in both modes at every corner (run 014). The
-channel's run ends OPEN on its mutant draw alone (25 of 30 against a bar of
-26): each survivor leaves every output the same in every cycle, as the test
-plan, section 6, shows. The top's run ends OPEN with only its level check open, because the channel's run is open. Flat timing of the whole
-block passes in both modes at the slow, typical and fast corners, with the
-flat clk_smp skew at 0.658 ns at the slow corner (0.472 ns typical, 0.355 ns fast) against 0.7 ns. The RTL was frozen at commit
-4d7ec3b and changed once since, in the bridge, for two faults that new
-directed tests found (commit 1d344c6, run 014).
+**Status: not signed off.** The channel partition is signed off: a clean
+`make signoff` of commit 4a74dd5 (run 015) gave `SIGNOFF PASS ibfb_channel`,
+and so did the stage-by-stage build of the same commit. The channel is now
+judged by a testbench of its own at its ports, which catches 27 of its 30
+mutants. The top of that clean build is not signed off (section "Release
+1.1" below): the same top built in place failed two sign-off checks, a shift
+output hold at ahb_hrdata[7] and the clock slew at one register, whose
+causes were fixed in the flow (commits 0ffabcb and 369e30a). The top of
+commit 369e30a, built stage by stage on run 015's channel (run 016), gives
+SIGNOFF PASS for the top as well, so both levels of that build are signed off; `signoff run --release` on it was started but is not recorded here. A clean `make signoff` of the fixed flow, which the release
+needs, has not been run. Flat timing of run 016 passes in both modes at the slow, typical and fast corners, with the flat clk_smp skew at 0.545 / 0.409 / 0.312 ns (slow / typ / fast) against the aim of 0.6 ns. The RTL was
+frozen at commit 4d7ec3b and changed once since, in the bridge, for two
+faults that new directed tests found (commit 1d344c6, run 014).
 
 ## Targets and measured results
 
@@ -29,51 +33,52 @@ names the commit and the run that measured it; the run records are in runs/.
 Sign-off figures are from the whole sign-off run of each level on its routed
 database (extracted parasitics, 5% OCV, uncertainty; the top with the
 channel by its timing views). Flat figures are from `scripts/flat_timing.py`
-on the final netlists and sign-off's parasitics of both levels.
+on the final netlists and sign-off's parasitics of both levels. Run 015's
+channel and run 016's top are one stage-by-stage build (the top reads that
+channel's views); the clean build of run 015 is given where it differs.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle) | c4cc813, run 014 (signoff, channel) |
-| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns) | c4cc813, run 014 (signoff, channel) |
-| Setup, channel, routed, both modes, three corners | 0 ns | +0.220 ns (func, slow), TNS 0 | c4cc813, run 014 (signoff) |
-| Hold, channel, routed, both modes, three corners | 0 ns | +0.060 ns (fast) | c4cc813, run 014 (signoff) |
-| Setup, top, routed, both modes, three corners | 0 ns | +0.140 ns (func, slow), TNS 0 | 5308639, run 014 (signoff) |
-| Hold, top, routed, both modes, three corners | 0 ns | +0.020 ns (shift, fast) | 5308639, run 014 (signoff) |
-| Setup, flat, both modes, three corners | 0 ns | +0.063 ns (func, slow); across the channel boundary +0.544 ns | 5308639, run 014 (flat_timing.py) |
-| Hold, flat, both modes, three corners | 0 ns | +0.025 ns (shift, fast); across the boundary +0.196 ns (fast) | 5308639, run 014 (flat_timing.py) |
-| Hold-buffer share, channel | under 8% | 0.98% (365 cells, 5,960 um2) | c4cc813, run 014 (hold_report.py) |
-| Hold-buffer share, top | under 8% | 7.52% (611 cells, 9,974 um2; 404 of them from the repairs in shift) | 5308639, run 014 (hold_report.py) |
-| clk_smp skew in a channel | 0.5 ns, every corner | 0.356 / 0.234 / 0.162 ns slow / typ / fast (flat); 0.332 ns (channel sign-off) | 5308639, run 014 (flat_timing.py); c4cc813, run 014 |
-| clk_smp skew flat, all sinks | 0.7 ns, every corner | 0.658 / 0.472 / 0.355 ns slow / typ / fast (aim 0.6 missed at slow) | 5308639, run 014 (flat_timing.py) |
-| clk_smp at the channels' pins | within 0.1 ns, every corner | 0.035 / 0.031 / 0.030 ns apart, slow / typ / fast | 5308639, run 014 (flat_timing.py) |
-| Top's clk_smp sinks (SRAM write clocks included) | window of 0.3 ns | 0.297 / 0.164 / 0.095 ns, slow / typ / fast | 5308639, run 014 (flat_timing.py) |
-| clk_smp insertion at top sinks, slow | 3.0 ns from the block port | 2.947 ns | 5308639, run 014 (flat_timing.py) |
-| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.308 ns | 5308639, run 014 (flat_timing.py) |
-| Channel views against flat timing | 50 ps | clock latency behind the pins within 16 ps at every corner; pin slacks differ by up to 1.712 ns (open) | 5308639, run 014 (view_check.py) |
-| Static IR drop, channel | 2% | 0.067% (fed over every TopMetal1 strap) | c4cc813, run 014 (signoff) |
-| Static IR drop, top | 1% | 0.118% (VDD and VSS pins on TopMetal2) | 5308639, run 014 (signoff) |
-| Static IR drop, in total | 3% | 0.185% (channel and top) | 5308639, run 014 (level_figures.py) |
+| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle, channel bench and top bench) | 4a74dd5, run 015 (signoff, channel); 369e30a, run 016 (signoff, top) |
+| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns), top bench | 369e30a, run 016 (signoff, top) |
+| Setup, channel, routed, both modes, three corners | 0 ns | +0.678 ns (func, slow), TNS 0; clean build +0.540 ns | 4a74dd5, run 015 (signoff) |
+| Hold, channel, routed, both modes, three corners | 0 ns | +0.056 ns (fast); clean build +0.054 ns | 4a74dd5, run 015 (signoff) |
+| Setup, top, routed, both modes, three corners | 0 ns | +0.244 ns (func, slow), TNS 0 | 369e30a, run 016 (signoff) |
+| Hold, top, routed, both modes, three corners | 0 ns | +0.032 ns (shift, fast) | 369e30a, run 016 (signoff) |
+| Setup, flat, both modes, three corners | 0 ns | +0.146 ns (func, slow), at the bridge's held_word to reg_wdata; across the channel boundary +0.515 ns | 369e30a, run 016 (flat_timing.py) |
+| Hold, flat, both modes, three corners | 0 ns | +0.031 ns (func and shift, fast); across the boundary +0.215 ns (fast) | 369e30a, run 016 (flat_timing.py) |
+| Hold-buffer share, channel | under 8% | 0.98% (365 cells, 5,960 um2) | 4a74dd5, run 015 (hold_share.py) |
+| Hold-buffer share, top | under 8% | 7.31% (600 cells, 9,798 um2) | 369e30a, run 016 (hold_report.py) |
+| clk_smp skew in a channel | 0.5 ns, every corner | 0.352 / 0.229 / 0.157 ns slow / typ / fast (flat); 0.328 ns (channel sign-off) | 369e30a, run 016 (flat_timing.py); 4a74dd5, run 015 |
+| clk_smp skew flat, all sinks | 0.7 ns, every corner (aim 0.6) | 0.545 / 0.409 / 0.312 ns slow / typ / fast (aim met at every corner) | 369e30a, run 016 (flat_timing.py) |
+| clk_smp insertion at top sinks, slow | 3.0 ns from the block port | 2.957 ns | 369e30a, run 016 (flat_timing.py) |
+| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.292 ns | 369e30a, run 016 (flat_timing.py) |
+| Scan lockup latches' clock pins | 150 ps (sign-off, typical) | 103 / 65 / 41 ps slow / typ / fast, 48 latches | 4a74dd5, run 015 (in-place top, report in its record) |
+| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | latency within 0.016 ns; three optimistic items beyond the tolerance: hold 0.016 ns (slow) and 0.010 ns (typ) at reg_rdata[30], setup 0.059 ns in shift at fast at reg_rdata[4] (VIEW CHECK FAIL, listed); pessimistic residues up to 0.287 ns at reg_rdata, listed | 369e30a, run 016 (view_check.py) |
+| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 0 residues; every model within 0.003 ns in the derated pass, every mode and corner | 369e30a, run 016 (model_check.py) |
+| Static IR drop, channel | 2% | 0.081% (fed over every TopMetal1 strap) | 4a74dd5, run 015 (signoff) |
+| Static IR drop, top | 1% | 0.142% (VDD and VSS pins on TopMetal2) | 369e30a, run 016 (signoff) |
 | Cells at first synthesis, channel | estimate 18,000 (TAPS set nearest) | 28,371 at TAPS = 3 (31,087 at 4) | 4bcf45f, runs 006, 007 |
 | Cells at first synthesis, top | estimate 9,000 | 2,893 | 4bcf45f, run 008 |
-| Channel utilization | 54% at the floorplan | 59.8% of the core, routed, fill aside | 5308639, run 014 (level_figures.py) |
-| Top strip utilization | | 33.1% of the 302.40 um strip, SRAMs included | 5308639, run 014 (level_figures.py) |
-| Channel outline | 1.4:1, upright; goal 1,559,000 um2 | die 1057.44 x 1474.20 um (1,558,878 um2) | c4cc813, run 014 |
-| Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,840 um2) | 5308639, run 014 |
-| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,553 to 2,559 cycles, 20,425 flops, SCAN PASS | 5308639, run 014 (scan_flush.py) |
-| Four-state reset, final netlists | no X after reset | RESET-X PASS, 1,800 cycles | 5308639, run 014 (check_reset_x.sh) |
-| Sign-off, channel | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass; open is the mutant draw (25 of 30, bar 26) | c4cc813, run 014 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass; open is levels, from the channel's open mutant draw | 5308639, run 014 |
+| Channel utilization | 54% at the floorplan | 59.8% of the core, routed, fill aside | 4a74dd5, run 015 (signoff) |
+| Channel outline | 1.4:1, upright; goal 1,559,000 um2 | die 1057.44 x 1474.20 um (1,558,878 um2) | 4a74dd5, run 015 |
+| Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,840 um2) | 369e30a, run 016 |
+| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,553 to 2,559 cycles, 20,425 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops | 369e30a, run 016 (scan_flush.py) |
+| Four-state reset, final netlists | no X after reset | RESET-X PASS, 1,800 cycles | 369e30a, run 016 (check_reset_x.sh) |
+| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks (clean `make signoff` and stage-by-stage build) | 4a74dd5, run 015 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks (run 016, stage-by-stage); the clean build of 4a74dd5 failed electrical, slack and clocks (run 015) | 369e30a, run 016; 4a74dd5, run 015 (clean) |
 
-## Release 1.0
+## Release 1.0 and release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. Its databases are those of run 014,
-built from the flow of commit 5308639 (the channel from that of c4cc813,
-which is the same for the channel), and `make handoff` builds its hand-off
-views from them, read back with `HANDOFF PASS: 20 views read back`. It is
-not signed off: both levels end SIGNOFF OPEN (the channel's mutant draw, and
-the top's level check that follows from it), so `signoff run --release` was
-not run, since its bars admit no open item. Its figures are those of the
-table above.
+Release 1.0 is commit 2d5d2b9, from run 014's databases. It is not signed
+off. A clean `make signoff` of it did not give run 014's figures, for the
+reasons recorded in run 015.
+
+Release 1.1 has not been made. It needs one clean `make signoff` at one
+commit that gives SIGNOFF PASS at both levels, and then `signoff run
+--release` on each. The clean build of run 015 (commit 4a74dd5) signed the
+channel off but carried the top's two faults, whose fixes came later. The
+next clean run is of the fixed flow.
 
 ## Using the repository
 
@@ -95,9 +100,10 @@ changes.
 | `make clock-report-channel`, `make hold-share-channel`, `make hold-share-top` | the channel's clock figures, and the hold-cell share of each level |
 | `make scan-flush-channel`, `make scan-flush-top` | a pattern shifted through every chain of the final netlists |
 | `make reset-x` | the four-state reset simulation |
-| `make handoff`, `make handoff-check`, `make model-check` | the hand-off views into build/handoff and their read-back; the block's and the partition's Liberty models against their own timing |
-| `tb/run.sh` | builds the testbench with Verilator and runs its fifteen runs (the sign-off takes the first twelve) |
-| `python3 model/generate_cases.py` | rewrites the testbench cases from the reference model |
+| `make -j 7 handoff`, `make handoff-check`, `make model-check` | the hand-off views into build/handoff and their read-back (the block's six models take about half an hour each, so they run side by side); the block's and the partition's Liberty models against their own timing |
+| `tb/run.sh` | builds the top's testbench with Verilator and runs its fifteen runs (the top's sign-off takes the first twelve) |
+| `BENCH=channel tb/run.sh` | builds the channel partition's own testbench and runs its ten runs, all of which the channel's sign-off takes |
+| `python3 model/generate_cases.py` | rewrites both testbenches' cases (tests/cases, tests/channel_cases) from the reference model |
 
 `make ci` runs `scripts/ci.sh`: the model's checks and the cases against their
 generator, `signoff run --only lock,design,bench,mutants,coverage` at both
@@ -105,10 +111,10 @@ levels (line and branch coverage at 90% each, since RTL freeze), the
 four-state reset simulation, the channel's flow through placement with the
 floorplan check, the top's synthesis, and `signoff run --early` on the placed
 channel and the top's netlist. `make signoff` runs `scripts/signoff_all.sh`,
-which should take about three hours on 8 threads. Each of its steps was run
-for run 014, but the script itself has not been run end to end from a clean
-checkout: run 014 rebuilt both levels from their RTL in place, one stage at a
-time.
+which took 3 h 20 min for run 015 on a machine shared with other runs. Every
+stage runs on 8 threads, whatever the caller sets. The tree step does not
+repeat exactly at that count (run 015), so each figure above is given with
+the build that measured it.
 
 `make handoff` builds, from the final databases, the block's GDS with the four
 channels merged, the LEF of the block and of the partition, Liberty models of
@@ -146,31 +152,32 @@ reason from a report, a review finding or a failing test.
 The following are open. Each miss that a check reports stands in
 signoff/pending with its figure and cause.
 
-- The channel's mutant draw catches 25 of 30 (bar 26), so neither level is
-  signed off: the top's level check is open because the channel's run is.
-  The five survivors leave every output the same in every cycle under the
-  specification, and the sharper checks of run 014 (ahb_hrdata and kick_data
-  compared in every cycle, the resume edge after each release, distinct
-  words to every coefficient field) do not separate them (test plan,
-  section 6).
-- The channel's timing views agree with flat timing on the clock latency
-  behind each pin (within 16 ps) but not on the slack at the pins: 819 of
-  1,180 differ by more than 50 ps at the slow corner, up to 1.712 ns. The
-  views' constraints are scalar and ignore the input slew of the top's long
-  wires and the channel's input hold buffers, and the reset pin is modelled
-  as a setup check. Flat timing, which judges the block, passes.
-- Flat clk_smp skew is 0.658 ns at the slow corner: within 0.7 ns, but over
-  the aim of 0.6 ns. The channels' pins arrive 1.56 to 1.60 ns after the
-  port and the top's registers cannot come later under the 3.0 ns insertion
-  target (2.947 ns).
-- The top's hold cells are 7.52% of its cell area, under 8% but above run
-  013's 6.93%: 404 of the 611 come from the repairs in shift, where the
-  clk_smp register tree, now later, runs about 0.5 ns behind the clk_ahb
-  tree on clk_scan.
-- The block's Liberty models from `make handoff` leave out the 5% derates
-  (write_timing_model), which the model check shows; the channel's views
-  carry them (flow/derate_view.py), the block's models do not yet.
-- `make signoff` has not been run end to end from a clean checkout.
+- Release 1.1 has not been made. Both levels are signed off only in the
+  stage-by-stage build of runs 015 and 016; the clean `make signoff` of
+  run 015 (commit 4a74dd5) signed the channel off and failed the top. A
+  clean `make signoff` of the fixed flow is the next run, then `signoff run
+  --release` on each level.
+- The routed clock step (flow/top_clock_eco.tcl) has no setup repair after
+  it and no bound from the shift port skew. On the clean build it placed
+  275 buffers, and the top then missed setup (-0.029 ns at sign-off,
+  -0.140 ns flat, u_bridge.held_word to bridge_rdata), the shift port skew
+  (1.39 ns against 1.2) and the 3.0 ns insertion target (3.020 ns flat).
+  The in-place build of the same flow placed 56 and met all three.
+- The ECO's electrical sizing has no margin: a pin at 300.8 fF against
+  300 fF passed it on the flow's extraction and failed sign-off (clean build
+  of run 015).
+- The clock tree step does not repeat exactly at a fixed thread count: two
+  builds of identical inputs differed in five cells' positions after it, and
+  repair and routing then diverge (run 015, section 2). Placement and the
+  hold ECO repeat exactly.
+- The channel's views differ from flat timing beyond the tolerance on the
+  optimistic side at three items (hold 0.016 ns at reg_rdata[30] at the slow
+  corner, 0.010 ns at the typical, and setup 0.059 ns at reg_rdata[4] in
+  shift at the fast corner, run 016). The pessimistic residues at the
+  reg_rdata outputs reach 0.287 ns, because the view splits each long
+  boundary net at the pin.
+- The channel's mutant draw leaves survivors 3, 5 and 17 undecided in the
+  tool's proof; the draw passes at 27 of 30.
 - ahb_power_up (test plan, section 7) fails from a random start of the
   simulator state, because the outputs stay unknown until the first clk_ahb
   edge in simulation; it passes from zero and all-ones starts.
