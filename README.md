@@ -21,7 +21,7 @@ mutants. The top of that clean build is not signed off (section "Release
 output hold at ahb_hrdata[7] and the clock slew at one register, whose
 causes were fixed in the flow (commits 0ffabcb and 369e30a). The top of
 commit 369e30a, built stage by stage on run 015's channel (run 016), gives
-SIGNOFF PASS for the top as well, so both levels of that build are signed off; `signoff run --release` on it was started but is not recorded here. A clean `make signoff` of the fixed flow, which the release
+SIGNOFF PASS for the top as well, so both levels of that build are signed off, and `signoff run --release` passes on it at both levels (31 checks for the channel, 32 for the top). A clean `make signoff` of the fixed flow, which the release
 needs, has not been run. Flat timing of run 016 passes in both modes at the slow, typical and fast corners, with the flat clk_smp skew at 0.545 / 0.409 / 0.312 ns (slow / typ / fast) against the aim of 0.6 ns. The RTL was
 frozen at commit 4d7ec3b and changed once since, in the bridge, for two
 faults that new directed tests found (commit 1d344c6, run 014).
@@ -66,6 +66,7 @@ channel's views); the clean build of run 015 is given where it differs.
 | Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,553 to 2,559 cycles, 20,425 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops | 369e30a, run 016 (scan_flush.py) |
 | Four-state reset, final netlists | no X after reset | RESET-X PASS, 1,800 cycles | 369e30a, run 016 (check_reset_x.sh) |
 | Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks (clean `make signoff` and stage-by-stage build) | 4a74dd5, run 015 |
+| Release bars, both levels | `signoff run --release` passes | SIGNOFF PASS at both levels on the stage-by-stage databases (channel 31 checks, top 32); not run on a clean build | 4a74dd5, run 015 (channel); 369e30a, run 016 (top); release run at bb2971a |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks (run 016, stage-by-stage); the clean build of 4a74dd5 failed electrical, slack and clocks (run 015) | 369e30a, run 016; 4a74dd5, run 015 (clean) |
 
 ## Release 1.0 and release 1.1
@@ -77,8 +78,11 @@ reasons recorded in run 015.
 Release 1.1 has not been made. It needs one clean `make signoff` at one
 commit that gives SIGNOFF PASS at both levels, and then `signoff run
 --release` on each. The clean build of run 015 (commit 4a74dd5) signed the
-channel off but carried the top's two faults, whose fixes came later. The
-next clean run is of the fixed flow.
+channel off but failed the top. The stage-by-stage databases of runs 015
+and 016 pass `signoff run --release` at both levels, run at commit bb2971a,
+and `make -j 7 handoff` builds and reads back their 20 views, but they do
+not come from one clean build. The next clean run is of the fixed flow,
+after the clock step's open items below.
 
 ## Using the repository
 
@@ -152,9 +156,10 @@ reason from a report, a review finding or a failing test.
 The following are open. Each miss that a check reports stands in
 signoff/pending with its figure and cause.
 
-- Release 1.1 has not been made. Both levels are signed off only in the
-  stage-by-stage build of runs 015 and 016; the clean `make signoff` of
-  run 015 (commit 4a74dd5) signed the channel off and failed the top. A
+- Release 1.1 has not been made. Both levels are signed off, and pass
+  `signoff run --release`, only in the stage-by-stage build of runs 015 and
+  016; the clean `make signoff` of run 015 (commit 4a74dd5) signed the
+  channel off and failed the top. A
   clean `make signoff` of the fixed flow is the next run, then `signoff run
   --release` on each level.
 - The routed clock step (flow/top_clock_eco.tcl) has no setup repair after
