@@ -276,8 +276,8 @@ signoff/pending as misses; its shift hold items of run 014's data are gone.
 =================
 
 - Release 1.1 was not made: no clean ``make signoff`` of the fixed flow has
-  run. ``signoff run --release`` was run at commit bb2971a on the
-  stage-by-stage databases (channel of this run, top of run 016) and gave
+  run. ``signoff run --release`` was run at commit e049b37, with the renewed
+  runs/signoff.csv that commit bb2971a holds, on the stage-by-stage databases (channel of this run, top of run 016) and gave
   ``SIGNOFF PASS ibfb_channel: 31 passed`` and ``SIGNOFF PASS ibfb: 32
   passed``; it was not run on a clean build.
 - The tree step does not repeat exactly at a fixed thread count (section 2).

@@ -66,7 +66,7 @@ channel's views); the clean build of run 015 is given where it differs.
 | Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,553 to 2,559 cycles, 20,425 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops | 369e30a, run 016 (scan_flush.py) |
 | Four-state reset, final netlists | no X after reset | RESET-X PASS, 1,800 cycles | 369e30a, run 016 (check_reset_x.sh) |
 | Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks (clean `make signoff` and stage-by-stage build) | 4a74dd5, run 015 |
-| Release bars, both levels | `signoff run --release` passes | SIGNOFF PASS at both levels on the stage-by-stage databases (channel 31 checks, top 32); not run on a clean build | 4a74dd5, run 015 (channel); 369e30a, run 016 (top); release run at bb2971a |
+| Release bars, both levels | `signoff run --release` passes | SIGNOFF PASS at both levels on the stage-by-stage databases (channel 31 checks, top 32); not run on a clean build | 4a74dd5, run 015 (channel); 369e30a, run 016 (top); release runs at e049b37 with the record that bb2971a commits |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks (run 016, stage-by-stage); the clean build of 4a74dd5 failed electrical, slack and clocks (run 015) | 369e30a, run 016; 4a74dd5, run 015 (clean) |
 
 ## Release 1.0 and release 1.1
@@ -79,7 +79,8 @@ Release 1.1 has not been made. It needs one clean `make signoff` at one
 commit that gives SIGNOFF PASS at both levels, and then `signoff run
 --release` on each. The clean build of run 015 (commit 4a74dd5) signed the
 channel off but failed the top. The stage-by-stage databases of runs 015
-and 016 pass `signoff run --release` at both levels, run at commit bb2971a,
+and 016 pass `signoff run --release` at both levels (run at commit e049b37
+with the renewed runs/signoff.csv that commit bb2971a holds),
 and `make -j 7 handoff` builds and reads back their 20 views, but they do
 not come from one clean build. The next clean run is of the fixed flow,
 after the clock step's open items below.
