@@ -145,16 +145,37 @@ set tree_latest          2.9
 # passes of leaf delay against it
 set register_window      0.2
 set leaf_balance_passes  4
-# Goals of the routed database's clock step at the slow corner, each
-# 0.05 ns inside its target for the views' latency error and the step
-# from this extraction to flat timing: the skew against the channels'
-# latest sink, and the latest top register
+# Goals of the routed database's clock step at the slow corner, inside
+# their targets for the views' latency error and the step from this
+# extraction to flat timing: the skew against the channels' latest sink
+# (0.05 ns), and the latest top register (0.07 ns, since the clean build
+# of run 015 read 0.107 ns more flat than the step had estimated after
+# 275 buffers placed away from their loads)
 set clock_eco_skew       0.55
-set clock_eco_latest     2.95
+set clock_eco_latest     2.93
 # Clock pin slew goal of the same step at the slow corner, where slews
 # read about 1.6 times the typical corner's: 0.2 ns is about 125 ps typical
 # against the 150 ps limit
 set clock_eco_slew       0.2
+# Port skew in shift: goals at the slow corner against sign-off's 1.2 ns,
+# on placement estimates before the shift hold repair and on sign-off's
+# extraction in the shift ECO, and the delay buffers ahead of the clk_ahb
+# multiplexer's clk_scan input that move the clk_ahb registers toward the
+# mean (about 0.07 ns each at slow). The clean build of run 015 read
+# 1.39 ns where run 016 read 1.07, the clk_ahb tree's spread between
+# builds of the same inputs; the goals keep 0.4 and 0.25 ns of it.
+set shift_ahb_mux_pin    u_clocking.u_ahb_clock_mux.u_cell/A1
+set shift_delay_cell     sg13g2_buf_4
+set shift_delay_limit    16
+set shift_port_skew_goal 0.8
+set shift_port_skew_eco_goal 0.95
+# Margin on the slew and capacitance limits in the shift ECO's sizing, for
+# the step from the flow's extraction to sign-off's (a pin read 300.8 fF
+# against 300 at sign-off in the clean build of run 015)
+set electrical_eco_margin 0.97
+# Setup margin of the routed clock step's repair at the slow corner, on
+# sign-off's extraction
+set clock_eco_setup_margin 0.1
 # Observation SRAMs' clk_smp pin, and the tree builder's branches to the
 # channels, which the matched distribution replaces
 set sram_write_clock_pin A_CLK

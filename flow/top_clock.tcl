@@ -57,9 +57,10 @@ proc channel_sink_range {latency} {
 
 # Register sinks that arrive before low get a delay buffer: ahead of
 # their leaf where a register leaf drives them, else ahead of the pin.
-# A leaf whose latest sink would pass limit is left as it is. Returns
-# the number of buffers.
-proc delay_early_sinks {low limit step stem} {
+# A leaf whose latest sink would pass limit is left as it is. With beside,
+# each buffer is placed at its load, so that the new net that carries no
+# parasitics yet is a short one. Returns the number of buffers.
+proc delay_early_sinks {low limit step stem {beside 0}} {
     set leaf_pattern "clkbuf_leaf_*_[lindex $::leaf_trees 0]"
     set early  [dict create]
     set latest [dict create]
@@ -85,8 +86,246 @@ proc delay_early_sinks {low limit step stem} {
         }
         incr count
         set name ${stem}_[incr ::clock_delay_count]
-        insert_buffer -buffer_cell $::tree_delay_cell -load_pins [sta::find_pin $load] \
+        set pin [sta::find_pin $load]
+        insert_buffer -buffer_cell $::tree_delay_cell -load_pins $pin \
             -buffer_name clkbuf_$name -net_name clknet_$name
+        if {$beside} {
+            set term   [sta::sta_to_db_pin $pin]
+            set buffer [driver_of [$term getNet]]
+            $buffer setLocation {*}[[$term getInst] getLocation]
+            $buffer setPlacementStatus PLACED
+        }
     }
     return $count
+}
+
+# ---------------------------------------------------------------
+# Port skew in shift
+# ---------------------------------------------------------------
+# In shift both clock multiplexers pass clk_scan, which reaches them at
+# about the same time, but the clk_ahb tree below its multiplexer is about
+# 0.6 ns shorter than the clk_smp tree, which is balanced against the
+# channels' latency. The clk_ahb registers on the AHB ports then sit far
+# before the mean clk_scan arrival, against which sign-off holds every
+# register on a port path to 1.2 ns: 1.07 ns in run 016 and 1.39 ns in the
+# clean build of run 015, whose clk_ahb tree came 0.26 ns earlier. The
+# same offset is hold slack taken from every path from a clk_ahb register
+# to a clk_smp register in shift, which the shift repair gave delay cells
+# that the bridge's crossings then carry in func against their 8.474 ns
+# bound. Delay buffers ahead of the clk_ahb multiplexer's clk_scan input
+# move the clk_ahb registers later in shift only; in func that input is
+# held off by case analysis.
+
+# Registers on port paths, found through the netlist from the data ports
+# (not the clocks, the reset ports or the ports under case analysis) to a
+# register's data pins, and from the outputs back to a register's output,
+# with their clock pins' arrival midway between early and late, as
+# sign-off counts port skew. (Timing paths from the inputs do not serve:
+# with scan_mode selecting the clock, a search from the ports never ends.)
+proc port_register_arrivals {} {
+    set skip [concat $::test_case_ports scan_en [lmap port [all_inputs] {
+        set name [get_full_name $port]
+        expr {[string match clk_* $name] || [string match rst_* $name] ? $name : [continue]}
+    }]]
+    set block [ord::get_db_block]
+    set sequential [dict create]
+    # (keyed by the database's names, whose brackets carry escapes)
+    foreach cell [all_registers -cells] {
+        dict set sequential [[sta::sta_to_db_inst $cell] getName] $cell
+    }
+    set registers [dict create]
+    set seen [dict create]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [lsearch -exact $skip [$bterm getName]] < 0} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            if {[dict exists $sequential [$inst getName]]} {
+                if {[[$term getMTerm] getName] in {D SCD}} {
+                    dict set registers [$inst getName] 1
+                }
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    set seen [dict create]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set inst [driver_of $net]
+        if {$inst eq ""} {
+            continue
+        }
+        if {[dict exists $sequential [$inst getName]]} {
+            dict set registers [$inst getName] 1
+            continue
+        }
+        foreach in [$inst getITerms] {
+            if {[$in isInputSignal]} {
+                lappend nets [$in getNet]
+            }
+        }
+    }
+    set arrivals {}
+    foreach name [dict keys $registers] {
+        set cell [dict get $sequential $name]
+        set ref  [get_property $cell ref_name]
+        if {$ref eq $::partition || [string match RM_* $ref]} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"] {
+            set late [get_property $pin arrival_max_rise]
+            if {$late ne ""} {
+                lappend arrivals [get_full_name $pin] \
+                    [expr {($late + [get_property $pin arrival_min_rise]) / 2.0}]
+            }
+        }
+    }
+    if {![llength $arrivals]} {
+        error "no register on a port path"
+    }
+    return $arrivals
+}
+
+# Largest distance of a port register from the mean clk_scan arrival at a
+# corner, with the pin that sets it, its arrival and the mean
+proc shift_port_skew {corner} {
+    set mean [mean_clock_arrival clk_scan $corner]
+    set worst -1.0
+    foreach {pin arrival} [port_register_arrivals] {
+        if {abs($arrival - $mean) > $worst} {
+            set worst [expr {abs($arrival - $mean)}]
+            set worst_pin $pin
+            set worst_arrival $arrival
+        }
+    }
+    return [list $worst $worst_pin $worst_arrival $mean]
+}
+
+# The clock multiplexer that a clock pin's tree hangs from, up through each
+# driver's clock or buffer input
+proc clock_mux_of {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set inst [driver_of $net]
+        if {$inst eq ""} {
+            return ""
+        }
+        if {[string match "u_clocking.*_clock_mux.*" [$inst getName]]} {
+            return [$inst getName]
+        }
+        set next "NULL"
+        foreach name {CLK A} {
+            set term [$inst findITerm $name]
+            if {$term ne "NULL"} {
+                set next [$term getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Delay buffers ahead of the clk_ahb multiplexer's clk_scan input, one at a
+# time, each beside the multiplexer, until the port skew at the corner is
+# within goal. The skew after each buffer is predicted from the arrivals
+# before the first: the clk_ahb registers move by the added delay from the
+# end of the clk_scan net to the multiplexer's output, and the mean by that
+# delay times the clk_ahb registers' share of the mean. (Timed afresh, a
+# net that loses a pin also loses its extracted parasitics, so that the
+# registers read 0.3 ns early after the first buffer on run 016's routed
+# top. The delay counted from the net's end leaves that out; with the
+# sharp slew that the net then gives, it reads the first buffer short,
+# so that the chain comes out longer rather than shorter.) The
+# loop stops where the worst register is not a clk_ahb one before the
+# mean, which a further buffer would not help. Returns the number of
+# buffers.
+proc delay_shift_ahb_clock {goal corner stem {estimate ""}} {
+    set load [sta::find_pin $::shift_ahb_mux_pin]
+    set mux  [[[sta::sta_to_db_pin $load] getInst] getName]
+    set mean [mean_clock_arrival clk_scan $corner]
+    set registers {}
+    foreach {name arrival} [port_register_arrivals] {
+        set pin [get_pins $name]
+        lappend registers [list $name $arrival [expr {[clock_mux_of $pin] eq $mux}]]
+    }
+    set all 0
+    set ahb 0
+    foreach pin [all_registers -clock_pins] {
+        set ref [get_property [get_cells -of_objects $pin] ref_name]
+        if {$ref eq $::partition || [string match RM_* $ref]} {
+            continue
+        }
+        incr all
+        if {[clock_mux_of $pin] eq $mux} {
+            incr ahb
+        }
+    }
+    set share [expr {double($ahb) / $all}]
+    puts [format "shift: %d of %d registers on %s, mean clk_scan arrival %.3f ns at %s" $ahb $all $mux $mean $corner]
+    set output [sta::find_pin $mux/X]
+    set base [expr {[get_property $output arrival_max_rise] - [get_property $load arrival_max_rise]}]
+    set count 0
+    set delay 0.0
+    while 1 {
+        set worst -1.0
+        foreach register $registers {
+            lassign $register name arrival on_ahb
+            set moved [expr {$arrival + ($on_ahb ? $delay : 0.0)}]
+            set distance [expr {abs($mean + $share * $delay - $moved)}]
+            if {$distance > $worst} {
+                set worst $distance
+                set worst_register [list $name $moved $on_ahb]
+            }
+        }
+        lassign $worst_register name moved on_ahb
+        puts [format "shift port skew at %s, predicted: %.3f ns at %s (%.3f ns), %d buffers of %.3f ns" \
+                  $corner $worst $name $moved $count $delay]
+        if {$worst <= $goal || !$on_ahb || $moved > $mean + $share * $delay || $count >= $::shift_delay_limit} {
+            return $count
+        }
+        set name ${stem}_[incr count]
+        insert_buffer -buffer_cell $::shift_delay_cell -load_pins $load \
+            -buffer_name clkbuf_$name -net_name clknet_$name
+        set term   [sta::sta_to_db_pin $load]
+        set buffer [driver_of [$term getNet]]
+        $buffer setLocation {*}[[$term getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        if {$count == 1} {
+            set chain_input [sta::find_pin [$buffer getName]/A]
+        }
+        if {$estimate ne ""} {
+            estimate_parasitics $estimate
+        }
+        set delay [expr {[get_property $output arrival_max_rise] - [get_property $chain_input arrival_max_rise] - $base}]
+    }
 }

@@ -10,7 +10,8 @@
 # than the insertion goal.
 #
 # Register clock pins that the tree reaches over a long wire get a buffer
-# beside them on the same extraction.
+# beside them on the same extraction, and setup is repaired after the
+# edits with a margin.
 #
 # Runs on the top after detail_route.tcl and writes 5_2_route back.
 
@@ -73,7 +74,7 @@ puts "clock eco: [llength $slow_pins] register clock pins over [format %.3f $clo
 proc eco_edits {} {
     set delayed 0
     for {set pass 1} {$pass <= $::leaf_balance_passes} {incr pass} {
-        set count [delay_early_sinks $::low $::clock_eco_latest $::tree_delay_step eco_delay]
+        set count [delay_early_sinks $::low $::clock_eco_latest $::tree_delay_step eco_delay 1]
         report_sinks "clock eco, pass $pass, $count buffers"
         if {!$count} {
             break
@@ -93,11 +94,21 @@ proc eco_edits {} {
         $buffer setPlacementStatus PLACED
         puts "clock eco: [get_full_name $pin] buffered beside its register"
     }
+
+    # Setup after the clock edits, on the same extraction: delaying the
+    # register sinks takes slack from the paths that they launch, and no
+    # later step repairs setup (the clean build of run 015 missed by
+    # 0.029 ns at sign-off, 0.140 ns flat, on the bridge's crossing)
+    report_worst_slack -max -digits 3
+    repair_timing -setup -setup_margin $::clock_eco_setup_margin -repair_tns 100
+    report_worst_slack -max -digits 3
 }
 
-if {$first < $low || [llength $slow_pins]} {
+set setup_short [expr {[sta::worst_slack -max] < $clock_eco_setup_margin}]
+puts [format "clock eco: worst setup slack %.3f ns, margin %.3f ns" [sta::worst_slack -max] $clock_eco_setup_margin]
+if {$first < $low || [llength $slow_pins] || $setup_short} {
     source $::env(FLOW_DIR)/eco_route.tcl
 } else {
-    puts "clock eco: no register sink before [format %.3f $low] ns and no slow clock pin"
+    puts "clock eco: no register sink before [format %.3f $low] ns, no slow clock pin and no setup slack under the margin"
 }
 save_stage 5_2_route

@@ -12,15 +12,18 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$design.settings.tcl
+source $::env(FLOW_DIR)/top_clock.tcl
 
-# One session a corner, fast first, each on the database the last wrote
+# One session a corner, each on the database the last wrote: slow first,
+# whose session also moves the clk_ahb tree in shift for port skew and
+# sizes for the slow corner's capacitance, then fast and typical
 # The port budgets count from the register nearest the mean clock
 # arrival, which a session picks over every corner it has loaded. With
 # three loaded it took one 0.06 ns early at the fast corner, where
 # sign-off and flat timing, one corner a session, took a later one, and
 # ahb_hrdata missed hold flat by 0.040 ns after the repair.
 if {![info exists ::env(ECO_CORNER)]} {
-    foreach corner {fast typ slow} {
+    foreach corner {slow fast typ} {
         exec env ECO_CORNER=$corner openroad -no_init -threads $::env(THREADS) -exit \
             $::env(FLOW_DIR)/top_eco_shift.tcl >@ stdout 2>@ stderr
     }
@@ -51,7 +54,28 @@ report_worst_slack -min -digits 3
 # read up to 310 fF against 300 on sign-off's extraction at the slow corner,
 # which the repair on placement estimates, with a margin of 30%, had missed.
 # repair_design estimates the routed nets afresh and sees none of it, so
-# each driver over its limit is sized up within its family.
+# each driver over its limit is sized up within its family. The check
+# reads the parasitics with their capacitance raised by the margin, for
+# the step from this extraction to sign-off's.
+proc read_margin_parasitics {} {
+    foreach corner $::corners {
+        set file $::result_dir/parasitics/5_3_eco.$corner.spef
+        set raw [open $file]
+        set text [read $raw]
+        close $raw
+        if {![regexp {\*C_UNIT ([0-9.]+) PF} $text -> scale]} {
+            error "no C_UNIT line in $file"
+        }
+        set raised [expr {$scale / $::electrical_eco_margin}]
+        set margin_file $::result_dir/parasitics/5_3_eco.$corner.margin.spef
+        set out [open $margin_file w]
+        puts -nonewline $out [string map [list "*C_UNIT $scale PF" "*C_UNIT $raised PF"] $text]
+        close $out
+        read_spef -corner $corner $margin_file
+        file delete $margin_file
+    }
+}
+read_margin_parasitics
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violators [sta::redirect_string_end]
@@ -95,11 +119,26 @@ foreach line [split $violators \n] {
     }
 }
 set electrical [llength $sized]
-puts "eco: drivers over their slew or capacitance limit: [join $sized {, }]"
+puts "eco: drivers over their slew or capacitance limit, with [format %.0f [expr {100 * (1 - $electrical_eco_margin)}]]% of margin: [join $sized {, }]"
+read_corner_parasitics
+
+# Port skew in shift, at the slow corner (top_clock.tcl)
+set port_skew_miss 0
+if {$corners eq "slow"} {
+    lassign [shift_port_skew slow] skew pin
+    puts [format "eco: shift port skew %.3f ns at %s, goal %.3f ns" $skew $pin $shift_port_skew_eco_goal]
+    set port_skew_miss [expr {$skew > $shift_port_skew_eco_goal}]
+}
+proc eco_edits {} {
+    if {$::port_skew_miss} {
+        set count [delay_shift_ahb_clock $::shift_port_skew_eco_goal slow shift_ahb_eco_delay]
+        puts "eco: $count delay buffers ahead of $::shift_ahb_mux_pin"
+    }
+}
 
 # Nothing to repair: the database stands
 set margin 0.02
-if {[sta::worst_slack -min] >= $margin && !$electrical} {
+if {[sta::worst_slack -min] >= $margin && !$electrical && !$port_skew_miss} {
     puts "eco: no hold miss in shift within the margin"
     exit
 }
