@@ -281,7 +281,7 @@ ibfb_CTS_SOURCES   := flow/top_clock.tcl
 ibfb_ROUTE_STEPS   := flow/top_clock_eco.tcl
 ibfb_ROUTE_SOURCES := flow/top_clock.tcl flow/eco_route.tcl flow/extract.tcl
 ibfb_ECO_STEPS     := flow/top_eco_shift.tcl
-ibfb_ECO_SOURCES   := flow/eco_route.tcl
+ibfb_ECO_SOURCES   := flow/eco_route.tcl flow/top_clock.tcl flow/extract.tcl
 
 $(eval $(call level,ibfb,top))
 

@@ -116,6 +116,20 @@ def constraint_group(group, pin, figures, used):
 # that wire in the parasitics. Each table is therefore indexed at the
 # measured load plus the pin's capacitance. The transitions are those at
 # the pin, after that wire, not those at the driver.
+# The figures are measured with the load lumped at the pin, where the
+# top's timer drives the boundary net's resistance and capacitance from
+# the arc. The view of run 016 therefore read the earliest arrival at the
+# first gate outside up to 0.016 ns late (u_channel1/reg_rdata[30], slow
+# corner: the arc 0.010 ns late and the pin's slew 0.013 ns slow, which
+# slowed the gate behind it by 0.006 ns), which is optimistic for hold at
+# the top, and the latest arrival up to 0.059 ns early in one case (setup
+# at reg_rdata[4], shift, fast corner, whose path was not compared). A
+# table cannot carry that net, so each arc carries a guard instead: the
+# early arc is made earlier and the late arc later by these figures
+# (implementation document, section on views).
+OUTPUT_GUARD = {"early": -0.025, "late": 0.020}
+
+
 def output_groups(group, pin, capacitance, figures, loads, used):
     index = values(load + capacitance for load in loads)
     arcs = []
@@ -129,7 +143,8 @@ def output_groups(group, pin, capacitance, figures, loads, used):
                 if measured is None or sorted(measured) != sorted(loads):
                     raise Failure(f"{pin}: no {bound} {table} figure at every load")
                 used.add((kind, pin, bound, edge))
-                numbers = values(measured[load] for load in loads)
+                guard = OUTPUT_GUARD[bound] if kind == "output" else 0.0
+                numbers = values(measured[load] + guard for load in loads)
                 arc, count = re.subn(rf'({table}\(template_1\)\s*\{{\s*index_1\(")[^"]*("\);\s*values\(")[^"]*',
                                      lambda found: found[1] + index + found[2] + numbers, arc)
                 if count != 1:
