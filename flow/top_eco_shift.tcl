@@ -81,15 +81,27 @@ report_check_types -max_slew -max_capacitance -violators
 set violators [sta::redirect_string_end]
 set sized {}
 foreach line [split $violators \n] {
-    if {![regexp {^\s*(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name port]} {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
         continue
     }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
+    # The pin is found by the timer's name, since the database's names
+    # carry escapes before brackets (a register's output, named with its
+    # bus index, was left unsized at 300.8 fF in the clean build of run 015)
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+        # A port's limit is its driver's, which is listed too
+        if {[llength [get_ports -quiet $pin_name]]} {
+            continue
+        }
+        error "eco: no pin or port $pin_name"
+    }
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL" || $term eq ""} {
         continue
     }
+    set inst [$term getInst]
+    set name [$inst getName]
     # A slew limit missed at a load is the driver's
-    set term [$inst findITerm $port]
     if {[[$term getMTerm] getIoType] ne "OUTPUT"} {
         set inst ""
         foreach other [[$term getNet] getITerms] {
