@@ -30,7 +30,6 @@ if {[info exists margin]} {
 }
 detailed_placement
 set touched [dict create]
-set unrouted [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]
@@ -39,21 +38,15 @@ foreach inst [$block getInsts] {
     }
     foreach term [$inst getITerms] {
         set net [$term getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
             dict set touched [$net getName] $net
-        } else {
-            # swapMaster leaves a resized cell's nets without wires
-            dict set unrouted [$net getName] 1
         }
     }
 }
 foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
 }
-puts "eco: [dict size $touched] nets rerouted, [dict size $unrouted] more without wires"
+puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
 
 # Detailed routing and antennas

@@ -80,6 +80,10 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violators [sta::redirect_string_end]
 set sized {}
+# A load whose slew its driver misses, where the driver has no stronger
+# variant (a hold cell), gets this buffer beside it
+set load_buffer_cell sg13g2_buf_4
+set load_buffers {}
 foreach line [split $violators \n] {
     if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
         continue
@@ -102,7 +106,9 @@ foreach line [split $violators \n] {
     set inst [$term getInst]
     set name [$inst getName]
     # A slew limit missed at a load is the driver's
+    set load_term ""
     if {[[$term getMTerm] getIoType] ne "OUTPUT"} {
+        set load_term $term
         set inst ""
         foreach other [[$term getNet] getITerms] {
             if {[$other isOutputSignal]} {
@@ -118,16 +124,28 @@ foreach line [split $violators \n] {
         continue
     }
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_)(\d+)$} $master -> family strength]} {
-        continue
-    }
-    foreach stronger {2 4 8 16} {
-        set bigger [[ord::get_db] findMaster $family$stronger]
-        if {$stronger > $strength && $bigger ne "NULL"} {
-            lappend sized $name
-            lappend resize $inst $bigger
-            break
+    set bigger "NULL"
+    if {[regexp {^(.*_)(\d+)$} $master -> family strength]} {
+        foreach stronger {2 4 8 16} {
+            set bigger [[ord::get_db] findMaster $family$stronger]
+            if {$stronger > $strength && $bigger ne "NULL"} {
+                break
+            }
+            set bigger "NULL"
         }
+    }
+    if {$bigger ne "NULL"} {
+        lappend sized $name
+        lappend resize $inst $bigger
+    } elseif {$load_term ne ""} {
+        # A driver with no stronger variant, such as a hold cell
+        # (u_observe0.u_macro/A_ADDR[5] read 0.607 ns against 0.595 behind an
+        # sg13g2_dlygate4sd3_1 on the in-place top of 2e28fe3), gets a
+        # buffer beside the load whose slew it misses
+        lappend sized "$pin_name (buffered)"
+        lappend load_buffers $pin_name
+    } else {
+        puts "eco: no remedy for $pin_name, driven by $name ($master)"
     }
 }
 set electrical [llength $sized]
@@ -142,6 +160,22 @@ if {$corners eq "slow"} {
     set port_skew_miss [expr {$skew > $shift_port_skew_eco_goal}]
 }
 proc eco_edits {} {
+    set index 0
+    foreach pin_name $::load_buffers {
+        set load [get_pins $pin_name]
+        set term [sta::sta_to_db_pin $load]
+        set name eco_slew_[lindex $::corners 0]_[incr index]
+        insert_buffer -buffer_cell $::load_buffer_cell -load_pins $load \
+            -buffer_name $name -net_name net_$name
+        set buffer [driver_of [$term getNet]]
+        lassign [$term getAvgXY] found x y
+        if {!$found} {
+            error "eco: no location for $pin_name"
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "eco: $pin_name buffered by $name"
+    }
     if {$::port_skew_miss} {
         set count [delay_shift_ahb_clock $::shift_port_skew_eco_goal slow shift_ahb_eco_delay]
         puts "eco: $count delay buffers ahead of $::shift_ahb_mux_pin"
