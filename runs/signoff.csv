@@ -1,19 +1,19 @@
 name,figure,value
 ibfb,bench_latency_cycles,19
 ibfb,bench_slices_per_cycle,1
-ibfb,cell_area_um2,137871
+ibfb,cell_area_um2,138261
 ibfb,core_area_um2,7.86105e+06
 ibfb,die_area_um2,7.95482e+06
-ibfb,excepted_endpoints,364
+ibfb,excepted_endpoints,356
 ibfb,exceptions,24
-ibfb,hold_slack_ns,0.03222
+ibfb,hold_slack_ns,0.10466
 ibfb,max_delays_ns,68.474
 ibfb,period_ns,8.474
-ibfb,power_mw,187.077
-ibfb,setup_slack_ns,0.244351
+ibfb,power_mw,187.818
+ibfb,setup_slack_ns,0.49112
 ibfb,synth_cells,3026
-ibfb,timed_endpoints,6972
-ibfb,wire_length_um,1.17022e+06
+ibfb,timed_endpoints,6968
+ibfb,wire_length_um,1.17207e+06
 ibfb_channel,bench_latency_cycles,12
 ibfb_channel,bench_slices_per_cycle,1
 ibfb_channel,cell_area_um2,607748
