@@ -172,9 +172,9 @@ now settled in the specification.
 ================================
 
 A clean build of release 1.0 (commit 2d5d2b9, ``make signoff`` with
-``build/`` empty) and run 014's model check found the cases in the following
-table. Each is closed in the flow or the testbench, and the run or test that
-closes it is given.
+``build/`` empty), run 014's model check and the builds of runs 015 to 017
+found the cases in the following table. Each but I15 is closed in the flow
+or the testbench, and the run or test that closes it is given.
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +201,9 @@ closes it is given.
      - high
      - A clock step on the routed top delays the early register sinks on
        sign-off's extraction, against the channels' latest sink less
-       0.55 ns and under 2.95 ns (implementation document, clock trees).
-     - run 015 (flat timing); trial on run 014's top, skew 0.535 ns
+       0.55 ns and under 2.93 ns (implementation document, section 8.3).
+     - run 015 (flat timing); trial on run 014's top, skew 0.535 ns; run
+       017, final build (flat skew 0.537 ns at the slow corner)
    * - I3
      - A scan lockup latch's clock pin read 160.68 ps against 150 ps at the
        typical corner (``scan_chain_7_lockup_to_clk_smp/GATE_N``), because
@@ -261,3 +262,77 @@ closes it is given.
      - Each check is a table over input slews from 0 to 2.0 ns, so the top
        interpolates at the slew its net gives.
      - ``make view-check`` (run 015's records)
+   * - I9
+     - The clean build of run 015 missed setup at sign-off by 0.029 ns (flat
+       0.140 ns) from ``u_bridge.held_word[9]`` to ``bridge_rdata[8]``: the
+       shift hold repair had put four delay cells (2.85 ns) on the bridge's
+       crossing, whose func bound of 8.474 ns counts no clock latency, and
+       no setup repair followed the routed clock step.
+     - high
+     - The clk_ahb tree is delayed in shift toward the clk_smp tree before
+       the shift hold repair, and the routed clock step repairs setup after
+       its edits with a margin of 0.1 ns (implementation document, section
+       8.3).
+     - run 017 (clean ``make signoff``)
+   * - I10
+     - Port skew in shift read 1.39 ns against 1.2 ns at the slow corner in
+       the clean build of run 015 (``ahb_hrdata[17]`` 1.39 ns before the mean
+       clk_scan arrival), since the clk_ahb tree came 0.26 ns earlier than in
+       run 016 and nothing bounded it.
+     - high
+     - Stages ahead of the clk_ahb multiplexer's clk_scan input bring the
+       port skew to 0.8 ns on placement estimates, and again to 0.95 ns on
+       sign-off's extraction in the shift ECO (implementation document,
+       section 8.3).
+     - run 017 (top sign-off, clocks)
+   * - I11
+     - ``u_kick_out.transport_valid[1]`` read 300.8 fF against 300 fF at
+       sign-off in the clean build of run 015; the ECO's sizing took only
+       drivers over their limit on its own extraction.
+     - medium
+     - The shift ECO finds each pin over its limit by the timer's name (the
+       register, named with its bus index, had not been found at all) and
+       sizes drivers with their wires' capacitance read 3% higher.
+     - run 017, final build (top sign-off, electrical)
+   * - I12
+     - The routed clock step of the clean build of run 015 placed 275
+       buffers and estimated its latest register at 2.913 ns, which flat
+       timing read at 3.020 ns against the 3.0 ns insertion target: each
+       buffer's new output net carried no parasitics and ran to where the
+       buffer had been put.
+     - medium
+     - Each delay buffer is placed at its load, and the step's insertion goal
+       is 2.93 ns.
+     - run 017 (flat timing, insertion)
+   * - I13
+     - The channel's views read three pin slacks optimistic against flat
+       timing in run 016, beyond the tolerances (hold 0.016 ns at
+       reg_rdata[30], slow; 0.010 ns, typical; setup 0.059 ns at
+       reg_rdata[4] in shift, fast). The view's output tables are measured at
+       a load lumped at the pin, which a table over load cannot turn into the
+       boundary net that the top drives from it.
+     - medium
+     - Each early clock-to-output arc is written 0.025 ns earlier and each
+       late one 0.020 ns later than measured (implementation document,
+       section 12.1).
+     - run 017 (``make view-check``): the three items read within the
+       tolerance; see I15
+   * - I14
+     - The clean build of commit 2e28fe3 failed the top's sign-off on the
+       slew at u_observe0.u_macro/A_ADDR[5] and A_ADDR[2] (0.606 and
+       0.603 ns against 0.595 ns, slow), each behind an
+       ``sg13g2_dlygate4sd3_1`` hold cell, which the shift ECO's sizing
+       skipped because the cell has no stronger variant.
+     - high
+     - A load whose slew such a driver misses gets an ``sg13g2_buf_4``
+       beside it (commit 91fd8c5).
+     - run 017, final build (top sign-off, electrical)
+   * - I15
+     - The channel's views read three pin slacks optimistic in shift in run
+       017, beyond the tolerances: hold 0.080 ns at reg_rdata[16] (slow) and
+       0.041 ns at reg_rdata[7] (fast), setup 0.075 ns at reg_rdata[6]
+       (slow). They appeared with the top that delays the clk_ahb tree in
+       shift.
+     - medium
+     - open: the cause is not found
+     - open (listed in signoff/pending)

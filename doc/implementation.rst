@@ -553,7 +553,9 @@ Step                   Action
 ``top_repair.tcl``     buffers the clk_scan, scan_mode and scan_en ports, and
                        repairs slew and capacitance with margins of 50% and
                        30% and the test nets freed from case analysis
-``top_shift_hold.tcl`` repairs hold in shift, with a margin of 0.1 ns
+``top_shift_hold.tcl`` delays the clk_ahb tree in shift toward the mean
+                       clk_scan arrival, then repairs hold in shift, with a
+                       margin of 0.1 ns
 ====================== ========================================================
 
 The matched distribution takes clk_smp from the clock mux to the four
@@ -591,13 +593,25 @@ of 0.781 ns. ``top_clock_eco.tcl`` therefore balances the sinks once more
 on the routed database. It extracts as sign-off does and, at the slow
 corner, delays every register leaf or sink that arrives more than 0.55 ns
 before the channels' latest sink by an ``sg13g2_buf_8``, for up to four
-passes, and leaves any leaf whose latest sink would pass 2.95 ns. Each goal
-is 0.05 ns inside its target (0.6 ns skew aim, 3.0 ns insertion) for the
-views' latency error (16 ps, section 11.4) and the reroute. The new buffers
-are placed and routed by ``eco_route.tcl``, and the hold ECO follows. On
-run 014's routed top the step placed 119 buffers and read the register
-sinks at 2.777 to 2.947 ns and the skew at 0.548 ns; flat timing then read
-0.535 ns and a top insertion of 2.967 ns.
+passes, and leaves any leaf whose latest sink would pass 2.93 ns. The skew
+goal is 0.05 ns inside the 0.6 ns aim for the views' latency error (16 ps,
+section 11.4); the insertion goal is 0.07 ns inside the 3.0 ns target,
+because the clean build of run 015 read its latest register 0.107 ns later
+flat than the step had estimated after 275 buffers. The step's estimate
+leaves out each new buffer's output net, which carries no parasitics until
+it is routed, so each buffer is placed at its load and that net is short.
+The new buffers are placed and routed by ``eco_route.tcl``, and the hold
+ECO follows. On run 014's routed top the step placed 119 buffers and read
+the register sinks at 2.777 to 2.947 ns and the skew at 0.548 ns; flat
+timing then read 0.535 ns and a top insertion of 2.967 ns.
+
+Delaying register sinks takes setup slack from the paths that they launch,
+and no later step repairs setup. The step therefore repairs setup after its
+edits, on the same extraction at the slow corner, with a margin of 0.1 ns
+(``repair_timing -setup``). The clean build of run 015, which had no such
+repair, missed setup at sign-off by 0.029 ns, and flat by 0.140 ns, on the
+bridge's crossing from ``u_bridge.held_word`` to ``bridge_rdata``, whose
+func bound of 8.474 ns counts no clock latency.
 
 The same step gives every register clock pin whose slew passes 0.2 ns at
 the slow corner (about 125 ps at the typical corner, against the limit of
@@ -607,17 +621,57 @@ of the AHB slave, placed in the centre channel 1.2 mm north of its branch
 buffer, read 274 ps at the typical corner.
 
 Hold in shift needs its own repair because both trees then run on clk_scan,
-and the clk_smp tree comes about 1.3 ns after the clk_ahb tree. The bridge's
-paths from clk_ahb to clk_smp registers, asynchronous in func, then miss
-hold by up to 0.55 ns at the slow corner.
+and the clk_smp tree comes about 0.6 to 0.9 ns after the clk_ahb tree at the
+slow corner, since it is balanced against the channels' latency. The
+bridge's paths from clk_ahb to clk_smp registers, asynchronous in func, then
+miss hold in shift, and the delay cells that the shift repair gave them count
+against their func bound of 8.474 ns (the setup miss of the clean build of
+run 015 ran through four ``sg13g2_dlygate4sd3_1``, 2.85 ns of the path). The
+same offset sets the port skew in shift: sign-off holds every register on a
+port path within 1.2 ns of the mean clk_scan arrival, and the clk_ahb
+registers of ``ahb_hrdata`` read 1.07 ns from it in run 016 and 1.39 ns in
+the clean build of run 015, whose clk_ahb tree came 0.26 ns earlier.
+
+So before the shift repair, ``top_shift_hold.tcl`` puts ``sg13g2_buf_4``
+stages ahead of the clk_ahb multiplexer's clk_scan input, one at a time
+beside the multiplexer, until the port skew at the slow corner is at most
+0.8 ns on placement estimates, or until the worst port register is no
+longer a clk_ahb register before the mean. In func that input is held off by
+case analysis, so the stages delay the clk_ahb tree in shift only. The port
+registers are found through the netlist from the data ports to a register's
+data pins and from the outputs back to a register, and their arrivals are
+taken midway between early and late, as sign-off takes them; the mean is
+sign-off's own (``mean_clock_arrival``). On the in-place top of commit
+2cbeb83 the step placed seven stages (0.95 ns at the slow corner, on
+estimates that read the skew 0.47 ns above the extraction of run 016), and
+the shift repair then placed 304 hold buffers where the clean build of run
+015 had placed 382.
 
 The repair in shift is done once more on the routed database with sign-off's
 extraction (``top_eco_shift.tcl``, after the hold ECO), in one session a
-corner, fast first. The output budgets count from the register nearest the
-mean clock arrival, which a session picks over every corner it has loaded.
-With the three corners in one session the step took a reference register
-0.06 ns earlier at the fast corner than sign-off does, and ahb_hrdata[7]
-missed output hold in shift by 0.043 ns at sign-off (run 015).
+corner: slow, fast, typical. The output budgets count from the register
+nearest the mean clock arrival, which a session picks over every corner it
+has loaded. With the three corners in one session the step took a reference
+register 0.06 ns earlier at the fast corner than sign-off does, and
+ahb_hrdata[7] missed output hold in shift by 0.043 ns at sign-off (run 015).
+The slow session first checks the port skew again, with a goal of 0.95 ns,
+and adds stages ahead of the multiplexer where it is missed. There the
+skew after each stage is predicted from the arrivals before the first one,
+because a net that loses a pin also loses its extracted parasitics: the
+clk_ahb registers move by the delay added between the end of the clk_scan
+net and the multiplexer's output, and the mean by that delay times the
+clk_ahb registers' share of it (236 of 1,245 registers). On run 016's routed
+top two stages brought a predicted 0.938 ns, and a fresh extraction read
+0.816 ns. Each session also sizes up any driver over its slew or
+capacitance limit with its wires' capacitance read 3% higher, because a pin
+at 300.8 fF passed the step and failed sign-off's limit of 300 fF in the
+clean build of run 015 (that register's output, named with its bus index,
+had not been found at all: the step now finds each pin by the timer's name).
+A load whose slew its driver misses where the driver has no stronger
+variant, such as a hold cell, gets an ``sg13g2_buf_4`` beside it: the clean
+build of run 017's commit 2e28fe3 failed sign-off on the slew at two address
+pins of an observation SRAM (0.606 and 0.603 ns against 0.595 ns, slow),
+each behind an ``sg13g2_dlygate4sd3_1``.
 
 9 Routing and GDS
 =================
@@ -914,6 +968,22 @@ late arc's delay by 0.04 ns). An output pin's capacitance holds the wire inside 
 arrivals were measured with that wire in the parasitics, so each output table
 is indexed at the measured load plus the pin's capacitance. Its transitions
 are those at the pin, after that wire.
+
+Each output figure is measured with the load lumped at the pin, whereas the
+top's timer drives the boundary net's resistance and capacitance from the
+arc. A table over load cannot carry that net. In run 016 the view read the
+earliest arrival at the first gate behind u_channel1/reg_rdata[30]
+0.016 ns later than flat timing at the slow corner, which is optimistic for
+hold at the top: the path comparison of the two sessions gave the arc
+0.010 ns late and the pin's slew 0.013 ns slow, which slowed the gate behind
+it by 0.006 ns. The view of reg_rdata[4] in shift at the fast corner read
+0.059 ns more setup slack than flat timing; that path was not compared.
+``derate_view.py`` therefore writes each early clock-to-output 0.025 ns
+earlier and each late one 0.020 ns later than measured. These guards put
+the two items on the pessimistic side of the tolerances of section 11.4
+(0.010 ns for hold, 0.050 ns for setup), add as much to the pessimistic
+residues, and cost the top's hold repair and setup at most those figures on
+the paths from a channel's outputs.
 
 clk_smp arrives from the last buffer of the top's matched distribution, 12 um
 from the pin. Its slew there is taken as a window, given in the following

@@ -170,36 +170,42 @@ arrival. The limits are those of the Holyoke-IBFB specification, section 13.
 =============================== ============= ============= ============= ======= =============
 Quantity                        Slow          Typ           Fast          Limit   Run
 =============================== ============= ============= ============= ======= =============
-clk_smp, mean at the top        2.609         1.639         1.098                 014, sign-off
+clk_smp, mean at the top        2.617         1.647         1.107                 017, sign-off
 registers
-clk_smp, top port registers,    0.148         0.076         0.045                 014, sign-off
+clk_smp, top port registers,    0.079         0.053         0.041                 017, sign-off
 largest offset from the mean
-clk_ahb, mean at the top        2.221         1.365         0.872                 014, sign-off
+clk_ahb, mean at the top        1.820         1.114         0.714                 017, sign-off
 registers
-clk_ahb, top port registers,    0.252         0.176         0.126                 014, sign-off
+clk_ahb, top port registers,    0.184         0.121         0.078                 017, sign-off
 largest offset from the mean
-clk_scan (shift), mean at the   3.318         2.155         1.490                 014, sign-off
+clk_scan (shift), mean at the   3.616         2.388         1.676                 017, sign-off
 top registers
-clk_scan, top port registers,   0.774         0.507         0.355                 014, sign-off
+clk_scan, top port registers,   0.340         0.224         0.151                 017, sign-off
 largest offset from the mean
-clk_smp at the channels' clock  1.562 to      1.012 to      0.693 to              014, flat
-pins, earliest to latest        1.597         1.043         0.723
-clk_smp at the top sinks,       2.332 to      1.464 to      0.979 to      3.0     014, flat
-earliest to latest              2.947         1.839         1.220         (slow)
-clk_smp at the channels' sinks, 2.570 to      1.647 to      1.119 to      5.1     014, flat
-earliest to latest              3.308         2.147         1.481         (slow)
+clk_smp at the channels' clock  1.507 to      0.979 to      0.672 to              017, flat
+pins, earliest to latest        1.556         1.017         0.702
+clk_smp at the top sinks,       2.372 to      1.484 to      0.993 to      3.0     017, flat
+earliest to latest              2.891         1.831         1.254         (slow)
+clk_smp at the channels' sinks, 2.494 to      1.597 to      1.085 to      5.1     017, flat
+earliest to latest              3.237         2.098         1.440         (slow)
 clk_smp at the observation      2.725 to      1.715 to      1.153 to              014, flat
 SRAMs' A_CLK                    2.817         1.780         1.198
-clk_smp skew, all sinks         0.658         0.472         0.355         0.7     014, flat
-clk_smp skew, one channel       0.356         0.234         0.162         0.5     014, flat
+clk_smp skew, all sinks         0.537         0.397         0.298         0.7     017, flat
+clk_smp skew, one channel       0.352         0.229         0.157         0.5     017, flat
 =============================== ============= ============= ============= ======= =============
 
+In shift the clk_ahb tree is delayed by six ``sg13g2_buf_4`` stages ahead of
+its multiplexer's clk_scan input (implementation document, section 8.3),
+which brings the clk_ahb port registers to within 0.340 ns of the mean
+clk_scan arrival at the slow corner; in func those stages carry no clock.
+The observation SRAMs' A_CLK row was not read again in run 017.
+
 Every clk_smp figure of flat timing meets its limit at every corner. The four
-channels' clock pins lie within 0.035 ns of each other at the slow corner,
-with a slew of at most 0.039 ns. The channel's timing views are extracted as
-sign-off extracts them and carry the SDC's derates, and the clock latency
-behind the channel's pin in its view agrees with flat timing within 0.016 ns
-(run 014). The flow's own clock report reads nominal RC without derates, so
+channels' clock pins lie within 0.049 ns of each other at the slow corner,
+with a slew of at most 0.037 ns (run 017). The channel's timing views are
+extracted as sign-off extracts them and carry the SDC's derates, and the
+clock latency behind the channel's pin in its view agrees with flat timing
+within 0.017 ns (run 017). The flow's own clock report reads nominal RC without derates, so
 none of its figures is used here.
 
 4 Port budgets
@@ -573,7 +579,7 @@ and the metal density were not checked.
 ================
 
 The hand-off views are built by ``make handoff`` into ``build/handoff`` from
-the final databases of both levels. None of them is committed. Run 014 built
+the final databases of both levels. None of them is committed. Run 017 built
 every view from its final databases, and all 20 views read back. They are
 given in the following table, with LEVEL standing for ``ibfb`` (the block) or
 ``ibfb_channel`` (the partition).
@@ -604,44 +610,43 @@ fast   fast_1p32V_m40C   minimum  the SRAM's fast library is characterized at
 ====== ================= ======== ===============================================
 
 The model check times each Liberty model against the level that it models,
-at every mode and corner, with the SDC's derates on both sides. It passes on
-run 016's hand-off views with no miss and no residue: every figure of every
-model lies within 0.003 ns of its level, against tolerances of 0.050 ns for
-what feeds a setup check and 0.010 ns for what feeds a hold check. The
-block's models are timed flat, with the channels' netlists and parasitics,
-so their clock tree paths run to the block's real registers, as given in the
-following table (run 016).
+at every mode and corner, with the SDC's derates on both sides. On run 017's
+hand-off views it finds no optimistic figure, against tolerances of
+0.050 ns for what feeds a setup check and 0.010 ns for what feeds a hold
+check: MODEL_INTEGRATION_TEXT Every earliest clock-to-output of both levels'
+models lies 0.025 to 0.027 ns before the level's own timing, because each
+model's early arcs carry a guard of 0.025 ns for the boundary net that a
+table over load cannot carry (implementation document, section 12.1); the
+late arcs carry 0.020 ns, within the setup tolerance. The block's models
+are timed flat, with the channels' netlists and parasitics, so their clock
+tree paths run to the block's real registers, as given in the following
+table.
 
-====== ========== ====================== ======================
-Mode   Clock      Shortest path, slow    Longest path, slow
-====== ========== ====================== ======================
-func   clk_smp    2.341 ns               3.608 ns
-func   clk_ahb    1.115 ns               1.660 ns
-shift  clk_scan   2.029 ns               4.545 ns
-====== ========== ====================== ======================
+MODEL_LATENCY_TABLE
 
 The channel's views, with which the top is built and signed off, agree with
-flat timing on the clock latency behind each pin within 0.016 ns. Three pin
-slacks are optimistic beyond the tolerance (hold by 0.016 ns at reg_rdata[30]
-at the slow corner and by 0.010 ns at the typical, setup by 0.059 ns at
-reg_rdata[4] in shift at the fast corner, run 016), and the views are
-pessimistic by up to 0.287 ns at the long reg_rdata nets.
+flat timing on the clock latency behind each pin within 0.017 ns. In func
+no pin slack is optimistic beyond the tolerance. In shift three are: hold
+by 0.080 ns at reg_rdata[16] (slow) and by 0.041 ns at reg_rdata[7] (fast),
+setup by 0.075 ns at reg_rdata[6] (slow, on a slack of 35 ns); their cause
+is not found. The views are pessimistic by up to 0.308 ns at the long
+reg_rdata nets (run 017).
 
 10 Open items
 =============
 
-The block is not released. Both levels give SIGNOFF PASS in the
-stage-by-stage build of runs 015 (channel) and 016 (top), but the clean
-``make signoff`` of run 015 failed the top, and no clean build of the fixed
-flow has been run. The following items are open or were not checked. Each
-miss that a check reports stands in the sign-off's pending list with its
-figure and cause.
+Both levels give SIGNOFF PASS, and pass ``signoff run --release``, in the
+final build of run 017, whose databases these notes describe. Release 1.1
+is not made, because that build is a clean ``make signoff`` of commit
+2e28fe3 followed by ``make signoff`` at commit 91fd8c5 in the same checkout,
+which reran the top from its hold ECO stage, and not one ``make signoff``
+from an empty ``build/``. The following items are open or were not checked.
+Each miss that a check reports stands in the sign-off's pending list with
+its figure and cause.
 
 * The channel's timing views are optimistic beyond the tolerance at three
-  pin slacks (section 9, run 016).
-* The top's routed clock step can push the top's latest register past the
-  3.0 ns insertion target and the shift port skew past 1.2 ns, and leaves
-  setup unrepaired (clean build of run 015).
+  pin slacks in shift (section 9, run 017). The chip team times the block by
+  its own models, which the model check finds pessimistic only.
 * A stricter copy of the kit's antenna deck, which does not count a diode
   that only a higher metal joins, finds one net of the top's strip, with six
   gates near (178, 304) um just south of channel 0, at a cumulative ratio of
@@ -655,9 +660,9 @@ figure and cause.
   has been checked, by timing and by the simulation of section 6.
 * The dynamic IR drop was not measured, and the power figure leaves out
   glitch power.
-* The top's hold cells take 7.31% of its cell area (600 cells, run 016), under
-  the limit of 8%; most come from the repairs in shift, where the clk_smp
-  register tree runs behind the clk_ahb tree on clk_scan.
+* The top's hold cells take 6.18% of its cell area (508 cells, run 017), under
+  the limit of 8%; most come from the repairs in shift at the observation
+  SRAMs' pins and between the two trees on clk_scan.
 * Four weaknesses of the register bridge and the AHB slave were found by
   reasoning and are listed in Holyoke-IBFB verification, section 7. The two
   in the bridge were reached by directed tests and fixed in run 014

@@ -38,6 +38,10 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 015_clean_build       channel clean, sign-off      +0.540    0         +0.054    0        0     607,688
 015_clean_build       top     clean, sign-off      -0.029    -0.029    +0.030    0        0     142,296
 016_top_fixes         top     GDS, sign-off        +0.244    0         +0.032    0        0     137,871
+017_release           top     GDS, sign-off, fail  +0.440    0         +0.103    0        0     138,355
+017_release           channel clean, sign-off      +0.678    0         +0.056    0        0     607,748
+017_release           top     clean, failed        +0.492    0         +0.105    0        0     138,232
+017_release           top     final, sign-off      +0.491    0         +0.105    0        0     138,261
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 
 Runs 012 and 013 give sign-off's figures in the same way; the top's are
@@ -46,7 +50,11 @@ record of run 013. Run 014 gives the same for both levels after the hold ECO
 stages, and its flat figures are in its record. Run 015 gives the channel
 built in place and the clean ``make signoff`` of commit 4a74dd5 (channel and
 top), and run 016 the top of commit 369e30a built in place on run 015's
-in-place channel; both are recorded in ``015_clean_build.rst``. Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
+in-place channel; both are recorded in ``015_clean_build.rst``. Run 017
+gives the top of commit 2e28fe3 built in place on that channel, the clean
+``make signoff`` of 2e28fe3 (channel and top), and the final build, in which
+``make signoff`` at 91fd8c5 reran the top of that clean build from its hold
+ECO stage; all are recorded in ``017_release.rst``. Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
 macros, written before the RTL was complete. Runs 003 to 005 used earlier
 states of the RTL. Run 006 used RTL 81c5d7d3 (``TAPS`` = 4), and runs 007 to
 013 RTL 9dd82190 (``TAPS`` = 3), and run 014 the same RTL with the bridge
