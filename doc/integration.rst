@@ -613,7 +613,7 @@ The model check times each Liberty model against the level that it models,
 at every mode and corner, with the SDC's derates on both sides. On run 017's
 hand-off views it finds no optimistic figure, against tolerances of
 0.050 ns for what feeds a setup check and 0.010 ns for what feeds a hold
-check: MODEL_INTEGRATION_TEXT Every earliest clock-to-output of both levels'
+check: ``MODEL CHECK PASS``, 0 misses, 12 residues (runs/017_model_check.rst). Every earliest clock-to-output of both levels'
 models lies 0.025 to 0.027 ns before the level's own timing, because each
 model's early arcs carry a guard of 0.025 ns for the boundary net that a
 table over load cannot carry (implementation document, section 12.1); the
@@ -622,7 +622,16 @@ are timed flat, with the channels' netlists and parasitics, so their clock
 tree paths run to the block's real registers, as given in the following
 table.
 
-MODEL_LATENCY_TABLE
+====== ========== ====================== ======================
+Mode   Clock      Shortest path, slow    Longest path, slow
+====== ========== ====================== ======================
+func   clk_smp    2.289 ns               3.550 ns
+func   clk_ahb    1.177 ns               1.631 ns
+shift  clk_scan   2.998 ns               4.661 ns
+====== ========== ====================== ======================
+
+The shift figures include the six stages that delay the clk_ahb tree in
+shift (section 3.2).
 
 The channel's views, with which the top is built and signed off, agree with
 flat timing on the clock latency behind each pin within 0.017 ns. In func
@@ -644,6 +653,10 @@ from an empty ``build/``. The following items are open or were not checked.
 Each miss that a check reports stands in the sign-off's pending list with
 its figure and cause.
 
+* Sections 3.2 and 9 give run 017's figures. The pin positions, the port
+  budget slacks and hold-cell table of section 4.3, the scan and power
+  figures of sections 6 and 7 and the layer figures of section 8 still give
+  run 014's, each named with its run; they were not renewed from run 017.
 * The channel's timing views are optimistic beyond the tolerance at three
   pin slacks in shift (section 9, run 017). The chip team times the block by
   its own models, which the model check finds pessimistic only.

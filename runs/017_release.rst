@@ -1,5 +1,5 @@
 =====================================================================
-017 Clean build of the fixed top clock steps, and release 1.1
+017 Clean build of the fixed top clock steps, and a signed-off build
 =====================================================================
 
 1 Runs
@@ -32,7 +32,7 @@ rebuilt, and both levels were signed off again.
 =========
 
 The flow changes since run 016 are described in the implementation
-document, sections 8.3 and 12.1, and in the review table (I9 to I13).
+document, sections 8.3 and 12.1, and in the review table (I9 to I15).
 
 - The clk_ahb tree is delayed in shift, ahead of its multiplexer's clk_scan
   input, toward the mean clk_scan arrival, before the shift hold repair and
@@ -50,8 +50,7 @@ document, sections 8.3 and 12.1, and in the review table (I9 to I13).
 3 In-place top and the clean build of 2e28fe3
 =============================================
 
-The in-place top of 2e28fe3 passed every sign-off check but one (31 of 32
-groups)::
+The in-place top of 2e28fe3 passed every sign-off check but electrical::
 
     FAIL  electrical   17 of 19 items passed
         fail slew/func/slow_1p08V_125C: 1 pins over; worst
@@ -154,7 +153,7 @@ IR drop, power                  0.142%, 187.8 mW
 
 ``signoff run --release`` gave ``SIGNOFF PASS ibfb_channel: 31 passed`` at
 91fd8c5 (its record was unchanged, so nothing was committed for it) and
-TOP_RELEASE_TEXT at 736485d, the commit of the top's renewed
+``SIGNOFF PASS ibfb: 32 passed`` at 736485d, the commit of the top's renewed
 ``runs/signoff.csv``, each with an ``--out`` of its own.
 
 5 Views and models
@@ -194,7 +193,10 @@ not yet listed, all the earliest clock-to-output of a model 0.025 to
 0.027 ns before its level's own timing, which is the views' early guard
 (``flow/derate_view.py`` writes the block's models as well as the
 partition's). With them listed in signoff/pending it gave
-MODEL_CHECK_TEXT.
+``MODEL CHECK PASS with 12 residues open in signoff/pending: 0 misses, 12
+residues`` (runs/017_model_check.rst). In the derated pass no figure of any
+model flatters its check, and the latest clock-to-output reads 0.021 to
+0.024 ns late, which is the late guard of 0.020 ns.
 
 6 Not run or open
 =================

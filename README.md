@@ -60,7 +60,7 @@ on the final netlists and sign-off's parasitics of both levels.
 | Port skew in shift, slow | 1.2 ns (sign-off) | 0.340 ns (ahb_hrdata[16] against the mean clk_scan arrival) | 91fd8c5, run 017 (signoff) |
 | Clock pin slew, typical | 150 ps (sign-off) | 133.5 ps (top), 50.3 ps (channel) | 91fd8c5, run 017 (signoff) |
 | Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | latency within 0.017 ns; func: no optimistic item beyond the tolerance; shift: three optimistic items, hold 0.080 ns (slow) and 0.041 ns (fast), setup 0.075 ns (slow), at reg_rdata (VIEW CHECK FAIL, listed); pessimistic residues up to 0.308 ns at reg_rdata, listed | 91fd8c5, run 017 (view_check.py) |
-| Hand-off models against their levels | as above | MODEL_CHECK_FIGURE | 91fd8c5, run 017 (model_check.py) |
+| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model 0.025 to 0.027 ns early (the views' guard), listed; every other figure within 0.000 ns flattering and 0.024 ns pessimistic in the derated pass (runs/017_model_check.rst) | 91fd8c5, run 017 (model_check.py) |
 | Static IR drop, channel | 2% | 0.081% (fed over every TopMetal1 strap) | 2e28fe3 (built), 91fd8c5 (signed off), run 017 (signoff) |
 | Static IR drop, top | 1% | 0.142% (VDD and VSS pins on TopMetal2) | 91fd8c5, run 017 (signoff) |
 | Cells at first synthesis, channel | estimate 18,000 (TAPS set nearest) | 28,371 at TAPS = 3 (31,087 at 4) | 4bcf45f, runs 006, 007 |
@@ -72,7 +72,7 @@ on the final netlists and sign-off's parasitics of both levels.
 | Four-state reset, final netlists | no X after reset | RESET-X PASS, 1,800 cycles | 91fd8c5, run 017 (check_reset_x.sh) |
 | Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in the clean build of 2e28fe3 and again at 91fd8c5 | 2e28fe3 (built), 91fd8c5 (signed off), run 017 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks; the clean build of 2e28fe3 failed electrical only (run 017, section 3) | 91fd8c5, run 017 |
-| Release bars, both levels | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks, at 91fd8c5; TOP_RELEASE_FIGURE | 91fd8c5, run 017; the top's at 736485d, whose record commit holds the top's renewed runs/signoff.csv |
+| Release bars, both levels | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks, at 91fd8c5; top SIGNOFF PASS, 32 checks, at 736485d | 91fd8c5, run 017; the top's at 736485d, whose record commit holds the top's renewed runs/signoff.csv |
 
 ## Release 1.0 and release 1.1
 
@@ -96,7 +96,7 @@ short of it:
   reran the top's hold ECO stage and all after it, and gave SIGNOFF PASS at
   both levels (channel 30 checks, top 31);
 - `signoff run --release` then passed for the channel (31 checks, at
-  91fd8c5) and TOP_RELEASE_SENTENCE (at 736485d, which commits the top's
+  91fd8c5) and for the top (32 checks, at 736485d, which commits the top's
   renewed runs/signoff.csv).
 
 The databases of that build are the ones to integrate, and the hand-off
