@@ -883,11 +883,22 @@ flat sessions that ``flat_timing.py`` left in ``build/flat/``. For each
 channel it compares the clock latency behind the pin (the view's minimum and
 maximum clock tree path against the flat early and late arrival at the
 channel's sinks less the arrival at its root buffer) and, at every channel pin
-but the clock and the two test constants, the worst setup and hold slack. Flat,
-a pin's slack is read at the cells behind it. With the view, it is the slack of
-the worst path through the pin, because OpenSTA's own slack at a view output,
-which has an early and a late arc, can lie above that of every hold path
-through it (by 0.138 ns at u_channel2/reg_rdata[16], typical corner).
+but the clock and the two test constants, the worst setup and hold slack.
+Both sessions read a pin's slack as that of the worst path through it
+(``find_timing_paths -through``, one path a group); flat, the path is taken
+through the cells behind the pin. OpenSTA's own slack property of a pin is
+not used on either side. At a view output, which has an early and a late
+arc, it can lie above every hold path through the pin (by 0.138 ns at
+u_channel2/reg_rdata[16], typical corner). In shift mode, where the channels
+and the registers that read them share clk_scan up to the clock
+multiplexers, it lies below every path, as it carries only part of the clock
+reconvergence pessimism removal: run 017's flat session read 1.962 ns at the
+driver of u_channel1/reg_rdata[16] (slow corner), whose worst hold path,
+to bridge_rdata[16], has 2.070 ns after a removal of 0.176 ns. Up to run 017
+the flat side used that property, and the three optimistic shift items of
+that run (hold 0.080 and 0.041 ns, setup 0.075 ns, all at reg_rdata) came
+from it; read by paths, the same pins are pessimistic by 0.028 ns (hold)
+and 0.033 ns (setup, u_channel1/reg_rdata[6]) at the slow corner.
 
 A pin slack is held to the tolerances of section 12.3 and to the same rule:
 a view slack above the flat one by more than the tolerance is optimistic and

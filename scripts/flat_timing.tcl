@@ -267,18 +267,24 @@ proc inner_pins {pin} {
     return $inner
 }
 
-proc worst_property {pins property} {
-    set values {}
-    foreach pin $pins {
-        set value [get_property $pin $property]
-        if {$value ne "" && $value ne "INF" && abs($value) < 1e6} {
-            lappend values $value
+# A pin's slack is that of the worst path through it, in both sessions.
+# OpenSTA's slack property of a pin is no such figure. In shift mode, where
+# the channels and the registers that read them share clk_scan up to the
+# clock multiplexers, it carries only part of the clock reconvergence
+# pessimism removal: run 017's flat session read 1.962 ns at the driver of
+# u_channel1/reg_rdata[16] (slow corner), whose worst hold path has 2.070 ns
+# after a removal of 0.176 ns. At an output of the view, which has an early
+# and a late clock-to-output arc, it can lie above every path through the
+# pin (implementation document, section on views against flat timing).
+proc path_slack {pins side} {
+    set worst none
+    foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1] {
+        set slack [expr {[$end slack] * 1e9}]
+        if {abs($slack) < 1e6 && ($worst eq "none" || $slack < $worst)} {
+            set worst $slack
         }
     }
-    if {![llength $values]} {
-        return none
-    }
-    return [format %.4f [tcl::mathfunc::min {*}$values]]
+    return [expr {$worst eq "none" ? "none" : [format %.4f $worst]}]
 }
 
 foreach instance $channels {
@@ -297,6 +303,6 @@ foreach pin $boundary {
     if {![llength $inner]} {
         error "no cell behind [name $pin]"
     }
-    puts "FLAT pin [name $pin] [worst_property $inner slack_max] [worst_property $inner slack_min]"
+    puts "FLAT pin [name $pin] [path_slack $inner max] [path_slack $inner min]"
 }
 puts "FLAT done"

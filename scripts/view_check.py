@@ -10,7 +10,6 @@ that only on the pessimistic side, with a row in signoff/pending."""
 
 import os
 import re
-import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
@@ -39,59 +38,11 @@ def view_latency(path):
     return latency
 
 
-# Slack at each view pin, from the worst path through it
-# OpenSTA's own slack at an output of the view, which has an early and a
-# late clock-to-output arc, can lie above that of every hold path through
-# the pin (by 0.138 ns at u_channel2/reg_rdata[16], typical corner), so
-# the view session reads each pin by its paths.
-VIEW_PINS = """source {script}
-foreach pin $boundary {{
-    set figures {{}}
-    foreach side {{max min}} {{
-        set worst none
-        foreach end [find_timing_paths -through $pin -path_delay $side -group_path_count 1] {{
-            set slack [expr {{[$end slack] * 1e9}}]
-            if {{abs($slack) < 1e6 && ($worst eq "none" || $slack < $worst)}} {{
-                set worst $slack
-            }}
-        }}
-        lappend figures [expr {{$worst eq "none" ? "none" : [format %.4f $worst]}}]
-    }}
-    puts "VIEW pin [get_full_name $pin] [join $figures]"
-}}
-"""
-
-
+# The view session is flat_timing.tcl with the channel's timing view in
+# place of its netlist, and reads each pin by the worst path through it,
+# as the flat session does.
 def view_session(arguments, mode, corner):
-    files = flat.session_files(arguments, mode, corner, True)
-    missing = [path for path in files.values() if path and not os.path.exists(path)]
-    if missing:
-        raise flat.Failure(f"{mode} {corner}: missing {', '.join(missing)}")
-    stem = os.path.join(arguments.out, f"{mode}_{corner}_view")
-    script = f"{stem}.tcl"
-    with open(script, "w") as handle:
-        handle.write(VIEW_PINS.format(script=os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                                                          "flat_timing.tcl")))
-    environment = dict(os.environ, FLAT_MODE=mode, FLAT_PATH_REPORT=f"{stem}.paths", **files)
-    command = ["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit", script]
-    try:
-        run = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=arguments.timeout)
-    except subprocess.TimeoutExpired:
-        raise flat.Failure(f"{mode} {corner}: sta ran past {arguments.timeout} s")
-    log = run.stdout + run.stderr
-    with open(f"{stem}.log", "w") as handle:
-        handle.write(log)
-    result = flat.parse_session(mode, corner, log, run.returncode, f"{stem}.log")
-    result["pins"] = {}
-    for line in log.splitlines():
-        fields = line.split()
-        if fields[:2] == ["VIEW", "pin"] and len(fields) == 5:
-            result["pins"][fields[2]] = tuple(None if field == "none" else float(field) for field in fields[3:])
-        elif fields[:1] == ["VIEW"]:
-            raise flat.Failure(f"{mode} {corner}: unparsed line: {line} (see {stem}.log)")
-    if not result["pins"]:
-        raise flat.Failure(f"{mode} {corner}: no view pin timed by path (see {stem}.log)")
-    return result
+    return flat.run_session(arguments, mode, corner, view=True)
 
 
 def flat_session(arguments, mode, corner):
