@@ -334,5 +334,12 @@ or the testbench, and the run or test that closes it is given.
        (slow). They appeared with the top that delays the clk_ahb tree in
        shift.
      - medium
-     - open: the cause is not found
-     - open (listed in signoff/pending)
+     - The cause lay in the flat side of the check, which read OpenSTA's
+       slack property of the pin. In shift, where the channels and the
+       registers that read them share clk_scan up to the clock
+       multiplexers, that property carries only part of the clock
+       reconvergence pessimism removal (1.962 ns at the driver of
+       u_channel1/reg_rdata[16], whose worst hold path has 2.070 ns). Both
+       sessions now read each pin by its worst path (commit e5ecfeb).
+     - run 018 (``make view-check``): no optimistic item beyond the
+       tolerance; a view made 0.060 ns late in its early arcs fails

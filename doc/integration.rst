@@ -19,22 +19,22 @@ of 302.40 um along the south edge that holds the top's logic and the
 observation SRAMs. Plain channels of 40.32 um between the partitions hold only
 the block's routing and repeaters.
 
-Run 014 rebuilt both levels and ran the sign-off of each again. The layout
-figures in this document are read from the final databases of both levels in
-that run, and the timing, IR-drop, power and scan figures from its sign-off
-and flat-timing reports. Each table names the run of its figures. The outline
-is given in the following table.
+Run 018 built both levels with one ``make signoff`` from an empty build
+folder (release 1.1). The layout figures in this document are read from the
+final databases of both levels in that run, and the timing, IR-drop, power
+and scan figures from its sign-off and flat-timing reports. Each table names
+the run of its figures. The outline is given in the following table.
 
 =================== ====================================================== =====
 Quantity            Value                                                  Run
 =================== ====================================================== =====
-die                 4366.08 x 1821.96 um (7.95 mm2)                        014
-core                4350.72 x 1806.84 um, 7.68 um (x) and 7.56 um (y)      014
+die                 4366.08 x 1821.96 um (7.95 mm2)                        018
+core                4350.72 x 1806.84 um, 7.68 um (x) and 7.56 um (y)      018
                     inside the die edge
-channel outline     1057.44 x 1474.20 um                                   014
-channel origins     y = 309.96 um, x = 7.68, 1105.44, 2203.20 and          014
+channel outline     1057.44 x 1474.20 um                                   018
+channel origins     y = 309.96 um, x = 7.68, 1105.44, 2203.20 and          018
                     3300.96 um, orientation R0
-observation SRAMs   ``u_observe0.u_macro`` at (1477.04, 7.56) um and       014
+observation SRAMs   ``u_observe0.u_macro`` at (1477.04, 7.56) um and       018
                     ``u_observe1.u_macro`` at (2574.80, 7.56) um, MX
 =================== ====================================================== =====
 
@@ -48,7 +48,7 @@ Every signal pin is a rectangle at the die edge, 0.20 x 0.72 um on Metal2 or
 Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the east
 and west edges. Pins on one layer lie at least two tracks apart, which is
 0.96 um on Metal2 and Metal4 and 0.84 um on Metal3. The pins are given by edge
-in the following table, from the final DEF of run 014. The position is the
+in the following table, from the final DEF of run 018. The position is the
 centre of the pin along its edge, in die coordinates. The clock is that of the
 functional mode. In shift every data pin is timed on clk_scan (section 4). The
 bits of a bus are not in order along the edge, so the position of each bit is
@@ -108,7 +108,7 @@ each register.
 The partition ``ibfb_channel`` has its 151 signal pins on Metal2 along its
 south edge, between x = 7.58 and 343.58 um of its own outline, and its supply
 pins VDD and VSS as 14 TopMetal1 straps each, 2.2 um wide at a pitch of
-75.6 um (LEF of run 014). The top connects all of them, so the chip connects
+75.6 um (LEF of run 018). The top connects all of them, so the chip connects
 to none. Their functions and timing are given in the Holyoke-IBFB interface,
 section 2.
 
@@ -147,7 +147,8 @@ clock pins through five ``sg13g2_buf_16`` stages and the same length of wire
 (Holyoke-IBFB implementation, section 8.3). clk_ahb runs from its pin down the
 plain channel between channels 1 and 2 to its multiplexer in that channel.
 clk_scan drives one ``sg13g2_buf_16`` beside its pin, and an ``sg13g2_buf_8``
-behind it drives both multiplexers (final DEF of run 014).
+behind it drives both multiplexers, the clk_ahb one through the delay stages
+of section 3.2 (final DEF of run 018).
 
 3.2 Insertion delay and skew
 ----------------------------
@@ -170,43 +171,42 @@ arrival. The limits are those of the Holyoke-IBFB specification, section 13.
 =============================== ============= ============= ============= ======= =============
 Quantity                        Slow          Typ           Fast          Limit   Run
 =============================== ============= ============= ============= ======= =============
-clk_smp, mean at the top        2.617         1.647         1.107                 017, sign-off
+clk_smp, mean at the top        2.617         1.647         1.107                 018, sign-off
 registers
-clk_smp, top port registers,    0.079         0.053         0.041                 017, sign-off
+clk_smp, top port registers,    0.079         0.053         0.041                 018, sign-off
 largest offset from the mean
-clk_ahb, mean at the top        1.820         1.114         0.714                 017, sign-off
+clk_ahb, mean at the top        1.820         1.114         0.714                 018, sign-off
 registers
-clk_ahb, top port registers,    0.184         0.121         0.078                 017, sign-off
+clk_ahb, top port registers,    0.184         0.121         0.078                 018, sign-off
 largest offset from the mean
-clk_scan (shift), mean at the   3.616         2.388         1.676                 017, sign-off
+clk_scan (shift), mean at the   3.616         2.388         1.676                 018, sign-off
 top registers
-clk_scan, top port registers,   0.340         0.224         0.151                 017, sign-off
+clk_scan, top port registers,   0.340         0.224         0.151                 018, sign-off
 largest offset from the mean
-clk_smp at the channels' clock  1.507 to      0.979 to      0.672 to              017, flat
+clk_smp at the channels' clock  1.507 to      0.979 to      0.672 to              018, flat
 pins, earliest to latest        1.556         1.017         0.702
-clk_smp at the top sinks,       2.372 to      1.484 to      0.993 to      3.0     017, flat
+clk_smp at the top sinks,       2.372 to      1.484 to      0.993 to      3.0     018, flat
 earliest to latest              2.891         1.831         1.254         (slow)
-clk_smp at the channels' sinks, 2.494 to      1.597 to      1.085 to      5.1     017, flat
+clk_smp at the channels' sinks, 2.494 to      1.597 to      1.085 to      5.1     018, flat
 earliest to latest              3.237         2.098         1.440         (slow)
-clk_smp at the observation      2.725 to      1.715 to      1.153 to              014, flat
-SRAMs' A_CLK                    2.817         1.780         1.198
-clk_smp skew, all sinks         0.537         0.397         0.298         0.7     017, flat
-clk_smp skew, one channel       0.352         0.229         0.157         0.5     017, flat
+clk_smp at the observation      2.766 to      1.742 to      1.167 to              018, flat
+SRAMs' A_CLK                    2.770         1.751         1.181
+clk_smp skew, all sinks         0.537         0.397         0.298         0.7     018, flat
+clk_smp skew, one channel       0.352         0.229         0.157         0.5     018, flat
 =============================== ============= ============= ============= ======= =============
 
 In shift the clk_ahb tree is delayed by six ``sg13g2_buf_4`` stages ahead of
 its multiplexer's clk_scan input (implementation document, section 8.3),
 which brings the clk_ahb port registers to within 0.340 ns of the mean
 clk_scan arrival at the slow corner; in func those stages carry no clock.
-The observation SRAMs' A_CLK row was not read again in run 017.
 
 Every clk_smp figure of flat timing meets its limit at every corner. The four
 channels' clock pins lie within 0.049 ns of each other at the slow corner,
-with a slew of at most 0.037 ns (run 017). The channel's timing views are
+with a slew of at most 0.037 ns (run 018). The channel's timing views are
 extracted as sign-off extracts them and carry the SDC's derates, and the
 clock latency behind the channel's pin in its view agrees with flat timing
-within 0.017 ns (run 017). The flow's own clock report reads nominal RC without derates, so
-none of its figures is used here.
+within 0.017 ns (run 018). The flow's own clock report reads nominal RC
+without derates, so none of its figures is used here.
 
 4 Port budgets
 ==============
@@ -220,7 +220,7 @@ whose arrival lies nearest that mean over all corners (``at_mean_arrival``),
 and counts every input and output delay from the clock edge at that pin. The
 channels' registers and the SRAMs' clock pins are left out of the mean,
 because the top is timed with the channels and the SRAMs as blocks. The means
-of run 014 are given in section 3.2. Flat timing takes the same reference,
+of run 018 are given in section 3.2. Flat timing takes the same reference,
 because it cuts the SDC's register list to the top's own registers while the
 SDC is read (Holyoke-IBFB implementation, section 11.1). In the SDC every
 input is driven by ``sg13g2_buf_2``, every output drives 20 fF, and every mode
@@ -270,29 +270,31 @@ both        shift their synchronizers                              40 ns
 4.3 Results
 -----------
 
-The top's sign-off of run 014 meets the budgets with the worst slacks given in
+The top's sign-off of run 018 meets the budgets with the worst slacks given in
 the following table, in ns, with the channels timed by their views.
 
 ====== ====== ======== ======== ============= =============
 Mode   Corner Setup    Hold     Output setup  Output hold
 ====== ====== ======== ======== ============= =============
-func   slow   +0.140   +0.393   +1.394        +0.287
-func   typ    +1.363   +0.228   +2.596        +0.165
-func   fast   +1.835   +0.114   +3.284        +0.100
-shift  slow   +15.044  +0.393   +19.847       +0.129
-shift  typ    +16.706  +0.220   +21.100       +0.068
-shift  fast   +17.573  +0.113   +21.813       +0.020
+func   slow   +0.491   +0.360   +1.372        +0.300
+func   typ    +1.385   +0.205   +2.612        +0.173
+func   fast   +1.836   +0.113   +3.212        +0.105
+shift  slow   +14.968  +0.360   +19.887       +0.356
+shift  typ    +16.929  +0.205   +21.148       +0.209
+shift  fast   +17.677  +0.113   +21.761       +0.129
 ====== ====== ======== ======== ============= =============
 
 In func the worst setup at the slow corner ends at the lockup latch ahead of
 channel 0 on scan chain 7 (from kick_data[60]), and at the typical and fast
-corners at a pickup input register (from pu_data[19]). The worst output
-setup is on kick_data, and the worst output hold on scan_out[3]. In shift the
-worst output hold is on ahb_hresp at the slow and typical corners and on
-ahb_hrdata[28] at the fast corner, where its +0.020 ns is the smallest slack
-of the top's sign-off.
+corners at a pickup input register (from pu_data[61]). The worst hold ends
+at an observation SRAM's data pin at the slow corner and on a scan input of
+the observation read registers at the others. The worst output setup is on
+kick_data, and the worst output hold on scan_out[3], whose +0.105 ns at the
+fast corner is the smallest slack of the top's sign-off. In shift the worst
+setup ends at ahb_hrdata[19] (slow) and at the lockup latch ahead of channel
+3 on chain 6 (typical and fast).
 
-Flat timing of run 014 times the whole block with the channels' netlists and
+Flat timing of run 018 times the whole block with the channels' netlists and
 meets every check in both modes at all three corners. Its worst slacks are
 given in the following table, in ns. The hold figure includes the output hold
 of every port. A boundary path crosses a channel's pins.
@@ -300,18 +302,19 @@ of every port. A boundary path crosses a channel's pins.
 ====== ====== ======== ======== ============== ==============
 Mode   Corner Setup    Hold     Boundary setup Boundary hold
 ====== ====== ======== ======== ============== ==============
-func   slow   +0.063   +0.179   +0.544         +0.758
-func   typ    +1.312   +0.093   +1.873         +0.386
-func   fast   +1.796   +0.034   +2.630         +0.196
-shift  slow   +14.856  +0.133   +15.534        +0.758
-shift  typ    +16.690  +0.073   +16.878        +0.386
-shift  fast   +17.558  +0.025   +17.640        +0.196
+func   slow   +0.464   +0.170   +0.627         +0.741
+func   typ    +1.338   +0.090   +1.929         +0.442
+func   fast   +1.799   +0.031   +2.674         +0.252
+shift  slow   +14.814  +0.170   +15.621        +0.741
+shift  typ    +16.922  +0.090   +16.940        +0.442
+shift  fast   +17.686  +0.031   +17.686        +0.252
 ====== ====== ======== ======== ============== ==============
 
-The worst flat hold in func lies inside the channels, and in shift on the
-output hold of ahb_hresp and ahb_hrdata. The worst boundary hold at the
-typical and fast corners runs from the top's channel_a registers into channel
-0's sample registers.
+The worst flat hold lies inside the channels in both modes, between two scan
+neighbours of the coefficient shadow registers. The worst boundary hold runs
+from a channel's kick_valid register into the top's kick transport at the
+slow and typical corners, and from the top's channel_a registers into channel
+3's sample registers at the fast corner.
 
 Both levels repair hold with extra margin at the clock pins of the blocks that
 they hold. The channel's repair gives the hold checks at its SRAMs' clock pins
@@ -319,14 +322,14 @@ they hold. The channel's repair gives the hold checks at its SRAMs' clock pins
 clock pins 0.10 ns, in place of the SDC's 0.05 ns. A last hold repair runs on
 the routed database of each level with sign-off's parasitics (Holyoke-IBFB
 implementation, sections 8 and 9). The hold cells in the final databases of
-run 014 are given in the following table, against a limit of 8% of the
+run 018 are given in the following table, against a limit of 8% of the
 standard-cell area.
 
 ============== ===== ========== ======================== =====
 Level          Cells Area (um2) Share of the cell area   Run
 ============== ===== ========== ======================== =====
-top            611   9,974      7.52%                    014
-channel, each  365   5,960      0.98%                    014
+top            508   8,295      6.18%                    018
+channel, each  365   5,960      0.98%                    018
 ============== ===== ========== ======================== =====
 
 5 Resets and power-up
@@ -436,7 +439,7 @@ Order Element                                      Instance
 
 Each lockup latch is an ``sg13g2_dllrq_1`` with RESET_B tied high, transparent
 while its clock is low and clocked by the root net of the segment that it
-ends. Each chain has six of them, 48 in all (run 014). The end register is an
+ends. Each chain has six of them, 48 in all (run 018). The end register is an
 ``sg13g2_dfrbpq_1`` with RESET_B tied high, on the clk_smp tree beside
 scan_out[k]. A segment never ends on a synchronizer's first stage, which is
 always followed by its second stage. A channel's segment holds only clk_smp
@@ -444,11 +447,11 @@ flops and no latch.
 
 The length of each chain is given in the following table in shift cycles. The
 chains were traced for this document in the final netlists of both levels of
-run 014, with the trace of the scan flush script. A bit applied at scan_in[k]
+run 018, with the trace of the scan flush script. A bit applied at scan_in[k]
 appears at scan_out[k] after as many clk_scan edges as the chain has cycles.
 A random pattern was shifted through all eight chains of these netlists in
 simulation, over 20,425 scan flops, and every chain returned it (SCAN PASS,
-run 014).
+run 018).
 
 ===== ======= ======= ========== ======== ======
 Chain clk_ahb clk_smp Channel    End      Cycles
@@ -479,7 +482,7 @@ The block has one supply, VDD and VSS, at 1.2 V nominal (1.08 V at the slow
 corner and 1.32 V at the fast one). The SRAMs' VDD!, VDDARRAY! and VSS! are
 joined to VDD and VSS inside the block. The supply pins are horizontal
 TopMetal2 straps across the core, given in the following table from the final
-DEF of run 014.
+DEF of run 018.
 
 ==== ====== ========= ======= ======= ================================== ====================
 Net  Straps Layer     Width   Pitch   Centres                            Span
@@ -532,33 +535,33 @@ was not measured.
 ======================== ====== ==================== ==================== ===========================
 Level                    Limit  VDD                  VSS                  Run
 ======================== ====== ==================== ==================== ===========================
-top, channels as blocks  1%     0.118% (1.41 mV)     0.116% (1.39 mV)     014, sign-off
-channel                  2%     0.059% (0.705 mV)    0.067% (0.802 mV)    014, sign-off
-block, both levels       3%     0.177%               0.183%               014, sum of both levels
+top, channels as blocks  1%     0.134% (1.61 mV)     0.142% (1.70 mV)     018, sign-off
+channel                  2%     0.070% (0.838 mV)    0.081% (0.966 mV)    018, sign-off
+block, both levels       3%     0.204%               0.222%               018, sum of both levels
 ======================== ====== ==================== ==================== ===========================
 
-The largest drop at the top lies on VDD in the strip, near (2637.80, 261.14)
-um, and the largest on VSS in channel 3, near (3813.64, 1047.06) um. The
-block takes 154.8 mW at the typical corner on the testbench's workload, of
-which the channels and the SRAMs take 143.0 mW and each channel 35.73 mW (run
-014). The activity comes from a simulation without cell delays, so glitch
-power is left out.
+The largest drops at the top lie in channel 3, near (3851.44, 1047.06) um on
+VDD and (3813.64, 1047.06) um on VSS, and inside a channel at its clk_smp
+tree's leaf buffers. The block takes 187.8 mW at the typical corner on the
+testbench's workload, of which the channels and the SRAMs take 174.8 mW and
+each channel 43.69 mW (run 018). The activity comes from a simulation without
+cell delays, so glitch power is left out.
 
 8 Routing layers and keep-outs
 ==============================
 
 The use of each layer is given in the following table, with the top's signal
-wire on each layer from the sign-off of run 014.
+wire on each layer from the sign-off of run 018.
 
 ========== ================================= ===================== ============
 Layer      Top                               Channel               Top signal
                                                                    wire (um)
 ========== ================================= ===================== ============
-Metal1     signals, rails                    signals, rails        106,884
-Metal2     signals, north and south pins     signals, pins         229,710
-Metal3     signals, east and west pins       signals               446,812
-Metal4     signals, north pins               signals               94,277
-Metal5     signals, straps                   signals, straps       297,724
+Metal1     signals, rails                    signals, rails        105,554
+Metal2     signals, north and south pins     signals, pins         231,423
+Metal3     signals, east and west pins       signals               443,923
+Metal4     signals, north pins               signals               96,565
+Metal5     signals, straps                   signals, straps       294,604
 TopMetal1  grid                              supply pins           0
 TopMetal2  supply pins across the core       not used              0
 ========== ================================= ===================== ============
@@ -572,14 +575,14 @@ of 30.24 um north of them belong to the block and carry its AHB wires,
 repeaters and scan chains. The margin between die and core holds no cells.
 
 Sign-off checked the routing, DRC and LVS of the block alone and of the
-channel alone (run 014). The spacing of the chip's shapes to the block's edge
+channel alone (run 018). The spacing of the chip's shapes to the block's edge
 and the metal density were not checked.
 
 9 Hand-off views
 ================
 
 The hand-off views are built by ``make handoff`` into ``build/handoff`` from
-the final databases of both levels. None of them is committed. Run 017 built
+the final databases of both levels. None of them is committed. Run 018 built
 every view from its final databases, and all 20 views read back. They are
 given in the following table, with LEVEL standing for ``ibfb`` (the block) or
 ``ibfb_channel`` (the partition).
@@ -610,11 +613,12 @@ fast   fast_1p32V_m40C   minimum  the SRAM's fast library is characterized at
 ====== ================= ======== ===============================================
 
 The model check times each Liberty model against the level that it models,
-at every mode and corner, with the SDC's derates on both sides. On run 017's
+at every mode and corner, with the SDC's derates on both sides. On run 018's
 hand-off views it finds no optimistic figure, against tolerances of
 0.050 ns for what feeds a setup check and 0.010 ns for what feeds a hold
-check: ``MODEL CHECK PASS``, 0 misses, 12 residues (runs/017_model_check.rst). Every earliest clock-to-output of both levels'
-models lies 0.025 to 0.027 ns before the level's own timing, because each
+check: ``MODEL CHECK PASS``, 0 misses, 12 residues (run 018, whose report
+equals that of run 017 in runs/017_model_check.rst). Every earliest
+clock-to-output of both levels' models lies 0.025 to 0.027 ns before the level's own timing, because each
 model's early arcs carry a guard of 0.025 ns for the boundary net that a
 table over load cannot carry (implementation document, section 12.1); the
 late arcs carry 0.020 ns, within the setup tolerance. The block's models
@@ -634,37 +638,28 @@ The shift figures include the six stages that delay the clk_ahb tree in
 shift (section 3.2).
 
 The channel's views, with which the top is built and signed off, agree with
-flat timing on the clock latency behind each pin within 0.017 ns. In func
-no pin slack is optimistic beyond the tolerance. In shift three are: hold
-by 0.080 ns at reg_rdata[16] (slow) and by 0.041 ns at reg_rdata[7] (fast),
-setup by 0.075 ns at reg_rdata[6] (slow, on a slack of 35 ns); their cause
-is not found. The views are pessimistic by up to 0.308 ns at the long
-reg_rdata nets (run 017).
+flat timing on the clock latency behind each pin within 0.017 ns. Read by the
+worst path through each pin on both sides, no pin slack is optimistic beyond
+the tolerance in either mode (at most 0.027 ns for setup and 0.008 ns for
+hold). The views are pessimistic at the long reg_rdata nets, by up to
+0.071 ns for setup and 0.047 ns for hold (run 018).
 
 10 Open items
 =============
 
-Both levels give SIGNOFF PASS, and pass ``signoff run --release``, in the
-final build of run 017, whose databases these notes describe. Release 1.1
-is not made, because that build is a clean ``make signoff`` of commit
-2e28fe3 followed by ``make signoff`` at commit 91fd8c5 in the same checkout,
-which reran the top from its hold ECO stage, and not one ``make signoff``
-from an empty ``build/``. The following items are open or were not checked.
-Each miss that a check reports stands in the sign-off's pending list with
-its figure and cause.
+Release 1.1 is commit 4abd95b. One ``make signoff`` of it from an empty
+build folder (run 018) gave SIGNOFF PASS at both levels, and ``signoff run
+--release`` passed at both; these notes describe its databases. The
+following items are open or were not checked. Each miss that a check
+reports stands in the sign-off's pending list with its figure and cause.
 
-* Sections 3.2 and 9 give run 017's figures. The pin positions, the port
-  budget slacks and hold-cell table of section 4.3, the scan and power
-  figures of sections 6 and 7 and the layer figures of section 8 still give
-  run 014's, each named with its run; they were not renewed from run 017.
-* The channel's timing views are optimistic beyond the tolerance at three
-  pin slacks in shift (section 9, run 017). The chip team times the block by
-  its own models, which the model check finds pessimistic only.
 * A stricter copy of the kit's antenna deck, which does not count a diode
-  that only a higher metal joins, finds one net of the top's strip, with six
-  gates near (178, 304) um just south of channel 0, at a cumulative ratio of
-  200.8 against 200 in the layout of run 014. The kit's own deck and the
-  sign-off's antenna check pass it.
+  that only a higher metal joins, finds three nets in the block's GDS with
+  the channels merged (run 018): one in the top's strip just south of
+  channel 0, near (207, 304) um, at a cumulative ratio of 200.9 against 200,
+  and two near (1803, 214) um at 211.5 and 206.9 (Metal1 to Metal3). The
+  kit's own deck, run on the same GDS, reports nothing, and the sign-off's
+  antenna check passes them.
 * The top's antenna check does not cover the channels' inputs, because the
   channel's LEF has no ANTENNAGATEAREA (run 014). The top places a diode
   beside each channel input.
@@ -673,7 +668,7 @@ its figure and cause.
   has been checked, by timing and by the simulation of section 6.
 * The dynamic IR drop was not measured, and the power figure leaves out
   glitch power.
-* The top's hold cells take 6.18% of its cell area (508 cells, run 017), under
+* The top's hold cells take 6.18% of its cell area (508 cells, run 018), under
   the limit of 8%; most come from the repairs in shift at the observation
   SRAMs' pins and between the two trees on clk_scan.
 * Four weaknesses of the register bridge and the AHB slave were found by

@@ -865,6 +865,9 @@ RTL: the AHB slave's ready flag without     RESET-X FAIL, ahb_hreadyout unknown
 reset                                       after the release
 top netlist: RESET_B of the ready flag      RESET-X FAIL, ahb_hreadyout unknown
 tied high                                   after the release
+channel view, shift, slow: every early      VIEW CHECK FAIL, hold optimistic by
+clock-to-output arc 0.060 ns later          0.065 ns against 0.010 ns (run 018,
+(tests/faults/view_early_arc_late.py)       on run 017's final build)
 =========================================== ===================================
 
 9.5 Limits

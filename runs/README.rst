@@ -42,6 +42,8 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 017_release           channel clean, sign-off      +0.678    0         +0.056    0        0     607,748
 017_release           top     clean, failed        +0.492    0         +0.105    0        0     138,232
 017_release           top     final, sign-off      +0.491    0         +0.105    0        0     138,261
+018_release           channel clean, sign-off      +0.678    0         +0.056    0        0     607,748
+018_release           top     clean, sign-off      +0.491    0         +0.105    0        0     138,261
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 
 Runs 012 and 013 give sign-off's figures in the same way; the top's are
@@ -54,7 +56,10 @@ in-place channel; both are recorded in ``015_clean_build.rst``. Run 017
 gives the top of commit 2e28fe3 built in place on that channel, the clean
 ``make signoff`` of 2e28fe3 (channel and top), and the final build, in which
 ``make signoff`` at 91fd8c5 reran the top of that clean build from its hold
-ECO stage; all are recorded in ``017_release.rst``. Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
+ECO stage; all are recorded in ``017_release.rst``. Run 018 is the clean
+``make signoff`` of commit 4abd95b (release 1.1), whose databases equal
+those of run 017's final build; it is recorded in ``018_release.rst``.
+Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
 macros, written before the RTL was complete. Runs 003 to 005 used earlier
 states of the RTL. Run 006 used RTL 81c5d7d3 (``TAPS`` = 4), and runs 007 to
 013 RTL 9dd82190 (``TAPS`` = 3), and run 014 the same RTL with the bridge
