@@ -49,6 +49,8 @@ beyond it and are listed in signoff/pending: setup at the slow and typical
 corners (0.071 and 0.053 ns, u_channel1/reg_rdata[5]) and hold at all three
 (0.028 to 0.047 ns). The hold residues are mostly the early guard of
 0.025 ns that the views carry (implementation document, section 12.1).
+The view check of the clean build of section 2 gave the same figures, pin
+for pin.
 
 A damaged copy of the shift slow view, with every early clock-to-output
 arc 0.060 ns later (tests/faults/view_early_arc_late.py), fails the check::
