@@ -3,7 +3,9 @@
 # ---------------------------------------------------------------
 
 # Every stage runs on this many threads, whatever the caller sets, because
-# placement and routing give other results at another count
+# placement and routing give other results at another count. Each runs in
+# a fixed environment and at a fixed path (flow/stage_env.sh), because the
+# clock tree step gave other trees in another environment or checkout.
 override THREADS := 8
 BUILD    ?= build
 RTL      ?= rtl
@@ -11,7 +13,7 @@ RTL      ?= rtl
 SHELL    := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 YOSYS    := TMPDIR=/tmp yosys -q
-OPENROAD := openroad -no_init -threads $(THREADS) -exit
+OPENROAD := flow/stage_env.sh openroad -no_init -threads $(THREADS) -exit
 
 # ---------------------------------------------------------------
 # Kit files, used in place
@@ -40,7 +42,7 @@ KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(CELL_LIB_TYP) $(CELL_LIB
              $(SRAM)_fast_1p32V_m55C.lib $(PLATFORM_DIR)/setRC.tcl
 
 RTL_FILES := $(sort $(wildcard $(RTL)/*.sv))
-COMMON    := flow/common.tcl
+COMMON    := flow/common.tcl flow/stage_env.sh
 
 # ---------------------------------------------------------------
 # Stamps: a stage reruns when the content of its inputs changes
@@ -108,7 +110,7 @@ $$($(1)_DIR)/2_3_pdn.odb: $$($(1)_STAMP)/2_3_pdn
 
 # Placement
 $$($(1)_STAMP)/3_place: $$($(1)_DIR)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl constraints/$(1).func.sdc \
-        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) $$($(1)_PLACE_STEPS) FORCE
+        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) $$($(1)_PLACE_STEPS) $$($(1)_PLACE_SOURCES) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/3_place.odb: $$($(1)_STAMP)/3_place
 	$$($(1)_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $$($(1)_DIR)/logs/3_place.log
@@ -273,6 +275,8 @@ ibfb_VIEWS     := $(CHANNEL_VIEWS)/ibfb_channel.lef $(VIEW_LIBS)
 # buffers and electrical margins, and hold in shift; after routing the
 # register sinks once more
 ibfb_PLACE_STEPS := flow/stitch_top.tcl flow/top_tree_prep.tcl
+# The clk_ahb registers held in the strip, on the global placement
+ibfb_PLACE_SOURCES := flow/top_ahb_strip.tcl
 ibfb_CTS_STEPS   := flow/top_tree_tune.tcl flow/top_route_prep.tcl flow/top_repair.tcl \
                     flow/top_shift_hold.tcl
 # The register sinks balanced once more on the routed database, then hold
