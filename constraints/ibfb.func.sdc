@@ -87,9 +87,8 @@ set_output_delay {*}$smp -min 0.0 [get_ports {scan_out[*]}]
 # ---------------------------------------------------------------
 # Resets
 # ---------------------------------------------------------------
-# The input delays only name the clocks of the two asynchronous resets.
+# The input delay only names the clock of the asynchronous rst_smp_n.
 set_input_delay {*}$smp 0.0 [get_ports rst_smp_n]
-set_input_delay {*}$ahb 0.0 [get_ports rst_ahb_n]
 
 # rst_smp_n reaches only reset synchronizers (the top's and each
 # channel's), so it is bounded to one clk_smp period from the port.
@@ -97,11 +96,20 @@ set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_smp_n]
 # The synchronizers' first stages absorb the release of rst_smp_n.
 set_false_path -hold -from [get_ports rst_smp_n]
 
-# rst_ahb_n reaches only the clk_ahb reset synchronizer, so it is bounded
-# to one clk_ahb period from the port.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_ahb_n]
+# rst_ahb_n reaches the clk_ahb reset synchronizer and, outside scan mode,
+# the clear of the AHB slave's flag for a transfer during reset release,
+# u_ahb.release_transfer, which no synchronizer guards. The interface asks
+# for its release in the AHB inputs' window after a clk_ahb edge, as AMBA
+# asks of HRESETn, so at the flag the release is timed with those input
+# delays: recovery and removal.
+set_input_delay {*}$ahb -max 10.0 [get_ports rst_ahb_n]
+set_input_delay {*}$ahb -min 0.0 [get_ports rst_ahb_n]
+set ahb_reset_sync [get_pins u_clocking.u_ahb_reset_sync.*/RESET_B]
+# At the synchronizer the release may come at any time, so that path is
+# bounded to one clk_ahb period from the port.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_ahb_n] -to $ahb_reset_sync
 # The synchronizer's first stage absorbs the release of rst_ahb_n.
-set_false_path -hold -from [get_ports rst_ahb_n]
+set_false_path -hold -from [get_ports rst_ahb_n] -to $ahb_reset_sync
 
 # ---------------------------------------------------------------
 # Crossings between clk_ahb and clk_smp

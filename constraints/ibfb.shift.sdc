@@ -57,8 +57,9 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 set_input_delay {*}$outside -max 16.0 [get_ports {rst_smp_n rst_ahb_n}]
 set_input_delay {*}$outside -min 0.0 [get_ports {rst_smp_n rst_ahb_n}]
 
-# Both resets reach only reset synchronizers, so each is bounded to one
-# clk_scan period from the port.
+# Both resets reach only reset synchronizers, since scan_mode holds the
+# clear of the AHB slave's flag for a transfer during reset release, so
+# each is bounded to one clk_scan period from the port.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_smp_n rst_ahb_n}]
 # The synchronizers' first stages absorb the release of either reset.
 set_false_path -hold -from [get_ports {rst_smp_n rst_ahb_n}]

@@ -157,3 +157,47 @@ for {set index 0} {$index < [llength $channels] - 1} {incr index} {
     set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
     $blockage setSoft
 }
+
+# ---------------------------------------------------------------
+# Clock multiplexers (implementation document, section 8.6)
+# ---------------------------------------------------------------
+# Each clock port's multiplexer, found as the one load of the port's net,
+# is placed here and held (FIRM), so that the placer cannot draw it up a
+# channel (run 019: the clk_ahb multiplexer halfway up the plain channel
+# between partitions 1 and 2, with its tree's levels strung along it).
+# Both stand in the strip, where their registers are: clk_smp's above its
+# pin at the south centre, halfway up the strip, where the register tree
+# and the trunk to the channels' pins start; clk_ahb's on the strip's top
+# rows at the foot of that plain channel, whose centre line carries its
+# trunk from the north pin.
+proc place_on_row {inst x y} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set row_y [expr {round($y * $dbu)}]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] origin_x origin_y
+        if {$origin_y != $row_y} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set x [expr {$origin_x + round(($x * $dbu - $origin_x) / $site) * $site}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $origin_y
+        $inst setPlacementStatus FIRM
+        return
+    }
+    error "no row at y = $y um for [$inst getName]"
+}
+
+set clock_mux_places [list \
+    clk_smp $centre [expr {$margin_y + $clock_mux_rows(clk_smp) * $row_height}] \
+    clk_ahb $mouth  [expr {$margin_y + $strip - $clock_mux_rows(clk_ahb) * $row_height}]]
+foreach {port x y} $clock_mux_places {
+    set loads [[[$block findBTerm $port] getNet] getITerms]
+    if {[llength $loads] != 1} {
+        error "$port has [llength $loads] loads, not its multiplexer alone"
+    }
+    set mux [[lindex $loads 0] getInst]
+    place_on_row $mux $x $y
+    puts [format "%s multiplexer %s at %.2f %.2f um" $port [$mux getName] $x $y]
+}

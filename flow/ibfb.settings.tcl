@@ -31,6 +31,11 @@ set pins_north          {ahb_* clk_ahb rst_ahb_n}
 set pins_south_centre   {clk_smp rst_smp_n pu_valid}
 set pickup_bits         28
 
+# Clock multiplexers, in rows from the core's south edge (clk_smp, about
+# halfway up the strip) and from the strip's north edge (clk_ahb), placed
+# by the floorplan
+array set clock_mux_rows {clk_smp 42 clk_ahb 2}
+
 # ---------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------
@@ -62,6 +67,11 @@ set sram_strap_offset   10.0
 # ---------------------------------------------------------------
 set place_density       0.55
 set held_inputs         {scan_mode scan_en}
+# The clk_ahb registers kept in the strip, this many rows below its top,
+# between global placement and repair
+set global_place_steps  {top_ahb_strip.tcl}
+set ahb_strip_clock     clk_ahb
+set ahb_strip_rows      3
 
 # Scan chains: the top's flops in serpentine order over upright columns,
 # clk_ahb first, then clk_smp (clock and its root net), then segment k of
@@ -108,6 +118,26 @@ if {[info commands ::clock_tree_synthesis] ne ""
     }
 }
 
+# Clock distribution plan (implementation document, section 8.6)
+# Longest clock net, as the half perimeter of its pins' box, from the
+# buffers' drive at the typical corner (scripts/clock_wire_limit.tcl): a
+# net that reaches a sink pin, whose slew is held to 130 ps, within 76 ps
+# for sg13g2_buf_8, and a net into buffer inputs alone, whose end the next
+# buffer sharpens, within the 150 ps limit for sg13g2_buf_16 and for a
+# smaller buffer. The tree step repairs to the limits less a margin for
+# legalization's moves.
+set clock_leaf_limit     300.0
+set clock_trunk_limit    600.0
+set clock_other_trunk_limit 500.0
+set clock_span_margin    15.0
+# Trunks through the plain channel (clk_ahb) and along the strip
+# (clk_scan): sg13g2_buf_16 repeaters at most this far apart, and the
+# height of clk_scan's trunk, between the observation SRAMs' halo and the
+# channels' pin buffers
+set clock_trunk_cell     sg13g2_buf_16
+set clock_trunk_pitch    500.0
+set clock_scan_height    264.6
+
 # Test nets: port buffers, and case analysis lifted for their repair
 set test_port_buffers    {clk_scan scan_mode scan_en}
 set test_port_buffer     sg13g2_buf_16
@@ -139,8 +169,8 @@ set register_tree_root   clkbuf_regs_0_clk_smp/A
 set tree_delay_cell      sg13g2_buf_8
 set tree_delay_step      0.1
 # Latest top register at the slow corner, estimated, under the 3.0 ns
-# insertion target
-set tree_latest          2.9
+# insertion target with 0.1 ns for any rebuild (issue margin: 2.9 ns)
+set tree_latest          2.8
 # Window of the top's register sinks at the slow corner, estimated, and
 # passes of leaf delay against it
 set register_window      0.2
@@ -148,11 +178,12 @@ set leaf_balance_passes  4
 # Goals of the routed database's clock step at the slow corner, inside
 # their targets for the views' latency error and the step from this
 # extraction to flat timing: the skew against the channels' latest sink
-# (0.05 ns), and the latest top register (0.07 ns, since the clean build
-# of run 015 read 0.107 ns more flat than the step had estimated after
-# 275 buffers placed away from their loads)
+# (0.05 ns), and the latest top register, 0.05 ns under the 2.9 ns
+# margin (the clean build of run 015 read 0.107 ns more flat than the
+# step had estimated after 275 buffers placed away from their loads; run
+# 018 read the same as the step)
 set clock_eco_skew       0.55
-set clock_eco_latest     2.93
+set clock_eco_latest     2.85
 # Clock pin slew goal of the same step at the slow corner, where slews
 # read about 1.6 times the typical corner's: 0.2 ns is about 125 ps typical
 # against the 150 ps limit

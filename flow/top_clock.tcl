@@ -329,3 +329,341 @@ proc delay_shift_ahb_clock {goal corner stem {estimate ""}} {
         set delay [expr {[get_property $output arrival_max_rise] - [get_property $chain_input arrival_max_rise] - $base}]
     }
 }
+
+# ---------------------------------------------------------------
+# Planned trunks and the clock nets' spans
+# ---------------------------------------------------------------
+# A chain of repeaters between a net's driver and its loads: the first
+# repeater is fed from the net, the loads move to the last, and each
+# stands at one of the points given (x y pairs in um). Returns the
+# repeaters.
+proc build_trunk {net points stem} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $::clock_trunk_cell]
+    set loads  {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads $term
+        }
+    }
+    set input   $net
+    set buffers {}
+    set index   0
+    foreach {x y} $points {
+        incr index
+        set buffer [odb::dbInst_create $block $master clkbuf_${stem}_$index]
+        set output [odb::dbNet_create $block clknet_${stem}_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        set input $output
+    }
+    foreach term $loads {
+        $term disconnect
+        $term connect $input
+    }
+    puts [format "trunk %s: %d repeaters from %s to %d loads" $stem [llength $buffers] [$net getName] [llength $loads]]
+    return $buffers
+}
+
+# Points evenly spaced, at most pitch apart, on the straight line from
+# (x0, y0) to (x1, y1): the first one step from the start, the last at
+# the end
+proc trunk_points {x0 y0 x1 y1 pitch} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count  [expr {max(1, int(ceil($length / $pitch - 1e-9)))}]
+    set points {}
+    for {set k 1} {$k <= $count} {incr k} {
+        lappend points [expr {$x0 + ($x1 - $x0) * $k / $count}] [expr {$y0 + ($y1 - $y0) * $k / $count}]
+    }
+    return $points
+}
+
+# The clock network's nets, from the clock ports through buffers,
+# inverters and the multiplexers' data inputs. Each is listed with its
+# driver's master, whether it reaches a sink (any other load but an
+# antenna diode), the half perimeter of its pins' box in um, and its
+# limit.
+proc clock_net_spans {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set nets  {}
+    foreach port {clk_smp clk_ahb clk_scan} {
+        lappend nets [[$block findBTerm $port] getNet]
+    }
+    set seen  [dict create]
+    set spans {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set xs {}
+        set ys {}
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set driver "port"
+        set sink 0
+        foreach term [$net getITerms] {
+            set inst   [$term getInst]
+            set master [[$inst getMaster] getName]
+            lassign [$term getAvgXY] found x y
+            if {!$found} {
+                set box [$inst getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            lappend xs $x
+            lappend ys $y
+            if {[$term isOutputSignal]} {
+                set driver $master
+                continue
+            }
+            set pin [[$term getMTerm] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]
+                || ([string match "u_clocking.*_clock_mux.*" [$inst getName]] && $pin in {A0 A1})} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } elseif {$master ne $::antenna_diode} {
+                set sink 1
+            }
+        }
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        if {$sink} {
+            set limit $::clock_leaf_limit
+        } elseif {$driver eq $::clock_trunk_cell} {
+            set limit $::clock_trunk_limit
+        } else {
+            set limit $::clock_other_trunk_limit
+        }
+        lappend spans [list [$net getName] $driver $sink $span $limit]
+    }
+    return $spans
+}
+
+# Clock nets whose pins span more than their limit, printed; with stop,
+# the step ends in an error if there is one
+proc check_clock_spans {label {stop 1}} {
+    set over {}
+    set longest 0.0
+    set spans [clock_net_spans]
+    foreach entry $spans {
+        lassign $entry name driver sink span limit
+        set longest [expr {max($longest, $span)}]
+        if {$span > $limit} {
+            lappend over $entry
+            puts [format "%s: clock net %s (%s, %s) spans %.1f um, limit %.1f um" $label \
+                      $name $driver [expr {$sink ? "sinks" : "trunk"}] $span $limit]
+        }
+    }
+    puts [format "%s: %d clock nets, longest span %.1f um, %d over their limit" $label \
+              [llength $spans] $longest [llength $over]]
+    if {$stop && [llength $over]} {
+        error "$label: [llength $over] clock nets over their span limit"
+    }
+    return $over
+}
+
+# Location of a pin in dbu: its shapes' centre, else its cell's centre
+proc term_xy {term} {
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+        set box [[$term getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# Half perimeter in um of a net's pins' box, with the points given (dbu)
+# added and the pin skipped
+proc pins_span {net {points {}} {skip ""}} {
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        if {$term eq $skip} {
+            continue
+        }
+        lassign [term_xy $term] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach {x y} $points {
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+# Leaf nets over the span limit
+# The tree builder's clusters take a far sink now and then (run 019's
+# first tree: a lockup latch 390 um from the rest of its leaf, and a
+# register 400 um from seven others). While a leaf's pins span more than
+# the limit, its sink farthest from the leaf buffer moves to the nearest
+# other leaf of the tree that has a load to spare and stays within the
+# limit with it, or else to a twin of its own leaf, fed from the same
+# branch and placed at the sink. Returns the number of sinks moved.
+proc repair_leaf_spans {pattern limit} {
+    set block  [ord::get_db_block]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend leaves $inst
+        }
+    }
+    set moved 0
+    set twins 0
+    foreach leaf $leaves {
+        set net [[$leaf findITerm X] getNet]
+        while {[pins_span $net] > $limit} {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set far ""
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} {
+                    continue
+                }
+                lassign [term_xy $term] x y
+                set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+                if {$far eq "" || $distance > $far_distance} {
+                    set far $term
+                    set far_distance $distance
+                }
+            }
+            lassign [term_xy $far] sink_x sink_y
+            set best ""
+            foreach other $leaves {
+                set other_net [[$other findITerm X] getNet]
+                if {$other eq $leaf || [llength [$other_net getITerms]] - 1 >= $::cts_cluster_size
+                    || [pins_span $other_net [list $sink_x $sink_y]] > $limit} {
+                    continue
+                }
+                lassign [$other getLocation] x y
+                set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $other_net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                set branch [[$leaf findITerm A] getNet]
+                set name   [$leaf getName]_twin_[incr twins]
+                set twin   [odb::dbInst_create $block [$leaf getMaster] $name]
+                set best   [odb::dbNet_create $block clknet_[string range $name 7 end]]
+                $best setSigType CLOCK
+                [$twin findITerm A] connect $branch
+                [$twin findITerm X] connect $best
+                $twin setLocation $sink_x $sink_y
+                $twin setPlacementStatus PLACED
+                lappend leaves $twin
+            }
+            $far disconnect
+            $far connect $best
+            incr moved
+        }
+    }
+    puts "leaf spans over [format %.0f $limit] um: $moved sinks moved, $twins twin leaves"
+    return $moved
+}
+
+# Branch nets over a smaller buffer's trunk limit get a driver of the
+# trunk cell, whose limit is longer
+proc upsize_long_branches {pattern} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_trunk_cell]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]] || [[$inst getMaster] getName] eq $::clock_trunk_cell} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [pins_span $net] <= $::clock_other_trunk_limit} {
+            continue
+        }
+        set sinks 0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$term getInst] getMaster] getName]]} {
+                set sinks 1
+            }
+        }
+        if {!$sinks} {
+            $inst swapMaster $master
+            incr count
+        }
+    }
+    puts "branches over [format %.0f $::clock_other_trunk_limit] um given $::clock_trunk_cell: $count"
+    return $count
+}
+
+# Trunk nets over their limit
+# A tree node that the tree builder left far from some of its loads (run
+# 019's first tree: a branch buffer 680 um from two leaves at the east
+# edge) gets a repeater of the trunk cell halfway to its farthest load,
+# which moves to it, one load a round. Returns the number of repeaters.
+proc repair_trunk_spans {margin} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $::clock_trunk_cell]
+    set count 0
+    foreach entry [clock_net_spans] {
+        lassign $entry name driver sink span limit
+        if {$sink || $driver eq "port" || $span <= $limit - $margin} {
+            continue
+        }
+        set net   [$block findNet $name]
+        set drive [driver_of $net]
+        lassign [$drive getLocation] drive_x drive_y
+        set reach [expr {($limit - $margin) / 2.0 * $dbu}]
+        set far {}
+        set xs {}
+        set ys {}
+        set farthest 0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            lassign [term_xy $term] x y
+            set distance [expr {abs($x - $drive_x) + abs($y - $drive_y)}]
+            if {$distance > $reach && $distance > $farthest} {
+                set farthest $distance
+                set far  [list $term]
+                set xs   [list $x]
+                set ys   [list $y]
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        incr count
+        set index    [incr ::span_repeaters]
+        set repeater [odb::dbInst_create $block $master clkbuf_span_$index]
+        set output   [odb::dbNet_create $block clknet_span_$index]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $output
+        $repeater setLocation [expr {($drive_x + $centre_x) / 2}] [expr {($drive_y + $centre_y) / 2}]
+        $repeater setPlacementStatus PLACED
+        foreach term $far {
+            $term disconnect
+            $term connect $output
+        }
+        puts [format "%s: %.1f um, %d far loads on repeater %s" $name $span [llength $far] [$repeater getName]]
+    }
+    puts "trunk nets over their limit: $count repeaters"
+    return $count
+}

@@ -111,4 +111,5 @@ if {$first < $low || [llength $slow_pins] || $setup_short} {
 } else {
     puts "clock eco: no register sink before [format %.3f $low] ns, no slow clock pin and no setup slack under the margin"
 }
+check_clock_spans "clock eco" 0
 save_stage 5_2_route

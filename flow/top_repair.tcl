@@ -14,6 +14,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$design.settings.tcl
+source $::env(FLOW_DIR)/top_clock.tcl
 
 load_stage 4_cts
 set block [ord::get_db_block]
@@ -34,6 +35,26 @@ foreach port $test_port_buffers {
         -net_name ${port}_port -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     puts "port buffer on $port at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
 }
+
+# clk_scan trunk along the strip
+# clk_scan enters at the west edge and reaches both clock multiplexers at
+# the foot of the plain channel between partitions 1 and 2 (floorplan).
+# Repeaters at most clock_trunk_pitch apart carry it east at a height
+# between the observation SRAMs' halo and the channels' pin buffers; the
+# last stands below the clk_ahb multiplexer and drives both.
+set scan_buffer [lmap term [[[$block findBTerm clk_scan] getNet] getITerms] {$term getInst}]
+if {[llength $scan_buffer] != 1} {
+    error "clk_scan's port has [llength $scan_buffer] loads, not its port buffer alone"
+}
+set scan_net    [[$scan_buffer findITerm X] getNet]
+set scan_loads  [lmap term [$scan_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+if {[llength $scan_loads] != 2} {
+    error "clk_scan's port buffer drives [llength $scan_loads] loads, not the two multiplexers"
+}
+set end_x [tcl::mathfunc::min {*}[lmap term $scan_loads {lindex [[$term getInst] getLocation] 0}]]
+set start_x [expr {double([lindex [$scan_buffer getLocation] 0]) / $dbu}]
+build_trunk $scan_net [trunk_points $start_x $clock_scan_height [expr {double($end_x) / $dbu}] \
+                           $clock_scan_height $clock_trunk_pitch] scan_trunk
 
 # Electrical repair with margins
 # The test nets are freed from case analysis so that they are repaired

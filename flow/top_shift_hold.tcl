@@ -40,4 +40,8 @@ check_placement -verbose
 check_supply_pins
 estimate_parasitics -placement
 report_worst_slack -min
+
+# The clock nets' spans against their limits, once every clock step of
+# the tree stage has run (implementation document, section 8.6)
+check_clock_spans "clock tree"
 save_stage 4_cts

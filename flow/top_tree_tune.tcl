@@ -57,21 +57,44 @@ foreach tree $leaf_trees {
         }
         dict set load $branch $others
     }
+    # A first pass keeps each branch's net within the trunk limit; a leaf
+    # that no branch in reach can take goes to the nearest in the second
+    set points [dict create]
+    foreach branch $branches {
+        set own [$branch getLocation]
+        foreach term [[[$branch findITerm X] getNet] getITerms] {
+            if {[$term isInputSignal] && [lsearch -exact $leaves [$term getInst]] < 0} {
+                lappend own {*}[term_xy $term]
+            }
+        }
+        dict set points $branch $own
+    }
+    set dbu [$block getDbUnitsPerMicron]
     set given [dict create]
     set moved 0
-    foreach pair [lsort -integer -index 0 $pairs] {
-        lassign $pair distance leaf branch
-        if {[dict exists $given $leaf]
-            || ([dict exists $load $branch] && [dict get $load $branch] >= $cts_cluster_size)} {
-            continue
-        }
-        dict set given $leaf 1
-        dict incr load $branch
-        if {[driver_of [[$leaf findITerm A] getNet]] ne $branch} {
-            set input [$leaf findITerm A]
-            $input disconnect
-            $input connect [[$branch findITerm X] getNet]
-            incr moved
+    foreach reach [list [expr {($clock_other_trunk_limit - $clock_span_margin) * $dbu}] 1e18] {
+        foreach pair [lsort -integer -index 0 $pairs] {
+            lassign $pair distance leaf branch
+            if {[dict exists $given $leaf]
+                || ([dict exists $load $branch] && [dict get $load $branch] >= $cts_cluster_size)} {
+                continue
+            }
+            set box [concat [dict get $points $branch] [$leaf getLocation]]
+            set xs [lmap {x y} $box {set x}]
+            set ys [lmap {x y} $box {set y}]
+            if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $reach} {
+                continue
+            }
+            dict set given $leaf 1
+            dict incr load $branch
+            dict lappend points $branch {*}[$leaf getLocation]
+            if {[driver_of [[$leaf findITerm A] getNet]] ne $branch} {
+                set input [$leaf findITerm A]
+                $input disconnect
+                $input connect [[$branch findITerm X] getNet]
+                incr moved
+            }
         }
     }
     if {[dict size $given] != [llength $leaves]} {
@@ -80,13 +103,22 @@ foreach tree $leaf_trees {
     puts "$tree: $moved of [llength $leaves] leaves moved over [llength $branches] branches"
 }
 
+# Leaf nets within the leaf limit
+# (to the limit less the span margin, for legalization's moves)
+foreach tree $leaf_trees {
+    repair_leaf_spans "clkbuf_leaf_*_$tree*" [expr {$clock_leaf_limit - $clock_span_margin}]
+}
+
 # ---------------------------------------------------------------
 # SRAM write clocks and the channels' branches
 # ---------------------------------------------------------------
 # The tree builder hangs the observation SRAMs' clk_smp pins on the
 # macro tree with the channels' pins, where flat timing found them 0.9 ns
-# ahead of the top's registers (run 012). Each moves to the nearest
-# register leaf that has a load to spare.
+# ahead of the top's registers (run 012). Each gets a twin of the register
+# leaf nearest its pin, fed from that leaf's branch and placed at the pin,
+# so that it sees the registers' latency over a short wire. (Hung on the
+# nearest leaf with a load to spare instead, one was clocked over a leaf
+# net of 505 um in run 018.)
 set leaves {}
 foreach inst [$block getInsts] {
     if {[string match "clkbuf_leaf_*_[lindex $leaf_trees 0]" [$inst getName]]} {
@@ -98,25 +130,35 @@ foreach inst [$block getInsts] {
         continue
     }
     set term [$inst findITerm $sram_write_clock_pin]
-    set box  [$term getBBox]
-    set best ""
+    lassign [$term getAvgXY] found pin_x pin_y
+    set ranked {}
     foreach leaf $leaves {
-        set net [[$leaf findITerm X] getNet]
-        if {[llength [$net getITerms]] - 1 >= $cts_cluster_size} {
+        lassign [$leaf getLocation] x y
+        lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
+    }
+    set twin ""
+    foreach pair [lsort -integer -index 0 $ranked] {
+        set leaf   [lindex $pair 1]
+        set branch [[$leaf findITerm A] getNet]
+        if {[llength [$branch getITerms]] - 1 >= $cts_cluster_size} {
             continue
         }
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $net]
-        }
+        regsub -all {[^A-Za-z0-9_]} [$inst getName] _ stem
+        set twin [odb::dbInst_create $block [$leaf getMaster] clkbuf_write_$stem]
+        set net  [odb::dbNet_create $block clknet_write_$stem]
+        $net setSigType CLOCK
+        [$twin findITerm A] connect $branch
+        [$twin findITerm X] connect $net
+        $twin setLocation $pin_x $pin_y
+        $twin setPlacementStatus PLACED
+        $term disconnect
+        $term connect $net
+        puts "[$inst getName]/$sram_write_clock_pin on a twin of [$leaf getName], [lindex $pair 0] dbu away"
+        break
     }
-    if {$best eq ""} {
-        error "no register leaf with a free load for [$inst getName]"
+    if {$twin eq ""} {
+        error "no register leaf with a branch load to spare for [$inst getName]"
     }
-    $term disconnect
-    $term connect [lindex $best 1]
-    puts "[$inst getName]/$sram_write_clock_pin on [[lindex $best 1] getName]"
 }
 
 # ---------------------------------------------------------------
@@ -125,10 +167,15 @@ foreach inst [$block getInsts] {
 # The tree builder's macro tree reached the four pins through unequal
 # stages and wires (one unbuffered wire of 920 um), so the pins arrived
 # 0.15 ns apart at the slow corner. It is replaced by a symmetric tree on
-# the pins' own centre line: a trunk buffer, a repeater and a split buffer
-# on each side, and a last buffer beside each pin. Every pin then sees the
-# same stages and the same wire, and the inner channels' branches run out
-# to the split and back, as long as the outer ones.
+# the pins' own centre line: a start buffer for each side at the centre,
+# a repeater halfway to the side's split point, a branch buffer for each
+# pin at the split point, and a last buffer beside each pin. Every pin
+# then sees the same stages and the same wire, and the inner channels'
+# branches run out to the split and back, as long as the outer ones. Each
+# buffer drives one straight wire of at most half a channel pitch
+# (549 um), within the trunk limit, since the buffers that share an input
+# stand side by side: a buffer that drove both branches of a split (run
+# 018) carried two such wires, 1,100 um.
 set pin_nets {}
 set roots {}
 set old_buffers {}
@@ -201,20 +248,69 @@ set mux [driver_of $root_net]
 lassign [$mux getLocation] mux_x mux_y
 set root  [place_clock_buffer clkbuf_channels_root $root_net [expr {double($mux_x) / $dbu}] \
                [expr {double($mux_y) / $dbu}]]
-set trunk [place_clock_buffer clkbuf_channels_trunk $root $centre $pin_y]
 set index 0
 foreach side {west east} split_x [list $west $east] {
-    set repeat [place_clock_buffer clkbuf_channels_${side}_repeat $trunk [expr {($centre + $split_x) / 2}] $pin_y]
-    set split  [place_clock_buffer clkbuf_channels_${side}_split $repeat $split_x $pin_y]
+    set start  [place_clock_buffer clkbuf_channels_${side}_start $root $centre $pin_y]
+    set repeat [place_clock_buffer clkbuf_channels_${side}_repeat $start [expr {($centre + $split_x) / 2}] $pin_y]
     foreach pin [lrange $pins $index [expr {$index + 1}]] {
         lassign $pin x term
-        set last [place_clock_buffer clkbuf_channels_pin_$index $split $x $pin_y]
+        set branch [place_clock_buffer clkbuf_channels_branch_$index $repeat $split_x $pin_y]
+        set last   [place_clock_buffer clkbuf_channels_pin_$index $branch $x $pin_y]
         $term connect $last
         incr index
     }
 }
-puts [format "matched distribution: trunk at %.1f um, splits at %.1f and %.1f um, pins at %s" \
+puts [format "matched distribution: starts at %.1f um, splits at %.1f and %.1f um, pins at %s" \
           $centre $west $east [join [lmap pin $pins {format %.1f [lindex $pin 0]}] {, }]]
+
+# ---------------------------------------------------------------
+# clk_ahb trunk down the plain channel
+# ---------------------------------------------------------------
+# clk_ahb enters at the north edge, at the mouth of the plain channel
+# between partitions 1 and 2, and its multiplexer stands on the strip's
+# top rows at the channel's foot (floorplan). A port buffer at the core's
+# north edge and repeaters on the multiplexer's line, at most
+# clock_trunk_pitch apart, carry it down the channel; the last stands
+# beside the multiplexer.
+# Placement's repair buffered the port's wire to the multiplexer; those
+# buffers give way to the trunk.
+set ahb_net   [[$block findBTerm clk_ahb] getNet]
+while {[llength [set ahb_loads [$ahb_net getITerms]]] == 1
+       && [string match sg13g2_buf_* [[[[lindex $ahb_loads 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $ahb_loads 0] getInst]
+    set output [[$buffer findITerm X] getNet]
+    foreach term [$output getITerms] {
+        if {[$term isInputSignal]} {
+            $term disconnect
+            $term connect $ahb_net
+        }
+    }
+    puts "clk_ahb: repair buffer [$buffer getName] removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+if {[llength $ahb_loads] != 1} {
+    error "clk_ahb has [llength $ahb_loads] loads, not its multiplexer alone"
+}
+set ahb_mux [[lindex $ahb_loads 0] getInst]
+lassign [$ahb_mux getLocation] mux_x mux_y
+set row   [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set top_x [expr {double($mux_x) / $dbu}]
+set top_y [expr {double([[$block getCoreArea] yMax]) / $dbu - $row}]
+set end_y [expr {double($mux_y) / $dbu + $row}]
+build_trunk $ahb_net [concat [list $top_x $top_y] [trunk_points $top_x $top_y $top_x $end_y $clock_trunk_pitch]] \
+    ahb_trunk
+
+# Branch nets of the smaller buffers within their limit, then trunk nets
+# still over theirs split by a repeater, for a few rounds
+proc repair_branches {} {
+    for {set round 1} {$round <= 8} {incr round} {
+        if {![upsize_long_branches "clkbuf_*"] && ![repair_trunk_spans $::clock_span_margin]} {
+            return
+        }
+    }
+}
+repair_branches
 
 # ---------------------------------------------------------------
 # Register tree against the channels' latency
@@ -250,7 +346,7 @@ puts "register sinks delayed: $balanced buffers"
 # sinks stay under the insertion target
 set channel_pins [get_pins [lmap name $scan_blocks {string cat $name / $scan_block_clock}]]
 set register_root [get_pins $register_tree_root]
-set trunk_input   [get_pins clkbuf_channels_trunk/A]
+set trunk_input   [get_pins {clkbuf_channels_west_start/A clkbuf_channels_east_start/A}]
 set register_stages 0
 set channel_stages  0
 while {1} {
@@ -275,6 +371,9 @@ while {1} {
     estimate_parasitics -placement
 }
 puts "register tree delayed by $register_stages stages of $tree_delay_cell, channels' trunk by $channel_stages"
+
+# The delay buffers sit at their loads, so the branches are checked again
+repair_branches
 
 global_connect
 detailed_placement
