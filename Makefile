@@ -110,7 +110,7 @@ $$($(1)_DIR)/2_3_pdn.odb: $$($(1)_STAMP)/2_3_pdn
 
 # Placement
 $$($(1)_STAMP)/3_place: $$($(1)_DIR)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl constraints/$(1).func.sdc \
-        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) $$($(1)_PLACE_STEPS) $$($(1)_PLACE_SOURCES) FORCE
+        $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) $$($(1)_PLACE_STEPS) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/3_place.odb: $$($(1)_STAMP)/3_place
 	$$($(1)_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $$($(1)_DIR)/logs/3_place.log
@@ -268,15 +268,13 @@ ibfb_LIBS_FAST := $(SRAM)_fast_1p32V_m55C.lib
 ibfb_BLOCKS    := $(CHANNEL_VIEWS)
 ibfb_GDS       := $(SRAM_GDS) $(BUILD)/ibfb_channel/6_final.gds
 ibfb_VIEWS     := $(CHANNEL_VIEWS)/ibfb_channel.lef $(VIEW_LIBS)
-# Steps of the top alone, each rewriting its stage's database: the scan
-# chains through the channels and the clock tree's blockages after
-# placement; after the tree its leaves and its balance against the
+# Steps of the top alone, each rewriting its stage's database: the clk_ahb
+# registers into the strip, the scan chains through the channels and the
+# clock tree's blockages after placement; after the tree its leaves and its balance against the
 # channels, then antenna diodes at the channels' pins, the test nets'
 # buffers and electrical margins, and hold in shift; after routing the
 # register sinks once more
-ibfb_PLACE_STEPS := flow/stitch_top.tcl flow/top_tree_prep.tcl
-# The clk_ahb registers held in the strip, on the global placement
-ibfb_PLACE_SOURCES := flow/top_ahb_strip.tcl
+ibfb_PLACE_STEPS := flow/top_ahb_strip.tcl flow/stitch_top.tcl flow/top_tree_prep.tcl
 ibfb_CTS_STEPS   := flow/top_tree_tune.tcl flow/top_route_prep.tcl flow/top_repair.tcl \
                     flow/top_shift_hold.tcl
 # The register sinks balanced once more on the routed database, then hold

@@ -67,9 +67,7 @@ set sram_strap_offset   10.0
 # ---------------------------------------------------------------
 set place_density       0.55
 set held_inputs         {scan_mode scan_en}
-# The clk_ahb registers kept in the strip, this many rows below its top,
-# between global placement and repair
-set global_place_steps  {top_ahb_strip.tcl}
+# The clk_ahb registers kept in the strip, this many rows below its top
 set ahb_strip_clock     clk_ahb
 set ahb_strip_rows      3
 

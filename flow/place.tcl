@@ -28,14 +28,6 @@ if {[info exists scan_band]} {
     global_connect
     estimate_parasitics -placement
 }
-# A level's own steps on the global placement
-if {[info exists global_place_steps]} {
-    foreach step $global_place_steps {
-        source $::env(FLOW_DIR)/$step
-    }
-    global_connect
-    estimate_parasitics -placement
-}
 save_stage 3_1_global_place
 
 # Electrical repair

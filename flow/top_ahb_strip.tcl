@@ -9,9 +9,16 @@
 # channel between partitions 1 and 2 and in the north band, one of them
 # clocked over a 1,130 um wire). Each clk_ahb register above the strip
 # moves to the strip's top rows at its own x; repair then buffers its
-# data nets from the pins.
+# data nets from the pins, and detailed placement makes room.
 #
-# Sourced by place.tcl between global placement and repair.
+# Runs on the top after placement (3_place) and writes it back.
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/$design.settings.tcl
+
+load_stage 3_place
+read_constraints func
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -38,3 +45,12 @@ foreach cell [all_registers -clock $ahb_strip_clock -cells] {
               [expr {double($target_y) / $dbu}]]
 }
 puts "$ahb_strip_clock registers moved into the strip: $moved"
+
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supply_pins
+save_stage 3_place
