@@ -297,7 +297,7 @@ place: place-channel place-top
 # ---------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------
-.PHONY: ci bench reset-x signoff
+.PHONY: ci bench reset-x signoff fault-clock-span
 ci:
 	scripts/ci.sh
 
@@ -317,6 +317,11 @@ view-check:
 
 reset-x:
 	scripts/check_reset_x.sh $(BUILD)/reset_x
+
+# Fault of the top's clock span check: one register moved far from its
+# leaf on the clock tree stage must stop the check
+fault-clock-span:
+	$(ibfb_ENV) $(OPENROAD) tests/faults/clock_span_far_sink.tcl
 
 # ---------------------------------------------------------------
 # Hand-off views, model check and hold reports

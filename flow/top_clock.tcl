@@ -509,6 +509,90 @@ proc pins_span {net {points {}} {skip ""}} {
                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
 }
 
+# A leaf of a tree like the leaf given, fed from the branch net and placed
+# at (x, y) in dbu; returns its output net
+proc twin_leaf {leaf branch x y name} {
+    set block [ord::get_db_block]
+    set twin  [odb::dbInst_create $block [$leaf getMaster] $name]
+    set net   [odb::dbNet_create $block clknet_[string range $name 7 end]]
+    $net setSigType CLOCK
+    [$twin findITerm A] connect $branch
+    [$twin findITerm X] connect $net
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    return $net
+}
+
+# Sinks on a tree's branch nets
+# The tree builder hangs a lone register on a branch now and then (run
+# 020: u_bridge.held_word[3] and ahb_hrdata[16] on level-3 branches of
+# the clk_ahb tree, whose nets then reached sinks over 335 and 362 um,
+# against the leaf limit of 300 um). Each sink on the output of a
+# buffer of the tree that is not a leaf moves to the nearest leaf of the
+# tree that has a load to spare and stays within the limit with it, or
+# else to a twin of the nearest leaf, fed from the sink's branch and
+# placed at the sink. Returns the number of sinks moved.
+proc move_branch_sinks {tree limit} {
+    set block    [ord::get_db_block]
+    set leaves   {}
+    set branches {}
+    foreach inst [$block getInsts] {
+        if {[string match "clkbuf_leaf_*_$tree*" [$inst getName]]} {
+            lappend leaves $inst
+        } elseif {[string match "clkbuf_*_$tree" [$inst getName]]} {
+            lappend branches $inst
+        }
+    }
+    set moved 0
+    set twins 0
+    foreach branch $branches {
+        set net [[$branch findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            set master [[$term getInst] getMaster]
+            if {![$term isInputSignal] || [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]
+                || [$master getName] eq $::antenna_diode} {
+                continue
+            }
+            lassign [term_xy $term] sink_x sink_y
+            set best ""
+            set nearest ""
+            foreach leaf $leaves {
+                lassign [$leaf getLocation] x y
+                set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $leaf
+                    set nearest_distance $distance
+                }
+                set leaf_net [[$leaf findITerm X] getNet]
+                if {[llength [$leaf_net getITerms]] - 1 >= $::cts_cluster_size
+                    || [pins_span $leaf_net [list $sink_x $sink_y]] > $limit} {
+                    continue
+                }
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $leaf_net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                if {$nearest eq ""} {
+                    error "$tree: no leaf for the sink [[$term getInst] getName]"
+                }
+                set best [twin_leaf $nearest $net $sink_x $sink_y [$nearest getName]_branch_[incr twins]]
+                lappend leaves [$block findInst [$nearest getName]_branch_$twins]
+            }
+            $term disconnect
+            $term connect $best
+            incr moved
+            puts "$tree: [[$term getInst] getName] moved from [$net getName] to [$best getName]"
+        }
+    }
+    puts "$tree: $moved sinks moved off its branches, $twins twin leaves"
+    return $moved
+}
+
 # Leaf nets over the span limit
 # The tree builder's clusters take a far sink now and then (run 019's
 # first tree: a lockup latch 390 um from the rest of its leaf, and a
@@ -559,16 +643,9 @@ proc repair_leaf_spans {pattern limit} {
                 }
             }
             if {$best eq ""} {
-                set branch [[$leaf findITerm A] getNet]
-                set name   [$leaf getName]_twin_[incr twins]
-                set twin   [odb::dbInst_create $block [$leaf getMaster] $name]
-                set best   [odb::dbNet_create $block clknet_[string range $name 7 end]]
-                $best setSigType CLOCK
-                [$twin findITerm A] connect $branch
-                [$twin findITerm X] connect $best
-                $twin setLocation $sink_x $sink_y
-                $twin setPlacementStatus PLACED
-                lappend leaves $twin
+                set name [$leaf getName]_twin_[incr twins]
+                set best [twin_leaf $leaf [[$leaf findITerm A] getNet] $sink_x $sink_y $name]
+                lappend leaves [$block findInst $name]
             }
             $far disconnect
             $far connect $best

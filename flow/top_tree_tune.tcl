@@ -103,9 +103,10 @@ foreach tree $leaf_trees {
     puts "$tree: $moved of [llength $leaves] leaves moved over [llength $branches] branches"
 }
 
-# Leaf nets within the leaf limit
+# Sinks off the branches, and leaf nets within the leaf limit
 # (to the limit less the span margin, for legalization's moves)
 foreach tree $leaf_trees {
+    move_branch_sinks $tree [expr {$clock_leaf_limit - $clock_span_margin}]
     repair_leaf_spans "clkbuf_leaf_*_$tree*" [expr {$clock_leaf_limit - $clock_span_margin}]
 }
 
