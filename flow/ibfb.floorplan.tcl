@@ -174,21 +174,31 @@ proc place_on_row {inst x y} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set row_y [expr {round($y * $dbu)}]
+    set width [[$inst getMaster] getWidth]
     foreach row [$block getRows] {
         lassign [$row getOrigin] origin_x origin_y
+        set box [$row getBBox]
         if {$origin_y != $row_y} {
             continue
         }
         set site [[$row getSite] getWidth]
-        set x [expr {$origin_x + round(($x * $dbu - $origin_x) / $site) * $site}]
+        set row_x [expr {$origin_x + round(($x * $dbu - $origin_x) / $site) * $site}]
+        if {$row_x < [$box xMin] || $row_x + $width > [$box xMax]} {
+            continue
+        }
         $inst setOrient [$row getOrient]
-        $inst setLocation $x $origin_y
+        $inst setLocation $row_x $origin_y
         $inst setPlacementStatus FIRM
         return
     }
-    error "no row at y = $y um for [$inst getName]"
+    error "no row at ($x, $y) um for [$inst getName]"
 }
 
+# The rows are cut at the macros first: cut_rows leaves whole a row that
+# holds a placed cell (run 020: the clk_smp multiplexer's row ran on
+# through both observation SRAMs, and its Metal1 rails touched their
+# inner Metal1 in 2,328 places)
+cut_rows
 set clock_mux_places [list \
     clk_smp $centre [expr {$margin_y + $clock_mux_rows(clk_smp) * $row_height}] \
     clk_ahb $mouth  [expr {$margin_y + $strip - $clock_mux_rows(clk_ahb) * $row_height}]]

@@ -44,6 +44,13 @@ reason = "scan flops and chains are added by the flow after synthesis; the chain
 # Scan ports in func
 # The SDC times them on the functional clocks at 40% of the period, as
 # the shift mode's limits give for every port
+# rst_ahb_n's release comes in the AHB inputs' window after a clk_ahb edge
+# (interface, section 4), the budget of the ahb_* ports
+[[timing.port]]
+name     = "rst_ahb_n"
+modes    = ["func"]
+input_ns = [0.0, 10.0]
+
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func"]
@@ -116,7 +123,7 @@ scheme = "other"
 from   = ["rst_ahb_n"]
 to     = ["u_ahb.release_transfer"]
 modes  = ["func"]
-reason = "the AHB slave's flag for a transfer that arrives during reset release is cleared by rst_ahb_n itself; its D input is low unless a transfer is presented, and a master held in the same reset presents none in the cycle in which rst_ahb_n rises, so the flag leaves reset low; this rests on that property of the master and is not proved here"
+reason = "the AHB slave's flag for a transfer that arrives during reset release is cleared by rst_ahb_n itself, with no synchronizer; the interface asks for the release within the AHB inputs' window after a clk_ahb edge (interface, section 4), and the constraints give rst_ahb_n the AHB inputs' delays, so the release is timed at the flag as recovery and removal; a release outside that window is safe only where the master presents no transfer in that cycle, which is not proved here"
 
 # Faults that the project's own checks must catch
 [[fault]]
