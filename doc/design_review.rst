@@ -172,9 +172,11 @@ now settled in the specification.
 ================================
 
 A clean build of release 1.0 (commit 2d5d2b9, ``make signoff`` with
-``build/`` empty), run 014's model check and the builds of runs 015 to 017
-found the cases in the following table. Each but I15 is closed in the flow
-or the testbench, and the run or test that closes it is given.
+``build/`` empty), run 014's model check, the builds of runs 015 to 017, the
+rebuild of release 1.1 (run 019) and the builds of runs 020 and 021 found
+the cases in the following table. Each is closed in the flow, the
+constraints or the testbench, and the run or test that closes it is given,
+but for I17, which stays open.
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +345,63 @@ or the testbench, and the run or test that closes it is given.
        sessions now read each pin by its worst path (commit e5ecfeb).
      - run 018 (``make view-check``): no optimistic item beyond the
        tolerance; a view made 0.060 ns late in its early arcs fails
+   * - I16
+     - A rebuild of release 1.1 on another machine failed the top's
+       sign-off: a clk_ahb register drawn north of the strip read a clock
+       pin slew of 155.87 ps against 150 ps (typical), and the top's
+       insertion read 2.979 ns against 3.0 ns. Run 018 had passed with
+       margins of 16.5 ps and 0.109 ns, no larger than the spread between
+       builds.
+     - high
+     - The top's clocks are planned from the floorplan: multiplexers placed
+       by the floorplan, clk_ahb and clk_scan trunks of ``sg13g2_buf_16``
+       repeaters, the clk_ahb registers held in the strip, and every clock
+       net held to a wire limit derived from the buffers' drive, with
+       margins of 130 ps slew (typical), 2.9 ns insertion (slow) and
+       0.6 ns flat skew (implementation document, sections 8.4 to 8.6).
+     - run 021 (two clean builds): clock pin slew 62.9 ps, insertion
+       2.782 ns, flat skew 0.522 ns; run 022 (two clean builds)
+   * - I17
+     - The channel's clock tree step gave another tree from the same
+       placement with a larger environment, in a checkout at a longer path,
+       and in a full build from empty, at the same thread count (run 019,
+       section 3), so one commit can give two layouts.
+     - high
+     - Every stage runs in a fixed environment at a fixed path
+       (flow/stage_env.sh), and each release is built clean twice, with
+       margins that cover the spread. The step is not shown to repeat:
+       one full build with the wrapper gave the rebuild's tree.
+     - open; runs 020 to 022 gave the same databases in both builds of
+       each commit
+   * - I18
+     - rst_ahb_n also clears the AHB slave's flag for a transfer during
+       reset release (``u_ahb.release_transfer``) without a synchronizer,
+       and the constraints bounded that path with ``set_max_delay`` and a
+       false hold path, so its release was not timed there.
+     - medium
+     - The interface asks for the release in the AHB inputs' window after a
+       clk_ahb edge (Holyoke-IBFB interface, section 4); rst_ahb_n carries
+       the AHB inputs' delays, and the bound and the false hold path apply
+       to the synchronizer alone.
+     - run 021: recovery and removal at the flag are timed from rst_ahb_n
+       (probe on the routed top, placement parasitics: slack 7.87 and
+       0.64 ns); sign-off of run 022
+   * - I19
+     - The tree builder hung two clk_ahb registers on level-3 branches, whose
+       nets then reached sinks over 362 and 335 um against the leaf limit
+       of 300 um (run 020).
+     - medium
+     - Each sink on a branch moves to a leaf within the limit or to a twin
+       leaf at the sink (commit c0f52c5); the tree stage's span check
+       stops the build on any net over its limit.
+     - run 021 (span check: 366 clock nets, none over; a register moved
+       800 um away fails it)
+   * - I20
+     - The floorplan placed the clk_smp multiplexer on its row before the
+       rows were cut at the macros, and ``cut_rows`` left that row whole
+       through both observation SRAMs: sign-off's LVS found 2,328 faults at
+       their edge and DRC 2,120 Metal1 spacing markers (run 021).
+     - high
+     - The rows are cut before the multiplexers are placed, each on the row
+       segment that holds it (commit 5de33f5).
+     - run 022 (top sign-off, LVS and DRC)

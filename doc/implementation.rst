@@ -406,7 +406,13 @@ synchronized clk_smp reset      u_bridge.u_smp_reset_sync first      20 ns
 =============================== ==================================== =========
 
 rst_ahb_n also clears the AHB slave's flag for a transfer during reset
-release, whose input is low at the release, so the same bound applies. In
+release (``u_ahb.release_transfer``), which no synchronizer guards. The
+bound and the false hold path apply to the synchronizer's pins alone; at the
+flag, rst_ahb_n carries the AHB inputs' delays (10 ns maximum, 0 ns
+minimum), since the interface asks for its release in that window after a
+clk_ahb edge (Holyoke-IBFB interface, section 4), and the release is timed
+as recovery and removal. Up to release 1.1 the bound and the false hold path
+covered the flag as well, so its release was not timed. In
 shift mode only the resets need a bound (40 ns), because one clock runs.
 The observation SRAMs are written on clk_smp and read on clk_ahb, but their
 timing views have no arc from one port to the other, so no exception applies
@@ -578,7 +584,7 @@ leaf, for up to four passes. Last, the register tree or the channels' trunk
 is delayed by ``sg13g2_buf_8`` stages until the middle of the top's sinks
 meets the middle of the channels' sinks, the latter taken as the pins'
 arrival plus the view's clock tree path, with the top's latest register at
-most 2.9 ns (slow, estimated) under the 3.0 ns insertion target.
+most 2.8 ns (slow, estimated), under the 2.9 ns margin of section 8.4.
 
 The top's repair gives the hold checks at the channels' inputs a clock
 uncertainty of 0.10 ns at the channels' clock pins, in place of the SDC's
@@ -593,11 +599,12 @@ of 0.781 ns. ``top_clock_eco.tcl`` therefore balances the sinks once more
 on the routed database. It extracts as sign-off does and, at the slow
 corner, delays every register leaf or sink that arrives more than 0.55 ns
 before the channels' latest sink by an ``sg13g2_buf_8``, for up to four
-passes, and leaves any leaf whose latest sink would pass 2.93 ns. The skew
+passes, and leaves any leaf whose latest sink would pass 2.85 ns. The skew
 goal is 0.05 ns inside the 0.6 ns aim for the views' latency error (16 ps,
-section 11.4); the insertion goal is 0.07 ns inside the 3.0 ns target,
-because the clean build of run 015 read its latest register 0.107 ns later
-flat than the step had estimated after 275 buffers. The step's estimate
+section 11.4); the insertion goal is 0.05 ns inside the 2.9 ns margin of
+section 8.4 (up to run 018 it was 2.93 ns, 0.07 ns inside the 3.0 ns
+target, because the clean build of run 015 read its latest register 0.107 ns later
+flat than the step had estimated after 275 buffers). The step's estimate
 leaves out each new buffer's output net, which carries no parasitics until
 it is routed, so each buffer is placed at its load and that net is short.
 The new buffers are placed and routed by ``eco_route.tcl``, and the hold
@@ -672,6 +679,136 @@ variant, such as a hold cell, gets an ``sg13g2_buf_4`` beside it: the clean
 build of run 017's commit 2e28fe3 failed sign-off on the slew at two address
 pins of an observation SRAM (0.606 and 0.603 ns against 0.595 ns, slow),
 each behind an ``sg13g2_dlygate4sd3_1``.
+
+8.4 Margins of the top's clocks
+-------------------------------
+
+Release 1.1 passed sign-off in run 018, and a rebuild of the same commit on
+another machine failed it (run 019): the clock pin slew of one clk_ahb
+register read 155.87 ps at the typical corner against the limit of 150 ps,
+where run 018 had read 133.47 ps, and the top's insertion at the slow
+corner read 2.979 ns against the 3.0 ns target (run 018: 2.891 ns). The
+channel's tree step gave another tree in the rebuild, and nothing showed
+that it repeats (run 019, section 3), so the top's clocks carry margins
+that hold over the spread of several builds, and each release is built
+clean twice. The margins are given in the following table.
+
+============================== ============ =============== ===================================
+Figure                         Limit        Margin          Where it is held
+============================== ============ =============== ===================================
+register clock pin slew, top   150 ps       130 ps, typical wire limits of section 8.5 at every
+                                                            clock net, checked at the tree
+                                                            stage; the routed clock step's slew
+                                                            goal of 0.2 ns slow (about 125 ps
+                                                            typical)
+insertion at the top's sinks   3.0 ns       2.9 ns, slow    the tree stage's goal of 2.8 ns and
+                                                            the routed clock step's of 2.85 ns,
+                                                            both slow
+flat skew, top against         0.6 ns       0.6 ns at every the tree stage's centring and the
+channels                                    corner          routed clock step's goal of 0.55 ns
+============================== ============ =============== ===================================
+
+The 20 ps under the slew limit cover the spread of the wire's extracted
+load between builds; the 0.1 ns under the insertion target cover the 0.088
+ns that the rebuild moved it. The margins are read from each build's
+reports and given in its run record; a build that misses one is listed in
+signoff/pending.
+
+8.5 Clock wire limits
+---------------------
+
+The longest clock net allowed follows from the buffers' drive.
+``scripts/clock_wire_limit.tcl`` times a buffer driving straight wires with
+the platform's clock wire resistance and capacitance, in 40 segments, with
+its loads at the far end: a leaf drives eight register clock pins, a trunk
+one buffer input, a pair two wires in opposite directions to one buffer
+input each. Its slews at the far end (ps, input slew 100 ps) are given in
+the following table.
+
+============= ============= ========== ========== ========== ==========
+Load          Driver        300 um     500 um     550 um     600 um
+                            slow / typ slow / typ slow / typ slow / typ
+============= ============= ========== ========== ========== ==========
+leaf          sg13g2_buf_8  93 / 76    158 / 141  178 / 161  200 / 182
+leaf          sg13g2_buf_16 72 / 63    131 / 124  150 / 143  170 / 163
+trunk         sg13g2_buf_8  84 / 68    144 / 127  163 / 146  183 / 166
+trunk         sg13g2_buf_16 65 / 56    119 / 111  136 / 129  155 / 148
+pair          sg13g2_buf_16 85 / 68    145 / 127  163 / 146  184 / 166
+============= ============= ========== ========== ========== ==========
+
+The limits are taken as the half perimeter of a net's pins' box, which
+equals the wire of a net whose loads stand at one end. A net that reaches a
+register clock pin (a leaf) is held to 300 um: 76 ps typical leaves the
+130 ps margin of section 8.4 for the tree builder's less regular nets and
+the routed wire's detours (400 um already reads 106 ps typical). A net that
+reaches buffer inputs alone (a trunk), whose slew the next buffer restores,
+is held to 600 um when an ``sg13g2_buf_16`` drives it (148 ps typical, under
+the 150 ps limit of every pin) and to 500 um for a smaller buffer (127 ps
+for ``sg13g2_buf_8``). The tree's ``sg13g2_buf_4`` stand beside the loads
+they delay, and the shift stages of section 8.3 beside the clk_ahb
+multiplexer, so none drives a long wire. The repairs of section 8.6 aim 15
+um inside each limit, for the moves of detailed placement.
+
+8.6 Top clock plan
+------------------
+
+The top's clock distribution follows the floorplan of section 5 rather than
+the tree builder's choice of where each buffer stands.
+
+* **Multiplexers.** Each clock port's multiplexer, the one load of the
+  port's net, is placed by the floorplan script and held (FIRM). The placer
+  had drawn the clk_ahb multiplexer halfway up the plain channel between
+  partitions 1 and 2, with its tree strung along it. clk_smp's stands above
+  its pin at the south centre (x = 2183.04 um), 42 rows up the strip
+  (y = 166.32 um), where the register tree and the channels' distribution
+  start. clk_ahb's stands at the same x, at the foot of that plain channel,
+  two rows under the strip's top (y = 302.40 um).
+* **clk_ahb trunk.** clk_ahb enters at the north edge, at the mouth of the
+  plain channel. The tree stage removes the buffers that placement's repair
+  put on the port's wire and builds a trunk: an ``sg13g2_buf_16`` on the
+  core's top row and repeaters down the channel's centre line at most 500
+  um apart, the last one row above the multiplexer (run 020: five buffers).
+* **clk_scan trunk.** clk_scan enters at the west edge. After its port
+  buffer, ``sg13g2_buf_16`` repeaters at most 500 um apart carry it east
+  at y = 264.6 um, between the observation SRAMs' halo and the channels'
+  pin buffers; the last stands under the clk_ahb multiplexer and drives
+  the clk_scan input of both multiplexers.
+* **clk_ahb registers in the strip.** The AHB slave and its port registers
+  belong in the strip with the bridge. The AHB ports' budgets (input delay
+  10 ns and output delay 8 ns of the 20 ns period) leave about 9 ns for
+  the wire between a north pin and the strip, where a repeated wire of 1.5
+  mm takes well under 1 ns at the slow corner; and one local tree serves
+  every clk_ahb register, which keeps their port skew small (sign-off's
+  limit 0.6 ns; run 018 read 0.184 ns). Port registers at the north edge
+  would each need a leaf at the end of a 1.5 mm branch of their own. The
+  placer draws some input and output registers toward their pins, so the
+  top's first placement step moves each clk_ahb register above the strip to
+  its top rows at its own x (three rows under the top), and repair and
+  detailed placement follow (run 020: 14 registers, from y = 1,460 to
+  1,807 um).
+* **Register trees.** The tree builder's leaves move to the nearest branch
+  within 485 um that has a load to spare, and the rest to the nearest
+  branch. A sink that the builder hung on a branch moves to the nearest
+  leaf that stays within the leaf limit, or else to a twin of the nearest
+  leaf placed at the sink (run 020: three sinks). While a leaf's net spans
+  more than 285 um, its farthest sink moves to the nearest leaf that stays
+  within the limit with it, or else to a twin of its own leaf placed at
+  the sink. The observation SRAMs' write clocks each take a twin of the
+  nearest register leaf, placed at the pin.
+* **Channels.** The matched distribution of section 8.3 is built so that
+  each buffer drives one straight wire, at most 549 um (a trunk of an
+  ``sg13g2_buf_16``); a start buffer on each side takes the place of the
+  one trunk buffer, which drove both sides' wires, 1,100 um (run 018).
+* **Repair and check.** A branch of a smaller buffer over 500 um with no
+  sink gets an ``sg13g2_buf_16``, and a trunk net still over its limit gets
+  a repeater halfway to its farthest load, for up to eight rounds, before
+  and after the balancing of section 8.3. After the hold repair in shift,
+  the tree stage walks every clock net from the three clock ports through
+  buffers, inverters and the multiplexers' data inputs, and stops with an
+  error if one spans more than its limit (``check_clock_spans``); the
+  routed clock step reports the same check on its result. A register moved
+  800 um from its leaf fails the check
+  (``tests/faults/clock_span_far_sink.tcl``, ``make fault-clock-span``).
 
 9 Routing and GDS
 =================

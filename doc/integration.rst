@@ -254,10 +254,12 @@ and scan_en included
 ======================================= ===== ======== ============= =============
 
 A sample pair and the marker are captured on the same clk_smp edge. The resets
-are asynchronous. Their input delays of 0 ns only name their clocks, and each
-is bounded by ``set_max_delay -ignore_clock_latency`` from the pin to its
-synchronizers, with no hold check. The bounds are given in the following
-table.
+are asserted asynchronously. rst_smp_n's input delay of 0 ns only names its
+clock, and each reset is bounded by ``set_max_delay -ignore_clock_latency``
+from the pin to its synchronizers, with no hold check. The bounds are given in
+the following table. rst_ahb_n also carries the AHB inputs' delays (10 ns
+maximum, 0 ns minimum), which time its release at the AHB slave's flag for a
+transfer during reset release (section 5.1).
 
 =========== ===== ================================================ =========
 Reset       Mode  Bounded to                                       Bound
@@ -371,10 +373,14 @@ and not performed. This happens only when clk_ahb was stopped through a
 rst_smp_n pulse.
 
 rst_ahb_n also clears, directly, the AHB slave's flag for a transfer during
-reset release. The flag leaves reset low only if the master presents no
-transfer in the cycle in which rst_ahb_n rises. A master held in the same
-reset meets this, and the chip's AHB master must. The sign-off's crossing
-check accepts this on its stated reason, without proof (run 014).
+reset release (``u_ahb.release_transfer``). Its release must therefore come
+within the AHB inputs' window, at most 10 ns after a rising edge of clk_ahb,
+as AMBA asks of HRESETn; the constraints give rst_ahb_n the AHB inputs'
+delays, and sign-off times recovery and removal at the flag. A release at
+another time is safe only if the master presents no transfer in the cycle in
+which rst_ahb_n rises, as a master held in the same reset does. The
+sign-off's crossing check lists the flag as a crossing of scheme 'other' on
+that reason (Holyoke-IBFB interface, section 4).
 
 5.2 Power-up
 ------------

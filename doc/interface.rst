@@ -21,7 +21,8 @@ rev_marker     in  1     clk_smp  west   input delay 3.4 ns max
 kick_data      out 64    clk_smp  east   output delay 3.8 ns
 kick_valid     out 4     clk_smp  east   output delay 3.8 ns, one per channel
 clk_ahb        in  1              north  50 MHz fabric clock
-rst_ahb_n      in  1              north  asynchronous, active low
+rst_ahb_n      in  1     clk_ahb  north  asserted asynchronously, active low;
+                                         release input delay 10 ns (section 4)
 ahb_hsel       in  1     clk_ahb  north  input delay 10 ns
 ahb_haddr      in  14    clk_ahb  north  input delay 10 ns, byte address
 ahb_htrans     in  2     clk_ahb  north  input delay 10 ns
@@ -170,6 +171,14 @@ Read data is valid in the cycle in which ahb_hreadyout is high with an OKAY
 response. What ahb_hrdata carries in the other cycles is given in the
 specification, section 10.1. While rst_ahb_n is asserted, ahb_hreadyout is
 high and ahb_hresp low.
+
+rst_ahb_n is asserted asynchronously. Besides the clk_ahb reset synchronizer,
+it clears the AHB slave's flag for a transfer during reset release directly,
+so its release must meet one of two conditions: it rises within the AHB
+inputs' window, at most 10 ns after a rising edge of clk_ahb, as AMBA asks
+of HRESETn; or the master presents no transfer in the cycle in which it
+rises. Sign-off times the first (recovery and removal at the flag, with the
+AHB inputs' delays).
 
 5 Requests that meet on one resource
 ====================================

@@ -868,6 +868,10 @@ tied high                                   after the release
 channel view, shift, slow: every early      VIEW CHECK FAIL, hold optimistic by
 clock-to-output arc 0.060 ns later          0.065 ns against 0.010 ns (run 018,
 (tests/faults/view_early_arc_late.py)       on run 017's final build)
+top, clock tree stage: one register moved   the span check stops: a leaf net of
+800 um from its leaf                        868.2 um against 300 um (run 020,
+(tests/faults/clock_span_far_sink.tcl,      top rebuilt from its tree stage
+``make fault-clock-span``)                  with commit c0f52c5's flow)
 =========================================== ===================================
 
 9.5 Limits
