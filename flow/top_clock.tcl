@@ -90,9 +90,12 @@ proc delay_early_sinks {low limit step stem {beside 0}} {
         insert_buffer -buffer_cell $::tree_delay_cell -load_pins $pin \
             -buffer_name clkbuf_$name -net_name clknet_$name
         if {$beside} {
+            # At the pin itself: a macro's origin lies far from its clock
+            # pin (run 022: the delay buffer of u_observe1.u_macro/A_CLK
+            # stood at the macro's origin, on nets of 629 and 598 um)
             set term   [sta::sta_to_db_pin $pin]
             set buffer [driver_of [$term getNet]]
-            $buffer setLocation {*}[[$term getInst] getLocation]
+            $buffer setLocation {*}[term_xy $term]
             $buffer setPlacementStatus PLACED
         }
     }
