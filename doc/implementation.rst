@@ -711,8 +711,11 @@ channels                                    corner          routed clock step's 
 The 20 ps under the slew limit cover the spread of the wire's extracted
 load between builds; the 0.1 ns under the insertion target cover the 0.088
 ns that the rebuild moved it. The margins are read from each build's
-reports and given in its run record; a build that misses one is listed in
-signoff/pending.
+reports and given in its run record. In the two clean builds of release
+1.2 (run 022) the slew read 60.1 and 67.0 ps and the flat skew 0.527 and
+0.528 ns at the slow corner; the insertion read 2.927 and 2.939 ns, within
+the target and over the margin, which stays open (the routed clock step had
+estimated 2.779 ns; the cause of the difference was not found).
 
 8.5 Clock wire limits
 ---------------------

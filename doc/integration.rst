@@ -19,11 +19,14 @@ of 302.40 um along the south edge that holds the top's logic and the
 observation SRAMs. Plain channels of 40.32 um between the partitions hold only
 the block's routing and repeaters.
 
-Run 018 built both levels with one ``make signoff`` from an empty build
-folder (release 1.1). The layout figures in this document are read from the
-final databases of both levels in that run, and the timing, IR-drop, power
-and scan figures from its sign-off and flat-timing reports. Each table names
-the run of its figures. The outline is given in the following table.
+Run 022 built both levels of release 1.2 (commit 5de33f5, build a), and
+sign-off passed at both levels. Figures that name run 022 are read from the
+final databases of both levels in that build, or from its sign-off and
+flat-timing reports. Figures that name run 018 come from the clean build of
+release 1.1 (commit 4abd95b) and were not read again from run 022's build;
+among them are the hand-off views and the model check of section 9, which
+are not yet available for run 022. Each table names the run of its figures.
+The outline is given in the following table.
 
 =================== ====================================================== =====
 Quantity            Value                                                  Run
@@ -31,7 +34,7 @@ Quantity            Value                                                  Run
 die                 4366.08 x 1821.96 um (7.95 mm2)                        018
 core                4350.72 x 1806.84 um, 7.68 um (x) and 7.56 um (y)      018
                     inside the die edge
-channel outline     1057.44 x 1474.20 um                                   018
+channel outline     1057.44 x 1474.20 um                                   022
 channel origins     y = 309.96 um, x = 7.68, 1105.44, 2203.20 and          018
                     3300.96 um, orientation R0
 observation SRAMs   ``u_observe0.u_macro`` at (1477.04, 7.56) um and       018
@@ -48,7 +51,7 @@ Every signal pin is a rectangle at the die edge, 0.20 x 0.72 um on Metal2 or
 Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the east
 and west edges. Pins on one layer lie at least two tracks apart, which is
 0.96 um on Metal2 and Metal4 and 0.84 um on Metal3. The pins are given by edge
-in the following table, from the final DEF of run 018. The position is the
+in the following table, from the final DEF of run 022. The position is the
 centre of the pin along its edge, in die coordinates. The clock is that of the
 functional mode. In shift every data pin is timed on clk_scan (section 4). The
 bits of a bus are not in order along the edge, so the position of each bit is
@@ -108,7 +111,7 @@ each register.
 The partition ``ibfb_channel`` has its 151 signal pins on Metal2 along its
 south edge, between x = 7.58 and 343.58 um of its own outline, and its supply
 pins VDD and VSS as 14 TopMetal1 straps each, 2.2 um wide at a pitch of
-75.6 um (LEF of run 018). The top connects all of them, so the chip connects
+75.6 um (LEF of run 022). The top connects all of them, so the chip connects
 to none. Their functions and timing are given in the Holyoke-IBFB interface,
 section 2.
 
@@ -149,6 +152,12 @@ plain channel between channels 1 and 2 to its multiplexer in that channel.
 clk_scan drives one ``sg13g2_buf_16`` beside its pin, and an ``sg13g2_buf_8``
 behind it drives both multiplexers, the clk_ahb one through the delay stages
 of section 3.2 (final DEF of run 018).
+Release 1.2 plans these clocks from the floorplan (Holyoke-IBFB
+implementation, section 8.6): both multiplexers stand in the strip below the
+plain channel between channels 1 and 2, clk_ahb reaches its multiplexer
+over a trunk of ``sg13g2_buf_16`` repeaters down that channel, and clk_scan
+reaches both over a trunk of such repeaters along the strip. The
+description above is run 018's and was not read again from run 022's DEF.
 
 3.2 Insertion delay and skew
 ----------------------------
@@ -187,20 +196,29 @@ clk_smp at the channels' clock  1.507 to      0.979 to      0.672 to            
 pins, earliest to latest        1.556         1.017         0.702
 clk_smp at the top sinks,       2.372 to      1.484 to      0.993 to      3.0     018, flat
 earliest to latest              2.891         1.831         1.254         (slow)
+clk_smp at the top sinks,       2.927                                     3.0     022, flat
+latest                                                                    (slow)
 clk_smp at the channels' sinks, 2.494 to      1.597 to      1.085 to      5.1     018, flat
 earliest to latest              3.237         2.098         1.440         (slow)
+clk_smp at the channels' sinks, 3.186                                     5.1     022, flat
+latest                                                                    (slow)
 clk_smp at the observation      2.766 to      1.742 to      1.167 to              018, flat
 SRAMs' A_CLK                    2.770         1.751         1.181
-clk_smp skew, all sinks         0.537         0.397         0.298         0.7     018, flat
-clk_smp skew, one channel       0.352         0.229         0.157         0.5     018, flat
+clk_smp skew, all sinks         0.527         0.426         0.349         0.7     022, flat
+clk_smp skew, one channel       0.344         0.224         0.154         0.5     022, flat
 =============================== ============= ============= ============= ======= =============
 
-In shift the clk_ahb tree is delayed by six ``sg13g2_buf_4`` stages ahead of
-its multiplexer's clk_scan input (implementation document, section 8.3),
-which brings the clk_ahb port registers to within 0.340 ns of the mean
-clk_scan arrival at the slow corner; in func those stages carry no clock.
+The sign-off rows of the table are those of run 018; run 022's means and
+offsets by corner are not given here. In shift the clk_ahb tree is delayed by
+``sg13g2_buf_4`` stages ahead of its multiplexer's clk_scan input
+(implementation document, section 8.3; six stages in run 018); in func those
+stages carry no clock. Run 022's sign-off holds the port registers in shift
+within 0.343 ns of the mean clk_scan arrival at the slow corner, and reads a
+port skew of 0.120 ns for the clk_ahb port registers in func at the slow
+corner (limit 0.6 ns, implementation document, section 8.6).
 
-Every clk_smp figure of flat timing meets its limit at every corner. The four
+Every clk_smp figure of run 022's flat timing in the table meets its limit:
+the skews at every corner and the latest sinks at the slow corner. The four
 channels' clock pins lie within 0.049 ns of each other at the slow corner,
 with a slew of at most 0.037 ns (run 018). The channel's timing views are
 extracted as sign-off extracts them and carry the SDC's derates, and the
@@ -272,31 +290,31 @@ both        shift their synchronizers                              40 ns
 4.3 Results
 -----------
 
-The top's sign-off of run 018 meets the budgets with the worst slacks given in
+The top's sign-off of run 022 meets the budgets with the worst slacks given in
 the following table, in ns, with the channels timed by their views.
 
 ====== ====== ======== ======== ============= =============
 Mode   Corner Setup    Hold     Output setup  Output hold
 ====== ====== ======== ======== ============= =============
-func   slow   +0.491   +0.360   +1.372        +0.300
-func   typ    +1.385   +0.205   +2.612        +0.173
-func   fast   +1.836   +0.113   +3.212        +0.105
-shift  slow   +14.968  +0.360   +19.887       +0.356
-shift  typ    +16.929  +0.205   +21.148       +0.209
-shift  fast   +17.677  +0.113   +21.761       +0.129
+func   slow   +0.461   +0.127   +1.358        +0.290
+func   typ    +1.431   +0.070   +2.593        +0.171
+func   fast   +1.875   +0.040   +3.290        +0.108
+shift  slow   +14.475  +0.127   +19.878       +0.340
+shift  typ    +16.837  +0.070   +21.131       +0.205
+shift  fast   +17.601  +0.040   +21.840       +0.132
 ====== ====== ======== ======== ============= =============
 
 In func the worst setup at the slow corner ends at the lockup latch ahead of
-channel 0 on scan chain 7 (from kick_data[60]), and at the typical and fast
-corners at a pickup input register (from pu_data[61]). The worst hold ends
-at an observation SRAM's data pin at the slow corner and on a scan input of
-the observation read registers at the others. The worst output setup is on
-kick_data, and the worst output hold on scan_out[3], whose +0.105 ns at the
-fast corner is the smallest slack of the top's sign-off. In shift the worst
-setup ends at ahb_hrdata[19] (slow) and at the lockup latch ahead of channel
-3 on chain 6 (typical and fast).
+channel 3 on scan chain 6 (from channel 2's scan_out[6]), and at the typical
+and fast corners at a pickup input register (from pu_data[63] and
+pu_data[49]). The worst hold ends at an observation SRAM's data pin
+(u_observe1.u_macro/A_DIN[19]) at every corner in both modes, and its
++0.040 ns at the fast corner is the smallest slack of the top's sign-off.
+The worst output setup is on kick_data, and the worst output hold on
+scan_out[7]. In shift the worst setup ends at ahb_hrdata[25] (slow) and at
+the lockup latch ahead of channel 3 on chain 6 (typical and fast).
 
-Flat timing of run 018 times the whole block with the channels' netlists and
+Flat timing of run 022 times the whole block with the channels' netlists and
 meets every check in both modes at all three corners. Its worst slacks are
 given in the following table, in ns. The hold figure includes the output hold
 of every port. A boundary path crosses a channel's pins.
@@ -304,19 +322,24 @@ of every port. A boundary path crosses a channel's pins.
 ====== ====== ======== ======== ============== ==============
 Mode   Corner Setup    Hold     Boundary setup Boundary hold
 ====== ====== ======== ======== ============== ==============
-func   slow   +0.464   +0.170   +0.627         +0.741
-func   typ    +1.338   +0.090   +1.929         +0.442
-func   fast   +1.799   +0.031   +2.674         +0.252
-shift  slow   +14.814  +0.170   +15.621        +0.741
-shift  typ    +16.922  +0.090   +16.940        +0.442
-shift  fast   +17.686  +0.031   +17.686        +0.252
+func   slow   +0.471   +0.115   +0.471         +0.787
+func   typ    +1.381   +0.060   +1.815         +0.441
+func   fast   +1.836   +0.024   +2.588         +0.217
+shift  slow   +14.301  +0.115   +15.501        +0.787
+shift  typ    +16.849  +0.060   +16.849        +0.441
+shift  fast   +17.611  +0.024   +17.611        +0.217
 ====== ====== ======== ======== ============== ==============
 
-The worst flat hold lies inside the channels in both modes, between two scan
-neighbours of the coefficient shadow registers. The worst boundary hold runs
-from a channel's kick_valid register into the top's kick transport at the
-slow and typical corners, and from the top's channel_a registers into channel
-3's sample registers at the fast corner.
+The worst flat setup in func at the slow corner crosses a channel's pins: it
+runs from channel 2's taps register to the lockup latch ahead of channel 3 on
+chain 6, so the setup and boundary setup figures are equal there. The worst
+flat hold lies in the top level in both modes, at the observation SRAM
+``u_observe1.u_macro``: at its data pin A_DIN[19] at the slow and typical
+corners, and at its address pin A_ADDR[7], from u_observe0's write address
+register, at the fast corner. The worst boundary hold runs from channel 3's
+kick_valid register into the top's kick transport at the slow corner, and
+from the top's channel_valid registers into channel 2's sample_valid register
+at the typical and fast corners.
 
 Both levels repair hold with extra margin at the clock pins of the blocks that
 they hold. The channel's repair gives the hold checks at its SRAMs' clock pins
@@ -324,14 +347,14 @@ they hold. The channel's repair gives the hold checks at its SRAMs' clock pins
 clock pins 0.10 ns, in place of the SDC's 0.05 ns. A last hold repair runs on
 the routed database of each level with sign-off's parasitics (Holyoke-IBFB
 implementation, sections 8 and 9). The hold cells in the final databases of
-run 018 are given in the following table, against a limit of 8% of the
+run 022 are given in the following table, against a limit of 8% of the
 standard-cell area.
 
 ============== ===== ========== ======================== =====
 Level          Cells Area (um2) Share of the cell area   Run
 ============== ===== ========== ======================== =====
-top            508   8,295      6.18%                    018
-channel, each  365   5,960      0.98%                    018
+top            425   6,931      5.18%                    022
+channel, each  366   5,977      0.98%                    022
 ============== ===== ========== ======================== =====
 
 5 Resets and power-up
@@ -445,7 +468,7 @@ Order Element                                      Instance
 
 Each lockup latch is an ``sg13g2_dllrq_1`` with RESET_B tied high, transparent
 while its clock is low and clocked by the root net of the segment that it
-ends. Each chain has six of them, 48 in all (run 018). The end register is an
+ends. Each chain has six of them, 48 in all (run 022). The end register is an
 ``sg13g2_dfrbpq_1`` with RESET_B tied high, on the clk_smp tree beside
 scan_out[k]. A segment never ends on a synchronizer's first stage, which is
 always followed by its second stage. A channel's segment holds only clk_smp
@@ -453,11 +476,11 @@ flops and no latch.
 
 The length of each chain is given in the following table in shift cycles. The
 chains were traced for this document in the final netlists of both levels of
-run 018, with the trace of the scan flush script. A bit applied at scan_in[k]
+run 022, with the trace of the scan flush script. A bit applied at scan_in[k]
 appears at scan_out[k] after as many clk_scan edges as the chain has cycles.
 A random pattern was shifted through all eight chains of these netlists in
 simulation, over 20,425 scan flops, and every chain returned it (SCAN PASS,
-run 018).
+run 022).
 
 ===== ======= ======= ========== ======== ======
 Chain clk_ahb clk_smp Channel    End      Cycles
@@ -488,7 +511,7 @@ The block has one supply, VDD and VSS, at 1.2 V nominal (1.08 V at the slow
 corner and 1.32 V at the fast one). The SRAMs' VDD!, VDDARRAY! and VSS! are
 joined to VDD and VSS inside the block. The supply pins are horizontal
 TopMetal2 straps across the core, given in the following table from the final
-DEF of run 018.
+DEF of run 022.
 
 ==== ====== ========= ======= ======= ================================== ====================
 Net  Straps Layer     Width   Pitch   Centres                            Span
@@ -541,33 +564,33 @@ was not measured.
 ======================== ====== ==================== ==================== ===========================
 Level                    Limit  VDD                  VSS                  Run
 ======================== ====== ==================== ==================== ===========================
-top, channels as blocks  1%     0.134% (1.61 mV)     0.142% (1.70 mV)     018, sign-off
-channel                  2%     0.070% (0.838 mV)    0.081% (0.966 mV)    018, sign-off
-block, both levels       3%     0.204%               0.222%               018, sum of both levels
+top, channels as blocks  1%     0.134% (1.61 mV)     0.142% (1.70 mV)     022, sign-off
+channel                  2%     0.070% (0.839 mV)    0.080% (0.962 mV)    022, sign-off
+block, both levels       3%     0.204%               0.222%               022, sum of both levels
 ======================== ====== ==================== ==================== ===========================
 
 The largest drops at the top lie in channel 3, near (3851.44, 1047.06) um on
 VDD and (3813.64, 1047.06) um on VSS, and inside a channel at its clk_smp
-tree's leaf buffers. The block takes 187.8 mW at the typical corner on the
-testbench's workload, of which the channels and the SRAMs take 174.8 mW and
-each channel 43.69 mW (run 018). The activity comes from a simulation without
+tree's leaf buffers. The block takes 188.4 mW at the typical corner on the
+testbench's workload, of which the channels and the SRAMs take 174.9 mW and
+each channel 43.71 mW (run 022). The activity comes from a simulation without
 cell delays, so glitch power is left out.
 
 8 Routing layers and keep-outs
 ==============================
 
 The use of each layer is given in the following table, with the top's signal
-wire on each layer from the sign-off of run 018.
+wire on each layer from the sign-off of run 022.
 
 ========== ================================= ===================== ============
 Layer      Top                               Channel               Top signal
                                                                    wire (um)
 ========== ================================= ===================== ============
-Metal1     signals, rails                    signals, rails        105,554
-Metal2     signals, north and south pins     signals, pins         231,423
-Metal3     signals, east and west pins       signals               443,923
-Metal4     signals, north pins               signals               96,565
-Metal5     signals, straps                   signals, straps       294,604
+Metal1     signals, rails                    signals, rails        108,798
+Metal2     signals, north and south pins     signals, pins         245,542
+Metal3     signals, east and west pins       signals               442,584
+Metal4     signals, north pins               signals               122,050
+Metal5     signals, straps                   signals, straps       298,357
 TopMetal1  grid                              supply pins           0
 TopMetal2  supply pins across the core       not used              0
 ========== ================================= ===================== ============
@@ -648,16 +671,22 @@ flat timing on the clock latency behind each pin within 0.017 ns. Read by the
 worst path through each pin on both sides, no pin slack is optimistic beyond
 the tolerance in either mode (at most 0.027 ns for setup and 0.008 ns for
 hold). The views are pessimistic at the long reg_rdata nets, by up to
-0.071 ns for setup and 0.047 ns for hold (run 018).
+0.071 ns for setup and 0.047 ns for hold (run 018). The view check of run
+022 passes (VIEW CHECK PASS) with 10 items open, all pessimistic residues of
+the same kinds as run 018's; its figures are not given here.
 
 10 Open items
 =============
 
-Release 1.1 is commit 4abd95b. One ``make signoff`` of it from an empty
-build folder (run 018) gave SIGNOFF PASS at both levels, and ``signoff run
---release`` passed at both; these notes describe its databases. The
-following items are open or were not checked. Each miss that a check
-reports stands in the sign-off's pending list with its figure and cause.
+Release 1.2 is commit bb47398, built from commit 5de33f5. Two clean
+``make signoff`` of 5de33f5 (run 022, builds a and b) gave SIGNOFF PASS at
+both levels (29 checks at the channel, 30 at the top), and ``signoff run
+--release`` passed on build a at bb47398 (31 and 32 checks); these notes
+describe build a's databases where they name run 022. The hand-off views of
+build a read back (HANDOFF PASS, 20 views) and its model check passed with
+12 listed residues; the figures of section 9 were not read again from them
+and are run 018's. The following items are open or were not checked. Each miss that a check reports stands in the sign-off's pending
+list with its figure and cause.
 
 * A stricter copy of the kit's antenna deck, which does not count a diode
   that only a higher metal joins, finds three nets in the block's GDS with
@@ -674,9 +703,12 @@ reports stands in the sign-off's pending list with its figure and cause.
   has been checked, by timing and by the simulation of section 6.
 * The dynamic IR drop was not measured, and the power figure leaves out
   glitch power.
-* The top's hold cells take 6.18% of its cell area (508 cells, run 018), under
-  the limit of 8%; most come from the repairs in shift at the observation
-  SRAMs' pins and between the two trees on clk_scan.
+* The insertion at the top's sinks misses the project's margin of 2.9 ns in
+  both builds of run 022 (2.927 and 2.939 ns, slow), within the 3.0 ns
+  target (Holyoke-IBFB implementation, section 8.4).
+* The top's hold cells take 5.18% of its cell area (425 cells, run 022), under
+  the limit of 8%. In run 018, at 6.18%, most came from the repairs in shift
+  at the observation SRAMs' pins and between the two trees on clk_scan.
 * Four weaknesses of the register bridge and the AHB slave were found by
   reasoning and are listed in Holyoke-IBFB verification, section 7. The two
   in the bridge were reached by directed tests and fixed in run 014

@@ -44,6 +44,15 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 017_release           top     final, sign-off      +0.491    0         +0.105    0        0     138,261
 018_release           channel clean, sign-off      +0.678    0         +0.056    0        0     607,748
 018_release           top     clean, sign-off      +0.491    0         +0.105    0        0     138,261
+019_rebuild           channel clean, sign-off      +0.726    0         +0.061    0        0     607,770
+019_rebuild           top     clean, sign-off fail +0.193    0         +0.061    0        0
+020_clock_plan        top     clock tree, failed
+021_clock_plan        channel clean, sign-off      +0.707    0         +0.062    0        0     607,704
+021_clock_plan        top     clean, sign-off fail +0.183    0         +0.038    0        2,120 137,013
+022_release           channel clean a, sign-off    +0.707    0         +0.062    0        0     607,704
+022_release           top     clean a, sign-off    +0.461    0         +0.040    0        0     137,825
+022_release           channel clean b, sign-off    +0.726    0         +0.061    0        0     607,770
+022_release           top     clean b, sign-off    +0.425    0         +0.039    0        0     138,649
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 
 Runs 012 and 013 give sign-off's figures in the same way; the top's are
@@ -58,7 +67,13 @@ gives the top of commit 2e28fe3 built in place on that channel, the clean
 ``make signoff`` at 91fd8c5 reran the top of that clean build from its hold
 ECO stage; all are recorded in ``017_release.rst``. Run 018 is the clean
 ``make signoff`` of commit 4abd95b (release 1.1), whose databases equal
-those of run 017's final build; it is recorded in ``018_release.rst``.
+those of run 017's final build; it is recorded in ``018_release.rst``. Run
+019 is the rebuild of release 1.1 on another machine, from the figures and
+checksums filed with it (``019_rebuild.rst``). Runs 020 and 021 are two
+clean builds each of commits 1a8bc23 and c0f52c5, and run 022 two clean
+builds of 5de33f5 (release 1.2); runs 020 and 021 are recorded in
+``020_clock_plan.rst`` and run 022 in ``022_release.rst``. Run 021's
+channel figures equal run 022's build a, whose channel is the same.
 Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
 macros, written before the RTL was complete. Runs 003 to 005 used earlier
 states of the RTL. Run 006 used RTL 81c5d7d3 (``TAPS`` = 4), and runs 007 to

@@ -12,83 +12,94 @@ levels: four copies of the hardened partition `ibfb_channel` under the top
 
 ![Block layout](runs/img/ibfb.png)
 
-**Status: release 1.1, signed off at both levels.** One `make signoff` of
-commit 4abd95b, in a new checkout with `build/` empty (run 018), gave
-SIGNOFF PASS for `ibfb_channel` and `ibfb`, and `signoff run --release`
-passed at both levels on that build. Flat timing passes in both modes at the
-slow, typical and fast corners, with the flat clk_smp skew at 0.537 / 0.397
-/ 0.298 ns (slow / typ / fast) against the aim of 0.6 ns. The channel's
-views are nowhere optimistic against flat timing beyond the tolerance, and
-the hand-off models pass the model check; both list only pessimistic
-residues (section "Open items"). The RTL was frozen at commit 4d7ec3b and
-changed once since, in the bridge, for two faults that new directed tests
-found (commit 1d344c6, run 014).
+**Status: release 1.2, signed off at both levels.** Two `make signoff` of
+commit 5de33f5, side by side in new checkouts with `build/` empty (run 022,
+builds a and b), gave SIGNOFF PASS for `ibfb_channel` and `ibfb` in both
+builds, with every own check passing, and `signoff run --release` passed at
+both levels on build a (commit bb47398). The two builds are different
+layouts, since the channel's clock tree step gave a different tree in each;
+the figures below are build a's, and build b's are in runs/022_release.rst.
+The top's clocks are now planned from the floorplan (implementation
+document, sections 8.4 to 8.6): the worst register clock pin slew fell from
+133.5 ps (run 018) to 60.1 ps. The insertion at the top's sinks meets the
+3.0 ns target but misses its margin of 2.9 ns in both builds (2.927 and
+2.939 ns; section "Open items"). Release 1.1 (run 018) failed the top's
+sign-off when rebuilt on another machine (run 019). The RTL was frozen at
+commit 4d7ec3b and changed once since, in the bridge, for two faults that
+new directed tests found (commit 1d344c6, run 014).
 
 ## Targets and measured results
 
 The targets are those of the specification and the locked limits. Each figure
 names the commit and the run that measured it; the run records are in runs/.
-All figures are from run 018 (runs/018_release.rst): one `make signoff` of
-4abd95b from an empty `build/`, whose databases equal those of run 017's
-final build byte for byte. Sign-off figures are from the whole sign-off run of each level on its routed
-database (extracted parasitics, 5% OCV, uncertainty; the top with the
-channel by its timing views). Flat figures are from `scripts/flat_timing.py`
-on the final netlists and sign-off's parasitics of both levels.
+All figures are from run 022, build a (runs/022_release.rst): one `make
+signoff` of 5de33f5 from an empty `build/`. Sign-off figures are from the
+whole sign-off run of each level on its routed database (extracted
+parasitics, 5% OCV, uncertainty; the top with the channel by its timing
+views). Flat figures are from `scripts/flat_timing.py` on the final netlists
+and sign-off's parasitics of both levels.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle, channel bench and top bench) | 4abd95b, run 018 (signoff, both levels) |
-| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns), top bench; the channel alone 12 cycles | 4abd95b, run 018 (signoff) |
-| Setup, channel, routed, both modes, three corners | 0 ns | +0.678 ns (func, slow), TNS 0 | 4abd95b, run 018 (signoff) |
-| Hold, channel, routed, both modes, three corners | 0 ns | +0.056 ns (fast) | 4abd95b, run 018 (signoff) |
-| Setup, top, routed, both modes, three corners | 0 ns | +0.491 ns (func, slow, kick_data[60] to a scan lockup latch), TNS 0 | 4abd95b, run 018 (signoff) |
-| Hold, top, routed, both modes, three corners | 0 ns | +0.105 ns (output hold at scan_out[3], func, fast) | 4abd95b, run 018 (signoff) |
-| Setup, flat, both modes, three corners | 0 ns | +0.464 ns (func, slow); across the channel boundary +0.627 ns | 4abd95b, run 018 (flat_timing.py) |
-| Hold, flat, both modes, three corners | 0 ns | +0.031 ns (func and shift, fast); across the boundary +0.252 ns (fast) | 4abd95b, run 018 (flat_timing.py) |
-| Hold-buffer share, channel | under 8% | 0.98% (365 cells, 5,960 um2) | 4abd95b, run 018 (hold_share.py) |
-| Hold-buffer share, top | under 8% | 6.18% (508 cells, 8,295 um2) | 4abd95b, run 018 (hold_report.py) |
-| clk_smp skew in a channel | 0.5 ns, every corner | 0.352 / 0.229 / 0.157 ns slow / typ / fast (flat); 0.328 ns (channel sign-off) | 4abd95b, run 018 (flat_timing.py, signoff) |
-| clk_smp skew flat, all sinks | 0.7 ns, every corner (aim 0.6) | 0.537 / 0.397 / 0.298 ns slow / typ / fast (aim met at every corner) | 4abd95b, run 018 (flat_timing.py) |
-| clk_smp insertion at top sinks, slow | 3.0 ns from the block port | 2.891 ns | 4abd95b, run 018 (flat_timing.py) |
-| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.237 ns | 4abd95b, run 018 (flat_timing.py) |
-| Port skew in shift, slow | 1.2 ns (sign-off) | 0.340 ns (ahb_hrdata[16] against the mean clk_scan arrival) | 4abd95b, run 018 (signoff) |
-| Clock pin slew, typical | 150 ps (sign-off) | 133.5 ps (top), 50.3 ps (channel) | 4abd95b, run 018 (signoff) |
-| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | latency within 0.017 ns; no optimistic item beyond the tolerance (worst 0.027 ns setup, 0.008 ns hold); pessimistic residues up to 0.071 ns setup and 0.047 ns hold at reg_rdata, listed | 4abd95b, run 018 (view_check.py) |
-| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model 0.025 to 0.027 ns early (the views' guard), listed; every other figure within 0.000 ns flattering and 0.024 ns pessimistic in the derated pass (its report equals run 017's, runs/017_model_check.rst) | 4abd95b, run 018 (model_check.py) |
-| Static IR drop, channel | 2% | 0.081% (fed over every TopMetal1 strap) | 4abd95b, run 018 (signoff) |
-| Static IR drop, top | 1% | 0.142% (VDD and VSS pins on TopMetal2) | 4abd95b, run 018 (signoff) |
+| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle, channel bench and top bench) | 5de33f5, run 022 (signoff, both levels) |
+| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns), top bench; the channel alone 12 cycles | 5de33f5, run 022 (signoff) |
+| Setup, channel, routed, both modes, three corners | 0 ns | +0.707 ns (func, slow), TNS 0 | 5de33f5, run 022 (signoff) |
+| Hold, channel, routed, both modes, three corners | 0 ns | +0.062 ns (fast) | 5de33f5, run 022 (signoff) |
+| Setup, top, routed, both modes, three corners | 0 ns | +0.461 ns (func, slow, u_channel2/scan_out[6] to a scan lockup latch), TNS 0 | 5de33f5, run 022 (signoff) |
+| Hold, top, routed, both modes, three corners | 0 ns | +0.040 ns (func and shift, fast, at u_observe1.u_macro/A_DIN[19]) | 5de33f5, run 022 (signoff) |
+| Setup, flat, both modes, three corners | 0 ns | +0.471 ns (func, slow); across the channel boundary +0.471 ns | 5de33f5, run 022 (flat_timing.py) |
+| Hold, flat, both modes, three corners | 0 ns | +0.024 ns (func and shift, fast); across the boundary +0.217 ns (fast) | 5de33f5, run 022 (flat_timing.py) |
+| Hold-buffer share, channel | under 8% | 0.98% (366 cells, 5,977 um2) | 5de33f5, run 022 (hold_share.py) |
+| Hold-buffer share, top | under 8% | 5.18% (425 cells, 6,931 um2) | 5de33f5, run 022 (hold_report.py) |
+| clk_smp skew in a channel | 0.5 ns, every corner | 0.344 / 0.224 / 0.154 ns slow / typ / fast (flat); 0.320 ns (channel sign-off) | 5de33f5, run 022 (flat_timing.py, signoff) |
+| clk_smp skew flat, all sinks | 0.7 ns, every corner (aim and margin 0.6) | 0.527 / 0.426 / 0.349 ns slow / typ / fast (build b 0.528 / 0.421 / 0.339) | 5de33f5, run 022 (flat_timing.py) |
+| clk_smp insertion at top sinks, slow | 3.0 ns from the block port (margin 2.9) | 2.927 ns (build b 2.939 ns): target met, margin missed | 5de33f5, run 022 (flat_timing.py) |
+| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.186 ns | 5de33f5, run 022 (flat_timing.py) |
+| Port skew in shift, slow | 1.2 ns (sign-off) | 0.343 ns (against the mean clk_scan arrival); clk_ahb port skew in func 0.120 ns (0.6 ns) | 5de33f5, run 022 (signoff) |
+| Clock pin slew, typical | 150 ps (sign-off; margin 130 ps at the top) | 60.1 ps (top, build b 67.0 ps), 52.9 ps (channel) | 5de33f5, run 022 (signoff) |
+| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | latency within 0.019 ns; no optimistic item beyond the tolerance (worst 0.032 ns setup, 0.010 ns hold); pessimistic residues up to 0.074 ns setup and 0.047 ns hold, listed | 5de33f5, run 022 (view_check.py) |
+| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model (the views' guard), listed | 5de33f5, run 022 (model_check.py) |
+| Static IR drop, channel | 2% | 0.080% (fed over every TopMetal1 strap) | 5de33f5, run 022 (signoff) |
+| Static IR drop, top | 1% | 0.142% (VDD and VSS pins on TopMetal2) | 5de33f5, run 022 (signoff) |
 | Cells at first synthesis, channel | estimate 18,000 (TAPS set nearest) | 28,371 at TAPS = 3 (31,087 at 4) | 4bcf45f, runs 006, 007 |
 | Cells at first synthesis, top | estimate 9,000 | 2,893 | 4bcf45f, run 008 |
-| Channel utilization | 54% at the floorplan | 59.8% of the core, routed, fill aside | 4abd95b, run 018 (signoff) |
-| Channel outline | 1.4:1, upright; goal 1,559,000 um2 | die 1057.44 x 1474.20 um (1,558,878 um2) | 4abd95b, run 018 |
-| Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,823 um2) | 4abd95b, run 018 (signoff) |
-| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,553 to 2,559 cycles, 20,425 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 4abd95b, run 018 (scan_flush.py) |
-| Four-state reset, final netlists | no X after reset | RESET-X PASS, 1,800 cycles | 4abd95b, run 018 (check_reset_x.sh) |
-| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 4abd95b, run 018 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 4abd95b, run 018 |
-| Release bars, both levels | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks; top SIGNOFF PASS, 32 checks; both on the clean build at the commit that built it | 4abd95b, run 018 |
+| Channel utilization | 54% at the floorplan | 59.8% of the core, routed, fill aside | 5de33f5, run 022 (signoff) |
+| Channel outline | 1.4:1, upright; goal 1,559,000 um2 | die 1057.44 x 1474.20 um (1,558,878 um2) | 5de33f5, run 022 |
+| Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,823 um2) | 5de33f5, run 022 (signoff) |
+| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,553 to 2,559 cycles, 20,425 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 5de33f5, run 022 (scan_flush.py) |
+| Four-state reset, final netlists | no X after reset | RESET-X PASS, 1,800 cycles | 5de33f5, run 022 (check_reset_x.sh) |
+| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in both builds | 5de33f5, run 022 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in both builds | 5de33f5, run 022 |
+| Release bars, both levels | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks; top SIGNOFF PASS, 32 checks; both on build a at bb47398 | bb47398, run 022 |
 
-## Release 1.0 and release 1.1
+## Releases
 
 Release 1.0 is commit 2d5d2b9, from run 014's databases. It is not signed
 off. A clean `make signoff` of it did not give run 014's figures, for the
 reasons recorded in run 015.
 
-Release 1.1 is commit 4abd95b (run 018). One `make signoff` of it in a new
-checkout, with `build/` empty and an empty HOME, gave SIGNOFF PASS for
-`ibfb_channel` (30 checks) and `ibfb` (31 checks), with `--record`, which
-left runs/signoff.csv unchanged. `signoff run --release` then passed on that
-build at the same commit: `SIGNOFF PASS ibfb_channel: 31 passed` and
-`SIGNOFF PASS ibfb: 32 passed`, each with an `--out` of its own. Every own
-check of `make signoff` passed (`18 passed, 0 failed`): flat timing in both
-modes at three corners, the view check with only pessimistic residues
-listed, hold shares, floorplans, scan flush of both levels and the
-four-state reset. `make -j 6 handoff` built the hand-off views from that
-build and read all 20 back (HANDOFF PASS), and `make model-check` passed
-with 12 listed residues. Every database, netlist and timing view of both
-levels equals that of run 017's final build byte for byte, and the GDS files
-differ only in the time stamps of their library and structure records, so
-the channel's tree step repeated again.
+Release 1.1 is commit 4abd95b (run 018). One `make signoff` of it gave
+SIGNOFF PASS at both levels and `signoff run --release` passed on that
+build. A rebuild of the same release (commit 5613f0e) on another machine of
+the same kind failed the top's sign-off on one clock pin's slew, 155.87 ps
+against 150 ps, with the insertion at the top's sinks at 2.979 ns against
+3.0 ns (run 019): the channel's clock tree step had given another tree, and
+the top's margins were smaller than the spread between builds. Release 1.1
+is superseded by release 1.2 and should not be used.
+
+Release 1.2 is commit bb47398 (run 022). It differs from release 1.1 in the
+top's flow and floorplan (the clock plan of the implementation document,
+sections 8.4 to 8.6), in the top's constraints and sign-off configuration
+for rst_ahb_n (its release timed at the AHB slave's flag, Holyoke-IBFB
+interface, section 4), and in documents; the RTL and the channel's flow are
+unchanged. Two `make signoff` of commit 5de33f5, each in a new checkout with
+`build/` and HOME empty, gave SIGNOFF PASS for `ibfb_channel` (29 checks)
+and `ibfb` (30 checks) and `18 passed, 0 failed` in both; their lock
+comparison was not applicable there, as the locked limits were not beside
+those checkouts. `signoff run --release` on build a, at bb47398 with the
+locked limits beside it, gave `SIGNOFF PASS ibfb_channel: 31 passed` and
+`SIGNOFF PASS ibfb: 32 passed`. `make -j 6 handoff` read all 20 views back
+(HANDOFF PASS), and `make model-check` passed with 12 listed residues.
 
 ## Using the repository
 
@@ -122,11 +133,12 @@ levels (line and branch coverage at 90% each, since RTL freeze), the
 four-state reset simulation, the channel's flow through placement with the
 floorplan check, the top's synthesis, and `signoff run --early` on the placed
 channel and the top's netlist. `make signoff` runs `scripts/signoff_all.sh`,
-which took 3 h 37 min for run 018 on a machine shared with the hand-off
-build for its last hour. Every stage runs on 8 threads, whatever the caller
-sets. The channel's tree step did not repeat exactly at that count in run
-015, and did in runs 017 and 018, so each figure above is given with the
-build that measured it.
+which took 80 and 84 minutes for the two builds of run 022, run side by
+side. Every stage runs on 8 threads, whatever the caller sets, in a fixed
+environment at a fixed path (flow/stage_env.sh). The channel's clock tree
+step is not repeatable even so: the two builds of run 022 gave two trees
+(runs 019 and 022), so each figure above is given with the build that
+measured it, and a release is built clean twice.
 
 `make handoff` builds, from the final databases, the block's GDS with the four
 channels merged, the LEF of the block and of the partition, Liberty models of
@@ -165,8 +177,8 @@ The following are open. Each miss that a check reports stands in
 signoff/pending with its figure and cause.
 
 - The channel's views are pessimistic against flat timing beyond the
-  tolerance at reg_rdata: setup by up to 0.071 ns (slow) and hold by up to
-  0.047 ns (fast), listed as residues. No pin is optimistic beyond the
+  tolerance at reg_rdata: setup by up to 0.074 ns (slow) and hold by up to
+  0.047 ns (fast), listed as residues (run 022). No pin is optimistic beyond the
   tolerance since both sides of the check read a pin by its worst path (run
   018); run 017's three optimistic shift items came from the flat side's
   slack property, which lacks part of the clock reconvergence pessimism
@@ -174,9 +186,25 @@ signoff/pending with its figure and cause.
 - The hand-off models carry the views' guard on every earliest
   clock-to-output (0.025 to 0.027 ns pessimistic against the levels' own
   timing, beyond the 0.010 ns hold tolerance), listed as residues.
-- The clock tree step did not repeat at a fixed thread count once (run 015,
-  section 2); it did in runs 017 and 018. Placement and the hold ECO repeat
-  exactly.
+- The insertion at the top's sinks misses the margin of 2.9 ns in both
+  builds of run 022 (2.927 and 2.939 ns, slow, flat), though it meets the
+  3.0 ns target; run 021 had read 2.782 ns. The routed clock step estimated
+  its latest register at 2.779 ns on sign-off's extraction, 0.148 ns under
+  flat timing, and the cause of that difference was not found (run 022,
+  section 2).
+- The routed clock step placed the delay buffer of an observation SRAM's
+  write clock at the macro's origin, on clock nets of 629 and 598 um against
+  limits of 500 and 300 um (run 022; sign-off's slew passed). The step now
+  places such a buffer at the pin (flow/top_clock.tcl, after release 1.2);
+  a rebuild of build b's top from its tree stage with it read no net over
+  its limit, and no clean build of it has run.
+- The channel's clock tree step is not repeatable: it gave another tree
+  from the same placement with a larger environment or at a longer path,
+  and in run 022 two clean builds of one commit gave two trees (runs 019
+  and 022). flow/stage_env.sh fixes the environment and the path; the cause
+  of the remaining difference was not found. Placement repeats exactly.
+- Release 1.1 failed the top's sign-off when rebuilt on another machine
+  (run 019) and is superseded by release 1.2.
 - The channel's mutant draw leaves survivors 3, 5 and 17 undecided in the
   tool's proof; the draw passes at 27 of 30.
 - ahb_power_up (test plan, section 7) fails from a random start of the
@@ -190,8 +218,11 @@ signoff/pending with its figure and cause.
   taken from flat timing only.
 - `duplicates` finds two pairs of like lines in the clock code
   (flow/top_clock.tcl: the two netlist walks of port_register_arrivals, and
-  the buffer placed at its load, also in flow/top_clock_eco.tcl); they were
-  left so, because release 1.1 was built from that code. It also lists
+  the buffer placed at its load, also in flow/top_clock_eco.tcl), and
+  release 1.2 adds two: the stage preamble of flow/top_ahb_strip.tcl, like
+  that of flow/cts.tcl, and two loops of like shape in flow/top_clock.tcl
+  (the end of repair_leaf_spans and upsize_long_branches). They were left
+  so, because the releases were built from that code. It also lists
   older pairs in the RTL (the coefficient bank's slices, the filter's and the
   combiner's pipelines) and between the two testbenches.
 - A stricter copy of the kit's antenna deck, which does not count a diode
