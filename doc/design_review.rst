@@ -176,7 +176,7 @@ A clean build of release 1.0 (commit 2d5d2b9, ``make signoff`` with
 rebuild of release 1.1 (run 019) and the builds of runs 020 and 021 found
 the cases in the following table. Each is closed in the flow, the
 constraints or the testbench, and the run or test that closes it is given,
-but for I17, which stays open.
+but for I17 and the insertion margin of I16, which stay open.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +360,9 @@ but for I17, which stays open.
        margins of 130 ps slew (typical), 2.9 ns insertion (slow) and
        0.6 ns flat skew (implementation document, sections 8.4 to 8.6).
      - run 021 (two clean builds): clock pin slew 62.9 ps, insertion
-       2.782 ns, flat skew 0.522 ns; run 022 (two clean builds)
+       2.782 ns, flat skew 0.522 ns; run 022 (two clean builds, both
+       signed off): slew 60.1 and 67.0 ps, flat skew 0.527 and 0.528 ns;
+       the insertion, 2.927 and 2.939 ns, misses its margin and stays open
    * - I17
      - The channel's clock tree step gave another tree from the same
        placement with a larger environment, in a checkout at a longer path,
