@@ -120,7 +120,26 @@ proc capture_registers {macro} {
             }
         }
     }
-    return [lsort -unique $registers]
+    # By name: a handle's text holds its address, which differs between
+    # runs of the same process (run 023)
+    return [lsort -unique -command compare_names $registers]
+}
+
+proc compare_names {a b} {
+    return [string compare [$a getName] [$b getName]]
+}
+
+# Whether leaf key a {load distance name} comes before key b
+proc key_before {a b} {
+    lassign $a load_a distance_a name_a
+    lassign $b load_b distance_b name_b
+    if {$load_a != $load_b} {
+        return [expr {$load_a < $load_b}]
+    }
+    if {$distance_a != $distance_b} {
+        return [expr {$distance_a < $distance_b}]
+    }
+    return [expr {[string compare $name_a $name_b] < 0}]
 }
 
 # SRAM clocks on a twin of their capture registers' leaf buffer, driven
@@ -142,15 +161,23 @@ foreach {macro term} $sram_clocks {
     if {![dict size $leaves]} {
         error "[$macro getName]: no capture register on the clock tree"
     }
+    # The leaf whose branch has the fewest loads; between equal loads the
+    # leaf nearest the SRAM's clock pin, then the first by name, so that the
+    # choice never rests on the order of the handles
+    set box [$term getBBox]
     set best ""
     foreach {leaf count} $leaves {
         set branch [[$leaf findITerm A] getNet]
         set load [llength [$branch getITerms]]
-        if {$best eq "" || $load < $best_load} {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        set key [list $load $distance [$leaf getName]]
+        if {$best eq "" || [key_before $key $best_key]} {
             set best $leaf
-            set best_load $load
+            set best_key $key
         }
     }
+    set best_load [lindex $best_key 0]
     set name [$macro getName]
     regsub -all {[^A-Za-z0-9_]} $name _ stem
     set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_${stem}]

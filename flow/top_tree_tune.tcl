@@ -194,7 +194,11 @@ if {[llength [lsort -unique $roots]] != 1} {
     error "the channels' pins hang on different roots: [lsort -unique $roots]"
 }
 set root_net $net
-set old_buffers [lsort -unique $old_buffers]
+# By name, not by handle, whose text holds an address that differs between
+# runs: the order of removal can decide which records later cells reuse,
+# and so the order in which later steps walk them
+set old_buffers [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                     $old_buffers]
 foreach buffer $old_buffers {
     set output [[$buffer findITerm X] getNet]
     foreach term [$output getITerms] {
