@@ -1,31 +1,31 @@
 name,figure,value
 ibfb,bench_latency_cycles,19
 ibfb,bench_slices_per_cycle,1
-ibfb,cell_area_um2,137825
+ibfb,cell_area_um2,137053
 ibfb,core_area_um2,7.86105e+06
 ibfb,die_area_um2,7.95482e+06
-ibfb,excepted_endpoints,354
+ibfb,excepted_endpoints,358
 ibfb,exceptions,24
-ibfb,hold_slack_ns,0.040112
+ibfb,hold_slack_ns,0.080845
 ibfb,max_delays_ns,68.474
 ibfb,period_ns,8.474
-ibfb,power_mw,188.377
-ibfb,setup_slack_ns,0.46148
+ibfb,power_mw,187.926
+ibfb,setup_slack_ns,0.31212
 ibfb,synth_cells,3026
-ibfb,timed_endpoints,6968
-ibfb,wire_length_um,1.21733e+06
+ibfb,timed_endpoints,6970
+ibfb,wire_length_um,1.19389e+06
 ibfb_channel,bench_latency_cycles,12
 ibfb_channel,bench_slices_per_cycle,1
-ibfb_channel,cell_area_um2,607704
+ibfb_channel,cell_area_um2,607742
 ibfb_channel,core_area_um2,1.52048e+06
 ibfb_channel,die_area_um2,1.55888e+06
 ibfb_channel,excepted_endpoints,8
 ibfb_channel,exceptions,8
-ibfb_channel,hold_slack_ns,0.061834
+ibfb_channel,hold_slack_ns,0.061059
 ibfb_channel,max_delays_ns,48.474
 ibfb_channel,period_ns,8.474
-ibfb_channel,power_mw,43.7075
-ibfb_channel,setup_slack_ns,0.707351
+ibfb_channel,power_mw,43.6956
+ibfb_channel,setup_slack_ns,0.735926
 ibfb_channel,synth_cells,32980
 ibfb_channel,timed_endpoints,24302
-ibfb_channel,wire_length_um,1.6196e+06
+ibfb_channel,wire_length_um,1.61969e+06
