@@ -100,31 +100,40 @@ def assign_steps(level, build, cells):
     if repaired - routed or not tree <= routed:
         raise Failure("hold cells appear or vanish between global and detailed routing, or after the tree")
     in_tree = [name for name in names if name in tree]
-    first = inserted_count(os.path.join(logs, "4_cts.log"))
-    assigned = {}
-    for position, name in enumerate(in_tree):
-        if position < first:
-            assigned[name] = ("cts.tcl", "func")
-        elif level == "ibfb":
-            assigned[name] = ("top_shift_hold.tcl", "shift")
-        else:
-            raise Failure(f"{level}: {len(in_tree)} hold cells in the tree's database, cts.tcl counts {first}")
+    assigned, notes = {}, []
+
+    # Where one step alone writes a database's new cells (the channel), the
+    # databases name them, and the repair's own count is compared with them:
+    # the channel's ECO in run 024 left 7 new hold cells where the tool's
+    # message counted 4 hold buffers. At the top, where two steps write one
+    # database, the split still rests on the first step's count.
+    def one_step(cells, log, script):
+        counted = inserted_count(os.path.join(logs, log))
+        for name in cells:
+            assigned[name] = (script, "func")
+        if counted != len(cells):
+            notes.append(f"{script}: {len(cells)} hold cells in its database, where its log counts {counted}")
+
+    if level != "ibfb":
+        one_step(in_tree, "4_cts.log", "cts.tcl")
+    else:
+        first = inserted_count(os.path.join(logs, "4_cts.log"))
+        for position, name in enumerate(in_tree):
+            assigned[name] = ("cts.tcl", "func") if position < first else ("top_shift_hold.tcl", "shift")
     # Likewise the ECO in func comes ahead of the top's ECO in shift
-    first = inserted_count(os.path.join(logs, "5_3_eco.log"))
     for name in names:
         if name in routed and name not in tree:
             assigned[name] = ("global_route.tcl", "func")
     after_routing = [name for name in names if name not in routed]
-    for position, name in enumerate(after_routing):
-        if position < first:
-            assigned[name] = ("eco.tcl", "func")
-        elif level == "ibfb":
-            assigned[name] = ("top_eco_shift.tcl", "shift")
-        else:
-            raise Failure(f"{level}: {len(after_routing)} hold cells from the ECO, eco.tcl counts {first}")
+    if level != "ibfb":
+        one_step(after_routing, "5_3_eco.log", "eco.tcl")
+    else:
+        first = inserted_count(os.path.join(logs, "5_3_eco.log"))
+        for position, name in enumerate(after_routing):
+            assigned[name] = ("eco.tcl", "func") if position < first else ("top_eco_shift.tcl", "shift")
     counts = [(step, script, mode, sum(1 for value in assigned.values() if value == (script, mode)))
               for step, script, mode in STEPS[level]]
-    return assigned, counts
+    return assigned, counts, notes
 
 
 def kind(inst):
@@ -225,7 +234,7 @@ def main():
             holds.append((inst, area))
     if not cell_area:
         raise Failure(f"{database}: no standard cells")
-    assigned, counts = assign_steps(level, arguments.build, [inst for inst, _ in holds])
+    assigned, counts, notes = assign_steps(level, arguments.build, [inst for inst, _ in holds])
 
     rows = []
     for inst, area in holds:
@@ -270,6 +279,8 @@ def main():
     ]
     if others:
         excerpt += ["", *table(("Other cells end at", "Cells"), sorted(others.items()))]
+    if notes:
+        excerpt += ["", *[f"Note: {note}; the database's cells are counted." for note in notes]]
 
     os.makedirs(arguments.out, exist_ok=True)
     with open(os.path.join(arguments.out, f"hold_{level}.rst"), "w") as file:
