@@ -105,32 +105,25 @@ def assign_steps(level, build, cells):
     # Where one step alone writes a database's new cells (the channel), the
     # databases name them, and the repair's own count is compared with them:
     # the channel's ECO in run 024 left 7 new hold cells where the tool's
-    # message counted 4 hold buffers. At the top, where two steps write one
-    # database, the split still rests on the first step's count.
-    def one_step(cells, log, script):
+    # message counted 4 hold buffers. At the top, where a shift step follows
+    # the func step into one database, the split still rests on the first
+    # step's count.
+    def split(cells, log, script, shift_script):
         counted = inserted_count(os.path.join(logs, log))
-        for name in cells:
-            assigned[name] = (script, "func")
-        if counted != len(cells):
+        for position, name in enumerate(cells):
+            if level != "ibfb" or position < counted:
+                assigned[name] = (script, "func")
+            else:
+                assigned[name] = (shift_script, "shift")
+        if level != "ibfb" and counted != len(cells):
             notes.append(f"{script}: {len(cells)} hold cells in its database, where its log counts {counted}")
 
-    if level != "ibfb":
-        one_step(in_tree, "4_cts.log", "cts.tcl")
-    else:
-        first = inserted_count(os.path.join(logs, "4_cts.log"))
-        for position, name in enumerate(in_tree):
-            assigned[name] = ("cts.tcl", "func") if position < first else ("top_shift_hold.tcl", "shift")
+    split(in_tree, "4_cts.log", "cts.tcl", "top_shift_hold.tcl")
     # Likewise the ECO in func comes ahead of the top's ECO in shift
     for name in names:
         if name in routed and name not in tree:
             assigned[name] = ("global_route.tcl", "func")
-    after_routing = [name for name in names if name not in routed]
-    if level != "ibfb":
-        one_step(after_routing, "5_3_eco.log", "eco.tcl")
-    else:
-        first = inserted_count(os.path.join(logs, "5_3_eco.log"))
-        for position, name in enumerate(after_routing):
-            assigned[name] = ("eco.tcl", "func") if position < first else ("top_eco_shift.tcl", "shift")
+    split([name for name in names if name not in routed], "5_3_eco.log", "eco.tcl", "top_eco_shift.tcl")
     counts = [(step, script, mode, sum(1 for value in assigned.values() if value == (script, mode)))
               for step, script, mode in STEPS[level]]
     return assigned, counts, notes
