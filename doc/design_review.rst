@@ -173,10 +173,10 @@ now settled in the specification.
 
 A clean build of release 1.0 (commit 2d5d2b9, ``make signoff`` with
 ``build/`` empty), run 014's model check, the builds of runs 015 to 017, the
-rebuild of release 1.1 (run 019) and the builds of runs 020 and 021 found
+rebuild of release 1.1 (run 019) and the builds of runs 020 to 024 found
 the cases in the following table. Each is closed in the flow, the
-constraints or the testbench, and the run or test that closes it is given,
-but for I17 and the insertion margin of I16, which stay open.
+constraints, the testbench or the project's own checks, and the run or
+test that closes it is given.
 
 .. list-table::
    :header-rows: 1
@@ -361,20 +361,30 @@ but for I17 and the insertion margin of I16, which stay open.
        0.6 ns flat skew (implementation document, sections 8.4 to 8.6).
      - run 021 (two clean builds): clock pin slew 62.9 ps, insertion
        2.782 ns, flat skew 0.522 ns; run 022 (two clean builds, both
-       signed off): slew 60.1 and 67.0 ps, flat skew 0.527 and 0.528 ns;
-       the insertion, 2.927 and 2.939 ns, misses its margin and stays open
+       signed off): slew 60.1 and 67.0 ps, flat skew 0.527 and 0.528 ns,
+       the insertion 2.927 and 2.939 ns over its margin, from a delay
+       buffer that the routed clock step put at an SRAM's origin (placed
+       at the pin since commit b8619ee, run 023); run 024 (two clean
+       builds of 5c0104a, the same layout): slew 56.0 ps, insertion
+       2.776 ns, flat skew 0.530 ns, no slew buffer in the routed clock
+       step
    * - I17
      - The channel's clock tree step gave another tree from the same
        placement with a larger environment, in a checkout at a longer path,
        and in a full build from empty, at the same thread count (run 019,
        section 3), so one commit can give two layouts.
      - high
-     - Every stage runs in a fixed environment at a fixed path
-       (flow/stage_env.sh), and each release is built clean twice, with
-       margins that cover the spread. The step is not shown to repeat:
-       one full build with the wrapper gave the rebuild's tree.
-     - open; runs 020 to 022 gave the same databases in both builds of
-       each commit
+     - The flow's own script that hangs each SRAM's clock pin on a leaf
+       took the first of two leaves of equal load in the order of the
+       tool handles' text, which holds their addresses, and so chose at
+       random between two trees (run 023: two trees in six runs of the
+       stage from one placement). It now chooses by load, distance and
+       name, the top's tree step removes buffers by name, and every stage
+       runs in a fixed environment at a fixed path with fixed addresses
+       (flow/stage_env.sh, commit 5c0104a). Each release is still built
+       clean twice.
+     - run 023 (six runs of the fixed stage, one tree); run 024 (two clean
+       builds, the same databases at every stage of both levels)
    * - I18
      - rst_ahb_n also clears the AHB slave's flag for a transfer during
        reset release (``u_ahb.release_transfer``) without a synchronizer,
@@ -407,3 +417,14 @@ but for I17 and the insertion margin of I16, which stay open.
      - The rows are cut before the multiplexers are placed, each on the row
        segment that holds it (commit 5de33f5).
      - run 022 (top sign-off, LVS and DRC)
+   * - I21
+     - The channel's hold report failed on both builds of run 024: it
+       splits hold cells between steps by the count in each repair's log,
+       and the ECO's log counted 4 hold buffers where the database had
+       gained 7 cells from that one repair.
+     - low
+     - Where one step alone writes a database's new cells (the channel's
+       tree and ECO stages), the databases name them and a log count that
+       differs is printed beside them (commit 075cf10). The top's split of
+       two steps in one database still rests on the first step's count.
+     - run 024 (hold report on both builds at 075cf10)

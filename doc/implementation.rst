@@ -40,8 +40,13 @@ The make targets are given in the following table. A stage reruns when the
 content of one of its inputs changes (scripts, settings, constraints, RTL, kit
 files and the previous database). Each stage keeps a hash of its inputs in
 ``build/LEVEL/stamps/``, which is rewritten only when the hash changes, so a
-file touched without a change starts nothing. ``THREADS`` (default 8) is passed
-to every OpenROAD run, so a run repeats exactly.
+file touched without a change starts nothing. ``THREADS`` (8) is passed
+to every OpenROAD run, whatever the caller sets, and every stage runs through
+flow/stage_env.sh: a fixed environment, the checkout bound at one path, and
+address space layout randomisation off. The flow's scripts order tool
+objects by name, never by their handles, whose text holds addresses: the
+channel's tree stage chose between two trees at random while a script
+sorted handles (run 023).
 
 =========================================== ==================================
 Target                                      Runs
@@ -606,7 +611,9 @@ section 8.4 (up to run 018 it was 2.93 ns, 0.07 ns inside the 3.0 ns
 target, because the clean build of run 015 read its latest register 0.107 ns later
 flat than the step had estimated after 275 buffers). The step's estimate
 leaves out each new buffer's output net, which carries no parasitics until
-it is routed, so each buffer is placed at its load and that net is short.
+it is routed, so each buffer is placed at its load's pin and that net is
+short (at the cell's origin until commit b8619ee, which for an SRAM lay
+hundreds of um from the pin, run 023).
 The new buffers are placed and routed by ``eco_route.tcl``, and the hold
 ECO follows. On run 014's routed top the step placed 119 buffers and read
 the register sinks at 2.777 to 2.947 ns and the skew at 0.548 ns; flat
@@ -691,7 +698,11 @@ corner read 2.979 ns against the 3.0 ns target (run 018: 2.891 ns). The
 channel's tree step gave another tree in the rebuild, and nothing showed
 that it repeats (run 019, section 3), so the top's clocks carry margins
 that hold over the spread of several builds, and each release is built
-clean twice. The margins are given in the following table.
+clean twice. The cause was found in run 023: the flow's own script chose
+an SRAM's clock leaf by the order of tool handles, whose text holds
+addresses. Since commit 5c0104a two clean builds gave the same databases
+at every stage (run 024); the margins stay. The margins are given in the
+following table.
 
 ============================== ============ =============== ===================================
 Figure                         Limit        Margin          Where it is held
@@ -714,8 +725,15 @@ ns that the rebuild moved it. The margins are read from each build's
 reports and given in its run record. In the two clean builds of release
 1.2 (run 022) the slew read 60.1 and 67.0 ps and the flat skew 0.527 and
 0.528 ns at the slow corner; the insertion read 2.927 and 2.939 ns, within
-the target and over the margin, which stays open (the routed clock step had
-estimated 2.779 ns; the cause of the difference was not found).
+the target and over the margin. The step had estimated 2.779 ns: it placed
+the delay buffer of an observation SRAM's write clock at the macro's
+origin, on a new net that carried no parasitics when it read the sinks,
+and routed, that buffer's two wires of 629 and 598 um made the SRAM's write
+clock the top's latest sink (run 023, section 3). Since commit b8619ee the
+buffer stands at the pin. In the two clean builds of release 1.3 (run 024,
+the same layout) the slew read 56.0 ps, the insertion 2.776 ns and the flat
+skew 0.530 ns, and the routed clock step found no pin for its slew
+buffers.
 
 8.5 Clock wire limits
 ---------------------

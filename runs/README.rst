@@ -53,6 +53,12 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 022_release           top     clean a, sign-off    +0.461    0         +0.040    0        0     137,825
 022_release           channel clean b, sign-off    +0.726    0         +0.061    0        0     607,770
 022_release           top     clean b, sign-off    +0.425    0         +0.039    0        0     138,649
+023_repeat            channel clean a, sign-off    +0.707    0         +0.062    0        0     607,704
+023_repeat            top     clean a, sign-off    +0.459    0         +0.092    0        0     137,804
+024_release           channel clean a, sign-off    +0.736    0         +0.061    0        0     607,742
+024_release           top     clean a, sign-off    +0.312    0         +0.081    0        0     137,053
+024_release           channel clean b, sign-off    +0.736    0         +0.061    0        0     607,742
+024_release           top     clean b, sign-off    +0.312    0         +0.081    0        0     137,053
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 
 Runs 012 and 013 give sign-off's figures in the same way; the top's are
@@ -73,7 +79,11 @@ checksums filed with it (``019_rebuild.rst``). Runs 020 and 021 are two
 clean builds each of commits 1a8bc23 and c0f52c5, and run 022 two clean
 builds of 5de33f5 (release 1.2); runs 020 and 021 are recorded in
 ``020_clock_plan.rst`` and run 022 in ``022_release.rst``. Run 021's
-channel figures equal run 022's build a, whose channel is the same.
+channel figures equal run 022's build a, whose channel is the same. Run
+023 is one clean build of caecbae and the tests that found why the
+channel's tree step gave two trees (``023_repeat.rst``); its channel
+equals run 022's build a. Run 024 is two clean builds of 5c0104a (release
+1.3), which gave the same databases (``024_release.rst``).
 Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
 macros, written before the RTL was complete. Runs 003 to 005 used earlier
 states of the RTL. Run 006 used RTL 81c5d7d3 (``TAPS`` = 4), and runs 007 to
