@@ -19,22 +19,21 @@ of 302.40 um along the south edge that holds the top's logic and the
 observation SRAMs. Plain channels of 40.32 um between the partitions hold only
 the block's routing and repeaters.
 
-Run 022 built both levels of release 1.2 (commit 5de33f5, build a), and
-sign-off passed at both levels. Figures that name run 022 are read from the
-final databases of both levels in that build, or from its sign-off and
-flat-timing reports. Figures that name run 018 come from the clean build of
-release 1.1 (commit 4abd95b) and were not read again from run 022's build;
-among them are the hand-off views and the model check of section 9, which
-are not yet available for run 022. Each table names the run of its figures.
+Run 024 built both levels of release 1.3 (commit 5c0104a, build a; build b
+gave the same databases), and sign-off passed at both levels. Figures that
+name run 024 are read from the final databases of both levels in that
+build, or from its sign-off and flat-timing reports. Figures that name run
+018 come from the clean build of release 1.1 (commit 4abd95b) and were not
+read again from run 024's build. Each table names the run of its figures.
 The outline is given in the following table.
 
 =================== ====================================================== =====
 Quantity            Value                                                  Run
 =================== ====================================================== =====
-die                 4366.08 x 1821.96 um (7.95 mm2)                        018
-core                4350.72 x 1806.84 um, 7.68 um (x) and 7.56 um (y)      018
+die                 4366.08 x 1821.96 um (7.95 mm2)                        024
+core                4350.72 x 1806.84 um, 7.68 um (x) and 7.56 um (y)      024
                     inside the die edge
-channel outline     1057.44 x 1474.20 um                                   022
+channel outline     1057.44 x 1474.20 um                                   024
 channel origins     y = 309.96 um, x = 7.68, 1105.44, 2203.20 and          018
                     3300.96 um, orientation R0
 observation SRAMs   ``u_observe0.u_macro`` at (1477.04, 7.56) um and       018
@@ -51,7 +50,7 @@ Every signal pin is a rectangle at the die edge, 0.20 x 0.72 um on Metal2 or
 Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the east
 and west edges. Pins on one layer lie at least two tracks apart, which is
 0.96 um on Metal2 and Metal4 and 0.84 um on Metal3. The pins are given by edge
-in the following table, from the final DEF of run 022. The position is the
+in the following table, from the final DEF of run 024. The position is the
 centre of the pin along its edge, in die coordinates. The clock is that of the
 functional mode. In shift every data pin is timed on clk_scan (section 4). The
 bits of a bus are not in order along the edge, so the position of each bit is
@@ -111,7 +110,7 @@ each register.
 The partition ``ibfb_channel`` has its 151 signal pins on Metal2 along its
 south edge, between x = 7.58 and 343.58 um of its own outline, and its supply
 pins VDD and VSS as 14 TopMetal1 straps each, 2.2 um wide at a pitch of
-75.6 um (LEF of run 022). The top connects all of them, so the chip connects
+75.6 um (LEF of run 024). The top connects all of them, so the chip connects
 to none. Their functions and timing are given in the Holyoke-IBFB interface,
 section 2.
 
@@ -142,22 +141,29 @@ clk_scan at 0, and the shift SDC holds clk_smp and clk_ahb at 0, so each clock
 must be held low in the mode that does not use it.
 
 Each functional clock passes an ``ibfb_clock_mux`` at its root, which selects
-clk_scan when scan_mode is 1. The clk_smp pin drives one ``sg13g2_buf_16``
-beside the pin, which drives the multiplexer. Behind the multiplexer clk_smp
-feeds two trees. One serves the top's registers and the observation SRAMs.
-The other is a matched distribution that reaches each of the four channels'
-clock pins through five ``sg13g2_buf_16`` stages and the same length of wire
-(Holyoke-IBFB implementation, section 8.3). clk_ahb runs from its pin down the
-plain channel between channels 1 and 2 to its multiplexer in that channel.
-clk_scan drives one ``sg13g2_buf_16`` beside its pin, and an ``sg13g2_buf_8``
-behind it drives both multiplexers, the clk_ahb one through the delay stages
-of section 3.2 (final DEF of run 018).
-Release 1.2 plans these clocks from the floorplan (Holyoke-IBFB
-implementation, section 8.6): both multiplexers stand in the strip below the
-plain channel between channels 1 and 2, clk_ahb reaches its multiplexer
-over a trunk of ``sg13g2_buf_16`` repeaters down that channel, and clk_scan
-reaches both over a trunk of such repeaters along the strip. The
-description above is run 018's and was not read again from run 022's DEF.
+clk_scan when scan_mode is 1. The clocks are planned from the floorplan
+(Holyoke-IBFB implementation, sections 8.3 and 8.6), and the following is
+read from run 024's final top database:
+
+- The clk_smp pin (south edge, x = 2182 um) drives one ``sg13g2_buf_16``
+  beside the pin, which drives the clk_smp multiplexer in the strip below
+  the plain channel between channels 1 and 2, at (2183, 166) um. Behind the
+  multiplexer clk_smp feeds two trees. One serves the top's registers and
+  the observation SRAMs. The other is a matched distribution that reaches
+  each of the four channels' clock pins through five ``sg13g2_buf_16``
+  stages (a root beside the multiplexer, a start buffer on the pins' centre
+  line at x = 1874 um, a repeater, a branch buffer and a pin buffer) and the
+  same length of wire.
+- The clk_ahb pin (north edge, x = 2196 um) drives a trunk of five
+  ``sg13g2_buf_16`` repeaters down the plain channel between channels 1
+  and 2, at heights of 1811, 1436, 1058, 684 and 306 um, to the clk_ahb
+  multiplexer in the strip at (2183, 302) um. The clk_ahb registers stand
+  in the strip.
+- The clk_scan pin (west edge, y = 307 um) drives one ``sg13g2_buf_16``
+  beside the pin and a trunk of five ``sg13g2_buf_16`` repeaters along the
+  strip, about 435 um apart, to x = 2183 um. The last repeater drives the
+  clk_smp multiplexer's clk_scan input and, through the ``sg13g2_buf_4``
+  delay stages of section 3.2, the clk_ahb multiplexer's.
 
 3.2 Insertion delay and skew
 ----------------------------
@@ -180,51 +186,46 @@ arrival. The limits are those of the Holyoke-IBFB specification, section 13.
 =============================== ============= ============= ============= ======= =============
 Quantity                        Slow          Typ           Fast          Limit   Run
 =============================== ============= ============= ============= ======= =============
-clk_smp, mean at the top        2.617         1.647         1.107                 018, sign-off
+clk_smp, mean at the top        2.533         1.595         1.072                 024, sign-off
 registers
-clk_smp, top port registers,    0.079         0.053         0.041                 018, sign-off
+clk_smp, top port registers,    0.063         0.043         0.038                 024, sign-off
 largest offset from the mean
-clk_ahb, mean at the top        1.820         1.114         0.714                 018, sign-off
+clk_ahb, mean at the top        1.815         1.137         0.755                 024, sign-off
 registers
-clk_ahb, top port registers,    0.184         0.121         0.078                 018, sign-off
+clk_ahb, top port registers,    0.072         0.046         0.028                 024, sign-off
 largest offset from the mean
-clk_scan (shift), mean at the   3.616         2.388         1.676                 018, sign-off
+clk_scan (shift), mean at the   3.263         2.068         1.405                 024, sign-off
 top registers
-clk_scan, top port registers,   0.340         0.224         0.151                 018, sign-off
+clk_scan, top port registers,   0.308         0.215         0.156                 024, sign-off
 largest offset from the mean
-clk_smp at the channels' clock  1.507 to      0.979 to      0.672 to              018, flat
-pins, earliest to latest        1.556         1.017         0.702
-clk_smp at the top sinks,       2.372 to      1.484 to      0.993 to      3.0     018, flat
-earliest to latest              2.891         1.831         1.254         (slow)
-clk_smp at the top sinks,       2.927                                     3.0     022, flat
-latest                                                                    (slow)
-clk_smp at the channels' sinks, 2.494 to      1.597 to      1.085 to      5.1     018, flat
-earliest to latest              3.237         2.098         1.440         (slow)
-clk_smp at the channels' sinks, 3.186                                     5.1     022, flat
-latest                                                                    (slow)
-clk_smp at the observation      2.766 to      1.742 to      1.167 to              018, flat
-SRAMs' A_CLK                    2.770         1.751         1.181
-clk_smp skew, all sinks         0.527         0.426         0.349         0.7     022, flat
-clk_smp skew, one channel       0.344         0.224         0.154         0.5     022, flat
+clk_smp at the channels' clock  1.405 to      0.923 to      0.642 to              024, flat
+pins, earliest to latest        1.466         0.978         0.690
+clk_smp at the top sinks,       2.307 to      1.445 to      0.961 to      3.0     024, flat
+earliest to latest              2.776         1.764         1.200         (slow)
+clk_smp at the channels' sinks, 2.409 to      1.554 to      1.064 to      5.1     024, flat
+earliest to latest              3.149         2.063         1.432         (slow)
+clk_smp at the observation      2.654 to      1.669 to      1.120 to              024, flat
+SRAMs' A_CLK                    2.660         1.671         1.122
+clk_smp skew, all sinks         0.530         0.414         0.331         0.7     024, flat
+clk_smp skew, one channel       0.352         0.231         0.158         0.5     024, flat
 =============================== ============= ============= ============= ======= =============
 
-The sign-off rows of the table are those of run 018; run 022's means and
-offsets by corner are not given here. In shift the clk_ahb tree is delayed by
-``sg13g2_buf_4`` stages ahead of its multiplexer's clk_scan input
-(implementation document, section 8.3; six stages in run 018); in func those
-stages carry no clock. Run 022's sign-off holds the port registers in shift
-within 0.343 ns of the mean clk_scan arrival at the slow corner, and reads a
-port skew of 0.120 ns for the clk_ahb port registers in func at the slow
-corner (limit 0.6 ns, implementation document, section 8.6).
+In shift the clk_ahb tree is delayed by ``sg13g2_buf_4`` stages ahead of its
+multiplexer's clk_scan input (implementation document, section 8.3; eight
+stages in run 024); in func those stages carry no clock. The port registers
+in shift lie within 0.308 ns of the mean clk_scan arrival at the slow
+corner, and the clk_ahb port registers in func within 0.072 ns of theirs
+(limit 0.6 ns, implementation document, section 8.6).
 
-Every clk_smp figure of run 022's flat timing in the table meets its limit:
-the skews at every corner and the latest sinks at the slow corner. The four
-channels' clock pins lie within 0.049 ns of each other at the slow corner,
-with a slew of at most 0.037 ns (run 018). The channel's timing views are
-extracted as sign-off extracts them and carry the SDC's derates, and the
-clock latency behind the channel's pin in its view agrees with flat timing
-within 0.017 ns (run 018). The flow's own clock report reads nominal RC
-without derates, so none of its figures is used here.
+Every clk_smp figure of run 024's flat timing in the table meets its limit
+and its margin (Holyoke-IBFB implementation, section 8.4): the skews at
+every corner and the latest sinks at the slow corner. The four channels'
+clock pins lie within 0.061 ns of each other at the slow corner, with a
+slew of at most 0.035 ns. The channel's timing views are extracted as
+sign-off extracts them and carry the SDC's derates, and the clock latency
+behind the channel's pin in its view agrees with flat timing within
+0.019 ns (run 024's view check). The flow's own clock report reads nominal
+RC without derates, so none of its figures is used here.
 
 4 Port budgets
 ==============
@@ -238,7 +239,7 @@ whose arrival lies nearest that mean over all corners (``at_mean_arrival``),
 and counts every input and output delay from the clock edge at that pin. The
 channels' registers and the SRAMs' clock pins are left out of the mean,
 because the top is timed with the channels and the SRAMs as blocks. The means
-of run 018 are given in section 3.2. Flat timing takes the same reference,
+of run 024 are given in section 3.2. Flat timing takes the same reference,
 because it cuts the SDC's register list to the top's own registers while the
 SDC is read (Holyoke-IBFB implementation, section 11.1). In the SDC every
 input is driven by ``sg13g2_buf_2``, every output drives 20 fF, and every mode
@@ -290,31 +291,32 @@ both        shift their synchronizers                              40 ns
 4.3 Results
 -----------
 
-The top's sign-off of run 022 meets the budgets with the worst slacks given in
+The top's sign-off of run 024 meets the budgets with the worst slacks given in
 the following table, in ns, with the channels timed by their views.
 
 ====== ====== ======== ======== ============= =============
 Mode   Corner Setup    Hold     Output setup  Output hold
 ====== ====== ======== ======== ============= =============
-func   slow   +0.461   +0.127   +1.358        +0.290
-func   typ    +1.431   +0.070   +2.593        +0.171
-func   fast   +1.875   +0.040   +3.290        +0.108
-shift  slow   +14.475  +0.127   +19.878       +0.340
-shift  typ    +16.837  +0.070   +21.131       +0.205
-shift  fast   +17.601  +0.040   +21.840       +0.132
+func   slow   +0.312   +0.330   +1.263        +0.294
+func   typ    +1.399   +0.169   +2.522        +0.164
+func   fast   +1.854   +0.081   +3.232        +0.099
+shift  slow   +14.453  +0.330   +19.780       +0.347
+shift  typ    +16.859  +0.169   +21.056       +0.202
+shift  fast   +17.679  +0.081   +21.777       +0.127
 ====== ====== ======== ======== ============= =============
 
 In func the worst setup at the slow corner ends at the lockup latch ahead of
-channel 3 on scan chain 6 (from channel 2's scan_out[6]), and at the typical
-and fast corners at a pickup input register (from pu_data[63] and
-pu_data[49]). The worst hold ends at an observation SRAM's data pin
-(u_observe1.u_macro/A_DIN[19]) at every corner in both modes, and its
-+0.040 ns at the fast corner is the smallest slack of the top's sign-off.
-The worst output setup is on kick_data, and the worst output hold on
-scan_out[7]. In shift the worst setup ends at ahb_hrdata[25] (slow) and at
-the lockup latch ahead of channel 3 on chain 6 (typical and fast).
+channel 0 on scan chain 7 (from the kick_data[61] output register), and at
+the typical and fast corners at a pickup input register (from pu_data[49]).
+The worst hold ends at an observation SRAM's pins, u_observe0.u_macro/A_WEN
+at the slow and typical corners and A_ADDR[3] at the fast corner, in both
+modes; its +0.081 ns at the fast corner is the smallest slack of the top's
+sign-off. The worst output setup is on kick_data[12], and the worst output
+hold on scan_out[3] (slow) and scan_out[1] (typical and fast). In shift the
+worst setup ends at ahb_hrdata[24] (slow) and at the lockup latch ahead of
+channel 0 on chain 7 (typical and fast).
 
-Flat timing of run 022 times the whole block with the channels' netlists and
+Flat timing of run 024 times the whole block with the channels' netlists and
 meets every check in both modes at all three corners. Its worst slacks are
 given in the following table, in ns. The hold figure includes the output hold
 of every port. A boundary path crosses a channel's pins.
@@ -322,24 +324,23 @@ of every port. A boundary path crosses a channel's pins.
 ====== ====== ======== ======== ============== ==============
 Mode   Corner Setup    Hold     Boundary setup Boundary hold
 ====== ====== ======== ======== ============== ==============
-func   slow   +0.471   +0.115   +0.471         +0.787
-func   typ    +1.381   +0.060   +1.815         +0.441
-func   fast   +1.836   +0.024   +2.588         +0.217
-shift  slow   +14.301  +0.115   +15.501        +0.787
-shift  typ    +16.849  +0.060   +16.849        +0.441
-shift  fast   +17.611  +0.024   +17.611        +0.217
+func   slow   +0.285   +0.179   +0.605         +0.807
+func   typ    +1.349   +0.095   +1.921         +0.480
+func   fast   +1.814   +0.037   +2.669         +0.236
+shift  slow   +14.276  +0.179   +15.634        +0.807
+shift  typ    +16.839  +0.094   +16.955        +0.480
+shift  fast   +17.661  +0.037   +17.692        +0.236
 ====== ====== ======== ======== ============== ==============
 
-The worst flat setup in func at the slow corner crosses a channel's pins: it
-runs from channel 2's taps register to the lockup latch ahead of channel 3 on
-chain 6, so the setup and boundary setup figures are equal there. The worst
-flat hold lies in the top level in both modes, at the observation SRAM
-``u_observe1.u_macro``: at its data pin A_DIN[19] at the slow and typical
-corners, and at its address pin A_ADDR[7], from u_observe0's write address
-register, at the fast corner. The worst boundary hold runs from channel 3's
+The worst flat setup in func at the slow corner lies in the top level, on
+the same path as sign-off's (kick_data[61] to the lockup latch ahead of
+channel 0 on chain 7); the worst boundary setup runs from channel 0's taps
+register to the lockup latch ahead of channel 1 on chain 6. The worst flat
+hold lies inside a channel in both modes, on a scan path into a coefficient
+register of the shadow bank. The worst boundary hold runs from channel 1's
 kick_valid register into the top's kick transport at the slow corner, and
-from the top's channel_valid registers into channel 2's sample_valid register
-at the typical and fast corners.
+from the top's channel_a registers into channel 2's sample_a register at
+the typical and fast corners.
 
 Both levels repair hold with extra margin at the clock pins of the blocks that
 they hold. The channel's repair gives the hold checks at its SRAMs' clock pins
@@ -347,14 +348,14 @@ they hold. The channel's repair gives the hold checks at its SRAMs' clock pins
 clock pins 0.10 ns, in place of the SDC's 0.05 ns. A last hold repair runs on
 the routed database of each level with sign-off's parasitics (Holyoke-IBFB
 implementation, sections 8 and 9). The hold cells in the final databases of
-run 022 are given in the following table, against a limit of 8% of the
+run 024 are given in the following table, against a limit of 8% of the
 standard-cell area.
 
 ============== ===== ========== ======================== =====
 Level          Cells Area (um2) Share of the cell area   Run
 ============== ===== ========== ======================== =====
-top            425   6,931      5.18%                    022
-channel, each  366   5,977      0.98%                    022
+top            481   7,855      5.90%                    024
+channel, each  364   5,944      0.98%                    024
 ============== ===== ========== ======================== =====
 
 5 Resets and power-up
@@ -468,7 +469,7 @@ Order Element                                      Instance
 
 Each lockup latch is an ``sg13g2_dllrq_1`` with RESET_B tied high, transparent
 while its clock is low and clocked by the root net of the segment that it
-ends. Each chain has six of them, 48 in all (run 022). The end register is an
+ends. Each chain has six of them, 48 in all (run 024). The end register is an
 ``sg13g2_dfrbpq_1`` with RESET_B tied high, on the clk_smp tree beside
 scan_out[k]. A segment never ends on a synchronizer's first stage, which is
 always followed by its second stage. A channel's segment holds only clk_smp
@@ -476,11 +477,11 @@ flops and no latch.
 
 The length of each chain is given in the following table in shift cycles. The
 chains were traced for this document in the final netlists of both levels of
-run 022, with the trace of the scan flush script. A bit applied at scan_in[k]
+run 024, with the trace of the scan flush script. A bit applied at scan_in[k]
 appears at scan_out[k] after as many clk_scan edges as the chain has cycles.
 A random pattern was shifted through all eight chains of these netlists in
 simulation, over 20,425 scan flops, and every chain returned it (SCAN PASS,
-run 022).
+run 024).
 
 ===== ======= ======= ========== ======== ======
 Chain clk_ahb clk_smp Channel    End      Cycles
@@ -511,7 +512,7 @@ The block has one supply, VDD and VSS, at 1.2 V nominal (1.08 V at the slow
 corner and 1.32 V at the fast one). The SRAMs' VDD!, VDDARRAY! and VSS! are
 joined to VDD and VSS inside the block. The supply pins are horizontal
 TopMetal2 straps across the core, given in the following table from the final
-DEF of run 022.
+DEF of run 024.
 
 ==== ====== ========= ======= ======= ================================== ====================
 Net  Straps Layer     Width   Pitch   Centres                            Span
@@ -564,33 +565,34 @@ was not measured.
 ======================== ====== ==================== ==================== ===========================
 Level                    Limit  VDD                  VSS                  Run
 ======================== ====== ==================== ==================== ===========================
-top, channels as blocks  1%     0.134% (1.61 mV)     0.142% (1.70 mV)     022, sign-off
-channel                  2%     0.070% (0.839 mV)    0.080% (0.962 mV)    022, sign-off
-block, both levels       3%     0.204%               0.222%               022, sum of both levels
+top, channels as blocks  1%     0.149% (1.79 mV)     0.142% (1.70 mV)     024, sign-off
+channel                  2%     0.070% (0.837 mV)    0.081% (0.967 mV)    024, sign-off
+block, both levels       3%     0.219%               0.223%               024, sum of both levels
 ======================== ====== ==================== ==================== ===========================
 
-The largest drops at the top lie in channel 3, near (3851.44, 1047.06) um on
-VDD and (3813.64, 1047.06) um on VSS, and inside a channel at its clk_smp
-tree's leaf buffers. The block takes 188.4 mW at the typical corner on the
-testbench's workload, of which the channels and the SRAMs take 174.9 mW and
-each channel 43.71 mW (run 022). The activity comes from a simulation without
+The largest drops at the top lie in the strip at a clk_smp tree buffer near
+(2676.72, 252.75) um on VDD and in channel 3 near (3813.64, 1047.06) um on
+VSS, and inside a channel at its clk_smp tree's leaf buffers. The block
+takes 187.9 mW at the typical corner on the testbench's workload, of which
+the channels and the SRAMs take 174.8 mW and each channel 43.70 mW (run
+024). The activity comes from a simulation without
 cell delays, so glitch power is left out.
 
 8 Routing layers and keep-outs
 ==============================
 
 The use of each layer is given in the following table, with the top's signal
-wire on each layer from the sign-off of run 022.
+wire on each layer from the sign-off of run 024.
 
 ========== ================================= ===================== ============
 Layer      Top                               Channel               Top signal
                                                                    wire (um)
 ========== ================================= ===================== ============
-Metal1     signals, rails                    signals, rails        108,798
-Metal2     signals, north and south pins     signals, pins         245,542
-Metal3     signals, east and west pins       signals               442,584
-Metal4     signals, north pins               signals               122,050
-Metal5     signals, straps                   signals, straps       298,357
+Metal1     signals, rails                    signals, rails        101,394
+Metal2     signals, north and south pins     signals, pins         241,084
+Metal3     signals, east and west pins       signals               438,435
+Metal4     signals, north pins               signals               106,062
+Metal5     signals, straps                   signals, straps       306,920
 TopMetal1  grid                              supply pins           0
 TopMetal2  supply pins across the core       not used              0
 ========== ================================= ===================== ============
@@ -604,14 +606,14 @@ of 30.24 um north of them belong to the block and carry its AHB wires,
 repeaters and scan chains. The margin between die and core holds no cells.
 
 Sign-off checked the routing, DRC and LVS of the block alone and of the
-channel alone (run 018). The spacing of the chip's shapes to the block's edge
+channel alone (run 024). The spacing of the chip's shapes to the block's edge
 and the metal density were not checked.
 
 9 Hand-off views
 ================
 
 The hand-off views are built by ``make handoff`` into ``build/handoff`` from
-the final databases of both levels. None of them is committed. Run 018 built
+the final databases of both levels. None of them is committed. Run 024 built
 every view from its final databases, and all 20 views read back. They are
 given in the following table, with LEVEL standing for ``ibfb`` (the block) or
 ``ibfb_channel`` (the partition).
@@ -642,50 +644,49 @@ fast   fast_1p32V_m40C   minimum  the SRAM's fast library is characterized at
 ====== ================= ======== ===============================================
 
 The model check times each Liberty model against the level that it models,
-at every mode and corner, with the SDC's derates on both sides. On run 018's
+at every mode and corner, with the SDC's derates on both sides. On run 024's
 hand-off views it finds no optimistic figure, against tolerances of
 0.050 ns for what feeds a setup check and 0.010 ns for what feeds a hold
-check: ``MODEL CHECK PASS``, 0 misses, 12 residues (run 018, whose report
-equals that of run 017 in runs/017_model_check.rst). Every earliest
-clock-to-output of both levels' models lies 0.025 to 0.027 ns before the level's own timing, because each
-model's early arcs carry a guard of 0.025 ns for the boundary net that a
-table over load cannot carry (implementation document, section 12.1); the
-late arcs carry 0.020 ns, within the setup tolerance. The block's models
-are timed flat, with the channels' netlists and parasitics, so their clock
-tree paths run to the block's real registers, as given in the following
-table.
+check: ``MODEL CHECK PASS``, 0 misses, 12 residues (run 024). Every
+earliest clock-to-output of both levels' models lies 0.025 to 0.027 ns
+before the level's own timing, because each model's early arcs carry a
+guard of 0.025 ns for the boundary net that a table over load cannot carry
+(implementation document, section 12.1); the late arcs carry 0.020 ns,
+within the setup tolerance. The block's models are timed flat, with the
+channels' netlists and parasitics, so their clock tree paths run to the
+block's real registers, as given in the following table (run 024, with the
+SDC's derates).
 
 ====== ========== ====================== ======================
 Mode   Clock      Shortest path, slow    Longest path, slow
 ====== ========== ====================== ======================
-func   clk_smp    2.289 ns               3.550 ns
-func   clk_ahb    1.177 ns               1.631 ns
-shift  clk_scan   2.998 ns               4.661 ns
+func   clk_smp    2.225 ns               3.482 ns
+func   clk_ahb    1.562 ns               1.868 ns
+shift  clk_scan   2.698 ns               4.307 ns
 ====== ========== ====================== ======================
 
-The shift figures include the six stages that delay the clk_ahb tree in
+The shift figures include the eight stages that delay the clk_ahb tree in
 shift (section 3.2).
 
 The channel's views, with which the top is built and signed off, agree with
-flat timing on the clock latency behind each pin within 0.017 ns. Read by the
+flat timing on the clock latency behind each pin within 0.019 ns. Read by the
 worst path through each pin on both sides, no pin slack is optimistic beyond
-the tolerance in either mode (at most 0.027 ns for setup and 0.008 ns for
+the tolerance in either mode (at most 0.026 ns for setup and 0.008 ns for
 hold). The views are pessimistic at the long reg_rdata nets, by up to
-0.071 ns for setup and 0.047 ns for hold (run 018). The view check of run
-022 passes (VIEW CHECK PASS) with 10 items open, all pessimistic residues of
-the same kinds as run 018's; its figures are not given here.
+0.076 ns for setup and 0.044 ns for hold (run 024's view check, VIEW CHECK
+PASS with these 10 items open in the pending list).
 
 10 Open items
 =============
 
-Release 1.2 is commit bb47398, built from commit 5de33f5. Two clean
-``make signoff`` of 5de33f5 (run 022, builds a and b) gave SIGNOFF PASS at
-both levels (29 checks at the channel, 30 at the top), and ``signoff run
---release`` passed on build a at bb47398 (31 and 32 checks); these notes
-describe build a's databases where they name run 022. The hand-off views of
-build a read back (HANDOFF PASS, 20 views) and its model check passed with
-12 listed residues; the figures of section 9 were not read again from them
-and are run 018's. The following items are open or were not checked. Each miss that a check reports stands in the sign-off's pending
+Release 1.3 is commit 6ba0273, built from commit 5c0104a. Two clean
+``make signoff`` of 5c0104a (run 024, builds a and b) gave SIGNOFF PASS at
+both levels (30 checks at the channel, 31 at the top) and the same
+databases, and ``signoff run --release`` passed on build a at 6ba0273 (31
+and 32 checks); these notes describe that build's databases where they
+name run 024. The hand-off views of that build read back (HANDOFF PASS, 20
+views), and its model check passed with 12 listed residues. The following items are open or were not
+checked. Each miss that a check reports stands in the sign-off's pending
 list with its figure and cause.
 
 * A stricter copy of the kit's antenna deck, which does not count a diode
@@ -703,10 +704,7 @@ list with its figure and cause.
   has been checked, by timing and by the simulation of section 6.
 * The dynamic IR drop was not measured, and the power figure leaves out
   glitch power.
-* The insertion at the top's sinks misses the project's margin of 2.9 ns in
-  both builds of run 022 (2.927 and 2.939 ns, slow), within the 3.0 ns
-  target (Holyoke-IBFB implementation, section 8.4).
-* The top's hold cells take 5.18% of its cell area (425 cells, run 022), under
+* The top's hold cells take 5.90% of its cell area (481 cells, run 024), under
   the limit of 8%. In run 018, at 6.18%, most came from the repairs in shift
   at the observation SRAMs' pins and between the two trees on clk_scan.
 * Four weaknesses of the register bridge and the AHB slave were found by

@@ -12,18 +12,22 @@ levels: four copies of the hardened partition `ibfb_channel` under the top
 
 ![Block layout](runs/img/ibfb.png)
 
-**Status: release 1.2, signed off at both levels.** Two `make signoff` of
-commit 5de33f5, side by side in new checkouts with `build/` empty (run 022,
+The block's final GDS, from run 024's build a (commit 5c0104a), drawn by
+`make image-top`.
+
+**Status: release 1.3, signed off at both levels.** Two `make signoff` of
+commit 5c0104a, side by side in new checkouts with `build/` empty (run 024,
 builds a and b), gave SIGNOFF PASS for `ibfb_channel` and `ibfb` in both
-builds, with every own check passing, and `signoff run --release` passed at
-both levels on build a (commit bb47398). The two builds are different
-layouts, since the channel's clock tree step gave a different tree in each;
-the figures below are build a's, and build b's are in runs/022_release.rst.
-The top's clocks are now planned from the floorplan (implementation
-document, sections 8.4 to 8.6): the worst register clock pin slew fell from
-133.5 ps (run 018) to 60.1 ps. The insertion at the top's sinks meets the
-3.0 ns target but misses its margin of 2.9 ns in both builds (2.927 and
-2.939 ns; section "Open items"). Release 1.1 (run 018) failed the top's
+builds and the same databases at every stage of both levels; `signoff run
+--release` passed at both levels on build a (commit 6ba0273). Each build
+failed one own check, the channel's hold report, on a fault of the report
+and not of the design (run 024, section 4); the report was corrected in
+commit 075cf10 and passes on both builds. Every margin of the top's clocks
+holds: clock pin slew 56.0 ps (margin 130 ps), insertion at the top's sinks
+2.776 ns (margin 2.9 ns), flat skew 0.530 ns (margin 0.6 ns), and the
+routed clock step inserts no slew buffer. The channel's clock tree step no
+longer chooses between two trees at random (run 023). Release 1.2 (run 022)
+missed the insertion margin, and release 1.1 (run 018) failed the top's
 sign-off when rebuilt on another machine (run 019). The RTL was frozen at
 commit 4d7ec3b and changed once since, in the bridge, for two faults that
 new directed tests found (commit 1d344c6, run 014).
@@ -32,45 +36,48 @@ new directed tests found (commit 1d344c6, run 014).
 
 The targets are those of the specification and the locked limits. Each figure
 names the commit and the run that measured it; the run records are in runs/.
-All figures are from run 022, build a (runs/022_release.rst): one `make
-signoff` of 5de33f5 from an empty `build/`. Sign-off figures are from the
-whole sign-off run of each level on its routed database (extracted
-parasitics, 5% OCV, uncertainty; the top with the channel by its timing
-views). Flat figures are from `scripts/flat_timing.py` on the final netlists
-and sign-off's parasitics of both levels.
+All figures are from run 024, build a (runs/024_release.rst): one `make
+signoff` of 5c0104a from an empty `build/`; build b gave the same databases
+and figures. Sign-off figures are from the whole sign-off run of each level
+on its routed database (extracted parasitics, 5% OCV, uncertainty; the top
+with the channel by its timing views). Flat figures are from
+`scripts/flat_timing.py` on the final netlists and sign-off's parasitics of
+both levels.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle, channel bench and top bench) | 5de33f5, run 022 (signoff, both levels) |
-| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns), top bench; the channel alone 12 cycles | 5de33f5, run 022 (signoff) |
-| Setup, channel, routed, both modes, three corners | 0 ns | +0.707 ns (func, slow), TNS 0 | 5de33f5, run 022 (signoff) |
-| Hold, channel, routed, both modes, three corners | 0 ns | +0.062 ns (fast) | 5de33f5, run 022 (signoff) |
-| Setup, top, routed, both modes, three corners | 0 ns | +0.461 ns (func, slow, u_channel2/scan_out[6] to a scan lockup latch), TNS 0 | 5de33f5, run 022 (signoff) |
-| Hold, top, routed, both modes, three corners | 0 ns | +0.040 ns (func and shift, fast, at u_observe1.u_macro/A_DIN[19]) | 5de33f5, run 022 (signoff) |
-| Setup, flat, both modes, three corners | 0 ns | +0.471 ns (func, slow); across the channel boundary +0.471 ns | 5de33f5, run 022 (flat_timing.py) |
-| Hold, flat, both modes, three corners | 0 ns | +0.024 ns (func and shift, fast); across the boundary +0.217 ns (fast) | 5de33f5, run 022 (flat_timing.py) |
-| Hold-buffer share, channel | under 8% | 0.98% (366 cells, 5,977 um2) | 5de33f5, run 022 (hold_share.py) |
-| Hold-buffer share, top | under 8% | 5.18% (425 cells, 6,931 um2) | 5de33f5, run 022 (hold_report.py) |
-| clk_smp skew in a channel | 0.5 ns, every corner | 0.344 / 0.224 / 0.154 ns slow / typ / fast (flat); 0.320 ns (channel sign-off) | 5de33f5, run 022 (flat_timing.py, signoff) |
-| clk_smp skew flat, all sinks | 0.7 ns, every corner (aim and margin 0.6) | 0.527 / 0.426 / 0.349 ns slow / typ / fast (build b 0.528 / 0.421 / 0.339) | 5de33f5, run 022 (flat_timing.py) |
-| clk_smp insertion at top sinks, slow | 3.0 ns from the block port (margin 2.9) | 2.927 ns (build b 2.939 ns): target met, margin missed | 5de33f5, run 022 (flat_timing.py) |
-| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.186 ns | 5de33f5, run 022 (flat_timing.py) |
-| Port skew in shift, slow | 1.2 ns (sign-off) | 0.343 ns (against the mean clk_scan arrival); clk_ahb port skew in func 0.120 ns (0.6 ns) | 5de33f5, run 022 (signoff) |
-| Clock pin slew, typical | 150 ps (sign-off; margin 130 ps at the top) | 60.1 ps (top, build b 67.0 ps), 52.9 ps (channel) | 5de33f5, run 022 (signoff) |
-| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | latency within 0.019 ns; no optimistic item beyond the tolerance (worst 0.032 ns setup, 0.010 ns hold); pessimistic residues up to 0.074 ns setup and 0.047 ns hold, listed | 5de33f5, run 022 (view_check.py) |
-| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model (the views' guard), listed | 5de33f5, run 022 (model_check.py) |
-| Static IR drop, channel | 2% | 0.080% (fed over every TopMetal1 strap) | 5de33f5, run 022 (signoff) |
-| Static IR drop, top | 1% | 0.142% (VDD and VSS pins on TopMetal2) | 5de33f5, run 022 (signoff) |
+| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle, channel bench and top bench) | 5c0104a, run 024 (signoff, both levels) |
+| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns), top bench; the channel alone 12 cycles | 5c0104a, run 024 (signoff) |
+| Setup, channel, routed, both modes, three corners | 0 ns | +0.736 ns (func, slow), TNS 0 | 5c0104a, run 024 (signoff) |
+| Hold, channel, routed, both modes, three corners | 0 ns | +0.061 ns (fast) | 5c0104a, run 024 (signoff) |
+| Setup, top, routed, both modes, three corners | 0 ns | +0.312 ns (func, slow, kick_data[61] to a scan lockup latch), TNS 0 | 5c0104a, run 024 (signoff) |
+| Hold, top, routed, both modes, three corners | 0 ns | +0.081 ns (func, fast, at u_observe0.u_macro/A_ADDR[3]) | 5c0104a, run 024 (signoff) |
+| Setup, flat, both modes, three corners | 0 ns | +0.285 ns (func, slow); across the channel boundary +0.605 ns | 5c0104a, run 024 (flat_timing.py) |
+| Hold, flat, both modes, three corners | 0 ns | +0.037 ns (func and shift, fast); across the boundary +0.236 ns (fast) | 5c0104a, run 024 (flat_timing.py) |
+| Hold-buffer share, channel | under 8% | 0.98% (364 cells, 5,944 um2) | 5c0104a, run 024 (hold_share.py) |
+| Hold-buffer share, top | under 8% | 5.90% (481 cells, 7,855 um2) | 5c0104a, run 024 (hold_share.py) |
+| clk_smp skew in a channel | 0.5 ns, every corner | 0.352 / 0.231 / 0.158 ns slow / typ / fast (flat); 0.326 ns (channel sign-off) | 5c0104a, run 024 (flat_timing.py, signoff) |
+| clk_smp skew flat, all sinks | 0.7 ns, every corner (margin 0.6) | 0.530 / 0.414 / 0.331 ns slow / typ / fast | 5c0104a, run 024 (flat_timing.py) |
+| clk_smp insertion at top sinks, slow | 3.0 ns from the block port (margin 2.9) | 2.776 ns | 5c0104a, run 024 (flat_timing.py) |
+| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.149 ns | 5c0104a, run 024 (flat_timing.py) |
+| Port skew in shift, slow | 1.2 ns (sign-off) | 0.308 ns (against the mean clk_scan arrival); clk_ahb port skew in func 0.072 ns (0.6 ns) | 5c0104a, run 024 (signoff) |
+| Clock pin slew, typical | 150 ps (sign-off; margin 130 ps at the top) | 56.0 ps (top), 52.5 ps (channel) | 5c0104a, run 024 (signoff) |
+| Routed clock step's slew buffers | none in the design's own build | none: no register clock pin over the goal; 427 clock nets, none over its wire limit | 5c0104a, run 024 (top_clock_eco.tcl log) |
+| Repeatability | one commit, one layout | builds a and b: the same file at every stage of both levels, `1_synth.v` to `6_final.odb` | 5c0104a, run 024 |
+| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | latency within 0.019 ns; no optimistic item beyond the tolerance (worst 0.026 ns setup, 0.008 ns hold); pessimistic residues up to 0.076 ns setup and 0.044 ns hold, listed | 5c0104a, run 024 (view_check.py) |
+| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model (the views' guard, 0.025 to 0.027 ns), listed | 6ba0273, run 024 (model_check.py) |
+| Static IR drop, channel | 2% | 0.081% (fed over every TopMetal1 strap) | 5c0104a, run 024 (signoff) |
+| Static IR drop, top | 1% | 0.149% (VDD and VSS pins on TopMetal2) | 5c0104a, run 024 (signoff) |
 | Cells at first synthesis, channel | estimate 18,000 (TAPS set nearest) | 28,371 at TAPS = 3 (31,087 at 4) | 4bcf45f, runs 006, 007 |
 | Cells at first synthesis, top | estimate 9,000 | 2,893 | 4bcf45f, run 008 |
-| Channel utilization | 54% at the floorplan | 59.8% of the core, routed, fill aside | 5de33f5, run 022 (signoff) |
-| Channel outline | 1.4:1, upright; goal 1,559,000 um2 | die 1057.44 x 1474.20 um (1,558,878 um2) | 5de33f5, run 022 |
-| Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,823 um2) | 5de33f5, run 022 (signoff) |
-| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,553 to 2,559 cycles, 20,425 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 5de33f5, run 022 (scan_flush.py) |
-| Four-state reset, final netlists | no X after reset | RESET-X PASS, 1,800 cycles | 5de33f5, run 022 (check_reset_x.sh) |
-| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in both builds | 5de33f5, run 022 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in both builds | 5de33f5, run 022 |
-| Release bars, both levels | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks; top SIGNOFF PASS, 32 checks; both on build a at bb47398 | bb47398, run 022 |
+| Channel utilization | 54% at the floorplan | 59.8% of the core, routed, fill aside | 5c0104a, run 024 (signoff) |
+| Channel outline | 1.4:1, upright; goal 1,559,000 um2 | die 1057.44 x 1474.20 um (1,558,878 um2) | 5c0104a, run 024 |
+| Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,823 um2) | 5c0104a, run 024 (signoff) |
+| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,553 to 2,559 cycles, 20,425 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 5c0104a, run 024 (scan_flush.py) |
+| Four-state reset, final netlists | no X after reset | RESET-X PASS, 1,800 cycles | 5c0104a, run 024 (check_reset_x.sh) |
+| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in both builds | 5c0104a, run 024 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in both builds | 5c0104a, run 024 |
+| Release bars, both levels | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks; top SIGNOFF PASS, 32 checks; both on build a at 6ba0273, the lock comparison included | 6ba0273, run 024 |
 
 ## Releases
 
@@ -100,6 +107,24 @@ those checkouts. `signoff run --release` on build a, at bb47398 with the
 locked limits beside it, gave `SIGNOFF PASS ibfb_channel: 31 passed` and
 `SIGNOFF PASS ibfb: 32 passed`. `make -j 6 handoff` read all 20 views back
 (HANDOFF PASS), and `make model-check` passed with 12 listed residues.
+Its top's insertion, 2.927 and 2.939 ns, missed the margin of 2.9 ns, and
+its two builds were two layouts; release 1.3 supersedes it.
+
+Release 1.3 is commit 6ba0273 (run 024). It differs from release 1.2 in
+the routed clock step, which places each delay buffer at its load's pin
+(commit b8619ee), and in the flow's choice of each SRAM's clock leaf and
+its stage wrapper, which make a build repeat (commit 5c0104a, run 023);
+the RTL, constraints and floorplans are unchanged. Two `make signoff` of
+5c0104a, each in a new checkout with `build/` and HOME empty and the
+locked limits beside it, gave SIGNOFF PASS for `ibfb_channel` (30 checks)
+and `ibfb` (31 checks) and the same databases; each exited with `17
+passed, 1 failed`, the failure being the channel's hold report, whose
+fault commit 075cf10 corrects (run 024, section 4). `signoff run --release`
+on build a at 6ba0273 gave `SIGNOFF PASS ibfb_channel: 31 passed` and
+`SIGNOFF PASS ibfb: 32 passed`, the lock comparison included. On the same build `make -j 6 handoff` built
+and read back all 20 views (HANDOFF PASS), `make handoff-check` passed on
+20 views, and `make model-check` gave MODEL CHECK PASS with 0 misses and 12
+listed residues.
 
 ## Using the repository
 
@@ -134,11 +159,12 @@ four-state reset simulation, the channel's flow through placement with the
 floorplan check, the top's synthesis, and `signoff run --early` on the placed
 channel and the top's netlist. `make signoff` runs `scripts/signoff_all.sh`,
 which took 80 and 84 minutes for the two builds of run 022, run side by
-side. Every stage runs on 8 threads, whatever the caller sets, in a fixed
-environment at a fixed path (flow/stage_env.sh). The channel's clock tree
-step is not repeatable even so: the two builds of run 022 gave two trees
-(runs 019 and 022), so each figure above is given with the build that
-measured it, and a release is built clean twice.
+side (run 024's two builds took 191 and 188 minutes, sharing the cores
+with a third). Every stage runs on 8 threads, whatever the caller sets, in
+a fixed environment at a fixed path with address randomisation off
+(flow/stage_env.sh). The channel's clock tree step gave one of two trees at
+random until commit 5c0104a (run 023); the two builds of run 024 gave the
+same databases at every stage. A release is still built clean twice.
 
 `make handoff` builds, from the final databases, the block's GDS with the four
 channels merged, the LEF of the block and of the partition, Liberty models of
@@ -186,25 +212,19 @@ signoff/pending with its figure and cause.
 - The hand-off models carry the views' guard on every earliest
   clock-to-output (0.025 to 0.027 ns pessimistic against the levels' own
   timing, beyond the 0.010 ns hold tolerance), listed as residues.
-- The insertion at the top's sinks misses the margin of 2.9 ns in both
-  builds of run 022 (2.927 and 2.939 ns, slow, flat), though it meets the
-  3.0 ns target; run 021 had read 2.782 ns. The routed clock step estimated
-  its latest register at 2.779 ns on sign-off's extraction, 0.148 ns under
-  flat timing, and the cause of that difference was not found (run 022,
-  section 2).
-- The routed clock step placed the delay buffer of an observation SRAM's
-  write clock at the macro's origin, on clock nets of 629 and 598 um against
-  limits of 500 and 300 um (run 022; sign-off's slew passed). The step now
-  places such a buffer at the pin (flow/top_clock.tcl, after release 1.2);
-  a rebuild of build b's top from its tree stage with it read no net over
-  its limit, and no clean build of it has run.
-- The channel's clock tree step is not repeatable: it gave another tree
-  from the same placement with a larger environment or at a longer path,
-  and in run 022 two clean builds of one commit gave two trees (runs 019
-  and 022). flow/stage_env.sh fixes the environment and the path; the cause
-  of the remaining difference was not found. Placement repeats exactly.
+- Repeatability is shown for two builds on one machine at the pinned
+  thread count (run 024); no build on another machine of the same kind has
+  run since the fix. The stage wrapper turns address randomisation off
+  where the system allows and says so where it does not.
+- The hold report splits the top's hold cells between the tree stage's
+  two steps, and between the ECO's two, by the first step's count in its
+  log; run 024 found that count short by 3 of 7 at the channel's ECO, so
+  the top's rows by step may be off by as much (run 024, section 4). The
+  top's total and share are read from the database and do not depend on
+  it.
 - Release 1.1 failed the top's sign-off when rebuilt on another machine
-  (run 019) and is superseded by release 1.2.
+  (run 019), and release 1.2 missed the top's insertion margin (run 022);
+  both are superseded by release 1.3.
 - The channel's mutant draw leaves survivors 3, 5 and 17 undecided in the
   tool's proof; the draw passes at 27 of 30.
 - ahb_power_up (test plan, section 7) fails from a random start of the
