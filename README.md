@@ -203,12 +203,17 @@ The following are open. Each miss that a check reports stands in
 signoff/pending with its figure and cause.
 
 - The channel's views are pessimistic against flat timing beyond the
-  tolerance at reg_rdata: setup by up to 0.074 ns (slow) and hold by up to
-  0.047 ns (fast), listed as residues (run 022). No pin is optimistic beyond the
+  tolerance at reg_rdata: setup by up to 0.076 ns (slow) and hold by up to
+  0.044 ns (fast), listed as residues (run 024). No pin is optimistic beyond the
   tolerance since both sides of the check read a pin by its worst path (run
   018); run 017's three optimistic shift items came from the flat side's
   slack property, which lacks part of the clock reconvergence pessimism
-  removal in shift.
+  removal in shift. Run 023's one build of caecbae, whose channel is run
+  022's build a, failed the view check by less than 1 ps: hold at
+  u_channel0/reg_rdata[5] in shift at slow was optimistic by 0.010 ns as
+  printed, on a slack of 3 ns (run 023, section 3). Release 1.3's builds
+  pass it with 0.008 ns at most, so it has no row in signoff/pending; the
+  margin of the views' hold side is thin at that pin.
 - The hand-off models carry the views' guard on every earliest
   clock-to-output (0.025 to 0.027 ns pessimistic against the levels' own
   timing, beyond the 0.010 ns hold tolerance), listed as residues.
