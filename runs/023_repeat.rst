@@ -70,9 +70,9 @@ The test of section 1 ran the tree stage only. Whether whole builds of
 3 Build a of caecbae
 ====================
 
-Build a ran ``make signoff`` to its end, with the tests of section 1 and
-the two builds of run 024 beside it, and exited 2 after 17 passed and 1
-failed. Its channel is that of run 022's build a (the same tree and the
+Build a ran ``make signoff`` to its end (17:32 to 20:35 UTC), with the
+tests of section 1 and the two builds of run 024 beside it, and exited 2
+after 17 passed and 1 failed, the view check. Its channel is that of run 022's build a (the same tree and the
 same channel figures). Its top differs from run 022's build a only by
 commit b8619ee, which places each delay buffer of the routed clock step
 at its load's pin.

@@ -8,8 +8,8 @@
 ``make signoff`` of commit 5c0104a (the fix of run 023 on top of release
 1.2 and commit b8619ee) ran twice, side by side on this machine, each in a
 new clone with ``build/`` and HOME empty and the locked limits beside it
-(builds a and b), from 18:04 UTC, with build a of run 023 running beside
-them for its first hour. Build a took 190 min 40 s and build b 188 min 1 s,
+(builds a and b), from 18:02 UTC, with build a of run 023 running beside
+them until 20:35 UTC. Build a took 190 min 40 s and build b 188 min 1 s,
 three builds sharing 15 cores; each exited 2 with ``17 passed, 1 failed``.
 The one failure in each was the channel's hold report (section 4), not the
 design. Sign-off passed at both levels in both builds.
@@ -115,9 +115,13 @@ report at 075cf10 on both builds prints::
   Note: eco.tcl: 7 hold cells in its database, where its log counts 4; the database's cells are counted.
   HOLD REPORT ibfb_channel: 0.98% in 364 cells, written to build/handoff/hold_ibfb_channel.rpt
 
-``make signoff`` then ran again in build b's checkout at 075cf10; every
-stage's inputs were unchanged, so no stage ran again, and sign-off and the
-own checks ran on the same databases (section 5).
+``make signoff`` then ran again in build b's checkout at 075cf10, from
+21:16 UTC; every stage's inputs were unchanged, so no stage ran again, and
+sign-off and the own checks ran on the same databases. It exited 0 after
+100 min 57 s with ``18 passed, 0 failed``: SIGNOFF PASS for
+``ibfb_channel`` (30 checks) and ``ibfb`` (31 checks), FLAT TIMING PASS,
+VIEW CHECK PASS with 10 items open, both hold reports passing, and
+runs/signoff.csv unchanged.
 
 5 Release
 =========

@@ -119,7 +119,9 @@ the RTL, constraints and floorplans are unchanged. Two `make signoff` of
 locked limits beside it, gave SIGNOFF PASS for `ibfb_channel` (30 checks)
 and `ibfb` (31 checks) and the same databases; each exited with `17
 passed, 1 failed`, the failure being the channel's hold report, whose
-fault commit 075cf10 corrects (run 024, section 4). `signoff run --release`
+fault commit 075cf10 corrects (run 024, section 4). A second `make
+signoff` in build b's checkout at 075cf10 reran no stage and exited 0 with
+`18 passed, 0 failed`. `signoff run --release`
 on build a at 6ba0273 gave `SIGNOFF PASS ibfb_channel: 31 passed` and
 `SIGNOFF PASS ibfb: 32 passed`, the lock comparison included. On the same build `make -j 6 handoff` built
 and read back all 20 views (HANDOFF PASS), `make handoff-check` passed on
