@@ -59,6 +59,7 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 024_release           top     clean a, sign-off    +0.312    0         +0.081    0        0     137,053
 024_release           channel clean b, sign-off    +0.736    0         +0.061    0        0     607,742
 024_release           top     clean b, sign-off    +0.312    0         +0.081    0        0     137,053
+025_rebuild           top     rebuild, sign-off    +0.312    0         +0.081    0        0     137,053
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 
 Runs 012 and 013 give sign-off's figures in the same way; the top's are
@@ -83,7 +84,9 @@ channel figures equal run 022's build a, whose channel is the same. Run
 023 is one clean build of caecbae and the tests that found why the
 channel's tree step gave two trees (``023_repeat.rst``); its channel
 equals run 022's build a. Run 024 is two clean builds of 5c0104a (release
-1.3), which gave the same databases (``024_release.rst``).
+1.3), which gave the same databases (``024_release.rst``). Run 025 is the
+rebuild of 25bec73 on another machine, from the figures and checksums filed
+with it, which equal run 024's (``025_rebuild.rst``).
 Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
 macros, written before the RTL was complete. Runs 003 to 005 used earlier
 states of the RTL. Run 006 used RTL 81c5d7d3 (``TAPS`` = 4), and runs 007 to

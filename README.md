@@ -220,8 +220,9 @@ signoff/pending with its figure and cause.
   clock-to-output (0.025 to 0.027 ns pessimistic against the levels' own
   timing, beyond the 0.010 ns hold tolerance), listed as residues.
 - Repeatability is shown for two builds on one machine at the pinned
-  thread count (run 024); no build on another machine of the same kind has
-  run since the fix. The stage wrapper turns address randomisation off
+  thread count (run 024) and for a rebuild of commit 25bec73 on another
+  machine of the same kind, whose stage outputs all had run 024's MD5
+  (run 025). The stage wrapper turns address randomisation off
   where the system allows and says so where it does not.
 - The hold report splits the top's hold cells between the tree stage's
   two steps, and between the ECO's two, by the first step's count in its
