@@ -428,3 +428,72 @@ test that closes it is given.
        differs is printed beside them (commit 075cf10). The top's split of
        two steps in one database still rests on the first step's count.
      - run 024 (hold report on both builds at 075cf10)
+
+4 Review of the release 1.4 change
+==================================
+
+Release 1.4 adds KICK_ENABLE, a per-channel enable of the kicks at the pins
+(specification, section 4.4), as an ECO on release 1.3's routed top. The
+plan's change was reviewed before its RTL against the requirements and the
+plan alone. The change and each finding are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K0
+     - The change itself: a register at 0x001C in the clk_smp group, enables
+       in force loaded at the turn boundary of the kick stream, each kick pin
+       the AND of its output register and its channel's enable, and the
+       observation buffer still fed from the output registers.
+     - (change)
+     - Specification, sections 4.3, 4.4, 9.3, 10.1 and 11; interface,
+       sections 3.1 and 3.3.
+     - testbench run kick_enable (seven tests, specification section 4.4);
+       model tests; ECO sign-off
+   * - K1
+     - The plan's port table gives kick_valid one bit, so KICK_ENABLE = 0xE
+       could not drive channel 0's valid low alone.
+     - high
+     - None needed in the design: release 1.3 already has one kick_valid a
+       channel, as the specification's kick output table and the interface's
+       port table give. The plan's width was a fault of the plan.
+     - testbench run kick_enable (a disabled channel's valid low while the
+       others kick)
+   * - K2
+     - A write strobe raised after the start edge would load KICK_ENABLE one
+       edge late, so a write started on B - 1 would miss the turn at B.
+     - medium
+     - The strobe is decoded in the cycle before the start edge and
+       KICK_ENABLE loads on that edge W, as ALIGN does. The specification
+       states W against B exactly.
+     - enable_boundary (W = B - 3, B - 2, B - 1 and B); a planted one-edge
+       delay fails it
+   * - K3
+     - The plan loaded the enables in force on the marker delay line alone,
+       so a turn that ends by a wrap at slot 511, with no marker, never took
+       a pending write.
+     - medium
+     - The enables load on every edge that returns the kick-slot count to 0,
+       after a marker or a wrap (eco/rtl.patch).
+     - enable_wrap and enable_markers; the marker-only RTL fails both
+   * - K4
+     - Each enable in force drives 17 gates against the kit's fanout limit
+       of 8.
+     - medium
+     - The ECO's placement step splits every new driver's loads over
+       buffers, at most 7 loads each, by position (20 buffers).
+     - ECO sign-off (electrical check)
+   * - K5
+     - Set asynchronously by rst_smp_n in mid-turn, a disabled channel's
+       enable would show the output and transport registers' kicks with
+       valid high until the next edges.
+     - low
+     - No fault: the transport and output registers take the same
+       asynchronous reset, so every kick pin is low from the assertion on.
+     - enable_reset_smp; four-state reset simulation of the ECO

@@ -45,6 +45,11 @@ of a slice is launched on kick_data and kick_valid 14 + a edges after its
 alignment-a sample was captured (17 at alignment 3), as the specification's
 stage table gives.
 
+Each kick pin is driven by a two-input AND of its output register bit and its
+channel's enable in force (section 3.3). Both inputs are registers launched by
+the same clk_smp edge, so the clock-to-output path grows by one gate, which
+must fit inside the 3.8 ns output delay.
+
 2 Channel ports
 ===============
 
@@ -99,6 +104,7 @@ Address          Domain  Access   Contents
 0x0010           clk_smp WO       CONTROL
 0x0014           clk_smp RW       STATUS
 0x0018           clk_smp RW       ALIGN
+0x001C           clk_smp RW       KICK_ENABLE
 0x0400 + c*0x400 clk_smp RW       coefficient page of channel c (c = 0 to 3)
 0x2000..0x27FC   clk_ahb RO       OBS0, word s = {kick1, kick0} of slot s
 0x2800..0x2FFC   clk_ahb RO       OBS1, word s = {kick3, kick2} of slot s
@@ -115,24 +121,25 @@ wait states on every access.
 The fields are given in the following table. Unlisted bits read as zero and
 ignore writes.
 
-======== ======= ============== ====== =========================================
-Register Bits    Field          Access Function
-======== ======= ============== ====== =========================================
-ID       31:0    ID             RO     0x1BFB0100
-CONFIG   3:0     TAPS           RO     taps per phase
-CONFIG   7:4     CHANNELS       RO     4
-LINK     0       SMP_RESET      RO     synchronized clk_smp reset is asserted
-LINK     1       BRIDGE_BLOCKED RO     bridge blocked after a timeout
-CONTROL  0       ARM_SWAP       W1     arm a coefficient swap
-CONTROL  1       ARM_CAPTURE    W1     arm an observation capture
-STATUS   0       SWAP_ARMED     RO     swap armed or still loading
-STATUS   1       MARKER_FAULT   W1C    a marker came at a slot other than 511
-STATUS   2       CAPTURE_BUSY   RO     capture armed or in progress
-STATUS   3       CAPTURE_DONE   RO     a capture has ended since the last arm
-ALIGN    2p+1:2p ALIGN_p        RW     alignment of pickup p, 0 to 3 cycles
-======== ======= ============== ====== =========================================
+=========== ======= ============== ====== ======================================
+Register    Bits    Field          Access Function
+=========== ======= ============== ====== ======================================
+ID          31:0    ID             RO     0x1BFB0100
+CONFIG      3:0     TAPS           RO     taps per phase
+CONFIG      7:4     CHANNELS       RO     4
+LINK        0       SMP_RESET      RO     synchronized clk_smp reset is asserted
+LINK        1       BRIDGE_BLOCKED RO     bridge blocked after a timeout
+CONTROL     0       ARM_SWAP       W1     arm a coefficient swap
+CONTROL     1       ARM_CAPTURE    W1     arm an observation capture
+STATUS      0       SWAP_ARMED     RO     swap armed or still loading
+STATUS      1       MARKER_FAULT   W1C    a marker came at a slot other than 511
+STATUS      2       CAPTURE_BUSY   RO     capture armed or in progress
+STATUS      3       CAPTURE_DONE   RO     a capture has ended since the last arm
+ALIGN       2p+1:2p ALIGN_p        RW     alignment of pickup p, 0 to 3 cycles
+KICK_ENABLE 3:0     EN_c           RW     bit c enables the kicks of channel c
+=========== ======= ============== ====== ======================================
 
-CONTROL reads as zero. ALIGN resets to zero.
+CONTROL reads as zero. ALIGN resets to zero and KICK_ENABLE to 0xF.
 
 3.2 Coefficient page
 --------------------
@@ -160,6 +167,34 @@ Offset             Bits       Field
 
 Tap offsets with k of TAPS or more hold nothing and get ERROR. The slice of a
 slot s is s mod 16.
+
+3.3 Kick enable
+---------------
+
+A value written to KICK_ENABLE reaches the pins at the next turn boundary of
+the kick stream, which is the clk_smp edge B on which the kick output
+registers take the kick of a slot 0. A wrap and a marker restart are both such
+boundaries. The bridge's clk_smp side takes the write on the edge W on which
+it starts the access. A write taken on W = B - 1 or earlier governs the turn
+that starts at B, and a write taken on W = B governs the turn after it
+(specification, section 4.4). A disabled channel drives its kick_data bits zero
+and its kick_valid low for whole turns, and the observation buffer still
+records its kicks as computed. A read returns KICK_ENABLE as written, not the
+enables in force, so it does not show whether a write has reached the pins.
+
+The bridge takes a variable number of wait states, so software cannot choose
+the edge W. Software that must know which turn a write governs should write
+well clear of the boundary. A testbench that places the write on a given edge
+does so from the bridge's timing, and judges the outcome at the pins.
+
+The outcome of a reset of each domain alone is given in the following table.
+
+=========== ============ ================================
+Reset       KICK_ENABLE  Enables in force
+=========== ============ ================================
+rst_smp_n   0xF          0xF, every channel enabled
+rst_ahb_n   unchanged    unchanged
+=========== ============ ================================
 
 4 AHB-Lite responses
 ====================
@@ -200,6 +235,10 @@ marker at slot 511                   on time, no fault
 marker and an armed swap             swap strobe rides with the restarted slot 0
 observation read during a capture    undefined data, OKAY
 ALIGN write during traffic           three cycles of mixed delays
+KICK_ENABLE write on boundary edge B the turn that starts at B keeps the old
+                                     enables, and the write governs the next turn
+KICK_ENABLE write during a capture   no effect on the capture, which records the
+                                     kicks as computed, OKAY
 bridge access during clk_smp reset   ERROR
 AHB access in the first cycle after  served normally
 rst_ahb_n ends

@@ -22,7 +22,7 @@ filter, notch, gain, the coefficient banks and two SRAMs. It is hardened once
 and placed four times as ``u_channel0`` to ``u_channel3`` with no parameter
 override. The top ``ibfb`` holds the input alignment, the slot sequencer, the
 AHB-Lite register port with its bridge to the sample clock, the observation
-buffer, the kick transport and the clocking.
+buffer, the kick transport with the kick enables, and the clocking.
 
 The units are listed in the following table.
 
@@ -40,7 +40,7 @@ ibfb_sequencer top     slot counter, marker check, swap sequencing
 ibfb_ahb       top     AHB-Lite slave (clk_ahb)
 ibfb_bridge    top     register access from clk_ahb to clk_smp
 ibfb_observe   top     observation capture (clk_smp) and readback (clk_ahb)
-ibfb_kick_out  top     kick transport and output registers at the east edge
+ibfb_kick_out  top     kick transport, output registers and kick enables
 ibfb_clocking  top     test clock multiplexers and reset synchronizers
 ============== ======= =========================================================
 
@@ -150,7 +150,8 @@ reset is slot 0, and a marker on the first edge after reset is on time.
 -----------------
 
 Every slot 0 is a turn boundary, whether a wrap or a marker caused it. A
-coefficient swap (section 6) is taken at a turn boundary.
+coefficient swap (section 6) is taken at a turn boundary. A change of the kick
+enables (section 4.4) is taken when the boundary reaches the kick pins.
 
 3.3 Slot sequence breaks
 ------------------------
@@ -198,21 +199,58 @@ when the aligned samples of both pickups are valid. For an invalid slice:
 4.3 Kick output
 ---------------
 
-kick_data and kick_valid leave the output registers at the east edge. What
-channel c drives on them in each cycle is given in the following table.
+kick_data and kick_valid leave the output registers at the east edge, gated by
+the kick enables of section 4.4. What channel c drives on them in each cycle is
+given in the following table, where the first row that applies holds.
 
 ============================= ============ ===================================
 Cycle                         kick_valid   kick of channel c
 ============================= ============ ===================================
 in reset (section 9.3)        low          zero
+channel c disabled            low          zero
 slice priming or invalid      low          zero
 slice valid and not priming   high         the kick of section 2.4
 ============================= ============ ===================================
 
 The kick is therefore zero whenever its kick_valid is low, in every cycle.
-kick_valid of channel c is high exactly for slices that are valid and not
-priming. After a release of rst_smp_n the kicks resume at a fixed edge
-(section 9.3).
+kick_valid of channel c is high exactly for slices that are valid, not
+priming, and in a turn for which the channel is enabled. After a release of
+rst_smp_n the kicks resume at a fixed edge (section 9.3).
+
+4.4 Kick enable
+---------------
+
+The register KICK_ENABLE (0x001C, in the clk_smp register group behind the
+bridge) holds one enable per channel in bits 3:0, bit c for channel c. Its
+other bits read as zero and ignore writes. Each channel also has an enable in
+force, which gates its kick pins. The enables in force change only at a turn
+boundary of the kick stream, so a turn is never kicked in part. After a reset
+of clk_smp every channel is enabled (section 9.3).
+
+Edge B is the clk_smp edge on which the kick output registers take the kick of
+a slot 0. Every turn boundary of section 3.2, wrap or marker, reaches the pins
+on such an edge. On every edge B the enables in force load the value that
+KICK_ENABLE held just before B, and they hold it up to the next edge B.
+
+The register side of the bridge takes a write of KICK_ENABLE on the clk_smp
+edge W on which it starts the access, as it does for ALIGN. The turn that
+starts at B is governed by the last write taken on an edge W before B. This
+includes W = B - 1, the edge that loads the kick of the previous slot (slot 511
+unless a marker came early). A write taken on W = B first governs the turn that
+starts at the next edge B, because edge B loads the value held before the
+write.
+
+From edge B to the next boundary, channel c drives the kick and kick_valid of
+its output registers when its enable in force is 1. When it is 0, the channel
+drives its 16 kick_data bits zero and its kick_valid low. The processing of a
+disabled channel goes on unchanged, so its history, notch state and filter
+delay line advance and priming runs its course as usual. Its kicks after it is
+enabled again therefore equal those of a channel that was never disabled. A
+read of KICK_ENABLE returns the register, not the enables in force. The
+observation buffer records the kicks as computed (section 11).
+
+The gating follows the output registers and adds no register, so latency and
+throughput are those of section 5.
 
 5 Pipeline and latency
 ======================
@@ -402,15 +440,16 @@ A reset of one domain alone has the following outcome.
 
 * rst_smp_n alone: the slot counter, the alignment delays, the channels'
   pipelines and coefficient banks, SWAP_ARMED, MARKER_FAULT and the capture
-  state clear. kick_valid is low and the kicks are zero during reset. Every
-  bridge access gets ERROR while the synchronized copy of the reset is
+  state clear. KICK_ENABLE and the enables in force are set to 0xF, so every
+  channel is enabled. kick_valid is low and the kicks are zero during reset.
+  Every bridge access gets ERROR while the synchronized copy of the reset is
   asserted. An access in flight may or may not have been applied. After
   release each channel primes. The observation SRAM contents are kept.
 * rst_ahb_n alone: the AHB slave returns to idle with HREADYOUT high and
   ahb_hrdata zero, and the bridge's request drops. An access already accepted
   by the clk_smp side completes there, and its result is dropped (section
   10). The sample path runs on undisturbed, and a capture in progress
-  completes.
+  completes. KICK_ENABLE and the enables in force keep their values.
 
 An access in the first cycle after either reset ends is accepted and served
 normally. A bridge access in the first cycles after rst_smp_n ends may still
@@ -461,17 +500,18 @@ ERROR response, IDLE and BUSY transfers, and cycles without a transfer, so it
 never changes while HREADYOUT is low. The value that an OKAY transfer leaves
 on it is given in the following table.
 
-============================= ================================================
-Transfer                      ahb_hrdata from its last cycle on
-============================= ================================================
-read                          the word read
-write of CONTROL              zero
-write of STATUS or ALIGN      the register's value before the write, as the
-                              clk_smp side read it when it took the access
-write of a coefficient word   the word that the last read of the same
-                              channel's page returned, or zero if the page has
-                              not been read since rst_smp_n
-============================= ================================================
+===================================== ============================================
+Transfer                              ahb_hrdata from its last cycle on
+===================================== ============================================
+read                                  the word read
+write of CONTROL                      zero
+write of STATUS, ALIGN or KICK_ENABLE the register's value before the write, as
+                                      the clk_smp side read it when it took the
+                                      access
+write of a coefficient word           the word that the last read of the same
+                                      channel's page returned, or zero if the
+                                      page has not been read since rst_smp_n
+===================================== ============================================
 
 11 Observation buffer
 =====================
@@ -483,9 +523,11 @@ word of its slot. Then CAPTURE_BUSY clears and CAPTURE_DONE is set. A marker
 restart during a capture does not stop it. A reset of clk_smp abandons it.
 Writing ARM_CAPTURE while CAPTURE_BUSY is set changes nothing.
 
-The words hold the kicks as seen at the kick pins, zero where kick_valid was
-low. An AHB read of an observation word while CAPTURE_BUSY is set, or before
-the first capture has ended, returns undefined data with an OKAY response.
+The words hold the kicks as computed, which are the contents of the kick
+output registers before the kick enables gate them, whatever KICK_ENABLE
+holds. A word is zero where the computed kick_valid was low. An AHB read of an
+observation word while CAPTURE_BUSY is set, or before the first capture has
+ended, returns undefined data with an OKAY response.
 
 12 Floorplan
 ============
@@ -571,3 +613,13 @@ from a report, a review finding or a failing test, recorded in runs/, and
 CI measures line and branch coverage (90% of each) at both levels. The die
 outline at freeze is 4366.08 x 1821.96 um (7.95 mm2), and the channel's
 1057.44 x 1474.20 um.
+
+16 Release 1.4
+==============
+
+Release 1.4 adds the kick enable of section 4.4 as an ECO on the routed top of
+release 1.3. The partition ``ibfb_channel`` is not changed, and the RTL of
+section 15 stays frozen, with the change carried as a patch on it. Latency,
+throughput and all other behaviour are those of release 1.3. The ID register
+has no revision field in this specification, so it reads 0x1BFB0100 in both
+releases.
