@@ -327,3 +327,4 @@ fault-clock-span:
 # Hand-off views, model check and hold reports
 # ---------------------------------------------------------------
 include mk/handoff.mk
+include mk/eco.mk
