@@ -328,3 +328,4 @@ fault-clock-span:
 # ---------------------------------------------------------------
 include mk/handoff.mk
 include mk/eco.mk
+include mk/eco_checks.mk

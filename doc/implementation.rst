@@ -1226,3 +1226,118 @@ A difference beyond it on the other side is a residue, which must stand in
 ``signoff/pending`` under ``model_check.MODEL.FIGURE`` with its figure, its
 side and its cause. A pending row that covers no residue fails the check.
 The record ends in ``MODEL CHECK PASS`` or ``MODEL CHECK FAIL``.
+
+13 Release 1.4: the kick enable ECO
+===================================
+
+Release 1.4 adds KICK_ENABLE (specification, section 4.4) as an ECO on
+release 1.3's routed top. ``make`` still builds release 1.3 to run 024's
+databases, and the ECO starts from its ``build/ibfb/6_final.odb``. The
+channel is not touched, and the ECO's top reads release 1.3's channel views
+and abstract. The RTL, model and testbench changes are patches in
+``eco/``, which ``make eco-source`` applies to a copy under
+``build/eco/source``. The constraints are release 1.3's: the held access
+into clk_smp and the access result back into clk_ahb are bounded by the
+existing maximum delays, which cover KICK_ENABLE's flops and the new read
+data, and no crossing, multicycle path or false path is added.
+
+13.1 Stages
+-----------
+
+The ECO is a staged flow of its own in ``build/ibfb_eco``. Each stage saves
+its database, and ``make`` reruns a stage when its inputs' content changes.
+The stages are given in the following table.
+
+=============== ======================================================
+Stage           Work
+=============== ======================================================
+1_synth.v       the patched RTL, synthesised as the top is
+eco_1_logic     endpoints compared with the new netlist, the changed
+                cones copied in, dead gates and their diodes removed
+eco_2_place     new cells placed with every release cell locked,
+                fanout split, new flops on clk_smp leaves and in scan
+                chains
+eco_3_route     the touched nets' wires removed and routed again,
+                antennas, fill
+5_3_eco         hold and electrical repair on sign-off's extraction,
+                with release cells locked
+6_final         the top's own final step, GDS and reports
+=============== ======================================================
+
+The logic step reads both netlists as graphs of cells with their Liberty
+functions, with registers, ports and macro pins as shared leaves (scan held
+off). Each endpoint (a register's D or reset pin, a macro input, an output
+port through its buffers) is compared by random simulation of 262,144
+vectors and, where those agree, by a SAT miter (yices-sat), so the change
+list is exact. A changed endpoint's cone is copied from the new netlist
+gate by gate, down to a net that already exists in the release database
+with the same function, proved by SAT; the candidates nearest the endpoint
+are tried first, and the nets between an endpoint and its attach pin are
+never reused, because they take the new function. The new cone joins behind
+the endpoint's single-load buffers, so that release 1.3's hold and wire
+buffers stay in front of the register or port. The step ends by comparing
+every endpoint again, which must find none changed. Run on release 1.3's
+database against the new netlist, the same comparison finds 89 changed
+endpoints and 16 new ones, and fails.
+
+13.2 Patch and targets
+----------------------
+
+The patch's cones were counted at the logic step, before layout. The
+endpoints and cells are given in the following table.
+
+================================== ================================================
+Item                               Count
+================================== ================================================
+changed endpoints                  89: kick_data and kick_valid ports (68),
+                                   bridge_word (12), bridge_rdata[3:0] (4),
+                                   ahb_hresp, bridge_access, bridge_write,
+                                   u_ahb.state[3], u_bridge.result_error
+new registers                      8: KICK_ENABLE and the enables in force
+cells copied in                    231: 8 scan flops, 68 pin gates, 155 gates of
+                                   the AHB decode and the bridge's read data
+gates removed                      91, dead after the cones were replaced
+fanout buffers                     20, at most 7 loads each
+================================== ================================================
+
+The sign-off configuration of release 1.4 holds the ECO to the following
+goals on sign-off's figures. The additions allow the fanout buffers, about
+40 antenna diodes and hold buffers, and the fill cells that the new cells
+displace, which are removed and not moved.
+
+=============== ====== ===================================================
+Figure          Goal   Derivation
+=============== ====== ===================================================
+cells_added     320    231 + 20 + about 40 diodes and hold buffers,
+                       rounded up
+cells_removed   500    91 gates and about 400 fill cells under new cells
+cells_moved     0      every release cell is locked in every legalisation
+cells_resized   0      no release cell is sized
+nets_rerouted   600    442 nets touched by the logic step, the clock
+                       leaves, scan links and fanout nets
+=============== ====== ===================================================
+
+13.3 Clock, scan and placement
+------------------------------
+
+The register tree's leaves all carry 8 sinks near the kick registers, so
+each new flop goes to the clk_smp register leaf with room whose driver is
+nearest its loads, and is placed among that leaf's sinks. Each then enters
+its scan chain just ahead of the nearest scan flop on the same leaf, so its
+shift paths see no skew of their own. A cone's last gate starts beside the
+release cell that it drives, and the other new cells at the mean of what
+they connect to. Release cells are locked in every legalisation and
+antenna repair. Fill cells under new cells are removed, and every other
+fill cell stands where it was with its name.
+
+13.4 Routing
+------------
+
+Each touched net loses its wires, and has a pin taken off and put back in
+the routing session, because the incremental global router takes up only
+the nets changed in its own session. The global router counts Metal1 to
+Metal4 over an SRAM as free between the macro's own shapes. It took
+u_observe.counting_delay[15], which the enables now read, on Metal2 straight
+across u_observe0, and the detailed router stopped at 65 to 241 shorts with
+the macro's supply pins. Metal1 to Metal4 over the SRAMs, clear of their pin
+edges, are therefore blocked for the global router alone.

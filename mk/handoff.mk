@@ -2,7 +2,23 @@
 # handoff.mk : hand-off views, model check and hold reports
 # ---------------------------------------------------------------
 
-HANDOFF          := $(BUILD)/handoff
+# Top level of the views: the ECO's (release 1.4) or, with
+# HANDOFF_LEVEL=ibfb or the targets ending in -1.3, release 1.3's. Both
+# hold the design ibfb and write views of that name, so each level has
+# folders of its own, told apart by their ending.
+HANDOFF_LEVEL           ?= ibfb_eco
+HANDOFF_TAG_ibfb_eco    :=
+HANDOFF_TAG_ibfb        := -1.3
+ifeq ($(filter ibfb_eco ibfb,$(HANDOFF_LEVEL)),)
+$(error HANDOFF_LEVEL is ibfb_eco or ibfb, not $(HANDOFF_LEVEL))
+endif
+HANDOFF_FOLDER_ibfb_eco := $(BUILD)/handoff$(HANDOFF_TAG_ibfb_eco)
+HANDOFF_FOLDER_ibfb     := $(BUILD)/handoff$(HANDOFF_TAG_ibfb)
+
+HANDOFF            := $(HANDOFF_FOLDER_$(HANDOFF_LEVEL))
+HANDOFF_CHECK_WORK := $(BUILD)/h-check$(HANDOFF_TAG_$(HANDOFF_LEVEL))
+HANDOFF_MODEL_WORK := $(BUILD)/h-model$(HANDOFF_TAG_$(HANDOFF_LEVEL))
+HANDOFF_TOP_DIR    := $(BUILD)/$(HANDOFF_LEVEL)
 HANDOFF_THREADS  := 4
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := slow typ fast
@@ -20,14 +36,24 @@ handoff_view   = $(patsubst func_%,%,$(1))
 # no hand-off target starts the flow that builds them.
 ibfb_channel_HANDOFF_INPUTS := $(addprefix $(ibfb_channel_DIR)/6_final.,odb v gds) \
                                $(CHANNEL_VIEWS)/ibfb_channel.lef
-ibfb_HANDOFF_INPUTS         := $(addprefix $(ibfb_DIR)/6_final.,odb v gds)
+ibfb_HANDOFF_INPUTS         := $(addprefix $(HANDOFF_TOP_DIR)/6_final.,odb v gds)
+
+# The ECO's databases stand in a folder of their own; the rest of the top's
+# settings hold for it
+ibfb_channel_HANDOFF_FOLDER :=
+ibfb_HANDOFF_FOLDER         :=
+ifneq ($(HANDOFF_TOP_DIR),$(ibfb_DIR))
+ibfb_HANDOFF_FOLDER         := RESULT_DIR=$(HANDOFF_TOP_DIR) REPORT_DIR=$(HANDOFF_TOP_DIR)/reports
+endif
 
 # ---------------------------------------------------------------
 # Parasitics, constraints and netlist of one level
 # ---------------------------------------------------------------
-# $(1) design, $(2) the partition's models for the top, or empty
+# $(1) design, $(2) the partition's models for the top, or empty, $(3)
+# the level's folder
 define handoff_level
-$(1)_HANDOFF_ENV   = $$($(1)_ENV) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) PARTITION_MODEL=$(2)
+$(1)_HANDOFF_ENV   = $$($(1)_ENV)$$(if $$($(1)_HANDOFF_FOLDER), $$($(1)_HANDOFF_FOLDER)) THREADS=$(HANDOFF_THREADS) \
+                     HANDOFF_DIR=$(HANDOFF) PARTITION_MODEL=$(2)
 $(1)_HANDOFF_STAMP := $(HANDOFF)/stamps/$(1)
 $(1)_HANDOFF_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(1).$(corner).spef)
 $(1)_HANDOFF_LIBS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -53,11 +79,11 @@ $$($(1)_HANDOFF_SDC): $(HANDOFF)/sdc/$(1).%.sdc: $$($(1)_HANDOFF_SPEF) constrain
 
 $(HANDOFF)/verilog/$(1).v: $$($(1)_HANDOFF_STAMP)
 	@mkdir -p $$(@D)
-	cp $$($(1)_DIR)/6_final.v $$@
+	cp $(3)/6_final.v $$@
 endef
 
-$(eval $(call handoff_level,ibfb_channel,))
-$(eval $(call handoff_level,ibfb,$(HANDOFF)/lib/ibfb_channel))
+$(eval $(call handoff_level,ibfb_channel,,$(ibfb_channel_DIR)))
+$(eval $(call handoff_level,ibfb,$(HANDOFF)/lib/ibfb_channel,$(HANDOFF_TOP_DIR)))
 
 # ---------------------------------------------------------------
 # Timing models, one mode and corner a session
@@ -97,7 +123,7 @@ $(HANDOFF)/lef/ibfb.lef: $(ibfb_HANDOFF_STAMP) scripts/handoff_views.tcl flow/pi
 
 $(HANDOFF)/gds/ibfb.gds: $(ibfb_HANDOFF_STAMP) $(ibfb_channel_HANDOFF_STAMP) scripts/handoff_gds.py
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	klayout -zz -rd top_gds=$(ibfb_DIR)/6_final.gds -rd channel_gds=$(ibfb_channel_DIR)/6_final.gds \
+	klayout -zz -rd top_gds=$(HANDOFF_TOP_DIR)/6_final.gds -rd channel_gds=$(ibfb_channel_DIR)/6_final.gds \
 	    -rd out_file=$@ -r scripts/handoff_gds.py 2>&1 | tee $(HANDOFF_LOGS)/gds.log
 
 HANDOFF_TIMING := $(foreach level,ibfb_channel ibfb,$($(level)_HANDOFF_SPEF) $($(level)_HANDOFF_LIBS) \
@@ -109,9 +135,10 @@ HANDOFF_VIEWS  := $(HANDOFF)/gds/ibfb.gds $(HANDOFF)/lef/ibfb.lef $(HANDOFF)/lef
 # Targets
 # ---------------------------------------------------------------
 .PHONY: handoff handoff-views handoff-check model-check hold-report-channel hold-report-top
+.PHONY: handoff-1.3 handoff-views-1.3 handoff-check-1.3 model-check-1.3
 
 handoff: handoff-views
-	scripts/handoff_check.py --handoff $(HANDOFF) --work $(BUILD)/h-check --threads $(HANDOFF_THREADS)
+	scripts/handoff_check.py --handoff $(HANDOFF) --work $(HANDOFF_CHECK_WORK) --threads $(HANDOFF_THREADS)
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -119,13 +146,19 @@ handoff-views: $(HANDOFF_VIEWS)
 # meant to run side by side (make -j 7 handoff)
 
 handoff-check:
-	scripts/handoff_check.py --handoff $(HANDOFF) --work $(BUILD)/h-check --threads $(HANDOFF_THREADS)
+	scripts/handoff_check.py --handoff $(HANDOFF) --work $(HANDOFF_CHECK_WORK) --threads $(HANDOFF_THREADS)
 
 model-check: $(HANDOFF_TIMING)
-	scripts/model_check.py --handoff $(HANDOFF) --work $(BUILD)/h-model --threads $(HANDOFF_THREADS)
+	scripts/model_check.py --handoff $(HANDOFF) --work $(HANDOFF_MODEL_WORK) --threads $(HANDOFF_THREADS)
 
+# Release 1.3's views and checks in its own folder
+handoff-1.3 handoff-views-1.3 handoff-check-1.3 model-check-1.3:
+	$(MAKE) $(@:-1.3=) HANDOFF_LEVEL=ibfb
+
+# Each top's report beside its views; the channel's, which both tops hold,
+# beside the views of HANDOFF_LEVEL
 hold-report-channel:
 	scripts/hold_report.py ibfb_channel --build $(BUILD) --out $(HANDOFF)
 
 hold-report-top:
-	scripts/hold_report.py ibfb --build $(BUILD) --out $(HANDOFF)
+	scripts/hold_report.py ibfb --build $(BUILD) --out $(HANDOFF_FOLDER_ibfb)

@@ -4,10 +4,12 @@
 # ---------------------------------------------------------------
 """Usage: check_floorplan.py LEVEL [--build DIR] [--settings FILE] [--pending FILE]
 
-LEVEL is ibfb_channel or ibfb. Reads BUILD/LEVEL/2_2_floorplan.odb and
-3_place.odb and the level's flow settings, prints one line per check and
+LEVEL is ibfb_channel, ibfb or ibfb_eco. Reads BUILD/LEVEL/2_2_floorplan.odb
+and 3_place.odb and the level's flow settings, prints one line per check and
 exits non-zero when any check misses that the pending list does not hold
 (rows keyed check_floorplan.LEVEL.CHECK), or when a pending row covers no miss.
+The ECO level keeps release 1.3's floorplan and has no such stages, so its
+placement database (eco_2_place.odb) is checked against the top's targets.
 """
 
 import argparse
@@ -20,6 +22,8 @@ try:
 except ImportError:
     # The database reader comes with OpenROAD's own Python.
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", *sys.argv])
+
+from levels import LEVELS, design, start
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -471,16 +475,21 @@ def check_top(checks, floorplan, block, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("level", choices=["ibfb_channel", "ibfb"])
+    parser.add_argument("level", choices=list(LEVELS))
     parser.add_argument("--build", default="build")
     parser.add_argument("--settings")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
-    settings = read_settings(arguments.settings or f"flow/{arguments.level}.settings.tcl")
-    floorplan = load(os.path.join(arguments.build, arguments.level, "2_2_floorplan.odb"))
-    placed = load(os.path.join(arguments.build, arguments.level, "3_place.odb"))
-    checks = Checks(read_pending(arguments.pending, arguments.level))
-    (check_channel if arguments.level == "ibfb_channel" else check_top)(checks, floorplan, placed, settings)
+    level = arguments.level
+    settings = read_settings(arguments.settings or f"flow/{design(level)}.settings.tcl")
+    folder = os.path.join(arguments.build, level)
+    if start(level):
+        floorplan, placed = None, load(os.path.join(folder, "eco_2_place.odb"))
+    else:
+        floorplan = load(os.path.join(folder, "2_2_floorplan.odb"))
+        placed = load(os.path.join(folder, "3_place.odb"))
+    checks = Checks(read_pending(arguments.pending, level))
+    (check_channel if design(level) == "ibfb_channel" else check_top)(checks, floorplan, placed, settings)
     checks.stale_rows()
     print(f"{checks.passed} passed, {checks.failed} failed, {checks.open} open")
     sys.exit(1 if checks.failed else 0)

@@ -2,14 +2,34 @@
 # ---------------------------------------------------------------
 # check_reset_x.sh : four-state reset simulation in Icarus
 # ---------------------------------------------------------------
-# Usage: scripts/check_reset_x.sh BUILD_DIR [--final | VERILOG ...]
-# With no Verilog files the RTL of designs/ibfb.json is simulated.
-# --final simulates the final netlists of the top and of the channel.
+# Usage: scripts/check_reset_x.sh BUILD_DIR [--level LEVEL] [--final | VERILOG ...]
+# LEVEL is ibfb (default) or ibfb_eco. With no Verilog files the RTL of
+# designs/LEVEL.json is simulated with the testbench beside its bench.
+# --final simulates the final netlists of the level and of the channel.
 set -euo pipefail
 
 build=${1:?build folder}
 shift
 mkdir -p "$build"
+
+level=ibfb
+if [ "${1:-}" = "--level" ]; then
+    level=${2:-}
+    shift 2 || true
+fi
+case $level in
+    ibfb|ibfb_eco) ;;
+    *) echo "RESET-X FAIL no top level ${level:-given}"; exit 1 ;;
+esac
+design_file=designs/$level.json
+if [ ! -f "$design_file" ]; then
+    echo "RESET-X FAIL $design_file is missing"
+    exit 1
+fi
+
+# The ECO's testbench is the patched copy beside its bench
+bench=$(python3 -c 'import json, os, sys; print(os.path.dirname(json.load(open(sys.argv[1]))["bench"]["files"][0]))' \
+            "$design_file") || { echo "RESET-X FAIL $design_file names no bench"; exit 1; }
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 models=(
@@ -20,14 +40,15 @@ models=(
 )
 
 if [ "${1:-}" = "--final" ]; then
-    design=(build/ibfb/6_final.v build/ibfb_channel/6_final.v)
+    design=("build/$level/6_final.v" build/ibfb_channel/6_final.v)
 elif [ $# -gt 0 ]; then
     design=("$@")
 else
-    mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("designs/ibfb.json"))["files"]))')
+    mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+                              "$design_file")
 fi
 
-for file in "${design[@]}"; do
+for file in "${design[@]}" "$bench/ibfb_reset_x_tb.sv"; do
     if [ ! -f "$file" ]; then
         echo "RESET-X FAIL $file is missing"
         exit 1
@@ -35,7 +56,7 @@ for file in "${design[@]}"; do
 done
 
 iverilog -g2012 -DFUNCTIONAL -o "$build/reset_x.vvp" -s ibfb_reset_x_tb \
-    "${models[@]}" "${design[@]}" tb/ibfb_reset_x_tb.sv > "$build/compile.log" 2>&1 || {
+    "${models[@]}" "${design[@]}" "$bench/ibfb_reset_x_tb.sv" > "$build/compile.log" 2>&1 || {
     grep -v 'sorry: ifnone' "$build/compile.log" | head -n 20
     echo "RESET-X FAIL compile"
     exit 1

@@ -2,9 +2,10 @@
 # ---------------------------------------------------------------
 # flat_timing.py : flat timing and clk_smp figures of ibfb
 # ---------------------------------------------------------------
-"""Times ibfb flat, with the channel netlist under u_channel0 to u_channel3,
-in one OpenSTA session for each mode and corner, and judges the slacks and
-the clk_smp figures against signoff/pending (rows flat_timing.ibfb.ITEM)."""
+"""Times a top level (ibfb, or ibfb_eco with --level) flat, with the channel
+netlist under u_channel0 to u_channel3, in one OpenSTA session for each mode
+and corner, and judges the slacks and the clk_smp figures against
+signoff/pending (rows flat_timing.LEVEL.ITEM)."""
 
 import argparse
 import os
@@ -12,7 +13,8 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
-PREFIX = "flat_timing.ibfb."
+from levels import TOPS, suffix
+
 MODES = ["func", "shift"]
 
 # Corner, cell Liberty, SRAM Liberty
@@ -28,6 +30,14 @@ SKEW_CHANNEL = 0.5
 INSERTION_TOP = 3.0
 INSERTION_CHANNEL = 5.1
 
+# Margins that the top's clocks keep under their targets over the spread
+# of builds (implementation document, section on the margins of the top's
+# clocks)
+MARGIN_SKEW_FLAT = 0.6
+MARGIN_INSERTION_TOP = 2.9
+
+CHANNEL = "ibfb_channel"
+
 CHANNELS = [f"u_channel{index}" for index in range(4)]
 
 
@@ -35,7 +45,11 @@ class Failure(Exception):
     pass
 
 
-def read_pending(path, prefix=PREFIX):
+def pending_prefix(level):
+    return f"flat_timing.{level}."
+
+
+def read_pending(path, prefix):
     if not os.path.exists(path):
         raise Failure(f"{path} is missing")
     rows = {}
@@ -188,7 +202,7 @@ def write_session_report(arguments, mode, corner, result, items):
     files = session_files(arguments, mode, corner)
     annotation = result["annotation"]
     lines = [
-        f"ibfb flat timing, mode {mode}, corner {name}",
+        f"{arguments.level} flat timing, mode {mode}, corner {name}",
         "",
         "Inputs",
         *[f"  {key[5:].lower():16} {value or 'none (development run, top nets not annotated)'}"
@@ -236,16 +250,18 @@ def judge(key, value, limit, lower, pending):
 
 def make_parser():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=TOPS, default="ibfb")
+    parser.add_argument("--build", default="build")
     parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
     parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
-    parser.add_argument("--top-netlist", default="build/ibfb/6_final.v")
-    parser.add_argument("--channel-netlist", default="build/ibfb_channel/6_final.v")
-    parser.add_argument("--top-parasitics", default="build/signoff/ibfb/parasitics")
-    parser.add_argument("--channel-parasitics", default="build/signoff/ibfb_channel/parasitics")
-    parser.add_argument("--channel-views", default="build/ibfb_channel/views")
+    parser.add_argument("--top-netlist", help="default BUILD/LEVEL/6_final.v")
+    parser.add_argument("--channel-netlist", help="default BUILD/ibfb_channel/6_final.v")
+    parser.add_argument("--top-parasitics", help="default BUILD/signoff/LEVEL/parasitics")
+    parser.add_argument("--channel-parasitics", help="default BUILD/signoff/ibfb_channel/parasitics")
+    parser.add_argument("--channel-views", help="default BUILD/ibfb_channel/views")
     parser.add_argument("--no-top-spef", action="store_true",
                         help="development only: leave the top's nets unannotated; the run always fails")
-    parser.add_argument("--out", default="build/flat")
+    parser.add_argument("--out", help="default BUILD/flat, BUILD/flat_eco for ibfb_eco")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--threads", type=int, default=1)
@@ -253,9 +269,27 @@ def make_parser():
     return parser
 
 
+# Files left unset, from the level and the build folder; each level's
+# output folder ends in the level's own suffix
+def resolve(arguments, out):
+    build, level = arguments.build, arguments.level
+    defaults = {
+        "top_netlist": os.path.join(build, level, "6_final.v"),
+        "channel_netlist": os.path.join(build, CHANNEL, "6_final.v"),
+        "top_parasitics": os.path.join(build, "signoff", level, "parasitics"),
+        "channel_parasitics": os.path.join(build, "signoff", CHANNEL, "parasitics"),
+        "channel_views": os.path.join(build, CHANNEL, "views"),
+        "out": os.path.join(build, out + suffix(level)),
+    }
+    for key, value in defaults.items():
+        if getattr(arguments, key) is None:
+            setattr(arguments, key, value)
+    return arguments
+
+
 def main():
     parser = make_parser()
-    arguments = parser.parse_args()
+    arguments = resolve(parser.parse_args(), "flat")
     if "PDK_ROOT" not in os.environ:
         print("FLAT TIMING FAIL PDK_ROOT is not set")
         sys.exit(1)
@@ -263,7 +297,7 @@ def main():
 
     failures = []
     try:
-        pending = read_pending(arguments.pending)
+        pending = read_pending(arguments.pending, pending_prefix(arguments.level))
     except Failure as error:
         pending = {}
         failures.append(str(error))
@@ -296,9 +330,11 @@ def main():
                 failures.append(f"{mode} {corner}: {error}")
                 continue
             items.append((f"skew_flat_{corner}", figures["skew_flat"], SKEW_FLAT))
+            items.append((f"skew_flat_margin_{corner}", figures["skew_flat"], MARGIN_SKEW_FLAT))
             items.append((f"skew_channel_{corner}", max(figures["skew_channels"].values()), SKEW_CHANNEL))
             if corner == "slow":
                 items.append(("insertion_top", figures["top_latest"], INSERTION_TOP))
+                items.append(("insertion_top_margin", figures["top_latest"], MARGIN_INSERTION_TOP))
                 items.append(("insertion_channel", figures["channel_latest"], INSERTION_CHANNEL))
         judged = []
         for key, value, limit in items:
@@ -332,9 +368,9 @@ def main():
             lines.append(f"{status:5} {key:28} {value:8.3f} ns  limit {limit}{note}")
     for key in sorted(set(pending) - missed):
         if key in measured:
-            failures.append(f"pending row {PREFIX}{key} covers no miss")
+            failures.append(f"pending row {pending_prefix(arguments.level)}{key} covers no miss")
         else:
-            lines.append(f"NOTE  pending row {PREFIX}{key} not judged in this run")
+            lines.append(f"NOTE  pending row {pending_prefix(arguments.level)}{key} not judged in this run")
     if arguments.no_top_spef:
         failures.append("development run: top nets not annotated")
     conclude(arguments.out, lines, failures, "FLAT TIMING",

@@ -4,11 +4,14 @@
 # ---------------------------------------------------------------
 """Usage: hold_report.py LEVEL [--build DIR] [--out DIR]
 
-Reads BUILD/LEVEL/6_final.odb and the logs of the level's hold repair
-steps, and writes OUT/hold_LEVEL.rpt (every hold cell with its step, mode,
-cause and ends) and OUT/hold_LEVEL.rst (the tables for a run record). The
-cells are found as hold_share.py finds them. Exits non-zero when a log,
-a database or a count is missing or does not add up.
+LEVEL is ibfb_channel, ibfb or ibfb_eco. Reads BUILD/LEVEL/6_final.odb and
+the logs of the level's hold repair steps, and writes OUT/hold_LEVEL.rpt
+(every hold cell with its step, mode, cause and ends) and OUT/hold_LEVEL.rst
+(the tables for a run record). The cells are found as hold_share.py finds
+them. At the ECO level the cells that it keeps from release 1.3's top are
+reported with their steps there, and the ECO's own steps are told apart by
+their stage databases. Exits non-zero when a log, a database or a count is
+missing or does not add up.
 """
 
 import argparse
@@ -26,16 +29,21 @@ except ImportError:
 
 from handoff_check import table
 from hold_share import LIMIT_PCT, is_hold_cell, read_block, standard_cells
+from levels import LEVELS, design, start
 
 # Hold repair steps of each level in flow order: log, script, mode
 # The repair after the tree and at global routing reads the functional
 # constraints with the scan enable free, which cover both modes' paths.
+# Each stage of the ECO writes a database of its own, named as its log;
+# only its last repairs hold, on the same constraints.
 STEPS = {
     "ibfb_channel": [("4_cts", "cts.tcl", "func"), ("5_1_grt", "global_route.tcl", "func"),
                      ("5_3_eco", "eco.tcl", "func")],
     "ibfb": [("4_cts", "cts.tcl", "func"), ("4_cts.top_shift_hold", "top_shift_hold.tcl", "shift"),
              ("5_1_grt", "global_route.tcl", "func"), ("5_3_eco", "eco.tcl", "func"),
              ("5_3_eco.top_eco_shift", "top_eco_shift.tcl", "shift")],
+    "ibfb_eco": [("eco_1_logic", "eco/flow/logic.py", None), ("eco_2_place", "eco/flow/place.tcl", None),
+                 ("eco_3_route", "eco/flow/route.tcl", None), ("5_3_eco", "eco/flow/repair.tcl", "func")],
 }
 MODES = ["func", "shift"]
 MODE_TEXT = {
@@ -72,31 +80,42 @@ def index(name):
     return int(re.search(r"\d+$", name).group())
 
 
-# Cells by the step that inserted them
-# Each stage's database tells which hold cells existed after it. Within the
-# tree's database, the top's shift step follows the repair of cts.tcl, and
-# repair names its cells from the block's instance counter, so the first
-# cells in name order, as many as cts.tcl's log counts, are its own.
-def assign_steps(level, build, cells):
+# Logs of the level's steps, which must predate its final database, and
+# no other log that inserts hold cells
+def check_logs(level, build):
     logs = os.path.join(build, level, "logs")
     final_db = os.path.join(build, level, "6_final.odb")
+    if not os.path.exists(final_db):
+        raise Failure(f"{final_db} is missing")
     for step, _, _ in STEPS[level]:
-        if os.path.getmtime(os.path.join(logs, f"{step}.log")) > os.path.getmtime(final_db):
+        path = os.path.join(logs, f"{step}.log")
+        if not os.path.exists(path):
+            raise Failure(f"{path} is missing")
+        if os.path.getmtime(path) > os.path.getmtime(final_db):
             raise Failure(f"{step}.log is newer than {final_db}: the level is being rebuilt")
     listed = {os.path.join(logs, f"{step}.log") for step, _, _ in STEPS[level]}
     for path in sorted(glob.glob(os.path.join(logs, "*.log"))):
         if path not in listed and INSERTED.search(open(path, errors="replace").read()):
             raise Failure(f"{path} inserts hold cells in a step this report does not know")
+    return logs
 
-    def held(stage):
-        path = os.path.join(build, level, f"{stage}.odb")
-        if not os.path.exists(path):
-            raise Failure(f"{path} is missing")
-        return {inst.getName() for inst in read_block(path).getInsts() if is_hold_cell(inst)}
 
-    tree, routed, repaired = held("4_cts"), held("5_1_grt"), held("5_2_route")
-    ordered = sorted(cells, key=lambda inst: index(inst.getName()))
-    names = [inst.getName() for inst in ordered]
+def held(build, level, stage):
+    path = os.path.join(build, level, f"{stage}.odb")
+    if not os.path.exists(path):
+        raise Failure(f"{path} is missing")
+    return {inst.getName() for inst in read_block(path).getInsts() if is_hold_cell(inst)}
+
+
+# Cells by the step that inserted them
+# Each stage's database tells which hold cells existed after it. Within the
+# tree's database, the top's shift step follows the repair of cts.tcl, and
+# repair names its cells from the block's instance counter, so the first
+# cells in name order, as many as cts.tcl's log counts, are its own.
+def assign_steps(level, build, names):
+    logs = check_logs(level, build)
+    tree, routed, repaired = held(build, level, "4_cts"), held(build, level, "5_1_grt"), held(build, level, "5_2_route")
+    names = sorted(names, key=index)
     if repaired - routed or not tree <= routed:
         raise Failure("hold cells appear or vanish between global and detailed routing, or after the tree")
     in_tree = [name for name in names if name in tree]
@@ -116,7 +135,8 @@ def assign_steps(level, build, cells):
             else:
                 assigned[name] = (shift_script, "shift")
         if level != "ibfb" and counted != len(cells):
-            notes.append(f"{script}: {len(cells)} hold cells in its database, where its log counts {counted}")
+            notes.append(f"{script}: {len(cells)} hold cells in its database, where its log counts {counted}; "
+                         "the database's cells are counted")
 
     split(in_tree, "4_cts.log", "cts.tcl", "top_shift_hold.tcl")
     # Likewise the ECO in func comes ahead of the top's ECO in shift
@@ -126,6 +146,44 @@ def assign_steps(level, build, cells):
     split([name for name in names if name not in routed], "5_3_eco.log", "eco.tcl", "top_eco_shift.tcl")
     counts = [(step, script, mode, sum(1 for value in assigned.values() if value == (script, mode)))
               for step, script, mode in STEPS[level]]
+    return assigned, counts, notes
+
+
+# Cells of a level patched on another's routed database
+# The cells of the start's final database keep the steps that its own
+# report gives them. Each of the ECO's stages writes a database of its own,
+# so a stage's cells are those that its database holds and the one before
+# it does not, by instance name, and the cells that it removed the reverse.
+def assign_patched(level, build, names):
+    origin = start(level)
+    origin_db = os.path.join(build, origin, "6_final.odb")
+    first_db = os.path.join(build, level, f"{STEPS[level][0][0]}.odb")
+    kept = held(build, origin, "6_final")
+    assigned, counts, notes = assign_steps(origin, build, kept)
+    logs = check_logs(level, build)
+    if os.path.exists(first_db) and os.path.getmtime(origin_db) > os.path.getmtime(first_db):
+        raise Failure(f"{origin_db} is newer than {first_db}: the ECO was patched on an older database")
+    counts = [(step, script, mode, count, "") for step, script, mode, count in counts]
+
+    previous = kept
+    for step, script, mode in STEPS[level]:
+        current = held(build, level, step)
+        added, dropped = sorted(current - previous, key=index), sorted(previous - current, key=index)
+        if added and mode is None:
+            raise Failure(f"{script} adds hold cells ({', '.join(added[:3])}), but repairs no hold")
+        for name in dropped:
+            notes.append(f"{script} removed {name}, a hold cell of {assigned.pop(name)[0]}")
+        for name in added:
+            assigned[name] = (script, mode)
+        if mode:
+            counted = inserted_count(os.path.join(logs, f"{step}.log"))
+            if counted != len(added):
+                notes.append(f"{script}: {len(added)} hold cells new in its database, where its log counts "
+                             f"{counted}; the database's cells are counted")
+        counts.append((step, script, mode or "none", len(added), len(dropped)))
+        previous = current
+    if previous != set(names):
+        raise Failure(f"hold cells appear or vanish after {STEPS[level][-1][0]}")
     return assigned, counts, notes
 
 
@@ -189,7 +247,7 @@ def trace_starts(inst):
 def cause(level, starts, ends):
     if any(item[0] == "sram" for item in ends):
         return "SRAM pins"
-    if level == "ibfb":
+    if design(level) == "ibfb":
         scan = any(item[0] == "partition" and item[2].startswith("scan_in") for item in ends) \
             or any(item[0] == "partition" and item[2].startswith("scan_out") for item in starts)
     else:
@@ -210,7 +268,7 @@ def label(items, port):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("level", choices=sorted(STEPS))
+    parser.add_argument("level", choices=list(LEVELS))
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/handoff")
     arguments = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
@@ -227,7 +285,11 @@ def main():
             holds.append((inst, area))
     if not cell_area:
         raise Failure(f"{database}: no standard cells")
-    assigned, counts, notes = assign_steps(level, arguments.build, [inst for inst, _ in holds])
+    names = [inst.getName() for inst, _ in holds]
+    if start(level):
+        assigned, counts, notes = assign_patched(level, arguments.build, names)
+    else:
+        assigned, counts, notes = assign_steps(level, arguments.build, names)
 
     rows = []
     for inst, area in holds:
@@ -244,7 +306,8 @@ def main():
 
     hold_area = sum(row[2] for row in rows)
     summary = []
-    modes = [mode for mode in MODES if any(step[2] == mode for step in STEPS[level])]
+    steps = STEPS[level] + STEPS.get(start(level), [])
+    modes = [mode for mode in MODES if any(step[2] == mode for step in steps)]
     for mode in modes:
         for reason in CAUSES:
             members = [row for row in rows if row[4] == mode and row[5] == reason]
@@ -257,8 +320,17 @@ def main():
             others[row[6]] = others.get(row[6], 0) + 1
     verdict = "within" if share(hold_area) <= LIMIT_PCT else "over"
 
+    if start(level):
+        source = textwrap.fill(
+            f"Written by scripts/hold_report.py from {database}, the stage databases of {level} and "
+            f"the hold repair logs of {level} and {start(level)}. The cells kept from "
+            f"{start(level)} carry the steps that its own report gives them.", 76, break_on_hyphens=False)
+        steps_table = table(("Step", "Mode", "Inserted", "Removed"), [row[1:] for row in counts])
+    else:
+        source = f"Written by scripts/hold_report.py from {database} and the hold repair logs."
+        steps_table = table(("Step", "Mode", "Inserted"), [(script, mode, count) for _, script, mode, count in counts])
     excerpt = [
-        f"Written by scripts/hold_report.py from {database} and the hold repair logs.",
+        source,
         "",
         textwrap.fill(
             f"Hold cells of {level} in {os.path.basename(database)}: {len(rows)} cells of "
@@ -268,12 +340,12 @@ def main():
         "",
         *table(("Mode", "Cause", "Cells", "Area (um2)", "Share (%)"), summary),
         "",
-        *table(("Step", "Mode", "Inserted"), [(script, mode, count) for _, script, mode, count in counts]),
+        *steps_table,
     ]
     if others:
         excerpt += ["", *table(("Other cells end at", "Cells"), sorted(others.items()))]
     if notes:
-        excerpt += ["", *[f"Note: {note}; the database's cells are counted." for note in notes]]
+        excerpt += ["", *[f"Note: {note}." for note in notes]]
 
     os.makedirs(arguments.out, exist_ok=True)
     with open(os.path.join(arguments.out, f"hold_{level}.rst"), "w") as file:

@@ -4,11 +4,12 @@
 # ---------------------------------------------------------------
 """Usage: hold_share.py LEVEL [--stage STAGE] [--build DIR] [--pending FILE]
 
-Reads BUILD/LEVEL/STAGE.odb (default: the latest of 6_final, 5_2_route,
-4_cts) and prints the area of the cells that hold repair inserted (named
-hold*) against the standard-cell area (fill cells aside). Exits non-zero
-when the share exceeds 8% and signoff/pending holds no row keyed
-hold_share.LEVEL.share, or when a pending row covers no miss.
+LEVEL is ibfb_channel, ibfb or ibfb_eco. Reads BUILD/LEVEL/STAGE.odb
+(default: the latest of 6_final, 5_2_route, 4_cts, or of 6_final, 5_3_eco
+at the ECO level) and prints the area of the cells that hold repair
+inserted (named hold*) against the standard-cell area (fill cells aside).
+Exits non-zero when the share exceeds 8% and signoff/pending holds no row
+keyed hold_share.LEVEL.share, or when a pending row covers no miss.
 """
 
 import argparse
@@ -21,6 +22,8 @@ try:
 except ImportError:
     # The database reader comes with OpenROAD's own Python.
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", *sys.argv])
+
+from levels import LEVELS, start
 
 LIMIT_PCT = 8.0
 HOLD_CELL = re.compile(r"^hold\d+$")
@@ -37,8 +40,11 @@ def read_pending(path, level):
     return rows
 
 
+# The ECO's hold repair writes 5_3_eco, ahead of which its stages hold
+# release 1.3's cells and none of their own
 def latest_database(build, level, stage=None):
-    stages = [stage] if stage else ["6_final", "5_2_route", "4_cts"]
+    stages = ["6_final", "5_3_eco"] if start(level) else ["6_final", "5_2_route", "4_cts"]
+    stages = [stage] if stage else stages
     paths = [os.path.join(build, level, f"{name}.odb") for name in stages]
     paths = [path for path in paths if os.path.exists(path)]
     if not paths:
@@ -66,7 +72,7 @@ def is_hold_cell(inst):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("level", choices=["ibfb_channel", "ibfb"])
+    parser.add_argument("level", choices=list(LEVELS))
     parser.add_argument("--stage")
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")

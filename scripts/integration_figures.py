@@ -14,6 +14,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import flat_timing  # noqa: E402
 import scan_flush  # noqa: E402
+import levels  # noqa: E402
 
 TOP = "ibfb"
 CHANNEL = "ibfb_channel"
@@ -570,8 +571,8 @@ def flat_timing_figures(paths):
 
 def hold_cells(paths):
     rows, sources = [], []
-    for level, stem, label in ((TOP, "top", "top"), (CHANNEL, "channel", "channel, each")):
-        log = os.path.join(paths["logs"], f"hold_share_{stem}.log")
+    for level, log, label in ((paths["top_level"], paths["hold_top"], "top"),
+                              (CHANNEL, paths["hold_channel"], "channel, each")):
         text = open(need(log)).read()
         database = search(rf"^{level} (\S+)$", text, log).group(1)
         total = float(search(r"^standard-cell area\s+([\d.]+) um2", text, log).group(1))
@@ -763,26 +764,32 @@ SECTIONS = [
 def main():
     parser = argparse.ArgumentParser(description="Prints the figures of the integration notes from a finished build.")
     parser.add_argument("build", help="build folder, such as build")
-    parser.add_argument("--top-signoff", help="sign-off folder of the top (default BUILD/signoff/ibfb)")
+    parser.add_argument("--level", choices=levels.TOPS, default="ibfb", help="top level, ibfb or the ECO's ibfb_eco")
+    parser.add_argument("--top-signoff", help="sign-off folder of the top (default BUILD/signoff/LEVEL)")
     parser.add_argument("--channel-signoff", help="sign-off folder of the channel (default BUILD/signoff/ibfb_channel)")
     arguments = parser.parse_args()
-    build = arguments.build
-    top_signoff = arguments.top_signoff or os.path.join(build, "signoff", TOP)
+    build, level = arguments.build, arguments.level
+    top_signoff = arguments.top_signoff or os.path.join(build, "signoff", level)
+    # The ECO keeps release 1.3's floorplan, and its checks log under _eco
+    floorplan_level = levels.start(level) or level
+    stem = levels.suffix(level).lstrip("_") or "top"
     channel_signoff = arguments.channel_signoff or os.path.join(build, "signoff", CHANNEL)
     paths = {
-        "top_def": os.path.join(build, TOP, "6_final.def"),
-        "top_netlist": os.path.join(build, TOP, "6_final.v"),
-        "top_floorplan_log": os.path.join(build, TOP, "logs", "2_2_floorplan.log"),
+        "top_level": level,
+        "top_def": os.path.join(build, level, "6_final.def"),
+        "top_netlist": os.path.join(build, level, "6_final.v"),
+        "top_floorplan_log": os.path.join(build, floorplan_level, "logs", "2_2_floorplan.log"),
         "channel_netlist": os.path.join(build, CHANNEL, "6_final.v"),
         "channel_lef": os.path.join(build, CHANNEL, "views", f"{CHANNEL}.lef"),
         "top_signoff": top_signoff,
         "top_report": os.path.join(top_signoff, "report.json"),
         "channel_report": os.path.join(channel_signoff, "report.json"),
-        "flat": os.path.join(build, "flat"),
-        "flat_summary": os.path.join(build, "flat", "summary.rpt"),
-        "logs": os.path.join(build, "signoff-all"),
-        "flush_top": os.path.join(build, "signoff-all", "scan_flush_top.log"),
+        "flat": os.path.join(build, "flat" + levels.suffix(level)),
+        "flat_summary": os.path.join(build, "flat" + levels.suffix(level), "summary.rpt"),
+        "flush_top": os.path.join(build, "signoff-all", f"scan_flush_{stem}.log"),
         "flush_channel": os.path.join(build, "signoff-all", "scan_flush_channel.log"),
+        "hold_top": os.path.join(build, "signoff-all", f"hold_share_{stem}.log"),
+        "hold_channel": os.path.join(build, "signoff-all", "hold_share_channel.log"),
     }
     if not os.path.isdir(build):
         sys.exit(f"integration_figures: {build} is not a folder")

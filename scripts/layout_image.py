@@ -4,9 +4,11 @@
 # ---------------------------------------------------------------
 """Usage: layout_image.py LEVEL [--build DIR] [--out FILE] [--width PIXELS]
 
-Draws BUILD/LEVEL/6_final.gds, or else the DEF of the latest database
-(6_final, 5_2_route, 5_1_grt, 4_cts, 3_place) with the kit's LEFs, in
-KLayout batch mode into runs/img/LEVEL.png (800 pixels wide by default).
+LEVEL is ibfb_channel, ibfb or ibfb_eco. Draws BUILD/LEVEL/6_final.gds, or
+else the DEF of the latest database (6_final, 5_2_route, 5_1_grt, 4_cts,
+3_place, or at the ECO level 6_final, 5_3_eco and its eco_* stages) with
+the kit's LEFs, in KLayout batch mode into runs/img/LEVEL.png (800 pixels
+wide by default).
 """
 
 import argparse
@@ -15,6 +17,7 @@ import subprocess
 import sys
 
 STAGES = ["6_final", "5_2_route", "5_1_grt", "4_cts", "3_place"]
+ECO_STAGES = ["6_final", "5_3_eco", "eco_3_route", "eco_2_place", "eco_1_logic"]
 
 
 def draw():
@@ -48,8 +51,11 @@ def draw():
 
 
 def main():
+    # Imported here, as KLayout runs this file without the scripts folder
+    from levels import LEVELS, design, start
+
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("level", choices=["ibfb_channel", "ibfb"])
+    parser.add_argument("level", choices=list(LEVELS))
     parser.add_argument("--build", default="build")
     parser.add_argument("--out")
     parser.add_argument("--width", type=int, default=800)
@@ -61,12 +67,13 @@ def main():
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", name) for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef")]
     lefs.append(os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_512x32_c2_bm_bist.lef"))
-    if arguments.level == "ibfb":
+    if design(arguments.level) == "ibfb":
         lefs.append(os.path.join(arguments.build, "ibfb_channel", "views", "ibfb_channel.lef"))
 
     source = os.path.join(folder, "6_final.gds")
     if not os.path.exists(source):
-        stages = [stage for stage in STAGES if os.path.exists(os.path.join(folder, f"{stage}.odb"))]
+        stages = [stage for stage in (ECO_STAGES if start(arguments.level) else STAGES)
+                  if os.path.exists(os.path.join(folder, f"{stage}.odb"))]
         if not stages:
             sys.exit(f"FAIL  {folder}: no database")
         source = os.path.abspath(os.path.join(folder, f"{stages[0]}.image.def"))

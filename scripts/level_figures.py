@@ -2,14 +2,16 @@
 # ---------------------------------------------------------------
 # level_figures.py : utilization and IR drop of both levels
 # ---------------------------------------------------------------
-"""Usage: level_figures.py [--build DIR] [--pending FILE]
+"""Usage: level_figures.py [--build DIR] [--top LEVEL] [--pending FILE]
 
 Prints the utilization of the channel's core and of the top's strip from
 the final databases, and the static IR drop of each level from its whole
 sign-off run (BUILD/signoff/LEVEL/report.json) against 2% for the channel,
-1% for the top and 3% for the two together. Exits non-zero on a miss that
-signoff/pending does not hold (rows keyed level_figures.ITEM), when a
-pending row covers no miss, or when a database or figure is missing.
+1% for the top and 3% for the two together. The top is the level ibfb, or
+ibfb_eco with --top. Exits non-zero on a miss that signoff/pending does not
+hold (rows keyed level_figures.ITEM, where ITEM is ir_ibfb_channel, ir_TOP
+or ir_total, ir_total_eco with the ECO's top), when a pending row covers no
+miss, or when a database or figure is missing.
 """
 
 import argparse
@@ -22,6 +24,8 @@ try:
 except ImportError:
     # The database reader comes with OpenROAD's own Python.
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", *sys.argv])
+
+from levels import TOPS, suffix
 
 IR_LIMITS = {"ibfb_channel": 2.0, "ibfb": 1.0, "total": 3.0}
 PARTITION = "ibfb_channel"
@@ -99,24 +103,28 @@ def ir_drop(build, level):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--build", default="build")
+    parser.add_argument("--top", choices=TOPS, default="ibfb")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
     pending = read_pending(arguments.pending)
+    level = arguments.top
+    name = "top" if level == "ibfb" else f"top ({level})"
 
     channel = load(os.path.join(arguments.build, PARTITION, "6_final.odb"))
-    top = load(os.path.join(arguments.build, "ibfb", "6_final.odb"))
+    top = load(os.path.join(arguments.build, level, "6_final.odb"))
     print(f"PASS  channel utilization {channel_utilization(channel):.1f}% of the core, fill cells aside")
     strip, height = strip_utilization(top)
-    print(f"PASS  top strip utilization {strip:.1f}% of the {height:.2f} um strip, SRAMs included, fill cells aside")
+    print(f"PASS  {name} strip utilization {strip:.1f}% of the {height:.2f} um strip, SRAMs included, "
+          "fill cells aside")
 
-    drops = {level: ir_drop(arguments.build, level) for level in (PARTITION, "ibfb")}
-    total = drops[PARTITION][0] + drops["ibfb"][0]
-    results = [(PARTITION, drops[PARTITION][0], f"channel IR drop {drops[PARTITION][0]:.3f}%"),
-               ("ibfb", drops["ibfb"][0], f"top IR drop {drops['ibfb'][0]:.3f}%"),
-               ("total", total, f"IR drop of both levels {total:.3f}%")]
+    drops = {key: ir_drop(arguments.build, key) for key in (PARTITION, level)}
+    total = drops[PARTITION][0] + drops[level][0]
+    results = [(PARTITION, "ibfb_channel", drops[PARTITION][0], f"channel IR drop {drops[PARTITION][0]:.3f}%"),
+               (level, "ibfb", drops[level][0], f"{name} IR drop {drops[level][0]:.3f}%"),
+               ("total" + suffix(level), "total", total, f"IR drop of both levels {total:.3f}%")]
     failed = 0
-    for key, value, text in results:
-        limit = IR_LIMITS[key]
+    for key, kind, value, text in results:
+        limit = IR_LIMITS[kind]
         item = f"ir_{key}"
         if value <= limit:
             print(f"PASS  {text}, limit {limit}%")

@@ -2,14 +2,15 @@
 # ---------------------------------------------------------------
 # scan_flush.py : shift a pattern through every scan chain
 # ---------------------------------------------------------------
-"""Usage: scan_flush.py LEVEL [--netlist FILE] [--channel FILE] [--work DIR]
+"""Usage: scan_flush.py LEVEL [--build DIR] [--netlist FILE] [--channel FILE] [--work DIR]
 
-Traces each chain of the netlist (default build/LEVEL/6_final.v) from
+LEVEL is ibfb_channel, ibfb or ibfb_eco (the top after the ECO).
+Traces each chain of the netlist (default BUILD/LEVEL/6_final.v) from
 scan_in[k] to scan_out[k], then simulates the netlist in Icarus Verilog
 with the kit's cell and SRAM models in shift mode and checks that a random
 pattern leaves every chain intact after as many cycles as the chain has
 edge-triggered stages. For the top, each channel instance is bound to the
-channel's netlist (default build/ibfb_channel/6_final.v), and the trace
+channel's netlist (default BUILD/ibfb_channel/6_final.v), and the trace
 walks through the lockup latches and into each channel and out again.
 Prints SCAN FAIL and exits non-zero on a chain that cannot be traced or
 does not shift.
@@ -21,6 +22,8 @@ import random
 import re
 import subprocess
 import sys
+
+from levels import LEVELS, design
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELL_MODELS = [os.path.join(KIT, "sg13g2_stdcell", "verilog", name) for name in ("sg13g2_stdcell.v", "sg13g2_udp.v")]
@@ -179,16 +182,18 @@ def describe(stages):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("level", choices=["ibfb_channel", "ibfb"])
+    parser.add_argument("level", choices=list(LEVELS))
+    parser.add_argument("--build", default="build")
     parser.add_argument("--netlist")
     parser.add_argument("--channel", help="channel netlist bound to each instance of the top")
     parser.add_argument("--work")
     arguments = parser.parse_args()
-    netlist = arguments.netlist or os.path.join("build", arguments.level, "6_final.v")
-    work = arguments.work or os.path.join("build", arguments.level, "scan_flush")
+    top = design(arguments.level)
+    netlist = arguments.netlist or os.path.join(arguments.build, arguments.level, "6_final.v")
+    work = arguments.work or os.path.join(arguments.build, arguments.level, "scan_flush")
     netlists = [netlist]
-    if arguments.level == "ibfb":
-        netlists.append(arguments.channel or os.path.join("build", CHANNEL, "6_final.v"))
+    if top != CHANNEL:
+        netlists.append(arguments.channel or os.path.join(arguments.build, CHANNEL, "6_final.v"))
     for path in netlists:
         if not os.path.exists(path):
             fail(f"{path} is missing")
@@ -196,14 +201,14 @@ def main():
 
     # Channel segments first, then the level's own chains through them
     blocks = {}
-    if arguments.level == "ibfb":
+    if top != CHANNEL:
         channel_ports, channel_instances = read_netlist(netlists[1], CHANNEL)
         segments = [len(stages) for stages in trace_chains(channel_ports, channel_instances)]
         channel_flops = sum(1 for cell, name, pins in channel_instances if "SCD" in pins)
         if sum(segments) != channel_flops:
             fail(f"{CHANNEL}: {sum(segments)} of {channel_flops} scan flops on the chains")
         blocks[CHANNEL] = {"ports": channel_ports, "segments": segments, "flops": channel_flops}
-    ports, instances = read_netlist(netlist, arguments.level, blocks)
+    ports, instances = read_netlist(netlist, top, blocks)
     chains = trace_chains(ports, instances, blocks)
 
     flops = sum(1 for cell, name, pins in instances if "SCD" in pins)
@@ -224,7 +229,7 @@ def main():
         for bits in pattern:
             handle.write(f"{sum(bit << index for index, bit in enumerate(bits)):x}\n")
     with open(os.path.join(work, "scan_flush_tb.v"), "w") as handle:
-        handle.write(testbench(arguments.level, ports, cycles))
+        handle.write(testbench(top, ports, cycles))
 
     compile_command = ["iverilog", "-g2012", "-o", "scan_flush.vvp", "-s", "scan_flush_tb", "scan_flush_tb.v",
                        *map(os.path.abspath, netlists), *CELL_MODELS, *SRAM_MODELS]
@@ -235,6 +240,8 @@ def main():
     run = subprocess.run(["vvp", "-n", "scan_flush.vvp"], cwd=work, capture_output=True, text=True)
     if run.returncode:
         fail("simulation stopped: " + run.stderr[-500:])
+    if not os.path.exists(os.path.join(work, "scan_out.txt")):
+        fail("simulation wrote no scan_out.txt")
     observed = open(os.path.join(work, "scan_out.txt")).read().split()
     if len(observed) != cycles:
         fail(f"{len(observed)} of {cycles} cycles simulated")

@@ -2,11 +2,12 @@
 # ---------------------------------------------------------------
 # view_check.py : channel timing views against flat timing
 # ---------------------------------------------------------------
-"""Times the top with the channel's timing view of each mode and corner, and
-compares the channel's clock latency and the slack at each of its pins with
-the flat sessions that flat_timing.py left in its folder. A pin slack may
-differ from flat timing by 50 ps for setup and 10 ps for hold, and beyond
-that only on the pessimistic side, with a row in signoff/pending."""
+"""Times a top level (ibfb, or ibfb_eco with --level) with the channel's
+timing view of each mode and corner, and compares the channel's clock
+latency and the slack at each of its pins with the flat sessions that
+flat_timing.py left in its folder. A pin slack may differ from flat timing
+by 50 ps for setup and 10 ps for hold, and beyond that only on the
+pessimistic side, with a row in signoff/pending."""
 
 import os
 import re
@@ -15,6 +16,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import flat_timing as flat  # noqa: E402
+from levels import suffix  # noqa: E402
 
 TOLERANCE = {"setup": 0.050, "hold": 0.010}
 LATENCY_TOLERANCE = 0.050
@@ -120,9 +122,10 @@ def compare(arguments, mode, corner):
 def main():
     parser = flat.make_parser()
     parser.description = __doc__
-    parser.set_defaults(out="build/view_check")
-    parser.add_argument("--flat", default="build/flat", help="folder of the flat sessions")
-    arguments = parser.parse_args()
+    parser.add_argument("--flat", help="folder of the flat sessions, default that of flat_timing.py")
+    arguments = flat.resolve(parser.parse_args(), "view_check")
+    if arguments.flat is None:
+        arguments.flat = os.path.join(arguments.build, "flat" + suffix(arguments.level))
     if "PDK_ROOT" not in os.environ:
         print("VIEW CHECK FAIL PDK_ROOT is not set")
         sys.exit(1)

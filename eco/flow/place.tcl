@@ -1,0 +1,254 @@
+# ---------------------------------------------------------------
+# place.tcl : ECO cells placed, clocked and scanned
+# ---------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/$design.settings.tcl
+source [file join [file dirname [info script]] common.tcl]
+package require json
+
+load_stage eco_1_logic
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set patch [json::json2dict [read_file $result_dir/eco_1_logic.json]]
+set added [dict get $patch added]
+set flops [dict get $patch new_flops]
+set touched [dict create]
+
+# New cells beside what drives them
+# A cone's last gate stays beside the release cell that it drives, so that
+# its net and the release's wire to it keep their course. Every other new
+# gate moves towards its inputs: a new net's driver, or the nearest pin of
+# a release net, which that net's wire already reaches. At the mean of all
+# its pins, the gate that reads u_observe.marker_delay[15] landed north of
+# u_observe0, and that release net, rerouted to it, crossed the SRAM. A
+# new flop goes to the mean of every cell on its nets.
+foreach name $added {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus PLACED
+}
+set roots [dict get $patch roots]
+set new_cells [dict create]
+foreach name $added {
+    dict set new_cells $name 1
+}
+for {set round 0} {$round < 8} {incr round} {
+    foreach name $added {
+        if {$name in $roots} {
+            continue
+        }
+        set inst [$block findInst $name]
+        lassign [centre $inst] cx cy
+        set xs {}
+        set ys {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            set points {}
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {[$peer getName] ne $name} {
+                    lappend points [list {*}[centre $peer] [$other isOutputSignal] [dict exists $new_cells [$peer getName]]]
+                }
+            }
+            foreach port [$net getBTerms] {
+                set box [$port getBBox]
+                lappend points [list [$box xMin] [$box yMin] 1 0]
+            }
+            if {$name in $flops} {
+                foreach point $points {
+                    lappend xs [lindex $point 0]
+                    lappend ys [lindex $point 1]
+                }
+                continue
+            }
+            if {![$term isInputSignal] || ![llength $points]} {
+                continue
+            }
+            set driver [lsearch -inline -index 2 $points 1]
+            if {$driver ne "" && [lindex $driver 3]} {
+                set best $driver
+            } else {
+                set best ""
+                foreach point $points {
+                    set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $point
+                        set best_distance $distance
+                    }
+                }
+            }
+            lappend xs [lindex $best 0]
+            lappend ys [lindex $best 1]
+        }
+        if {[llength $xs]} {
+            $inst setLocation [expr {int([::tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                [expr {int([::tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        }
+    }
+}
+
+# Fanout of the new drivers
+# The kit's fanout limit is 8, and each enable in force reads 17 gates of
+# its channel, so loads beyond 7 are split over buffers by position.
+set buffers 0
+foreach name $added {
+    set inst [$block findInst $name]
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [set net [$term getNet]] eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                lappend loads [list [lindex [centre [$other getInst]] 0] $other]
+            }
+        }
+        if {[llength $loads] <= 7} {
+            continue
+        }
+        set loads [lsort -integer -index 0 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first 6} {
+            set group [lrange $loads $first [expr {$first + 5}]]
+            incr buffers
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $fanout_buffer] eco_fanout_$buffers]
+            set branch [odb::dbNet_create $block eco_fanout_net_$buffers]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            set xs {}
+            set ys {}
+            foreach load $group {
+                set pin [lindex $load 1]
+                $pin disconnect
+                $pin connect $branch
+                lassign [centre [$pin getInst]] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            $buffer setLocation [expr {int([::tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                [expr {int([::tcl::mathop::+ {*}$ys] / [llength $ys])}]
+            $buffer setPlacementStatus PLACED
+            lappend added [$buffer getName]
+            dict set touched [$branch getName] 1
+        }
+        dict set touched [$net getName] 1
+    }
+}
+puts "eco: $buffers fanout buffers"
+
+# Clock leaves
+# Each new flop joins the clk_smp register leaf with room for one more
+# sink whose driver is nearest, and is placed among that leaf's sinks, so
+# that the leaf stays within its wire limit.
+set leaf_room [expr {($clock_leaf_limit - $clock_span_margin) * $dbu}]
+set leaves {}
+foreach net [$block getNets] {
+    if {[string match clknet_leaf_*_smp_clock_regs [$net getName]]} {
+        lappend leaves $net
+    }
+}
+set leaves [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $leaves]
+foreach name $flops {
+    set flop [$block findInst $name]
+    lassign [centre $flop] fx fy
+    set best ""
+    set best_distance 0
+    foreach net $leaves {
+        set sinks 0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                incr sinks
+            }
+        }
+        if {$sinks >= $cts_cluster_size} {
+            continue
+        }
+        lassign [centre [[lindex [driver_terms $net] 0] getInst]] x y
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no clk_smp leaf with room for $name"
+    }
+    set xs {}
+    set ys {}
+    foreach term [$best getITerms] {
+        if {[$term isInputSignal]} {
+            lassign [centre [$term getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    $flop setLocation [expr {int([::tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {int([::tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    [$flop findITerm CLK] connect $best
+    dict set touched [$best getName] 1
+    puts "eco: $name on [$best getName], [expr {$best_distance / $dbu}] um from its loads' centre"
+}
+
+# Scan
+# Each new flop goes into its chain just ahead of the nearest flop on the
+# same leaf, so that the new shift paths see no skew of their own.
+foreach name $flops {
+    set flop [$block findInst $name]
+    set leaf [[$flop findITerm CLK] getNet]
+    lassign [centre $flop] fx fy
+    set next ""
+    set next_distance 0
+    foreach term [$leaf getITerms] {
+        set peer [$term getInst]
+        if {[$peer getName] in $flops || [$peer findITerm SCD] eq "NULL"} {
+            continue
+        }
+        lassign [centre $peer] x y
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$next eq "" || $distance < $next_distance} {
+            set next $peer
+            set next_distance $distance
+        }
+    }
+    if {$next eq ""} {
+        error "no scan flop on the leaf of $name"
+    }
+    set link [[$next findITerm SCD] getNet]
+    [$flop findITerm SCD] connect $link
+    [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
+    [$next findITerm SCD] disconnect
+    [$next findITerm SCD] connect [[$flop findITerm Q] getNet]
+    foreach net [list $link [[$flop findITerm SCE] getNet] [[$flop findITerm Q] getNet]] {
+        dict set touched [$net getName] 1
+    }
+    puts "eco: $name scanned ahead of [$next getName]"
+}
+
+# Legal sites for the new cells alone
+set fills [remove_fills]
+set status [lock_cells $added]
+detailed_placement
+unlock_cells $status
+set removed_fills [restore_fills $fills]
+puts "eco: [llength $removed_fills] fill cells under new cells"
+global_connect
+check_placement -verbose
+
+# Nets whose pins changed, for routing
+foreach name $added {
+    foreach term [[$block findInst $name] getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach name [dict get $patch touched_nets] {
+    dict set touched $name 1
+}
+write_file $result_dir/eco_2_place.json [json_object [dict create \
+    added [json_list $added] removed_fills [json_list $removed_fills] \
+    touched_nets [json_list [lsort [dict keys $touched]]]]]
+save_stage eco_2_place
