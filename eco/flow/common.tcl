@@ -62,47 +62,3 @@ proc unlock_cells {status} {
     }
 }
 
-# Fill cells taken out for a legalisation, and put back with their names
-# where no new cell stands, so that only the fill under new cells changes
-proc remove_fills {} {
-    set fills {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-            lappend fills [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        }
-    }
-    remove_fillers
-    return $fills
-}
-
-proc restore_fills {fills} {
-    set block [ord::get_db_block]
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-    set removed {}
-    foreach fill $fills {
-        lassign $fill name master location orient
-        set cell [[ord::get_db] findMaster $master]
-        lassign $location x0 y0
-        set x1 [expr {$x0 + [$cell getWidth]}]
-        set covered 0
-        foreach span [expr {[dict exists $rows $y0] ? [dict get $rows $y0] : {}}] {
-            if {[lindex $span 0] < $x1 && $x0 < [lindex $span 1]} {
-                set covered 1
-                break
-            }
-        }
-        if {$covered} {
-            lappend removed $name
-            continue
-        }
-        set inst [odb::dbInst_create $block $cell $name]
-        $inst setOrient $orient
-        $inst setLocation $x0 $y0
-        $inst setPlacementStatus PLACED
-    }
-    return $removed
-}

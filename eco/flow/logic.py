@@ -24,6 +24,11 @@ CONSTANT_PORTS = {"scan_en": 0, "scan_mode": 0, "clk_scan": 0}
 SKIPPED_MACRO_PINS = re.compile(r"^(scan_in\[\d+\]|scan_en|scan_mode)$")
 PREFIX = "eco_"
 ARGUMENTS = dict(zip(("start", "netlist", "rename", "out", "report"), sys.argv[1:]))
+# A release net inside a cone takes a new load only below this fanout,
+# under the kit's limit of 8, so that no release driver needs repair; a
+# register, port or macro output is always read where it is
+REUSE_FANOUT = 7
+LEAF_BUFFER = "sg13g2_buf_2"
 INSERTED_REGISTERS = re.compile(r"^scan_chain_\d+_end$")
 
 
@@ -554,6 +559,9 @@ def main():
         box = inst.getBBox()
         return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
+    def fanout_of(net):
+        return sum(1 for t in net.getITerms() if t.isInputSignal()) + len(net.getBTerms())
+
     def distance(net, point):
         drivers = [t for t in net.getITerms() if t.isOutputSignal()]
         if drivers:
@@ -587,16 +595,39 @@ def main():
             driver = [t for t in net.getITerms() if t.isOutputSignal()][0]
             current = driver.getInst().findITerm("A")
 
+    def branch_of(net, point):
+        # Every copy of this release net is loaded to the limit, so the new
+        # loads get a buffer of their own
+        serial[0] += 1
+        buffer = odb.dbInst_create(block, db.findMaster(LEAF_BUFFER), f"{PREFIX}{serial[0]}")
+        branch = odb.dbNet_create(block, f"{PREFIX}net_{serial[0]}")
+        buffer.findITerm("A").connect(net)
+        buffer.findITerm("X").connect(branch)
+        buffer.setLocation(*point)
+        added.append(buffer.getName())
+        touched.add(net.getName())
+        return branch
+
     def build(new_net, point):
         if new_net in copies:
-            return copies[new_net]
+            net = copies[new_net]
+            if not net.getName().startswith(PREFIX) and fanout_of(net) >= REUSE_FANOUT:
+                net = branch_of(net, point)
+                copies[new_net] = net
+            return net
         signature = new.value(new_net)
         candidates = index.get(signature) if reliable(signature) else None
-        candidates = [net for net in candidates or [] if net.getName() not in chains]
-        for net in sorted(candidates, key=lambda net: (distance(net, point), net.getName())):
-            if not Miter().differ(old, net.getName(), new, new_net):
-                copies[new_net] = net
-                return net
+        candidates = [net for net in candidates or [] if net.getName() not in chains
+                      and (new_net in new.leaf or fanout_of(net) < REUSE_FANOUT)]
+        for net in sorted(candidates, key=lambda net: (fanout_of(net) >= REUSE_FANOUT,
+                                                       distance(net, point), net.getName())):
+            if Miter().differ(old, net.getName(), new, new_net):
+                continue
+            if fanout_of(net) >= REUSE_FANOUT:
+                net = branch_of(net, point)
+                index.setdefault(signature, []).append(net)
+            copies[new_net] = net
+            return net
         if new_net not in new.driver:
             raise SystemExit(f"eco: {new_net} of a changed cone has no match in the release database")
         master, cell, pin, inputs = new.driver[new_net]
@@ -621,7 +652,7 @@ def main():
         master, instance, pins = new_registers[name]
         inst = odb.dbInst_create(block, db.findMaster(master.replace("sg13g2_dfr", "sg13g2_sdfr")),
                                  instance.replace("\\", ""))
-        net = odb.dbNet_create(block, f"{PREFIX}{name}")
+        net = odb.dbNet_create(block, f"{PREFIX}q_{len(new_flops)}")
         inst.findITerm("Q").connect(net)
         copies[pins["Q"]] = net
         added.append(inst.getName())

@@ -140,7 +140,7 @@ puts "eco: $buffers fanout buffers"
 
 # Clock leaves
 # Each new flop joins the clk_smp register leaf with room for one more
-# sink whose driver is nearest, and is placed among that leaf's sinks, so
+# sink, and a release scan flop to chain behind, whose driver is nearest, and is placed among that leaf's sinks, so
 # that the leaf stays within its wire limit.
 set leaf_room [expr {($clock_leaf_limit - $clock_span_margin) * $dbu}]
 set leaves {}
@@ -157,12 +157,16 @@ foreach name $flops {
     set best_distance 0
     foreach net $leaves {
         set sinks 0
+        set scanned 0
         foreach term [$net getITerms] {
             if {[$term isInputSignal]} {
                 incr sinks
+                if {[[$term getInst] findITerm SCD] ne "NULL" && [[$term getInst] getName] ni $flops} {
+                    incr scanned
+                }
             }
         }
-        if {$sinks >= $cts_cluster_size} {
+        if {$sinks >= $cts_cluster_size || !$scanned} {
             continue
         }
         lassign [centre [[lindex [driver_terms $net] 0] getInst]] x y
@@ -226,13 +230,50 @@ foreach name $flops {
     puts "eco: $name scanned ahead of [$next getName]"
 }
 
+# Electrical repair of the new nets alone
+# Release nets are held, so repair_design sizes and buffers only the nets
+# that the ECO's cells drive (the longest, to a new flop's D, read a slew
+# of 3.4 ns at the slow corner on placement estimates).
+set new_cells [dict create]
+foreach name $added {
+    dict set new_cells $name 1
+}
+set held {}
+foreach net [$block getNets] {
+    set drivers [driver_terms $net]
+    if {![llength $drivers] || ![dict exists $new_cells [[[lindex $drivers 0] getInst] getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+read_repair_constraints
+estimate_parasitics -placement
+repair_design -slew_margin $top_slew_margin -cap_margin $top_cap_margin
+foreach net $held {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend added $name
+    } elseif {![dict exists $new_cells $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
+        error "repair_design resized the release cell $name"
+    }
+}
+
 # Legal sites for the new cells alone
-set fills [remove_fills]
+# The fill is placed again after, and the filler names each cell by its
+# row and site, so every gap that no new cell touches gets its fill back
+# unchanged.
+remove_fillers
 set status [lock_cells $added]
 detailed_placement
 unlock_cells $status
-set removed_fills [restore_fills $fills]
-puts "eco: [llength $removed_fills] fill cells under new cells"
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
@@ -249,6 +290,6 @@ foreach name [dict get $patch touched_nets] {
     dict set touched $name 1
 }
 write_file $result_dir/eco_2_place.json [json_object [dict create \
-    added [json_list $added] removed_fills [json_list $removed_fills] \
+    added [json_list $added] \
     touched_nets [json_list [lsort [dict keys $touched]]]]]
 save_stage eco_2_place

@@ -37,7 +37,7 @@ if {[sta::worst_slack -min] >= $margin} {
 
 # Hold repair, with release 1.3's cells locked so that only new buffers
 # move, and the wires of every net on a new cell routed again
-set fills [remove_fills]
+remove_fillers
 global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -55,7 +55,6 @@ foreach inst [$block getInsts] {
 set status [lock_cells [concat $added $new]]
 detailed_placement
 unlock_cells $status
-set removed_fills [restore_fills $fills]
 set touched [dict create]
 foreach name $new {
     foreach term [[$block findInst $name] getITerms] {
@@ -80,11 +79,10 @@ for {set round 1} {$round <= $antenna_iterations} {incr round} {
     if {![check_antennas -report_file $report_dir/5_3_antenna_$round.rpt]} {
         break
     }
-    set fills [remove_fills]
+    remove_fillers
     set status [lock_cells [concat $added $new]]
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     unlock_cells $status
-    lappend removed_fills {*}[restore_fills $fills]
     global_connect
     route
 }
@@ -93,6 +91,5 @@ check_antennas -report_file $report_dir/5_3_antenna.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-write_file $result_dir/5_3_eco.json [json_object [dict create hold_cells [json_list $new] \
-    removed_fills [json_list $removed_fills]]]
+write_file $result_dir/5_3_eco.json [json_object [dict create hold_cells [json_list $new]]]
 save_stage 5_3_eco

@@ -11,7 +11,6 @@ load_stage eco_2_place
 set block [ord::get_db_block]
 set placed [json::json2dict [read_file $result_dir/eco_2_place.json]]
 set added  [dict get $placed added]
-set removed_fills {}
 
 # Touched nets only
 # Every net whose pins the patch changed loses its wires, and the router
@@ -73,11 +72,10 @@ for {set round 1} {$round <= $antenna_iterations} {incr round} {
     if {![check_antennas -report_file $report_dir/eco_3_antenna_$round.rpt]} {
         break
     }
-    set fills [remove_fills]
+    remove_fillers
     set status [lock_cells $added]
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     unlock_cells $status
-    lappend removed_fills {*}[restore_fills $fills]
     global_connect
     route
 }
@@ -86,5 +84,4 @@ check_antennas -report_file $report_dir/eco_3_antenna.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-write_file $result_dir/eco_3_route.json [json_object [dict create removed_fills [json_list $removed_fills]]]
 save_stage eco_3_route
