@@ -1283,8 +1283,12 @@ endpoints and 16 new ones, and fails.
 13.2 Patch and targets
 ----------------------
 
-The patch's cones were counted at the logic step, before layout. The
-endpoints and cells are given in the following table.
+The patch's cones were counted at the logic step, before layout. A release
+net inside a cone is reused only below a fanout of 7, or of 3 where a cell
+of the smallest drive drives it, because an o21ai_1 of the AHB decode,
+loaded to 4 and routed again, cost the ahb_hrdata path 0.39 ns in a first
+build. A register, port or macro output that is loaded to the limit gets a
+buffer of its own. The endpoints and cells are given in the following table.
 
 ================================== ================================================
 Item                               Count
@@ -1294,27 +1298,29 @@ changed endpoints                  89: kick_data and kick_valid ports (68),
                                    ahb_hresp, bridge_access, bridge_write,
                                    u_ahb.state[3], u_bridge.result_error
 new registers                      8: KICK_ENABLE and the enables in force
-cells copied in                    231: 8 scan flops, 68 pin gates, 155 gates of
-                                   the AHB decode and the bridge's read data
-gates removed                      91, dead after the cones were replaced
+cells copied in                    289: 8 scan flops, 68 pin gates, 26 buffers
+                                   that tap loaded release nets, 187 gates of
+                                   the AHB decode, the bridge's read data and
+                                   the turn boundary
+gates removed                      89, dead after the cones were replaced
 fanout buffers                     20, at most 7 loads each
+repair buffers at placement        18, on 8 of the ECO's own nets
 ================================== ================================================
 
 The sign-off configuration of release 1.4 holds the ECO to the following
-goals on sign-off's figures. The additions allow the fanout buffers, about
-40 antenna diodes and hold buffers, and the fill cells that the new cells
-displace, which are removed and not moved.
+goals on sign-off's figures. The fill cells under new cells are placed
+again by row and site and are not counted as moved or removed.
 
 =============== ====== ===================================================
 Figure          Goal   Derivation
 =============== ====== ===================================================
-cells_added     320    231 + 20 + about 40 diodes and hold buffers,
+cells_added     350    289 + 20 + 18 + about 20 diodes and hold buffers,
                        rounded up
-cells_removed   500    91 gates and about 400 fill cells under new cells
+cells_removed   100    89 gates, with room for their diodes
 cells_moved     0      every release cell is locked in every legalisation
 cells_resized   0      no release cell is sized
-nets_rerouted   600    442 nets touched by the logic step, the clock
-                       leaves, scan links and fanout nets
+nets_rerouted   650    513 nets touched by the logic and placement steps,
+                       with room for the hold and antenna repairs
 =============== ====== ===================================================
 
 13.3 Clock, scan and placement
@@ -1341,3 +1347,7 @@ u_observe.counting_delay[15], which the enables now read, on Metal2 straight
 across u_observe0, and the detailed router stopped at 65 to 241 shorts with
 the macro's supply pins. Metal1 to Metal4 over the SRAMs, clear of their pin
 edges, are therefore blocked for the global router alone.
+The router keeps release 1.3's wires of every untouched net. Where a new
+cell's pins meet such a wire, it left up to 10 Metal1 shorts that no
+iteration cleared, so each net that a marker names is routed again, up to
+three rounds.

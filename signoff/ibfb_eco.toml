@@ -17,11 +17,29 @@ odb   = "build/ibfb_eco/$stage.odb"
 gds   = "build/ibfb_eco/$stage.gds"
 
 # Release 1.3's routed top, which the ECO changes only where its cells are
+# The exceptions are the ECO's own changes: the 89 release gates that the
+# logic step removes because the copied cones replace them (its report,
+# eco_1_logic.json, lists them at this commit), and the 8 new flops that join
+# clk_smp leaves as sinks (implementation document, sections 13.2 and 13.3)
 [frozen]
 start  = "build/ibfb/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the kick enable is added as an ECO on release 1.3's routed top (implementation document, section 13)"
+except = [
+    "_2273_", "_2278_", "_2279_", "_2365_", "_2366_", "_2368_", "_2892_", "_2894_",
+    "_2896_", "_2897_", "_2898_", "_2899_", "_2900_", "_2901_", "_2902_", "_2903_",
+    "_2904_", "_2905_", "_2906_", "_2907_", "_2908_", "_2909_", "_2910_", "_2911_",
+    "_2912_", "_2913_", "_2914_", "_2915_", "_2916_", "_2917_", "_2918_", "_2919_",
+    "_2921_", "_2922_", "_2923_", "_2924_", "_2925_", "_2926_", "_2927_", "_2928_",
+    "_3406_", "_3407_", "_3408_", "_3409_", "_3410_", "_3412_", "_3413_", "_3414_",
+    "_3415_", "_3416_", "_3417_", "_3418_", "_3419_", "_3420_", "_3421_", "_3422_",
+    "_3423_", "_3424_", "_3426_", "_3427_", "_3428_", "_3429_", "_3430_", "_3431_",
+    "_3432_", "_3433_", "_3435_", "_3436_", "_3437_", "_3438_", "_3439_", "_3440_",
+    "_3441_", "_3442_", "_3470_", "_3471_", "_3472_", "_3474_", "_3475_", "_3476_",
+    "_3477_", "_3478_", "_3479_", "_3480_", "_3481_", "place2668", "place2685", "place2729",
+    "place2742",
+    "kick_enable*", "u_kick_out.enable_in_force*",
+]
+reason = "the kick enable is added as an ECO on release 1.3's routed top: the removed cells are the release gates of the changed cones, dead once the new cones drive their endpoints, and the new clock sinks are KICK_ENABLE and the enables in force (implementation document, section 13)"
 
 # Targets of the ECO, from the patch's cones before layout (implementation
 # document, section 13.2)
@@ -35,15 +53,15 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 320
+max = 350
 
 [[goal]]
 figure = "cells_removed"
-max = 500
+max = 100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 650
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -154,10 +172,12 @@ to     = ["u_ahb.release_transfer"]
 modes  = ["func"]
 reason = "the AHB slave's flag for a transfer that arrives during reset release is cleared by rst_ahb_n itself, with no synchronizer; the interface asks for the release within the AHB inputs' window after a clk_ahb edge (interface, section 4), and the constraints give rst_ahb_n the AHB inputs' delays, so the release is timed at the flag as recovery and removal; a release outside that window is safe only where the master presents no transfer in that cycle, which is not proved here"
 
-# Faults that the project's own checks must catch
+# Faults that the project's own checks must catch, on the ECO's copy of
+# the sources and its databases
 [[fault]]
 patch   = "tests/faults/ahb_ready_no_reset.patch"
-command = "scripts/check_reset_x.sh build/faults/reset_x"
+build   = "make eco-source"
+command = "scripts/check_reset_x.sh build/faults/reset_x_eco --level ibfb_eco"
 says    = "RESET-X FAIL"
 
 # Filter saturation, dead at three taps
@@ -166,27 +186,27 @@ module = "ibfb_filter"
 text   = ["end else if (rounded[ROUNDED_WIDTH-1]) begin"]
 reason = "with TAPS of 3 the rounded sum stays between -393,216 and 393,204, so the overflow that selects FILTER_MIN or FILTER_MAX never occurs (specification, section 2.2)"
 
-# Scan chain 2 made to leave out channel 0 in the placed top
+# Scan chain 2 made to leave out channel 0 in the ECO's placed top
 [[fault]]
 name    = "top_chain_skip"
-build   = "openroad -python -exit tests/faults/top_chain_skip.py build/ibfb/3_place.odb"
-command = "python3 scripts/check_floorplan.py ibfb"
+build   = "openroad -python -exit tests/faults/top_chain_skip.py build/ibfb_eco/eco_2_place.odb"
+command = "python3 scripts/check_floorplan.py ibfb_eco"
 says    = "FAIL  scan chain 2"
-needs   = ["build/ibfb/2_2_floorplan.odb", "build/ibfb/3_place.odb"]
+needs   = ["build/ibfb/2_2_floorplan.odb", "build/ibfb_eco/eco_2_place.odb"]
 
 # Lockup latch ahead of u_channel2 on chain 3 held closed in the final
 # netlist: its clock on scan_en, which is high in shift
 [[fault]]
 name    = "scan_lockup_closed"
-build   = "sed -i -e '/ scan_chain_3_lockup_to_u_channel2 (/,/;/s/GATE_N([^)]*)/GATE_N(scan_en)/' build/ibfb/6_final.v"
-command = "python3 scripts/scan_flush.py ibfb"
+build   = "sed -i -e '/ scan_chain_3_lockup_to_u_channel2 (/,/;/s/GATE_N([^)]*)/GATE_N(scan_en)/' build/ibfb_eco/6_final.v"
+command = "python3 scripts/scan_flush.py ibfb_eco"
 says    = "SCAN FAIL"
-needs   = ["build/ibfb/6_final.v", "build/ibfb_channel/6_final.v"]
+needs   = ["build/ibfb_eco/6_final.v", "build/ibfb_channel/6_final.v"]
 
 # The AHB slave's ready flag without its reset in the final netlist
 [[fault]]
 name    = "ahb_ready_no_reset_gl"
-build   = '''sed -i -e '/ \\u_ahb\.ready\$_DFFE_PN1P_ /,/;/s/RESET_B([^)]*)/RESET_B(1)/' build/ibfb/6_final.v'''
-command = "scripts/check_reset_x.sh build/faults/reset_x_gl --final"
+build   = '''sed -i -e '/ \\u_ahb\.ready\$_DFFE_PN1P_ /,/;/s/RESET_B([^)]*)/RESET_B(1)/' build/ibfb_eco/6_final.v'''
+command = "scripts/check_reset_x.sh build/faults/reset_x_gl_eco --level ibfb_eco --final"
 says    = "RESET-X FAIL"
-needs   = ["build/ibfb/6_final.v", "build/ibfb_channel/6_final.v"]
+needs   = ["build/ibfb_eco/6_final.v", "build/ibfb_channel/6_final.v"]

@@ -28,6 +28,10 @@ ARGUMENTS = dict(zip(("start", "netlist", "rename", "out", "report"), sys.argv[1
 # under the kit's limit of 8, so that no release driver needs repair; a
 # register, port or macro output is always read where it is
 REUSE_FANOUT = 7
+# A release net driven by a cell of the smallest drive takes a new load
+# only below this fanout: an o21ai_1 in the AHB decode, loaded to 4 and
+# routed again, cost the ahb_hrdata path 0.39 ns
+WEAK_REUSE_FANOUT = 3
 LEAF_BUFFER = "sg13g2_buf_2"
 INSERTED_REGISTERS = re.compile(r"^scan_chain_\d+_end$")
 
@@ -559,6 +563,12 @@ def main():
         box = inst.getBBox()
         return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
+    def reuse_limit(net):
+        drivers = [t.getInst().getMaster().getName() for t in net.getITerms() if t.isOutputSignal()]
+        if drivers and drivers[0].endswith("_1"):
+            return WEAK_REUSE_FANOUT
+        return REUSE_FANOUT
+
     def fanout_of(net):
         return sum(1 for t in net.getITerms() if t.isInputSignal()) + len(net.getBTerms())
 
@@ -618,12 +628,15 @@ def main():
         signature = new.value(new_net)
         candidates = index.get(signature) if reliable(signature) else None
         candidates = [net for net in candidates or [] if net.getName() not in chains
-                      and (new_net in new.leaf or fanout_of(net) < REUSE_FANOUT)]
+                      and (new_net in new.leaf or fanout_of(net) < reuse_limit(net))]
         for net in sorted(candidates, key=lambda net: (fanout_of(net) >= REUSE_FANOUT,
                                                        distance(net, point), net.getName())):
             if Miter().differ(old, net.getName(), new, new_net):
                 continue
             if fanout_of(net) >= REUSE_FANOUT:
+                net = min(candidates, key=lambda net: (fanout_of(net), net.getName()))
+                if Miter().differ(old, net.getName(), new, new_net):
+                    raise SystemExit(f"eco: copies of {new_net} differ")
                 net = branch_of(net, point)
                 index.setdefault(signature, []).append(net)
             copies[new_net] = net

@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
 # The incremental router sees only the changes made in its own session,
 # so each touched net has a pin taken off and put back, which marks it for
 # global routing; without that, the nets kept release 1.3's guides, which
-# miss the new pins.
+# miss the new pins, and the ECO's own nets were not routed at all.
 global_route -start_incremental
 set rerouted 0
 foreach name [dict get $placed touched_nets] {
@@ -52,9 +52,23 @@ foreach name [dict get $placed touched_nets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    set term [lindex [$net getITerms] 0]
-    $term disconnect
-    $term connect $net
+    set terms [$net getITerms]
+    if {[llength [$net getGuides]] || [llength [$net getBTerms]]} {
+        set term [lindex $terms 0]
+        $term disconnect
+        $term connect $net
+    } else {
+        # A net made in an earlier session is unknown to the router, so it
+        # is made again here with its pins
+        foreach term $terms {
+            $term disconnect
+        }
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        foreach term $terms {
+            $term connect $net
+        }
+    }
     incr rerouted
 }
 puts "eco: $rerouted nets rerouted"
@@ -68,6 +82,41 @@ proc route {} {
     detailed_route -output_drc $::report_dir/eco_3_route_drc.rpt -save_guide_updates -verbose 1
 }
 route
+
+# Markers that the router leaves on nets it kept, where a new cell's pins
+# meet their wires: those nets are routed again too
+proc marked_nets {report} {
+    set names {}
+    foreach line [split [read_file $report] "\n"] {
+        foreach word [regexp -all -inline {net:\S+} $line] {
+            set name [string range $word 4 end]
+            if {$name ni {VDD VSS} && $name ni $names} {
+                lappend names $name
+            }
+        }
+    }
+    return $names
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set names [marked_nets $report_dir/eco_3_route_drc.rpt]
+    if {![llength $names]} {
+        break
+    }
+    puts "eco: routing again [llength $names] nets with markers: $names"
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set term [lindex [$net getITerms] 0]
+        $term disconnect
+        $term connect $net
+    }
+    global_route -end_incremental
+    route
+}
+
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
     if {![check_antennas -report_file $report_dir/eco_3_antenna_$round.rpt]} {
         break
