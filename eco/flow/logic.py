@@ -91,6 +91,12 @@ def leaf_value(key):
     return random.Random(key).getrandbits(VECTORS)
 
 
+def database_name(instance):
+    """The netlist's name as the release database holds its flops, with the
+    brackets escaped, so that parasitics written for it read back."""
+    return instance.replace("\\", "").replace("[", "\\[").replace("]", "\\]")
+
+
 def register_name(instance):
     return instance.replace("\\", "").split("$")[0]
 
@@ -664,7 +670,7 @@ def main():
             continue
         master, instance, pins = new_registers[name]
         inst = odb.dbInst_create(block, db.findMaster(master.replace("sg13g2_dfr", "sg13g2_sdfr")),
-                                 instance.replace("\\", ""))
+                                 database_name(instance))
         net = odb.dbNet_create(block, f"{PREFIX}q_{len(new_flops)}")
         inst.findITerm("Q").connect(net)
         copies[pins["Q"]] = net
