@@ -86,7 +86,9 @@ channel's tree step gave two trees (``023_repeat.rst``); its channel
 equals run 022's build a. Run 024 is two clean builds of 5c0104a (release
 1.3), which gave the same databases (``024_release.rst``). Run 025 is the
 rebuild of 25bec73 on another machine, from the figures and checksums filed
-with it, which equal run 024's (``025_rebuild.rst``).
+with it, which equal run 024's (``025_rebuild.rst``). Run 026 is the
+kick enable ECO on a copy of run 024's build a, not yet signed off
+(``026_eco.rst``).
 Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
 macros, written before the RTL was complete. Runs 003 to 005 used earlier
 states of the RTL. Run 006 used RTL 81c5d7d3 (``TAPS`` = 4), and runs 007 to

@@ -15,7 +15,15 @@ levels: four copies of the hardened partition `ibfb_channel` under the top
 The block's final GDS, from run 024's build a (commit 5c0104a), drawn by
 `make image-top`.
 
-**Status: release 1.3, signed off at both levels.** Two `make signoff` of
+**Status: release 1.3, signed off at both levels; release 1.4 in progress.**
+Release 1.4 adds KICK_ENABLE, a per-channel enable of the kicks at the pins
+(specification, section 4.4), as an ECO on release 1.3's routed top. Its
+patches, ECO stages, sign-off configuration (`signoff/ibfb_eco.toml`) and the
+own checks on the ECO level are in the repository. The testbench with the
+kick enable tests, coverage, mutants and gate simulation pass on the ECO's
+configuration, but no build of the ECO's layout has passed its sign-off yet
+(run 026); see Releases and Open items. Release 1.3 remains the signed-off
+release. Two `make signoff` of
 commit 5c0104a, side by side in new checkouts with `build/` empty (run 024,
 builds a and b), gave SIGNOFF PASS for `ibfb_channel` and `ibfb` in both
 builds and the same databases at every stage of both levels; `signoff run
@@ -128,6 +136,22 @@ and read back all 20 views (HANDOFF PASS), `make handoff-check` passed on
 20 views, and `make model-check` gave MODEL CHECK PASS with 0 misses and 12
 listed residues.
 
+Release 1.4 is not released. It is the kick enable (specification,
+section 4.4; interface, section 3.3) made as an ECO on release 1.3's routed
+top (implementation document, section 13): `make` builds release 1.3 as
+before, then the ECO's stages in `build/ibfb_eco` from the patches in
+`eco/`, which `make eco-source` applies to a copy of the frozen sources
+under `build/eco/source`. The channel is not touched. On the ECO's
+configuration, `signoff run --only lock,design,bench,mutants,coverage`
+passed (5 checks; run 026), with the 12 bench runs, the seven kick enable
+tests among them, and throughput 1.0 and latency 19 cycles. The last whole
+sign-off run, of the ECO's layout at commit 2f5d0d8, failed on faults of
+the ECO's scripts that later commits correct: 292 of the ECO's own nets had
+no wire, one path lost 0.102 ns of setup to a reused release net, one
+release net reached a fanout of 9, and the frozen table's exceptions were
+not yet listed (run 026, section 2). A build of commit a52ddd6, with those
+fixes, was running when this was written and has no figures here.
+
 ## Using the repository
 
 Required tools: the `signoff` command (the project's sign-off, version 1.6d),
@@ -203,6 +227,27 @@ reason from a report, a review finding or a failing test.
 
 The following are open. Each miss that a check reports stands in
 signoff/pending with its figure and cause.
+
+- Release 1.4 (the kick enable ECO) has not passed sign-off. Its last
+  whole sign-off run, on the layout of commit 2f5d0d8, failed parasitics,
+  routing and LVS (292 of the ECO's nets unrouted), electrical (fanout 9 at
+  place2695), slack (setup -0.102 ns at ahb_hrdata[24]) and frozen (the
+  exceptions not yet listed), and could not run power and IR (a new flop's
+  name); its DRC was stopped. Commits 3c2f95b and a52ddd6 address each of
+  these, and no build of them has been judged. The clean `make signoff`
+  with release 1.3 rebuilt, `signoff run --release` on the ECO's
+  configuration and the ECO's hand-off views have not run (run 026).
+- The ECO configuration's LVS also reported that nothing shows the channel
+  macro clean from that configuration ("give its gds and sign that off
+  first"), which release 1.3's configuration did not report; not yet
+  investigated.
+- The ECO configuration's mutant draw passed with survivors 3 and 9 (all
+  kinds) and 99 and 103 (control): the notch state SRAM's write enable
+  stuck at 1, a coefficient clock gate's clock inverted, the bridge's
+  channel_wait increment bit 1 inverted, and the combiner's live_stage
+  without reset. None has a better test yet.
+- The ECO's stages have not been shown to repeat: a second build of them
+  at a52ddd6 was running at the time of writing.
 
 - The channel's views are pessimistic against flat timing beyond the
   tolerance at reg_rdata: setup by up to 0.076 ns (slow) and hold by up to
