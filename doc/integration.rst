@@ -614,7 +614,11 @@ and the metal density were not checked.
 
 The hand-off views are built by ``make handoff`` into ``build/handoff`` from
 the final databases of both levels. None of them is committed. Run 024 built
-every view from its final databases, and all 20 views read back. They are
+every view from its final databases, and all 20 views read back. Since
+release 1.4 the block's views come from the ECO's database
+(``build/ibfb_eco``), which has not yet passed sign-off, and release 1.3's
+views are built by ``make handoff-1.3`` into ``build/handoff-1.3`` in the
+same layout. They are
 given in the following table, with LEVEL standing for ``ibfb`` (the block) or
 ``ibfb_channel`` (the partition).
 
