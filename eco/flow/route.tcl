@@ -19,17 +19,19 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The global router counts the lower metals over an SRAM as free between
+# The global router counts the lower metals over a macro as free between
 # the macro's own shapes, where no track is left. It took
 # u_observe.counting_delay[15] to a new pin north of u_observe0 on Metal2
-# straight across the macro, and the detailed router stopped at 65 to 241
-# shorts with the supply pins there. Metal1 to Metal4 over the SRAMs, clear
-# of their pin edges, are blocked for the global router alone, so the nets
-# cross on Metal5 or go round.
+# straight across the SRAM, and the detailed router stopped at 65 to 241
+# shorts with the supply pins there; it took the release net _0314_ on
+# Metal1 across u_channel2 likewise. Metal1 to Metal4 over the SRAMs and
+# channels, clear of their pin edges, are blocked for the global router
+# alone, so the nets cross on Metal5 or go round.
 set sram_blocks {}
 set margin [expr {10 * [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
-    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]
+        || [[$inst getMaster] getName] eq $partition} {
         set box [$inst getBBox]
         foreach layer {Metal1 Metal2 Metal3 Metal4} {
             lappend sram_blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
