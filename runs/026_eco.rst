@@ -10,8 +10,8 @@ whose stage outputs have run 024's MD5) in this machine's build folder,
 stage by stage while its scripts were written. The figures below are those
 of its build at commit 2f5d0d8. A build of commit a52ddd6, with the fixes
 of section 2, and a second build of the same commit in another checkout on
-a copy of the same release database, for the repeat, were running when
-this record was written, and neither is judged here. No `make signoff` of
+a copy of the same release database, for the repeat, were stopped in
+detailed routing (section 2) and are not judged. No `make signoff` of
 a new checkout with `build/` empty has run for release 1.4.
 
 2 What the builds found
@@ -40,6 +40,14 @@ the scripts before the next.
   its own session. The routing step now makes such nets again there.
 * Sign-off's power check could not match the parasitics of a new flop whose
   name held bare brackets; new flops now carry the release's escaped names.
+* In the build of a52ddd6 the detailed router left 4 to 12 Metal1 shorts
+  between the release net _0314_, rerouted because the ECO touched it, and
+  u_channel2, across which the global router had taken it; rerouting the
+  marked net once did not clear them. Both builds of a52ddd6 reported the
+  same marker counts up to the point where they were stopped. The channels
+  are now blocked below Metal5 for the global router as the SRAMs are;
+  after that change no touched net's global route crosses a macro, but no
+  detailed routing of it has run.
 
 3 Logic step
 ============
@@ -113,6 +121,18 @@ drc              (none)  stopped
 The rtl check noted that one of 4,735 compare points (u_bridge.held_word[11])
 rests on 20,000 random cycles rather than a proof.
 
+The two builds of a52ddd6 gave the same file at each ECO stage that both
+finished, by MD5, and the same 77 marker counts in detailed routing up to
+where the first was stopped:
+
+=============== ===========
+Stage           Both builds
+=============== ===========
+1_synth.v       6c350bdc...
+eco_1_logic.odb 7cc46293...
+eco_2_place.odb 1b2e9ed2...
+=============== ===========
+
 5 Not run
 =========
 
@@ -120,6 +140,6 @@ No ECO build has passed sign-off, so `signoff run --release` on the ECO's
 configuration, the hand-off views from the ECO's database with their
 check and model check, the own checks on the ECO's final database (flat
 timing, skew and insertion, hold share, view check, scan flush, four-state
-reset, hold report) and the repeat of the ECO's stages have no result
-here. The own checks ran on release 1.3's files through the ECO's paths
+reset, hold report) and the repeat of the ECO's routed stages have no
+result here. The own checks ran on release 1.3's files through the ECO's paths
 and on the ECO's placed database while they were written.

@@ -149,8 +149,11 @@ sign-off run, of the ECO's layout at commit 2f5d0d8, failed on faults of
 the ECO's scripts that later commits correct: 292 of the ECO's own nets had
 no wire, one path lost 0.102 ns of setup to a reused release net, one
 release net reached a fanout of 9, and the frozen table's exceptions were
-not yet listed (run 026, section 2). A build of commit a52ddd6, with those
-fixes, was running when this was written and has no figures here.
+not yet listed (run 026, section 2). The build of commit a52ddd6, with those
+fixes, stopped in detailed routing at 4 to 12 Metal1 shorts between the
+release net _0314_ and u_channel2, across which the global router had
+taken it; commit 529e014 blocks the channels below Metal5 for the global
+router as it does the SRAMs, and was checked at global routing only.
 
 ## Using the repository
 
@@ -234,7 +237,9 @@ signoff/pending with its figure and cause.
   place2695), slack (setup -0.102 ns at ahb_hrdata[24]) and frozen (the
   exceptions not yet listed), and could not run power and IR (a new flop's
   name); its DRC was stopped. Commits 3c2f95b and a52ddd6 address each of
-  these, and no build of them has been judged. The clean `make signoff`
+  these. The build of a52ddd6 stopped in detailed routing at 4 to 12
+  Metal1 shorts on the release net _0314_ across u_channel2, which the
+  last commit addresses; no build of it has run. The clean `make signoff`
   with release 1.3 rebuilt, `signoff run --release` on the ECO's
   configuration and the ECO's hand-off views have not run (run 026).
 - The ECO configuration's LVS also reported that nothing shows the channel
@@ -246,8 +251,10 @@ signoff/pending with its figure and cause.
   stuck at 1, a coefficient clock gate's clock inverted, the bridge's
   channel_wait increment bit 1 inverted, and the combiner's live_stage
   without reset. None has a better test yet.
-- The ECO's stages have not been shown to repeat: a second build of them
-  at a52ddd6 was running at the time of writing.
+- The ECO's routed stages have not been shown to repeat. Two builds of
+  a52ddd6 gave the same synthesis, logic and placement databases (MD5
+  6c350bdc, 7cc46293, 1b2e9ed2) and the same 77 marker counts in detailed
+  routing before they were stopped (run 026).
 
 - The channel's views are pessimistic against flat timing beyond the
   tolerance at reg_rdata: setup by up to 0.076 ns (slow) and hold by up to
