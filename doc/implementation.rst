@@ -1345,8 +1345,9 @@ the nets changed in its own session. The global router counts Metal1 to
 Metal4 over an SRAM as free between the macro's own shapes. It took
 u_observe.counting_delay[15], which the enables now read, on Metal2 straight
 across u_observe0, and the detailed router stopped at 65 to 241 shorts with
-the macro's supply pins. Metal1 to Metal4 over the SRAMs, clear of their pin
-edges, are therefore blocked for the global router alone.
+the macro's supply pins. It took the release net _0314_ on Metal1 across
+u_channel2 likewise. Metal1 to Metal4 over the SRAMs and channels, clear
+of their pin edges, are therefore blocked for the global router alone.
 The router keeps release 1.3's wires of every untouched net. Where a new
 cell's pins meet such a wire, it left up to 10 Metal1 shorts that no
 iteration cleared, so each net that a marker names is routed again, up to
