@@ -251,6 +251,10 @@ signoff/pending with its figure and cause.
   stuck at 1, a coefficient clock gate's clock inverted, the bridge's
   channel_wait increment bit 1 inverted, and the combiner's live_stage
   without reset. None has a better test yet.
+- `duplicates` finds two pairs of like shape in the ECO's scripts: the
+  stage preamble of eco/flow/place.tcl and eco/flow/route.tcl, and two
+  loops over cell positions in eco/flow/place.tcl (the fanout split and
+  the clock leaf choice). They were left so.
 - The ECO's routed stages have not been shown to repeat. Two builds of
   a52ddd6 gave the same synthesis, logic and placement databases (MD5
   6c350bdc, 7cc46293, 1b2e9ed2) and the same 77 marker counts in detailed
