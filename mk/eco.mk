@@ -64,8 +64,14 @@ $(ECO_STAMP)/eco_2_place: $(ECO_LEVEL)/eco_1_logic.odb eco/flow/place.tcl $(ibfb
 $(ECO_LEVEL)/eco_2_place.odb: $(ECO_STAMP)/eco_2_place
 	$(ECO_ENV) $(OPENROAD) eco/flow/place.tcl 2>&1 | tee $(ECO_LEVEL)/logs/eco_2_place.log
 
-# Routing of the touched nets, antennas and fill
-$(ECO_STAMP)/eco_3_route: $(ECO_LEVEL)/eco_2_place.odb eco/flow/route.tcl $(ibfb_SET) $(ECO_COMMON) $(ibfb_VIEWS) FORCE
+# Global routing of the touched nets
+$(ECO_STAMP)/eco_3_global: $(ECO_LEVEL)/eco_2_place.odb eco/flow/global.tcl $(ibfb_SET) $(ECO_COMMON) $(ibfb_VIEWS) FORCE
+	$(call stamp,$(ECO_ENV))
+$(ECO_LEVEL)/eco_3_global.odb: $(ECO_STAMP)/eco_3_global
+	$(ECO_ENV) $(OPENROAD) eco/flow/global.tcl 2>&1 | tee $(ECO_LEVEL)/logs/eco_3_global.log
+
+# Detailed routing, antennas and fill
+$(ECO_STAMP)/eco_3_route: $(ECO_LEVEL)/eco_3_global.odb eco/flow/route.tcl $(ibfb_SET) $(ECO_COMMON) $(ibfb_VIEWS) FORCE
 	$(call stamp,$(ECO_ENV))
 $(ECO_LEVEL)/eco_3_route.odb: $(ECO_STAMP)/eco_3_route
 	$(ECO_ENV) $(OPENROAD) eco/flow/route.tcl 2>&1 | tee $(ECO_LEVEL)/logs/eco_3_route.log
@@ -93,10 +99,11 @@ $(ECO_STAMP)/6_report.%: $(ECO_LEVEL)/6_final.odb flow/report.tcl constraints/ib
 $(ECO_LEVEL)/reports/6_final.%.rpt: $(ECO_STAMP)/6_report.%
 	$(ECO_ENV) STAGE=6_final MODE=$* $(OPENROAD) flow/report.tcl 2>&1 | tee $(ECO_LEVEL)/logs/6_report.$*.log
 
-.PHONY: synth-eco logic-eco place-eco route-eco repair-eco final-eco
+.PHONY: synth-eco logic-eco place-eco global-eco route-eco repair-eco final-eco
 synth-eco:  $(ECO_LEVEL)/1_synth.v
 logic-eco:  $(ECO_LEVEL)/eco_1_logic.odb
 place-eco:  $(ECO_LEVEL)/eco_2_place.odb
+global-eco: $(ECO_LEVEL)/eco_3_global.odb
 route-eco:  $(ECO_LEVEL)/eco_3_route.odb
 repair-eco: $(ECO_LEVEL)/5_3_eco.odb
 final-eco:  $(ECO_LEVEL)/6_final.odb $(ECO_LEVEL)/6_final.gds \

@@ -32,6 +32,36 @@ set new_cells [dict create]
 foreach name $added {
     dict set new_cells $name 1
 }
+
+# The columns between the channels carry release 1.3's wires from the top
+# strip to the bottom one. A gate whose pins lie at both ends landed in
+# the middle of the column (32 in the one between u_channel1 and
+# u_channel2), and the global router found no room there for _0314_ up to
+# eco_22. Such a gate goes to the nearer strip, and only its net crosses.
+set band_bottom {}
+set band_top {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        set box [$inst getBBox]
+        if {$band_bottom eq "" || [$box yMin] < $band_bottom} {
+            set band_bottom [$box yMin]
+        }
+        if {$band_top eq "" || [$box yMax] > $band_top} {
+            set band_top [$box yMax]
+        }
+    }
+}
+proc strip_y {inst y} {
+    global band_bottom band_top dbu
+    if {$y <= $band_bottom || $y >= $band_top} {
+        return $y
+    }
+    if {$y - $band_bottom < $band_top - $y} {
+        return [expr {$band_bottom - [[$inst getMaster] getHeight] - $dbu}]
+    }
+    return [expr {$band_top + $dbu}]
+}
+
 for {set round 0} {$round < 8} {incr round} {
     foreach name $added {
         if {$name in $roots} {
@@ -84,8 +114,8 @@ for {set round 0} {$round < 8} {incr round} {
             lappend ys [lindex $best 1]
         }
         if {[llength $xs]} {
-            $inst setLocation [expr {int([::tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-                [expr {int([::tcl::mathop::+ {*}$ys] / [llength $ys])}]
+            set y [expr {int([::tcl::mathop::+ {*}$ys] / [llength $ys])}]
+            $inst setLocation [expr {int([::tcl::mathop::+ {*}$xs] / [llength $xs])}] [strip_y $inst $y]
         }
     }
 }

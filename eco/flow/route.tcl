@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# route.tcl : incremental routing of the ECO's nets
+# route.tcl : detailed routing of the ECO's nets
 # ---------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
@@ -7,77 +7,62 @@ source $::env(FLOW_DIR)/$design.settings.tcl
 source [file join [file dirname [info script]] common.tcl]
 package require json
 
-load_stage eco_2_place
+load_stage eco_3_global
 set block [ord::get_db_block]
-set placed [json::json2dict [read_file $result_dir/eco_2_place.json]]
-set added  [dict get $placed added]
+set placed  [json::json2dict [read_file $result_dir/eco_2_place.json]]
+set added   [dict get $placed added]
+set detours [dict get [json::json2dict [read_file $result_dir/eco_3_global.json]] detours]
 
-# Touched nets only
-# Every net whose pins the patch changed loses its wires, and the router
-# keeps the rest of release 1.3's routing as it stands.
+# Detours routed again over the detached wires
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# The global router counts the lower metals over a macro as free between
-# the macro's own shapes, where no track is left. It took
-# u_observe.counting_delay[15] to a new pin north of u_observe0 on Metal2
-# straight across the SRAM, and the detailed router stopped at 65 to 241
-# shorts with the supply pins there; it took the release net _0314_ on
-# Metal1 across u_channel2 likewise. Metal1 to Metal4 over the SRAMs and
-# channels, clear of their pin edges, are blocked for the global router
-# alone, so the nets cross on Metal5 or go round.
-set sram_blocks {}
-set margin [expr {10 * [$block getDbUnitsPerMicron]}]
-foreach inst [$block getInsts] {
-    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]
-        || [[$inst getMaster] getName] eq $partition} {
-        set box [$inst getBBox]
-        foreach layer {Metal1 Metal2 Metal3 Metal4} {
-            lappend sram_blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-                [$box xMin] [expr {[$box yMin] + $margin}] [$box xMax] [expr {[$box yMax] - $margin}]]
-        }
-    }
+set routed [dict create]
+foreach name $detours {
+    dict set routed $name 1
 }
-
-# The incremental router sees only the changes made in its own session,
-# so each touched net has a pin taken off and put back, which marks it for
-# global routing; without that, the nets kept release 1.3's guides, which
-# miss the new pins, and the ECO's own nets were not routed at all.
+set detached [detach_wires $routed]
+set macro_blocks [block_macros]
 global_route -start_incremental
-set rerouted 0
+foreach name $detours {
+    remake_net $name
+}
+global_route -end_incremental
+attach_wires $detached
+puts "eco: [llength $detours] nets routed again"
+
+# Guides to every pin
+# A pin outside its net's guides is reached by the detailed router alone,
+# by a straight wire that may cross a macro, so the stage stops here.
+set uncovered {}
 foreach name [dict get $placed touched_nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         continue
     }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set boxes {}
+    foreach guide [$net getGuides] {
+        lappend boxes [$guide getBox]
     }
-    set terms [$net getITerms]
-    if {[llength [$net getGuides]] || [llength [$net getBTerms]]} {
-        set term [lindex $terms 0]
-        $term disconnect
-        $term connect $net
-    } else {
-        # A net made in an earlier session is unknown to the router, so it
-        # is made again here with its pins
-        foreach term $terms {
-            $term disconnect
+    foreach term [$net getITerms] {
+        set pin [$term getBBox]
+        set covered 0
+        foreach box $boxes {
+            if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax]
+                && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
+                set covered 1
+                break
+            }
         }
-        odb::dbNet_destroy $net
-        set net [odb::dbNet_create $block $name]
-        foreach term $terms {
-            $term connect $net
+        if {!$covered} {
+            lappend uncovered "$name:[[$term getInst] getName]/[[$term getMTerm] getName]"
         }
     }
-    incr rerouted
 }
-puts "eco: $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/eco_3_congestion.rpt
-foreach obstruction $sram_blocks {
-    odb::dbObstruction_destroy $obstruction
+if {[llength $uncovered]} {
+    error "eco: [llength $uncovered] pins outside their nets' guides: [lrange $uncovered 0 9]"
 }
+unblock_macros $macro_blocks
 
 # Detailed routing and antennas, with the diodes placed around locked cells
 proc route {} {
@@ -105,17 +90,19 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     puts "eco: routing again [llength $names] nets with markers: $names"
+    set routed [dict create]
+    foreach name $names {
+        dict set routed $name 1
+    }
+    set detached [detach_wires $routed]
+    set macro_blocks [block_macros]
     global_route -start_incremental
     foreach name $names {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        set term [lindex [$net getITerms] 0]
-        $term disconnect
-        $term connect $net
+        remake_net $name
     }
     global_route -end_incremental
+    attach_wires $detached
+    unblock_macros $macro_blocks
     route
 }
 
