@@ -609,8 +609,24 @@ there, are given in the following table.
        one shadow tap word loads on the falling edge
      - Equivalent at the ports, by reasoning only. The word loads half a
        cycle early from the same registered write data and enable, which are
-       stable over the whole cycle, and it is read back or copied to the
-       active bank no earlier than the next rising edge.
+       stable over the whole cycle. A read back cannot fall in the write
+       strobe's cycle, because channel accesses are at least three cycles
+       apart. A copy to the active bank on the edge that ends that cycle
+       would show the change, but copies follow only a swap strobe, which
+       needs SWAP_ARMED, and shadow writes are refused while SWAP_ARMED is
+       set (specification, section 6.2).
+
+Release 1.4's configuration (the ECO, with the kick_enable run) draws the
+same four survivors from the top's RTL: the notch state SRAM's write enable
+stuck at 1, the shadow tap gate's clock inverted, bit 1 of channel_wait + 1
+inverted and the combiner's live_stage without reset. The reasons in the
+table hold unchanged. The patch adds the KICK_ENABLE decode to the bridge
+but leaves its channel access sequence, the notch, the coefficient banks
+and the combiner as they were.
+Scratch copies of the patched RTL with every shadow gate's clock inverted in
+all four channels, with every combiner live_stage bit kept through reset,
+and with the write enable of all eight channel SRAMs tied high passed all
+twelve runs, as the reasons predict. These copies are not kept.
 
 7 Limits
 ========
