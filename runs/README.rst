@@ -88,7 +88,9 @@ equals run 022's build a. Run 024 is two clean builds of 5c0104a (release
 rebuild of 25bec73 on another machine, from the figures and checksums filed
 with it, which equal run 024's (``025_rebuild.rst``). Run 026 is the
 kick enable ECO on a copy of run 024's build a, not yet signed off
-(``026_eco.rst``).
+(``026_eco.rst``). Run 027 is a clean rebuild of release 1.3, which
+passed, and the ECO's new routing steps with their sign-off run
+(``027_eco_route.rst``).
 Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
 macros, written before the RTL was complete. Runs 003 to 005 used earlier
 states of the RTL. Run 006 used RTL 81c5d7d3 (``TAPS`` = 4), and runs 007 to

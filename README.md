@@ -231,26 +231,26 @@ reason from a report, a review finding or a failing test.
 The following are open. Each miss that a check reports stands in
 signoff/pending with its figure and cause.
 
-- Release 1.4 (the kick enable ECO) has not passed sign-off. Its last
-  whole sign-off run, on the layout of commit 2f5d0d8, failed parasitics,
-  routing and LVS (292 of the ECO's nets unrouted), electrical (fanout 9 at
-  place2695), slack (setup -0.102 ns at ahb_hrdata[24]) and frozen (the
-  exceptions not yet listed), and could not run power and IR (a new flop's
-  name); its DRC was stopped. Commits 3c2f95b and a52ddd6 address each of
-  these. The build of a52ddd6 stopped in detailed routing at 4 to 12
-  Metal1 shorts on the release net _0314_ across u_channel2, which the
-  last commit addresses; no build of it has run. The clean `make signoff`
-  with release 1.3 rebuilt, `signoff run --release` on the ECO's
-  configuration and the ECO's hand-off views have not run (run 026).
-- The ECO configuration's LVS also reported that nothing shows the channel
-  macro clean from that configuration ("give its gds and sign that off
-  first"), which release 1.3's configuration did not report; not yet
-  investigated.
+- Release 1.4 (the kick enable ECO) has not passed sign-off. The build of
+  e335a61 routed clean, and sign-off passed routing, parasitics, frozen,
+  antenna, equiv, gatesim, power, IR and mutants (run 027). It failed
+  slack, with setup at -1.292 ns (func, slow) in the ECO's copy of the
+  bridge decode. There, single-drive gates drive 50 to 115 fF of wire to
+  bridge_rdata[0:3]. It also failed electrical, because ahb_haddr[12]
+  reaches eco_23 with no buffer. LVS gave an error, since nothing showed the
+  channel macro clean from the ECO's configuration. The cause is not yet
+  checked; it is perhaps the patched copies of the channel's RTL. DRC had
+  not ended. A clean `make signoff` of 3c57da1 rebuilt release 1.3 to run
+  024's databases, and both levels passed. The ECO in that run was stopped.
+  `signoff run --release` on the ECO's configuration, the ECO's hand-off
+  views and the repeat of its stages have not run.
 - The ECO configuration's mutant draw passed with survivors 3 and 9 (all
   kinds) and 99 and 103 (control): the notch state SRAM's write enable
   stuck at 1, a coefficient clock gate's clock inverted, the bridge's
   channel_wait increment bit 1 inverted, and the combiner's live_stage
-  without reset. None has a better test yet.
+  without reset. Each is equivalent at the ports for the reasons in the
+  verification document, section 6, where 99 is shown by the sequence of
+  states and the others by reasoning only, so no test can catch them.
 - `duplicates` finds two pairs of like shape in the ECO's scripts: the
   stage preamble of eco/flow/place.tcl and eco/flow/route.tcl, and two
   loops over cell positions in eco/flow/place.tcl (the fanout split and
