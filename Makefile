@@ -114,7 +114,9 @@ $$($(1)_STAMP)/3_place: $$($(1)_DIR)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl 
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/3_place.odb: $$($(1)_STAMP)/3_place
 	$$($(1)_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $$($(1)_DIR)/logs/3_place.log
-	$$(foreach step,$$($(1)_PLACE_STEPS),$$($(1)_ENV) $(OPENROAD) $$(step) 2>&1 \
+	$$(foreach step,$$($(1)_PLACE_STEPS),cp $$($(1)_DIR)/3_place.odb \
+	    $$($(1)_DIR)/3_place.before_$$(basename $$(notdir $$(step))).odb; \
+	    $$($(1)_ENV) $(OPENROAD) $$(step) 2>&1 \
 	    | tee $$($(1)_DIR)/logs/3_place.$$(basename $$(notdir $$(step))).log;)
 
 # Placement reports, one a mode
@@ -131,7 +133,9 @@ $$($(1)_STAMP)/4_cts: $$($(1)_DIR)/3_place.odb flow/cts.tcl constraints/$(1).fun
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_STAMP)/4_cts
 	$$($(1)_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $$($(1)_DIR)/logs/4_cts.log
-	$$(foreach step,$$($(1)_CTS_STEPS),$$($(1)_ENV) $(OPENROAD) $$(step) 2>&1 \
+	$$(foreach step,$$($(1)_CTS_STEPS),cp $$($(1)_DIR)/4_cts.odb \
+	    $$($(1)_DIR)/4_cts.before_$$(basename $$(notdir $$(step))).odb; \
+	    $$($(1)_ENV) $(OPENROAD) $$(step) 2>&1 \
 	    | tee $$($(1)_DIR)/logs/4_cts.$$(basename $$(notdir $$(step))).log;)
 
 # Global routing and timing repair
@@ -147,7 +151,9 @@ $$($(1)_STAMP)/5_2_route: $$($(1)_DIR)/5_1_grt.odb flow/detail_route.tcl $$($(1)
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/5_2_route.odb: $$($(1)_STAMP)/5_2_route
 	$$($(1)_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $$($(1)_DIR)/logs/5_2_route.log
-	$$(foreach step,$$($(1)_ROUTE_STEPS),$$($(1)_ENV) $(OPENROAD) $$(step) 2>&1 \
+	$$(foreach step,$$($(1)_ROUTE_STEPS),cp $$($(1)_DIR)/5_2_route.odb \
+	    $$($(1)_DIR)/5_2_route.before_$$(basename $$(notdir $$(step))).odb; \
+	    $$($(1)_ENV) $(OPENROAD) $$(step) 2>&1 \
 	    | tee $$($(1)_DIR)/logs/5_2_route.$$(basename $$(notdir $$(step))).log;)
 
 # Hold repair on the routed database, with sign-off's extraction
@@ -156,7 +162,9 @@ $$($(1)_STAMP)/5_3_eco: $$($(1)_DIR)/5_2_route.odb flow/eco.tcl flow/extract.tcl
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_STAMP)/5_3_eco
 	$$($(1)_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $$($(1)_DIR)/logs/5_3_eco.log
-	$$(foreach step,$$($(1)_ECO_STEPS),$$($(1)_ENV) $(OPENROAD) $$(step) 2>&1 \
+	$$(foreach step,$$($(1)_ECO_STEPS),cp $$($(1)_DIR)/5_3_eco.odb \
+	    $$($(1)_DIR)/5_3_eco.before_$$(basename $$(notdir $$(step))).odb; \
+	    $$($(1)_ENV) $(OPENROAD) $$(step) 2>&1 \
 	    | tee $$($(1)_DIR)/logs/5_3_eco.$$(basename $$(notdir $$(step))).log;)
 
 # Final database, DEF, netlist and GDS

@@ -633,7 +633,11 @@ def main():
             return net
         signature = new.value(new_net)
         candidates = index.get(signature) if reliable(signature) else None
+        # An input port's own net is never read: the release's input buffer
+        # carries the same value (sign-off's port_buffers check failed on
+        # ahb_haddr[12], which fed eco_23 directly, in the build of e335a61)
         candidates = [net for net in candidates or [] if net.getName() not in chains
+                      and not net.getBTerms()
                       and (new_net in new.leaf or fanout_of(net) < reuse_limit(net))]
         for net in sorted(candidates, key=lambda net: (fanout_of(net) >= REUSE_FANOUT,
                                                        distance(net, point), net.getName())):

@@ -15,14 +15,19 @@ set added [dict get $patch added]
 set flops [dict get $patch new_flops]
 set touched [dict create]
 
-# New cells beside what drives them
+# New cells between what drives them and what they drive
 # A cone's last gate stays beside the release cell that it drives, so that
 # its net and the release's wire to it keep their course. Every other new
-# gate moves towards its inputs: a new net's driver, or the nearest pin of
-# a release net, which that net's wire already reaches. At the mean of all
-# its pins, the gate that reads u_observe.marker_delay[15] landed north of
-# u_observe0, and that release net, rerouted to it, crossed the SRAM. A
-# new flop goes to the mean of every cell on its nets.
+# gate moves to the mean of one point for each input, a new net's driver
+# or the nearest pin of a release net, which that net's wire already
+# reaches, and one point for its output, the mean of its loads. At the
+# mean of all its pins, the gate that reads u_observe.marker_delay[15]
+# landed north of u_observe0, and that release net, rerouted to it, crossed
+# the SRAM. Towards its inputs alone, a cone's chain of gates spread along
+# the bottom strip in a zigzag (eco_99 drove 115 fF back across 385 um to
+# eco_95 in the build of e335a61, and the copied bridge decode missed setup
+# by 1.29 ns at bridge_rdata). A new flop goes to the mean of every cell on
+# its nets.
 foreach name $added {
     set inst [$block findInst $name]
     $inst setPlacementStatus PLACED
@@ -94,7 +99,21 @@ for {set round 0} {$round < 8} {incr round} {
                 }
                 continue
             }
-            if {![$term isInputSignal] || ![llength $points]} {
+            if {![llength $points]} {
+                continue
+            }
+            if {[$term isOutputSignal]} {
+                set lx {}
+                set ly {}
+                foreach point $points {
+                    lappend lx [lindex $point 0]
+                    lappend ly [lindex $point 1]
+                }
+                lappend xs [expr {[::tcl::mathop::+ {*}$lx] / [llength $lx]}]
+                lappend ys [expr {[::tcl::mathop::+ {*}$ly] / [llength $ly]}]
+                continue
+            }
+            if {![$term isInputSignal]} {
                 continue
             }
             set driver [lsearch -inline -index 2 $points 1]
@@ -283,6 +302,32 @@ foreach inst [$block getInsts] {
 read_repair_constraints
 estimate_parasitics -placement
 repair_design -slew_margin $top_slew_margin -cap_margin $top_cap_margin
+
+# Setup repair of the new cells alone
+# Release cells are held too, so that repair_timing sizes only the ECO's
+# own gates; it adds no buffer, since the cells added are a goal of the
+# ECO (implementation document, section 13.2). The margin stands for the
+# routed wires' course, longer than the placement estimate's: the copied
+# bridge decode read -1.36 ns from sign-off's extraction of the routed
+# build of e335a61, with 1.5 to 2 times the estimated load on its gates,
+# and read +1.9 ns on this estimate after the placement above, so the
+# margin takes in the whole of that decode.
+set eco_setup_margin 3.0
+set held_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $new_cells $name] && [dict exists $before $name] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal
+report_worst_slack -max -digits 3
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
 foreach net $held {
     $net setDoNotTouch 0
 }
@@ -291,7 +336,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $before $name]} {
         lappend added $name
     } elseif {![dict exists $new_cells $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
-        error "repair_design resized the release cell $name"
+        error "repair_design or repair_timing resized the release cell $name"
     }
 }
 
