@@ -8,10 +8,11 @@ LEVEL is ibfb_channel, ibfb or ibfb_eco. Reads BUILD/LEVEL/6_final.odb and
 the logs of the level's hold repair steps, and writes OUT/hold_LEVEL.rpt
 (every hold cell with its step, mode, cause and ends) and OUT/hold_LEVEL.rst
 (the tables for a run record). The cells are found as hold_share.py finds
-them. At the ECO level the cells that it keeps from release 1.3's top are
-reported with their steps there, and the ECO's own steps are told apart by
-their stage databases. Exits non-zero when a log, a database or a count is
-missing or does not add up.
+them, and each step's cells are those new in the database that it leaves:
+its stage's database, or the copy of it kept before the stage's next step
+(STAGE.before_STEP.odb). At the ECO level the cells that it keeps from
+release 1.3's top are reported with their steps there. Exits non-zero when
+a log, a database or a copy is missing or stale, or the cells do not add up.
 """
 
 import argparse
@@ -43,8 +44,18 @@ STEPS = {
              ("5_1_grt", "global_route.tcl", "func"), ("5_3_eco", "eco.tcl", "func"),
              ("5_3_eco.top_eco_shift", "top_eco_shift.tcl", "shift")],
     "ibfb_eco": [("eco_1_logic", "eco/flow/logic.py", None), ("eco_2_place", "eco/flow/place.tcl", None),
-                 ("eco_3_route", "eco/flow/route.tcl", None), ("5_3_eco", "eco/flow/repair.tcl", "func")],
+                 ("eco_3_route", "eco/flow/route.tcl", None), ("eco_4_setup", "eco/flow/setup.tcl", None),
+                 ("5_3_eco", "eco/flow/repair.tcl", "func")],
 }
+# Database that each step leaves, where it is not named as the step's log.
+# A shift step of the top rewrites the stage database of the func step
+# before it, so the func step's cells are read from the copy that the
+# Makefile keeps before the shift step.
+AFTER = {
+    "ibfb": {"4_cts": "4_cts.before_top_shift_hold", "4_cts.top_shift_hold": "4_cts",
+             "5_3_eco": "5_3_eco.before_top_eco_shift", "5_3_eco.top_eco_shift": "5_3_eco"},
+}
+COPY = re.compile(r"^(\w+)\.before_\w+$")
 MODES = ["func", "shift"]
 MODE_TEXT = {
     False: "Every hold cell comes from the repair on the functional constraints with the scan "
@@ -107,45 +118,52 @@ def held(build, level, stage):
     return {inst.getName() for inst in read_block(path).getInsts() if is_hold_cell(inst)}
 
 
+# A copy must come from the stage's last build: it is made after the
+# stage's first log and before the stage's database is last written
+def database_after(level, build, logs, step):
+    name = AFTER.get(level, {}).get(step, step)
+    match = COPY.match(name)
+    if not match:
+        return name
+    stage = match.group(1)
+    copy = os.path.join(build, level, f"{name}.odb")
+    if not os.path.exists(copy):
+        raise Failure(f"{copy} is missing: the stage was built without its copies, so its hold cells "
+                      f"cannot be named by step; rebuild {stage}")
+    first_log, database = os.path.join(logs, f"{stage}.log"), os.path.join(build, level, f"{stage}.odb")
+    if not os.path.getmtime(first_log) <= os.path.getmtime(copy) <= os.path.getmtime(database):
+        raise Failure(f"{copy} is not from the build of {database}")
+    return name
+
+
 # Cells by the step that inserted them
-# Each stage's database tells which hold cells existed after it. Within the
-# tree's database, the top's shift step follows the repair of cts.tcl, and
-# repair names its cells from the block's instance counter, so the first
-# cells in name order, as many as cts.tcl's log counts, are its own.
+# A step's cells are those that the database it leaves holds and the one
+# before it does not. Steps only add hold cells, and detailed routing adds
+# none. Each step's log count is compared with its database's: the
+# channel's ECO in run 024 left 7 new hold cells where the tool's message
+# counted 4 hold buffers.
 def assign_steps(level, build, names):
     logs = check_logs(level, build)
-    tree, routed, repaired = held(build, level, "4_cts"), held(build, level, "5_1_grt"), held(build, level, "5_2_route")
-    names = sorted(names, key=index)
-    if repaired - routed or not tree <= routed:
-        raise Failure("hold cells appear or vanish between global and detailed routing, or after the tree")
-    in_tree = [name for name in names if name in tree]
-    assigned, notes = {}, []
-
-    # Where one step alone writes a database's new cells (the channel), the
-    # databases name them, and the repair's own count is compared with them:
-    # the channel's ECO in run 024 left 7 new hold cells where the tool's
-    # message counted 4 hold buffers. At the top, where a shift step follows
-    # the func step into one database, the split still rests on the first
-    # step's count.
-    def split(cells, log, script, shift_script):
-        counted = inserted_count(os.path.join(logs, log))
-        for position, name in enumerate(cells):
-            if level != "ibfb" or position < counted:
-                assigned[name] = (script, "func")
-            else:
-                assigned[name] = (shift_script, "shift")
-        if level != "ibfb" and counted != len(cells):
-            notes.append(f"{script}: {len(cells)} hold cells in its database, where its log counts {counted}; "
-                         "the database's cells are counted")
-
-    split(in_tree, "4_cts.log", "cts.tcl", "top_shift_hold.tcl")
-    # Likewise the ECO in func comes ahead of the top's ECO in shift
-    for name in names:
-        if name in routed and name not in tree:
-            assigned[name] = ("global_route.tcl", "func")
-    split([name for name in names if name not in routed], "5_3_eco.log", "eco.tcl", "top_eco_shift.tcl")
-    counts = [(step, script, mode, sum(1 for value in assigned.values() if value == (script, mode)))
-              for step, script, mode in STEPS[level]]
+    if held(build, level, "5_2_route") != held(build, level, "5_1_grt"):
+        raise Failure("hold cells appear or vanish between global and detailed routing")
+    assigned, counts, notes = {}, [], []
+    previous = set()
+    for step, script, mode in STEPS[level]:
+        current = held(build, level, database_after(level, build, logs, step))
+        dropped = sorted(previous - current, key=index)
+        if dropped:
+            raise Failure(f"{script} removes hold cells ({', '.join(dropped[:3])})")
+        added = current - previous
+        for name in added:
+            assigned[name] = (script, mode)
+        counted = inserted_count(os.path.join(logs, f"{step}.log"))
+        if counted != len(added):
+            notes.append(f"{script}: {len(added)} hold cells new in its database, where its log counts "
+                         f"{counted}; the database's cells are counted")
+        counts.append((step, script, mode, len(added)))
+        previous = current
+    if previous != set(names):
+        raise Failure(f"hold cells appear or vanish after {STEPS[level][-1][0]}")
     return assigned, counts, notes
 
 
@@ -327,7 +345,9 @@ def main():
             f"{start(level)} carry the steps that its own report gives them.", 76, break_on_hyphens=False)
         steps_table = table(("Step", "Mode", "Inserted", "Removed"), [row[1:] for row in counts])
     else:
-        source = f"Written by scripts/hold_report.py from {database} and the hold repair logs."
+        source = textwrap.fill(
+            f"Written by scripts/hold_report.py from {database}, the stage databases of {level} and "
+            f"the hold repair logs.", 76, break_on_hyphens=False)
         steps_table = table(("Step", "Mode", "Inserted"), [(script, mode, count) for _, script, mode, count in counts])
     excerpt = [
         source,
