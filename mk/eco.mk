@@ -76,9 +76,16 @@ $(ECO_STAMP)/eco_3_route: $(ECO_LEVEL)/eco_3_global.odb eco/flow/route.tcl $(ibf
 $(ECO_LEVEL)/eco_3_route.odb: $(ECO_STAMP)/eco_3_route
 	$(ECO_ENV) $(OPENROAD) eco/flow/route.tcl 2>&1 | tee $(ECO_LEVEL)/logs/eco_3_route.log
 
+# Setup repair on sign-off's extraction, routed again
+$(ECO_STAMP)/eco_4_setup: $(ECO_LEVEL)/eco_3_route.odb eco/flow/setup.tcl flow/extract.tcl \
+        constraints/ibfb.func.sdc $(ibfb_SET) $(ECO_COMMON) $(ibfb_VIEWS) FORCE
+	$(call stamp,$(ECO_ENV))
+$(ECO_LEVEL)/eco_4_setup.odb: $(ECO_STAMP)/eco_4_setup
+	$(ECO_ENV) $(OPENROAD) eco/flow/setup.tcl 2>&1 | tee $(ECO_LEVEL)/logs/eco_4_setup.log
+
 # Hold and electrical repair on sign-off's extraction, written as the
 # stage that the top's final step reads
-$(ECO_STAMP)/5_3_eco: $(ECO_LEVEL)/eco_3_route.odb eco/flow/repair.tcl flow/extract.tcl \
+$(ECO_STAMP)/5_3_eco: $(ECO_LEVEL)/eco_4_setup.odb eco/flow/repair.tcl flow/extract.tcl \
         constraints/ibfb.func.sdc constraints/ibfb.shift.sdc $(ibfb_SET) $(ECO_COMMON) $(ibfb_VIEWS) FORCE
 	$(call stamp,$(ECO_ENV))
 $(ECO_LEVEL)/5_3_eco.odb: $(ECO_STAMP)/5_3_eco
@@ -99,12 +106,13 @@ $(ECO_STAMP)/6_report.%: $(ECO_LEVEL)/6_final.odb flow/report.tcl constraints/ib
 $(ECO_LEVEL)/reports/6_final.%.rpt: $(ECO_STAMP)/6_report.%
 	$(ECO_ENV) STAGE=6_final MODE=$* $(OPENROAD) flow/report.tcl 2>&1 | tee $(ECO_LEVEL)/logs/6_report.$*.log
 
-.PHONY: synth-eco logic-eco place-eco global-eco route-eco repair-eco final-eco
+.PHONY: synth-eco logic-eco place-eco global-eco route-eco setup-eco repair-eco final-eco
 synth-eco:  $(ECO_LEVEL)/1_synth.v
 logic-eco:  $(ECO_LEVEL)/eco_1_logic.odb
 place-eco:  $(ECO_LEVEL)/eco_2_place.odb
 global-eco: $(ECO_LEVEL)/eco_3_global.odb
 route-eco:  $(ECO_LEVEL)/eco_3_route.odb
+setup-eco:  $(ECO_LEVEL)/eco_4_setup.odb
 repair-eco: $(ECO_LEVEL)/5_3_eco.odb
 final-eco:  $(ECO_LEVEL)/6_final.odb $(ECO_LEVEL)/6_final.gds \
             $(ECO_LEVEL)/reports/6_final.func.rpt $(ECO_LEVEL)/reports/6_final.shift.rpt

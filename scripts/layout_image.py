@@ -17,7 +17,7 @@ import subprocess
 import sys
 
 STAGES = ["6_final", "5_2_route", "5_1_grt", "4_cts", "3_place"]
-ECO_STAGES = ["6_final", "5_3_eco", "eco_3_route", "eco_2_place", "eco_1_logic"]
+ECO_STAGES = ["6_final", "5_3_eco", "eco_4_setup", "eco_3_route", "eco_2_place", "eco_1_logic"]
 
 
 def draw():

@@ -109,6 +109,30 @@ proc attach_wires {detached} {
     }
 }
 
+# Routed nets outside a set, which must keep their wires
+proc wired_nets {routed} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL" && ![dict exists $routed [$net getName]]} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+proc check_wires {names} {
+    set block [ord::get_db_block]
+    set lost {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            lappend lost $name
+        }
+    }
+    if {[llength $lost]} {
+        error "eco: [llength $lost] kept nets lost their wires: [lrange $lost 0 9]"
+    }
+}
+
 # The incremental router routes only nets made in its own session. A pin
 # taken off and put back left 169 release nets on their old guides, which
 # missed the new pins, and the detailed router then took _0314_ on Metal1
@@ -146,4 +170,115 @@ proc remake_net {name} {
         $port connect $net
     }
     odb::dbNet_destroy $holder
+}
+
+# Nets routed again globally, over the other wires detached
+# The global router takes every kept wire as a blockage, wider than it is,
+# and reads them only when it starts, so they are detached until then.
+proc reroute_globally {names} {
+    set routed [dict create]
+    foreach name $names {
+        dict set routed $name 1
+    }
+    set wired [wired_nets $routed]
+    set detached [detach_wires $routed]
+    set blocks [block_macros]
+    global_route -start_incremental
+    foreach name $names {
+        remake_net $name
+    }
+    global_route -end_incremental
+    attach_wires $detached
+    unblock_macros $blocks
+    check_wires $wired
+}
+
+# Guides to every pin
+# A pin outside its net's guides is reached by the detailed router alone,
+# by a straight wire that may cross a macro, so the stage stops.
+proc check_guides {names} {
+    set block [ord::get_db_block]
+    set uncovered {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set boxes {}
+        foreach guide [$net getGuides] {
+            lappend boxes [$guide getBox]
+        }
+        foreach term [$net getITerms] {
+            set pin [$term getBBox]
+            set covered 0
+            foreach box $boxes {
+                if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax]
+                    && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                lappend uncovered "$name:[[$term getInst] getName]/[[$term getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $uncovered]} {
+        error "eco: [llength $uncovered] pins outside their nets' guides: [lrange $uncovered 0 9]"
+    }
+}
+
+# Detailed routing, with the nets that markers name routed again
+# The router leaves markers on nets that it kept, where a new cell's pins
+# meet their wires, and no iteration of its own clears them.
+proc marked_nets {report} {
+    set names {}
+    foreach line [split [read_file $report] "\n"] {
+        foreach word [regexp -all -inline {net:\S+} $line] {
+            set name [string range $word 4 end]
+            if {$name ni {VDD VSS} && $name ni $names} {
+                lappend names $name
+            }
+        }
+    }
+    return $names
+}
+proc route_clean {report} {
+    detailed_route -output_drc $report -save_guide_updates -verbose 1
+    for {set round 1} {$round <= 3} {incr round} {
+        set names [marked_nets $report]
+        if {![llength $names]} {
+            break
+        }
+        puts "eco: routing again [llength $names] nets with markers: $names"
+        reroute_globally $names
+        detailed_route -output_drc $report -save_guide_updates -verbose 1
+    }
+}
+
+# Antenna repair with the diodes placed around locked cells
+proc repair_antenna_rounds {keep drc_report antenna_report} {
+    for {set round 1} {$round <= $::antenna_iterations} {incr round} {
+        if {![check_antennas -report_file [string map [list .rpt _$round.rpt] $antenna_report]]} {
+            break
+        }
+        remove_fillers
+        set status [lock_cells $keep]
+        repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+        unlock_cells $status
+        global_connect
+        detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+    }
+    check_antennas -report_file $antenna_report
+}
+
+# Parasitics of a stage as sign-off extracts them, in a session of their own
+proc extract_stage {stage} {
+    set ::env(STAGE) $stage
+    exec openroad -no_init -threads $::env(THREADS) -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+}
+proc read_stage_spef {stage} {
+    foreach corner $::corners {
+        read_spef -corner $corner $::result_dir/parasitics/$stage.$corner.spef
+    }
 }

@@ -19,6 +19,18 @@ foreach {layer adjustment} $route_adjustments {
 }
 set macro_blocks [block_macros]
 global_route -start_incremental
+
+# Kept wires held away from the router once it has read them
+# Where the touched nets overflow, the router rips up other nets and
+# destroys their wires: 18 release nets lost theirs in the build of
+# 271f75d, among them a clk_smp leaf and the D net of a scan lockup, which
+# detailed routing then took round with 0.8 pF.
+set touched [dict create]
+foreach name [dict get $placed touched_nets] {
+    dict set touched $name 1
+}
+set wired [wired_nets $touched]
+set kept [detach_wires $touched]
 set rerouted 0
 foreach name [dict get $placed touched_nets] {
     if {[$block findNet $name] ne "NULL"} {
@@ -28,7 +40,9 @@ foreach name [dict get $placed touched_nets] {
 }
 puts "eco: $rerouted nets routed"
 global_route -end_incremental -congestion_report_file $report_dir/eco_3_congestion.rpt
+attach_wires $kept
 unblock_macros $macro_blocks
+check_wires $wired
 
 # Detours
 # The global router takes every routed net's wires as blockages, and it

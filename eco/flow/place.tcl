@@ -67,77 +67,85 @@ proc strip_y {inst y} {
     return [expr {$band_top + $dbu}]
 }
 
-for {set round 0} {$round < 8} {incr round} {
-    foreach name $added {
-        if {$name in $roots} {
-            continue
-        }
-        set inst [$block findInst $name]
-        lassign [centre $inst] cx cy
-        set xs {}
-        set ys {}
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-                continue
-            }
-            set points {}
-            foreach other [$net getITerms] {
-                set peer [$other getInst]
-                if {[$peer getName] ne $name} {
-                    lappend points [list {*}[centre $peer] [$other isOutputSignal] [dict exists $new_cells [$peer getName]]]
+proc settle {movable} {
+    global block new_cells flops
+    for {set round 0} {$round < 8} {incr round} {
+        foreach name $movable {
+            set inst [$block findInst $name]
+            lassign [centre $inst] cx cy
+            set xs {}
+            set ys {}
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                    continue
                 }
-            }
-            foreach port [$net getBTerms] {
-                set box [$port getBBox]
-                lappend points [list [$box xMin] [$box yMin] 1 0]
-            }
-            if {$name in $flops} {
-                foreach point $points {
-                    lappend xs [lindex $point 0]
-                    lappend ys [lindex $point 1]
-                }
-                continue
-            }
-            if {![llength $points]} {
-                continue
-            }
-            if {[$term isOutputSignal]} {
-                set lx {}
-                set ly {}
-                foreach point $points {
-                    lappend lx [lindex $point 0]
-                    lappend ly [lindex $point 1]
-                }
-                lappend xs [expr {[::tcl::mathop::+ {*}$lx] / [llength $lx]}]
-                lappend ys [expr {[::tcl::mathop::+ {*}$ly] / [llength $ly]}]
-                continue
-            }
-            if {![$term isInputSignal]} {
-                continue
-            }
-            set driver [lsearch -inline -index 2 $points 1]
-            if {$driver ne "" && [lindex $driver 3]} {
-                set best $driver
-            } else {
-                set best ""
-                foreach point $points {
-                    set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
-                    if {$best eq "" || $distance < $best_distance} {
-                        set best $point
-                        set best_distance $distance
+                set points {}
+                foreach other [$net getITerms] {
+                    set peer [$other getInst]
+                    if {[$peer getName] ne $name} {
+                        lappend points [list {*}[centre $peer] [$other isOutputSignal] [dict exists $new_cells [$peer getName]]]
                     }
                 }
+                foreach port [$net getBTerms] {
+                    set box [$port getBBox]
+                    lappend points [list [$box xMin] [$box yMin] 1 0]
+                }
+                if {$name in $flops} {
+                    foreach point $points {
+                        lappend xs [lindex $point 0]
+                        lappend ys [lindex $point 1]
+                    }
+                    continue
+                }
+                if {![llength $points]} {
+                    continue
+                }
+                if {[$term isOutputSignal]} {
+                    set lx {}
+                    set ly {}
+                    foreach point $points {
+                        lappend lx [lindex $point 0]
+                        lappend ly [lindex $point 1]
+                    }
+                    lappend xs [expr {[::tcl::mathop::+ {*}$lx] / [llength $lx]}]
+                    lappend ys [expr {[::tcl::mathop::+ {*}$ly] / [llength $ly]}]
+                    continue
+                }
+                if {![$term isInputSignal]} {
+                    continue
+                }
+                set driver [lsearch -inline -index 2 $points 1]
+                if {$driver ne "" && [lindex $driver 3]} {
+                    set best $driver
+                } else {
+                    set best ""
+                    foreach point $points {
+                        set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+                        if {$best eq "" || $distance < $best_distance} {
+                            set best $point
+                            set best_distance $distance
+                        }
+                    }
+                }
+                lappend xs [lindex $best 0]
+                lappend ys [lindex $best 1]
             }
-            lappend xs [lindex $best 0]
-            lappend ys [lindex $best 1]
-        }
-        if {[llength $xs]} {
-            set y [expr {int([::tcl::mathop::+ {*}$ys] / [llength $ys])}]
-            $inst setLocation [expr {int([::tcl::mathop::+ {*}$xs] / [llength $xs])}] [strip_y $inst $y]
+            if {[llength $xs]} {
+                set y [expr {int([::tcl::mathop::+ {*}$ys] / [llength $ys])}]
+                $inst setLocation [expr {int([::tcl::mathop::+ {*}$xs] / [llength $xs])}] [strip_y $inst $y]
+            }
         }
     }
 }
+
+set movable {}
+foreach name $added {
+    if {$name ni $roots} {
+        lappend movable $name
+    }
+}
+settle $movable
 
 # Fanout of the new drivers
 # The kit's fanout limit is 8, and each enable in force reads 17 gates of
@@ -278,6 +286,21 @@ foreach name $flops {
     }
     puts "eco: $name scanned ahead of [$next getName]"
 }
+
+# New gates settle again among the moved flops
+# The clock step moves each new flop by 170 to 430 um, and the o21ai_1 at
+# kick_enable[1]'s D was left driving 116 fF of routed wire.
+set new_cells [dict create]
+foreach name $added {
+    dict set new_cells $name 1
+}
+set movable {}
+foreach name $added {
+    if {$name ni $roots && $name ni $flops} {
+        lappend movable $name
+    }
+}
+settle $movable
 
 # Electrical repair of the new nets alone
 # Release nets are held, so repair_design sizes and buffers only the nets

@@ -6,20 +6,14 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$design.settings.tcl
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage eco_3_route
+load_stage eco_4_setup
 set block [ord::get_db_block]
 
-# Parasitics as sign-off extracts them, in a session of their own
-set ::env(STAGE) eco_3_route
-exec openroad -no_init -threads $::env(THREADS) -exit $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
-proc read_corner_parasitics {} {
-    foreach corner $::corners {
-        read_spef -corner $corner $::result_dir/parasitics/eco_3_route.$corner.spef
-    }
-}
-read_corner_parasitics
+# Sign-off's parasitics
+extract_stage eco_4_setup
+read_stage_spef eco_4_setup
 read_repair_constraints
-read_corner_parasitics
+read_stage_spef eco_4_setup
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
