@@ -1256,9 +1256,12 @@ eco_1_logic     endpoints compared with the new netlist, the changed
                 cones copied in, dead gates and their diodes removed
 eco_2_place     new cells placed with every release cell locked,
                 fanout split, new flops on clk_smp leaves and in scan
-                chains
-eco_3_route     the touched nets' wires removed and routed again,
-                antennas, fill
+                chains, the ECO's own gates repaired and sized
+eco_3_global    every touched net made again and routed globally, with
+                the nets that go round routed once more
+eco_3_route     detailed routing of the touched nets, antennas, fill
+eco_4_setup     setup repair of the ECO's gates on sign-off's
+                extraction, and the changed nets routed again
 5_3_eco         hold and electrical repair on sign-off's extraction,
                 with release cells locked
 6_final         the top's own final step, GDS and reports
@@ -1273,7 +1276,9 @@ list is exact. A changed endpoint's cone is copied from the new netlist
 gate by gate, down to a net that already exists in the release database
 with the same function, proved by SAT; the candidates nearest the endpoint
 are tried first, and the nets between an endpoint and its attach pin are
-never reused, because they take the new function. The new cone joins behind
+never reused, because they take the new function. An input port's own net
+is never reused either, so that every new load reads the release's input
+buffer, as sign-off's port buffer check requires. The new cone joins behind
 the endpoint's single-load buffers, so that release 1.3's hold and wire
 buffers stay in front of the register or port. The step ends by comparing
 every endpoint again, which must find none changed. Run on release 1.3's
@@ -1304,7 +1309,9 @@ cells copied in                    289: 8 scan flops, 68 pin gates, 26 buffers
                                    the turn boundary
 gates removed                      89, dead after the cones were replaced
 fanout buffers                     20, at most 7 loads each
-repair buffers at placement        18, on 8 of the ECO's own nets
+repair buffers at placement        2, on 1 of the ECO's own nets (dev
+                                   build of bb77f3f)
+setup taps                         3 (dev build of bb77f3f)
 ================================== ================================================
 
 The sign-off configuration of release 1.4 holds the ECO to the following
@@ -1314,8 +1321,8 @@ again by row and site and are not counted as moved or removed.
 =============== ====== ===================================================
 Figure          Goal   Derivation
 =============== ====== ===================================================
-cells_added     350    289 + 20 + 18 + about 20 diodes and hold buffers,
-                       rounded up
+cells_added     350    289 + 20 + 18 repair buffers (first build) + about
+                       20 diodes and hold buffers, rounded up
 cells_removed   100    89 gates, with room for their diodes
 cells_moved     0      every release cell is locked in every legalisation
 cells_resized   0      no release cell is sized
@@ -1330,25 +1337,87 @@ The register tree's leaves all carry 8 sinks near the kick registers, so
 each new flop goes to the clk_smp register leaf with room whose driver is
 nearest its loads, and is placed among that leaf's sinks. Each then enters
 its scan chain just ahead of the nearest scan flop on the same leaf, so its
-shift paths see no skew of their own. A cone's last gate starts beside the
-release cell that it drives, and the other new cells at the mean of what
-they connect to. Release cells are locked in every legalisation and
+shift paths see no skew of their own. A cone's last gate stays beside the
+release cell that it drives. Every other new gate goes, in eight rounds,
+to the mean of one point for each input and one for its output. An
+input's point is its new driver, or the nearest pin of a release net,
+which that net's wire already reaches. The output's point is the mean of
+its loads. Placed towards its inputs alone, the copied bridge decode
+spread along the bottom strip in a zigzag, and its single-drive gates
+drove 50 to 115 fF of routed wire, so that bridge_rdata[3:0] missed setup
+by 1.29 ns in sign-off of the build of e335a61. A gate that lands in a
+column between the channels goes to the nearer strip, because those
+columns carry release 1.3's wires between the strips. The new gates settle
+once more after the new flops have joined their leaves, because the clock
+step moves each new flop by 170 to 430 um, and the o21ai_1 at
+kick_enable[1]'s D was left driving 116 fF in the build of 271f75d.
+
+The ECO's own nets are then repaired for slew and capacitance, and
+repair_timing sizes the ECO's own gates with every release cell and net
+held. It adds no buffer, since the cells added are a goal. Its margin is
+3 ns, because the placement estimate reads the routed wires short: the
+bridge decode read +1.9 ns on the estimate where sign-off's extraction of
+the routed layout read -1.36 ns. In the build of 271f75d it sized 56 gates
+up, and the decode then read +2.5 ns on the estimate. In the dev build of
+bb77f3f it sized 53. Release cells are locked in every legalisation and
 antenna repair. Fill cells under new cells are removed, and every other
 fill cell stands where it was with its name.
 
 13.4 Routing
 ------------
 
-Each touched net loses its wires, and has a pin taken off and put back in
-the routing session, because the incremental global router takes up only
-the nets changed in its own session. The global router counts Metal1 to
-Metal4 over an SRAM as free between the macro's own shapes. It took
-u_observe.counting_delay[15], which the enables now read, on Metal2 straight
-across u_observe0, and the detailed router stopped at 65 to 241 shorts with
-the macro's supply pins. It took the release net _0314_ on Metal1 across
-u_channel2 likewise. Metal1 to Metal4 over the SRAMs and channels, clear
-of their pin edges, are therefore blocked for the global router alone.
-The router keeps release 1.3's wires of every untouched net. Where a new
-cell's pins meet such a wire, it left up to 10 Metal1 shorts that no
-iteration cleared, so each net that a marker names is routed again, up to
-three rounds.
+Each touched net loses its wires and is made again under its own name,
+type and pins in the global routing session, because the incremental
+global router takes up only the nets created in its own session. A pin
+taken off and put back, as a first build did, left 169 release nets on
+their old guides, and the detailed router took _0314_ on Metal1 across
+u_channel2. The global router also counts Metal1 to Metal4 over an SRAM or
+a channel as free between the macro's own shapes. It took
+u_observe.counting_delay[15], which the enables now read, on Metal2
+straight across u_observe0, and the detailed router stopped at 65 to 241
+shorts with the macro's supply pins. Metal1 to Metal4 over the SRAMs and
+channels, clear of their pin edges, are therefore blocked for the global
+router alone.
+
+Where the touched nets overflow, the global router rips up other nets and
+destroys their wires. In the build of 271f75d, 18 release nets lost their
+wires so, among them a clk_smp leaf and the D net of scan chain 0's lockup
+into u_channel2, which detailed routing then took round with 0.8 pF (slew
+3.93 ns against 2.507 ns at sign-off). Once the router has read the
+layout, every kept wire is therefore detached until it ends, and the stage
+stops if a net that had wires before has none after. Run on that build's
+databases, the check fails with those 18 nets.
+
+The global router takes every kept wire as a blockage, wider than it is,
+and reads them only when it starts. In the strip over u_observe0 it found
+no room for 40 of the touched nets in the build of e335a61, and took
+two-pin nets of 330 um round 7 mm. A net whose guides are longer than
+twice its pins' span plus 100 um is therefore routed again at the start of
+the routing step, with every other net's wires detached until the global
+router has read the layout. The routing step stops if any pin lies outside
+its net's guides. Detailed routing keeps release 1.3's wires of every
+untouched net. Each net that a marker names is routed again, up to three
+rounds, and then the antenna repair and fill follow.
+
+13.5 Setup repair
+-----------------
+
+The setup stage reads sign-off's extraction of the routed layout, because
+the placement estimate reads the ECO's routed wires short. In the build of
+271f75d the copied bridge decode read +2.5 ns on the estimate, and the
+release path from u_bridge.held_word[3] to bridge_rdata[8] read -0.186 ns
+on sign-off's extraction, since eco_72 loads the release net of _2390_ (a
+nand4_1) with 410 um of new wire. Likewise the logic step's new loads on
+input807, the input buffer of ahb_haddr[12], slowed a release path to
+ahb_hrdata[24].
+
+Where setup misses by more than 0.1 ns, every release driver on a failing
+path whose net runs to a new gate more than 100 um away gets a buffer
+(sg13g2_buf_4) beside it for those new loads, and repair_timing then sizes
+the ECO's own gates with every release cell held. The resizer's own
+buffering cannot serve here, because it routes by the global router's
+guides of nets that the session has not routed. The new and changed cells
+are legalised with every release cell locked, and the nets on them are
+made again and routed as in section 13.4. Every kept wire is held away
+from the global router, and the stage stops if one is lost or a pin lies
+outside its guides.
