@@ -425,9 +425,12 @@ test that closes it is given.
      - low
      - Where one step alone writes a database's new cells (the channel's
        tree and ECO stages), the databases name them and a log count that
-       differs is printed beside them (commit 075cf10). The top's split of
-       two steps in one database still rests on the first step's count.
-     - run 024 (hold report on both builds at 075cf10)
+       differs is printed beside them (commit 075cf10). At the top, the
+       Makefile keeps a copy of the stage's database before each extra
+       step, and the report reads each step's cells from the copies
+       (commit 8497933).
+     - run 024 (hold report on both builds at 075cf10); run 028 (the top's
+       tree and ECO stages rebuilt with the copies)
 
 4 Review of the release 1.4 change
 ==================================

@@ -22,7 +22,7 @@ patches, ECO stages, sign-off configuration (`signoff/ibfb_eco.toml`) and the
 own checks on the ECO level are in the repository. The testbench with the
 kick enable tests, coverage, mutants and gate simulation pass on the ECO's
 configuration, but no build of the ECO's layout has passed its sign-off yet
-(run 026); see Releases and Open items. Release 1.3 remains the signed-off
+(runs 026 to 028); see Releases and Open items. Release 1.3 remains the signed-off
 release. Two `make signoff` of
 commit 5c0104a, side by side in new checkouts with `build/` empty (run 024,
 builds a and b), gave SIGNOFF PASS for `ibfb_channel` and `ibfb` in both
@@ -153,7 +153,14 @@ not yet listed (run 026, section 2). The build of commit a52ddd6, with those
 fixes, stopped in detailed routing at 4 to 12 Metal1 shorts between the
 release net _0314_ and u_channel2, across which the global router had
 taken it; commit 529e014 blocks the channels below Metal5 for the global
-router as it does the SRAMs, and was checked at global routing only.
+router as it does the SRAMs. The build of e335a61 routed clean and failed
+sign-off on setup (-1.292 ns), one unbuffered input port and an LVS error
+(run 027). Run 028 traced the LVS error to a channel GDS that the dev build
+had written again, fixed the port, and added a setup stage on sign-off's
+extraction; it also found that the incremental global router destroyed the
+wires of 18 release nets, which the global stage now prevents. On the dev
+build of bb77f3f, slack, electrical, LVS, mutants and the other checks
+passed; see run 028 for the rest.
 
 ## Using the repository
 
@@ -231,19 +238,18 @@ reason from a report, a review finding or a failing test.
 The following are open. Each miss that a check reports stands in
 signoff/pending with its figure and cause.
 
-- Release 1.4 (the kick enable ECO) has not passed sign-off. The build of
-  e335a61 routed clean, and sign-off passed routing, parasitics, frozen,
-  antenna, equiv, gatesim, power, IR and mutants (run 027). It failed
-  slack, with setup at -1.292 ns (func, slow) in the ECO's copy of the
-  bridge decode. There, single-drive gates drive 50 to 115 fF of wire to
-  bridge_rdata[0:3]. It also failed electrical, because ahb_haddr[12]
-  reaches eco_23 with no buffer. LVS gave an error, since nothing showed the
-  channel macro clean from the ECO's configuration. The cause is not yet
-  checked; it is perhaps the patched copies of the channel's RTL. DRC had
-  not ended. A clean `make signoff` of 3c57da1 rebuilt release 1.3 to run
-  024's databases, and both levels passed. The ECO in that run was stopped.
-  `signoff run --release` on the ECO's configuration, the ECO's hand-off
-  views and the repeat of its stages have not run.
+- Release 1.4 (the kick enable ECO) has not passed sign-off. The dev build
+  of bb77f3f on a copy of run 024's build a passed 30 checks of the ECO's
+  configuration, among them slack (setup +0.338 ns, hold +0.075 ns),
+  electrical, LVS, DRC, frozen, equiv, gatesim and mutants (run 028). It
+  fails one goal: sign-off counts 1071 rerouted nets against the goal of
+  650, which was derived from the 513 nets that the patch touches. About
+  450 untouched release nets carry small edits of the detailed router
+  around the new wires, and the FIXED wire type did not hold them (run 028,
+  section 4). The miss stands in signoff/pending. A clean `make signoff`
+  at one commit, `signoff run --release` on the ECO's configuration, and
+  the ECO's hand-off views with their checks have not run. The own checks
+  of signoff_all.sh have not run on an ECO build with the setup stage.
 - The ECO configuration's mutant draw passed with survivors 3 and 9 (all
   kinds) and 99 and 103 (control): the notch state SRAM's write enable
   stuck at 1, a coefficient clock gate's clock inverted, the bridge's
@@ -251,14 +257,15 @@ signoff/pending with its figure and cause.
   without reset. Each is equivalent at the ports for the reasons in the
   verification document, section 6, where 99 is shown by the sequence of
   states and the others by reasoning only, so no test can catch them.
-- `duplicates` finds two pairs of like shape in the ECO's scripts: the
-  stage preamble of eco/flow/place.tcl and eco/flow/route.tcl, and two
-  loops over cell positions in eco/flow/place.tcl (the fanout split and
-  the clock leaf choice). They were left so.
-- The ECO's routed stages have not been shown to repeat. Two builds of
-  a52ddd6 gave the same synthesis, logic and placement databases (MD5
-  6c350bdc, 7cc46293, 1b2e9ed2) and the same 77 marker counts in detailed
-  routing before they were stopped (run 026).
+- `duplicates --change --base b78a7bd` finds five pairs in this session's
+  ECO scripts. The loop in eco/flow/setup.tcl that collects the nets of
+  new, moved or sized cells follows flow/eco_route.tcl's, which release 1.3
+  keeps unchanged. wired_nets and detach_wires in eco/flow/common.tcl walk
+  the nets alike. The other three are the stage preamble that every ECO
+  script shares. They were left so.
+- The ECO's stages repeat: two builds of bb77f3f from the same release
+  databases gave the same MD5 at every ECO stage (run 028). This was shown
+  on this machine only, not in a clean `make signoff`.
 
 - The channel's views are pessimistic against flat timing beyond the
   tolerance at reg_rdata: setup by up to 0.076 ns (slow) and hold by up to
@@ -280,12 +287,13 @@ signoff/pending with its figure and cause.
   machine of the same kind, whose stage outputs all had run 024's MD5
   (run 025). The stage wrapper turns address randomisation off
   where the system allows and says so where it does not.
-- The hold report splits the top's hold cells between the tree stage's
-  two steps, and between the ECO's two, by the first step's count in its
-  log; run 024 found that count short by 3 of 7 at the channel's ECO, so
-  the top's rows by step may be off by as much (run 024, section 4). The
-  top's total and share are read from the database and do not depend on
-  it.
+- The hold report names each step's hold cells from the stage databases
+  and the copies that the Makefile keeps before each extra step (commit
+  8497933). It was run on a rebuild of the top's tree and ECO stages with
+  the copies (184, 245, 51, 1 and 0 cells by step, as the old split by log
+  counts had it; run 028), but not yet at the ECO level nor in a clean
+  `make signoff`. A build made before that commit lacks the copies, so its
+  top and ECO hold reports fail until those stages are built again.
 - Release 1.1 failed the top's sign-off when rebuilt on another machine
   (run 019), and release 1.2 missed the top's insertion margin (run 022);
   both are superseded by release 1.3.
