@@ -106,8 +106,28 @@ clock slew                56.0 ps           56.1 ps
 power                     (run 024)         188.0 mW
 ========================= ================= =================================
 
-The flat timing, skew, insertion, hold share, view check, scan flush and
-reset checks of signoff_all.sh were not run on build B.
+The own checks of signoff_all.sh's ECO part were run on build B, one by
+one with `make`, as given in the following table.
+
+================== ======= ==================================================
+Check              Verdict Figures
+================== ======= ==================================================
+floorplan-eco      PASS    24 passed; 8 scan chains through 6 lockups each
+hold-share-eco     PASS    5.77% (limit 8%), 481 cells, 7,855 um2
+hold-report-eco    FAIL    the top's copies before its shift steps are
+                           missing, since build B's top databases were
+                           copied from a build made before commit 8497933
+flat-timing-eco    PASS    setup +0.173 / +1.365 / +1.828 ns (func, slow,
+                           typ, fast), hold +0.037 ns (shift, fast) at
+                           worst, flat skew 0.530 / 0.416 ns (slow, typ,
+                           margin 0.6 ns), top insertion 2.805 ns (margin
+                           2.9 ns)
+view-check-eco     PASS    10 items open in signoff/pending, release 1.3's
+level-figures-eco  PASS    top IR drop 0.149%, strip utilisation 33.4%
+scan-flush-eco     PASS    8 chains of 2,553 to 2,559 cycles, 20,433 flops
+reset-x-eco,       PASS    1,800 cycles each
+reset-x-final-eco
+================== ======= ==================================================
 
 4 The reroute goal
 ==================

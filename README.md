@@ -248,8 +248,10 @@ signoff/pending with its figure and cause.
   around the new wires, and the FIXED wire type did not hold them (run 028,
   section 4). The miss stands in signoff/pending. A clean `make signoff`
   at one commit, `signoff run --release` on the ECO's configuration, and
-  the ECO's hand-off views with their checks have not run. The own checks
-  of signoff_all.sh have not run on an ECO build with the setup stage.
+  the ECO's hand-off views with their checks have not run. The ECO's own
+  checks passed on that build (flat timing, skew 0.530 ns, top insertion
+  2.805 ns, hold share 5.77%, view check, scan flush, resets) except the
+  hold report, which needs the top's database copies that build lacked.
 - The ECO configuration's mutant draw passed with survivors 3 and 9 (all
   kinds) and 99 and 103 (control): the notch state SRAM's write enable
   stuck at 1, a coefficient clock gate's clock inverted, the bridge's
