@@ -60,8 +60,8 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 024_release           channel clean b, sign-off    +0.736    0         +0.061    0        0     607,742
 024_release           top     clean b, sign-off    +0.312    0         +0.081    0        0     137,053
 025_rebuild           top     rebuild, sign-off    +0.312    0         +0.081    0        0     137,053
-028_eco_setup         ECO     dev A, sign-off fail -0.118    -0.210    +0.073    0        0     140,330
-028_eco_setup         ECO     dev B, sign-off fail +0.338    0         +0.075    0        0     140,251
+028_eco_setup         ECO     dev A, sign-off fail -0.118    -0.210    +0.073    -        0     140,330
+028_eco_setup         ECO     dev B, sign-off fail +0.338    0         +0.075    -        0     140,251
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 
 Runs 012 and 013 give sign-off's figures in the same way; the top's are
