@@ -38,7 +38,7 @@ ECO_STAMP := $(ECO_LEVEL)/stamps
 ECO_START := $(ibfb_DIR)/6_final.odb
 ECO_RTL    = $(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))
 ECO_ENV    = $(ibfb_ENV) RESULT_DIR=$(ECO_LEVEL) REPORT_DIR=$(ECO_LEVEL)/reports
-ECO_COMMON := $(COMMON) eco/flow/common.tcl
+ECO_COMMON := $(COMMON) eco/flow/common.tcl eco/flow/kept.tcl eco/flow/route_step.tcl
 
 # Synthesis of the patched RTL
 # The source stamp holds the hash of the patches and the frozen files, so

@@ -5,6 +5,7 @@
 package require json::write
 
 set fanout_buffer sg13g2_buf_4
+set eco_flow_dir [file dirname [file normalize [info script]]]
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -228,9 +229,7 @@ proc check_guides {names} {
     }
 }
 
-# Detailed routing, with the nets that markers name routed again
-# The router leaves markers on nets that it kept, where a new cell's pins
-# meet their wires, and no iteration of its own clears them.
+# Nets that the detailed router's markers name
 proc marked_nets {report} {
     set names {}
     foreach line [split [read_file $report] "\n"] {
@@ -243,33 +242,63 @@ proc marked_nets {report} {
     }
     return $names
 }
-proc route_clean {report} {
-    detailed_route -output_drc $report -save_guide_updates -verbose 1
-    for {set round 1} {$round <= 3} {incr round} {
-        set names [marked_nets $report]
-        if {![llength $names]} {
-            break
-        }
-        puts "eco: routing again [llength $names] nets with markers: $names"
-        reroute_globally $names
+proc frozen_route {report kept iterations} {
+    set frozen [freeze_wires $kept]
+    if {$iterations} {
+        detailed_route -output_drc $report -save_guide_updates -verbose 1 -droute_end_iter $iterations
+    } else {
         detailed_route -output_drc $report -save_guide_updates -verbose 1
     }
+    thaw_wires $frozen
 }
 
-# Antenna repair with the diodes placed around locked cells
-proc repair_antenna_rounds {keep drc_report antenna_report} {
-    for {set round 1} {$round <= $::antenna_iterations} {incr round} {
-        if {![check_antennas -report_file [string map [list .rpt _$round.rpt] $antenna_report]]} {
-            break
+# Detailed routing, each run of the router in a session of its own
+# A second detailed_route in one session, after kept wires had been frozen
+# and given back, stopped with signal 11 in the router's marker report
+# (dev build of this stage). Each step therefore reads the database that
+# the last one saved, in a new session (route_step.tcl), and this session
+# only reads their marker reports. The steps: the first routing with the
+# kept wires frozen, one with every wire free for two passes if markers are
+# left, one with the marked kept nets set free if markers are still left,
+# then up to five antenna rounds, each followed by the same two steps, and
+# the fill. Routing the marked ECO nets again, globally and then frozen,
+# took a dev build's markers only from 55 to 39 and 30 in two rounds of
+# five minutes each, where two free passes took 30 to 4.
+proc route_step {action from to arguments} {
+    write_file $::result_dir/route_step.args [dict merge $arguments [list action $action from $from to $to]]
+    puts "eco: route step $action, $from to $to"
+    exec openroad -no_init -threads $::env(THREADS) -exit [file join $::eco_flow_dir route_step.tcl] >@ stdout 2>@ stderr
+}
+proc route_in_sessions {from to common} {
+    set report [dict get $common report]
+    set step 0
+    set last $from
+    set next ${to}_step[incr step]
+    route_step first $last $next $common
+    set last $next
+    for {set antenna 0} {$antenna <= $::antenna_iterations} {incr antenna} {
+        if {$antenna} {
+            set next ${to}_step[incr step]
+            route_step antenna $last $next [dict merge $common [list round $antenna]]
+            set last $next
+            if {[file exists $::result_dir/route_step.clean]} {
+                file delete $::result_dir/route_step.clean
+                break
+            }
         }
-        remove_fillers
-        set status [lock_cells $keep]
-        repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
-        unlock_cells $status
-        global_connect
-        detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+        if {[llength [marked_nets $report]]} {
+            set next ${to}_step[incr step]
+            route_step check $last $next $common
+            set last $next
+        }
+        set names [marked_nets $report]
+        if {[llength $names]} {
+            set next ${to}_step[incr step]
+            route_step free $last $next [dict merge $common [list names $names]]
+            set last $next
+        }
     }
-    check_antennas -report_file $antenna_report
+    route_step fill $last $to $common
 }
 
 # Parasitics of a stage as sign-off extracts them, in a session of their own
@@ -282,3 +311,5 @@ proc read_stage_spef {stage} {
         read_spef -corner $corner $::result_dir/parasitics/$stage.$corner.spef
     }
 }
+
+source [file join [file dirname [info script]] kept.tcl]

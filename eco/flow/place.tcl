@@ -363,18 +363,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Legal sites for the new cells alone
-# The fill is placed again after, and the filler names each cell by its
-# row and site, so every gap that no new cell touches gets its fill back
-# unchanged.
-remove_fillers
-set status [lock_cells $added]
-detailed_placement
-unlock_cells $status
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
 # Nets whose pins changed, for routing
 foreach name $added {
     foreach term [[$block findInst $name] getITerms] {
@@ -387,6 +375,20 @@ foreach name $added {
 foreach name [dict get $patch touched_nets] {
     dict set touched $name 1
 }
+
+# Legal sites for the new cells alone, clear of kept wires
+# The fill is placed again after, and the filler names each cell by its
+# row and site, so every gap that no new cell touches gets its fill back
+# unchanged.
+remove_fillers
+set status [lock_cells $added]
+detailed_placement
+unlock_cells $status
+clear_sites $added [kept_nets $touched]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
 write_file $result_dir/eco_2_place.json [json_object [dict create \
     added [json_list $added] \
     touched_nets [json_list [lsort [dict keys $touched]]]]]

@@ -1,31 +1,24 @@
 # ---------------------------------------------------------------
 # route.tcl : detailed routing of the ECO's nets
 # ---------------------------------------------------------------
+# Each run of the detailed router is a step in a session of its own
+# (route_step.tcl); this session reads only their reports.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$design.settings.tcl
 source [file join [file dirname [info script]] common.tcl]
 package require json
 
-load_stage eco_3_global
-set block [ord::get_db_block]
 set placed  [json::json2dict [read_file $result_dir/eco_2_place.json]]
-set added   [dict get $placed added]
 set detours [dict get [json::json2dict [read_file $result_dir/eco_3_global.json]] detours]
 
-# Detours routed again over the detached wires
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-reroute_globally $detours
-puts "eco: [llength $detours] nets routed again"
-check_guides [dict get $placed touched_nets]
-
-# Detailed routing, antennas
-route_clean $report_dir/eco_3_route_drc.rpt
-repair_antenna_rounds $added $report_dir/eco_3_route_drc.rpt $report_dir/eco_3_antenna.rpt
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-save_stage eco_3_route
+# The detours of the global stage are routed again over the detached
+# wires first; then detailed routing and antennas, with every wire but the
+# ECO's frozen
+route_in_sessions eco_3_global eco_3_route [dict create \
+    eco_nets [dict get $placed touched_nets] \
+    keep [dict get $placed added] \
+    names $detours \
+    guided [dict get $placed touched_nets] \
+    report $report_dir/eco_3_route_drc.rpt \
+    antenna_report $report_dir/eco_3_antenna.rpt]

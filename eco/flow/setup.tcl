@@ -152,10 +152,24 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $buffers] buffers added, [llength $sized] new cells sized"
 
-# Legal sites for the new cells alone
+# Legal sites for the new cells alone, clear of kept wires
+# Kept are the release nets that no stage of the ECO has touched.
+set eco_nets [dict create]
+foreach name [dict get $placed touched_nets] {
+    dict set eco_nets $name 1
+}
+foreach name $added {
+    foreach term [[$block findInst $name] getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set eco_nets [$net getName] 1
+        }
+    }
+}
 set status [lock_cells $added]
 detailed_placement
 unlock_cells $status
+clear_sites $added [kept_nets $eco_nets]
 
 # Nets on new, moved or sized cells routed again
 # The router ends the session with the edited nets, while every other
@@ -176,21 +190,27 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $touched] nets routed again"
 set wired [wired_nets $touched]
-set kept [detach_wires $touched]
+set detached [detach_wires $touched]
 foreach name [dict keys $touched] {
     remake_net $name
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_4_congestion.rpt
-attach_wires $kept
+attach_wires $detached
 unblock_macros $macro_blocks
 check_wires $wired
-check_guides [dict keys $touched]
-route_clean $report_dir/eco_4_setup_drc.rpt
-repair_antenna_rounds $added $report_dir/eco_4_setup_drc.rpt $report_dir/eco_4_antenna.rpt
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 write_file $result_dir/eco_4_setup.json [json_object [dict create \
     added [json_list $buffers] sized [json_list $sized] touched_nets [json_list [dict keys $touched]]]]
-save_stage eco_4_setup
+save_stage eco_4_global
+
+# Detailed routing and antennas in sessions of their own (section on
+# route.tcl), with every wire frozen but the ECO's
+foreach name [dict keys $touched] {
+    dict set eco_nets $name 1
+}
+route_in_sessions eco_4_global eco_4_setup [dict create \
+    eco_nets [dict keys $eco_nets] \
+    keep $added \
+    names {} \
+    guided [dict keys $touched] \
+    report $report_dir/eco_4_setup_drc.rpt \
+    antenna_report $report_dir/eco_4_antenna.rpt]
