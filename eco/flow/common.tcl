@@ -258,18 +258,23 @@ proc frozen_route {report kept iterations} {
 # (dev build of this stage). Each step therefore reads the database that
 # the last one saved, in a new session (route_step.tcl), and this session
 # only reads their marker reports. The steps: the first routing with the
-# kept wires frozen, one with every wire free for two passes if markers are
-# left, one with the marked kept nets set free if markers are still left,
-# then up to five antenna rounds, each followed by the same two steps, and
-# the fill. Routing the marked ECO nets again, globally and then frozen,
-# took a dev build's markers only from 55 to 39 and 30 in two rounds of
-# five minutes each, where two free passes took 30 to 4.
+# kept wires frozen; up to two rounds that route the marked ECO nets again,
+# globally and then frozen; one with every wire free for two passes if
+# markers are left; one with every wire free to the router's end if
+# markers are still left; then up to five antenna rounds, each followed by
+# the same steps; and the fill. In a dev build the rounds took the markers
+# from 55 to 39 and 30 and the two free passes to 4, with no kept wire
+# edited; without the rounds the free passes left 19.
 proc route_step {action from to arguments} {
     write_file $::result_dir/route_step.args [dict merge $arguments [list action $action from $from to $to]]
     puts "eco: route step $action, $from to $to"
     exec openroad -no_init -threads $::env(THREADS) -exit [file join $::eco_flow_dir route_step.tcl] >@ stdout 2>@ stderr
 }
 proc route_in_sessions {from to common} {
+    set eco_nets [dict create]
+    foreach name [dict get $common eco_nets] {
+        dict set eco_nets $name 1
+    }
     set report [dict get $common report]
     set step 0
     set last $from
@@ -285,6 +290,20 @@ proc route_in_sessions {from to common} {
                 file delete $::result_dir/route_step.clean
                 break
             }
+        }
+        for {set round 1} {$round <= 2} {incr round} {
+            set names {}
+            foreach name [marked_nets $report] {
+                if {[dict exists $eco_nets $name]} {
+                    lappend names $name
+                }
+            }
+            if {![llength $names]} {
+                break
+            }
+            set next ${to}_step[incr step]
+            route_step again $last $next [dict merge $common [list names $names]]
+            set last $next
         }
         if {[llength [marked_nets $report]]} {
             set next ${to}_step[incr step]

@@ -45,21 +45,24 @@ switch $action {
         # shapes, each with its own line ends.
         detailed_route -output_drc $report -save_guide_updates -verbose 1 -droute_end_iter 1
     }
-    free {
-        # The kept nets that the last markers name are set free, and the
-        # router runs to its end; the reroute goal counts what it edits
-        set freed [dict create]
+    again {
+        # The ECO nets that markers name, routed again globally, over the
+        # other wires detached, and then frozen as in the first step
+        set names {}
         foreach name [dict get $arguments names] {
-            dict set freed $name 1
-        }
-        set still {}
-        foreach name $kept {
-            if {![dict exists $freed $name]} {
-                lappend still $name
+            if {[dict exists $eco_nets $name]} {
+                lappend names $name
             }
         }
-        puts "eco: [expr {[llength $kept] - [llength $still]}] kept nets set free for the last markers: [dict get $arguments names]"
-        frozen_route $report $still 0
+        puts "eco: routing again [llength $names] nets with markers: $names"
+        reroute_globally $names
+        frozen_route $report $kept $frozen_route_iterations
+    }
+    free {
+        # Every wire free, to the router's end: it edits the kept nets
+        # around the markers left, and the reroute goal counts them
+        puts "eco: routing with every wire free for the markers on [dict get $arguments names]"
+        detailed_route -output_drc $report -save_guide_updates -verbose 1
     }
     antenna {
         # Diodes placed around locked cells and off kept wires
