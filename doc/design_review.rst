@@ -430,7 +430,9 @@ test that closes it is given.
        step, and the report reads each step's cells from the copies
        (commit 8497933).
      - run 024 (hold report on both builds at 075cf10); run 028 (the top's
-       tree and ECO stages rebuilt with the copies)
+       tree and ECO stages rebuilt with the copies); run 029 (the top's
+       report by databases in a clean `make signoff` of aec536b: 184, 245,
+       51, 1 and 0 cells by step)
 
 4 Review of the release 1.4 change
 ==================================

@@ -1259,7 +1259,8 @@ eco_2_place     new cells placed with every release cell locked,
                 chains, the ECO's own gates repaired and sized
 eco_3_global    every touched net made again and routed globally, with
                 the nets that go round routed once more
-eco_3_route     detailed routing of the touched nets, antennas, fill
+eco_3_route     detailed routing of the touched nets with every kept
+                wire frozen, antennas, fill (section 13.6)
 eco_4_setup     setup repair of the ECO's gates on sign-off's
                 extraction, and the changed nets routed again
 5_3_eco         hold and electrical repair on sign-off's extraction,
@@ -1421,3 +1422,60 @@ are legalised with every release cell locked, and the nets on them are
 made again and routed as in section 13.4. Every kept wire is held away
 from the global router, and the stage stops if one is lost or a pin lies
 outside its guides.
+
+13.6 Kept wires
+---------------
+
+The reroute goal counts every net whose wires differ from release 1.3's,
+with the nets added and removed. The patch alone accounts for 639 of them
+(236 touched release nets, 314 new nets and 89 removed), against the goal
+of 650. In the dev build of bb77f3f the detailed router also edited 432
+release nets that the patch does not touch, and the goal failed at 1071.
+Marking their wires FIXED changed nothing: the database was the same to
+the byte. The router's markers in that build showed two causes. New cells
+sat on release wires: after the router's second pass, 641 of its 1792
+markers lay between a kept wire and a new cell's Metal1 or its supply
+pins, and most of the rest between a kept wire and a new net beside a new
+cell's pins. The router repairs such a marker by routing both nets again,
+and so edits the kept one.
+
+Each new cell therefore takes a site clear of kept wires at the placement
+step, after the legaliser, and again for the diodes of each antenna round
+and the cells of the setup stage: no kept Metal1 within 0.2 um of the
+cell, and no kept Metal2 within 0.3 um of one of its signal pins, where
+the router needs a via. A cell that breaks either goes to the nearest
+free site, within 40 rows and 300 um, that breaks neither, and the stage
+stops if one is left. In the dev build of fd1d0f8 this moved 236 of the
+311 new cells, by 14.7 um on average, and the legaliser left them there.
+
+Detailed routing then runs with every kept wire frozen: each kept net
+becomes, for the router, a special net whose segments, vias and patches
+are special wires, with its pins taken off; its wire, guides and pins are
+put back after, unchanged, in their order. The router keeps special wires
+and routes round them. Each run of the router is a session of its own
+(``eco/flow/route_step.tcl``), because a second ``detailed_route`` in one
+session, after wires had been frozen and given back, stopped with signal
+11 in the router's marker report. The steps are as follows:
+
+* the first routing, frozen, up to the router's fourth pass, since its
+  later passes run on one thread for five to nine minutes each while the
+  markers stay near 26;
+* up to two rounds that route the ECO nets that markers name again,
+  globally and then frozen;
+* two passes with every wire free, which repair the ECO's nets and edit no
+  kept wire. The one marker of the frozen runs that was examined
+  (align[1] beside channel_a[18]) lies at a jog of the kept wire, and
+  such markers may be artefacts of the freezing, since the router sees a
+  kept wire's segments and vias as separate shapes;
+* if markers are still left, a run with every wire free to the router's
+  end, whose edits of kept nets the goal counts;
+* up to five antenna rounds, each followed by the same steps, and the
+  fill.
+
+In the dev build of fd1d0f8 (run 029, section 3) the markers went from
+2,961 to 55 in the first step, to 39 and 30 in the two rounds, to 4 in the
+free passes and to none in the last run; 6 kept nets had been edited, all
+by that last run. The first antenna round added 32 diodes (19 moved off
+kept wires); its frozen routing left 33 markers, the two rounds 49 and 52,
+the free passes 19, and the last run none, with 8 kept nets edited in all.
+The rounds thus helped the first routing and not the antenna rounds.

@@ -62,6 +62,8 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 025_rebuild           top     rebuild, sign-off    +0.312    0         +0.081    0        0     137,053
 028_eco_setup         ECO     dev A, sign-off fail -0.118    -0.210    +0.073    -        0     140,330
 028_eco_setup         ECO     dev B, sign-off fail +0.338    0         +0.075    -        0     140,251
+029_eco_kept_wires    channel clean, sign-off      +0.736    0         +0.061    0        0     607,742
+029_eco_kept_wires    top     clean, sign-off      +0.312    0         +0.081    0        0     137,053
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 
 Runs 012 and 013 give sign-off's figures in the same way; the top's are
@@ -94,7 +96,10 @@ kick enable ECO on a copy of run 024's build a, not yet signed off
 passed, and the ECO's new routing steps with their sign-off run
 (``027_eco_route.rst``). Run 028 is two dev builds of the ECO on copies of
 run 024's build a, the second of which passed every sign-off check but the
-reroute goal and repeated to the same databases (``028_eco_setup.rst``).
+reroute goal and repeated to the same databases (``028_eco_setup.rst``). Run
+029 is a clean rebuild of release 1.3 at aec536b, which passed at both
+levels with run 024's databases, and a dev build of the ECO with the kept
+wires frozen through detailed routing (``029_eco_kept_wires.rst``).
 Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
 macros, written before the RTL was complete. Runs 003 to 005 used earlier
 states of the RTL. Run 006 used RTL 81c5d7d3 (``TAPS`` = 4), and runs 007 to

@@ -1,0 +1,140 @@
+=====================================================================
+029 Release 1.4: a clean rebuild of release 1.3, and kept wires
+=====================================================================
+
+1 Clean build of aec536b
+========================
+
+A new checkout of aec536b, with `build/` and HOME empty and the locked
+limits beside it, ran `make signoff` at the flow's 8 threads. It rebuilt
+release 1.3, and the channel and the top passed sign-off::
+
+    SIGNOFF PASS ibfb_channel: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS ibfb: 31 passed; not applicable: frozen, rebuilt, record
+
+The record check wrote the 15 figures of each level, which equal the rows
+of runs/signoff.csv. The channel's sign-off read setup +0.736 ns and hold
++0.061 ns, the top's setup +0.312 ns and hold +0.081 ns. Every stage output
+of both levels had run 024's MD5, as given in the following table.
+
+============= ============ ==========
+Stage         ibfb_channel ibfb
+============= ============ ==========
+1_synth.v     9825ade0     460ac9a1
+3_place.odb   f729c0a2     af525854
+4_cts.odb     432f5dcb     750da87b
+5_2_route.odb 15ef4b22     930b7279
+5_3_eco.odb   97203487     a2702915
+6_final.odb   97203487     a2702915
+============= ============ ==========
+
+Release 1.3's own checks in the same run all passed: both floorplan
+checks (13 and 24 items), the channel's clock report (skew 0.345 ns,
+insertion 1.319 ns at the slow corner), both hold shares (0.98% and
+5.90%), both hold reports (the top's by databases: cts.tcl 184,
+top_shift_hold.tcl 245, global_route.tcl 51, eco.tcl 1 and
+top_eco_shift.tcl 0 cells), flat timing (setup +0.285 ns, hold +0.037 ns,
+flat skew 0.530 ns, top insertion 2.776 ns), the view check (10 items open
+in signoff/pending), the level figures, both scan flushes and the reset
+check on the final netlists.
+
+The run then built the ECO of aec536b and started its sign-off. It was
+stopped there, since the ECO's routing had been changed (section 2); no
+figure of that ECO build is used.
+
+2 The reroute goal: kept wires
+==============================
+
+The second attempt at the reroute goal keeps release 1.3's wires as they
+are through detailed routing (implementation document, section 13.6).
+Its causes were read from the dev build of bb77f3f (run 028, build B):
+
+* The patch alone accounts for 639 of the counted nets: 236 touched
+  release nets, 314 new nets and 89 removed ones. The goal of 650 leaves
+  room for 11 more.
+* After the detailed router's first two passes, 1792 markers were left and
+  no kept wire had changed yet. Of those markers, 980 lay between a kept
+  wire and an ECO net, 372 between a kept wire and a new cell's shapes (49
+  cells, all new), and 285 between a kept wire and a supply net. The
+  router's later passes then edit both nets of a marker.
+
+The changes, in commits 5305dc4 and fd1d0f8:
+
+* New cells take sites clear of kept Metal1, and of kept Metal2 over their
+  signal pins.
+* Each detailed routing runs with every kept wire frozen as special wires
+  of its net, with its pins taken off, and given back unchanged after.
+  Two other trials, each up to the router's second pass: marking the kept
+  nets dont-touch gave the same DEF as no mark, and marking them as fixed
+  bumps made the router route 6,523 nets anew. With the pins left on the
+  frozen nets, the router stopped with signal 11 when it wrote its access
+  points.
+* Each run of the router is a session of its own, since a second run in
+  one session stopped with signal 11 in its marker report.
+* After the frozen steps, two passes with every wire free take up the
+  markers, and a last run to the router's end takes any still left.
+
+3 Dev build of fd1d0f8
+======================
+
+The ECO stages of fd1d0f8 were built on a copy of run 028's release
+databases (themselves copies of run 024's build a) at 8 threads. The
+nets' wires were compared with release 1.3's by the DEF of each database
+(segments, vias and patches as sets), which is not sign-off's own count.
+
+The placement step moved 236 of the 311 new cells off kept wires, by
+14.7 um on average, and the legaliser left them there. The route stage's
+steps gave the markers and counts in the following table; each step is a
+database of its own (eco_3_route_stepN).
+
+==== ================== ======= ============ ========= ======== ========
+Step Action             Markers Kept nets    Release   New nets Counted
+                        left    edited       nets with
+                                             new wires
+==== ================== ======= ============ ========= ======== ========
+1    first, frozen      55      -            -         -        -
+2    again              39      -            -         -        -
+3    again              30      -            -         -        -
+4    check (free, 2)    4       0            236       311      636
+5    free, to the end   0       6            242       311      642
+6    antenna 1, frozen  33      -            -         -        -
+7    again              49      -            -         -        -
+8    again              52      -            -         -        -
+9    check (free, 2)    19      -            -         -        -
+10   free, to the end   0       8            244       311      644
+==== ================== ======= ============ ========= ======== ========
+
+The counted figure adds the 89 removed nets, as sign-off's count did on
+run 028's build B (668 release nets with new wires, 314 new and 89
+removed: 1071). A dash is a step that was not compared. The first antenna
+round inserted 32 diodes, of which 19 moved off kept wires by 5.3 um on
+average. The second antenna round found 3 nets and inserted 5 diodes (3
+moved); its routing steps were still running when the session's work
+stopped, and the setup, repair and final stages were not reached. The
+release nets edited by step 10 were _1266_, _1663_, ahb_hrdata[6],
+bridge_blocked, net2942, net3075, net3178 and net3828.
+
+The setup stage adds three tap buffers and their three nets (run 028), so
+that the new nets come to 314 and the counted figure to 647 before any
+edit of that stage's own routing, within the goal of 650 by 3. Whether the
+goal is met is open until sign-off counts a finished build.
+
+In the antenna cycle the two rounds that route the marked ECO nets again
+raised the markers (33 to 49 and 52), where in the first cycle they had
+lowered them (55 to 39 and 30). Each step took 5 to 14 minutes, most of
+it in the router's single-threaded passes and in reading the database.
+
+4 Clean build of 5305dc4
+========================
+
+A clean `make signoff` of 5305dc4 was started beside the dev build and
+stopped in the channel's build, so that the dev build had the machine's
+cores; it gives no figure.
+
+5 Not run
+=========
+
+Sign-off of the ECO built with the kept wires, a clean `make signoff` of
+the commit that carries them, `signoff run --release` on the ECO's
+configuration, and `make handoff`, `make handoff-check` and `make
+model-check` on the ECO's views did not run in this session.

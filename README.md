@@ -22,7 +22,7 @@ patches, ECO stages, sign-off configuration (`signoff/ibfb_eco.toml`) and the
 own checks on the ECO level are in the repository. The testbench with the
 kick enable tests, coverage, mutants and gate simulation pass on the ECO's
 configuration, but no build of the ECO's layout has passed its sign-off yet
-(runs 026 to 028); see Releases and Open items. Release 1.3 remains the signed-off
+(runs 026 to 029); see Releases and Open items. Release 1.3 remains the signed-off
 release. Two `make signoff` of
 commit 5c0104a, side by side in new checkouts with `build/` empty (run 024,
 builds a and b), gave SIGNOFF PASS for `ibfb_channel` and `ibfb` in both
@@ -160,7 +160,12 @@ had written again, fixed the port, and added a setup stage on sign-off's
 extraction; it also found that the incremental global router destroyed the
 wires of 18 release nets, which the global stage now prevents. On the dev
 build of bb77f3f, slack, electrical, LVS, mutants and the other checks
-passed; see run 028 for the rest.
+passed; see run 028 for the rest. Run 029 rebuilt release 1.3 from a clean
+checkout of aec536b to run 024's databases, with SIGNOFF PASS at both
+levels and every own check passing, and made a second attempt at the
+reroute goal: commits 5305dc4 and fd1d0f8 keep release 1.3's wires frozen
+through detailed routing and place new cells clear of them (implementation
+document, section 13.6).
 
 ## Using the repository
 
@@ -242,16 +247,24 @@ signoff/pending with its figure and cause.
   of bb77f3f on a copy of run 024's build a passed 30 checks of the ECO's
   configuration, among them slack (setup +0.338 ns, hold +0.075 ns),
   electrical, LVS, DRC, frozen, equiv, gatesim and mutants (run 028). It
-  fails one goal: sign-off counts 1071 rerouted nets against the goal of
-  650, which was derived from the 513 nets that the patch touches. About
-  450 untouched release nets carry small edits of the detailed router
-  around the new wires, and the FIXED wire type did not hold them (run 028,
-  section 4). The miss stands in signoff/pending. A clean `make signoff`
-  at one commit, `signoff run --release` on the ECO's configuration, and
-  the ECO's hand-off views with their checks have not run. The ECO's own
-  checks passed on that build (flat timing, skew 0.530 ns, top insertion
-  2.805 ns, hold share 5.77%, view check, scan flush, resets) except the
-  hold report, which needs the top's database copies that build lacked.
+  failed one goal: sign-off counted 1071 rerouted nets against the goal of
+  650. The patch alone accounts for 639 of them; the detailed router
+  edited 432 untouched release nets around the new cells and wires, and
+  the FIXED wire type did not hold them (run 028, section 4). The second
+  attempt (commits 5305dc4 and fd1d0f8) places new cells clear of kept
+  wires and freezes the kept wires through detailed routing. Its dev build
+  reached 644 by the ECO's own DEF comparison after the route stage's
+  first antenna round, with 8 untouched release nets edited (run 029,
+  section 3), but it had not finished when this session's work stopped,
+  and sign-off has not counted it. The miss stands in signoff/pending. A
+  clean `make signoff` of fd1d0f8, `signoff run --release` on the ECO's
+  configuration, and the ECO's hand-off views with their checks have not
+  run. The ECO's own checks passed on build B of run 028 except the hold
+  report, which needed the top's database copies that build lacked; the
+  top's hold report by databases passed in run 029's clean build.
+- The ECO's routing takes 5 to 14 minutes a step over about a dozen
+  steps, and the rounds that route the marked ECO nets again raised the
+  markers in the antenna cycle (run 029, section 3).
 - The ECO configuration's mutant draw passed with survivors 3 and 9 (all
   kinds) and 99 and 103 (control): the notch state SRAM's write enable
   stuck at 1, a coefficient clock gate's clock inverted, the bridge's
@@ -259,15 +272,16 @@ signoff/pending with its figure and cause.
   without reset. Each is equivalent at the ports for the reasons in the
   verification document, section 6, where 99 is shown by the sequence of
   states and the others by reasoning only, so no test can catch them.
-- `duplicates --change --base b78a7bd` finds five pairs in this session's
-  ECO scripts. The loop in eco/flow/setup.tcl that collects the nets of
+- `duplicates --change --base b78a7bd` finds five pairs in the ECO scripts
+  of commits 271f75d to bb77f3f; `duplicates --change --base aec536b`
+  finds none added by the kept-wire commits. The loop in eco/flow/setup.tcl that collects the nets of
   new, moved or sized cells follows flow/eco_route.tcl's, which release 1.3
   keeps unchanged. wired_nets and detach_wires in eco/flow/common.tcl walk
   the nets alike. The other three are the stage preamble that every ECO
   script shares. They were left so.
-- The ECO's stages repeat: two builds of bb77f3f from the same release
-  databases gave the same MD5 at every ECO stage (run 028). This was shown
-  on this machine only, not in a clean `make signoff`.
+- The ECO's stages of bb77f3f repeated: two builds from the same release
+  databases gave the same MD5 at every ECO stage (run 028). The stages of
+  fd1d0f8 have not been built twice.
 
 - The channel's views are pessimistic against flat timing beyond the
   tolerance at reg_rdata: setup by up to 0.076 ns (slow) and hold by up to
@@ -291,11 +305,10 @@ signoff/pending with its figure and cause.
   where the system allows and says so where it does not.
 - The hold report names each step's hold cells from the stage databases
   and the copies that the Makefile keeps before each extra step (commit
-  8497933). It was run on a rebuild of the top's tree and ECO stages with
-  the copies (184, 245, 51, 1 and 0 cells by step, as the old split by log
-  counts had it; run 028), but not yet at the ECO level nor in a clean
-  `make signoff`. A build made before that commit lacks the copies, so its
-  top and ECO hold reports fail until those stages are built again.
+  8497933). It passed in run 029's clean build of the top (184, 245, 51, 1
+  and 0 cells by step), but has not run at the ECO level. A build made
+  before that commit lacks the copies, so its top and ECO hold reports
+  fail until those stages are built again.
 - Release 1.1 failed the top's sign-off when rebuilt on another machine
   (run 019), and release 1.2 missed the top's insertion margin (run 022);
   both are superseded by release 1.3.
