@@ -114,10 +114,25 @@ stopped, and the setup, repair and final stages were not reached. The
 release nets edited by step 10 were _1266_, _1663_, ahb_hrdata[6],
 bridge_blocked, net2942, net3075, net3178 and net3828.
 
+Sign-off's frozen check was run on step 10's database alone, with
+`signoff run signoff/ibfb_eco.toml --only frozen,goals -D
+stage=eco_3_route_step10` and an output folder of its own. It counted the
+same 644 nets, and the five goals of the ECO passed there; the three goals
+of the locked limits (throughput, latency, die area) could not be judged
+in that run, since it measured none of their figures::
+
+    PASS  frozen       7 of 7 items passed, 24 s
+    ERROR goals        5 of 8 items passed, 0 s
+
+and its report.json gave the figures::
+
+    {'cells_added': 311, 'cells_removed': 89, 'cells_resized': 0, 'cells_moved': 0, 'nets_rerouted': 644}
+
 The setup stage adds three tap buffers and their three nets (run 028), so
 that the new nets come to 314 and the counted figure to 647 before any
-edit of that stage's own routing, within the goal of 650 by 3. Whether the
-goal is met is open until sign-off counts a finished build.
+edit of that stage's own routing, within the goal of 650 by 3, if that
+stage edits no kept wire. Whether the goal is met is open until sign-off
+counts a finished build.
 
 In the antenna cycle the two rounds that route the marked ECO nets again
 raised the markers (33 to 49 and 52), where in the first cycle they had

@@ -253,10 +253,11 @@ signoff/pending with its figure and cause.
   the FIXED wire type did not hold them (run 028, section 4). The second
   attempt (commits 5305dc4 and fd1d0f8) places new cells clear of kept
   wires and freezes the kept wires through detailed routing. Its dev build
-  reached 644 by the ECO's own DEF comparison after the route stage's
-  first antenna round, with 8 untouched release nets edited (run 029,
-  section 3), but it had not finished when this session's work stopped,
-  and sign-off has not counted it. The miss stands in signoff/pending. A
+  reached 644 after the route stage's first antenna round, with 8
+  untouched release nets edited; sign-off's frozen check, run alone on that
+  step's database, counted the same 644 (run 029, section 3). The build had
+  not finished when this session's work stopped (the setup stage adds 3
+  nets), and sign-off has not judged a finished build. The miss stands in signoff/pending. A
   clean `make signoff` of fd1d0f8, `signoff run --release` on the ECO's
   configuration, and the ECO's hand-off views with their checks have not
   run. The ECO's own checks passed on build B of run 028 except the hold
