@@ -109,8 +109,8 @@ run 028's build B (668 release nets with new wires, 314 new and 89
 removed: 1071). A dash is a step that was not compared. The first antenna
 round inserted 32 diodes, of which 19 moved off kept wires by 5.3 um on
 average. The second antenna round found 3 nets and inserted 5 diodes (3
-moved); its routing steps were still running when the session's work
-stopped, and the setup, repair and final stages were not reached. The
+moved); its steps (11 to 15) ended with no marker, the third found no
+antenna violation, and the fill ended the stage (eco_3_route). The
 release nets edited by step 10 were _1266_, _1663_, ahb_hrdata[6],
 bridge_blocked, net2942, net3075, net3178 and net3828.
 
@@ -128,11 +128,31 @@ and its report.json gave the figures::
 
     {'cells_added': 311, 'cells_removed': 89, 'cells_resized': 0, 'cells_moved': 0, 'nets_rerouted': 644}
 
-The setup stage adds three tap buffers and their three nets (run 028), so
-that the new nets come to 314 and the counted figure to 647 before any
-edit of that stage's own routing, within the goal of 650 by 3, if that
-stage edits no kept wire. Whether the goal is met is open until sign-off
-counts a finished build.
+Sign-off's layout checks were then run on the route stage's database,
+with `--only frozen,goals,placement,routing,antenna -D stage=eco_3_route`
+and an output folder of its own::
+
+    PASS  placement    3 of 3 items passed, 15 s
+    PASS  antenna      1 of 1 items passed, 29 s
+    PASS  frozen       7 of 7 items passed, 33 s
+    PASS  routing      6 of 6 items passed, 80 s
+    ERROR goals        6 of 8 items passed, 0 s
+
+with the figures cells_added 311, cells_removed 89, cells_resized 0,
+cells_moved 0, nets_rerouted 644 and router_violations 0. The goals that
+failed to run are throughput and latency, which only the bench measures.
+
+The setup stage read -0.285 ns on its extraction of the route stage, at
+bridge_rdata[8] as in run 028 (where that stage's extraction read -0.426
+ns). It added one tap buffer (eco_tap_1 on _0830_), sized no gate, and
+read -0.201 ns after, at the same endpoint, before routing; it moved 2 of
+312 ECO cells off kept wires and routed 5 nets again. The counted figure
+thus comes to 645 before any edit of that stage's own routing. Setup is
+open: the new cells' sites, 14.7 um from where the placement put them on
+average, may cost the bridge decode's paths, and no extraction after this
+stage was made. Its routing steps were still running when the session's work
+stopped, and the repair and final stages were not reached. Whether the
+goal is met is open until sign-off counts a finished build.
 
 In the antenna cycle the two rounds that route the marked ECO nets again
 raised the markers (33 to 49 and 52), where in the first cycle they had

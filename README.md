@@ -255,9 +255,11 @@ signoff/pending with its figure and cause.
   wires and freezes the kept wires through detailed routing. Its dev build
   reached 644 after the route stage's first antenna round, with 8
   untouched release nets edited; sign-off's frozen check, run alone on that
-  step's database, counted the same 644 (run 029, section 3). The build had
-  not finished when this session's work stopped (the setup stage adds 3
-  nets), and sign-off has not judged a finished build. The miss stands in signoff/pending. A
+  step's database and on the finished route stage, counted the same 644,
+  and placement, routing and antenna passed on the route stage (run 029,
+  section 3). Its setup stage read -0.201 ns at bridge_rdata[8] after its
+  tap buffer, before routing, and had not finished when this session's
+  work stopped; sign-off has not judged a finished build. The miss stands in signoff/pending. A
   clean `make signoff` of fd1d0f8, `signoff run --release` on the ECO's
   configuration, and the ECO's hand-off views with their checks have not
   run. The ECO's own checks passed on build B of run 028 except the hold
