@@ -146,13 +146,25 @@ The setup stage read -0.285 ns on its extraction of the route stage, at
 bridge_rdata[8] as in run 028 (where that stage's extraction read -0.426
 ns). It added one tap buffer (eco_tap_1 on _0830_), sized no gate, and
 read -0.201 ns after, at the same endpoint, before routing; it moved 2 of
-312 ECO cells off kept wires and routed 5 nets again. The counted figure
-thus comes to 645 before any edit of that stage's own routing. Setup is
-open: the new cells' sites, 14.7 um from where the placement put them on
-average, may cost the bridge decode's paths, and no extraction after this
-stage was made. Its routing steps were still running when the session's work
-stopped, and the repair and final stages were not reached. Whether the
-goal is met is open until sign-off counts a finished build.
+312 ECO cells off kept wires and routed 5 nets again, in the same steps
+with the kept wires frozen. The repair stage's extraction of the setup
+stage's database (the flow's, made as sign-off extracts) then read setup
++0.038 ns and hold +0.057 ns, so that the repair stage added no hold cell.
+Sign-off's layout checks on the setup stage's database, run as on the
+route stage's (``-D stage=eco_4_setup``), gave::
+
+    PASS  placement    3 of 3 items passed, 17 s
+    PASS  antenna      1 of 1 items passed, 29 s
+    PASS  frozen       7 of 7 items passed, 36 s
+    PASS  routing      6 of 6 items passed, 84 s
+    ERROR goals        6 of 8 items passed, 0 s
+
+with cells_added 312, cells_removed 89, cells_resized 0, cells_moved 0,
+nets_rerouted 645 (goal 650) and router_violations 0. The final stage
+(GDS) was still running when the session's work stopped, and the whole
+sign-off of the ECO's configuration did not run on this build, so its
+slack, electrical, LVS, DRC and the other checks are not judged here;
+setup at +0.038 ns on the flow's extraction is thin against sign-off's.
 
 In the antenna cycle the two rounds that route the marked ECO nets again
 raised the markers (33 to 49 and 52), where in the first cycle they had

@@ -256,10 +256,12 @@ signoff/pending with its figure and cause.
   reached 644 after the route stage's first antenna round, with 8
   untouched release nets edited; sign-off's frozen check, run alone on that
   step's database and on the finished route stage, counted the same 644,
-  and placement, routing and antenna passed on the route stage (run 029,
-  section 3). Its setup stage read -0.201 ns at bridge_rdata[8] after its
-  tap buffer, before routing, and had not finished when this session's
-  work stopped; sign-off has not judged a finished build. The miss stands in signoff/pending. A
+  and placement, routing and antenna passed on the route stage. On the
+  setup stage's database, the last that changes the layout, the same
+  checks passed with 645 rerouted nets (goal 650), 312 cells added and no
+  cell moved or resized, and the flow's extraction read setup +0.038 ns
+  and hold +0.057 ns (run 029, section 3). The whole sign-off of a
+  finished build has not run, so the row stays in signoff/pending. A
   clean `make signoff` of fd1d0f8, `signoff run --release` on the ECO's
   configuration, and the ECO's hand-off views with their checks have not
   run. The ECO's own checks passed on build B of run 028 except the hold
