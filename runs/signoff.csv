@@ -29,3 +29,18 @@ ibfb_channel,setup_slack_ns,0.735926
 ibfb_channel,synth_cells,32980
 ibfb_channel,timed_endpoints,24302
 ibfb_channel,wire_length_um,1.61969e+06
+ibfb_eco,bench_latency_cycles,19
+ibfb_eco,bench_slices_per_cycle,1
+ibfb_eco,cell_area_um2,140157
+ibfb_eco,core_area_um2,7.86105e+06
+ibfb_eco,die_area_um2,7.95482e+06
+ibfb_eco,excepted_endpoints,366
+ibfb_eco,exceptions,24
+ibfb_eco,hold_slack_ns,0.077592
+ibfb_eco,max_delays_ns,68.474
+ibfb_eco,period_ns,8.474
+ibfb_eco,power_mw,188.013
+ibfb_eco,setup_slack_ns,0.211335
+ibfb_eco,synth_cells,3079
+ibfb_eco,timed_endpoints,7010
+ibfb_eco,wire_length_um,1.24301e+06
