@@ -432,7 +432,8 @@ test that closes it is given.
      - run 024 (hold report on both builds at 075cf10); run 028 (the top's
        tree and ECO stages rebuilt with the copies); run 029 (the top's
        report by databases in a clean `make signoff` of aec536b: 184, 245,
-       51, 1 and 0 cells by step)
+       51, 1 and 0 cells by step); run 030 (the same on release 1.3's
+       top and on the ECO's, with 0 cells in every ECO step)
 
 4 Review of the release 1.4 change
 ==================================
@@ -460,7 +461,7 @@ plan alone. The change and each finding are given in the following table.
      - Specification, sections 4.3, 4.4, 9.3, 10.1 and 11; interface,
        sections 3.1 and 3.3.
      - testbench run kick_enable (seven tests, specification section 4.4);
-       model tests; ECO sign-off
+       model tests; ECO sign-off (SIGNOFF PASS, run 030)
    * - K1
      - The plan's port table gives kick_valid one bit, so KICK_ENABLE = 0xE
        could not drive channel 0's valid low alone.
@@ -493,7 +494,7 @@ plan alone. The change and each finding are given in the following table.
      - medium
      - The ECO's placement step splits every new driver's loads over
        buffers, at most 7 loads each, by position (20 buffers).
-     - ECO sign-off (electrical check)
+     - ECO sign-off (electrical check, run 030)
    * - K5
      - Set asynchronously by rst_smp_n in mid-turn, a disabled channel's
        enable would show the output and transport registers' kicks with

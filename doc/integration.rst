@@ -19,13 +19,25 @@ of 302.40 um along the south edge that holds the top's logic and the
 observation SRAMs. Plain channels of 40.32 um between the partitions hold only
 the block's routing and repeaters.
 
-Run 024 built both levels of release 1.3 (commit 5c0104a, build a; build b
-gave the same databases), and sign-off passed at both levels. Figures that
-name run 024 are read from the final databases of both levels in that
-build, or from its sign-off and flat-timing reports. Figures that name run
+This document describes release 1.4. It adds the register KICK_ENABLE, a
+per-channel enable of the kicks (Holyoke-IBFB specification, section 4.4,
+and Holyoke-IBFB interface, section 3.3), as an ECO on the routed top of
+release 1.3 and keeps release 1.3's channel as it is. The block's figures
+that name run 030 are read from the ECO's level ``ibfb_eco`` in run 030, a
+clean build of commit 5962898, or from its sign-off and flat-timing
+reports. The release sign-off of that build ran at commit 7126e99. The
+channel's figures name run 024, which built both levels of release 1.3
+(commit 5c0104a, build a; build b gave the same databases). Run 030
+rebuilt release 1.3 to run 024's databases, so these figures hold for
+release 1.4's channel.
+
+A figure of the top that still names run 024 is release 1.3's. Run 030
+gave the same signal and supply pins and the same lockup latches. The
+clock tree and most clock figures of section 3 and the model paths of
+section 9 were not read again from run 030's build. Figures that name run
 018 come from the clean build of release 1.1 (commit 4abd95b) and were not
-read again from run 024's build. Each table names the run of its figures.
-The outline is given in the following table.
+read again from later builds. Each table names the run of its figures. The
+outline is given in the following table.
 
 =================== ====================================================== =====
 Quantity            Value                                                  Run
@@ -143,7 +155,7 @@ must be held low in the mode that does not use it.
 Each functional clock passes an ``ibfb_clock_mux`` at its root, which selects
 clk_scan when scan_mode is 1. The clocks are planned from the floorplan
 (Holyoke-IBFB implementation, sections 8.3 and 8.6), and the following is
-read from run 024's final top database:
+read from run 024's final top database of release 1.3:
 
 - The clk_smp pin (south edge, x = 2182 um) drives one ``sg13g2_buf_16``
   beside the pin, which drives the clk_smp multiplexer in the strip below
@@ -206,7 +218,7 @@ clk_smp at the channels' sinks, 2.409 to      1.554 to      1.064 to      5.1   
 earliest to latest              3.149         2.063         1.432         (slow)
 clk_smp at the observation      2.654 to      1.669 to      1.120 to              024, flat
 SRAMs' A_CLK                    2.660         1.671         1.122
-clk_smp skew, all sinks         0.530         0.414         0.331         0.7     024, flat
+clk_smp skew, all sinks         0.532         0.422         0.336         0.7     030, flat
 clk_smp skew, one channel       0.352         0.231         0.158         0.5     024, flat
 =============================== ============= ============= ============= ======= =============
 
@@ -217,15 +229,19 @@ in shift lie within 0.308 ns of the mean clk_scan arrival at the slow
 corner, and the clk_ahb port registers in func within 0.072 ns of theirs
 (limit 0.6 ns, implementation document, section 8.6).
 
-Every clk_smp figure of run 024's flat timing in the table meets its limit
-and its margin (Holyoke-IBFB implementation, section 8.4): the skews at
-every corner and the latest sinks at the slow corner. The four channels'
-clock pins lie within 0.061 ns of each other at the slow corner, with a
-slew of at most 0.035 ns. The channel's timing views are extracted as
-sign-off extracts them and carry the SDC's derates, and the clock latency
-behind the channel's pin in its view agrees with flat timing within
-0.019 ns (run 024's view check). The flow's own clock report reads nominal
-RC without derates, so none of its figures is used here.
+Flat timing of release 1.4 (run 030) gives the skew over all sinks in the
+table, and puts the latest top sink at 2.778 ns and the latest channel sink at
+3.159 ns at the slow corner. The table's other figures are those of release
+1.3 (run 024) and were not read again from run 030's build. Every clk_smp
+figure of flat timing meets its limit and its margin (Holyoke-IBFB
+implementation, section 8.4): the skews at every corner and the latest sinks
+at the slow corner. In run 024 the four channels' clock pins lie within
+0.061 ns of each other at the slow corner, with a slew of at most 0.035 ns.
+The channel's timing views are extracted as sign-off extracts them and carry
+the SDC's derates, and the clock latency behind the channel's pin in its view
+agrees with flat timing within 0.019 ns (run 024's view check). The flow's own
+clock report reads nominal RC without derates, so none of its figures is used
+here.
 
 4 Port budgets
 ==============
@@ -291,32 +307,33 @@ both        shift their synchronizers                              40 ns
 4.3 Results
 -----------
 
-The top's sign-off of run 024 meets the budgets with the worst slacks given in
+The top's sign-off of run 030 meets the budgets with the worst slacks given in
 the following table, in ns, with the channels timed by their views.
 
 ====== ====== ======== ======== ============= =============
 Mode   Corner Setup    Hold     Output setup  Output hold
 ====== ====== ======== ======== ============= =============
-func   slow   +0.312   +0.330   +1.263        +0.294
-func   typ    +1.399   +0.169   +2.522        +0.164
-func   fast   +1.854   +0.081   +3.232        +0.099
-shift  slow   +14.453  +0.330   +19.780       +0.347
-shift  typ    +16.859  +0.169   +21.056       +0.202
-shift  fast   +17.679  +0.081   +21.777       +0.127
+func   slow   +0.211   +0.335   +1.094        +0.294
+func   typ    +1.400   +0.166   +2.417        +0.164
+func   fast   +1.855   +0.078   +3.173        +0.099
+shift  slow   +13.447  +0.335   +19.614       +0.345
+shift  typ    +16.933  +0.166   +20.953       +0.200
+shift  fast   +17.664  +0.078   +21.718       +0.127
 ====== ====== ======== ======== ============= =============
 
-In func the worst setup at the slow corner ends at the lockup latch ahead of
-channel 0 on scan chain 7 (from the kick_data[61] output register), and at
-the typical and fast corners at a pickup input register (from pu_data[49]).
-The worst hold ends at an observation SRAM's pins, u_observe0.u_macro/A_WEN
-at the slow and typical corners and A_ADDR[3] at the fast corner, in both
-modes; its +0.081 ns at the fast corner is the smallest slack of the top's
-sign-off. The worst output setup is on kick_data[12], and the worst output
-hold on scan_out[3] (slow) and scan_out[1] (typical and fast). In shift the
-worst setup ends at ahb_hrdata[24] (slow) and at the lockup latch ahead of
-channel 0 on chain 7 (typical and fast).
+In func the worst setup at the slow corner runs from ahb_haddr[12] to the
+ahb_hrdata[24] register, and at the typical and fast corners from
+pu_data[49] to a pickup input register. The worst hold ends at
+u_observe0.u_macro/A_ADDR[4], an observation SRAM's address pin, at every
+corner in both modes. Its +0.078 ns at the fast corner is the smallest
+slack of the top's sign-off. The worst output setup is on kick_data[12],
+and the worst output hold on scan_out[3] (slow) and scan_out[1] (typical
+and fast). In shift the worst setup runs from ahb_haddr[12] to
+ahb_hrdata[24] at the slow corner, and at the typical and fast corners ends
+at the lockup latch ahead of channel 3 on chain 6, from channel 2's
+scan_out[6].
 
-Flat timing of run 024 times the whole block with the channels' netlists and
+Flat timing of run 030 times the whole block with the channels' netlists and
 meets every check in both modes at all three corners. Its worst slacks are
 given in the following table, in ns. The hold figure includes the output hold
 of every port. A boundary path crosses a channel's pins.
@@ -324,37 +341,43 @@ of every port. A boundary path crosses a channel's pins.
 ====== ====== ======== ======== ============== ==============
 Mode   Corner Setup    Hold     Boundary setup Boundary hold
 ====== ====== ======== ======== ============== ==============
-func   slow   +0.285   +0.179   +0.605         +0.807
-func   typ    +1.349   +0.095   +1.921         +0.480
-func   fast   +1.814   +0.037   +2.669         +0.236
-shift  slow   +14.276  +0.179   +15.634        +0.807
-shift  typ    +16.839  +0.094   +16.955        +0.480
-shift  fast   +17.661  +0.037   +17.692        +0.236
+func   slow   +0.038   +0.179   +0.599         +0.810
+func   typ    +1.350   +0.095   +1.911         +0.477
+func   fast   +1.814   +0.037   +2.650         +0.233
+shift  slow   +13.251  +0.179   +15.627        +0.809
+shift  typ    +16.945  +0.094   +16.945        +0.477
+shift  fast   +17.673  +0.037   +17.673        +0.233
 ====== ====== ======== ======== ============== ==============
 
-The worst flat setup in func at the slow corner lies in the top level, on
-the same path as sign-off's (kick_data[61] to the lockup latch ahead of
-channel 0 on chain 7); the worst boundary setup runs from channel 0's taps
-register to the lockup latch ahead of channel 1 on chain 6. The worst flat
-hold lies inside a channel in both modes, on a scan path into a coefficient
-register of the shadow bank. The worst boundary hold runs from channel 1's
-kick_valid register into the top's kick transport at the slow corner, and
-from the top's channel_a registers into channel 2's sample_a register at
-the typical and fast corners.
+The worst flat setup at the slow corner lies in the top level in both modes,
+on the same path as sign-off's (ahb_haddr[12] to ahb_hrdata[24]). In func at
+the slow corner it reads +0.038 ns against sign-off's +0.211 ns, the thinnest
+margin of release 1.4. The worst boundary setup runs from a channel's taps
+register to the lockup latch ahead of the next channel on chain 6, from
+channel 0 to channel 1 at the slow corner and from channel 2 to channel 3 at
+the typical and fast corners. In shift at the typical and fast corners this
+boundary path is also the worst setup. The worst flat hold lies inside a
+channel in both modes, on a scan path into a coefficient register of the
+shadow bank. The worst boundary hold runs from channel 1's kick_valid
+register into the top's kick transport at the slow corner, and from the
+top's channel_a registers into channel 2's sample_a register at the
+typical and fast corners.
 
 Both levels repair hold with extra margin at the clock pins of the blocks that
 they hold. The channel's repair gives the hold checks at its SRAMs' clock pins
 0.11 ns of clock uncertainty, and the top's gives those at the channels'
 clock pins 0.10 ns, in place of the SDC's 0.05 ns. A last hold repair runs on
 the routed database of each level with sign-off's parasitics (Holyoke-IBFB
-implementation, sections 8 and 9). The hold cells in the final databases of
-run 024 are given in the following table, against a limit of 8% of the
-standard-cell area.
+implementation, sections 8 and 9). The hold cells in the final databases
+are given in the following table, against a limit of 8% of the
+standard-cell area. The ECO added no hold cell to the top, and its new
+cells enlarged the top's cell area, so the top's share is lower than
+release 1.3's 5.90% (run 024).
 
 ============== ===== ========== ======================== =====
 Level          Cells Area (um2) Share of the cell area   Run
 ============== ===== ========== ======================== =====
-top            481   7,855      5.90%                    024
+top            481   7,855      5.77%                    030
 channel, each  364   5,944      0.98%                    024
 ============== ===== ========== ======================== =====
 
@@ -469,19 +492,20 @@ Order Element                                      Instance
 
 Each lockup latch is an ``sg13g2_dllrq_1`` with RESET_B tied high, transparent
 while its clock is low and clocked by the root net of the segment that it
-ends. Each chain has six of them, 48 in all (run 024). The end register is an
-``sg13g2_dfrbpq_1`` with RESET_B tied high, on the clk_smp tree beside
-scan_out[k]. A segment never ends on a synchronizer's first stage, which is
-always followed by its second stage. A channel's segment holds only clk_smp
-flops and no latch.
+ends. Each chain has six of them, 48 in all (runs 024 and 030). The end
+register is an ``sg13g2_dfrbpq_1`` with RESET_B tied high, on the clk_smp tree
+beside scan_out[k]. A segment never ends on a synchronizer's first stage,
+which is always followed by its second stage. A channel's segment holds only
+clk_smp flops and no latch.
 
 The length of each chain is given in the following table in shift cycles. The
-chains were traced for this document in the final netlists of both levels of
-run 024, with the trace of the scan flush script. A bit applied at scan_in[k]
-appears at scan_out[k] after as many clk_scan edges as the chain has cycles.
-A random pattern was shifted through all eight chains of these netlists in
-simulation, over 20,425 scan flops, and every chain returned it (SCAN PASS,
-run 024).
+chains were traced for this document in the ECO's final netlist of the top
+and the channel's final netlist in run 030, with the trace of the scan flush
+script. A bit applied at scan_in[k] appears at scan_out[k] after as many
+clk_scan edges as the chain has cycles. A random pattern was shifted through
+all eight chains of these netlists in simulation, over 20,433 scan flops,
+and every chain returned it (SCAN PASS, run 030). Release 1.4 adds eight
+clk_smp scan flops to the top, on chains 4 to 6.
 
 ===== ======= ======= ========== ======== ======
 Chain clk_ahb clk_smp Channel    End      Cycles
@@ -492,9 +516,9 @@ Chain clk_ahb clk_smp Channel    End      Cycles
 1     29      120     601        1        2,554
 2     28      120     601        1        2,553
 3     29      120     601        1        2,554
-4     28      120     601        1        2,553
-5     29      120     601        1        2,554
-6     28      120     601        1        2,553
+4     28      121     601        1        2,554
+5     29      122     601        1        2,556
+6     28      125     601        1        2,558
 7     29      121     602        1        2,559
 ===== ======= ======= ========== ======== ======
 
@@ -565,34 +589,34 @@ was not measured.
 ======================== ====== ==================== ==================== ===========================
 Level                    Limit  VDD                  VSS                  Run
 ======================== ====== ==================== ==================== ===========================
-top, channels as blocks  1%     0.149% (1.79 mV)     0.142% (1.70 mV)     024, sign-off
+top, channels as blocks  1%     0.149% (1.78 mV)     0.142% (1.70 mV)     030, sign-off
 channel                  2%     0.070% (0.837 mV)    0.081% (0.967 mV)    024, sign-off
-block, both levels       3%     0.219%               0.223%               024, sum of both levels
+block, both levels       3%     0.218%               0.223%               sum of 030 and 024
 ======================== ====== ==================== ==================== ===========================
 
 The largest drops at the top lie in the strip at a clk_smp tree buffer near
 (2676.72, 252.75) um on VDD and in channel 3 near (3813.64, 1047.06) um on
-VSS, and inside a channel at its clk_smp tree's leaf buffers. The block
-takes 187.9 mW at the typical corner on the testbench's workload, of which
-the channels and the SRAMs take 174.8 mW and each channel 43.70 mW (run
-024). The activity comes from a simulation without
-cell delays, so glitch power is left out.
+VSS, and inside a channel at its clk_smp tree's leaf buffers (run 030 for
+the top, run 024 for the channel). The block takes 188.0 mW at the typical
+corner on the testbench's workload, of which the channels and the SRAMs
+take 174.8 mW and each channel 43.70 mW (run 030). The activity comes from
+a simulation without cell delays, so glitch power is left out.
 
 8 Routing layers and keep-outs
 ==============================
 
 The use of each layer is given in the following table, with the top's signal
-wire on each layer from the sign-off of run 024.
+wire on each layer from the sign-off of run 030.
 
 ========== ================================= ===================== ============
 Layer      Top                               Channel               Top signal
                                                                    wire (um)
 ========== ================================= ===================== ============
-Metal1     signals, rails                    signals, rails        101,394
-Metal2     signals, north and south pins     signals, pins         241,084
-Metal3     signals, east and west pins       signals               438,435
-Metal4     signals, north pins               signals               106,062
-Metal5     signals, straps                   signals, straps       306,920
+Metal1     signals, rails                    signals, rails        107,752
+Metal2     signals, north and south pins     signals, pins         247,531
+Metal3     signals, east and west pins       signals               453,821
+Metal4     signals, north pins               signals               116,098
+Metal5     signals, straps                   signals, straps       317,808
 TopMetal1  grid                              supply pins           0
 TopMetal2  supply pins across the core       not used              0
 ========== ================================= ===================== ============
@@ -605,22 +629,22 @@ pins at the die edge. The plain channels between the partitions and the band
 of 30.24 um north of them belong to the block and carry its AHB wires,
 repeaters and scan chains. The margin between die and core holds no cells.
 
-Sign-off checked the routing, DRC and LVS of the block alone and of the
-channel alone (run 024). The spacing of the chip's shapes to the block's edge
-and the metal density were not checked.
+Sign-off checked the routing, DRC and LVS of the block alone (run 030) and of
+the channel alone (run 024). The spacing of the chip's shapes to the block's
+edge and the metal density were not checked.
 
 9 Hand-off views
 ================
 
 The hand-off views are built by ``make handoff`` into ``build/handoff`` from
-the final databases of both levels. None of them is committed. Run 024 built
-every view from its final databases, and all 20 views read back. Since
-release 1.4 the block's views come from the ECO's database
-(``build/ibfb_eco``), which has not yet passed sign-off, and release 1.3's
-views are built by ``make handoff-1.3`` into ``build/handoff-1.3`` in the
-same layout. They are
-given in the following table, with LEVEL standing for ``ibfb`` (the block) or
-``ibfb_channel`` (the partition).
+the final databases of both levels. None of them is committed. The block's
+views come from the ECO's database (``build/ibfb_eco``). Release 1.4 passed
+sign-off on that database (run 030, with the release bars at commit
+7126e99). Run 030 built every view from it and from the channel's final
+database, and all 20 views read back (HANDOFF PASS). Release 1.3's views
+are built by ``make handoff-1.3`` into ``build/handoff-1.3`` in the same
+layout. The views are given in the following table, with LEVEL standing for
+``ibfb`` (the block) or ``ibfb_channel`` (the partition).
 
 =================================== ================================ ====================
 View                                File in build/handoff            Modes and corners
@@ -647,19 +671,20 @@ fast   fast_1p32V_m40C   minimum  the SRAM's fast library is characterized at
                                   -55 C
 ====== ================= ======== ===============================================
 
-The model check times each Liberty model against the level that it models,
-at every mode and corner, with the SDC's derates on both sides. On run 024's
-hand-off views it finds no optimistic figure, against tolerances of
-0.050 ns for what feeds a setup check and 0.010 ns for what feeds a hold
-check: ``MODEL CHECK PASS``, 0 misses, 12 residues (run 024). Every
-earliest clock-to-output of both levels' models lies 0.025 to 0.027 ns
-before the level's own timing, because each model's early arcs carry a
-guard of 0.025 ns for the boundary net that a table over load cannot carry
-(implementation document, section 12.1); the late arcs carry 0.020 ns,
-within the setup tolerance. The block's models are timed flat, with the
-channels' netlists and parasitics, so their clock tree paths run to the
-block's real registers, as given in the following table (run 024, with the
-SDC's derates).
+The model check times each Liberty model against the level that it models, at
+every mode and corner, with the SDC's derates on both sides. On run 030's
+hand-off views it finds no optimistic figure, against tolerances of 0.050 ns
+for what feeds a setup check and 0.010 ns for what feeds a hold check:
+``MODEL CHECK PASS``, 0 misses, 12 residues (run 030, as on release 1.3's
+views in run 024). Every earliest clock-to-output of both levels' models lies
+0.025 to 0.026 ns before the level's own timing (run 030), because each
+model's early arcs carry a guard of 0.025 ns for the boundary net that a table
+over load cannot carry (implementation document, section 12.1); the late arcs
+carry 0.020 ns, within the setup tolerance. The block's models are timed flat,
+with the channels' netlists and parasitics, so their clock tree paths run to
+the block's real registers, as given in the following table for release 1.3's
+views (run 024, with the SDC's derates). These paths were not read again from
+release 1.4's views.
 
 ====== ========== ====================== ======================
 Mode   Clock      Shortest path, slow    Longest path, slow
@@ -689,9 +714,20 @@ both levels (30 checks at the channel, 31 at the top) and the same
 databases, and ``signoff run --release`` passed on build a at 6ba0273 (31
 and 32 checks); these notes describe that build's databases where they
 name run 024. The hand-off views of that build read back (HANDOFF PASS, 20
-views), and its model check passed with 12 listed residues. The following items are open or were not
-checked. Each miss that a check reports stands in the sign-off's pending
-list with its figure and cause.
+views), and its model check passed with 12 listed residues.
+
+Release 1.4 is the kick enable ECO of commit 5962898 on release 1.3's routed
+top. A clean ``make signoff`` of 5962898 (run 030) rebuilt release 1.3 to
+run 024's databases and built the ECO's level ``ibfb_eco``, whose sign-off
+failed only on the pending row of the reroute goal. With that row removed,
+``signoff run --release`` passed on run 030's build at 7126e99 (SIGNOFF PASS,
+33 checks). These notes describe that build's databases where they name
+run 030. Its hand-off views read back (HANDOFF PASS, 20 views),
+``make handoff-check`` passed, and its model check passed with 12 listed
+residues.
+
+The following items are open or were not checked. Each miss that a check
+reports stands in the sign-off's pending list with its figure and cause.
 
 * A stricter copy of the kit's antenna deck, which does not count a diode
   that only a higher metal joins, finds three nets in the block's GDS with
@@ -708,7 +744,7 @@ list with its figure and cause.
   has been checked, by timing and by the simulation of section 6.
 * The dynamic IR drop was not measured, and the power figure leaves out
   glitch power.
-* The top's hold cells take 5.90% of its cell area (481 cells, run 024), under
+* The top's hold cells take 5.77% of its cell area (481 cells, run 030), under
   the limit of 8%. In run 018, at 6.18%, most came from the repairs in shift
   at the observation SRAMs' pins and between the two trees on clk_scan.
 * Four weaknesses of the register bridge and the AHB slave were found by
