@@ -277,3 +277,37 @@ views' guard on the earliest clock to output (0.025 to 0.026 ns), in 10
 min 22 s. Read back, the block's netlist and SPEF gave setup +0.038 ns at func and
 the slow corner, as flat timing does. The
 integration figures of the ECO's build are in runs/030_integration_figures.txt.
+
+8 Clean build of 64e4ffd (run 031)
+==================================
+
+A new checkout of 64e4ffd, with `build/` and HOME empty and the locked
+limits beside it, ran `make signoff` at the flow's 8 threads from 01:35
+UTC. For its first 90 minutes it shared the machine with run 030's
+release run, hand-off and model check, and with a local CI run. Its ECO
+build took 101 minutes against run 030's 73, and its routing steps were
+slower also once the machine was otherwise idle, for a cause that was not
+traced. Every stage of both levels and of the ECO had run 030's MD5,
+as had all 22 step databases of the ECO's routing, and its GDS hashed to
+run 030's with the dates set to zero. The sign-off lines of release 1.3
+were the same as in run 030::
+
+    SIGNOFF PASS ibfb_channel: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS ibfb: 31 passed; not applicable: frozen, rebuilt, record
+
+As soon as the ECO's build had ended, `signoff run signoff/ibfb_eco.toml
+--record` was started on the same build with an output folder of its own,
+beside the run's own checks of release 1.3, so that its verdict came
+before the session had to land. It gave::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 921 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ibfb_eco: 32 passed; not applicable: rebuilt, record
+
+It took 34 min 18 s, with the goals at run 030's figures (312 cells
+added, 89 removed, none moved or resized, 645 nets rerouted). The run's
+own check steps of release 1.3 had all passed by then, and its own
+sign-off of the ECO and the ECO's own checks were still running when the
+session had to land, so `make signoff` of 64e4ffd has no exit line here.
+The ECO's own checks ran on the same databases in run 030.

@@ -64,6 +64,13 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 028_eco_setup         ECO     dev B, sign-off fail +0.338    0         +0.075    -        0     140,251
 029_eco_kept_wires    channel clean, sign-off      +0.736    0         +0.061    0        0     607,742
 029_eco_kept_wires    top     clean, sign-off      +0.312    0         +0.081    0        0     137,053
+030_release           channel clean, sign-off      +0.736    0         +0.061    0        0     607,742
+030_release           top     clean, sign-off      +0.312    0         +0.081    0        0     137,053
+030_release           ECO     clean, pending row   +0.211    0         +0.078    -        0     140,157
+030_release           ECO     release, sign-off    +0.211    0         +0.078    -        0     140,157
+031_release           channel clean, sign-off      +0.736    0         +0.061    0        0     607,742
+031_release           top     clean, sign-off      +0.312    0         +0.081    0        0     137,053
+031_release           ECO     clean, sign-off      +0.211    0         +0.078    -        0     140,157
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 
 Runs 012 and 013 give sign-off's figures in the same way; the top's are
@@ -99,7 +106,14 @@ run 024's build a, the second of which passed every sign-off check but the
 reroute goal and repeated to the same databases (``028_eco_setup.rst``). Run
 029 is a clean rebuild of release 1.3 at aec536b, which passed at both
 levels with run 024's databases, and a dev build of the ECO with the kept
-wires frozen through detailed routing (``029_eco_kept_wires.rst``).
+wires frozen through detailed routing (``029_eco_kept_wires.rst``). Run
+030 is a clean ``make signoff`` of 5962898, which rebuilt release 1.3 and
+built the ECO, a second build of the ECO's stages with the same databases,
+and the release run of the ECO at 7126e99 (release 1.4). Its ECO sign-off
+failed only on the reroute goal's pending row, which the goal no longer
+needed. Run 031 is a clean ``make signoff`` of 64e4ffd, which gave run 030's
+databases and SIGNOFF PASS for the channel, the top and, in a sign-off run
+on its build, the ECO; the run itself had not ended at landing. The record is ``030_release.rst``.
 Runs 001 and 002 used a trial netlist with the channel's final ports and SRAM
 macros, written before the RTL was complete. Runs 003 to 005 used earlier
 states of the RTL. Run 006 used RTL 81c5d7d3 (``TAPS`` = 4), and runs 007 to

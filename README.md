@@ -10,82 +10,83 @@ an observation buffer that holds one turn of all four kicks. The block has two
 levels: four copies of the hardened partition `ibfb_channel` under the top
 `ibfb`, with ten two-port 512x32 SRAMs.
 
-![Block layout](runs/img/ibfb.png)
+![Block layout](runs/img/ibfb_eco.png)
 
-The block's final GDS, from run 024's build a (commit 5c0104a), drawn by
-`make image-top`.
+The block's final GDS of release 1.4, from run 030 (commit 5962898), drawn
+by `make image-eco`.
 
-**Status: release 1.3, signed off at both levels; release 1.4 in progress.**
-Release 1.4 adds KICK_ENABLE, a per-channel enable of the kicks at the pins
-(specification, section 4.4), as an ECO on release 1.3's routed top. Its
-patches, ECO stages, sign-off configuration (`signoff/ibfb_eco.toml`) and the
-own checks on the ECO level are in the repository. The testbench with the
-kick enable tests, coverage, mutants and gate simulation pass on the ECO's
-configuration, but no build of the ECO's layout has passed its sign-off yet
-(runs 026 to 029); see Releases and Open items. Release 1.3 remains the signed-off
-release. Two `make signoff` of
-commit 5c0104a, side by side in new checkouts with `build/` empty (run 024,
-builds a and b), gave SIGNOFF PASS for `ibfb_channel` and `ibfb` in both
-builds and the same databases at every stage of both levels; `signoff run
---release` passed at both levels on build a (commit 6ba0273). Each build
-failed one own check, the channel's hold report, on a fault of the report
-and not of the design (run 024, section 4); the report was corrected in
-commit 075cf10 and passes on both builds. Every margin of the top's clocks
-holds: clock pin slew 56.0 ps (margin 130 ps), insertion at the top's sinks
-2.776 ns (margin 2.9 ns), flat skew 0.530 ns (margin 0.6 ns), and the
-routed clock step inserts no slew buffer. The channel's clock tree step no
-longer chooses between two trees at random (run 023). Release 1.2 (run 022)
-missed the insertion margin, and release 1.1 (run 018) failed the top's
-sign-off when rebuilt on another machine (run 019). The RTL was frozen at
-commit 4d7ec3b and changed once since, in the bridge, for two faults that
-new directed tests found (commit 1d344c6, run 014).
+**Status: release 1.4, signed off.** Release 1.4 adds KICK_ENABLE, a
+per-channel enable of the kicks at the pins (specification, section 4.4),
+as an ECO on release 1.3's routed top (implementation document, section
+13). The channel partition is release 1.3's. A clean `make signoff` of
+commit 5962898 (run 030) rebuilt release 1.3 to run 024's databases with
+SIGNOFF PASS at both levels, built the ECO on it, and passed every own
+check of both top databases. The ECO's sign-off passed all its checks and
+goals there, and failed only on the pending row of the reroute goal, which
+that goal no longer needed. Commit 64e4ffd removed the row, and commit
+7126e99 added the ECO's record rows. `signoff run --release
+signoff/ibfb_eco.toml` then passed at 7126e99 with `SIGNOFF PASS ibfb_eco:
+33 passed`, and `make handoff`, `make handoff-check` and `make
+model-check` passed on the ECO's views. A second build of the ECO's stages
+gave the same database at every stage. A clean `make signoff` of 64e4ffd (run 031) gave the same databases at
+every stage of both levels and the ECO, SIGNOFF PASS for `ibfb_channel`
+and `ibfb`, and `SIGNOFF PASS ibfb_eco: 32 passed` in a sign-off run on
+its build. Release 1.3
+(commit 6ba0273, run 024) stays buildable by name and is superseded.
 
 ## Targets and measured results
 
-The targets are those of the specification and the locked limits. Each figure
-names the commit and the run that measured it; the run records are in runs/.
-All figures are from run 024, build a (runs/024_release.rst): one `make
-signoff` of 5c0104a from an empty `build/`; build b gave the same databases
-and figures. Sign-off figures are from the whole sign-off run of each level
-on its routed database (extracted parasitics, 5% OCV, uncertainty; the top
-with the channel by its timing views). Flat figures are from
-`scripts/flat_timing.py` on the final netlists and sign-off's parasitics of
-both levels.
+The targets are those of the specification and the locked limits. Each
+figure names the commit and the run that measured it; the run records are
+in runs/. The block's figures are release 1.4's, from run 030
+(runs/030_release.rst): its clean `make signoff` of 5962898, and the
+ECO's release run at 7126e99 on the same build. The channel is release
+1.3's, which run 030 rebuilt to run 024's databases, so its figures are
+run 024's and run 030's alike. Sign-off figures are from the whole
+sign-off run of each level on its routed database (extracted parasitics,
+5% OCV, uncertainty; the top with the channel by its timing views). Flat
+figures are from `scripts/flat_timing.py` on the final netlists and
+sign-off's parasitics of both levels.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle, channel bench and top bench) | 5c0104a, run 024 (signoff, both levels) |
-| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns), top bench; the channel alone 12 cycles | 5c0104a, run 024 (signoff) |
-| Setup, channel, routed, both modes, three corners | 0 ns | +0.736 ns (func, slow), TNS 0 | 5c0104a, run 024 (signoff) |
-| Hold, channel, routed, both modes, three corners | 0 ns | +0.061 ns (fast) | 5c0104a, run 024 (signoff) |
-| Setup, top, routed, both modes, three corners | 0 ns | +0.312 ns (func, slow, kick_data[61] to a scan lockup latch), TNS 0 | 5c0104a, run 024 (signoff) |
-| Hold, top, routed, both modes, three corners | 0 ns | +0.081 ns (func, fast, at u_observe0.u_macro/A_ADDR[3]) | 5c0104a, run 024 (signoff) |
-| Setup, flat, both modes, three corners | 0 ns | +0.285 ns (func, slow); across the channel boundary +0.605 ns | 5c0104a, run 024 (flat_timing.py) |
-| Hold, flat, both modes, three corners | 0 ns | +0.037 ns (func and shift, fast); across the boundary +0.236 ns (fast) | 5c0104a, run 024 (flat_timing.py) |
-| Hold-buffer share, channel | under 8% | 0.98% (364 cells, 5,944 um2) | 5c0104a, run 024 (hold_share.py) |
-| Hold-buffer share, top | under 8% | 5.90% (481 cells, 7,855 um2) | 5c0104a, run 024 (hold_share.py) |
-| clk_smp skew in a channel | 0.5 ns, every corner | 0.352 / 0.231 / 0.158 ns slow / typ / fast (flat); 0.326 ns (channel sign-off) | 5c0104a, run 024 (flat_timing.py, signoff) |
-| clk_smp skew flat, all sinks | 0.7 ns, every corner (margin 0.6) | 0.530 / 0.414 / 0.331 ns slow / typ / fast | 5c0104a, run 024 (flat_timing.py) |
-| clk_smp insertion at top sinks, slow | 3.0 ns from the block port (margin 2.9) | 2.776 ns | 5c0104a, run 024 (flat_timing.py) |
-| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.149 ns | 5c0104a, run 024 (flat_timing.py) |
-| Port skew in shift, slow | 1.2 ns (sign-off) | 0.308 ns (against the mean clk_scan arrival); clk_ahb port skew in func 0.072 ns (0.6 ns) | 5c0104a, run 024 (signoff) |
-| Clock pin slew, typical | 150 ps (sign-off; margin 130 ps at the top) | 56.0 ps (top), 52.5 ps (channel) | 5c0104a, run 024 (signoff) |
-| Routed clock step's slew buffers | none in the design's own build | none: no register clock pin over the goal; 427 clock nets, none over its wire limit | 5c0104a, run 024 (top_clock_eco.tcl log) |
-| Repeatability | one commit, one layout | builds a and b: the same file at every stage of both levels, `1_synth.v` to `6_final.odb` | 5c0104a, run 024 |
-| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | latency within 0.019 ns; no optimistic item beyond the tolerance (worst 0.026 ns setup, 0.008 ns hold); pessimistic residues up to 0.076 ns setup and 0.044 ns hold, listed | 5c0104a, run 024 (view_check.py) |
-| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model (the views' guard, 0.025 to 0.027 ns), listed | 6ba0273, run 024 (model_check.py) |
+| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle, channel bench and top bench) | 5962898, run 030 (signoff, both levels and the ECO) |
+| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns), top bench; the channel alone 12 cycles | 5962898, run 030 (signoff) |
+| Setup, channel, routed, both modes, three corners | 0 ns | +0.736 ns (func, slow), TNS 0 | 5c0104a, runs 024 and 030 (signoff) |
+| Hold, channel, routed, both modes, three corners | 0 ns | +0.061 ns (fast) | 5c0104a, runs 024 and 030 (signoff) |
+| Setup, top, routed, both modes, three corners | 0 ns | +0.211 ns (func, slow, ahb_haddr[12] to ahb_hrdata[24]), TNS 0; release 1.3 +0.312 ns | 5962898, run 030 (signoff) |
+| Hold, top, routed, both modes, three corners | 0 ns | +0.078 ns (func and shift, fast, at u_observe0.u_macro/A_ADDR[4]); release 1.3 +0.081 ns | 5962898, run 030 (signoff) |
+| Setup, flat, both modes, three corners | 0 ns | +0.038 ns (func, slow, the same path); across the channel boundary +0.599 ns; release 1.3 +0.285 ns | 5962898, run 030 (flat_timing.py) |
+| Hold, flat, both modes, three corners | 0 ns | +0.037 ns (func and shift, fast); across the boundary +0.233 ns (fast) | 5962898, run 030 (flat_timing.py) |
+| Setup at the kick registers | no new path below release 1.3's +0.312 ns | worst through the new logic +1.087 ns (register to pin, flat); from the kick registers +0.505 ns | 5962898, run 030 (flat query, runs/030_release.rst, section 5) |
+| ECO cells added, removed | at most 350, 100 | 312, 89 | 5962898, run 030 (signoff goals) |
+| ECO cells moved, resized | 0, 0 | 0, 0 | 5962898, run 030 (signoff goals) |
+| ECO nets rerouted | at most 650 | 645 | 5962898, run 030 (signoff goals) |
+| Hold-buffer share, channel | under 8% | 0.98% (364 cells, 5,944 um2) | 5c0104a, runs 024 and 030 (hold_share.py) |
+| Hold-buffer share, top | under 8% | 5.77% (481 cells, 7,855 um2), none added by the ECO | 5962898, run 030 (hold_share.py, hold_report.py) |
+| clk_smp skew in a channel | 0.5 ns, every corner | 0.352 / 0.231 / 0.158 ns slow / typ / fast (flat); 0.326 ns (channel sign-off) | 5962898, run 030 (flat_timing.py); 5c0104a, run 024 (signoff) |
+| clk_smp skew flat, all sinks | 0.7 ns, every corner (margin 0.6) | 0.532 / 0.422 / 0.336 ns slow / typ / fast | 5962898, run 030 (flat_timing.py) |
+| clk_smp insertion at top sinks, slow | 3.0 ns from the block port (margin 2.9) | 2.778 ns | 5962898, run 030 (flat_timing.py) |
+| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.159 ns | 5962898, run 030 (flat_timing.py) |
+| Port skew in shift, slow | 1.2 ns (sign-off) | 0.303 ns (against the mean clk_scan arrival); clk_ahb port skew in func 0.074 ns (0.6 ns) | 5962898, run 030 (signoff) |
+| Clock pin slew, typical | 150 ps (sign-off; margin 130 ps at the top) | 56.2 ps (top), 52.5 ps (channel) | 5962898, run 030; 5c0104a, run 024 (signoff) |
+| Routed clock step's slew buffers | none in the design's own build | none: no register clock pin over the goal; 427 clock nets, none over its wire limit. The ECO adds no clock buffer. | 5c0104a, run 024 (top_clock_eco.tcl log) |
+| Repeatability | one commit, one layout | release 1.3 rebuilt to run 024's databases at every stage of both levels; the ECO's stages built twice to the same databases, every stage and step | 5962898, run 030 |
+| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | latency within 0.010 ns; no optimistic item beyond the tolerance (worst 0.008 ns setup, 0.008 ns hold); pessimistic residues up to 0.076 ns setup and 0.043 ns hold, listed | 5962898, run 030 (view_check.py on the ECO) |
+| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model (the views' guard, 0.025 to 0.026 ns), listed | 7126e99, run 030 (model_check.py) |
 | Static IR drop, channel | 2% | 0.081% (fed over every TopMetal1 strap) | 5c0104a, run 024 (signoff) |
-| Static IR drop, top | 1% | 0.149% (VDD and VSS pins on TopMetal2) | 5c0104a, run 024 (signoff) |
+| Static IR drop, top | 1% | 0.149% (VDD and VSS pins on TopMetal2) | 5962898, run 030 (signoff) |
 | Cells at first synthesis, channel | estimate 18,000 (TAPS set nearest) | 28,371 at TAPS = 3 (31,087 at 4) | 4bcf45f, runs 006, 007 |
-| Cells at first synthesis, top | estimate 9,000 | 2,893 | 4bcf45f, run 008 |
+| Cells at first synthesis, top | estimate 9,000 | 2,893; 3,079 in the ECO's synthesis of release 1.4 | 4bcf45f, run 008; 5962898, run 030 |
 | Channel utilization | 54% at the floorplan | 59.8% of the core, routed, fill aside | 5c0104a, run 024 (signoff) |
 | Channel outline | 1.4:1, upright; goal 1,559,000 um2 | die 1057.44 x 1474.20 um (1,558,878 um2) | 5c0104a, run 024 |
-| Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,823 um2) | 5c0104a, run 024 (signoff) |
-| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,553 to 2,559 cycles, 20,425 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 5c0104a, run 024 (scan_flush.py) |
-| Four-state reset, final netlists | no X after reset | RESET-X PASS, 1,800 cycles | 5c0104a, run 024 (check_reset_x.sh) |
-| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in both builds | 5c0104a, run 024 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in both builds | 5c0104a, run 024 |
-| Release bars, both levels | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks; top SIGNOFF PASS, 32 checks; both on build a at 6ba0273, the lock comparison included | 6ba0273, run 024 |
+| Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,823 um2) | 5962898, run 030 (signoff) |
+| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,553 to 2,559 cycles, 20,433 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 5962898, run 030 (scan_flush.py) |
+| Four-state reset, final netlists | no X after reset | RESET-X PASS, 1,800 cycles, release 1.3 and the ECO | 5962898, run 030 (check_reset_x.sh) |
+| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 5962898, run 030; 5c0104a, run 024 |
+| Sign-off, release 1.3's top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 5962898, run 030; 5c0104a, run 024 |
+| Sign-off, release 1.4 (ibfb_eco) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, on run 031's clean build of 64e4ffd; 31 checks and every goal in run 030 at 5962898, where the pending row alone failed | 64e4ffd, run 031 |
+| Release bars | `signoff run --release` passes | ibfb_eco SIGNOFF PASS, 33 checks, the lock comparison included; channel 31 and release 1.3's top 32 checks at 6ba0273 (run 024) | 7126e99, run 030 |
 
 ## Releases
 
@@ -136,36 +137,47 @@ and read back all 20 views (HANDOFF PASS), `make handoff-check` passed on
 20 views, and `make model-check` gave MODEL CHECK PASS with 0 misses and 12
 listed residues.
 
-Release 1.4 is not released. It is the kick enable (specification,
-section 4.4; interface, section 3.3) made as an ECO on release 1.3's routed
-top (implementation document, section 13): `make` builds release 1.3 as
-before, then the ECO's stages in `build/ibfb_eco` from the patches in
-`eco/`, which `make eco-source` applies to a copy of the frozen sources
-under `build/eco/source`. The channel is not touched. On the ECO's
-configuration, `signoff run --only lock,design,bench,mutants,coverage`
-passed (5 checks; run 026), with the 12 bench runs, the seven kick enable
-tests among them, and throughput 1.0 and latency 19 cycles. The last whole
-sign-off run, of the ECO's layout at commit 2f5d0d8, failed on faults of
-the ECO's scripts that later commits correct: 292 of the ECO's own nets had
-no wire, one path lost 0.102 ns of setup to a reused release net, one
-release net reached a fanout of 9, and the frozen table's exceptions were
-not yet listed (run 026, section 2). The build of commit a52ddd6, with those
-fixes, stopped in detailed routing at 4 to 12 Metal1 shorts between the
-release net _0314_ and u_channel2, across which the global router had
-taken it; commit 529e014 blocks the channels below Metal5 for the global
-router as it does the SRAMs. The build of e335a61 routed clean and failed
-sign-off on setup (-1.292 ns), one unbuffered input port and an LVS error
-(run 027). Run 028 traced the LVS error to a channel GDS that the dev build
-had written again, fixed the port, and added a setup stage on sign-off's
-extraction; it also found that the incremental global router destroyed the
-wires of 18 release nets, which the global stage now prevents. On the dev
-build of bb77f3f, slack, electrical, LVS, mutants and the other checks
-passed; see run 028 for the rest. Run 029 rebuilt release 1.3 from a clean
-checkout of aec536b to run 024's databases, with SIGNOFF PASS at both
-levels and every own check passing, and made a second attempt at the
-reroute goal: commits 5305dc4 and fd1d0f8 keep release 1.3's wires frozen
-through detailed routing and place new cells clear of them (implementation
-document, section 13.6).
+Release 1.4 is commit 7126e99 (run 030), the kick enable (specification,
+section 4.4; interface, section 3.3) made as an ECO on release 1.3's
+routed top (implementation document, section 13). `make` builds release
+1.3 as before, then the ECO's stages in `build/ibfb_eco` from the patches
+in `eco/`, which `make eco-source` applies to a copy of the frozen sources
+under `build/eco/source`. The channel is not touched, and its views and
+abstract are release 1.3's. Release 1.4 differs from the design commit
+5962898 only in the pending list, from which commit 64e4ffd removes the
+reroute goal's row, and in the ECO's rows of runs/signoff.csv. A clean
+`make signoff` of 5962898, in a new checkout with `build/` and HOME empty
+and the locked limits beside it (run 030), ran 178 minutes and exited with
+`28 passed, 1 failed`. It gave `SIGNOFF PASS ibfb_channel: 30 passed` and
+`SIGNOFF PASS ibfb: 31 passed`, with every stage of both levels at run
+024's MD5, and every own check of both top databases passed. Its sign-off
+of the ECO passed 31 checks, every goal among them (312 cells added, 89
+removed, none moved or resized, 645 nets rerouted), and failed only on the
+pending row, which the goal no longer needed. On the same build, at
+7126e99, `signoff run --release signoff/ibfb_eco.toml` gave `SIGNOFF PASS
+ibfb_eco: 33 passed`, the lock comparison and the record check included.
+`make -j 6 handoff` built and read back all 20 views from the ECO's
+database (HANDOFF PASS), `make handoff-check` passed on 20 views, and
+`make model-check` gave MODEL CHECK PASS with 0 misses and 12 listed
+residues. A second build of the ECO's stages from the same release
+databases gave the same MD5 at every stage and step, and a GDS that
+differs only in its dates (run 030, section 2). A
+clean `make signoff` of 64e4ffd (run 031) gave run 030's databases at
+every stage of both levels and the ECO, and SIGNOFF PASS for
+`ibfb_channel` (30 checks) and `ibfb` (31 checks). `signoff run
+signoff/ibfb_eco.toml --record` on its build, started as the ECO's build
+ended, gave `SIGNOFF PASS ibfb_eco: 32 passed`. The run's own sign-off of
+the ECO and the ECO's own checks had not ended when the session landed,
+so that `make signoff` has no exit line (run 030, section 8).
+
+The ECO's earlier builds are recorded in runs 026 to 029. Run 026's
+sign-off of commit 2f5d0d8 failed on faults of the ECO's scripts, since
+corrected (unrouted ECO nets, a reused release net, a fanout of 9, the
+frozen table's exceptions). Run 027's build of e335a61 failed setup, one
+port buffer and LVS. Run 028 passed every check but the reroute goal
+(1071 nets against 650), and run 029 kept release 1.3's wires frozen
+through detailed routing, which brought the count to 645 (commits 5305dc4
+and fd1d0f8).
 
 ## Using the repository
 
@@ -179,7 +191,7 @@ changes.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: every check of a landing (below), ending in `N passed, N failed` |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off run of each, and the own checks below |
+| `make signoff` | both levels from a clean checkout to GDS, then the ECO of release 1.4, the sign-off run of each, and the own checks below on both top databases |
 | `make final-channel views-channel` | the channel to GDS, with the hold ECO on the routed database, and its abstract and timing views |
 | `make final-top` | the top to GDS with the channel's views, the hold ECO in both modes included |
 | `make flat-timing`, `make view-check` | the whole block timed flat in both modes at three corners; the channel's views against those sessions |
@@ -199,20 +211,22 @@ levels (line and branch coverage at 90% each, since RTL freeze), the
 four-state reset simulation, the channel's flow through placement with the
 floorplan check, the top's synthesis, and `signoff run --early` on the placed
 channel and the top's netlist. `make signoff` runs `scripts/signoff_all.sh`,
-which took 80 and 84 minutes for the two builds of run 022, run side by
-side (run 024's two builds took 191 and 188 minutes, sharing the cores
-with a third). Every stage runs on 8 threads, whatever the caller sets, in
+which took 178 minutes in run 030 with the ECO and its checks, 73 of
+them in the ECO's build (release 1.3 alone took 80 and 84 minutes in run
+022's two builds, run side by side). Every stage runs on 8 threads, whatever the caller sets, in
 a fixed environment at a fixed path with address randomisation off
 (flow/stage_env.sh). The channel's clock tree step gave one of two trees at
 random until commit 5c0104a (run 023); the two builds of run 024 gave the
 same databases at every stage. A release is still built clean twice.
 
-`make handoff` builds, from the final databases, the block's GDS with the four
+`make handoff` builds, from the ECO's final database of the block
+(`build/ibfb_eco`, release 1.4) and the channel's, the block's GDS with the four
 channels merged, the LEF of the block and of the partition, Liberty models of
 both for `func` and `shift` at the slow, typical and fast corners, the final
 netlists, SPEF of both levels at each RC corner (equal to sign-off's) and the
 SDC of each level and mode as read, and then reads each view back with the
-tool that consumes it. None of these outputs is committed. The integration
+tool that consumes it. `make handoff-1.3` builds release 1.3's views into
+`build/handoff-1.3`. None of these outputs is committed. The integration
 notes are in doc/integration.rst.
 
 ## Documents
@@ -243,33 +257,16 @@ reason from a report, a review finding or a failing test.
 The following are open. Each miss that a check reports stands in
 signoff/pending with its figure and cause.
 
-- Release 1.4 (the kick enable ECO) has not passed sign-off. The dev build
-  of bb77f3f on a copy of run 024's build a passed 30 checks of the ECO's
-  configuration, among them slack (setup +0.338 ns, hold +0.075 ns),
-  electrical, LVS, DRC, frozen, equiv, gatesim and mutants (run 028). It
-  failed one goal: sign-off counted 1071 rerouted nets against the goal of
-  650. The patch alone accounts for 639 of them; the detailed router
-  edited 432 untouched release nets around the new cells and wires, and
-  the FIXED wire type did not hold them (run 028, section 4). The second
-  attempt (commits 5305dc4 and fd1d0f8) places new cells clear of kept
-  wires and freezes the kept wires through detailed routing. Its dev build
-  reached 644 after the route stage's first antenna round, with 8
-  untouched release nets edited; sign-off's frozen check, run alone on that
-  step's database and on the finished route stage, counted the same 644,
-  and placement, routing and antenna passed on the route stage. On the
-  setup stage's database, the last that changes the layout, the same
-  checks passed with 645 rerouted nets (goal 650), 312 cells added and no
-  cell moved or resized, and the flow's extraction read setup +0.038 ns
-  and hold +0.057 ns (run 029, section 3). The whole sign-off of a
-  finished build has not run, so the row stays in signoff/pending. A
-  clean `make signoff` of fd1d0f8, `signoff run --release` on the ECO's
-  configuration, and the ECO's hand-off views with their checks have not
-  run. The ECO's own checks passed on build B of run 028 except the hold
-  report, which needed the top's database copies that build lacked; the
-  top's hold report by databases passed in run 029's clean build.
-- The ECO's routing takes 5 to 14 minutes a step over about a dozen
-  steps, and the rounds that route the marked ECO nets again raised the
-  markers in the antenna cycle (run 029, section 3).
+- Release 1.4's thinnest margin is setup at ahb_haddr[12] to
+  ahb_hrdata[24], a release path whose input buffer the ECO's logic step
+  loads with new gates: +0.211 ns at sign-off and +0.038 ns flat at the
+  slow corner (run 030). Flat timing reads it 0.173 ns lower than sign-off,
+  which times the top with the channel by its views; the cause of that
+  difference on a path of the top alone was not traced. Release 1.3 had
+  +0.312 and +0.285 ns.
+- The ECO's routing runs in 22 steps of its own sessions, and the ECO's
+  build took 73 minutes in run 030. The rounds that route the marked ECO
+  nets again raised the markers in the antenna cycle (run 029, section 3).
 - The ECO configuration's mutant draw passed with survivors 3 and 9 (all
   kinds) and 99 and 103 (control): the notch state SRAM's write enable
   stuck at 1, a coefficient clock gate's clock inverted, the bridge's
@@ -284,9 +281,9 @@ signoff/pending with its figure and cause.
   keeps unchanged. wired_nets and detach_wires in eco/flow/common.tcl walk
   the nets alike. The other three are the stage preamble that every ECO
   script shares. They were left so.
-- The ECO's stages of bb77f3f repeated: two builds from the same release
-  databases gave the same MD5 at every ECO stage (run 028). The stages of
-  fd1d0f8 have not been built twice.
+- Repeatability of release 1.4 is shown for two builds of the ECO's
+  stages from the same release databases on one machine (run 030); the
+  GDS differs between them only in its dates.
 
 - The channel's views are pessimistic against flat timing beyond the
   tolerance at reg_rdata: setup by up to 0.076 ns (slow) and hold by up to
@@ -310,13 +307,13 @@ signoff/pending with its figure and cause.
   where the system allows and says so where it does not.
 - The hold report names each step's hold cells from the stage databases
   and the copies that the Makefile keeps before each extra step (commit
-  8497933). It passed in run 029's clean build of the top (184, 245, 51, 1
-  and 0 cells by step), but has not run at the ECO level. A build made
+  8497933). It passed on both top databases of run 030's clean build
+  (184, 245, 51, 1 and 0 cells by step, and none in any ECO step). A build made
   before that commit lacks the copies, so its top and ECO hold reports
   fail until those stages are built again.
 - Release 1.1 failed the top's sign-off when rebuilt on another machine
   (run 019), and release 1.2 missed the top's insertion margin (run 022);
-  both are superseded by release 1.3.
+  both are superseded by release 1.3, and release 1.3 by release 1.4.
 - The channel's mutant draw leaves survivors 3, 5 and 17 undecided in the
   tool's proof; the draw passes at 27 of 30.
 - ahb_power_up (test plan, section 7) fails from a random start of the
