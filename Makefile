@@ -68,22 +68,29 @@ FORCE:
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------
-# Stages of one level: $(1) design, $(2) short name
+# Stages of one level: $(1) level, $(2) short name. A level's design is
+# $(1)_DESIGN, its flow settings are in $(1)_FLOW and its constraints in
+# $(1)_SDC, by default the level's name, flow/ and constraints/; a grade of
+# a design sets all three, and its own environment in $(1)_GRADE_ENV.
 # ---------------------------------------------------------------
 define level
+$(1)_DESIGN ?= $(1)
+$(1)_FLOW   ?= flow
+$(1)_SDC    ?= constraints
 $(1)_DIR   := $(BUILD)/$(1)
 $(1)_STAMP := $(BUILD)/$(1)/stamps
-$(1)_SET   := flow/$(1).settings.tcl
+$(1)_SET   ?= $$($(1)_FLOW)/$$($(1)_DESIGN).settings.tcl
+$(1)_RTL_DEPS ?= $$($(1)_RTL)
 
-$(1)_ENV = DESIGN=$(1) RESULT_DIR=$$($(1)_DIR) REPORT_DIR=$$($(1)_DIR)/reports \
+$(1)_ENV = DESIGN=$$($(1)_DESIGN) RESULT_DIR=$$($(1)_DIR) REPORT_DIR=$$($(1)_DIR)/reports \
            MACRO_LEFS="$$($(1)_LEFS)" MACRO_LIBS_SLOW="$$($(1)_LIBS_SLOW)" \
            MACRO_LIBS_TYP="$$($(1)_LIBS_TYP)" MACRO_LIBS_FAST="$$($(1)_LIBS_FAST)" \
-           BLOCK_VIEWS="$$($(1)_BLOCKS)"
+           BLOCK_VIEWS="$$($(1)_BLOCKS)"$$(if $$($(1)_GRADE_ENV), $$($(1)_GRADE_ENV))
 
 # Synthesis
-$$($(1)_STAMP)/1_synth: $$($(1)_RTL) flow/synth.tcl flow/abc.script $$($(1)_SET) $(KIT_FILES) FORCE
+$$($(1)_STAMP)/1_synth: $$($(1)_RTL_DEPS) flow/synth.tcl flow/abc.script $$($(1)_SET) $(KIT_FILES) FORCE
 	$$(call stamp,$$($(1)_ENV))
-$$($(1)_DIR)/1_synth.v: $$($(1)_STAMP)/1_synth
+$$($(1)_DIR)/1_synth.v: $$($(1)_STAMP)/1_synth | $$($(1)_RTL_ORDER)
 	@mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs
 	$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" SYNTH_MACRO_LIBERTY="$$($(1)_LIBS_SLOW)" \
 	    $(YOSYS) -l $$($(1)_DIR)/logs/1_synth.log -c flow/synth.tcl
@@ -95,21 +102,21 @@ $$($(1)_DIR)/2_1_scan.odb: $$($(1)_STAMP)/2_1_scan
 	$$($(1)_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $$($(1)_DIR)/logs/2_1_scan.log
 
 # Floorplan
-$$($(1)_STAMP)/2_2_floorplan: $$($(1)_DIR)/2_1_scan.odb flow/floorplan.tcl flow/$(1).floorplan.tcl \
+$$($(1)_STAMP)/2_2_floorplan: $$($(1)_DIR)/2_1_scan.odb flow/floorplan.tcl $$($(1)_FLOW)/$$($(1)_DESIGN).floorplan.tcl \
         $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/2_2_floorplan.odb: $$($(1)_STAMP)/2_2_floorplan
 	$$($(1)_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $$($(1)_DIR)/logs/2_2_floorplan.log
 
 # Power grid
-$$($(1)_STAMP)/2_3_pdn: $$($(1)_DIR)/2_2_floorplan.odb flow/pdn.tcl flow/$(1).grid.tcl \
+$$($(1)_STAMP)/2_3_pdn: $$($(1)_DIR)/2_2_floorplan.odb flow/pdn.tcl $$($(1)_FLOW)/$$($(1)_DESIGN).grid.tcl \
         $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/2_3_pdn.odb: $$($(1)_STAMP)/2_3_pdn
 	$$($(1)_ENV) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $$($(1)_DIR)/logs/2_3_pdn.log
 
 # Placement
-$$($(1)_STAMP)/3_place: $$($(1)_DIR)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl constraints/$(1).func.sdc \
+$$($(1)_STAMP)/3_place: $$($(1)_DIR)/2_3_pdn.odb flow/place.tcl flow/stitch.tcl $$($(1)_SDC)/$$($(1)_DESIGN).func.sdc \
         $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) $$($(1)_PLACE_STEPS) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/3_place.odb: $$($(1)_STAMP)/3_place
@@ -120,7 +127,7 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_STAMP)/3_place
 	    | tee $$($(1)_DIR)/logs/3_place.$$(basename $$(notdir $$(step))).log;)
 
 # Placement reports, one a mode
-$$($(1)_STAMP)/3_report.%: $$($(1)_DIR)/3_place.odb flow/report.tcl constraints/$(1).%.sdc \
+$$($(1)_STAMP)/3_report.%: $$($(1)_DIR)/3_place.odb flow/report.tcl $$($(1)_SDC)/$$($(1)_DESIGN).%.sdc \
         $(COMMON) $$($(1)_VIEWS) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/reports/3_place.%.rpt: $$($(1)_STAMP)/3_report.%
@@ -128,7 +135,7 @@ $$($(1)_DIR)/reports/3_place.%.rpt: $$($(1)_STAMP)/3_report.%
 	    | tee $$($(1)_DIR)/logs/3_report.$$*.log
 
 # Clock tree, hold and setup repair
-$$($(1)_STAMP)/4_cts: $$($(1)_DIR)/3_place.odb flow/cts.tcl constraints/$(1).func.sdc \
+$$($(1)_STAMP)/4_cts: $$($(1)_DIR)/3_place.odb flow/cts.tcl $$($(1)_SDC)/$$($(1)_DESIGN).func.sdc \
         $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) $$($(1)_CTS_STEPS) $$($(1)_CTS_SOURCES) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/4_cts.odb: $$($(1)_STAMP)/4_cts
@@ -139,7 +146,7 @@ $$($(1)_DIR)/4_cts.odb: $$($(1)_STAMP)/4_cts
 	    | tee $$($(1)_DIR)/logs/4_cts.$$(basename $$(notdir $$(step))).log;)
 
 # Global routing and timing repair
-$$($(1)_STAMP)/5_1_grt: $$($(1)_DIR)/4_cts.odb flow/global_route.tcl constraints/$(1).func.sdc \
+$$($(1)_STAMP)/5_1_grt: $$($(1)_DIR)/4_cts.odb flow/global_route.tcl $$($(1)_SDC)/$$($(1)_DESIGN).func.sdc \
         $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_STAMP)/5_1_grt
@@ -157,7 +164,7 @@ $$($(1)_DIR)/5_2_route.odb: $$($(1)_STAMP)/5_2_route
 	    | tee $$($(1)_DIR)/logs/5_2_route.$$(basename $$(notdir $$(step))).log;)
 
 # Hold repair on the routed database, with sign-off's extraction
-$$($(1)_STAMP)/5_3_eco: $$($(1)_DIR)/5_2_route.odb flow/eco.tcl flow/extract.tcl constraints/$(1).func.sdc \
+$$($(1)_STAMP)/5_3_eco: $$($(1)_DIR)/5_2_route.odb flow/eco.tcl flow/extract.tcl $$($(1)_SDC)/$$($(1)_DESIGN).func.sdc \
         $$($(1)_SET) $(COMMON) $$($(1)_VIEWS) $$($(1)_ECO_STEPS) $$($(1)_ECO_SOURCES) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_STAMP)/5_3_eco
@@ -173,19 +180,19 @@ $$($(1)_STAMP)/6_final: $$($(1)_DIR)/5_3_eco.odb flow/final.tcl $(COMMON) FORCE
 $$($(1)_DIR)/6_final.odb: $$($(1)_STAMP)/6_final
 	$$($(1)_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $$($(1)_DIR)/logs/6_final.log
 $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/stream.py $$($(1)_GDS)
-	klayout -zz -rd design=$(1) -rd def_file=$$($(1)_DIR)/6_final.def \
+	klayout -zz -rd design=$$($(1)_DESIGN) -rd def_file=$$($(1)_DIR)/6_final.def \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $$($(1)_LEFS)" -rd gds_files="$(CELL_GDS) $$($(1)_GDS)" \
 	    -rd platform=$(PLATFORM_DIR) -rd out_file=$$@ -r flow/stream.py 2>&1 \
 	    | tee $$($(1)_DIR)/logs/6_stream.log
 
 # Clock tree and final reports, one a mode
-$$($(1)_STAMP)/4_report.%: $$($(1)_DIR)/4_cts.odb flow/report.tcl constraints/$(1).%.sdc \
+$$($(1)_STAMP)/4_report.%: $$($(1)_DIR)/4_cts.odb flow/report.tcl $$($(1)_SDC)/$$($(1)_DESIGN).%.sdc \
         $(COMMON) $$($(1)_VIEWS) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/reports/4_cts.%.rpt: $$($(1)_STAMP)/4_report.%
 	$$($(1)_ENV) STAGE=4_cts MODE=$$* $(OPENROAD) flow/report.tcl 2>&1 \
 	    | tee $$($(1)_DIR)/logs/4_report.$$*.log
-$$($(1)_STAMP)/6_report.%: $$($(1)_DIR)/6_final.odb flow/report.tcl constraints/$(1).%.sdc \
+$$($(1)_STAMP)/6_report.%: $$($(1)_DIR)/6_final.odb flow/report.tcl $$($(1)_SDC)/$$($(1)_DESIGN).%.sdc \
         $(COMMON) $$($(1)_VIEWS) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_DIR)/reports/6_final.%.rpt: $$($(1)_STAMP)/6_report.%
@@ -241,24 +248,31 @@ $(eval $(call level,ibfb_channel,channel))
 # Abstract of the routed channel for the top: LEF and one Liberty view
 # for each corner (functional mode) and for each corner in shift mode,
 # each view written in a session of its own
-CHANNEL_VIEWS := $(BUILD)/ibfb_channel/views
-VIEW_LIBS     := $(foreach view,slow typ fast shift_slow shift_typ shift_fast,\
-                 $(CHANNEL_VIEWS)/ibfb_channel_$(view).lib)
+# $(1) level of the partition, $(2) short name
+define partition_views
+$(1)_VIEW_DIR  := $$($(1)_DIR)/views
+$(1)_VIEW_LIBS := $$(foreach view,slow typ fast shift_slow shift_typ shift_fast,\
+                  $$($(1)_VIEW_DIR)/$$($(1)_DESIGN)_$$(view).lib)
 
-$(ibfb_channel_STAMP)/views: $(ibfb_channel_DIR)/6_final.odb flow/views.tcl flow/derate_view.py flow/pin_access.tcl \
-        constraints/ibfb_channel.func.sdc constraints/ibfb_channel.shift.sdc $(COMMON) FORCE
-	$(call stamp,$(ibfb_channel_ENV))
-$(CHANNEL_VIEWS)/ibfb_channel.lef: $(ibfb_channel_STAMP)/views
-	@mkdir -p $(CHANNEL_VIEWS)
-	$(ibfb_channel_ENV) VIEW_DIR=$(CHANNEL_VIEWS) VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 \
-	    | tee $(ibfb_channel_DIR)/logs/views.lef.log
-$(CHANNEL_VIEWS)/ibfb_channel_%.lib: $(ibfb_channel_STAMP)/views
-	@mkdir -p $(CHANNEL_VIEWS)
-	$(ibfb_channel_ENV) VIEW_DIR=$(CHANNEL_VIEWS) VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 \
-	    | tee $(ibfb_channel_DIR)/logs/views.$*.log
+$$($(1)_STAMP)/views: $$($(1)_DIR)/6_final.odb flow/views.tcl flow/derate_view.py flow/pin_access.tcl \
+        $$($(1)_SDC)/$$($(1)_DESIGN).func.sdc $$($(1)_SDC)/$$($(1)_DESIGN).shift.sdc $(COMMON) FORCE
+	$$(call stamp,$$($(1)_ENV))
+$$($(1)_VIEW_DIR)/$$($(1)_DESIGN).lef: $$($(1)_STAMP)/views
+	@mkdir -p $$($(1)_VIEW_DIR)
+	$$($(1)_ENV) VIEW_DIR=$$($(1)_VIEW_DIR) VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 \
+	    | tee $$($(1)_DIR)/logs/views.lef.log
+$$($(1)_VIEW_DIR)/$$($(1)_DESIGN)_%.lib: $$($(1)_STAMP)/views
+	@mkdir -p $$($(1)_VIEW_DIR)
+	$$($(1)_ENV) VIEW_DIR=$$($(1)_VIEW_DIR) VIEW=$$* $(OPENROAD) flow/views.tcl 2>&1 \
+	    | tee $$($(1)_DIR)/logs/views.$$*.log
 
-.PHONY: views-channel
-views-channel: $(CHANNEL_VIEWS)/ibfb_channel.lef $(VIEW_LIBS)
+.PHONY: views-$(2)
+views-$(2): $$($(1)_VIEW_DIR)/$$($(1)_DESIGN).lef $$($(1)_VIEW_LIBS)
+endef
+
+$(eval $(call partition_views,ibfb_channel,channel))
+CHANNEL_VIEWS := $(ibfb_channel_VIEW_DIR)
+VIEW_LIBS     := $(ibfb_channel_VIEW_LIBS)
 
 # The channel's clock figures alone; the top's are flat timing's
 .PHONY: clock-report-channel flat-timing view-check
@@ -337,3 +351,4 @@ fault-clock-span:
 include mk/handoff.mk
 include mk/eco.mk
 include mk/eco_checks.mk
+include mk/g128.mk

@@ -1,0 +1,1 @@
+../derate_view.py

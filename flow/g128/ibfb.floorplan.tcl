@@ -1,0 +1,1 @@
+../ibfb.floorplan.tcl

@@ -1,0 +1,1 @@
+../ibfb_channel.floorplan.tcl

@@ -1,0 +1,1 @@
+../stitch_top.tcl

@@ -1,0 +1,1 @@
+../top_eco_shift.tcl

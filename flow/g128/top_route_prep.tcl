@@ -1,0 +1,1 @@
+../top_route_prep.tcl

@@ -1,0 +1,1 @@
+../top_tree_tune.tcl
