@@ -59,9 +59,9 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/ibfb_channel.settings.tcl",
+    "config": "flow/g128/ibfb_channel.settings.tcl",
     "sdc": [
-      "constraints/ibfb_channel.func.sdc"
+      "constraints/g128/ibfb_channel.func.sdc"
     ]
   },
   "goal": {

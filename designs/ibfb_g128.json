@@ -90,9 +90,9 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/ibfb.settings.tcl",
+    "config": "flow/g128/ibfb.settings.tcl",
     "sdc": [
-      "constraints/ibfb.func.sdc"
+      "constraints/g128/ibfb.func.sdc"
     ]
   },
   "goal": {

@@ -1489,3 +1489,119 @@ passed. Setup has the thinnest margin of the release, +0.211 ns at
 sign-off and +0.038 ns flat at the slow corner, both at ahb_haddr[12] to
 ahb_hrdata[24]. A second build of the ECO's stages from the same release
 databases gave the same database at every stage and step.
+
+14 Release 1.5: the 128 MHz grade
+=================================
+
+Release 1.5 is the block at a clk_smp period of 7.8125 ns (specification,
+section 17), built afresh from release 1.4's RTL at release 1.3's floorplan.
+Its levels are ``ibfb_channel_g128`` and ``ibfb_g128``, which hold the
+designs ``ibfb_channel`` and ``ibfb`` in build folders of their own. The
+flow's scripts are the releases'. The grade's settings are in ``flow/g128``,
+each file the release's with the grade's own values after it, and the
+stages find them through ``FLOW_DIR``; the grade's functional constraints
+are in ``constraints/g128``, written by ``scripts/grade_files.py`` from the
+release's, and found through ``SDC_DIR``. The top is synthesised from the
+patched sources of release 1.4 (section 13). No input of a release stage
+changes, so ``make`` still builds releases 1.3 and 1.4 to run 030's
+databases.
+
+14.1 Release paths at 7.8125 ns
+-------------------------------
+
+The budget of the grade was read from release 1.3's channel and release
+1.4's top (run 030's databases and sign-off parasitics), timed at the
+grade's constraints with the kit's cell library. Every path loses the
+0.66 ns of the period, except the half-cycle paths into the lockup latches,
+which lose 0.33 ns, and the kick outputs, whose budget is fixed in ns. The
+worst path of each kind is given in the following table.
+
+=============================== ======== ======== ============================================
+Path                            Setup,   Hold,    Worst endpoint
+                                slow     fast
+=============================== ======== ======== ============================================
+channel register read           -0.039   --       u_coeff.access_address[5] to a weight
+                                                  clock gate (nor2_1 with 8 loads, 1.25 ns slew)
+channel read data               -0.028   --       u_coeff.access_address[1] to reg_rdata[7]
+history SRAM read               +0.171   +4.85    B_DOUT[27] to read_capture[27]
+notch state SRAM read           +0.215   +4.86    B_DOUT[30] to read_capture[30]
+SRAM inputs                     +5.79    +0.098   u_notch_state A_DIN[8] (hold)
+combiner product                +0.637   --       sample_valid to product_sum[110]
+notch update and forward        +1.227   --       shift_select[10] to state_operand[29]
+gain                            +1.418   --       product_carry[8] to scaled[23]
+channel inputs and outputs      +0.530   +0.161   taps[177] to scan_out[6]; reg_rdata hold
+channel, typical and fast       +1.360   +0.037   the register read path; hold inside u_coeff
+samples into u_align            +0.280   +0.551   pu_data[49] (budget 5.08 ns)
+lockup latch, top               +0.175   +0.126   kick_data[61] to scan chain 7's latch
+lockup latch at a channel       +0.268   --       u_channel0/taps[177] to chain 6's latch
+kick outputs                    +0.426   +0.271   kick_data[12]
+observation SRAM inputs         +4.67    +0.057   u_observe0 A_ADDR[4] (hold)
+AHB (clk_ahb, unchanged)        +0.038   +0.330   ahb_haddr[12] to ahb_hrdata[24]
+=============================== ======== ======== ============================================
+
+Only the channel's register read paths fail, and they fail on weak drivers
+that the repair after the tree sizes up once it sees the grade's period.
+The SRAM reads keep positive slack without any change, but with no logic
+between macro and register, the flow can only win them back from the clock
+(section 14.3). The top's paths all pass on release 1.4's layout, with the
+lockup latch and the sample inputs thinnest.
+
+14.2 Flow by stage
+------------------
+
+The grade changes no step of the flow. What each stage does about the
+paths of section 14.1 is given in the following table.
+
+=============== ================================================================
+Stage           Grade
+=============== ================================================================
+synthesis       the period is 7.8125 ns; ABC's script maps for delay without
+                a target, so the channel's netlist equals release 1.3's
+placement       timing-driven at the grade's constraints; the channel goes
+                on only with placed slow-corner slack within 5% of the
+                period and no overflow
+clock tree      the release's tree settings; the SRAMs' clocks one tree level
+                ahead of their capture registers (section 14.3)
+repair          the release's margins: setup 0.8 ns in the channel over the
+                placement estimates, hold 0.05 ns, the SRAM inputs' hold
+                uncertainty 0.11 ns
+top             the release's steps, with the grade channel's views; it goes
+                on to detailed routing only when, after the tree, with the
+                chains stitched, propagated clocks and the grade channel's
+                views, setup and hold meet at every corner in both modes
+=============== ================================================================
+
+14.3 SRAM read
+--------------
+
+The SRAM read is the floor of the grade. At the slow corner the macro's
+clock to DOUT is 6.92 ns with the 5% derate, the capture register's setup
+0.32 ns (``sg13g2_sdfrbpq_1``, DOUT slew 0.055 ns), and the uncertainty
+0.25 ns, so 0.32 ns are left for the clock's skew between SRAM and capture
+register. The release's tree step hangs each SRAM's clock pins on a twin of
+a leaf buffer of its capture registers. On release 1.3's tree that twin
+hung one level below the leaf that drives the worst capture register, so
+the SRAM's clock came 0.148 ns after that register's (net of reconvergence
+credit), and the read read +0.171 ns at 7.8125 ns.
+
+In the grade a step after the tree (``flow/g128/sram_clock_ahead.tcl``)
+drives each twin from the net one level up, the input of the leaf buffer
+it copied, so the SRAM is clocked one tree buffer ahead. The amount is the
+delay of that leaf buffer and its wire, about 0.1 ns at the slow corner.
+On the grade's first tree (run 032) the step gave the following estimates.
+
+================ ============== ============== ============== ==============
+SRAM             Read setup,    Read setup,    Input hold,    Input hold,
+                 before         after          before         after
+================ ============== ============== ============== ==============
+u_history        +0.245         +0.338         +0.057         +0.081
+u_notch_state    +0.252         +0.359         +0.051         +0.101
+================ ============== ============== ============== ==============
+
+An earlier SRAM clock helps the hold of the SRAM inputs and costs their
+setup, which has over 5 ns. The read path's hold has 2.2 ns of clock to
+DOUT at the fast corner against it. Among the channel's sinks the SRAM's
+clock pins move from the middle of the spread to near its early end, so
+the skew among the channel's sinks grows by at most the amount moved,
+against the 0.5 ns limit and the 0.257 ns that the grade's first tree
+showed at the slow corner.

@@ -352,3 +352,27 @@ the slave answers them with ERROR (section 3.2).
 
 scan_mode and scan_en are 0 in function and scan_in is ignored. scan_out is
 tied low in the RTL and carries the chains in the netlist after stitching.
+
+7 The 128 MHz grade
+===================
+
+The 128 MHz grade (release 1.5) has the ports, pin plan, register map and
+behaviour of sections 1 to 6. clk_smp runs at 128 MHz (7.8125 ns), and the
+timing of the ports that follows from the clk_smp period is given in the
+following table. Every other entry of section 1 holds.
+
+============== === ===== ======== ====== ======================================
+Port           Dir Width Clock    Edge   Timing
+============== === ===== ======== ====== ======================================
+clk_smp        in  1              south  128 MHz sample clock
+pu_data        in  112   clk_smp  south  input delay 0.4 ns min, 5.08 ns max
+pu_valid       in  1     clk_smp  south  input delay 0.4 ns min, 5.08 ns max
+rev_marker     in  1     clk_smp  west   input delay 3.4 ns max
+kick_data      out 64    clk_smp  east   output delay 3.8 ns
+kick_valid     out 4     clk_smp  east   output delay 3.8 ns, one per channel
+scan_out       out 8     clk_smp  east   3.125 ns in the functional mode
+============== === ===== ======== ====== ======================================
+
+A kick is launched 14 + a edges after its sample was captured, as in the
+118 MHz part, so the latency of 19 cycles at alignment 3 is 148.4 ns. The
+channel's ports keep the contract of section 6 in cycles.

@@ -623,3 +623,67 @@ section 15 stays frozen, with the change carried as a patch on it. Latency,
 throughput and all other behaviour are those of release 1.3. The ID register
 has no revision field in this specification, so it reads 0x1BFB0100 in both
 releases.
+
+17 The 128 MHz grade
+====================
+
+Release 1.5 is a second grade of the block, for rings whose flat-top RF
+reaches 8 MHz. clk_smp is then 128 MHz (7.8125 ns), 8.5% faster and 0.66 ns
+shorter than in the 118 MHz part. The function is that of release 1.4, cycle
+for cycle at every port, the kick enable included, so the grade is tested by
+release 1.4's testbench and cases. The floorplan, the partition outline, the
+macro placement, the pin plan and the power grid are those of release 1.3.
+Releases 1.3 and 1.4 are not changed by the grade.
+
+17.1 Clocks and port budgets
+----------------------------
+
+The clocks of the grade are given in the following table. clk_ahb and
+clk_scan are those of section 9.1.
+
+========= ============ ================= ================
+Clock     Period       Setup uncertainty Hold uncertainty
+========= ============ ================= ================
+clk_smp   7.8125 ns    0.25 ns           0.05 ns
+clk_ahb   20 ns        0.6 ns            0.05 ns
+clk_scan  40 ns        1.0 ns            0.05 ns
+========= ============ ================= ================
+
+The sample budget stays 65% of the clk_smp period, with its minimum of
+0.4 ns. The marker and kick budgets are given in ns and do not change, and
+the AHB and scan budgets are shares of their own clocks. scan_out in the
+functional mode is timed at 40% of the clk_smp period, as in the 118 MHz
+part. The budgets that change are given in the following table.
+
+=============== ========= ============= =============
+Port            Mode      118 MHz       128 MHz
+=============== ========= ============= =============
+pu_data         func      0.4 to 5.5 ns 0.4 to 5.08 ns
+pu_valid        func      0.4 to 5.5 ns 0.4 to 5.08 ns
+scan_out        func      3.4 ns        3.125 ns
+=============== ========= ============= =============
+
+The 5.08 ns is 65% of 7.8125 ns (5.078 ns) rounded up. Bounds of one clk_smp
+period on the reset input and the crossings into clk_smp (section 10) are
+7.8125 ns.
+
+17.2 Latency and other targets
+------------------------------
+
+The latency is 19 cycles at alignment 3, as in section 5.2, which is 148.4 ns
+in the grade against the 170 ns that a turn leaves. Every other target is
+the one given for the 118 MHz part: setup and hold in both modes at the slow,
+typical and fast corners with 5% on-chip variation, hold buffers under 8% of
+each level's standard-cell area, the skew and insertion limits of section 13,
+the static IR drop of 3% per rail (1% top, 2% channel), a latency within 20
+cycles, one slice per cycle per channel, and TAPS of 3.
+
+17.3 SRAM read
+--------------
+
+The SRAM read sets the floor of the grade. The clock to DOUT of 6.62 ns at
+the slow corner (section 13) leaves about 0.9 ns at 8.474 ns and about
+0.24 ns at 7.8125 ns, and no logic stands between the macro and its capture
+register. The capture registers stay at the DOUT pins, and an SRAM may be
+clocked ahead of its capture registers where the implementation derives the
+amount.

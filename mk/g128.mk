@@ -29,6 +29,8 @@ ibfb_channel_g128_LIBS_FAST := $(ibfb_channel_LIBS_FAST)
 ibfb_channel_g128_GDS       := $(ibfb_channel_GDS)
 ibfb_channel_g128_BLOCKS    :=
 ibfb_channel_g128_VIEWS     :=
+# The SRAMs clocked one tree level ahead of their capture registers
+ibfb_channel_g128_CTS_STEPS := $(G128_FLOW)/sram_clock_ahead.tcl
 
 $(eval $(call level,ibfb_channel_g128,channel-g128))
 $(eval $(call partition_views,ibfb_channel_g128,channel-g128))

@@ -50,6 +50,19 @@ step signoff_early_ibfb    signoff run signoff/ibfb.toml --early build/ibfb/1_sy
                                -j $flow_threads --out build/signoff/ci-early-ibfb
 
 # ---------------------------------------------------------------
+# The 128 MHz grade
+# ---------------------------------------------------------------
+step grade_files              python3 scripts/grade_files.py --check
+step eco_source               make eco-source
+step signoff_design_channel_g128 signoff run signoff/ibfb_channel_g128.toml --only lock,design \
+                                  --out build/signoff/ci-design-channel-g128
+step signoff_design_ibfb_g128 signoff run signoff/ibfb_g128.toml --only lock,design \
+                                  --out build/signoff/ci-design-ibfb-g128
+step flow_channel_g128        make place-channel-g128
+step signoff_early_channel_g128 signoff run signoff/ibfb_channel_g128.toml --early build/ibfb_channel_g128/3_place.odb \
+                                  -j $flow_threads --out build/signoff/ci-early-channel-g128
+
+# ---------------------------------------------------------------
 # Function steps joined, then the count
 # ---------------------------------------------------------------
 finish signoff_function_ibfb

@@ -9,7 +9,9 @@
 #   - the clk_smp period, and each bound of one clk_smp period on a
 #     reset path or a crossing into clk_smp;
 #   - the sample budget, 65% of the period: 5.08 ns (5.078 rounded up);
-#   - scan_out in the functional mode, 40% of the clk_smp period.
+#   - scan_out in the functional mode, 40% of the clk_smp period;
+#   - in the design files, the clock and the flow's settings and
+#     constraints, which are the grade's.
 # Every other line is the release's. The files are written here and
 # committed; `--check` fails where a committed file differs from what
 # this script writes, or where a change below does not match its
@@ -82,6 +84,12 @@ def design(source):
         raise SystemExit(f"grade_files: {source} has no clk_smp at {RELEASE_PERIOD} ns")
     clocks[0]["period_ns"] = PERIOD
     clocks[0]["target_ns"] = PERIOD
+    flow = data["flow"]
+    flow["config"] = flow["config"].replace("flow/", "flow/g128/", 1)
+    flow["sdc"] = [sdc.replace("constraints/", "constraints/g128/", 1) for sdc in flow["sdc"]]
+    for path in [flow["config"]] + flow["sdc"]:
+        if not os.path.exists(os.path.join(ROOT, path)):
+            raise SystemExit(f"grade_files: {path}, named in {source}'s flow, is missing")
     return json.dumps(data, indent=2) + "\n"
 
 
