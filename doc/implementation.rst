@@ -1511,97 +1511,193 @@ databases.
 
 The budget of the grade was read from release 1.3's channel and release
 1.4's top (run 030's databases and sign-off parasitics), timed at the
-grade's constraints with the kit's cell library. Every path loses the
-0.66 ns of the period, except the half-cycle paths into the lockup latches,
-which lose 0.33 ns, and the kick outputs, whose budget is fixed in ns. The
-worst path of each kind is given in the following table.
+grade's constraints with the kit's cell library, the channel alone and the
+top flat. A path between registers of clk_smp loses the whole 0.66 ns,
+and so does a port path whose budget is fixed in ns (the kicks, the marker
+and the channel's ports, whose 5.0 ns budgets are kept). The sample inputs
+lose 0.24 ns, because their budget shrinks by 0.42 ns with the period, and
+scan_out in the functional mode loses 0.39 ns. The half-cycle paths into
+and out of the lockup latches lose 0.33 ns. clk_ahb paths lose nothing.
+The worst path of each kind is given in the following table, setup at the
+slow corner and hold at the fast one.
 
-=============================== ======== ======== ============================================
-Path                            Setup,   Hold,    Worst endpoint
-                                slow     fast
-=============================== ======== ======== ============================================
-channel register read           -0.039   --       u_coeff.access_address[5] to a weight
-                                                  clock gate (nor2_1 with 8 loads, 1.25 ns slew)
-channel read data               -0.028   --       u_coeff.access_address[1] to reg_rdata[7]
-history SRAM read               +0.171   +4.85    B_DOUT[27] to read_capture[27]
-notch state SRAM read           +0.215   +4.86    B_DOUT[30] to read_capture[30]
-SRAM inputs                     +5.79    +0.098   u_notch_state A_DIN[8] (hold)
-combiner product                +0.637   --       sample_valid to product_sum[110]
-notch update and forward        +1.227   --       shift_select[10] to state_operand[29]
-gain                            +1.418   --       product_carry[8] to scaled[23]
-channel inputs and outputs      +0.530   +0.161   taps[177] to scan_out[6]; reg_rdata hold
-channel, typical and fast       +1.360   +0.037   the register read path; hold inside u_coeff
-samples into u_align            +0.280   +0.551   pu_data[49] (budget 5.08 ns)
-lockup latch, top               +0.175   +0.126   kick_data[61] to scan chain 7's latch
-lockup latch at a channel       +0.268   --       u_channel0/taps[177] to chain 6's latch
-kick outputs                    +0.426   +0.271   kick_data[12]
-observation SRAM inputs         +4.67    +0.057   u_observe0 A_ADDR[4] (hold)
-AHB (clk_ahb, unchanged)        +0.038   +0.330   ahb_haddr[12] to ahb_hrdata[24]
-=============================== ======== ======== ============================================
+============================== ======== ======================================= ======== =====================================
+Path                           Setup    Setup endpoint                          Hold     Hold endpoint
+============================== ======== ======================================= ======== =====================================
+channel register read          -0.039   access_address[5] to a weight clock     --
+                                        gate (nor2_1, 8 loads, 1.25 ns slew)
+channel read data              -0.028   access_address[1] to reg_rdata[7]       --
+history SRAM read              +0.171   B_DOUT[27] to read_capture[27]          +2.239   through B_DOUT
+notch state SRAM read          +0.215   B_DOUT[30] to read_capture[30]          +2.243   through B_DOUT
+channel SRAM inputs            +5.79    u_history A_MEN                         +0.098   u_notch_state A_DIN[8]
+combiner product               +0.637   sample_valid to product_sum[110]        --
+notch update and forward       +1.227   shift_select[10] to state_operand[29]   --
+gain                           +1.418   product_carry[8] to scaled[23]          --
+channel inputs                 +0.790   pu_b[1]                                 +0.204   scan_in[7]
+channel outputs                +0.530   taps[177] to scan_out[6]                +0.161   reg_rdata[14]
+channel, typical corner        +1.360   taps[177] to scan_out[6]                --
+channel, whole                 -0.039   as above                                +0.037   inside u_coeff (weight_a1_word
+                                                                                         to a scan input)
+samples into u_align           +0.280   pu_data[49] (budget 5.08 ns)            +0.551   pu_data[9]
+revolution marker              +2.019   rev_marker                              +0.406   rev_marker
+kick outputs                   +0.426   kick_data[12]                           +0.271   kick_valid[3]
+into a top lockup latch        +0.175   kick_data[61] to scan chain 7's latch   +0.126   held_wdata[27] to chain 5's latch
+                                                                                         (clk_ahb)
+into a lockup latch, channel   +0.268   u_channel0 taps[177] to chain 6's latch --
+from a lockup latch            +1.500   chain 3's latch to u_channel1           --
+held access into clk_smp       +0.749   held_word[3] to bridge_rdata[8]         --
+                               (bound 7.8125 ns)
+observation SRAM inputs        +4.67    u_observe1 A_MEN                        +0.057   u_observe0 A_ADDR[4]
+AHB (clk_ahb, unchanged)       +0.038   ahb_haddr[12] to ahb_hrdata[24]         +0.330   ahb_haddr[10]
+============================== ======== ======================================= ======== =====================================
 
-Only the channel's register read paths fail, and they fail on weak drivers
-that the repair after the tree sizes up once it sees the grade's period.
-The SRAM reads keep positive slack without any change, but with no logic
-between macro and register, the flow can only win them back from the clock
-(section 14.3). The top's paths all pass on release 1.4's layout, with the
-lockup latch and the sample inputs thinnest.
+Only the channel's register read paths fail, on weak drivers that the
+repair after the tree sizes once it sees the grade's period. The SRAM reads
+keep positive slack, but with no logic between macro and register the flow
+can only win them back from the clock (section 14.3). The top's thinnest
+paths are the AHB path at +0.038 ns, which the grade does not change, the
+lockup latch at +0.175 ns and the sample inputs at +0.280 ns. In release
+1.3 the top lost 1.34 ns from its placement estimate to routed sign-off, so
+these margins are kept by the top's gate (section 14.4), not by its
+placement figures.
+
+The channel's port budgets stay at 5.0 ns, so the channel keeps 2.56 ns of
+the 7.5625 ns left after uncertainty for its side of each port, against
+3.22 ns in the 118 MHz part; its worst port path has +0.53 ns at that
+budget. scan_out is captured at the top by a lockup latch at the half
+period, which the channel's own sign-off does not see; flat timing's
+boundary check times it (+0.268 ns above).
 
 14.2 Flow by stage
 ------------------
 
-The grade changes no step of the flow. What each stage does about the
-paths of section 14.1 is given in the following table.
+The grade changes no step of the release flow; it adds one step after the
+channel's tree and a gate before each level's detailed routing. What each
+stage does about the paths of section 14.1 is given in the following table.
 
 =============== ================================================================
 Stage           Grade
 =============== ================================================================
 synthesis       the period is 7.8125 ns; ABC's script maps for delay without
-                a target, so the channel's netlist equals release 1.3's
-placement       timing-driven at the grade's constraints; the channel goes
-                on only with placed slow-corner slack within 5% of the
-                period and no overflow
+                a target, so both netlists equal the releases' (run 032)
+placement       timing-driven at the grade's constraints
 clock tree      the release's tree settings; the SRAMs' clocks one tree level
                 ahead of their capture registers (section 14.3)
 repair          the release's margins: setup 0.8 ns in the channel over the
                 placement estimates, hold 0.05 ns, the SRAM inputs' hold
-                uncertainty 0.11 ns
-top             the release's steps, with the grade channel's views; it goes
-                on to detailed routing only when, after the tree, with the
-                chains stitched, propagated clocks and the grade channel's
-                views, setup and hold meet at every corner in both modes
+                uncertainty 0.11 ns. The SRAM captures can never reach the
+                0.8 ns margin, so the repair reports them as left over on
+                every build; the gate reads the real slack
+gate            before detailed routing (section 14.4)
+top             the release's steps, with the grade channel's views
 =============== ================================================================
 
 14.3 SRAM read
 --------------
 
 The SRAM read is the floor of the grade. At the slow corner the macro's
-clock to DOUT is 6.92 ns with the 5% derate, the capture register's setup
-0.32 ns (``sg13g2_sdfrbpq_1``, DOUT slew 0.055 ns), and the uncertainty
-0.25 ns, so 0.32 ns are left for the clock's skew between SRAM and capture
-register. The release's tree step hangs each SRAM's clock pins on a twin of
-a leaf buffer of its capture registers. On release 1.3's tree that twin
-hung one level below the leaf that drives the worst capture register, so
-the SRAM's clock came 0.148 ns after that register's (net of reconvergence
-credit), and the read read +0.171 ns at 7.8125 ns.
+clock to DOUT is 6.92 ns (6.59 ns at the pin's load and the clock's slew,
+with the 5% derate), the capture register's setup 0.32 ns
+(``sg13g2_sdfrbpq_1``, DOUT slew 0.055 ns), and the uncertainty 0.25 ns, so
+0.32 ns are left for the skew between the SRAM's clock and its capture
+register's. The specification's round figure of about 0.24 ns (section
+17.3) leaves a little of that for the skew. The release's tree step hangs
+each SRAM's clock pins on a twin of a leaf buffer of its capture registers.
+On release 1.3's tree that twin hung one level below the leaf that drives
+the worst capture register, so the SRAM's clock came 0.148 ns after that
+register's (net of reconvergence credit), and the read read +0.171 ns at
+7.8125 ns.
 
 In the grade a step after the tree (``flow/g128/sram_clock_ahead.tcl``)
-drives each twin from the net one level up, the input of the leaf buffer
-it copied, so the SRAM is clocked one tree buffer ahead. The amount is the
-delay of that leaf buffer and its wire, about 0.1 ns at the slow corner.
-On the grade's first tree (run 032) the step gave the following estimates.
+drives each twin from the net one level up, the input of the leaf buffer it
+copied, so the SRAM is clocked one tree buffer ahead. The amount is the
+delay of that leaf buffer less the longer wire to the twin, about 0.1 ns
+at the slow corner. The step fails if the read's setup on placement
+estimates falls under 0.1 ns, which covers the 0.025 ns that the read lost
+from the tree's estimates to the routed extraction in run 032, or its hold
+under 0.5 ns. On the grade's first tree (run 032) the step gave the
+following estimates.
 
-================ ============== ============== ============== ==============
-SRAM             Read setup,    Read setup,    Input hold,    Input hold,
-                 before         after          before         after
-================ ============== ============== ============== ==============
-u_history        +0.245         +0.338         +0.057         +0.081
-u_notch_state    +0.252         +0.359         +0.051         +0.101
-================ ============== ============== ============== ==============
+================ ============== ============== ============== ============== ==============
+SRAM             Read setup,    Read setup,    Read hold,     Input hold,    Input hold,
+                 before         after          after          before         after (A, B)
+================ ============== ============== ============== ============== ==============
+u_history        +0.245         +0.338         +2.189         +0.057         +0.081, +0.082
+u_notch_state    +0.252         +0.359         +2.161         +0.051         +0.101, +0.241
+================ ============== ============== ============== ============== ==============
 
 An earlier SRAM clock helps the hold of the SRAM inputs and costs their
-setup, which has over 5 ns. The read path's hold has 2.2 ns of clock to
-DOUT at the fast corner against it. Among the channel's sinks the SRAM's
-clock pins move from the middle of the spread to near its early end, so
-the skew among the channel's sinks grows by at most the amount moved,
-against the 0.5 ns limit and the 0.257 ns that the grade's first tree
-showed at the slow corner.
+setup, which has over 5 ns. The read's hold keeps over 2 ns at the fast
+corner. The step runs after the tree stage's repair, because the tree stage
+is the releases' own, so the hold buffers that the repair placed at the
+SRAM inputs for the later clock stay. Among the channel's sinks the SRAM's
+clock pins move from the middle of the spread to near its early end, so the
+skew among the channel's sinks grows by at most the amount moved, against
+the 0.5 ns limit and the 0.257 ns that the grade's first tree showed at the
+slow corner. Flat, the channel SRAMs' clock pins lie inside the block's
+spread.
+
+14.4 Gates
+----------
+
+``scripts/grade_gate.py`` stops each level before detailed routing, as an
+order-only prerequisite of the routing stage. The channel goes on only
+when its placed setup slack at the slow corner, with scan, clock gates,
+on-chip variation and uncertainty in, is within 5% of the period (above
+-0.391 ns) and global routing left no overflow. The top goes on only when,
+after its tree and its steps, on the database with the chains stitched,
+clocks propagated and the grade channel's views, setup and hold meet at the
+slow, typical and fast corners in both modes, and global routing left no
+overflow. Each gate is made to fail once in each sign-off run by a fault of
+the grade's configuration (a placed slack of -0.5 ns, a hold miss in shift
+at the fast corner).
+
+14.5 Flat timing against sign-off
+---------------------------------
+
+Release 1.4's thinnest path, ahb_haddr[12] to the ahb_hrdata[24] register
+(func, slow), reads +0.211 ns at sign-off and +0.038 ns in flat timing.
+Both timers were compared part by part on run 030's databases and
+sign-off's parasitics. The whole 0.173 ns comes from the cell library. The
+sign-off tool times with its default copy of the slow library, from the
+flow scripts' platform (revision 0.1.3), while the flow and flat timing
+read the kit's own (revision 0.1.4). The two have the same delay and setup
+tables on every cell of this path, but in 0.1.4 392 of the 412 input
+capacitance ranges are real ranges of about 7% around nominal, where 0.1.3
+gives one value. The timer takes the top of a range on late paths and the
+bottom on early ones. The parts are given in the following table (ns of
+slack lost in flat timing).
+
+======================================================= ======== ======== ========
+Part                                                    Sign-off Flat     Lost
+======================================================= ======== ======== ========
+launch: input delay reference (ahb_hrdata[13] clock),   1.9132   1.9311   0.0179
+late arrival
+port driver sg13g2_buf_2                                0.0173   0.0177   0.0004
+cell delays, 19 stages                                  7.9147   8.0451   0.1304
+net delays (same parasitics)                            0.3813   0.3853   0.0040
+capture clock, early                                    1.7060   1.6863   0.0197
+library setup time                                      0.6681   0.6688   0.0007
+total                                                   +0.2113  +0.0384  0.1731
+======================================================= ======== ======== ========
+
+The input delay reference, the derates, the parasitics (no loaded net
+unannotated in either session) and the reconvergence credit (none, for a
+path from a port) are the same in both. With either library in both
+timers the two figures agree: sign-off's session with the kit's library
+reads +0.0384 ns, and with the ranges of that library set to nominal
++0.2113 ns; flat timing with the platform's library reads +0.2113 ns. Run
+030's record gave the channel's views and the port budget reference as the
+cause, which this comparison rules out.
+
+The flat figure, +0.038 ns, is the right one: it is timed with the library
+that the design was synthesised, placed and repaired with, and the ranges
+are characterisation data that the timer is meant to bound. The same cause
+moves every path. Across sign-off's 2,870 setup endpoints of release 1.4
+(func, slow) the kit's library lowers the slack by 0.030 ns on average and
+by up to 0.177 ns, and hold by 0.020 ns on average and up to 0.067 ns.
+Releases 1.3 and 1.4 keep their signed-off configurations, and their flat
+figures stand beside them. The grade's sign-off configurations name the
+kit's library at each corner, so that sign-off, flat timing and the flow
+read the same cells. The typical and fast corners and shift mode carry the
+same ranges; their paths were not compared part by part.

@@ -65,6 +65,26 @@ ibfb_g128_ECO_SOURCES   := $(ibfb_ECO_SOURCES)
 $(eval $(call level,ibfb_g128,top-g128))
 
 # ---------------------------------------------------------------
+# Gate before detailed routing
+# ---------------------------------------------------------------
+# $(1) level, $(2) the timing reports that the gate reads. The gate is an
+# order-only prerequisite, so that it stops detailed routing when it fails
+# without rebuilding it when its report is rewritten.
+define grade_gate
+$$($(1)_DIR)/reports/gate.rpt: $$($(1)_DIR)/5_1_grt.odb $(2) scripts/grade_gate.py
+	scripts/grade_gate.py $(1) --build $(BUILD) | tee $$@.new
+	mv $$@.new $$@
+$$($(1)_DIR)/5_2_route.odb: | $$($(1)_DIR)/reports/gate.rpt
+endef
+
+$(eval $(call grade_gate,ibfb_channel_g128,$(ibfb_channel_g128_DIR)/reports/3_place.func.rpt))
+$(eval $(call grade_gate,ibfb_g128,$(ibfb_g128_DIR)/reports/4_cts.func.rpt $(ibfb_g128_DIR)/reports/4_cts.shift.rpt))
+
+.PHONY: gate-channel-g128 gate-top-g128
+gate-channel-g128: $(ibfb_channel_g128_DIR)/reports/gate.rpt
+gate-top-g128:     $(ibfb_g128_DIR)/reports/gate.rpt
+
+# ---------------------------------------------------------------
 # Both levels of the grade
 # ---------------------------------------------------------------
 .PHONY: grade-files-check build-g128

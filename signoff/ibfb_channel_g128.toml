@@ -20,7 +20,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # The cell library is the kit's, which the flow builds and repairs with.
 # Its input capacitances are ranges, which the timer bounds on late and
 # early paths; the tool's default copy of the library gives one value and
-# read a top path 0.173 ns optimistic (implementation document, section 14.6).
+# read a top path 0.173 ns optimistic (implementation document, section 14.5).
 [[corner]]
 name = "slow_1p08V_125C"
 lib  = "$kit/sg13g2_stdcell_slow_1p08V_125C.lib"
@@ -96,3 +96,12 @@ needs   = ["build/ibfb_channel_g128/6_final.v"]
 module = "ibfb_filter"
 text   = ["end else if (rounded[ROUNDED_WIDTH-1]) begin"]
 reason = "with TAPS of 3 the rounded sum stays between -393,216 and 393,204, so the overflow that selects FILTER_MIN or FILTER_MAX never occurs (specification, section 2.2)"
+
+# The grade's gate before detailed routing, on a placed slack beyond 5% of
+# the period
+[[fault]]
+name    = "gate_placed_setup"
+build   = "sed -i -e 's/^setup_slack_slow_ns .*/setup_slack_slow_ns          -0.500/' build/ibfb_channel_g128/reports/3_place.func.summary"
+command = "python3 scripts/grade_gate.py ibfb_channel_g128"
+says    = "GATE FAIL"
+needs   = ["build/ibfb_channel_g128/reports/3_place.func.summary", "build/ibfb_channel_g128/logs/5_1_grt.log"]

@@ -31,7 +31,7 @@ lib  = { slow = "build/ibfb_channel_g128/views/ibfb_channel_slow.lib", typical =
 # The cell library is the kit's, which the flow builds and repairs with.
 # Its input capacitances are ranges, which the timer bounds on late and
 # early paths; the tool's default copy of the library gives one value and
-# read a top path 0.173 ns optimistic (implementation document, section 14.6).
+# read a top path 0.173 ns optimistic (implementation document, section 14.5).
 [[corner]]
 name = "slow_1p08V_125C"
 lib  = "$kit/sg13g2_stdcell_slow_1p08V_125C.lib"
@@ -182,3 +182,12 @@ build   = '''sed -i -e '/ \\u_ahb\.ready\$_DFFE_PN1P_ /,/;/s/RESET_B([^)]*)/RESE
 command = "scripts/check_reset_x.sh build/faults/reset_x_gl_g128 --level ibfb_g128 --final"
 says    = "RESET-X FAIL"
 needs   = ["build/ibfb_g128/6_final.v", "build/ibfb_channel_g128/6_final.v"]
+
+# The grade's gate before detailed routing, on a hold miss in shift at the
+# fast corner after the tree
+[[fault]]
+name    = "gate_tree_hold"
+build   = "sed -i -e 's/^hold_slack_fast_ns .*/hold_slack_fast_ns           -0.010/' build/ibfb_g128/reports/4_cts.shift.summary"
+command = "python3 scripts/grade_gate.py ibfb_g128"
+says    = "GATE FAIL"
+needs   = ["build/ibfb_g128/reports/4_cts.func.summary", "build/ibfb_g128/reports/4_cts.shift.summary", "build/ibfb_g128/logs/5_1_grt.log"]

@@ -10,3 +10,13 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] i
 # Synthesis
 # ---------------------------------------------------------------
 set clock_period        7.8125
+
+# ---------------------------------------------------------------
+# Clock tree and timing repair
+# ---------------------------------------------------------------
+# Floors of the SRAM read once its clock is one tree level ahead, on
+# placement estimates: the read's setup lost up to 0.025 ns from the tree
+# step's estimates to the routed extraction in run 032, and its hold has
+# over 2 ns at the fast corner
+set sram_read_setup_floor 0.1
+set sram_read_hold_floor  0.5

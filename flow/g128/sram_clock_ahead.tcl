@@ -43,19 +43,33 @@ foreach name $macros {
     puts "$name clocked from [$up getName] ahead of [$leaf getName] ([expr {$loads + 1}] loads)"
 }
 
-# SRAM read and input margins on the moved clocks
+# SRAM margins on the moved clocks
+# The read's setup must keep the floor on estimates, for the step to the
+# routed extraction; an earlier SRAM clock eats into the read's hold.
 estimate_parasitics -placement
 read_repair_constraints
 estimate_parasitics -placement
-foreach name $macros {
-    foreach {check pins} [list max "$name/B_DOUT*" min "$name/A_*"] {
-        set path [find_timing_paths -path_delay $check -through [get_pins $pins] -group_path_count 1]
-        if {$check eq "min"} {
-            set path [find_timing_paths -path_delay min -to [get_pins $pins] -group_path_count 1]
-        }
-        puts [format "%s %s slack %.3f ns" $name [expr {$check eq "max" ? "read setup" : "input hold"}] \
-                  [get_property $path slack]]
+proc worst_slack {check args} {
+    set path [find_timing_paths -path_delay $check {*}$args -group_path_count 1]
+    if {$path eq ""} {
+        error "no $check path $args"
     }
+    return [get_property $path slack]
+}
+set short {}
+foreach name $macros {
+    set read_setup [worst_slack max -through [get_pins $name/B_DOUT*]]
+    set read_hold  [worst_slack min -through [get_pins $name/B_DOUT*]]
+    set write_hold [worst_slack min -to [get_pins $name/A_* -filter "direction == input"]]
+    set port_hold  [worst_slack min -to [get_pins $name/B_* -filter "direction == input"]]
+    puts [format "%s read setup %.3f ns, read hold %.3f ns, input hold A %.3f ns, B %.3f ns" \
+              $name $read_setup $read_hold $write_hold $port_hold]
+    if {$read_setup < $sram_read_setup_floor || $read_hold < $sram_read_hold_floor} {
+        lappend short $name
+    }
+}
+if {[llength $short]} {
+    error "SRAM read under its floors ($sram_read_setup_floor ns setup, $sram_read_hold_floor ns hold): $short"
 }
 
 save_stage 4_cts
