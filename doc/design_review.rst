@@ -503,3 +503,100 @@ plan alone. The change and each finding are given in the following table.
      - No fault: the transport and output registers take the same
        asynchronous reset, so every kick pin is low from the assertion on.
      - enable_reset_smp; four-state reset simulation of the ECO
+
+5 Review of the 128 MHz grade plan
+==================================
+
+Release 1.5 is the block at a clk_smp period of 7.8125 ns (specification,
+section 17). Its plan (implementation document, sections 14.1 to 14.4) was
+reviewed before the grade's first routed top, against the requirements and
+the plan alone. The plan and each finding are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G0
+     - The plan itself: release 1.4's RTL at the grade's period and budgets,
+       release 1.3's floorplan, the release flow with the SRAMs clocked one
+       tree level ahead, and a gate before each level's detailed routing.
+     - (change)
+     - Specification, section 17; interface, section 7; implementation,
+       section 14.
+     - grade sign-off of both levels; the grade's own checks
+   * - G1
+     - The gates before detailed routing were written in the plan but not
+       enforced by the flow.
+     - high
+     - ``scripts/grade_gate.py``, an order-only prerequisite of each grade
+       level's routing stage (implementation, section 14.4).
+     - faults gate_placed_setup and gate_tree_hold of the grade's
+       configurations; gate reports of runs 033 and 035
+   * - G2
+     - The project's own checks refused the grade's level names, so none of
+       the grade's own figures could be measured and the grade's faults
+       would fail.
+     - high
+     - The levels table gives each level's design, partition, settings and
+       constraints, and every own check takes the grade's levels.
+     - ``make signoff-g128``; the faults of both grade configurations
+   * - G3
+     - The SRAM clock step had no floor and measured neither the read's hold
+       nor the read port's input hold, and it runs after the tree stage's
+       repair, so hold buffers placed for the later clock stay.
+     - medium
+     - Floors of 0.1 ns setup and 0.5 ns hold on the read, both ports'
+       input hold reported, the step seen to fail at a floor of 0.5 ns. The
+       buffers stay, because the tree stage is the releases' own.
+     - the step's log in runs 033 and later; hold share of the grade
+       channel
+   * - G4
+     - The repair at the tree left the channel's register read paths alone
+       (+0.826 ns on estimates, above the 0.8 ns margin), and the estimates
+       read that path 0.6 ns high in run 014.
+     - medium
+     - None needed: routed, with the flow's extraction, the SRAM reads are
+       the channel's 30 worst setup paths (run 032); sign-off times the
+       rest.
+     - grade channel sign-off, slack (run 033)
+   * - G5
+     - The channel's 5.0 ns port budgets were kept without saying so, and
+       scan_out is captured at the top by a lockup latch at the half period,
+       which the channel's own sign-off does not see.
+     - medium
+     - Implementation, section 14.1 states the budgets and the channel's
+       2.56 ns share; the half-cycle boundary path is flat timing's.
+     - flat timing of the grade, boundary setup
+   * - G6
+     - The thinnest top path, ahb_haddr to ahb_hrdata (+0.038 ns flat on
+       release 1.4), had no stage assigned.
+     - medium
+     - The top's gate covers every path; the grade top repairs with a setup
+       margin of 0.2 ns after the tree (run 034 read +0.054 ns there).
+     - gate report of run 035; grade top sign-off
+   * - G7
+     - The grade's sign-off configurations name the kit's cell library
+       without a stated reason, and cite a section that did not exist.
+     - medium
+     - The two libraries compared part by part (implementation, section
+       14.5); the releases keep their configurations.
+     - implementation, section 14.5
+   * - G8
+     - The plan's account of the lost 0.66 ns was wrong for port paths, and
+       the held access crossing and the paths from the lockup latches were
+       missing.
+     - low
+     - Implementation, section 14.1 gives the loss by kind of budget and the
+       missing rows.
+     - implementation, section 14.1
+   * - G9
+     - Several rows of the plan's path table named the wrong endpoint or
+       corner.
+     - low
+     - The table gives setup and hold endpoints apart.
+     - implementation, section 14.1

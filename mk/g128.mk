@@ -31,6 +31,9 @@ ibfb_channel_g128_BLOCKS    :=
 ibfb_channel_g128_VIEWS     :=
 # The SRAMs clocked one tree level ahead of their capture registers
 ibfb_channel_g128_CTS_STEPS := $(G128_FLOW)/sram_clock_ahead.tcl
+# Slew and capacitance sized on sign-off's extraction after the hold ECO
+ibfb_channel_g128_ECO_STEPS   := $(G128_FLOW)/electrical_eco.tcl
+ibfb_channel_g128_ECO_SOURCES := flow/eco_route.tcl flow/extract.tcl
 
 $(eval $(call level,ibfb_channel_g128,channel-g128))
 $(eval $(call partition_views,ibfb_channel_g128,channel-g128))
