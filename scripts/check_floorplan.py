@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------
 """Usage: check_floorplan.py LEVEL [--build DIR] [--settings FILE] [--pending FILE]
 
-LEVEL is ibfb_channel, ibfb or ibfb_eco. Reads BUILD/LEVEL/2_2_floorplan.odb
+LEVEL is a level of scripts/levels.py. Reads BUILD/LEVEL/2_2_floorplan.odb
 and 3_place.odb and the level's flow settings, prints one line per check and
 exits non-zero when any check misses that the pending list does not hold
 (rows keyed check_floorplan.LEVEL.CHECK), or when a pending row covers no miss.
@@ -23,7 +23,7 @@ except ImportError:
     # The database reader comes with OpenROAD's own Python.
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", *sys.argv])
 
-from levels import LEVELS, design, start
+from levels import LEVELS, design, settings as settings_path, start
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -32,17 +32,18 @@ CHAINS = 8
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
-# Settings: 'set NAME VALUE' lines of a Tcl file, braces as lists
-def split_list(text):
+# Settings: 'set NAME VALUE' lines of a Tcl file, braces as lists, or
+# with keep the words of a command, brackets kept
+def split_list(text, opening="{", closing="}", keep=False):
     items, depth, word = [], 0, ""
     for char in text:
-        if char == "{":
-            if depth:
+        if char == opening:
+            if depth or keep:
                 word += char
             depth += 1
-        elif char == "}":
+        elif char == closing:
             depth -= 1
-            if depth:
+            if depth or keep:
                 word += char
         elif char.isspace() and not depth:
             if word:
@@ -55,13 +56,50 @@ def split_list(text):
     return items
 
 
+# Path of a source command: a plain word, or the file and info commands
+# that name a file beside the sourcing one. Anything else stops the check,
+# which would otherwise miss the settings behind it.
+def source_path(word, script):
+    word = word.strip()
+    if not word.startswith("["):
+        if not re.fullmatch(r"[\w./-]+", word):
+            raise ValueError(f"{script}: unparsed source of {word}")
+        return word
+    if not word.endswith("]"):
+        raise ValueError(f"{script}: unparsed source of {word}")
+    words = [source_path(part, script) if part.startswith("[") else part
+             for part in split_list(word[1:-1], "[", "]", keep=True)]
+    if words == ["info", "script"]:
+        return script
+    if words[:2] == ["file", "normalize"] and len(words) == 3:
+        return os.path.join(os.path.realpath(os.path.dirname(words[2])), os.path.basename(words[2]))
+    if words[:2] == ["file", "dirname"] and len(words) == 3:
+        return os.path.dirname(words[2])
+    if words[:2] == ["file", "join"] and len(words) > 2:
+        return os.path.join(*words[2:])
+    raise ValueError(f"{script}: unparsed source of {word}")
+
+
+# A sourced file's settings come first, and the lines after the source
+# command override them
 def read_settings(path):
+    if not os.path.exists(path):
+        sys.exit(f"FAIL  {path} is missing")
     text = "\n".join(line for line in open(path).read().splitlines() if not line.lstrip().startswith("#"))
     settings, position = {}, 0
-    for match in re.finditer(r"^\s*set\s+(\w+)\s+", text, re.M):
+    for match in re.finditer(r"^\s*(?:set\s+(\w+)\s+|source\s+)", text, re.M):
         if match.start() < position:
             continue
         start = match.end()
+        if match.group(1) is None:
+            end = text.index("\n", start) if "\n" in text[start:] else len(text)
+            try:
+                sourced = source_path(text[start:end], path)
+            except ValueError as error:
+                sys.exit(f"FAIL  {error}")
+            settings.update(read_settings(sourced))
+            position = end
+            continue
         if text[start] == "{":
             depth, end = 0, start
             while True:
@@ -481,7 +519,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
     level = arguments.level
-    settings = read_settings(arguments.settings or f"flow/{design(level)}.settings.tcl")
+    settings = read_settings(arguments.settings or settings_path(level))
     folder = os.path.join(arguments.build, level)
     if start(level):
         floorplan, placed = None, load(os.path.join(folder, "eco_2_place.odb"))

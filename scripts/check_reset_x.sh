@@ -3,9 +3,10 @@
 # check_reset_x.sh : four-state reset simulation in Icarus
 # ---------------------------------------------------------------
 # Usage: scripts/check_reset_x.sh BUILD_DIR [--level LEVEL] [--final | VERILOG ...]
-# LEVEL is ibfb (default) or ibfb_eco. With no Verilog files the RTL of
-# designs/LEVEL.json is simulated with the testbench beside its bench.
-# --final simulates the final netlists of the level and of the channel.
+# LEVEL is ibfb (default) or another top of scripts/levels.py. With no
+# Verilog files the RTL of designs/LEVEL.json is simulated with the
+# testbench beside its bench. --final simulates the final netlists of the
+# level and of its partition.
 set -euo pipefail
 
 build=${1:?build folder}
@@ -17,10 +18,10 @@ if [ "${1:-}" = "--level" ]; then
     level=${2:-}
     shift 2 || true
 fi
-case $level in
-    ibfb|ibfb_eco) ;;
-    *) echo "RESET-X FAIL no top level ${level:-given}"; exit 1 ;;
-esac
+partition=$(python3 scripts/levels.py "${level:-none}" partition 2>/dev/null) || {
+    echo "RESET-X FAIL no top level ${level:-given}"
+    exit 1
+}
 design_file=designs/$level.json
 if [ ! -f "$design_file" ]; then
     echo "RESET-X FAIL $design_file is missing"
@@ -40,7 +41,7 @@ models=(
 )
 
 if [ "${1:-}" = "--final" ]; then
-    design=("build/$level/6_final.v" build/ibfb_channel/6_final.v)
+    design=("build/$level/6_final.v" "build/$partition/6_final.v")
 elif [ $# -gt 0 ]; then
     design=("$@")
 else

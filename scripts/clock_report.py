@@ -4,12 +4,13 @@
 # ---------------------------------------------------------------
 """Usage: clock_report.py LEVEL [--stage STAGE] [--build DIR] [--pending FILE]
 
-Times BUILD/LEVEL/STAGE.odb (default: the latest of 6_final, 5_2_route,
-4_cts) in one OpenROAD session per corner, with the functional constraints
-on the built tree, and prints the insertion delay and skew among the
-clk_smp sinks (registers and SRAM clock pins, clock gates aside). Exits
-non-zero on a miss of the targets that signoff/pending does not hold
-(rows keyed clock_report.LEVEL.ITEM), or when a pending row covers no miss.
+LEVEL is a channel level of scripts/levels.py. Times BUILD/LEVEL/STAGE.odb
+(default: the latest of 6_final, 5_2_route, 4_cts) in one OpenROAD session
+per corner, with the level's functional constraints on the built tree, and
+prints the insertion delay and skew among the clk_smp sinks (registers and
+SRAM clock pins, clock gates aside). Exits non-zero on a miss of the
+targets that signoff/pending does not hold (rows keyed
+clock_report.LEVEL.ITEM), or when a pending row covers no miss.
 """
 
 import argparse
@@ -18,11 +19,13 @@ import subprocess
 import sys
 import tempfile
 
+import levels
+
 CORNERS = ["slow", "typ", "fast"]
 
-# Targets in ns: skew at every corner, insertion at the slow corner
-# The top's sinks include the channels', so its figures come from flat
-# timing (flat_timing.py), not from here
+# Targets in ns by design: skew at every corner, insertion at the slow
+# corner. The top's sinks include the channels', so its figures come from
+# flat timing (flat_timing.py), not from here
 TARGETS = {
     "ibfb_channel": {"skew": 0.5, "insertion": 1.8},
 }
@@ -76,7 +79,7 @@ def read_pending(path, level):
 
 
 def measure(level, stage, corner, build):
-    environment = dict(os.environ, DESIGN=level, STAGE=stage, CORNER=corner,
+    environment = dict(os.environ, DESIGN=levels.design(level), STAGE=stage, CORNER=corner,
                        RESULT_DIR=os.path.join(build, level), REPORT_DIR=os.path.join(build, level, "reports"))
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write(MEASURE)
@@ -98,7 +101,7 @@ def measure(level, stage, corner, build):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("level", choices=sorted(TARGETS))
+    parser.add_argument("level", choices=[level for level in levels.LEVELS if levels.design(level) in TARGETS])
     parser.add_argument("--stage")
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
@@ -110,13 +113,12 @@ def main():
         if not stages:
             sys.exit(f"FAIL  {arguments.level}: no clock tree database")
         stage = stages[0]
-    for name, value in {"FLOW_DIR": "flow", "SDC_DIR": "constraints"}.items():
-        os.environ.setdefault(name, value)
+    os.environ.update(FLOW_DIR=levels.flow_folder(arguments.level), SDC_DIR=levels.constraints_folder(arguments.level))
     for name in ("PLATFORM_DIR", "TECH_LEF", "CELL_LEF", "CELL_LIB_SLOW", "MACRO_LIBS_SLOW", "DONT_USE_CELLS"):
         if name not in os.environ:
             sys.exit(f"FAIL  {name} is not set: run through make clock-report-LEVEL")
 
-    target = TARGETS[arguments.level]
+    target = TARGETS[levels.design(arguments.level)]
     pending = read_pending(arguments.pending, arguments.level)
     missed, failed = set(), 0
     print(f"{arguments.level} {stage}: clk_smp sinks, late arrival from the clock port (ns)")

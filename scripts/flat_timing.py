@@ -2,10 +2,10 @@
 # ---------------------------------------------------------------
 # flat_timing.py : flat timing and clk_smp figures of ibfb
 # ---------------------------------------------------------------
-"""Times a top level (ibfb, or ibfb_eco with --level) flat, with the channel
-netlist under u_channel0 to u_channel3, in one OpenSTA session for each mode
-and corner, and judges the slacks and the clk_smp figures against
-signoff/pending (rows flat_timing.LEVEL.ITEM)."""
+"""Times a top level (ibfb, or another top of scripts/levels.py with --level)
+flat, with its partition's netlist under u_channel0 to u_channel3, in one
+OpenSTA session for each mode and corner, and judges the slacks and the
+clk_smp figures against signoff/pending (rows flat_timing.LEVEL.ITEM)."""
 
 import argparse
 import os
@@ -13,7 +13,7 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
-from levels import TOPS, suffix
+from levels import TOPS, constraints, partition, suffix
 
 MODES = ["func", "shift"]
 
@@ -69,12 +69,12 @@ def session_files(arguments, mode, corner, view=False):
         "FLAT_CHANNEL_NETLIST": arguments.channel_netlist,
         "FLAT_TOP_NETLIST": arguments.top_netlist,
         "FLAT_CHANNEL_SPEF": os.path.join(arguments.channel_parasitics, f"{name}.spef"),
-        "FLAT_SDC": os.path.join("constraints", f"ibfb.{mode}.sdc"),
+        "FLAT_SDC": constraints(arguments.level, mode),
     }
     files["FLAT_TOP_SPEF"] = "" if arguments.no_top_spef else os.path.join(arguments.top_parasitics, f"{name}.spef")
     if view:
         stem = corner if mode == "func" else f"{mode}_{corner}"
-        files["FLAT_CHANNEL_VIEW"] = os.path.join(arguments.channel_views, f"ibfb_channel_{stem}.lib")
+        files["FLAT_CHANNEL_VIEW"] = os.path.join(arguments.channel_views, f"{CHANNEL}_{stem}.lib")
         del files["FLAT_CHANNEL_NETLIST"], files["FLAT_CHANNEL_SPEF"]
     return files
 
@@ -255,13 +255,13 @@ def make_parser():
     parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
     parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
     parser.add_argument("--top-netlist", help="default BUILD/LEVEL/6_final.v")
-    parser.add_argument("--channel-netlist", help="default BUILD/ibfb_channel/6_final.v")
+    parser.add_argument("--channel-netlist", help="default BUILD/PARTITION/6_final.v, the level's partition")
     parser.add_argument("--top-parasitics", help="default BUILD/signoff/LEVEL/parasitics")
-    parser.add_argument("--channel-parasitics", help="default BUILD/signoff/ibfb_channel/parasitics")
-    parser.add_argument("--channel-views", help="default BUILD/ibfb_channel/views")
+    parser.add_argument("--channel-parasitics", help="default BUILD/signoff/PARTITION/parasitics")
+    parser.add_argument("--channel-views", help="default BUILD/PARTITION/views")
     parser.add_argument("--no-top-spef", action="store_true",
                         help="development only: leave the top's nets unannotated; the run always fails")
-    parser.add_argument("--out", help="default BUILD/flat, BUILD/flat_eco for ibfb_eco")
+    parser.add_argument("--out", help="default BUILD/flat, or BUILD/flat_eco, BUILD/flat_g128 for those levels")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--threads", type=int, default=1)
@@ -269,16 +269,17 @@ def make_parser():
     return parser
 
 
-# Files left unset, from the level and the build folder; each level's
-# output folder ends in the level's own suffix
+# Files left unset, from the level, its partition and the build folder;
+# each level's output folder ends in the level's own suffix
 def resolve(arguments, out):
     build, level = arguments.build, arguments.level
+    channel = partition(level)
     defaults = {
         "top_netlist": os.path.join(build, level, "6_final.v"),
-        "channel_netlist": os.path.join(build, CHANNEL, "6_final.v"),
+        "channel_netlist": os.path.join(build, channel, "6_final.v"),
         "top_parasitics": os.path.join(build, "signoff", level, "parasitics"),
-        "channel_parasitics": os.path.join(build, "signoff", CHANNEL, "parasitics"),
-        "channel_views": os.path.join(build, CHANNEL, "views"),
+        "channel_parasitics": os.path.join(build, "signoff", channel, "parasitics"),
+        "channel_views": os.path.join(build, channel, "views"),
         "out": os.path.join(build, out + suffix(level)),
     }
     for key, value in defaults.items():

@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------
 """Usage: hold_report.py LEVEL [--build DIR] [--out DIR]
 
-LEVEL is ibfb_channel, ibfb or ibfb_eco. Reads BUILD/LEVEL/6_final.odb and
+LEVEL is a level of scripts/levels.py. Reads BUILD/LEVEL/6_final.odb and
 the logs of the level's hold repair steps, and writes OUT/hold_LEVEL.rpt
 (every hold cell with its step, mode, cause and ends) and OUT/hold_LEVEL.rst
 (the tables for a run record). The cells are found as hold_share.py finds
@@ -32,17 +32,19 @@ from handoff_check import table
 from hold_share import LIMIT_PCT, is_hold_cell, read_block, standard_cells
 from levels import LEVELS, design, start
 
-# Hold repair steps of each level in flow order: log, script, mode
+# Hold repair steps of each design's flow in flow order: log, script, mode
 # The repair after the tree and at global routing reads the functional
 # constraints with the scan enable free, which cover both modes' paths.
-# Each stage of the ECO writes a database of its own, named as its log;
-# only its last repairs hold, on the same constraints.
 STEPS = {
     "ibfb_channel": [("4_cts", "cts.tcl", "func"), ("5_1_grt", "global_route.tcl", "func"),
                      ("5_3_eco", "eco.tcl", "func")],
     "ibfb": [("4_cts", "cts.tcl", "func"), ("4_cts.top_shift_hold", "top_shift_hold.tcl", "shift"),
              ("5_1_grt", "global_route.tcl", "func"), ("5_3_eco", "eco.tcl", "func"),
              ("5_3_eco.top_eco_shift", "top_eco_shift.tcl", "shift")],
+}
+# Steps of a patched level. Each stage of the ECO writes a database of its
+# own, named as its log; only its last repairs hold, on the same constraints.
+PATCH_STEPS = {
     "ibfb_eco": [("eco_1_logic", "eco/flow/logic.py", None), ("eco_2_place", "eco/flow/place.tcl", None),
                  ("eco_3_route", "eco/flow/route.tcl", None), ("eco_4_setup", "eco/flow/setup.tcl", None),
                  ("5_3_eco", "eco/flow/repair.tcl", "func")],
@@ -77,6 +79,10 @@ class Failure(Exception):
     pass
 
 
+def steps_of(level):
+    return PATCH_STEPS[level] if start(level) else STEPS[design(level)]
+
+
 def inserted_count(path):
     if not os.path.exists(path):
         raise Failure(f"{path} is missing")
@@ -98,13 +104,13 @@ def check_logs(level, build):
     final_db = os.path.join(build, level, "6_final.odb")
     if not os.path.exists(final_db):
         raise Failure(f"{final_db} is missing")
-    for step, _, _ in STEPS[level]:
+    for step, _, _ in steps_of(level):
         path = os.path.join(logs, f"{step}.log")
         if not os.path.exists(path):
             raise Failure(f"{path} is missing")
         if os.path.getmtime(path) > os.path.getmtime(final_db):
             raise Failure(f"{step}.log is newer than {final_db}: the level is being rebuilt")
-    listed = {os.path.join(logs, f"{step}.log") for step, _, _ in STEPS[level]}
+    listed = {os.path.join(logs, f"{step}.log") for step, _, _ in steps_of(level)}
     for path in sorted(glob.glob(os.path.join(logs, "*.log"))):
         if path not in listed and INSERTED.search(open(path, errors="replace").read()):
             raise Failure(f"{path} inserts hold cells in a step this report does not know")
@@ -121,7 +127,7 @@ def held(build, level, stage):
 # A copy must come from the stage's last build: it is made after the
 # stage's first log and before the stage's database is last written
 def database_after(level, build, logs, step):
-    name = AFTER.get(level, {}).get(step, step)
+    name = AFTER.get(design(level), {}).get(step, step)
     match = COPY.match(name)
     if not match:
         return name
@@ -148,7 +154,7 @@ def assign_steps(level, build, names):
         raise Failure("hold cells appear or vanish between global and detailed routing")
     assigned, counts, notes = {}, [], []
     previous = set()
-    for step, script, mode in STEPS[level]:
+    for step, script, mode in steps_of(level):
         current = held(build, level, database_after(level, build, logs, step))
         dropped = sorted(previous - current, key=index)
         if dropped:
@@ -163,7 +169,7 @@ def assign_steps(level, build, names):
         counts.append((step, script, mode, len(added)))
         previous = current
     if previous != set(names):
-        raise Failure(f"hold cells appear or vanish after {STEPS[level][-1][0]}")
+        raise Failure(f"hold cells appear or vanish after {steps_of(level)[-1][0]}")
     return assigned, counts, notes
 
 
@@ -175,7 +181,7 @@ def assign_steps(level, build, names):
 def assign_patched(level, build, names):
     origin = start(level)
     origin_db = os.path.join(build, origin, "6_final.odb")
-    first_db = os.path.join(build, level, f"{STEPS[level][0][0]}.odb")
+    first_db = os.path.join(build, level, f"{steps_of(level)[0][0]}.odb")
     kept = held(build, origin, "6_final")
     assigned, counts, notes = assign_steps(origin, build, kept)
     logs = check_logs(level, build)
@@ -184,7 +190,7 @@ def assign_patched(level, build, names):
     counts = [(step, script, mode, count, "") for step, script, mode, count in counts]
 
     previous = kept
-    for step, script, mode in STEPS[level]:
+    for step, script, mode in steps_of(level):
         current = held(build, level, step)
         added, dropped = sorted(current - previous, key=index), sorted(previous - current, key=index)
         if added and mode is None:
@@ -201,7 +207,7 @@ def assign_patched(level, build, names):
         counts.append((step, script, mode or "none", len(added), len(dropped)))
         previous = current
     if previous != set(names):
-        raise Failure(f"hold cells appear or vanish after {STEPS[level][-1][0]}")
+        raise Failure(f"hold cells appear or vanish after {steps_of(level)[-1][0]}")
     return assigned, counts, notes
 
 
@@ -324,7 +330,7 @@ def main():
 
     hold_area = sum(row[2] for row in rows)
     summary = []
-    steps = STEPS[level] + STEPS.get(start(level), [])
+    steps = steps_of(level) + (steps_of(start(level)) if start(level) else [])
     modes = [mode for mode in MODES if any(step[2] == mode for step in steps)]
     for mode in modes:
         for reason in CAUSES:

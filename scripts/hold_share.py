@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------
 """Usage: hold_share.py LEVEL [--stage STAGE] [--build DIR] [--pending FILE]
 
-LEVEL is ibfb_channel, ibfb or ibfb_eco. Reads BUILD/LEVEL/STAGE.odb
+LEVEL is a level of scripts/levels.py. Reads BUILD/LEVEL/STAGE.odb
 (default: the latest of 6_final, 5_2_route, 4_cts, or of 6_final, 5_3_eco
 at the ECO level) and prints the area of the cells that hold repair
 inserted (named hold*) against the standard-cell area (fill cells aside).

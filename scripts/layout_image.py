@@ -4,11 +4,11 @@
 # ---------------------------------------------------------------
 """Usage: layout_image.py LEVEL [--build DIR] [--out FILE] [--width PIXELS]
 
-LEVEL is ibfb_channel, ibfb or ibfb_eco. Draws BUILD/LEVEL/6_final.gds, or
+LEVEL is a level of scripts/levels.py. Draws BUILD/LEVEL/6_final.gds, or
 else the DEF of the latest database (6_final, 5_2_route, 5_1_grt, 4_cts,
 3_place, or at the ECO level 6_final, 5_3_eco and its eco_* stages) with
-the kit's LEFs, in KLayout batch mode into runs/img/LEVEL.png (800 pixels
-wide by default).
+the kit's LEFs and a top's partition abstract, in KLayout batch mode into
+runs/img/LEVEL.png (800 pixels wide by default).
 """
 
 import argparse
@@ -52,7 +52,7 @@ def draw():
 
 def main():
     # Imported here, as KLayout runs this file without the scripts folder
-    from levels import LEVELS, design, start
+    from levels import LEVELS, design, partition, start
 
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("level", choices=list(LEVELS))
@@ -67,8 +67,9 @@ def main():
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", name) for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef")]
     lefs.append(os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_512x32_c2_bm_bist.lef"))
-    if design(arguments.level) == "ibfb":
-        lefs.append(os.path.join(arguments.build, "ibfb_channel", "views", "ibfb_channel.lef"))
+    channel = partition(arguments.level)
+    if channel:
+        lefs.append(os.path.join(arguments.build, channel, "views", f"{design(channel)}.lef"))
 
     source = os.path.join(folder, "6_final.gds")
     if not os.path.exists(source):

@@ -8,10 +8,11 @@ Prints the utilization of the channel's core and of the top's strip from
 the final databases, and the static IR drop of each level from its whole
 sign-off run (BUILD/signoff/LEVEL/report.json) against 2% for the channel,
 1% for the top and 3% for the two together. The top is the level ibfb, or
-ibfb_eco with --top. Exits non-zero on a miss that signoff/pending does not
-hold (rows keyed level_figures.ITEM, where ITEM is ir_ibfb_channel, ir_TOP
-or ir_total, ir_total_eco with the ECO's top), when a pending row covers no
-miss, or when a database or figure is missing.
+another top of scripts/levels.py with --top, and the channel its partition's
+level. Exits non-zero on a miss that signoff/pending does not hold (rows
+keyed level_figures.ITEM, where ITEM is ir_PARTITION, ir_TOP or ir_total,
+ir_total_eco with the ECO's top, ir_total_g128 with the grade's), when a
+pending row covers no miss, or when a database or figure is missing.
 """
 
 import argparse
@@ -25,10 +26,9 @@ except ImportError:
     # The database reader comes with OpenROAD's own Python.
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", *sys.argv])
 
-from levels import TOPS, suffix
+from levels import TOPS, design, partition, suffix
 
 IR_LIMITS = {"ibfb_channel": 2.0, "ibfb": 1.0, "total": 3.0}
-PARTITION = "ibfb_channel"
 
 
 def fail(text):
@@ -73,17 +73,17 @@ def channel_utilization(block):
     return 100.0 * used / area(block.getCoreArea(), scale)
 
 
-def strip_utilization(block):
+def strip_utilization(block, channel):
     """Cells and macros over the strip south of the channels."""
     scale = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
-    channels = [inst for inst in block.getInsts() if inst.getMaster().getName() == PARTITION]
+    channels = [inst for inst in block.getInsts() if inst.getMaster().getName() == channel]
     if not channels:
-        fail(f"no {PARTITION} in the top")
+        fail(f"no {channel} in the top")
     north = min(inst.getBBox().yMin() for inst in channels)
     box = (core.xMin(), core.yMin(), core.xMax(), north)
     used = sum(overlap(inst.getBBox(), *box) for inst in block.getInsts()
-               if not is_fill(inst) and inst.getMaster().getName() != PARTITION)
+               if not is_fill(inst) and inst.getMaster().getName() != channel)
     total = (box[2] - box[0]) * (box[3] - box[1])
     return 100.0 * used / total, (box[3] - box[1]) / scale
 
@@ -108,19 +108,21 @@ def main():
     arguments = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
     pending = read_pending(arguments.pending)
     level = arguments.top
+    channel_level = partition(level)
     name = "top" if level == "ibfb" else f"top ({level})"
 
-    channel = load(os.path.join(arguments.build, PARTITION, "6_final.odb"))
+    channel = load(os.path.join(arguments.build, channel_level, "6_final.odb"))
     top = load(os.path.join(arguments.build, level, "6_final.odb"))
     print(f"PASS  channel utilization {channel_utilization(channel):.1f}% of the core, fill cells aside")
-    strip, height = strip_utilization(top)
+    strip, height = strip_utilization(top, design(channel_level))
     print(f"PASS  {name} strip utilization {strip:.1f}% of the {height:.2f} um strip, SRAMs included, "
           "fill cells aside")
 
-    drops = {key: ir_drop(arguments.build, key) for key in (PARTITION, level)}
-    total = drops[PARTITION][0] + drops[level][0]
-    results = [(PARTITION, "ibfb_channel", drops[PARTITION][0], f"channel IR drop {drops[PARTITION][0]:.3f}%"),
-               (level, "ibfb", drops[level][0], f"{name} IR drop {drops[level][0]:.3f}%"),
+    drops = {key: ir_drop(arguments.build, key) for key in (channel_level, level)}
+    total = drops[channel_level][0] + drops[level][0]
+    results = [(channel_level, design(channel_level), drops[channel_level][0],
+                f"channel IR drop {drops[channel_level][0]:.3f}%"),
+               (level, design(level), drops[level][0], f"{name} IR drop {drops[level][0]:.3f}%"),
                ("total" + suffix(level), "total", total, f"IR drop of both levels {total:.3f}%")]
     failed = 0
     for key, kind, value, text in results:

@@ -1,24 +1,87 @@
+#!/usr/bin/env python3
 # ---------------------------------------------------------------
 # levels.py : build levels, their designs and their origins
 # ---------------------------------------------------------------
-# Level, design, level patched
+
+import collections
+import os
+import sys
+
+# A level patched on another's routed database names it as its start. A
+# top names the level of its hardened partition. Settings and constraints
+# are read from the level's flow and constraints folders, and a grade's
+# levels carry the grade's name.
+Level = collections.namedtuple("Level", "design start partition flow constraints grade")
+
 LEVELS = {
-    "ibfb_channel": ("ibfb_channel", None),
-    "ibfb": ("ibfb", None),
-    "ibfb_eco": ("ibfb", "ibfb"),
+    "ibfb_channel":      Level("ibfb_channel", None,   None,                "flow",      "constraints",      None),
+    "ibfb":              Level("ibfb",         None,   "ibfb_channel",      "flow",      "constraints",      None),
+    "ibfb_eco":          Level("ibfb",         "ibfb", "ibfb_channel",      "flow",      "constraints",      None),
+    "ibfb_channel_g128": Level("ibfb_channel", None,   None,                "flow/g128", "constraints/g128", "g128"),
+    "ibfb_g128":         Level("ibfb",         None,   "ibfb_channel_g128", "flow/g128", "constraints/g128", "g128"),
 }
-TOPS = [level for level, (name, _) in LEVELS.items() if name == "ibfb"]
+TOPS = [level for level, row in LEVELS.items() if row.design == "ibfb"]
 
 
 def design(level):
-    return LEVELS[level][0]
+    return LEVELS[level].design
 
 
 def start(level):
-    return LEVELS[level][1]
+    return LEVELS[level].start
+
+
+def partition(level):
+    return LEVELS[level].partition
+
+
+def grade(level):
+    return LEVELS[level].grade
+
+
+# Level whose stages a level keeps ahead of its own: a patched level has
+# release 1.3's floorplan, flow settings and environment
+def flow_level(level):
+    return start(level) or level
+
+
+def flow_folder(level):
+    return LEVELS[level].flow
+
+
+def constraints_folder(level):
+    return LEVELS[level].constraints
+
+
+def settings(level):
+    return os.path.join(flow_folder(level), f"{design(level)}.settings.tcl")
+
+
+def constraints(level, mode):
+    return os.path.join(constraints_folder(level), f"{design(level)}.{mode}.sdc")
 
 
 # Ending of a level's own output folders beside the release's: build/flat
-# for ibfb, build/flat_eco for ibfb_eco
+# for ibfb, build/flat_eco for ibfb_eco, build/flat_g128 for ibfb_g128
 def suffix(level):
     return level[len(design(level)):]
+
+
+FIELDS = {
+    "design": design, "start": start, "partition": partition, "flow_level": flow_level,
+    "flow": flow_folder, "constraints": constraints_folder, "settings": settings, "grade": grade,
+}
+
+
+# One field of a level, for make and the shell scripts
+def main():
+    if len(sys.argv) != 3 or sys.argv[1] not in LEVELS or sys.argv[2] not in FIELDS:
+        sys.exit(f"usage: levels.py LEVEL FIELD, LEVEL one of {', '.join(LEVELS)}, FIELD one of {', '.join(FIELDS)}")
+    value = FIELDS[sys.argv[2]](sys.argv[1])
+    if value is None:
+        sys.exit(f"levels.py: {sys.argv[1]} has no {sys.argv[2]}")
+    print(value)
+
+
+if __name__ == "__main__":
+    main()

@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------
 # model_check.py : timing models against their levels' own timing
 # ---------------------------------------------------------------
-"""Usage: model_check.py [--handoff DIR] [--work DIR] [--pending FILE] [--threads N]
+"""Usage: model_check.py [--handoff DIR] [--work DIR] [--level LEVEL] [--pending FILE] [--threads N]
 
 Times each hand-off Liberty model, placed alone in a netlist, and the
 level it models, from its final netlist, parasitics and constraints, in
@@ -11,7 +11,10 @@ corner. The block is timed flat, with the partition's netlist and
 parasitics under each instance. Compares setup and hold at the inputs,
 clock to output at the latest and earliest, and the clock latency, and
 writes DIR/model_check.rpt (every port) and DIR/model_check.rst (the
-summary for a run record). Ends in MODEL CHECK PASS or MODEL CHECK FAIL.
+summary for a run record). LEVEL is the top whose views DIR holds (default
+ibfb_eco); pending rows are keyed model_check.MODEL_MODE_CORNER.ITEM, where
+MODEL is a release's design or a grade's level. Ends in MODEL CHECK PASS or
+MODEL CHECK FAIL.
 """
 
 import argparse
@@ -21,6 +24,7 @@ import sys
 import textwrap
 from concurrent.futures import ThreadPoolExecutor
 
+import levels
 from handoff_check import CORNERS, MODES, PARTITION, TOP, kit_libraries, run, table, write_wrapper
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -92,12 +96,13 @@ def clock_names(sdc):
 # its figures with, by corner: the low end of its window of slews for
 # setup, the earliest clock-to-output and the shortest clock tree path,
 # the high end for the others
-def partition_clock_slews(corner):
-    text = open(os.path.join(HERE, "..", "flow", "views.tcl")).read()
+def partition_clock_slews(arguments, corner):
+    script = os.path.join(levels.flow_folder(arguments.partition), "views.tcl")
+    text = open(os.path.join(HERE, "..", script)).read()
     window = re.search(r"set clock_pin_slews \{((?:\s*\w+ \{[\d.]+ [\d.]+\})+)\s*\}", text)
     port = re.search(r"set clock_port \[get_ports (\S+)\]", text)
     if not window or not port:
-        raise Failure("flow/views.tcl sets no clock pin slew that this check can read")
+        raise Failure(f"{script} sets no clock pin slew that this check can read")
     slews = {name: (low, high) for name, low, high in re.findall(r"(\w+) \{([\d.]+) ([\d.]+)\}", window[1])}
     return [f"{port[1]} {slew}" for slew in slews[corner]]
 
@@ -145,7 +150,7 @@ def compare(arguments, level, mode, corner):
     for path in (model_lib, sdc, netlist, spef):
         if not os.path.isfile(path):
             raise Failure(f"{path} is missing")
-    label = f"{level}_{mode}_{corner}"
+    label = f"{arguments.names[level]}_{mode}_{corner}"
     pins = read_model(model_lib)
     clocks = clock_names(sdc)
 
@@ -176,7 +181,7 @@ def compare(arguments, level, mode, corner):
     else:
         # Each figure from the level timed at the edge that the view took it at
         low, high = [session(arguments, f"{label}.block_{end}", libs, netlist, level, spef, sdc, ports, slew)
-                     for end, slew in zip(("low", "high"), partition_clock_slews(corner))]
+                     for end, slew in zip(("low", "high"), partition_clock_slews(arguments, corner))]
         block = {key: (low if (key[1], key[4]) in (("input", "max"), ("output", "min")) else high)[0].get(key)
                  for key in set(low[0]) | set(high[0])}
         latency = {key: (low[1][key][0], high[1][key][1]) for key in low[1]}
@@ -255,11 +260,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--work", default="build/h-model")
+    parser.add_argument("--level", choices=levels.TOPS, default="ibfb_eco")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     pending = read_pending(arguments.pending)
+
+    # Both releases hand off views of the design's name and share its
+    # rows; a grade's models are named by its levels
+    arguments.partition = levels.partition(arguments.level)
+    arguments.names = {design: level if levels.grade(level) else design
+                       for design, level in ((PARTITION, arguments.partition), (TOP, arguments.level))}
 
     jobs = [(level, mode, corner) for level in (PARTITION, TOP) for mode in MODES for corner in CORNERS]
     with ThreadPoolExecutor(max_workers=arguments.threads) as pool:

@@ -4,14 +4,14 @@
 # ---------------------------------------------------------------
 """Usage: scan_flush.py LEVEL [--build DIR] [--netlist FILE] [--channel FILE] [--work DIR]
 
-LEVEL is ibfb_channel, ibfb or ibfb_eco (the top after the ECO).
-Traces each chain of the netlist (default BUILD/LEVEL/6_final.v) from
-scan_in[k] to scan_out[k], then simulates the netlist in Icarus Verilog
-with the kit's cell and SRAM models in shift mode and checks that a random
-pattern leaves every chain intact after as many cycles as the chain has
-edge-triggered stages. For the top, each channel instance is bound to the
-channel's netlist (default BUILD/ibfb_channel/6_final.v), and the trace
-walks through the lockup latches and into each channel and out again.
+LEVEL is a level of scripts/levels.py. Traces each chain of the netlist
+(default BUILD/LEVEL/6_final.v) from scan_in[k] to scan_out[k], then
+simulates the netlist in Icarus Verilog with the kit's cell and SRAM
+models in shift mode and checks that a random pattern leaves every chain
+intact after as many cycles as the chain has edge-triggered stages. For a
+top, each channel instance is bound to the netlist of the level's
+partition (default BUILD/PARTITION/6_final.v), and the trace walks
+through the lockup latches and into each channel and out again.
 Prints SCAN FAIL and exits non-zero on a chain that cannot be traced or
 does not shift.
 """
@@ -23,7 +23,7 @@ import re
 import subprocess
 import sys
 
-from levels import LEVELS, design
+from levels import LEVELS, design, partition
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELL_MODELS = [os.path.join(KIT, "sg13g2_stdcell", "verilog", name) for name in ("sg13g2_stdcell.v", "sg13g2_udp.v")]
@@ -193,7 +193,7 @@ def main():
     work = arguments.work or os.path.join(arguments.build, arguments.level, "scan_flush")
     netlists = [netlist]
     if top != CHANNEL:
-        netlists.append(arguments.channel or os.path.join(arguments.build, CHANNEL, "6_final.v"))
+        netlists.append(arguments.channel or os.path.join(arguments.build, partition(arguments.level), "6_final.v"))
     for path in netlists:
         if not os.path.exists(path):
             fail(f"{path} is missing")

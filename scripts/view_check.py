@@ -2,12 +2,13 @@
 # ---------------------------------------------------------------
 # view_check.py : channel timing views against flat timing
 # ---------------------------------------------------------------
-"""Times a top level (ibfb, or ibfb_eco with --level) with the channel's
+"""Times a top level (ibfb, or another top with --level) with its partition's
 timing view of each mode and corner, and compares the channel's clock
 latency and the slack at each of its pins with the flat sessions that
 flat_timing.py left in its folder. A pin slack may differ from flat timing
 by 50 ps for setup and 10 ps for hold, and beyond that only on the
-pessimistic side, with a row in signoff/pending."""
+pessimistic side, with a row in signoff/pending (rows keyed
+view_check.PARTITION.ITEM, shared by the tops of one partition)."""
 
 import os
 import re
@@ -16,11 +17,10 @@ from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import flat_timing as flat  # noqa: E402
-from levels import suffix  # noqa: E402
+from levels import partition, suffix  # noqa: E402
 
 TOLERANCE = {"setup": 0.050, "hold": 0.010}
 LATENCY_TOLERANCE = 0.050
-PREFIX = "view_check.ibfb_channel."
 
 # The reset pin is left out. Flat timing bounds it by the top's
 # set_max_delay, and the view by the channel's, which give different
@@ -131,9 +131,10 @@ def main():
         sys.exit(1)
     os.makedirs(arguments.out, exist_ok=True)
 
+    prefix = f"view_check.{partition(arguments.level)}."
     failures = []
     try:
-        pending = flat.read_pending(arguments.pending, PREFIX)
+        pending = flat.read_pending(arguments.pending, prefix)
     except flat.Failure as error:
         pending = {}
         failures.append(str(error))
@@ -178,9 +179,9 @@ def main():
     lines += judged
     for key in sorted(set(pending) - missed - listed):
         if any(line.split()[1] == key for line in judged):
-            failures.append(f"pending row {PREFIX}{key} covers no miss")
+            failures.append(f"pending row {prefix}{key} covers no miss")
         else:
-            lines.append(f"NOTE  pending row {PREFIX}{key} not judged in this run")
+            lines.append(f"NOTE  pending row {prefix}{key} not judged in this run")
     flat.conclude(arguments.out, lines, failures, "VIEW CHECK",
                   f" with {len(missed)} items open in {arguments.pending}" if missed else "")
 
