@@ -345,10 +345,35 @@ reset-x:
 fault-clock-span:
 	$(ibfb_ENV) $(OPENROAD) tests/faults/clock_span_far_sink.tcl
 
+# Flat timing, view check, figures and reset simulation of a top level
+# beside release 1.3's: $(1) level, $(2) ending of its targets and
+# folders, $(3) what its RTL needs first
+define top_checks
+.PHONY: flat-timing-$(2) view-check-$(2) level-figures-$(2) reset-x-$(2) reset-x-final-$(2)
+flat-timing-$(2):
+	scripts/flat_timing.py --level $(1) --build $$(BUILD)
+
+# The partition's timing views against the flat sessions of flat-timing-$(2)
+view-check-$(2):
+	scripts/view_check.py --level $(1) --build $$(BUILD)
+
+level-figures-$(2):
+	scripts/level_figures.py --top $(1) --build $$(BUILD)
+
+reset-x-$(2): $(3)
+	scripts/check_reset_x.sh $$(BUILD)/reset_x_$(2) --level $(1)
+
+reset-x-final-$(2):
+	scripts/check_reset_x.sh $$(BUILD)/reset_x_final_$(2) --level $(1) --final
+endef
+
 # ---------------------------------------------------------------
-# Hand-off views, model check and hold reports
+# Release 1.4, the 128 MHz grade, and the hand-off views, model check
+# and hold reports
 # ---------------------------------------------------------------
-include mk/handoff.mk
+# The hand-off views come last, because they take the directories and
+# environment of whichever level HANDOFF_LEVEL names when they are read
 include mk/eco.mk
 include mk/eco_checks.mk
 include mk/g128.mk
+include mk/handoff.mk

@@ -2,23 +2,37 @@
 # handoff.mk : hand-off views, model check and hold reports
 # ---------------------------------------------------------------
 
-# Top level of the views: the ECO's (release 1.4) or, with
-# HANDOFF_LEVEL=ibfb or the targets ending in -1.3, release 1.3's. Both
-# hold the design ibfb and write views of that name, so each level has
-# folders of its own, told apart by their ending.
-HANDOFF_LEVEL           ?= ibfb_eco
-HANDOFF_TAG_ibfb_eco    :=
-HANDOFF_TAG_ibfb        := -1.3
-ifeq ($(filter ibfb_eco ibfb,$(HANDOFF_LEVEL)),)
-$(error HANDOFF_LEVEL is ibfb_eco or ibfb, not $(HANDOFF_LEVEL))
+# Top level of the views: the ECO's (release 1.4), or with
+# HANDOFF_LEVEL=ibfb or the targets ending in -1.3 release 1.3's, or with
+# HANDOFF_LEVEL=ibfb_g128 or the targets ending in -g128 the 128 MHz
+# grade's. Each holds the design ibfb and writes views of that name, so
+# each level has folders of its own, told apart by their ending.
+HANDOFF_LEVEL            ?= ibfb_eco
+HANDOFF_TAG_ibfb_eco     :=
+HANDOFF_TAG_ibfb         := -1.3
+HANDOFF_TAG_ibfb_g128    := -g128
+HANDOFF_TOPS             := ibfb_eco ibfb ibfb_g128
+ifeq ($(filter $(HANDOFF_TOPS),$(HANDOFF_LEVEL)),)
+$(error HANDOFF_LEVEL is one of $(HANDOFF_TOPS), not $(HANDOFF_LEVEL))
 endif
-HANDOFF_FOLDER_ibfb_eco := $(BUILD)/handoff$(HANDOFF_TAG_ibfb_eco)
-HANDOFF_FOLDER_ibfb     := $(BUILD)/handoff$(HANDOFF_TAG_ibfb)
+HANDOFF_FOLDER_ibfb_eco  := $(BUILD)/handoff$(HANDOFF_TAG_ibfb_eco)
+HANDOFF_FOLDER_ibfb      := $(BUILD)/handoff$(HANDOFF_TAG_ibfb)
+HANDOFF_FOLDER_ibfb_g128 := $(BUILD)/handoff$(HANDOFF_TAG_ibfb_g128)
 
 HANDOFF            := $(HANDOFF_FOLDER_$(HANDOFF_LEVEL))
 HANDOFF_CHECK_WORK := $(BUILD)/h-check$(HANDOFF_TAG_$(HANDOFF_LEVEL))
 HANDOFF_MODEL_WORK := $(BUILD)/h-model$(HANDOFF_TAG_$(HANDOFF_LEVEL))
 HANDOFF_TOP_DIR    := $(BUILD)/$(HANDOFF_LEVEL)
+
+# The top's partition, and the level whose flow settings and environment
+# the top keeps (the ECO keeps release 1.3's), from scripts/levels.py
+HANDOFF_PARTITION  := $(shell python3 scripts/levels.py $(HANDOFF_LEVEL) partition)
+HANDOFF_FLOW_LEVEL := $(shell python3 scripts/levels.py $(HANDOFF_LEVEL) flow_level)
+ifeq ($(and $(HANDOFF_PARTITION),$(HANDOFF_FLOW_LEVEL)),)
+$(error scripts/levels.py gives no partition or flow level of $(HANDOFF_LEVEL))
+endif
+HANDOFF_CHANNEL_DIR   := $($(HANDOFF_PARTITION)_DIR)
+HANDOFF_CHANNEL_VIEWS := $($(HANDOFF_PARTITION)_VIEW_DIR)
 HANDOFF_THREADS  := 4
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := slow typ fast
@@ -34,15 +48,15 @@ handoff_view   = $(patsubst func_%,%,$(1))
 # Inputs of each level, the flow's final files
 # They are hashed into a stamp rather than named as prerequisites, so that
 # no hand-off target starts the flow that builds them.
-ibfb_channel_HANDOFF_INPUTS := $(addprefix $(ibfb_channel_DIR)/6_final.,odb v gds) \
-                               $(CHANNEL_VIEWS)/ibfb_channel.lef
+ibfb_channel_HANDOFF_INPUTS := $(addprefix $(HANDOFF_CHANNEL_DIR)/6_final.,odb v gds) \
+                               $(HANDOFF_CHANNEL_VIEWS)/ibfb_channel.lef
 ibfb_HANDOFF_INPUTS         := $(addprefix $(HANDOFF_TOP_DIR)/6_final.,odb v gds)
 
 # The ECO's databases stand in a folder of their own; the rest of the top's
 # settings hold for it
 ibfb_channel_HANDOFF_FOLDER :=
 ibfb_HANDOFF_FOLDER         :=
-ifneq ($(HANDOFF_TOP_DIR),$(ibfb_DIR))
+ifneq ($(HANDOFF_TOP_DIR),$($(HANDOFF_FLOW_LEVEL)_DIR))
 ibfb_HANDOFF_FOLDER         := RESULT_DIR=$(HANDOFF_TOP_DIR) REPORT_DIR=$(HANDOFF_TOP_DIR)/reports
 endif
 
@@ -50,9 +64,10 @@ endif
 # Parasitics, constraints and netlist of one level
 # ---------------------------------------------------------------
 # $(1) design, $(2) the partition's models for the top, or empty, $(3)
-# the level's folder
+# the level's folder, $(4) the level whose environment and constraints
+# folder it takes
 define handoff_level
-$(1)_HANDOFF_ENV   = $$($(1)_ENV)$$(if $$($(1)_HANDOFF_FOLDER), $$($(1)_HANDOFF_FOLDER)) THREADS=$(HANDOFF_THREADS) \
+$(1)_HANDOFF_ENV   = $$($(4)_ENV)$$(if $$($(1)_HANDOFF_FOLDER), $$($(1)_HANDOFF_FOLDER)) THREADS=$(HANDOFF_THREADS) \
                      HANDOFF_DIR=$(HANDOFF) PARTITION_MODEL=$(2)
 $(1)_HANDOFF_STAMP := $(HANDOFF)/stamps/$(1)
 $(1)_HANDOFF_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(1).$(corner).spef)
@@ -71,7 +86,7 @@ $$($(1)_HANDOFF_SPEF) &: $$($(1)_HANDOFF_STAMP) scripts/handoff_views.tcl $(COMM
 	$$($(1)_HANDOFF_ENV) VIEW=spef $(HANDOFF_OPENROAD) scripts/handoff_views.tcl 2>&1 \
 	    | tee $(HANDOFF_LOGS)/$(1).spef.log
 
-$$($(1)_HANDOFF_SDC): $(HANDOFF)/sdc/$(1).%.sdc: $$($(1)_HANDOFF_SPEF) constraints/$(1).%.sdc \
+$$($(1)_HANDOFF_SDC): $(HANDOFF)/sdc/$(1).%.sdc: $$($(1)_HANDOFF_SPEF) $$($(4)_SDC)/$(1).%.sdc \
         scripts/handoff_views.tcl $(COMMON) $(if $(2),$(foreach corner,$(HANDOFF_CORNERS),$(2)_%_$(corner).lib))
 	@mkdir -p $(HANDOFF)/sdc
 	$$($(1)_HANDOFF_ENV) VIEW=sdc MODE=$$* $(HANDOFF_OPENROAD) scripts/handoff_views.tcl 2>&1 \
@@ -82,8 +97,8 @@ $(HANDOFF)/verilog/$(1).v: $$($(1)_HANDOFF_STAMP)
 	cp $(3)/6_final.v $$@
 endef
 
-$(eval $(call handoff_level,ibfb_channel,,$(ibfb_channel_DIR)))
-$(eval $(call handoff_level,ibfb,$(HANDOFF)/lib/ibfb_channel,$(HANDOFF_TOP_DIR)))
+$(eval $(call handoff_level,ibfb_channel,,$(HANDOFF_CHANNEL_DIR),$(HANDOFF_PARTITION)))
+$(eval $(call handoff_level,ibfb,$(HANDOFF)/lib/ibfb_channel,$(HANDOFF_TOP_DIR),$(HANDOFF_FLOW_LEVEL)))
 
 # ---------------------------------------------------------------
 # Timing models, one mode and corner a session
@@ -92,9 +107,9 @@ $(eval $(call handoff_level,ibfb,$(HANDOFF)/lib/ibfb_channel,$(HANDOFF_TOP_DIR))
 # must postdate its final database
 $(ibfb_channel_HANDOFF_LIBS): $(HANDOFF)/lib/ibfb_channel_%.lib: $(ibfb_channel_HANDOFF_STAMP)
 	@mkdir -p $(@D)
-	@test $(CHANNEL_VIEWS)/ibfb_channel_$(call handoff_view,$*).lib -nt $(ibfb_channel_DIR)/6_final.odb || \
-	    { echo "$(CHANNEL_VIEWS)/ibfb_channel_$(call handoff_view,$*).lib predates the channel's final database"; exit 1; }
-	cp $(CHANNEL_VIEWS)/ibfb_channel_$(call handoff_view,$*).lib $@
+	@test $(HANDOFF_CHANNEL_VIEWS)/ibfb_channel_$(call handoff_view,$*).lib -nt $(HANDOFF_CHANNEL_DIR)/6_final.odb || \
+	    { echo "$(HANDOFF_CHANNEL_VIEWS)/ibfb_channel_$(call handoff_view,$*).lib predates the channel's final database"; exit 1; }
+	cp $(HANDOFF_CHANNEL_VIEWS)/ibfb_channel_$(call handoff_view,$*).lib $@
 
 # The top's, timed flat with the channel's netlist and parasitics in
 # OpenSTA, one mode and corner a session
@@ -112,9 +127,9 @@ $(ibfb_HANDOFF_LIBS): $(HANDOFF)/lib/ibfb_%.lib: $(ibfb_HANDOFF_SPEF) $(ibfb_cha
 # final database
 $(HANDOFF)/lef/ibfb_channel.lef: $(ibfb_channel_HANDOFF_STAMP)
 	@mkdir -p $(@D)
-	@test $(CHANNEL_VIEWS)/ibfb_channel.lef -nt $(ibfb_channel_DIR)/6_final.odb || \
-	    { echo "$(CHANNEL_VIEWS)/ibfb_channel.lef predates the channel's final database"; exit 1; }
-	cp $(CHANNEL_VIEWS)/ibfb_channel.lef $@
+	@test $(HANDOFF_CHANNEL_VIEWS)/ibfb_channel.lef -nt $(HANDOFF_CHANNEL_DIR)/6_final.odb || \
+	    { echo "$(HANDOFF_CHANNEL_VIEWS)/ibfb_channel.lef predates the channel's final database"; exit 1; }
+	cp $(HANDOFF_CHANNEL_VIEWS)/ibfb_channel.lef $@
 
 $(HANDOFF)/lef/ibfb.lef: $(ibfb_HANDOFF_STAMP) scripts/handoff_views.tcl flow/pin_access.tcl $(COMMON)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -123,7 +138,7 @@ $(HANDOFF)/lef/ibfb.lef: $(ibfb_HANDOFF_STAMP) scripts/handoff_views.tcl flow/pi
 
 $(HANDOFF)/gds/ibfb.gds: $(ibfb_HANDOFF_STAMP) $(ibfb_channel_HANDOFF_STAMP) scripts/handoff_gds.py
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	klayout -zz -rd top_gds=$(HANDOFF_TOP_DIR)/6_final.gds -rd channel_gds=$(ibfb_channel_DIR)/6_final.gds \
+	klayout -zz -rd top_gds=$(HANDOFF_TOP_DIR)/6_final.gds -rd channel_gds=$(HANDOFF_CHANNEL_DIR)/6_final.gds \
 	    -rd out_file=$@ -r scripts/handoff_gds.py 2>&1 | tee $(HANDOFF_LOGS)/gds.log
 
 HANDOFF_TIMING := $(foreach level,ibfb_channel ibfb,$($(level)_HANDOFF_SPEF) $($(level)_HANDOFF_LIBS) \
@@ -136,6 +151,7 @@ HANDOFF_VIEWS  := $(HANDOFF)/gds/ibfb.gds $(HANDOFF)/lef/ibfb.lef $(HANDOFF)/lef
 # ---------------------------------------------------------------
 .PHONY: handoff handoff-views handoff-check model-check hold-report-channel hold-report-top
 .PHONY: handoff-1.3 handoff-views-1.3 handoff-check-1.3 model-check-1.3
+.PHONY: handoff-g128 handoff-views-g128 handoff-check-g128 model-check-g128
 
 handoff: handoff-views
 	scripts/handoff_check.py --handoff $(HANDOFF) --work $(HANDOFF_CHECK_WORK) --threads $(HANDOFF_THREADS)
@@ -149,16 +165,20 @@ handoff-check:
 	scripts/handoff_check.py --handoff $(HANDOFF) --work $(HANDOFF_CHECK_WORK) --threads $(HANDOFF_THREADS)
 
 model-check: $(HANDOFF_TIMING)
-	scripts/model_check.py --handoff $(HANDOFF) --work $(HANDOFF_MODEL_WORK) --threads $(HANDOFF_THREADS)
+	scripts/model_check.py --handoff $(HANDOFF) --work $(HANDOFF_MODEL_WORK) --level $(HANDOFF_LEVEL) \
+	    --threads $(HANDOFF_THREADS)
 
-# Release 1.3's views and checks in its own folder
+# Release 1.3's and the grade's views and checks in their own folders
 handoff-1.3 handoff-views-1.3 handoff-check-1.3 model-check-1.3:
 	$(MAKE) $(@:-1.3=) HANDOFF_LEVEL=ibfb
 
-# Each top's report beside its views; the channel's, which both tops hold,
-# beside the views of HANDOFF_LEVEL
+handoff-g128 handoff-views-g128 handoff-check-g128 model-check-g128:
+	$(MAKE) $(@:-g128=) HANDOFF_LEVEL=ibfb_g128
+
+# Each top's report beside its views; the partition's, which the releases'
+# tops share, beside the views of HANDOFF_LEVEL
 hold-report-channel:
-	scripts/hold_report.py ibfb_channel --build $(BUILD) --out $(HANDOFF)
+	scripts/hold_report.py $(HANDOFF_PARTITION) --build $(BUILD) --out $(HANDOFF)
 
 hold-report-top:
 	scripts/hold_report.py ibfb --build $(BUILD) --out $(HANDOFF_FOLDER_ibfb)
