@@ -70,3 +70,5 @@ grade-files-check:
 	scripts/grade_files.py --check
 
 build-g128: final-channel-g128 views-channel-g128 final-top-g128
+
+include mk/g128_checks.mk

@@ -200,6 +200,8 @@ changes.
 | `make scan-flush-channel`, `make scan-flush-top` | a pattern shifted through every chain of the final netlists |
 | `make reset-x` | the four-state reset simulation |
 | `make -j 7 handoff`, `make handoff-check`, `make model-check` | the hand-off views into build/handoff and their read-back (the block's six models take about half an hour each, so they run side by side); the block's and the partition's Liberty models against their own timing |
+| `make signoff-g128` | the 128 MHz grade's two levels from a clean checkout to GDS, the sign-off run of each, and the own checks above on the grade's levels (`scripts/signoff_g128.sh`, logs in build/signoff-g128) |
+| `make -j 7 handoff-g128`, `make handoff-check-g128`, `make model-check-g128` | the same hand-off views and checks for the grade, in build/handoff-g128 (or `HANDOFF_LEVEL=ibfb_g128`) |
 | `tb/run.sh` | builds the top's testbench with Verilator and runs its fifteen runs (the top's sign-off takes the first twelve) |
 | `BENCH=channel tb/run.sh` | builds the channel partition's own testbench and runs its ten runs, all of which the channel's sign-off takes |
 | `python3 scripts/integration_figures.py build` | prints the integration notes' pin, timing, hold-cell, scan, supply, IR-drop, power and wire figures from a finished build |
@@ -226,7 +228,8 @@ both for `func` and `shift` at the slow, typical and fast corners, the final
 netlists, SPEF of both levels at each RC corner (equal to sign-off's) and the
 SDC of each level and mode as read, and then reads each view back with the
 tool that consumes it. `make handoff-1.3` builds release 1.3's views into
-`build/handoff-1.3`. None of these outputs is committed. The integration
+`build/handoff-1.3`, and `make handoff-g128` the grade's into
+`build/handoff-g128`. None of these outputs is committed. The integration
 notes are in doc/integration.rst.
 
 ## Documents
