@@ -39,8 +39,8 @@ def grade(level):
     return LEVELS[level].grade
 
 
-# Level whose stages a level keeps ahead of its own: a patched level has
-# release 1.3's floorplan, flow settings and environment
+# Level whose stages a level keeps ahead of its own: a patched level keeps
+# its start's floorplan, flow settings and environment
 def flow_level(level):
     return start(level) or level
 

@@ -24,8 +24,8 @@ import sys
 import textwrap
 from concurrent.futures import ThreadPoolExecutor
 
-import levels
 from handoff_check import CORNERS, MODES, PARTITION, TOP, kit_libraries, run, table, write_wrapper
+import levels
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
@@ -225,14 +225,25 @@ def plain(value):
     return "none" if value is None else f"{value:.3f}"
 
 
-def read_pending(path):
+# Name of a level's models in their labels and pending rows: both releases
+# hand off views of the design's name and share its rows, and a grade's
+# models are named by its levels
+def model_name(level):
+    return level if levels.grade(level) else levels.design(level)
+
+
+# Rows of this hand-off's models, and of none that another top's names
+def read_pending(path, names):
     if not os.path.isfile(path):
         raise Failure(f"{path} is missing")
+    others = {model_name(level) for level in levels.LEVELS} - set(names)
     rows = {}
     for line in open(path):
         fields = line.split(None, 1)
         if fields and fields[0].startswith(PREFIX):
-            rows[fields[0][len(PREFIX):]] = fields[1].strip() if len(fields) > 1 else ""
+            key = fields[0][len(PREFIX):]
+            if key.split(".")[0].rsplit("_", 2)[0] not in others:
+                rows[key] = fields[1].strip() if len(fields) > 1 else ""
     return rows
 
 
@@ -265,13 +276,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
-    pending = read_pending(arguments.pending)
-
-    # Both releases hand off views of the design's name and share its
-    # rows; a grade's models are named by its levels
     arguments.partition = levels.partition(arguments.level)
-    arguments.names = {design: level if levels.grade(level) else design
-                       for design, level in ((PARTITION, arguments.partition), (TOP, arguments.level))}
+    arguments.names = {PARTITION: model_name(arguments.partition), TOP: model_name(arguments.level)}
+    pending = read_pending(arguments.pending, arguments.names.values())
 
     jobs = [(level, mode, corner) for level in (PARTITION, TOP) for mode in MODES for corner in CORNERS]
     with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
