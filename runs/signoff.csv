@@ -29,6 +29,21 @@ ibfb_channel,setup_slack_ns,0.735926
 ibfb_channel,synth_cells,32980
 ibfb_channel,timed_endpoints,24302
 ibfb_channel,wire_length_um,1.61969e+06
+ibfb_channel_g128,bench_latency_cycles,12
+ibfb_channel_g128,bench_slices_per_cycle,1
+ibfb_channel_g128,cell_area_um2,608490
+ibfb_channel_g128,core_area_um2,1.52048e+06
+ibfb_channel_g128,die_area_um2,1.55888e+06
+ibfb_channel_g128,excepted_endpoints,8
+ibfb_channel_g128,exceptions,8
+ibfb_channel_g128,hold_slack_ns,0.033563
+ibfb_channel_g128,max_delays_ns,47.8125
+ibfb_channel_g128,period_ns,7.8125
+ibfb_channel_g128,power_mw,48.0559
+ibfb_channel_g128,setup_slack_ns,0.336272
+ibfb_channel_g128,synth_cells,32980
+ibfb_channel_g128,timed_endpoints,24302
+ibfb_channel_g128,wire_length_um,1.62604e+06
 ibfb_eco,bench_latency_cycles,19
 ibfb_eco,bench_slices_per_cycle,1
 ibfb_eco,cell_area_um2,140157
@@ -44,3 +59,18 @@ ibfb_eco,setup_slack_ns,0.211335
 ibfb_eco,synth_cells,3079
 ibfb_eco,timed_endpoints,7010
 ibfb_eco,wire_length_um,1.24301e+06
+ibfb_g128,bench_latency_cycles,19
+ibfb_g128,bench_slices_per_cycle,1
+ibfb_g128,cell_area_um2,142742
+ibfb_g128,core_area_um2,7.86105e+06
+ibfb_g128,die_area_um2,7.95482e+06
+ibfb_g128,excepted_endpoints,366
+ibfb_g128,exceptions,24
+ibfb_g128,hold_slack_ns,0.074554
+ibfb_g128,max_delays_ns,67.8125
+ibfb_g128,period_ns,7.8125
+ibfb_g128,power_mw,207.589
+ibfb_g128,setup_slack_ns,0.163391
+ibfb_g128,synth_cells,3079
+ibfb_g128,timed_endpoints,7010
+ibfb_g128,wire_length_um,1.2186e+06
