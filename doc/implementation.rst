@@ -1701,3 +1701,53 @@ figures stand beside them. The grade's sign-off configurations name the
 kit's library at each corner, so that sign-off, flat timing and the flow
 read the same cells. The typical and fast corners and shift mode carry the
 same ranges; their paths were not compared part by part.
+
+14.6 Results
+------------
+
+The grade was closed in runs 032 to 036 (runs/032_grade.rst). The
+channel's first build (run 032) met timing with the release's steps alone,
+at +0.227 ns on the SRAM read; the SRAM clock step took the read to
++0.336 ns (run 033). The channel's sign-off then found a register output at
+310.8 fF against 300 on its scaled extraction, which the flow's nominal
+reports had missed, and the top's found two clock branches over the fanout
+limit, left by the routed clock step; a step on each level's routed
+database mends each (``flow/g128/electrical_eco.tcl``,
+``flow/g128/clock_fanout.tcl``). The top's first tree read +0.054 ns at an
+AHB read path and +0.076 ns into scan chain 7's lockup latch, and the top
+repairs with a setup margin of 0.2 ns and stronger scan hops since (run
+035). The figures of run 036's databases against release 1.4 are given in
+the following table (slow corner for setup, fast for hold).
+
+================================ ================ ================
+Figure                           Release 1.4      Grade, run 036
+                                 (8.474 ns)       (7.8125 ns)
+================================ ================ ================
+channel setup, sign-off          +0.736           +0.336
+channel hold, sign-off           +0.061           +0.034
+SRAM read, channel (flat)        +0.83            +0.336 / +0.371
+top setup, sign-off              +0.211           +0.163
+top hold, sign-off               +0.078           +0.075
+setup, flat                      +0.038           +0.163
+hold, flat                       +0.037           +0.034
+flat skew, slow                  0.532            0.566
+insertion at top sinks           2.778            2.723
+insertion at channel sinks       3.159            3.093
+AHB ahb_haddr to ahb_hrdata      +0.038           +1.273
+into scan chain 7's lockup latch +0.505           +0.726
+samples into u_align             +0.280 (a)       +0.411
+kick outputs                     +1.087           +0.163
+held access into clk_smp         --               +1.049
+hold share, channel and top      0.98%, 5.77%     0.89%, 5.66%
+power at the workload            188.0 mW         207.6 mW
+IR drop, channel and top         0.081%, 0.149%   0.109%, 0.156%
+================================ ================ ================
+
+(a) release 1.4's layout timed at the grade's constraints (section 14.1).
+
+The grade's thinnest setup is the kick output from computed_data[25] to
+kick_data[25], whose 3.8 ns budget is fixed in ns: +0.163 ns flat and at
+sign-off, which now read the same cells. Release 1.4's sign-off figures
+were taken with the tool's default library (section 14.5), so its top
+setup of +0.211 ns compares with the grade's +0.163 ns only through the
+flat figures.

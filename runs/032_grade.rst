@@ -102,3 +102,56 @@ limit of 8, through its span buffers and leaf twins. Its lvs check could not
 judge the channel inside while the channel's own sign-off was running.
 ``flow/g128/clock_fanout.tcl``, a step after the top's routed repairs,
 splits such nets over twins of their driver (run 036).
+
+6 The grade signed off on the dev build (run 036, commit e05a276)
+==================================================================
+
+With the clock fanout step, the top was built again from its hold ECO. On
+these databases both levels passed sign-off, the kit's cell library at
+every corner.
+
+.. code-block:: text
+
+   SIGNOFF PASS ibfb_channel_g128: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS ibfb_g128: 31 passed; not applicable: frozen, rebuilt, record
+
+Every own check of the grade passed: floorplan, hold share and hold report
+of each level, scan flush of each level, four-state reset on the RTL and
+on the final netlists, the channel's clock report (skew 0.345 ns, insertion
+1.320 ns at the slow corner), flat timing in both modes at three corners
+(FLAT TIMING PASS) and level figures (LEVEL FIGURES PASS). The view check
+passed with six hold-pessimistic residues of 0.028 to 0.046 ns, which
+signoff/pending lists as the release's are listed. Flat timing read the
+following.
+
+.. code-block:: text
+
+   mode   corner    setup     hold  b.setup   b.hold    skew skew ch ins top  ins ch
+   func   slow      0.163    0.217    0.830    0.717   0.566   0.335   2.723   3.093
+   func   typ       1.190    0.102    1.935    0.393   0.448   0.241   1.710   2.031
+   func   fast      1.631    0.034    2.534    0.176   0.364   0.183   1.144   1.415
+   shift  slow     14.460    0.217   16.189    0.717
+   shift  typ      17.261    0.102   17.298    0.393
+   shift  fast     17.884    0.034   17.887    0.176
+
+The before-and-after table against release 1.4 is in implementation
+section 14.6. The stage checksums of the dev build are not those of a
+clean build (section 7).
+
+7 Clean builds (runs 037 and 038)
+=================================
+
+Run 037 is a clean ``make signoff-g128`` of e05a276 in a new checkout,
+with ``build/`` and HOME empty and the locked limits beside it. Its
+channel matched the dev build's MD5 up to the tree's own database
+(``4_1_tree.odb``, 65a9e8c2) and differed from the tree stage's repair on
+(``4_cts.before_sram_clock_ahead.odb`` bb7bdcdc against ecaef6b4 in runs
+032 and 033, which agreed with each other). The dev build ran in a
+checkout whose ``build/`` is a link to another folder, the clean one in a
+plain folder; the cause was not found in this run.
+
+Run 038 is a clean ``make signoff`` of a6a6757, the commit that made the
+own checks take the grade's levels, run at the lowest CPU priority beside
+the grade's runs. Its channel and release 1.3 top matched run 030's MD5 at
+every stage (channel 9825ade0 to 97203487, top 460ac9a1 to a2702915), and
+its channel's sign-off passed (``SIGNOFF PASS ibfb_channel: 30 passed``).

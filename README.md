@@ -34,6 +34,20 @@ and `ibfb`, and `SIGNOFF PASS ibfb_eco: 32 passed` in a sign-off run on
 its build. Release 1.3
 (commit 6ba0273, run 024) stays buildable by name and is superseded.
 
+**Release 1.5, the 128 MHz grade, in progress.** Release 1.5 is the same
+block at a clk_smp period of 7.8125 ns (specification, section 17), built
+afresh at the levels `ibfb_channel_g128` and `ibfb_g128` with release 1.4's
+function (implementation document, section 14). On the dev build of
+e05a276 (run 036) both levels passed sign-off (`SIGNOFF PASS
+ibfb_channel_g128: 30 passed`, `SIGNOFF PASS ibfb_g128: 31 passed`) and every
+own check of the grade; the release bars, the hand-off and a clean `make
+signoff-g128` are given under Releases and Open items.
+
+![Grade layout](runs/img/ibfb_g128.png)
+
+The grade's final GDS, from run 036 (commit e05a276), drawn by `make
+image-top-g128`.
+
 ## Targets and measured results
 
 The targets are those of the specification and the locked limits. Each
@@ -87,6 +101,34 @@ sign-off's parasitics of both levels.
 | Sign-off, release 1.3's top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 5962898, run 030; 5c0104a, run 024 |
 | Sign-off, release 1.4 (ibfb_eco) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, on run 031's clean build of 64e4ffd; 31 checks and every goal in run 030 at 5962898, where the pending row alone failed | 64e4ffd, run 031 |
 | Release bars | `signoff run --release` passes | ibfb_eco SIGNOFF PASS, 33 checks, the lock comparison included; channel 31 and release 1.3's top 32 checks at 6ba0273 (run 024) | 7126e99, run 030 |
+
+### The 128 MHz grade (release 1.5)
+
+The grade's targets are the specification's at 7.8125 ns (section 17) and
+the locked limits of `ibfb_channel_g128` and `ibfb_g128`. Its figures are
+from run 036 (runs/032_grade.rst), the dev build of e05a276: sign-off of
+each level with the kit's cell library, and flat timing on both levels'
+final netlists and sign-off parasitics.
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| Setup, channel, routed, both modes, three corners | 0 ns | +0.336 ns (func, slow, the notch state SRAM read) | e05a276, run 036 (signoff) |
+| Hold, channel, routed | 0 ns | +0.034 ns (fast) | e05a276, run 036 (signoff) |
+| SRAM read, channel | positive | +0.336 ns (notch state), +0.371 ns (history), with the SRAM clocked one tree level ahead | e05a276, runs 033 and 036 (flat sta) |
+| Setup, top, routed | 0 ns | +0.163 ns (func, slow, computed_data[25] to kick_data[25]) | e05a276, run 036 (signoff) |
+| Hold, top, routed | 0 ns | +0.075 ns (fast) | e05a276, run 036 (signoff) |
+| Setup, flat | 0 ns | +0.163 ns (the same path); across the boundary +0.830 ns | e05a276, run 036 (flat_timing.py) |
+| Hold, flat | 0 ns | +0.034 ns (fast); across the boundary +0.176 ns | e05a276, run 036 (flat_timing.py) |
+| clk_smp skew in a channel | 0.5 ns | 0.335 / 0.241 / 0.183 ns slow / typ / fast (flat); 0.310 ns (channel sign-off) | e05a276, run 036 |
+| clk_smp skew flat | 0.7 ns (margin 0.6) | 0.566 / 0.448 / 0.364 ns | e05a276, run 036 (flat_timing.py) |
+| Insertion at top sinks, slow | 3.0 ns (margin 2.9) | 2.723 ns | e05a276, run 036 (flat_timing.py) |
+| Insertion at channel sinks, slow | 5.1 ns | 3.093 ns | e05a276, run 036 (flat_timing.py) |
+| Hold-buffer share | under 8% | channel 0.89%, top 5.66% (482 cells) | e05a276, run 036 (hold_share.py) |
+| Static IR drop | 2% channel, 1% top | 0.109%, 0.156% | e05a276, run 036 (signoff, level_figures.py) |
+| Power at the workload | (reported) | 207.6 mW at 128 MHz (channel alone 48.1 mW) | e05a276, run 036 (signoff) |
+| Latency, throughput | 20 cycles, 1 slice per cycle | 19 cycles (148.4 ns), 1.0 | e05a276, run 036 (signoff) |
+| Channel views against flat timing | as for release 1.4 | pass, with six hold-pessimistic residues of 0.028 to 0.046 ns listed | e05a276, run 036 (view_check.py) |
+| Sign-off | SIGNOFF PASS | `ibfb_channel_g128` 30 checks, `ibfb_g128` 31 checks | e05a276, run 036 |
 
 ## Releases
 
@@ -263,10 +305,14 @@ signoff/pending with its figure and cause.
 - Release 1.4's thinnest margin is setup at ahb_haddr[12] to
   ahb_hrdata[24], a release path whose input buffer the ECO's logic step
   loads with new gates: +0.211 ns at sign-off and +0.038 ns flat at the
-  slow corner (run 030). Flat timing reads it 0.173 ns lower than sign-off,
-  which times the top with the channel by its views; the cause of that
-  difference on a path of the top alone was not traced. Release 1.3 had
-  +0.312 and +0.285 ns.
+  slow corner (run 030). Flat timing reads it 0.173 ns lower than sign-off
+  because the sign-off tool's default copy of the cell library lacks the
+  kit's input capacitance ranges (implementation document, section 14.5);
+  the flat figure is the right one. The releases' sign-off figures carry
+  that library, up to 0.177 ns optimistic in setup and 0.067 ns in hold
+  against the kit's; releases 1.3 and 1.4 keep their configurations, and
+  the grade's sign-off names the kit's library. Release 1.3 had +0.312 and
+  +0.285 ns.
 - The ECO's routing runs in 22 steps of its own sessions, and the ECO's
   build took 73 minutes in run 030. The rounds that route the marked ECO
   nets again raised the markers in the antenna cycle (run 029, section 3).
