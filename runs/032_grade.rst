@@ -155,3 +155,31 @@ own checks take the grade's levels, run at the lowest CPU priority beside
 the grade's runs. Its channel and release 1.3 top matched run 030's MD5 at
 every stage (channel 9825ade0 to 97203487, top 460ac9a1 to a2702915), and
 its channel's sign-off passed (``SIGNOFF PASS ibfb_channel: 30 passed``).
+
+Run 037 took 109 minutes and exited with ``18 passed, 1 failed``: SIGNOFF
+PASS at both levels and every own check but the view check, which failed
+on eight pessimistic residues that had no rows at e05a276 (hold 0.028 to
+0.050 ns, setup 0.053 ns at the slow corner). With the rows of a later
+commit the same check passed on run 037's build (``VIEW CHECK PASS with 8
+items open``). Run 037's figures: channel setup +0.338 ns and hold +0.035
+ns, top setup +0.239 ns and hold +0.041 ns at sign-off; flat setup +0.239
+ns, hold +0.035 ns, flat skew 0.541 ns, insertion 2.787 and 3.148 ns; hold
+share 0.89% (331 cells) and 6.04% (505 cells); IR drop 0.109% and 0.166%;
+power 206.2 mW. Stage MD5 of run 037 (channel, top): 1_synth.v 9825ade0,
+6c350bdc; 3_place 4520c34e, 5747e463; 4_cts 04ee4c7a, 3fc37a7f; 5_2_route
+e6f0c92a, 41b0c4fe; 6_final 2b6ddf94, ecafa1a2.
+
+Run 038's top sign-off passed too (``SIGNOFF PASS ibfb: 31 passed``); the
+run was in the ECO's build when the session ended, so release 1.4 was not
+rebuilt at a6a6757.
+
+8 Release bars and hand-off on the dev build
+============================================
+
+On run 036's build at a087a66, whose record rows are that build's:
+``SIGNOFF PASS ibfb_channel_g128: 31 passed`` and ``SIGNOFF PASS ibfb_g128:
+32 passed`` under ``--release``; ``make -j 4 handoff-g128`` HANDOFF PASS, 20
+views read back; ``make handoff-check-g128`` HANDOFF PASS; ``make
+model-check-g128`` MODEL CHECK PASS with 0 misses and 12 residues, each the
+views' guard on an earliest clock to output (0.025 to 0.029 ns), listed in
+signoff/pending. None of these ran on run 037's build.

@@ -40,8 +40,17 @@ afresh at the levels `ibfb_channel_g128` and `ibfb_g128` with release 1.4's
 function (implementation document, section 14). On the dev build of
 e05a276 (run 036) both levels passed sign-off (`SIGNOFF PASS
 ibfb_channel_g128: 30 passed`, `SIGNOFF PASS ibfb_g128: 31 passed`) and every
-own check of the grade; the release bars, the hand-off and a clean `make
-signoff-g128` are given under Releases and Open items.
+own check of the grade. A clean `make signoff-g128` of e05a276 in a new
+checkout (run 037, 109 minutes) gave SIGNOFF PASS at both levels (30 and
+31 checks) and passed every own check but the view check, whose grade rows
+were added after that commit (a087a66 onwards); with them the same check
+passes on run 037's build. Its databases differ from the dev build's from
+the channel's tree repair on, which is not explained (Open items). On the
+dev build, `signoff run --release` gave `SIGNOFF PASS ibfb_channel_g128: 31
+passed` and `SIGNOFF PASS ibfb_g128: 32 passed` at a087a66, and `make -j 4
+handoff-g128` (HANDOFF PASS, 20 views) and `make handoff-check-g128`
+passed, and `make model-check-g128` gave MODEL CHECK PASS with 0 misses
+and 12 listed residues (the views' guard, 0.025 to 0.029 ns). The issue of the grade stays open.
 
 ![Grade layout](runs/img/ibfb_g128.png)
 
@@ -129,6 +138,8 @@ final netlists and sign-off parasitics.
 | Latency, throughput | 20 cycles, 1 slice per cycle | 19 cycles (148.4 ns), 1.0 | e05a276, run 036 (signoff) |
 | Channel views against flat timing | as for release 1.4 | pass, with six hold-pessimistic residues of 0.028 to 0.046 ns listed | e05a276, run 036 (view_check.py) |
 | Sign-off | SIGNOFF PASS | `ibfb_channel_g128` 30 checks, `ibfb_g128` 31 checks | e05a276, run 036 |
+| Clean build | SIGNOFF PASS and every own check | SIGNOFF PASS at both levels (30, 31 checks); top setup +0.239 ns, hold +0.041 ns; flat setup +0.239 ns, hold +0.035 ns, flat skew 0.541 ns, insertion 2.787 / 3.148 ns; hold share 0.89% and 6.04%; IR drop 0.109% and 0.166%; 206.2 mW. View check failed at that commit for want of its rows, and passes with them | e05a276, run 037 |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS, 31 checks (channel) and 32 (top), on run 036's build | a087a66, run 036 |
 
 ## Releases
 
@@ -301,6 +312,24 @@ reason from a report, a review finding or a failing test.
 
 The following are open. Each miss that a check reports stands in
 signoff/pending with its figure and cause.
+
+- Release 1.5 (the 128 MHz grade) is not released. The dev build (run
+  036) and the clean build (run 037) of the same inputs differ from the
+  channel's tree stage repair on (4_1_tree.odb equal, 4_cts differs); the
+  dev checkout's `build/` is a link, the clean one's a plain folder, and
+  the cause was not found. The release bars and the hand-off ran on the
+  dev build, not on the clean one, and the committed record rows are the
+  dev build's (runs/032_grade.rst, section 8).
+- A whole clean `make signoff` of the releases after the own checks took
+  the grade's levels (a6a6757, run 038) rebuilt release 1.3 to run 030's
+  MD5 at every stage of both levels with SIGNOFF PASS for `ibfb_channel`
+  and `ibfb`; it was stopped in the ECO's build, so release 1.4's stages
+  and checks were not rebuilt at that commit.
+- The grade's SRAM clock step runs after the release tree stage's repair,
+  so the hold buffers placed for the later SRAM clock stay (review G3), and
+  `flow/g128/electrical_eco.tcl` repeats the driver sizing of the release
+  script `flow/top_eco_shift.tcl`, which stays unchanged because it is an
+  input of release 1.3.
 
 - Release 1.4's thinnest margin is setup at ahb_haddr[12] to
   ahb_hrdata[24], a release path whose input buffer the ECO's logic step
