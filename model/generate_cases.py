@@ -260,6 +260,9 @@ def check_program(case, ibfb):
         if address == model.CONTROL_ADDRESS and data & model.ARM_CAPTURE:
             if inside(ibfb.capture_lines, line - WINDOW_BEFORE, last):
                 raise ValueError(f"{where}: ARM_CAPTURE too close to slot 0 at the kick pins")
+        if address == model.KICK_ENABLE_ADDRESS and kind != READ:
+            if inside(ibfb.capture_lines, line - WINDOW_BEFORE, last):
+                raise ValueError(f"{where}: KICK_ENABLE write too close to slot 0 at the kick pins")
         if address == model.STATUS_ADDRESS and kind != READ:
             if inside(ibfb.fault_lines, first, last):
                 raise ValueError(f"{where}: MARKER_FAULT clear meets a marker fault")

@@ -39,12 +39,14 @@ LINK_ADDRESS = 0x0008
 CONTROL_ADDRESS = 0x0010
 STATUS_ADDRESS = 0x0014
 ALIGN_ADDRESS = 0x0018
+KICK_ENABLE_ADDRESS = 0x001C
 PAGE_BASE = 0x0400
 PAGE_SIZE = 0x0400
 OBSERVE_BASE = 0x2000
 OBSERVE_WORDS = 512
 
 ID_VALUE = 0x1BFB0100
+ALL_CHANNELS = (1 << CHANNELS) - 1
 
 ARM_SWAP = 1 << 0
 ARM_CAPTURE = 1 << 1
@@ -409,6 +411,8 @@ class IbfbModel:
     def __init__(self, taps=TAPS):
         self.tap_count = taps
         self.align = [0] * PICKUPS
+        self.kick_enable = ALL_CHANNELS
+        self.enable_in_force = ALL_CHANNELS
         self.shadow = [ChannelCoefficients(taps) for _ in range(CHANNELS)]
         self.channels = [Channel(taps) for _ in range(CHANNELS)]
 
@@ -482,6 +486,8 @@ class IbfbModel:
             return True, self.status()
         if address == ALIGN_ADDRESS:
             return True, sum(a << (2 * p) for p, a in enumerate(self.align))
+        if address == KICK_ENABLE_ADDRESS:
+            return True, self.kick_enable
         channel, offset = self._page(address)
         if channel is not None:
             data = self.shadow[channel].read(offset)
@@ -493,12 +499,13 @@ class IbfbModel:
 
     # An OKAY write leaves on ahb_hrdata the word that the register side
     # returned. That is zero for CONTROL, the value before the write for
-    # STATUS and ALIGN, and the channel's last page read for a page word.
+    # STATUS, ALIGN and KICK_ENABLE, and the channel's last page read for a
+    # page word.
     def write(self, address, data):
         channel, _ = self._page(address)
         if channel is not None:
             bus = self.channel_read_data[channel]
-        elif address in (STATUS_ADDRESS, ALIGN_ADDRESS):
+        elif address in (STATUS_ADDRESS, ALIGN_ADDRESS, KICK_ENABLE_ADDRESS):
             bus = self._read(address)[1]
         else:
             bus = 0
@@ -526,6 +533,9 @@ class IbfbModel:
         if address == ALIGN_ADDRESS:
             self.align = [(data >> (2 * p)) & 3 for p in range(PICKUPS)]
             return True
+        if address == KICK_ENABLE_ADDRESS:
+            self.kick_enable = data & ALL_CHANNELS
+            return True
         channel, offset = self._page(address)
         if channel is not None:
             if self.swap_armed:
@@ -549,6 +559,11 @@ class IbfbModel:
     # Clock
     # -----------------------------------------------------------
 
+    # A write between the calls for edges k - 1 and k is taken by the register
+    # side on edge k - 1. A KICK_ENABLE write just before the call whose kick
+    # is that of slot 0 (edge B) is therefore taken on B - 1 and governs the
+    # turn that starts at B. A write just after that call is taken on B and
+    # governs the next turn.
     def clock(self, marker, valid, data):
         self.edge += 1
         k = self.edge
@@ -561,7 +576,7 @@ class IbfbModel:
             self.swap_armed = False
             self.swap_sent = False
         self.status_trace.append(self.status())
-        return kick_valid, kick_data
+        return self._pins(k, kick_valid, kick_data)
 
     def _sequence(self, k):
         # edge k launches the slot of pair k + 3 from the marker on line k - 1
@@ -615,6 +630,15 @@ class IbfbModel:
             kick_valid |= valid << c
             kick_data |= unsigned(kick, 16) << (16 * c)
         return kick_valid, kick_data
+
+    def _pins(self, k, kick_valid, kick_data):
+        if self.slots.get(k - KICK_DELAY) == 0:
+            self.enable_in_force = self.kick_enable
+        data_mask = 0
+        for c in range(CHANNELS):
+            if self.enable_in_force >> c & 1:
+                data_mask |= 0xFFFF << (16 * c)
+        return kick_valid & self.enable_in_force, kick_data & data_mask
 
     def _capture(self, k, kick_valid, kick_data):
         slot = self.slots.get(k - KICK_DELAY)

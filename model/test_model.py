@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------
 
 import os
+import random
 import sys
 import traceback
 
@@ -54,6 +55,27 @@ def run_lines(ibfb, count, markers=(), impulse=None, valid=1):
 def channel_kick(kicks, line, channel):
     valid, data = kicks[line]
     return (valid >> channel) & 1, model.signed(data >> (16 * channel), 16)
+
+
+def run_noise(ibfb, count, enables=None, markers=(), capture_line=None):
+    rng = random.Random(5)
+    enables = enables or {}
+    kicks = []
+    for line in range(count):
+        if line in enables:
+            assert ibfb.write(model.KICK_ENABLE_ADDRESS, enables[line])
+        if line == capture_line:
+            assert ibfb.write(model.CONTROL_ADDRESS, model.ARM_CAPTURE)
+        data = 0
+        for p in range(model.PICKUPS):
+            data |= model.unsigned(rng.randint(-4000, 4000), 14) << (14 * p)
+        marker = 1 if line == 0 or line in markers else 0
+        kicks.append(ibfb.clock(marker, 1, data))
+    return kicks
+
+
+def enabled_kicks(count, **options):
+    return run_noise(loaded_model([3] * 8), count, **options)
 
 
 # ---------------------------------------------------------------
@@ -246,6 +268,93 @@ def test_read_data_after_writes():
     assert ibfb.read_data == 0
     assert ibfb.write(model.STATUS_ADDRESS, model.MARKER_FAULT)
     assert ibfb.read_data == model.SWAP_ARMED
+
+
+# ---------------------------------------------------------------
+# Kick enable
+# ---------------------------------------------------------------
+
+# With the marker on line 0 only, slot 0 reaches the kick pins on edges 17,
+# 529, 1041 and 1553, and the first turn of valid kicks starts on 529.
+TURN_START = 1041
+NEXT_TURN_START = TURN_START + model.TURN
+
+
+def test_kick_enable_reset_and_readback():
+    ibfb = model.IbfbModel()
+    assert ibfb.read(model.KICK_ENABLE_ADDRESS) == (True, 0xF)
+    assert ibfb.write(model.KICK_ENABLE_ADDRESS, 0x5)
+    assert ibfb.read_data == 0xF
+    assert ibfb.read(model.KICK_ENABLE_ADDRESS) == (True, 0x5)
+    assert ibfb.write(model.KICK_ENABLE_ADDRESS, 0xFFFFFFF2)
+    assert ibfb.read_data == 0x5
+    assert ibfb.read(model.KICK_ENABLE_ADDRESS) == (True, 0x2)
+    assert ibfb.read(model.ID_ADDRESS) == (True, 0x1BFB0100)
+
+
+def test_kick_enable_read_is_not_the_enable_in_force():
+    ibfb = loaded_model([3] * 8)
+    run_noise(ibfb, TURN_START - 100, enables={700: 0x3})
+    assert ibfb.read(model.KICK_ENABLE_ADDRESS) == (True, 0x3)
+    assert ibfb.enable_in_force == 0xF
+
+
+def test_kick_enable_write_before_boundary():
+    # written just before the call for edge B, so taken on B - 1
+    reference = enabled_kicks(NEXT_TURN_START + 20)
+    ibfb = loaded_model([3] * 8)
+    kicks = run_noise(ibfb, NEXT_TURN_START + 20, enables={TURN_START: 0xE})
+    assert TURN_START in ibfb.capture_lines
+    assert kicks[TURN_START - 1] == reference[TURN_START - 1]
+    assert channel_kick(kicks, TURN_START - 1, 0)[0] == 1
+    for line in range(TURN_START, len(kicks)):
+        assert channel_kick(kicks, line, 0) == (0, 0), line
+        for c in range(1, model.CHANNELS):
+            assert channel_kick(kicks, line, c) == channel_kick(reference, line, c), line
+
+
+def test_kick_enable_write_on_boundary():
+    # written just after the call for edge B, so taken on B itself
+    reference = enabled_kicks(NEXT_TURN_START + 20)
+    ibfb = loaded_model([3] * 8)
+    kicks = run_noise(ibfb, NEXT_TURN_START + 20, enables={TURN_START + 1: 0xE})
+    assert NEXT_TURN_START in ibfb.capture_lines
+    assert kicks[:NEXT_TURN_START] == reference[:NEXT_TURN_START]
+    for line in range(NEXT_TURN_START, len(kicks)):
+        assert channel_kick(kicks, line, 0) == (0, 0), line
+
+
+def test_kick_enable_disabled_turn():
+    # On-time markers make these boundaries marker restarts. Channel 2 is
+    # off for one whole turn although both writes fall inside turns.
+    markers = range(512, 2560, 512)
+    reference = enabled_kicks(2100, markers=markers)
+    ibfb = loaded_model([3] * 8)
+    kicks = run_noise(ibfb, 2100, markers=markers, enables={900: 0xB, 1300: 0xF})
+    assert ibfb.fault_lines == [0]
+    for line in range(len(kicks)):
+        for c in range(model.CHANNELS):
+            if c == 2 and TURN_START <= line < NEXT_TURN_START:
+                assert channel_kick(kicks, line, c) == (0, 0), line
+            else:
+                assert channel_kick(kicks, line, c) == channel_kick(reference, line, c), (line, c)
+    assert any(channel_kick(reference, line, 2)[1] for line in range(TURN_START, NEXT_TURN_START))
+    assert any(channel_kick(kicks, line, 2)[1] for line in range(NEXT_TURN_START, 2100))
+
+
+def test_capture_records_computed_kicks():
+    # every channel off from the first boundary on, capture armed mid-turn
+    reference = enabled_kicks(NEXT_TURN_START + model.TURN + 10)
+    ibfb = loaded_model([3] * 8)
+    kicks = run_noise(ibfb, NEXT_TURN_START + model.TURN + 10, enables={0: 0x0}, capture_line=1200)
+    assert all(kick == (0, 0) for kick in kicks[17:])
+    assert ibfb.capture_done
+    for s in range(model.TURN):
+        valid, data = reference[NEXT_TURN_START + s]
+        assert valid == 0xF
+        assert ibfb.read(model.OBSERVE_BASE + 4 * s) == (True, data & 0xFFFFFFFF)
+        assert ibfb.read(model.OBSERVE_BASE + 4 * (model.TURN + s)) == (True, data >> 32)
+    assert any(ibfb.observe[0]) and any(ibfb.observe[1])
 
 
 # ---------------------------------------------------------------

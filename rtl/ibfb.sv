@@ -72,6 +72,11 @@ module ibfb (
   // Kicks
   logic [3:0][15:0] channel_kick;
   logic [3:0]       channel_kick_valid;
+  logic [63:0]      computed_data;
+  logic [3:0]       computed_valid;
+  logic             kick_turn_start;
+  logic [3:0]       kick_enable;
+  logic             kick_enable_write;
 
   // Bridge
   logic             bridge_access;
@@ -242,6 +247,12 @@ module ibfb (
     .reset_n            (smp_reset_n),
     .channel_kick       (channel_kick),
     .channel_kick_valid (channel_kick_valid),
+    .turn_start         (kick_turn_start),
+    .enable_write       (kick_enable_write),
+    .enable_wdata       (align_wdata[3:0]),
+    .kick_enable        (kick_enable),
+    .computed_data      (computed_data),
+    .computed_valid     (computed_valid),
     .kick_data          (kick_data),
     .kick_valid         (kick_valid)
   );
@@ -301,6 +312,8 @@ module ibfb (
     .clear_marker_fault (clear_marker_fault),
     .align_write        (align_write),
     .align_wdata        (align_wdata),
+    .kick_enable        (kick_enable),
+    .kick_enable_write  (kick_enable_write),
     .reg_sel            (reg_sel),
     .reg_write          (reg_write),
     .reg_addr           (reg_addr),
@@ -317,7 +330,8 @@ module ibfb (
     .arm_capture   (arm_capture),
     .marker        (marker),
     .counting      (counting),
-    .kick_data     (kick_data),
+    .kick_data     (computed_data),
+    .kick_turn_start (kick_turn_start),
     .capture_busy  (capture_busy),
     .capture_done  (capture_done),
     .write_enable  (observe_write_enable),

@@ -109,7 +109,7 @@ module ibfb_ahb (
 
   assign size_error    = (size != 3'b010) | (address[1:0] != 2'b00);
   assign local_hit     = (word <= 12'h002);
-  assign register_hit  = (word >= 12'h004) & (word <= 12'h006);
+  assign register_hit  = (word >= 12'h004) & (word <= 12'h007);
   assign page_word_hit = (page_word <= 8'h2F)
                        | ((page_word[7:6] == 2'b01) & (int'(page_word[2:0]) < ibfb_pkg::TAPS))
                        | ((page_word >= 8'h80) & (page_word <= 8'h82));

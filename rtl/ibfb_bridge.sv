@@ -24,11 +24,13 @@ module ibfb_bridge (
   input  logic             capture_busy,
   input  logic             capture_done,
   input  logic [15:0]      align,
+  input  logic [3:0]       kick_enable,
   output logic             arm_swap,
   output logic             arm_capture,
   output logic             clear_marker_fault,
   output logic             align_write,
   output logic [15:0]      align_wdata,
+  output logic             kick_enable_write,
   output logic [3:0]       reg_sel,
   output logic             reg_write,
   output logic [7:0]       reg_addr,
@@ -69,6 +71,7 @@ module ibfb_bridge (
   logic             control_hit;
   logic             status_hit;
   logic             align_hit;
+  logic             kick_enable_hit;
   logic             page_hit;
   logic [1:0]       page_channel;
   logic             shadow_refused;
@@ -192,6 +195,7 @@ module ibfb_bridge (
   assign control_hit    = (held_word == 12'h004);
   assign status_hit     = (held_word == 12'h005);
   assign align_hit      = (held_word == 12'h006);
+  assign kick_enable_hit = (held_word == 12'h007);
   assign page_hit       = (held_word[11:8] >= 4'd1) & (held_word[11:8] <= 4'd4);
   assign page_channel   = 2'(held_word[11:8] - 4'd1);
   assign shadow_refused = page_hit & held_write & swap_armed;
@@ -202,6 +206,8 @@ module ibfb_bridge (
       direct_rdata = {28'd0, capture_done, capture_busy, marker_fault, swap_armed};
     end else if (align_hit) begin
       direct_rdata = {16'd0, align};
+    end else if (kick_enable_hit) begin
+      direct_rdata = {28'd0, kick_enable};
     end else begin
       direct_rdata = '0;
     end
@@ -213,6 +219,7 @@ module ibfb_bridge (
   assign clear_marker_fault = start & status_hit & held_write & held_wdata[1];
   assign align_write        = start & align_hit & held_write;
   assign align_wdata        = held_wdata[15:0];
+  assign kick_enable_write  = start & kick_enable_hit & held_write;
 
   // Access sequence
   // A channel access launches reg_sel for one cycle and captures reg_rdata
@@ -287,7 +294,7 @@ module ibfb_bridge (
       result_error <= 1'b1;
     end else if (start && !channel_access) begin
       result_rdata <= direct_rdata;
-      result_error <= shadow_refused | ~(control_hit | status_hit | align_hit);
+      result_error <= shadow_refused | ~(control_hit | status_hit | align_hit | kick_enable_hit);
     end else if (channel_capture) begin
       result_rdata <= reg_rdata[channel];
       result_error <= 1'b0;

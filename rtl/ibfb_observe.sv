@@ -10,6 +10,7 @@ module ibfb_observe (
   input  logic        marker,
   input  logic        counting,
   input  logic [63:0] kick_data,
+  output logic        kick_turn_start,
   output logic        capture_busy,
   output logic        capture_done,
   output logic        write_enable,
@@ -60,6 +61,11 @@ module ibfb_observe (
       end
     end
   end
+
+  // The kick registers take the kick of slot 0 on the next edge, after a
+  // marker or a wrap
+  assign kick_turn_start = marker_delay[KICK_DELAY-1]
+                         | (counting_delay[KICK_DELAY-1] & (kick_slot == 9'd511));
 
   // Capture control
   assign write_enable  = capture_busy & (capturing | (kick_slot == 9'd0));
