@@ -301,4 +301,8 @@ module ibfb_bridge (
     end
   end
 
+  // The clk_ahb side reads the result in any cycle in which the
+  // synchronized acknowledge is high, so it must hold through them
+  assert property (@(posedge ahb_clock) (|acknowledge_sync) |-> $stable({result_error, result_rdata}));
+
 endmodule
