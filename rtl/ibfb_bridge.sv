@@ -40,22 +40,20 @@ module ibfb_bridge (
 
   localparam int TIMEOUT_CYCLES = 1024;
 
-  typedef enum logic [1:0] {
-    WAIT_LOW,
-    IDLE,
-    CHANNEL,
-    ACKNOWLEDGE
-  } smp_state_t;
-
   // Handshake
+  // Each request carries a tag, and the clk_smp side answers it on the
+  // acknowledge line of that tag, so that an acknowledge left over from an
+  // earlier request can be told from the answer.
   logic             request;
   logic             request_sync;
-  logic             acknowledge;
-  logic             acknowledge_sync;
+  logic [1:0]       acknowledge;
+  logic [1:0]       acknowledge_sync;
+  logic             acknowledge_any;
 
   // Slave side
   logic [9:0]       wait_count;
   logic             acknowledge_seen;
+  logic             answered;
   logic             refuse;
   logic             complete;
   logic             timeout;
@@ -64,9 +62,14 @@ module ibfb_bridge (
   logic [11:0]      held_word;
   logic             held_write;
   logic [31:0]      held_wdata;
+  logic             held_tag;
 
   // Register side
-  smp_state_t       smp_state;
+  logic             waiting;
+  logic             refusing;
+  logic             idle;
+  logic             channel_busy;
+  logic             serving_tag;
   logic             start;
   logic             control_hit;
   logic             status_hit;
@@ -94,7 +97,7 @@ module ibfb_bridge (
     .data_out (request_sync)
   );
 
-  ibfb_sync #(.WIDTH(1)) u_acknowledge_sync (
+  ibfb_sync #(.WIDTH(2)) u_acknowledge_sync (
     .clock    (ahb_clock),
     .reset_n  (1'b1),
     .data_in  (acknowledge),
@@ -113,43 +116,49 @@ module ibfb_bridge (
   // ---------------------------------------------------------------
 
   // Access outcome
-  assign refuse   = access & (smp_reset | blocked);
-  assign complete = access & ~refuse & request & acknowledge_sync & ~flush;
-  assign timeout  = access & ~refuse & ~complete & (wait_count == 10'(TIMEOUT_CYCLES - 1));
-  assign raise    = access & ~refuse & ~timeout & ~request & ~acknowledge_sync;
+  assign acknowledge_any = |acknowledge_sync;
+  assign answered        = request & acknowledge_sync[held_tag];
+  assign refuse          = access & (smp_reset | blocked);
+  assign complete        = access & ~refuse & answered & ~flush;
+  assign timeout         = access & ~refuse & ~complete & (wait_count == 10'(TIMEOUT_CYCLES - 1));
+  assign raise           = access & ~refuse & ~timeout & ~request & ~acknowledge_any;
 
   assign done  = refuse | complete | timeout;
   assign error = refuse | timeout | (complete & result_error);
   assign rdata = result_rdata;
 
-  // Request and timeout
+  // Timeout
   always_ff @(posedge ahb_clock or negedge ahb_reset_n) begin
     if (!ahb_reset_n) begin
-      request    <= 1'b0;
       wait_count <= '0;
+    end else if (access && !done) begin
+      wait_count <= wait_count + 10'd1;
     end else begin
-      if (access && !done) begin
-        wait_count <= wait_count + 10'd1;
-      end else begin
-        wait_count <= '0;
-      end
-      if (smp_reset || (request && acknowledge_sync)) begin
-        request <= 1'b0;
-      end else if (raise) begin
-        request <= 1'b1;
-      end
+      wait_count <= '0;
+    end
+  end
+
+  // Request
+  // The request takes no clk_ahb reset. A request that rst_ahb_n withdrew
+  // could still be served by a stopped clk_smp side once it runs again,
+  // with the held access reloaded under it, so a raised request stays
+  // raised until an acknowledge answers it. The clk_smp reset clears it,
+  // also at power-up.
+  always_ff @(posedge ahb_clock) begin
+    if (smp_reset || (request && acknowledge_any)) begin
+      request <= 1'b0;
+    end else if (raise) begin
+      request <= 1'b1;
     end
   end
 
   // First handshake after a clk_ahb reset
-  // An access taken before the reset by a stopped clk_smp side is
-  // acknowledged only after the restart, and would complete the next access
-  // with its old result. The first handshake therefore carries a STATUS
-  // read whose result is dropped.
+  // Its result belongs to no transfer: it answers a request raised before
+  // the reset, or else a STATUS read raised for it, and is dropped.
   always_ff @(posedge ahb_clock or negedge ahb_reset_n) begin
     if (!ahb_reset_n) begin
       flush <= 1'b1;
-    end else if (request && acknowledge_sync) begin
+    end else if (answered) begin
       flush <= 1'b0;
     end
   end
@@ -165,19 +174,20 @@ module ibfb_bridge (
     end else if (timeout) begin
       blocked <= 1'b1;
     end else if (blocked) begin
-      if (acknowledge_seen && !acknowledge_sync) begin
+      if (acknowledge_seen && !acknowledge_any) begin
         blocked          <= 1'b0;
         acknowledge_seen <= 1'b0;
-      end else if (acknowledge_sync) begin
+      end else if (acknowledge_any) begin
         acknowledge_seen <= 1'b1;
       end
     end
   end
 
   // Held access
-  // These registers take no reset and load only while request and
-  // synchronized acknowledge are both low, so the register side never
-  // sees them change during an access.
+  // These registers take no reset and load only while the request and both
+  // synchronized acknowledges are low, so the register side never sees
+  // them change during an access. The tag alternates from one request to
+  // the next; the clk_smp reset clears it, which decides it at power-up.
   always_ff @(posedge ahb_clock) begin
     if (raise) begin
       held_word  <= flush ? 12'h005 : access_word;
@@ -186,20 +196,28 @@ module ibfb_bridge (
     end
   end
 
+  always_ff @(posedge ahb_clock) begin
+    if (smp_reset) begin
+      held_tag <= 1'b0;
+    end else if (raise) begin
+      held_tag <= ~held_tag;
+    end
+  end
+
   // ---------------------------------------------------------------
   // Register side
   // ---------------------------------------------------------------
 
   // Decode of the held access
-  assign start          = (smp_state == IDLE) & request_sync;
-  assign control_hit    = (held_word == 12'h004);
-  assign status_hit     = (held_word == 12'h005);
-  assign align_hit      = (held_word == 12'h006);
+  assign start           = idle & request_sync;
+  assign control_hit     = (held_word == 12'h004);
+  assign status_hit      = (held_word == 12'h005);
+  assign align_hit       = (held_word == 12'h006);
   assign kick_enable_hit = (held_word == 12'h007);
-  assign page_hit       = (held_word[11:8] >= 4'd1) & (held_word[11:8] <= 4'd4);
-  assign page_channel   = 2'(held_word[11:8] - 4'd1);
-  assign shadow_refused = page_hit & held_write & swap_armed;
-  assign channel_access = page_hit & ~shadow_refused;
+  assign page_hit        = (held_word[11:8] >= 4'd1) & (held_word[11:8] <= 4'd4);
+  assign page_channel    = 2'(held_word[11:8] - 4'd1);
+  assign shadow_refused  = page_hit & held_write & swap_armed;
+  assign channel_access  = page_hit & ~shadow_refused;
 
   always_comb begin
     if (status_hit) begin
@@ -222,14 +240,20 @@ module ibfb_bridge (
   assign kick_enable_write  = start & kick_enable_hit & held_write;
 
   // Access sequence
-  // A channel access launches reg_sel for one cycle and captures reg_rdata
-  // three edges later, two edges after the channel took reg_sel.
-  assign channel_capture = (smp_state == CHANNEL) & (channel_wait == 2'd2);
+  // One flop for each step, each cleared by the reset, so that no write
+  // enable of the result can pulse while the reset is asserted. A channel
+  // access launches reg_sel for one cycle and captures reg_rdata three
+  // edges later, two edges after the channel took reg_sel.
+  assign channel_capture = channel_busy & (channel_wait == 2'd2);
 
   always_ff @(posedge smp_clock or negedge smp_reset_n) begin
     if (!smp_reset_n) begin
-      smp_state    <= WAIT_LOW;
-      acknowledge  <= 1'b0;
+      waiting      <= 1'b1;
+      refusing     <= 1'b0;
+      idle         <= 1'b0;
+      channel_busy <= 1'b0;
+      serving_tag  <= 1'b0;
+      acknowledge  <= '0;
       reg_sel      <= '0;
       reg_write    <= 1'b0;
       reg_addr     <= '0;
@@ -237,60 +261,63 @@ module ibfb_bridge (
       channel      <= '0;
       channel_wait <= '0;
     end else begin
-      case (smp_state)
-        // A request already high here was raised before the reset by a
-        // clk_ahb side that missed it, stopped through the reset. That side
-        // waits for an acknowledge, so the request gets one with ERROR.
-        WAIT_LOW: begin
-          if (!request_sync) begin
-            smp_state <= IDLE;
-          end else begin
-            smp_state   <= ACKNOWLEDGE;
-            acknowledge <= 1'b1;
-          end
-        end
+      reg_sel <= '0;
 
-        IDLE: begin
-          if (start) begin
-            if (channel_access) begin
-              smp_state             <= CHANNEL;
-              reg_sel[page_channel] <= 1'b1;
-              reg_write             <= held_write;
-              reg_addr              <= held_word[7:0];
-              reg_wdata             <= held_wdata;
-              channel               <= page_channel;
-              channel_wait          <= '0;
-            end else begin
-              smp_state   <= ACKNOWLEDGE;
-              acknowledge <= 1'b1;
-            end
-          end
+      // A request already high here was raised before the reset by a
+      // clk_ahb side that missed it, stopped through the reset. That side
+      // waits for an acknowledge, so the request gets one with ERROR.
+      if (waiting) begin
+        waiting <= 1'b0;
+        if (request_sync) begin
+          refusing    <= 1'b1;
+          serving_tag <= held_tag;
+        end else begin
+          idle <= 1'b1;
         end
+      end
 
-        CHANNEL: begin
-          reg_sel      <= '0;
-          channel_wait <= channel_wait + 2'd1;
-          if (channel_capture) begin
-            smp_state   <= ACKNOWLEDGE;
-            acknowledge <= 1'b1;
-          end
-        end
+      if (refusing) begin
+        refusing                 <= 1'b0;
+        acknowledge[serving_tag] <= 1'b1;
+      end
 
-        default: begin
-          if (!request_sync) begin
-            smp_state   <= IDLE;
-            acknowledge <= 1'b0;
-          end
+      if (start) begin
+        idle        <= 1'b0;
+        serving_tag <= held_tag;
+        if (channel_access) begin
+          channel_busy          <= 1'b1;
+          reg_sel[page_channel] <= 1'b1;
+          reg_write             <= held_write;
+          reg_addr              <= held_word[7:0];
+          reg_wdata             <= held_wdata;
+          channel               <= page_channel;
+          channel_wait          <= '0;
+        end else begin
+          acknowledge[held_tag] <= 1'b1;
         end
-      endcase
+      end
+
+      if (channel_busy) begin
+        channel_wait <= channel_wait + 2'd1;
+        if (channel_capture) begin
+          channel_busy             <= 1'b0;
+          acknowledge[serving_tag] <= 1'b1;
+        end
+      end
+
+      if (acknowledge != '0 && !request_sync) begin
+        idle        <= 1'b1;
+        acknowledge <= '0;
+      end
     end
   end
 
   // Access result
-  // Like the held access, the result takes no reset. It changes only
-  // before the acknowledge rises and is stable while it is high.
+  // Like the held access, the result takes no reset. It is written on the
+  // edge on which its acknowledge rises, and holds while any acknowledge
+  // is high and while the reset is asserted.
   always_ff @(posedge smp_clock) begin
-    if (smp_state == WAIT_LOW) begin
+    if (refusing) begin
       result_error <= 1'b1;
     end else if (start && !channel_access) begin
       result_rdata <= direct_rdata;
@@ -301,8 +328,8 @@ module ibfb_bridge (
     end
   end
 
-  // The clk_ahb side reads the result in any cycle in which the
+  // The clk_ahb side reads the result in any cycle in which a
   // synchronized acknowledge is high, so it must hold through them
-  assert property (@(posedge ahb_clock) (|acknowledge_sync) |-> $stable({result_error, result_rdata}));
+  assert property (@(posedge ahb_clock) !acknowledge_any || $stable({result_error, result_rdata}));
 
 endmodule

@@ -133,19 +133,23 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_cells u_bridge.acknowledge*]
 set_false_path -hold -from [get_cells u_bridge.acknowledge*] \
     -to [get_pins u_bridge.u_acknowledge_sync.first_stage*/D]
 
-# The held access changes only while request and acknowledge are low, two
-# synchronizer stages before clk_smp reads it. Its low write data bits
-# carry the name of the top's ALIGN write net, which they drive.
+# The held access and its tag change only while the request and both
+# acknowledges are low, and a raised request stays raised through a clk_ahb
+# reset, so they are stable two synchronizer stages before clk_smp reads
+# them. The low write data bits carry the name of the top's ALIGN write
+# net, which they drive.
 set held_access [get_cells {u_bridge.held_word* u_bridge.held_write* u_bridge.held_wdata*
-    align_wdata*}]
+    u_bridge.held_tag* align_wdata*}]
 # Held access into clk_smp, bounded to one clk_smp period.
 set_max_delay 7.8125 -ignore_clock_latency -from $held_access -to [get_clocks clk_smp]
 # Held access: stable while clk_smp reads it, so no hold check.
 set_false_path -hold -from $held_access -to [get_clocks clk_smp]
 
-# The access result is stable while the acknowledge is high, two
-# synchronizer stages before clk_ahb reads it. Its read data registers
-# carry the name of the top's net bridge_rdata, which they drive.
+# The access result is written on the clk_smp edge on which its
+# acknowledge rises, and holds while either acknowledge is high and while
+# the clk_smp reset is asserted, so it is stable two synchronizer stages
+# before clk_ahb reads it. Its read data registers carry the name of the
+# top's net bridge_rdata, which they drive.
 set access_result [get_cells {bridge_rdata* u_bridge.result_error*}]
 # Access result into clk_ahb, bounded to one clk_ahb period.
 set_max_delay 20.0 -ignore_clock_latency -from $access_result -to [get_clocks clk_ahb]
