@@ -300,11 +300,12 @@ ibfb_PLACE_STEPS := flow/top_ahb_strip.tcl flow/stitch_top.tcl flow/top_tree_pre
 ibfb_CTS_STEPS   := flow/top_tree_tune.tcl flow/top_route_prep.tcl flow/top_repair.tcl \
                     flow/top_shift_hold.tcl
 # The register sinks balanced once more on the routed database, then hold
-# in shift, each with sign-off's parasitics
+# in shift and the clock nets over the fanout limit split, each with
+# sign-off's parasitics
 ibfb_CTS_SOURCES   := flow/top_clock.tcl
 ibfb_ROUTE_STEPS   := flow/top_clock_eco.tcl
 ibfb_ROUTE_SOURCES := flow/top_clock.tcl flow/eco_route.tcl flow/extract.tcl
-ibfb_ECO_STEPS     := flow/top_eco_shift.tcl
+ibfb_ECO_STEPS     := flow/top_eco_shift.tcl flow/clock_fanout.tcl
 ibfb_ECO_SOURCES   := flow/eco_route.tcl flow/top_clock.tcl flow/extract.tcl
 
 $(eval $(call level,ibfb,top))

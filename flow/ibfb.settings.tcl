@@ -83,7 +83,11 @@ set lockup_latch        sg13g2_dllrq_1
 set end_register        sg13g2_dfrbpq_1
 set tie_high            sg13g2_tiehi
 set hop_pitch           400.0
-set hop_buffer          sg13g2_buf_4
+# Repeaters of the scan chains' long hops. The hops end at lockup latches,
+# half-cycle paths: release 1.3's worst routed path was kick_data[61] into
+# scan chain 7's lockup latch (run 024), and the 128 MHz grade's first tree
+# read +0.076 ns there through nine sg13g2_buf_4 hops of 0.29 ns (run 034).
+set hop_buffer          sg13g2_buf_8
 
 # Blocks whose edges get antenna diodes
 set antenna_blocks      {ibfb_channel}
@@ -149,7 +153,9 @@ set shift_hold_margin    0.1
 
 set sram_clock_pins      {B_CLK}
 set sram_read_pins       B_DOUT*
-set setup_margin         0.0
+# Setup margin of the repair after the tree, the most that the top lost
+# from the tree's estimates to routed sign-off (runs 011, 013 and 024)
+set setup_margin         0.2
 set hold_margin          0.05
 # No extra margin at the observation SRAMs or the ports. At the channels'
 # inputs the margin covers the views' difference from flat timing, up to

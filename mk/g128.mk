@@ -62,8 +62,7 @@ ibfb_g128_CTS_STEPS     := $(ibfb_CTS_STEPS)
 ibfb_g128_CTS_SOURCES   := $(ibfb_CTS_SOURCES)
 ibfb_g128_ROUTE_STEPS   := $(ibfb_ROUTE_STEPS)
 ibfb_g128_ROUTE_SOURCES := $(ibfb_ROUTE_SOURCES)
-# The routed clock step's branches split to the fanout limit
-ibfb_g128_ECO_STEPS     := $(ibfb_ECO_STEPS) $(G128_FLOW)/clock_fanout.tcl
+ibfb_g128_ECO_STEPS     := $(ibfb_ECO_STEPS)
 ibfb_g128_ECO_SOURCES   := $(ibfb_ECO_SOURCES)
 
 $(eval $(call level,ibfb_g128,top-g128))
