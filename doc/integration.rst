@@ -409,15 +409,12 @@ clk_smp reset is asserted, LINK.SMP_RESET reads 1 and every access to a
 clk_smp register gets an ERROR response, so software can poll LINK before its
 first such access.
 
-The register bridge changed in run 014 (commit 1d344c6), and its behaviour
-after a reset is given in the Holyoke-IBFB specification, section 10. The
-first bridge access after rst_ahb_n takes one handshake more, because the
-bridge first carries a read of STATUS whose result it drops. An access that
-the clk_smp side accepted before the reset, while clk_smp was stopped, is
-acknowledged in that handshake and never completes a later access. A request
-that is already high when the clk_smp side leaves reset is answered with ERROR
-and not performed. This happens only when clk_ahb was stopped through a
-rst_smp_n pulse.
+The register bridge's behaviour after a reset is given in the Holyoke-IBFB
+specification, section 10. The first bridge access after rst_ahb_n takes one
+handshake more, whose result the bridge drops, and it waits while clk_smp is
+stopped. A request that is already high when the clk_smp side leaves reset is
+answered with ERROR and not performed. This happens only when clk_ahb was
+stopped through a rst_smp_n pulse.
 
 rst_ahb_n also clears, directly, the AHB slave's flag for a transfer during
 reset release (``u_ahb.release_transfer``). Its release must therefore come

@@ -141,6 +141,18 @@ KICK_ENABLE 3:0     EN_c           RW     bit c enables the kicks of channel c
 
 CONTROL reads as zero. ALIGN resets to zero and KICK_ENABLE to 0xF.
 
+A bridge access is taken on the clk_smp edge W on which the bridge's clk_smp
+side starts it, and a read returns the value held before W. SWAP_ARMED clears
+on edge B of the swapping turn (specification, section 4.4). MARKER_FAULT sets
+on the edge after the one that captures the marker, the edge on which the
+count restarts. CAPTURE_BUSY clears and CAPTURE_DONE sets on the edge after
+the one that loads the capture's 512th kick into the kick output registers.
+
+LINK.SMP_RESET is the clk_smp side's synchronized reset through a two-stage
+clk_ahb synchronizer. It reads 1 from the second clk_ahb edge after rst_smp_n
+falls, and 0 from the second clk_ahb edge after the clk_smp side leaves reset.
+While clk_ahb is stopped it follows once clk_ahb runs again.
+
 3.2 Coefficient page
 --------------------
 
@@ -230,8 +242,15 @@ history read and write of one        the read returns the write data (after a br
 address                              priming zeroes it)
 shadow write while SWAP_ARMED        ERROR, shadow unchanged
 ARM_SWAP while SWAP_ARMED            no effect, OKAY
+ARM_SWAP near a turn boundary        served at that boundary if taken on edge e of the
+                                     slot-0 pair or earlier, else at the next one
+                                     (specification, section 6.2)
 ARM_CAPTURE while CAPTURE_BUSY       no effect, OKAY
+ARM_CAPTURE on boundary edge B       the capture starts with the kick that B loads
+                                     (specification, section 11)
 marker at slot 511                   on time, no fault
+MARKER_FAULT clear on the edge of a  the bit stays set
+new fault
 marker and an armed swap             swap strobe rides with the restarted slot 0
 observation read during a capture    undefined data, OKAY
 ALIGN write during traffic           three cycles of mixed delays

@@ -101,7 +101,7 @@ invalid slices. With p the phase of slice n::
     f(n) = sat20((acc + 2^13) >>> 14)
 
 sat20 clips to the range -2^19 to 2^19 - 1. With TAPS of 4 or fewer the
-rounded sum stays within -524,272 to 524,272 and sat20 never acts, so it
+rounded sum stays within -524,288 to 524,272 and sat20 never acts, so it
 matters only at 5 and 6 taps. The filter's delay line is zero after a reset
 of clk_smp, so y(n-k) for slices before the first one after reset is zero.
 
@@ -327,8 +327,10 @@ it in.
 
 Software writes the shadow copies and then writes ARM_SWAP. SWAP_ARMED is then
 set. At the next turn boundary, wrap or marker, the sequencer sends the swap
-strobe with slot 0. The decision is taken in the cycle in which the counter
-restarts, so a swap never waits for more than one turn.
+strobe with slot 0. An ARM_SWAP that the bridge takes on edge e of the slot-0
+pair (section 5.1), or earlier, is served at that boundary. One taken on edge
+e + 1, on which the count restarts, waits for the following boundary, so a
+swap never waits for more than one turn.
 
 Each field's active copy is loaded from the shadow copy when slot 0 with the
 strobe reaches the stage that first uses the field:
@@ -446,10 +448,13 @@ A reset of one domain alone has the following outcome.
   asserted. An access in flight may or may not have been applied. After
   release each channel primes. The observation SRAM contents are kept.
 * rst_ahb_n alone: the AHB slave returns to idle with HREADYOUT high and
-  ahb_hrdata zero, and the bridge's request drops. An access already accepted
-  by the clk_smp side completes there, and its result is dropped (section
-  10). The sample path runs on undisturbed, and a capture in progress
-  completes. KICK_ENABLE and the enables in force keep their values.
+  ahb_hrdata zero. A bridge request already raised stays raised until the
+  clk_smp side acknowledges it, so that access is performed there, and its
+  result is dropped (section 10). rst_ahb_n also ends the blocked state of
+  section 10, and with clk_smp still stopped the next bridge access waits
+  1,024 cycles and times out again. The sample path runs on undisturbed, and
+  a capture in progress completes. KICK_ENABLE and the enables in force keep
+  their values.
 
 An access in the first cycle after either reset ends is accepted and served
 normally. A bridge access in the first cycles after rst_smp_n ends may still
@@ -460,21 +465,29 @@ see the synchronized reset and then gets ERROR.
 
 Registers in the clk_smp domain are reached through ``ibfb_bridge``, a
 four-phase handshake. The clk_ahb side holds the address, write flag and write
-data, and raises the request. The clk_smp side synchronizes the request,
-performs the access once, returns read data and an error flag, and raises the
-acknowledge. The clk_ahb side completes the AHB transfer when the synchronized
-acknowledge rises, and drops the request. The clk_smp side drops the
-acknowledge when it sees the request low. The held address, data and read data
-take no reset and change only while request and acknowledge are both low.
+data with a tag that alternates from one request to the next, and raises the
+request. The clk_smp side synchronizes the request, performs the access once,
+returns read data and an error flag, and raises the acknowledge line of the
+request's tag. It writes the read data and error flag on the edge on which
+that acknowledge rises, and they hold while either acknowledge is high and
+while the clk_smp reset is asserted. The clk_ahb side completes the AHB
+transfer when the synchronized acknowledge of its tag rises, and drops the
+request. The clk_smp side drops the acknowledge when it sees the request low.
+An acknowledge on the other line answers an earlier request, so the clk_ahb
+side then drops the request without completing the transfer and raises it
+again once both acknowledges read low. The held address, data and tag take
+no reset and change only while the request and both acknowledges are low.
 
 The bridge survives a reset of either side.
 
-* After a clk_ahb reset, the request is raised only once the synchronized
-  acknowledge reads low. The first handshake after the reset carries a read
-  of STATUS, whose result is dropped, and the access is then raised again. An
-  access that the clk_smp side accepted before the reset, while clk_smp was
-  stopped, is acknowledged in that handshake and never completes a later
-  access. The first bridge access after rst_ahb_n takes one handshake more.
+* A clk_ahb reset leaves a raised request raised until it is acknowledged, so
+  the held access never changes while the clk_smp side can still read it, even
+  when clk_smp is stopped. The first handshake after the reset carries no
+  transfer and its result is dropped. It is the request that the reset found
+  raised, or else a read of STATUS raised for it, and the access is then
+  raised again. No access before the reset ever completes a later access. The
+  first bridge access after rst_ahb_n takes one handshake more, and waits
+  while clk_smp is stopped.
 * After a clk_smp reset, that side accepts a request only once it has seen the
   request low. A request that is already high when that side leaves reset was
   raised before the reset by a clk_ahb side that missed the reset, which
@@ -485,10 +498,11 @@ The bridge survives a reset of either side.
   raised.
 * An access that has waited 1,024 clk_ahb cycles (a stopped sample clock)
   ends with ERROR. The request and the held address and data are kept. Until
-  the acknowledge has risen and fallen, or a clk_smp reset has been seen, every
-  later bridge access gets ERROR without raising a request, and BRIDGE_BLOCKED
-  reads 1. When the acknowledge rises the request is dropped. A write that ends
-  with a timeout may or may not have been applied.
+  the acknowledge has risen and fallen, a clk_smp reset has been seen or
+  rst_ahb_n has been asserted, every later bridge access gets ERROR without
+  raising a request, and BRIDGE_BLOCKED reads 1. When the acknowledge rises
+  the request is dropped. A write that ends with a timeout may or may not
+  have been applied.
 
 10.1 Read data
 --------------
@@ -522,6 +536,10 @@ arm, and writes that kick and the next 511 kicks, each pair of channels to the
 word of its slot. Then CAPTURE_BUSY clears and CAPTURE_DONE is set. A marker
 restart during a capture does not stop it. A reset of clk_smp abandons it.
 Writing ARM_CAPTURE while CAPTURE_BUSY is set changes nothing.
+
+An ARM_CAPTURE that the bridge takes on edge B of section 4.4, or earlier,
+starts the capture with the kick that B loads. This differs from KICK_ENABLE,
+whose write taken on B governs only the next turn.
 
 The words hold the kicks as computed, which are the contents of the kick
 output registers before the kick enables gate them, whatever KICK_ENABLE
