@@ -330,6 +330,10 @@ module ibfb_bridge (
 
   // The clk_ahb side reads the result in any cycle in which a
   // synchronized acknowledge is high, so it must hold through them
-  assert property (@(posedge ahb_clock) !acknowledge_any || $stable({result_error, result_rdata}));
+  always_ff @(posedge ahb_clock) begin
+    if (acknowledge_any) begin
+      assert ($stable({result_error, result_rdata}));
+    end
+  end
 
 endmodule

@@ -17,9 +17,11 @@ hierarchy -top ibfb_bridge_formal
 proc
 flatten
 cd ibfb_bridge_formal
-rename u_bridge.smp_state bridge_state
+rename u_bridge.waiting bridge_waiting
 rename u_bridge.request_sync bridge_request_sync
-connect -set probe_state bridge_state
+connect -set probe_waiting bridge_waiting
+rename u_bridge.acknowledge_sync bridge_acknowledge_sync
+connect -set probe_acknowledge_sync bridge_acknowledge_sync
 connect -set probe_request_sync bridge_request_sync
 cd ..
 prep -top ibfb_bridge_formal

@@ -16,6 +16,7 @@ module ibfb_bridge_formal (
   input logic             capture_busy,
   input logic             capture_done,
   input logic [15:0]      align,
+  input logic [3:0]       kick_enable,
   input logic [3:0][31:0] reg_rdata
 );
 
@@ -55,11 +56,13 @@ module ibfb_bridge_formal (
     .capture_busy       (capture_busy),
     .capture_done       (capture_done),
     .align              (align),
+    .kick_enable        (kick_enable),
     .arm_swap           (),
     .arm_capture        (),
     .clear_marker_fault (),
     .align_write        (),
     .align_wdata        (),
+    .kick_enable_write  (),
     .reg_sel            (),
     .reg_write          (),
     .reg_addr           (),
@@ -68,8 +71,9 @@ module ibfb_bridge_formal (
   );
 
   // Bridge state, tied to the instance by the script
-  logic [1:0] probe_state;
+  logic       probe_waiting;
   logic       probe_request_sync;
+  logic [1:0] probe_acknowledge_sync;
 
   // Each reset held for four clk_ahb rising edges
   // This is the rule of the slower running clock when clk_ahb runs. With
@@ -88,6 +92,14 @@ module ibfb_bridge_formal (
     smp_reset_edges = '0;
     ahb_reset_edges = '0;
     assume (!rst_smp_n && !rst_ahb_n);
+  end
+
+  // The acknowledge synchronizer starts low, as the resets leave it
+  // before the first result is written. The bridge's assertion that the
+  // result holds while it is high compares with the step before, which the
+  // solver would otherwise choose freely on the first step.
+  initial begin
+    assume (probe_acknowledge_sync == 2'b00);
   end
 
   always @($global_clock) begin
@@ -111,10 +123,10 @@ module ibfb_bridge_formal (
       assume (ahb_reset_edges == 3'd4);
   end
 
-  // The clk_smp side never waits in WAIT_LOW with the request high
+  // The clk_smp side never leaves its reset wait with the request high
   always @* begin
     if (smp_reset_n)
-      assert (!(probe_state == 2'd0 && probe_request_sync));
+      assert (!(probe_waiting && probe_request_sync));
   end
 
 endmodule
