@@ -1879,6 +1879,8 @@ module ibfb_tb;
         test_request_at_release();
       "ahb_power_up":
         test_ahb_power_up();
+      "stale_restart":
+        test_stale_restart();
       "enable_register":
         test_enable_register();
       "enable_boundary":
@@ -2859,6 +2861,174 @@ module ibfb_tb;
     repeat (4) @(posedge clk_ahb);
     reg_expect(ADDR_ID, ID_VALUE, "ID after power-up");
     reg_expect(ADDR_ALIGN, 32'h0, "ALIGN after power-up");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Bridge accesses cut by a reset
+  // ---------------------------------------------------------------
+
+  // Transfer taken 0.3 of a period after a clk_smp edge
+  // Trials placed this way repeat with the same clock phases. The caller
+  // holds the master.
+  task automatic place_transfer(output real taken);
+    taken = time_of_edge(edge_count + 9) + 0.3 * smp_period;
+    place_ahb_edge(taken);
+    master.clear();
+    master.first_sample_ns = taken;
+  endtask
+
+  // Stale acknowledge trial
+  // A page access of channel 1 is taken on edge T, and clk_smp is held low
+  // from stop_ns after T. rst_ahb_n falls two clk_ahb edges later for five
+  // cycles and rises 1 ns after an edge. A KICK_ENABLE access is presented
+  // in the first cycle after the release, and clk_smp runs again restart_ns
+  // after the release. The new access must end OKAY with the true result,
+  // whatever became of the old one, and a write is read back.
+  logic [3:0] restart_value;
+
+  task automatic stale_restart_trial(input real stop_ns, input real restart_ns, input bit old_write,
+                                     input bit new_write, output bit wrong);
+    real taken;
+    real release_edge;
+    logic [3:0] next_value;
+    logic [31:0] data;
+    logic error;
+    string old_kind;
+    string new_kind;
+    string what;
+
+    old_kind = old_write ? "page write" : "page read";
+    new_kind = new_write ? "write" : "read";
+    what = $sformatf("%s stopped %0.1f ns after T, clk_smp restarted %0.2f ns after the release", old_kind, stop_ns,
+                     restart_ns);
+    next_value = restart_value == 4'h1 ? 4'h7 : restart_value == 4'h7 ? 4'hD : 4'h1;
+    wrong = 1'b0;
+    watchdog_ns = $realtime + 1.0e4;
+
+    // Old access and the stop
+    master.acquire();
+    place_transfer(taken);
+    master.add(NONSEQ, old_write, page(1) + 14'h01C, 32'h6A00_0000 + 32'($rtoi(10.0 * stop_ns)));
+    fork
+      master.run();
+      begin
+        #(taken + stop_ns - $realtime);
+        smp_running = 1'b0;
+        repeat (2) @(posedge clk_ahb);
+        #1;
+        rst_ahb_n = 1'b0;
+        repeat (4) @(posedge clk_ahb);
+      end
+    join
+
+    // New access and the restart
+    release_edge = $realtime + AHB_PERIOD;
+    master.clear();
+    master.first_sample_ns = release_edge + AHB_PERIOD;
+    master.add(NONSEQ, new_write, ADDR_KICK_ENABLE, {28'd0, next_value});
+    fork
+      master.run();
+      begin
+        @(posedge clk_ahb);
+        #1;
+        rst_ahb_n = 1'b1;
+        #(restart_ns);
+        smp_running = 1'b1;
+      end
+    join
+    error = master.result_error[0] || master.result_aborted[0];
+    data = master.result_rdata[0];
+    if (error) begin
+      wrong = 1'b1;
+      fail("stale_restart", $sformatf("%s: KICK_ENABLE %s in the first cycle after rst_ahb_n got ERROR", what,
+                                      new_kind));
+    end
+    else if (data !== {28'd0, restart_value}) begin
+      wrong = 1'b1;
+      fail("stale_restart", $sformatf("%s: KICK_ENABLE %s in the first cycle after rst_ahb_n returns 0x%08h, expected 0x%08h",
+                                      what, new_kind, data, {28'd0, restart_value}));
+    end
+
+    // Read-back
+    if (new_write) begin
+      master.clear();
+      master.add(NONSEQ, 1'b0, ADDR_KICK_ENABLE, '0);
+      master.run();
+      error = master.result_error[0] || master.result_aborted[0];
+      data = master.result_rdata[0];
+      if (!error && data === {28'd0, next_value})
+        restart_value = next_value;
+      else begin
+        wrong = 1'b1;
+        fail("stale_restart", $sformatf("%s: KICK_ENABLE reads 0x%08h%s after a write of 0x%h", what, data,
+                                        error ? " (ERROR)" : "", next_value));
+      end
+    end
+    master.release_bus();
+
+    // KICK_ENABLE known again
+    if (wrong) begin
+      reg_write(ADDR_KICK_ENABLE, {28'd0, restart_value});
+      reg_expect(ADDR_KICK_ENABLE, {28'd0, restart_value}, "KICK_ENABLE after a wrong trial");
+    end
+  endtask
+
+  // Stale acknowledge sweep
+  // The stop moves across the page access in 1 ns steps, 0.5 ns off the
+  // clk_ahb edges. clk_smp restarts on its next half period, so the restart
+  // takes those 38 points from 0 to 8 clk_ahb cycles after the release. The
+  // full product would take minutes. Each stop takes five restarts instead,
+  // advanced by five from one stop to the next, so that the eight or nine
+  // stops between two clk_smp edges meet every restart point. The old and
+  // the new access go through the four pairs of read and write in turn (700
+  // trials, about 4 s).
+  localparam int RESTARTS_PER_STOP = 5;
+
+  task automatic test_stale_restart();
+    real taken;
+    int stops;
+    int restarts;
+    int restart;
+    int kind;
+    int trials;
+    int wrong_count [4];
+    bit wrong;
+
+    watchdog_ns = $realtime + 0.2e6;
+    reset_both();
+    pin_mode = PINS_ZERO;
+    repeat (4) @(posedge clk_ahb);
+    reg_write(page(1) + 14'h01C, 32'h3C5A_0F96);
+    restart_value = 4'h1;
+    reg_write(ADDR_KICK_ENABLE, 32'h1);
+    reg_write(ADDR_CONTROL, 32'h2);
+    reg_expect(ADDR_STATUS, 32'h4, "STATUS with a capture armed");
+
+    // Length of a page access
+    master.acquire();
+    place_transfer(taken);
+    master.add(NONSEQ, 1'b0, page(1) + 14'h01C, '0);
+    master.run();
+    stops = int'(AHB_PERIOD) * (master.result_waits[0] + 1);
+    master.release_bus();
+    restarts = $rtoi(8.0 * AHB_PERIOD / (smp_period / 2.0)) + 1;
+
+    // Sweep
+    trials = 0;
+    for (int k = 0; k < 4; k++)
+      wrong_count[k] = 0;
+    for (int stop = 0; stop < stops; stop++)
+      for (int j = 0; j < RESTARTS_PER_STOP; j++) begin
+        restart = (RESTARTS_PER_STOP * stop + j) % restarts;
+        kind = (stop + j) % 4;
+        stale_restart_trial(real'(stop) + 0.5, real'(restart) * smp_period / 2.0, kind[1], kind[0], wrong);
+        trials++;
+        if (wrong)
+          wrong_count[kind]++;
+      end
+    $display("stale_restart: %0d trials over %0d stops and %0d restarts, wrong results: read then read %0d, read then write %0d, write then read %0d, write then write %0d",
+             trials, stops, restarts, wrong_count[0], wrong_count[1], wrong_count[2], wrong_count[3]);
+    reg_expect(ADDR_LINK, 32'h0, "LINK after the stale acknowledge sweep");
   endtask
 
   // ---------------------------------------------------------------
