@@ -1881,6 +1881,8 @@ module ibfb_tb;
         test_ahb_power_up();
       "stale_restart":
         test_stale_restart();
+      "reset_completion":
+        test_reset_completion();
       "enable_register":
         test_enable_register();
       "enable_boundary":
@@ -3029,6 +3031,167 @@ module ibfb_tb;
     $display("stale_restart: %0d trials over %0d stops and %0d restarts, wrong results: read then read %0d, read then write %0d, write then read %0d, write then write %0d",
              trials, stops, restarts, wrong_count[0], wrong_count[1], wrong_count[2], wrong_count[3]);
     reg_expect(ADDR_LINK, 32'h0, "LINK after the stale acknowledge sweep");
+  endtask
+
+  // Completion trial
+  // rst_smp_n falls offset_ns after the start of the completing cycle of an
+  // ALIGN access, which is placed so that it completes on the edge that an
+  // access without reset took, and rises five clk_ahb cycles later. The
+  // access may end OKAY or ERROR. HREADYOUT must be high within
+  // COMPLETION_BOUND cycles of the fall (two synchronizer edges, the
+  // slave's edge, the ERROR response and a spare cycle), and an OKAY result
+  // holds ALIGN from before or after the reset. The next bridge access must
+  // be served, with ERROR allowed only while LINK shows the synchronized
+  // reset.
+  localparam int COMPLETION_BOUND = 6;
+  localparam logic [31:0] COMPLETION_ALIGN = 32'h0000_00E4;
+
+  task automatic completion_trial(input real offset_ns, input bit write, input int completing, output bit bad,
+                                  output string outcome);
+    real taken;
+    int low_cycles;
+    logic [31:0] data;
+    logic [31:0] link;
+    logic error;
+    bit must_serve;
+    bit served;
+    string kind;
+    string what;
+
+    kind = write ? "write" : "read";
+    what = $sformatf("ALIGN %s, rst_smp_n %0.3f ns into the completing cycle", kind, offset_ns);
+    bad = 1'b0;
+    low_cycles = 0;
+    watchdog_ns = $realtime + 1.0e4;
+
+    // Access and the reset
+    master.acquire();
+    place_transfer(taken);
+    master.add(NONSEQ, write, ADDR_ALIGN, 32'h0000_001B);
+    fork
+      master.run();
+      begin
+        #(taken + AHB_PERIOD * real'(completing - 1) + offset_ns - $realtime);
+        rst_smp_n = 1'b0;
+        fork
+          begin
+            #(5.0 * AHB_PERIOD);
+            rst_smp_n = 1'b1;
+            smp_release_edge = edge_count;
+          end
+          begin
+            @(negedge clk_ahb);
+            while (ahb_hreadyout !== 1'b1 && low_cycles <= COMPLETION_BOUND) begin
+              low_cycles++;
+              @(negedge clk_ahb);
+            end
+          end
+        join
+      end
+    join
+    error = master.result_error[0];
+    data = master.result_rdata[0];
+    if (low_cycles > COMPLETION_BOUND) begin
+      bad = 1'b1;
+      fail("reset_completion", $sformatf("%s: HREADYOUT low for more than %0d cycles after the fall", what,
+                                         COMPLETION_BOUND));
+    end
+    if (master.result_aborted[0]) begin
+      bad = 1'b1;
+      fail("reset_completion", $sformatf("%s: no response", what));
+    end
+    else if (!error && data !== COMPLETION_ALIGN && data !== 32'h0) begin
+      bad = 1'b1;
+      fail("reset_completion", $sformatf("%s: OKAY with ahb_hrdata 0x%08h, expected 0x%08h or 0", what, data,
+                                         COMPLETION_ALIGN));
+    end
+    outcome = master.result_aborted[0] ? "no response" : error ? "ERROR" : "OKAY";
+    master.release_bus();
+
+    // Next bridge access
+    must_serve = 1'b0;
+    served = 1'b0;
+    for (int i = 0; i < 8 && !served && !bad; i++) begin
+      bus_read(ADDR_ALIGN, data, error);
+      if (!error) begin
+        served = 1'b1;
+        if (data !== 32'h0) begin
+          bad = 1'b1;
+          fail("reset_completion", $sformatf("%s: ALIGN reads 0x%08h after the reset", what, data));
+        end
+      end
+      else if (must_serve) begin
+        bad = 1'b1;
+        fail("reset_completion", $sformatf("%s: ALIGN read got ERROR after LINK read 0x%08h", what, link));
+      end
+      else begin
+        bus_read(ADDR_LINK, link, error);
+        if (error || link[31:1] !== 31'd0) begin
+          bad = 1'b1;
+          fail("reset_completion", $sformatf("%s: LINK reads 0x%08h%s after the reset", what, link,
+                                             error ? " (ERROR)" : ""));
+        end
+        must_serve = !link[0];
+      end
+    end
+    if (!served && !bad) begin
+      bad = 1'b1;
+      fail("reset_completion", $sformatf("%s: no bridge access served after the reset", what));
+    end
+    reg_write(ADDR_ALIGN, COMPLETION_ALIGN);
+  endtask
+
+  // Completion sweep
+  // Quarter nanosecond steps from 0.875 ns before the completing cycle to
+  // 0.875 ns after it, off the clk_ahb edges, for a read and a write (176
+  // trials, about 1 s)
+  task automatic test_reset_completion();
+    real taken;
+    real offset;
+    int completing;
+    int trials;
+    int bad_count [2];
+    int errors [2];
+    bit bad;
+    string outcome;
+
+    watchdog_ns = $realtime + 0.2e6;
+    reset_both();
+    pin_mode = PINS_ZERO;
+    repeat (4) @(posedge clk_ahb);
+    reg_write(ADDR_ALIGN, COMPLETION_ALIGN);
+    trials = 0;
+    for (int write = 0; write < 2; write++) begin
+      bad_count[write] = 0;
+      errors[write] = 0;
+
+      // Wait states without reset
+      master.acquire();
+      place_transfer(taken);
+      master.add(NONSEQ, write[0], ADDR_ALIGN, COMPLETION_ALIGN);
+      master.run();
+      completing = master.result_waits[0];
+      if (master.result_error[0] || completing < 2)
+        fail("reset_completion", $sformatf("ALIGN access without reset: %0d wait states%s", completing,
+                                           master.result_error[0] ? ", ERROR" : ""));
+      master.release_bus();
+
+      // Sweep
+      for (int step = 0; step < 88; step++) begin
+        offset = 0.25 * real'(step) - 0.875;
+        completion_trial(offset, write[0], completing, bad, outcome);
+        trials++;
+        if (bad)
+          bad_count[write]++;
+        if (outcome == "ERROR")
+          errors[write]++;
+        $display("reset_completion point %0d: %s, rst_smp_n at %0.3f ns: %s%s", step, write ? "write" : "read", offset,
+                 outcome, bad ? ", failed" : "");
+      end
+    end
+    $display("reset_completion: %0d trials, read %0d ERROR and %0d failed, write %0d ERROR and %0d failed", trials,
+             errors[0], bad_count[0], errors[1], bad_count[1]);
+    reg_expect(ADDR_LINK, 32'h0, "LINK after the completion sweep");
   endtask
 
   // ---------------------------------------------------------------
