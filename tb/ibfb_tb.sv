@@ -1816,6 +1816,13 @@ module ibfb_tb;
   // Tests
   // ---------------------------------------------------------------
 
+  // Idle bridge between the tests of one run
+  // Each test starts as a run does, after the acknowledge of the previous
+  // test's last bridge access has fallen.
+  task automatic next_test();
+    repeat (4) @(posedge clk_ahb);
+  endtask
+
   string test_name;
   string case_option;
 
@@ -1897,13 +1904,38 @@ module ibfb_tb;
         test_enable_reset_ahb();
       "enable_reset_smp":
         test_enable_reset_smp();
+      "power_up_ahb": begin
+        test_ahb_power_up();
+        next_test();
+        test_ahb();
+      end
+      "reset_smp_bridge": begin
+        test_reset_completion();
+        next_test();
+        test_request_at_release();
+        next_test();
+        test_reset_smp();
+      end
+      "reset_ahb_bridge": begin
+        test_stale_restart();
+        next_test();
+        test_stale_acknowledge();
+        next_test();
+        test_reset_ahb();
+      end
       "kick_enable": begin
         test_enable_register();
+        next_test();
         test_enable_boundary();
+        next_test();
         test_enable_wrap();
+        next_test();
         test_enable_markers();
+        next_test();
         test_enable_observe();
+        next_test();
         test_enable_reset_ahb();
+        next_test();
         test_enable_reset_smp();
       end
       "case": begin
@@ -2096,7 +2128,7 @@ module ibfb_tb;
     int count;
     longint first_marker;
 
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     reset_both();
     random_invalid_percent = 10;
     pin_mode = PINS_RANDOM;
@@ -2403,7 +2435,7 @@ module ibfb_tb;
     bit fault;
     int on_time;
 
-    watchdog_ns = 2.5e6;
+    watchdog_ns = $realtime + 2.5e6;
     reset_both();
     random_invalid_percent = 0;
     pin_mode = PINS_RANDOM;
@@ -2659,7 +2691,7 @@ module ibfb_tb;
   task automatic test_reset_ahb();
     logic [31:0] align_value;
     logic [31:0] data;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = $realtime + 2.0e6;
     start_case("workload", RESET_BOTH);
     if (!case_loaded)
       return;
@@ -2705,7 +2737,7 @@ module ibfb_tb;
     int trials;
     string note;
 
-    watchdog_ns = 1.0e6;
+    watchdog_ns = $realtime + 1.0e6;
     reset_both();
     pin_mode = PINS_ZERO;
     repeat (4) @(posedge clk_ahb);
@@ -2782,7 +2814,7 @@ module ibfb_tb;
     bit ok;
     string note;
 
-    watchdog_ns = 1.0e6;
+    watchdog_ns = $realtime + 1.0e6;
     reset_both();
     pin_mode = PINS_ZERO;
     repeat (4) @(posedge clk_ahb);

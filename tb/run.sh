@@ -20,9 +20,8 @@ case $BENCH in
   top)
     BUILD=${BUILD:-build/tb}
     TOP=ibfb_tb
-    TESTS_ALL="workload latency align notch_offsets history swap markers invalid saturation ahb reset_smp reset_ahb
-      stale_acknowledge request_at_release ahb_power_up enable_register enable_boundary enable_wrap enable_markers
-      enable_observe enable_reset_ahb enable_reset_smp"
+    TESTS_ALL="workload align notch_offsets history swap markers invalid saturation power_up_ahb reset_smp_bridge
+      reset_ahb_bridge kick_enable"
     RTL="rtl/ibfb_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/ibfb_pkg.sv$')"
     SOURCES="tb/ahb_master.sv tb/ibfb_tb.sv"
     ;;

@@ -255,7 +255,7 @@ changes.
 | `make -j 7 handoff`, `make handoff-check`, `make model-check` | the hand-off views into build/handoff and their read-back (the block's six models take about half an hour each, so they run side by side); the block's and the partition's Liberty models against their own timing |
 | `make signoff-g128` | the 128 MHz grade's two levels from a clean checkout to GDS, the sign-off run of each, and the own checks above on the grade's levels (`scripts/signoff_g128.sh`, logs in build/signoff-g128) |
 | `make -j 7 handoff-g128`, `make handoff-check-g128`, `make model-check-g128` | the same hand-off views and checks for the grade, in build/handoff-g128 (or `HANDOFF_LEVEL=ibfb_g128`) |
-| `tb/run.sh` | builds the top's testbench with Verilator and runs its fifteen runs (the top's sign-off takes the first twelve) |
+| `tb/run.sh` | builds the top's testbench with Verilator and runs the twelve runs of the top's sign-off (`tb/run.sh TEST ...` runs single tests or runs) |
 | `BENCH=channel tb/run.sh` | builds the channel partition's own testbench and runs its ten runs, all of which the channel's sign-off takes |
 | `python3 scripts/integration_figures.py build` | prints the integration notes' pin, timing, hold-cell, scan, supply, IR-drop, power and wire figures from a finished build |
 | `python3 model/generate_cases.py` | rewrites both testbenches' cases (tests/cases, tests/channel_cases) from the reference model |
