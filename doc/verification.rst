@@ -40,9 +40,10 @@ clk_ahb      20 ns; one low phase can be stretched to place a rising edge,
              or by 400 ns to stop the clock in request_at_release
 clk_scan     held at 0, with scan_mode, scan_en and scan_in
 rst_smp_n    low from time 0, released with rst_ahb_n after eight clk_ahb
-             cycles; pulsed alone in reset_smp and request_at_release
+             cycles; pulsed alone in reset_smp, request_at_release and
+             reset_completion
 rst_ahb_n    low from time 0; pulsed alone for five clk_ahb cycles in
-             reset_ahb and stale_acknowledge
+             reset_ahb, stale_acknowledge and stale_restart
 ============ ================================================================
 
 Edge i is the clk_smp rising edge that captures stim line i. The testbench
@@ -143,18 +144,41 @@ register program                 responses, read data and STATUS polls of
 2 Runs
 ======
 
-There are fifteen runs, each selected by ``+test=NAME``. The sign-off tool
-takes at most twelve, so the last three, which aim at the bridge and the AHB
-slave, run in ``tb/run.sh`` alone. What each run plays and checks, and what it
-covers, is given in the following table. Sections refer to the specification
-unless the interface document is named, and the last column names the
-design-review finding, second-review case or weakness of section 7.
+There are twelve runs, each selected by ``+test=NAME``, and the sign-off tool
+takes all of them. A run carries one test or several in turn, and each test
+can also be selected alone by its name. The tests of one run start four
+clk_ahb cycles apart, so that each finds the bridge idle, as at the start of
+a run. The runs are given in the following table.
+
+================ =============================================================
+Run              Tests, in order
+================ =============================================================
+workload         workload, which plays the workload and the latency case
+align            align
+notch_offsets    notch_offsets
+history          history
+swap             swap, with the arm race
+markers          markers
+invalid          invalid
+saturation       saturation
+power_up_ahb     ahb_power_up, ahb
+reset_smp_bridge reset_completion, request_at_release, reset_smp
+reset_ahb_bridge stale_restart, stale_acknowledge, reset_ahb
+kick_enable      enable_register, enable_boundary, enable_wrap,
+                 enable_markers, enable_observe, enable_reset_ahb,
+                 enable_reset_smp
+================ =============================================================
+
+What each test plays and checks, and what it covers, is given in the
+following table. Sections refer to the specification unless the interface
+document is named, and the last column names the design-review finding,
+second-review case or weakness of section 7.
 
 .. list-table::
    :header-rows: 1
    :widths: 13 22 41 12 12
 
-   * - Run
+   * - Test
      - Stimulus
      - Checks
      - Sections
@@ -249,6 +273,25 @@ design-review finding, second-review case or weakness of section 7.
        before the first clk_ahb edge
      - interface 4
      - W3
+   * - stale_restart
+     - own traffic (section 2.5)
+     - a page access cut by clk_smp stopping at every nanosecond of it and
+       by rst_ahb_n, then a KICK_ENABLE access in the first cycle after the
+       release with clk_smp restarted 0 to 8 clk_ahb cycles later
+     - 9.3, 10, 10.1
+     - W1
+   * - reset_completion
+     - own traffic (section 2.5)
+     - rst_smp_n falling at every quarter nanosecond of the completing cycle
+       of an ALIGN read and write
+     - 9.3, 10; interface 4
+     - W5
+   * - enable_register to enable_reset_smp
+     - cases and own writes of KICK_ENABLE
+     - the enables at the kick pins against the turn boundary, a wrap, a
+       marker, the capture and both resets
+     - 4.4, 9.3; interface 3.3
+     - design review, section 4
 
 2.1 Arm race
 ------------
@@ -357,9 +400,11 @@ the model.
 2.5 Bridge and slave corners
 ----------------------------
 
-Three runs aim at the weaknesses of the bridge and the AHB slave that
-section 7 lists. They play no case and take about a third of a second
-together.
+Five tests aim at the weaknesses of the bridge and the AHB slave that
+section 7 lists. They play no case. stale_acknowledge, request_at_release and
+ahb_power_up take about a third of a second together in ``tb/run.sh``.
+In the sign-off tool's build stale_restart takes 3.2 s of processor time and
+reset_completion 0.6 s.
 
 stale_acknowledge writes different gains to channels 1 and 2 and then makes
 32 trials. Each starts a read of the channel 1 gain, stops clk_smp 0 to 15
@@ -383,6 +428,51 @@ states and the bridge stayed blocked.
 ahb_power_up samples HREADYOUT and HRESP every 0.25 ns from the end of the
 scan_mode pulse at 1 ns, 36 samples before the first clk_ahb rising edge,
 until rst_ahb_n is released at 175 ns, and then reads ID and ALIGN.
+
+stale_restart writes KICK_ENABLE to 0x1 and arms a capture, so that STATUS
+reads 0x4, and then makes 700 trials. Each trial places a read or write of
+channel 1's word 0x01C so that the slave takes it on a clk_ahb edge T, 0.3
+of a period after a clk_smp edge. clk_smp stops, held low, from a chosen
+time after T. Two clk_ahb edges later rst_ahb_n falls for five cycles, and
+it rises 1 ns after an edge. A read or write of KICK_ENABLE is presented in
+the first cycle after the release, and clk_smp runs again from a chosen time
+after the release. The new access must end with OKAY and KICK_ENABLE's
+value, and a write is read back. The old access may end in any way. The
+stop moves from 0.5 to 139.5 ns after T in 1 ns steps, over the whole page
+access, and the restart takes the 38 half periods of clk_smp from 0 to 8
+clk_ahb cycles after the release, since a restart lands on the next of
+them. The whole product would take minutes, so each stop takes five
+restarts, advanced by five from one stop to the next. The eight or nine
+stops between two clk_smp edges therefore meet every restart point. The
+four pairs of read and write as the old and new access follow in turn. A
+watchdog of 10 us ends a trial that hangs. On the present RTL 9 of the 700
+trials fail. The KICK_ENABLE access returns STATUS (0x8, the capture having
+ended) with OKAY, in 3 trials with a read as both accesses, 2 with a read
+then a write, 1 with a write then a read and 3 with two writes. They lie at
+stops of 24.5 to 64.5 ns and restarts of 42 to 72 ns. The bridge's result
+assertion fires in each of them and in two more trials whose new access
+ended right, so the sign-off run stops in the first failing trial, on the
+assertion. A scratch run of the whole product
+(21,280 trials, integer stops) failed in 248.
+
+reset_completion writes ALIGN and then makes 88 trials each with a read and
+a write of ALIGN. The access is placed as in stale_restart, and a first
+access without reset gives the number of wait states, and so the completing
+cycle, the clk_ahb cycle in which the synchronized acknowledge completes it.
+rst_smp_n falls from 0.875 ns before that cycle to 0.875 ns after it, in
+0.25 ns steps that stay off the clk_ahb edges, and rises five clk_ahb cycles
+later. The access may end with OKAY or ERROR. Besides the protocol monitor's
+checks of every response, HREADYOUT must be high within six clk_ahb cycles
+of the fall, which allows the two synchronizer edges, the slave's edge, the
+two-cycle ERROR and one cycle more. An OKAY response must carry ALIGN's
+value from before or after the reset (0xE4 or 0) on ahb_hrdata. The
+next ALIGN read must be served with 0, and an ERROR is accepted only until
+LINK shows the synchronized reset released. The bridge's assertion that the
+access result holds while the synchronized acknowledge is high is the check
+of the access result, which the testbench cannot see. The run prints each
+point's response. On the present RTL the assertion fires at all 176 points,
+and every port check passes (59 ERROR responses with the read and 59 with the
+write).
 
 A proof in SymbiYosys covers the other side of request_at_release. The
 harness holds the bridge with both reset synchronizers, leaves both clocks
@@ -440,47 +530,49 @@ S1     markers (marker at line 100, inside the priming turn)
 S2     reset_smp (stopped clock, then accesses while it restarts)
 S3     invalid and align
 S4     markers (swap armed at line 1250, early marker at line 1500)
-W1     stale_acknowledge
+W1     stale_acknowledge and stale_restart
 W2     request_at_release
 W3     ahb_power_up, in two-state simulation only (section 7)
+W5     reset_completion, through the bridge's result assertion
 ====== =====================================================================
 
 5 Running
 =========
 
 ``tb/run.sh`` builds the testbench with Verilator 5 from the project's root,
-with the kit's cell and SRAM models on the command line, and runs all fifteen
-runs four at a time. ``tb/run.sh TEST ...`` runs some of them. Logs are
-written to ``build/tb/run.TEST.log``, and ``BUILD`` names another folder.
+with the kit's cell and SRAM models on the command line, and runs the twelve
+runs four at a time. ``tb/run.sh TEST ...`` runs some of them, or single
+tests. Logs are written to ``build/tb/run.TEST.log``, and ``BUILD`` names
+another folder.
 ``+cases=DIR`` reads the cases from another folder, ``+test=case +case=NAME``
 plays one case alone, and ``+test=race`` runs the arm race alone.
 
 The simulated time and processor time of each run are given in the following
-table. They were measured with the build flags of ``tb/run.sh``, one run at a
-time, on a machine shared with other jobs, so the processor times vary by
-about a fifth from one run to the next. The total counts the twelve runs of
-the sign-off tool.
+table. They were measured in the sign-off tool's bench check (``signoff run
+signoff/ibfb.toml --only design,bench -j 4``), four runs at a time. On the
+present RTL the runs reset_smp_bridge and reset_ahb_bridge stop at the first
+firing of the bridge's result assertion (sections 2.5 and 7), so their
+figures come from the tool's build run again with the error limit raised
+(``+verilator+error+limit+1000000``), which lets them finish. The tool's own
+sum, with those two runs stopped, was 19.8 s.
 
-================== ========= ======
-Run                Time      CPU
-================== ========= ======
-workload           159 us    1.4 s
-latency            75 us     0.9 s
-align              77 us     0.8 s
-notch_offsets      80 us     1.3 s
-history            84 us     1.5 s
-swap               415 us    4.3 s
-markers            142 us    1.9 s
-invalid            79 us     0.7 s
-saturation         79 us     0.6 s
-ahb                383 us    3.5 s
-reset_smp          239 us    2.5 s
-reset_ahb          177 us    1.4 s
-total              1,989 us  20.9 s
-stale_acknowledge  25 us     0.3 s
-request_at_release 2 us      0.03 s
-ahb_power_up       0.7 us    0.02 s
-================== ========= ======
+================ ========= ======
+Run              Time      CPU
+================ ========= ======
+workload         159 us    1.5 s
+align            77 us     0.7 s
+notch_offsets    80 us     0.7 s
+history          84 us     0.7 s
+swap             415 us    4.0 s
+markers          142 us    1.4 s
+invalid          79 us     0.8 s
+saturation       79 us     0.7 s
+power_up_ahb     384 us    3.7 s
+reset_smp_bridge 357 us    2.6 s
+reset_ahb_bridge 697 us    5.0 s
+kick_enable      646 us    5.6 s
+total            3,199 us  27.4 s
+================ ========= ======
 
 6 Surviving mutants
 ===================
@@ -650,11 +742,10 @@ The following are not checked by the testbench, or only in part.
   rst_ahb_n, the check of the next write's ahb_hrdata to that page or
   ALIGN waits for the next OKAY read, because the bridge may still finish
   the old access.
-* The three runs of section 2.5 are not among the twelve runs of the
-  sign-off tool, so its coverage and mutant checks do not see them.
 
 The weaknesses of the bridge and the AHB slave that were found by reasoning
-about the RTL, and their state, are given in the following table.
+about the RTL or reported in release 1.4, and their state, are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -669,9 +760,16 @@ about the RTL, and their state, are given in the following table.
        the acknowledge low and raises a new request. When clk_smp restarts,
        the old access's acknowledge completes the new one with the old
        result.
-     - Seen in stale_acknowledge and fixed in ibfb_bridge.sv. The first
-       handshake after a clk_ahb reset carries a STATUS read whose result is
-       dropped (specification, section 10).
+     - Open until the bridge's mend lands. Seen in stale_acknowledge and
+       mended once in ibfb_bridge.sv, where the first handshake after a
+       clk_ahb reset carries a STATUS read whose result is dropped
+       (specification, section 10). stale_restart, which restarts clk_smp
+       0 to 8 clk_ahb cycles after the release under an access presented in
+       the first cycle, still fails in 9 of 700 trials on the present RTL.
+       The clk_ahb side takes any rise of the synchronized acknowledge as
+       the answer, and the request synchronizer on the clk_smp side keeps
+       the withdrawn request's level while clk_smp is stopped, so the STATUS
+       read's result completes the new access.
    * - W2
      - The bridge's wait for the request to fall after a clk_smp reset was
        never reached. It is reached when clk_ahb is stopped through a
@@ -700,6 +798,19 @@ about the RTL, and their state, are given in the following table.
        which rst_ahb_n rises.
      - Open. A master held in the same reset meets this, but the sign-off's
        crossing check takes it on its stated reason alone.
+   * - W5
+     - When rst_smp_n falls in or just after the clk_ahb cycle in which the
+       synchronized acknowledge completes a bridge access, the access result
+       (result_error) changes while the clk_ahb side may read it, which
+       between asynchronous clocks can leave the slave hung. Found in
+       release 1.4.
+     - Open until the bridge's mend lands. reset_completion fires the
+       bridge's result assertion at all 176 points on the present RTL, and
+       reset_smp fires it three times when run alone, where its marker trials
+       drop rst_smp_n 3 ns after the clk_ahb edge that follows a bridge
+       read. In a
+       zero-delay simulation the slave does not hang, and the port checks
+       pass.
 
 The testbench holds scan_mode high for the first nanosecond, while both
 resets are asserted and every clock is low. A simulator resets a register
@@ -717,7 +828,11 @@ and ?: and every case item count as branches. The channel is measured
 through its own testbench (section 10), and at the top its four instances
 count as one. Constant functions and code that a constant switches off are
 not counted. CI runs the check at both levels with the other function checks
-at every landing. The figures are given in the following table.
+at every landing. The figures are given in the following table. The top's
+figures were measured with the earlier list of twelve runs, which did not
+carry the tests of section 2.5 or the kick_enable run. On the present RTL the
+check stops before it counts, because the runs reset_smp_bridge and
+reset_ahb_bridge fail (section 7), so the present list has no figures yet.
 
 ============ ==================== ====================
 Level        Lines                Branches
@@ -748,7 +863,7 @@ and the saturation run must reach both limits.
 8.2 Points not reached
 ----------------------
 
-The points in the following table are not reached by any of the top's
+The points in the following table were not reached by the earlier list of
 twelve runs. They are unreachable only through the behaviour of other
 modules, not because of a constant, so they stay in the count. The channel's
 registers run reaches both points of ibfb_coeff.sv.
@@ -766,7 +881,8 @@ ibfb_bridge.sv:238    else arm of the wait for the request to fall after a
                       clk_smp reset. With both clocks running the request is
                       already low at the release. It is reached with clk_ahb
                       stopped through the reset, which only
-                      request_at_release plays (section 2.5). Its three
+                      request_at_release plays (section 2.5), a test that
+                      the earlier list of runs did not carry. Its three
                       lines, 240 to 242, are the lines not reached.
 ===================== =========================================================
 

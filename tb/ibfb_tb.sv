@@ -3015,7 +3015,7 @@ module ibfb_tb;
   // advanced by five from one stop to the next, so that the eight or nine
   // stops between two clk_smp edges meet every restart point. The old and
   // the new access go through the four pairs of read and write in turn (700
-  // trials, about 4 s).
+  // trials, 3.2 s of processor time in the sign-off build).
   localparam int RESTARTS_PER_STOP = 5;
 
   task automatic test_stale_restart();
@@ -3176,7 +3176,7 @@ module ibfb_tb;
   // Completion sweep
   // Quarter nanosecond steps from 0.875 ns before the completing cycle to
   // 0.875 ns after it, off the clk_ahb edges, for a read and a write (176
-  // trials, about 1 s)
+  // trials, 0.6 s of processor time in the sign-off build)
   task automatic test_reset_completion();
     real taken;
     real offset;
