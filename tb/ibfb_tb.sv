@@ -1816,6 +1816,13 @@ module ibfb_tb;
   // Tests
   // ---------------------------------------------------------------
 
+  // Idle bridge between the tests of one run
+  // Each test starts as a run does, after the acknowledge of the previous
+  // test's last bridge access has fallen.
+  task automatic next_test();
+    repeat (4) @(posedge clk_ahb);
+  endtask
+
   string test_name;
   string case_option;
 
@@ -1879,6 +1886,10 @@ module ibfb_tb;
         test_request_at_release();
       "ahb_power_up":
         test_ahb_power_up();
+      "stale_restart":
+        test_stale_restart();
+      "reset_completion":
+        test_reset_completion();
       "enable_register":
         test_enable_register();
       "enable_boundary":
@@ -1893,13 +1904,38 @@ module ibfb_tb;
         test_enable_reset_ahb();
       "enable_reset_smp":
         test_enable_reset_smp();
+      "power_up_ahb": begin
+        test_ahb_power_up();
+        next_test();
+        test_ahb();
+      end
+      "reset_smp_bridge": begin
+        test_reset_completion();
+        next_test();
+        test_request_at_release();
+        next_test();
+        test_reset_smp();
+      end
+      "reset_ahb_bridge": begin
+        test_stale_restart();
+        next_test();
+        test_stale_acknowledge();
+        next_test();
+        test_reset_ahb();
+      end
       "kick_enable": begin
         test_enable_register();
+        next_test();
         test_enable_boundary();
+        next_test();
         test_enable_wrap();
+        next_test();
         test_enable_markers();
+        next_test();
         test_enable_observe();
+        next_test();
         test_enable_reset_ahb();
+        next_test();
         test_enable_reset_smp();
       end
       "case": begin
@@ -2092,7 +2128,7 @@ module ibfb_tb;
     int count;
     longint first_marker;
 
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     reset_both();
     random_invalid_percent = 10;
     pin_mode = PINS_RANDOM;
@@ -2399,7 +2435,7 @@ module ibfb_tb;
     bit fault;
     int on_time;
 
-    watchdog_ns = 2.5e6;
+    watchdog_ns = $realtime + 2.5e6;
     reset_both();
     random_invalid_percent = 0;
     pin_mode = PINS_RANDOM;
@@ -2655,7 +2691,7 @@ module ibfb_tb;
   task automatic test_reset_ahb();
     logic [31:0] align_value;
     logic [31:0] data;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = $realtime + 2.0e6;
     start_case("workload", RESET_BOTH);
     if (!case_loaded)
       return;
@@ -2701,7 +2737,7 @@ module ibfb_tb;
     int trials;
     string note;
 
-    watchdog_ns = 1.0e6;
+    watchdog_ns = $realtime + 1.0e6;
     reset_both();
     pin_mode = PINS_ZERO;
     repeat (4) @(posedge clk_ahb);
@@ -2778,7 +2814,7 @@ module ibfb_tb;
     bit ok;
     string note;
 
-    watchdog_ns = 1.0e6;
+    watchdog_ns = $realtime + 1.0e6;
     reset_both();
     pin_mode = PINS_ZERO;
     repeat (4) @(posedge clk_ahb);
@@ -2859,6 +2895,335 @@ module ibfb_tb;
     repeat (4) @(posedge clk_ahb);
     reg_expect(ADDR_ID, ID_VALUE, "ID after power-up");
     reg_expect(ADDR_ALIGN, 32'h0, "ALIGN after power-up");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Bridge accesses cut by a reset
+  // ---------------------------------------------------------------
+
+  // Transfer taken 0.3 of a period after a clk_smp edge
+  // Trials placed this way repeat with the same clock phases. The caller
+  // holds the master.
+  task automatic place_transfer(output real taken);
+    taken = time_of_edge(edge_count + 9) + 0.3 * smp_period;
+    place_ahb_edge(taken);
+    master.clear();
+    master.first_sample_ns = taken;
+  endtask
+
+  // Stale acknowledge trial
+  // A page access of channel 1 is taken on edge T, and clk_smp is held low
+  // from stop_ns after T. rst_ahb_n falls two clk_ahb edges later for five
+  // cycles and rises 1 ns after an edge. A KICK_ENABLE access is presented
+  // in the first cycle after the release, and clk_smp runs again restart_ns
+  // after the release. The new access must end OKAY with the true result,
+  // whatever became of the old one, and a write is read back.
+  logic [3:0] restart_value;
+
+  task automatic stale_restart_trial(input real stop_ns, input real restart_ns, input bit old_write,
+                                     input bit new_write, output bit wrong);
+    real taken;
+    real release_edge;
+    logic [3:0] next_value;
+    logic [31:0] data;
+    logic error;
+    string old_kind;
+    string new_kind;
+    string what;
+
+    old_kind = old_write ? "page write" : "page read";
+    new_kind = new_write ? "write" : "read";
+    what = $sformatf("%s stopped %0.1f ns after T, clk_smp restarted %0.2f ns after the release", old_kind, stop_ns,
+                     restart_ns);
+    next_value = restart_value == 4'h1 ? 4'h7 : restart_value == 4'h7 ? 4'hD : 4'h1;
+    wrong = 1'b0;
+    watchdog_ns = $realtime + 1.0e4;
+
+    // Old access and the stop
+    master.acquire();
+    place_transfer(taken);
+    master.add(NONSEQ, old_write, page(1) + 14'h01C, 32'h6A00_0000 + 32'($rtoi(10.0 * stop_ns)));
+    fork
+      master.run();
+      begin
+        #(taken + stop_ns - $realtime);
+        smp_running = 1'b0;
+        repeat (2) @(posedge clk_ahb);
+        #1;
+        rst_ahb_n = 1'b0;
+        repeat (4) @(posedge clk_ahb);
+      end
+    join
+
+    // New access and the restart
+    release_edge = $realtime + AHB_PERIOD;
+    master.clear();
+    master.first_sample_ns = release_edge + AHB_PERIOD;
+    master.add(NONSEQ, new_write, ADDR_KICK_ENABLE, {28'd0, next_value});
+    fork
+      master.run();
+      begin
+        @(posedge clk_ahb);
+        #1;
+        rst_ahb_n = 1'b1;
+        #(restart_ns);
+        smp_running = 1'b1;
+      end
+    join
+    error = master.result_error[0] || master.result_aborted[0];
+    data = master.result_rdata[0];
+    if (error) begin
+      wrong = 1'b1;
+      fail("stale_restart", $sformatf("%s: KICK_ENABLE %s in the first cycle after rst_ahb_n got ERROR", what,
+                                      new_kind));
+    end
+    else if (data !== {28'd0, restart_value}) begin
+      wrong = 1'b1;
+      fail("stale_restart", $sformatf("%s: KICK_ENABLE %s in the first cycle after rst_ahb_n returns 0x%08h, expected 0x%08h",
+                                      what, new_kind, data, {28'd0, restart_value}));
+    end
+
+    // Read-back
+    if (new_write) begin
+      master.clear();
+      master.add(NONSEQ, 1'b0, ADDR_KICK_ENABLE, '0);
+      master.run();
+      error = master.result_error[0] || master.result_aborted[0];
+      data = master.result_rdata[0];
+      if (!error && data === {28'd0, next_value})
+        restart_value = next_value;
+      else begin
+        wrong = 1'b1;
+        fail("stale_restart", $sformatf("%s: KICK_ENABLE reads 0x%08h%s after a write of 0x%h", what, data,
+                                        error ? " (ERROR)" : "", next_value));
+      end
+    end
+    master.release_bus();
+
+    // KICK_ENABLE known again
+    if (wrong) begin
+      reg_write(ADDR_KICK_ENABLE, {28'd0, restart_value});
+      reg_expect(ADDR_KICK_ENABLE, {28'd0, restart_value}, "KICK_ENABLE after a wrong trial");
+    end
+  endtask
+
+  // Stale acknowledge sweep
+  // The stop moves across the page access in 1 ns steps, 0.5 ns off the
+  // clk_ahb edges. clk_smp restarts on its next half period, so the restart
+  // takes those 38 points from 0 to 8 clk_ahb cycles after the release. The
+  // full product would take minutes. Each stop takes five restarts instead,
+  // advanced by five from one stop to the next, so that the eight or nine
+  // stops between two clk_smp edges meet every restart point. The old and
+  // the new access go through the four pairs of read and write in turn (700
+  // trials, 3.2 s of processor time in the sign-off build).
+  localparam int RESTARTS_PER_STOP = 5;
+
+  task automatic test_stale_restart();
+    real taken;
+    int stops;
+    int restarts;
+    int restart;
+    int kind;
+    int trials;
+    int wrong_count [4];
+    bit wrong;
+
+    watchdog_ns = $realtime + 0.2e6;
+    reset_both();
+    pin_mode = PINS_ZERO;
+    repeat (4) @(posedge clk_ahb);
+    reg_write(page(1) + 14'h01C, 32'h3C5A_0F96);
+    restart_value = 4'h1;
+    reg_write(ADDR_KICK_ENABLE, 32'h1);
+    reg_write(ADDR_CONTROL, 32'h2);
+    reg_expect(ADDR_STATUS, 32'h4, "STATUS with a capture armed");
+
+    // Length of a page access
+    master.acquire();
+    place_transfer(taken);
+    master.add(NONSEQ, 1'b0, page(1) + 14'h01C, '0);
+    master.run();
+    stops = int'(AHB_PERIOD) * (master.result_waits[0] + 1);
+    master.release_bus();
+    restarts = $rtoi(8.0 * AHB_PERIOD / (smp_period / 2.0)) + 1;
+
+    // Sweep
+    trials = 0;
+    for (int k = 0; k < 4; k++)
+      wrong_count[k] = 0;
+    for (int stop = 0; stop < stops; stop++)
+      for (int j = 0; j < RESTARTS_PER_STOP; j++) begin
+        restart = (RESTARTS_PER_STOP * stop + j) % restarts;
+        kind = (stop + j) % 4;
+        stale_restart_trial(real'(stop) + 0.5, real'(restart) * smp_period / 2.0, kind[1], kind[0], wrong);
+        trials++;
+        if (wrong)
+          wrong_count[kind]++;
+      end
+    $display("stale_restart: %0d trials over %0d stops and %0d restarts, wrong results: read then read %0d, read then write %0d, write then read %0d, write then write %0d",
+             trials, stops, restarts, wrong_count[0], wrong_count[1], wrong_count[2], wrong_count[3]);
+    reg_expect(ADDR_LINK, 32'h0, "LINK after the stale acknowledge sweep");
+  endtask
+
+  // Completion trial
+  // rst_smp_n falls offset_ns after the start of the completing cycle of an
+  // ALIGN access, which is placed so that it completes on the edge that an
+  // access without reset took, and rises five clk_ahb cycles later. The
+  // access may end OKAY or ERROR. HREADYOUT must be high within
+  // COMPLETION_BOUND cycles of the fall (two synchronizer edges, the
+  // slave's edge, the ERROR response and a spare cycle), and an OKAY result
+  // holds ALIGN from before or after the reset. The next bridge access must
+  // be served, with ERROR allowed only while LINK shows the synchronized
+  // reset.
+  localparam int COMPLETION_BOUND = 6;
+  localparam logic [31:0] COMPLETION_ALIGN = 32'h0000_00E4;
+
+  task automatic completion_trial(input real offset_ns, input bit write, input int completing, output bit bad,
+                                  output string outcome);
+    real taken;
+    int low_cycles;
+    logic [31:0] data;
+    logic [31:0] link;
+    logic error;
+    bit must_serve;
+    bit served;
+    string kind;
+    string what;
+
+    kind = write ? "write" : "read";
+    what = $sformatf("ALIGN %s, rst_smp_n %0.3f ns into the completing cycle", kind, offset_ns);
+    bad = 1'b0;
+    low_cycles = 0;
+    watchdog_ns = $realtime + 1.0e4;
+
+    // Access and the reset
+    master.acquire();
+    place_transfer(taken);
+    master.add(NONSEQ, write, ADDR_ALIGN, 32'h0000_001B);
+    fork
+      master.run();
+      begin
+        #(taken + AHB_PERIOD * real'(completing - 1) + offset_ns - $realtime);
+        rst_smp_n = 1'b0;
+        fork
+          begin
+            #(5.0 * AHB_PERIOD);
+            rst_smp_n = 1'b1;
+            smp_release_edge = edge_count;
+          end
+          begin
+            @(negedge clk_ahb);
+            while (ahb_hreadyout !== 1'b1 && low_cycles <= COMPLETION_BOUND) begin
+              low_cycles++;
+              @(negedge clk_ahb);
+            end
+          end
+        join
+      end
+    join
+    error = master.result_error[0];
+    data = master.result_rdata[0];
+    if (low_cycles > COMPLETION_BOUND) begin
+      bad = 1'b1;
+      fail("reset_completion", $sformatf("%s: HREADYOUT low for more than %0d cycles after the fall", what,
+                                         COMPLETION_BOUND));
+    end
+    if (master.result_aborted[0]) begin
+      bad = 1'b1;
+      fail("reset_completion", $sformatf("%s: no response", what));
+    end
+    else if (!error && data !== COMPLETION_ALIGN && data !== 32'h0) begin
+      bad = 1'b1;
+      fail("reset_completion", $sformatf("%s: OKAY with ahb_hrdata 0x%08h, expected 0x%08h or 0", what, data,
+                                         COMPLETION_ALIGN));
+    end
+    outcome = master.result_aborted[0] ? "no response" : error ? "ERROR" : "OKAY";
+    master.release_bus();
+
+    // Next bridge access
+    must_serve = 1'b0;
+    served = 1'b0;
+    for (int i = 0; i < 8 && !served && !bad; i++) begin
+      bus_read(ADDR_ALIGN, data, error);
+      if (!error) begin
+        served = 1'b1;
+        if (data !== 32'h0) begin
+          bad = 1'b1;
+          fail("reset_completion", $sformatf("%s: ALIGN reads 0x%08h after the reset", what, data));
+        end
+      end
+      else if (must_serve) begin
+        bad = 1'b1;
+        fail("reset_completion", $sformatf("%s: ALIGN read got ERROR after LINK read 0x%08h", what, link));
+      end
+      else begin
+        bus_read(ADDR_LINK, link, error);
+        if (error || link[31:1] !== 31'd0) begin
+          bad = 1'b1;
+          fail("reset_completion", $sformatf("%s: LINK reads 0x%08h%s after the reset", what, link,
+                                             error ? " (ERROR)" : ""));
+        end
+        must_serve = !link[0];
+      end
+    end
+    if (!served && !bad) begin
+      bad = 1'b1;
+      fail("reset_completion", $sformatf("%s: no bridge access served after the reset", what));
+    end
+    reg_write(ADDR_ALIGN, COMPLETION_ALIGN);
+  endtask
+
+  // Completion sweep
+  // Quarter nanosecond steps from 0.875 ns before the completing cycle to
+  // 0.875 ns after it, off the clk_ahb edges, for a read and a write (176
+  // trials, 0.6 s of processor time in the sign-off build)
+  task automatic test_reset_completion();
+    real taken;
+    real offset;
+    int completing;
+    int trials;
+    int bad_count [2];
+    int errors [2];
+    bit bad;
+    string outcome;
+
+    watchdog_ns = $realtime + 0.2e6;
+    reset_both();
+    pin_mode = PINS_ZERO;
+    repeat (4) @(posedge clk_ahb);
+    reg_write(ADDR_ALIGN, COMPLETION_ALIGN);
+    trials = 0;
+    for (int write = 0; write < 2; write++) begin
+      bad_count[write] = 0;
+      errors[write] = 0;
+
+      // Wait states without reset
+      master.acquire();
+      place_transfer(taken);
+      master.add(NONSEQ, write[0], ADDR_ALIGN, COMPLETION_ALIGN);
+      master.run();
+      completing = master.result_waits[0];
+      if (master.result_error[0] || completing < 2)
+        fail("reset_completion", $sformatf("ALIGN access without reset: %0d wait states%s", completing,
+                                           master.result_error[0] ? ", ERROR" : ""));
+      master.release_bus();
+
+      // Sweep
+      for (int step = 0; step < 88; step++) begin
+        offset = 0.25 * real'(step) - 0.875;
+        completion_trial(offset, write[0], completing, bad, outcome);
+        trials++;
+        if (bad)
+          bad_count[write]++;
+        if (outcome == "ERROR")
+          errors[write]++;
+        $display("reset_completion point %0d: %s, rst_smp_n at %0.3f ns: %s%s", step, write ? "write" : "read", offset,
+                 outcome, bad ? ", failed" : "");
+      end
+    end
+    $display("reset_completion: %0d trials, read %0d ERROR and %0d failed, write %0d ERROR and %0d failed", trials,
+             errors[0], bad_count[0], errors[1], bad_count[1]);
+    reg_expect(ADDR_LINK, 32'h0, "LINK after the completion sweep");
   endtask
 
   // ---------------------------------------------------------------
