@@ -80,7 +80,6 @@ $(1)_SDC    ?= constraints
 $(1)_DIR   := $(BUILD)/$(1)
 $(1)_STAMP := $(BUILD)/$(1)/stamps
 $(1)_SET   ?= $$($(1)_FLOW)/$$($(1)_DESIGN).settings.tcl
-$(1)_RTL_DEPS ?= $$($(1)_RTL)
 
 $(1)_ENV = DESIGN=$$($(1)_DESIGN) RESULT_DIR=$$($(1)_DIR) REPORT_DIR=$$($(1)_DIR)/reports \
            MACRO_LEFS="$$($(1)_LEFS)" MACRO_LIBS_SLOW="$$($(1)_LIBS_SLOW)" \
@@ -88,9 +87,9 @@ $(1)_ENV = DESIGN=$$($(1)_DESIGN) RESULT_DIR=$$($(1)_DIR) REPORT_DIR=$$($(1)_DIR
            BLOCK_VIEWS="$$($(1)_BLOCKS)"$$(if $$($(1)_GRADE_ENV), $$($(1)_GRADE_ENV))
 
 # Synthesis
-$$($(1)_STAMP)/1_synth: $$($(1)_RTL_DEPS) flow/synth.tcl flow/abc.script $$($(1)_SET) $(KIT_FILES) FORCE
+$$($(1)_STAMP)/1_synth: $$($(1)_RTL) flow/synth.tcl flow/abc.script $$($(1)_SET) $(KIT_FILES) FORCE
 	$$(call stamp,$$($(1)_ENV))
-$$($(1)_DIR)/1_synth.v: $$($(1)_STAMP)/1_synth | $$($(1)_RTL_ORDER)
+$$($(1)_DIR)/1_synth.v: $$($(1)_STAMP)/1_synth
 	@mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs
 	$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" SYNTH_MACRO_LIBERTY="$$($(1)_LIBS_SLOW)" \
 	    $(YOSYS) -l $$($(1)_DIR)/logs/1_synth.log -c flow/synth.tcl

@@ -1,30 +1,30 @@
 {
   "top": "ibfb",
   "files": [
-    "build/eco/source/rtl/ibfb_pkg.sv",
-    "build/eco/source/rtl/ibfb_sram_2p.sv",
-    "build/eco/source/rtl/ibfb_clock_gate.sv",
-    "build/eco/source/rtl/ibfb_reset_sync.sv",
-    "build/eco/source/rtl/ibfb_prefix_adder.sv",
-    "build/eco/source/rtl/ibfb_carry_save.sv",
-    "build/eco/source/rtl/ibfb_multiplier.sv",
-    "build/eco/source/rtl/ibfb_priming.sv",
-    "build/eco/source/rtl/ibfb_combiner.sv",
-    "build/eco/source/rtl/ibfb_filter.sv",
-    "build/eco/source/rtl/ibfb_notch.sv",
-    "build/eco/source/rtl/ibfb_gain.sv",
-    "build/eco/source/rtl/ibfb_coeff.sv",
-    "build/eco/source/rtl/ibfb_channel.sv",
-    "build/eco/source/rtl/ibfb_sync.sv",
-    "build/eco/source/rtl/ibfb_clock_mux.sv",
-    "build/eco/source/rtl/ibfb_clocking.sv",
-    "build/eco/source/rtl/ibfb_align.sv",
-    "build/eco/source/rtl/ibfb_sequencer.sv",
-    "build/eco/source/rtl/ibfb_ahb.sv",
-    "build/eco/source/rtl/ibfb_bridge.sv",
-    "build/eco/source/rtl/ibfb_observe.sv",
-    "build/eco/source/rtl/ibfb_kick_out.sv",
-    "build/eco/source/rtl/ibfb.sv"
+    "rtl/ibfb_pkg.sv",
+    "rtl/ibfb_sram_2p.sv",
+    "rtl/ibfb_clock_gate.sv",
+    "rtl/ibfb_reset_sync.sv",
+    "rtl/ibfb_prefix_adder.sv",
+    "rtl/ibfb_carry_save.sv",
+    "rtl/ibfb_multiplier.sv",
+    "rtl/ibfb_priming.sv",
+    "rtl/ibfb_combiner.sv",
+    "rtl/ibfb_filter.sv",
+    "rtl/ibfb_notch.sv",
+    "rtl/ibfb_gain.sv",
+    "rtl/ibfb_coeff.sv",
+    "rtl/ibfb_channel.sv",
+    "rtl/ibfb_sync.sv",
+    "rtl/ibfb_clock_mux.sv",
+    "rtl/ibfb_clocking.sv",
+    "rtl/ibfb_align.sv",
+    "rtl/ibfb_sequencer.sv",
+    "rtl/ibfb_ahb.sv",
+    "rtl/ibfb_bridge.sv",
+    "rtl/ibfb_observe.sv",
+    "rtl/ibfb_kick_out.sv",
+    "rtl/ibfb.sv"
   ],
   "inc": [],
   "clocks": [
@@ -59,31 +59,31 @@
   "bench": {
     "top": "ibfb_tb",
     "files": [
-      "build/eco/source/tb/ahb_master.sv",
-      "build/eco/source/tb/ibfb_tb.sv"
+      "tb/ahb_master.sv",
+      "tb/ibfb_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/source/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=build/eco/source/tests/cases",
-      "+test=align +cases=build/eco/source/tests/cases",
-      "+test=notch_offsets +cases=build/eco/source/tests/cases",
-      "+test=history +cases=build/eco/source/tests/cases",
-      "+test=swap +cases=build/eco/source/tests/cases",
-      "+test=markers +cases=build/eco/source/tests/cases",
-      "+test=invalid +cases=build/eco/source/tests/cases",
-      "+test=saturation +cases=build/eco/source/tests/cases",
-      "+test=ahb +cases=build/eco/source/tests/cases",
-      "+test=reset_smp +cases=build/eco/source/tests/cases",
-      "+test=reset_ahb +cases=build/eco/source/tests/cases",
-      "+test=kick_enable +cases=build/eco/source/tests/cases"
+      "+test=workload",
+      "+test=latency",
+      "+test=align",
+      "+test=notch_offsets",
+      "+test=history",
+      "+test=swap",
+      "+test=markers",
+      "+test=invalid",
+      "+test=saturation",
+      "+test=ahb",
+      "+test=reset_smp",
+      "+test=reset_ahb"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/source/model/ibfb_model.py",
+  "model": "model/ibfb_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "ibfb_channel"

@@ -41,15 +41,13 @@ $(eval $(call partition_views,ibfb_channel_g128,channel-g128))
 # ---------------------------------------------------------------
 # Top of the grade, with the grade's channel as a hardened block
 # ---------------------------------------------------------------
-# Release 1.4's RTL: the frozen sources with the ECO's patches
+# Release 1.4's RTL, as the release top reads it
 ibfb_g128_DESIGN    := ibfb
 ibfb_g128_FLOW      := $(G128_FLOW)
 ibfb_g128_SDC       := $(G128_SDC)
 ibfb_g128_GRADE_ENV := $(G128_ENV)
 ibfb_g128_SET       := $(G128_FLOW)/ibfb.settings.tcl $(ibfb_SET)
-ibfb_g128_RTL        = $(ECO_RTL)
-ibfb_g128_RTL_DEPS  := $(ECO_DIR)/stamps/source
-ibfb_g128_RTL_ORDER := $(ECO_SOURCES)/.patched
+ibfb_g128_RTL       := $(RTL_FILES)
 ibfb_g128_LEFS      := $(SRAM_LEF) $(ibfb_channel_g128_VIEW_DIR)/ibfb_channel.lef
 ibfb_g128_LIBS_SLOW := $(ibfb_LIBS_SLOW)
 ibfb_g128_LIBS_TYP  := $(ibfb_LIBS_TYP)

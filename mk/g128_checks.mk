@@ -30,6 +30,5 @@ hold-report-channel-g128:
 hold-report-top-g128:
 	scripts/hold_report.py ibfb_g128 --build $(BUILD) --out $(HANDOFF_FOLDER_ibfb_g128)
 
-# Flat timing, view check, figures, and release 1.4's patched RTL with
-# the patched copy of the testbench
-$(eval $(call top_checks,ibfb_g128,g128,eco-source))
+# Flat timing, view check, figures and the four-state reset
+$(eval $(call top_checks,ibfb_g128,g128))

@@ -4,9 +4,9 @@
 # ---------------------------------------------------------------
 # Usage: scripts/check_reset_x.sh BUILD_DIR [--level LEVEL] [--final | VERILOG ...]
 # LEVEL is ibfb (default) or another top of scripts/levels.py. With no
-# Verilog files the RTL of designs/LEVEL.json is simulated with the
-# testbench beside its bench. --final simulates the final netlists of the
-# level and of its partition.
+# Verilog files the RTL of designs/LEVEL.json is simulated with
+# tb/ibfb_reset_x_tb.sv. --final simulates the final netlists of the level
+# and of its partition.
 set -euo pipefail
 
 build=${1:?build folder}
@@ -28,10 +28,6 @@ if [ ! -f "$design_file" ]; then
     exit 1
 fi
 
-# The ECO's testbench is the patched copy beside its bench
-bench=$(python3 -c 'import json, os, sys; print(os.path.dirname(json.load(open(sys.argv[1]))["bench"]["files"][0]))' \
-            "$design_file") || { echo "RESET-X FAIL $design_file names no bench"; exit 1; }
-
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 models=(
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -49,7 +45,7 @@ else
                               "$design_file")
 fi
 
-for file in "${design[@]}" "$bench/ibfb_reset_x_tb.sv"; do
+for file in "${design[@]}" tb/ibfb_reset_x_tb.sv; do
     if [ ! -f "$file" ]; then
         echo "RESET-X FAIL $file is missing"
         exit 1
@@ -57,7 +53,7 @@ for file in "${design[@]}" "$bench/ibfb_reset_x_tb.sv"; do
 done
 
 iverilog -g2012 -DFUNCTIONAL -o "$build/reset_x.vvp" -s ibfb_reset_x_tb \
-    "${models[@]}" "${design[@]}" "$bench/ibfb_reset_x_tb.sv" > "$build/compile.log" 2>&1 || {
+    "${models[@]}" "${design[@]}" tb/ibfb_reset_x_tb.sv > "$build/compile.log" 2>&1 || {
     grep -v 'sorry: ifnone' "$build/compile.log" | head -n 20
     echo "RESET-X FAIL compile"
     exit 1

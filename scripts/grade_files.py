@@ -54,7 +54,7 @@ CONSTRAINTS = {
 # Design files: target, source
 DESIGNS = {
     "designs/ibfb_channel_g128.json": "designs/ibfb_channel.json",
-    "designs/ibfb_g128.json": "designs/ibfb_eco.json",
+    "designs/ibfb_g128.json": "designs/ibfb.json",
 }
 
 

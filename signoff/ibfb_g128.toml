@@ -144,11 +144,10 @@ to     = ["u_ahb.release_transfer"]
 modes  = ["func"]
 reason = "the AHB slave's flag for a transfer that arrives during reset release is cleared by rst_ahb_n itself, with no synchronizer; the interface asks for the release within the AHB inputs' window after a clk_ahb edge (interface, section 4), and the constraints give rst_ahb_n the AHB inputs' delays, so the release is timed at the flag as recovery and removal; a release outside that window is safe only where the master presents no transfer in that cycle, which is not proved here"
 
-# Faults that the project's own checks must catch, on release 1.4's
-# sources and the grade's databases
+# Faults that the project's own checks must catch, on the grade's
+# databases
 [[fault]]
 patch   = "tests/faults/ahb_ready_no_reset.patch"
-build   = "make eco-source"
 command = "scripts/check_reset_x.sh build/faults/reset_x_g128 --level ibfb_g128"
 says    = "RESET-X FAIL"
 
