@@ -274,7 +274,7 @@ CHANNEL_VIEWS := $(ibfb_channel_VIEW_DIR)
 VIEW_LIBS     := $(ibfb_channel_VIEW_LIBS)
 
 # The channel's clock figures alone; the top's are flat timing's
-.PHONY: clock-report-channel flat-timing view-check
+.PHONY: clock-report-channel
 clock-report-channel:
 	$(ibfb_channel_ENV) scripts/clock_report.py ibfb_channel
 
@@ -318,7 +318,7 @@ place: place-channel place-top
 # ---------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------
-.PHONY: ci bench reset-x signoff fault-clock-span
+.PHONY: ci bench signoff fault-clock-span
 ci:
 	scripts/ci.sh
 
@@ -329,50 +329,39 @@ signoff:
 bench:
 	tb/run.sh
 
-flat-timing:
-	scripts/flat_timing.py
-
-# The channel's timing views against the flat sessions of flat-timing
-view-check:
-	scripts/view_check.py
-
-reset-x:
-	scripts/check_reset_x.sh $(BUILD)/reset_x
-
 # Fault of the top's clock span check: one register moved far from its
 # leaf on the clock tree stage must stop the check
 fault-clock-span:
 	$(ibfb_ENV) $(OPENROAD) tests/faults/clock_span_far_sink.tcl
 
-# Flat timing, view check, figures and reset simulation of a top level
-# beside release 1.3's: $(1) level, $(2) ending of its targets and
-# folders, $(3) what its RTL needs first
+# Flat timing, view check, figures and reset simulation of a top level:
+# $(1) level, $(2) ending of its targets and folders, none for ibfb
 define top_checks
-.PHONY: flat-timing-$(2) view-check-$(2) level-figures-$(2) reset-x-$(2) reset-x-final-$(2)
-flat-timing-$(2):
+.PHONY: flat-timing$(2) view-check$(2) level-figures$(2) reset-x$(2) reset-x-final$(2)
+flat-timing$(2):
 	scripts/flat_timing.py --level $(1) --build $$(BUILD)
 
-# The partition's timing views against the flat sessions of flat-timing-$(2)
-view-check-$(2):
+# The partition's timing views against the flat sessions of flat-timing$(2)
+view-check$(2):
 	scripts/view_check.py --level $(1) --build $$(BUILD)
 
-level-figures-$(2):
+level-figures$(2):
 	scripts/level_figures.py --top $(1) --build $$(BUILD)
 
-reset-x-$(2): $(3)
-	scripts/check_reset_x.sh $$(BUILD)/reset_x_$(2) --level $(1)
+reset-x$(2):
+	scripts/check_reset_x.sh $$(BUILD)/reset_x$(subst -,_,$(2)) --level $(1)
 
-reset-x-final-$(2):
-	scripts/check_reset_x.sh $$(BUILD)/reset_x_final_$(2) --level $(1) --final
+reset-x-final$(2):
+	scripts/check_reset_x.sh $$(BUILD)/reset_x_final$(subst -,_,$(2)) --level $(1) --final
 endef
 
+$(eval $(call top_checks,ibfb,))
+
 # ---------------------------------------------------------------
-# Release 1.4, the 128 MHz grade, and the hand-off views, model check
-# and hold reports
+# The 128 MHz grade, and the hand-off views, model check and hold
+# reports
 # ---------------------------------------------------------------
 # The hand-off views come last, because they take the directories and
 # environment of whichever level HANDOFF_LEVEL names when they are read
-include mk/eco.mk
-include mk/eco_checks.mk
 include mk/g128.mk
 include mk/handoff.mk

@@ -2,6 +2,9 @@
 # eco.mk : release 1.4, the kick enable as an ECO on release 1.3
 # ---------------------------------------------------------------
 
+# Kept for release 1.4, which runs at commit 7126e99. The Makefile no
+# longer includes this file.
+
 ECO_DIR     := $(BUILD)/eco
 ECO_SOURCES := $(ECO_DIR)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))

@@ -2,6 +2,9 @@
 # eco_checks.mk : own checks of the ECO level
 # ---------------------------------------------------------------
 
+# Kept for release 1.4, which runs at commit 7126e99. The Makefile no
+# longer includes this file.
+
 # The channel is release 1.3's in both releases, so its checks stand; these
 # are the top's checks on the ECO's databases, netlist and parasitics.
 .PHONY: floorplan-eco hold-share-eco hold-report-eco scan-flush-eco

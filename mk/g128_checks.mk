@@ -31,4 +31,4 @@ hold-report-top-g128:
 	scripts/hold_report.py ibfb_g128 --build $(BUILD) --out $(HANDOFF_FOLDER_ibfb_g128)
 
 # Flat timing, view check, figures and the four-state reset
-$(eval $(call top_checks,ibfb_g128,g128))
+$(eval $(call top_checks,ibfb_g128,-g128))

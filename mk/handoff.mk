@@ -2,34 +2,29 @@
 # handoff.mk : hand-off views, model check and hold reports
 # ---------------------------------------------------------------
 
-# Top level of the views: the ECO's (release 1.4), or with
-# HANDOFF_LEVEL=ibfb or the targets ending in -1.3 release 1.3's, or with
-# HANDOFF_LEVEL=ibfb_g128 or the targets ending in -g128 the 128 MHz
-# grade's. Each holds the design ibfb and writes views of that name, so
-# each level has folders of its own, told apart by their ending.
-HANDOFF_LEVEL            ?= ibfb_eco
-HANDOFF_TAG_ibfb_eco     :=
-HANDOFF_TAG_ibfb         := -1.3
+# Top level of the views: ibfb, or with HANDOFF_LEVEL=ibfb_g128 or the
+# targets ending in -g128 the 128 MHz grade's. Both hold the design ibfb
+# and write views of that name, so each level has folders of its own,
+# told apart by their ending.
+HANDOFF_LEVEL            ?= ibfb
+HANDOFF_TAG_ibfb         :=
 HANDOFF_TAG_ibfb_g128    := -g128
-HANDOFF_TOPS             := ibfb_eco ibfb ibfb_g128
+HANDOFF_TOPS             := ibfb ibfb_g128
 ifeq ($(filter $(HANDOFF_TOPS),$(HANDOFF_LEVEL)),)
 $(error HANDOFF_LEVEL is one of $(HANDOFF_TOPS), not $(HANDOFF_LEVEL))
 endif
-HANDOFF_FOLDER_ibfb_eco  := $(BUILD)/handoff$(HANDOFF_TAG_ibfb_eco)
 HANDOFF_FOLDER_ibfb      := $(BUILD)/handoff$(HANDOFF_TAG_ibfb)
 HANDOFF_FOLDER_ibfb_g128 := $(BUILD)/handoff$(HANDOFF_TAG_ibfb_g128)
 
 HANDOFF            := $(HANDOFF_FOLDER_$(HANDOFF_LEVEL))
 HANDOFF_CHECK_WORK := $(BUILD)/h-check$(HANDOFF_TAG_$(HANDOFF_LEVEL))
 HANDOFF_MODEL_WORK := $(BUILD)/h-model$(HANDOFF_TAG_$(HANDOFF_LEVEL))
-HANDOFF_TOP_DIR    := $(BUILD)/$(HANDOFF_LEVEL)
+HANDOFF_TOP_DIR    := $($(HANDOFF_LEVEL)_DIR)
 
-# The top's partition, and the level whose flow settings and environment
-# the top keeps (the ECO keeps release 1.3's), from scripts/levels.py
+# The top's partition, from scripts/levels.py
 HANDOFF_PARTITION  := $(shell python3 scripts/levels.py $(HANDOFF_LEVEL) partition)
-HANDOFF_FLOW_LEVEL := $(shell python3 scripts/levels.py $(HANDOFF_LEVEL) flow_level)
-ifeq ($(and $(HANDOFF_PARTITION),$(HANDOFF_FLOW_LEVEL)),)
-$(error scripts/levels.py gives no partition or flow level of $(HANDOFF_LEVEL))
+ifeq ($(HANDOFF_PARTITION),)
+$(error scripts/levels.py gives no partition of $(HANDOFF_LEVEL))
 endif
 HANDOFF_CHANNEL_DIR   := $($(HANDOFF_PARTITION)_DIR)
 HANDOFF_CHANNEL_VIEWS := $($(HANDOFF_PARTITION)_VIEW_DIR)
@@ -52,23 +47,13 @@ ibfb_channel_HANDOFF_INPUTS := $(addprefix $(HANDOFF_CHANNEL_DIR)/6_final.,odb v
                                $(HANDOFF_CHANNEL_VIEWS)/ibfb_channel.lef
 ibfb_HANDOFF_INPUTS         := $(addprefix $(HANDOFF_TOP_DIR)/6_final.,odb v gds)
 
-# The ECO's databases stand in a folder of their own; the rest of the top's
-# settings hold for it
-ibfb_channel_HANDOFF_FOLDER :=
-ibfb_HANDOFF_FOLDER         :=
-ifneq ($(HANDOFF_TOP_DIR),$($(HANDOFF_FLOW_LEVEL)_DIR))
-ibfb_HANDOFF_FOLDER         := RESULT_DIR=$(HANDOFF_TOP_DIR) REPORT_DIR=$(HANDOFF_TOP_DIR)/reports
-endif
-
 # ---------------------------------------------------------------
 # Parasitics, constraints and netlist of one level
 # ---------------------------------------------------------------
 # $(1) design, $(2) the partition's models for the top, or empty, $(3)
-# the level's folder, $(4) the level whose environment and constraints
-# folder it takes
+# the level's folder, $(4) the level
 define handoff_level
-$(1)_HANDOFF_ENV   = $$($(4)_ENV)$$(if $$($(1)_HANDOFF_FOLDER), $$($(1)_HANDOFF_FOLDER)) THREADS=$(HANDOFF_THREADS) \
-                     HANDOFF_DIR=$(HANDOFF) PARTITION_MODEL=$(2)
+$(1)_HANDOFF_ENV   = $$($(4)_ENV) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) PARTITION_MODEL=$(2)
 $(1)_HANDOFF_STAMP := $(HANDOFF)/stamps/$(1)
 $(1)_HANDOFF_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(1).$(corner).spef)
 $(1)_HANDOFF_LIBS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -98,7 +83,7 @@ $(HANDOFF)/verilog/$(1).v: $$($(1)_HANDOFF_STAMP)
 endef
 
 $(eval $(call handoff_level,ibfb_channel,,$(HANDOFF_CHANNEL_DIR),$(HANDOFF_PARTITION)))
-$(eval $(call handoff_level,ibfb,$(HANDOFF)/lib/ibfb_channel,$(HANDOFF_TOP_DIR),$(HANDOFF_FLOW_LEVEL)))
+$(eval $(call handoff_level,ibfb,$(HANDOFF)/lib/ibfb_channel,$(HANDOFF_TOP_DIR),$(HANDOFF_LEVEL)))
 
 # ---------------------------------------------------------------
 # Timing models, one mode and corner a session
@@ -150,7 +135,6 @@ HANDOFF_VIEWS  := $(HANDOFF)/gds/ibfb.gds $(HANDOFF)/lef/ibfb.lef $(HANDOFF)/lef
 # Targets
 # ---------------------------------------------------------------
 .PHONY: handoff handoff-views handoff-check model-check hold-report-channel hold-report-top
-.PHONY: handoff-1.3 handoff-views-1.3 handoff-check-1.3 model-check-1.3
 .PHONY: handoff-g128 handoff-views-g128 handoff-check-g128 model-check-g128
 
 handoff: handoff-views
@@ -168,15 +152,12 @@ model-check: $(HANDOFF_TIMING)
 	scripts/model_check.py --handoff $(HANDOFF) --work $(HANDOFF_MODEL_WORK) --level $(HANDOFF_LEVEL) \
 	    --threads $(HANDOFF_THREADS)
 
-# Release 1.3's and the grade's views and checks in their own folders
-handoff-1.3 handoff-views-1.3 handoff-check-1.3 model-check-1.3:
-	$(MAKE) $(@:-1.3=) HANDOFF_LEVEL=ibfb
-
+# The grade's views and checks in their own folders
 handoff-g128 handoff-views-g128 handoff-check-g128 model-check-g128:
 	$(MAKE) $(@:-g128=) HANDOFF_LEVEL=ibfb_g128
 
-# Each top's report beside its views; the partition's, which the releases'
-# tops share, beside the views of HANDOFF_LEVEL
+# The top's report beside its views, the partition's beside the views of
+# HANDOFF_LEVEL
 hold-report-channel:
 	scripts/hold_report.py $(HANDOFF_PARTITION) --build $(BUILD) --out $(HANDOFF)
 

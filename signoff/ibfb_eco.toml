@@ -1,212 +1,0 @@
-# ---------------------------------------------------------------
-# ibfb_eco.toml : sign-off of release 1.4, the kick enable ECO
-# ---------------------------------------------------------------
-include = "signoff/ibfb.limits.toml"
-design = "designs/ibfb_eco.json"
-
-# The whole block is four channels and the top, flat in the decks
-patience = 4
-
-# The stage read as the layout; an earlier one while working
-[vars]
-stage = "6_final"
-
-[files]
-synth = "build/ibfb_eco/1_synth.v"
-odb   = "build/ibfb_eco/$stage.odb"
-gds   = "build/ibfb_eco/$stage.gds"
-
-# Release 1.3's routed top, which the ECO changes only where its cells are
-# The exceptions are the ECO's own changes: the 89 release gates that the
-# logic step removes because the copied cones replace them (its report,
-# eco_1_logic.json, lists them at this commit), and the 8 new flops that join
-# clk_smp leaves as sinks (implementation document, sections 13.2 and 13.3)
-[frozen]
-start  = "build/ibfb/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "_2273_", "_2278_", "_2279_", "_2365_", "_2366_", "_2368_", "_2892_", "_2894_",
-    "_2896_", "_2897_", "_2898_", "_2899_", "_2900_", "_2901_", "_2902_", "_2903_",
-    "_2904_", "_2905_", "_2906_", "_2907_", "_2908_", "_2909_", "_2910_", "_2911_",
-    "_2912_", "_2913_", "_2914_", "_2915_", "_2916_", "_2917_", "_2918_", "_2919_",
-    "_2921_", "_2922_", "_2923_", "_2924_", "_2925_", "_2926_", "_2927_", "_2928_",
-    "_3406_", "_3407_", "_3408_", "_3409_", "_3410_", "_3412_", "_3413_", "_3414_",
-    "_3415_", "_3416_", "_3417_", "_3418_", "_3419_", "_3420_", "_3421_", "_3422_",
-    "_3423_", "_3424_", "_3426_", "_3427_", "_3428_", "_3429_", "_3430_", "_3431_",
-    "_3432_", "_3433_", "_3435_", "_3436_", "_3437_", "_3438_", "_3439_", "_3440_",
-    "_3441_", "_3442_", "_3470_", "_3471_", "_3472_", "_3474_", "_3475_", "_3476_",
-    "_3477_", "_3478_", "_3479_", "_3480_", "_3481_", "place2668", "place2685", "place2729",
-    "place2742",
-    "kick_enable*", "u_kick_out.enable_in_force*",
-]
-reason = "the kick enable is added as an ECO on release 1.3's routed top: the removed cells are the release gates of the changed cones, dead once the new cones drive their endpoints, and the new clock sinks are KICK_ENABLE and the enables in force (implementation document, section 13)"
-
-# Targets of the ECO, from the patch's cones before layout (implementation
-# document, section 13.2)
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 350
-
-[[goal]]
-figure = "cells_removed"
-max = 100
-
-[[goal]]
-figure = "nets_rerouted"
-max = 650
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "ibfb_channel"
-lef  = "build/ibfb_channel/views/ibfb_channel.lef"
-gds  = "build/ibfb_channel/6_final.gds"
-lib  = { slow = "build/ibfb_channel/views/ibfb_channel_slow.lib", typical = "build/ibfb_channel/views/ibfb_channel_typ.lib", fast = "build/ibfb_channel/views/ibfb_channel_fast.lib" }
-
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/ibfb.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ibfb.shift.sdc"]
-
-# Scan, added by the flow
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0, "u_channel*/scan_in*" = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are added by the flow after synthesis; the chains rewire the channels' scan inputs, which only shift reads"
-
-# Scan ports in func
-# The SDC times them on the functional clocks at 40% of the period, as
-# the shift mode's limits give for every port
-# rst_ahb_n's release comes in the AHB inputs' window after a clk_ahb edge
-# (interface, section 4), the budget of the ahb_* ports
-[[timing.port]]
-name     = "rst_ahb_n"
-modes    = ["func"]
-input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["func"]
-input_ns = [0.0, 8.0]
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 3.4]
-
-# Lockup latches of the scan chains, added by the flow
-[[allow]]
-what   = "latch"
-names  = ["scan_chain_*_lockup_*"]
-reason = "each scan chain segment ends in a lockup latch, transparent while its clock is low, where the clock or the level changes (specification, section 14)"
-
-# Only HTRANS[1] tells a transfer
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]"]
-reason = "a transfer is taken when ahb_hsel, ahb_htrans[1] and ahb_hready are high, and IDLE and BUSY, which differ from NONSEQ and SEQ in bit 1, get the same zero-wait OKAY (interface, section 4), so bit 0 is never read"
-
-# Crossings of the top
-# The bridge's four-phase handshake (specification, section 10)
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_bridge.request", "u_bridge.acknowledge"]
-reason = "the bridge's request into clk_smp and its acknowledge into clk_ahb, each through a two-stage synchronizer (specification, section 10)"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_bridge.held_word", "u_bridge.held_write", "u_bridge.held_wdata", "align_wdata"]
-reason = "the held access (align_wdata is the net of held_wdata[15:0]) loads only while request and the synchronized acknowledge are low, and the clk_smp side reads it only on the edge that the synchronized request starts (specification, section 10)"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["bridge_rdata", "u_bridge.result_error"]
-reason = "the access result (bridge_rdata is the net of result_rdata) changes only before the acknowledge rises, and the clk_ahb side reads it only once the synchronized acknowledge is high (specification, section 10)"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from   = ["rst_smp_n"]
-to     = ["u_clocking.u_smp_reset_sync.first_stage", "u_clocking.u_smp_reset_sync.second_stage"]
-modes  = ["func"]
-reason = "rst_smp_n is asserted asynchronously and released through the top's clk_smp reset synchronizer (specification, section 9.3)"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_smp_n"]
-to     = ["u_channel*.rst_smp_n"]
-modes  = ["func"]
-reason = "each channel releases rst_smp_n through its own two-stage synchronizer (specification, section 9.3), which the channel's sign-off lists as its reset crossing; inside the hardened channel the top's search sees only the pin"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_clocking.u_smp_reset_sync.second_stage"]
-modes  = ["func"]
-reason = "the synchronized clk_smp reset enters clk_ahb through the bridge's own two-stage synchronizer, whose output refuses bridge accesses while it is asserted (specification, section 10)"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_ahb_n"]
-to     = ["u_clocking.u_ahb_reset_sync.first_stage", "u_clocking.u_ahb_reset_sync.second_stage"]
-modes  = ["func"]
-reason = "rst_ahb_n is asserted asynchronously and released through the clk_ahb reset synchronizer (specification, section 9.3)"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_ahb_n"]
-to     = ["u_ahb.release_transfer"]
-modes  = ["func"]
-reason = "the AHB slave's flag for a transfer that arrives during reset release is cleared by rst_ahb_n itself, with no synchronizer; the interface asks for the release within the AHB inputs' window after a clk_ahb edge (interface, section 4), and the constraints give rst_ahb_n the AHB inputs' delays, so the release is timed at the flag as recovery and removal; a release outside that window is safe only where the master presents no transfer in that cycle, which is not proved here"
-
-# Faults that the project's own checks must catch, on the ECO's copy of
-# the sources and its databases
-[[fault]]
-patch   = "tests/faults/ahb_ready_no_reset.patch"
-build   = "make eco-source"
-command = "scripts/check_reset_x.sh build/faults/reset_x_eco --level ibfb_eco"
-says    = "RESET-X FAIL"
-
-# Filter saturation, dead at three taps
-[[coverage.exclude]]
-module = "ibfb_filter"
-text   = ["end else if (rounded[ROUNDED_WIDTH-1]) begin"]
-reason = "with TAPS of 3 the rounded sum stays between -393,216 and 393,204, so the overflow that selects FILTER_MIN or FILTER_MAX never occurs (specification, section 2.2)"
-
-# Scan chain 2 made to leave out channel 0 in the ECO's placed top
-[[fault]]
-name    = "top_chain_skip"
-build   = "openroad -python -exit tests/faults/top_chain_skip.py build/ibfb_eco/eco_2_place.odb"
-command = "python3 scripts/check_floorplan.py ibfb_eco"
-says    = "FAIL  scan chain 2"
-needs   = ["build/ibfb/2_2_floorplan.odb", "build/ibfb_eco/eco_2_place.odb"]
-
-# Lockup latch ahead of u_channel2 on chain 3 held closed in the final
-# netlist: its clock on scan_en, which is high in shift
-[[fault]]
-name    = "scan_lockup_closed"
-build   = "sed -i -e '/ scan_chain_3_lockup_to_u_channel2 (/,/;/s/GATE_N([^)]*)/GATE_N(scan_en)/' build/ibfb_eco/6_final.v"
-command = "python3 scripts/scan_flush.py ibfb_eco"
-says    = "SCAN FAIL"
-needs   = ["build/ibfb_eco/6_final.v", "build/ibfb_channel/6_final.v"]
-
-# The AHB slave's ready flag without its reset in the final netlist
-[[fault]]
-name    = "ahb_ready_no_reset_gl"
-build   = '''sed -i -e '/ \\u_ahb\.ready\$_DFFE_PN1P_ /,/;/s/RESET_B([^)]*)/RESET_B(1)/' build/ibfb_eco/6_final.v'''
-command = "scripts/check_reset_x.sh build/faults/reset_x_gl_eco --level ibfb_eco --final"
-says    = "RESET-X FAIL"
-needs   = ["build/ibfb_eco/6_final.v", "build/ibfb_channel/6_final.v"]
