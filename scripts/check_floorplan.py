@@ -8,8 +8,6 @@ LEVEL is a level of scripts/levels.py. Reads BUILD/LEVEL/2_2_floorplan.odb
 and 3_place.odb and the level's flow settings, prints one line per check and
 exits non-zero when any check misses that the pending list does not hold
 (rows keyed check_floorplan.LEVEL.CHECK), or when a pending row covers no miss.
-The ECO level keeps release 1.3's floorplan and has no such stages, so its
-placement database (eco_2_place.odb) is checked against the top's targets.
 """
 
 import argparse
@@ -23,7 +21,7 @@ except ImportError:
     # The database reader comes with OpenROAD's own Python.
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", *sys.argv])
 
-from levels import LEVELS, design, settings as settings_path, start
+from levels import LEVELS, design, settings as settings_path
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -521,11 +519,8 @@ def main():
     level = arguments.level
     settings = read_settings(arguments.settings or settings_path(level))
     folder = os.path.join(arguments.build, level)
-    if start(level):
-        floorplan, placed = None, load(os.path.join(folder, "eco_2_place.odb"))
-    else:
-        floorplan = load(os.path.join(folder, "2_2_floorplan.odb"))
-        placed = load(os.path.join(folder, "3_place.odb"))
+    floorplan = load(os.path.join(folder, "2_2_floorplan.odb"))
+    placed = load(os.path.join(folder, "3_place.odb"))
     checks = Checks(read_pending(arguments.pending, level))
     (check_channel if design(level) == "ibfb_channel" else check_top)(checks, floorplan, placed, settings)
     checks.stale_rows()

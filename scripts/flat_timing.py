@@ -261,7 +261,7 @@ def make_parser():
     parser.add_argument("--channel-views", help="default BUILD/PARTITION/views")
     parser.add_argument("--no-top-spef", action="store_true",
                         help="development only: leave the top's nets unannotated; the run always fails")
-    parser.add_argument("--out", help="default BUILD/flat, or BUILD/flat_eco, BUILD/flat_g128 for those levels")
+    parser.add_argument("--out", help="default BUILD/flat, or BUILD/flat_g128 for the grade's top")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--threads", type=int, default=1)

@@ -10,8 +10,7 @@ the logs of the level's hold repair steps, and writes OUT/hold_LEVEL.rpt
 (the tables for a run record). The cells are found as hold_share.py finds
 them, and each step's cells are those new in the database that it leaves:
 its stage's database, or the copy of it kept before the stage's next step
-(STAGE.before_STEP.odb). At the ECO level the cells that it keeps from
-release 1.3's top are reported with their steps there. Exits non-zero when
+(STAGE.before_STEP.odb). Exits non-zero when
 a log, a database or a copy is missing or stale, or the cells do not add up.
 """
 
@@ -30,7 +29,7 @@ except ImportError:
 
 from handoff_check import table
 from hold_share import LIMIT_PCT, is_hold_cell, read_block, standard_cells
-from levels import LEVELS, design, start
+from levels import LEVELS, design
 
 # Hold repair steps of each design's flow in flow order: log, script, mode
 # The repair after the tree and at global routing reads the functional
@@ -41,13 +40,6 @@ STEPS = {
     "ibfb": [("4_cts", "cts.tcl", "func"), ("4_cts.top_shift_hold", "top_shift_hold.tcl", "shift"),
              ("5_1_grt", "global_route.tcl", "func"), ("5_3_eco", "eco.tcl", "func"),
              ("5_3_eco.top_eco_shift", "top_eco_shift.tcl", "shift")],
-}
-# Steps of a patched level. Each stage of the ECO writes a database of its
-# own, named as its log; only its last repairs hold, on the same constraints.
-PATCH_STEPS = {
-    "ibfb_eco": [("eco_1_logic", "eco/flow/logic.py", None), ("eco_2_place", "eco/flow/place.tcl", None),
-                 ("eco_3_route", "eco/flow/route.tcl", None), ("eco_4_setup", "eco/flow/setup.tcl", None),
-                 ("5_3_eco", "eco/flow/repair.tcl", "func")],
 }
 # Database that each step leaves, where it is not named as the step's log.
 # A shift step of the top rewrites the stage database of the func step
@@ -68,9 +60,8 @@ MODE_TEXT = {
 CAUSES = ["SRAM pins", "input ports", "shift paths between levels", "other"]
 INSERTED = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers")
 # A repair that finds no miss, or finds some and inserts nothing (resizing
-# only), and an ECO that finds nothing to repair
-NONE_FOUND = re.compile(r"\[INFO RSZ-0033\] No hold violations found|\[INFO RSZ-0046\] Found \d+ endpoints"
-                        r"|^eco: no hold miss", re.M)
+# only)
+NONE_FOUND = re.compile(r"\[INFO RSZ-0033\] No hold violations found|\[INFO RSZ-0046\] Found \d+ endpoints")
 SEQUENTIAL_PINS = {"CLK", "GATE", "GATE_N"}
 TRACE_LIMIT = 200
 
@@ -80,7 +71,7 @@ class Failure(Exception):
 
 
 def steps_of(level):
-    return PATCH_STEPS[level] if start(level) else STEPS[design(level)]
+    return STEPS[design(level)]
 
 
 def inserted_count(path):
@@ -167,44 +158,6 @@ def assign_steps(level, build, names):
             notes.append(f"{script}: {len(added)} hold cells new in its database, where its log counts "
                          f"{counted}; the database's cells are counted")
         counts.append((step, script, mode, len(added)))
-        previous = current
-    if previous != set(names):
-        raise Failure(f"hold cells appear or vanish after {steps_of(level)[-1][0]}")
-    return assigned, counts, notes
-
-
-# Cells of a level patched on another's routed database
-# The cells of the start's final database keep the steps that its own
-# report gives them. Each of the ECO's stages writes a database of its own,
-# so a stage's cells are those that its database holds and the one before
-# it does not, by instance name, and the cells that it removed the reverse.
-def assign_patched(level, build, names):
-    origin = start(level)
-    origin_db = os.path.join(build, origin, "6_final.odb")
-    first_db = os.path.join(build, level, f"{steps_of(level)[0][0]}.odb")
-    kept = held(build, origin, "6_final")
-    assigned, counts, notes = assign_steps(origin, build, kept)
-    logs = check_logs(level, build)
-    if os.path.exists(first_db) and os.path.getmtime(origin_db) > os.path.getmtime(first_db):
-        raise Failure(f"{origin_db} is newer than {first_db}: the ECO was patched on an older database")
-    counts = [(step, script, mode, count, "") for step, script, mode, count in counts]
-
-    previous = kept
-    for step, script, mode in steps_of(level):
-        current = held(build, level, step)
-        added, dropped = sorted(current - previous, key=index), sorted(previous - current, key=index)
-        if added and mode is None:
-            raise Failure(f"{script} adds hold cells ({', '.join(added[:3])}), but repairs no hold")
-        for name in dropped:
-            notes.append(f"{script} removed {name}, a hold cell of {assigned.pop(name)[0]}")
-        for name in added:
-            assigned[name] = (script, mode)
-        if mode:
-            counted = inserted_count(os.path.join(logs, f"{step}.log"))
-            if counted != len(added):
-                notes.append(f"{script}: {len(added)} hold cells new in its database, where its log counts "
-                             f"{counted}; the database's cells are counted")
-        counts.append((step, script, mode or "none", len(added), len(dropped)))
         previous = current
     if previous != set(names):
         raise Failure(f"hold cells appear or vanish after {steps_of(level)[-1][0]}")
@@ -310,10 +263,7 @@ def main():
     if not cell_area:
         raise Failure(f"{database}: no standard cells")
     names = [inst.getName() for inst, _ in holds]
-    if start(level):
-        assigned, counts, notes = assign_patched(level, arguments.build, names)
-    else:
-        assigned, counts, notes = assign_steps(level, arguments.build, names)
+    assigned, counts, notes = assign_steps(level, arguments.build, names)
 
     rows = []
     for inst, area in holds:
@@ -330,8 +280,7 @@ def main():
 
     hold_area = sum(row[2] for row in rows)
     summary = []
-    steps = steps_of(level) + (steps_of(start(level)) if start(level) else [])
-    modes = [mode for mode in MODES if any(step[2] == mode for step in steps)]
+    modes = [mode for mode in MODES if any(step[2] == mode for step in steps_of(level))]
     for mode in modes:
         for reason in CAUSES:
             members = [row for row in rows if row[4] == mode and row[5] == reason]
@@ -344,17 +293,10 @@ def main():
             others[row[6]] = others.get(row[6], 0) + 1
     verdict = "within" if share(hold_area) <= LIMIT_PCT else "over"
 
-    if start(level):
-        source = textwrap.fill(
-            f"Written by scripts/hold_report.py from {database}, the stage databases of {level} and "
-            f"the hold repair logs of {level} and {start(level)}. The cells kept from "
-            f"{start(level)} carry the steps that its own report gives them.", 76, break_on_hyphens=False)
-        steps_table = table(("Step", "Mode", "Inserted", "Removed"), [row[1:] for row in counts])
-    else:
-        source = textwrap.fill(
-            f"Written by scripts/hold_report.py from {database}, the stage databases of {level} and "
-            f"the hold repair logs.", 76, break_on_hyphens=False)
-        steps_table = table(("Step", "Mode", "Inserted"), [(script, mode, count) for _, script, mode, count in counts])
+    source = textwrap.fill(
+        f"Written by scripts/hold_report.py from {database}, the stage databases of {level} and "
+        f"the hold repair logs.", 76, break_on_hyphens=False)
+    steps_table = table(("Step", "Mode", "Inserted"), [(script, mode, count) for _, script, mode, count in counts])
     excerpt = [
         source,
         "",

@@ -5,8 +5,7 @@
 """Usage: hold_share.py LEVEL [--stage STAGE] [--build DIR] [--pending FILE]
 
 LEVEL is a level of scripts/levels.py. Reads BUILD/LEVEL/STAGE.odb
-(default: the latest of 6_final, 5_2_route, 4_cts, or of 6_final, 5_3_eco
-at the ECO level) and prints the area of the cells that hold repair
+(default: the latest of 6_final, 5_2_route, 4_cts) and prints the area of the cells that hold repair
 inserted (named hold*) against the standard-cell area (fill cells aside).
 Exits non-zero when the share exceeds 8% and signoff/pending holds no row
 keyed hold_share.LEVEL.share, or when a pending row covers no miss.
@@ -23,7 +22,7 @@ except ImportError:
     # The database reader comes with OpenROAD's own Python.
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", *sys.argv])
 
-from levels import LEVELS, start
+from levels import LEVELS
 
 LIMIT_PCT = 8.0
 HOLD_CELL = re.compile(r"^hold\d+$")
@@ -40,11 +39,8 @@ def read_pending(path, level):
     return rows
 
 
-# The ECO's hold repair writes 5_3_eco, ahead of which its stages hold
-# release 1.3's cells and none of their own
 def latest_database(build, level, stage=None):
-    stages = ["6_final", "5_3_eco"] if start(level) else ["6_final", "5_2_route", "4_cts"]
-    stages = [stage] if stage else stages
+    stages = [stage] if stage else ["6_final", "5_2_route", "4_cts"]
     paths = [os.path.join(build, level, f"{name}.odb") for name in stages]
     paths = [path for path in paths if os.path.exists(path)]
     if not paths:

@@ -765,17 +765,14 @@ def main():
     parser = argparse.ArgumentParser(description="Prints the figures of the integration notes from a finished build.")
     parser.add_argument("build", help="build folder, such as build")
     parser.add_argument("--level", choices=levels.TOPS, default="ibfb",
-                        help="top level, ibfb, the ECO's ibfb_eco or the grade's ibfb_g128")
+                        help="top level, ibfb or the grade's ibfb_g128")
     parser.add_argument("--top-signoff", help="sign-off folder of the top (default BUILD/signoff/LEVEL)")
     parser.add_argument("--channel-signoff", help="sign-off folder of the channel (default BUILD/signoff/PARTITION)")
     arguments = parser.parse_args()
     build, level = arguments.build, arguments.level
     channel_level = levels.partition(level)
     top_signoff = arguments.top_signoff or os.path.join(build, "signoff", level)
-    # The ECO keeps release 1.3's floorplan, and its checks log under _eco
-    # beside release 1.3's; a grade's checks log in a folder of their own
-    floorplan_level = levels.flow_level(level)
-    stem = levels.suffix(level).lstrip("_") if levels.start(level) else "top"
+    # A grade's checks log in a folder of their own
     logs = os.path.join(build, f"signoff-{levels.grade(level) or 'all'}")
     channel_signoff = arguments.channel_signoff or os.path.join(build, "signoff", channel_level)
     paths = {
@@ -783,7 +780,7 @@ def main():
         "channel_level": channel_level,
         "top_def": os.path.join(build, level, "6_final.def"),
         "top_netlist": os.path.join(build, level, "6_final.v"),
-        "top_floorplan_log": os.path.join(build, floorplan_level, "logs", "2_2_floorplan.log"),
+        "top_floorplan_log": os.path.join(build, level, "logs", "2_2_floorplan.log"),
         "channel_netlist": os.path.join(build, channel_level, "6_final.v"),
         "channel_lef": os.path.join(build, channel_level, "views", f"{CHANNEL}.lef"),
         "top_signoff": top_signoff,
@@ -791,9 +788,9 @@ def main():
         "channel_report": os.path.join(channel_signoff, "report.json"),
         "flat": os.path.join(build, "flat" + levels.suffix(level)),
         "flat_summary": os.path.join(build, "flat" + levels.suffix(level), "summary.rpt"),
-        "flush_top": os.path.join(logs, f"scan_flush_{stem}.log"),
+        "flush_top": os.path.join(logs, "scan_flush_top.log"),
         "flush_channel": os.path.join(logs, "scan_flush_channel.log"),
-        "hold_top": os.path.join(logs, f"hold_share_{stem}.log"),
+        "hold_top": os.path.join(logs, "hold_share_top.log"),
         "hold_channel": os.path.join(logs, "hold_share_channel.log"),
     }
     if not os.path.isdir(build):

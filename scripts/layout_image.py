@@ -6,8 +6,7 @@
 
 LEVEL is a level of scripts/levels.py. Draws BUILD/LEVEL/6_final.gds, or
 else the DEF of the latest database (6_final, 5_2_route, 5_1_grt, 4_cts,
-3_place, or at the ECO level 6_final, 5_3_eco and its eco_* stages) with
-the kit's LEFs and a top's partition abstract, in KLayout batch mode into
+3_place) with the kit's LEFs and a top's partition abstract, in KLayout batch mode into
 runs/img/LEVEL.png (800 pixels wide by default).
 """
 
@@ -17,7 +16,6 @@ import subprocess
 import sys
 
 STAGES = ["6_final", "5_2_route", "5_1_grt", "4_cts", "3_place"]
-ECO_STAGES = ["6_final", "5_3_eco", "eco_4_setup", "eco_3_route", "eco_2_place", "eco_1_logic"]
 
 
 def draw():
@@ -52,7 +50,7 @@ def draw():
 
 def main():
     # Imported here, as KLayout runs this file without the scripts folder
-    from levels import LEVELS, design, partition, start
+    from levels import LEVELS, design, partition
 
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("level", choices=list(LEVELS))
@@ -73,8 +71,7 @@ def main():
 
     source = os.path.join(folder, "6_final.gds")
     if not os.path.exists(source):
-        stages = [stage for stage in (ECO_STAGES if start(arguments.level) else STAGES)
-                  if os.path.exists(os.path.join(folder, f"{stage}.odb"))]
+        stages = [stage for stage in STAGES if os.path.exists(os.path.join(folder, f"{stage}.odb"))]
         if not stages:
             sys.exit(f"FAIL  {folder}: no database")
         source = os.path.abspath(os.path.join(folder, f"{stages[0]}.image.def"))

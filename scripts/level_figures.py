@@ -11,7 +11,7 @@ sign-off run (BUILD/signoff/LEVEL/report.json) against 2% for the channel,
 another top of scripts/levels.py with --top, and the channel its partition's
 level. Exits non-zero on a miss that signoff/pending does not hold (rows
 keyed level_figures.ITEM, where ITEM is ir_PARTITION, ir_TOP or ir_total,
-ir_total_eco with the ECO's top, ir_total_g128 with the grade's), when a
+ir_total_g128 with the grade's top), when a
 pending row covers no miss, or when a database or figure is missing.
 """
 

@@ -7,18 +7,16 @@ import collections
 import os
 import sys
 
-# A level patched on another's routed database names it as its start. A
-# top names the level of its hardened partition. Settings and constraints
-# are read from the level's flow and constraints folders, and a grade's
-# levels carry the grade's name.
-Level = collections.namedtuple("Level", "design start partition flow constraints grade")
+# A top names the level of its hardened partition. Settings and
+# constraints are read from the level's flow and constraints folders, and
+# a grade's levels carry the grade's name.
+Level = collections.namedtuple("Level", "design partition flow constraints grade")
 
 LEVELS = {
-    "ibfb_channel":      Level("ibfb_channel", None,   None,                "flow",      "constraints",      None),
-    "ibfb":              Level("ibfb",         None,   "ibfb_channel",      "flow",      "constraints",      None),
-    "ibfb_eco":          Level("ibfb",         "ibfb", "ibfb_channel",      "flow",      "constraints",      None),
-    "ibfb_channel_g128": Level("ibfb_channel", None,   None,                "flow/g128", "constraints/g128", "g128"),
-    "ibfb_g128":         Level("ibfb",         None,   "ibfb_channel_g128", "flow/g128", "constraints/g128", "g128"),
+    "ibfb_channel":      Level("ibfb_channel", None,                "flow",      "constraints",      None),
+    "ibfb":              Level("ibfb",         "ibfb_channel",      "flow",      "constraints",      None),
+    "ibfb_channel_g128": Level("ibfb_channel", None,                "flow/g128", "constraints/g128", "g128"),
+    "ibfb_g128":         Level("ibfb",         "ibfb_channel_g128", "flow/g128", "constraints/g128", "g128"),
 }
 TOPS = [level for level, row in LEVELS.items() if row.design == "ibfb"]
 
@@ -27,22 +25,12 @@ def design(level):
     return LEVELS[level].design
 
 
-def start(level):
-    return LEVELS[level].start
-
-
 def partition(level):
     return LEVELS[level].partition
 
 
 def grade(level):
     return LEVELS[level].grade
-
-
-# Level whose stages a level keeps ahead of its own: a patched level keeps
-# its start's floorplan, flow settings and environment
-def flow_level(level):
-    return start(level) or level
 
 
 def flow_folder(level):
@@ -62,14 +50,14 @@ def constraints(level, mode):
 
 
 # Ending of a level's own output folders beside the release's: build/flat
-# for ibfb, build/flat_eco for ibfb_eco, build/flat_g128 for ibfb_g128
+# for ibfb, build/flat_g128 for ibfb_g128
 def suffix(level):
     return level[len(design(level)):]
 
 
 FIELDS = {
-    "design": design, "start": start, "partition": partition, "flow_level": flow_level,
-    "flow": flow_folder, "constraints": constraints_folder, "settings": settings, "grade": grade,
+    "design": design, "partition": partition, "flow": flow_folder, "constraints": constraints_folder,
+    "settings": settings, "grade": grade,
 }
 
 

@@ -12,7 +12,7 @@ parasitics under each instance. Compares setup and hold at the inputs,
 clock to output at the latest and earliest, and the clock latency, and
 writes DIR/model_check.rpt (every port) and DIR/model_check.rst (the
 summary for a run record). LEVEL is the top whose views DIR holds (default
-ibfb_eco); pending rows are keyed model_check.MODEL_MODE_CORNER.ITEM, where
+ibfb); pending rows are keyed model_check.MODEL_MODE_CORNER.ITEM, where
 MODEL is a release's design or a grade's level. Ends in MODEL CHECK PASS or
 MODEL CHECK FAIL.
 """
@@ -271,7 +271,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--work", default="build/h-model")
-    parser.add_argument("--level", choices=levels.TOPS, default="ibfb_eco")
+    parser.add_argument("--level", choices=levels.TOPS, default="ibfb")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
