@@ -53,7 +53,6 @@ step signoff_early_ibfb    signoff run signoff/ibfb.toml --early build/ibfb/1_sy
 # The 128 MHz grade
 # ---------------------------------------------------------------
 step grade_files              python3 scripts/grade_files.py --check
-step eco_source               make eco-source
 step signoff_design_channel_g128 signoff run signoff/ibfb_channel_g128.toml --only lock,design \
                                   --out build/signoff/ci-design-channel-g128
 step signoff_design_ibfb_g128 signoff run signoff/ibfb_g128.toml --only lock,design \
