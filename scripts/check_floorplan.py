@@ -27,6 +27,8 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 UTILIZATION_TOLERANCE = 1.0
 CHAINS = 8
+# Widest plain channel between partitions (specification, section 12)
+CHANNEL_GAP_LIMIT = 40.0
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
@@ -459,8 +461,8 @@ def check_top(checks, floorplan, block, settings):
         all(inst.getOrient() == "R0" for inst in channels)
     checks.check(row, f"channels R0 in a row {strip:.2f} um north of the core's south edge")
     gaps = [right[0] - left[2] for left, right in zip(boxes, boxes[1:])]
-    checks.check(gaps and all(abs(gap - float(settings["channel_gap"])) < SITE_WIDTH for gap in gaps),
-                 "plain channels " + ", ".join(f"{gap:.2f}" for gap in gaps) + f" um, target {settings['channel_gap']}")
+    checks.check(gaps and all(gap <= CHANNEL_GAP_LIMIT for gap in gaps),
+                 "plain channels " + ", ".join(f"{gap:.2f}" for gap in gaps) + f" um, at most {CHANNEL_GAP_LIMIT:g}")
 
     by_name = dict(zip(names, boxes))
     observe = settings["observe_under"]
