@@ -32,7 +32,6 @@ set row_height     3.78
 set channel_master [[lindex $channels 0] getMaster]
 set channel_width  [microns [$channel_master getWidth]]
 set channel_height [microns [$channel_master getHeight]]
-set margin_x       [snap $core_margin $site_width]
 set margin_y       [snap $core_margin $row_height]
 set strip          [snap $strip_height $row_height]
 set band           [snap $north_band $row_height]
@@ -40,16 +39,25 @@ set gap            [snap $channel_gap $site_width]
 
 set core_width  [expr {4 * $channel_width + 3 * $gap}]
 set core_height [snap [expr {$strip + $channel_height + $band}] $row_height]
-set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
+
+# The die's width is fixed. The core stays on whole sites, so when the
+# sites left over are odd in number the east margin takes the odd one.
+set spare    [expr {round(($die_width - $core_width) / $site_width)}]
+set margin_x [expr {$spare / 2 * $site_width}]
+if {$margin_x < $core_margin} {
+    error [format "a core of %.2f um leaves margins of %.2f um in the %.2f um die, under %.2f um" \
+        $core_width $margin_x $die_width $core_margin]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 make_signal_tracks
 
-puts [format "outline: channel %.2f x %.2f um, strip %.2f um, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $channel_width $channel_height $strip $core_width $core_height $die_width $die_height]
+puts [format "outline: channel %.2f x %.2f um, strip %.2f um, core %.2f x %.2f um, die %.2f x %.2f um,\
+    margins %.2f um west and %.2f um east" $channel_width $channel_height $strip $core_width $core_height \
+    $die_width $die_height $margin_x [expr {$die_width - $margin_x - $core_width}]]
 
 # ---------------------------------------------------------------
 # Channels in a row north of the strip, 0 to 3 from west to east

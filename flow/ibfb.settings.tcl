@@ -12,10 +12,16 @@ set synth_blackboxes    {ibfb_channel}
 # ---------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------
+# The die's width is the outline committed at RTL freeze (specification,
+# section 15). The channels and the plain channels between them fill the
+# core, and the sites left over go to the west and east margins.
+set die_width           4366.08
 set core_margin         7.56
 set strip_height        302.4
 set north_band          30.24
-set channel_gap         40.32
+# 83 sites, the widest plain channel within the 40 um of the
+# specification, section 12
+set channel_gap         39.84
 set partition           ibfb_channel
 set observe_under       {u_observe0 u_channel1 u_observe1 u_channel2}
 set observe_orient      MX

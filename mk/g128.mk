@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 
 # The grade is a new implementation of releases 1.4's function at a
-# clk_smp period of 7.8125 ns, at release 1.3's floorplan. Its levels hold
+# clk_smp period of 7.8125 ns, at the release top's floorplan. Its levels hold
 # the designs ibfb_channel and ibfb in folders of their own. The flow's
 # scripts are the releases'; the grade's settings (flow/g128, each the
 # release's with the grade's changes) and functional constraints
