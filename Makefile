@@ -80,7 +80,6 @@ $(1)_SDC    ?= constraints
 $(1)_DIR   := $(BUILD)/$(1)
 $(1)_STAMP := $(BUILD)/$(1)/stamps
 $(1)_SET   ?= $$($(1)_FLOW)/$$($(1)_DESIGN).settings.tcl
-$(1)_RTL_DEPS ?= $$($(1)_RTL)
 
 $(1)_ENV = DESIGN=$$($(1)_DESIGN) RESULT_DIR=$$($(1)_DIR) REPORT_DIR=$$($(1)_DIR)/reports \
            MACRO_LEFS="$$($(1)_LEFS)" MACRO_LIBS_SLOW="$$($(1)_LIBS_SLOW)" \
@@ -88,9 +87,9 @@ $(1)_ENV = DESIGN=$$($(1)_DESIGN) RESULT_DIR=$$($(1)_DIR) REPORT_DIR=$$($(1)_DIR
            BLOCK_VIEWS="$$($(1)_BLOCKS)"$$(if $$($(1)_GRADE_ENV), $$($(1)_GRADE_ENV))
 
 # Synthesis
-$$($(1)_STAMP)/1_synth: $$($(1)_RTL_DEPS) flow/synth.tcl flow/abc.script $$($(1)_SET) $(KIT_FILES) FORCE
+$$($(1)_STAMP)/1_synth: $$($(1)_RTL) flow/synth.tcl flow/abc.script $$($(1)_SET) $(KIT_FILES) FORCE
 	$$(call stamp,$$($(1)_ENV))
-$$($(1)_DIR)/1_synth.v: $$($(1)_STAMP)/1_synth | $$($(1)_RTL_ORDER)
+$$($(1)_DIR)/1_synth.v: $$($(1)_STAMP)/1_synth
 	@mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs
 	$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" SYNTH_MACRO_LIBERTY="$$($(1)_LIBS_SLOW)" \
 	    $(YOSYS) -l $$($(1)_DIR)/logs/1_synth.log -c flow/synth.tcl
@@ -275,7 +274,7 @@ CHANNEL_VIEWS := $(ibfb_channel_VIEW_DIR)
 VIEW_LIBS     := $(ibfb_channel_VIEW_LIBS)
 
 # The channel's clock figures alone; the top's are flat timing's
-.PHONY: clock-report-channel flat-timing view-check
+.PHONY: clock-report-channel
 clock-report-channel:
 	$(ibfb_channel_ENV) scripts/clock_report.py ibfb_channel
 
@@ -320,7 +319,7 @@ place: place-channel place-top
 # ---------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------
-.PHONY: ci bench reset-x signoff fault-clock-span
+.PHONY: ci bench signoff fault-clock-span
 ci:
 	scripts/ci.sh
 
@@ -331,50 +330,39 @@ signoff:
 bench:
 	tb/run.sh
 
-flat-timing:
-	scripts/flat_timing.py
-
-# The channel's timing views against the flat sessions of flat-timing
-view-check:
-	scripts/view_check.py
-
-reset-x:
-	scripts/check_reset_x.sh $(BUILD)/reset_x
-
 # Fault of the top's clock span check: one register moved far from its
 # leaf on the clock tree stage must stop the check
 fault-clock-span:
 	$(ibfb_ENV) $(OPENROAD) tests/faults/clock_span_far_sink.tcl
 
-# Flat timing, view check, figures and reset simulation of a top level
-# beside release 1.3's: $(1) level, $(2) ending of its targets and
-# folders, $(3) what its RTL needs first
+# Flat timing, view check, figures and reset simulation of a top level:
+# $(1) level, $(2) ending of its targets and folders, none for ibfb
 define top_checks
-.PHONY: flat-timing-$(2) view-check-$(2) level-figures-$(2) reset-x-$(2) reset-x-final-$(2)
-flat-timing-$(2):
+.PHONY: flat-timing$(2) view-check$(2) level-figures$(2) reset-x$(2) reset-x-final$(2)
+flat-timing$(2):
 	scripts/flat_timing.py --level $(1) --build $$(BUILD)
 
-# The partition's timing views against the flat sessions of flat-timing-$(2)
-view-check-$(2):
+# The partition's timing views against the flat sessions of flat-timing$(2)
+view-check$(2):
 	scripts/view_check.py --level $(1) --build $$(BUILD)
 
-level-figures-$(2):
+level-figures$(2):
 	scripts/level_figures.py --top $(1) --build $$(BUILD)
 
-reset-x-$(2): $(3)
-	scripts/check_reset_x.sh $$(BUILD)/reset_x_$(2) --level $(1)
+reset-x$(2):
+	scripts/check_reset_x.sh $$(BUILD)/reset_x$(subst -,_,$(2)) --level $(1)
 
-reset-x-final-$(2):
-	scripts/check_reset_x.sh $$(BUILD)/reset_x_final_$(2) --level $(1) --final
+reset-x-final$(2):
+	scripts/check_reset_x.sh $$(BUILD)/reset_x_final$(subst -,_,$(2)) --level $(1) --final
 endef
 
+$(eval $(call top_checks,ibfb,))
+
 # ---------------------------------------------------------------
-# Release 1.4, the 128 MHz grade, and the hand-off views, model check
-# and hold reports
+# The 128 MHz grade, and the hand-off views, model check and hold
+# reports
 # ---------------------------------------------------------------
 # The hand-off views come last, because they take the directories and
 # environment of whichever level HANDOFF_LEVEL names when they are read
-include mk/eco.mk
-include mk/eco_checks.mk
 include mk/g128.mk
 include mk/handoff.mk

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 
 # The grade is a new implementation of releases 1.4's function at a
-# clk_smp period of 7.8125 ns, at release 1.3's floorplan. Its levels hold
+# clk_smp period of 7.8125 ns, at the release top's floorplan. Its levels hold
 # the designs ibfb_channel and ibfb in folders of their own. The flow's
 # scripts are the releases'; the grade's settings (flow/g128, each the
 # release's with the grade's changes) and functional constraints
@@ -41,15 +41,13 @@ $(eval $(call partition_views,ibfb_channel_g128,channel-g128))
 # ---------------------------------------------------------------
 # Top of the grade, with the grade's channel as a hardened block
 # ---------------------------------------------------------------
-# Release 1.4's RTL: the frozen sources with the ECO's patches
+# Release 1.4's RTL, as the release top reads it
 ibfb_g128_DESIGN    := ibfb
 ibfb_g128_FLOW      := $(G128_FLOW)
 ibfb_g128_SDC       := $(G128_SDC)
 ibfb_g128_GRADE_ENV := $(G128_ENV)
 ibfb_g128_SET       := $(G128_FLOW)/ibfb.settings.tcl $(ibfb_SET)
-ibfb_g128_RTL        = $(ECO_RTL)
-ibfb_g128_RTL_DEPS  := $(ECO_DIR)/stamps/source
-ibfb_g128_RTL_ORDER := $(ECO_SOURCES)/.patched
+ibfb_g128_RTL       := $(RTL_FILES)
 ibfb_g128_LEFS      := $(SRAM_LEF) $(ibfb_channel_g128_VIEW_DIR)/ibfb_channel.lef
 ibfb_g128_LIBS_SLOW := $(ibfb_LIBS_SLOW)
 ibfb_g128_LIBS_TYP  := $(ibfb_LIBS_TYP)

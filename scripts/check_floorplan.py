@@ -8,8 +8,6 @@ LEVEL is a level of scripts/levels.py. Reads BUILD/LEVEL/2_2_floorplan.odb
 and 3_place.odb and the level's flow settings, prints one line per check and
 exits non-zero when any check misses that the pending list does not hold
 (rows keyed check_floorplan.LEVEL.CHECK), or when a pending row covers no miss.
-The ECO level keeps release 1.3's floorplan and has no such stages, so its
-placement database (eco_2_place.odb) is checked against the top's targets.
 """
 
 import argparse
@@ -23,12 +21,14 @@ except ImportError:
     # The database reader comes with OpenROAD's own Python.
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", *sys.argv])
 
-from levels import LEVELS, design, settings as settings_path, start
+from levels import LEVELS, design, settings as settings_path
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 UTILIZATION_TOLERANCE = 1.0
 CHAINS = 8
+# Widest plain channel between partitions (specification, section 12)
+CHANNEL_GAP_LIMIT = 40.0
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
@@ -461,8 +461,8 @@ def check_top(checks, floorplan, block, settings):
         all(inst.getOrient() == "R0" for inst in channels)
     checks.check(row, f"channels R0 in a row {strip:.2f} um north of the core's south edge")
     gaps = [right[0] - left[2] for left, right in zip(boxes, boxes[1:])]
-    checks.check(gaps and all(abs(gap - float(settings["channel_gap"])) < SITE_WIDTH for gap in gaps),
-                 "plain channels " + ", ".join(f"{gap:.2f}" for gap in gaps) + f" um, target {settings['channel_gap']}")
+    checks.check(gaps and all(gap <= CHANNEL_GAP_LIMIT for gap in gaps),
+                 "plain channels " + ", ".join(f"{gap:.2f}" for gap in gaps) + f" um, at most {CHANNEL_GAP_LIMIT:g}")
 
     by_name = dict(zip(names, boxes))
     observe = settings["observe_under"]
@@ -521,11 +521,8 @@ def main():
     level = arguments.level
     settings = read_settings(arguments.settings or settings_path(level))
     folder = os.path.join(arguments.build, level)
-    if start(level):
-        floorplan, placed = None, load(os.path.join(folder, "eco_2_place.odb"))
-    else:
-        floorplan = load(os.path.join(folder, "2_2_floorplan.odb"))
-        placed = load(os.path.join(folder, "3_place.odb"))
+    floorplan = load(os.path.join(folder, "2_2_floorplan.odb"))
+    placed = load(os.path.join(folder, "3_place.odb"))
     checks = Checks(read_pending(arguments.pending, level))
     (check_channel if design(level) == "ibfb_channel" else check_top)(checks, floorplan, placed, settings)
     checks.stale_rows()
