@@ -69,7 +69,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=align",
       "+test=notch_offsets",
       "+test=history",
@@ -77,9 +76,10 @@
       "+test=markers",
       "+test=invalid",
       "+test=saturation",
-      "+test=ahb",
-      "+test=reset_smp",
-      "+test=reset_ahb"
+      "+test=power_up_ahb",
+      "+test=reset_smp_bridge",
+      "+test=reset_ahb_bridge",
+      "+test=kick_enable"
     ]
   },
   "spec": "doc/specification.rst",

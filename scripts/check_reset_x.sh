@@ -52,20 +52,9 @@ for file in "${design[@]}" tb/ibfb_reset_x_tb.sv; do
     fi
 done
 
-# Concurrent assertions blanked in copies of the RTL
-# Icarus parses no property with an implication (the bridge's result
-# assertion stops its compile), and the assertions check no reset value.
-# A statement over more than one line is left, so that the compile fails.
-if [ $# -eq 0 ]; then
-    mkdir -p "$build/rtl"
-    for index in "${!design[@]}"; do
-        copy=$build/rtl/$(basename "${design[$index]}")
-        sed -e 's/^[[:space:]]*assert property\b.*;[[:space:]]*$//' "${design[$index]}" > "$copy"
-        design[$index]=$copy
-    done
-fi
-
-iverilog -g2012 -DFUNCTIONAL -o "$build/reset_x.vvp" -s ibfb_reset_x_tb \
+# Assertions left out: Icarus has no $stable, which the bridge's result
+# assertion uses, and no assertion checks a reset value
+iverilog -g2012 -gno-assertions -DFUNCTIONAL -o "$build/reset_x.vvp" -s ibfb_reset_x_tb \
     "${models[@]}" "${design[@]}" tb/ibfb_reset_x_tb.sv > "$build/compile.log" 2>&1 || {
     grep -v 'sorry: ifnone' "$build/compile.log" | head -n 20
     echo "RESET-X FAIL compile"
