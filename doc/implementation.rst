@@ -261,21 +261,26 @@ Metal5 (SRAMs)  horizontal 2.0 um    20.0 um   over each SRAM
 -----------
 
 The four channels stand in a row north of the top's strip, 0 to 3 from west to
-east, 40.32 um apart (84 sites, the nearest to 40 um). The strip is 302.4 um
+east, 39.84 um apart (83 sites, the widest within the 40 um of the
+specification, section 12). The die's width is the outline committed at RTL
+freeze, so the 35 sites that the row leaves go to the margins, 17 west and
+18 east, because the core stays on whole sites. The strip is 302.4 um
 tall (80 rows). It holds the observation SRAMs (219.77 um) with their
 20 um keep-out and a band of rows above them for the sample input registers
 and the kick transport. A band of 30.24 um north of the channels carries the
 AHB wires from the pins into the channel between partitions 1 and 2. The
-figures of run 008 are given in the following table.
+outline is given in the following table, with the cell area of run 008's
+placement.
 
 ============================ ==================================================
 Quantity                     Value
 ============================ ==================================================
 channel abstract             1057.44 x 1474.20 um
-core                         4350.72 x 1806.84 um
+core                         4349.28 x 1806.84 um, margins 8.16 um west
+                             and 8.64 um east
 die                          4366.08 x 1821.96 um
-channels                     y = 309.96 um, x = 7.68, 1105.44, 2203.20,
-                             3300.96 um
+channels                     y = 309.96 um, x = 8.16, 1105.44, 2202.72,
+                             3300.00 um
 observation SRAMs            MX against the south edge, east edges at the
                              east edges of channels 1 and 2
 cells                        104,918 um2 in 4,635 cells
@@ -317,7 +322,7 @@ lands them on the channels' TopMetal1 pins.
 =============== ========== ========= ========= ================================
 Layer           Direction  Width     Pitch     Placement
 =============== ========== ========= ========= ================================
-TopMetal1       vertical   2.2 um    73.185 um VSS and VDD 10 um apart, one
+TopMetal1       vertical   2.2 um    73.15 um  VSS and VDD 10 um apart, one
                                                pair centred in every plain
                                                channel
 TopMetal2       horizontal 2.2 um    75.6 um   VSS and VDD 37.8 um apart,
@@ -325,7 +330,7 @@ TopMetal2       horizontal 2.2 um    75.6 um   VSS and VDD 37.8 um apart,
 Metal5 (SRAMs)  horizontal 2.0 um    20.0 um   over each observation SRAM
 =============== ========== ========= ========= ================================
 
-The TopMetal1 pitch is the channel period (1097.76 um) divided by 15 and
+The TopMetal1 pitch is the channel period (1097.28 um) divided by 15 and
 rounded to the 5 nm grid, because with the channel's own 75.6 um pitch the
 rows in a plain channel may see only one net and stay unconnected.
 
@@ -1230,13 +1235,17 @@ The record ends in ``MODEL CHECK PASS`` or ``MODEL CHECK FAIL``.
 13 Release 1.4: the kick enable ECO
 ===================================
 
-Release 1.4 adds KICK_ENABLE (specification, section 4.4) as an ECO on
-release 1.3's routed top. ``make`` still builds release 1.3 to run 024's
-databases, and the ECO starts from its ``build/ibfb/6_final.odb``. The
-channel is not touched, and the ECO's top reads release 1.3's channel views
-and abstract. The RTL, model and testbench changes are patches in
-``eco/``, which ``make eco-source`` applies to a copy under
-``build/eco/source``. The constraints are release 1.3's: the held access
+Release 1.4 added KICK_ENABLE (specification, section 4.4) as an ECO on
+release 1.3's routed top. Release 1.6 carries the change in the sources and
+lays the top out afresh (section 15), so the ECO's stages are no longer
+built. Its patches (``eco/*.patch``), scripts (``eco/flow``) and make
+fragments (``mk/eco.mk``, ``mk/eco_checks.mk``) stay in the tree, outside
+the Makefile and CI, and run at release 1.4's commit 7126e99, as described
+below. There ``make`` builds release 1.3 to run 024's databases, and the ECO
+starts from its ``build/ibfb/6_final.odb``. The channel is not touched, and
+the ECO's top reads release 1.3's channel views and abstract. The RTL,
+model and testbench changes are patches in ``eco/``, which ``make
+eco-source`` applies to a copy under ``build/eco/source``. The constraints are release 1.3's: the held access
 into clk_smp and the access result back into clk_ahb are bounded by the
 existing maximum delays, which cover KICK_ENABLE's flops and the new read
 data, and no crossing, multicycle path or false path is added.
@@ -1494,17 +1503,18 @@ databases gave the same database at every stage and step.
 =================================
 
 Release 1.5 is the block at a clk_smp period of 7.8125 ns (specification,
-section 17), built afresh from release 1.4's RTL at release 1.3's floorplan.
+section 17), built afresh from the RTL of the 118 MHz part at its top's
+floorplan.
 Its levels are ``ibfb_channel_g128`` and ``ibfb_g128``, which hold the
 designs ``ibfb_channel`` and ``ibfb`` in build folders of their own. The
 flow's scripts are the releases'. The grade's settings are in ``flow/g128``,
 each file the release's with the grade's own values after it, and the
 stages find them through ``FLOW_DIR``; the grade's functional constraints
 are in ``constraints/g128``, written by ``scripts/grade_files.py`` from the
-release's, and found through ``SDC_DIR``. The top is synthesised from the
-patched sources of release 1.4 (section 13). No input of a release stage
-changes, so ``make`` still builds releases 1.3 and 1.4 to run 030's
-databases.
+release's, and found through ``SDC_DIR``. Both grade levels read rtl/, as
+the release's levels do, and the grade's top reads the release top's
+floorplan settings. The figures of sections 14.1 to 14.6 are those of the
+grade's runs 032 to 037, on release 1.4's RTL at release 1.3's floorplan.
 
 14.1 Release paths at 7.8125 ns
 -------------------------------

@@ -551,8 +551,9 @@ ended, returns undefined data with an OKAY response.
 ============
 
 The four channels stand in a row north of the top's strip, in the order 0 to 3
-from west to east, with 40 um plain channels between them that hold only
-routing and repeaters. Signals use Metal1 to Metal5 at both levels.
+from west to east, with plain channels of 39.84 um (83 sites of 0.48 um) between
+them, within the 40 um that the block allows, that hold only routing and
+repeaters. Signals use Metal1 to Metal5 at both levels.
 
 12.1 Channel
 ------------
@@ -632,26 +633,26 @@ CI measures line and branch coverage (90% of each) at both levels. The die
 outline at freeze is 4366.08 x 1821.96 um (7.95 mm2), and the channel's
 1057.44 x 1474.20 um.
 
-16 Release 1.4
-==============
+16 Releases 1.4 and 1.6
+=======================
 
-Release 1.4 adds the kick enable of section 4.4 as an ECO on the routed top of
-release 1.3. The partition ``ibfb_channel`` is not changed, and the RTL of
-section 15 stays frozen, with the change carried as a patch on it. Latency,
-throughput and all other behaviour are those of release 1.3. The ID register
-has no revision field in this specification, so it reads 0x1BFB0100 in both
-releases.
+Release 1.4 added the kick enable of section 4.4 as an ECO on the routed top
+of release 1.3, with the change carried as a patch on the RTL of section 15.
+Release 1.6 holds the kick enable and the register bridge of section 10 in
+the RTL itself, and its top is laid out afresh. The partition
+``ibfb_channel`` is release 1.3's in both. Latency, throughput and all other
+behaviour are those of release 1.3. The ID register has no revision field in
+this specification, so it reads 0x1BFB0100 in every release.
 
 17 The 128 MHz grade
 ====================
 
 Release 1.5 is a second grade of the block, for rings whose flat-top RF
 reaches 8 MHz. clk_smp is then 128 MHz (7.8125 ns), 8.5% faster and 0.66 ns
-shorter than in the 118 MHz part. The function is that of release 1.4, cycle
-for cycle at every port, the kick enable included, so the grade is tested by
-release 1.4's testbench and cases. The floorplan, the partition outline, the
-macro placement, the pin plan and the power grid are those of release 1.3.
-Releases 1.3 and 1.4 are not changed by the grade.
+shorter than in the 118 MHz part. The function is that of the 118 MHz part,
+cycle for cycle at every port, so the grade is tested by its testbench and
+cases. The floorplan, the partition outline, the macro placement, the pin
+plan and the power grid are those of the 118 MHz part.
 
 17.1 Clocks and port budgets
 ----------------------------
