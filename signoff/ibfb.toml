@@ -10,6 +10,7 @@ patience = 4
 # The stage read as the layout; an earlier one while working
 [vars]
 stage = "6_final"
+kit   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
 
 [files]
 synth = "build/ibfb/1_synth.v"
@@ -24,6 +25,23 @@ name = "ibfb_channel"
 lef  = "build/ibfb_channel/views/ibfb_channel.lef"
 gds  = "build/ibfb_channel/6_final.gds"
 lib  = { slow = "build/ibfb_channel/views/ibfb_channel_slow.lib", typical = "build/ibfb_channel/views/ibfb_channel_typ.lib", fast = "build/ibfb_channel/views/ibfb_channel_fast.lib" }
+
+# Corners
+# The cell library is the kit's, which the flow builds and repairs with.
+# Its input capacitances are ranges, which the timer bounds on late and
+# early paths; the tool's default copy of the library gives one value and
+# read a top path 0.173 ns optimistic (implementation document, section 14.5).
+[[corner]]
+name = "slow_1p08V_125C"
+lib  = "$kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = "$kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = "$kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 # Modes
 [[mode]]

@@ -4,6 +4,9 @@
 include = "signoff/ibfb_channel.limits.toml"
 design = "designs/ibfb_channel.json"
 
+[vars]
+kit = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+
 [files]
 synth = "build/ibfb_channel/1_synth.v"
 odb   = "build/ibfb_channel/6_final.odb"
@@ -11,6 +14,23 @@ gds   = "build/ibfb_channel/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Corners
+# The cell library is the kit's, which the flow builds and repairs with.
+# Its input capacitances are ranges, which the timer bounds on late and
+# early paths; the tool's default copy of the library gives one value and
+# read a top path 0.173 ns optimistic (implementation document, section 14.5).
+[[corner]]
+name = "slow_1p08V_125C"
+lib  = "$kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = "$kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = "$kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 # Modes
 [[mode]]
