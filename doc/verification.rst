@@ -445,15 +445,15 @@ them. The whole product would take minutes, so each stop takes five
 restarts, advanced by five from one stop to the next. The eight or nine
 stops between two clk_smp edges therefore meet every restart point. The
 four pairs of read and write as the old and new access follow in turn. A
-watchdog of 10 us ends a trial that hangs. On the present RTL 9 of the 700
-trials fail. The KICK_ENABLE access returns STATUS (0x8, the capture having
-ended) with OKAY, in 3 trials with a read as both accesses, 2 with a read
-then a write, 1 with a write then a read and 3 with two writes. They lie at
-stops of 24.5 to 64.5 ns and restarts of 42 to 72 ns. The bridge's result
-assertion fires in each of them and in two more trials whose new access
-ended right, so the sign-off run stops in the first failing trial, on the
-assertion. A scratch run of the whole product
-(21,280 trials, integer stops) failed in 248.
+watchdog of 10 us ends a trial that hangs. Every trial passes on the
+present RTL. On release 1.4's bridge 9 of the 700 trials failed: the
+KICK_ENABLE access returned STATUS (0x8, the capture having ended) with
+OKAY, in 3 trials with a read as both accesses, 2 with a read then a write,
+1 with a write then a read and 3 with two writes, at stops of 24.5 to
+64.5 ns and restarts of 42 to 72 ns. The bridge's result assertion fired in
+each of them and in two more trials whose new access ended right. A scratch
+run of the whole product on that bridge (21,280 trials, integer stops)
+failed in 248.
 
 reset_completion writes ALIGN and then makes 88 trials each with a read and
 a write of ALIGN. The access is placed as in stale_restart, and a first
@@ -470,20 +470,25 @@ next ALIGN read must be served with 0, and an ERROR is accepted only until
 LINK shows the synchronized reset released. The bridge's assertion that the
 access result holds while the synchronized acknowledge is high is the check
 of the access result, which the testbench cannot see. The run prints each
-point's response. On the present RTL the assertion fires at all 176 points,
-and every port check passes (59 ERROR responses with the read and 59 with the
-write).
+point's response. On the present RTL every point passes, and each access
+ends with OKAY, since the result holds through the reset. On release 1.4's
+bridge the assertion fired at all 176 points, while every port check passed
+(59 ERROR responses with the read and 59 with the write).
 
 A proof in SymbiYosys covers the other side of request_at_release. The
 harness holds the bridge with both reset synchronizers, leaves both clocks
 and every other input free, and holds each reset for four clk_ahb rising
 edges, which is the specification's rule (section 9.3) when clk_ahb is the
 slower running clock.
-Under these assumptions the clk_smp side never waits in WAIT_LOW out of reset
-with the synchronized request high. The command is
-``sby -f -d build/formal tb/ibfb_bridge_formal.sby``, run from the project's
-root, and it ends in PASS within a second on the frozen and the present RTL.
-Without the hold of rst_smp_n it fails at step 15.
+Under these assumptions the clk_smp side never leaves its reset wait with
+the synchronized request high, and the bridge's result assertion holds: the
+access result never changes in a clk_ahb cycle in which a synchronized
+acknowledge is high. The harness starts the acknowledge synchronizer low,
+as the resets leave it, because the assertion compares with the step
+before. The command is ``sby -f -d build/formal tb/ibfb_bridge_formal.sby``,
+run from the project's root, and it ends in PASS in about 12 s on the
+present RTL. On release 1.4's bridge, with the same assertion added, it
+fails at step 3.
 
 3 Figures
 =========
@@ -549,29 +554,25 @@ plays one case alone, and ``+test=race`` runs the arm race alone.
 
 The simulated time and processor time of each run are given in the following
 table. They were measured in the sign-off tool's bench check (``signoff run
-signoff/ibfb.toml --only design,bench -j 4``), four runs at a time. On the
-present RTL the runs reset_smp_bridge and reset_ahb_bridge stop at the first
-firing of the bridge's result assertion (sections 2.5 and 7), so their
-figures come from the tool's build run again with the error limit raised
-(``+verilator+error+limit+1000000``), which lets them finish. The tool's own
-sum, with those two runs stopped, was 19.8 s.
+signoff/ibfb.toml --only lock,design,bench -j 6``), on a machine loaded
+with layout runs, so the processor times vary by about a fifth.
 
 ================ ========= ======
 Run              Time      CPU
 ================ ========= ======
-workload         159 us    1.5 s
+workload         159 us    1.1 s
 align            77 us     0.7 s
-notch_offsets    80 us     0.7 s
-history          84 us     0.7 s
-swap             415 us    4.0 s
-markers          142 us    1.4 s
-invalid          79 us     0.8 s
-saturation       79 us     0.7 s
-power_up_ahb     384 us    3.7 s
-reset_smp_bridge 357 us    2.6 s
-reset_ahb_bridge 697 us    5.0 s
-kick_enable      646 us    5.6 s
-total            3,199 us  27.4 s
+notch_offsets    80 us     0.5 s
+history          84 us     0.5 s
+swap             415 us    3.6 s
+markers          142 us    1.2 s
+invalid          79 us     0.5 s
+saturation       79 us     1.0 s
+power_up_ahb     384 us    3.2 s
+reset_smp_bridge 357 us    2.9 s
+reset_ahb_bridge 694 us    5.5 s
+kick_enable      646 us    5.2 s
+total            3,196 us  25.8 s
 ================ ========= ======
 
 6 Surviving mutants
@@ -611,11 +612,19 @@ there, are given in the following table.
    * - ibfb_align.sv:82, alignment 1 of pickup 5 taken as alignment 3
      - Killed by markers, which plays pickup 5 at alignment 1 since the cases
        rotate their alignments (section 1.3).
-   * - ibfb_bridge.sv:243, bit 1 of channel_wait + 1 inverted
+   * - ibfb_bridge.sv:243, bit 1 of channel_wait + 1 inverted (release 1.4's
+       bridge)
      - Equivalent. channel_wait counts 0, 3, 2 instead of 0, 1, 2. It is
        compared only with 2, only in the CHANNEL state, and is loaded with 0
        on every entry to that state, so the read data is captured on the
        same edge.
+   * - ibfb_bridge.sv:201, the tag that the clk_smp reset gives the held
+       access set to 1 in place of 0
+     - Equivalent. The tag only tells one request from the next, and each
+       raise gives the new request the other tag, so the first request after
+       a clk_smp reset carries tag 0 in place of 1 and every acknowledge
+       still answers on its request's line. No port shows which line
+       carries an acknowledge.
    * - ibfb_sequencer.sv:38, slot[5] inverted in the hold branch, so the
        first pairs after reset get slots 480 and up
      - Killed by reset_smp, where the marker on the first edge after reset
@@ -708,13 +717,13 @@ there, are given in the following table.
        needs SWAP_ARMED, and shadow writes are refused while SWAP_ARMED is
        set (specification, section 6.2).
 
-Release 1.4's configuration (the ECO, with the kick_enable run) draws the
-same four survivors from the top's RTL: the notch state SRAM's write enable
-stuck at 1, the shadow tap gate's clock inverted, bit 1 of channel_wait + 1
-inverted and the combiner's live_stage without reset. The reasons in the
-table hold unchanged. The patch adds the KICK_ENABLE decode to the bridge
-but leaves its channel access sequence, the notch, the coefficient banks
-and the combiner as they were.
+The top's draw on the present RTL, with the mended bridge and the twelve
+runs of section 2, leaves four survivors: the notch state SRAM's write
+enable stuck at 1, the shadow tap gate's clock inverted, the held tag's
+reset value inverted and the combiner's live_stage without reset, each
+equivalent for the reasons in the table. It caught 28 of 30 and 18 of 20
+(one more control mutant proved equivalent by the tool). Release 1.4's draw
+left bit 1 of channel_wait + 1 inverted in place of the tag.
 Scratch copies of the patched RTL with every shadow gate's clock inverted in
 all four channels, with every combiner live_stage bit kept through reset,
 and with the write enable of all eight channel SRAMs tied high passed all
@@ -756,20 +765,15 @@ following table.
      - State
    * - W1
      - If clk_smp stops while the clk_smp side of the bridge holds an
-       accepted access, and rst_ahb_n then pulses, the clk_ahb side sees
-       the acknowledge low and raises a new request. When clk_smp restarts,
-       the old access's acknowledge completes the new one with the old
-       result.
-     - Open until the bridge's mend lands. Seen in stale_acknowledge and
-       mended once in ibfb_bridge.sv, where the first handshake after a
-       clk_ahb reset carries a STATUS read whose result is dropped
-       (specification, section 10). stale_restart, which restarts clk_smp
-       0 to 8 clk_ahb cycles after the release under an access presented in
-       the first cycle, still fails in 9 of 700 trials on the present RTL.
-       The clk_ahb side takes any rise of the synchronized acknowledge as
-       the answer, and the request synchronizer on the clk_smp side keeps
-       the withdrawn request's level while clk_smp is stopped, so the STATUS
-       read's result completes the new access.
+       accepted access, or while its request synchronizer holds a request,
+       and rst_ahb_n then pulses, an acknowledge of the old access can
+       complete a later one with the old result.
+     - Mended in ibfb_bridge.sv. The request stays raised through rst_ahb_n
+       until it is acknowledged, and each request carries a tag whose
+       acknowledge line answers it (specification, section 10).
+       stale_acknowledge and stale_restart pass. On release 1.4's bridge,
+       whose first handshake after a clk_ahb reset carried a STATUS read to
+       absorb the old acknowledge, stale_restart failed in 9 of 700 trials.
    * - W2
      - The bridge's wait for the request to fall after a clk_smp reset was
        never reached. It is reached when clk_ahb is stopped through a
@@ -801,16 +805,16 @@ following table.
    * - W5
      - When rst_smp_n falls in or just after the clk_ahb cycle in which the
        synchronized acknowledge completes a bridge access, the access result
-       (result_error) changes while the clk_ahb side may read it, which
+       (result_error) changed while the clk_ahb side could read it, which
        between asynchronous clocks can leave the slave hung. Found in
        release 1.4.
-     - Open until the bridge's mend lands. reset_completion fires the
-       bridge's result assertion at all 176 points on the present RTL, and
-       reset_smp fires it three times when run alone, where its marker trials
-       drop rst_smp_n 3 ns after the clk_ahb edge that follows a bridge
-       read. In a
-       zero-delay simulation the slave does not hang, and the port checks
-       pass.
+     - Mended in ibfb_bridge.sv, where the result is written only on the
+       edge on which its acknowledge rises and holds through the reset.
+       reset_completion and reset_smp pass, and the proof of section 2.5
+       holds the result assertion. On release 1.4's bridge reset_completion
+       fired the assertion at all 176 points and reset_smp three times when
+       run alone. In a zero-delay simulation the slave does not hang, so
+       the assertion is the check.
 
 The testbench holds scan_mode high for the first nanosecond, while both
 resets are asserted and every clock is low. A simulator resets a register
@@ -829,15 +833,13 @@ through its own testbench (section 10), and at the top its four instances
 count as one. Constant functions and code that a constant switches off are
 not counted. CI runs the check at both levels with the other function checks
 at every landing. The figures are given in the following table. The top's
-figures were measured with the earlier list of twelve runs, which did not
-carry the tests of section 2.5 or the kick_enable run. On the present RTL the
-check stops before it counts, because the runs reset_smp_bridge and
-reset_ahb_bridge fail (section 7), so the present list has no figures yet.
+three uncovered lines are in the coefficient bank's access decode
+(ibfb_coeff.sv, lines 336 to 340), which the channel's own testbench covers.
 
 ============ ==================== ====================
 Level        Lines                Branches
 ============ ==================== ====================
-ibfb         749 of 755 (99.2%)   269 of 272 (98.9%)
+ibfb         777 of 780 (99.6%)   283 of 285 (99.3%)
 ibfb_channel 437 of 437 (100%)     138 of 138 (100%)
 ============ ==================== ====================
 
