@@ -60,8 +60,9 @@ MODE_TEXT = {
 CAUSES = ["SRAM pins", "input ports", "shift paths between levels", "other"]
 INSERTED = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers")
 # A repair that finds no miss, or finds some and inserts nothing (resizing
-# only)
-NONE_FOUND = re.compile(r"\[INFO RSZ-0033\] No hold violations found|\[INFO RSZ-0046\] Found \d+ endpoints")
+# only), and a routed hold ECO that finds nothing to repair
+NONE_FOUND = re.compile(r"\[INFO RSZ-0033\] No hold violations found|\[INFO RSZ-0046\] Found \d+ endpoints"
+                        r"|^eco: no hold miss", re.M)
 SEQUENTIAL_PINS = {"CLK", "GATE", "GATE_N"}
 TRACE_LIMIT = 200
 
