@@ -412,9 +412,9 @@ first such access.
 The register bridge's behaviour after a reset is given in the Holyoke-IBFB
 specification, section 10. The first bridge access after rst_ahb_n takes one
 handshake more, whose result the bridge drops, and it waits while clk_smp is
-stopped. A request that is already high when the clk_smp side leaves reset is
-answered with ERROR and not performed. This happens only when clk_ahb was
-stopped through a rst_smp_n pulse.
+stopped. A request that is already high when the clk_smp side leaves reset,
+which happens only when clk_ahb was stopped through a rst_smp_n pulse, is
+performed after the reset unless the slave had already seen its answer.
 
 rst_ahb_n also clears, directly, the AHB slave's flag for a transfer during
 reset release (``u_ahb.release_transfer``). Its release must therefore come

@@ -466,7 +466,7 @@ see the synchronized reset and then gets ERROR.
 Registers in the clk_smp domain are reached through ``ibfb_bridge``, a
 four-phase handshake. The clk_ahb side holds the address, write flag and write
 data with a tag that alternates from one request to the next, and raises the
-request. The clk_smp side synchronizes the request, performs the access once,
+request on the next edge. The clk_smp side synchronizes the request, performs the access once,
 returns read data and an error flag, and raises the acknowledge line of the
 request's tag. It writes the read data and error flag on the edge on which
 that acknowledge rises, and they hold while either acknowledge is high and
@@ -491,16 +491,21 @@ The bridge survives a reset of either side.
 * After a clk_smp reset, that side accepts a request only once it has seen the
   request low. A request that is already high when that side leaves reset was
   raised before the reset by a clk_ahb side that missed the reset, which
-  happens only when clk_ahb was stopped through it. That request is
-  acknowledged with ERROR and not performed.
+  happens only when clk_ahb was stopped through it. That side may already
+  have seen the request's answer from before the reset, and it then
+  completes the transfer with that result. Otherwise the request is answered
+  on the other acknowledge line, leaving the result as it was, so the clk_ahb
+  side raises it again and it is performed after the reset.
 * While the synchronized clk_smp reset is asserted, the slave answers ERROR to
   every bridge access without raising the request, and drops a request that is
-  raised.
+  raised. No access is loaded until three clk_ahb edges after the
+  synchronized reset falls, by which time an answer that the clk_smp side
+  gives on leaving reset has been seen.
 * An access that has waited 1,024 clk_ahb cycles (a stopped sample clock)
   ends with ERROR. The request and the held address and data are kept. Until
-  the acknowledge has risen and fallen, a clk_smp reset has been seen or
+  no request and no acknowledge is left, a clk_smp reset has been seen or
   rst_ahb_n has been asserted, every later bridge access gets ERROR without
-  raising a request, and BRIDGE_BLOCKED reads 1. When the acknowledge rises
+  raising a request, and BRIDGE_BLOCKED reads 1. When an acknowledge rises
   the request is dropped. A write that ends with a timeout may or may not
   have been applied.
 

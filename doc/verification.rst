@@ -780,9 +780,10 @@ following table.
        rst_smp_n pulse with a request high. The clk_smp side then waited for
        a fall that never came, the access timed out and the bridge stayed
        blocked until a further reset.
-     - Reached in request_at_release and fixed in ibfb_bridge.sv. Such a
-       request is acknowledged with ERROR. With clk_ahb running it is not
-       reached, as the proof of section 2.5 shows.
+     - Reached in request_at_release and mended in ibfb_bridge.sv. Such a
+       request is answered on the other acknowledge line, so the slave
+       raises it again and it is performed after the reset. With clk_ahb
+       running it is not reached, as the proof of section 2.5 shows.
    * - W3
      - ahb_hreadyout and ahb_hresp are unknown before the first clk_ahb
        edge of the power-up reset in a four-state simulation, and take the

@@ -52,12 +52,13 @@ module ibfb_bridge (
 
   // Slave side
   logic [9:0]       wait_count;
-  logic             acknowledge_seen;
+  logic [1:0]       settle_count;
   logic             answered;
   logic             refuse;
   logic             complete;
   logic             timeout;
-  logic             raise;
+  logic             load;
+  logic             raising;
   logic             flush;
   logic [11:0]      held_word;
   logic             held_write;
@@ -66,7 +67,6 @@ module ibfb_bridge (
 
   // Register side
   logic             waiting;
-  logic             refusing;
   logic             idle;
   logic             channel_busy;
   logic             serving_tag;
@@ -121,7 +121,8 @@ module ibfb_bridge (
   assign refuse          = access & (smp_reset | blocked);
   assign complete        = access & ~refuse & answered & ~flush;
   assign timeout         = access & ~refuse & ~complete & (wait_count == 10'(TIMEOUT_CYCLES - 1));
-  assign raise           = access & ~refuse & ~timeout & ~request & ~acknowledge_any;
+  assign load            = access & ~refuse & ~timeout & ~request & ~raising & ~acknowledge_any
+                         & (settle_count == 2'd0);
 
   assign done  = refuse | complete | timeout;
   assign error = refuse | timeout | (complete & result_error);
@@ -143,12 +144,36 @@ module ibfb_bridge (
   // could still be served by a stopped clk_smp side once it runs again,
   // with the held access reloaded under it, so a raised request stays
   // raised until an acknowledge answers it. The clk_smp reset clears it,
-  // also at power-up.
+  // also at power-up. The held access loads one edge before the request
+  // rises, from a flop that rst_ahb_n clears, so that a reset asserted at
+  // the load can't raise a request over a half-loaded access.
+  always_ff @(posedge ahb_clock or negedge ahb_reset_n) begin
+    if (!ahb_reset_n) begin
+      raising <= 1'b0;
+    end else begin
+      raising <= load;
+    end
+  end
+
   always_ff @(posedge ahb_clock) begin
     if (smp_reset || (request && acknowledge_any)) begin
       request <= 1'b0;
-    end else if (raise) begin
+    end else if (raising && !acknowledge_any) begin
       request <= 1'b1;
+    end
+  end
+
+  // Wait after a clk_smp reset
+  // The clk_smp side answers a request that it finds raised as it leaves
+  // reset, up to two clk_ahb edges after the synchronized reset falls. No
+  // access loads until that answer has been seen.
+  always_ff @(posedge ahb_clock or negedge ahb_reset_n) begin
+    if (!ahb_reset_n) begin
+      settle_count <= '0;
+    end else if (smp_reset) begin
+      settle_count <= 2'd3;
+    end else if (settle_count != 2'd0) begin
+      settle_count <= settle_count - 2'd1;
     end
   end
 
@@ -163,23 +188,16 @@ module ibfb_bridge (
     end
   end
 
-  // Blocking after a timeout
+  // Blocking after a timeout, until no request and no acknowledge is left
   always_ff @(posedge ahb_clock or negedge ahb_reset_n) begin
     if (!ahb_reset_n) begin
-      blocked          <= 1'b0;
-      acknowledge_seen <= 1'b0;
+      blocked <= 1'b0;
     end else if (smp_reset) begin
-      blocked          <= 1'b0;
-      acknowledge_seen <= 1'b0;
+      blocked <= 1'b0;
     end else if (timeout) begin
       blocked <= 1'b1;
-    end else if (blocked) begin
-      if (acknowledge_seen && !acknowledge_any) begin
-        blocked          <= 1'b0;
-        acknowledge_seen <= 1'b0;
-      end else if (acknowledge_any) begin
-        acknowledge_seen <= 1'b1;
-      end
+    end else if (!request && !raising && !acknowledge_any) begin
+      blocked <= 1'b0;
     end
   end
 
@@ -189,7 +207,7 @@ module ibfb_bridge (
   // them change during an access. The tag alternates from one request to
   // the next; the clk_smp reset clears it, which decides it at power-up.
   always_ff @(posedge ahb_clock) begin
-    if (raise) begin
+    if (load) begin
       held_word  <= flush ? 12'h005 : access_word;
       held_write <= access_write & ~flush;
       held_wdata <= access_wdata;
@@ -199,7 +217,7 @@ module ibfb_bridge (
   always_ff @(posedge ahb_clock) begin
     if (smp_reset) begin
       held_tag <= 1'b0;
-    end else if (raise) begin
+    end else if (load) begin
       held_tag <= ~held_tag;
     end
   end
@@ -249,7 +267,6 @@ module ibfb_bridge (
   always_ff @(posedge smp_clock or negedge smp_reset_n) begin
     if (!smp_reset_n) begin
       waiting      <= 1'b1;
-      refusing     <= 1'b0;
       idle         <= 1'b0;
       channel_busy <= 1'b0;
       serving_tag  <= 1'b0;
@@ -264,21 +281,18 @@ module ibfb_bridge (
       reg_sel <= '0;
 
       // A request already high here was raised before the reset by a
-      // clk_ahb side that missed it, stopped through the reset. That side
-      // waits for an acknowledge, so the request gets one with ERROR.
+      // clk_ahb side that missed it, stopped through the reset, and may
+      // already have been served and seen acknowledged. It is answered on
+      // the other tag's line, which makes that side raise it again unless
+      // it completes on the earlier answer, and the result is left as it
+      // is, since that side may still be reading it.
       if (waiting) begin
         waiting <= 1'b0;
         if (request_sync) begin
-          refusing    <= 1'b1;
-          serving_tag <= held_tag;
+          acknowledge[~held_tag] <= 1'b1;
         end else begin
           idle <= 1'b1;
         end
-      end
-
-      if (refusing) begin
-        refusing                 <= 1'b0;
-        acknowledge[serving_tag] <= 1'b1;
       end
 
       if (start) begin
@@ -317,9 +331,7 @@ module ibfb_bridge (
   // edge on which its acknowledge rises, and holds while any acknowledge
   // is high and while the reset is asserted.
   always_ff @(posedge smp_clock) begin
-    if (refusing) begin
-      result_error <= 1'b1;
-    end else if (start && !channel_access) begin
+    if (start && !channel_access) begin
       result_rdata <= direct_rdata;
       result_error <= shadow_refused | ~(control_hit | status_hit | align_hit | kick_enable_hit);
     end else if (channel_capture) begin
