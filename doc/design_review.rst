@@ -600,3 +600,79 @@ the plan alone. The plan and each finding are given in the following table.
      - low
      - The table gives setup and hold endpoints apart.
      - implementation, section 14.1
+
+6 Review of the register bridge mend
+====================================
+
+Release 1.6 mends the register bridge (specification, section 10) for an
+acknowledge that completed a later access after rst_ahb_n with clk_smp
+stopped, and for the access result rewritten during rst_smp_n while the
+clk_ahb side read it. The mended bridge was reviewed against the
+specification, sections 9.3, 10 and 10.1, and its RTL, with a bridge-only
+scratch testbench of the reviewer's own whose stopped clocks restart with a
+rising edge. The change and each finding are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B0
+     - The change itself: a raised request kept through rst_ahb_n until it
+       is acknowledged, a tag on each request answered on the acknowledge
+       line of that tag, and the result written only on the edge on which
+       its acknowledge rises.
+     - (change)
+     - Specification, sections 9.3 and 10.
+     - stale_restart, reset_completion; the bridge proof (verification,
+       section 2.5)
+   * - B1
+     - A write is acknowledged, rst_ahb_n falls and clk_smp stops. The next
+       access waits for the old acknowledge to fall, clk_smp restarts so
+       that it falls within two cycles of the 1,024-cycle timeout, and the
+       bridge is left blocked with no request or acknowledge to end it, so
+       every later access gets ERROR.
+     - fault
+     - The block ends once no request, raise or acknowledge is left.
+     - BLOCKED_TEST
+   * - B2
+     - A read's synchronized acknowledge is high, rst_smp_n falls and
+       clk_ahb stops before it completes the read. Back from reset, the
+       clk_smp side finds the request raised and answered it with ERROR,
+       rewriting the result near the restarting clk_ahb edge, which can
+       split the slave's state and hang it.
+     - fault
+     - Such a request is answered on the other tag's line and the result
+       is left as it is. The clk_ahb side completes on the earlier answer or
+       raises the request again.
+     - FROZEN_TEST; the bridge proof of the result assertion
+   * - B3
+     - A flush request times out with clk_smp stopped, rst_smp_n falls and
+       clk_ahb stops just after seeing it. Back from reset, the clk_smp
+       side's answer to the old request arrived after the clk_ahb side had
+       cleared the tag and raised a new request of the same tag, so that
+       answer completed the new request, and a later ALIGN write was
+       performed twice and read back its own data.
+     - fault
+     - No access loads until three clk_ahb edges after the synchronized
+       clk_smp reset falls, so such an answer is seen first.
+     - ALIAS_TEST
+   * - B4
+     - rst_ahb_n asserted within the setup time of the edge that raises a
+       request and loads the held access: the request, which takes no
+       clk_ahb reset, could rise over a held access that loaded in part.
+     - hazard (reasoned)
+     - The held access loads one edge before the request rises, from a
+       flop that rst_ahb_n clears.
+     - reasoning only; a zero-delay simulation can't show it
+   * - B5
+     - A request raised in the last cycles of rst_smp_n reaches the clk_smp
+       side after it has left its reset wait and is performed, while the
+       specification said such a request is not performed.
+     - note
+     - Section 10 says which requests are performed after a clk_smp reset.
+     - request_at_release

@@ -1761,3 +1761,34 @@ sign-off, which now read the same cells. Release 1.4's sign-off figures
 were taken with the tool's default library (section 14.5), so its top
 setup of +0.211 ns compares with the grade's +0.163 ns only through the
 flat figures.
+
+15 Release 1.6: the bridge mend in a new top
+============================================
+
+Release 1.6 carries the kick enable of release 1.4 and the mended register
+bridge (specification, section 10) in rtl/, and lays the top out afresh from
+them with release 1.3's channel. The channel's inputs are unchanged, so its
+stages give run 024's databases. The top differs from release 1.3's in its
+RTL, in the plain channels of 39.84 um (section 5.1), and in three settings
+that the 128 MHz grade found on its first tops (section 14): scan hops of
+``sg13g2_buf_8``, a setup margin of 0.2 ns in the repair after the tree, and
+a step after the routed hold repair that splits clock nets over the fanout
+limit of 8 over twins of their drivers (``flow/clock_fanout.tcl``). Both
+sign-off configurations now name the kit's cell library at each corner
+(section 14.5).
+
+15.1 Bridge
+-----------
+
+The clk_ahb side of the bridge loads the held access, its tag and the flush
+choice on one edge and raises the request on the next, from a flop that
+rst_ahb_n clears. The request itself takes no clk_ahb reset and falls only
+on an acknowledge or the synchronized clk_smp reset. Each of the two
+acknowledge lines has its own synchronizer stage in the two-bit
+``u_acknowledge_sync``, and both count as one crossing in the constraints
+and the sign-off configuration. The clk_smp side's sequence is one flop a
+step (``waiting``, ``idle``, ``channel_busy``), so that no write enable of
+the result is decoded from a state register that the reset clears. The new
+flops of the clk_ahb side, ``raising`` and ``settle_count``, take no signal
+of the other domain but through ``u_smp_reset_sync``. The bridge's area grows
+by a few flops, and each access takes one clk_ahb cycle more.
