@@ -638,7 +638,7 @@ rising edge. The change and each finding are given in the following table.
        every later access gets ERROR.
      - fault
      - The block ends once no request, raise or acknowledge is left.
-     - BLOCKED_TEST
+     - timeout_unblock
    * - B2
      - A read's synchronized acknowledge is high, rst_smp_n falls and
        clk_ahb stops before it completes the read. Back from reset, the
@@ -649,7 +649,7 @@ rising edge. The change and each finding are given in the following table.
      - Such a request is answered on the other tag's line and the result
        is left as it is. The clk_ahb side completes on the earlier answer or
        raises the request again.
-     - FROZEN_TEST; the bridge proof of the result assertion
+     - stopped_completion; the bridge proof of the result assertion
    * - B3
      - A flush request times out with clk_smp stopped, rst_smp_n falls and
        clk_ahb stops just after seeing it. Back from reset, the clk_smp
@@ -660,7 +660,7 @@ rising edge. The change and each finding are given in the following table.
      - fault
      - No access loads until three clk_ahb edges after the synchronized
        clk_smp reset falls, so such an answer is seen first.
-     - ALIAS_TEST
+     - refused_flush
    * - B4
      - rst_ahb_n asserted within the setup time of the edge that raises a
        request and loads the held access: the request, which takes no
