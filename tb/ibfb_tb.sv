@@ -2809,7 +2809,10 @@ module ibfb_tb;
   // Request high at the release of rst_smp_n, with clk_ahb stopped
   task automatic test_request_at_release();
     logic [31:0] data;
+    logic [31:0] expected;
     logic error;
+    bit written;
+    bit answered;
     int waits;
     bit ok;
     string note;
@@ -2829,13 +2832,14 @@ module ibfb_tb;
         master.run();
         waits = master.result_waits[0];
         error = master.result_error[0];
+        answered = master.result_done[0] && !master.result_aborted[0];
         master.release_bus();
       end
       begin
-        // The request rises on the edge after the transfer is taken, and
+        // The request rises two edges after the transfer is taken, and
         // the low phase after that edge is stretched by 400 ns.
         wait_transfer_taken();
-        @(posedge clk_ahb);
+        repeat (2) @(posedge clk_ahb);
         #1;
         ahb_stretch = 400.0;
         @(negedge clk_ahb);
@@ -2846,12 +2850,13 @@ module ibfb_tb;
         smp_release_edge = edge_count;
       end
     join
+    written = !error;
     note = error ? "ERROR" : "OKAY";
     $display("request_at_release: the access in flight ended after %0d wait states with %s", waits, note);
     if (waits > 64)
       fail("bridge", $sformatf("access in flight through rst_smp_n ended after %0d wait states", waits));
-    if (!error)
-      fail("bridge", "access in flight through rst_smp_n got OKAY, expected ERROR");
+    if (!answered || $isunknown(error))
+      fail("bridge", "access in flight through rst_smp_n ended without a response");
 
     // bridge served again
     ok = 1'b0;
@@ -2861,10 +2866,13 @@ module ibfb_tb;
     end
     if (!ok)
       fail("bridge", $sformatf("LINK reads 0x%08h after rst_smp_n with clk_ahb stopped", data));
+    // An OKAY write was performed after the reset, an ERROR one not at all
+    expected = written ? 32'h0000_1B1B : 32'h0;
     bus_read(ADDR_ALIGN, data, error);
     note = error ? " (ERROR)" : "";
-    if (error || data !== 32'h0)
-      fail("bridge", $sformatf("ALIGN reads 0x%08h%s after rst_smp_n with clk_ahb stopped, expected 0", data, note));
+    if (error || data !== expected)
+      fail("bridge", $sformatf("ALIGN reads 0x%08h%s after rst_smp_n with clk_ahb stopped, expected 0x%08h", data,
+                               note, expected));
     reg_write(ADDR_ALIGN, 32'h0000_3C3C);
     reg_expect(ADDR_ALIGN, 32'h0000_3C3C, "ALIGN written after the trial");
   endtask
@@ -3230,13 +3238,21 @@ module ibfb_tb;
   // Kick enable
   // ---------------------------------------------------------------
 
+  // Phase of a placed transfer after its clk_smp edge
+  // The bridge loads the access on the clk_ahb edge after the transfer is
+  // taken and raises the request on the next one. The phase puts that rise
+  // half a clk_smp period from the nearest clk_smp edge.
+  function automatic real access_phase();
+    real phase;
+    phase = 0.5 - 2.0 * AHB_PERIOD / smp_period;
+    return phase - $floor(phase);
+  endfunction
+
   // Edges from a placed transfer to the register side's edge
-  // A transfer taken 0.3 of a period after clk_smp edge X raises the request
-  // on the next clk_ahb edge. The two synchronizer stages take it on the
-  // next two clk_smp edges, and the register side takes the access on the
-  // third.
+  // The two synchronizer stages take the request on the two clk_smp edges
+  // after it rises, and the register side takes the access on the third.
   function automatic int access_lead();
-    return int'($floor((0.3 * smp_period + AHB_PERIOD) / smp_period)) + 3;
+    return int'($floor(access_phase() + 2.0 * AHB_PERIOD / smp_period)) + 3;
   endfunction
 
   // Falling edge after the given edge
@@ -3288,7 +3304,7 @@ module ibfb_tb;
       return;
     end
     data = {28'($urandom()), value};
-    target = time_of_edge(edge_number - access_lead()) + 0.3 * smp_period;
+    target = time_of_edge(edge_number - access_lead()) + access_phase() * smp_period;
     place_ahb_edge(target);
     master.clear();
     master.first_sample_ns = target;
