@@ -287,7 +287,9 @@ second-review case or weakness of section 7.
      - 9.3, 10; interface 4
      - W5
    * - enable_register to enable_reset_smp
-     - cases and own writes of KICK_ENABLE
+     - cases and own writes of KICK_ENABLE, each placed so that the clk_smp
+       side starts it on a chosen edge, from the bridge's request rising two
+       clk_ahb edges after the slave takes the transfer
      - the enables at the kick pins against the turn boundary, a wrap, a
        marker, the capture and both resets
      - 4.4, 9.3; interface 3.3
@@ -420,9 +422,13 @@ request_at_release starts an ALIGN write, stretches by 400 ns the clk_ahb
 low phase that follows the rise of the request, and pulses rst_smp_n for
 120 ns inside it. The clk_ahb side never sees the reset, and the clk_smp side leaves reset
 with the request high, which is the else arm of its wait for the request to
-fall. The access must end with ERROR within 64 wait states, LINK must read
-0, ALIGN must read its reset value, and a further write and read of ALIGN
-must be served. On the frozen RTL the access timed out after 1,025 wait
+fall. The access must end with OKAY or ERROR within 64 wait states
+(specification, section 10), and LINK must read 0. Since clk_ahb stops
+before the answer from before the reset reaches it, an OKAY means that the
+write was performed after the reset, and ALIGN must then read the written
+value, or its reset value after an ERROR. A further write and read of ALIGN
+must be served. On the present RTL the access ends with OKAY after 13 wait
+states. On the frozen RTL the access timed out after 1,025 wait
 states and the bridge stayed blocked.
 
 ahb_power_up samples HREADYOUT and HRESP every 0.25 ns from the end of the
