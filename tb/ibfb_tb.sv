@@ -107,11 +107,13 @@ module ibfb_tb;
   // ---------------------------------------------------------------
   // clk_smp can be stopped (held low) and clk_ahb can have one low phase
   // stretched, which places its rising edges against clk_smp where a test
-  // needs them.
+  // needs them. clk_ahb can also be stopped low, and then rises as soon as
+  // ahb_running is set again, once its low phase has lasted half a period.
 
   real smp_period;
   bit  smp_running;
   real ahb_stretch;
+  bit  ahb_running;
 
   initial begin
     smp_period = 8.474;
@@ -127,9 +129,12 @@ module ibfb_tb;
 
   initial begin
     ahb_stretch = 0.0;
+    ahb_running = 1'b1;
     clk_ahb = 1'b0;
     forever begin
       #(AHB_PERIOD / 2.0);
+      if (!ahb_running)
+        wait (ahb_running);
       clk_ahb = 1'b1;
       #(AHB_PERIOD / 2.0);
       clk_ahb = 1'b0;
@@ -1890,6 +1895,12 @@ module ibfb_tb;
         test_stale_restart();
       "reset_completion":
         test_reset_completion();
+      "timeout_unblock":
+        test_timeout_unblock();
+      "stopped_completion":
+        test_stopped_completion();
+      "refused_flush":
+        test_refused_flush();
       "enable_register":
         test_enable_register();
       "enable_boundary":
@@ -1915,6 +1926,8 @@ module ibfb_tb;
         test_request_at_release();
         next_test();
         test_reset_smp();
+        next_test();
+        test_stopped_completion();
       end
       "reset_ahb_bridge": begin
         test_stale_restart();
@@ -1922,6 +1935,10 @@ module ibfb_tb;
         test_stale_acknowledge();
         next_test();
         test_reset_ahb();
+        next_test();
+        test_timeout_unblock();
+        next_test();
+        test_refused_flush();
       end
       "kick_enable": begin
         test_enable_register();
@@ -3224,6 +3241,395 @@ module ibfb_tb;
     $display("reset_completion: %0d trials, read %0d ERROR and %0d failed, write %0d ERROR and %0d failed", trials,
              errors[0], bad_count[0], errors[1], bad_count[1]);
     reg_expect(ADDR_LINK, 32'h0, "LINK after the completion sweep");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Bridge timeouts and refusals across stopped clocks
+  // ---------------------------------------------------------------
+
+  localparam int TIMEOUT_CYCLES = 1024;
+
+  function automatic string failed_note(input bit bad);
+    return bad ? ", failed" : "";
+  endfunction
+
+  function automatic string error_note(input logic error);
+    return error ? " (ERROR)" : "";
+  endfunction
+
+  // Bridge served again after a trial
+  // LINK is polled until it reads 0, and ALIGN must then be read with OKAY
+  // and the given value.
+  task automatic expect_served(input string test, input string what, input logic [31:0] align_value,
+                               input real limit_ns, output bit bad);
+    logic [31:0] link;
+    logic [31:0] data;
+    logic error;
+    real deadline;
+
+    bad = 1'b0;
+    deadline = $realtime + limit_ns;
+    bus_read(ADDR_LINK, link, error);
+    while ((error || link !== 32'h0) && $realtime < deadline)
+      bus_read(ADDR_LINK, link, error);
+    if (error || link !== 32'h0) begin
+      bad = 1'b1;
+      fail(test, $sformatf("%s: LINK reads 0x%08h%s %0.0f ns after the trial", what, link, error_note(error),
+                           limit_ns));
+      return;
+    end
+
+    bus_read(ADDR_ALIGN, data, error);
+    if (error || data !== align_value) begin
+      bad = 1'b1;
+      fail(test, $sformatf("%s: ALIGN reads 0x%08h%s with LINK at 0, expected 0x%08h", what, data,
+                           error_note(error), align_value));
+    end
+  endtask
+
+  // Timeout trial
+  // A KICK_ENABLE write completes, and 0.5 ns after its completing edge
+  // rst_ahb_n falls and clk_smp stops, so its acknowledge stays high. An
+  // ALIGN read follows the release and waits for that acknowledge, and
+  // clk_smp runs again restart_ns after the slave takes the read.
+  localparam logic [31:0] TIMEOUT_ALIGN = 32'h0000_001B;
+
+  task automatic timeout_trial(input real restart_ns, output bit bad, output string outcome);
+    logic [31:0] data;
+    logic error;
+    string what;
+
+    what = $sformatf("clk_smp restarted %0.3f ns after the ALIGN read was taken", restart_ns);
+    bad = 1'b0;
+    watchdog_ns = $realtime + 1.0e5;
+
+    // Write, reset and stop
+    master.acquire();
+    master.clear();
+    master.add(NONSEQ, 1'b1, ADDR_KICK_ENABLE, 32'h0000_0005);
+    fork
+      master.run();
+      begin
+        wait_transfer_taken();
+        @(posedge ahb_hreadyout);
+        #0.5;
+        rst_ahb_n = 1'b0;
+        smp_running = 1'b0;
+      end
+    join
+    repeat (4) @(posedge clk_ahb);
+    #1;
+    rst_ahb_n = 1'b1;
+
+    // Read and restart
+    master.clear();
+    master.add(NONSEQ, 1'b0, ADDR_ALIGN, '0);
+    fork
+      master.run();
+      begin
+        wait_transfer_taken();
+        #(restart_ns);
+        smp_running = 1'b1;
+      end
+    join
+    error = master.result_error[0];
+    data = master.result_rdata[0];
+    outcome = master.result_aborted[0] ? "no response" : error ? "ERROR" : "OKAY";
+    master.release_bus();
+    if (master.result_aborted[0]) begin
+      bad = 1'b1;
+      fail("timeout_unblock", $sformatf("%s: no response to the read", what));
+    end
+    else if (!error && data !== TIMEOUT_ALIGN) begin
+      bad = 1'b1;
+      fail("timeout_unblock", $sformatf("%s: read ends OKAY with 0x%08h, expected 0x%08h", what, data, TIMEOUT_ALIGN));
+    end
+
+    // Bridge served again
+    if (!bad)
+      expect_served("timeout_unblock", what, TIMEOUT_ALIGN, 1000.0, bad);
+
+    // A blocked bridge is released by rst_ahb_n, so that the next trial
+    // starts clean.
+    if (bad) begin
+      @(posedge clk_ahb);
+      #1;
+      rst_ahb_n = 1'b0;
+      repeat (5) @(posedge clk_ahb);
+      #1;
+      rst_ahb_n = 1'b1;
+      repeat (4) @(posedge clk_ahb);
+      reg_expect(ADDR_ALIGN, TIMEOUT_ALIGN, "ALIGN after a failed trial");
+    end
+    repeat (4) @(posedge clk_ahb);
+  endtask
+
+  // Timeout sweep
+  // The restart moves in 16 half periods of clk_smp from 80 ns before the
+  // timeout. The acknowledge reaches the clk_ahb side about 55 ns after the
+  // restart, so it falls from about one cycle before the timeout to two
+  // after.
+  task automatic test_timeout_unblock();
+    real restart;
+    int trials;
+    int bad_count;
+    int errors;
+    bit bad;
+    string outcome;
+
+    watchdog_ns = $realtime + 0.2e6;
+    reset_both();
+    pin_mode = PINS_ZERO;
+    repeat (4) @(posedge clk_ahb);
+    reg_write(ADDR_ALIGN, TIMEOUT_ALIGN);
+    trials = 0;
+    bad_count = 0;
+    errors = 0;
+    restart = real'(TIMEOUT_CYCLES) * AHB_PERIOD - 80.0;
+    for (int step = 0; step < 16; step++) begin
+      timeout_trial(restart, bad, outcome);
+      trials++;
+      if (bad)
+        bad_count++;
+      if (outcome == "ERROR")
+        errors++;
+      $display("timeout_unblock point %0d: restart %0.3f ns: %s%s", step, restart, outcome, failed_note(bad));
+      restart += smp_period / 2.0;
+    end
+    $display("timeout_unblock: %0d trials, %0d ERROR, %0d failed", trials, errors, bad_count);
+    reg_expect(ADDR_LINK, 32'h0, "LINK after the timeout sweep");
+  endtask
+
+  // Stopped completion trial
+  // rst_smp_n falls 0.5 ns after the clk_ahb edge on which the synchronized
+  // acknowledge of an ALIGN read rises, and clk_ahb stops before its next
+  // edge. rst_smp_n rises 0.3 of a period after the fifth clk_smp edge, and
+  // clk_ahb restarts offset_ns from the fourth clk_smp edge after that,
+  // the edge on which the clk_smp side acknowledges the still raised
+  // request again.
+  localparam logic [31:0] STOPPED_ALIGN = 32'h0000_00E4;
+
+  task automatic stopped_completion_trial(input real offset_ns, input int completing, output bit bad,
+                                          output string outcome);
+    real taken;
+    real restart;
+    logic [31:0] data;
+    logic error;
+    string what;
+
+    what = $sformatf("clk_ahb restarted %0.3f ns from the acknowledge after the reset", offset_ns);
+    bad = 1'b0;
+    watchdog_ns = $realtime + 1.0e4;
+
+    // Read, reset and stop
+    master.acquire();
+    place_transfer(taken);
+    master.add(NONSEQ, 1'b0, ADDR_ALIGN, '0);
+    fork
+      master.run();
+      begin
+        #(taken + AHB_PERIOD * real'(completing - 1) + 0.5 - $realtime);
+        rst_smp_n = 1'b0;
+        ahb_running = 1'b0;
+        repeat (5) @(posedge clk_smp);
+        #(0.3 * smp_period);
+        rst_smp_n = 1'b1;
+        smp_release_edge = edge_count;
+        restart = time_of_edge(edge_count + 4) + offset_ns;
+        #(restart - $realtime);
+        ahb_running = 1'b1;
+      end
+    join
+    error = master.result_error[0];
+    data = master.result_rdata[0];
+    outcome = master.result_aborted[0] ? "no response" : error ? "ERROR" : "OKAY";
+    master.release_bus();
+    if (master.result_aborted[0]) begin
+      bad = 1'b1;
+      fail("stopped_completion", $sformatf("%s: no response to the read", what));
+    end
+    else if (!error && data !== STOPPED_ALIGN) begin
+      bad = 1'b1;
+      fail("stopped_completion", $sformatf("%s: read ends OKAY with 0x%08h, expected 0x%08h", what, data,
+                                           STOPPED_ALIGN));
+    end
+
+    // Bridge served again, with ALIGN at its reset value
+    if (!bad)
+      expect_served("stopped_completion", what, 32'h0, 1000.0, bad);
+    reg_write(ADDR_ALIGN, STOPPED_ALIGN);
+  endtask
+
+  // Stopped completion sweep
+  // Quarter nanosecond steps from 4 ns before the acknowledge edge to 4 ns
+  // after it, kept 0.125 ns off that edge
+  task automatic test_stopped_completion();
+    real taken;
+    int completing;
+    int trials;
+    int bad_count;
+    int errors;
+    bit bad;
+    string outcome;
+
+    watchdog_ns = $realtime + 0.2e6;
+    reset_both();
+    pin_mode = PINS_ZERO;
+    repeat (4) @(posedge clk_ahb);
+    reg_write(ADDR_ALIGN, STOPPED_ALIGN);
+
+    // Wait states without reset
+    master.acquire();
+    place_transfer(taken);
+    master.add(NONSEQ, 1'b0, ADDR_ALIGN, '0);
+    master.run();
+    completing = master.result_waits[0];
+    if (master.result_error[0] || completing < 2)
+      fail("stopped_completion", $sformatf("ALIGN read without reset: %0d wait states%s", completing,
+                                           master.result_error[0] ? ", ERROR" : ""));
+    master.release_bus();
+
+    // Sweep
+    trials = 0;
+    bad_count = 0;
+    errors = 0;
+    for (int step = 0; step < 32; step++) begin
+      stopped_completion_trial(0.25 * real'(step) - 3.875, completing, bad, outcome);
+      trials++;
+      if (bad)
+        bad_count++;
+      if (outcome == "ERROR")
+        errors++;
+      $display("stopped_completion point %0d: restart %0.3f ns: %s%s", step, 0.25 * real'(step) - 3.875, outcome,
+               failed_note(bad));
+    end
+    $display("stopped_completion: %0d trials, %0d ERROR, %0d failed", trials, errors, bad_count);
+    reg_expect(ADDR_LINK, 32'h0, "LINK after the stopped completion sweep");
+  endtask
+
+  // Refused flush trial
+  // rst_ahb_n pulses with clk_smp stopped, so the flush handshake of the
+  // next access times out and leaves its request raised. rst_smp_n then
+  // falls 2 ns before a clk_ahb edge, clk_ahb stops after that edge, and
+  // clk_smp runs again. rst_smp_n is held 110 ns, and clk_ahb restarts
+  // offset_ns after the clk_smp side leaves reset, on the second clk_smp
+  // edge after the release. An ALIGN write of 0xA5 is taken on the second
+  // clk_ahb edge after the restart, the first that the slave can serve,
+  // and is repeated while it gets ERROR.
+  localparam logic [31:0] FLUSH_ALIGN = 32'h0000_00A5;
+
+  task automatic refused_flush_trial(input real offset_ns, output bit bad, output string outcome);
+    logic [31:0] data;
+    logic [31:0] link;
+    logic error;
+    string what;
+
+    what = $sformatf("clk_ahb restarted %0.3f ns after the clk_smp side left reset", offset_ns);
+    bad = 1'b0;
+    outcome = "";
+    watchdog_ns = $realtime + 1.0e5;
+
+    // Tag of the flush request
+    // rst_smp_n clears the tag, and each raised request toggles it, so the
+    // flush request takes tag 1. With tag 0 the refusal's acknowledge is
+    // on the other line and the fault does not show.
+    reset_smp_only(5);
+    link = 32'h1;
+    while (link !== 32'h0)
+      bus_read(ADDR_LINK, link, error);
+    repeat (8) @(posedge clk_ahb);
+
+    // Flush handshake timed out
+    smp_running = 1'b0;
+    @(posedge clk_ahb);
+    #1;
+    rst_ahb_n = 1'b0;
+    repeat (5) @(posedge clk_ahb);
+    #1;
+    rst_ahb_n = 1'b1;
+    bus_read(ADDR_ALIGN, data, error);
+    if (!error) begin
+      bad = 1'b1;
+      fail("refused_flush", $sformatf("%s: ALIGN read with clk_smp stopped got OKAY", what));
+    end
+
+    // rst_smp_n with clk_ahb stopped
+    master.acquire();
+    @(posedge clk_ahb);
+    #(AHB_PERIOD - 2.0);
+    rst_smp_n = 1'b0;
+    @(posedge clk_ahb);
+    #0.5;
+    ahb_running = 1'b0;
+    smp_running = 1'b1;
+    #(107.5);
+    rst_smp_n = 1'b1;
+    smp_release_edge = edge_count;
+    repeat (2) @(posedge clk_smp);
+
+    // Write from the restart on
+    master.clear();
+    master.add(NONSEQ, 1'b1, ADDR_ALIGN, FLUSH_ALIGN);
+    fork
+      master.run();
+      begin
+        #(offset_ns);
+        ahb_running = 1'b1;
+      end
+    join
+    for (int attempt = 0; attempt < 8 && master.result_error[0] && !master.result_aborted[0]; attempt++) begin
+      outcome = {outcome, "ERROR, "};
+      master.run();
+    end
+    error = master.result_error[0];
+    data = master.result_rdata[0];
+    outcome = {outcome, master.result_aborted[0] ? "no response" : error ? "ERROR" : "OKAY"};
+    master.release_bus();
+    if (master.result_aborted[0] || error) begin
+      bad = 1'b1;
+      fail("refused_flush", $sformatf("%s: ALIGN write not served (%s)", what, outcome));
+    end
+    else if (data !== 32'h0) begin
+      bad = 1'b1;
+      fail("refused_flush", $sformatf("%s: ALIGN write of 0x%02h ends OKAY with ahb_hrdata 0x%08h, expected 0", what,
+                                      FLUSH_ALIGN, data));
+    end
+
+    // Bridge served again, with the write in place
+    if (!bad)
+      expect_served("refused_flush", what, FLUSH_ALIGN, 1000.0, bad);
+    if (bad) begin
+      reg_write(ADDR_ALIGN, FLUSH_ALIGN);
+      reg_expect(ADDR_ALIGN, FLUSH_ALIGN, "ALIGN after a failed trial");
+    end
+    repeat (8) @(posedge clk_ahb);
+  endtask
+
+  // Refused flush sweep
+  // Half nanosecond steps from 10 to 21 ns
+  task automatic test_refused_flush();
+    real offset;
+    int trials;
+    int bad_count;
+    bit bad;
+    string outcome;
+
+    watchdog_ns = $realtime + 0.2e6;
+    reset_both();
+    pin_mode = PINS_ZERO;
+    repeat (4) @(posedge clk_ahb);
+    trials = 0;
+    bad_count = 0;
+    for (int step = 0; step < 23; step++) begin
+      offset = 10.0 + 0.5 * real'(step);
+      refused_flush_trial(offset, bad, outcome);
+      trials++;
+      if (bad)
+        bad_count++;
+      $display("refused_flush point %0d: restart %0.3f ns: %s%s", step, offset, outcome, failed_note(bad));
+    end
+    $display("refused_flush: %0d trials, %0d failed", trials, bad_count);
+    reg_expect(ADDR_LINK, 32'h0, "LINK after the refused flush sweep");
   endtask
 
   // ---------------------------------------------------------------
