@@ -37,13 +37,16 @@ Port         Stimulus
 ============ ================================================================
 clk_smp      period from ``+period_ns`` (8.474 ns); can be stopped low
 clk_ahb      20 ns; one low phase can be stretched to place a rising edge,
-             or by 400 ns to stop the clock in request_at_release
+             or by 400 ns to stop the clock in request_at_release; can be
+             stopped low and restarted on a chosen rising edge in
+             stopped_completion and refused_flush
 clk_scan     held at 0, with scan_mode, scan_en and scan_in
 rst_smp_n    low from time 0, released with rst_ahb_n after eight clk_ahb
-             cycles; pulsed alone in reset_smp, request_at_release and
-             reset_completion
-rst_ahb_n    low from time 0; pulsed alone for five clk_ahb cycles in
-             reset_ahb, stale_acknowledge and stale_restart
+             cycles; pulsed alone in reset_smp, request_at_release,
+             reset_completion, stopped_completion and refused_flush
+rst_ahb_n    low from time 0; pulsed alone for four or five clk_ahb cycles
+             in reset_ahb, stale_acknowledge, stale_restart,
+             timeout_unblock and refused_flush
 ============ ================================================================
 
 Edge i is the clk_smp rising edge that captures stim line i. The testbench
@@ -162,8 +165,10 @@ markers          markers
 invalid          invalid
 saturation       saturation
 power_up_ahb     ahb_power_up, ahb
-reset_smp_bridge reset_completion, request_at_release, reset_smp
-reset_ahb_bridge stale_restart, stale_acknowledge, reset_ahb
+reset_smp_bridge reset_completion, request_at_release, reset_smp,
+                 stopped_completion
+reset_ahb_bridge stale_restart, stale_acknowledge, reset_ahb,
+                 timeout_unblock, refused_flush
 kick_enable      enable_register, enable_boundary, enable_wrap,
                  enable_markers, enable_observe, enable_reset_ahb,
                  enable_reset_smp
@@ -286,6 +291,27 @@ second-review case or weakness of section 7.
        of an ALIGN read and write
      - 9.3, 10; interface 4
      - W5
+   * - timeout_unblock
+     - own traffic (section 2.5)
+     - a read after rst_ahb_n held behind an old acknowledge with clk_smp
+       stopped, and clk_smp restarted so that the acknowledge falls around
+       the 1,024-cycle timeout; the bridge must serve again
+     - 9.3, 10
+     - W6
+   * - stopped_completion
+     - own traffic (section 2.5)
+     - rst_smp_n after the synchronized acknowledge of an ALIGN read, with
+       clk_ahb stopped and restarted at every quarter nanosecond around the
+       clk_smp side's renewed acknowledge
+     - 9.3, 10
+     - W7
+   * - refused_flush
+     - own traffic (section 2.5)
+     - a timed-out flush handshake, then rst_smp_n with clk_ahb stopped and
+       restarted 10 to 21 ns after the clk_smp side leaves reset, then an
+       ALIGN write
+     - 9.3, 10, 10.1
+     - W8
    * - enable_register to enable_reset_smp
      - cases and own writes of KICK_ENABLE
      - the enables at the kick pins against the turn boundary, a wrap, a
@@ -400,11 +426,12 @@ the model.
 2.5 Bridge and slave corners
 ----------------------------
 
-Five tests aim at the weaknesses of the bridge and the AHB slave that
+Eight tests aim at the weaknesses of the bridge and the AHB slave that
 section 7 lists. They play no case. stale_acknowledge, request_at_release and
 ahb_power_up take about a third of a second together in ``tb/run.sh``.
-In the sign-off tool's build stale_restart takes 3.2 s of processor time and
-reset_completion 0.6 s.
+In the sign-off tool's build stale_restart takes 3.2 s of processor time,
+reset_completion 0.6 s, timeout_unblock 1.8 s, stopped_completion 0.2 s and
+refused_flush 2.6 s.
 
 stale_acknowledge writes different gains to channels 1 and 2 and then makes
 32 trials. Each starts a read of the channel 1 gain, stops clk_smp 0 to 15
@@ -474,6 +501,52 @@ point's response. On the present RTL every point passes, and each access
 ends with OKAY, since the result holds through the reset. On release 1.4's
 bridge the assertion fired at all 176 points, while every port check passed
 (59 ERROR responses with the read and 59 with the write).
+
+Three further tests sweep the bridge's timeout and its refusal of an old
+request across stopped clocks. Each trial's response is printed. Every
+trial of timeout_unblock and refused_flush waits through a 1,024-cycle
+timeout, which sets their length.
+
+timeout_unblock writes ALIGN and then makes 16 trials. Each writes
+KICK_ENABLE, and 0.5 ns after the clk_ahb edge on which the write completes
+rst_ahb_n falls and clk_smp stops, so the write's acknowledge stays high.
+rst_ahb_n rises four cycles later, 1 ns after an edge, and an ALIGN read
+follows. Its request waits behind the acknowledge, and clk_smp runs again
+from 80 ns before the timeout, in 16 half periods of clk_smp. The
+acknowledge then falls at the clk_ahb side from about one cycle before the
+timeout to two after it. The read may end with ERROR or with ALIGN's value.
+LINK must then read 0 within 1 us, and ALIGN must be read with OKAY. A trial
+that fails is closed with a rst_ahb_n pulse. On the present RTL 9 of the
+16 trials fail: the read times out and LINK.BRIDGE_BLOCKED stays 1 with both
+clocks running.
+
+stopped_completion places an ALIGN read as reset_completion does. rst_smp_n
+falls 0.5 ns after the clk_ahb edge on which the synchronized acknowledge
+rises, and clk_ahb stops low before its next edge. rst_smp_n rises 0.3 of a
+period after the fifth clk_smp edge, and clk_ahb restarts from 3.875 ns
+before to 3.875 ns after the fourth clk_smp edge after that, the edge on
+which the clk_smp side acknowledges the still raised request with ERROR, in
+32 quarter nanosecond steps. The read may end with ERROR or with ALIGN's
+value. LINK must then read 0 and ALIGN its reset value. On the present RTL
+the port checks pass (16 ERROR responses, from the renewed acknowledge on),
+and the bridge's result assertion fires at all 32 points, since the refusal
+rewrites the result while the old synchronized acknowledge is still high.
+The run stops at the first firing.
+
+refused_flush makes 23 trials. Each pulses rst_smp_n, which clears the
+request tag, so the flush request of the next rst_ahb_n takes tag 1. It
+then stops clk_smp and pulses rst_ahb_n, and an ALIGN read times out on the
+flush handshake with the request left raised. rst_smp_n falls 2 ns before a
+clk_ahb edge, clk_ahb stops after that edge and clk_smp runs again.
+rst_smp_n is held 110 ns, and clk_ahb restarts from 10 to 21 ns after the
+clk_smp side leaves reset, in 0.5 ns steps. An ALIGN write of 0xA5 is taken
+on the second clk_ahb edge after the restart and repeated while it gets
+ERROR. It must end with OKAY and 0, ALIGN's reset value, on ahb_hrdata, and
+ALIGN must then read 0xA5. On the present RTL the restarts of 11 to 13 ns
+perform the write twice and end with OKAY and 0xA5 (5 trials), and the
+result assertion fires at 10 to 10.5 ns and at 14 to 16.5 ns (8 trials).
+With tag 0 the write was right at every point in a scratch run, and the
+assertion fired at the same points.
 
 A proof in SymbiYosys covers the other side of request_at_release. The
 harness holds the bridge with both reset synchronizers, leaves both clocks
@@ -555,7 +628,11 @@ plays one case alone, and ``+test=race`` runs the arm race alone.
 The simulated time and processor time of each run are given in the following
 table. They were measured in the sign-off tool's bench check (``signoff run
 signoff/ibfb.toml --only lock,design,bench -j 6``), on a machine loaded
-with layout runs, so the processor times vary by about a fifth.
+with layout runs, so the processor times vary by about a fifth. The two
+bridge runs were measured again with timeout_unblock, stopped_completion and
+refused_flush, from the same build and with ``+verilator+error+limit+1000``,
+because the bridge's result assertion otherwise ends them early on the
+present RTL.
 
 ================ ========= ======
 Run              Time      CPU
@@ -569,10 +646,10 @@ markers          142 us    1.2 s
 invalid          79 us     0.5 s
 saturation       79 us     1.0 s
 power_up_ahb     384 us    3.2 s
-reset_smp_bridge 357 us    2.9 s
-reset_ahb_bridge 694 us    5.5 s
+reset_smp_bridge 378 us    3.7 s
+reset_ahb_bridge 1,360 us  10.3 s
 kick_enable      646 us    5.2 s
-total            3,196 us  25.8 s
+total            3,883 us  31.4 s
 ================ ========= ======
 
 6 Surviving mutants
@@ -815,6 +892,32 @@ following table.
        fired the assertion at all 176 points and reset_smp three times when
        run alone. In a zero-delay simulation the slave does not hang, so
        the assertion is the check.
+
+   * - W6
+     - When an access after rst_ahb_n waits behind an old acknowledge with
+       clk_smp stopped, and the acknowledge falls within about a cycle of the
+       1,024-cycle timeout, the access times out before it raises its
+       request. The bridge then waits for an acknowledge that never comes,
+       so every later bridge access gets ERROR and BRIDGE_BLOCKED reads 1
+       with both clocks running.
+     - Open until the bridge's mend lands. timeout_unblock fails in 9 of 16
+       trials.
+   * - W7
+     - When rst_smp_n falls after the synchronized acknowledge of an access
+       rises and clk_ahb stops before the slave completes it, the clk_smp
+       side leaves reset with the request high and refuses it on the same
+       acknowledge line. The result is rewritten while the clk_ahb side can
+       still read it.
+     - Open until the bridge's mend lands. stopped_completion fires the
+       result assertion at all 32 points.
+   * - W8
+     - After a flush handshake times out and rst_smp_n comes with clk_ahb
+       stopped, the refusal's acknowledge on the tag of the new request
+       completes the flush, and the next write is performed twice. It ends
+       with OKAY and its own data on ahb_hrdata.
+     - Open until the bridge's mend lands. refused_flush fails in 13 of 23
+       trials, 5 of them with the write performed twice and 8 on the result
+       assertion.
 
 The testbench holds scan_mode high for the first nanosecond, while both
 resets are asserted and every clock is low. A simulator resets a register
