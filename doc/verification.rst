@@ -522,22 +522,23 @@ from 80 ns before the timeout, in 16 half periods of clk_smp. The
 acknowledge then falls at the clk_ahb side from about one cycle before the
 timeout to two after it. The read may end with ERROR or with ALIGN's value.
 LINK must then read 0 within 1 us, and ALIGN must be read with OKAY. A trial
-that fails is closed with a rst_ahb_n pulse. On the present RTL 9 of the
-16 trials fail: the read times out and LINK.BRIDGE_BLOCKED stays 1 with both
-clocks running.
+that fails is closed with a rst_ahb_n pulse. Every trial passes on the
+present RTL, where each read times out and the block then ends. On the
+bridge before the mend of section 7 (W6), 9 of the 16 trials failed: the
+read timed out and LINK.BRIDGE_BLOCKED stayed 1 with both clocks running.
 
 stopped_completion places an ALIGN read as reset_completion does. rst_smp_n
 falls 0.5 ns after the clk_ahb edge on which the synchronized acknowledge
 rises, and clk_ahb stops low before its next edge. rst_smp_n rises 0.3 of a
 period after the fifth clk_smp edge, and clk_ahb restarts from 3.875 ns
 before to 3.875 ns after the fourth clk_smp edge after that, the edge on
-which the clk_smp side acknowledges the still raised request with ERROR, in
-32 quarter nanosecond steps. The read may end with ERROR or with ALIGN's
-value. LINK must then read 0 and ALIGN its reset value. On the present RTL
-the port checks pass (16 ERROR responses, from the renewed acknowledge on),
-and the bridge's result assertion fires at all 32 points, since the refusal
-rewrites the result while the old synchronized acknowledge is still high.
-The run stops at the first firing.
+which the clk_smp side answers the still raised request again, in 32
+quarter nanosecond steps. The read may end with ERROR or with ALIGN's
+value. LINK must then read 0 and ALIGN its reset value. Every point passes
+on the present RTL, each with OKAY. Before the mend (W7) the port checks
+passed (16 ERROR responses) and the bridge's result assertion fired at all
+32 points, since the answer rewrote the result while the old synchronized
+acknowledge was still high.
 
 refused_flush makes 23 trials. Each pulses rst_smp_n, which clears the
 request tag, so the flush request of the next rst_ahb_n takes tag 1. It
@@ -548,11 +549,12 @@ rst_smp_n is held 110 ns, and clk_ahb restarts from 10 to 21 ns after the
 clk_smp side leaves reset, in 0.5 ns steps. An ALIGN write of 0xA5 is taken
 on the second clk_ahb edge after the restart and repeated while it gets
 ERROR. It must end with OKAY and 0, ALIGN's reset value, on ahb_hrdata, and
-ALIGN must then read 0xA5. On the present RTL the restarts of 11 to 13 ns
-perform the write twice and end with OKAY and 0xA5 (5 trials), and the
-result assertion fires at 10 to 10.5 ns and at 14 to 16.5 ns (8 trials).
-With tag 0 the write was right at every point in a scratch run, and the
-assertion fired at the same points.
+ALIGN must then read 0xA5. Every trial passes on the present RTL. Before
+the mend (W8) the restarts of 11 to 13 ns performed the write twice and
+ended with OKAY and 0xA5 (5 trials), and the result assertion fired at 10
+to 10.5 ns and at 14 to 16.5 ns (8 trials). With tag 0 the write was right
+at every point in a scratch run, and the assertion fired at the same
+points.
 
 A proof in SymbiYosys covers the other side of request_at_release. The
 harness holds the bridge with both reset synchronizers, leaves both clocks
@@ -634,28 +636,24 @@ plays one case alone, and ``+test=race`` runs the arm race alone.
 The simulated time and processor time of each run are given in the following
 table. They were measured in the sign-off tool's bench check (``signoff run
 signoff/ibfb.toml --only lock,design,bench -j 6``), on a machine loaded
-with layout runs, so the processor times vary by about a fifth. The two
-bridge runs were measured again with timeout_unblock, stopped_completion and
-refused_flush, from the same build and with ``+verilator+error+limit+1000``,
-because the bridge's result assertion otherwise ends them early on the
-present RTL.
+with layout runs, so the processor times vary by about a fifth.
 
 ================ ========= ======
 Run              Time      CPU
 ================ ========= ======
-workload         159 us    1.1 s
-align            77 us     0.7 s
-notch_offsets    80 us     0.5 s
-history          84 us     0.5 s
-swap             415 us    3.6 s
-markers          142 us    1.2 s
-invalid          79 us     0.5 s
-saturation       79 us     1.0 s
-power_up_ahb     384 us    3.2 s
-reset_smp_bridge 378 us    3.7 s
-reset_ahb_bridge 1,360 us  10.3 s
-kick_enable      646 us    5.2 s
-total            3,883 us  31.4 s
+workload         168 us    1.6 s
+align            81 us     0.7 s
+notch_offsets    84 us     1.0 s
+history          88 us     0.5 s
+swap             435 us    3.7 s
+markers          152 us    1.3 s
+invalid          84 us     0.8 s
+saturation       84 us     0.8 s
+power_up_ahb     412 us    2.8 s
+reset_smp_bridge 400 us    2.1 s
+reset_ahb_bridge 2,000 us  8.1 s
+kick_enable      679 us    5.6 s
+total            4,667 us  29.0 s
 ================ ========= ======
 
 6 Surviving mutants
@@ -907,24 +905,27 @@ following table.
        request. The bridge then waits for an acknowledge that never comes,
        so every later bridge access gets ERROR and BRIDGE_BLOCKED reads 1
        with both clocks running.
-     - Open until the bridge's mend lands. timeout_unblock fails in 9 of 16
-       trials.
+     - Mended in ibfb_bridge.sv: the block ends once no request, raise or
+       acknowledge is left. timeout_unblock passes; it failed in 9 of 16
+       trials before.
    * - W7
      - When rst_smp_n falls after the synchronized acknowledge of an access
        rises and clk_ahb stops before the slave completes it, the clk_smp
        side leaves reset with the request high and refuses it on the same
        acknowledge line. The result is rewritten while the clk_ahb side can
        still read it.
-     - Open until the bridge's mend lands. stopped_completion fires the
-       result assertion at all 32 points.
+     - Mended in ibfb_bridge.sv: such a request is answered on the other
+       tag's line and the result is left as it is. stopped_completion
+       passes; it fired the result assertion at all 32 points before.
    * - W8
      - After a flush handshake times out and rst_smp_n comes with clk_ahb
        stopped, the refusal's acknowledge on the tag of the new request
        completes the flush, and the next write is performed twice. It ends
        with OKAY and its own data on ahb_hrdata.
-     - Open until the bridge's mend lands. refused_flush fails in 13 of 23
-       trials, 5 of them with the write performed twice and 8 on the result
-       assertion.
+     - Mended in ibfb_bridge.sv: no access loads until three clk_ahb edges
+       after the synchronized clk_smp reset falls. refused_flush passes; it
+       failed in 13 of 23 trials before, 5 of them with the write performed
+       twice and 8 on the result assertion.
 
 The testbench holds scan_mode high for the first nanosecond, while both
 resets are asserted and every clock is low. A simulator resets a register
@@ -975,10 +976,10 @@ and the saturation run must reach both limits.
 8.2 Points not reached
 ----------------------
 
-The points in the following table were not reached by the earlier list of
-twelve runs. They are unreachable only through the behaviour of other
-modules, not because of a constant, so they stay in the count. The channel's
-registers run reaches both points of ibfb_coeff.sv.
+The points in the following table are not reached by the top's twelve
+runs. They are unreachable only through the behaviour of other modules, not
+because of a constant, so they stay in the count. The channel's registers
+run reaches both.
 
 ===================== =========================================================
 Point                 Reason
@@ -989,13 +990,6 @@ ibfb_coeff.sv:336     default item of the decode of page offsets 0x200 to
                       a channel.
 ibfb_coeff.sv:339     default item of the page decode (offsets 0x0C0 to 0x0FC
                       and 0x240 to 0x3FC), unreachable for the same reason.
-ibfb_bridge.sv:238    else arm of the wait for the request to fall after a
-                      clk_smp reset. With both clocks running the request is
-                      already low at the release. It is reached with clk_ahb
-                      stopped through the reset, which only
-                      request_at_release plays (section 2.5), a test that
-                      the earlier list of runs did not carry. Its three
-                      lines, 240 to 242, are the lines not reached.
 ===================== =========================================================
 
 9 Gate-level simulations

@@ -244,7 +244,7 @@ changes.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: every check of a landing (below), ending in `N passed, N failed` |
-| `make signoff` | both levels from a clean checkout to GDS, then the ECO of release 1.4, the sign-off run of each, and the own checks below on both top databases |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off run of each, and the own checks below on both levels |
 | `make final-channel views-channel` | the channel to GDS, with the hold ECO on the routed database, and its abstract and timing views |
 | `make final-top` | the top to GDS with the channel's views, the hold ECO in both modes included |
 | `make flat-timing`, `make view-check` | the whole block timed flat in both modes at three corners; the channel's views against those sessions |
@@ -265,23 +265,19 @@ generator, `signoff run --only lock,design,bench,mutants,coverage` at both
 levels (line and branch coverage at 90% each, since RTL freeze), the
 four-state reset simulation, the channel's flow through placement with the
 floorplan check, the top's synthesis, and `signoff run --early` on the placed
-channel and the top's netlist. `make signoff` runs `scripts/signoff_all.sh`,
-which took 178 minutes in run 030 with the ECO and its checks, 73 of
-them in the ECO's build (release 1.3 alone took 80 and 84 minutes in run
-022's two builds, run side by side). Every stage runs on 8 threads, whatever the caller sets, in
+channel and the top's netlist. `make signoff` runs `scripts/signoff_all.sh`.
+Every stage runs on 8 threads, whatever the caller sets, in
 a fixed environment at a fixed path with address randomisation off
 (flow/stage_env.sh). The channel's clock tree step gave one of two trees at
 random until commit 5c0104a (run 023); the two builds of run 024 gave the
 same databases at every stage. A release is still built clean twice.
 
-`make handoff` builds, from the ECO's final database of the block
-(`build/ibfb_eco`, release 1.4) and the channel's, the block's GDS with the four
-channels merged, the LEF of the block and of the partition, Liberty models of
+`make handoff` builds, from the final databases of the block and the
+channel, the block's GDS with the four channels merged, the LEF of the block and of the partition, Liberty models of
 both for `func` and `shift` at the slow, typical and fast corners, the final
 netlists, SPEF of both levels at each RC corner (equal to sign-off's) and the
 SDC of each level and mode as read, and then reads each view back with the
-tool that consumes it. `make handoff-1.3` builds release 1.3's views into
-`build/handoff-1.3`, and `make handoff-g128` the grade's into
+tool that consumes it. `make handoff-g128` builds the grade's views into
 `build/handoff-g128`. None of these outputs is committed. The integration
 notes are in doc/integration.rst.
 
@@ -301,11 +297,11 @@ notes are in doc/integration.rst.
 
 The RTL was frozen at commit 4d7ec3b (state 9dd82190, the start of
 `sha256sum *.sv | sha256sum` in rtl/), as the specification, section 15,
-records. It changed once since, in the bridge (commit 1d344c6), because two
-new directed tests failed on it: an acknowledge left over from before a
-clk_ahb reset completed the next access with an old result, and a request
-still high when the clk_smp side left its reset deadlocked the bridge. The
-reason and the runs are recorded in run 014. An RTL change needs such a
+records. It changed since in the bridge (commit 1d344c6, run 014), when
+release 1.4's kick enable moved from its patches in eco/ into rtl/
+(commit 4515800), and in the bridge's mend of release 1.6 (commits 92cb50d
+and 5bedf55), each for failing tests or review findings (verification
+document, section 7, and design review, section 6). An RTL change needs such a
 reason from a report, a review finding or a failing test.
 
 ## Open items
