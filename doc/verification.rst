@@ -798,13 +798,13 @@ there, are given in the following table.
        needs SWAP_ARMED, and shadow writes are refused while SWAP_ARMED is
        set (specification, section 6.2).
 
-The top's draw on the present RTL, with the mended bridge and the twelve
-runs of section 2, leaves four survivors: the notch state SRAM's write
-enable stuck at 1, the shadow tap gate's clock inverted, the held tag's
-reset value inverted and the combiner's live_stage without reset, each
-equivalent for the reasons in the table. It caught 28 of 30 and 18 of 20
-(one more control mutant proved equivalent by the tool). Release 1.4's draw
-left bit 1 of channel_wait + 1 inverted in place of the tag.
+The top's draw on the present RTL, with the bridge as mended after review
+and the twelve runs of section 2, leaves three survivors: the notch state
+SRAM's write enable stuck at 1, the shadow tap gate's clock inverted and the
+combiner's live_stage without reset, each equivalent for the reasons in the
+table. It caught 28 of 30 and 19 of 20. The draw on the bridge as first
+mended also left the held tag's reset value inverted, and release 1.4's
+draw bit 1 of channel_wait + 1 inverted.
 Scratch copies of the patched RTL with every shadow gate's clock inverted in
 all four channels, with every combiner live_stage bit kept through reset,
 and with the write enable of all eight channel SRAMs tied high passed all
