@@ -309,109 +309,48 @@ reason from a report, a review finding or a failing test.
 The following are open. Each miss that a check reports stands in
 signoff/pending with its figure and cause.
 
-- Release 1.5 (the 128 MHz grade) is not released. The dev build (run
-  036) and the clean build (run 037) of the same inputs differ from the
-  channel's tree stage repair on (4_1_tree.odb equal, 4_cts differs); the
-  dev checkout's `build/` is a link, the clean one's a plain folder, and
-  the cause was not found. The release bars and the hand-off ran on the
-  dev build, not on the clean one, and the committed record rows are the
-  dev build's (runs/032_grade.rst, section 8).
-- A whole clean `make signoff` of the releases after the own checks took
-  the grade's levels (a6a6757, run 038) rebuilt release 1.3 to run 030's
-  MD5 at every stage of both levels with SIGNOFF PASS for `ibfb_channel`
-  and `ibfb`; it was stopped in the ECO's build, so release 1.4's stages
-  and checks were not rebuilt at that commit.
-- The grade's SRAM clock step runs after the release tree stage's repair,
-  so the hold buffers placed for the later SRAM clock stay (review G3), and
-  `flow/g128/electrical_eco.tcl` repeats the driver sizing of the release
-  script `flow/top_eco_shift.tcl`, which stays unchanged because it is an
-  input of release 1.3.
-
-- Release 1.4's thinnest margin is setup at ahb_haddr[12] to
-  ahb_hrdata[24], a release path whose input buffer the ECO's logic step
-  loads with new gates: +0.211 ns at sign-off and +0.038 ns flat at the
-  slow corner (run 030). Flat timing reads it 0.173 ns lower than sign-off
-  because the sign-off tool's default copy of the cell library lacks the
-  kit's input capacitance ranges (implementation document, section 14.5);
-  the flat figure is the right one. The releases' sign-off figures carry
-  that library, up to 0.177 ns optimistic in setup and 0.067 ns in hold
-  against the kit's; releases 1.3 and 1.4 keep their configurations, and
-  the grade's sign-off names the kit's library. Release 1.3 had +0.312 and
-  +0.285 ns.
-- The ECO's routing runs in 22 steps of its own sessions, and the ECO's
-  build took 73 minutes in run 030. The rounds that route the marked ECO
-  nets again raised the markers in the antenna cycle (run 029, section 3).
-- The ECO configuration's mutant draw passed with survivors 3 and 9 (all
-  kinds) and 99 and 103 (control): the notch state SRAM's write enable
-  stuck at 1, a coefficient clock gate's clock inverted, the bridge's
-  channel_wait increment bit 1 inverted, and the combiner's live_stage
-  without reset. Each is equivalent at the ports for the reasons in the
-  verification document, section 6, where 99 is shown by the sequence of
-  states and the others by reasoning only, so no test can catch them.
-- `duplicates --change --base b78a7bd` finds five pairs in the ECO scripts
-  of commits 271f75d to bb77f3f; `duplicates --change --base aec536b`
-  finds none added by the kept-wire commits. The loop in eco/flow/setup.tcl that collects the nets of
-  new, moved or sized cells follows flow/eco_route.tcl's, which release 1.3
-  keeps unchanged. wired_nets and detach_wires in eco/flow/common.tcl walk
-  the nets alike. The other three are the stage preamble that every ECO
-  script shares. They were left so.
-- Repeatability of release 1.4 is shown for two builds of the ECO's
-  stages from the same release databases on one machine (run 030); the
-  GDS differs between them only in its dates.
-
+- Release 1.5, the 128 MHz grade, is not released and its work is
+  deferred. Its figures (runs 036 and 037) are those of release 1.4's RTL
+  at release 1.3's floorplan. The grade's levels now build from release
+  1.6's RTL and floorplan, and a build of them at this commit reached the
+  top's routed clock step before it was stopped (commit 794c30d), so the grade has no
+  sign-off on the present sources. Its dev and clean builds of e05a276
+  differed from the channel's tree stage repair on, for a cause not found.
+- Release 1.6 was built in checkouts whose channel stages were built at an
+  earlier commit with the same stage inputs (run 039, section 1); a `make
+  signoff` started from an empty `build/` at the release commit was not
+  run. The channel's stages equal run 024's at every stage.
+- The bridge's faults found in review (design review, section 6) are
+  covered by tests in zero-delay simulation and by the bridge proof. The
+  hazard of rst_ahb_n asserted at the held access's load (B4) is mended by
+  reasoning only, since no simulation here shows it.
+- stale_restart caught release 1.4's fault in only 9 of its 700 trials, at
+  one restart point for each stop position; the whole grid (21,280 trials)
+  takes minutes and ran only outside the bench.
+- The ECO scripts and patches of release 1.4 (eco/, mk/eco.mk,
+  mk/eco_checks.mk) stay in the tree outside make and CI, and run at
+  commit 7126e99. `duplicates` found five pairs in them (release 1.4's
+  records), left so.
 - The channel's views are pessimistic against flat timing beyond the
-  tolerance at reg_rdata: setup by up to 0.076 ns (slow) and hold by up to
-  0.044 ns (fast), listed as residues (run 024). No pin is optimistic beyond the
-  tolerance since both sides of the check read a pin by its worst path (run
-  018); run 017's three optimistic shift items came from the flat side's
-  slack property, which lacks part of the clock reconvergence pessimism
-  removal in shift. Run 023's one build of caecbae, whose channel is run
-  022's build a, failed the view check by less than 1 ps: hold at
-  u_channel0/reg_rdata[5] in shift at slow was optimistic by 0.010 ns as
-  printed, on a slack of 3 ns (run 023, section 3). Release 1.3's builds
-  pass it with 0.008 ns at most, so it has no row in signoff/pending; the
-  margin of the views' hold side is thin at that pin.
-- The hand-off models carry the views' guard on every earliest
-  clock-to-output (0.025 to 0.027 ns pessimistic against the levels' own
-  timing, beyond the 0.010 ns hold tolerance), listed as residues.
-- Repeatability is shown for two builds on one machine at the pinned
-  thread count (run 024) and for a rebuild of commit 25bec73 on another
-  machine of the same kind, whose stage outputs all had run 024's MD5
-  (run 025). The stage wrapper turns address randomisation off
-  where the system allows and says so where it does not.
-- The hold report names each step's hold cells from the stage databases
-  and the copies that the Makefile keeps before each extra step (commit
-  8497933). It passed on both top databases of run 030's clean build
-  (184, 245, 51, 1 and 0 cells by step, and none in any ECO step). A build made
-  before that commit lacks the copies, so its top and ECO hold reports
-  fail until those stages are built again.
-- Release 1.1 failed the top's sign-off when rebuilt on another machine
-  (run 019), and release 1.2 missed the top's insertion margin (run 022);
-  both are superseded by release 1.3, and release 1.3 by release 1.4.
-- The channel's mutant draw leaves survivors 3, 5 and 17 undecided in the
-  tool's proof; the draw passes at 27 of 30.
-- ahb_power_up (test plan, section 7) fails from a random start of the
-  simulator state, because the outputs stay unknown until the first clk_ahb
-  edge in simulation; it passes from zero and all-ones starts.
+  tolerance at reg_rdata (setup up to 0.076 ns, hold up to 0.044 ns, run
+  024), listed as residues; the hand-off models carry the views' guard on
+  every earliest clock-to-output (about 0.025 ns), listed as residues.
+- The top's mutant draw leaves three survivors, and the channel's draw
+  leaves survivors 3, 5 and 17 undecided; each is argued equivalent in the
+  verification document, section 6, where some rest on reasoning alone.
+- ahb_power_up fails from a random start of the simulator state, because
+  the outputs stay unknown until the first clk_ahb edge in simulation; it
+  passes from zero and all-ones starts.
 - The channel has 28,371 cells at TAPS = 3 against the estimate of 18,000,
-  and the top 2,893 against 9,000. Each allowed TAPS adds about 2,700 cells,
-  so no value comes near the estimate; nothing was padded or cut.
+  and the top about 3,100 against 9,000. Nothing was padded or cut.
 - `scripts/clock_report.py` reads the flow's own extraction at nominal RC
-  without derates, lower than sign-off; the top's clock figures are therefore
-  taken from flat timing only.
-- `duplicates` finds two pairs of like lines in the clock code
-  (flow/top_clock.tcl: the two netlist walks of port_register_arrivals, and
-  the buffer placed at its load, also in flow/top_clock_eco.tcl), and
-  release 1.2 adds two: the stage preamble of flow/top_ahb_strip.tcl, like
-  that of flow/cts.tcl, and two loops of like shape in flow/top_clock.tcl
-  (the end of repair_leaf_spans and upsize_long_branches). They were left
-  so, because the releases were built from that code. It also lists
-  older pairs in the RTL (the coefficient bank's slices, the filter's and the
-  combiner's pipelines) and between the two testbenches.
+  without derates, lower than sign-off; the top's clock figures are taken
+  from flat timing only.
+- `duplicates` finds like lines in the clock code (flow/top_clock.tcl,
+  flow/top_clock_eco.tcl, flow/top_ahb_strip.tcl against flow/cts.tcl),
+  in the RTL (the coefficient bank's slices, the filter's and the
+  combiner's pipelines) and between the two testbenches, left so.
 - A stricter copy of the kit's antenna deck, which does not count a diode
-  that only a higher metal joins, finds three nets in release 1.1's GDS
-  (the hand-off GDS with the channels merged, run 018): one in the top's
-  strip just south of channel 0, near (207, 304) um, at a cumulative ratio
-  of 200.9 against 200, and two near (1803, 214) um at 211.5 and 206.9
-  (Metal1 to Metal3). Sign-off's antenna check passes them, and the kit's
-  own deck, run on the same GDS, reports nothing.
+  that only a higher metal joins, found three nets at ratios of 200.9 to
+  211.5 against 200 in release 1.1's GDS (run 018). It was not run on
+  release 1.6's GDS.
