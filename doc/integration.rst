@@ -16,38 +16,29 @@ pins on its four edges and its supply pins on TopMetal2.
 
 The four channels stand in a row, 0 to 3 from west to east, north of a strip
 of 302.40 um along the south edge that holds the top's logic and the
-observation SRAMs. Plain channels of 40.32 um between the partitions hold only
+observation SRAMs. Plain channels of 39.84 um between the partitions hold only
 the block's routing and repeaters.
 
-This document describes release 1.4. It adds the register KICK_ENABLE, a
+This document describes release 1.6. It holds the register KICK_ENABLE, a
 per-channel enable of the kicks (Holyoke-IBFB specification, section 4.4,
-and Holyoke-IBFB interface, section 3.3), as an ECO on the routed top of
-release 1.3 and keeps release 1.3's channel as it is. The block's figures
-that name run 030 are read from the ECO's level ``ibfb_eco`` in run 030, a
-clean build of commit 5962898, or from its sign-off and flat-timing
-reports. The release sign-off of that build ran at commit 7126e99. The
-channel's figures name run 024, which built both levels of release 1.3
-(commit 5c0104a, build a; build b gave the same databases). Run 030
-rebuilt release 1.3 to run 024's databases, so these figures hold for
-release 1.4's channel.
-
-A figure of the top that still names run 024 is release 1.3's. Run 030
-gave the same signal and supply pins and the same lockup latches. The
-clock tree and most clock figures of section 3 and the model paths of
-section 9 were not read again from run 030's build. Figures that name run
-018 come from the clean build of release 1.1 (commit 4abd95b) and were not
-read again from later builds. Each table names the run of its figures. The
-outline is given in the following table.
+and Holyoke-IBFB interface, section 3.3), and the mended register bridge
+(specification, section 10) in the RTL, with a top laid out afresh and
+release 1.3's channel. Figures that name run 040 are read from that build.
+The channel's databases equal run 024's, so its figures that name run 024
+hold. Figures of the top that name runs 018, 024 or 030 are those of
+releases 1.1, 1.3 or 1.4 and were not read again from run 040's build; the
+pins, supplies and outline were. Each table names the run of its figures.
+The outline is given in the following table.
 
 =================== ====================================================== =====
 Quantity            Value                                                  Run
 =================== ====================================================== =====
 die                 4366.08 x 1821.96 um (7.95 mm2)                        024
-core                4350.72 x 1806.84 um, 7.68 um (x) and 7.56 um (y)      024
-                    inside the die edge
+core                4349.28 x 1806.84 um, 8.16 um (west), 8.64 um (east)   040
+                    and 7.56 um (y) inside the die edge
 channel outline     1057.44 x 1474.20 um                                   024
-channel origins     y = 309.96 um, x = 7.68, 1105.44, 2203.20 and          018
-                    3300.96 um, orientation R0
+channel origins     y = 309.96 um, x = 8.16, 1105.44, 2202.72 and          040
+                    3300.00 um, orientation R0
 observation SRAMs   ``u_observe0.u_macro`` at (1477.04, 7.56) um and       018
                     ``u_observe1.u_macro`` at (2574.80, 7.56) um, MX
 =================== ====================================================== =====
@@ -62,7 +53,7 @@ Every signal pin is a rectangle at the die edge, 0.20 x 0.72 um on Metal2 or
 Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the east
 and west edges. Pins on one layer lie at least two tracks apart, which is
 0.96 um on Metal2 and Metal4 and 0.84 um on Metal3. The pins are given by edge
-in the following table, from the final DEF of run 024. The position is the
+in the following table, from the final DEF of run 040. The position is the
 centre of the pin along its edge, in die coordinates. The clock is that of the
 functional mode. In shift every data pin is timed on clk_scan (section 4). The
 bits of a bus are not in order along the edge, so the position of each bit is
@@ -73,11 +64,11 @@ Pin               Dir Width Edge  Layer    Clock        Position (um)
 ================= === ===== ===== ======== ============ ==========================
 pu_data[27:0]     in  28    south Metal2   clk_smp      x 325.44 to 351.36
 pu_data[55:28]    in  28    south Metal2   clk_smp      x 1422.72 to 1448.64
-rst_smp_n         in  1     south Metal2   asynchronous x 2162.88
+rst_smp_n         in  1     south Metal2   asynchronous x 2163.84
 clk_smp           in  1     south Metal2   clock        x 2182.08
 pu_valid          in  1     south Metal2   clk_smp      x 2183.04
 pu_data[83:56]    in  28    south Metal2   clk_smp      x 2210.88 to 2236.80
-pu_data[111:84]   in  28    south Metal2   clk_smp      x 3309.12 to 3335.04
+pu_data[111:84]   in  28    south Metal2   clk_smp      x 3308.16 to 3334.08
 scan_in[7:0]      in  8     west  Metal3   clk_ahb      y 300.72 to 306.60
 clk_scan          in  1     west  Metal3   clock        y 307.44
 scan_en           in  1     west  Metal3   held at 0    y 308.28
@@ -533,22 +524,22 @@ The block has one supply, VDD and VSS, at 1.2 V nominal (1.08 V at the slow
 corner and 1.32 V at the fast one). The SRAMs' VDD!, VDDARRAY! and VSS! are
 joined to VDD and VSS inside the block. The supply pins are horizontal
 TopMetal2 straps across the core, given in the following table from the final
-DEF of run 024.
+DEF of run 040.
 
 ==== ====== ========= ======= ======= ================================== ====================
 Net  Straps Layer     Width   Pitch   Centres                            Span
 ==== ====== ========= ======= ======= ================================== ====================
-VSS  25     TopMetal2 2.2 um  75.6 um y = 21.16 to 1759.96 um, and one   x = 7.68 to
-                                      more at 1790.00 um                 4358.40 um
-VDD  24     TopMetal2 2.2 um  75.6 um y = 58.96 to 1797.76 um            x = 7.68 to
-                                                                         4358.40 um
+VSS  25     TopMetal2 2.2 um  75.6 um y = 21.16 to 1759.96 um, and one   x = 8.16 to
+                                      more at 1790.00 um                 4357.44 um
+VDD  24     TopMetal2 2.2 um  75.6 um y = 58.96 to 1797.76 um            x = 8.16 to
+                                                                         4357.44 um
 ==== ====== ========= ======= ======= ================================== ====================
 
 The first VSS strap is centred 13.6 um above the core's south edge, and each
 VDD strap lies 37.8 um above a VSS strap. The chip's grid must connect to the
 straps on TopMetal2. TopMetal2 is the top metal of SG13G2, and TopMetal1 under
 it carries the block's own grid, so the connection is made at the ends of the
-straps, 7.68 um inside the west and east die edges, or by straps of the chip's
+straps, 8.16 um inside the west and 8.64 um inside the east die edge, or by straps of the chip's
 grid on the same tracks. The IR-drop figures of section 7.3 hold every strap
 at its supply, so every strap must be connected.
 
@@ -568,7 +559,7 @@ Metal5         both    horizontal 2.0 um   20.0 um   over each SRAM, across its
                                                      Metal4 supply pins
 TopMetal1      channel vertical   2.2 um   75.6 um   VSS and VDD 37.8 um apart, the
                                                      channel's supply pins
-TopMetal1      top     vertical   2.2 um   73.185 um VSS and VDD 10 um apart, one
+TopMetal1      top     vertical   2.2 um   73.15 um  VSS and VDD 10 um apart, one
                                                      pair centred in every plain
                                                      channel
 TopMetal2      top     horizontal 2.2 um   75.6 um   the block's supply pins
@@ -634,13 +625,7 @@ edge and the metal density were not checked.
 ================
 
 The hand-off views are built by ``make handoff`` into ``build/handoff`` from
-the final databases of both levels. None of them is committed. The block's
-views come from the ECO's database (``build/ibfb_eco``). Release 1.4 passed
-sign-off on that database (run 030, with the release bars at commit
-7126e99). Run 030 built every view from it and from the channel's final
-database, and all 20 views read back (HANDOFF PASS). Release 1.3's views
-are built by ``make handoff-1.3`` into ``build/handoff-1.3`` in the same
-layout. The views are given in the following table, with LEVEL standing for
+the final databases of both levels. None of them is committed. The views are given in the following table, with LEVEL standing for
 ``ibfb`` (the block) or ``ibfb_channel`` (the partition).
 
 =================================== ================================ ====================
@@ -713,15 +698,12 @@ and 32 checks); these notes describe that build's databases where they
 name run 024. The hand-off views of that build read back (HANDOFF PASS, 20
 views), and its model check passed with 12 listed residues.
 
-Release 1.4 is the kick enable ECO of commit 5962898 on release 1.3's routed
-top. A clean ``make signoff`` of 5962898 (run 030) rebuilt release 1.3 to
-run 024's databases and built the ECO's level ``ibfb_eco``, whose sign-off
-failed only on the pending row of the reroute goal. With that row removed,
-``signoff run --release`` passed on run 030's build at 7126e99 (SIGNOFF PASS,
-33 checks). These notes describe that build's databases where they name
-run 030. Its hand-off views read back (HANDOFF PASS, 20 views),
-``make handoff-check`` passed, and its model check passed with 12 listed
-residues.
+Release 1.4 was the kick enable as an ECO of commit 5962898 on release
+1.3's routed top, signed off at 7126e99 (run 030). These notes give its
+figures where they name run 030.
+
+Release 1.6 is described where these notes name run 040, whose results
+and release bars are given in the README and runs/039_release.rst.
 
 The following items are open or were not checked. Each miss that a check
 reports stands in the sign-off's pending list with its figure and cause.
