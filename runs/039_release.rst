@@ -89,9 +89,67 @@ section 5.
 4 Second top (run 040, commit 794c30d)
 ======================================
 
-RESULTS
+The top was built from the reviewed bridge (commit 5bedf55) at commit
+794c30d, whose later commits changed only the testbench and documents, and
+the checkout was brought to 794c30d before the top's sign-off started.
+Global routing read setup +0.492 ns and hold +0.026 ns on estimates,
+detailed routing ended with no marker, the routed hold ECO found no miss
+within its margin, and the clock fanout step split two clk_smp branches of
+9 loads::
+
+    clock fanout: clknet_5_26_0_smp_clock_regs, 4 of 9 loads on clkbuf_5_26_0_smp_clock_regs_fanout_1
+    clock fanout: clknet_5_30_0_smp_clock_regs, 4 of 9 loads on clkbuf_5_30_0_smp_clock_regs_fanout_1
+
+``make signoff`` ended with ``19 passed, 0 failed`` after 112 minutes, on a
+machine shared with other runs::
+
+    SIGNOFF PASS ibfb_channel: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS ibfb: 31 passed; not applicable: frozen, rebuilt, record
+    FLAT TIMING PASS
+    VIEW CHECK PASS with 10 items open in signoff/pending
+    SCAN PASS  8 chains of 2555, 2555, 2555, 2556, 2555, 2555, 2555, 2561 cycles, 20439 flops
+    RESET-X PASS 1800 cycles
+    HOLD REPORT ibfb: 6.09% in 514 cells
+    LEVEL FIGURES PASS
+
+``signoff run --release`` on the same build gave ``SIGNOFF PASS
+ibfb_channel: 31 passed`` and ``SIGNOFF PASS ibfb: 32 passed``, with the
+record rows that the sign-off runs wrote (committed in runs/signoff.csv).
+The figures against release 1.4 (run 030) are given in the following
+table. Release 1.4's sign-off used the tool's default cell library and its
+flat timing the kit's; run 040 uses the kit's in both.
+
+================================ ================ ================
+Figure                           Release 1.4      Release 1.6
+================================ ================ ================
+channel setup, sign-off          +0.736           +0.623
+channel hold, sign-off           +0.061           +0.037
+top setup, sign-off              +0.211           +0.122
+top hold, sign-off               +0.078           +0.021
+setup, flat                      +0.038           +0.122
+hold, flat                       +0.037           +0.021
+across the boundary, setup/hold  +0.599 / +0.233  +0.733 / +0.209
+flat skew, slow / typ / fast     0.532 / 0.422 /  0.578 / 0.452 /
+                                 0.336            0.359
+insertion, top / channel sinks   2.778 / 3.159    2.831 / 3.151
+hold share, channel / top        0.98% / 5.77%    0.98% / 6.09%
+IR drop, channel / top           0.081% / 0.149%  0.082% / 0.144%
+power at the workload            188.0 mW         190.8 mW
+top cells at synthesis           3,079            3,127
+================================ ================ ================
+
+The top's thinnest setup is now the kick output from the enable in force
+of channel 1 to kick_data[23], whose 3.8 ns budget is fixed, and its
+thinnest hold the observation SRAM's write data at the fast corner. The
+AHB read path reads +0.202 ns at sign-off.
 
 5 Checks not run
 ================
 
-NOTRUN
+- No ``make signoff`` was started from an empty ``build/`` at 794c30d. The
+  channel's stages were built at 2501555 with the same inputs (section 1).
+- The grade's levels were not signed off on the present sources. A build
+  of them at 794c30d reached the top's routed clock step and was stopped to
+  give the release its processors.
+- HANDOFF_NOTE
+- The stricter antenna deck of the closing notes was not run on this GDS.

@@ -71,7 +71,14 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 031_release           channel clean, sign-off      +0.736    0         +0.061    0        0     607,742
 031_release           top     clean, sign-off      +0.312    0         +0.081    0        0     137,053
 031_release           ECO     clean, sign-off      +0.211    0         +0.078    -        0     140,157
+039_release           channel 039, sign-off        +0.623    0         +0.037    0        0     607,742
+039_release           top     039, stopped                                     0        0
+039_release           top     040, sign-off        +0.122    0         +0.021    0        0     141,619
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
+
+The rows of record 039 give runs 039 and 040 of release 1.6, whose sign-off
+names the kit's cell library at each corner; the channel is the same
+database as in runs 024 to 031.
 
 Runs 012 and 013 give sign-off's figures in the same way; the top's are
 timed with the channel by its timing views, and its flat figures are in the

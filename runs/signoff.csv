@@ -1,19 +1,19 @@
 name,figure,value
 ibfb,bench_latency_cycles,19
 ibfb,bench_slices_per_cycle,1
-ibfb,cell_area_um2,137053
-ibfb,core_area_um2,7.86105e+06
+ibfb,cell_area_um2,141619
+ibfb,core_area_um2,7.85845e+06
 ibfb,die_area_um2,7.95482e+06
-ibfb,excepted_endpoints,358
+ibfb,excepted_endpoints,366
 ibfb,exceptions,24
-ibfb,hold_slack_ns,0.080845
+ibfb,hold_slack_ns,0.020627
 ibfb,max_delays_ns,68.474
 ibfb,period_ns,8.474
-ibfb,power_mw,187.926
-ibfb,setup_slack_ns,0.31212
-ibfb,synth_cells,3026
-ibfb,timed_endpoints,6970
-ibfb,wire_length_um,1.19389e+06
+ibfb,power_mw,190.825
+ibfb,setup_slack_ns,0.122397
+ibfb,synth_cells,3127
+ibfb,timed_endpoints,7034
+ibfb,wire_length_um,1.22819e+06
 ibfb_channel,bench_latency_cycles,12
 ibfb_channel,bench_slices_per_cycle,1
 ibfb_channel,cell_area_um2,607742
@@ -21,11 +21,11 @@ ibfb_channel,core_area_um2,1.52048e+06
 ibfb_channel,die_area_um2,1.55888e+06
 ibfb_channel,excepted_endpoints,8
 ibfb_channel,exceptions,8
-ibfb_channel,hold_slack_ns,0.061059
+ibfb_channel,hold_slack_ns,0.036671
 ibfb_channel,max_delays_ns,48.474
 ibfb_channel,period_ns,8.474
-ibfb_channel,power_mw,43.6956
-ibfb_channel,setup_slack_ns,0.735926
+ibfb_channel,power_mw,44.3514
+ibfb_channel,setup_slack_ns,0.622858
 ibfb_channel,synth_cells,32980
 ibfb_channel,timed_endpoints,24302
 ibfb_channel,wire_length_um,1.61969e+06
@@ -44,21 +44,6 @@ ibfb_channel_g128,setup_slack_ns,0.336272
 ibfb_channel_g128,synth_cells,32980
 ibfb_channel_g128,timed_endpoints,24302
 ibfb_channel_g128,wire_length_um,1.62604e+06
-ibfb_eco,bench_latency_cycles,19
-ibfb_eco,bench_slices_per_cycle,1
-ibfb_eco,cell_area_um2,140157
-ibfb_eco,core_area_um2,7.86105e+06
-ibfb_eco,die_area_um2,7.95482e+06
-ibfb_eco,excepted_endpoints,366
-ibfb_eco,exceptions,24
-ibfb_eco,hold_slack_ns,0.077592
-ibfb_eco,max_delays_ns,68.474
-ibfb_eco,period_ns,8.474
-ibfb_eco,power_mw,188.013
-ibfb_eco,setup_slack_ns,0.211335
-ibfb_eco,synth_cells,3079
-ibfb_eco,timed_endpoints,7010
-ibfb_eco,wire_length_um,1.24301e+06
 ibfb_g128,bench_latency_cycles,19
 ibfb_g128,bench_slices_per_cycle,1
 ibfb_g128,cell_area_um2,142742

@@ -10,106 +10,84 @@ an observation buffer that holds one turn of all four kicks. The block has two
 levels: four copies of the hardened partition `ibfb_channel` under the top
 `ibfb`, with ten two-port 512x32 SRAMs.
 
-![Block layout](runs/img/ibfb_eco.png)
+![Block layout](runs/img/ibfb.png)
 
-The block's final GDS of release 1.4, from run 030 (commit 5962898), drawn
-by `make image-eco`.
+The block's final GDS of release 1.6, from run 040 (commit 794c30d), drawn
+by `make image-top`.
 
-**Status: release 1.4, signed off.** Release 1.4 adds KICK_ENABLE, a
-per-channel enable of the kicks at the pins (specification, section 4.4),
-as an ECO on release 1.3's routed top (implementation document, section
-13). The channel partition is release 1.3's. A clean `make signoff` of
-commit 5962898 (run 030) rebuilt release 1.3 to run 024's databases with
-SIGNOFF PASS at both levels, built the ECO on it, and passed every own
-check of both top databases. The ECO's sign-off passed all its checks and
-goals there, and failed only on the pending row of the reroute goal, which
-that goal no longer needed. Commit 64e4ffd removed the row, and commit
-7126e99 added the ECO's record rows. `signoff run --release
-signoff/ibfb_eco.toml` then passed at 7126e99 with `SIGNOFF PASS ibfb_eco:
-33 passed`, and `make handoff`, `make handoff-check` and `make
-model-check` passed on the ECO's views. A second build of the ECO's stages
-gave the same database at every stage. A clean `make signoff` of 64e4ffd (run 031) gave the same databases at
-every stage of both levels and the ECO, SIGNOFF PASS for `ibfb_channel`
-and `ibfb`, and `SIGNOFF PASS ibfb_eco: 32 passed` in a sign-off run on
-its build. Release 1.3
-(commit 6ba0273, run 024) stays buildable by name and is superseded.
+**Status: release 1.6, signed off.** Release 1.6 holds release 1.4's kick
+enable (specification, section 4.4) and a mended register bridge
+(specification, section 10) in the RTL, and its top is laid out afresh with
+plain channels of 39.84 um between the partitions (implementation document,
+section 15). The bridge now keeps a raised request through rst_ahb_n until
+it is acknowledged, answers each request on the acknowledge line of its
+tag, writes the access result only with its acknowledge, and mends four
+faults that a review of that change found (design review, section 6). The
+channel partition is release 1.3's, with the same database at every stage.
+Both levels are now signed off with the kit's cell library at each corner.
+Run 040 built both levels with `make signoff` (run 039, section 1, says how
+the checkout was laid). It gave `SIGNOFF PASS ibfb_channel: 30 passed` and
+`SIGNOFF PASS ibfb: 31 passed`, and every own check passed (`19 passed, 0
+failed`). `signoff run --release` passed on the same build for both levels
+(31 and 32 checks, the lock comparison and the record included). Release
+1.4 (commit 7126e99, run 030) was the kick enable as an ECO on release 1.3's routed top. Its scripts and patches
+stay in the tree outside make and CI and run at that commit.
 
-**Release 1.5, the 128 MHz grade, in progress.** Release 1.5 is the same
-block at a clk_smp period of 7.8125 ns (specification, section 17), built
-afresh at the levels `ibfb_channel_g128` and `ibfb_g128` with release 1.4's
-function (implementation document, section 14). On the dev build of
-e05a276 (run 036) both levels passed sign-off (`SIGNOFF PASS
-ibfb_channel_g128: 30 passed`, `SIGNOFF PASS ibfb_g128: 31 passed`) and every
-own check of the grade. A clean `make signoff-g128` of e05a276 in a new
-checkout (run 037, 109 minutes) gave SIGNOFF PASS at both levels (30 and
-31 checks) and passed every own check but the view check, whose grade rows
-were added after that commit (a087a66 onwards); with them the same check
-passes on run 037's build. Its databases differ from the dev build's from
-the channel's tree repair on, which is not explained (Open items). On the
-dev build, `signoff run --release` gave `SIGNOFF PASS ibfb_channel_g128: 31
-passed` and `SIGNOFF PASS ibfb_g128: 32 passed` at a087a66, and `make -j 4
-handoff-g128` (HANDOFF PASS, 20 views) and `make handoff-check-g128`
-passed, and `make model-check-g128` gave MODEL CHECK PASS with 0 misses
-and 12 listed residues (the views' guard, 0.025 to 0.029 ns). The issue of the grade stays open.
-
-![Grade layout](runs/img/ibfb_g128.png)
-
-The grade's final GDS, from run 036 (commit e05a276), drawn by `make
-image-top-g128`.
+**Release 1.5, the 128 MHz grade, deferred.** Release 1.5 is the block at a
+clk_smp period of 7.8125 ns (specification, section 17), at the levels
+`ibfb_channel_g128` and `ibfb_g128` (implementation document, section 14).
+Its figures below are those of release 1.4's RTL at release 1.3's floorplan
+(runs 036 and 037): both levels passed sign-off there, on a dev build and
+on a clean one. The grade now builds from release 1.6's sources and has no
+sign-off on them (Open items).
 
 ## Targets and measured results
 
 The targets are those of the specification and the locked limits. Each
 figure names the commit and the run that measured it; the run records are
-in runs/. The block's figures are release 1.4's, from run 030
-(runs/030_release.rst): its clean `make signoff` of 5962898, and the
-ECO's release run at 7126e99 on the same build. The channel is release
-1.3's, which run 030 rebuilt to run 024's databases, so its figures are
-run 024's and run 030's alike. Sign-off figures are from the whole
-sign-off run of each level on its routed database (extracted parasitics,
-5% OCV, uncertainty; the top with the channel by its timing views). Flat
-figures are from `scripts/flat_timing.py` on the final netlists and
-sign-off's parasitics of both levels.
+in runs/. The figures are release 1.6's, from run 040 at commit 794c30d
+(runs/039_release.rst), whose channel has run 024's databases. Sign-off
+figures are from the whole sign-off run of each level on its routed
+database with the kit's cell library (extracted parasitics, 5% OCV,
+uncertainty; the top with the channel by its timing views). Flat figures
+are from `scripts/flat_timing.py` on the final netlists and sign-off's
+parasitics of both levels.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle, channel bench and top bench) | 5962898, run 030 (signoff, both levels and the ECO) |
-| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns), top bench; the channel alone 12 cycles | 5962898, run 030 (signoff) |
-| Setup, channel, routed, both modes, three corners | 0 ns | +0.736 ns (func, slow), TNS 0 | 5c0104a, runs 024 and 030 (signoff) |
-| Hold, channel, routed, both modes, three corners | 0 ns | +0.061 ns (fast) | 5c0104a, runs 024 and 030 (signoff) |
-| Setup, top, routed, both modes, three corners | 0 ns | +0.211 ns (func, slow, ahb_haddr[12] to ahb_hrdata[24]), TNS 0; release 1.3 +0.312 ns | 5962898, run 030 (signoff) |
-| Hold, top, routed, both modes, three corners | 0 ns | +0.078 ns (func and shift, fast, at u_observe0.u_macro/A_ADDR[4]); release 1.3 +0.081 ns | 5962898, run 030 (signoff) |
-| Setup, flat, both modes, three corners | 0 ns | +0.038 ns (func, slow, the same path); across the channel boundary +0.599 ns; release 1.3 +0.285 ns | 5962898, run 030 (flat_timing.py) |
-| Hold, flat, both modes, three corners | 0 ns | +0.037 ns (func and shift, fast); across the boundary +0.233 ns (fast) | 5962898, run 030 (flat_timing.py) |
-| Setup at the kick registers | no new path below release 1.3's +0.312 ns | worst through the new logic +1.087 ns (register to pin, flat); from the kick registers +0.505 ns | 5962898, run 030 (flat query, runs/030_release.rst, section 5) |
-| ECO cells added, removed | at most 350, 100 | 312, 89 | 5962898, run 030 (signoff goals) |
-| ECO cells moved, resized | 0, 0 | 0, 0 | 5962898, run 030 (signoff goals) |
-| ECO nets rerouted | at most 650 | 645 | 5962898, run 030 (signoff goals) |
-| Hold-buffer share, channel | under 8% | 0.98% (364 cells, 5,944 um2) | 5c0104a, runs 024 and 030 (hold_share.py) |
-| Hold-buffer share, top | under 8% | 5.77% (481 cells, 7,855 um2), none added by the ECO | 5962898, run 030 (hold_share.py, hold_report.py) |
-| clk_smp skew in a channel | 0.5 ns, every corner | 0.352 / 0.231 / 0.158 ns slow / typ / fast (flat); 0.326 ns (channel sign-off) | 5962898, run 030 (flat_timing.py); 5c0104a, run 024 (signoff) |
-| clk_smp skew flat, all sinks | 0.7 ns, every corner (margin 0.6) | 0.532 / 0.422 / 0.336 ns slow / typ / fast | 5962898, run 030 (flat_timing.py) |
-| clk_smp insertion at top sinks, slow | 3.0 ns from the block port (margin 2.9) | 2.778 ns | 5962898, run 030 (flat_timing.py) |
-| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.159 ns | 5962898, run 030 (flat_timing.py) |
-| Port skew in shift, slow | 1.2 ns (sign-off) | 0.303 ns (against the mean clk_scan arrival); clk_ahb port skew in func 0.074 ns (0.6 ns) | 5962898, run 030 (signoff) |
-| Clock pin slew, typical | 150 ps (sign-off; margin 130 ps at the top) | 56.2 ps (top), 52.5 ps (channel) | 5962898, run 030; 5c0104a, run 024 (signoff) |
-| Routed clock step's slew buffers | none in the design's own build | none: no register clock pin over the goal; 427 clock nets, none over its wire limit. The ECO adds no clock buffer. | 5c0104a, run 024 (top_clock_eco.tcl log) |
-| Repeatability | one commit, one layout | release 1.3 rebuilt to run 024's databases at every stage of both levels; the ECO's stages built twice to the same databases, every stage and step | 5962898, run 030 |
-| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | latency within 0.010 ns; no optimistic item beyond the tolerance (worst 0.008 ns setup, 0.008 ns hold); pessimistic residues up to 0.076 ns setup and 0.043 ns hold, listed | 5962898, run 030 (view_check.py on the ECO) |
-| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model (the views' guard, 0.025 to 0.026 ns), listed | 7126e99, run 030 (model_check.py) |
-| Static IR drop, channel | 2% | 0.081% (fed over every TopMetal1 strap) | 5c0104a, run 024 (signoff) |
-| Static IR drop, top | 1% | 0.149% (VDD and VSS pins on TopMetal2) | 5962898, run 030 (signoff) |
+| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle, channel bench and top bench) | 794c30d, run 040 (signoff, both levels) |
+| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns), top bench; the channel alone 12 cycles | 794c30d, run 040 (signoff) |
+| Setup, channel, routed, both modes, three corners | 0 ns | +0.623 ns (func, slow, a register read into a weight clock gate), TNS 0 | 794c30d, run 040 (signoff) |
+| Hold, channel, routed, both modes, three corners | 0 ns | +0.037 ns (fast) | 794c30d, run 040 (signoff) |
+| Setup, top, routed, both modes, three corners | 0 ns | +0.122 ns (func, slow, u_kick_out.enable_in_force[1] to kick_data[23]), TNS 0; the AHB read +0.202 ns | 794c30d, run 040 (signoff) |
+| Hold, top, routed, both modes, three corners | 0 ns | +0.021 ns (func and shift, fast, at u_observe1.u_macro/A_DIN[18]) | 794c30d, run 040 (signoff) |
+| Setup, flat, both modes, three corners | 0 ns | +0.122 ns (func, slow, the same path as at sign-off); across the channel boundary +0.733 ns | 794c30d, run 040 (flat_timing.py) |
+| Hold, flat, both modes, three corners | 0 ns | +0.021 ns (func and shift, fast); across the boundary +0.209 ns (fast) | 794c30d, run 040 (flat_timing.py) |
+| Hold-buffer share, channel | under 8% | 0.98% (364 cells) | 794c30d, run 040 (hold_share.py, hold_report.py) |
+| Hold-buffer share, top | under 8% | 6.09% (514 cells, 8,393 um2) | 794c30d, run 040 (hold_share.py, hold_report.py) |
+| clk_smp skew in a channel | 0.5 ns, every corner | 0.352 / 0.231 / 0.158 ns slow / typ / fast (flat); 0.326 ns (channel sign-off) | 794c30d, run 040 |
+| clk_smp skew flat, all sinks | 0.7 ns, every corner (margin 0.6) | 0.578 / 0.452 / 0.359 ns slow / typ / fast | 794c30d, run 040 (flat_timing.py) |
+| clk_smp insertion at top sinks, slow | 3.0 ns from the block port (margin 2.9) | 2.831 ns | 794c30d, run 040 (flat_timing.py) |
+| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.151 ns | 794c30d, run 040 (flat_timing.py) |
+| Port skew in shift, slow | 1.2 ns (sign-off) | 0.371 ns; clk_ahb port skew in func 0.078 ns (0.6 ns) | 794c30d, run 040 (signoff) |
+| Clock pin slew, typical | 150 ps (sign-off; margin 130 ps at the top) | 59.8 ps (top), 53.0 ps (channel) | 794c30d, run 040 (signoff) |
+| Plain channels between the partitions | at most 40 um | 39.84 um (83 sites), die outline unchanged | 794c30d, run 040 (check_floorplan.py) |
+| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | VIEW CHECK PASS: no optimistic item beyond the tolerance (worst 0.009 ns setup, 0.009 ns hold); pessimistic residues up to 0.075 ns setup and 0.046 ns hold, listed | 794c30d, run 040 (view_check.py) |
+| Hand-off models against their levels | as above | @MODEL@ | @MODEL_RUN@ |
+| Static IR drop, channel | 2% | 0.082% | 794c30d, run 040 (signoff) |
+| Static IR drop, top | 1% | 0.144% (VDD and VSS pins on TopMetal2) | 794c30d, run 040 (signoff) |
+| Power at the workload | (reported) | 190.8 mW (channel alone 44.4 mW) | 794c30d, run 040 (signoff) |
 | Cells at first synthesis, channel | estimate 18,000 (TAPS set nearest) | 28,371 at TAPS = 3 (31,087 at 4) | 4bcf45f, runs 006, 007 |
-| Cells at first synthesis, top | estimate 9,000 | 2,893; 3,079 in the ECO's synthesis of release 1.4 | 4bcf45f, run 008; 5962898, run 030 |
-| Channel utilization | 54% at the floorplan | 59.8% of the core, routed, fill aside | 5c0104a, run 024 (signoff) |
-| Channel outline | 1.4:1, upright; goal 1,559,000 um2 | die 1057.44 x 1474.20 um (1,558,878 um2) | 5c0104a, run 024 |
-| Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,823 um2) | 5962898, run 030 (signoff) |
-| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,553 to 2,559 cycles, 20,433 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 5962898, run 030 (scan_flush.py) |
-| Four-state reset, final netlists | no X after reset | RESET-X PASS, 1,800 cycles, release 1.3 and the ECO | 5962898, run 030 (check_reset_x.sh) |
-| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 5962898, run 030; 5c0104a, run 024 |
-| Sign-off, release 1.3's top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 5962898, run 030; 5c0104a, run 024 |
-| Sign-off, release 1.4 (ibfb_eco) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, on run 031's clean build of 64e4ffd; 31 checks and every goal in run 030 at 5962898, where the pending row alone failed | 64e4ffd, run 031 |
-| Release bars | `signoff run --release` passes | ibfb_eco SIGNOFF PASS, 33 checks, the lock comparison included; channel 31 and release 1.3's top 32 checks at 6ba0273 (run 024) | 7126e99, run 030 |
+| Cells at first synthesis, top | estimate 9,000 | 3,127 | 794c30d, run 040 (signoff) |
+| Channel utilization | 54% at the floorplan | 59.8% of the core, routed, fill aside | 794c30d, run 040 (signoff) |
+| Channel outline | 1.4:1, upright; goal 1,559,000 um2 | die 1057.44 x 1474.20 um (1,558,878 um2) | 794c30d, run 040 |
+| Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,823 um2) | 794c30d, run 040 (signoff) |
+| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,555 to 2,561 cycles, 20,439 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 794c30d, run 040 (scan_flush.py) |
+| Four-state reset, RTL and final netlists | no X after reset | RESET-X PASS, 1,800 cycles, both | 794c30d, run 040 (check_reset_x.sh) |
+| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 794c30d, run 040 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 794c30d, run 040 |
+| Release bars | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks; top SIGNOFF PASS, 32 checks, the lock comparison and record included | 794c30d, run 040 |
+| Repeatability | one commit, one layout | the channel's stages equal run 024's at every stage; the top was built once | 794c30d, run 040 |
 
 ### The 128 MHz grade (release 1.5)
 
@@ -142,6 +120,15 @@ final netlists and sign-off parasitics.
 | Release bars | `signoff run --release` passes | SIGNOFF PASS, 31 checks (channel) and 32 (top), on run 036's build | a087a66, run 036 |
 
 ## Releases
+
+Release 1.6 is the commit that lands this README, built from commit 794c30d
+(run 040): the kick enable and the mended register bridge in the RTL, a new
+top with plain channels of 39.84 um, and release 1.3's channel. Its
+`make signoff` gave `SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF
+PASS ibfb: 31 passed`, and every own check passed (`19 passed, 0 failed`). `signoff run --release` gave `SIGNOFF PASS
+ibfb_channel: 31 passed` and `SIGNOFF PASS ibfb: 32 passed` on the same build. @R16_HANDOFF@
+Every change since 794c30d is to documents, run records, the record rows
+of runs/signoff.csv and the pending list.
 
 Release 1.0 is commit 2d5d2b9, from run 014's databases. It is not signed
 off. A clean `make signoff` of it did not give run 014's figures, for the
