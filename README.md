@@ -179,8 +179,8 @@ listed residues.
 
 Release 1.4 is commit 7126e99 (run 030), the kick enable (specification,
 section 4.4; interface, section 3.3) made as an ECO on release 1.3's
-routed top (implementation document, section 13). `make` builds release
-1.3 as before, then the ECO's stages in `build/ibfb_eco` from the patches
+routed top (implementation document, section 13). At that commit `make`
+builds release 1.3, then the ECO's stages in `build/ibfb_eco` from the patches
 in `eco/`, which `make eco-source` applies to a copy of the frozen sources
 under `build/eco/source`. The channel is not touched, and its views and
 abstract are release 1.3's. Release 1.4 differs from the design commit
@@ -334,9 +334,11 @@ signoff/pending with its figure and cause.
   without derates, lower than sign-off; the top's clock figures are taken
   from flat timing only.
 - `duplicates` finds like lines in the clock code (flow/top_clock.tcl,
-  flow/top_clock_eco.tcl, flow/top_ahb_strip.tcl against flow/cts.tcl),
-  in the RTL (the coefficient bank's slices, the filter's and the
-  combiner's pipelines) and between the two testbenches, left so.
+  flow/top_clock_eco.tcl, flow/top_ahb_strip.tcl against flow/cts.tcl, and
+  flow/clock_fanout.tcl's net walk and preamble against flow/cts.tcl and
+  flow/top_eco_shift.tcl), in the RTL (the coefficient bank's slices, the
+  filter's and the combiner's pipelines), between the two testbenches, and
+  in the set-up of the bridge tests' trials in tb/ibfb_tb.sv, left so.
 - A stricter copy of the kit's antenna deck, which does not count a diode
   that only a higher metal joins, found three nets at ratios of 200.9 to
   211.5 against 200 in release 1.1's GDS (run 018). It was not run on
