@@ -138,6 +138,10 @@ power at the workload            188.0 mW         190.8 mW
 top cells at synthesis           3,079            3,127
 ================================ ================ ================
 
+On the same build ``make -j 4 handoff`` read back all 20 views (HANDOFF
+PASS), ``make handoff-check`` passed, and ``make model-check`` gave MODEL
+CHECK PASS with 0 misses and 12 listed residues (0.026 to 0.029 ns).
+
 The top's thinnest setup is now the kick output from the enable in force
 of channel 1 to kick_data[23], whose 3.8 ns budget is fixed, and its
 thinnest hold the observation SRAM's write data at the fast corner. The
@@ -151,5 +155,4 @@ AHB read path reads +0.202 ns at sign-off.
 - The grade's levels were not signed off on the present sources. A build
   of them at 794c30d reached the top's routed clock step and was stopped to
   give the release its processors.
-- HANDOFF_NOTE
 - The stricter antenna deck of the closing notes was not run on this GDS.

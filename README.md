@@ -73,7 +73,7 @@ parasitics of both levels.
 | Clock pin slew, typical | 150 ps (sign-off; margin 130 ps at the top) | 59.8 ps (top), 53.0 ps (channel) | 794c30d, run 040 (signoff) |
 | Plain channels between the partitions | at most 40 um | 39.84 um (83 sites), die outline unchanged | 794c30d, run 040 (check_floorplan.py) |
 | Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | VIEW CHECK PASS: no optimistic item beyond the tolerance (worst 0.009 ns setup, 0.009 ns hold); pessimistic residues up to 0.075 ns setup and 0.046 ns hold, listed | 794c30d, run 040 (view_check.py) |
-| Hand-off models against their levels | as above | @MODEL@ | @MODEL_RUN@ |
+| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model (the views' guard, 0.026 to 0.029 ns), listed | 794c30d, run 040 (model_check.py) |
 | Static IR drop, channel | 2% | 0.082% | 794c30d, run 040 (signoff) |
 | Static IR drop, top | 1% | 0.144% (VDD and VSS pins on TopMetal2) | 794c30d, run 040 (signoff) |
 | Power at the workload | (reported) | 190.8 mW (channel alone 44.4 mW) | 794c30d, run 040 (signoff) |
@@ -121,12 +121,12 @@ final netlists and sign-off parasitics.
 
 ## Releases
 
-Release 1.6 is the commit that lands this README, built from commit 794c30d
-(run 040): the kick enable and the mended register bridge in the RTL, a new
+Release 1.6 is built from design commit 794c30d (run 040), and its release
+commit is the one that adds this paragraph: the kick enable and the mended register bridge in the RTL, a new
 top with plain channels of 39.84 um, and release 1.3's channel. Its
 `make signoff` gave `SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF
 PASS ibfb: 31 passed`, and every own check passed (`19 passed, 0 failed`). `signoff run --release` gave `SIGNOFF PASS
-ibfb_channel: 31 passed` and `SIGNOFF PASS ibfb: 32 passed` on the same build. @R16_HANDOFF@
+ibfb_channel: 31 passed` and `SIGNOFF PASS ibfb: 32 passed` on the same build. On that build `make -j 4 handoff` read back all 20 views (HANDOFF PASS), `make handoff-check` passed, and `make model-check` gave MODEL CHECK PASS with 0 misses and 12 listed residues.
 Every change since 794c30d is to documents, run records, the record rows
 of runs/signoff.csv and the pending list.
 
