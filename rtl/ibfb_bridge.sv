@@ -41,34 +41,47 @@ module ibfb_bridge (
   localparam int TIMEOUT_CYCLES = 1024;
 
   // Handshake
-  // Each request carries a tag, and the clk_smp side answers it on the
-  // acknowledge line of that tag, so that an acknowledge left over from an
-  // earlier request can be told from the answer.
-  logic             request;
-  logic             request_sync;
+  // Each request carries a tag, which alternates from one request to the
+  // next, and is raised on the request line of its tag. The clk_smp side
+  // answers it on the acknowledge line of the same tag once it has
+  // performed the access and written the result, or on the decline line of
+  // that tag when it has not performed it and never will. Every answer
+  // therefore names the request that it answers, whatever the
+  // synchronizers still hold of an earlier one.
+  logic [1:0]       request;
+  logic [1:0]       request_sync;
   logic [1:0]       acknowledge;
+  logic [1:0]       decline;
   logic [1:0]       acknowledge_sync;
-  logic             acknowledge_any;
+  logic [1:0]       decline_sync;
+  logic             answer_any;
 
   // Slave side
   logic [9:0]       wait_count;
-  logic [1:0]       settle_count;
+  logic             pending;
+  logic             current;
   logic             answered;
+  logic             declined;
+  logic             withdraw;
+  logic             withdrawn;
   logic             refuse;
   logic             complete;
   logic             timeout;
   logic             load;
   logic             raising;
-  logic             flush;
+  logic [1:0]       raised;
+  logic [1:0]       quiet;
   logic [11:0]      held_word;
   logic             held_write;
   logic [31:0]      held_wdata;
   logic             held_tag;
 
   // Register side
+  logic [1:0]       settle;
   logic             waiting;
   logic             idle;
   logic             channel_busy;
+  logic             answering;
   logic             serving_tag;
   logic             start;
   logic             control_hit;
@@ -88,20 +101,19 @@ module ibfb_bridge (
 
   // Synchronizers
   // The bridge's synchronizers take no reset. They keep sampling the far
-  // side through a local reset, so that each side sees the true level of
-  // the other's lines on its first edge after release.
-  ibfb_sync #(.WIDTH(1)) u_request_sync (
+  // side through a local reset.
+  ibfb_sync #(.WIDTH(2)) u_request_sync (
     .clock    (smp_clock),
     .reset_n  (1'b1),
     .data_in  (request),
     .data_out (request_sync)
   );
 
-  ibfb_sync #(.WIDTH(2)) u_acknowledge_sync (
+  ibfb_sync #(.WIDTH(4)) u_answer_sync (
     .clock    (ahb_clock),
     .reset_n  (1'b1),
-    .data_in  (acknowledge),
-    .data_out (acknowledge_sync)
+    .data_in  ({decline, acknowledge}),
+    .data_out ({decline_sync, acknowledge_sync})
   );
 
   ibfb_sync #(.WIDTH(1)) u_smp_reset_sync (
@@ -116,16 +128,24 @@ module ibfb_bridge (
   // ---------------------------------------------------------------
 
   // Access outcome
-  assign acknowledge_any = |acknowledge_sync;
-  assign answered        = request & acknowledge_sync[held_tag];
-  assign refuse          = access & (smp_reset | blocked);
-  assign complete        = access & ~refuse & answered & ~flush;
-  assign timeout         = access & ~refuse & ~complete & (wait_count == 10'(TIMEOUT_CYCLES - 1));
-  assign load            = access & ~refuse & ~timeout & ~request & ~raising & ~acknowledge_any
-                         & (settle_count == 2'd0);
+  // An access is pending from the edge that loads it until it ends. Only a
+  // pending access ends on an answer, and only on an answer of its own
+  // tag: an acknowledge completes it, a decline or a withdrawal ends it
+  // with ERROR. An access that is not pending is refused while the
+  // synchronized clk_smp reset is asserted or the bridge is blocked.
+  assign answer_any = |{decline_sync, acknowledge_sync};
+  assign current    = request[held_tag];
+  assign answered   = pending & current & acknowledge_sync[held_tag];
+  assign declined   = pending & current & decline_sync[held_tag] & ~answered;
+  assign withdrawn  = pending & current & withdraw & ~answered & ~declined;
+  assign refuse     = access & ~pending & (smp_reset | blocked);
+  assign complete   = access & answered;
+  assign timeout    = access & ~refuse & ~complete & ~declined & ~withdrawn
+                    & (wait_count == 10'(TIMEOUT_CYCLES - 1));
+  assign load       = access & ~pending & ~refuse & ~timeout & (request == 2'b00) & ~raising & ~answer_any;
 
-  assign done  = refuse | complete | timeout;
-  assign error = refuse | timeout | (complete & result_error);
+  assign done  = refuse | complete | declined | withdrawn | timeout;
+  assign error = refuse | declined | withdrawn | timeout | (complete & result_error);
   assign rdata = result_rdata;
 
   // Timeout
@@ -139,14 +159,29 @@ module ibfb_bridge (
     end
   end
 
+  always_ff @(posedge ahb_clock or negedge ahb_reset_n) begin
+    if (!ahb_reset_n) begin
+      pending <= 1'b0;
+    end else if (done) begin
+      pending <= 1'b0;
+    end else if (load) begin
+      pending <= 1'b1;
+    end
+  end
+
   // Request
-  // The request takes no clk_ahb reset. A request that rst_ahb_n withdrew
-  // could still be served by a stopped clk_smp side once it runs again,
-  // with the held access reloaded under it, so a raised request stays
-  // raised until an acknowledge answers it. The clk_smp reset clears it,
-  // also at power-up. The held access loads one edge before the request
-  // rises, from a flop that rst_ahb_n clears, so that a reset asserted at
-  // the load can't raise a request over a half-loaded access.
+  // The request takes no reset, so a raised request stays raised through
+  // rst_ahb_n until it is answered. The held access loads one edge before
+  // its request line rises, from a flop that rst_ahb_n clears.
+  // A request line falls when an answer of its tag is seen, or when the
+  // synchronized clk_smp reset is seen and the line rose at least three
+  // clk_ahb edges before. The synchronizer's first stage then took the
+  // reset as asserted on an edge at least one clk_ahb period after the line
+  // rose, so the clk_smp side was in reset with the line already high: on
+  // leaving reset it declines the line and never performs it. The same
+  // rule clears the request at power-up. raised records the last two edges
+  // on which raising was set, and takes no reset, so that rst_ahb_n can't
+  // hide a line that has just risen.
   always_ff @(posedge ahb_clock or negedge ahb_reset_n) begin
     if (!ahb_reset_n) begin
       raising <= 1'b0;
@@ -156,39 +191,23 @@ module ibfb_bridge (
   end
 
   always_ff @(posedge ahb_clock) begin
-    if (smp_reset || (request && acknowledge_any)) begin
-      request <= 1'b0;
-    end else if (raising && !acknowledge_any) begin
-      request <= 1'b1;
+    raised <= {raised[0], raising};
+  end
+
+  assign withdraw = smp_reset & (raised == 2'b00);
+
+  always_ff @(posedge ahb_clock) begin
+    if (withdraw) begin
+      request <= 2'b00;
+    end else begin
+      request <= request & ~(acknowledge_sync | decline_sync);
+    end
+    if (raising) begin
+      request[~held_tag] <= 1'b1;
     end
   end
 
-  // Wait after a clk_smp reset
-  // The clk_smp side answers a request that it finds raised as it leaves
-  // reset, up to two clk_ahb edges after the synchronized reset falls. No
-  // access loads until that answer has been seen.
-  always_ff @(posedge ahb_clock or negedge ahb_reset_n) begin
-    if (!ahb_reset_n) begin
-      settle_count <= '0;
-    end else if (smp_reset) begin
-      settle_count <= 2'd3;
-    end else if (settle_count != 2'd0) begin
-      settle_count <= settle_count - 2'd1;
-    end
-  end
-
-  // First handshake after a clk_ahb reset
-  // Its result belongs to no transfer: it answers a request raised before
-  // the reset, or else a STATUS read raised for it, and is dropped.
-  always_ff @(posedge ahb_clock or negedge ahb_reset_n) begin
-    if (!ahb_reset_n) begin
-      flush <= 1'b1;
-    end else if (answered) begin
-      flush <= 1'b0;
-    end
-  end
-
-  // Blocking after a timeout, until no request and no acknowledge is left
+  // Blocking after a timeout, until no request and no answer is left
   always_ff @(posedge ahb_clock or negedge ahb_reset_n) begin
     if (!ahb_reset_n) begin
       blocked <= 1'b0;
@@ -196,29 +215,40 @@ module ibfb_bridge (
       blocked <= 1'b0;
     end else if (timeout) begin
       blocked <= 1'b1;
-    end else if (!request && !raising && !acknowledge_any) begin
+    end else if (request == 2'b00 && !raising && !answer_any) begin
       blocked <= 1'b0;
     end
   end
 
   // Held access
-  // These registers take no reset and load only while the request and both
-  // synchronized acknowledges are low, so the register side never sees
-  // them change during an access. The tag alternates from one request to
-  // the next; the clk_smp reset clears it, which decides it at power-up.
+  // These registers take no reset and load only while both request lines
+  // and every synchronized answer are low, so the register side never sees
+  // them change while it can act on a request.
   always_ff @(posedge ahb_clock) begin
     if (load) begin
-      held_word  <= flush ? 12'h005 : access_word;
-      held_write <= access_write & ~flush;
+      held_word  <= access_word;
+      held_write <= access_write;
       held_wdata <= access_wdata;
     end
   end
 
+  // Tag
+  // The tag names the line raised last and changes as the next line rises.
+  // Lines alternate strictly, even where rst_ahb_n stops a raise, because
+  // a decline of a withdrawn line can arrive after the next access has
+  // loaded. The tag is cleared only while the synchronized clk_smp reset
+  // is asserted and both lines have been low for three edges, when the
+  // clk_smp side holds no answer and will give none to an earlier request.
+  // This decides it at power-up.
   always_ff @(posedge ahb_clock) begin
-    if (smp_reset) begin
-      held_tag <= 1'b0;
-    end else if (load) begin
+    quiet <= {quiet[0], request == 2'b00};
+  end
+
+  always_ff @(posedge ahb_clock) begin
+    if (raising) begin
       held_tag <= ~held_tag;
+    end else if (withdraw && !raising && request == 2'b00 && quiet == 2'b11) begin
+      held_tag <= 1'b0;
     end
   end
 
@@ -227,7 +257,7 @@ module ibfb_bridge (
   // ---------------------------------------------------------------
 
   // Decode of the held access
-  assign start           = idle & request_sync;
+  assign start           = idle & (request_sync[0] ^ request_sync[1]);
   assign control_hit     = (held_word == 12'h004);
   assign status_hit      = (held_word == 12'h005);
   assign align_hit       = (held_word == 12'h006);
@@ -262,15 +292,27 @@ module ibfb_bridge (
   // enable of the result can pulse while the reset is asserted. A channel
   // access launches reg_sel for one cycle and captures reg_rdata three
   // edges later, two edges after the channel took reg_sel.
+  //
+  // After the reset this side performs nothing until it has seen both
+  // request lines low. Its first two edges out of reset only settle, so
+  // that it reads the lines as sampled at least one clk_smp period after
+  // the release, when a line that was raised before the release reads
+  // high. From the third edge on, each line that reads high is declined:
+  // it was raised before the reset, and may have been performed already.
+  // Once both lines read low, each later rise is a new request, whose held
+  // access was loaded before the line rose.
   assign channel_capture = channel_busy & (channel_wait == 2'd2);
 
   always_ff @(posedge smp_clock or negedge smp_reset_n) begin
     if (!smp_reset_n) begin
+      settle       <= 2'b11;
       waiting      <= 1'b1;
       idle         <= 1'b0;
       channel_busy <= 1'b0;
+      answering    <= 1'b0;
       serving_tag  <= 1'b0;
       acknowledge  <= '0;
+      decline      <= '0;
       reg_sel      <= '0;
       reg_write    <= 1'b0;
       reg_addr     <= '0;
@@ -279,25 +321,22 @@ module ibfb_bridge (
       channel_wait <= '0;
     end else begin
       reg_sel <= '0;
+      settle  <= {1'b0, settle[1]};
 
-      // A request already high here was raised before the reset by a
-      // clk_ahb side that missed it, stopped through the reset, and may
-      // already have been served and seen acknowledged. It is answered on
-      // the other tag's line, which makes that side raise it again unless
-      // it completes on the earlier answer, and the result is left as it
-      // is, since that side may still be reading it.
-      if (waiting) begin
-        waiting <= 1'b0;
-        if (request_sync) begin
-          acknowledge[~held_tag] <= 1'b1;
-        end else begin
-          idle <= 1'b1;
+      // Each decline falls once its line reads low
+      decline <= decline & request_sync;
+
+      if (waiting && settle == 2'b00) begin
+        decline <= request_sync;
+        if (request_sync == 2'b00) begin
+          waiting <= 1'b0;
+          idle    <= 1'b1;
         end
       end
 
       if (start) begin
         idle        <= 1'b0;
-        serving_tag <= held_tag;
+        serving_tag <= request_sync[1];
         if (channel_access) begin
           channel_busy          <= 1'b1;
           reg_sel[page_channel] <= 1'b1;
@@ -307,7 +346,8 @@ module ibfb_bridge (
           channel               <= page_channel;
           channel_wait          <= '0;
         end else begin
-          acknowledge[held_tag] <= 1'b1;
+          answering                   <= 1'b1;
+          acknowledge[request_sync[1]] <= 1'b1;
         end
       end
 
@@ -315,11 +355,15 @@ module ibfb_bridge (
         channel_wait <= channel_wait + 2'd1;
         if (channel_capture) begin
           channel_busy             <= 1'b0;
+          answering                <= 1'b1;
           acknowledge[serving_tag] <= 1'b1;
         end
       end
 
-      if (acknowledge != '0 && !request_sync) begin
+      // The acknowledge falls, and this side idles, once the served line
+      // reads low
+      if (answering && !request_sync[serving_tag]) begin
+        answering   <= 1'b0;
         idle        <= 1'b1;
         acknowledge <= '0;
       end
@@ -343,7 +387,7 @@ module ibfb_bridge (
   // The clk_ahb side reads the result in any cycle in which a
   // synchronized acknowledge is high, so it must hold through them
   always_ff @(posedge ahb_clock) begin
-    if (acknowledge_any) begin
+    if (|acknowledge_sync) begin
       assert ($stable({result_error, result_rdata}));
     end
   end

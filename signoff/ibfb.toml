@@ -95,18 +95,18 @@ reason = "a transfer is taken when ahb_hsel, ahb_htrans[1] and ahb_hready are hi
 # The bridge's four-phase handshake (specification, section 10)
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bridge.request", "u_bridge.acknowledge"]
-reason = "the bridge's request into clk_smp and its two acknowledge lines into clk_ahb, each through a two-stage synchronizer (specification, section 10)"
+from   = ["u_bridge.request", "u_bridge.acknowledge", "u_bridge.decline"]
+reason = "the bridge's two request lines into clk_smp and its two acknowledge and two decline lines into clk_ahb, each through a two-stage synchronizer (specification, section 10)"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_bridge.held_word", "u_bridge.held_write", "u_bridge.held_wdata", "u_bridge.held_tag", "align_wdata"]
-reason = "the held access and its tag (align_wdata is the net of held_wdata[15:0]) load only while the request and both synchronized acknowledges are low, a raised request stays raised through a clk_ahb reset until it is acknowledged, and the clk_smp side reads them only while the synchronized request is high (specification, section 10)"
+from   = ["u_bridge.held_word", "u_bridge.held_write", "u_bridge.held_wdata", "align_wdata"]
+reason = "the held access (align_wdata is the net of held_wdata[15:0]) loads only while both request lines and every synchronized answer are low, one clk_ahb edge before its line rises. A raised line falls only on an answer of its tag, or once the clk_smp side has been reset with the line high, and that side never performs such a line. The clk_smp side reads the held access only on the edge on which it performs a line that it saw rise after both lines read low (specification, section 10)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["bridge_rdata", "u_bridge.result_error"]
-reason = "the access result (bridge_rdata is the net of result_rdata) is written on the clk_smp edge on which its acknowledge rises, and holds while either acknowledge is high and while the clk_smp reset is asserted, and the clk_ahb side reads it only while a synchronized acknowledge is high (specification, section 10)"
+reason = "the access result (bridge_rdata is the net of result_rdata) takes no reset and is written on the clk_smp edge on which its acknowledge rises. It is written again only for a request raised after the slave saw every answer low, so it holds while any synchronized acknowledge is high, and only then does the clk_ahb side read it (specification, section 10)"
 
 # Resets
 [[crossing]]

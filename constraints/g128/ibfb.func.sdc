@@ -124,32 +124,35 @@ set_max_delay 7.8125 -ignore_clock_latency -from [get_cells u_bridge.request*] \
 set_false_path -hold -from [get_cells u_bridge.request*] \
     -to [get_pins u_bridge.u_request_sync.first_stage*/D]
 
-# Bridge acknowledge into the clk_ahb synchronizer, bounded to one clk_ahb
+# Bridge answers into the clk_ahb synchronizer, bounded to one clk_ahb
 # period.
-set_max_delay 20.0 -ignore_clock_latency -from [get_cells u_bridge.acknowledge*] \
-    -to [get_pins u_bridge.u_acknowledge_sync.first_stage*/D]
-# Bridge acknowledge: the synchronizer absorbs any arrival, so no hold
-# check.
-set_false_path -hold -from [get_cells u_bridge.acknowledge*] \
-    -to [get_pins u_bridge.u_acknowledge_sync.first_stage*/D]
+set bridge_answers [get_cells {u_bridge.acknowledge* u_bridge.decline*}]
+set_max_delay 20.0 -ignore_clock_latency -from $bridge_answers \
+    -to [get_pins u_bridge.u_answer_sync.first_stage*/D]
+# Bridge answers: the synchronizer absorbs any arrival, so no hold check.
+set_false_path -hold -from $bridge_answers \
+    -to [get_pins u_bridge.u_answer_sync.first_stage*/D]
 
-# The held access and its tag change only while the request and both
-# acknowledges are low, and a raised request stays raised through a clk_ahb
-# reset, so they are stable two synchronizer stages before clk_smp reads
-# them. The low write data bits carry the name of the top's ALIGN write
-# net, which they drive.
+# The held access loads only while both request lines and every
+# synchronized answer are low, one clk_ahb edge before its line rises. A
+# raised line falls only on an answer of its tag, or after the clk_smp side
+# was reset with the line high, and that side never performs such a line.
+# So the held access is stable from one clk_ahb period before clk_smp can
+# see the line rise until the access is performed. The low write data bits
+# carry the name of the top's ALIGN write net, which they drive.
 set held_access [get_cells {u_bridge.held_word* u_bridge.held_write* u_bridge.held_wdata*
-    u_bridge.held_tag* align_wdata*}]
+    align_wdata*}]
 # Held access into clk_smp, bounded to one clk_smp period.
 set_max_delay 7.8125 -ignore_clock_latency -from $held_access -to [get_clocks clk_smp]
 # Held access: stable while clk_smp reads it, so no hold check.
 set_false_path -hold -from $held_access -to [get_clocks clk_smp]
 
 # The access result is written on the clk_smp edge on which its
-# acknowledge rises, and holds while either acknowledge is high and while
-# the clk_smp reset is asserted, so it is stable two synchronizer stages
-# before clk_ahb reads it. Its read data registers carry the name of the
-# top's net bridge_rdata, which they drive.
+# acknowledge rises. It takes no reset and is written again only for a
+# request raised after the slave has seen every answer low, so it holds
+# while any synchronized acknowledge is high, and clk_ahb reads it only
+# then, two synchronizer stages after it was written. Its read data
+# registers carry the name of the top's net bridge_rdata, which they drive.
 set access_result [get_cells {bridge_rdata* u_bridge.result_error*}]
 # Access result into clk_ahb, bounded to one clk_ahb period.
 set_max_delay 20.0 -ignore_clock_latency -from $access_result -to [get_clocks clk_ahb]
