@@ -319,7 +319,7 @@ place: place-channel place-top
 # ---------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------
-.PHONY: ci bench signoff fault-clock-span
+.PHONY: ci bench formal signoff fault-clock-span
 ci:
 	scripts/ci.sh
 
@@ -329,6 +329,11 @@ signoff:
 
 bench:
 	tb/run.sh
+
+# Proof of the register bridge handshake, and its covers
+formal:
+	sby -f -d $(BUILD)/formal/prove tb/ibfb_bridge_formal.sby prove
+	sby -f -d $(BUILD)/formal/cover tb/ibfb_bridge_formal.sby cover
 
 # Fault of the top's clock span check: one register moved far from its
 # leaf on the clock tree stage must stop the check

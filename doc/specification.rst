@@ -444,15 +444,17 @@ A reset of one domain alone has the following outcome.
   pipelines and coefficient banks, SWAP_ARMED, MARKER_FAULT and the capture
   state clear. KICK_ENABLE and the enables in force are set to 0xF, so every
   channel is enabled. kick_valid is low and the kicks are zero during reset.
-  Every bridge access gets ERROR while the synchronized copy of the reset is
-  asserted. An access in flight may or may not have been applied. After
-  release each channel primes. The observation SRAM contents are kept.
+  Every new bridge access gets ERROR while the synchronized copy of the
+  reset is asserted. An access in flight ends as section 10 gives, with ERROR
+  unless its answer was seen before the reset, and may or may not have been
+  applied. After release each channel primes. The observation SRAM contents
+  are kept.
 * rst_ahb_n alone: the AHB slave returns to idle with HREADYOUT high and
   ahb_hrdata zero. A bridge request already raised stays raised until the
-  clk_smp side acknowledges it, so that access is performed there, and its
-  result is dropped (section 10). rst_ahb_n also ends the blocked state of
-  section 10, and with clk_smp still stopped the next bridge access waits
-  1,024 cycles and times out again. The sample path runs on undisturbed, and
+  clk_smp side answers it, and its answer completes no transfer (section
+  10). rst_ahb_n also ends the blocked state of section 10, and with clk_smp
+  still stopped the next bridge access waits 1,024 cycles and times out
+  again. The sample path runs on undisturbed, and
   a capture in progress completes. KICK_ENABLE and the enables in force keep
   their values.
 
@@ -464,50 +466,58 @@ see the synchronized reset and then gets ERROR.
 ==================
 
 Registers in the clk_smp domain are reached through ``ibfb_bridge``, a
-four-phase handshake. The clk_ahb side holds the address, write flag and write
-data with a tag that alternates from one request to the next, and raises the
-request on the next edge. The clk_smp side synchronizes the request, performs the access once,
-returns read data and an error flag, and raises the acknowledge line of the
-request's tag. It writes the read data and error flag on the edge on which
-that acknowledge rises, and they hold while either acknowledge is high and
-while the clk_smp reset is asserted. The clk_ahb side completes the AHB
-transfer when the synchronized acknowledge of its tag rises, and drops the
-request. The clk_smp side drops the acknowledge when it sees the request low.
-An acknowledge on the other line answers an earlier request, so the clk_ahb
-side then drops the request without completing the transfer and raises it
-again once both acknowledges read low. The held address, data and tag take
-no reset and change only while the request and both acknowledges are low.
+four-phase handshake with two request lines and, for each, an acknowledge
+and a decline line. Each line crosses through a two-stage synchronizer. The
+clk_ahb side holds the address, write flag and write data, and on the next
+edge raises the request line of a tag that alternates from one request to
+the next. The clk_smp side performs an access once, on the edge on which it
+sees the line high, writes the read data and error flag, and raises the
+acknowledge line of the same tag. The read data and error flag take no reset
+and hold until the next access is performed. The clk_ahb side completes the
+AHB transfer when the synchronized acknowledge of its tag rises, and drops
+the request. The clk_smp side drops each answer when it sees that line low.
+The held access changes only while both request lines and every answer read
+low, so it is stable from before the clk_smp side can see a line rise until
+the access has been performed.
+
+A decline tells the clk_ahb side that its request was not performed and
+never will be. The clk_ahb side then drops the request and ends the transfer
+with ERROR. An answer on the other tag's lines belongs to an earlier request
+and completes nothing, and the next request waits until it reads low. Every
+answer therefore completes only the request that it answers, whatever a
+stopped or paused clock, a slow clk_smp or a reset of either side has left in
+the synchronizers.
 
 The bridge survives a reset of either side.
 
-* A clk_ahb reset leaves a raised request raised until it is acknowledged, so
-  the held access never changes while the clk_smp side can still read it, even
-  when clk_smp is stopped. The first handshake after the reset carries no
-  transfer and its result is dropped. It is the request that the reset found
-  raised, or else a read of STATUS raised for it, and the access is then
-  raised again. No access before the reset ever completes a later access. The
-  first bridge access after rst_ahb_n takes one handshake more, and waits
-  while clk_smp is stopped.
-* After a clk_smp reset, that side accepts a request only once it has seen the
-  request low. A request that is already high when that side leaves reset was
-  raised before the reset by a clk_ahb side that missed the reset, which
-  happens only when clk_ahb was stopped through it. That side may already
-  have seen the request's answer from before the reset, and it then
-  completes the transfer with that result. Otherwise the request is answered
-  on the other acknowledge line, leaving the result as it was, so the clk_ahb
-  side raises it again and it is performed after the reset.
+* A clk_ahb reset leaves a raised request raised until it is answered, so the
+  held access never changes while the clk_smp side can still read it, even
+  when clk_smp is stopped. The answer to that request completes no transfer.
+  A bridge access after rst_ahb_n waits for it, and with clk_smp stopped the
+  access times out (see below). No access before the reset ever completes a
+  later access.
+* After a clk_smp reset, that side performs nothing until it has seen both
+  request lines low. Its first two edges out of reset only settle. From its
+  third edge it declines every line that reads high, because such a request
+  was raised before the reset and may have been performed already. A line
+  that rises after both have read low is a new request and is performed
+  normally.
 * While the synchronized clk_smp reset is asserted, the slave answers ERROR to
-  every bridge access without raising the request, and drops a request that is
-  raised. No access is loaded until three clk_ahb edges after the
-  synchronized reset falls, by which time an answer that the clk_smp side
-  gives on leaving reset has been seen.
+  every new bridge access without raising a request. A raised request that
+  rose at least three clk_ahb edges before the synchronized reset was seen is
+  withdrawn, and its transfer ends with ERROR. The clk_smp side was then in
+  reset with the line already high, so it never performs such a request. A
+  transfer whose request is declined or withdrawn ends with ERROR, and one
+  whose answer was already seen before the reset ends OKAY with that answer.
+  The tag is cleared only while the synchronized reset is asserted and both
+  lines have been low for three clk_ahb edges, which decides it at power-up.
 * An access that has waited 1,024 clk_ahb cycles (a stopped sample clock)
   ends with ERROR. The request and the held address and data are kept. Until
-  no request and no acknowledge is left, a clk_smp reset has been seen or
+  no request and no answer is left, a clk_smp reset has been seen or
   rst_ahb_n has been asserted, every later bridge access gets ERROR without
-  raising a request, and BRIDGE_BLOCKED reads 1. When an acknowledge rises
-  the request is dropped. A write that ends with a timeout may or may not
-  have been applied.
+  raising a request, and BRIDGE_BLOCKED reads 1. A write that ends with a
+  timeout, a decline after rst_smp_n or a withdrawal may or may not have been
+  applied.
 
 10.1 Read data
 --------------

@@ -21,9 +21,10 @@ tb/ibfb_tb.sv             clocks, pins, case player, checks, channel model,
                           tests
 tb/ahb_master.sv          AHB-Lite master, bus HREADY, protocol monitor
 tb/run.sh                 Verilator build and runs, four at a time
-tb/ibfb_bridge_formal.sv  harness of the proof of the bridge's reset wait
-                          (section 2.5)
-tb/ibfb_bridge_formal.sby SymbiYosys script of that proof
+tb/ibfb_bridge_formal.sv  harness of the proof of the bridge handshake
+                          (section 2.6)
+tb/ibfb_bridge_formal.sby SymbiYosys script of that proof and its covers
+tb/ibfb_sync_formal.sv    the proof's model of ibfb_sync
 tests/cases/NAME/         case files written by model/generate_cases.py
 ========================= =====================================================
 
@@ -556,20 +557,52 @@ to 10.5 ns and at 14 to 16.5 ns (8 trials). With tag 0 the write was right
 at every point in a scratch run, and the assertion fired at the same
 points.
 
-A proof in SymbiYosys covers the other side of request_at_release. The
-harness holds the bridge with both reset synchronizers, leaves both clocks
-and every other input free, and holds each reset for four clk_ahb rising
-edges, which is the specification's rule (section 9.3) when clk_ahb is the
-slower running clock.
-Under these assumptions the clk_smp side never leaves its reset wait with
-the synchronized request high, and the bridge's result assertion holds: the
-access result never changes in a clk_ahb cycle in which a synchronized
-acknowledge is high. The harness starts the acknowledge synchronizer low,
-as the resets leave it, because the assertion compares with the step
-before. The command is ``sby -f -d build/formal tb/ibfb_bridge_formal.sby``,
-run from the project's root, and it ends in PASS in about 12 s on the
-present RTL. On release 1.4's bridge, with the same assertion added, it
-fails at step 3.
+2.6 Proof of the bridge handshake
+---------------------------------
+
+A proof in SymbiYosys covers the bridge's handshake under every timing of
+its two clocks. The harness holds the bridge with both reset synchronizers
+and a model of the AHB slave, which holds an access with its address and
+data until the bridge ends it. Both clocks run, stop and restart freely at
+any step, so either clock can be stopped through a reset of the other
+domain, and clk_smp can be paused or slower than clk_ahb. Power-up holds
+both resets for four edges of each clock, and later pulses of either reset
+have no length rule. The proof's model of ``ibfb_sync`` lets each bit of the
+first stage take the level before or after a change one step ahead of its
+edge, as a metastable flop can resolve to either. The properties, each
+checked from the end of power-up, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Property
+     - Statement
+   * - One line
+     - At most one request line is high.
+   * - Performance
+     - The clk_smp side performs only a line that is raised, of the tag
+       that the held access belongs to, at most once for each rise, and
+       never after the line fell without its acknowledge.
+   * - Completion
+     - A transfer that completes reads the result written when its own
+       request was performed.
+   * - Withdrawal
+     - No line is withdrawn while the clk_smp side performs it or holds its
+       acknowledge.
+   * - Result
+     - The bridge's own assertion: the access result never changes in a
+       clk_ahb cycle in which a synchronized acknowledge is high.
+
+``make formal`` runs the proof and the covers, and CI runs it on every
+landing. On the present RTL the proof
+ends in PASS in 66 s, and the covers reach a completion, a decline and a
+withdrawal within 29 steps. Three drafts of the present bridge failed it:
+one that settled for a single clk_smp edge after reset (step 29), one that
+cleared the tag at each withdrawal (step 42) and one that changed the tag at
+the load rather than at the rise (step 50). The proof leaves out the real
+slave and the registers behind the bridge, and it checks no liveness: that
+an access ends within the 1,024-cycle timeout is left to the testbench.
 
 3 Figures
 =========

@@ -35,8 +35,9 @@ start signoff_function_channel signoff run signoff/ibfb_channel.toml --only $fun
 step model_cases   python3 model/generate_cases.py --check
 step model_tests   python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
-# Reset simulation
+# Reset simulation and the bridge proof
 step reset_x       scripts/check_reset_x.sh build/ci/reset_x
+step bridge_proof  make formal
 
 # Flow through global placement of the channel, and the top's netlist
 step flow_channel    make place-channel
