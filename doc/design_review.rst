@@ -627,9 +627,10 @@ rising edge. The change and each finding are given in the following table.
        line of that tag, and the result written only on the edge on which
        its acknowledge rises.
      - (change)
-     - Specification, sections 9.3 and 10.
+     - Specification, sections 9.3 and 10. Release 1.7 raises each request
+       on its tag's own line and adds a decline line for each tag.
      - stale_restart, reset_completion; the bridge proof (verification,
-       section 2.5)
+       section 2.6)
    * - B1
      - A write is acknowledged, rst_ahb_n falls and clk_smp stops. The next
        access waits for the old acknowledge to fall, clk_smp restarts so
@@ -646,9 +647,9 @@ rising edge. The change and each finding are given in the following table.
        rewriting the result near the restarting clk_ahb edge, which can
        split the slave's state and hang it.
      - fault
-     - Such a request is answered on the other tag's line and the result
-       is left as it is. The clk_ahb side completes on the earlier answer or
-       raises the request again.
+     - Release 1.7: such a request is declined on its own tag's decline
+       line and the result is left as it is. The clk_ahb side completes on
+       the earlier answer or ends the transfer with ERROR.
      - stopped_completion; the bridge proof of the result assertion
    * - B3
      - A flush request times out with clk_smp stopped, rst_smp_n falls and
@@ -658,8 +659,9 @@ rising edge. The change and each finding are given in the following table.
        answer completed the new request, and a later ALIGN write was
        performed twice and read back its own data.
      - fault
-     - No access loads until three clk_ahb edges after the synchronized
-       clk_smp reset falls, so such an answer is seen first.
+     - Release 1.7: each request line has its own acknowledge and decline
+       lines, and the lines alternate strictly, so the old request's answer
+       names its own line and completes nothing else.
      - refused_flush
    * - B4
      - rst_ahb_n asserted within the setup time of the edge that raises a

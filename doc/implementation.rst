@@ -1780,15 +1780,41 @@ sign-off configurations now name the kit's cell library at each corner
 15.1 Bridge
 -----------
 
-The clk_ahb side of the bridge loads the held access, its tag and the flush
-choice on one edge and raises the request on the next, from a flop that
-rst_ahb_n clears. The request itself takes no clk_ahb reset and falls only
-on an acknowledge or the synchronized clk_smp reset. Each of the two
-acknowledge lines has its own synchronizer stage in the two-bit
-``u_acknowledge_sync``, and both count as one crossing in the constraints
-and the sign-off configuration. The clk_smp side's sequence is one flop a
-step (``waiting``, ``idle``, ``channel_busy``), so that no write enable of
-the result is decoded from a state register that the reset clears. The new
-flops of the clk_ahb side, ``raising`` and ``settle_count``, take no signal
-of the other domain but through ``u_smp_reset_sync``. The bridge's area grows
-by a few flops, and each access takes one clk_ahb cycle more.
+Release 1.6's bridge carried one request line and two acknowledge lines.
+Release 1.7 replaced it, and section 16.1 describes the present one.
+
+16 Release 1.7: the bridge mended again
+=======================================
+
+Release 1.7 mends the register bridge for an answer that the clk_smp side
+gave, on leaving its reset, to a request that the clk_ahb side had already
+completed or withdrawn, and that then completed the next access
+(specification, section 10). The change is confined to ``ibfb_bridge``, so
+the channel's inputs are unchanged and its stages give run 024's databases.
+The top is laid out afresh from the new RTL with release 1.6's floorplan and
+settings.
+
+16.1 Bridge
+-----------
+
+The clk_ahb side raises each request on the line of its tag,
+``request[1:0]``, and the clk_smp side answers on ``acknowledge[1:0]`` or
+``decline[1:0]`` of the same tag. The request lines cross in the two-bit
+``u_request_sync`` and the four answer lines in ``u_answer_sync``. The held
+access loads on one edge and its line rises on the next, from ``raising``,
+which rst_ahb_n clears. The tag changes on the rising edge of a line, not at
+the load, so lines alternate strictly even where rst_ahb_n stops a raise.
+``pending`` marks the access that owns the raised line, and only it ends on
+an answer. A line falls on an answer of its tag, or on the synchronized
+clk_smp reset where ``raised``, the record of the last two raises, is clear.
+``raised`` and ``quiet`` take no reset, so that rst_ahb_n can't hide a line
+that has just risen or fallen.
+
+The clk_smp side's sequence is one flop a step (``waiting``, ``idle``,
+``channel_busy``, ``answering``), each cleared by the reset, with the
+two-bit ``settle`` ahead of the first decision after the reset. The access
+result takes no reset and is written only with an acknowledge. held_tag is no
+longer read in clk_smp, so it left the held-access exception of the
+constraints. The bridge has 205 flops in a generic Yosys synthesis, 14 more
+than release 1.6's, and a bridge access takes the same number of wait states
+(six for a KICK_ENABLE write in the kick_enable run).
