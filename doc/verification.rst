@@ -166,7 +166,7 @@ invalid          invalid
 saturation       saturation
 power_up_ahb     ahb_power_up, ahb
 reset_smp_bridge reset_completion, request_at_release, reset_smp,
-                 stopped_completion
+                 stopped_completion, reset_sweep
 reset_ahb_bridge stale_restart, stale_acknowledge, reset_ahb,
                  timeout_unblock, refused_flush
 kick_enable      enable_register, enable_boundary, enable_wrap,
@@ -305,6 +305,14 @@ second-review case or weakness of section 7.
        clk_smp side's renewed acknowledge
      - 9.3, 10
      - W7
+   * - reset_sweep
+     - own traffic (section 2.6)
+     - an access cut by rst_smp_n with clk_ahb stopped at each of its
+       cycles, then a second access in the first cycle after it ends, with
+       clk_ahb and clk_smp restarted in sub-cycle steps at clk_smp periods
+       of 8.474 to 60 ns
+     - 9.3, 10, 10.1
+     - none
    * - refused_flush
      - own traffic (section 2.5)
      - a timed-out flush handshake, then rst_smp_n with clk_ahb stopped and
@@ -570,6 +578,79 @@ before. The command is ``sby -f -d build/formal tb/ibfb_bridge_formal.sby``,
 run from the project's root, and it ends in PASS in about 12 s on the
 present RTL. On release 1.4's bridge, with the same assertion added, it
 fails at step 3.
+
+2.6 Bridge accesses across rst_smp_n
+------------------------------------
+
+reset_sweep cuts a bridge access, the old access, with rst_smp_n while
+clk_ahb is stopped, and presents a new access in the first cycle after the
+old one ends. Each access reads or writes ALIGN, KICK_ENABLE or word 0x014
+of channel 1's page. Before each trial the old access's register is written
+to a value other than its reset value (0x4B2D, 0x7 and 0x6C3A91E5), and
+written values change from trial to trial. The old access is taken 0.1,
+0.7 or 0.3 of a clk_smp period after a clk_smp edge, once the last
+handshake has returned to zero. clk_ahb is held low from the falling edge
+after any edge from the one that takes the transfer to the one that starts
+its last wait state. rst_smp_n falls 0.3 of a period after the next clk_smp
+edge and is held for five clk_smp periods. clk_ahb rises again at an offset
+from the clk_smp edge on which that side leaves reset, the second after the
+release. The test changes the clk_smp period itself, and returns to the
+run's period at the end.
+
+The checks are made at the ports, as follows.
+
+* Both transfers must end within 64 clk_ahb cycles of the restart.
+* An OKAY read by the old access must return the value before the reset.
+  The reset value is accepted instead only when clk_ahb stopped before the
+  request rose, on the second clk_ahb edge after the transfer was taken.
+* An OKAY read by the new access must return the register's value after
+  the reset. An old write is accepted there only if it may have been
+  applied after the reset, that is, if it ended with ERROR or its request
+  rose after the restart.
+* An OKAY write by the new access must leave the register's value before
+  it on ahb_hrdata, or zero for the coefficient word.
+* LINK must read 0 within 1 us of the trial, and the three registers must
+  then read back with OKAY. Each value must show every OKAY write applied
+  exactly once and every ERROR write applied once or not at all.
+
+The testbench's own ahb_hrdata expectations for these registers are
+suspended during the test, since the trial gives them. After a failed trial
+both resets are pulsed, so that the next trial starts clean. The three
+sweeps, each with a summary line, are given in the following table.
+
+======= ================= ===================================================
+Sweep   clk_smp           Trials
+======= ================= ===================================================
+fault   40 ns             KICK_ENABLE read, then ALIGN read, at phases 0.1
+                          and 0.7 and every stop, with clk_ahb 3.9 ns after
+                          the release edge (71.9 ns after rst_smp_n rises),
+                          and 0.1 and 6.1 ns before it (63 trials)
+periods 8.474, 14, 25, 40 each register's read and write on alternate stops;
+        and 60 ns         the new access, the phase and the restart, from
+                          0.75 of a period before the release edge in
+                          quarter periods, rotate with the stop (156 trials)
+pause   8.474 ns, held    clk_ahb 5 ns after the release edge and clk_smp
+        low after the     36 ns after that, for KICK_ENABLE then ALIGN at
+        release edge      every phase and stop, then every old kind with
+                          clk_ahb from 6 ns before to 8 ns after the release
+                          edge and clk_smp 16 to 48 ns after clk_ahb (62
+                          trials)
+======= ================= ===================================================
+
+Every trial passes on the mended bridge. On release 1.6's bridge 76 of the
+281 trials fail. In 47 an old read ends with OKAY and a value other than
+the one before the reset, although its request rose before the reset.
+Every one of them that the log shows holds the reset value, so the read was
+performed again after the reset. In 6 the new access ends with OKAY and a
+stale result, for example a coefficient word read that returns 0x6C3A91E5
+after the reset. In 20 a register reads back an old write's value that the
+reset should have cleared, so the write was applied twice or after the
+reset, and in 3, all at 60 ns, the transfers are still open after 64
+cycles. The KICK_ENABLE then ALIGN read of the fault sweep does not return
+0x7 at any of its points, and the bridge's result assertion does not fire.
+The test takes 3.1 to 4.8 s of processor time, and the reset_smp_bridge run
+6.8 to 10.4 s, in the build of ``tb/run.sh`` on a machine loaded with layout
+runs.
 
 3 Figures
 =========

@@ -1013,6 +1013,7 @@ module ibfb_tb;
   bit          align_known;
   logic [3:0]  kick_enable_last;
   bit          kick_enable_known;
+  bit          bus_untracked;
 
   initial begin
     bus_expected = '0;
@@ -1022,6 +1023,7 @@ module ibfb_tb;
     bus_address = '0;
     bus_is_write = 1'b0;
     bus_waits = 0;
+    bus_untracked = 1'b0;
     align_last = '0;
     align_known = 1'b1;
     kick_enable_last = 4'hF;
@@ -1081,7 +1083,10 @@ module ibfb_tb;
       bus_reset_edges = 0;
       c = page_channel(bus_address);
       if (bus_phase && ahb_hreadyout && !ahb_hresp) begin
-        if (!bus_is_write) begin
+        // A test that judges these values itself sets bus_untracked
+        if (bus_untracked)
+          bus_lost(bus_address);
+        else if (!bus_is_write) begin
           if (c >= 0) begin
             channel_last_read[c] = ahb_hrdata;
             channel_last_known[c] = 1'b1;
@@ -1899,6 +1904,8 @@ module ibfb_tb;
         test_timeout_unblock();
       "stopped_completion":
         test_stopped_completion();
+      "reset_sweep":
+        test_reset_sweep();
       "refused_flush":
         test_refused_flush();
       "enable_register":
@@ -1928,6 +1935,8 @@ module ibfb_tb;
         test_reset_smp();
         next_test();
         test_stopped_completion();
+        next_test();
+        test_reset_sweep();
       end
       "reset_ahb_bridge": begin
         test_stale_restart();
@@ -3638,6 +3647,471 @@ module ibfb_tb;
     end
     $display("refused_flush: %0d trials, %0d failed", trials, bad_count);
     reg_expect(ADDR_LINK, 32'h0, "LINK after the refused flush sweep");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Bridge accesses across rst_smp_n with stopped clocks
+  // ---------------------------------------------------------------
+
+  localparam int SWEEP_BOUND = 64;
+
+  // Phases of the old access after a clk_smp edge
+  // At 40 ns the first two put a clk_ahb rising edge less than half a
+  // clk_ahb period after each clk_smp edge, and the third one more.
+  real sweep_phases [3] = '{0.1, 0.7, 0.3};
+  int  sweep_waits [3][3];
+
+  // Registers of the sweep
+  // Kinds 0 to 2 read ALIGN, KICK_ENABLE and a coefficient word of channel
+  // 1, and kinds 3 to 5 write them.
+  function automatic logic [13:0] sweep_address(input int register);
+    case (register)
+      0:       return ADDR_ALIGN;
+      1:       return ADDR_KICK_ENABLE;
+      default: return page(1) + 14'h014;
+    endcase
+  endfunction
+
+  function automatic string sweep_name(input int register);
+    case (register)
+      0:       return "ALIGN";
+      1:       return "KICK_ENABLE";
+      default: return "coefficient word";
+    endcase
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    if (kind >= 3)
+      return {sweep_name(kind % 3), " write"};
+    return {sweep_name(kind % 3), " read"};
+  endfunction
+
+  function automatic logic [31:0] sweep_reset_value(input int register);
+    return register == 1 ? 32'hF : 32'h0;
+  endfunction
+
+  function automatic logic [31:0] sweep_before_value(input int register);
+    case (register)
+      0:       return 32'h0000_4B2D;
+      1:       return 32'h0000_0007;
+      default: return 32'h6C3A_91E5;
+    endcase
+  endfunction
+
+  // Written values differ from the values above, between the old and the
+  // new access, and from one trial to the next
+  function automatic logic [31:0] sweep_write_value(input int register, input bit new_access, input int trial);
+    case (register)
+      0:       return (new_access ? 32'h2000 : 32'h1000) + 32'(trial % 4096);
+      1:       return new_access ? 32'(8 + trial % 7) : 32'(1 + trial % 6);
+      default: return (new_access ? 32'h7200_0000 : 32'h7100_0000) + 32'(trial);
+    endcase
+  endfunction
+
+  // Values that each register may hold
+  logic [31:0] sweep_allowed [3][3];
+  int          sweep_allowed_count [3];
+
+  function automatic void allow_only(input int register, input logic [31:0] value);
+    sweep_allowed[register][0] = value;
+    sweep_allowed_count[register] = 1;
+  endfunction
+
+  function automatic bit is_allowed(input int register, input logic [31:0] value);
+    for (int i = 0; i < sweep_allowed_count[register]; i++)
+      if (sweep_allowed[register][i] === value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void allow_also(input int register, input logic [31:0] value);
+    if (!is_allowed(register, value) && sweep_allowed_count[register] < 3) begin
+      sweep_allowed[register][sweep_allowed_count[register]] = value;
+      sweep_allowed_count[register]++;
+    end
+  endfunction
+
+  function automatic string allowed_text(input int register);
+    string text;
+    text = $sformatf("0x%08h", sweep_allowed[register][0]);
+    for (int i = 1; i < sweep_allowed_count[register]; i++)
+      text = {text, $sformatf(" or 0x%08h", sweep_allowed[register][i])};
+    return text;
+  endfunction
+
+  // Transfer taken the given fraction of a period after a clk_smp edge
+  // The wait lets the handshake of the last access return to zero first,
+  // so that the bridge loads the transfer on the edge after it is taken.
+  task automatic sweep_place(input real phase, output real taken);
+    #(3.0 * smp_period + 40.0);
+    taken = time_of_edge(edge_count + longint'($ceil(55.0 / smp_period)) + 1) + phase * smp_period;
+    place_ahb_edge(taken);
+    master.clear();
+    master.first_sample_ns = taken;
+  endtask
+
+  // Failures of the current sweep by kind
+  int sweep_failures [4];
+
+  function automatic void sweep_fail(input string test, input int kind, input string text);
+    string names [4] = '{"old access", "new access", "read-back", "service"};
+    sweep_failures[kind]++;
+    fail({test, " ", names[kind]}, text);
+  endfunction
+
+  // LINK at 0 within a microsecond
+  task automatic sweep_link_clear(input string test, input string what, output bit bad);
+    logic [31:0] link;
+    logic error;
+    real deadline;
+
+    bad = 1'b0;
+    deadline = $realtime + 1000.0;
+    bus_read(ADDR_LINK, link, error);
+    while ((error || link !== 32'h0) && $realtime < deadline)
+      bus_read(ADDR_LINK, link, error);
+    if (error || link !== 32'h0) begin
+      bad = 1'b1;
+      sweep_fail(test, 3, $sformatf("%s: LINK reads 0x%08h%s 1000 ns after the trial", what, link, error_note(error)));
+    end
+  endtask
+
+  // Both resets after a failed trial, so that the next one starts clean
+  task automatic sweep_recover(input string test);
+    bit bad;
+    ahb_running = 1'b1;
+    smp_running = 1'b1;
+    reset_both();
+    repeat (4) @(posedge clk_ahb);
+    sweep_link_clear(test, "recovery", bad);
+  endtask
+
+  // Reset trial
+  // The old access is taken on edge T, placed at the phase of the given
+  // index after a clk_smp edge, and clk_ahb is held low from the
+  // falling edge after edge T + stop, before the slave ends the access.
+  // rst_smp_n falls 0.3 of a period after the next clk_smp edge, for five
+  // clk_smp periods. clk_ahb rises again ahb_offset from the clk_smp edge
+  // on which that side leaves reset, the second after the release. With
+  // pause set, clk_smp is held low after that edge and runs again
+  // smp_offset after the restart of clk_ahb. The new access is presented in
+  // the first cycle after the old one ends.
+  bit sweep_finished;
+  int sweep_trials;
+
+  task automatic sweep_trial(input string test, input bit pause, input int phase, input int stop, input real ahb_offset,
+                             input real smp_offset, input int old_kind, input int new_kind, output bit bad,
+                             output bit old_error, output bit new_error);
+    int old_register;
+    int new_register;
+    bit old_write;
+    bit new_write;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic error;
+    real taken;
+    real restart;
+    real deadline;
+    bit unserved;
+    string what;
+
+    old_register = old_kind % 3;
+    new_register = new_kind % 3;
+    old_write = old_kind >= 3;
+    new_write = new_kind >= 3;
+    old_value = sweep_write_value(old_register, 1'b0, sweep_trials);
+    new_value = sweep_write_value(new_register, 1'b1, sweep_trials);
+    sweep_trials++;
+    what = $sformatf("%0.3f ns, %s then %s, T at %0.2f, stop after T + %0d, clk_ahb at %0.2f ns", smp_period,
+                     kind_name(old_kind), kind_name(new_kind), sweep_phases[phase], stop, ahb_offset);
+    if (pause)
+      what = {what, $sformatf(", clk_smp %0.2f ns later", smp_offset)};
+    bad = 1'b0;
+    old_error = 1'b0;
+    new_error = 1'b0;
+    watchdog_ns = $realtime + 5.0e4;
+
+    // Old register's value before the reset
+    bus_write(sweep_address(old_register), sweep_before_value(old_register), error);
+    if (error) begin
+      sweep_fail(test, 3, $sformatf("%s: %s write before the trial got ERROR", what, sweep_name(old_register)));
+      bad = 1'b1;
+      sweep_recover(test);
+      return;
+    end
+    for (int r = 0; r < 3; r++)
+      allow_only(r, sweep_reset_value(r));
+
+    // Old and new access
+    master.acquire();
+    sweep_place(sweep_phases[phase], taken);
+    master.add(NONSEQ, old_write, sweep_address(old_register), old_value);
+    master.add(IDLE, 1'b0, '0, '0, 3'd2, 1'b0);
+    master.add(NONSEQ, new_write, sweep_address(new_register), new_value);
+    sweep_finished = 1'b0;
+    fork
+      begin
+        master.run();
+        sweep_finished = 1'b1;
+      end
+    join_none
+
+    // Stop and reset
+    #(taken + AHB_PERIOD * real'(stop) + 2.0 - $realtime);
+    ahb_running = 1'b0;
+    @(negedge clk_ahb);
+    @(posedge clk_smp);
+    #(0.3 * smp_period);
+    rst_smp_n = 1'b0;
+    #(5.0 * smp_period);
+    rst_smp_n = 1'b1;
+    smp_release_edge = edge_count;
+    restart = time_of_edge(edge_count + 2) + ahb_offset;
+
+    // Restarts
+    fork
+      begin
+        #(restart - $realtime);
+        ahb_running = 1'b1;
+      end
+      if (pause) begin
+        repeat (2) @(posedge clk_smp);
+        smp_running = 1'b0;
+        #(restart + smp_offset - $realtime);
+        smp_running = 1'b1;
+      end
+    join
+
+    // Both transfers end
+    deadline = $realtime + real'(SWEEP_BOUND) * AHB_PERIOD;
+    while (!sweep_finished && $realtime < deadline)
+      @(posedge clk_ahb);
+    if (!sweep_finished) begin
+      sweep_fail(test, 3, $sformatf("%s: transfers still open %0d cycles after the restart", what, SWEEP_BOUND));
+      bad = 1'b1;
+      reset_both();
+      wait (sweep_finished);
+      master.release_bus();
+      repeat (4) @(posedge clk_ahb);
+      sweep_link_clear(test, "recovery", unserved);
+      return;
+    end
+
+    // Old access
+    // The request rises on the second clk_ahb edge after T. A stop before
+    // it leaves the old access to be performed after the reset.
+    old_error = master.result_error[0] || master.result_aborted[0];
+    data = master.result_rdata[0];
+    if (!old_write) begin
+      expected = stop >= 2 ? sweep_before_value(old_register) : sweep_reset_value(old_register);
+      if (!old_error && data !== expected) begin
+        bad = 1'b1;
+        sweep_fail(test, 0, $sformatf("%s: old read ends OKAY with 0x%08h, expected 0x%08h", what, data, expected));
+      end
+    end
+    else if (!old_error) begin
+      if (stop < 2)
+        allow_only(old_register, old_value);
+    end
+    else
+      allow_also(old_register, old_value);
+
+    // New access
+    // An OKAY write leaves the value before it on ahb_hrdata, zero for a
+    // coefficient word, whose page has not been read since the reset.
+    new_error = master.result_error[2] || master.result_aborted[2];
+    data = master.result_rdata[2];
+    master.release_bus();
+    if (!new_error && !new_write) begin
+      if (is_allowed(new_register, data))
+        allow_only(new_register, data);
+      else begin
+        bad = 1'b1;
+        sweep_fail(test, 1, $sformatf("%s: new read ends OKAY with 0x%08h, expected %s", what, data,
+                                      allowed_text(new_register)));
+      end
+    end
+    else if (!new_error) begin
+      if (new_register == 2 ? data !== 32'h0 : !is_allowed(new_register, data)) begin
+        bad = 1'b1;
+        sweep_fail(test, 1, $sformatf("%s: new write ends OKAY with ahb_hrdata 0x%08h, expected %s", what, data,
+                                      new_register == 2 ? "0x00000000" : allowed_text(new_register)));
+      end
+      allow_only(new_register, new_value);
+    end
+    else if (new_write)
+      allow_also(new_register, new_value);
+
+    // Bridge served again, with every write in place once
+    repeat (8) @(posedge clk_ahb);
+    if (!bad) begin
+      sweep_link_clear(test, what, bad);
+      for (int r = 0; r < 3 && !bad; r++) begin
+        bus_read(sweep_address(r), data, error);
+        if (error || !is_allowed(r, data)) begin
+          bad = 1'b1;
+          sweep_fail(test, 2, $sformatf("%s: %s reads 0x%08h%s after the trial, expected %s", what, sweep_name(r),
+                                        data, error_note(error), allowed_text(r)));
+        end
+      end
+    end
+    if (bad)
+      sweep_recover(test);
+  endtask
+
+  // Wait states of each register and phase at the current period, without reset
+  task automatic measure_waits(input string test);
+    real taken;
+    repeat (4) @(posedge clk_smp);
+    for (int phase = 0; phase < 3; phase++)
+      for (int r = 0; r < 3; r++) begin
+        master.acquire();
+        sweep_place(sweep_phases[phase], taken);
+        master.add(NONSEQ, 1'b0, sweep_address(r), '0);
+        master.run();
+        sweep_waits[phase][r] = master.result_waits[0];
+        if (master.result_error[0] || master.result_aborted[0] || sweep_waits[phase][r] < 2)
+          fail(test, $sformatf("%0.3f ns: %s read at %0.2f without reset: %0d wait states%s", smp_period,
+                               sweep_name(r), sweep_phases[phase], sweep_waits[phase][r],
+                               error_note(master.result_error[0])));
+        master.release_bus();
+      end
+  endtask
+
+  task automatic sweep_summary(input string test, input int trials, input int old_errors, input int new_errors,
+                               input int failed);
+    $display("%s: %0d trials, %0d old and %0d new accesses ended with ERROR, %0d trials failed (old access %0d, new access %0d, read-back %0d, service %0d)",
+             test, trials, old_errors, new_errors, failed, sweep_failures[0], sweep_failures[1], sweep_failures[2],
+             sweep_failures[3]);
+    for (int k = 0; k < 4; k++)
+      sweep_failures[k] = 0;
+  endtask
+
+  // Sweeps
+  // Every stop from the taking edge to the slave's last wait state is
+  // tried. The restart points and the kind of the new access rotate with
+  // the stop, so that each old kind meets every new kind and most restart
+  // points.
+  real sweep_periods [5] = '{8.474, 14.0, 25.0, 40.0, 60.0};
+  real fault_restarts [3] = '{3.9, -0.1, -6.1};
+
+  task automatic test_reset_sweep();
+    real period_given;
+    int trials;
+    int old_errors;
+    int new_errors;
+    int failed;
+    int point;
+    int phase;
+    int last;
+    bit bad;
+    bit old_error;
+    bit new_error;
+    string test;
+
+    watchdog_ns = $realtime + 0.2e6;
+    period_given = smp_period;
+    reset_both();
+    pin_mode = PINS_ZERO;
+    repeat (4) @(posedge clk_ahb);
+    bus_untracked = 1'b1;
+    sweep_trials = 0;
+
+    // KICK_ENABLE read, then ALIGN read, at 40 ns
+    // clk_ahb restarts 71.9 ns after rst_smp_n rises, and 4 and 10 ns
+    // earlier, just before the release edge. At both phases the first
+    // clk_ahb falling edge after the clk_smp side answers follows a rising
+    // edge that took the answer.
+    for (int k = 0; k < 4; k++)
+      sweep_failures[k] = 0;
+    test = "reset_sweep fault";
+    trials = 0;
+    old_errors = 0;
+    new_errors = 0;
+    failed = 0;
+    smp_period = 40.0;
+    measure_waits(test);
+    for (int phase = 0; phase < 2; phase++)
+      for (int stop = 0; stop <= sweep_waits[phase][1]; stop++)
+        for (int restart = 0; restart < 3; restart++) begin
+          sweep_trial(test, 1'b0, phase, stop, fault_restarts[restart], 0.0, 1, 0, bad, old_error, new_error);
+          trials++;
+          old_errors += int'(old_error);
+          new_errors += int'(new_error);
+          failed += int'(bad);
+        end
+    sweep_summary(test, trials, old_errors, new_errors, failed);
+
+    // clk_smp periods without pause
+    // The restart moves in quarter periods from 0.75 of a period before the
+    // release edge. Reads and writes of each register take alternate stops,
+    // swapped from one period to the next.
+    test = "reset_sweep periods";
+    trials = 0;
+    old_errors = 0;
+    new_errors = 0;
+    failed = 0;
+    for (int p = 0; p < 5; p++) begin
+      smp_period = sweep_periods[p];
+      measure_waits(test);
+      for (int register = 0; register < 3; register++)
+        for (int stop = 0; stop <= sweep_waits[0][register]; stop++) begin
+          phase = (stop + register + p) % 3;
+          point = (3 * stop + register + 2 * p) % 8;
+          last = sweep_waits[phase][register];
+          sweep_trial(test, 1'b0, phase, stop < last ? stop : last, (real'(point) - 3.0) * smp_period / 4.0 + 3.9,
+                      0.0, register + 3 * ((stop + p) % 2), ((stop + p) / 2 + register) % 6, bad, old_error,
+                      new_error);
+          trials++;
+          old_errors += int'(old_error);
+          new_errors += int'(new_error);
+          failed += int'(bad);
+        end
+    end
+    sweep_summary(test, trials, old_errors, new_errors, failed);
+
+    // clk_smp at 8.474 ns held low after the release edge
+    // The fault's own restart points come first, then clk_ahb from 6 ns
+    // before the release edge to 8 ns after it and clk_smp from 16 to 48 ns
+    // after clk_ahb.
+    test = "reset_sweep pause";
+    trials = 0;
+    old_errors = 0;
+    new_errors = 0;
+    failed = 0;
+    smp_period = 8.474;
+    measure_waits(test);
+    for (int phase = 0; phase < 3; phase++)
+      for (int stop = 0; stop <= sweep_waits[phase][1]; stop++) begin
+        sweep_trial(test, 1'b1, phase, stop, 5.0, 36.0, 1, 0, bad, old_error, new_error);
+        trials++;
+        old_errors += int'(old_error);
+        new_errors += int'(new_error);
+        failed += int'(bad);
+      end
+    for (int old_kind = 0; old_kind < 6; old_kind++)
+      for (int stop = 0; stop <= sweep_waits[0][old_kind % 3]; stop++) begin
+        phase = (stop + old_kind) % 3;
+        point = (7 * stop + 3 * old_kind) % 25;
+        last = sweep_waits[phase][old_kind % 3];
+        sweep_trial(test, 1'b1, phase, stop < last ? stop : last, -6.0 + 3.5 * real'(point % 5),
+                    16.0 + 8.0 * real'(point / 5), old_kind, (stop + old_kind) % 6, bad, old_error, new_error);
+        trials++;
+        old_errors += int'(old_error);
+        new_errors += int'(new_error);
+        failed += int'(bad);
+      end
+    sweep_summary(test, trials, old_errors, new_errors, failed);
+
+    // Back to the run's period, with the monitor tracking again
+    smp_period = period_given;
+    repeat (4) @(posedge clk_smp);
+    for (int r = 0; r < 3; r++)
+      bus_lost(sweep_address(r));
+    bus_untracked = 1'b0;
+    reg_expect(ADDR_LINK, 32'h0, "LINK after the reset sweep");
   endtask
 
   // ---------------------------------------------------------------
