@@ -308,7 +308,7 @@ second-review case or weakness of section 7.
    * - reset_sweep
      - own traffic (section 2.6)
      - an access cut by rst_smp_n with clk_ahb stopped at each of its
-       cycles, then a second access in the first cycle after it ends, with
+       cycles, then a second access taken right after it ends, with
        clk_ahb and clk_smp restarted in sub-cycle steps at clk_smp periods
        of 8.474 to 60 ns
      - 9.3, 10, 10.1
@@ -584,7 +584,9 @@ fails at step 3.
 
 reset_sweep cuts a bridge access, the old access, with rst_smp_n while
 clk_ahb is stopped, and presents a new access in the first cycle after the
-old one ends. Each access reads or writes ALIGN, KICK_ENABLE or word 0x014
+old one ends. On alternate trials the new access is presented during the
+old one's last cycle instead, so that the slave takes it on the edge that
+ends the old one. Each access reads or writes ALIGN, KICK_ENABLE or word 0x014
 of channel 1's page. Before each trial the old access's register is written
 to a value other than its reset value (0x4B2D, 0x7 and 0x6C3A91E5), and
 written values change from trial to trial. The old access is taken 0.1,
@@ -621,14 +623,16 @@ sweeps, each with a summary line, are given in the following table.
 ======= ================= ===================================================
 Sweep   clk_smp           Trials
 ======= ================= ===================================================
-fault   40 ns             KICK_ENABLE read, then ALIGN read, at phases 0.1
-                          and 0.7 and every stop, with clk_ahb 3.9 ns after
-                          the release edge (71.9 ns after rst_smp_n rises),
-                          and 0.1 and 6.1 ns before it (63 trials)
+fault   40 ns             KICK_ENABLE read, then ALIGN read, presented both
+                          ways, at phases 0.1 and 0.7 and every stop, with
+                          clk_ahb 3.9 ns after the release edge (71.9 ns
+                          after rst_smp_n rises), and 0.1 and 6.1 ns before
+                          it (126 trials)
 periods 8.474, 14, 25, 40 each register's read and write on alternate stops;
-        and 60 ns         the new access, the phase and the restart, from
-                          0.75 of a period before the release edge in
-                          quarter periods, rotate with the stop (156 trials)
+        and 60 ns         the new access and how it is presented, the phase
+                          and the restart, from 0.75 of a period before the
+                          release edge in quarter periods, rotate with the
+                          stop (156 trials)
 pause   8.474 ns, held    clk_ahb 5 ns after the release edge and clk_smp
         low after the     36 ns after that, for KICK_ENABLE then ALIGN at
         release edge      every phase and stop, then every old kind with
@@ -637,20 +641,24 @@ pause   8.474 ns, held    clk_ahb 5 ns after the release edge and clk_smp
                           trials)
 ======= ================= ===================================================
 
-Every trial passes on the mended bridge. On release 1.6's bridge 76 of the
-281 trials fail. In 47 an old read ends with OKAY and a value other than
-the one before the reset, although its request rose before the reset.
-Every one of them that the log shows holds the reset value, so the read was
-performed again after the reset. In 6 the new access ends with OKAY and a
-stale result, for example a coefficient word read that returns 0x6C3A91E5
-after the reset. In 20 a register reads back an old write's value that the
-reset should have cleared, so the write was applied twice or after the
-reset, and in 3, all at 60 ns, the transfers are still open after 64
-cycles. The KICK_ENABLE then ALIGN read of the fault sweep does not return
-0x7 at any of its points, and the bridge's result assertion does not fire.
-The test takes 3.1 to 4.8 s of processor time, and the reset_smp_bridge run
-6.8 to 10.4 s, in the build of ``tb/run.sh`` on a machine loaded with layout
-runs.
+Every trial passes on the mended bridge. On release 1.6's bridge the
+bridge's result assertion fires in the pause sweep, at the fault's own
+restart with the old access at phase 0.1, clk_ahb stopped after T + 2 and
+the new access taken on the edge that ends the old one, and the run ends
+there. With ``+verilator+error+limit+1000`` it runs on, and 89 of the 344
+trials fail. In 58 an old read ends with OKAY and a value other than the
+one before the reset, although its request rose before the reset. Every
+one of them that the log shows holds the reset value, so the read was
+performed again after the reset. In 8 the new access ends with OKAY and a
+stale result. Two of them are the reported fault, an ALIGN read that ends
+with OKAY and 0x7, KICK_ENABLE's value, after a KICK_ENABLE read at 40 ns
+with clk_ahb restarted 3.9 ns after the release edge and the ALIGN read
+taken on the edge that ends it. In 20 a register reads back an old write's
+value that the reset should have cleared, so the write was applied twice
+or after the reset, and in 3, all at 60 ns, the transfers are still open
+after 64 cycles. The test takes 4.7 to 5.1 s of processor time on the
+mended bridge, and the reset_smp_bridge run 9.8 s, in the build of
+``tb/run.sh`` on a machine loaded with layout runs.
 
 3 Figures
 =========

@@ -3795,15 +3795,17 @@ module ibfb_tb;
   // on which that side leaves reset, the second after the release. With
   // pause set, clk_smp is held low after that edge and runs again
   // smp_offset after the restart of clk_ahb. The new access is presented in
-  // the first cycle after the old one ends.
+  // the first cycle after the old one ends, or with gap clear during its
+  // last cycle, so that the slave takes it on the edge that ends the old.
   bit sweep_finished;
   int sweep_trials;
 
-  task automatic sweep_trial(input string test, input bit pause, input int phase, input int stop, input real ahb_offset,
-                             input real smp_offset, input int old_kind, input int new_kind, output bit bad,
-                             output bit old_error, output bit new_error);
+  task automatic sweep_trial(input string test, input bit pause, input bit gap, input int phase, input int stop,
+                             input real ahb_offset, input real smp_offset, input int old_kind, input int new_kind,
+                             output bit bad, output bit old_error, output bit new_error);
     int old_register;
     int new_register;
+    int new_index;
     bit old_write;
     bit new_write;
     logic [31:0] old_value;
@@ -3828,6 +3830,8 @@ module ibfb_tb;
                      kind_name(old_kind), kind_name(new_kind), sweep_phases[phase], stop, ahb_offset);
     if (pause)
       what = {what, $sformatf(", clk_smp %0.2f ns later", smp_offset)};
+    if (!gap)
+      what = {what, ", no idle cycle"};
     bad = 1'b0;
     old_error = 1'b0;
     new_error = 1'b0;
@@ -3848,8 +3852,10 @@ module ibfb_tb;
     master.acquire();
     sweep_place(sweep_phases[phase], taken);
     master.add(NONSEQ, old_write, sweep_address(old_register), old_value);
-    master.add(IDLE, 1'b0, '0, '0, 3'd2, 1'b0);
+    if (gap)
+      master.add(IDLE, 1'b0, '0, '0, 3'd2, 1'b0);
     master.add(NONSEQ, new_write, sweep_address(new_register), new_value);
+    new_index = gap ? 2 : 1;
     sweep_finished = 1'b0;
     fork
       begin
@@ -3921,8 +3927,8 @@ module ibfb_tb;
     // New access
     // An OKAY write leaves the value before it on ahb_hrdata, zero for a
     // coefficient word, whose page has not been read since the reset.
-    new_error = master.result_error[2] || master.result_aborted[2];
-    data = master.result_rdata[2];
+    new_error = master.result_error[new_index] || master.result_aborted[new_index];
+    data = master.result_rdata[new_index];
     master.release_bus();
     if (!new_error && !new_write) begin
       if (is_allowed(new_register, data))
@@ -4023,7 +4029,7 @@ module ibfb_tb;
     // clk_ahb restarts 71.9 ns after rst_smp_n rises, and 4 and 10 ns
     // earlier, just before the release edge. At both phases the first
     // clk_ahb falling edge after the clk_smp side answers follows a rising
-    // edge that took the answer.
+    // edge that took the answer. The new access is presented both ways.
     for (int k = 0; k < 4; k++)
       sweep_failures[k] = 0;
     test = "reset_sweep fault";
@@ -4033,15 +4039,17 @@ module ibfb_tb;
     failed = 0;
     smp_period = 40.0;
     measure_waits(test);
-    for (int phase = 0; phase < 2; phase++)
-      for (int stop = 0; stop <= sweep_waits[phase][1]; stop++)
-        for (int restart = 0; restart < 3; restart++) begin
-          sweep_trial(test, 1'b0, phase, stop, fault_restarts[restart], 0.0, 1, 0, bad, old_error, new_error);
-          trials++;
-          old_errors += int'(old_error);
-          new_errors += int'(new_error);
-          failed += int'(bad);
-        end
+    for (int gap = 0; gap < 2; gap++)
+      for (int phase = 0; phase < 2; phase++)
+        for (int stop = 0; stop <= sweep_waits[phase][1]; stop++)
+          for (int restart = 0; restart < 3; restart++) begin
+            sweep_trial(test, 1'b0, gap[0], phase, stop, fault_restarts[restart], 0.0, 1, 0, bad, old_error,
+                        new_error);
+            trials++;
+            old_errors += int'(old_error);
+            new_errors += int'(new_error);
+            failed += int'(bad);
+          end
     sweep_summary(test, trials, old_errors, new_errors, failed);
 
     // clk_smp periods without pause
@@ -4061,9 +4069,9 @@ module ibfb_tb;
           phase = (stop + register + p) % 3;
           point = (3 * stop + register + 2 * p) % 8;
           last = sweep_waits[phase][register];
-          sweep_trial(test, 1'b0, phase, stop < last ? stop : last, (real'(point) - 3.0) * smp_period / 4.0 + 3.9,
-                      0.0, register + 3 * ((stop + p) % 2), ((stop + p) / 2 + register) % 6, bad, old_error,
-                      new_error);
+          sweep_trial(test, 1'b0, 1'(stop / 2 + p + register), phase, stop < last ? stop : last,
+                      (real'(point) - 3.0) * smp_period / 4.0 + 3.9, 0.0, register + 3 * ((stop + p) % 2),
+                      ((stop + p) / 2 + register) % 6, bad, old_error, new_error);
           trials++;
           old_errors += int'(old_error);
           new_errors += int'(new_error);
@@ -4085,7 +4093,7 @@ module ibfb_tb;
     measure_waits(test);
     for (int phase = 0; phase < 3; phase++)
       for (int stop = 0; stop <= sweep_waits[phase][1]; stop++) begin
-        sweep_trial(test, 1'b1, phase, stop, 5.0, 36.0, 1, 0, bad, old_error, new_error);
+        sweep_trial(test, 1'b1, 1'(stop), phase, stop, 5.0, 36.0, 1, 0, bad, old_error, new_error);
         trials++;
         old_errors += int'(old_error);
         new_errors += int'(new_error);
@@ -4096,8 +4104,9 @@ module ibfb_tb;
         phase = (stop + old_kind) % 3;
         point = (7 * stop + 3 * old_kind) % 25;
         last = sweep_waits[phase][old_kind % 3];
-        sweep_trial(test, 1'b1, phase, stop < last ? stop : last, -6.0 + 3.5 * real'(point % 5),
-                    16.0 + 8.0 * real'(point / 5), old_kind, (stop + old_kind) % 6, bad, old_error, new_error);
+        sweep_trial(test, 1'b1, 1'(stop / 2 + old_kind), phase, stop < last ? stop : last,
+                    -6.0 + 3.5 * real'(point % 5), 16.0 + 8.0 * real'(point / 5), old_kind, (stop + old_kind) % 6, bad,
+                    old_error, new_error);
         trials++;
         old_errors += int'(old_error);
         new_errors += int'(new_error);
