@@ -630,7 +630,7 @@ rising edge. The change and each finding are given in the following table.
      - Specification, sections 9.3 and 10. Release 1.7 raises each request
        on its tag's own line and adds a decline line for each tag.
      - stale_restart, reset_completion; the bridge proof (verification,
-       section 2.6)
+       section 2.7)
    * - B1
      - A write is acknowledged, rst_ahb_n falls and clk_smp stops. The next
        access waits for the old acknowledge to fall, clk_smp restarts so

@@ -22,7 +22,7 @@ tb/ibfb_tb.sv             clocks, pins, case player, checks, channel model,
 tb/ahb_master.sv          AHB-Lite master, bus HREADY, protocol monitor
 tb/run.sh                 Verilator build and runs, four at a time
 tb/ibfb_bridge_formal.sv  harness of the proof of the bridge handshake
-                          (section 2.6)
+                          (section 2.7)
 tb/ibfb_bridge_formal.sby SymbiYosys script of that proof and its covers
 tb/ibfb_sync_formal.sv    the proof's model of ibfb_sync
 tests/cases/NAME/         case files written by model/generate_cases.py
@@ -463,9 +463,11 @@ fall. The access must end with OKAY or ERROR within 64 wait states
 before the answer from before the reset reaches it, an OKAY means that the
 write was performed after the reset, and ALIGN must then read the written
 value, or its reset value after an ERROR. A further write and read of ALIGN
-must be served. On the present RTL the access ends with OKAY after 13 wait
-states. On the frozen RTL the access timed out after 1,025 wait
-states and the bridge stayed blocked.
+must be served. On the present RTL the access ends with ERROR after 6 wait
+states, since the clk_smp side declines the request that it finds high. On
+release 1.6's bridge it ended with OKAY after 13 wait states, and on the
+frozen RTL it timed out after 1,025 wait states and the bridge stayed
+blocked.
 
 ahb_power_up samples HREADYOUT and HRESP every 0.25 ns from the end of the
 scan_mode pulse at 1 ns, 36 samples before the first clk_ahb rising edge,
@@ -480,15 +482,16 @@ it rises 1 ns after an edge. A read or write of KICK_ENABLE is presented in
 the first cycle after the release, and clk_smp runs again from a chosen time
 after the release. The new access must end with OKAY and KICK_ENABLE's
 value, and a write is read back. The old access may end in any way. The
-stop moves from 0.5 to 139.5 ns after T in 1 ns steps, over the whole page
-access, and the restart takes the 38 half periods of clk_smp from 0 to 8
+stop moves in 1 ns steps over the whole page access, from 0.5 to 159.5 ns
+after T on the present RTL, where the page access takes seven wait states, and the restart takes the 38 half periods of clk_smp from 0 to 8
 clk_ahb cycles after the release, since a restart lands on the next of
 them. The whole product would take minutes, so each stop takes five
 restarts, advanced by five from one stop to the next. The eight or nine
 stops between two clk_smp edges therefore meet every restart point. The
 four pairs of read and write as the old and new access follow in turn. A
-watchdog of 10 us ends a trial that hangs. Every trial passes on the
-present RTL. On release 1.4's bridge 9 of the 700 trials failed: the
+watchdog of 10 us ends a trial that hangs. All 800 trials pass on the
+present RTL. On release 1.4's bridge, whose page access took six wait
+states, 9 of the 700 trials failed: the
 KICK_ENABLE access returned STATUS (0x8, the capture having ended) with
 OKAY, in 3 trials with a read as both accesses, 2 with a read then a write,
 1 with a write then a read and 3 with two writes, at stops of 24.5 to
@@ -541,16 +544,19 @@ falls 0.5 ns after the clk_ahb edge on which the synchronized acknowledge
 rises, and clk_ahb stops low before its next edge. rst_smp_n rises 0.3 of a
 period after the fifth clk_smp edge, and clk_ahb restarts from 3.875 ns
 before to 3.875 ns after the fourth clk_smp edge after that, the edge on
-which the clk_smp side answers the still raised request again, in 32
-quarter nanosecond steps. The read may end with ERROR or with ALIGN's
+which release 1.6's clk_smp side answered the still raised request again, in
+32 quarter nanosecond steps. The present clk_smp side declines it two edges
+later. The read may end with ERROR or with ALIGN's
 value. LINK must then read 0 and ALIGN its reset value. Every point passes
 on the present RTL, each with OKAY. Before the mend (W7) the port checks
 passed (16 ERROR responses) and the bridge's result assertion fired at all
 32 points, since the answer rewrote the result while the old synchronized
 acknowledge was still high.
 
-refused_flush makes 23 trials. Each pulses rst_smp_n, which clears the
-request tag, so the flush request of the next rst_ahb_n takes tag 1. It
+refused_flush makes 23 trials. It was written for release 1.6's bridge,
+whose first handshake after rst_ahb_n was a flush, and runs unchanged on the
+present one, which has none. Each trial pulses rst_smp_n, which cleared that
+bridge's request tag, so the flush request of the next rst_ahb_n took tag 1. It
 then stops clk_smp and pulses rst_ahb_n, and an ALIGN read times out on the
 flush handshake with the request left raised. rst_smp_n falls 2 ns before a
 clk_ahb edge, clk_ahb stops after that edge and clk_smp runs again.
@@ -558,14 +564,15 @@ rst_smp_n is held 110 ns, and clk_ahb restarts from 10 to 21 ns after the
 clk_smp side leaves reset, in 0.5 ns steps. An ALIGN write of 0xA5 is taken
 on the second clk_ahb edge after the restart and repeated while it gets
 ERROR. It must end with OKAY and 0, ALIGN's reset value, on ahb_hrdata, and
-ALIGN must then read 0xA5. Every trial passes on the present RTL. Before
+ALIGN must then read 0xA5. Every trial passes on the present RTL, each with
+OKAY. Before
 the mend (W8) the restarts of 11 to 13 ns performed the write twice and
 ended with OKAY and 0xA5 (5 trials), and the result assertion fired at 10
 to 10.5 ns and at 14 to 16.5 ns (8 trials). With tag 0 the write was right
 at every point in a scratch run, and the assertion fired at the same
 points.
 
-2.6 Proof of the bridge handshake
+2.7 Proof of the bridge handshake
 ---------------------------------
 
 A proof in SymbiYosys covers the bridge's handshake under every timing of
@@ -631,6 +638,10 @@ edge and is held for five clk_smp periods. clk_ahb rises again at an offset
 from the clk_smp edge on which that side leaves reset, the second after the
 release. The test changes the clk_smp period itself, and returns to the
 run's period at the end.
+
+At each clk_smp period the test first reads each register twice at each
+phase without a reset, which gives the trials' stops. The two reads take the
+two request lines in turn and must take the same number of wait states.
 
 The checks are made at the ports, as follows.
 
@@ -742,6 +753,10 @@ W1     stale_acknowledge and stale_restart
 W2     request_at_release
 W3     ahb_power_up, in two-state simulation only (section 7)
 W5     reset_completion, through the bridge's result assertion
+W6     timeout_unblock
+W7     stopped_completion
+W8     refused_flush
+W9     reset_sweep and the bridge proof (section 2.7)
 ====== =====================================================================
 
 5 Running
@@ -828,6 +843,14 @@ there, are given in the following table.
        a clk_smp reset carries tag 0 in place of 1 and every acknowledge
        still answers on its request's line. No port shows which line
        carries an acknowledge.
+   * - ibfb_bridge.sv:137, request[0] inverted in the slave's selection
+       of the raised line (release 1.7's bridge)
+     - Killed by reset_sweep since it reads each register twice at the same
+       phase. A request on line 0 still falls on its acknowledge, and the
+       inverted line then reads high while the synchronized acknowledge is
+       still high, so the access completes with its own result one clk_ahb
+       cycle later. Only the number of wait states shows it, and the two
+       reads now take one line each and must take the same number.
    * - ibfb_sequencer.sv:38, slot[5] inverted in the hold branch, so the
        first pairs after reset get slots 480 and up
      - Killed by reset_smp, where the marker on the first edge after reset
@@ -920,13 +943,15 @@ there, are given in the following table.
        needs SWAP_ARMED, and shadow writes are refused while SWAP_ARMED is
        set (specification, section 6.2).
 
-The top's draw on the present RTL, with the bridge as mended after review
-and the twelve runs of section 2, leaves three survivors: the notch state
-SRAM's write enable stuck at 1, the shadow tap gate's clock inverted and the
-combiner's live_stage without reset, each equivalent for the reasons in the
-table. It caught 28 of 30 and 19 of 20. The draw on the bridge as first
-mended also left the held tag's reset value inverted, and release 1.4's
-draw bit 1 of channel_wait + 1 inverted.
+The top's draw on release 1.7's bridge, with the twelve runs of section 2
+before reset_sweep compared wait states, caught 28 of 30 and 18 of 20. It
+left the three equivalent survivors of release 1.6 (the notch state SRAM's
+write enable stuck at 1, the shadow tap gate's clock inverted and the
+combiner's live_stage without reset) and one more in the bridge, which the
+table lists. reset_sweep now kills that one, and the draw was not run again
+after that change. The draw on release 1.6's bridge caught 28 of 30 and 19 of
+20, the draw on the bridge as first mended also left the held tag's reset
+value inverted, and release 1.4's draw bit 1 of channel_wait + 1 inverted.
 Scratch copies of the patched RTL with every shadow gate's clock inverted in
 all four channels, with every combiner live_stage bit kept through reset,
 and with the write enable of all eight channel SRAMs tied high passed all
@@ -972,8 +997,8 @@ following table.
        and rst_ahb_n then pulses, an acknowledge of the old access can
        complete a later one with the old result.
      - Mended in ibfb_bridge.sv. The request stays raised through rst_ahb_n
-       until it is acknowledged, and each request carries a tag whose
-       acknowledge line answers it (specification, section 10).
+       until it is answered, and each request rises on the line of its tag
+       and is answered on that tag's own lines (specification, section 10).
        stale_acknowledge and stale_restart pass. On release 1.4's bridge,
        whose first handshake after a clk_ahb reset carried a STATUS read to
        absorb the old acknowledge, stale_restart failed in 9 of 700 trials.
@@ -984,9 +1009,9 @@ following table.
        a fall that never came, the access timed out and the bridge stayed
        blocked until a further reset.
      - Reached in request_at_release and mended in ibfb_bridge.sv. Such a
-       request is answered on the other acknowledge line, so the slave
-       raises it again and it is performed after the reset. With clk_ahb
-       running it is not reached, as the proof of section 2.5 shows.
+       request is declined on its tag's decline line, and the slave ends the
+       transfer with ERROR. request_at_release ends with ERROR after 6 wait
+       states.
    * - W3
      - ahb_hreadyout and ahb_hresp are unknown before the first clk_ahb
        edge of the power-up reset in a four-state simulation, and take the
@@ -1036,18 +1061,34 @@ following table.
        side leaves reset with the request high and refuses it on the same
        acknowledge line. The result is rewritten while the clk_ahb side can
        still read it.
-     - Mended in ibfb_bridge.sv: such a request is answered on the other
-       tag's line and the result is left as it is. stopped_completion
+     - Mended in ibfb_bridge.sv: such a request is declined on its own
+       tag's decline line and the result is left as it is. stopped_completion
        passes; it fired the result assertion at all 32 points before.
    * - W8
      - After a flush handshake times out and rst_smp_n comes with clk_ahb
        stopped, the refusal's acknowledge on the tag of the new request
        completes the flush, and the next write is performed twice. It ends
        with OKAY and its own data on ahb_hrdata.
-     - Mended in ibfb_bridge.sv: no access loads until three clk_ahb edges
-       after the synchronized clk_smp reset falls. refused_flush passes; it
-       failed in 13 of 23 trials before, 5 of them with the write performed
-       twice and 8 on the result assertion.
+     - Mended in ibfb_bridge.sv. Release 1.7 has no flush handshake, its
+       request lines alternate strictly and every answer names its own line.
+       refused_flush passes; it failed in 13 of 23 trials before, 5 of them
+       with the write performed twice and 8 on the result assertion.
+   * - W9
+     - When clk_ahb is stopped through rst_smp_n, or clk_smp pauses or runs
+       slower than clk_ahb, the clk_smp side of release 1.6 answered a
+       request that it found raised on leaving reset on the line of the tag
+       then held. That request could be a stale level of an access already
+       completed on the answer from before the reset, and the tag that of the
+       next access, which the answer then completed with the old result. The
+       slave also withdrew requests on the synchronized reset after the
+       clk_smp side had left reset and could serve them.
+     - Mended in ibfb_bridge.sv (release 1.7). Each request has its own
+       line, the clk_smp side declines every line that reads high after its
+       reset and performs only a line that rises after both read low, and
+       the slave withdraws a line only where it rose three clk_ahb edges
+       before the reset was seen. reset_sweep passes; on release 1.6's
+       bridge 89 of its 344 trials failed and the result assertion fired.
+       The proof of section 2.7 covers every clock stop and reset timing.
 
 The testbench holds scan_mode high for the first nanosecond, while both
 resets are asserted and every clock is low. A simulator resets a register

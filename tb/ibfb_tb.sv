@@ -3968,21 +3968,33 @@ module ibfb_tb;
   endtask
 
   // Wait states of each register and phase at the current period, without reset
+  // Each read is made twice, so that the two request lines take it in
+  // turn. Placed alike, both must take the same number of wait states.
   task automatic measure_waits(input string test);
     real taken;
+    int waits [2];
+
+    // The last handshake at the previous period returns to zero first
     repeat (4) @(posedge clk_smp);
+    #(200.0);
     for (int phase = 0; phase < 3; phase++)
       for (int r = 0; r < 3; r++) begin
-        master.acquire();
-        sweep_place(sweep_phases[phase], taken);
-        master.add(NONSEQ, 1'b0, sweep_address(r), '0);
-        master.run();
-        sweep_waits[phase][r] = master.result_waits[0];
-        if (master.result_error[0] || master.result_aborted[0] || sweep_waits[phase][r] < 2)
-          fail(test, $sformatf("%0.3f ns: %s read at %0.2f without reset: %0d wait states%s", smp_period,
-                               sweep_name(r), sweep_phases[phase], sweep_waits[phase][r],
-                               error_note(master.result_error[0])));
-        master.release_bus();
+        for (int turn = 0; turn < 2; turn++) begin
+          master.acquire();
+          sweep_place(sweep_phases[phase], taken);
+          master.add(NONSEQ, 1'b0, sweep_address(r), '0);
+          master.run();
+          waits[turn] = master.result_waits[0];
+          if (master.result_error[0] || master.result_aborted[0] || waits[turn] < 2)
+            fail(test, $sformatf("%0.3f ns: %s read at %0.2f without reset: %0d wait states%s", smp_period,
+                                 sweep_name(r), sweep_phases[phase], waits[turn],
+                                 error_note(master.result_error[0])));
+          master.release_bus();
+        end
+        sweep_waits[phase][r] = waits[0];
+        if (waits[1] != waits[0])
+          fail(test, $sformatf("%0.3f ns: %s read at %0.2f without reset: %0d and then %0d wait states",
+                               smp_period, sweep_name(r), sweep_phases[phase], waits[0], waits[1]));
       end
   endtask
 
