@@ -676,12 +676,12 @@ periods 8.474, 14, 25, 40 each register's read and write on alternate stops;
         and 60 ns         the new access and how it is presented, the phase
                           and the restart, from 0.75 of a period before the
                           release edge in quarter periods, rotate with the
-                          stop (156 trials)
+                          stop (155 trials)
 pause   8.474 ns, held    clk_ahb 5 ns after the release edge and clk_smp
         low after the     36 ns after that, for KICK_ENABLE then ALIGN at
         release edge      every phase and stop, then every old kind with
                           clk_ahb from 6 ns before to 8 ns after the release
-                          edge and clk_smp 16 to 48 ns after clk_ahb (62
+                          edge and clk_smp 16 to 48 ns after clk_ahb (60
                           trials)
 ======= ================= ===================================================
 
@@ -690,8 +690,10 @@ bridge's result assertion fires in the pause sweep, at the fault's own
 restart with the old access at phase 0.1, clk_ahb stopped after T + 2 and
 the new access taken on the edge that ends the old one, and the run ends
 there. With ``+verilator+error+limit+1000`` it runs on, and 89 of the 344
-trials fail. In 58 an old read ends with OKAY and a value other than the
-one before the reset, although its request rose before the reset. Every
+trials of the test as first written fail. Its stops then came from reads
+made without the settling wait, and the present grid makes 341 trials. In
+58 an old read ends with OKAY and a value other than the one before the
+reset, although its request rose before the reset. Every
 one of them that the log shows holds the reset value, so the read was
 performed again after the reset. In 8 the new access ends with OKAY and a
 stale result. Two of them are the reported fault, an ALIGN read that ends
@@ -1087,7 +1089,7 @@ following table.
        reset and performs only a line that rises after both read low, and
        the slave withdraws a line only where it rose three clk_ahb edges
        before the reset was seen. reset_sweep passes; on release 1.6's
-       bridge 89 of its 344 trials failed and the result assertion fired.
+       bridge 89 of 344 trials failed and the result assertion fired.
        The proof of section 2.7 covers every clock stop and reset timing.
 
 The testbench holds scan_mode high for the first nanosecond, while both

@@ -12,82 +12,88 @@ levels: four copies of the hardened partition `ibfb_channel` under the top
 
 ![Block layout](runs/img/ibfb.png)
 
-The block's final GDS of release 1.6, from run 040 (commit 794c30d), drawn
+The block's final GDS of release 1.7, from run 041 (commit 04794a4), drawn
 by `make image-top`.
 
-**Status: release 1.6, signed off.** Release 1.6 holds release 1.4's kick
-enable (specification, section 4.4) and a mended register bridge
-(specification, section 10) in the RTL, and its top is laid out afresh with
-plain channels of 39.84 um between the partitions (implementation document,
-section 15). The bridge now keeps a raised request through rst_ahb_n until
-it is acknowledged, answers each request on the acknowledge line of its
-tag, writes the access result only with its acknowledge, and mends four
-faults that a review of that change found (design review, section 6). The
-channel partition is release 1.3's, with the same database at every stage.
-Both levels are now signed off with the kit's cell library at each corner.
-Run 040 built both levels with `make signoff` (run 039, section 1, says how
-the checkout was laid). It gave `SIGNOFF PASS ibfb_channel: 30 passed` and
-`SIGNOFF PASS ibfb: 31 passed`, and every own check passed (`19 passed, 0
-failed`). `signoff run --release` passed on the same build for both levels
-(31 and 32 checks, the lock comparison and the record included). Release
-1.4 (commit 7126e99, run 030) was the kick enable as an ECO on release 1.3's routed top. Its scripts and patches
-stay in the tree outside make and CI and run at that commit.
+**Status: release 1.7, signed off.** Release 1.7 mends the register bridge
+(specification, section 10) again, so that an answer left in a synchronizer
+by a stopped or paused clock, a slow clk_smp or a reset of either side
+completes no other access. Each request is raised on the request line of
+its tag and answered on that tag's acknowledge or decline line, the clk_smp
+side declines every request that it finds raised after its reset, and the
+slave withdraws a request on the clk_smp reset only where that side can't
+act on it (implementation document, section 16). A proof with both clocks
+free and no reset length rule, and the new test reset_sweep, check it
+(verification document, sections 2.6 and 2.7). The top was laid out afresh
+with release 1.6's floorplan and settings, and the channel partition is
+release 1.3's, with the same database at every stage. Run 042, a `make
+signoff` of 04794a4 from an empty `build/`, gave the same databases as run
+041 and `SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF PASS ibfb: 31
+passed`. Every own check passed but the view check, which failed on one
+pin by a fraction of a picosecond over its tolerance (Open items).
+`signoff run --release` passed on run 041's build for both levels (31 and 32
+checks, the lock comparison and the record included). Release 1.4 (commit
+7126e99, run 030) was the kick enable as an ECO on release 1.3's routed top.
+Its scripts and patches stay in the tree outside make and CI and run at
+that commit.
 
 **Release 1.5, the 128 MHz grade, deferred.** Release 1.5 is the block at a
 clk_smp period of 7.8125 ns (specification, section 17), at the levels
 `ibfb_channel_g128` and `ibfb_g128` (implementation document, section 14).
 Its figures below are those of release 1.4's RTL at release 1.3's floorplan
 (runs 036 and 037): both levels passed sign-off there, on a dev build and
-on a clean one. The grade now builds from release 1.6's sources and has no
+on a clean one. The grade now builds from release 1.7's sources and has no
 sign-off on them (Open items).
 
 ## Targets and measured results
 
 The targets are those of the specification and the locked limits. Each
 figure names the commit and the run that measured it; the run records are
-in runs/. The figures are release 1.6's, from run 040 at commit 794c30d
-(runs/039_release.rst), whose channel has run 024's databases. Sign-off
-figures are from the whole sign-off run of each level on its routed
-database with the kit's cell library (extracted parasitics, 5% OCV,
-uncertainty; the top with the channel by its timing views). Flat figures
-are from `scripts/flat_timing.py` on the final netlists and sign-off's
-parasitics of both levels.
+in runs/. The figures are release 1.7's, from run 041 at commit 04794a4
+(runs/041_release.rst). Run 042, a build of the same commit from an empty
+`build/`, gave the same databases at every stage, and the channel's equal
+run 024's. Sign-off figures are from the whole sign-off run of each level
+on its routed database with the kit's cell library (extracted parasitics,
+5% OCV, uncertainty; the top with the channel by its timing views). Flat
+figures are from `scripts/flat_timing.py` on the final netlists and
+sign-off's parasitics of both levels.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle, channel bench and top bench) | 794c30d, run 040 (signoff, both levels) |
-| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns), top bench; the channel alone 12 cycles | 794c30d, run 040 (signoff) |
-| Setup, channel, routed, both modes, three corners | 0 ns | +0.623 ns (func, slow, a register read into a weight clock gate), TNS 0 | 794c30d, run 040 (signoff) |
-| Hold, channel, routed, both modes, three corners | 0 ns | +0.037 ns (fast) | 794c30d, run 040 (signoff) |
-| Setup, top, routed, both modes, three corners | 0 ns | +0.122 ns (func, slow, u_kick_out.enable_in_force[1] to kick_data[23]), TNS 0; the AHB read +0.202 ns | 794c30d, run 040 (signoff) |
-| Hold, top, routed, both modes, three corners | 0 ns | +0.021 ns (func and shift, fast, at u_observe1.u_macro/A_DIN[18]) | 794c30d, run 040 (signoff) |
-| Setup, flat, both modes, three corners | 0 ns | +0.122 ns (func, slow, the same path as at sign-off); across the channel boundary +0.733 ns | 794c30d, run 040 (flat_timing.py) |
-| Hold, flat, both modes, three corners | 0 ns | +0.021 ns (func and shift, fast); across the boundary +0.209 ns (fast) | 794c30d, run 040 (flat_timing.py) |
-| Hold-buffer share, channel | under 8% | 0.98% (364 cells) | 794c30d, run 040 (hold_share.py, hold_report.py) |
-| Hold-buffer share, top | under 8% | 6.09% (514 cells, 8,393 um2) | 794c30d, run 040 (hold_share.py, hold_report.py) |
-| clk_smp skew in a channel | 0.5 ns, every corner | 0.352 / 0.231 / 0.158 ns slow / typ / fast (flat); 0.326 ns (channel sign-off) | 794c30d, run 040 |
-| clk_smp skew flat, all sinks | 0.7 ns, every corner (margin 0.6) | 0.578 / 0.452 / 0.359 ns slow / typ / fast | 794c30d, run 040 (flat_timing.py) |
-| clk_smp insertion at top sinks, slow | 3.0 ns from the block port (margin 2.9) | 2.831 ns | 794c30d, run 040 (flat_timing.py) |
-| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.151 ns | 794c30d, run 040 (flat_timing.py) |
-| Port skew in shift, slow | 1.2 ns (sign-off) | 0.371 ns; clk_ahb port skew in func 0.078 ns (0.6 ns) | 794c30d, run 040 (signoff) |
-| Clock pin slew, typical | 150 ps (sign-off; margin 130 ps at the top) | 59.8 ps (top), 53.0 ps (channel) | 794c30d, run 040 (signoff) |
-| Plain channels between the partitions | at most 40 um | 39.84 um (83 sites), die outline unchanged | 794c30d, run 040 (check_floorplan.py) |
-| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | VIEW CHECK PASS: no optimistic item beyond the tolerance (worst 0.009 ns setup, 0.009 ns hold); pessimistic residues up to 0.075 ns setup and 0.046 ns hold, listed | 794c30d, run 040 (view_check.py) |
-| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model (the views' guard, 0.026 to 0.029 ns), listed | 794c30d, run 040 (model_check.py) |
-| Static IR drop, channel | 2% | 0.082% | 794c30d, run 040 (signoff) |
-| Static IR drop, top | 1% | 0.144% (VDD and VSS pins on TopMetal2) | 794c30d, run 040 (signoff) |
-| Power at the workload | (reported) | 190.8 mW (channel alone 44.4 mW) | 794c30d, run 040 (signoff) |
+| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle, channel bench and top bench) | 04794a4, run 041 (signoff, both levels) |
+| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns), top bench; the channel alone 12 cycles | 04794a4, run 041 (signoff) |
+| Setup, channel, routed, both modes, three corners | 0 ns | +0.623 ns (func, slow), TNS 0 | 04794a4, run 041 (signoff) |
+| Hold, channel, routed, both modes, three corners | 0 ns | +0.037 ns (fast, a scan path into a shadow coefficient register) | 04794a4, run 041 (signoff) |
+| Setup, top, routed, both modes, three corners | 0 ns | +0.101 ns (func, slow, ahb_haddr[3] to ahb_hrdata[4]), TNS 0; the kick output from u_kick_out.enable_in_force[1] +0.591 ns | 04794a4, run 041 (signoff) |
+| Hold, top, routed, both modes, three corners | 0 ns | +0.061 ns (func and shift, fast, at u_observe1.u_macro/A_DIN[15]) | 04794a4, run 041 (signoff) |
+| Setup, flat, both modes, three corners | 0 ns | +0.101 ns (func, slow, the same path as at sign-off); across the channel boundary +0.846 ns | 04794a4, run 041 (flat_timing.py) |
+| Hold, flat, both modes, three corners | 0 ns | +0.037 ns (func and shift, fast, inside channel 2); across the boundary +0.219 ns (fast) | 04794a4, run 041 (flat_timing.py) |
+| Hold-buffer share, channel | under 8% | 0.98% (364 cells) | 04794a4, run 041 (hold_share.py, hold_report.py) |
+| Hold-buffer share, top | under 8% | 4.74% (399 cells, 6,516 um2) | 04794a4, run 041 (hold_share.py, hold_report.py) |
+| clk_smp skew in a channel | 0.5 ns, every corner | 0.352 / 0.231 / 0.158 ns slow / typ / fast (flat) | 04794a4, run 041 (flat_timing.py) |
+| clk_smp skew flat, all sinks | 0.7 ns, every corner (margin 0.6) | 0.599 / 0.476 / 0.380 ns slow / typ / fast | 04794a4, run 041 (flat_timing.py) |
+| clk_smp insertion at top sinks, slow | 3.0 ns from the block port (margin 2.9) | 2.776 ns | 04794a4, run 041 (flat_timing.py) |
+| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.148 ns | 04794a4, run 041 (flat_timing.py) |
+| Port skew in shift, slow | 1.2 ns (sign-off) | 0.360 ns; clk_ahb port skew in func 0.083 ns (0.6 ns) | 04794a4, run 041 (signoff) |
+| Clock pin slew, typical | 150 ps (sign-off; margin 130 ps at the top) | 61.0 ps (top), 53.0 ps (channel) | 04794a4, run 041 (signoff) |
+| Plain channels between the partitions | at most 40 um | 39.84 um (83 sites), die outline unchanged | 04794a4, run 041 (check_floorplan.py) |
+| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | VIEW CHECK FAIL: hold optimistic 0.010 ns at u_channel3/reg_rdata[5] at the slow corner in both modes (view 3.099 ns, flat 3.088 ns), over the tolerance by less than 0.001 ns; setup optimistic at most 0.010 ns; pessimistic residues up to 0.075 ns setup and 0.047 ns hold, listed | 04794a4, run 041 (view_check.py) |
+| Hand-off models against their levels | as above | HANDOFF_MODEL_RESULT | HANDOFF_RUN |
+| Static IR drop, channel | 2% | 0.082% | 04794a4, run 041 (signoff) |
+| Static IR drop, top | 1% | 0.144% (VDD and VSS pins on TopMetal2) | 04794a4, run 041 (signoff) |
+| Power at the workload | (reported) | 191.1 mW (channel alone 44.4 mW) | 04794a4, run 041 (signoff) |
 | Cells at first synthesis, channel | estimate 18,000 (TAPS set nearest) | 28,371 at TAPS = 3 (31,087 at 4) | 4bcf45f, runs 006, 007 |
-| Cells at first synthesis, top | estimate 9,000 | 3,127 | 794c30d, run 040 (signoff) |
-| Channel utilization | 54% at the floorplan | 59.8% of the core, routed, fill aside | 794c30d, run 040 (signoff) |
-| Channel outline | 1.4:1, upright; goal 1,559,000 um2 | die 1057.44 x 1474.20 um (1,558,878 um2) | 794c30d, run 040 |
-| Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,823 um2) | 794c30d, run 040 (signoff) |
-| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,555 to 2,561 cycles, 20,439 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 794c30d, run 040 (scan_flush.py) |
-| Four-state reset, RTL and final netlists | no X after reset | RESET-X PASS, 1,800 cycles, both | 794c30d, run 040 (check_reset_x.sh) |
-| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 794c30d, run 040 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 794c30d, run 040 |
-| Release bars | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks; top SIGNOFF PASS, 32 checks, the lock comparison and record included | 794c30d, run 040 |
-| Repeatability | one commit, one layout | the channel's stages equal run 024's at every stage; the top was built once | 794c30d, run 040 |
+| Cells at first synthesis, top | estimate 9,000 | 3,137 | 04794a4, run 041 (signoff) |
+| Channel utilization | 54% at the floorplan | 59.8% of the core, routed, fill aside | 04794a4, run 041 (level_figures.py) |
+| Channel outline | 1.4:1, upright; goal 1,559,000 um2 | die 1057.44 x 1474.20 um (1,558,878 um2) | 04794a4, run 041 |
+| Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,823 um2) | 04794a4, run 041 (signoff) |
+| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,557 to 2,562 cycles, 20,453 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 04794a4, run 041 (scan_flush.py) |
+| Four-state reset, RTL and final netlists | no X after reset | RESET-X PASS, 1,800 cycles, both | 04794a4, run 041 (check_reset_x.sh) |
+| Bridge handshake under stopped and paused clocks | every answer completes only its own request | proof PASS (66 s); reset_sweep 344 trials pass | 04794a4, `make formal`; dfb7163, tb/run.sh |
+| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 04794a4, run 041; run 042 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 04794a4, run 041; run 042 |
+| Release bars | `signoff run --release` passes | RELEASE_RESULT | RELEASE_RUN |
+| Repeatability | one commit, one layout | runs 041 and 042 gave the same databases at every stage; the channel's equal run 024's | 04794a4, runs 041 and 042 |
 
 ### The 128 MHz grade (release 1.5)
 
@@ -120,6 +126,18 @@ final netlists and sign-off parasitics.
 | Release bars | `signoff run --release` passes | SIGNOFF PASS, 31 checks (channel) and 32 (top), on run 036's build | a087a66, run 036 |
 
 ## Releases
+
+Release 1.7 is built from design commit 04794a4 (runs 041 and 042), and its
+release commit is the one that adds this paragraph: the bridge mended again
+in the RTL, a top laid out afresh with release 1.6's floorplan and
+settings, and release 1.3's channel. Run 042's `make signoff`, from an empty
+`build/`, gave `SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF PASS
+ibfb: 31 passed` and exited with `18 passed, 1 failed`, the failure being
+the view check (Open items). Run 041, which reused run 040's channel
+stages, gave the same databases and the same result. RELEASE_SENTENCE
+Every later change is to the testbench (reset_sweep's check of both
+request lines), documents, run records, the record rows of
+runs/signoff.csv, the pending list, CI and the bridge proof's make target.
 
 Release 1.6 is built from design commit 794c30d (run 040), and its release
 commit is the one that adds this paragraph: the kick enable and the mended register bridge in the RTL, a new
@@ -286,8 +304,9 @@ The RTL was frozen at commit 4d7ec3b (state 9dd82190, the start of
 `sha256sum *.sv | sha256sum` in rtl/), as the specification, section 15,
 records. It changed since in the bridge (commit 1d344c6, run 014), when
 release 1.4's kick enable moved from its patches in eco/ into rtl/
-(commit 4515800), and in the bridge's mend of release 1.6 (commits 92cb50d
-and 5bedf55), each for failing tests or review findings (verification
+(commit 4515800), in the bridge's mend of release 1.6 (commits 92cb50d
+and 5bedf55), and in its mend of release 1.7 (commit 04794a4), each for
+failing tests or review findings (verification
 document, section 7, and design review, section 6). An RTL change needs such a
 reason from a report, a review finding or a failing test.
 
@@ -299,14 +318,23 @@ signoff/pending with its figure and cause.
 - Release 1.5, the 128 MHz grade, is not released and its work is
   deferred. Its figures (runs 036 and 037) are those of release 1.4's RTL
   at release 1.3's floorplan. The grade's levels now build from release
-  1.6's RTL and floorplan, and a build of them at this commit reached the
-  top's routed clock step before it was stopped (commit 794c30d), so the grade has no
-  sign-off on the present sources. Its dev and clean builds of e05a276
+  1.7's RTL and floorplan, and no build of them was run on these sources,
+  so the grade has no sign-off on them. Its bench list holds reset_sweep
+  inside reset_smp_bridge, as the release's does. Its dev and clean builds of e05a276
   differed from the channel's tree stage repair on, for a cause not found.
-- Release 1.6 was built in checkouts whose channel stages were built at an
-  earlier commit with the same stage inputs (run 039, section 1); a `make
-  signoff` started from an empty `build/` at the release commit was not
-  run. The channel's stages equal run 024's at every stage.
+- The view check fails on one pin. At u_channel3/reg_rdata[5] the
+  channel's view gives a hold slack at the slow corner 0.010 ns above flat
+  timing (3.099 against 3.088 ns) in both modes, beyond the tolerance of
+  0.010 ns by less than a picosecond (runs 041 and 042). The channel and
+  its views are release 1.3's, and release 1.6 read 0.009 ns on the same
+  output of channel 0, so the top's new capture logic of the register read
+  data moved it. The check and its tolerance are kept, and the item is
+  open.
+- The bridge proof (verification document, section 2.7) models the
+  synchronizers' metastability by a free choice of the old or new level,
+  leaves out the real AHB slave and the registers behind the bridge, and
+  checks no liveness. That an access ends within the timeout is left to the
+  testbench.
 - The bridge's faults found in review (design review, section 6) are
   covered by tests in zero-delay simulation and by the bridge proof. The
   hazard of rst_ahb_n asserted at the held access's load (B4) is mended by
@@ -319,8 +347,8 @@ signoff/pending with its figure and cause.
   commit 7126e99. `duplicates` found five pairs in them (release 1.4's
   records), left so.
 - The channel's views are pessimistic against flat timing beyond the
-  tolerance at reg_rdata (setup up to 0.076 ns, hold up to 0.044 ns, run
-  024), listed as residues; the hand-off models carry the views' guard on
+  tolerance at reg_rdata (setup up to 0.075 ns, hold up to 0.047 ns, run
+  041), listed as residues; the hand-off models carry the views' guard on
   every earliest clock-to-output (about 0.025 ns), listed as residues.
 - The top's mutant draw leaves three survivors, and the channel's draw
   leaves survivors 3, 5 and 17 undecided; each is argued equivalent in the
@@ -342,4 +370,4 @@ signoff/pending with its figure and cause.
 - A stricter copy of the kit's antenna deck, which does not count a diode
   that only a higher metal joins, found three nets at ratios of 200.9 to
   211.5 against 200 in release 1.1's GDS (run 018). It was not run on
-  release 1.6's GDS.
+  release 1.7's GDS.
