@@ -19,16 +19,20 @@ of 302.40 um along the south edge that holds the top's logic and the
 observation SRAMs. Plain channels of 39.84 um between the partitions hold only
 the block's routing and repeaters.
 
-This document describes release 1.6. It holds the register KICK_ENABLE, a
-per-channel enable of the kicks (Holyoke-IBFB specification, section 4.4,
-and Holyoke-IBFB interface, section 3.3), and the mended register bridge
-(specification, section 10) in the RTL, with a top laid out afresh and
-release 1.3's channel. Figures that name run 040 are read from that build.
-The channel's databases equal run 024's, so its figures that name run 024
-hold. Figures of the top that name runs 018, 024 or 030 are those of
-releases 1.1, 1.3 or 1.4 and were not read again from run 040's build; the
-pins, supplies and outline were. Each table names the run of its figures.
-The outline is given in the following table.
+This document describes release 1.7. Its RTL holds the register bridge
+mended again (Holyoke-IBFB specification, section 10) beside release 1.6's
+register KICK_ENABLE, a per-channel enable of the kicks (specification,
+section 4.4, and Holyoke-IBFB interface, section 3.3). The top is laid out
+afresh with release 1.6's floorplan and settings, around release 1.3's
+channel. Figures that name run 041 are read from the build of release 1.7,
+and run 042, a clean build of the same commit, gave the same databases. The
+pins and supply straps were read again from run 041 and are unchanged from
+run 040. The top keeps release 1.6's floorplan, so the outline figures that
+name run 040 hold. The channel's databases equal run 024's, so its figures
+that name run 024 hold. Figures of the top that name runs 018, 024 or 030
+are those of releases 1.1, 1.3 or 1.4 and were not read again from run 041's
+build. Each table names the run of its figures. The outline is given in the
+following table.
 
 =================== ====================================================== =====
 Quantity            Value                                                  Run
@@ -53,11 +57,11 @@ Every signal pin is a rectangle at the die edge, 0.20 x 0.72 um on Metal2 or
 Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the east
 and west edges. Pins on one layer lie at least two tracks apart, which is
 0.96 um on Metal2 and Metal4 and 0.84 um on Metal3. The pins are given by edge
-in the following table, from the final DEF of run 040. The position is the
-centre of the pin along its edge, in die coordinates. The clock is that of the
-functional mode. In shift every data pin is timed on clk_scan (section 4). The
-bits of a bus are not in order along the edge, so the position of each bit is
-taken from the block's LEF.
+in the following table, from the final DEF of run 041, where they are
+unchanged from run 040. The position is the centre of the pin along its edge,
+in die coordinates. The clock is that of the functional mode. In shift every
+data pin is timed on clk_scan (section 4). The bits of a bus are not in order
+along the edge, so the position of each bit is taken from the block's LEF.
 
 ================= === ===== ===== ======== ============ ==========================
 Pin               Dir Width Edge  Layer    Clock        Position (um)
@@ -298,61 +302,62 @@ both        shift their synchronizers                              40 ns
 4.3 Results
 -----------
 
-The top's sign-off of run 030 meets the budgets with the worst slacks given in
+The top's sign-off of run 041 meets the budgets with the worst slacks given in
 the following table, in ns, with the channels timed by their views.
 
 ====== ====== ======== ======== ============= =============
 Mode   Corner Setup    Hold     Output setup  Output hold
 ====== ====== ======== ======== ============= =============
-func   slow   +0.211   +0.335   +1.094        +0.294
-func   typ    +1.400   +0.166   +2.417        +0.164
-func   fast   +1.855   +0.078   +3.173        +0.099
-shift  slow   +13.447  +0.335   +19.614       +0.345
-shift  typ    +16.933  +0.166   +20.953       +0.200
-shift  fast   +17.664  +0.078   +21.718       +0.127
+func   slow   +0.101   +0.242   +0.591        +0.397
+func   typ    +1.398   +0.125   +2.136        +0.225
+func   fast   +1.842   +0.061   +2.986        +0.135
+shift  slow   +13.233  +0.242   +19.091       +0.413
+shift  typ    +16.954  +0.125   +20.663       +0.242
+shift  fast   +17.704  +0.061   +21.526       +0.151
 ====== ====== ======== ======== ============= =============
 
-In func the worst setup at the slow corner runs from ahb_haddr[12] to the
-ahb_hrdata[24] register, and at the typical and fast corners from
-pu_data[49] to a pickup input register. The worst hold ends at
-u_observe0.u_macro/A_ADDR[4], an observation SRAM's address pin, at every
-corner in both modes. Its +0.078 ns at the fast corner is the smallest
-slack of the top's sign-off. The worst output setup is on kick_data[12],
-and the worst output hold on scan_out[3] (slow) and scan_out[1] (typical
-and fast). In shift the worst setup runs from ahb_haddr[12] to
-ahb_hrdata[24] at the slow corner, and at the typical and fast corners ends
-at the lockup latch ahead of channel 3 on chain 6, from channel 2's
-scan_out[6].
+In func the worst setup at the slow corner runs from ahb_haddr[3] to the
+ahb_hrdata[4] register, and at the typical and fast corners from pu_data[79]
+to its pickup input register. The worst hold ends at
+u_observe1.u_macro/A_DIN[15], a write data pin of an observation SRAM, at
+every corner in both modes. Its +0.061 ns at the fast corner is the smallest
+slack of the top's sign-off. The worst output setup is on kick_data[23], from
+channel 1's enable in force, at every corner in both modes. The worst output
+hold is on scan_out[0] in func and on ahb_hrdata[17] in shift. In shift the
+worst setup runs from ahb_haddr[3] to ahb_hrdata[4] at the slow corner. At
+the typical corner it ends at the lockup latch ahead of channel 0 on chain 7,
+from a register of the top, and at the fast corner at the lockup latch ahead
+of channel 3 on chain 6, from channel 2's scan_out[6].
 
-Flat timing of run 030 times the whole block with the channels' netlists and
-meets every check in both modes at all three corners. Its worst slacks are
-given in the following table, in ns. The hold figure includes the output hold
-of every port. A boundary path crosses a channel's pins.
+Flat timing of run 041 times the whole block with the channels' netlists and
+meets every check in both modes at all three corners (36 items). Its worst
+slacks are given in the following table, in ns. The hold figure includes the
+output hold of every port. A boundary path crosses a channel's pins.
 
 ====== ====== ======== ======== ============== ==============
 Mode   Corner Setup    Hold     Boundary setup Boundary hold
 ====== ====== ======== ======== ============== ==============
-func   slow   +0.038   +0.179   +0.599         +0.810
-func   typ    +1.350   +0.095   +1.911         +0.477
-func   fast   +1.814   +0.037   +2.650         +0.233
-shift  slow   +13.251  +0.179   +15.627        +0.809
-shift  typ    +16.945  +0.094   +16.945        +0.477
-shift  fast   +17.673  +0.037   +17.673        +0.233
+func   slow   +0.101   +0.179   +0.846         +0.694
+func   typ    +1.398   +0.095   +2.031         +0.441
+func   fast   +1.842   +0.037   +2.708         +0.219
+shift  slow   +13.233  +0.179   +15.874        +0.694
+shift  typ    +16.954  +0.094   +17.064        +0.441
+shift  fast   +17.731  +0.037   +17.731        +0.219
 ====== ====== ======== ======== ============== ==============
 
-The worst flat setup at the slow corner lies in the top level in both modes,
-on the same path as sign-off's (ahb_haddr[12] to ahb_hrdata[24]). In func at
-the slow corner it reads +0.038 ns against sign-off's +0.211 ns, the thinnest
-margin of release 1.4. The worst boundary setup runs from a channel's taps
-register to the lockup latch ahead of the next channel on chain 6, from
-channel 0 to channel 1 at the slow corner and from channel 2 to channel 3 at
-the typical and fast corners. In shift at the typical and fast corners this
-boundary path is also the worst setup. The worst flat hold lies inside a
-channel in both modes, on a scan path into a coefficient register of the
-shadow bank. The worst boundary hold runs from channel 1's kick_valid
-register into the top's kick transport at the slow corner, and from the
-top's channel_a registers into channel 2's sample_a register at the
-typical and fast corners.
+The worst flat setup lies on the same paths as sign-off's and has the same
+slack, except in shift at the fast corner. In func at the slow corner both
+read +0.101 ns, the thinnest setup margin of release 1.7. In shift at the
+fast corner the worst flat setup is the boundary path into the lockup latch
+ahead of channel 3, which reads +17.731 ns against sign-off's +17.704 ns. The
+worst boundary setup runs from channel 2's taps register to that latch at
+every corner in both modes. The worst flat hold lies inside a channel in both
+modes, on a scan path into a coefficient register of the shadow bank, in
+channel 3 at the slow and typical corners and in channel 2 at the fast
+corner. The worst boundary hold runs from channel 1's kick_valid register
+into the top's kick transport at the slow and typical corners, and from the
+top's reg_addr[3] register into channel 3's coefficient access address at
+the fast corner.
 
 Both levels repair hold with extra margin at the clock pins of the blocks that
 they hold. The channel's repair gives the hold checks at its SRAMs' clock pins
@@ -361,14 +366,13 @@ clock pins 0.10 ns, in place of the SDC's 0.05 ns. A last hold repair runs on
 the routed database of each level with sign-off's parasitics (Holyoke-IBFB
 implementation, sections 8 and 9). The hold cells in the final databases
 are given in the following table, against a limit of 8% of the
-standard-cell area. The ECO added no hold cell to the top, and its new
-cells enlarged the top's cell area, so the top's share is lower than
-release 1.3's 5.90% (run 024).
+standard-cell area. Run 041 reads the same figures for the channel as
+run 024.
 
 ============== ===== ========== ======================== =====
 Level          Cells Area (um2) Share of the cell area   Run
 ============== ===== ========== ======================== =====
-top            481   7,855      5.77%                    030
+top            399   6,516      4.74%                    041
 channel, each  364   5,944      0.98%                    024
 ============== ===== ========== ======================== =====
 
@@ -395,17 +399,21 @@ Each reset must be held for at least four cycles of the slower running clock.
 While scan_mode is 1 every reset is held inactive. The two resets are
 independent, the register bridge survives a reset of either side, and either
 reset can be released first. The outcome of a reset of one domain alone is
-given in the Holyoke-IBFB specification, section 9.3. While the synchronized
-clk_smp reset is asserted, LINK.SMP_RESET reads 1 and every access to a
-clk_smp register gets an ERROR response, so software can poll LINK before its
-first such access.
+given in the Holyoke-IBFB specification, section 9.3.
 
-The register bridge's behaviour after a reset is given in the Holyoke-IBFB
-specification, section 10. The first bridge access after rst_ahb_n takes one
-handshake more, whose result the bridge drops, and it waits while clk_smp is
-stopped. A request that is already high when the clk_smp side leaves reset,
-which happens only when clk_ahb was stopped through a rst_smp_n pulse, is
-performed after the reset unless the slave had already seen its answer.
+The register bridge's behaviour across a reset is given in the Holyoke-IBFB
+specification, section 10. A request that is raised when rst_ahb_n is
+asserted stays raised until the clk_smp side answers it, and that answer
+completes no transfer. The first bridge access after rst_ahb_n waits for the
+answer, so with clk_smp stopped it times out. After rst_smp_n the clk_smp
+side declines every request that it finds raised, because such a request may
+have been performed before the reset, and performs only a request raised
+after it has seen both request lines low. A transfer in flight across
+rst_smp_n therefore ends with ERROR unless its answer was seen before the
+reset, and a write that ends so may or may not have been applied. While the
+synchronized clk_smp reset is asserted, LINK.SMP_RESET reads 1 and every new
+access to a clk_smp register gets an ERROR response, so software can poll
+LINK before its first such access.
 
 rst_ahb_n also clears, directly, the AHB slave's flag for a transfer during
 reset release (``u_ahb.release_transfer``). Its release must therefore come
@@ -480,34 +488,33 @@ Order Element                                      Instance
 
 Each lockup latch is an ``sg13g2_dllrq_1`` with RESET_B tied high, transparent
 while its clock is low and clocked by the root net of the segment that it
-ends. Each chain has six of them, 48 in all (runs 024 and 030). The end
+ends. Each chain has six of them, 48 in all (run 041). The end
 register is an ``sg13g2_dfrbpq_1`` with RESET_B tied high, on the clk_smp tree
 beside scan_out[k]. A segment never ends on a synchronizer's first stage,
 which is always followed by its second stage. A channel's segment holds only
 clk_smp flops and no latch.
 
 The length of each chain is given in the following table in shift cycles. The
-chains were traced for this document in the ECO's final netlist of the top
-and the channel's final netlist in run 030, with the trace of the scan flush
-script. A bit applied at scan_in[k] appears at scan_out[k] after as many
-clk_scan edges as the chain has cycles. A random pattern was shifted through
-all eight chains of these netlists in simulation, over 20,433 scan flops,
-and every chain returned it (SCAN PASS, run 030). Release 1.4 adds eight
-clk_smp scan flops to the top, on chains 4 to 6.
+chains were traced in the final netlists of the top and the channel of run
+041, with the trace of the scan flush script. A bit applied at scan_in[k]
+appears at scan_out[k] after as many clk_scan edges as the chain has cycles.
+A random pattern was shifted through all eight chains of these netlists in
+simulation, over 20,453 scan flops, and every chain returned it (SCAN PASS,
+run 041).
 
 ===== ======= ======= ========== ======== ======
 Chain clk_ahb clk_smp Channel    End      Cycles
       flops   flops   segment,   register
                       each of 4
 ===== ======= ======= ========== ======== ======
-0     28      120     601        1        2,553
-1     29      120     601        1        2,554
-2     28      120     601        1        2,553
-3     29      120     601        1        2,554
-4     28      121     601        1        2,554
-5     29      122     601        1        2,556
-6     28      125     601        1        2,558
-7     29      121     602        1        2,559
+0     30      122     601        1        2,557
+1     30      122     601        1        2,557
+2     30      122     601        1        2,557
+3     30      122     601        1        2,557
+4     30      122     601        1        2,557
+5     30      122     601        1        2,557
+6     30      122     601        1        2,557
+7     30      123     602        1        2,562
 ===== ======= ======= ========== ======== ======
 
 The port timing in shift is given in section 4.2. After shift the registers
@@ -524,7 +531,7 @@ The block has one supply, VDD and VSS, at 1.2 V nominal (1.08 V at the slow
 corner and 1.32 V at the fast one). The SRAMs' VDD!, VDDARRAY! and VSS! are
 joined to VDD and VSS inside the block. The supply pins are horizontal
 TopMetal2 straps across the core, given in the following table from the final
-DEF of run 040.
+DEF of run 041, where they are unchanged from run 040.
 
 ==== ====== ========= ======= ======= ================================== ====================
 Net  Straps Layer     Width   Pitch   Centres                            Span
@@ -577,34 +584,36 @@ was not measured.
 ======================== ====== ==================== ==================== ===========================
 Level                    Limit  VDD                  VSS                  Run
 ======================== ====== ==================== ==================== ===========================
-top, channels as blocks  1%     0.149% (1.78 mV)     0.142% (1.70 mV)     030, sign-off
+top, channels as blocks  1%     0.136% (1.64 mV)     0.144% (1.73 mV)     041, sign-off
 channel                  2%     0.070% (0.837 mV)    0.081% (0.967 mV)    024, sign-off
-block, both levels       3%     0.218%               0.223%               sum of 030 and 024
+block, both levels       3%     0.207%               0.226%               041, sum of both levels
 ======================== ====== ==================== ==================== ===========================
 
-The largest drops at the top lie in the strip at a clk_smp tree buffer near
-(2676.72, 252.75) um on VDD and in channel 3 near (3813.64, 1047.06) um on
-VSS, and inside a channel at its clk_smp tree's leaf buffers (run 030 for
-the top, run 024 for the channel). The block takes 188.0 mW at the typical
-corner on the testbench's workload, of which the channels and the SRAMs
-take 174.8 mW and each channel 43.70 mW (run 030). The activity comes from
-a simulation without cell delays, so glitch power is left out.
+Run 041's sign-off of the same channel database, with the kit's cell
+library, reads 0.070% (0.846 mV) on VDD and 0.082% (0.979 mV) on VSS. The
+block's row is the sum of run 041's two levels. The largest drops at the top lie over
+channel 3, near (3850.48, 1047.06) um on VDD and (3812.68, 1047.06) um on VSS
+(run 041), and inside a channel at its clk_smp tree's leaf buffers (run 024).
+The block takes 191.1 mW at the typical corner on the testbench's workload.
+Of this the channels and the SRAMs take 177.5 mW, each channel 44.35 mW, and
+the top's cells 13.6 mW (run 041). The activity comes from a simulation
+without cell delays, so glitch power is left out.
 
 8 Routing layers and keep-outs
 ==============================
 
 The use of each layer is given in the following table, with the top's signal
-wire on each layer from the sign-off of run 030.
+wire on each layer from the sign-off of run 041, 1,214,984 um in all.
 
 ========== ================================= ===================== ============
 Layer      Top                               Channel               Top signal
                                                                    wire (um)
 ========== ================================= ===================== ============
-Metal1     signals, rails                    signals, rails        107,752
-Metal2     signals, north and south pins     signals, pins         247,531
-Metal3     signals, east and west pins       signals               453,821
-Metal4     signals, north pins               signals               116,098
-Metal5     signals, straps                   signals, straps       317,808
+Metal1     signals, rails                    signals, rails        107,841
+Metal2     signals, north and south pins     signals, pins         239,776
+Metal3     signals, east and west pins       signals               435,624
+Metal4     signals, north pins               signals               120,434
+Metal5     signals, straps                   signals, straps       311,308
 TopMetal1  grid                              supply pins           0
 TopMetal2  supply pins across the core       not used              0
 ========== ================================= ===================== ============
@@ -617,7 +626,7 @@ pins at the die edge. The plain channels between the partitions and the band
 of 30.24 um north of them belong to the block and carry its AHB wires,
 repeaters and scan chains. The margin between die and core holds no cells.
 
-Sign-off checked the routing, DRC and LVS of the block alone (run 030) and of
+Sign-off checked the routing, DRC and LVS of the block alone (run 041) and of
 the channel alone (run 024). The spacing of the chip's shapes to the block's
 edge and the metal density were not checked.
 
@@ -702,8 +711,13 @@ Release 1.4 was the kick enable as an ECO of commit 5962898 on release
 1.3's routed top, signed off at 7126e99 (run 030). These notes give its
 figures where they name run 030.
 
-Release 1.6 is described where these notes name run 040, whose results
-and release bars are given in the README and runs/039_release.rst.
+Release 1.6 (commit 794c30d, run 040) carried the bridge as first mended in
+a top laid out afresh. Release 1.7 keeps its floorplan, pins and supply
+straps, and these notes give its figures where they name run 040.
+
+Release 1.7 is commit 04794a4, built in run 041. Run 042 built the same
+commit from an empty build folder and gave the same databases. These notes
+describe run 041's build where they name run 041.
 
 The following items are open or were not checked. Each miss that a check
 reports stands in the sign-off's pending list with its figure and cause.
@@ -723,17 +737,17 @@ reports stands in the sign-off's pending list with its figure and cause.
   has been checked, by timing and by the simulation of section 6.
 * The dynamic IR drop was not measured, and the power figure leaves out
   glitch power.
-* The top's hold cells take 5.77% of its cell area (481 cells, run 030), under
+* The top's hold cells take 4.74% of its cell area (399 cells, run 041), under
   the limit of 8%. In run 018, at 6.18%, most came from the repairs in shift
   at the observation SRAMs' pins and between the two trees on clk_scan.
-* Four weaknesses of the register bridge and the AHB slave were found by
-  reasoning and are listed in Holyoke-IBFB verification, section 7. The two
-  in the bridge were reached by directed tests and fixed in run 014
-  (section 5.1). Two remain open. One is the AHB slave's flag for a
-  transfer during reset release, which the chip's AHB master must meet
-  (section 5.1). The other leaves ahb_hreadyout and ahb_hresp unknown
-  before the first clk_ahb edge of the power-up reset in a four-state
-  simulation. In silicon the reset acts by its level, so both outputs are
-  defined from power-up.
+* Holyoke-IBFB verification, section 7, lists nine weaknesses of the
+  register bridge and the AHB slave (W1 to W9). W1, W2 and W5 to W9 are
+  mended in the bridge and covered by tests, W9 by reset_sweep and by the
+  proof of the bridge handshake (verification, section 2.7). W3 and W4
+  remain open. W4 is the AHB slave's flag for a transfer during reset
+  release, which the chip's AHB master must meet (section 5.1). W3 leaves
+  ahb_hreadyout and ahb_hresp unknown before the first clk_ahb edge of the
+  power-up reset in a four-state simulation. In silicon the reset acts by
+  its level, so both outputs are defined from power-up.
 * The channel has 28,371 cells at synthesis against the estimate of 18,000,
   and the top 2,886 against 9,000 (run 014).
