@@ -193,17 +193,17 @@ arrival. The limits are those of the Holyoke-IBFB specification, section 13.
 =============================== ============= ============= ============= ======= =============
 Quantity                        Slow          Typ           Fast          Limit   Run
 =============================== ============= ============= ============= ======= =============
-clk_smp, mean at the top        2.533         1.595         1.072                 024, sign-off
+clk_smp, mean at the top        2.520         1.577         1.054                 041, sign-off
 registers
-clk_smp, top port registers,    0.063         0.043         0.038                 024, sign-off
+clk_smp, top port registers,    0.121         0.081         0.059                 041, sign-off
 largest offset from the mean
-clk_ahb, mean at the top        1.815         1.137         0.755                 024, sign-off
+clk_ahb, mean at the top        1.675         1.052         0.700                 041, sign-off
 registers
-clk_ahb, top port registers,    0.072         0.046         0.028                 024, sign-off
+clk_ahb, top port registers,    0.083         0.059         0.042                 041, sign-off
 largest offset from the mean
-clk_scan (shift), mean at the   3.263         2.068         1.405                 024, sign-off
+clk_scan (shift), mean at the   3.233         2.041         1.382                 041, sign-off
 top registers
-clk_scan, top port registers,   0.308         0.215         0.156                 024, sign-off
+clk_scan, top port registers,   0.360         0.241         0.167                 041, sign-off
 largest offset from the mean
 clk_smp at the channels' clock  1.405 to      0.923 to      0.642 to              024, flat
 pins, earliest to latest        1.466         0.978         0.690
@@ -213,21 +213,21 @@ clk_smp at the channels' sinks, 2.409 to      1.554 to      1.064 to      5.1   
 earliest to latest              3.149         2.063         1.432         (slow)
 clk_smp at the observation      2.654 to      1.669 to      1.120 to              024, flat
 SRAMs' A_CLK                    2.660         1.671         1.122
-clk_smp skew, all sinks         0.532         0.422         0.336         0.7     030, flat
+clk_smp skew, all sinks         0.599         0.476         0.380         0.7     041, flat
 clk_smp skew, one channel       0.352         0.231         0.158         0.5     024, flat
 =============================== ============= ============= ============= ======= =============
 
 In shift the clk_ahb tree is delayed by ``sg13g2_buf_4`` stages ahead of its
 multiplexer's clk_scan input (implementation document, section 8.3; eight
 stages in run 024); in func those stages carry no clock. The port registers
-in shift lie within 0.308 ns of the mean clk_scan arrival at the slow
-corner, and the clk_ahb port registers in func within 0.072 ns of theirs
-(limit 0.6 ns, implementation document, section 8.6).
+in shift lie within 0.360 ns of the mean clk_scan arrival at the slow
+corner, and the clk_ahb port registers in func within 0.083 ns of theirs
+(limit 0.6 ns, implementation document, section 8.6, run 041).
 
-Flat timing of release 1.4 (run 030) gives the skew over all sinks in the
-table, and puts the latest top sink at 2.778 ns and the latest channel sink at
-3.159 ns at the slow corner. The table's other figures are those of release
-1.3 (run 024) and were not read again from run 030's build. Every clk_smp
+Flat timing of release 1.7 (run 041) gives the skew over all sinks in the
+table, and puts the latest top sink at 2.776 ns and the latest channel sink at
+3.148 ns at the slow corner. The table's other flat figures are those of
+release 1.3 (run 024) and were not read again from run 041's build. Every clk_smp
 figure of flat timing meets its limit and its margin (Holyoke-IBFB
 implementation, section 8.4): the skews at every corner and the latest sinks
 at the slow corner. In run 024 the four channels' clock pins lie within
@@ -696,6 +696,13 @@ hold). The views are pessimistic at the long reg_rdata nets, by up to
 0.076 ns for setup and 0.044 ns for hold (run 024's view check, VIEW CHECK
 PASS with these 10 items open in the pending list).
 
+In release 1.7 (run 041) the same check fails on one pin. At
+u_channel3/reg_rdata[5] the view's hold slack at the slow corner is 0.010 ns
+above flat timing (3.099 against 3.088 ns) in both modes, just beyond the
+tolerance of 0.010 ns. The views are unchanged, and the path has 3.09 ns of
+hold slack in both. Its other figures are optimistic by at most 0.010 ns for
+setup and pessimistic by up to 0.075 ns for setup and 0.047 ns for hold.
+
 10 Open items
 =============
 
@@ -732,6 +739,8 @@ reports stands in the sign-off's pending list with its figure and cause.
 * The top's antenna check does not cover the channels' inputs, because the
   channel's LEF has no ANTENNAGATEAREA (run 014). The top places a diode
   beside each channel input.
+* The view check fails on one pin of release 1.7 by less than a picosecond
+  over its hold tolerance (section 9, run 041).
 * Metal density was not checked at either level.
 * Capture is not timed, and the project holds no test patterns. Only shift
   has been checked, by timing and by the simulation of section 6.
