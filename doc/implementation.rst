@@ -1556,7 +1556,7 @@ into a top lockup latch        +0.175   kick_data[61] to scan chain 7's latch   
 into a lockup latch, channel   +0.268   u_channel0 taps[177] to chain 6's latch --
 from a lockup latch            +1.500   chain 3's latch to u_channel1           --
 held access into clk_smp       +0.749   held_word[3] to bridge_rdata[8]         --
-                               (bound 7.8125 ns)
+                                         (bound 7.8125 ns)
 observation SRAM inputs        +4.67    u_observe1 A_MEN                        +0.057   u_observe0 A_ADDR[4]
 AHB (clk_ahb, unchanged)       +0.038   ahb_haddr[12] to ahb_hrdata[24]         +0.330   ahb_haddr[10]
 ============================== ======== ======================================= ======== =====================================

@@ -689,10 +689,10 @@ Every trial passes on the mended bridge. On release 1.6's bridge the
 bridge's result assertion fires in the pause sweep, at the fault's own
 restart with the old access at phase 0.1, clk_ahb stopped after T + 2 and
 the new access taken on the edge that ends the old one, and the run ends
-there. With ``+verilator+error+limit+1000`` it runs on, and 89 of the 344
-trials of the test as first written fail. Its stops then came from reads
-made without the settling wait, and the present grid makes 341 trials. In
-58 an old read ends with OKAY and a value other than the one before the
+there. With ``+verilator+error+limit+1000`` it runs on, and 89 of the 341
+trials fail (24 of the fault sweep, 50 of the periods and 15 of the pause).
+The counts below come from the test as first written, whose grid made 344
+trials of which 89 failed as well. In 58 an old read ends with OKAY and a value other than the one before the
 reset, although its request rose before the reset. Every
 one of them that the log shows holds the reset value, so the read was
 performed again after the reset. In 8 the new access ends with OKAY and a
@@ -1089,7 +1089,7 @@ following table.
        reset and performs only a line that rises after both read low, and
        the slave withdraws a line only where it rose three clk_ahb edges
        before the reset was seen. reset_sweep passes; on release 1.6's
-       bridge 89 of 344 trials failed and the result assertion fired.
+       bridge 89 of its 341 trials fail and the result assertion fires.
        The proof of section 2.7 covers every clock stop and reset timing.
 
 The testbench holds scan_mode high for the first nanosecond, while both

@@ -28,7 +28,7 @@ The new test reset_sweep and the bridge proof gave the following.
 ================================= ====================== ===============
 Check                             Release 1.6's bridge   Release 1.7
 ================================= ====================== ===============
-reset_sweep, 344 trials           89 failed, result      all pass
+reset_sweep, 341 trials           89 failed, result      all pass
                                   assertion fired
 reset_sweep, same wait states on  (not run)              pass
 both request lines

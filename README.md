@@ -89,7 +89,7 @@ sign-off's parasitics of both levels.
 | Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,823 um2) | 04794a4, run 041 (signoff) |
 | Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,557 to 2,562 cycles, 20,453 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 04794a4, run 041 (scan_flush.py) |
 | Four-state reset, RTL and final netlists | no X after reset | RESET-X PASS, 1,800 cycles, both | 04794a4, run 041 (check_reset_x.sh) |
-| Bridge handshake under stopped and paused clocks | every answer completes only its own request | proof PASS (66 s); reset_sweep 344 trials pass | 04794a4, `make formal`; dfb7163, tb/run.sh |
+| Bridge handshake under stopped and paused clocks | every answer completes only its own request | proof PASS (66 s); reset_sweep's 341 trials pass (89 fail on release 1.6's bridge) | 04794a4, `make formal`; dfb7163, tb/run.sh |
 | Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 04794a4, run 041; run 042 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 04794a4, run 041; run 042 |
 | Release bars | `signoff run --release` passes | RELEASE_RESULT | RELEASE_RUN |
