@@ -58,13 +58,18 @@ marker, and the clock fanout step split three clk_smp branches of 9 loads::
     clock fanout: clknet_5_3_0_smp_clock_regs, 4 of 9 loads on clkbuf_5_3_0_smp_clock_regs_fanout_1
 
 Run 041's ``make signoff`` took 100 minutes and ended with ``18 passed, 1
-failed``. Run 042 gave the same databases, with the MD5 sums in the
-following table, and the same result.
+failed``. Run 042 took 151 minutes from an empty ``build/``, on a machine
+shared with run 041 and the testbench work, and gave the same databases at
+every stage, some of whose MD5 sums are given in the following table, the
+same sign-off and own-check results and the same record rows.
 
 ============= ============ ============
 Database      Channel      Top
 ============= ============ ============
 1_synth.v     9825ade0     d4b8f4f5
+3_place.odb   f729c0a2     f4650a1d
+4_cts.odb     432f5dcb     1706525c
+5_2_route.odb 15ef4b22     aeadaa85
 6_final.odb   97203487     a29779be
 ============= ============ ============
 
