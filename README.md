@@ -365,8 +365,10 @@ signoff/pending with its figure and cause.
   flow/top_clock_eco.tcl, flow/top_ahb_strip.tcl against flow/cts.tcl, and
   flow/clock_fanout.tcl's net walk and preamble against flow/cts.tcl and
   flow/top_eco_shift.tcl), in the RTL (the coefficient bank's slices, the
-  filter's and the combiner's pipelines), between the two testbenches, and
-  in the set-up of the bridge tests' trials in tb/ibfb_tb.sv, left so.
+  filter's and the combiner's pipelines), between the two testbenches, in
+  the set-up of the bridge tests' trials and reset_sweep's count of each
+  sweep's trials in tb/ibfb_tb.sv, and between the proof's model of
+  ibfb_sync and the RTL's, left so.
 - A stricter copy of the kit's antenna deck, which does not count a diode
   that only a higher metal joins, found three nets at ratios of 200.9 to
   211.5 against 200 in release 1.1's GDS (run 018). It was not run on
