@@ -950,8 +950,9 @@ before reset_sweep compared wait states, caught 28 of 30 and 18 of 20. It
 left the three equivalent survivors of release 1.6 (the notch state SRAM's
 write enable stuck at 1, the shadow tap gate's clock inverted and the
 combiner's live_stage without reset) and one more in the bridge, which the
-table lists. reset_sweep now kills that one, and the draw was not run again
-after that change. The draw on release 1.6's bridge caught 28 of 30 and 19 of
+table lists. reset_sweep now kills that one, and the draw of the release
+run of run 041 caught 28 of 30 and 19 of 20, with the three equivalent
+survivors left. The draw on release 1.6's bridge caught 28 of 30 and 19 of
 20, the draw on the bridge as first mended also left the held tag's reset
 value inverted, and release 1.4's draw bit 1 of channel_wait + 1 inverted.
 Scratch copies of the patched RTL with every shadow gate's clock inverted in

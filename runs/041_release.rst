@@ -118,3 +118,32 @@ The top's thinnest setup is now the AHB read, ahb_haddr[3] to
 ahb_hrdata[4], at the slow corner. The kick output from the enable in
 force reads +0.591 ns, and the thinnest hold is the observation SRAM's
 write data at the fast corner.
+
+3 Release bars and hand-off
+===========================
+
+Run 041's checkout was then brought to c7b1270, whose later commits change
+only the testbench (reset_sweep's check of both request lines), documents,
+CI and the record rows, so no stage ran again. ``signoff run --release``
+gave::
+
+    SIGNOFF PASS ibfb_channel: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS ibfb: 32 passed; not applicable: frozen, rebuilt
+
+The top's mutant draw there caught 28 of 30 and 19 of 20, with the three
+equivalent survivors of release 1.6. At d723782 ``make -j 3 handoff`` read
+back all 20 views (HANDOFF PASS), ``make handoff-check`` passed, and ``make
+model-check`` gave MODEL CHECK PASS with 0 misses and 12 residues (0.026 to
+0.030 ns, each the guard on the earliest clock-to-output of a model). The
+top model rows of the pending list now give these figures, and the check
+passes with them.
+
+4 Checks not run
+================
+
+- The grade's levels (``ibfb_channel_g128``, ``ibfb_g128``) were not built
+  or signed off on the present sources. ``ibfb_g128`` holds the bridge, and
+  its bench list carries reset_sweep, as the release's does.
+- The stricter antenna deck of the closing notes was not run on this GDS.
+- The view check's miss (section 2) was not investigated past the pin and
+  its two slacks.

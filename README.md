@@ -78,7 +78,7 @@ sign-off's parasitics of both levels.
 | Clock pin slew, typical | 150 ps (sign-off; margin 130 ps at the top) | 61.0 ps (top), 53.0 ps (channel) | 04794a4, run 041 (signoff) |
 | Plain channels between the partitions | at most 40 um | 39.84 um (83 sites), die outline unchanged | 04794a4, run 041 (check_floorplan.py) |
 | Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | VIEW CHECK FAIL: hold optimistic 0.010 ns at u_channel3/reg_rdata[5] at the slow corner in both modes (view 3.099 ns, flat 3.088 ns), over the tolerance by less than 0.001 ns; setup optimistic at most 0.010 ns; pessimistic residues up to 0.075 ns setup and 0.047 ns hold, listed | 04794a4, run 041 (view_check.py) |
-| Hand-off models against their levels | as above | HANDOFF_MODEL_RESULT | HANDOFF_RUN |
+| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model (the views' guard, 0.026 to 0.030 ns), listed | 04794a4, run 041 (model_check.py) |
 | Static IR drop, channel | 2% | 0.082% | 04794a4, run 041 (signoff) |
 | Static IR drop, top | 1% | 0.144% (VDD and VSS pins on TopMetal2) | 04794a4, run 041 (signoff) |
 | Power at the workload | (reported) | 191.1 mW (channel alone 44.4 mW) | 04794a4, run 041 (signoff) |
@@ -92,7 +92,7 @@ sign-off's parasitics of both levels.
 | Bridge handshake under stopped and paused clocks | every answer completes only its own request | proof PASS (66 s); reset_sweep's 341 trials pass (89 fail on release 1.6's bridge) | 04794a4, `make formal`; dfb7163, tb/run.sh |
 | Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 04794a4, run 041; run 042 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 04794a4, run 041; run 042 |
-| Release bars | `signoff run --release` passes | RELEASE_RESULT | RELEASE_RUN |
+| Release bars | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks; top SIGNOFF PASS, 32 checks, the lock comparison and record included | c7b1270 (the design of 04794a4), run 041 |
 | Repeatability | one commit, one layout | runs 041 and 042 gave the same databases at every stage; the channel's equal run 024's | 04794a4, runs 041 and 042 |
 
 ### The 128 MHz grade (release 1.5)
@@ -134,19 +134,29 @@ settings, and release 1.3's channel. Run 042's `make signoff`, from an empty
 `build/`, gave `SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF PASS
 ibfb: 31 passed` and exited with `18 passed, 1 failed`, the failure being
 the view check (Open items). Run 041, which reused run 040's channel
-stages, gave the same databases and the same result. RELEASE_SENTENCE
+stages, gave the same databases and the same result. On run 041's
+build, with its checkout brought forward over the later commits of the
+testbench and documents, `signoff run --release` gave `SIGNOFF PASS
+ibfb_channel: 31 passed` and `SIGNOFF PASS ibfb: 32 passed`, `make -j 3
+handoff` read back all 20 views (HANDOFF PASS), `make handoff-check`
+passed, and `make model-check` gave MODEL CHECK PASS with 0 misses and 12
+listed residues.
 Every later change is to the testbench (reset_sweep's check of both
 request lines), documents, run records, the record rows of
 runs/signoff.csv, the pending list, CI and the bridge proof's make target.
 
-Release 1.6 is built from design commit 794c30d (run 040), and its release
-commit is the one that adds this paragraph: the kick enable and the mended register bridge in the RTL, a new
-top with plain channels of 39.84 um, and release 1.3's channel. Its
-`make signoff` gave `SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF
-PASS ibfb: 31 passed`, and every own check passed (`19 passed, 0 failed`). `signoff run --release` gave `SIGNOFF PASS
-ibfb_channel: 31 passed` and `SIGNOFF PASS ibfb: 32 passed` on the same build. On that build `make -j 4 handoff` read back all 20 views (HANDOFF PASS), `make handoff-check` passed, and `make model-check` gave MODEL CHECK PASS with 0 misses and 12 listed residues.
-Every change since 794c30d is to documents, run records, the record rows
-of runs/signoff.csv and the pending list.
+Release 1.6 is commit 6943862, built from design commit 794c30d (run
+040): the kick enable and the bridge as first mended in the RTL, a new top
+with plain channels of 39.84 um, and release 1.3's channel. Its `make
+signoff` gave `SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF PASS
+ibfb: 31 passed`, and every own check passed (`19 passed, 0 failed`).
+`signoff run --release` gave `SIGNOFF PASS ibfb_channel: 31 passed` and
+`SIGNOFF PASS ibfb: 32 passed` on the same build. On that build `make -j 4
+handoff` read back all 20 views (HANDOFF PASS), `make handoff-check`
+passed, and `make model-check` gave MODEL CHECK PASS with 0 misses and 12
+listed residues. Its bridge can complete an access with another access's
+answer after rst_smp_n with clk_ahb stopped (verification document,
+section 7, W9), and release 1.7 supersedes it.
 
 Release 1.0 is commit 2d5d2b9, from run 014's databases. It is not signed
 off. A clean `make signoff` of it did not give run 014's figures, for the
@@ -350,7 +360,8 @@ signoff/pending with its figure and cause.
   tolerance at reg_rdata (setup up to 0.075 ns, hold up to 0.047 ns, run
   041), listed as residues; the hand-off models carry the views' guard on
   every earliest clock-to-output (about 0.025 ns), listed as residues.
-- The top's mutant draw leaves three survivors, and the channel's draw
+- The top's mutant draw leaves three survivors (28 of 30 and 19 of 20
+  caught, the release run of run 041), and the channel's draw
   leaves survivors 3, 5 and 17 undecided; each is argued equivalent in the
   verification document, section 6, where some rest on reasoning alone.
 - ahb_power_up fails from a random start of the simulator state, because
