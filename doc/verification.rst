@@ -773,26 +773,28 @@ another folder.
 plays one case alone, and ``+test=race`` runs the arm race alone.
 
 The simulated time and processor time of each run are given in the following
-table. They were measured in the sign-off tool's bench check (``signoff run
-signoff/ibfb.toml --only lock,design,bench -j 6``), on a machine loaded
-with layout runs, so the processor times vary by about a fifth.
+table. They were measured in the sign-off tool's bench check of the release
+run of run 041 (``signoff run signoff/ibfb.toml --release -j 6``), on a
+machine loaded with other runs, so the processor times vary by about a
+fifth. The simulated time of reset_smp_bridge is the product of the
+simulator's wall time and speed, and the others are unchanged.
 
 ================ ========= ======
 Run              Time      CPU
 ================ ========= ======
-workload         168 us    1.6 s
-align            81 us     0.7 s
-notch_offsets    84 us     1.0 s
-history          88 us     0.5 s
-swap             435 us    3.7 s
-markers          152 us    1.3 s
-invalid          84 us     0.8 s
-saturation       84 us     0.8 s
-power_up_ahb     412 us    2.8 s
-reset_smp_bridge 400 us    2.1 s
-reset_ahb_bridge 2,000 us  8.1 s
-kick_enable      679 us    5.6 s
-total            4,667 us  29.0 s
+workload         168 us    1.0 s
+align            81 us     0.5 s
+notch_offsets    84 us     0.7 s
+history          88 us     0.4 s
+swap             435 us    2.4 s
+markers          152 us    0.9 s
+invalid          84 us     0.7 s
+saturation       84 us     0.5 s
+power_up_ahb     412 us    3.4 s
+reset_smp_bridge 1,305 us  6.3 s
+reset_ahb_bridge 2,000 us  7.2 s
+kick_enable      679 us    5.0 s
+total            5,572 us  29.0 s
 ================ ========= ======
 
 6 Surviving mutants

@@ -250,7 +250,7 @@ and fd1d0f8).
 ## Using the repository
 
 Required tools: the `signoff` command (the project's sign-off, version 1.6d),
-Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog,
+Yosys with read_slang, SymbiYosys with ABC, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog,
 KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT` with
 OpenROAD-flow-scripts' IHP platform files in `$FLOW_HOME`. `build/` may be a
 link to a folder elsewhere; a stage reruns when the content of its inputs
@@ -267,6 +267,7 @@ changes.
 | `make clock-report-channel`, `make hold-share-channel`, `make hold-share-top` | the channel's clock figures, and the hold-cell share of each level |
 | `make scan-flush-channel`, `make scan-flush-top` | a pattern shifted through every chain of the final netlists |
 | `make reset-x` | the four-state reset simulation |
+| `make formal` | the proof of the register bridge's handshake with both clocks free, and its covers (SymbiYosys, about a minute) |
 | `make -j 7 handoff`, `make handoff-check`, `make model-check` | the hand-off views into build/handoff and their read-back (the block's six models take about half an hour each, so they run side by side); the block's and the partition's Liberty models against their own timing |
 | `make signoff-g128` | the 128 MHz grade's two levels from a clean checkout to GDS, the sign-off run of each, and the own checks above on the grade's levels (`scripts/signoff_g128.sh`, logs in build/signoff-g128) |
 | `make -j 7 handoff-g128`, `make handoff-check-g128`, `make model-check-g128` | the same hand-off views and checks for the grade, in build/handoff-g128 (or `HANDOFF_LEVEL=ibfb_g128`) |
@@ -278,7 +279,7 @@ changes.
 `make ci` runs `scripts/ci.sh`: the model's checks and the cases against their
 generator, `signoff run --only lock,design,bench,mutants,coverage` at both
 levels (line and branch coverage at 90% each, since RTL freeze), the
-four-state reset simulation, the channel's flow through placement with the
+four-state reset simulation, the bridge proof, the channel's flow through placement with the
 floorplan check, the top's synthesis, and `signoff run --early` on the placed
 channel and the top's netlist. `make signoff` runs `scripts/signoff_all.sh`.
 Every stage runs on 8 threads, whatever the caller sets, in
