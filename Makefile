@@ -319,7 +319,7 @@ place: place-channel place-top
 # ---------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------
-.PHONY: ci bench formal signoff fault-clock-span
+.PHONY: ci bench formal signoff fault-clock-span fault-joined-parasitics
 ci:
 	scripts/ci.sh
 
@@ -339,6 +339,12 @@ formal:
 # leaf on the clock tree stage must stop the check
 fault-clock-span:
 	$(ibfb_ENV) $(OPENROAD) tests/faults/clock_span_far_sink.tcl
+
+# Fault of the joined-net check of flat timing: the channel's parasitics
+# read with their coupling capacitors grounded must stop the check
+fault-joined-parasitics:
+	BUILD=$(BUILD) CELL_LIB=$(CELL_LIB_SLOW) SRAM_LIB=$(SRAM)_slow_1p08V_125C.lib \
+	    sta -no_init -no_splash -exit tests/faults/joined_parasitics_grounded.tcl
 
 # Flat timing, view check, figures and reset simulation of a top level:
 # $(1) level, $(2) ending of its targets and folders, none for ibfb

@@ -958,13 +958,25 @@ channel netlist     build/ibfb_channel/6_final.v
 top netlist         build/ibfb/6_final.v
 top parasitics      build/signoff/ibfb/parasitics/CORNER.spef
 channel parasitics  build/signoff/ibfb_channel/parasitics/CORNER.spef, read
-                    with ``-path`` once for each instance
+                    with ``-path`` once for each instance, coupling
+                    capacitors kept
 constraints         constraints/ibfb.MODE.sdc, after ``set ::clock_tree_built 1``
 =================== ===========================================================
 
 The top's SPEF is read first. A channel's SPEF read after it joins each net
 that crosses a channel port into one network, whereas a top SPEF read last
-replaces the joined network with its own half. The SDC places the port budgets
+replaces the joined network with its own half. The channel's SPEF is read
+with ``-keep_capacitive_coupling``. Read under ``-path`` without it, OpenSTA
+grounds each coupling capacitor as it reads it but drops those on a port
+node, because it takes the port's hierarchical pin for a node of the net
+outside. That lost 0.012 pF of the 0.242 pF at u_channel3/reg_rdata[5] (slow
+corner), and the flat sessions up to run 041 read every boundary net light.
+A kept coupling capacitor is grounded at its full value by the delay
+calculator. After the last read, each net that crosses a channel pin must
+carry the total of its top D_NET and of the channel D_NET behind every pin
+on it, as the two SPEF files give them, within 0.1%. ``scripts/joined_parasitics.tcl``
+holds the read and this check, which the block models (section 12.2) and
+the model check (section 12.3) use as well. The SDC places the port budgets
 at the mean clock arrival at the top's own registers (specification, section
 9.1), so the parasitics are read before it. Flat, the register list that the
 SDC's helper reads would also hold the channels' registers and the SRAMs'
@@ -1018,7 +1030,8 @@ clk_smp insertion, channels' sinks      5.1 ns, slow    insertion_channel
 A miss stands open in ``signoff/pending`` under ``flat_timing.ibfb.KEY``. The
 script exits non-zero on a miss without such a row, on a row of a judged item
 that covers no miss, and on a missing file, an STA error, a warning while the
-SDC is read, an unannotated net or a missing report section. Its last line is
+SDC is read, an unannotated net, a joined net whose capacitance differs from
+its SPEF files, or a missing report section. Its last line is
 ``FLAT TIMING PASS`` or ``FLAT TIMING FAIL`` with the reasons.
 
 11.3 Use
@@ -1145,17 +1158,16 @@ are those at the pin, after that wire.
 
 Each output figure is measured with the load lumped at the pin, whereas the
 top's timer drives the boundary net's resistance and capacitance from the
-arc. A table over load cannot carry that net. In run 016 the view read the
-earliest arrival at the first gate behind u_channel1/reg_rdata[30]
-0.016 ns later than flat timing at the slow corner, which is optimistic for
-hold at the top: the path comparison of the two sessions gave the arc
-0.010 ns late and the pin's slew 0.013 ns slow, which slowed the gate behind
-it by 0.006 ns. The view of reg_rdata[4] in shift at the fast corner read
-0.059 ns more setup slack than flat timing; that path was not compared.
+arc. A table over load cannot carry that net. In run 043 the view's hold
+slack at u_channel3/reg_rdata[6] lay 0.005 ns below flat timing at the slow
+corner with the early guard below, which makes up 0.024 ns of it after the
+derate, so the view without it would be about 0.019 ns optimistic there.
+The setup slack at the same pin lay 0.010 ns above flat timing at the fast
+corner with the late guard, and would lie about 0.031 ns above without it.
 ``derate_view.py`` therefore writes each early clock-to-output 0.025 ns
-earlier and each late one 0.020 ns later than measured. These guards put
-the two items on the pessimistic side of the tolerances of section 11.4
-(0.010 ns for hold, 0.050 ns for setup), add as much to the pessimistic
+earlier and each late one 0.020 ns later than measured. These guards keep
+both items within the tolerances of section 11.4 (0.010 ns for hold,
+0.050 ns for setup), add as much to the pessimistic
 residues, and cost the top's hold repair and setup at most those figures on
 the paths from a channel's outputs.
 
@@ -1185,7 +1197,8 @@ pin.
 ``make handoff`` writes the block's Liberty models (``lib/ibfb_MODE_CORNER.lib``)
 with ``scripts/handoff_views.tcl``, one OpenSTA session for each mode and
 corner. The block is timed flat, with the channel's final netlist and its
-hand-off parasitics under each of the four instances, and with the hand-off
+hand-off parasitics under each of the four instances, read and checked as in
+section 11.1, and with the hand-off
 SDC of the mode without drivers. The model's figures are measured as in
 section 12.1, so its checks carry the derates and end at the block's real
 registers, the channels' included, and its clock tree paths run from the

@@ -117,16 +117,12 @@ def constraint_group(group, pin, figures, used):
 # measured load plus the pin's capacitance. The transitions are those at
 # the pin, after that wire, not those at the driver.
 # The figures are measured with the load lumped at the pin, where the
-# top's timer drives the boundary net's resistance and capacitance from
-# the arc. The view of run 016 therefore read the earliest arrival at the
-# first gate outside up to 0.016 ns late (u_channel1/reg_rdata[30], slow
-# corner: the arc 0.010 ns late and the pin's slew 0.013 ns slow, which
-# slowed the gate behind it by 0.006 ns), which is optimistic for hold at
-# the top, and the latest arrival up to 0.059 ns early in one case (setup
-# at reg_rdata[4], shift, fast corner, whose path was not compared). A
-# table cannot carry that net, so each arc carries a guard instead: the
-# early arc is made earlier and the late arc later by these figures
-# (implementation document, section on views).
+# top's timer drives the boundary net's resistance and capacitance from the
+# arc. A table cannot carry that net, and against flat timing the earliest
+# arrival read up to 0.019 ns late (u_channel3/reg_rdata[6], slow corner),
+# which is optimistic for hold at the top. Each arc therefore carries a
+# guard: the early arc is made earlier and the late arc later by these
+# figures (implementation document, section on views).
 OUTPUT_GUARD = {"early": -0.025, "late": 0.020}
 
 

@@ -100,7 +100,7 @@ $(ibfb_channel_HANDOFF_LIBS): $(HANDOFF)/lib/ibfb_channel_%.lib: $(ibfb_channel_
 # OpenSTA, one mode and corner a session
 $(ibfb_HANDOFF_LIBS): $(HANDOFF)/lib/ibfb_%.lib: $(ibfb_HANDOFF_SPEF) $(ibfb_channel_HANDOFF_SPEF) \
         $(HANDOFF)/verilog/ibfb.v $(HANDOFF)/verilog/ibfb_channel.v \
-        $(ibfb_HANDOFF_SDC) scripts/handoff_views.tcl flow/derate_view.py
+        $(ibfb_HANDOFF_SDC) scripts/handoff_views.tcl scripts/joined_parasitics.tcl flow/derate_view.py
 	$(ibfb_HANDOFF_ENV) PARTITION=ibfb_channel VIEW=lib MODE=$(call handoff_mode,$*) \
 	    CORNER=$(call handoff_corner,$*) $(HANDOFF_STA) scripts/handoff_views.tcl 2>&1 \
 	    | tee $(HANDOFF_LOGS)/ibfb.$*.lib.log

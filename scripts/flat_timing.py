@@ -96,10 +96,10 @@ def run_session(arguments, mode, corner, view=False):
     log = run.stdout + run.stderr
     with open(f"{stem}.log", "w") as handle:
         handle.write(log)
-    return parse_session(mode, corner, log, run.returncode, f"{stem}.log")
+    return parse_session(mode, corner, log, run.returncode, f"{stem}.log", view)
 
 
-def parse_session(mode, corner, log, status, log_name):
+def parse_session(mode, corner, log, status, log_name, view=False):
     result = {"worst": {}, "sinks": {}, "clock_pins": {}, "pins": {}, "unannotated": [], "errors": []}
     in_sdc = False
     for line in log.splitlines():
@@ -128,6 +128,8 @@ def parse_session(mode, corner, log, status, log_name):
             result["clock_pins"][fields[2]] = tuple(float(field) for field in fields[3:])
         elif fields[1] == "pin" and len(fields) == 5:
             result["pins"][fields[2]] = tuple(None if field == "none" else float(field) for field in fields[3:])
+        elif fields[1] == "joined" and len(fields) == 4:
+            result["joined"] = {"nets": int(fields[2]), "worst": float(fields[3])}
         elif fields[1] == "done":
             result["done"] = True
         else:
@@ -135,7 +137,7 @@ def parse_session(mode, corner, log, status, log_name):
     problems = list(result["errors"])
     if status:
         problems.append(f"sta exited with {status}")
-    for section in ("sdc", "annotation", "done"):
+    for section in ("sdc", "annotation", "done") + (() if view else ("joined",)):
         if section not in result:
             problems.append(f"no {section} section")
     for check in ("setup", "hold"):
@@ -211,6 +213,8 @@ def write_session_report(arguments, mode, corner, result, items):
         f"Annotation: {annotation['listed']} drivers without parasitics, {annotation['loaded']} of them "
         f"with loads, {annotation['partial']} partly annotated",
         *[f"  unannotated {pin}" for pin in result["unannotated"][:20]],
+        f"Nets joined across the channel pins: {result['joined']['nets']}, wire capacitance within "
+        f"{result['joined']['worst']:.6f} pF of the totals in both SPEF files",
         "",
         "Worst paths (slack ns, check, start side -> end side, startpoint -> endpoint)",
     ]

@@ -34,20 +34,15 @@ foreach instance $channels {
     }
 }
 
-# The top's SPEF must be read ahead of the channels'. A channel's SPEF
-# read afterwards joins its port nets to the top's nets across the
-# boundary, but a top SPEF read last replaces those joined nets with
-# its own half.
+source [file join [file dirname [info script]] joined_parasitics.tcl]
 proc read_parasitics {} {
-    if {$::top_spef ne ""} {
-        read_spef $::top_spef
-    }
     if {$::view ne ""} {
+        if {$::top_spef ne ""} {
+            read_spef $::top_spef
+        }
         return
     }
-    foreach instance $::channels {
-        read_spef -path $instance $::env(FLAT_CHANNEL_SPEF)
-    }
+    read_joined_parasitics $::top_spef $::channels $::env(FLAT_CHANNEL_SPEF)
 }
 read_parasitics
 
@@ -89,6 +84,9 @@ set sta_gated_clock_checks_enabled 1
 # The loads that the SDC set after the first read reach the delay
 # calculation only once the parasitics are read again.
 read_parasitics
+if {$view eq "" && $top_spef ne ""} {
+    puts "FLAT joined [check_joined_capacitance $top_spef $channels $::env(FLAT_CHANNEL_SPEF)]"
+}
 
 # ---------------------------------------------------------------
 # Annotation

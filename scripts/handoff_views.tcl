@@ -26,19 +26,16 @@ if {$view eq "lib"} {
     read_verilog $handoff_dir/verilog/$partition.v
     read_verilog $handoff_dir/verilog/$design.v
     link_design $design
-    set instances [get_cells -filter "ref_name == $partition"]
+    set instances [lmap cell [get_cells -filter "ref_name == $partition"] { get_full_name $cell }]
     if {![llength $instances]} {
         error "no instance of $partition in $design"
     }
 
-    # The top's parasitics first, because a top SPEF read after the
-    # partition's replaces the nets joined across the boundary with its
-    # own half
+    source [file join [file dirname [info script]] joined_parasitics.tcl]
+    set top_spef       $handoff_dir/spef/$design.$corner.spef
+    set partition_spef $handoff_dir/spef/$partition.$corner.spef
     proc read_parasitics {} {
-        read_spef $::handoff_dir/spef/$::design.$::corner.spef
-        foreach instance $::instances {
-            read_spef -path [get_full_name $instance] $::handoff_dir/spef/$::partition.$::corner.spef
-        }
+        read_joined_parasitics $::top_spef $::instances $::partition_spef
     }
     read_parasitics
 
@@ -56,6 +53,7 @@ if {$view eq "lib"} {
 
     # The SDC's loads reach the delays only once the parasitics are read again
     read_parasitics
+    puts "Joined nets and largest difference (pF): [check_joined_capacitance $top_spef $instances $partition_spef]"
 
     write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $model
 

@@ -116,7 +116,7 @@ def session(arguments, label, libs, netlist, top, spef, sdc, ports, clock_slew="
                         "PARTITION_NETLIST": partition[1], "PARTITION_SPEF": partition[2]}, log)
     if code or re.search(r"^Error", output, re.M):
         raise Failure(f"{label}: OpenSTA exit {code}, see {log}")
-    timing, latency = {}, {}
+    timing, latency, joined = {}, {}, 0
     for line in output.splitlines():
         words = line.split()
         if line.startswith("MODEL port "):
@@ -124,6 +124,10 @@ def session(arguments, label, libs, netlist, top, spef, sdc, ports, clock_slew="
             timing[key] = None if words[7] == "none" else (float(words[7]), float(words[8]))
         elif line.startswith("MODEL latency "):
             latency[tuple(words[2:4])] = (float(words[4]), float(words[5]))
+        elif line.startswith("MODEL joined ") and len(words) == 4:
+            joined = int(words[2])
+    if spef and partition[0] and not joined:
+        raise Failure(f"{label}: no check of the nets joined across {partition[0]}'s pins, see {log}")
     if not {key[0] for key in timing} >= set(PASSES):
         raise Failure(f"{label}: ports not timed in both passes, see {log}")
     return timing, latency

@@ -19,23 +19,23 @@ read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 set instances {}
 if {$partition ne ""} {
-    set instances [get_cells -filter "ref_name == $partition"]
+    set instances [lmap cell [get_cells -filter "ref_name == $partition"] { get_full_name $cell }]
     if {![llength $instances]} {
         error "no instance of $partition"
     }
 }
 
-# The top's parasitics ahead of the partition's, which join the nets
-# that cross its pins
+source [file join [file dirname [info script]] joined_parasitics.tcl]
 set spef $::env(SPEF)
 proc read_parasitics {} {
     if {$::spef eq ""} {
         return
     }
-    read_spef $::spef
-    foreach instance $::instances {
-        read_spef -path [get_full_name $instance] $::env(PARTITION_SPEF)
+    if {![llength $::instances]} {
+        read_spef $::spef
+        return
     }
+    read_joined_parasitics $::spef $::instances $::env(PARTITION_SPEF)
 }
 read_parasitics
 
@@ -79,6 +79,9 @@ close $ports
 
 # The SDC's loads reach the delays only once the parasitics are read again
 read_parasitics
+if {$spef ne "" && [llength $instances]} {
+    puts "MODEL joined [check_joined_capacitance $spef $instances $::env(PARTITION_SPEF)]"
+}
 
 # Worst slack and latest or earliest arrival at each port and edge, and
 # the level's clock latency to its registers (a model's is in its Liberty)
