@@ -406,14 +406,18 @@ specification, section 10. A request that is raised when rst_ahb_n is
 asserted stays raised until the clk_smp side answers it, and that answer
 completes no transfer. The first bridge access after rst_ahb_n waits for the
 answer, so with clk_smp stopped it times out. After rst_smp_n the clk_smp
-side declines every request that it finds raised, because such a request may
-have been performed before the reset, and performs only a request raised
-after it has seen both request lines low. A transfer in flight across
-rst_smp_n therefore ends with ERROR unless its answer was seen before the
-reset, and a write that ends so may or may not have been applied. While the
-synchronized clk_smp reset is asserted, LINK.SMP_RESET reads 1 and every new
-access to a clk_smp register gets an ERROR response, so software can poll
-LINK before its first such access.
+side declines every request that it finds raised on its first edge after
+reset, and performs only a request raised after it has seen both request
+lines low. A transfer in flight across rst_smp_n therefore ends with ERROR
+unless its answer was seen before the reset, and a write that ends so may or
+may not have been applied. While the synchronized clk_smp reset is asserted,
+LINK.SMP_RESET reads 1 and every new access to a clk_smp register gets an
+ERROR response. Software polls LINK until SMP_RESET reads 0 before its first
+such access, and repeats that access if it still ends with ERROR. A request
+raised before the clk_smp side's first edge after reset is declined and not
+performed even where LINK already reads 0, which a slow or stopped clk_smp
+or a clk_ahb stopped through the reset allows (Holyoke-IBFB specification,
+section 9.3).
 
 rst_ahb_n also clears, directly, the AHB slave's flag for a transfer during
 reset release (``u_ahb.release_transfer``). Its release must therefore come
@@ -444,7 +448,9 @@ Step Pins                         Condition
                                   of section 5.1
 3    rst_smp_n, rst_ahb_n         released, in either order
 4    AHB                          LINK.SMP_RESET reads 0, then ALIGN, the
-                                  coefficients and ARM_SWAP are written
+                                  coefficients and ARM_SWAP are written. A
+                                  write that ends with ERROR is repeated
+                                  (section 5.1)
 5    kick_valid                   low while each channel primes for 512 slices
                                   after the release
 6    kick_data                    zero until the first coefficient set has been

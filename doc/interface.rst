@@ -259,6 +259,9 @@ KICK_ENABLE write on boundary edge B the turn that starts at B keeps the old
 KICK_ENABLE write during a capture   no effect on the capture, which records the
                                      kicks as computed, OKAY
 bridge access during clk_smp reset   ERROR
+bridge access whose request rises    ERROR, not performed, even where LINK.SMP_RESET
+after rst_smp_n and before the first already reads 0 (specification, section 9.3)
+clk_smp edge after reset
 AHB access in the first cycle after  served normally
 rst_ahb_n ends
 ==================================== ==================================================

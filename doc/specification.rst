@@ -460,7 +460,25 @@ A reset of one domain alone has the following outcome.
 
 An access in the first cycle after either reset ends is accepted and served
 normally. A bridge access in the first cycles after rst_smp_n ends may still
-see the synchronized reset and then gets ERROR.
+see the synchronized reset and then gets ERROR. A bridge request that rises
+after rst_smp_n rises but before the first clk_smp edge after reset is
+declined (section 10), so its access ends with ERROR and is not performed,
+even where LINK.SMP_RESET already reads 0. For an access that software
+presents after a read of LINK has returned 0, this can happen only in two
+cases. The first is where the second and third clk_smp edges after rst_smp_n
+rises lie more than six clk_ahb periods apart (120 ns at the 20 ns clk_ahb
+period of section 9.1), because clk_smp stops between them or runs at a
+longer period. The second is where clk_ahb was stopped while rst_smp_n was
+asserted, so that LINK never showed the reset. Software repeats an access
+that ends so.
+
+The six clk_ahb periods are a bound derived from the bridge's synchronizers.
+The clk_smp side leaves reset on the second clk_smp edge after rst_smp_n
+rises. Counting clk_ahb edges from that instant, the first read of LINK that
+can return 0 is taken on the third and returns its data on the fourth. An
+access presented after that is taken on the fifth and raises its request on
+the seventh, more than six clk_ahb periods after the clk_smp side left reset,
+while the first clk_smp edge after reset comes one clk_smp period after it.
 
 10 Register bridge
 ==================
@@ -480,13 +498,14 @@ The held access changes only while both request lines and every answer read
 low, so it is stable from before the clk_smp side can see a line rise until
 the access has been performed.
 
-A decline tells the clk_ahb side that its request was not performed and
-never will be. The clk_ahb side then drops the request and ends the transfer
-with ERROR. An answer on the other tag's lines belongs to an earlier request
-and completes nothing, and the next request waits until it reads low. Every
-answer therefore completes only the request that it answers, whatever a
-stopped or paused clock, a slow clk_smp or a reset of either side has left in
-the synchronizers.
+A decline tells the clk_ahb side that the clk_smp side has not performed its
+request since that side's last reset and never will. A request raised before
+a clk_smp reset may have been performed before it. The clk_ahb side then
+drops the request and ends the transfer with ERROR. An answer on the other
+tag's lines belongs to an earlier request and completes nothing, and the next
+request waits until it reads low. Every answer therefore completes only the
+request that it answers, whatever a stopped or paused clock, a slow clk_smp
+or a reset of either side has left in the synchronizers.
 
 The bridge survives a reset of either side.
 
@@ -498,10 +517,13 @@ The bridge survives a reset of either side.
   later access.
 * After a clk_smp reset, that side performs nothing until it has seen both
   request lines low. Its first two edges out of reset only settle. From its
-  third edge it declines every line that reads high, because such a request
-  was raised before the reset and may have been performed already. A line
-  that rises after both have read low is a new request and is performed
-  normally.
+  third edge it declines every line that reads high. The lines that it reads
+  there were sampled on the first clk_smp edge after reset, and a line that
+  was high then can belong to a request raised before the reset, which may
+  have been performed already, or to one raised after the reset ended but
+  before that edge (section 9.3). The two can't be told apart, so both are
+  declined. A line that rises after both have read low is a new request and
+  is performed normally.
 * While the synchronized clk_smp reset is asserted, the slave answers ERROR to
   every new bridge access without raising a request. A raised request that
   rose at least three clk_ahb edges before the synchronized reset was seen is
@@ -516,8 +538,7 @@ The bridge survives a reset of either side.
   no request and no answer is left, a clk_smp reset has been seen or
   rst_ahb_n has been asserted, every later bridge access gets ERROR without
   raising a request, and BRIDGE_BLOCKED reads 1. A write that ends with a
-  timeout, a decline after rst_smp_n or a withdrawal may or may not have been
-  applied.
+  timeout or a withdrawal may or may not have been applied.
 
 10.1 Read data
 --------------
@@ -648,16 +669,22 @@ CI measures line and branch coverage (90% of each) at both levels. The die
 outline at freeze is 4366.08 x 1821.96 um (7.95 mm2), and the channel's
 1057.44 x 1474.20 um.
 
-16 Releases 1.4 and 1.6
-=======================
+16 Releases 1.4, 1.6 and 1.7
+============================
 
 Release 1.4 added the kick enable of section 4.4 as an ECO on the routed top
 of release 1.3, with the change carried as a patch on the RTL of section 15.
-Release 1.6 holds the kick enable and the register bridge of section 10 in
-the RTL itself, and its top is laid out afresh. The partition
-``ibfb_channel`` is release 1.3's in both. Latency, throughput and all other
-behaviour are those of release 1.3. The ID register has no revision field in
-this specification, so it reads 0x1BFB0100 in every release.
+Release 1.6 holds the kick enable and a register bridge with one request line
+and two acknowledge lines in the RTL itself, and its top is laid out afresh.
+Release 1.7 replaces that bridge with the one of section 10, which gives each
+tag its own request, acknowledge and decline lines, declines after a clk_smp
+reset every line that reads high, and withdraws a request on the
+synchronized clk_smp reset only where its line rose at least three clk_ahb
+edges before the reset was seen. Its top is laid out afresh with release
+1.6's floorplan and settings. The partition ``ibfb_channel`` is release 1.3's
+in all three. Latency, throughput and all other behaviour are those of
+release 1.3. The ID register has no revision field in this specification, so
+it reads 0x1BFB0100 in every release.
 
 17 The 128 MHz grade
 ====================

@@ -297,9 +297,12 @@ module ibfb_bridge (
   // request lines low. Its first two edges out of reset only settle, so
   // that it reads the lines as sampled at least one clk_smp period after
   // the release, when a line that was raised before the release reads
-  // high. From the third edge on, each line that reads high is declined:
-  // it was raised before the reset, and may have been performed already.
-  // Once both lines read low, each later rise is a new request, whose held
+  // high. From the third edge on, each line that reads high is declined.
+  // Such a line may carry a request from before the reset, which may have
+  // been performed already, or one raised after the release and sampled on
+  // the first edge out of reset, which a slow or stopped clk_smp allows even
+  // once LINK.SMP_RESET reads 0. The two can't be told apart here. Once
+  // both lines read low, each later rise is a new request, whose held
   // access was loaded before the line rose.
   assign channel_capture = channel_busy & (channel_wait == 2'd2);
 
