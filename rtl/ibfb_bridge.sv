@@ -45,9 +45,10 @@ module ibfb_bridge (
   // next, and is raised on the request line of its tag. The clk_smp side
   // answers it on the acknowledge line of the same tag once it has
   // performed the access and written the result, or on the decline line of
-  // that tag when it has not performed it and never will. Every answer
-  // therefore names the request that it answers, whatever the
-  // synchronizers still hold of an earlier one.
+  // that tag when it has not performed it since its reset and never will,
+  // though a request from before a clk_smp reset may have been performed
+  // before it. Every answer therefore names the request that it answers,
+  // whatever the synchronizers still hold of an earlier one.
   logic [1:0]       request;
   logic [1:0]       request_sync;
   logic [1:0]       acknowledge;
