@@ -224,10 +224,10 @@ in shift lie within 0.360 ns of the mean clk_scan arrival at the slow
 corner, and the clk_ahb port registers in func within 0.083 ns of theirs
 (limit 0.6 ns, implementation document, section 8.6, run 041).
 
-Flat timing of release 1.7 (run 041) gives the skew over all sinks in the
+Flat timing of release 1.7 (run 043) gives the skew over all sinks in the
 table, and puts the latest top sink at 2.776 ns and the latest channel sink at
 3.148 ns at the slow corner. The table's other flat figures are those of
-release 1.3 (run 024) and were not read again from run 041's build. Every clk_smp
+release 1.3 (run 024) and were not read again from run 043's sessions. Every clk_smp
 figure of flat timing meets its limit and its margin (Holyoke-IBFB
 implementation, section 8.4): the skews at every corner and the latest sinks
 at the slow corner. In run 024 the four channels' clock pins lie within
@@ -329,8 +329,9 @@ the typical corner it ends at the lockup latch ahead of channel 0 on chain 7,
 from a register of the top, and at the fast corner at the lockup latch ahead
 of channel 3 on chain 6, from channel 2's scan_out[6].
 
-Flat timing of run 041 times the whole block with the channels' netlists and
-meets every check in both modes at all three corners (36 items). Its worst
+Flat timing of run 043 (run 041's databases) times the whole block with the
+channels' netlists and meets every check in both modes at all three corners
+(36 items). Its worst
 slacks are given in the following table, in ns. The hold figure includes the
 output hold of every port. A boundary path crosses a channel's pins.
 
@@ -353,7 +354,7 @@ ahead of channel 3, which reads +17.731 ns against sign-off's +17.704 ns. The
 worst boundary setup runs from channel 2's taps register to that latch at
 every corner in both modes. The worst flat hold lies inside a channel in both
 modes, on a scan path into a coefficient register of the shadow bank, in
-channel 3 at the slow and typical corners and in channel 2 at the fast
+channel 3 at the slow and typical corners and in channel 1 at the fast
 corner. The worst boundary hold runs from channel 1's kick_valid register
 into the top's kick transport at the slow and typical corners, and from the
 top's reg_addr[3] register into channel 3's coefficient access address at
@@ -669,13 +670,12 @@ fast   fast_1p32V_m40C   minimum  the SRAM's fast library is characterized at
 ====== ================= ======== ===============================================
 
 The model check times each Liberty model against the level that it models, at
-every mode and corner, with the SDC's derates on both sides. On run 030's
+every mode and corner, with the SDC's derates on both sides. On run 043's
 hand-off views it finds no optimistic figure, against tolerances of 0.050 ns
 for what feeds a setup check and 0.010 ns for what feeds a hold check:
-``MODEL CHECK PASS``, 0 misses, 12 residues (run 030, as on release 1.3's
-views in run 024). Every earliest clock-to-output of both levels' models lies
-0.025 to 0.026 ns before the level's own timing (run 030), because each
-model's early arcs carry a guard of 0.025 ns for the boundary net that a table
+``MODEL CHECK PASS``, 0 misses, 12 residues. Every earliest clock-to-output
+of both levels' models lies 0.026 to 0.030 ns before the level's own timing
+(run 043), because each model's early arcs carry a guard of 0.025 ns for the boundary net that a table
 over load cannot carry (implementation document, section 12.1); the late arcs
 carry 0.020 ns, within the setup tolerance. The block's models are timed flat,
 with the channels' netlists and parasitics, so their clock tree paths run to
@@ -697,17 +697,12 @@ shift (section 3.2).
 The channel's views, with which the top is built and signed off, agree with
 flat timing on the clock latency behind each pin within 0.019 ns. Read by the
 worst path through each pin on both sides, no pin slack is optimistic beyond
-the tolerance in either mode (at most 0.026 ns for setup and 0.008 ns for
-hold). The views are pessimistic at the long reg_rdata nets, by up to
-0.076 ns for setup and 0.044 ns for hold (run 024's view check, VIEW CHECK
-PASS with these 10 items open in the pending list).
-
-In release 1.7 (run 041) the same check fails on one pin. At
-u_channel3/reg_rdata[5] the view's hold slack at the slow corner is 0.010 ns
-above flat timing (3.099 against 3.088 ns) in both modes, just beyond the
-tolerance of 0.010 ns. The views are unchanged, and the path has 3.09 ns of
-hold slack in both. Its other figures are optimistic by at most 0.010 ns for
-setup and pessimistic by up to 0.075 ns for setup and 0.047 ns for hold.
+the tolerance in either mode (at most 0.010 ns for setup, and no hold slack
+above flat timing). The views are pessimistic at the long reg_rdata nets, by
+up to 0.052 ns for setup and 0.047 ns for hold (run 043's view check, VIEW
+CHECK PASS with these 8 items open in the pending list). Flat timing reads
+every net that crosses a channel pin whole, with the coupling capacitors on
+the channel's port nodes (Holyoke-IBFB implementation, section 11.1).
 
 10 Open items
 =============
@@ -745,8 +740,6 @@ reports stands in the sign-off's pending list with its figure and cause.
 * The top's antenna check does not cover the channels' inputs, because the
   channel's LEF has no ANTENNAGATEAREA (run 014). The top places a diode
   beside each channel input.
-* The view check fails on one pin of release 1.7 by less than a picosecond
-  over its hold tolerance (section 9, run 041).
 * Metal density was not checked at either level.
 * Capture is not timed, and the project holds no test patterns. Only shift
   has been checked, by timing and by the simulation of section 6.

@@ -1278,6 +1278,11 @@ top, clock tree stage: one register moved   the span check stops: a leaf net of
 800 um from its leaf                        868.2 um against 300 um (run 020,
 (tests/faults/clock_span_far_sink.tcl,      top rebuilt from its tree stage
 ``make fault-clock-span``)                  with commit c0f52c5's flow)
+flat timing, slow: the channels' SPEF read  the joined-net check stops:
+with its coupling capacitors grounded       reg_rdata[7] carries 0.26592 pF
+(tests/faults/                              against 0.26657 pF in its SPEF
+joined_parasitics_grounded.tcl,             files (run 043, on run 041's
+``make fault-joined-parasitics``)           databases)
 =========================================== ===================================
 
 9.5 Limits

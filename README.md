@@ -29,10 +29,13 @@ with release 1.6's floorplan and settings, and the channel partition is
 release 1.3's, with the same database at every stage. Run 042, a `make
 signoff` of 04794a4 from an empty `build/`, gave the same databases as run
 041 and `SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF PASS ibfb: 31
-passed`. Every own check passed but the view check, which failed on one
-pin by a fraction of a picosecond over its tolerance (Open items).
-`signoff run --release` passed on run 041's build for both levels (31 and 32
-checks, the lock comparison and the record included). Release 1.4 (commit
+passed`. Their view check failed on one pin, because the flat sessions
+lost the coupling capacitors on the channel's port nodes (implementation
+document, section 11.1). Run 043, a `make signoff` of 5129c2c on run 041's
+databases with that read mended, gave the same sign-off and passed every
+own check (`19 passed, 0 failed`), and the hand-off and model check passed
+on its build. `signoff run --release` passed on run 041's build for both
+levels (31 and 32 checks, the lock comparison and the record included). Release 1.4 (commit
 7126e99, run 030) was the kick enable as an ECO on release 1.3's routed top.
 Its scripts and patches stay in the tree outside make and CI and run at
 that commit.
@@ -52,7 +55,9 @@ figure names the commit and the run that measured it; the run records are
 in runs/. The figures are release 1.7's, from run 041 at commit 04794a4
 (runs/041_release.rst). Run 042, a build of the same commit from an empty
 `build/`, gave the same databases at every stage, and the channel's equal
-run 024's. Sign-off figures are from the whole sign-off run of each level
+run 024's. The flat figures and those of the view and model checks are
+from run 043 (runs/043_joined_parasitics.rst), on run 041's databases
+with the flat sessions' read of the channel's parasitics mended. Sign-off figures are from the whole sign-off run of each level
 on its routed database with the kit's cell library (extracted parasitics,
 5% OCV, uncertainty; the top with the channel by its timing views). Flat
 figures are from `scripts/flat_timing.py` on the final netlists and
@@ -66,19 +71,19 @@ sign-off's parasitics of both levels.
 | Hold, channel, routed, both modes, three corners | 0 ns | +0.037 ns (fast, a scan path into a shadow coefficient register) | 04794a4, run 041 (signoff) |
 | Setup, top, routed, both modes, three corners | 0 ns | +0.101 ns (func, slow, ahb_haddr[3] to ahb_hrdata[4]), TNS 0; the kick output from u_kick_out.enable_in_force[1] +0.591 ns | 04794a4, run 041 (signoff) |
 | Hold, top, routed, both modes, three corners | 0 ns | +0.061 ns (func and shift, fast, at u_observe1.u_macro/A_DIN[15]) | 04794a4, run 041 (signoff) |
-| Setup, flat, both modes, three corners | 0 ns | +0.101 ns (func, slow, the same path as at sign-off); across the channel boundary +0.846 ns | 04794a4, run 041 (flat_timing.py) |
-| Hold, flat, both modes, three corners | 0 ns | +0.037 ns (func and shift, fast, inside channel 2); across the boundary +0.219 ns (fast) | 04794a4, run 041 (flat_timing.py) |
+| Setup, flat, both modes, three corners | 0 ns | +0.101 ns (func, slow, the same path as at sign-off); across the channel boundary +0.846 ns | 5129c2c on 04794a4's databases, run 043 (flat_timing.py) |
+| Hold, flat, both modes, three corners | 0 ns | +0.037 ns (func and shift, fast, inside channel 1); across the boundary +0.219 ns (fast) | 5129c2c on 04794a4's databases, run 043 (flat_timing.py) |
 | Hold-buffer share, channel | under 8% | 0.98% (364 cells) | 04794a4, run 041 (hold_share.py, hold_report.py) |
 | Hold-buffer share, top | under 8% | 4.74% (399 cells, 6,516 um2) | 04794a4, run 041 (hold_share.py, hold_report.py) |
-| clk_smp skew in a channel | 0.5 ns, every corner | 0.352 / 0.231 / 0.158 ns slow / typ / fast (flat) | 04794a4, run 041 (flat_timing.py) |
-| clk_smp skew flat, all sinks | 0.7 ns, every corner (margin 0.6) | 0.599 / 0.476 / 0.380 ns slow / typ / fast | 04794a4, run 041 (flat_timing.py) |
-| clk_smp insertion at top sinks, slow | 3.0 ns from the block port (margin 2.9) | 2.776 ns | 04794a4, run 041 (flat_timing.py) |
-| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.148 ns | 04794a4, run 041 (flat_timing.py) |
+| clk_smp skew in a channel | 0.5 ns, every corner | 0.352 / 0.231 / 0.158 ns slow / typ / fast (flat) | 5129c2c on 04794a4's databases, run 043 (flat_timing.py) |
+| clk_smp skew flat, all sinks | 0.7 ns, every corner (margin 0.6) | 0.599 / 0.476 / 0.380 ns slow / typ / fast | 5129c2c on 04794a4's databases, run 043 (flat_timing.py) |
+| clk_smp insertion at top sinks, slow | 3.0 ns from the block port (margin 2.9) | 2.776 ns | 5129c2c on 04794a4's databases, run 043 (flat_timing.py) |
+| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.148 ns | 5129c2c on 04794a4's databases, run 043 (flat_timing.py) |
 | Port skew in shift, slow | 1.2 ns (sign-off) | 0.360 ns; clk_ahb port skew in func 0.083 ns (0.6 ns) | 04794a4, run 041 (signoff) |
 | Clock pin slew, typical | 150 ps (sign-off; margin 130 ps at the top) | 61.0 ps (top), 53.0 ps (channel) | 04794a4, run 041 (signoff) |
 | Plain channels between the partitions | at most 40 um | 39.84 um (83 sites), die outline unchanged | 04794a4, run 041 (check_floorplan.py) |
-| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | VIEW CHECK FAIL: hold optimistic 0.010 ns at u_channel3/reg_rdata[5] at the slow corner in both modes (view 3.099 ns, flat 3.088 ns), over the tolerance by less than 0.001 ns; setup optimistic at most 0.010 ns; pessimistic residues up to 0.075 ns setup and 0.047 ns hold, listed | 04794a4, run 041 (view_check.py) |
-| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model (the views' guard, 0.026 to 0.030 ns), listed | 04794a4, run 041 (model_check.py) |
+| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | VIEW CHECK PASS: optimistic at most 0.010 ns for setup and nowhere for hold; pessimistic residues up to 0.052 ns for setup (u_channel0/reg_rdata[10], slow) and 0.047 ns for hold (fast), listed | 5129c2c on 04794a4's databases, run 043 (view_check.py) |
+| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model (the views' guard, 0.026 to 0.030 ns), listed | 5129c2c on 04794a4's databases, run 043 (model_check.py) |
 | Static IR drop, channel | 2% | 0.082% | 04794a4, run 041 (signoff) |
 | Static IR drop, top | 1% | 0.144% (VDD and VSS pins on TopMetal2) | 04794a4, run 041 (signoff) |
 | Power at the workload | (reported) | 191.1 mW (channel alone 44.4 mW) | 04794a4, run 041 (signoff) |
@@ -128,22 +133,25 @@ final netlists and sign-off parasitics.
 ## Releases
 
 Release 1.7 is built from design commit 04794a4 (runs 041 and 042), and its
-release commit is the one that adds this paragraph: the bridge mended again
-in the RTL, a top laid out afresh with release 1.6's floorplan and
-settings, and release 1.3's channel. Run 042's `make signoff`, from an empty
-`build/`, gave `SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF PASS
-ibfb: 31 passed` and exited with `18 passed, 1 failed`, the failure being
-the view check (Open items). Run 041, which reused run 040's channel
-stages, gave the same databases and the same result. On run 041's
-build, with its checkout brought forward over the later commits of the
-testbench and documents, `signoff run --release` gave `SIGNOFF PASS
-ibfb_channel: 31 passed` and `SIGNOFF PASS ibfb: 32 passed`, `make -j 3
-handoff` read back all 20 views (HANDOFF PASS), `make handoff-check`
-passed, and `make model-check` gave MODEL CHECK PASS with 0 misses and 12
-listed residues.
-Every later change is to the testbench (reset_sweep's check of both
-request lines), documents, run records, the record rows of
-runs/signoff.csv, the pending list, CI and the bridge proof's make target.
+release commit is the one that adds run 043 to this paragraph: the bridge
+mended again in the RTL, a top laid out afresh with release 1.6's floorplan
+and settings, and release 1.3's channel. Run 042's `make signoff`, from an
+empty `build/`, gave `SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF
+PASS ibfb: 31 passed` and exited with `18 passed, 1 failed`, the failure
+being the view check. Run 041, which reused run 040's channel stages, gave
+the same databases and the same result. On run 041's build, with its
+checkout brought forward over the later commits of the testbench and
+documents, `signoff run --release` gave `SIGNOFF PASS ibfb_channel: 31
+passed` and `SIGNOFF PASS ibfb: 32 passed`. Run 043 is a `make signoff` of
+5129c2c on run 041's build, whose flat sessions, block models and model
+check read the channel's parasitics with its coupling capacitors kept
+(implementation document, section 11.1). Only the top's synthesis ran
+again, for a comment in the bridge, and gave the same netlist. It gave
+`SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF PASS ibfb: 31 passed`
+and exited with `19 passed, 0 failed`. On the same build `make -j 3
+handoff` read back all 20 views (HANDOFF PASS) and `make model-check` gave
+MODEL CHECK PASS with 0 misses and 12 listed residues. Every later change
+is to documents, run records and the record rows of runs/signoff.csv.
 
 Release 1.6 is commit 6943862, built from design commit 794c30d (run
 040): the kick enable and the bridge as first mended in the RTL, a new top
@@ -333,14 +341,9 @@ signoff/pending with its figure and cause.
   so the grade has no sign-off on them. Its bench list holds reset_sweep
   inside reset_smp_bridge, as the release's does. Its dev and clean builds of e05a276
   differed from the channel's tree stage repair on, for a cause not found.
-- The view check fails on one pin. At u_channel3/reg_rdata[5] the
-  channel's view gives a hold slack at the slow corner 0.010 ns above flat
-  timing (3.099 against 3.088 ns) in both modes, beyond the tolerance of
-  0.010 ns by less than a picosecond (runs 041 and 042). The channel and
-  its views are release 1.3's, and release 1.6 read 0.009 ns on the same
-  output of channel 0, so the top's new capture logic of the register read
-  data moved it. The check and its tolerance are kept, and the item is
-  open.
+  Its flat timing and view check (run 036) read the channel's parasitics
+  with the port nodes' coupling capacitors lost, and were not run again
+  with the mended read.
 - The bridge proof (verification document, section 2.7) models the
   synchronizers' metastability by a free choice of the old or new level,
   leaves out the real AHB slave and the registers behind the bridge, and
@@ -358,8 +361,8 @@ signoff/pending with its figure and cause.
   commit 7126e99. `duplicates` found five pairs in them (release 1.4's
   records), left so.
 - The channel's views are pessimistic against flat timing beyond the
-  tolerance at reg_rdata (setup up to 0.075 ns, hold up to 0.047 ns, run
-  041), listed as residues; the hand-off models carry the views' guard on
+  tolerance at reg_rdata (setup up to 0.052 ns, hold up to 0.047 ns, run
+  043), listed as residues; the hand-off models carry the views' guard on
   every earliest clock-to-output (about 0.025 ns), listed as residues.
 - The top's mutant draw leaves three survivors (28 of 30 and 19 of 20
   caught, the release run of run 041), and the channel's draw
