@@ -95,8 +95,8 @@ sign-off's parasitics of both levels.
 | Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,557 to 2,562 cycles, 20,453 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 04794a4, run 041 (scan_flush.py) |
 | Four-state reset, RTL and final netlists | no X after reset | RESET-X PASS, 1,800 cycles, both | 04794a4, run 041 (check_reset_x.sh) |
 | Bridge handshake under stopped and paused clocks | every answer completes only its own request | proof PASS (66 s); reset_sweep's 341 trials pass (89 fail on release 1.6's bridge) | 04794a4, `make formal`; dfb7163, tb/run.sh |
-| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 04794a4, run 041; run 042 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 04794a4, run 041; run 042 |
+| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 04794a4, run 041; run 042; 5129c2c, run 043 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 04794a4, run 041; run 042; 5129c2c, run 043 |
 | Release bars | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks; top SIGNOFF PASS, 32 checks, the lock comparison and record included | c7b1270 (the design of 04794a4), run 041 |
 | Repeatability | one commit, one layout | runs 041 and 042 gave the same databases at every stage; the channel's equal run 024's | 04794a4, runs 041 and 042 |
 
