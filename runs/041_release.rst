@@ -146,4 +146,5 @@ passes with them.
   its bench list carries reset_sweep, as the release's does.
 - The stricter antenna deck of the closing notes was not run on this GDS.
 - The view check's miss (section 2) was not investigated past the pin and
-  its two slacks.
+  its two slacks here. Run 043 traced it to the flat sessions, which lost
+  the coupling capacitors on the channel's port nodes.
