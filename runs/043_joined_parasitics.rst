@@ -2,7 +2,7 @@
 043 Release 1.7: flat timing with whole boundary nets
 =====================================================================
 
-This record holds run 043, a ``make signoff`` of commit 5129c2c in a copy
+This record holds runs 043 and 044. Run 043 is a ``make signoff`` of commit 5129c2c in a copy
 of run 041's checkout and build under /var/cache, with HOME empty and the
 locked limits beside it, on the flow's 8 threads. The commits since 04794a4
 change the flat sessions' parasitics read (a16727f), the bridge's comments
@@ -118,12 +118,55 @@ block's models of the typical corner (func and shift) each changed in one
 value, a clock tree path, by 0.00001 ns, and the other four are the same
 files.
 
-4 Checks not run
+4 Run 044, a clean build
+========================
+
+Run 044 is a ``make signoff`` of commit e88a2b8, the last of the mend and
+its records, in a fresh clone under /var/cache with an empty ``build/``,
+HOME empty and the locked limits beside it, on the flow's 8 threads. It
+took 91 minutes, the first 22 of them beside a local CI run, and ended
+with ``19 passed, 0 failed``. Each database in run 041's table of MD5
+sums (synthesis, placement, tree, route and final, at both levels) came
+out the same (channel 6_final.odb 97203487, top 6_final.odb a29779be), the
+sign-off rows that it wrote left runs/signoff.csv unchanged, and each
+figure of flat timing and of the view check that this record and the
+README give reads as in run 043 (run 043's full reports are gone with its
+build)::
+
+    SIGNOFF PASS ibfb_channel: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS ibfb: 31 passed; not applicable: frozen, rebuilt, record
+    FLAT TIMING PASS
+    VIEW CHECK PASS with 8 items open in signoff/pending
+
+On run 044's build the following were then run from the same checkout:
+
+- ``signoff run signoff/ibfb_channel.toml --release -j 4`` and ``signoff
+  run signoff/ibfb.toml --release -j 8``, side by side, in 10 and 34
+  minutes::
+
+      SIGNOFF PASS ibfb_channel: 31 passed; not applicable: frozen, rebuilt, levels
+      SIGNOFF PASS ibfb: 32 passed; not applicable: frozen, rebuilt
+
+  The channel's mutant draw caught 27 of 30 and 19 of 20 (survivors 3, 5,
+  17 and control 90), and the top's 28 of 30 and 19 of 20 (survivors 2, 8
+  and control 106), the survivors of run 041's release run, each argued in
+  the verification document, section 6.
+- ``make -j 3 handoff``, 28 minutes: ``HANDOFF PASS: 20 views read back``.
+  Every block session reported ``547 0.000001`` for the joined nets.
+- ``make handoff-check``, on its own, 40 seconds: ``HANDOFF PASS: 20 views
+  read back``, with the block's own sessions at setup +0.101 ns (slow)
+  and hold +0.061 ns (fast), and the partition's at +0.623 ns and
+  +0.037 ns.
+- ``make model-check``, 10 minutes: ``MODEL CHECK PASS with 12 residues
+  open in signoff/pending: 0 misses, 12 residues``, every residue at the
+  figure that its row gives.
+
+5 Checks not run
 ================
 
-- ``signoff run --release`` was not run again, since no design, flow or
-  sign-off input of the release changed; run 041's release bars stand.
 - The grade's flat timing and view check (run 036) were not run again with
-  the mended read.
-- The hand-off's read-back ran inside ``make handoff``; ``make
-  handoff-check`` was not run on its own.
+  the mended read, and the grade's levels were not built on the present
+  sources.
+- Run 044's hand-off views were not compared file by file with run 043's,
+  whose build is gone; the model check and the read-back judge them.
+- The stricter antenna deck of the closing notes was not run on this GDS.

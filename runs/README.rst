@@ -80,6 +80,8 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 041_release           top     042 clean, sign-off  +0.101    0         +0.061    0        0     141,389
 043_joined_parasitics channel 043, sign-off        +0.623    0         +0.037    0        0     607,742
 043_joined_parasitics top     043, sign-off        +0.101    0         +0.061    0        0     141,389
+043_joined_parasitics channel 044 clean, sign-off  +0.623    0         +0.037    0        0     607,742
+043_joined_parasitics top     044 clean, sign-off  +0.101    0         +0.061    0        0     141,389
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 
 The rows of record 039 give runs 039 and 040 of release 1.6, whose sign-off
@@ -88,7 +90,8 @@ database as in runs 024 to 031. The rows of record 041 give runs 041 and
 042 of release 1.7, which gave the same databases; run 042 started from an
 empty build folder. The rows of record 043 give the sign-off of run 041's
 databases again, at the commit that reads each boundary net whole in flat
-timing.
+timing (run 043), and run 044, a build of e88a2b8 from an empty build
+folder, which gave the same databases.
 
 Runs 012 and 013 give sign-off's figures in the same way; the top's are
 timed with the channel by its timing views, and its flat figures are in the

@@ -33,9 +33,11 @@ passed`. Their view check failed on one pin, because the flat sessions
 lost the coupling capacitors on the channel's port nodes (implementation
 document, section 11.1). Run 043, a `make signoff` of 5129c2c on run 041's
 databases with that read mended, gave the same sign-off and passed every
-own check (`19 passed, 0 failed`), and the hand-off and model check passed
-on its build. `signoff run --release` passed on run 041's build for both
-levels (31 and 32 checks, the lock comparison and the record included). Release 1.4 (commit
+own check (`19 passed, 0 failed`). Run 044, a `make signoff` of e88a2b8
+from an empty `build/`, gave the same databases and results, and on its
+build `signoff run --release` passed for both levels (31 and 32 checks,
+the lock comparison and the record included), as did the hand-off, its
+read-back and the model check (runs/043_joined_parasitics.rst). Release 1.4 (commit
 7126e99, run 030) was the kick enable as an ECO on release 1.3's routed top.
 Its scripts and patches stay in the tree outside make and CI and run at
 that commit.
@@ -57,7 +59,9 @@ in runs/. The figures are release 1.7's, from run 041 at commit 04794a4
 `build/`, gave the same databases at every stage, and the channel's equal
 run 024's. The flat figures and those of the view and model checks are
 from run 043 (runs/043_joined_parasitics.rst), on run 041's databases
-with the flat sessions' read of the channel's parasitics mended. Sign-off figures are from the whole sign-off run of each level
+with the flat sessions' read of the channel's parasitics mended. Run 044,
+a build of e88a2b8 from an empty `build/`, gave the same databases and
+every figure of runs 041 and 043 again. Sign-off figures are from the whole sign-off run of each level
 on its routed database with the kit's cell library (extracted parasitics,
 5% OCV, uncertainty; the top with the channel by its timing views). Flat
 figures are from `scripts/flat_timing.py` on the final netlists and
@@ -95,10 +99,10 @@ sign-off's parasitics of both levels.
 | Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,557 to 2,562 cycles, 20,453 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 04794a4, run 041 (scan_flush.py) |
 | Four-state reset, RTL and final netlists | no X after reset | RESET-X PASS, 1,800 cycles, both | 04794a4, run 041 (check_reset_x.sh) |
 | Bridge handshake under stopped and paused clocks | every answer completes only its own request | proof PASS (66 s); reset_sweep's 341 trials pass (89 fail on release 1.6's bridge) | 04794a4, `make formal`; dfb7163, tb/run.sh |
-| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 04794a4, run 041; run 042; 5129c2c, run 043 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 04794a4, run 041; run 042; 5129c2c, run 043 |
-| Release bars | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks; top SIGNOFF PASS, 32 checks, the lock comparison and record included | c7b1270 (the design of 04794a4), run 041 |
-| Repeatability | one commit, one layout | runs 041 and 042 gave the same databases at every stage; the channel's equal run 024's | 04794a4, runs 041 and 042 |
+| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 04794a4, run 041; run 042; 5129c2c, run 043; e88a2b8, run 044 (clean build) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 04794a4, run 041; run 042; 5129c2c, run 043; e88a2b8, run 044 (clean build) |
+| Release bars | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks; top SIGNOFF PASS, 32 checks, the lock comparison and record included | c7b1270 (the design of 04794a4), run 041; e88a2b8, run 044 (clean build) |
+| Repeatability | one commit, one layout | runs 041 and 042 gave the same databases at every stage; the channel's equal run 024's; run 044 gave the same MD5 sums at the five stages of run 041's table, both levels | 04794a4, runs 041 and 042; e88a2b8, run 044 |
 
 ### The 128 MHz grade (release 1.5)
 
@@ -133,7 +137,7 @@ final netlists and sign-off parasitics.
 ## Releases
 
 Release 1.7 is built from design commit 04794a4 (runs 041 and 042), and its
-release commit is the one that adds run 043 to this paragraph: the bridge
+release commit is the one that adds run 044 to this paragraph: the bridge
 mended again in the RTL, a top laid out afresh with release 1.6's floorplan
 and settings, and release 1.3's channel. Run 042's `make signoff`, from an
 empty `build/`, gave `SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF
@@ -150,8 +154,14 @@ again, for a comment in the bridge, and gave the same netlist. It gave
 `SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF PASS ibfb: 31 passed`
 and exited with `19 passed, 0 failed`. On the same build `make -j 3
 handoff` read back all 20 views (HANDOFF PASS) and `make model-check` gave
-MODEL CHECK PASS with 0 misses and 12 listed residues. Every later change
-is to documents, run records and the record rows of runs/signoff.csv.
+MODEL CHECK PASS with 0 misses and 12 listed residues. Run 044 is a `make
+signoff` of e88a2b8 from an empty `build/`, which gave the same databases,
+the same sign-off and `19 passed, 0 failed`. On its build `signoff run
+--release` gave `SIGNOFF PASS ibfb_channel: 31 passed` and `SIGNOFF PASS
+ibfb: 32 passed`, `make -j 3 handoff` and `make handoff-check` each read
+back all 20 views (HANDOFF PASS), and `make model-check` gave MODEL CHECK
+PASS with 0 misses and 12 listed residues. Every later change is to
+documents and run records.
 
 Release 1.6 is commit 6943862, built from design commit 794c30d (run
 040): the kick enable and the bridge as first mended in the RTL, a new top
@@ -365,7 +375,7 @@ signoff/pending with its figure and cause.
   043), listed as residues; the hand-off models carry the views' guard on
   every earliest clock-to-output (about 0.025 ns), listed as residues.
 - The top's mutant draw leaves three survivors (28 of 30 and 19 of 20
-  caught, the release run of run 041), and the channel's draw
+  caught, the release runs of runs 041 and 044), and the channel's draw
   leaves survivors 3, 5 and 17 undecided; each is argued equivalent in the
   verification document, section 6, where some rest on reasoning alone.
 - ahb_power_up fails from a random start of the simulator state, because
