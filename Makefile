@@ -199,9 +199,12 @@ $$($(1)_DIR)/reports/6_final.%.rpt: $$($(1)_STAMP)/6_report.%
 	    | tee $$($(1)_DIR)/logs/6_report.$$*.log
 
 # Own checks of the latest database: clock tree, hold share, chains, picture
-.PHONY: hold-share-$(2) scan-flush-$(2) image-$(2)
+.PHONY: hold-share-$(2) scan-flush-$(2) image-$(2) antenna-gds-$(2)
 hold-share-$(2):
 	scripts/hold_share.py $(1)
+# Antenna rules on the GDS, with the metal and gates inside the macros
+antenna-gds-$(2):
+	scripts/antenna_gds.py $(1) --build $(BUILD)
 scan-flush-$(2):
 	scripts/scan_flush.py $(1)
 image-$(2):
@@ -319,7 +322,7 @@ place: place-channel place-top
 # ---------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------
-.PHONY: ci bench formal signoff fault-clock-span fault-joined-parasitics
+.PHONY: ci bench formal signoff fault-clock-span fault-joined-parasitics fault-antenna-gds
 ci:
 	scripts/ci.sh
 
@@ -345,6 +348,11 @@ fault-clock-span:
 fault-joined-parasitics:
 	BUILD=$(BUILD) CELL_LIB=$(CELL_LIB_SLOW) SRAM_LIB=$(SRAM)_slow_1p08V_125C.lib \
 	    sta -no_init -no_splash -exit tests/faults/joined_parasitics_grounded.tcl
+
+# Fault of the antenna check on the GDS: wires on an SRAM's pin and on an
+# inverter's input must stop it, and a diode beside the wire must not
+fault-antenna-gds:
+	scripts/antenna_gds.py --fault --build $(BUILD)
 
 # Flat timing, view check, figures and reset simulation of a top level:
 # $(1) level, $(2) ending of its targets and folders, none for ibfb

@@ -21,7 +21,7 @@ except ImportError:
     # The database reader comes with OpenROAD's own Python.
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", *sys.argv])
 
-from levels import LEVELS, design, settings as settings_path
+from levels import LEVELS, design, pending_rows, settings as settings_path
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -117,14 +117,7 @@ def read_settings(path):
 
 # Open items: rows of signoff/pending whose key starts with this script's name
 def read_pending(path, level):
-    prefix = f"check_floorplan.{level}."
-    rows = {}
-    if os.path.exists(path):
-        for line in open(path):
-            fields = line.split(None, 1)
-            if fields and fields[0].startswith(prefix):
-                rows[fields[0][len(prefix):]] = fields[1].strip() if len(fields) > 1 else ""
-    return rows
+    return pending_rows(path, f"check_floorplan.{level}.")
 
 
 class Checks:

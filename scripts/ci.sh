@@ -39,6 +39,9 @@ step model_tests   python3 -m pytest -q -p no:cacheprovider model/test_model.py
 step reset_x       scripts/check_reset_x.sh build/ci/reset_x
 step bridge_proof  make formal
 
+# The antenna check on GDS, on its bad input
+step fault_antenna_gds make fault-antenna-gds
+
 # Flow through global placement of the channel, and the top's netlist
 step flow_channel    make place-channel
 step flow_top_synth  make synth-top

@@ -68,14 +68,7 @@ foreach pin [lsort -unique $sinks] {
 
 
 def read_pending(path, level):
-    prefix = f"clock_report.{level}."
-    rows = {}
-    if os.path.exists(path):
-        for line in open(path):
-            fields = line.split(None, 1)
-            if fields and fields[0].startswith(prefix):
-                rows[fields[0][len(prefix):]] = fields[1].strip() if len(fields) > 1 else ""
-    return rows
+    return levels.pending_rows(path, f"clock_report.{level}.")
 
 
 def measure(level, stage, corner, build):

@@ -22,21 +22,14 @@ except ImportError:
     # The database reader comes with OpenROAD's own Python.
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", *sys.argv])
 
-from levels import LEVELS
+from levels import LEVELS, pending_rows
 
 LIMIT_PCT = 8.0
 HOLD_CELL = re.compile(r"^hold\d+$")
 
 
 def read_pending(path, level):
-    prefix = f"hold_share.{level}."
-    rows = {}
-    if os.path.exists(path):
-        for line in open(path):
-            fields = line.split(None, 1)
-            if fields and fields[0].startswith(prefix):
-                rows[fields[0][len(prefix):]] = fields[1].strip() if len(fields) > 1 else ""
-    return rows
+    return pending_rows(path, f"hold_share.{level}.")
 
 
 def latest_database(build, level, stage=None):

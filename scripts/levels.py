@@ -61,6 +61,18 @@ FIELDS = {
 }
 
 
+# Rows of signoff/pending whose key starts with PREFIX, by the rest of the
+# key: the project's own checks' listed misses
+def pending_rows(path, prefix):
+    rows = {}
+    if os.path.exists(path):
+        for line in open(path):
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith(prefix):
+                rows[fields[0][len(prefix):]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
 # One field of a level, for make and the shell scripts
 def main():
     if len(sys.argv) != 3 or sys.argv[1] not in LEVELS or sys.argv[2] not in FIELDS:

@@ -17,10 +17,14 @@ threads=${THREADS:-8}
 # the channel's views. The flow pins its own thread count, so the builds
 # here equal a stage-by-stage build.
 step   build_channel   make final-channel
+# The antenna rules on the channel's GDS (KLayout, up to 4 threads), beside the rest
+start  antenna_gds_channel make antenna-gds-channel
 step   views_channel   make -j 7 views-channel
 start  signoff_channel signoff run signoff/ibfb_channel.toml -j $((threads / 2)) --record
 step   build_top       make final-top
 finish signoff_channel
+# The antenna rules on the top's GDS (KLayout, up to 4 threads): the longest check
+start  antenna_gds_top make antenna-gds-top
 
 # ---------------------------------------------------------------
 # Own checks of the databases and netlists, beside the top's sign-off
@@ -50,5 +54,7 @@ step clock_channel       make clock-report-channel
 step flat_timing         make flat-timing
 step view_check          make view-check
 step level_figures       make level-figures
+finish antenna_gds_channel
+finish antenna_gds_top
 
 summary

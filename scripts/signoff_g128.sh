@@ -16,10 +16,12 @@ threads=${THREADS:-8}
 # The channel's sign-off runs beside the top's build, which reads only
 # the channel's views, as in scripts/signoff_all.sh.
 step   build_channel   make final-channel-g128
+start  antenna_gds_channel make antenna-gds-channel-g128
 step   views_channel   make -j 7 views-channel-g128
 start  signoff_channel signoff run signoff/ibfb_channel_g128.toml -j $((threads / 2)) --record
 step   build_top       make final-top-g128
 finish signoff_channel
+start  antenna_gds_top make antenna-gds-top-g128
 
 # ---------------------------------------------------------------
 # Own checks of the databases and netlists, beside the top's sign-off
@@ -49,5 +51,7 @@ step clock_channel       make clock-report-channel-g128
 step flat_timing         make flat-timing-g128
 step view_check          make view-check-g128
 step level_figures       make level-figures-g128
+finish antenna_gds_channel
+finish antenna_gds_top
 
 summary
