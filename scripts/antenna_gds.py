@@ -80,6 +80,8 @@ def write_deck(path):
 
 
 def run_deck(gds, top, out, timeout_min):
+    # KLayout takes a relative path from the deck's folder: all are absolute
+    gds, out = os.path.abspath(gds), os.path.abspath(out)
     deck = os.path.join(out, "strict.drc")
     report = os.path.join(out, "antenna.lyrdb")
     log = os.path.join(out, "antenna.log")
