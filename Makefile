@@ -247,7 +247,8 @@ ibfb_channel_VIEWS     :=
 
 $(eval $(call level,ibfb_channel,channel))
 
-# Abstract of the routed channel for the top: LEF and one Liberty view
+# Abstract of the routed channel for the top: LEF, with the gate area
+# behind each input (flow/abstract_antenna.py), and one Liberty view
 # for each corner (functional mode) and for each corner in shift mode,
 # each view written in a session of its own
 # $(1) level of the partition, $(2) short name
@@ -257,12 +258,15 @@ $(1)_VIEW_LIBS := $$(foreach view,slow typ fast shift_slow shift_typ shift_fast,
                   $$($(1)_VIEW_DIR)/$$($(1)_DESIGN)_$$(view).lib)
 
 $$($(1)_STAMP)/views: $$($(1)_DIR)/6_final.odb flow/views.tcl flow/derate_view.py flow/pin_access.tcl \
+        flow/abstract_antenna.py \
         $$($(1)_SDC)/$$($(1)_DESIGN).func.sdc $$($(1)_SDC)/$$($(1)_DESIGN).shift.sdc $(COMMON) FORCE
 	$$(call stamp,$$($(1)_ENV))
 $$($(1)_VIEW_DIR)/$$($(1)_DESIGN).lef: $$($(1)_STAMP)/views
 	@mkdir -p $$($(1)_VIEW_DIR)
 	$$($(1)_ENV) VIEW_DIR=$$($(1)_VIEW_DIR) VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 \
 	    | tee $$($(1)_DIR)/logs/views.lef.log
+	$$($(1)_ENV) flow/stage_env.sh openroad -python -no_splash -exit flow/abstract_antenna.py \
+	    $$($(1)_DIR)/6_final.odb $$@ 2>&1 | tee -a $$($(1)_DIR)/logs/views.lef.log
 $$($(1)_VIEW_DIR)/$$($(1)_DESIGN)_%.lib: $$($(1)_STAMP)/views
 	@mkdir -p $$($(1)_VIEW_DIR)
 	$$($(1)_ENV) VIEW_DIR=$$($(1)_VIEW_DIR) VIEW=$$* $(OPENROAD) flow/views.tcl 2>&1 \
@@ -295,16 +299,17 @@ ibfb_VIEWS     := $(CHANNEL_VIEWS)/ibfb_channel.lef $(VIEW_LIBS)
 # Steps of the top alone, each rewriting its stage's database: the clk_ahb
 # registers into the strip, the scan chains through the channels and the
 # clock tree's blockages after placement; after the tree its leaves and its balance against the
-# channels, then antenna diodes at the channels' pins, the test nets'
-# buffers and electrical margins, and hold in shift; after routing the
+# channels, then antenna diodes at the channels' and SRAMs' pins, the test nets'
+# buffers and electrical margins, hold in shift, and the diodes that the
+# repairs left wanting; after routing the
 # register sinks once more
 ibfb_PLACE_STEPS := flow/top_ahb_strip.tcl flow/stitch_top.tcl flow/top_tree_prep.tcl
-ibfb_CTS_STEPS   := flow/top_tree_tune.tcl flow/top_route_prep.tcl flow/top_repair.tcl \
-                    flow/top_shift_hold.tcl
+ibfb_CTS_STEPS   := flow/top_tree_tune.tcl flow/top_route_prep.tcl flow/edge_diodes.tcl \
+                    flow/top_repair.tcl flow/top_shift_hold.tcl flow/edge_diodes_again.tcl
 # The register sinks balanced once more on the routed database, then hold
 # in shift and the clock nets over the fanout limit split, each with
 # sign-off's parasitics
-ibfb_CTS_SOURCES   := flow/top_clock.tcl
+ibfb_CTS_SOURCES   := flow/top_clock.tcl flow/edge_diodes.tcl
 ibfb_ROUTE_STEPS   := flow/top_clock_eco.tcl
 ibfb_ROUTE_SOURCES := flow/top_clock.tcl flow/eco_route.tcl flow/extract.tcl
 ibfb_ECO_STEPS     := flow/top_eco_shift.tcl flow/clock_fanout.tcl

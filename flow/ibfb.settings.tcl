@@ -95,8 +95,10 @@ set hop_pitch           400.0
 # read +0.076 ns there through nine sg13g2_buf_4 hops of 0.29 ns (run 034).
 set hop_buffer          sg13g2_buf_8
 
-# Blocks whose edges get antenna diodes
+# Antenna diodes (edge_diodes.tcl): at the inputs and the loads of these
+# blocks, and at the inputs of these SRAMs
 set antenna_blocks      {ibfb_channel}
+set antenna_macros      {RM_IHPSG13_2P_512x32_c2_bm_bist}
 
 # ---------------------------------------------------------------
 # Clock tree and timing repair

@@ -116,10 +116,13 @@ $(HANDOFF)/lef/ibfb_channel.lef: $(ibfb_channel_HANDOFF_STAMP)
 	    { echo "$(HANDOFF_CHANNEL_VIEWS)/ibfb_channel.lef predates the channel's final database"; exit 1; }
 	cp $(HANDOFF_CHANNEL_VIEWS)/ibfb_channel.lef $@
 
-$(HANDOFF)/lef/ibfb.lef: $(ibfb_HANDOFF_STAMP) scripts/handoff_views.tcl flow/pin_access.tcl $(COMMON)
+$(HANDOFF)/lef/ibfb.lef: $(ibfb_HANDOFF_STAMP) scripts/handoff_views.tcl flow/pin_access.tcl \
+        flow/abstract_antenna.py $(COMMON)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	$(ibfb_HANDOFF_ENV) VIEW=lef $(HANDOFF_OPENROAD) scripts/handoff_views.tcl 2>&1 \
 	    | tee $(HANDOFF_LOGS)/ibfb.lef.log
+	openroad -python -no_splash -exit flow/abstract_antenna.py $(HANDOFF_TOP_DIR)/6_final.odb $@ 2>&1 \
+	    | tee -a $(HANDOFF_LOGS)/ibfb.lef.log
 
 $(HANDOFF)/gds/ibfb.gds: $(ibfb_HANDOFF_STAMP) $(ibfb_channel_HANDOFF_STAMP) scripts/handoff_gds.py
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
