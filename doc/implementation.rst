@@ -60,6 +60,9 @@ views-channel                               abstract and timing views of the
 hold-share-channel, scan-flush-channel,     the level's own checks of its
 image-channel                               latest database (also -top)
 clock-report-channel                        the channel's clock figures
+antenna-gds-channel, antenna-gds-top        the antenna rules on the level's
+                                            GDS (section 9)
+fault-antenna-gds                           that check on its bad input
 flat-timing                                 both levels timed flat
 signoff                                     both levels to GDS, their
                                             sign-off runs and own checks
@@ -563,15 +566,18 @@ Step                   Action
                        delays early register leaves and sinks into a window,
                        and delays the register tree or the channels' trunk
                        until the two sets of sinks are centred on each other
-``top_route_prep.tcl`` removes the tree's blockages, puts an antenna diode
-                       beside each channel input and each gate that a channel
-                       output drives, and repairs timing again
+``top_route_prep.tcl`` removes the tree's blockages
+``edge_diodes.tcl``    puts an antenna diode beside each channel input, each
+                       gate that a channel output drives and each observation
+                       SRAM input that no tie cell drives (section 9)
 ``top_repair.tcl``     buffers the clk_scan, scan_mode and scan_en ports, and
                        repairs slew and capacitance with margins of 50% and
                        30% and the test nets freed from case analysis
 ``top_shift_hold.tcl`` delays the clk_ahb tree in shift toward the mean
                        clk_scan arrival, then repairs hold in shift, with a
                        margin of 0.1 ns
+``edge_diodes_again``  puts a diode wherever the repairs left a target of
+``.tcl``               ``edge_diodes.tcl`` without one (section 9)
 ====================== ========================================================
 
 The matched distribution takes clk_smp from the clock mux to the four
@@ -852,6 +858,61 @@ each round followed by another detailed route, and only then are the rows
 filled with plain fill cells (no decap cells, which break M1.b beside the
 wires).
 
+The router's antenna check reads an SRAM's or a hardened block's pins from
+its abstract, which cannot stand for the layout inside it. OpenROAD writes
+the channel's abstract with no antenna values, so the check saw neither the
+gates inside a channel that a top net reaches nor the metal inside it that
+drives a top gate. ``flow/abstract_antenna.py`` now writes into each input
+of the channel's abstract the gate area that its net reaches inside the
+channel (0.1092 to 1.4508 um2), so that the top's check and
+``repair_antennas`` count those gates. It gives no metal inside the
+channel and no diffusion of the channel's output drivers, so the check
+counts no protection from a driver that only the channel's higher metal
+may join. The SRAM's LEF gives each input a gate area and the wire inside
+the macro, which on B_ADDR[8] alone reads 72 of the limit of 200, and the
+GDS check agrees with those figures on the fault's layout (a wire of 300 um
+on B_ADDR[8] reads 460.6 by the LEF and 461.5 on the layout, section
+10.3). Yet the router's check passed u_observe0's B_ADDR[8] in release
+1.7's top, which reads 265.9 on the GDS (run 045); the cause was not
+found.
+After the clock tree, the top puts an ``sg13g2_antennanp`` beside each
+input of the observation SRAMs (``flow/edge_diodes.tcl``), outside the
+SRAM's halo on the edge of the pin, so that the diode joins the pin on the
+lowest metal. An SRAM input driven by a tie cell gets none: floorplan.tcl
+gives it a tie cell of its own at the pin, whose output diffusion protects
+the net as a diode does. The same step puts a diode beside each channel
+input and beside each top gate that a channel output drives. The diodes
+are placed before the timing repair that follows, which therefore sees
+their load. The repair splits long nets with buffers, and a buffer put
+between a channel's output and the gate beside which its diode stood
+leaves the new net to the channel without one, so the step runs again
+after the last repair of the tree stage (``edge_diodes_again.tcl``) and
+adds a diode wherever no diode of the net stands within 20 um of a gate
+or 50 um beyond the halo of a pin. The channel's SRAMs have no such diodes: the channel's GDS of
+release 1.3, which is unchanged, has no gate over the limit by the check
+below (section 10.3), and that check runs on both levels at every
+sign-off.
+
+``scripts/antenna_gds.py LEVEL`` (``make antenna-gds-channel``,
+``make antenna-gds-top``) measures the antenna rules on the level's GDS,
+with the metal and gates inside the SRAMs and the channels. Its deck is the
+kit's antenna.drc, written to ``build/LEVEL/antenna_gds/strict.drc`` at run
+time with three edits: a layer's ratio counts as protected only where a
+diffusion of more than 0.16 um2 (a diode or a driver) joins the gate through
+the metal up to that layer, so no gate counts as diode-protected as a whole,
+and the cumulative ratios are held to 200 for metal and 20 for vias. The
+kit's deck counts a diffusion that only a higher metal joins as protecting
+every layer, and passes most of these nets. The script names each reported
+gate by the cell or macro instance that holds it, through the channels, and
+fails on any that ``signoff/pending`` does not list (rows keyed
+``antenna_gds.LEVEL.INSTANCE``), on a row that covers nothing, and where
+KLayout fails, exceeds two hours, or leaves a report without one of the
+deck's 31 rules. ``make fault-antenna-gds`` runs it on a layout of its own
+(``scripts/antenna_fault_gds.py``): the SRAM with 300 um of Metal2 on
+B_ADDR[8], an inverter with 200 um of Metal1 on its input, and a second
+inverter with the same wire and a diode on it. The check must report the
+first two and not the third.
+
 Hold is repaired once more on the routed database of each level
 (``flow/eco.tcl``, stage 5_3_eco). The parasitics are extracted as sign-off
 extracts them, in an OpenROAD session of its own (``flow/extract.tcl``),
@@ -934,6 +995,38 @@ both modes and all corners are +0.220 ns for setup (func, slow) and
 resistance and reads SRAM input hold misses of up to 0.164 ns at the slow
 corner before the ECO, so its hold figures after routing are not used. The
 top's figures are given in run 014's record.
+
+10.3 Antennas on the GDS
+------------------------
+
+The antenna check on GDS (section 9) read the following, each gate named by
+the instance that holds it. The worst ratio is the cumulative metal ratio
+of the worst rule, against 200.
+
+=================================== ========= ==============================
+Layout                              Gates     Worst
+=================================== ========= ==============================
+channel, release 1.3 (run 045)      0
+top, release 1.7 (run 045)          14        265.9 at u_observe0.u_macro
+                                              (B_ADDR[8], Metal4); 209.2 and
+                                              200.9 at the buffers wire4020
+                                              and wire4022 that channel
+                                              outputs drive
+top, SRAM diodes only (run 046)     14        262.8 at u_channel1/hold10829
+                                              (slot[1], Metal3); 202.0 and
+                                              200.9 at two such buffers
+top, release 1.8 (runs 046, 047)    0
+channel, release 1.8 (run 047)      0
+fault layout (fault-antenna-gds)    26        461.5 at the SRAM's B_ADDR[8],
+                                              273.8 at the inverter; none at
+                                              the inverter with a diode
+=================================== ========= ==============================
+
+With the gate areas in the channel's abstract, the top's router found 48
+nets over the limit after its first detailed route, and ``repair_antennas``
+cleared them in three rounds with 101, 14 and 1 diodes. The check takes
+about 6 minutes on the channel's GDS and 8 on the top's, in KLayout's deep
+mode (run 047).
 
 11 Flat timing
 ==============

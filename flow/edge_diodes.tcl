@@ -6,10 +6,12 @@
 # - a hardened block's abstract carries no antenna values, so the check
 #   sees neither the gates inside the block that a net of this level
 #   reaches nor the metal inside it that drives a gate of this level;
-# - an SRAM's abstract gives its input pins a gate area and a wire inside
-#   the macro, but the layout's own wire and gates take a larger share of
-#   the limit than those figures, and repair_antennas leaves some of its
-#   inputs over the limit whatever its margin.
+# - an SRAM's abstract gives each input a gate area and the wire inside
+#   the macro, which on B_ADDR[8] alone reads 72 of the limit of 200; yet
+#   the check passed that pin of u_observe0 in release 1.7's top, which
+#   reads 265.9 on the GDS (run 045), for a cause not found, and
+#   repair_antennas is known to leave SRAM inputs over the limit even at
+#   a large margin.
 # An antenna diode is therefore placed beside each input pin of the
 # masters named in antenna_blocks and antenna_macros, and beside each cell
 # input of this level that an output of antenna_blocks drives. An SRAM
