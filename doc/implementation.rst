@@ -860,21 +860,18 @@ wires).
 
 The router's antenna check reads an SRAM's or a hardened block's pins from
 its abstract, which cannot stand for the layout inside it. OpenROAD writes
-the channel's abstract with no antenna values, so the check saw neither the
-gates inside a channel that a top net reaches nor the metal inside it that
-drives a top gate. ``flow/abstract_antenna.py`` now writes into each input
-of the channel's abstract the gate area that its net reaches inside the
-channel (0.1092 to 1.4508 um2), so that the top's check and
-``repair_antennas`` count those gates. It gives no metal inside the
-channel and no diffusion of the channel's output drivers, so the check
-counts no protection from a driver that only the channel's higher metal
-may join. The SRAM's LEF gives each input a gate area and the wire inside
-the macro, which on B_ADDR[8] alone reads 72 of the limit of 200, and the
-GDS check agrees with those figures on the fault's layout (a wire of 300 um
-on B_ADDR[8] reads 460.6 by the LEF and 461.5 on the layout, section
-10.3). Yet the router's check passed u_observe0's B_ADDR[8] in release
-1.7's top, which reads 265.9 on the GDS (run 045); the cause was not
-found.
+a block's abstract with no antenna values, so ``flow/abstract_antenna.py``
+writes into each input of the channel's abstract the gate area that its net
+reaches inside the channel (0.1092 to 1.4508 um2), and the top's check and
+``repair_antennas`` count those gates. It gives no metal inside the channel
+and no diffusion of the channel's output drivers, so the check counts no
+protection from a driver that only the channel's higher metal may join.
+The SRAM's LEF gives each input a gate area and the wire inside the macro,
+which on B_ADDR[8] alone reads 72 of the limit of 200. The GDS check agrees
+with those figures (a wire of 300 um on B_ADDR[8] reads 460.6 by the LEF
+and 461.5 on the layout, section 10.3), but the router's check can pass an
+SRAM input that breaks the rule on the GDS, for a cause not found.
+
 After the clock tree, the top puts an ``sg13g2_antennanp`` beside each
 input of the observation SRAMs (``flow/edge_diodes.tcl``), outside the
 SRAM's halo on the edge of the pin, so that the diode joins the pin on the
@@ -888,10 +885,9 @@ between a channel's output and the gate beside which its diode stood
 leaves the new net to the channel without one, so the step runs again
 after the last repair of the tree stage (``edge_diodes_again.tcl``) and
 adds a diode wherever no diode of the net stands within 20 um of a gate
-or 50 um beyond the halo of a pin. The channel's SRAMs have no such diodes: the channel's GDS of
-release 1.3, which is unchanged, has no gate over the limit by the check
-below (section 10.3), and that check runs on both levels at every
-sign-off.
+or 50 um beyond the halo of a pin. The channel's SRAMs have no such
+diodes: the channel's GDS has no gate over the limit by the check below
+(section 10.3), which runs on both levels at every sign-off.
 
 ``scripts/antenna_gds.py LEVEL`` (``make antenna-gds-channel``,
 ``make antenna-gds-top``) measures the antenna rules on the level's GDS,
@@ -999,34 +995,25 @@ top's figures are given in run 014's record.
 10.3 Antennas on the GDS
 ------------------------
 
-The antenna check on GDS (section 9) read the following, each gate named by
-the instance that holds it. The worst ratio is the cumulative metal ratio
-of the worst rule, against 200.
+The antenna check on GDS (section 9) reads the following on release 1.8
+(run 047), each gate named by the instance that holds it. The worst ratio
+is the cumulative metal ratio of the worst rule, against 200.
 
 =================================== ========= ==============================
 Layout                              Gates     Worst
 =================================== ========= ==============================
-channel, release 1.3 (run 045)      0
-top, release 1.7 (run 045)          14        265.9 at u_observe0.u_macro
-                                              (B_ADDR[8], Metal4); 209.2 and
-                                              200.9 at the buffers wire4020
-                                              and wire4022 that channel
-                                              outputs drive
-top, SRAM diodes only (run 046)     14        262.8 at u_channel1/hold10829
-                                              (slot[1], Metal3); 202.0 and
-                                              200.9 at two such buffers
-top, release 1.8 (runs 046, 047)    0
-channel, release 1.8 (run 047)      0
+channel                             0
+top, with the channels merged       0
 fault layout (fault-antenna-gds)    26        461.5 at the SRAM's B_ADDR[8],
                                               273.8 at the inverter; none at
                                               the inverter with a diode
 =================================== ========= ==============================
 
-With the gate areas in the channel's abstract, the top's router found 48
+With the gate areas in the channel's abstract, the top's router finds 48
 nets over the limit after its first detailed route, and ``repair_antennas``
-cleared them in three rounds with 101, 14 and 1 diodes. The check takes
+clears them in three rounds with 101, 14 and 1 diodes. The check takes
 about 6 minutes on the channel's GDS and 8 on the top's, in KLayout's deep
-mode (run 047).
+mode. The layouts that it failed on the way are in run 045's record.
 
 11 Flat timing
 ==============

@@ -3,15 +3,14 @@
 # ---------------------------------------------------------------
 # The router's antenna check reads a block's or an SRAM's pins from its
 # abstract, which cannot stand for the layout inside it:
-# - a hardened block's abstract carries no antenna values, so the check
-#   sees neither the gates inside the block that a net of this level
-#   reaches nor the metal inside it that drives a gate of this level;
+# - a hardened block's abstract carries at most the gate area behind each
+#   input (flow/abstract_antenna.py), so the check sees neither the metal
+#   inside the block nor that an output's driver may join the pin only
+#   through the block's own higher metal;
 # - an SRAM's abstract gives each input a gate area and the wire inside
-#   the macro, which on B_ADDR[8] alone reads 72 of the limit of 200; yet
-#   the check passed that pin of u_observe0 in release 1.7's top, which
-#   reads 265.9 on the GDS (run 045), for a cause not found, and
-#   repair_antennas is known to leave SRAM inputs over the limit even at
-#   a large margin.
+#   the macro, which on B_ADDR[8] alone reads 72 of the limit of 200, yet
+#   the check can pass an SRAM input that breaks the rule on the GDS, for
+#   a cause not found.
 # An antenna diode is therefore placed beside each input pin of the
 # masters named in antenna_blocks and antenna_macros, and beside each cell
 # input of this level that an output of antenna_blocks drives. An SRAM
@@ -25,10 +24,9 @@
 # the repair sees the diodes' load, and again after its last repair of the
 # tree stage (edge_diodes_again.tcl): repair_design splits long nets with
 # buffers, and a buffer put between a channel's output and the gate whose
-# diode it had leaves the new net to the channel without one (wire4020 and
-# wire4022 of run 045, at ratios of 209.2 and 200.9). Each pass writes 4_cts
-# back. The channel sets neither list and does not run it: its GDS has no
-# gate over the limit by scripts/antenna_gds.py.
+# diode it had leaves the new net to the channel without one. Each pass
+# writes 4_cts back. The channel sets neither list and does not run it:
+# its GDS has no gate over the limit by scripts/antenna_gds.py.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$design.settings.tcl
