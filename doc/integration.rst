@@ -19,18 +19,21 @@ of 302.40 um along the south edge that holds the top's logic and the
 observation SRAMs. Plain channels of 39.84 um between the partitions hold only
 the block's routing and repeaters.
 
-This document describes release 1.7. Its RTL holds the register bridge
-mended again (Holyoke-IBFB specification, section 10) beside release 1.6's
-register KICK_ENABLE, a per-channel enable of the kicks (specification,
-section 4.4, and Holyoke-IBFB interface, section 3.3). The top is laid out
-afresh with release 1.6's floorplan and settings, around release 1.3's
-channel. Figures that name run 041 are read from the build of release 1.7,
-and run 042, a clean build of the same commit, gave the same databases. The
-pins and supply straps were read again from run 041 and are unchanged from
-run 040. The top keeps release 1.6's floorplan, so the outline figures that
-name run 040 hold. The channel's databases equal run 024's, so its figures
-that name run 024 hold. Figures of the top that name runs 018, 024 or 030
-are those of releases 1.1, 1.3 or 1.4 and were not read again from run 041's
+This document describes release 1.8. Its RTL is release 1.7's: the register
+bridge mended again (Holyoke-IBFB specification, section 10) beside release
+1.6's register KICK_ENABLE, a per-channel enable of the kicks
+(specification, section 4.4, and Holyoke-IBFB interface, section 3.3).
+Release 1.8 lays the top out again from its clock tree stage, with antenna
+diodes at the observation SRAMs' inputs and at the channels' edges, around
+release 1.3's channel, whose abstract now gives each input the gate area
+behind it. Figures that name run 047 are read from the clean build of
+release 1.8 (runs/047_integration_figures.txt), and run 046, a development
+build of the same flow, gave the same databases. The pins and supply straps
+were read again from run 047 and are unchanged from run 040. The top keeps
+release 1.6's floorplan, so the outline figures that name run 040 hold. The
+channel's databases equal run 024's, so its figures that name run 024 hold.
+Figures of the top that name runs 018, 024, 030 or 041 are those of
+releases 1.1, 1.3, 1.4 or 1.7 and were not read again from run 047's
 build. Each table names the run of its figures. The outline is given in the
 following table.
 
@@ -57,7 +60,7 @@ Every signal pin is a rectangle at the die edge, 0.20 x 0.72 um on Metal2 or
 Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the east
 and west edges. Pins on one layer lie at least two tracks apart, which is
 0.96 um on Metal2 and Metal4 and 0.84 um on Metal3. The pins are given by edge
-in the following table, from the final DEF of run 041, where they are
+in the following table, from the final DEF of run 047, where they are
 unchanged from run 040. The position is the centre of the pin along its edge,
 in die coordinates. The clock is that of the functional mode. In shift every
 data pin is timed on clk_scan (section 4). The bits of a bus are not in order
@@ -193,17 +196,17 @@ arrival. The limits are those of the Holyoke-IBFB specification, section 13.
 =============================== ============= ============= ============= ======= =============
 Quantity                        Slow          Typ           Fast          Limit   Run
 =============================== ============= ============= ============= ======= =============
-clk_smp, mean at the top        2.520         1.577         1.054                 041, sign-off
+clk_smp, mean at the top        2.511         1.572         1.050                 047, sign-off
 registers
-clk_smp, top port registers,    0.121         0.081         0.059                 041, sign-off
+clk_smp, top port registers,    0.101         0.069         0.051                 047, sign-off
 largest offset from the mean
-clk_ahb, mean at the top        1.675         1.052         0.700                 041, sign-off
+clk_ahb, mean at the top        1.689         1.061         0.706                 047, sign-off
 registers
-clk_ahb, top port registers,    0.083         0.059         0.042                 041, sign-off
+clk_ahb, top port registers,    0.088         0.060         0.041                 047, sign-off
 largest offset from the mean
-clk_scan (shift), mean at the   3.233         2.041         1.382                 041, sign-off
+clk_scan (shift), mean at the   3.260         2.061         1.396                 047, sign-off
 top registers
-clk_scan, top port registers,   0.360         0.241         0.167                 041, sign-off
+clk_scan, top port registers,   0.348         0.232         0.160                 047, sign-off
 largest offset from the mean
 clk_smp at the channels' clock  1.405 to      0.923 to      0.642 to              024, flat
 pins, earliest to latest        1.466         0.978         0.690
@@ -213,21 +216,21 @@ clk_smp at the channels' sinks, 2.409 to      1.554 to      1.064 to      5.1   
 earliest to latest              3.149         2.063         1.432         (slow)
 clk_smp at the observation      2.654 to      1.669 to      1.120 to              024, flat
 SRAMs' A_CLK                    2.660         1.671         1.122
-clk_smp skew, all sinks         0.599         0.476         0.380         0.7     041, flat
+clk_smp skew, all sinks         0.555         0.437         0.350         0.7     047, flat
 clk_smp skew, one channel       0.352         0.231         0.158         0.5     024, flat
 =============================== ============= ============= ============= ======= =============
 
 In shift the clk_ahb tree is delayed by ``sg13g2_buf_4`` stages ahead of its
 multiplexer's clk_scan input (implementation document, section 8.3; eight
 stages in run 024); in func those stages carry no clock. The port registers
-in shift lie within 0.360 ns of the mean clk_scan arrival at the slow
-corner, and the clk_ahb port registers in func within 0.083 ns of theirs
-(limit 0.6 ns, implementation document, section 8.6, run 041).
+in shift lie within 0.348 ns of the mean clk_scan arrival at the slow
+corner, and the clk_ahb port registers in func within 0.088 ns of theirs
+(limit 0.6 ns, implementation document, section 8.6, run 047).
 
-Flat timing of release 1.7 (run 043) gives the skew over all sinks in the
-table, and puts the latest top sink at 2.776 ns and the latest channel sink at
-3.148 ns at the slow corner. The table's other flat figures are those of
-release 1.3 (run 024) and were not read again from run 043's sessions. Every clk_smp
+Flat timing of release 1.8 (run 047) gives the skew over all sinks in the
+table, and puts the latest top sink at 2.766 ns and the latest channel sink at
+3.116 ns at the slow corner. The table's other flat figures are those of
+release 1.3 (run 024) and were not read again from run 047's sessions. Every clk_smp
 figure of flat timing meets its limit and its margin (Holyoke-IBFB
 implementation, section 8.4): the skews at every corner and the latest sinks
 at the slow corner. In run 024 the four channels' clock pins lie within
@@ -302,63 +305,68 @@ both        shift their synchronizers                              40 ns
 4.3 Results
 -----------
 
-The top's sign-off of run 041 meets the budgets with the worst slacks given in
+The top's sign-off of run 047 meets the budgets with the worst slacks given in
 the following table, in ns, with the channels timed by their views.
 
 ====== ====== ======== ======== ============= =============
 Mode   Corner Setup    Hold     Output setup  Output hold
 ====== ====== ======== ======== ============= =============
-func   slow   +0.101   +0.242   +0.591        +0.397
-func   typ    +1.398   +0.125   +2.136        +0.225
-func   fast   +1.842   +0.061   +2.986        +0.135
-shift  slow   +13.233  +0.242   +19.091       +0.413
-shift  typ    +16.954  +0.125   +20.663       +0.242
-shift  fast   +17.704  +0.061   +21.526       +0.151
+func   slow   +0.197   +0.286   +0.464        +0.315
+func   typ    +1.351   +0.146   +2.049        +0.178
+func   fast   +1.812   +0.070   +2.958        +0.101
+shift  slow   +13.319  +0.286   +18.983       +0.370
+shift  typ    +16.932  +0.146   +20.582       +0.212
+shift  fast   +17.718  +0.070   +21.498       +0.128
 ====== ====== ======== ======== ============= =============
 
 In func the worst setup at the slow corner runs from ahb_haddr[3] to the
-ahb_hrdata[4] register, and at the typical and fast corners from pu_data[79]
+ahb_hrdata[2] register, and at the typical and fast corners from pu_data[79]
 to its pickup input register. The worst hold ends at
-u_observe1.u_macro/A_DIN[15], a write data pin of an observation SRAM, at
-every corner in both modes. Its +0.061 ns at the fast corner is the smallest
-slack of the top's sign-off. The worst output setup is on kick_data[23], from
-channel 1's enable in force, at every corner in both modes. The worst output
-hold is on scan_out[0] in func and on ahb_hrdata[17] in shift. In shift the
-worst setup runs from ahb_haddr[3] to ahb_hrdata[4] at the slow corner. At
-the typical corner it ends at the lockup latch ahead of channel 0 on chain 7,
-from a register of the top, and at the fast corner at the lockup latch ahead
-of channel 3 on chain 6, from channel 2's scan_out[6].
+u_observe1.u_macro/B_REN, the read enable of an observation SRAM, from its
+register, at every corner in both modes. Its +0.070 ns at the fast corner
+is the smallest slack of the top's sign-off. The worst output setup is on
+kick_data[19], from its computed_data register, at every corner in both
+modes. The worst output hold is on scan_out[0] in func and at the slow
+corner in shift, and on ahb_hrdata[17] at the typical and fast corners in
+shift. In shift the worst setup runs from ahb_haddr[3] to ahb_hrdata[2] at
+the slow corner. At the typical corner it ends at the lockup latch ahead of
+channel 0 on chain 7, from a register of the top, and at the fast corner at
+the lockup latch ahead of channel 3 on chain 6, from channel 2's
+scan_out[6].
 
-Flat timing of run 043 (run 041's databases) times the whole block with the
-channels' netlists and meets every check in both modes at all three corners
-(36 items). Its worst
-slacks are given in the following table, in ns. The hold figure includes the
-output hold of every port. A boundary path crosses a channel's pins.
+Flat timing of run 047 times the whole block with the channels' netlists
+and meets every check in both modes at all three corners (36 items). Its
+worst slacks are given in the following table, in ns. The hold figure
+includes the output hold of every port. A boundary path crosses a channel's
+pins.
 
 ====== ====== ======== ======== ============== ==============
 Mode   Corner Setup    Hold     Boundary setup Boundary hold
 ====== ====== ======== ======== ============== ==============
-func   slow   +0.101   +0.179   +0.846         +0.694
-func   typ    +1.398   +0.095   +2.031         +0.441
-func   fast   +1.842   +0.037   +2.708         +0.219
-shift  slow   +13.233  +0.179   +15.874        +0.694
-shift  typ    +16.954  +0.094   +17.064        +0.441
-shift  fast   +17.731  +0.037   +17.731        +0.219
+func   slow   +0.197   +0.179   +0.864         +0.774
+func   typ    +1.351   +0.095   +2.050         +0.492
+func   fast   +1.812   +0.037   +2.723         +0.255
+shift  slow   +13.319  +0.179   +15.890        +0.774
+shift  typ    +16.932  +0.094   +17.082        +0.492
+shift  fast   +17.732  +0.037   +17.746        +0.255
 ====== ====== ======== ======== ============== ==============
 
 The worst flat setup lies on the same paths as sign-off's and has the same
 slack, except in shift at the fast corner. In func at the slow corner both
-read +0.101 ns, the thinnest setup margin of release 1.7. In shift at the
-fast corner the worst flat setup is the boundary path into the lockup latch
-ahead of channel 3, which reads +17.731 ns against sign-off's +17.704 ns. The
-worst boundary setup runs from channel 2's taps register to that latch at
-every corner in both modes. The worst flat hold lies inside a channel in both
-modes, on a scan path into a coefficient register of the shadow bank, in
-channel 3 at the slow and typical corners and in channel 1 at the fast
-corner. The worst boundary hold runs from channel 1's kick_valid register
-into the top's kick transport at the slow and typical corners, and from the
-top's reg_addr[3] register into channel 3's coefficient access address at
-the fast corner.
+read +0.197 ns, the thinnest setup margin of release 1.8. In shift at the
+fast corner the worst flat setup is the path into the lockup latch ahead of
+channel 0 on chain 7, which reads +17.732 ns against sign-off's +17.718 ns
+on the boundary path into the latch ahead of channel 3. The worst boundary
+setup runs from channel 1's taps register to the lockup latch ahead of
+channel 2 on chain 6 at the slow and typical corners, and from channel 2's
+to the latch ahead of channel 3 at the fast corner. The worst flat hold lies
+inside a channel in both modes, on a scan path into a coefficient register
+of the shadow bank, in channel 2 (func) or channel 0 (shift) at the slow
+and typical corners and in channel 0 at the fast corner. The worst boundary
+hold runs from channel 1's kick_valid register into the top's kick
+transport at the slow and typical corners, and from the top's
+channel_valid[3] register into channel 3's sample_valid at the fast
+corner.
 
 Both levels repair hold with extra margin at the clock pins of the blocks that
 they hold. The channel's repair gives the hold checks at its SRAMs' clock pins
@@ -367,13 +375,13 @@ clock pins 0.10 ns, in place of the SDC's 0.05 ns. A last hold repair runs on
 the routed database of each level with sign-off's parasitics (Holyoke-IBFB
 implementation, sections 8 and 9). The hold cells in the final databases
 are given in the following table, against a limit of 8% of the
-standard-cell area. Run 041 reads the same figures for the channel as
+standard-cell area. Run 047 reads the same figures for the channel as
 run 024.
 
 ============== ===== ========== ======================== =====
 Level          Cells Area (um2) Share of the cell area   Run
 ============== ===== ========== ======================== =====
-top            399   6,516      4.74%                    041
+top            419   6,842      4.98%                    047
 channel, each  364   5,944      0.98%                    024
 ============== ===== ========== ======================== =====
 
@@ -495,7 +503,7 @@ Order Element                                      Instance
 
 Each lockup latch is an ``sg13g2_dllrq_1`` with RESET_B tied high, transparent
 while its clock is low and clocked by the root net of the segment that it
-ends. Each chain has six of them, 48 in all (run 041). The end
+ends. Each chain has six of them, 48 in all (run 047). The end
 register is an ``sg13g2_dfrbpq_1`` with RESET_B tied high, on the clk_smp tree
 beside scan_out[k]. A segment never ends on a synchronizer's first stage,
 which is always followed by its second stage. A channel's segment holds only
@@ -503,11 +511,11 @@ clk_smp flops and no latch.
 
 The length of each chain is given in the following table in shift cycles. The
 chains were traced in the final netlists of the top and the channel of run
-041, with the trace of the scan flush script. A bit applied at scan_in[k]
+047, with the trace of the scan flush script. A bit applied at scan_in[k]
 appears at scan_out[k] after as many clk_scan edges as the chain has cycles.
 A random pattern was shifted through all eight chains of these netlists in
 simulation, over 20,453 scan flops, and every chain returned it (SCAN PASS,
-run 041).
+run 047).
 
 ===== ======= ======= ========== ======== ======
 Chain clk_ahb clk_smp Channel    End      Cycles
@@ -538,7 +546,7 @@ The block has one supply, VDD and VSS, at 1.2 V nominal (1.08 V at the slow
 corner and 1.32 V at the fast one). The SRAMs' VDD!, VDDARRAY! and VSS! are
 joined to VDD and VSS inside the block. The supply pins are horizontal
 TopMetal2 straps across the core, given in the following table from the final
-DEF of run 041, where they are unchanged from run 040.
+DEF of run 047, where they are unchanged from run 040.
 
 ==== ====== ========= ======= ======= ================================== ====================
 Net  Straps Layer     Width   Pitch   Centres                            Span
@@ -591,36 +599,36 @@ was not measured.
 ======================== ====== ==================== ==================== ===========================
 Level                    Limit  VDD                  VSS                  Run
 ======================== ====== ==================== ==================== ===========================
-top, channels as blocks  1%     0.136% (1.64 mV)     0.144% (1.73 mV)     041, sign-off
+top, channels as blocks  1%     0.136% (1.64 mV)     0.144% (1.73 mV)     047, sign-off
 channel                  2%     0.070% (0.837 mV)    0.081% (0.967 mV)    024, sign-off
-block, both levels       3%     0.207%               0.226%               041, sum of both levels
+block, both levels       3%     0.207%               0.226%               047, sum of both levels
 ======================== ====== ==================== ==================== ===========================
 
-Run 041's sign-off of the same channel database, with the kit's cell
+Run 047's sign-off of the same channel database, with the kit's cell
 library, reads 0.070% (0.846 mV) on VDD and 0.082% (0.979 mV) on VSS. The
-block's row is the sum of run 041's two levels. The largest drops at the top lie over
+block's row is the sum of run 047's two levels. The largest drops at the top lie over
 channel 3, near (3850.48, 1047.06) um on VDD and (3812.68, 1047.06) um on VSS
-(run 041), and inside a channel at its clk_smp tree's leaf buffers (run 024).
-The block takes 191.1 mW at the typical corner on the testbench's workload.
+(run 047), and inside a channel at its clk_smp tree's leaf buffers (run 024).
+The block takes 190.8 mW at the typical corner on the testbench's workload.
 Of this the channels and the SRAMs take 177.5 mW, each channel 44.35 mW, and
-the top's cells 13.6 mW (run 041). The activity comes from a simulation
+the top's cells 13.3 mW (run 047). The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
 8 Routing layers and keep-outs
 ==============================
 
 The use of each layer is given in the following table, with the top's signal
-wire on each layer from the sign-off of run 041, 1,214,984 um in all.
+wire on each layer from the sign-off of run 047, 1,221,594 um in all.
 
 ========== ================================= ===================== ============
 Layer      Top                               Channel               Top signal
                                                                    wire (um)
 ========== ================================= ===================== ============
-Metal1     signals, rails                    signals, rails        107,841
-Metal2     signals, north and south pins     signals, pins         239,776
-Metal3     signals, east and west pins       signals               435,624
-Metal4     signals, north pins               signals               120,434
-Metal5     signals, straps                   signals, straps       311,308
+Metal1     signals, rails                    signals, rails        111,905
+Metal2     signals, north and south pins     signals, pins         241,314
+Metal3     signals, east and west pins       signals               432,026
+Metal4     signals, north pins               signals               121,450
+Metal5     signals, straps                   signals, straps       314,899
 TopMetal1  grid                              supply pins           0
 TopMetal2  supply pins across the core       not used              0
 ========== ================================= ===================== ============
@@ -633,7 +641,7 @@ pins at the die edge. The plain channels between the partitions and the band
 of 30.24 um north of them belong to the block and carry its AHB wires,
 repeaters and scan chains. The margin between die and core holds no cells.
 
-Sign-off checked the routing, DRC and LVS of the block alone (run 041) and of
+Sign-off checked the routing, DRC and LVS of the block alone (run 047) and of
 the channel alone (run 024). The spacing of the chip's shapes to the block's
 edge and the metal density were not checked.
 
@@ -649,8 +657,9 @@ View                                File in build/handoff            Modes and c
 =================================== ================================ ====================
 GDS of the block, with the four     gds/ibfb.gds
 channels merged
-LEF of the block                    lef/ibfb.lef
-LEF of the partition                lef/ibfb_channel.lef
+LEF of the block, with the gate     lef/ibfb.lef
+area behind each input
+LEF of the partition, likewise      lef/ibfb_channel.lef
 Liberty of each level               lib/LEVEL_MODE_CORNER.lib        func, shift at slow,
                                                                      typ, fast
 Verilog netlist of each level       verilog/LEVEL.v
@@ -670,12 +679,12 @@ fast   fast_1p32V_m40C   minimum  the SRAM's fast library is characterized at
 ====== ================= ======== ===============================================
 
 The model check times each Liberty model against the level that it models, at
-every mode and corner, with the SDC's derates on both sides. On run 043's
-hand-off views it finds no optimistic figure, against tolerances of 0.050 ns
-for what feeds a setup check and 0.010 ns for what feeds a hold check:
-``MODEL CHECK PASS``, 0 misses, 12 residues. Every earliest clock-to-output
-of both levels' models lies 0.026 to 0.030 ns before the level's own timing
-(run 043), because each model's early arcs carry a guard of 0.025 ns for the boundary net that a table
+every mode and corner, with the SDC's derates on both sides. On the
+hand-off views of release 1.8's databases (run 046) it finds no optimistic
+figure, against tolerances of 0.050 ns for what feeds a setup check and
+0.010 ns for what feeds a hold check: ``MODEL CHECK PASS``, 0 misses, 12
+residues. Every earliest clock-to-output of both levels' models lies 0.026
+to 0.030 ns before the level's own timing (runs 043 and 046), because each model's early arcs carry a guard of 0.025 ns for the boundary net that a table
 over load cannot carry (implementation document, section 12.1); the late arcs
 carry 0.020 ns, within the setup tolerance. The block's models are timed flat,
 with the channels' netlists and parasitics, so their clock tree paths run to
@@ -699,8 +708,9 @@ flat timing on the clock latency behind each pin within 0.019 ns. Read by the
 worst path through each pin on both sides, no pin slack is optimistic beyond
 the tolerance in either mode (at most 0.010 ns for setup, and no hold slack
 above flat timing). The views are pessimistic at the long reg_rdata nets, by
-up to 0.052 ns for setup and 0.047 ns for hold (run 043's view check, VIEW
-CHECK PASS with these 8 items open in the pending list). Flat timing reads
+up to 0.052 ns for setup and 0.049 ns for hold (run 047's view check, VIEW
+CHECK PASS with these 8 items open in the pending list; run 043 read 0.052
+and 0.047 ns on release 1.7's top). Flat timing reads
 every net that crosses a channel pin whole, with the coupling capacitors on
 the channel's port nodes (Holyoke-IBFB implementation, section 11.1).
 
@@ -727,19 +737,33 @@ Release 1.7 is commit 04794a4, built in run 041. Run 042 built the same
 commit from an empty build folder and gave the same databases. These notes
 describe run 041's build where they name run 041.
 
+Release 1.8 is built from commit 7b1be07: release 1.7's RTL and channel,
+and the top laid out again from its clock tree stage with the antenna
+diodes of Holyoke-IBFB implementation, section 9. Run 047 built it from an
+empty build folder, and run 046, a development build of the same flow,
+gave the same databases. These notes describe run 047's build where they
+name run 047.
+
 The following items are open or were not checked. Each miss that a check
 reports stands in the sign-off's pending list with its figure and cause.
 
-* A stricter copy of the kit's antenna deck, which does not count a diode
-  that only a higher metal joins, finds three nets in the block's GDS with
-  the channels merged (run 018): one in the top's strip just south of
-  channel 0, near (207, 304) um, at a cumulative ratio of 200.9 against 200,
-  and two near (1803, 214) um at 211.5 and 206.9 (Metal1 to Metal3). The
-  kit's own deck, run on the same GDS, reports nothing, and the sign-off's
-  antenna check passes them.
-* The top's antenna check does not cover the channels' inputs, because the
-  channel's LEF has no ANTENNAGATEAREA (run 014). The top places a diode
-  beside each channel input.
+* The antenna rules are measured on the GDS of both levels, with the metal
+  and gates inside the SRAMs and channels, by a stricter copy of the kit's
+  deck that does not count a diode or driver that only a higher metal joins
+  (``make antenna-gds-channel``, ``make antenna-gds-top``). Release 1.8's
+  GDS has no gate over the limit at either level (runs 046 and 047).
+  Release 1.7's top had 14 gates over it, at the observation SRAM's pin
+  B_ADDR[8] (265.9 against 200) and at two buffers that channel outputs
+  drive (209.2 and 200.9, run 045). The sign-off's antenna check reads the
+  SRAMs and the channel from their abstracts and passed both.
+* The channel's abstract gives each input the gate area behind it
+  (ANTENNAGATEAREA on the pin's layer), and so does the block's hand-off
+  LEF, ``ibfb.lef``. Neither gives the metal inside the block
+  (ANTENNAPARTIALMETALAREA) or the diffusion of its output drivers
+  (ANTENNADIFFAREA). A chip's router thus protects the gates behind an
+  input, but not a gate of its own that an output drives, whose driver may
+  join the pin only through the block's higher metal: put an antenna diode
+  beside each such gate, as the top does for the channels' outputs.
 * Metal density was not checked at either level.
 * Capture is not timed, and the project holds no test patterns. Only shift
   has been checked, by timing and by the simulation of section 6.

@@ -954,7 +954,7 @@ write enable stuck at 1, the shadow tap gate's clock inverted and the
 combiner's live_stage without reset) and one more in the bridge, which the
 table lists. reset_sweep now kills that one, and the draw of the release
 run of run 041 caught 28 of 30 and 19 of 20, with the three equivalent
-survivors left. The draw on release 1.6's bridge caught 28 of 30 and 19 of
+survivors left, as did that of run 047 on release 1.8's top. The draw on release 1.6's bridge caught 28 of 30 and 19 of
 20, the draw on the bridge as first mended also left the held tag's reset
 value inverted, and release 1.4's draw bit 1 of channel_wait + 1 inverted.
 Scratch copies of the patched RTL with every shadow gate's clock inverted in
@@ -1283,6 +1283,12 @@ with its coupling capacitors grounded       reg_rdata[7] carries 0.26592 pF
 (tests/faults/                              against 0.26657 pF in its SPEF
 joined_parasitics_grounded.tcl,             files (run 043, on run 041's
 ``make fault-joined-parasitics``)           databases)
+antenna rules on GDS: the SRAM with 300 um  FAULT SHOWN: the SRAM's gates on
+of Metal2 on B_ADDR[8], an inverter with    B_ADDR[8] at a ratio of 461.5 and
+200 um of Metal1 on its input, and one      the inverter's at 273.8 reported,
+with the same wire and a diode              the inverter with a diode not
+(scripts/antenna_fault_gds.py,              (commit b2f1aac; also in CI)
+``make fault-antenna-gds``)
 =========================================== ===================================
 
 9.5 Limits

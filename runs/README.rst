@@ -82,6 +82,8 @@ Run                   Level   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)
 043_joined_parasitics top     043, sign-off        +0.101    0         +0.061    0        0     141,389
 043_joined_parasitics channel 044 clean, sign-off  +0.623    0         +0.037    0        0     607,742
 043_joined_parasitics top     044 clean, sign-off  +0.101    0         +0.061    0        0     141,389
+045_antenna           channel 047 clean, sign-off  +0.623    0         +0.037    0        0     607,742
+045_antenna           top     047 clean, sign-off  +0.197    0         +0.070    0        0     142,282
 ===================== ======= ==================== ========= ========= ========= ======== ===== ===========
 
 The rows of record 039 give runs 039 and 040 of release 1.6, whose sign-off
@@ -91,7 +93,12 @@ database as in runs 024 to 031. The rows of record 041 give runs 041 and
 empty build folder. The rows of record 043 give the sign-off of run 041's
 databases again, at the commit that reads each boundary net whole in flat
 timing (run 043), and run 044, a build of e88a2b8 from an empty build
-folder, which gave the same databases.
+folder, which gave the same databases. The rows of record 045 give release 1.8:
+run 047, a build of 7b1be07 from an empty build folder. Run 046, the
+development builds of the top, gave run 047's databases with the flow of
+7b1be07; its sign-off was stopped before its verdict. Run 045 is a rebuild of
+release 1.7 at 1fef718, whose GDS the antenna check on GDS read; it ran no
+sign-off.
 
 Runs 012 and 013 give sign-off's figures in the same way; the top's are
 timed with the channel by its timing views, and its flat figures are in the

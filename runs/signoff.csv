@@ -1,19 +1,19 @@
 name,figure,value
 ibfb,bench_latency_cycles,19
 ibfb,bench_slices_per_cycle,1
-ibfb,cell_area_um2,141389
+ibfb,cell_area_um2,142282
 ibfb,core_area_um2,7.85845e+06
 ibfb,die_area_um2,7.95482e+06
-ibfb,excepted_endpoints,378
+ibfb,excepted_endpoints,372
 ibfb,exceptions,24
-ibfb,hold_slack_ns,0.061372
+ibfb,hold_slack_ns,0.069679
 ibfb,max_delays_ns,68.474
 ibfb,period_ns,8.474
-ibfb,power_mw,191.055
-ibfb,setup_slack_ns,0.100831
+ibfb,power_mw,190.799
+ibfb,setup_slack_ns,0.196506
 ibfb,synth_cells,3137
-ibfb,timed_endpoints,7096
-ibfb,wire_length_um,1.21498e+06
+ibfb,timed_endpoints,7093
+ibfb,wire_length_um,1.22159e+06
 ibfb_channel,bench_latency_cycles,12
 ibfb_channel,bench_slices_per_cycle,1
 ibfb_channel,cell_area_um2,607742

@@ -12,56 +12,50 @@ levels: four copies of the hardened partition `ibfb_channel` under the top
 
 ![Block layout](runs/img/ibfb.png)
 
-The block's final GDS of release 1.7, from run 041 (commit 04794a4), drawn
+The block's final GDS of release 1.8, from run 047 (commit 7b1be07), drawn
 by `make image-top`.
 
-**Status: release 1.7, signed off.** Release 1.7 mends the register bridge
-(specification, section 10) again, so that an answer left in a synchronizer
-by a stopped or paused clock, a slow clk_smp or a reset of either side
-completes no other access. Each request is raised on the request line of
-its tag and answered on that tag's acknowledge or decline line, the clk_smp
-side declines every request that it finds raised after its reset, and the
-slave withdraws a request on the clk_smp reset only where that side can't
-act on it (implementation document, section 16). A proof with both clocks
-free and no reset length rule, and the new test reset_sweep, check it
-(verification document, sections 2.6 and 2.7). The top was laid out afresh
-with release 1.6's floorplan and settings, and the channel partition is
-release 1.3's, with the same database at every stage. Run 042, a `make
-signoff` of 04794a4 from an empty `build/`, gave the same databases as run
-041 and `SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF PASS ibfb: 31
-passed`. Their view check failed on one pin, because the flat sessions
-lost the coupling capacitors on the channel's port nodes (implementation
-document, section 11.1). Run 043, a `make signoff` of 5129c2c on run 041's
-databases with that read mended, gave the same sign-off and passed every
-own check (`19 passed, 0 failed`). Run 044, a `make signoff` of e88a2b8
-from an empty `build/`, gave the same databases and results, and on its
-build `signoff run --release` passed for both levels (31 and 32 checks,
-the lock comparison and the record included), as did the hand-off, its
-read-back and the model check (runs/043_joined_parasitics.rst). Release 1.4 (commit
-7126e99, run 030) was the kick enable as an ECO on release 1.3's routed top.
-Its scripts and patches stay in the tree outside make and CI and run at
-that commit.
+**Status: release 1.8, signed off.** Release 1.8 is release 1.7's design
+with the top laid out again from its clock tree stage, so that its GDS
+meets the kit's antenna rules with the metal and gates inside the SRAMs
+and channels counted. Release 1.7's top broke them at 14 gates: the
+observation SRAM's pin B_ADDR[8] at a cumulative ratio of 265.9 against
+200, and two buffers that channel outputs drive at 209.2 and 200.9 (run
+045), which the sign-off's antenna check, reading the SRAMs and channels
+from their abstracts, did not see. The top now puts an antenna diode beside
+each observation SRAM input, places the diodes at the channels' edges
+again after the tree stage's repairs, and reads a channel abstract that
+gives each input the gate area behind it, so that its router repairs the
+nets to the channels (implementation document, section 9). The new own
+check `make antenna-gds-channel` / `antenna-gds-top` measures the rules
+on each level's GDS with a stricter copy of the kit's deck, and reports no
+gate over the limit at either level. The channel partition is release
+1.3's, with the same database at every stage. Run 047, a `make signoff` of
+7b1be07 from an empty `build/`, gave `SIGNOFF PASS ibfb_channel: 30
+passed` and `SIGNOFF PASS ibfb: 31 passed` and exited with `21 passed, 0 failed`, and on its build `signoff run
+--release` passed at both levels (31 and 32 checks) (runs/045_antenna.rst). Release 1.7 (commit 04794a4, runs 041
+to 044) mended the register bridge (specification, section 10) and is
+superseded. Release 1.4 (commit 7126e99, run 030) was the kick enable as
+an ECO on release 1.3's routed top. Its scripts and patches stay in the
+tree outside make and CI and run at that commit.
 
 **Release 1.5, the 128 MHz grade, deferred.** Release 1.5 is the block at a
 clk_smp period of 7.8125 ns (specification, section 17), at the levels
 `ibfb_channel_g128` and `ibfb_g128` (implementation document, section 14).
 Its figures below are those of release 1.4's RTL at release 1.3's floorplan
 (runs 036 and 037): both levels passed sign-off there, on a dev build and
-on a clean one. The grade now builds from release 1.7's sources and has no
+on a clean one. The grade now builds from release 1.8's sources and has no
 sign-off on them (Open items).
 
 ## Targets and measured results
 
 The targets are those of the specification and the locked limits. Each
 figure names the commit and the run that measured it; the run records are
-in runs/. The figures are release 1.7's, from run 041 at commit 04794a4
-(runs/041_release.rst). Run 042, a build of the same commit from an empty
-`build/`, gave the same databases at every stage, and the channel's equal
-run 024's. The flat figures and those of the view and model checks are
-from run 043 (runs/043_joined_parasitics.rst), on run 041's databases
-with the flat sessions' read of the channel's parasitics mended. Run 044,
-a build of e88a2b8 from an empty `build/`, gave the same databases and
-every figure of runs 041 and 043 again. Sign-off figures are from the whole sign-off run of each level
+in runs/. The figures are release 1.8's, from run 047, a `make signoff` of
+commit 7b1be07 from an empty `build/` (runs/045_antenna.rst). Run 046, a
+development build of the same flow, gave the same databases at every
+stage. Where a figure's design is unchanged since release 1.7, its run is
+named too. Sign-off figures are from the whole sign-off run of each level
 on its routed database with the kit's cell library (extracted parasitics,
 5% OCV, uncertainty; the top with the channel by its timing views). Flat
 figures are from `scripts/flat_timing.py` on the final netlists and
@@ -69,40 +63,41 @@ sign-off's parasitics of both levels.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle, channel bench and top bench) | 04794a4, run 041 (signoff, both levels) |
-| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns), top bench; the channel alone 12 cycles | 04794a4, run 041 (signoff) |
-| Setup, channel, routed, both modes, three corners | 0 ns | +0.623 ns (func, slow), TNS 0 | 04794a4, run 041 (signoff) |
-| Hold, channel, routed, both modes, three corners | 0 ns | +0.037 ns (fast, a scan path into a shadow coefficient register) | 04794a4, run 041 (signoff) |
-| Setup, top, routed, both modes, three corners | 0 ns | +0.101 ns (func, slow, ahb_haddr[3] to ahb_hrdata[4]), TNS 0; the kick output from u_kick_out.enable_in_force[1] +0.591 ns | 04794a4, run 041 (signoff) |
-| Hold, top, routed, both modes, three corners | 0 ns | +0.061 ns (func and shift, fast, at u_observe1.u_macro/A_DIN[15]) | 04794a4, run 041 (signoff) |
-| Setup, flat, both modes, three corners | 0 ns | +0.101 ns (func, slow, the same path as at sign-off); across the channel boundary +0.846 ns | 5129c2c on 04794a4's databases, run 043 (flat_timing.py) |
-| Hold, flat, both modes, three corners | 0 ns | +0.037 ns (func and shift, fast, inside channel 1); across the boundary +0.219 ns (fast) | 5129c2c on 04794a4's databases, run 043 (flat_timing.py) |
-| Hold-buffer share, channel | under 8% | 0.98% (364 cells) | 04794a4, run 041 (hold_share.py, hold_report.py) |
-| Hold-buffer share, top | under 8% | 4.74% (399 cells, 6,516 um2) | 04794a4, run 041 (hold_share.py, hold_report.py) |
-| clk_smp skew in a channel | 0.5 ns, every corner | 0.352 / 0.231 / 0.158 ns slow / typ / fast (flat) | 5129c2c on 04794a4's databases, run 043 (flat_timing.py) |
-| clk_smp skew flat, all sinks | 0.7 ns, every corner (margin 0.6) | 0.599 / 0.476 / 0.380 ns slow / typ / fast | 5129c2c on 04794a4's databases, run 043 (flat_timing.py) |
-| clk_smp insertion at top sinks, slow | 3.0 ns from the block port (margin 2.9) | 2.776 ns | 5129c2c on 04794a4's databases, run 043 (flat_timing.py) |
-| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.148 ns | 5129c2c on 04794a4's databases, run 043 (flat_timing.py) |
-| Port skew in shift, slow | 1.2 ns (sign-off) | 0.360 ns; clk_ahb port skew in func 0.083 ns (0.6 ns) | 04794a4, run 041 (signoff) |
-| Clock pin slew, typical | 150 ps (sign-off; margin 130 ps at the top) | 61.0 ps (top), 53.0 ps (channel) | 04794a4, run 041 (signoff) |
-| Plain channels between the partitions | at most 40 um | 39.84 um (83 sites), die outline unchanged | 04794a4, run 041 (check_floorplan.py) |
-| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | VIEW CHECK PASS: optimistic at most 0.010 ns for setup and nowhere for hold; pessimistic residues up to 0.052 ns for setup (u_channel0/reg_rdata[10], slow) and 0.047 ns for hold (fast), listed | 5129c2c on 04794a4's databases, run 043 (view_check.py) |
-| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model (the views' guard, 0.026 to 0.030 ns), listed | 5129c2c on 04794a4's databases, run 043 (model_check.py) |
-| Static IR drop, channel | 2% | 0.082% | 04794a4, run 041 (signoff) |
-| Static IR drop, top | 1% | 0.144% (VDD and VSS pins on TopMetal2) | 04794a4, run 041 (signoff) |
-| Power at the workload | (reported) | 191.1 mW (channel alone 44.4 mW) | 04794a4, run 041 (signoff) |
+| Throughput | 1 slice per cycle per channel | 1.0 (bench_slices_per_cycle, channel bench and top bench) | 7b1be07, run 047 (signoff, both levels) |
+| Latency, pin to pin at alignment 3 | 20 cycles (170 ns) | 19 cycles (161.0 ns), top bench; the channel alone 12 cycles | 7b1be07, run 047 (signoff) |
+| Setup, channel, routed, both modes, three corners | 0 ns | +0.623 ns (func, slow), TNS 0 | 7b1be07, run 047 (signoff); the channel's databases are release 1.3's |
+| Hold, channel, routed, both modes, three corners | 0 ns | +0.037 ns (fast, a scan path into a shadow coefficient register) | 7b1be07, run 047 (signoff) |
+| Setup, top, routed, both modes, three corners | 0 ns | +0.197 ns (func, slow, ahb_haddr[3] to ahb_hrdata[2]), TNS 0; the kick output from computed_data[19] +0.464 ns | 7b1be07, run 047 (signoff) |
+| Hold, top, routed, both modes, three corners | 0 ns | +0.070 ns (func and shift, fast, u_observe1.read_enable_pin to u_observe1.u_macro/B_REN) | 7b1be07, run 047 (signoff) |
+| Setup, flat, both modes, three corners | 0 ns | +0.197 ns (func, slow, the same path as at sign-off); across the channel boundary +0.864 ns | 7b1be07, run 047 (flat_timing.py) |
+| Hold, flat, both modes, three corners | 0 ns | +0.037 ns (func and shift, fast); across the boundary +0.255 ns (fast) | 7b1be07, run 047 (flat_timing.py) |
+| Hold-buffer share, channel | under 8% | 0.98% (364 cells) | 7b1be07, run 047 (hold_share.py, hold_report.py) |
+| Hold-buffer share, top | under 8% | 4.98% (419 cells, 6,842 um2) | 7b1be07, run 047 (hold_share.py, hold_report.py) |
+| clk_smp skew in a channel | 0.5 ns, every corner | 0.352 / 0.231 / 0.158 ns slow / typ / fast (flat) | 7b1be07, run 047 (flat_timing.py) |
+| clk_smp skew flat, all sinks | 0.7 ns, every corner (margin 0.6) | 0.555 / 0.437 / 0.350 ns slow / typ / fast | 7b1be07, run 047 (flat_timing.py) |
+| clk_smp insertion at top sinks, slow | 3.0 ns from the block port (margin 2.9) | 2.766 ns | 7b1be07, run 047 (flat_timing.py) |
+| clk_smp insertion at channel sinks, slow | 5.1 ns from the block port | 3.116 ns | 7b1be07, run 047 (flat_timing.py) |
+| Port skew in shift, slow | 1.2 ns (sign-off) | 0.348 ns; clk_ahb port skew in func 0.088 ns (0.6 ns) | 7b1be07, run 047 (signoff) |
+| Clock pin slew, typical | 150 ps (sign-off; margin 130 ps at the top) | 61.7 ps (top), 53.0 ps (channel) | 7b1be07, run 047 (signoff) |
+| Plain channels between the partitions | at most 40 um | 39.84 um (83 sites), die outline unchanged | 7b1be07, run 047 (check_floorplan.py) |
+| Channel views against flat timing | 0.050 ns setup, 0.010 ns hold, beyond only pessimistic | VIEW CHECK PASS: optimistic at most 0.009 ns for setup and nowhere for hold; pessimistic residues up to 0.052 ns for setup (u_channel0/reg_rdata[12], slow) and 0.049 ns for hold (fast), listed | 7b1be07, run 047 (view_check.py) |
+| Hand-off models against their levels | as above | MODEL CHECK PASS: 0 misses, 12 residues, all the earliest clock-to-output of a model (the views' guard, 0.026 to 0.030 ns), listed | 7b1be07's databases, run 046 (model_check.py) |
+| Static IR drop, channel | 2% | 0.082% | 7b1be07, run 047 (signoff) |
+| Static IR drop, top | 1% | 0.144% (VDD and VSS pins on TopMetal2) | 7b1be07, run 047 (signoff) |
+| Power at the workload | (reported) | 190.8 mW (channel alone 44.4 mW) | 7b1be07, run 047 (signoff) |
 | Cells at first synthesis, channel | estimate 18,000 (TAPS set nearest) | 28,371 at TAPS = 3 (31,087 at 4) | 4bcf45f, runs 006, 007 |
-| Cells at first synthesis, top | estimate 9,000 | 3,137 | 04794a4, run 041 (signoff) |
-| Channel utilization | 54% at the floorplan | 59.8% of the core, routed, fill aside | 04794a4, run 041 (level_figures.py) |
-| Channel outline | 1.4:1, upright; goal 1,559,000 um2 | die 1057.44 x 1474.20 um (1,558,878 um2) | 04794a4, run 041 |
-| Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,823 um2) | 04794a4, run 041 (signoff) |
-| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,557 to 2,562 cycles, 20,453 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 04794a4, run 041 (scan_flush.py) |
-| Four-state reset, RTL and final netlists | no X after reset | RESET-X PASS, 1,800 cycles, both | 04794a4, run 041 (check_reset_x.sh) |
+| Cells at first synthesis, top | estimate 9,000 | 3,137 | 7b1be07, run 047 (signoff) |
+| Channel utilization | 54% at the floorplan | 59.8% of the core, routed, fill aside | 7b1be07, run 047 (level_figures.py) |
+| Channel outline | 1.4:1, upright; goal 1,559,000 um2 | die 1057.44 x 1474.20 um (1,558,878 um2) | 7b1be07, run 047 |
+| Die outline | goal 7,955,000 um2 | 4366.08 x 1821.96 um (7,954,823 um2) | 7b1be07, run 047 (signoff) |
+| Scan chains | 8, through every channel, shifted on the final netlists | 8 chains of 2,557 to 2,562 cycles, 20,453 flops, SCAN PASS; channel alone 8 chains of 601 to 602 cycles, 4,809 flops, SCAN PASS | 7b1be07, run 047 (scan_flush.py) |
+| Four-state reset, RTL and final netlists | no X after reset | RESET-X PASS, 1,800 cycles, both | 7b1be07, run 047 (check_reset_x.sh) |
 | Bridge handshake under stopped and paused clocks | every answer completes only its own request | proof PASS (66 s); reset_sweep's 341 trials pass (89 fail on release 1.6's bridge) | 04794a4, `make formal`; dfb7163, tb/run.sh |
-| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 04794a4, run 041; run 042; 5129c2c, run 043; e88a2b8, run 044 (clean build) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 04794a4, run 041; run 042; 5129c2c, run 043; e88a2b8, run 044 (clean build) |
-| Release bars | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks; top SIGNOFF PASS, 32 checks, the lock comparison and record included | c7b1270 (the design of 04794a4), run 041; e88a2b8, run 044 (clean build) |
-| Repeatability | one commit, one layout | runs 041 and 042 gave the same databases at every stage; the channel's equal run 024's; run 044 gave the same MD5 sums at the five stages of run 041's table, both levels | 04794a4, runs 041 and 042; e88a2b8, run 044 |
+| Sign-off, channel | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 7b1be07, run 047 (clean build) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 7b1be07, run 047 (clean build); run 046's development build of the first flow state, 31 checks |
+| Release bars | `signoff run --release` passes | channel SIGNOFF PASS, 31 checks; top SIGNOFF PASS, 32 checks, the lock comparison and record included | 7b1be07, run 047 (clean build) |
+| Antenna rules on the GDS, metal and gates inside SRAMs and channels counted | cumulative ratio 200 (metal), 20 (vias), no diode counted that only a higher metal joins | no gate over the limit, channel and top (release 1.7's top: 14 gates, worst 265.9 at u_observe0.u_macro, run 045) | 7b1be07, run 047 (antenna_gds.py) |
+| Repeatability | one commit, one layout | runs 046 and 047 gave the same MD5 sums at every stage of both levels; the channel's equal run 024's | 7b1be07, run 047; run 046 |
 
 ### The 128 MHz grade (release 1.5)
 
@@ -135,6 +130,25 @@ final netlists and sign-off parasitics.
 | Release bars | `signoff run --release` passes | SIGNOFF PASS, 31 checks (channel) and 32 (top), on run 036's build | a087a66, run 036 |
 
 ## Releases
+
+Release 1.8 is built from design commit 7b1be07 (run 047), and its release
+commit is the one that adds its record's last section: release 1.7's RTL
+and release 1.3's channel, with the top laid out again from its clock tree
+stage with antenna diodes at the observation SRAMs' inputs and, after the
+tree stage's repairs, at the channels' edges, and with a channel abstract
+that gives each input the gate area behind it (implementation document,
+section 9). Run 047's `make signoff`, from an empty `build/`, gave
+`SIGNOFF PASS ibfb_channel: 30 passed` and `SIGNOFF PASS ibfb: 31 passed`
+and exited with `21 passed, 0 failed`, the antenna checks on GDS of both
+levels included. On its build `signoff run --release` gave `SIGNOFF PASS
+ibfb_channel: 31 passed` and `SIGNOFF PASS ibfb: 32 passed`, the lock
+comparison and record included. Run 046's build, with the same databases,
+took the hand-off: `make -j 3 handoff` and `make handoff-check` each read
+back all 20 views (HANDOFF PASS), and `make model-check` gave MODEL CHECK
+PASS with 0 misses and 12 listed residues. Later commits change comments
+of flow/edge_diodes.tcl, after which the top's clock tree stage gave the
+same database, and documents. Release 1.7's GDS breaks the antenna rules at 14
+gates of the top (run 045), and release 1.8 supersedes it.
 
 Release 1.7 is built from design commit 04794a4 (runs 041 and 042), and its
 release commit is the one that adds run 044 to this paragraph: the bridge
@@ -284,6 +298,8 @@ changes.
 | `make hold-report-channel`, `make hold-report-top` | hold cells of each level by repair step, mode and cause, with their share against 8% |
 | `make clock-report-channel`, `make hold-share-channel`, `make hold-share-top` | the channel's clock figures, and the hold-cell share of each level |
 | `make scan-flush-channel`, `make scan-flush-top` | a pattern shifted through every chain of the final netlists |
+| `make antenna-gds-channel`, `make antenna-gds-top` | the antenna rules measured on each level's GDS, with the metal and gates inside its SRAMs and channels, by a stricter copy of the kit's deck (`scripts/antenna_gds.py`; 6 minutes for the channel and 8 for the top in run 047) |
+| `make fault-antenna-gds` | that check on a small layout of its own, which it must fail (in CI) |
 | `make reset-x` | the four-state reset simulation |
 | `make formal` | the proof of the register bridge's handshake with both clocks free, and its covers (SymbiYosys, about a minute) |
 | `make -j 7 handoff`, `make handoff-check`, `make model-check` | the hand-off views into build/handoff and their read-back (the block's six models take about half an hour each, so they run side by side); the block's and the partition's Liberty models against their own timing |
@@ -297,7 +313,7 @@ changes.
 `make ci` runs `scripts/ci.sh`: the model's checks and the cases against their
 generator, `signoff run --only lock,design,bench,mutants,coverage` at both
 levels (line and branch coverage at 90% each, since RTL freeze), the
-four-state reset simulation, the bridge proof, the channel's flow through placement with the
+four-state reset simulation, the bridge proof, the antenna check's fault, the channel's flow through placement with the
 floorplan check, the top's synthesis, and `signoff run --early` on the placed
 channel and the top's netlist. `make signoff` runs `scripts/signoff_all.sh`.
 Every stage runs on 8 threads, whatever the caller sets, in
@@ -347,8 +363,9 @@ signoff/pending with its figure and cause.
 - Release 1.5, the 128 MHz grade, is not released and its work is
   deferred. Its figures (runs 036 and 037) are those of release 1.4's RTL
   at release 1.3's floorplan. The grade's levels now build from release
-  1.7's RTL and floorplan, and no build of them was run on these sources,
-  so the grade has no sign-off on them. Its bench list holds reset_sweep
+  1.7's RTL and floorplan and release 1.8's antenna diodes and abstract,
+  and no build of them was run on these sources, so the grade has no
+  sign-off on them and no antenna check on its GDS. Its bench list holds reset_sweep
   inside reset_smp_bridge, as the release's does. Its dev and clean builds of e05a276
   differed from the channel's tree stage repair on, for a cause not found.
   Its flat timing and view check (run 036) read the channel's parasitics
@@ -371,11 +388,11 @@ signoff/pending with its figure and cause.
   commit 7126e99. `duplicates` found five pairs in them (release 1.4's
   records), left so.
 - The channel's views are pessimistic against flat timing beyond the
-  tolerance at reg_rdata (setup up to 0.052 ns, hold up to 0.047 ns, run
-  043), listed as residues; the hand-off models carry the views' guard on
+  tolerance at reg_rdata (setup up to 0.052 ns, hold up to 0.049 ns, run
+  047), listed as residues; the hand-off models carry the views' guard on
   every earliest clock-to-output (about 0.025 ns), listed as residues.
 - The top's mutant draw leaves three survivors (28 of 30 and 19 of 20
-  caught, the release runs of runs 041 and 044), and the channel's draw
+  caught, the release runs of runs 041, 044 and 047), and the channel's draw
   leaves survivors 3, 5 and 17 undecided; each is argued equivalent in the
   verification document, section 6, where some rest on reasoning alone.
 - ahb_power_up fails from a random start of the simulator state, because
@@ -394,7 +411,9 @@ signoff/pending with its figure and cause.
   the set-up of the bridge tests' trials and reset_sweep's count of each
   sweep's trials in tb/ibfb_tb.sv, and between the proof's model of
   ibfb_sync and the RTL's, left so.
-- A stricter copy of the kit's antenna deck, which does not count a diode
-  that only a higher metal joins, found three nets at ratios of 200.9 to
-  211.5 against 200 in release 1.1's GDS (run 018). It was not run on
-  release 1.7's GDS.
+- The antenna check on GDS (`scripts/antenna_gds.py`) names each gate over
+  the limit by the cell or macro instance that holds it, not by its net.
+  The kit's own antenna.drc, from which its deck is made, was not run on
+  release 1.8's GDS. The block's hand-off LEF and the channel's abstract
+  give each input the gate area behind it, but no metal inside the block
+  and no diffusion of its output drivers (integration notes, open items).
