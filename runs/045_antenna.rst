@@ -79,6 +79,14 @@ limit after the first detailed route, and ``repair_antennas`` added 101,
 
     ANTENNA GDS PASS ibfb: 0 gates over the limit, 0 listed
 
+Its ``make signoff`` (at 7b1be07, on these databases) did not run to its
+end. A process kill meant for the first build's run ended the step wrapper
+of its channel sign-off, which the script then counted as failed, though
+the sign-off itself went on to ``SIGNOFF PASS ibfb_channel: 30 passed``.
+The run was stopped during the top's DRC, since run 047 signs off the same
+databases; its own checks up to then (floorplan, hold share and report,
+scan flush, reset) passed.
+
 3 Release build (run 047)
 =========================
 

@@ -132,7 +132,7 @@ final netlists and sign-off parasitics.
 ## Releases
 
 Release 1.8 is built from design commit 7b1be07 (run 047), and its release
-commit is the one that adds its record's last section: release 1.7's RTL
+commit is the head of the landing that adds this paragraph: release 1.7's RTL
 and release 1.3's channel, with the top laid out again from its clock tree
 stage with antenna diodes at the observation SRAMs' inputs and, after the
 tree stage's repairs, at the channels' edges, and with a channel abstract
